@@ -1,0 +1,257 @@
+Host bridge and registers
+=========================
+
+The host reaches the design through a USB FIFO bridge (FT2232H style, in
+synchronous 245 FIFO mode). The bridge (``host_bridge``) runs in the host
+clock, the 60 MHz CLKOUT of the USB device on a PCLK pin, and turns the
+command bytes of :doc:`interface` into 32-bit register accesses. Each access
+crosses to the core clock through a request and acknowledge handshake
+(``host_crossing``) and is carried out by the register file
+(``register_file``) in the core clock. The command format, the register map
+and the counter list are those of :doc:`interface`.
+
+FIFO interface
+--------------
+
+===============  ===  ======================================================
+Pin              Dir  Use
+===============  ===  ======================================================
+``D[7:0]``       i/o  data, driven by the design only while ``fifo_data_oe``
+``RXF#``         in   low while the device holds a byte for the design
+``TXE#``         in   low while the device can take a byte
+``RD#``          out  read strobe
+``WR#``          out  write strobe
+``OE#``          out  low to let the device drive ``D``
+``SIWU``         out  held high (send immediate is not used)
+===============  ===  ======================================================
+
+Every pin is registered in the bridge, in both directions. A byte moves on a
+rising CLKOUT edge where the strobe (``RD#`` or ``WR#``) and the matching flag
+(``RXF#`` or ``TXE#``) are both low. The bridge drives a strobe for one cycle
+and learns in the next cycle, from the flag sampled on that same edge,
+whether the byte moved. A write that was not taken is repeated with the same
+byte. The bridge issues at most one strobe every three cycles, so the link
+carries up to 20 MB/s in each direction, far more than register traffic
+needs.
+
+The bus turns around with one idle cycle each way. ``OE#`` goes low one cycle
+before the first ``RD#``, and ``D`` is driven only from the cycle after
+``OE#`` went high. The top level places the tristate buffer of ``D``.
+
+During a host reset ``OE#``, ``RD#`` and ``WR#`` are high and ``D`` is not
+driven. The bridge drives ``OE#`` low from the first clock edge at which the
+reset is no longer seen and ``RD#`` from the next edge if ``RXF#`` is low,
+so the first byte moves on the third edge.
+
+Commands
+--------
+
+The bridge handles one command at a time. It reads the command bytes, makes
+the register accesses, and then sends the whole reply before it reads the
+next command byte, so you can queue several commands in the device and read
+the replies in order.
+
+A burst read of N words makes its N accesses first and keeps the words in a
+256-word buffer (one EBR), because the status byte comes ahead of the data.
+A write and a read make one access each. An unknown command byte is answered
+with 0xEE at once and no access is made.
+
+Crossing
+--------
+
+The bridge hands one access at a time to the crossing. The crossing holds
+the write flag, the address and the write data in host-clock registers and
+flips a request toggle. The core side synchronizes the toggle in two
+flip-flops, takes the held request, pulses ``reg_req`` for one core cycle and
+waits for ``reg_ack``. It then holds the read data and the busy flag and
+flips the acknowledge toggle, which the host side synchronizes in two
+flip-flops before it takes the response. The held values are stable for at
+least one cycle of the receiving clock before the toggle is seen there, and
+the crossing check must bound the routed delay of these buses below one
+period of the receiving clock.
+
+==================  =====  ==================================================
+Register            Clock  Reset
+==================  =====  ==================================================
+request toggle      host   power-on only
+held request        host   power-on only
+acknowledge sync    host   power-on only
+response wanted     host   host reset (soft or power-on)
+request sync        core   power-on only
+acknowledge toggle  core   power-on only
+held response       core   power-on only
+==================  =====  ==================================================
+
+The crossing meets the bridge through the ports below, all in the host
+clock, with directions seen from the crossing. Its core side is the register
+bus of :doc:`units`.
+
+===============  ===  ========  ==============================================
+Signal           Dir  Width     Meaning
+===============  ===  ========  ==============================================
+``req_valid``    in   1         one-cycle request, only while ``req_ready``
+``req_write``    in   1         write when high, read when low
+``req_addr``     in   16        byte address
+``req_wdata``    in   32        write data
+``req_ready``    out  1         no access in flight and not in host reset
+``rsp_valid``    out  1         one-cycle response to the bridge's request
+``rsp_busy``     out  1         the core refused the access
+``rsp_rdata``    out  32        read data, zero when refused
+===============  ===  ========  ==============================================
+
+A new request is made only while the synchronized acknowledge equals the
+request toggle. An access whose toggle has flipped is therefore carried out
+exactly once, whatever reset comes after, and an access whose toggle has
+not flipped is never carried out.
+
+Resets
+~~~~~~
+
+A host reset returns the bridge to the idle state and clears the "response
+wanted" flag. The toggles keep their values. The outcome depends on how far
+the command had gone.
+
+=====================================  =====================================
+Host reset comes                       Outcome
+=====================================  =====================================
+while command bytes are read           the command is dropped whole
+after the request toggle flipped       the access is made once, its reply is
+                                       dropped, and the next request waits
+                                       for the acknowledge
+while the reply is sent                the rest of the reply is dropped
+=====================================  =====================================
+
+Bytes of a command that the device still holds at the reset are read as a
+new command afterwards, so you should purge the device FIFO after a host
+reset. The first command after the reset is served normally, including a
+command whose bytes are already waiting when the reset ends.
+
+A write that sets ``CONTROL`` bit 5 (host soft reset) is made exactly once.
+The reset controller resets the host domain shortly after, so the reply of
+that write can be lost. Send nothing until the reset is over, then purge the
+FIFO.
+
+The core side of the crossing and the bus logic of the register file sit
+outside the core soft reset, so a core reset never loses an access either.
+
+Register file
+-------------
+
+Accesses
+~~~~~~~~
+
+The register file answers every ``reg_req`` with one ``reg_ack``, one cycle
+later for an ordinary register. A ``MAP_COMMAND`` write with a command (bits
+1:0 not zero) is acknowledged when the map has completed it, eight core
+cycles after the request, so a read of the result registers after it sees
+its result.
+
+While the core is busy every access is refused. ``reg_ack`` then comes with
+``reg_busy`` high, a refused write has no effect and a refused read returns
+zero. The core is busy while any of these holds:
+
+* the core is in reset (``core_in_reset``),
+* a lane sweeps (``sweep_busy``),
+* a horizon apply is in progress.
+
+A read of an address that holds no register returns zero, and a write to it
+has no effect. The ranges from 0x0200 (instrument snapshot) and from 0x0400
+(trace buffer) are reserved and read as zero until those blocks are added.
+
+Configuration registers are set at power-on only and keep their values
+through every soft reset. ``HORIZON0`` to ``HORIZON3`` are the shadow set and
+keep the whole 32-bit word written, so that an apply can refuse a value of
+2^22 or more. The ``CONTROL`` soft reset bits (5:0) read as zero and each
+write of a 1 gives a one-cycle pulse on ``reset_request`` to the reset
+controller. Bits 9:8 are kept.
+
+Counters
+~~~~~~~~
+
+Every counter is a 32-bit count that wraps and is cleared while the core is
+in reset. The counts are kept in a LUT RAM bank, to which each counter adds
+its recent events once every 24 cycles, and a read adds the events not yet
+moved, so the bank is not visible at the bus. Each ``count_event`` bit adds one in every cycle it is high,
+except bit 13, which adds ``count_skipped``. Counter 23 (horizon sets
+refused) counts the refusals of the register file itself, and its input bit
+should be tied low.
+
+A read returns the count of every event before the cycle of ``reg_req``. An
+event in that same cycle is counted and shows in the next read.
+
+Horizon apply
+~~~~~~~~~~~~~
+
+A write to ``HORIZON_APPLY`` checks the shadow set. A set is valid when
+``1 <= H0``, ``2 Hh <= H(h+1)`` for every ``h`` and ``H3 <= 2^22 - 1``. A
+refused set sets ``HORIZON_STATUS`` bit 0, counts in counter 23 and leaves
+the horizons in force unchanged. The write is acknowledged at once in both
+cases.
+
+A valid set clears ``HORIZON_STATUS`` bit 0 and is applied in these steps.
+
+1. ``steer_hold`` goes high, and the steering takes no further record from
+   the map.
+2. When the steering reports ``steer_drained`` (every event it has pushed has
+   been issued), ``horizons`` takes the new values and ``sweep`` pulses for
+   one cycle.
+3. Every lane must raise ``sweep_busy`` in the cycle after the pulse and
+   hold it until its sweep ends.
+4. When ``sweep_busy`` falls, ``steer_hold`` falls and events flow again.
+
+The events that the steering took from the map before step 1 use the old
+horizons and every later event uses the new ones, so the boundary lies between two events of the delivered
+sequence. The windows are empty when the first event after the boundary
+arrives. Records wait in the record buffers meanwhile, and register accesses
+are refused as busy from the apply write until step 4. If a core reset comes
+during step 1, the new horizons are taken at once and the sweep of the core
+reset clears the windows.
+
+Collisions
+~~~~~~~~~~
+
+===========================================  ==================================
+Case                                         Outcome
+===========================================  ==================================
+map write and record look-up in one cycle    the record sees the new entry
+                                             (see :doc:`arbiter`)
+``MAP_COMMAND`` in flight at a core reset    the command completes and is
+                                             acknowledged, the result
+                                             registers keep its result
+access during a core or sram reset           refused as busy
+access during an rx or tx reset              served normally
+access during a host reset                   see the crossing resets above
+access in the first cycle after the core     served
+reset and its sweep end
+counter read while the counter counts        count before the request cycle
+horizon apply while traffic runs             boundary between two events, as
+                                             above
+second apply during an apply                 refused as busy
+===========================================  ==================================
+
+Ports
+~~~~~
+
+==========================  ===  =============================================
+Signal                      Dir  Meaning
+==========================  ===  =============================================
+``por``                     in   core-domain power-on reset
+``core_in_reset``           in   the core (or sram) soft reset is active
+``reg_*``                   i/o  register bus of :doc:`units`
+``reset_request[5:0]``      out  soft reset pulses, bits as in ``CONTROL``
+``force_down[1:0]``         out  ``CONTROL`` bits 9:8
+``feed_udp_port``,          out  configuration registers
+``gap_time``, ``tx_*``
+``horizons``, ``sweep``     out  lane configuration of :doc:`units`
+``sweep_busy``              in   OR of the lanes' ``sweep_busy``
+``steer_hold``              out  stop taking records in the steering
+``steer_drained``           in   every pushed event is issued
+``map_cmd_*``               out  map command port, one-cycle ``valid``
+``map_cmd_done``,           in   completion and results of the map
+``map_result_*``
+``pll_lock``, ``link_up``   in   ``STATUS`` bits
+``port_live``,
+``clock_active``
+``count_event[23:0]``       in   counter pulses, bit k for counter k
+``count_skipped[31:0]``     in   amount added to counter 13
+==========================  ===  =============================================

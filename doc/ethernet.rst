@@ -1,0 +1,452 @@
+Ethernet paths
+==============
+
+Each receive port has its own MAC (``rgmii_rx``) and record buffer
+(``record_buffer``), wrapped together as ``rx_port``. The MAC captures the
+RGMII lines on the port's receive clock, checks every frame, unpacks its
+records with the saturation of :doc:`formats` and writes them into the record
+buffer as they arrive. The buffer makes a frame's records visible to the core
+only after the whole frame has passed its checks. On the transmit side,
+``update_formatter`` collects the updates that the four lanes issue, groups
+them into the update frames that steering closes and hands each complete
+frame to ``rgmii_tx``, which sends it on port A. The two are wrapped as
+``tx_port``. Port B transmits idle through ``rgmii_tx_idle``.
+
+Receive MAC
+-----------
+
+Capture
+~~~~~~~
+
+RXD[3:0] and RX_CTL each enter an IDDRX1F clocked by RXC, which comes in on
+a PCLK pin. The PHY is expected to add the RGMII internal delay to RXC, so
+the clock edge sits in the middle of the data. The rising-edge half gives
+bits 3:0 of the byte and RX_DV, the falling-edge half gives bits 7:4 and
+RX_DV xor RX_ER. The parameter ``INPUT_DELAY`` places a DELAYG with that tap
+value in front of each capture cell, to compensate the insertion delay of
+the receive clock tree (see the receive budget below). With
+``OUT_OF_CONTEXT`` set, fabric flops replace the IDDRX1F cells. This setting
+is only for timing the unit alone, where the pins have no I/O cells.
+
+Frame checks
+~~~~~~~~~~~~
+
+The MAC counts the bytes after the SFD and checks the frame as it arrives:
+EtherType, IPv4 version and IHL, the fragment fields, the protocol, the
+header checksum, the UDP destination port, the UDP length and the total
+length, all as listed in :doc:`formats`. The record count N comes from the
+IPv4 total length. The CRC runs over every byte including the FCS and must
+end on the residue 0xDEBB20E3. Every frame ends in exactly one outcome.
+
+================  =========================================  ====================
+Outcome           Condition, first match wins                Counter
+================  =========================================  ====================
+FCS error         the CRC residue is wrong, or RX_ER was     FCS errors
+                  signalled inside the frame
+malformed         any other check of the feed frame fails,   malformed frames
+                  including a preamble without 0x55 before
+                  the SFD and a frame that ends in the
+                  preamble
+dropped full      the frame is good but one of its records   frames dropped full
+                  found the record buffer full
+accepted          the frame is good and fits                 frames accepted
+================  =========================================  ====================
+
+A false carrier (RX_DV low with RX_ER high) is not a frame and is ignored.
+After a reset the MAC waits for RX_DV to be low before it looks for a
+preamble, so it never starts inside a frame. A frame that is under way when
+the reset ends, even one whose preamble starts in that cycle, is skipped and
+not counted.
+
+Records
+~~~~~~~
+
+The payload is shifted in a byte at a time. After the 32nd byte of a record
+the MAC saturates price, volume and flow, sets ``saturated`` when any of
+them changed and hands the record over as ``record_t``. ``frame_last`` is set
+on record N of the frame, which is known from the header before the first
+record arrives. The MAC hands over no record of a frame whose header has
+already failed a check.
+
+In-band status
+~~~~~~~~~~~~~~
+
+Between frames the PHY sends its link status on RXD with RX_CTL low on both
+edges. The MAC takes the nibble when two idle cycles in a row carry the same
+value, and ``link_up`` is high when bit 0 (link) is set and bits 2:1 give
+1000 Mb/s. The duplex bit is not used. The PHY must be set up through MDIO to
+send in-band status, or the port never comes up.
+
+Feed port
+~~~~~~~~~
+
+``FEED_UDP_PORT`` is a core-domain register that the receive domain reads
+without a handshake. ``mac_config_sync`` passes it through two flops and
+takes a new value only when two samples in a row agree. A write caught while
+it changes can give a torn sample for one receive cycle, and that sample
+never repeats, so it is never used. A new port value applies to every frame
+whose port bytes arrive more than eight receive cycles after the write.
+
+Record buffer
+-------------
+
+Storage and commit
+~~~~~~~~~~~~~~~~~~
+
+The buffer holds 256 records. Each record is stored as two rows of 108 bits
+(216 bits for the 210 of ``record_t``), so the RAM is 512 rows and takes
+three EBRs. The write side keeps three pointers, counted in records with one
+wrap bit.
+
+==================  ============================================================
+Pointer             Meaning
+==================  ============================================================
+``write_ptr``       next record to write, moves with every record of the frame
+``commit_ptr``      end of the last frame that passed every check and fitted
+``publish_ptr``     what the core may see, steps by one record per rx cycle up
+                    to ``commit_ptr``
+==================  ============================================================
+
+When a frame ends good and every one of its records fitted, ``commit_ptr``
+takes ``write_ptr``. Any other frame rewinds ``write_ptr`` to ``commit_ptr``,
+so its records vanish. The published pointer is turned into Gray code in a
+register, and because it steps one record per cycle the Gray value changes
+by exactly one bit at a time. A frame of 44 records is published in 44 rx
+cycles, well before the next frame (at least 84 byte times later) can
+commit. Writes pass through a register stage, and every row is written at
+least four rx cycles before the published Gray pointer covers it.
+
+The full check compares ``write_ptr`` with the synchronized read pointer,
+which lags the true one, so the buffer can only look fuller than it is.
+
+Core side
+~~~~~~~~~
+
+The core side synchronizes the published Gray pointer with two flops and
+reads the two rows of each new record into a queue of three records held in
+registers. ``head`` is queue entry 0 and ``next_seq`` comes from entry 1. A
+pop shifts the queue at the next clock edge, so ``head`` and ``next_seq``
+are valid in the cycle after a pop, as :doc:`units` requires. A record
+counts as read, and its rows as free, when it enters the queue. The read
+pointer in Gray code goes back to the write side through two flops.
+
+Depth and backlog
+~~~~~~~~~~~~~~~~~
+
+The depth leaves room for one frame in progress beside the backlog. With
+256 records and at most 44 in the frame being received, 212 records
+committed ahead of it can wait for the core. At the full line one record
+arrives every 268 ns, so the backlog lasts 212 x 268 ns = 57 us. The queue
+of three records on the core side adds to this and is not counted.
+
+Counters
+~~~~~~~~
+
+The four frame outcomes are counted on the write side in 3-bit Gray
+counters. The core side synchronizes them and outputs, every core cycle, how
+far each one moved. The number of records is taken from the steps of the
+published pointer in the same way. The register file adds these increments
+to counters 0 to 9 of :doc:`interface`.
+
+==========================  =====  ======================================
+Output                      Bits   Meaning
+==========================  =====  ======================================
+``count_accepted``          2      frames accepted this core cycle
+``count_fcs_error``         2      frames with an FCS error
+``count_malformed``         2      malformed frames
+``count_dropped_full``      2      good frames dropped because full
+``count_records``           3      records made visible this cycle
+==========================  =====  ======================================
+
+Receive clock monitor
+~~~~~~~~~~~~~~~~~~~~~
+
+``rx_clock_monitor`` divides the receive clock by 16 in a counter without
+reset and samples the top bit in the core domain. Each change of the sampled
+bit is an edge, nominally one every 64 ns. When 16 core cycles (320 ns) pass
+without an edge, ``clock_active`` falls and ``rx_clock_lost`` rises.
+``clock_active`` returns after 64 edges in a row, each within 320 ns of the
+last, which takes 4.1 us. The monitor is reset by the core reset, so every
+core reset also reports the receive clocks lost for 4.1 us.
+
+The reset controller must hold the rx reset of the port while
+``rx_clock_lost`` is high. The reset is asserted at once, without the
+stopped clock, and released on the receive clock after the monitor has seen
+the clock again. A receive clock that stops and returns therefore always
+takes its domain through a reset before the port is live again.
+
+Ports
+~~~~~
+
+``rx_port`` has the "Record buffer to arbiter" interface of :doc:`units` and
+these signals besides.
+
+======================  ===  ======  ===========================================
+Signal                  Dir  Clock   Meaning
+======================  ===  ======  ===========================================
+``rx_clk``              in   rx      receive clock, from RXC
+``rx_rst``              in   rx      rx reset, asserted asynchronously
+``rgmii_rxd``           in   pin     RXD[3:0]
+``rgmii_rx_ctl``        in   pin     RX_CTL
+``feed_udp_port``       in   core    ``FEED_UDP_PORT``
+``rx_clock_lost``       out  core    the receive clock has stopped, hold the rx
+                                     reset
+``count_*``             out  core    counter increments, see above
+======================  ===  ======  ===========================================
+
+Update formatter
+----------------
+
+Issue and merge
+~~~~~~~~~~~~~~~
+
+Each lane writes its updates into its own issue FIFO of 16 entries (slot and
+128 bits, in distributed RAM). An update is issued in the cycle its lane
+raises ``upd_valid`` and the formatter never pushes back. A merge takes one
+update every two core cycles from the lanes in fixed round-robin order and
+writes it into the payload RAM at its slot, as two 64-bit rows. The payload
+RAM holds 256 slots (512 rows, two EBRs), is written in the core domain and
+read in the tx domain. With each stored update the merge sets the slot's
+flag, which means written and not yet released.
+
+Frames
+~~~~~~
+
+Closes from steering wait in a FIFO of 32. The formatter takes them in order
+and walks the slots of the oldest open frame one per core cycle, passing a
+slot once its flag is set. When the walk has passed the frame's last slot,
+the frame is complete. It is handed to the transmit side as a descriptor
+(first slot and count) through a descriptor FIFO of eight with Gray-coded
+pointers, or it is dropped. The transmit side returns each descriptor with a
+sent or not-sent status once the frame is on the wire or discarded, and only
+then are the frame's slots released and their flags cleared.
+
+``slot_release`` gives the release pointer, counted with a lap bit. Slot
+``n`` of steering, counted the same way from the same core reset, is free
+while ``n - slot_release`` (modulo 512) is below 256. Steering must stall
+while its next slot is not free, because the formatter places every arriving
+update within the 256 slots from this pointer.
+
+Drops
+~~~~~
+
+An update is lost when its lane's issue FIFO is full, or when its slot still
+holds an update of an earlier lap that has not been released. A close is
+lost when the close FIFO is full. After a loss the formatter drops, whole,
+every frame that has not yet been handed to the transmit side and whose first
+slot lies at or before the furthest lost slot. The walk passes the slots of
+these frames without waiting, and an update of such a frame that arrives
+later is discarded. A frame is also dropped when the descriptor FIFO is full
+when it completes. Frames after the lost slots go on normally.
+
+The formatter outputs ``count_updates_dropped``, the number of issued
+updates that will never be sent, every core cycle, and ``count_frame_sent``
+for each frame sent. An update is counted as dropped once: when it is lost,
+when it arrives for a dropped frame, when its frame is dropped after it was
+stored, or when its frame comes back not sent.
+
+Two-horizon format
+~~~~~~~~~~~~~~~~~~
+
+The 24-byte update keeps two rows per slot and widens them from 64 to 96
+bits, so the slot addressing, the merge's two writes per update, the frame
+walk, the drop rule and the descriptors stay as they are. The payload RAM
+becomes 512 rows of 96 bits in three EBRs instead of two, and the transmit
+MAC loads a row every 12 bytes instead of 8. The issue FIFO entries grow by
+64 bits, which adds 64 distributed-RAM cells and the matching read
+multiplexers. Counted from the figures below this is about 7 % of the
+transmit side, inside the tenth that the specification allows.
+
+Transmit MAC
+------------
+
+``rgmii_tx`` takes a descriptor when it is idle and sends the update frame of
+:doc:`formats`: seven bytes 0x55 and the SFD, the Ethernet, IPv4 and UDP
+headers (42 bytes), the N updates read from the payload RAM, zeros up to the
+60-byte minimum (only for N = 1) and the FCS, followed by at least 12 idle
+byte times. The IPv4 header checksum is computed during the preamble. The
+identification field counts frames from 0 after each tx or core reset. The
+addresses and ports come from the core-domain registers through
+``mac_config_sync`` and apply to frames that start more than eight tx cycles
+after the write.
+
+TXD and TX_CTL leave through ODDRX1F cells on the tx clock, with TX_EN in the
+first half of the cycle and TX_EN xor TX_ER in the second. TXC is forwarded
+from the tx90 clock through an ODDRX1F that sends 1 then 0, so its edges sit
+2 ns after the data changes, in the middle of each half.
+
+Port B drives TX_CTL and TXD low and keeps TXC running.
+
+Clock crossings
+---------------
+
+The bound is the largest routed skew or delay that each structure tolerates.
+
+=====================  ============  ================================  ==================
+Signal                 Direction     Structure                         Bound
+=====================  ============  ================================  ==================
+published pointer      rx to core    9-bit Gray, one bit per rx        skew between bits
+                                     cycle, two flops                  below 8 ns
+read pointer           core to rx    9-bit Gray, one record per core   skew below 20 ns
+                                     cycle at most, two flops
+record rows            rx to core    RAM, each row written four rx     none beyond the
+                                     cycles or more before its         pointer
+                                     pointer step
+frame outcomes         rx to core    four 3-bit Gray counters, two     skew below 8 ns
+                                     flops
+link status            rx to core    one bit, two flops                none
+clock monitor          rx to core    divided clock bit, three flops    none
+feed port              core to rx    16 bits, two flops and the        skew below 8 ns
+                                     agreement filter
+transmit addresses     core to tx    192 bits, two flops and the       skew below 8 ns
+                                     agreement filter
+descriptor pointer     core to tx    4-bit Gray, two flops; the        skew below 8 ns,
+                                     descriptor registers are          descriptor data
+                                     written a core cycle before       below 20 ns
+                                     the pointer moves
+returned pointer and   tx to core    4-bit Gray and eight status       skew below 8 ns
+status                               bits, two flops; a status bit
+                                     settles a tx cycle before the
+                                     pointer moves
+payload rows           core to tx    RAM, written before the frame's   none beyond the
+                                     descriptor                        pointer
+resets                 both ways     ``mac_reset_sync``, asserted at   none
+                                     once, released after two edges
+=====================  ============  ================================  ==================
+
+Resets
+------
+
+===============  ===================================================  ===============================================
+Reset            Receive path                                         Transmit path
+===============  ===================================================  ===============================================
+rx of one port   frame in progress dropped; buffer flushed on both    not affected
+                 sides; ``in_reset`` stays high until both sides are
+                 out of reset
+core             frame in progress dropped; every record buffer       formatter emptied; the frame on the line ends
+                 flushed; receive clocks reported lost for 4.1 us     with an error byte; for 256 core cycles the
+                                                                      slot flags are cleared and updates wait in the
+                                                                      issue FIFOs
+tx               not affected                                         the frame on the line ends with an error byte
+                                                                      (TX_EN and TX_ER high); while the reset lasts
+                                                                      every queued descriptor comes back not sent,
+                                                                      one per tx cycle, so the updates issued
+                                                                      meanwhile are counted dropped
+===============  ===================================================  ===============================================
+
+Each side of the record buffer resets the other through a reset
+synchronizer, and the buffer's pointer registers reset asynchronously, so
+the flush happens even while the receive clock is stopped.
+
+RGMII timing budgets
+--------------------
+
+Receive
+~~~~~~~
+
+The PHY delays RXC by a quarter period, so each half cycle of 4.0 ns has its
+clock edge in the middle. Figures marked assumed must be confirmed for the
+chosen PHY, board and placed design.
+
+===========================================================  ==========  =========
+Item                                                         Setup (ns)  Hold (ns)
+===========================================================  ==========  =========
+data valid around RXC at the PHY pins (RGMII v2.0, assumed)  1.2         1.2
+board skew between RXC and data (assumed)                    -0.1        -0.1
+IDDRX1F setup and hold (assumed)                             -0.2        -0.2
+clock insertion delay left after DELAYG (assumed)            -0.3        -0.3
+margin                                                       0.6         0.6
+===========================================================  ==========  =========
+
+The receive clock reaches the IDDRX1F through the primary clock tree, while
+the data goes straight from the pad, so the capture edge is late by the
+difference. ``INPUT_DELAY`` must delay the data by that difference, taken
+from the routed design once the pins are placed. With ``INPUT_DELAY`` at 0
+the budget holds only if the insertion delay is below 0.6 ns, which is not
+expected.
+
+Transmit
+~~~~~~~~
+
+TXD and TX_CTL change on the rising tx edge, and TXC follows 2.0 ns later
+from the tx90 clock. The PHY's own transmit delay must be off.
+
+====================================================  ==========  =========
+Item                                                  Setup (ns)  Hold (ns)
+====================================================  ==========  =========
+TXC edge after a data change and before the next one  2.0         2.0
+skew between ODDRX1F outputs in one bank (assumed)    -0.2        -0.2
+phase error of tx90 against tx (assumed)              -0.1        -0.1
+board skew between TXC and data (assumed)             -0.1        -0.1
+PHY input setup and hold (RGMII v2.0, assumed)        -1.0        -1.0
+margin                                                0.6         0.6
+====================================================  ==========  =========
+
+Out-of-context timing
+---------------------
+
+Both paths are timed alone with nextpnr, a third above their clocks: 167 MHz
+for rx, tx and tx90 and 67 MHz for the core side. Run ``make mac-timing``
+(seed with ``MAC_SEED``). The reports are in ``build/mac/timing``.
+
+The figures below are Fmax in MHz on seeds 1, 2 and 3.
+
+========  ==========  ======  ======  ======  ========
+Path      Clock       Seed 1  Seed 2  Seed 3  Target
+========  ==========  ======  ======  ======  ========
+rx_port   rx_clk      169.7   179.2   174.8   167
+rx_port   clk         121.1   123.2   126.5   67
+tx_port   tx_clk      163.3   162.5   162.3   167
+tx_port   tx90        1009    1009    1009    167
+tx_port   clk         99.4    95.2    94.9    67
+========  ==========  ======  ======  ======  ========
+
+========  ===========  ==========  =========  =====
+Path      Logic cells  Flip-flops  RAM cells  EBR
+========  ===========  ==========  =========  =====
+rx_port   1,403        1,606       0          3
+tx_port   3,835        2,502       185        2
+========  ===========  ==========  =========  =====
+
+Logic cells are nextpnr's TRELLIS_COMB, which include carry and
+distributed-RAM cells. The receive port fits its estimate of 2,400 LUTs and
+four EBRs. The transmit side misses 167 MHz on every seed, on the read of the
+payload RAM. yosys maps the RAM without its output register, so the path
+starts with the EBR's clock-to-out of 5.05 ns and leaves about 0.9 ns for
+routing. It meets 125 MHz with more than 1.8 ns of slack. It also takes more
+than twice the 1,500 LUTs of the estimate, mostly in the issue FIFOs (185
+distributed-RAM cells and their read multiplexers), the 336-bit header
+register and the 192-bit address crossing.
+
+Tests
+-----
+
+``make mac-test`` runs both testbenches. ``make mac-plant`` runs them on
+copies with a planted fault and fails unless each testbench fails.
+
+=====================  ==========================================================
+Testbench              What it drives and checks
+=====================  ==========================================================
+``tb_rgmii_rx``        frames of 1 to 44 records with saturating fields, every
+                       malformed class and FCS error each followed by a good
+                       frame (among them a frame without FCS, whose last record
+                       ends with the frame), back-to-back frames with core
+                       stalls, a full buffer and the frame that does not fit,
+                       a port change, rx and core resets in mid-frame with a
+                       pop in the first cycle after, a drifting receive clock
+                       (up to 300 ppm), a stopped clock and link changes;
+                       every record, every counter, and that the published
+                       Gray pointer moves at most one bit per rx cycle
+``tb_update_tx``       updates from all lanes in random order and in the same
+                       cycles, frames of 1 to 44 updates, a late update that
+                       holds back 190 later slots, a flooded issue FIFO, a tx
+                       reset in mid-frame, a tx reset with five frames queued,
+                       a core reset in mid-frame with an update in the first
+                       cycle after; every frame byte against frames built by
+                       ``tb/fmt/update_cases.py`` with its own IPv4 checksum
+                       and CRC, the counters and the gap
+=====================  ==========================================================
+
+The descriptor FIFO running full and the close FIFO overflowing are not
+driven by either testbench, because when they happen depends on timing that
+the frame reference does not model.

@@ -1,0 +1,142 @@
+# Ethernet paths: unit testbenches and out-of-context timing
+
+MAC_BUILD := $(BUILD)/mac
+MAC_RTL   := rtl/common/lsws_pkg.sv $(sort $(wildcard rtl/mac/*.sv))
+FMT_RTL   := $(sort $(wildcard rtl/fmt/*.sv))
+MAC_TB_MODELS := tb/models/tb_report.sv tb/models/rgmii_source.sv tb/models/rgmii_sink.sv \
+                 tb/models/ecp5_iddrx1f.sv tb/models/ecp5_oddrx1f.sv
+
+MAC_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 \
+                       -Wno-fatal -Wno-lint -Wno-style -O2 \
+                       --x-assign unique --x-initial unique -CFLAGS -O1
+
+.PHONY: mac-test mac-test-rx mac-test-tx mac-plant mac-timing
+
+mac-test: mac-test-rx mac-test-tx
+
+$(MAC_BUILD)/rx/tb_rgmii_rx: $(MAC_RTL) $(MAC_TB_MODELS) tb/mac/tb_rgmii_rx.sv
+	@mkdir -p $(MAC_BUILD)/rx
+	$(VERILATOR) $(MAC_VERILATOR_FLAGS) --top-module tb_rgmii_rx \
+	  --Mdir $(MAC_BUILD)/rx/obj -o ../tb_rgmii_rx \
+	  $(MAC_TB_MODELS) $(MAC_RTL) tb/mac/tb_rgmii_rx.sv
+
+MAC_TEST_SEED ?= 1
+
+mac-test-rx: $(MAC_BUILD)/rx/tb_rgmii_rx
+	$(MAC_BUILD)/rx/tb_rgmii_rx +verilator+seed+$(MAC_TEST_SEED)
+
+# Planted faults: each testbench must fail on its copy of the design
+
+# A published Gray pointer that jumps to the committed count
+$(MAC_BUILD)/plant/rx/record_buffer.sv: rtl/mac/record_buffer.sv
+	@mkdir -p $(@D)
+	sed 's/publish_ptr <= publish_ptr + 1.b1;/publish_ptr <= commit_ptr;/' $< > $@
+	@if cmp -s $< $@; then echo "mac-plant: the receive fault did not apply"; exit 1; fi
+
+$(MAC_BUILD)/plant/rx/tb_rgmii_rx: $(MAC_BUILD)/plant/rx/record_buffer.sv $(MAC_RTL) $(MAC_TB_MODELS) tb/mac/tb_rgmii_rx.sv
+	$(VERILATOR) $(MAC_VERILATOR_FLAGS) --top-module tb_rgmii_rx \
+	  --Mdir $(MAC_BUILD)/plant/rx/obj -o ../tb_rgmii_rx \
+	  $(MAC_TB_MODELS) $(filter-out rtl/mac/record_buffer.sv,$(MAC_RTL)) \
+	  $(MAC_BUILD)/plant/rx/record_buffer.sv tb/mac/tb_rgmii_rx.sv
+
+# An IPv4 header checksum that leaves out the protocol byte
+$(MAC_BUILD)/plant/tx/rgmii_tx.sv: rtl/fmt/rgmii_tx.sv
+	@mkdir -p $(@D)
+	sed "s/18'h4000 + 18'h4011/18'h4000 + 18'h4000/" $< > $@
+	@if cmp -s $< $@; then echo "mac-plant: the transmit fault did not apply"; exit 1; fi
+
+$(MAC_BUILD)/plant/tx/tb_update_tx: $(MAC_BUILD)/plant/tx/rgmii_tx.sv $(MAC_RTL) $(FMT_RTL) $(MAC_TB_MODELS) tb/fmt/tb_update_tx.sv
+	$(VERILATOR) $(MAC_VERILATOR_FLAGS) --top-module tb_update_tx \
+	  --Mdir $(MAC_BUILD)/plant/tx/obj -o ../tb_update_tx \
+	  $(MAC_TB_MODELS) $(MAC_RTL) $(filter-out rtl/fmt/rgmii_tx.sv,$(FMT_RTL)) \
+	  $(MAC_BUILD)/plant/tx/rgmii_tx.sv tb/fmt/tb_update_tx.sv
+
+mac-plant: $(MAC_BUILD)/plant/rx/tb_rgmii_rx $(MAC_BUILD)/plant/tx/tb_update_tx
+	@if $(MAC_BUILD)/plant/rx/tb_rgmii_rx +verilator+seed+1 > $(MAC_BUILD)/plant/rx/run.log 2>&1; then \
+	  echo "mac-plant: a jumping Gray pointer was not caught"; exit 1; fi
+	@grep -m1 "Gray pointer moved" $(MAC_BUILD)/plant/rx/run.log || \
+	  { echo "mac-plant: the receive run failed for another reason"; exit 1; }
+	@echo "mac-plant: jumping Gray pointer caught"
+	$(PYTHON) tb/fmt/update_cases.py $(MAC_BUILD)/plant/tx/cases
+	@if $(MAC_BUILD)/plant/tx/tb_update_tx +verilator+seed+1 +cases=$(MAC_BUILD)/plant/tx/cases \
+	     > $(MAC_BUILD)/plant/tx/run.log 2>&1; then \
+	  echo "mac-plant: a wrong header checksum was not caught"; exit 1; fi
+	@grep -m1 "differs at byte 2[45]" $(MAC_BUILD)/plant/tx/run.log || \
+	  { echo "mac-plant: the transmit run failed for another reason"; exit 1; }
+	@echo "mac-plant: wrong header checksum caught"
+
+$(MAC_BUILD)/tx/tb_update_tx: $(MAC_RTL) $(FMT_RTL) $(MAC_TB_MODELS) tb/fmt/tb_update_tx.sv
+	@mkdir -p $(MAC_BUILD)/tx
+	$(VERILATOR) $(MAC_VERILATOR_FLAGS) --top-module tb_update_tx \
+	  --Mdir $(MAC_BUILD)/tx/obj -o ../tb_update_tx \
+	  $(MAC_TB_MODELS) $(MAC_RTL) $(FMT_RTL) tb/fmt/tb_update_tx.sv
+
+mac-test-tx: $(MAC_BUILD)/tx/tb_update_tx tb/fmt/update_cases.py
+	$(PYTHON) tb/fmt/update_cases.py $(MAC_BUILD)/tx/cases $(MAC_CASE_SEED)
+	$(MAC_BUILD)/tx/tb_update_tx +verilator+seed+$(MAC_TEST_SEED) +cases=$(MAC_BUILD)/tx/cases
+
+# Out-of-context timing, 167 MHz for the rx and tx logic and 67 MHz for the
+# core side. Fabric flops stand in for the I/O cells, which need pins.
+MAC_SEED   ?= 1
+MAC_TIMING := $(MAC_BUILD)/timing
+YOSYS      ?= yosys
+NEXTPNR    ?= nextpnr-ecp5
+
+.PHONY: mac-timing-rx mac-timing-tx
+
+mac-timing-rx: $(MAC_RTL)
+	@mkdir -p $(MAC_TIMING)
+	printf 'ctx.addClock("rx_clk", 167)\nctx.addClock("clk", 67)\n' > $(MAC_TIMING)/rx_clocks.py
+	$(YOSYS) -q -l $(MAC_TIMING)/rx_synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	  read_slang $(MAC_RTL) --top rx_port -G OUT_OF_CONTEXT=1; \
+	  synth_ecp5 -top rx_port -json $(MAC_TIMING)/rx_port.json"
+	$(NEXTPNR) --85k --package CABGA554 --speed 7 --out-of-context --seed $(MAC_SEED) \
+	  --json $(MAC_TIMING)/rx_port.json --pre-pack $(MAC_TIMING)/rx_clocks.py \
+	  --report $(MAC_TIMING)/rx_report.json --log $(MAC_TIMING)/rx_pnr.log --quiet
+
+mac-timing-tx: $(MAC_RTL) $(FMT_RTL)
+	@mkdir -p $(MAC_TIMING)
+	printf 'ctx.addClock("tx_clk", 167)\nctx.addClock("tx_clk90", 167)\nctx.addClock("clk", 67)\n' \
+	  > $(MAC_TIMING)/tx_clocks.py
+	$(YOSYS) -q -l $(MAC_TIMING)/tx_synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	  read_slang $(MAC_RTL) $(FMT_RTL) --top tx_port -G OUT_OF_CONTEXT=1; \
+	  synth_ecp5 -top tx_port -json $(MAC_TIMING)/tx_port.json"
+	$(NEXTPNR) --85k --package CABGA554 --speed 7 --out-of-context --seed $(MAC_SEED) \
+	  --json $(MAC_TIMING)/tx_port.json --pre-pack $(MAC_TIMING)/tx_clocks.py \
+	  --report $(MAC_TIMING)/tx_report.json --log $(MAC_TIMING)/tx_pnr.log --quiet
+
+# Run both, print the figures from the reports, fail if either misses
+mac-timing:
+	@rm -f $(MAC_TIMING)/rx_report.json $(MAC_TIMING)/tx_report.json
+	@status=0; \
+	for part in rx tx; do \
+	  echo "mac-timing: $$part path, seed $(MAC_SEED)"; \
+	  $(MAKE) --no-print-directory mac-timing-$$part || status=1; \
+	done; \
+	$(PYTHON) -c "$$MAC_TIMING_PY" $(MAC_TIMING) || status=1; \
+	exit $$status
+
+define MAC_TIMING_PY
+import json, sys
+from pathlib import Path
+folder = Path(sys.argv[1])
+failed = False
+for part in ("rx", "tx"):
+    path = folder / f"{part}_report.json"
+    if not path.exists():
+        print(f"mac-timing: {part}: no report, the run did not finish")
+        failed = True
+        continue
+    report = json.loads(path.read_text())
+    use = report["utilization"]
+    cells = ", ".join(f"{name} {use[name]['used']}" for name in
+                      ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD") if name in use)
+    print(f"mac-timing: {part}: {cells}")
+    for clock, figures in sorted(report["fmax"].items()):
+        met = figures["achieved"] >= figures["constraint"]
+        failed |= not met
+        print(f"mac-timing: {part}: {clock:9s} {figures['achieved']:7.2f} MHz against "
+              f"{figures['constraint']:.2f} MHz, {'met' if met else 'MISSED'}")
+sys.exit(1 if failed else 0)
+endef
+export MAC_TIMING_PY

@@ -1,0 +1,535 @@
+// Update formatter
+
+module update_formatter
+  import lsws_pkg::*;
+#(
+  parameter int ISSUE_DEPTH = 16,
+  parameter int CLOSE_DEPTH = 32,
+  parameter int DESC_DEPTH  = 8
+) (
+  // Core side
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  logic [LANES-1:0]        upd_valid,
+  input  slot_t [LANES-1:0]       upd_slot,
+  input  logic [LANES-1:0][127:0] upd_data,
+
+  input  logic                    close_valid,
+  input  slot_t                   close_last,
+  input  logic [5:0]              close_count,
+
+  output logic [8:0]              slot_release,
+
+  output logic                    count_frame_sent,
+  output logic [7:0]              count_updates_dropped,
+
+  // Transmit side
+  input  logic                    tx_clk,
+  input  logic                    tx_rst,
+  output logic                    tx_flush,
+
+  output logic                    desc_valid,
+  output slot_t                   desc_first,
+  output logic [5:0]              desc_count,
+  input  logic                    desc_take,
+  input  logic                    desc_done,
+
+  input  logic [8:0]              payload_address,
+  output logic [63:0]             payload_data
+);
+
+  localparam int ISSUE_W = $clog2(ISSUE_DEPTH);
+  localparam int CLOSE_W = $clog2(CLOSE_DEPTH);
+  localparam int DESC_W  = $clog2(DESC_DEPTH);
+
+  typedef logic [8:0] lap_t;
+
+  // Payload RAM, two 64-bit rows per slot
+  logic [63:0] payload [2*UPDATE_SLOTS];
+  logic        payload_write;
+  logic [8:0]  payload_write_address;
+  logic [63:0] payload_write_data;
+
+  always_ff @(posedge clk)
+    if (payload_write)
+      payload[payload_write_address] <= payload_write_data;
+
+  // Register the read data twice, so that only routing follows the RAM output
+  logic [63:0] payload_read;
+
+  always_ff @(posedge tx_clk) begin
+    payload_read <= payload[payload_address];
+    payload_data <= payload_read;
+  end
+
+  // Issue FIFOs
+
+  logic [ISSUE_W:0]   issue_write [LANES];
+  logic [ISSUE_W:0]   issue_read  [LANES];
+  logic [LANES-1:0]   issue_full, issue_empty, issue_lost;
+  logic [LANES-1:0]   issue_pop;
+  logic [135:0]       issue_head  [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    logic [135:0] entries [ISSUE_DEPTH];
+
+    assign issue_full[l]  = issue_write[l] == {~issue_read[l][ISSUE_W], issue_read[l][ISSUE_W-1:0]};
+    assign issue_empty[l] = issue_write[l] == issue_read[l];
+    assign issue_lost[l]  = upd_valid[l] && issue_full[l];
+    assign issue_head[l]  = entries[issue_read[l][ISSUE_W-1:0]];
+
+    always_ff @(posedge clk)
+      if (upd_valid[l] && !issue_full[l])
+        entries[issue_write[l][ISSUE_W-1:0]] <= {upd_slot[l], upd_data[l]};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        issue_write[l] <= '0;
+        issue_read[l]  <= '0;
+      end else begin
+        if (upd_valid[l] && !issue_full[l])
+          issue_write[l] <= issue_write[l] + 1'b1;
+        if (issue_pop[l])
+          issue_read[l] <= issue_read[l] + 1'b1;
+      end
+    end
+  end
+
+  // Close FIFO
+
+  logic [13:0]      close_entries [CLOSE_DEPTH];
+  logic [CLOSE_W:0] close_write, close_read;
+  logic             close_full, close_empty, close_lost;
+  slot_t            head_last;
+  logic [5:0]       head_count_in;
+
+  assign close_full  = close_write == {~close_read[CLOSE_W], close_read[CLOSE_W-1:0]};
+  assign close_empty = close_write == close_read;
+  assign close_lost  = close_valid && close_full;
+  assign {head_last, head_count_in} = close_entries[close_read[CLOSE_W-1:0]];
+
+  always_ff @(posedge clk)
+    if (close_valid && !close_full)
+      close_entries[close_write[CLOSE_W-1:0]] <= {close_last, close_count};
+
+  // Slot flags and pointers
+
+  // One flag per slot: written and not yet released. The merge sets flags
+  // in phase 1 and the release walk clears them in phase 0, so the flag RAM
+  // needs one write port only.
+  logic flags [UPDATE_SLOTS];
+  logic flag_write, flag_value;
+  slot_t flag_address;
+
+  always_ff @(posedge clk)
+    if (flag_write)
+      flags[flag_address] <= flag_value;
+
+  logic phase;
+  logic clearing;
+  lap_t clear_ptr;
+
+  // Frame base, check pointer and release pointer, all with a lap bit
+  lap_t base_ptr, check_ptr, release_ptr, release_limit;
+
+  // Drop region from the frame base up to drop_until. Slots behind the base
+  // are decided already, so the region needs no lower bound.
+  logic drop_active, drop_valid;
+  lap_t drop_until, drop_span;
+
+  assign drop_span  = drop_until - base_ptr;
+  assign drop_valid = drop_active && !drop_span[8];
+
+  // Merge
+
+  logic [1:0]   turn;
+  logic         merge_valid;
+  slot_t        merge_slot;
+  logic [127:0] merge_data;
+  logic         merge_second;
+  logic [63:0]  merge_low;
+  slot_t        merge_low_slot;
+
+  // Pick the next lane in fixed round-robin order, on phase 0
+  logic [1:0] pick;
+  logic       pick_valid;
+
+  always_comb begin
+    pick       = turn;
+    pick_valid = 1'b0;
+    for (int k = LANES - 1; k >= 0; k--)
+      if (!issue_empty[2'(turn + k)]) begin
+        pick       = 2'(turn + k);
+        pick_valid = 1'b1;
+      end
+  end
+
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      issue_pop[l] = !phase && !clearing && pick_valid && pick == 2'(l);
+
+  function automatic logic covered(lap_t value, logic valid, lap_t limit);
+    lap_t distance;
+    distance = limit - value;
+    return valid && !distance[8];
+  endfunction
+
+  // Place the update in the 256 slots from the release pointer, which are
+  // the only ones steering may have given out. Behind the frame base it
+  // belongs to a frame decided already.
+  logic [7:0] merge_offset;
+  lap_t       merge_lap, merge_lead;
+  logic       merge_stale, merge_busy, merge_store, merge_lose;
+
+  assign merge_offset = merge_slot - release_ptr[7:0];
+  assign merge_lap    = release_ptr + 9'(merge_offset);
+  assign merge_lead   = merge_lap - base_ptr;
+  assign merge_stale  = merge_lead[8] || covered(merge_lap, drop_valid, drop_until);
+  assign merge_busy   = flags[merge_slot];
+  assign merge_store  = merge_valid && !merge_stale && !merge_busy;
+  assign merge_lose   = merge_valid && !merge_stale && merge_busy;
+
+  // Losses
+
+  // Register every lost slot with its lap, then move the end of the drop
+  // region to the furthest one. A slot behind the base is decided already
+  // and is ignored when the region moves.
+  localparam int SOURCES = LANES + 2;
+
+  logic [SOURCES-1:0] loss_valid;
+  lap_t               loss_lap [SOURCES];
+  logic [7:0]         source_offset [SOURCES];
+  logic [SOURCES-1:0] source_lost;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      source_offset[l] = upd_slot[l] - release_ptr[7:0];
+      source_lost[l]   = issue_lost[l];
+    end
+    source_offset[LANES]     = merge_offset;
+    source_lost[LANES]       = merge_lose;
+    source_offset[LANES + 1] = close_last - release_ptr[7:0];
+    source_lost[LANES + 1]   = close_lost;
+  end
+
+  logic [7:0] loss_offset [SOURCES];
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < SOURCES; k++) begin
+      loss_valid[k]  <= !rst && source_lost[k];
+      loss_lap[k]    <= release_ptr + 9'(source_offset[k]);
+      loss_offset[k] <= source_offset[k];
+    end
+
+  // Pick the furthest loss in two registered steps. Offsets taken in one
+  // cycle share one release pointer, so they compare directly.
+  logic       pair_valid [3];
+  lap_t       pair_lap [3];
+  logic [7:0] pair_offset [3];
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 3; p++) begin
+      if (loss_valid[2*p+1] && (!loss_valid[2*p] || loss_offset[2*p+1] > loss_offset[2*p])) begin
+        pair_valid[p]  <= !rst;
+        pair_lap[p]    <= loss_lap[2*p+1];
+        pair_offset[p] <= loss_offset[2*p+1];
+      end else begin
+        pair_valid[p]  <= !rst && loss_valid[2*p];
+        pair_lap[p]    <= loss_lap[2*p];
+        pair_offset[p] <= loss_offset[2*p];
+      end
+    end
+
+  logic loss_any;
+  lap_t loss_furthest, loss_lead;
+
+  always_ff @(posedge clk) begin
+    logic       found;
+    logic [7:0] best;
+    lap_t       furthest;
+    found    = 1'b0;
+    best     = '0;
+    furthest = pair_lap[0];
+    for (int p = 0; p < 3; p++)
+      if (pair_valid[p] && (!found || pair_offset[p] > best)) begin
+        found    = 1'b1;
+        best     = pair_offset[p];
+        furthest = pair_lap[p];
+      end
+    loss_any      <= !rst && found;
+    loss_furthest <= furthest;
+  end
+
+  assign loss_lead = loss_furthest - base_ptr;
+
+  // Frame check
+
+  // The head frame is loaded into registers one cycle before it is walked
+  logic       head_loaded;
+  lap_t       head_first_lap, head_end_lap;
+  logic [5:0] head_count;
+  logic       check_done, check_slot_ready, check_written;
+  lap_t       check_lead, head_offset;
+  logic [6:0] frame_written, gap_written;
+  logic       frame_drop, frame_decide;
+  logic       desc_full;
+
+  assign head_offset      = 9'(8'(head_last - base_ptr[7:0]));
+  assign check_done       = check_ptr == head_end_lap;
+  assign check_written    = flags[check_ptr[7:0]];
+  assign check_lead       = check_ptr - release_ptr;
+  assign check_slot_ready = !check_lead[8] &&
+                            (check_written || covered(check_ptr, drop_valid, drop_until));
+  assign frame_drop       = covered(head_first_lap, drop_valid, drop_until) || desc_full;
+  assign frame_decide     = !clearing && head_loaded && check_done;
+
+  // Descriptors
+
+  lap_t                  desc_first_lap [DESC_DEPTH];
+  logic [5:0]            desc_count_mem [DESC_DEPTH];
+  logic [DESC_W:0]       desc_write, desc_ack, desc_write_gray;
+  logic [DESC_W:0]       done_meta, done_core, done_bin;
+  logic                  desc_push, ack_step;
+  logic [DESC_DEPTH-1:0] desc_status;
+  logic [DESC_DEPTH-1:0] status_meta, status_core;
+
+  function automatic logic [DESC_W:0] gray_to_bin(logic [DESC_W:0] value);
+    logic [DESC_W:0] result;
+    result[DESC_W] = value[DESC_W];
+    for (int i = DESC_W - 1; i >= 0; i--)
+      result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  assign desc_full = desc_write == {~desc_ack[DESC_W], desc_ack[DESC_W-1:0]};
+  assign done_bin  = gray_to_bin(done_core);
+  assign ack_step  = desc_ack != done_bin;
+  assign desc_push = frame_decide && !frame_drop;
+
+  // The release limit only grows, so using last cycle's value is safe
+  always_ff @(posedge clk)
+    release_limit <= desc_ack != desc_write ? desc_first_lap[desc_ack[DESC_W-1:0]] : base_ptr;
+
+  assign slot_release = release_ptr;
+
+  // Counters
+
+  logic [2:0] lanes_lost;
+  logic       merge_dropped;
+  logic [6:0] frame_dropped, unsent_dropped;
+
+  always_comb begin
+    lanes_lost = '0;
+    for (int l = 0; l < LANES; l++)
+      lanes_lost = lanes_lost + 3'(issue_lost[l]);
+  end
+
+  always_ff @(posedge clk) begin
+    merge_dropped  <= merge_valid && (merge_stale || merge_busy);
+    frame_dropped  <= frame_decide ? (frame_drop ? frame_written : gap_written) : '0;
+    unsent_dropped <= ack_step && !status_core[desc_ack[DESC_W-1:0]] ?
+                      7'(desc_count_mem[desc_ack[DESC_W-1:0]]) : '0;
+    count_updates_dropped <= 8'(lanes_lost) + 8'(merge_dropped) + 8'(frame_dropped) +
+                             8'(unsent_dropped);
+    if (rst)
+      count_updates_dropped <= '0;
+  end
+
+  // Core state
+
+  // Flag writes: the merge in phase 1, the release walk or the clearing sweep
+  always_comb begin
+    flag_write   = 1'b0;
+    flag_value   = 1'b0;
+    flag_address = release_ptr[7:0];
+    if (clearing) begin
+      flag_write   = 1'b1;
+      flag_address = clear_ptr[7:0];
+    end else if (phase) begin
+      flag_write   = merge_store;
+      flag_value   = 1'b1;
+      flag_address = merge_slot;
+    end else begin
+      flag_write   = release_ptr != release_limit;
+    end
+  end
+
+  // Payload writes: high row with the flag, low row one cycle later
+  always_comb begin
+    payload_write         = 1'b0;
+    payload_write_address = {merge_slot, 1'b0};
+    payload_write_data    = merge_data[127:64];
+    if (phase && merge_store) begin
+      payload_write = 1'b1;
+    end else if (merge_second) begin
+      payload_write         = 1'b1;
+      payload_write_address = {merge_low_slot, 1'b1};
+      payload_write_data    = merge_low;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase            <= 1'b0;
+      clearing         <= 1'b1;
+      clear_ptr        <= '0;
+      turn             <= '0;
+      merge_valid      <= 1'b0;
+      merge_second     <= 1'b0;
+      close_write      <= '0;
+      close_read       <= '0;
+      head_loaded      <= 1'b0;
+      base_ptr         <= '0;
+      check_ptr        <= '0;
+      release_ptr      <= '0;
+      drop_active      <= 1'b0;
+      drop_until       <= '0;
+      frame_written    <= '0;
+      gap_written      <= '0;
+      desc_write       <= '0;
+      desc_write_gray  <= '0;
+      desc_ack         <= '0;
+      count_frame_sent <= 1'b0;
+    end else begin
+      phase            <= !phase;
+      count_frame_sent <= 1'b0;
+      merge_second     <= 1'b0;
+
+      // Clear every flag once after reset
+      if (clearing) begin
+        clear_ptr <= clear_ptr + 1'b1;
+        if (clear_ptr == 9'(UPDATE_SLOTS - 1))
+          clearing <= 1'b0;
+      end
+
+      // Take one update in phase 0, store it in phase 1
+      if (!phase) begin
+        merge_valid <= pick_valid && !clearing;
+        if (pick_valid) begin
+          {merge_slot, merge_data} <= issue_head[pick];
+          turn <= pick + 1'b1;
+        end
+      end else begin
+        merge_valid    <= 1'b0;
+        merge_second   <= merge_store;
+        merge_low      <= merge_data[63:0];
+        merge_low_slot <= merge_slot;
+      end
+
+      // Queue closes
+      if (close_valid && !close_full)
+        close_write <= close_write + 1'b1;
+
+      // Grow the drop region on every loss
+      if (loss_any && !loss_lead[8] && (!drop_valid || loss_lead > drop_span)) begin
+        drop_active <= 1'b1;
+        drop_until  <= loss_furthest;
+      end else if (!drop_valid) begin
+        drop_active <= 1'b0;
+      end
+
+      // Load the head frame
+      if (!clearing && !head_loaded && !close_empty) begin
+        head_loaded    <= 1'b1;
+        head_end_lap   <= base_ptr + head_offset + 1'b1;
+        head_first_lap <= base_ptr + head_offset + 1'b1 - 9'(head_count_in);
+        head_count     <= head_count_in;
+        close_read     <= close_read + 1'b1;
+      end
+
+      // Walk the head frame one slot per cycle, then decide it
+      if (!clearing && head_loaded) begin
+        if (check_done) begin
+          head_loaded   <= 1'b0;
+          base_ptr      <= head_end_lap;
+          frame_written <= '0;
+          gap_written   <= '0;
+        end else if (check_slot_ready) begin
+          check_ptr <= check_ptr + 1'b1;
+          if (check_written) begin
+            if (check_ptr - head_first_lap >= 9'd256)
+              gap_written <= gap_written + 1'b1;
+            frame_written <= frame_written + 1'b1;
+          end
+        end
+      end
+
+      // Hand a complete frame to the transmit side
+      if (desc_push) begin
+        desc_first_lap[desc_write[DESC_W-1:0]] <= head_first_lap;
+        desc_count_mem[desc_write[DESC_W-1:0]] <= head_count;
+        desc_write                             <= desc_write + 1'b1;
+      end
+      desc_write_gray <= desc_write ^ (desc_write >> 1);
+
+      // Take back one finished descriptor per cycle
+      if (ack_step) begin
+        desc_ack         <= desc_ack + 1'b1;
+        count_frame_sent <= status_core[desc_ack[DESC_W-1:0]];
+      end
+
+      // Release slots behind the frames still in use
+      if (!clearing && !phase && release_ptr != release_limit)
+        release_ptr <= release_ptr + 1'b1;
+    end
+  end
+
+  // Status and done pointer from the transmit side
+  logic [DESC_W:0] done_gray;
+
+  always_ff @(posedge clk) begin
+    done_meta   <= done_gray;
+    done_core   <= done_meta;
+    status_meta <= desc_status;
+    status_core <= status_meta;
+  end
+
+  // Transmit side
+
+  logic            tx_side_reset;
+  logic [DESC_W:0] write_meta, write_tx, write_bin, read_ptr;
+  logic            busy;
+
+  mac_reset_sync tx_reset_sync (.clk(tx_clk), .arst(rst), .rst(tx_side_reset));
+
+  assign tx_flush   = tx_side_reset;
+  assign write_bin  = gray_to_bin(write_tx);
+  assign desc_valid = read_ptr != write_bin && !busy && !tx_rst && !tx_side_reset;
+  assign desc_first = desc_first_lap[read_ptr[DESC_W-1:0]][7:0];
+  assign desc_count = desc_count_mem[read_ptr[DESC_W-1:0]];
+
+  // A transmit reset finishes the frame in progress and every queued one as
+  // not sent, one per cycle, so the core side counts their updates dropped
+  logic finish, finish_sent;
+
+  assign finish      = tx_rst ? busy || read_ptr != write_bin : busy && desc_done;
+  assign finish_sent = !tx_rst;
+
+  always_ff @(posedge tx_clk or posedge tx_side_reset) begin
+    if (tx_side_reset) begin
+      write_meta <= '0;
+      write_tx   <= '0;
+      read_ptr   <= '0;
+      done_gray  <= '0;
+      busy       <= 1'b0;
+    end else begin
+      write_meta <= desc_write_gray;
+      write_tx   <= write_meta;
+      if (finish) begin
+        read_ptr <= read_ptr + 1'b1;
+        busy     <= 1'b0;
+      end else if (tx_rst) begin
+        busy <= 1'b0;
+      end else if (desc_valid && desc_take) begin
+        busy <= 1'b1;
+      end
+      done_gray <= read_ptr ^ (read_ptr >> 1);
+    end
+  end
+
+  always_ff @(posedge tx_clk)
+    if (finish)
+      desc_status[read_ptr[DESC_W-1:0]] <= finish_sent;
+
+endmodule

@@ -1,0 +1,322 @@
+// Dual-clock record buffer
+
+module record_buffer
+  import lsws_pkg::*;
+(
+  // Receive side
+  input  logic        rx_clk,
+  input  logic        rx_rst,
+  output logic        rx_flush,
+
+  input  logic        rec_valid,
+  input  record_t     rec,
+  input  logic        frame_end,
+  input  logic        frame_good,
+  input  logic        frame_fcs_error,
+  input  logic        frame_malformed,
+  input  logic        rx_link_up,
+
+  // Core side
+  input  logic        clk,
+  input  logic        rst,
+
+  output logic        head_valid,
+  output record_t     head,
+  output logic        next_valid,
+  output logic [63:0] next_seq,
+  input  logic        pop,
+
+  output logic        clock_active,
+  output logic        rx_clock_lost,
+  output logic        link_up,
+  output logic        in_reset,
+
+  output logic [1:0]  count_accepted,
+  output logic [1:0]  count_fcs_error,
+  output logic [1:0]  count_malformed,
+  output logic [1:0]  count_dropped_full,
+  output logic [2:0]  count_records
+);
+
+  localparam int ADDR_W  = $clog2(RECORD_BUFFER);
+  localparam int PTR_W   = ADDR_W + 1;
+  localparam int ROW_W   = 108;
+  localparam int QUEUE   = 3;
+
+  typedef logic [PTR_W-1:0] ptr_t;
+
+  function automatic ptr_t to_gray(ptr_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic ptr_t from_gray(ptr_t value);
+    ptr_t result;
+    result[PTR_W-1] = value[PTR_W-1];
+    for (int i = PTR_W - 2; i >= 0; i--)
+      result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // Resets of both sides meet here, so either one flushes the buffer
+  logic rx_side_reset, core_side_reset;
+
+  mac_reset_sync rx_reset_sync   (.clk(rx_clk), .arst(rx_rst || rst), .rst(rx_side_reset));
+  mac_reset_sync core_reset_sync (.clk(clk),    .arst(rst || rx_rst), .rst(core_side_reset));
+
+  assign rx_flush = rx_side_reset;
+  assign in_reset = core_side_reset;
+
+  // Record storage, two rows per record
+  logic [ROW_W-1:0] memory [2*RECORD_BUFFER];
+  logic             write_enable;
+  logic [ADDR_W:0]  write_address;
+  logic [ROW_W-1:0] write_data;
+  logic             read_enable;
+  logic [ADDR_W:0]  read_address;
+  logic [ROW_W-1:0] read_data;
+
+  // Register the write port to keep the full check off the RAM inputs
+  logic             write_enable_q;
+  logic [ADDR_W:0]  write_address_q;
+  logic [ROW_W-1:0] write_data_q;
+
+  always_ff @(posedge rx_clk) begin
+    write_enable_q  <= write_enable;
+    write_address_q <= write_address;
+    write_data_q    <= write_data;
+    if (write_enable_q)
+      memory[write_address_q] <= write_data_q;
+  end
+
+  always_ff @(posedge clk)
+    if (read_enable)
+      read_data <= memory[read_address];
+
+  // Receive side
+
+  ptr_t write_ptr, commit_ptr, publish_ptr, publish_gray;
+  ptr_t read_gray_meta, read_gray_rx, read_ptr_rx;
+  ptr_t read_gray_core;
+  logic frame_full, buffer_full;
+  logic low_pending;
+  logic [ROW_W-1:0] low_row;
+  logic [2*ROW_W-1:0] packed_record;
+
+  assign packed_record = {rec, {(2*ROW_W-$bits(record_t)){1'b0}}};
+
+  // The full flag lags the write pointer by one cycle, which is safe because
+  // records arrive at most one per 32 cycles
+  always_ff @(posedge rx_clk) begin
+    read_ptr_rx <= from_gray(read_gray_rx);
+    buffer_full <= write_ptr == {~read_ptr_rx[PTR_W-1], read_ptr_rx[ADDR_W-1:0]};
+  end
+
+  // Write the high row with the record and the low row one cycle later
+  always_comb begin
+    write_enable  = 1'b0;
+    write_address = {write_ptr[ADDR_W-1:0], 1'b0};
+    write_data    = packed_record[2*ROW_W-1:ROW_W];
+    if (low_pending) begin
+      write_enable  = 1'b1;
+      write_address = {write_ptr[ADDR_W-1:0] - 1'b1, 1'b1};
+      write_data    = low_row;
+    end else if (rec_valid && !frame_end && !frame_full && !buffer_full) begin
+      write_enable = 1'b1;
+    end
+  end
+
+  always_ff @(posedge rx_clk)
+    if (rec_valid)
+      low_row <= packed_record[ROW_W-1:0];
+
+  // Frame outcome events, counted in Gray code
+  logic [2:0] accepted_count, fcs_count, malformed_count, dropped_count;
+  logic [2:0] accepted_gray, fcs_gray, malformed_gray, dropped_gray;
+
+  always_ff @(posedge rx_clk or posedge rx_side_reset) begin
+    if (rx_side_reset) begin
+      write_ptr       <= '0;
+      commit_ptr      <= '0;
+      publish_ptr     <= '0;
+      publish_gray    <= '0;
+      read_gray_meta  <= '0;
+      read_gray_rx    <= '0;
+      frame_full      <= 1'b0;
+      low_pending     <= 1'b0;
+      accepted_count  <= '0;
+      fcs_count       <= '0;
+      malformed_count <= '0;
+      dropped_count   <= '0;
+      accepted_gray   <= '0;
+      fcs_gray        <= '0;
+      malformed_gray  <= '0;
+      dropped_gray    <= '0;
+    end else begin
+      read_gray_meta <= read_gray_core;
+      read_gray_rx   <= read_gray_meta;
+      low_pending    <= 1'b0;
+
+      if (rec_valid && !frame_end) begin
+        if (frame_full || buffer_full) begin
+          frame_full <= 1'b1;
+        end else begin
+          write_ptr   <= write_ptr + 1'b1;
+          low_pending <= 1'b1;
+        end
+      end
+
+      // Commit a good frame that fitted, rewind every other one
+      if (frame_end) begin
+        frame_full <= 1'b0;
+        if (frame_good && !frame_full) begin
+          commit_ptr     <= write_ptr;
+          accepted_count <= accepted_count + 1'b1;
+        end else begin
+          write_ptr <= commit_ptr;
+        end
+        if (frame_good && frame_full)
+          dropped_count <= dropped_count + 1'b1;
+        if (frame_fcs_error)
+          fcs_count <= fcs_count + 1'b1;
+        if (frame_malformed)
+          malformed_count <= malformed_count + 1'b1;
+      end
+
+      // Publish one record per cycle so that the Gray pointer moves one bit
+      if (publish_ptr != commit_ptr)
+        publish_ptr <= publish_ptr + 1'b1;
+      publish_gray <= to_gray(publish_ptr);
+
+      accepted_gray  <= accepted_count ^ (accepted_count >> 1);
+      fcs_gray       <= fcs_count ^ (fcs_count >> 1);
+      malformed_gray <= malformed_count ^ (malformed_count >> 1);
+      dropped_gray   <= dropped_count ^ (dropped_count >> 1);
+    end
+  end
+
+  // Core side
+
+  ptr_t publish_meta, publish_core, publish_bin, publish_last;
+  ptr_t fetch_ptr, taken_ptr;
+  logic [11:0] events_meta, events_core, events_last;
+
+  assign publish_bin = from_gray(publish_core);
+
+  function automatic logic [2:0] count_from_gray(logic [2:0] value);
+    return {value[2], value[2] ^ value[1], value[2] ^ value[1] ^ value[0]};
+  endfunction
+
+  always_ff @(posedge clk or posedge core_side_reset) begin
+    if (core_side_reset) begin
+      publish_meta <= '0;
+      publish_core <= '0;
+      publish_last <= '0;
+      events_meta  <= '0;
+      events_core  <= '0;
+      events_last  <= '0;
+    end else begin
+      publish_meta <= publish_gray;
+      publish_core <= publish_meta;
+      publish_last <= publish_bin;
+      events_meta  <= {accepted_gray, fcs_gray, malformed_gray, dropped_gray};
+      events_core  <= events_meta;
+      events_last  <= {count_from_gray(events_core[11:9]), count_from_gray(events_core[8:6]),
+                       count_from_gray(events_core[5:3]), count_from_gray(events_core[2:0])};
+    end
+  end
+
+  // Counter increments for the register file
+  logic [11:0] events_bin;
+  assign events_bin = {count_from_gray(events_core[11:9]), count_from_gray(events_core[8:6]),
+                       count_from_gray(events_core[5:3]), count_from_gray(events_core[2:0])};
+
+  logic [2:0] accepted_delta, fcs_delta, malformed_delta, dropped_delta;
+
+  assign accepted_delta     = events_bin[11:9] - events_last[11:9];
+  assign fcs_delta          = events_bin[8:6]  - events_last[8:6];
+  assign malformed_delta    = events_bin[5:3]  - events_last[5:3];
+  assign dropped_delta      = events_bin[2:0]  - events_last[2:0];
+  assign count_accepted     = accepted_delta[1:0];
+  assign count_fcs_error    = fcs_delta[1:0];
+  assign count_malformed    = malformed_delta[1:0];
+  assign count_dropped_full = dropped_delta[1:0];
+
+  ptr_t records_delta;
+  assign records_delta = publish_bin - publish_last;
+  assign count_records = records_delta[2:0];
+
+  // Fetch two rows per record into a short queue of registers
+  record_t      queue [QUEUE];
+  logic [1:0]   queue_count;
+  logic         fetch_low, high_ready, low_ready;
+  logic [ROW_W-1:0] high_row;
+  logic         fetch_start, push;
+  ptr_t         in_flight;
+
+  assign in_flight   = fetch_ptr - taken_ptr;
+  assign fetch_start = !fetch_low && fetch_ptr != publish_bin &&
+                       PTR_W'(queue_count) + in_flight < PTR_W'(QUEUE);
+  assign read_enable  = fetch_start || fetch_low;
+  assign read_address = {fetch_ptr[ADDR_W-1:0], fetch_low};
+  assign push         = low_ready;
+
+  record_t fetched;
+  logic [2*ROW_W-1:0] fetched_rows;
+  assign fetched_rows = {high_row, read_data};
+  assign fetched      = fetched_rows[2*ROW_W-1 -: $bits(record_t)];
+
+  always_ff @(posedge clk or posedge core_side_reset) begin
+    if (core_side_reset) begin
+      fetch_ptr      <= '0;
+      taken_ptr      <= '0;
+      read_gray_core <= '0;
+      fetch_low      <= 1'b0;
+      high_ready     <= 1'b0;
+      low_ready      <= 1'b0;
+      queue_count    <= '0;
+    end else begin
+      fetch_low  <= fetch_start;
+      high_ready <= fetch_start;
+      low_ready  <= fetch_low;
+      if (fetch_low)
+        fetch_ptr <= fetch_ptr + 1'b1;
+      if (push)
+        taken_ptr <= taken_ptr + 1'b1;
+      read_gray_core <= to_gray(taken_ptr);
+      queue_count <= queue_count + push - (pop && head_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (high_ready)
+      high_row <= read_data;
+
+    // Shift on a pop, fill behind the last valid entry
+    if (pop && head_valid)
+      for (int i = 0; i < QUEUE - 1; i++)
+        queue[i] <= queue[i+1];
+    if (push)
+      queue[queue_count - (pop && head_valid)] <= fetched;
+  end
+
+  assign head_valid = queue_count != 0;
+  assign head       = queue[0];
+  assign next_valid = queue_count > 1;
+  assign next_seq   = queue[1].seq;
+
+  // Clock activity and link status
+  rx_clock_monitor monitor (
+    .rx_clk       (rx_clk),
+    .clk          (clk),
+    .rst          (rst),
+    .clock_active (clock_active),
+    .clock_lost   (rx_clock_lost)
+  );
+
+  logic link_core;
+
+  mac_bit_sync link_sync (.clk(clk), .in(rx_link_up), .out(link_core));
+
+  assign link_up = link_core && clock_active;
+
+endmodule

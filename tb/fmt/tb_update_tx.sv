@@ -1,0 +1,343 @@
+// Transmit path testbench
+
+module tb_update_tx;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import lsws_pkg::*;
+  import tb_report::*;
+
+  typedef logic [7:0] bytes_t [$];
+
+  // Clocks: core 50 MHz, tx 125 MHz and its quarter-period copy
+  logic clk = 1'b0, tx_clk = 1'b0, tx_clk90 = 1'b0;
+  always #10.0 clk = ~clk;
+  always #4.0 tx_clk = ~tx_clk;
+  initial begin
+    #2.0;
+    forever #4.0 tx_clk90 = ~tx_clk90;
+  end
+
+  logic rst = 1'b1, tx_rst = 1'b1;
+
+  // Lane and steering side
+  logic [LANES-1:0]        upd_valid;
+  slot_t [LANES-1:0]       upd_slot;
+  logic [LANES-1:0][127:0] upd_data;
+  logic                    close_valid;
+  slot_t                   close_last;
+  logic [5:0]              close_count;
+  logic                    count_frame_sent;
+  logic [8:0]              slot_release;
+  logic [7:0]              count_updates_dropped;
+
+  logic        tx_flush, desc_valid, desc_take, desc_done;
+  slot_t       desc_first;
+  logic [5:0]  desc_count;
+  logic [8:0]  payload_address;
+  logic [63:0] payload_data;
+
+  update_formatter formatter (
+    .clk                   (clk),
+    .rst                   (rst),
+    .upd_valid             (upd_valid),
+    .upd_slot              (upd_slot),
+    .upd_data              (upd_data),
+    .close_valid           (close_valid),
+    .close_last            (close_last),
+    .close_count           (close_count),
+    .slot_release          (slot_release),
+    .count_frame_sent      (count_frame_sent),
+    .count_updates_dropped (count_updates_dropped),
+    .tx_clk                (tx_clk),
+    .tx_rst                (tx_rst),
+    .tx_flush              (tx_flush),
+    .desc_valid            (desc_valid),
+    .desc_first            (desc_first),
+    .desc_count            (desc_count),
+    .desc_take             (desc_take),
+    .desc_done             (desc_done),
+    .payload_address       (payload_address),
+    .payload_data          (payload_data)
+  );
+
+  logic [47:0] dst_mac = '0, src_mac = '0;
+  logic [31:0] src_ip = '0, dst_ip = '0;
+  logic [15:0] src_port = '0, dst_port = '0;
+  logic        txc, tx_ctl;
+  logic [3:0]  txd;
+
+  rgmii_tx transmitter (
+    .clk             (tx_clk),
+    .clk90           (tx_clk90),
+    .rst             (tx_rst),
+    .flush           (tx_flush),
+    .dst_mac         (dst_mac),
+    .src_mac         (src_mac),
+    .src_ip          (src_ip),
+    .dst_ip          (dst_ip),
+    .src_port        (src_port),
+    .dst_port        (dst_port),
+    .desc_valid      (desc_valid),
+    .desc_first      (desc_first),
+    .desc_count      (desc_count),
+    .desc_take       (desc_take),
+    .desc_done       (desc_done),
+    .payload_address (payload_address),
+    .payload_data    (payload_data),
+    .rgmii_txc       (txc),
+    .rgmii_tx_ctl    (tx_ctl),
+    .rgmii_txd       (txd)
+  );
+
+  // Counters as the register file adds them up
+  int frames_sent = 0, updates_dropped = 0;
+
+  always @(posedge clk) begin
+    if (count_frame_sent) frames_sent++;
+    updates_dropped += int'(count_updates_dropped);
+  end
+
+  // Expected frames from the Python reference
+  bytes_t expected [$];
+
+  task automatic load_expected(input string path);
+    int fd, count, code;
+    string word;
+    logic [7:0] value;
+    bytes_t frame;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fscanf(fd, "%s", word) == 1) begin
+      if (word == "end") break;
+      code = $fscanf(fd, "%d", count);
+      frame = {};
+      repeat (count) begin
+        code = $fscanf(fd, "%h", value);
+        frame.push_back(value);
+      end
+      expected.push_back(frame);
+    end
+    $fclose(fd);
+    note($sformatf("%0d update frames expected", expected.size()));
+  endtask
+
+  // Capture the line on both edges of the forwarded clock
+  logic [3:0] low_nibble;
+  logic       rise_ctl;
+  bytes_t     line;
+  bit         line_error = 1'b0;
+  int         frames_seen = 0, frames_matched = 0, error_frames = 0;
+  int         frame_starts = 0;
+
+  function automatic string window(input bytes_t data, input int at);
+    string text = "";
+    for (int k = at - 3; k < at + 6; k++)
+      if (k == at)
+        text = {text, $sformatf("[%02x]", data[k])};
+      else if (k >= 0 && k < data.size())
+        text = {text, $sformatf(" %02x", data[k])};
+    return text;
+  endfunction
+
+  function automatic void finish_frame(input bytes_t data, input bit had_error);
+    bytes_t body, want;
+    int start;
+    frames_seen++;
+    if (had_error) begin
+      error_frames++;
+      note($sformatf("frame %0d of %0d bytes ends with TX_ER", frames_seen, data.size()));
+      return;
+    end
+    start = 0;
+    while (start < data.size() && data[start] == 8'h55) start++;
+    if (start != 7 || data[start] != 8'hD5) begin
+      fail($sformatf("frame %0d: preamble of %0d bytes", frames_seen, start));
+      return;
+    end
+    for (int k = start + 1; k < data.size(); k++) body.push_back(data[k]);
+    if (expected.size() == 0) begin
+      fail($sformatf("frame %0d of %0d bytes not expected", frames_seen, body.size()));
+      return;
+    end
+    want = expected.pop_front();
+    if (body.size() != want.size()) begin
+      fail($sformatf("frame %0d: %0d bytes, expected %0d", frames_seen, body.size(), want.size()));
+      return;
+    end
+    foreach (want[k])
+      if (body[k] !== want[k]) begin
+        fail($sformatf("frame %0d differs at byte %0d: got%s expected%s", frames_seen, k,
+                       window(body, k), window(want, k)));
+        return;
+      end
+    frames_matched++;
+    pass($sformatf("frame %0d", frames_seen));
+  endfunction
+
+  always @(posedge txc) begin
+    low_nibble = txd;
+    rise_ctl   = tx_ctl;
+  end
+
+  always @(negedge txc) begin
+    if (rise_ctl) begin
+      if (line.size() == 0) frame_starts++;
+      line.push_back({txd, low_nibble});
+      if (tx_ctl ^ rise_ctl) line_error = 1'b1;
+    end else if (line.size() != 0) begin
+      finish_frame(line, line_error);
+      line = {};
+      line_error = 1'b0;
+    end
+  end
+
+  // Interframe gap on the line
+  realtime last_end = 0.0;
+  realtime min_gap = 1.0e9;
+  bit      line_busy = 1'b0;
+
+  always @(posedge tx_clk) begin
+    if (tx_ctl && !line_busy && last_end > 0.0 && $realtime - last_end < min_gap)
+      min_gap = $realtime - last_end;
+    if (!tx_ctl && line_busy) last_end = $realtime;
+    line_busy = tx_ctl;
+  end
+
+  // Transmit reset while a frame is on the line
+  task automatic reset_in_frame(input int delay, input int length);
+    int starts;
+    starts = frame_starts;
+    while (frame_starts == starts) @(posedge tx_clk);
+    repeat (delay) @(posedge tx_clk);
+    note($sformatf("transmit reset in mid-frame for %0d cycles", length));
+    tx_rst = 1'b1;
+    repeat (length) @(posedge tx_clk);
+    tx_rst = 1'b0;
+  endtask
+
+  // Counters at a checkpoint of the stimulus
+  function automatic void check_counters();
+    check(frames_sent == expect_sent,
+          $sformatf("frames sent counter %0d, expected %0d", frames_sent, expect_sent));
+    check(updates_dropped == expect_dropped,
+          $sformatf("updates dropped counter %0d, expected %0d", updates_dropped, expect_dropped));
+  endfunction
+
+  // Play the stimulus cycle by cycle in the core domain
+  string path;
+  int    expect_sent = -1, expect_dropped = -1;
+  int    checkpoints = 0;
+
+  task automatic play(input string file);
+    int fd, code, at, lane, slot, count, cycle;
+    string word;
+    logic [127:0] data;
+    logic [47:0] mac_a, mac_b;
+    logic [31:0] ip_a, ip_b;
+    logic [15:0] port_a, port_b;
+    fd = $fopen(file, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", file));
+      return;
+    end
+    code = $fscanf(fd, "config %h %h %h %h %h %h\n", mac_a, mac_b, ip_a, ip_b, port_a, port_b);
+    if (code != 6) fail("no config line in the stimulus");
+    dst_mac = mac_a;
+    src_mac = mac_b;
+    src_ip  = ip_a;
+    dst_ip  = ip_b;
+    src_port = port_a;
+    dst_port = port_b;
+    repeat (10) @(posedge clk);
+    cycle = 0;
+    while ($fscanf(fd, "%d %s", at, word) == 2) begin
+      while (cycle < at) begin
+        @(posedge clk);
+        upd_valid   <= '0;
+        close_valid <= 1'b0;
+        cycle++;
+      end
+      if (word == "update") begin
+        code = $fscanf(fd, "%d %d %h", lane, slot, data);
+        if (code != 3) fail($sformatf("unreadable update in cycle %0d", at));
+        upd_valid[lane] <= 1'b1;
+        upd_slot[lane]  <= slot_t'(slot);
+        upd_data[lane]  <= data;
+      end else if (word == "close") begin
+        code = $fscanf(fd, "%d %d", slot, count);
+        close_valid <= 1'b1;
+        close_last  <= slot_t'(slot);
+        close_count <= 6'(count);
+      end else if (word == "txreset") begin
+        code = $fscanf(fd, "%d %d", slot, count);
+        fork
+          automatic int delay = slot, length = count;
+          reset_in_frame(delay, length);
+        join_none
+      end else if (word == "expect") begin
+        code = $fscanf(fd, "%d %d", expect_sent, expect_dropped);
+        checkpoints++;
+        check_counters();
+      end else if (word == "corereset") begin
+        while (!tx_ctl) @(posedge clk);
+        repeat (40) @(posedge clk);
+        note("core reset while a frame is on the line");
+        rst <= 1'b1;
+        repeat (4) @(posedge clk);
+        rst             <= 1'b0;
+        upd_valid       <= '0;
+        close_valid     <= 1'b0;
+        frames_sent     = 0;
+        updates_dropped = 0;
+      end else begin
+        fail($sformatf("unknown stimulus item %s", word));
+      end
+    end
+    @(posedge clk);
+    upd_valid   <= '0;
+    close_valid <= 1'b0;
+    $fclose(fd);
+  endtask
+
+  initial begin
+    upd_valid   = '0;
+    upd_slot    = '0;
+    upd_data    = '0;
+    close_valid = 1'b0;
+    close_last  = '0;
+    close_count = '0;
+    if (!$value$plusargs("cases=%s", path)) path = "build/mac/fmt";
+    load_expected({path, "/expected.txt"});
+
+    repeat (5) @(posedge clk);
+    rst = 1'b0;
+    repeat (2) @(posedge tx_clk);
+    tx_rst = 1'b0;
+
+    note("playing the stimulus");
+    play({path, "/stimulus.txt"});
+
+    check(expected.size() == 0, $sformatf("%0d expected frames never sent", expected.size()));
+    check(frames_matched + error_frames == frames_seen,
+          $sformatf("%0d of %0d frames matched", frames_matched, frames_seen));
+    check(checkpoints == 2, $sformatf("%0d counter checkpoints in the stimulus, expected 2",
+                                      checkpoints));
+    check(error_frames == 3, $sformatf("%0d frames ended with TX_ER, expected 3", error_frames));
+    check(min_gap >= 96.0, $sformatf("shortest gap between frames %0.1f ns", min_gap));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "transmit path testbench failed");
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    fail("timeout");
+    $display("%0d passed, %0d failed", passed, failed);
+    $fatal(1, "transmit path testbench timed out");
+  end
+
+endmodule

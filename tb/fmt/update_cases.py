@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+"""Write the stimulus and the expected update frames for the transmit testbench."""
+
+import random
+import struct
+import sys
+import zlib
+from pathlib import Path
+
+DST_MAC = 0x01005E7F0102
+SRC_MAC = 0x020000000A01
+SRC_IP = 0x0A000001
+DST_IP = 0xEF7F0102
+SRC_PORT = 30100
+DST_PORT = 30200
+
+MIN_BODY = 60
+CORE_NS = 20
+TX_NS = 8
+
+
+def ip_checksum(header):
+    total = sum(struct.unpack("!10H", header))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return ~total & 0xFFFF
+
+
+def update_frame(updates, ident):
+    count = len(updates)
+    total_length = 28 + 16 * count
+    ip = struct.pack("!BBHHHBBH4s4s", 0x45, 0, total_length, ident, 0x4000, 64, 17, 0,
+                     SRC_IP.to_bytes(4, "big"), DST_IP.to_bytes(4, "big"))
+    ip = ip[:10] + struct.pack("!H", ip_checksum(ip)) + ip[12:]
+    udp = struct.pack("!HHHH", SRC_PORT, DST_PORT, 8 + 16 * count, 0)
+    body = (DST_MAC.to_bytes(6, "big") + SRC_MAC.to_bytes(6, "big") + b"\x08\x00" +
+            ip + udp + b"".join(updates))
+    body += bytes(max(0, MIN_BODY - len(body)))
+    return body + struct.pack("<I", zlib.crc32(body))
+
+
+class Scenario:
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.events = []
+        self.expected = []
+        self.slot = 0
+        self.ident = 0
+        self.now = 0
+        self.sent = 0
+        self.dropped = 0
+
+    def line_cycles(self, count):
+        return ((66 + 16 * max(count, 3)) * TX_NS + CORE_NS - 1) // CORE_NS
+
+    def frame(self, count, lanes=4, burst=False, keep=True, spread=3, late=0):
+        """Issue one frame's updates from the lanes and close it."""
+        rng = self.rng
+        updates = [rng.randbytes(16) for _ in range(count)]
+        slots = [(self.slot + k) % 256 for k in range(count)]
+        lane_of = [rng.randrange(lanes) for _ in range(count)]
+        close_at = self.now + rng.randrange(0, 2 * count + 2)
+        free = {}
+        for k in range(count):
+            lane = lane_of[k]
+            if burst:
+                at = self.now + k
+            else:
+                at = max(free.get(lane, self.now), self.now + k + rng.randrange(0, spread * 4 + 1))
+            free[lane] = at + 1
+            if late and k == count // 2:
+                at += late
+                free[lane] = at + 1
+            self.events.append((at, f"update {lane} {slots[k]} {updates[k].hex()}"))
+        self.events.append((close_at, f"close {slots[-1]} {count}"))
+        self.slot = (self.slot + count) % 256
+        if keep:
+            self.expected.append(update_frame(updates, self.ident))
+            self.ident = (self.ident + 1) % 65536
+            self.sent += 1
+        else:
+            self.dropped += count
+        self.now += self.line_cycles(count) + 40
+
+    def marker(self, word, advance=200):
+        self.events.append((self.now, word))
+        self.now += advance
+
+    def checkpoint(self):
+        self.now += 1500
+        self.events.append((self.now, f"expect {self.sent} {self.dropped}"))
+        self.now += 100
+
+    def write(self, directory):
+        directory.mkdir(parents=True, exist_ok=True)
+        with open(directory / "stimulus.txt", "w") as out:
+            out.write(f"config {DST_MAC:012x} {SRC_MAC:012x} {SRC_IP:08x} {DST_IP:08x} "
+                      f"{SRC_PORT:04x} {DST_PORT:04x}\n")
+            order = sorted(range(len(self.events)), key=lambda i: (self.events[i][0], i))
+            for i in order:
+                out.write(f"{self.events[i][0]} {self.events[i][1]}\n")
+            out.write(f"{self.now + 1500} expect {self.sent} {self.dropped}\n")
+        with open(directory / "expected.txt", "w") as out:
+            for frame in self.expected:
+                out.write(f"frame {len(frame)} " + " ".join(f"{b:02x}" for b in frame) + "\n")
+            out.write("end\n")
+
+
+def main():
+    directory = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build/mac/fmt")
+    seed = int(sys.argv[2]) if len(sys.argv) > 2 else 20261221
+    scenario = Scenario(seed=seed)
+
+    print("update_cases: single updates, full frames and the sizes around the pad")
+    for count in (1, 2, 3, 44, 1, 4, 43):
+        scenario.frame(count)
+
+    print("update_cases: random frames, updates from all lanes in random order")
+    for _ in range(30):
+        scenario.frame(scenario.rng.randrange(1, 45))
+
+    print("update_cases: all four lanes issuing in the same cycles")
+    for _ in range(6):
+        scenario.frame(scenario.rng.randrange(8, 45), spread=0)
+
+    print("update_cases: a late update holds back 190 later slots")
+    scenario.frame(10, late=3000)
+    for _ in range(5):
+        scenario.frame(38, lanes=3)
+    scenario.now += 2000
+
+    print("update_cases: one lane floods its issue FIFO, its frame is dropped")
+    scenario.frame(44, lanes=1, burst=True, keep=False)
+    scenario.frame(5)
+    scenario.frame(20)
+
+    print("update_cases: transmit reset in mid-frame")
+    scenario.now += 1000
+    scenario.marker("txreset 200 10")
+    scenario.frame(44, keep=False)
+    scenario.ident = 0
+    scenario.frame(3)
+    scenario.frame(12)
+
+    print("update_cases: transmit reset with five more frames queued behind the one on the line")
+    scenario.now += 1000
+    scenario.marker("txreset 40 200", advance=0)
+    scenario.frame(5, keep=False, late=600)
+    for _ in range(5):
+        scenario.frame(5, keep=False)
+    scenario.now += 1000
+    scenario.ident = 0
+    scenario.frame(3)
+    scenario.checkpoint()
+
+    print("update_cases: core reset while a frame is on the line, an update in the first cycle after it")
+    scenario.frame(44, keep=False)
+    scenario.now -= scenario.line_cycles(44) + 40 - 100
+    scenario.marker("corereset", advance=0)
+    scenario.slot = 0
+    scenario.ident = 0
+    scenario.sent = 0
+    scenario.dropped = 0
+    scenario.frame(7)
+    scenario.now += 300
+    scenario.frame(44)
+    scenario.frame(1)
+
+    scenario.write(directory)
+    print(f"update_cases: {len(scenario.expected)} frames expected, "
+          f"{scenario.dropped} updates to be dropped, written to {directory}")
+
+
+if __name__ == "__main__":
+    main()

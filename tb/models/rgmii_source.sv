@@ -1,0 +1,165 @@
+// RGMII PHY receive-side model
+
+module rgmii_source #(
+  parameter string NAME = "A"
+) (
+  output logic       rxc,
+  output logic       rx_ctl,
+  output logic [3:0] rxd
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+  import tb_report::*;
+
+  localparam realtime NOMINAL_PERIOD = 8.0;
+
+  // The PHY delays RXC by a quarter period so that it is centred on the data
+  localparam realtime CLOCK_DELAY = 2.0;
+
+  localparam int IDLE_BYTES = 12;
+
+  // Clock offset in ppm, a triangle between -limit and +limit
+  real ppm_start = 0.0;
+  real ppm_rate  = 0.0;
+  real ppm_limit = 100.0;
+  real ppm_now   = 0.0;
+  real ppm_low   = 0.0;
+  real ppm_high  = 0.0;
+
+  bit  clock_stopped = 1'b0;
+  bit  link_up       = 1'b1;
+  bit  player_done   = 1'b0;
+  int  frames_sent   = 0;
+  int  frames_lost   = 0;
+  int  bytes_sent    = 0;
+
+  // Byte times to send: {rx_dv, rx_er, data}
+  logic [9:0] line_queue [$];
+
+  function automatic real ppm_at(realtime now);
+    real value, span;
+    value = ppm_start + ppm_rate * (now / 1000.0);
+    span  = 2.0 * ppm_limit;
+    if (ppm_limit <= 0.0) return ppm_start;
+    value = value + ppm_limit;
+    while (value < 0.0) value += 2.0 * span;
+    while (value >= 2.0 * span) value -= 2.0 * span;
+    if (value > span) value = 2.0 * span - value;
+    return value - ppm_limit;
+  endfunction
+
+  function automatic logic [3:0] status_nibble();
+    // Full duplex, 125 MHz receive clock, link bit
+    return {1'b1, 2'b10, link_up};
+  endfunction
+
+  // Queue one frame with preamble, SFD and the minimum gap
+  task automatic push_frame(input logic [7:0] frame [$], input int preamble);
+    if (clock_stopped) begin
+      frames_lost++;
+      return;
+    end
+    for (int k = 0; k < preamble; k++) line_queue.push_back({2'b10, 8'h55});
+    line_queue.push_back({2'b10, 8'hD5});
+    foreach (frame[k]) line_queue.push_back({2'b10, frame[k]});
+    for (int k = 0; k < IDLE_BYTES; k++) line_queue.push_back({2'b00, 8'h00});
+  endtask
+
+  function automatic bit line_idle();
+    return line_queue.size() == 0;
+  endfunction
+
+  // Drive one byte time per clock, DDR with the clock delayed
+  initial begin : line
+    realtime edge_time, period;
+    logic [9:0] item;
+    bit from_queue;
+    rxc    = 1'b0;
+    rx_ctl = 1'b0;
+    rxd    = status_nibble();
+    edge_time = 1.0;
+    forever begin
+      if (clock_stopped) begin
+        rxc    = 1'b0;
+        rx_ctl = 1'b0;
+        wait (!clock_stopped);
+        edge_time = $realtime + NOMINAL_PERIOD;
+      end
+      ppm_now = ppm_at(edge_time);
+      if (ppm_now < ppm_low)  ppm_low  = ppm_now;
+      if (ppm_now > ppm_high) ppm_high = ppm_now;
+      period = NOMINAL_PERIOD * (1.0 + ppm_now * 1.0e-6);
+      from_queue = line_queue.size() != 0;
+      item = from_queue ? line_queue.pop_front() : {2'b00, 8'h00};
+      if (from_queue) bytes_sent++;
+
+      if (edge_time > $realtime) #(edge_time - $realtime);
+      rx_ctl = item[9];
+      rxd    = item[9] ? item[3:0] : status_nibble();
+      #(edge_time + CLOCK_DELAY - $realtime);
+      rxc = 1'b1;
+      #(edge_time + period / 2.0 - $realtime);
+      rx_ctl = item[9] ^ item[8];
+      rxd    = item[9] ? item[7:4] : status_nibble();
+      #(edge_time + period / 2.0 + CLOCK_DELAY - $realtime);
+      rxc = 1'b0;
+      edge_time += period;
+    end
+  end
+
+  // Play a stimulus file: timed frames, clock stops and link changes
+  task automatic play(input string path, input realtime base = 0.0);
+    int fd, count, preamble, code;
+    longint at_ns, length_ns;
+    string word;
+    logic [7:0] value;
+    logic [7:0] frame [$];
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("port %s: cannot open %s", NAME, path));
+      player_done = 1'b1;
+      return;
+    end
+    while ($fscanf(fd, "%s", word) == 1) begin
+      if (word == "end") break;
+      if (word == "ppm") begin
+        code = $fscanf(fd, "%f %f %f", ppm_start, ppm_rate, ppm_limit);
+        ppm_low  = ppm_at($realtime);
+        ppm_high = ppm_low;
+        continue;
+      end
+      code = $fscanf(fd, "%d", at_ns);
+      if (base + real'(at_ns) > $realtime) #(base + real'(at_ns) - $realtime);
+      if (word == "frame") begin
+        code = $fscanf(fd, "%d %d", preamble, count);
+        frame.delete();
+        repeat (count) begin
+          code = $fscanf(fd, "%h", value);
+          frame.push_back(value);
+        end
+        if (code != 1) fail($sformatf("port %s: short frame in %s", NAME, path));
+        push_frame(frame, preamble);
+        frames_sent++;
+      end else if (word == "stop") begin
+        code = $fscanf(fd, "%d", length_ns);
+        note($sformatf("port %s: receive clock stops for %0d ns", NAME, length_ns));
+        clock_stopped = 1'b1;
+        line_queue.delete();
+        #(real'(length_ns));
+        clock_stopped = 1'b0;
+        note($sformatf("port %s: receive clock runs again", NAME));
+      end else if (word == "link") begin
+        code = $fscanf(fd, "%d", count);
+        link_up = count != 0;
+        note($sformatf("port %s: link %s", NAME, link_up ? "up" : "down"));
+      end else begin
+        fail($sformatf("port %s: unknown item '%s' in %s", NAME, word, path));
+        break;
+      end
+    end
+    $fclose(fd);
+    wait (line_queue.size() == 0);
+    player_done = 1'b1;
+  endtask
+
+endmodule

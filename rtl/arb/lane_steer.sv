@@ -26,6 +26,8 @@ module lane_steer
   input  logic              hold,
   output logic              drained,
 
+  input  logic [8:0]        slot_release,
+
   output logic              count_unmapped
 );
 
@@ -41,14 +43,24 @@ module lane_steer
     for (int l = 0; l < LANES; l++)
       lane_valid[l] = event_valid && event_lane == 2'(l);
 
-  // Close the open frame early on a gap or a full frame
+  // Update slots are counted with a lap bit. Steering waits while 256 slots
+  // are still held by the formatter, so a slot is never reused before its
+  // frame has left or been dropped.
+  logic [8:0] slot_count;
   slot_t      next_slot;
+  logic       slots_full;
+
+  assign next_slot  = slot_count[7:0];
+  assign slots_full = slot_count - slot_release >= 9'd256;
+
+  // Close the open frame early on a gap or a full frame
   logic [5:0] open_count;
   logic       early_close, take;
 
   assign early_close = in_valid && in_found && open_count != 0 &&
                        (in_gap || open_count == 6'(MAX_RECORDS));
-  assign take        = in_valid && !hold && !early_close && (!in_found || event_free);
+  assign take        = in_valid && !hold && !early_close &&
+                       (!in_found || (event_free && !slots_full));
   assign in_ready    = take;
 
   always_ff @(posedge clk) begin
@@ -56,7 +68,7 @@ module lane_steer
       event_valid    <= 1'b0;
       event_lane     <= '0;
       lane_event     <= '0;
-      next_slot      <= '0;
+      slot_count     <= '0;
       open_count     <= '0;
       close_valid    <= 1'b0;
       close_last     <= '0;
@@ -90,7 +102,7 @@ module lane_steer
         lane_event.saturated  <= in_record.saturated;
         lane_event.gap        <= in_gap;
         lane_event.slot       <= next_slot;
-        next_slot             <= next_slot + 1'b1;
+        slot_count            <= slot_count + 1'b1;
         if (in_record.frame_last) begin
           close_valid <= 1'b1;
           close_last  <= next_slot;

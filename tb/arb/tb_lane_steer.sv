@@ -26,8 +26,12 @@ module tb_lane_steer;
   logic             hold = 1'b0;
   logic             drained;
   logic             count_unmapped;
+  logic [8:0]       slot_release;
 
   lane_steer dut (.*);
+
+  // Release every slot at once, so the slot stall stays out of these cases
+  assign slot_release = dut.slot_count;
 
   int passed = 0, failed = 0;
   int cycle = 0;

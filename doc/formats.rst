@@ -2,7 +2,8 @@ Data formats
 ============
 
 Every multi-byte field on the wire is in network byte order (most significant
-byte first). Bit numbers count from the least significant bit of the field.
+byte first), except the Ethernet FCS, which is sent least significant byte
+first as IEEE 802.3 specifies. Bit numbers count from the least significant bit of the field.
 
 Feed frame
 ----------

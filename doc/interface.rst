@@ -1,6 +1,234 @@
 Interface
 =========
 
+This page specifies everything that you can see at the design's balls and
+registers: the top-level ports, the host command protocol, the register map
+and the outcome of requests that meet on one address or resource.
+
+Top-level ports
+---------------
+
+Every port has its ball, bank and I/O standard in ``constraints/lsws.lpf``,
+and the table below gives the same data with the direction and the clock that
+launches or samples the port. ``make doc-check`` compares the two. Banks 0,
+2, 3 and 4 run at 3.3 V, and banks 6 and 7 at 2.5 V. Outputs with a
+forwarded clock (``a_txc``, ``b_txc``, ``sram_clk``) are launched by the
+clock named, and the RGMII data pins carry one nibble on each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 30 8 20 14
+
+   * - Port
+     - Dir
+     - Balls, bit 0 first
+     - Bank
+     - I/O
+     - Clock
+   * - ``osc_25m``
+     - in
+     - A2
+     - 0
+     - LVCMOS33
+     - reference of the PLL
+   * - ``reset_button_n``
+     - in
+     - B4
+     - 0
+     - LVCMOS33, pull-up
+     - asynchronous
+   * - ``trigger_in``
+     - in
+     - A4
+     - 0
+     - LVCMOS33
+     - asynchronous, synchronized in core
+   * - ``trigger_out``
+     - out
+     - D5
+     - 0
+     - LVCMOS33, 8 mA, fast
+     - core
+   * - ``led[7:0]``
+     - out
+     - C5 E6 D6 C6 B6 A5 A6 A8
+     - 0
+     - LVCMOS33, 4 mA, slow
+     - core
+   * - ``a_rxc``
+     - in
+     - N6
+     - 7
+     - LVCMOS25
+     - is rx_a
+   * - ``a_rx_ctl``
+     - in
+     - N5
+     - 7
+     - LVCMOS25
+     - rx_a, both edges
+   * - ``a_rxd[3:0]``
+     - in
+     - M6 M4 K4 L4
+     - 7
+     - LVCMOS25
+     - rx_a, both edges
+   * - ``a_txc``
+     - out
+     - K5
+     - 7
+     - LVCMOS25, 8 mA, fast
+     - tx90, forwarded
+   * - ``a_tx_ctl``
+     - out
+     - J4
+     - 7
+     - LVCMOS25, 8 mA, fast
+     - tx, both edges
+   * - ``a_txd[3:0]``
+     - out
+     - J6 K6 H4 L5
+     - 7
+     - LVCMOS25, 8 mA, fast
+     - tx, both edges
+   * - ``b_rxc``
+     - in
+     - H2
+     - 6
+     - LVCMOS25
+     - is rx_b
+   * - ``b_rx_ctl``
+     - in
+     - H1
+     - 6
+     - LVCMOS25
+     - rx_b, both edges
+   * - ``b_rxd[3:0]``
+     - in
+     - H3 J3 K2 J1
+     - 6
+     - LVCMOS25
+     - rx_b, both edges
+   * - ``b_txc``
+     - out
+     - K3
+     - 6
+     - LVCMOS25, 8 mA, fast
+     - tx90, forwarded
+   * - ``b_tx_ctl``
+     - out
+     - L3
+     - 6
+     - LVCMOS25, 8 mA, fast
+     - tx, both edges
+   * - ``b_txd[3:0]``
+     - out
+     - L2 M1 K1 L1
+     - 6
+     - LVCMOS25, 8 mA, fast
+     - tx, both edges
+   * - ``mdc``
+     - out
+     - F5
+     - 7
+     - LVCMOS25, 8 mA, fast
+     - core
+   * - ``mdio``
+     - inout
+     - F4
+     - 7
+     - LVCMOS25, 8 mA, fast
+     - core
+   * - ``phy_a_reset_n``
+     - out
+     - H6
+     - 7
+     - LVCMOS25, 8 mA, fast
+     - core
+   * - ``phy_b_reset_n``
+     - out
+     - N1
+     - 6
+     - LVCMOS25, 8 mA, fast
+     - core
+   * - ``sram_clk``
+     - out
+     - V23
+     - 3
+     - LVCMOS33, 8 mA, fast
+     - sram, forwarded
+   * - ``sram_addr[19:0]``
+     - out
+     - U26 T26 V24 W26 W25 W24 AA22 AA23 AB24 AA24 AB25 AA25 AE25
+       AD25 AF25 AE26 AD26 AC26 AB26 AA26
+     - 3, 4
+     - LVCMOS33, 8 mA, fast
+     - sram
+   * - ``sram_we_n``
+     - out
+     - U22
+     - 3
+     - LVCMOS33, 8 mA, fast
+     - sram
+   * - ``sram_dq[71:0]``
+     - inout
+     - C25 C26 C23 C24 D23 D24 B26 B24 D25 E26 E24 D26 F25 F26 E23
+       F24 F22 F23 H22 H21 J21 K21 H23 L22 K22 J23 M21 M23 K23 L23
+       N21 N22 H24 J24 H25 H26 K25 J26 K24 L24 L25 M26 K26 L26 N26
+       N25 N24 M24 P23 P22 P21 N23 R23 T22 R21 T23 U21 U23 W23 V21
+       W22 W21 T24 U24 R24 P24 P25 P26 T25 R26 V26 U25
+     - 2, 3
+     - LVCMOS33, 8 mA, fast
+     - sram
+   * - ``usb_clkout``
+     - in
+     - A12
+     - 0
+     - LVCMOS33
+     - is host
+   * - ``usb_d[7:0]``
+     - inout
+     - E8 D8 D9 C9 E10 D10 C10 B10
+     - 0
+     - LVCMOS33, 8 mA, fast
+     - host
+   * - ``usb_rxf_n``
+     - in
+     - A10
+     - 0
+     - LVCMOS33
+     - host
+   * - ``usb_txe_n``
+     - in
+     - A11
+     - 0
+     - LVCMOS33
+     - host
+   * - ``usb_rd_n``
+     - out
+     - C11
+     - 0
+     - LVCMOS33, 8 mA, fast
+     - host
+   * - ``usb_wr_n``
+     - out
+     - B11
+     - 0
+     - LVCMOS33, 8 mA, fast
+     - host
+   * - ``usb_oe_n``
+     - out
+     - E11
+     - 0
+     - LVCMOS33, 8 mA, fast
+     - host
+   * - ``usb_siwu``
+     - out
+     - D11
+     - 0
+     - LVCMOS33, 8 mA, fast
+     - host
+
 Host command protocol
 ---------------------
 
@@ -8,17 +236,19 @@ The host talks to the design through the USB FIFO bridge in synchronous 245
 FIFO mode. Every command is a byte sequence from the host, and every command
 gets exactly one reply. Multi-byte fields are big-endian.
 
-==========  ==========================  ======================================
-Command     Host sends                  Design replies
-==========  ==========================  ======================================
+==========  ===========================  =====================================
+Command     Host sends                   Design replies
+==========  ===========================  =====================================
 write       0x57, address (2), data (4)  0x77, status
 read        0x52, address (2)            0x72, status, data (4)
 burst read  0x42, address (2), N (1)     0x62, status, N words of 4 bytes,
                                          from address, address + 4, ...
-==========  ==========================  ======================================
+==========  ===========================  =====================================
 
 Status is 0x00 when the access was made and 0x01 when the core refused it as
-busy (a core reset or a clearing sweep is running). A refused write has no
+busy (a core reset or a clearing sweep is running). ``ID``, ``VERSION``,
+``CONTROL`` and ``STATUS`` are always served, so that you can watch a core
+held in reset and reset it again. A refused write has no
 effect, and a refused read returns zero data. In a burst, one busy word makes
 the status 0x01 and its data zero. An unknown command byte is answered with
 0xEE and dropped.
@@ -70,6 +300,10 @@ Address  Name                   Access  Power-on    Fields
 0x008C   ``MAP_RESULT_ID``      RO      0           ID of the entry read
 0x0090   ``MAP_RESULT_VALUE``   RO      0           value read, [17] found
 0x0100   counters               RO      0           see below
+0x0200   snapshot               RO      0           reserved for the instrument
+                                                    snapshot, reads as zero
+0x0400   trace                  RO      0           reserved for the trace
+                                                    buffer, reads as zero
 =======  =====================  ======  ==========  ============================
 
 The shadow horizons power on at 1,000, 10,000, 100,000 and 1,000,000 ticks,
@@ -102,3 +336,140 @@ k   Counter                     k   Counter
 20  saturated records           21  clamped timestamps
 22  forced-out entries          23  horizon sets refused
 ==  ==========================  ==  ==========================
+
+Requests that meet
+------------------
+
+The host bridge sends one register access at a time and waits for its
+acknowledge before it sends the next, so two host accesses never meet and
+their effects follow the command order. The rows below give the outcome
+where a host access meets traffic, a reset or another request on one
+address or resource. Where the outcome is free, the row says which results
+are allowed, and the testbench must accept each of them.
+
+Statistics and map
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - a snapshot and an event on one instrument
+     - The snapshot holds the instrument's state after a whole number of its
+       events, all four horizons from the same event boundary, with the
+       sequence number of the last event it includes. Whether an event that
+       the lane works on at the time is included is free, and the sequence
+       number tells which. A snapshot never shows part of an event and never
+       delays an event.
+   * - a map write and a look-up of the same ID
+     - A record that enters the map in the same cycle as the write, or later,
+       sees the new entry. A record that entered earlier sees the old one.
+       Every record that reaches the map after the ``MAP_COMMAND`` write has
+       been acknowledged therefore sees the new entry (see :doc:`arbiter`).
+   * - a relocation and traffic
+     - An ID that the host moves to its other set stays mapped to the same
+       index and horizon in every cycle, because the host writes the new way
+       before it overwrites the old one.
+   * - a horizon change and traffic
+     - Every update is computed with one whole horizon set. In sequence
+       order the updates switch from the old set to the new one exactly once,
+       and the first event under the new set finds every window empty. The
+       switch lies after every event issued before the ``HORIZON_APPLY``
+       write reached the core and before every event that the arbiter
+       delivers after its reply. Which event in between is the first is
+       free. Accesses are refused as busy until the new set is in force and
+       the windows are clear (see :doc:`host`).
+   * - a write of ``FEED_UDP_PORT`` and a feed frame
+     - A frame is checked against the value in force when its UDP port
+       bytes arrive. The new value applies to every frame whose port bytes
+       arrive more than eight receive cycles after the write, and a frame
+       within those eight cycles is checked against either value, never a
+       mix (see :doc:`ethernet`).
+   * - a write of a ``TX_*`` register and an update frame
+     - A frame uses one set of values throughout. The new value applies to
+       every frame that starts more than eight tx cycles after the write.
+   * - a write of ``GAP_TIME`` while the arbiter waits
+     - The wait counter is compared with the new value from the cycle after
+       the write, so a shorter gap time can end a wait at once.
+   * - forcing a port down while it delivers
+     - The port is not live from the arbiter's next decision. A record
+       already delivered stays delivered.
+
+Resets
+~~~~~~
+
+No port takes a transfer while the logic behind it is in reset. The bridge
+reads no command byte from the USB FIFO while the host domain is in reset,
+and it takes the first byte in the first cycle after the reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset during a host access
+     - Outcome
+   * - power-on, the reset button or the PLL out of lock
+     - Every domain is in reset, the host bridge too (see :doc:`clocks`), so
+       the bridge reads no command byte. Commands wait in the device FIFO
+       and are served after the reset, with status 0x01 while the core
+       sweep still runs.
+   * - host soft reset
+     - Command bytes received so far are dropped. An access already sent to
+       the core is made there exactly once, and its reply is never sent.
+       After the reset the bridge sends no new request until the
+       acknowledge equals the request, so the next access waits for the old
+       one to finish and is then made once. The ``CONTROL`` write that resets
+       the host domain can therefore lose its reply. Purge the device FIFO
+       after a host reset, and read a register again if you need to know
+       whether a write whose reply was lost took effect (see :doc:`host`).
+   * - core soft reset, sram soft reset or the clearing sweep
+     - Every access gets status 0x01 until the sweep ends. A refused write
+       has no effect and a refused read returns zero. The ``CONTROL`` write
+       that starts the reset is answered with status 0x00 before the reset
+       begins. Counters are cleared, configuration registers and the map
+       are kept.
+   * - tx soft reset
+     - Register accesses complete as usual. The transmit configuration
+       applies from the first frame after the reset.
+   * - rx_a or rx_b soft reset
+     - Register accesses complete as usual. The port is not live until its
+       reset has ended and its clock and link are up.
+
+Trace and counters
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - a trigger while the trace is armed but the pre-trigger part is not
+       yet full
+     - The trigger is taken, and the capture holds fewer pre-trigger
+       entries than the share set by register.
+   * - a trigger during the post-trigger capture, or while the trace is
+       not armed
+     - The trigger is ignored. Only the first trigger after arming starts a
+       capture.
+   * - triggers from several sources in one cycle
+     - One trigger is taken, and the capture records every source that
+       fired in that cycle.
+   * - arming and a trigger in the same cycle
+     - The trigger is ignored. A trigger is taken from the cycle after the
+       arming write.
+   * - a host read of the trace buffer while traffic runs
+     - The buffer is frozen from the end of a capture until the next arming
+       write, so a read never sees an entry change. A read while a capture
+       runs returns entries that may be overwritten.
+   * - a counter read while the counter counts
+     - The read returns the count of every event before the cycle of the
+       request in the core, never a mix of two values. An event in that
+       same cycle shows in the next read. Events of the rx and tx clocks
+       are counted in the core after their crossing. Two reads in order
+       never go backwards except by wrapping.
+   * - a burst read across several counters
+     - Each word is read in its own core cycle, so the words of a burst do
+       not form one consistent snapshot.

@@ -68,6 +68,13 @@ module register_file
 
   assign busy = core_in_reset || sweep_busy || apply_state != APPLY_IDLE;
 
+  // Serve the identity, control and status registers even while busy, so a
+  // core held in reset can still be watched and reset again from the host
+  logic always_served;
+
+  assign always_served = reg_addr == REG_ID || reg_addr == REG_VERSION ||
+                         reg_addr == REG_CONTROL || reg_addr == REG_STATUS;
+
   // Check a shadow set
   logic [HORIZONS-1:0][31:0] shadow;
   logic                      shadow_valid;
@@ -129,7 +136,7 @@ module register_file
         reg_ack     <= 1'b1;
       end
 
-      if (reg_req && busy) begin
+      if (reg_req && busy && !always_served) begin
         reg_ack   <= 1'b1;
         reg_busy  <= 1'b1;
         reg_rdata <= '0;

@@ -441,7 +441,7 @@ module tb_host;
     check(status == 0, "apply accepted");
     read_reg(REG_SCRATCH, status, data);
     check(status == 1 && data == 0, "access during the apply sweep is refused as busy");
-    send_bytes('{8'h42, 8'h00, 8'h00, 8'd3});
+    send_bytes('{8'h42, 8'h00, 8'h18, 8'd3});
     collect(2 + 12);
     check(!timed_out && reply[0] == 8'h62 && reply[1] == 8'h01 &&
           {reply[2], reply[3], reply[4], reply[5], reply[10], reply[11], reply[12], reply[13]} == 64'd0,
@@ -490,6 +490,8 @@ module tb_host;
     counting = 0;
     read_reg(REG_SCRATCH, status, data);
     check(status == 1, "access during the core reset is refused as busy");
+    read_reg(REG_STATUS, status, data);
+    check(status == 0, "STATUS is served during the core reset");
     repeat (2000) @(posedge core_clk);
     read_ok(REG_COUNTER_BASE + 4 * 10, data);
     check(data == 0, "counters cleared by the core reset");

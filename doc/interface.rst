@@ -309,6 +309,12 @@ Address  Name                   Access  Power-on    Fields
 The shadow horizons power on at 1,000, 10,000, 100,000 and 1,000,000 ticks,
 and these are also in force at power-on.
 
+Set ``GAP_TIME`` above the largest skew between the two copies of the feed,
+or a gap can be skipped before the lagging copy has shown the records that
+the leading copy lost (see :doc:`formal`). Keep it below the backlog of the
+record buffers, 2,840 core cycles at the full line (see :doc:`budget`), or
+the leading copy overflows while the arbiter waits.
+
 A map write places ``MAP_ID`` and ``MAP_VALUE`` in the given way of the set
 that the given hash selects. A read returns that way's entry. A look-up
 searches both sets as the event path does and returns the value with [17]
@@ -428,8 +434,8 @@ and it takes the first byte in the first cycle after the reset ends.
      - Every access gets status 0x01 until the sweep ends. A refused write
        has no effect and a refused read returns zero. The ``CONTROL`` write
        that starts the reset is answered with status 0x00 before the reset
-       begins. Counters are cleared, configuration registers and the map
-       are kept.
+       begins. A core or sram reset clears the counters and keeps the
+       configuration registers and the map.
    * - tx soft reset
      - Register accesses complete as usual. The transmit configuration
        applies from the first frame after the reset.

@@ -144,23 +144,31 @@ Outcomes
 The table gives the result of the rules for the cases that the testbench
 drives.
 
-=====================================  ========================================
-Case                                   Result
-=====================================  ========================================
-B lags A by up to 256 records          B's heads are duplicates and dropped
-E lost on both copies                  gap to the lowest ahead head at once
-E lost on A only, B still to show it   A waits up to the gap time for B
-feed restart seen on both copies       resync at the first agreement
-jump beyond the window on both         resync at the first agreement
-stray far sequence on one copy         discarded once its next record arrives
-lone stray, feed paused past the gap   held, never taken by a resync
-time
-restart on A while B holds a record    the record above ``E`` is delivered
-beyond the window above ``E``          first, then the restart is followed
-port down while the other is live      no record of the live copy is lost
-live but empty port while the other    resync to the other port's head after
-jumps beyond the window                the gap time
-=====================================  ========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - B lags A by up to 256 records
+     - B's heads are duplicates and dropped
+   * - E lost on both copies
+     - gap to the lowest ahead head at once
+   * - E lost on A only, B still to show it
+     - A waits up to the gap time for B
+   * - feed restart seen on both copies
+     - resync at the first agreement
+   * - jump beyond the window on both
+     - resync at the first agreement
+   * - stray far sequence on one copy
+     - discarded once its next record arrives
+   * - lone stray, feed paused past the gap time
+     - held, never taken by a resync
+   * - restart on A while B holds a record beyond the window above ``E``
+     - the record above ``E`` is delivered first, then the restart is followed
+   * - port down while the other is live
+     - no record of the live copy is lost
+   * - live but empty port while the other jumps beyond the window
+     - resync to the other port's head after the gap time
 
 Two limits follow from the window. A restart to a sequence from ``E - 256``
 to ``E - 1`` is taken for duplicates, so the feed is followed again only once
@@ -386,9 +394,8 @@ Signal                 Dir  Type         Meaning
 ``lane_event``         out  event_t      the event, shared by the four lanes
 ``lane_ready``         in   [3:0]        the lanes' ``in_ready``
 ``lane_issued``        in   [3:0]        the lanes' ``upd_valid``
-``close_valid``,       out  see units    close token of :doc:`units`
-``close_last``,
-``close_count``
+``close_*``            out  see units    close token of :doc:`units`
+``slot_release``       in   [8:0]        formatter's release pointer, with lap
 ``hold``               in   logic        take no record from the map
 ``drained``            out  logic        held, and every pushed event issued
 ``count_unmapped``     out  logic        one-cycle counter pulse

@@ -154,7 +154,10 @@ payload                        N updates, 1 to 44, padded with zeros to the
 =============================  ==============================================
 
 A feed frame's update frame is closed by the last record of the feed frame
-that the arbiter delivers or drops as unmapped. A frame of N updates occupies
+that the arbiter delivers or drops as unmapped. It is also closed early
+before an event that follows a gap and after its 44th event, so a feed frame
+whose records reach the arbiter from both copies across a gap can give two
+update frames. Both rules depend on the event sequence only. A frame of N updates occupies
 66 + 16 N byte times on the wire against 66 + 32 N for its feed frame (at
 least 84 for N = 1, the minimum frame), so the transmit side always keeps up
 with one feed at full line, in either update format.

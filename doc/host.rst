@@ -221,8 +221,7 @@ map write and record look-up in one cycle    the record sees the new entry
 access during a core or sram reset           refused as busy
 access during an rx or tx reset              served normally
 access during a host reset                   see the crossing resets above
-access in the first cycle after the core     served
-reset and its sweep end
+first access after a core reset and sweep    served
 counter read while the counter counts        count before the request cycle
 horizon apply while traffic runs             boundary between two events, as
                                              above
@@ -240,18 +239,15 @@ Signal                      Dir  Meaning
 ``reg_*``                   i/o  register bus of :doc:`units`
 ``reset_request[5:0]``      out  soft reset pulses, bits as in ``CONTROL``
 ``force_down[1:0]``         out  ``CONTROL`` bits 9:8
-``feed_udp_port``,          out  configuration registers
-``gap_time``, ``tx_*``
+configuration outputs       out  ``feed_udp_port``, ``gap_time``, ``tx_*``
 ``horizons``, ``sweep``     out  lane configuration of :doc:`units`
 ``sweep_busy``              in   OR of the lanes' ``sweep_busy``
 ``steer_hold``              out  stop taking records in the steering
 ``steer_drained``           in   every pushed event is issued
 ``map_cmd_*``               out  map command port, one-cycle ``valid``
-``map_cmd_done``,           in   completion and results of the map
-``map_result_*``
-``pll_lock``, ``link_up``   in   ``STATUS`` bits
-``port_live``,
-``clock_active``
+``map_cmd_done``, results   in   completion and ``map_result_*`` of the map
+status inputs               in   ``STATUS`` bits: ``pll_lock``, ``link_up``,
+                                 ``port_live``, ``clock_active``
 ``count_event[23:0]``       in   counter pulses, bit k for counter k
 ``count_skipped[31:0]``     in   amount added to counter 13
 ==========================  ===  =============================================

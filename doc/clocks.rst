@@ -1,0 +1,176 @@
+Clocks and resets
+=================
+
+One EHXPLLL makes every internal clock from the 25 MHz oscillator on ball
+A2 (ULC_GPLL1T_IN). The two receive clocks and the host clock come from the
+board and reach the fabric through DCCA global buffers. The PLL and the
+buffers sit in ``lsws_clocks``, so a testbench can replace the PLL by a
+model of the same name.
+
+Clocks
+------
+
+The VCO runs at 500 MHz: the input divider is 1, and CLKOP feeds back
+through a divider of 5, so 25 MHz x 5 = 125 MHz at CLKOP and
+125 MHz x 4 = 500 MHz at the VCO.
+
+==========  ========  ===========  ========  ======  ==============================
+Clock       MHz       Source       Divider   Phase   Logic
+==========  ========  ===========  ========  ======  ==============================
+clk_tx      125       CLKOP        4         0       transmit MAC, port B idle
+clk_tx90    125       CLKOS        4         90      forwarded TXC of both ports
+clk_sram    100       CLKOS2       5         0       ring controller sram side and
+                                                     SRAM I/O registers
+clk_core    50        CLKOS3       10        0       arbiter, map, steering, lanes,
+                                                     formatter core side, register
+                                                     file, ring controller core side
+clk_rx_a    125       a_rxc        DCCA      PHY     receive MAC A, record buffer A
+                                                     write side
+clk_rx_b    125       b_rxc        DCCA      PHY     receive MAC B, record buffer B
+                                                     write side
+clk_host    60        usb_clkout   DCCA      bridge  host bridge, host side of the
+                                                     register crossing
+osc_25m     25        A2           none      board   PLL reference only
+==========  ========  ===========  ========  ======  ==============================
+
+Every output with phase 0 has the coarse phase setting 2, so their rising
+edges are taken to coincide at the VCO. CLKOS has the setting 3, one VCO
+period (2 ns) later, which is 90 degrees of 8 ns. The phase of the outputs
+is not measured. The core-to-sram crossing tolerates an offset of about 3 ns
+either way, limited by the 5 ns path that samples ``wheel_slot`` on the
+falling edge of the sram clock. ``ecppll`` offers a 625 MHz VCO for
+these outputs, which cannot give 100 and 50 MHz, so the dividers are set by
+hand. Each clock has a FREQUENCY constraint in ``constraints/lsws.lpf``.
+
+Crossings
+---------
+
+Every crossing between clock domains is listed below. The bound is the
+longest routed delay the structure tolerates. The Ethernet and host
+crossings are described in full with their units. nextpnr times each clock on
+its own, so these bounds are checked from the routed delays that it reports
+for each pair of clocks, not by nextpnr itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Crossing
+     - Structure
+     - Routed-delay bound
+   * - rx_a, rx_b to core
+     - record buffer: dual-clock RAM, Gray write pointer that steps one record per rx cycle, two-flop synchronizer
+     - Gray bits: skew below one rx period (8 ns), delay below one core period (20 ns)
+   * - rx to core
+     - clock-activity monitor, link status and counter events, each through a two-flop synchronizer or a Gray count
+     - 20 ns, one core period
+   * - core to rx
+     - ``FEED_UDP_PORT``, quasi-static configuration
+     - 20 ns
+   * - core to sram and back
+     - synchronous, 2:1 from one PLL, loaded only at the sram edge midway between core edges, see :doc:`ring`
+     - core to sram 10 ns, core to sram falling edge 5 ns, sram to core 10 ns, each less 1 ns of skew
+   * - core to tx
+     - update formatter: dual-clock payload RAM written before its descriptor, descriptor FIFO with Gray pointers
+     - descriptor Gray bits: skew below one tx period (8 ns)
+   * - tx to core
+     - descriptor read pointer, Gray coded
+     - skew below one core period (20 ns)
+   * - core to tx
+     - transmit configuration (addresses, ports), quasi-static
+     - 20 ns
+   * - host to core and back
+     - request and acknowledge toggles with address, data and response held stable while the toggle crosses
+     - address and data below two core periods (40 ns) and two host periods (33 ns)
+   * - any to any
+     - reset: asynchronous assertion, synchronous release in each domain
+     - none, the release is synchronized
+
+The PLL lock status is read by the register file as a level. It changes
+only when the core clock itself starts or stops, so it needs no further
+synchronizer.
+
+Resets
+------
+
+``lsws_resets`` makes one reset per domain. Each is asserted asynchronously
+and released after three rising edges of its own clock by a
+``reset_synchronizer``. Every unit uses its domain's reset as a
+synchronous, active-high reset.
+
+======================  =============================================================
+Source                  Resets
+======================  =============================================================
+reset button or PLL     every domain, and the power-on resets ``por_core`` and
+out of lock             ``por_host``
+soft reset request      the domain named by the request (``CONTROL`` bits 0 to 5),
+                        held for 16 core cycles
+sram soft reset         the sram side and the core, the core for a further 16 core
+                        cycles
+receive clock lost      that rx domain, from the moment the record buffer reports
+                        the clock lost until 16 core cycles after it reports it
+                        back
+======================  =============================================================
+
+``por_core`` is the configuration reset: the register file clears its
+configuration registers only on it, never on a soft reset. The core side of
+the host crossing also runs on ``por_core`` and the host side on
+``por_host``, so a soft reset of either side never moves a toggle. The
+request counters of the reset block sit outside every soft reset, so a
+core reset cannot cut its own request short.
+
+What a reset of one domain alone does
+-------------------------------------
+
+===============  ==========================================  ==========================================
+Domain           Inside                                      What the rest sees
+===============  ==========================================  ==========================================
+core             arbiter, map, steering, lanes, formatter    register accesses are answered busy until
+                 core side and counters return to reset;     the sweep ends; the record buffers are
+                 each lane clears its state in a 512-cycle   flushed; both rx domains are reset too,
+                 sweep; configuration is kept; the wheel     because the reset clears the receive
+                 keeps its phase                             clock monitors, until each monitor has
+                                                             seen its clock again (8.2 us)
+sram             the ring controller's sram side restarts;   as a core reset, because the core is
+                 a write the SRAMs have taken finishes; the  reset with it and held 16 cycles longer
+                 wheel is found again within two wheels      so that the wheel is counted before a
+                                                             lane can use it
+tx               the frame in progress ends with an error;   lanes run on; updates issued meanwhile
+                 the descriptor FIFO and payload are         are counted as dropped
+                 flushed
+rx_a or rx_b     the frame in progress is dropped; the       the arbiter treats the port as down
+                 port's record buffer is flushed             until both sides are out of reset; the
+                                                             other port carries the feed
+host             bridge and command parser return to idle;   configuration and traffic are unaffected;
+                 an access in flight is dropped whole        the core never sees a half access
+===============  ==========================================  ==========================================
+
+No port accepts a transfer while the logic behind it is in reset. The first
+cycle after a reset ends is an ordinary cycle: a lane request, a register
+access or a received frame in that cycle is taken normally.
+
+A receive clock that stops and returns puts its domain through a reset
+before the port is live again. The record buffer's clock monitor raises
+``rx_clock_lost`` in the core domain when it has seen no edge of the
+divided receive clock for 16 core cycles. The reset block asserts the rx
+reset asynchronously, which works with the clock stopped, and holds it
+until 16 core cycles after the monitor has counted 64 edges of the divided
+clock (8.2 us of running clock). The rx domain then leaves reset after
+three edges of the returned clock. The monitor starts from "lost" after
+every core reset, so the same sequence follows power-on and every core
+reset.
+
+Testbench
+---------
+
+``make resets-unit`` runs ``tb/resets/tb_lsws_resets.sv`` on the reset block
+alone, with every domain on its own free-running clock. It checks that every
+reset is high from power-on and while the button is held, that each is
+released after the button, that each soft reset request resets its own
+domain alone for at least 16 core cycles and leaves the power-on resets
+alone, that an sram request holds the core at least 16 cycles longer than
+the sram side, that a lost receive clock resets its domain while the clock
+is stopped and releases it only after the hold, and that loss of PLL lock
+resets everything at once. It passes (34 checks). Resets of units in
+mid-traffic and an access in the first cycle after each reset are left to
+the top-level testbench.

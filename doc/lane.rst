@@ -1,0 +1,337 @@
+Statistics lane
+===============
+
+A lane (``stats_lane``) keeps the windows of 512 instruments, the indices
+whose bits 1:0 equal its ``LANE`` parameter, at local index ``index[10:2]``.
+It takes one event at a time from its input queue, applies the event
+sequence of :doc:`statistics` with four horizon units working side by side,
+writes the new ring entry and reads the entries it needs on its own wheel
+slots, and issues one 16-byte update per event. Everything in this page is
+in core cycles. Cycle numbers are counted from the cycle in which the event
+is accepted, which is always a ``wheel_slot`` cycle, so every even cycle
+number is one of the lane's slots.
+
+State
+-----
+
+The lane state lives in 13 macros of 512 words, one word per local index.
+
+==============  ==========================================  =====  =====
+Macro           Fields                                      Bits   EBR
+==============  ==========================================  =====  =====
+pointer         ring head (9), last timestamp (64), last    137    4
+                sequence (64)
+window ``h``    ``n`` (10), ``sum_volume`` (21),            196    6
+                ``sum_flow`` (21), cache entries c0 and c1
+                (72 each), and in horizon 3 only the
+                forced-out count (16)                       (212)
+mean ``h``      ``M`` (34)                                  34     1
+M2 ``h``        ``Q`` (64)                                  64     2
+==============  ==========================================  =====  =====
+
+With four horizons this is 4 + 4 x 9 = 40 EBRs per lane. Two more EBRs hold
+the reciprocal table, each read by two horizon units, for 42 in all. The
+table stores ``m(k)`` only, and ``e(k)`` is formed from ``k``. The cache entries
+are ring words in the format of :doc:`formats`. c0 is the oldest entry of
+the window and c1 the one after it, valid when ``n`` is at least 1 and 2.
+The horizons split their state into three macros because each part becomes
+final at a different cycle of the event (see below), and a macro has one
+write port.
+
+Macro behaviour
+~~~~~~~~~~~~~~~
+
+Every macro is a two-port RAM with one read port and one write port on the
+core clock. The wrapper ``lane_macro`` gives the same behaviour on EBR as
+the ASIC macro.
+
+* A read is synchronous. The address presented in cycle x gives its word in
+  cycle x + 1, and the output holds until the next read.
+* A write takes effect at the end of its cycle, under byte enables of 9
+  bits (the last byte may be narrower).
+* A read of an address that is written in the same cycle returns the new
+  data in the enabled bytes and the old data in the others.
+
+ECP5 leaves a read and a write of one address in one cycle undefined, so the
+wrapper registers the write and patches the enabled bytes into the read data
+itself. The lane writes whole words. The byte enables exist for the ASIC
+macro and are tested in the wrapper's testbench.
+
+Read ports and snapshot cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ==============================================
+Macro       Read by events in
+==========  ==============================================
+pointer     every cycle before a ``wheel_slot`` cycle, while
+            the queue holds an event
+window 0    the same cycles as the pointer macro
+window h    cycle 2h - 1 of each event (h = 1, 2, 3)
+mean h      the same cycles as window macro ``h``
+M2 h        cycle 7 + 2h
+==========  ==============================================
+
+Every event read falls between wheel slots, so a snapshot can read all 13
+macros of an instrument in any ``wheel_slot`` cycle. The words of an
+instrument are complete when no accepted event on that instrument is still
+waiting for its update.
+
+Pipeline
+--------
+
+Each horizon ``h`` makes its decision in cycle ``d_h = 1 + 2h``. The stagger
+lets the refill read of the previous event for the same horizon return
+before the next event decides, while the four units still share one stream
+of slots.
+
+=========  ==================================================================
+Cycle      Step
+=========  ==================================================================
+-1         The pointer macro and window and mean macros 0 are read at the
+           queue head's index, in every cycle before a wheel slot.
+0          Accept. Compare the timestamp with the last one, form the
+           clamped timestamp ``t``, the elapsed time ``t - T`` and
+           ``t[23:0] - H_h`` for every horizon. Register window word 0.
+1          Write the pointer macro (head + 1, ``t``, sequence). Request
+           the ring write of the new entry at position ``head``.
+           Horizon 0 decides.
+2h - 1     Read window and mean macros ``h`` (h = 1, 2, 3).
+2h         Register window word ``h``.
+1 + 2h     Horizon ``h`` decides from the registered word. Its removals
+           from the cache are enqueued as Welford ops and its reads are
+           requested. The sums follow in the next cycle, and so do the
+           sums of every walk check.
+2 + 2h     First Welford op of horizon ``h``.
+even       Slots. Each slot goes to the lowest horizon that has an
+           eligible read request, lowest ring offset first. A request made
+           in cycle x is eligible from x + 1. The ring write takes the
+           first slot that no read takes.
+s + 6      Read data of slot ``s`` returns and is captured.
+s + 7      A walk entry read in slot ``s`` is checked.
+I_h        Insertion op of horizon ``h``.
+I_h + 4    Mean final, mean macro written.
+I_h + 9    ``Q`` final, M2 macro written.
+I + 13     Update issued, where ``I`` is the largest ``I_h``.
+=========  ==================================================================
+
+Decision
+~~~~~~~~
+
+Offsets count ring positions from the oldest entry of the window before the
+event, so c0 is offset 0 and c1 offset 1. An entry is due when
+``(t - ts) mod 2^24 >= H_h``. The lane tests bit 23 of
+``(t[23:0] - H_h - ts) mod 2^24``, which is 0 exactly when the entry is due
+because every compared difference is below 2^23.
+
+================================  =====================  =====================
+Case                              Removal ops            Reads
+================================  =====================  =====================
+``n > 0`` and ``t - T >= H_h``    none, window cleared   none
+c0 not due, ``n < 512``           none                   none
+c0 not due, ``n = 512`` (forced)  c0                     offset 2 (refill)
+c0 due, c1 not due or ``n = 1``   c0                     offset 2 if ``n >= 3``
+c0 and c1 due, ``n = 2``          c0, c1                 none
+c0 and c1 due, ``n >= 3``         c0, c1, then the walk  walk
+================================  =====================  =====================
+
+The new entry takes any cache place that the window leaves free, so a
+window of two or fewer entries never reads the ring.
+
+Walk
+~~~~
+
+A walk requests offsets 2 and 3 (3 only if ``n >= 4``) in its decision
+cycle. Each walk entry is checked in the cycle after its data returned. A
+due entry at offset ``j`` is removed and offset ``j + 2`` is requested if it
+is below ``n``, so at most two reads of a horizon are in flight. The walk
+ends at the first entry that is not due, which becomes c0 while the read
+already requested for the next offset fills c1. It also ends when the entry
+at offset ``n - 1`` was due, and the new entry then becomes c0. The reads of
+a walk of ``r`` removals are the offsets 2 to ``min(r + 1, n - 1)``, none
+wasted.
+
+Welford unit
+~~~~~~~~~~~~
+
+Each horizon has one unit that takes an op (removal or insertion) every
+four cycles. Ops of one event issue in order, removals oldest first and the
+insertion last. Every op issues on an even cycle.
+
+=========  ==================================================================
+Cycle      Stage
+=========  ==================================================================
+i          ``D = X - M``, reciprocal ROM read for ``k``
+i + 1      ``D * m(k)`` in two MULT18X18D
+i + 2      product summed and shifted, ``q = (D m) >>> (15 + e)``
+i + 3      ``M' = sat34(M +/- ((q + 1) >>> 1))``, or 0 for a removal to
+           ``k = 0``
+i + 4      ``E = X - M'``
+i + 5      ``D * E`` in four MULT18X18D
+i + 6      the two outer products, which do not overlap, take ``2^11``
+           and the two middle products are summed
+i + 7      ``(D E + 2^11) >>> 12``
+i + 8      ``Q' = clamp(Q +/- term)``, or 0 for a removal to ``k = 0``
+=========  ==================================================================
+
+``(q + 1) >>> 1`` equals the rounded ``Delta`` of :doc:`statistics`. The
+mean loop (stages ``i`` to ``i + 3``) is why ops are four cycles apart.
+``n`` changes exactly in the decision or check cycle of each removal, and
+the sums one cycle later.
+
+Forwarding
+~~~~~~~~~~
+
+When an event has the same index as the event accepted just before it in
+the lane, each horizon takes ``n``, the sums and the cache from its own
+registers, and its first op continues from the unit's ``M`` and ``Q``
+registers. Otherwise it takes the macro words read in cycles ``2h - 1``
+(before acceptance for horizon 0) and ``7 + 2h``, each registered before
+use. The acceptance rule below makes both sources final by the time they
+are read, for every spacing of events, so the choice of source never
+changes a cycle count.
+
+Acceptance
+----------
+
+The lane accepts its next event in a ``wheel_slot`` cycle ``c`` when the
+queue holds an event, no sweep is pending or running, and the previous
+event (accepted in cycle ``b``) has reached all of the following.
+
+* Every horizon has made its final decision, including the end of any walk.
+* Every read and the ring write have been issued, the last one at ``c`` at
+  the latest.
+* For every ``h``, the window registers are final by ``c + 1 + 2h``. They are
+  final one cycle after the decision, or one cycle after the data of the
+  horizon's last read returned.
+* For every ``h``, the unit can take a first op in ``c + 2 + 2h``, which is
+  four cycles after the previous event's insertion op.
+
+The rule looks only at the previous event, because each of these points
+also holds for that event against the one before it. It makes the slots,
+the ops and the forwarding of the new event start from an idle lane, which
+is why its latency depends on its own data alone. ``accepted`` is high in
+cycle ``c``.
+
+Latency
+-------
+
+The latency ``L`` of an event is the number of core cycles from the cycle
+in which ``accepted`` is high to the cycle in which its ``upd_valid`` is
+high. With ``I_h`` the cycle of the insertion op of horizon ``h``,
+
+    L = max(I_0, I_1, I_2, I_3) + 13
+
+For every horizon, write ``n`` for its entries before the event, ``r`` for
+its removals by time, ``f`` for a forced-out entry and ``a`` for a window
+emptied at once (the reference model reports all four per horizon), and
+``R = r + f``.
+
+When no horizon walks (``R <= 1``, or ``R = n = 2``, for every horizon), the
+latency follows directly:
+
+    I_h = 2 + 2h + 4 R_h, so L = 15 + max over h of (2h + 4 R_h)
+
+with ``R_h = 0`` for an emptied window. An event with no removals has
+``L = 21``, and one with one removal in every horizon ``L = 25``.
+
+When a horizon walks (``r >= 2`` and ``n >= 3``), run the slots cycle by
+cycle from cycle 0 with the rules of the pipeline table:
+
+1. In cycle ``1 + 2h`` horizon ``h`` requests its reads of the decision
+   table (refill offset 2, or walk offsets 2 and 3). Removal ops of c0 and
+   c1 are ready in cycle ``2 + 2h``.
+2. In every even cycle from 2, the lowest horizon with a request made
+   before this cycle takes the slot, lowest offset first. If no read takes
+   the slot and the ring write has not gone, the ring write takes it.
+3. A walk read in slot ``s`` is checked in cycle ``s + 7``. If its offset
+   ``j`` is below ``r``, its removal op is ready in ``s + 8`` and offset
+   ``j + 2`` is requested in ``s + 7`` when ``j + 2 < n``. The check of
+   offset ``min(r, n - 1)`` is the final decision.
+4. Each op issues at its ready cycle, rounded up to an even cycle, but at
+   least four cycles after the previous op of the same horizon. The
+   insertion is ready one cycle after the final decision (``2 + 2h`` for a
+   horizon that does not walk).
+
+``tb/lane/lane_schedule.py`` implements these rules, and the lane
+testbench checks the measured latency of every event against it.
+
+Throughput
+----------
+
+The lane owns one slot every two cycles and spends it only on an access
+that the event needs: the ring write, one refill per cached entry that
+leaves, and one read per walked entry. Every entry is read at most once per
+horizon, so at full line an event costs at most four reads and one write on
+average, 10 cycles, against the 13.4 cycles per event of the full line. The
+rest of the budget goes to the wait for the previous event's refills and
+walk checks, which the acceptance rule adds.
+
+The table gives the cycles per event with every event on one instrument and
+the queue never empty, for the power-on horizons (1,000, 10,000, 100,000 and
+1,000,000 ticks). Each pattern runs 2,000 events at a mean spacing of 33.5
+ticks, the full line. The lane testbench measures them on the RTL
+(``make lane-test-throughput``), and every acceptance falls on the cycle
+that the schedule of this page predicts.
+
+====================================================  ===============
+Timestamps                                            Cycles per event
+====================================================  ===============
+Poisson                                               11.2
+paired, two events per timestamp                      10.8
+frame-bunched, 44 events per timestamp                11.4
+burst then sparse, 44 events 1 tick apart, 44 at 66   12.4
+====================================================  ===============
+
+Narrow horizons cost more, because more events walk and a walk takes four
+cycles per entry (the Welford op rate) against two for its reads. With
+horizons of 100, 1,000, 4,000 and 8,000 ticks the same patterns need 13.8,
+14.6, 11.8 and 15.3 cycles per event, so a single instrument cannot carry
+the full line there and the record buffers fill.
+
+Resources and timing
+--------------------
+
+One lane at full size (``LOCAL_W = 9``) is placed and routed alone with
+``make lane-ooc``: Yosys ``synth_ecp5 -nowidelut`` and nextpnr-ecp5 with
+``--out-of-context --85k --package CABGA554 --speed 7 --freq 67 --seed 1``.
+The target is 67 MHz, a third above the 50 MHz core clock.
+
+==================  ==============  ==========================================
+Figure              Result          Note
+==================  ==============  ==========================================
+Fmax                67.49 MHz       passes 67 MHz, seed 1
+TRELLIS_COMB        16,795          against the 8,000 LUTs of the estimate
+TRELLIS_FF          12,777
+DP16KD              41              42 once a snapshot reads the last
+                                    sequence, which nothing reads yet
+MULT18X18D          24              six per horizon unit
+==================  ==============  ==========================================
+
+The routed critical path runs from the same-instrument flag of a horizon
+unit through its decision into the window registers, and 12.3 ns of its
+14.8 ns are routing. The lane exceeds the LUT estimate about twice. Most of
+it is the width that every horizon unit moves each event: the forwarded
+window registers (196 bits), the collision bypass of its three macros (294
+bits) and the Welford pipeline.
+
+Sweep
+-----
+
+A core reset or a ``sweep`` pulse starts the sweep. The lane waits until
+its last accepted event has issued its update, samples ``horizons``, and
+then writes zeros to word ``i`` of every macro in cycle ``i``, 512 cycles in
+all. ``sweep_busy`` is high from the request until the last write, and the
+lane accepts no event meanwhile. The input queue keeps taking events, so
+events wait in the queue and behind it in the record buffers. The horizons
+that the lane uses change only at a sweep, so a horizon change always comes
+with cleared windows.
+
+Ports
+-----
+
+The ports are those of :doc:`units` ("Lane input", "Lane to ring
+controller", "Lane to formatter" and "Lane configuration"), with ``clk`` and
+``rst`` (synchronous, active high). The parameters are ``LANE`` (0 to 3)
+and ``LOCAL_W`` (9, the local index width, smaller in unit testbenches).
+The input queue holds four events, and ``in_ready`` is low while ``rst`` is
+high.

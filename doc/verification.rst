@@ -1,0 +1,371 @@
+Verification
+============
+
+The top-level testbench ``tb_top`` places ``lsws_top`` on a simulated board
+and compares everything it sends against the reference model of
+:doc:`model`. Both PHYs, the two ring SRAMs, the USB FIFO, the oscillator and
+the reset button are behavioural models, and the ECP5 primitives that Yosys
+models only as black boxes are replaced by simulation models. The testbench
+runs in Verilator 5.046 with ``--timing``. A second, short testbench runs in
+Icarus Verilog with four-state logic and checks that no control output is
+unknown after reset.
+
+Test flow
+---------
+
+A test case is a JSON file that ``scripts/scenario.py`` writes from a fixed
+recipe and seed. It holds the model scenario of :doc:`model` (map,
+register writes, the frames of each port with the core cycle in which they
+become visible, liveness events and counter reads) together with what only
+the testbench needs: the start of each frame on the wire in nanoseconds, the
+preamble length, the clock offset of each PHY, its clock stops and its link
+changes.
+``scripts/scenario.py stimulus`` runs the model on the case and writes the
+files that the testbench reads into ``build/sim/<case>/``.
+
+===============  ============================================================
+File             Contents
+===============  ============================================================
+``port_a.stim``  frames of port A with their start times, clock offset,
+                 clock stops and link changes
+``port_b.stim``  the same for port B
+``host.cmd``     host script: configuration, map writes, map look-ups, the
+                 start of traffic, timed register writes and the final
+                 counter read, each read with its expected value
+``frames.exp``   every update frame that port A must send, byte for byte
+``lanes.exp``    every event in acceptance order with its lane, update slot,
+                 latency ``L`` and 16-byte update
+``model.json``   the full model result, for debugging
+===============  ============================================================
+
+Times on the wire count from the start of traffic, which the host script
+marks once the configuration and the map are written and the design reports
+PLL lock and no sweep. The model counts core cycles from the same point. The
+generator places a frame's arrival in the model 600 ns after its last byte
+and a register write 1,000 ns after the host issues it. These figures are
+estimates, so every case keeps decisions that depend on time (the gap time,
+a failover, a reset) well clear of them, as :doc:`model` requires. For the
+same reason a case sends nothing on a port for 12 us after its clock returns
+or its link comes up, because the time the port needs to become live again
+is the design's.
+
+Board models
+------------
+
+=====================  ======================================================
+Model                  Behaviour
+=====================  ======================================================
+``rgmii_source``       PHY receive side. DDR data with RXC delayed by 2 ns so
+                       that it is centred on the data (PHY internal delay).
+                       Its own clock offset in ppm drifts as a triangle
+                       between -100 and +100 ppm. It sends in-band link
+                       status between frames and can report the link down.
+                       It can stop its clock (the frame in progress is lost,
+                       and nothing is sent while the clock is stopped) and
+                       sends any frame bytes given, so a case can corrupt the
+                       FCS or send a malformed frame.
+``rgmii_sink``         PHY transmit side on port A. It samples both edges of
+                       TXC, checks the preamble and FCS of every frame, and
+                       compares each frame with the next expected one byte
+                       for byte.
+``sram_nobl``          One 1M x 36 pipelined no-bus-latency SRAM. Every clock
+                       is an access (WE low writes). Write data is taken on
+                       the second edge after the address, read data is driven
+                       after the next edge. The model checks setup and hold
+                       of every input and reports bus contention.
+``ring_sram``          two ``sram_nobl`` side by side on one address
+``usb_fifo``           FT2232H synchronous 245 FIFO with a 60 MHz CLKOUT. It
+                       pauses RXF# and TXE# as USB packets would, checks the
+                       strobe protocol and bus contention once the bridge has
+                       released the strobes after reset, and plays the host
+                       script.
+``EHXPLLL``            PLL. It measures the reference and derives every
+                       output from the dividers and phase settings
+                       (``CPHASE`` and ``FPHASE``, relative to the feedback
+                       output), then raises LOCK.
+``IDDRX1F``            DDR input register
+``ODDRX1F``            DDR output register
+``DELAYG``             input delay of 25 ps per tap
+``DCCA``               gated clock buffer
+``BB``, ``FD1S3BX``    tristate pad, and flip-flop with preset that starts
+                       high
+=====================  ======================================================
+
+The I/O and flip-flop cells of the Yosys ECP5 simulation library map onto
+``TRELLIS_IO`` and ``TRELLIS_FF``, whose tristate ports Verilator 5.046
+cannot elaborate, so ``BB`` and ``FD1S3BX`` have their own models here. The
+other cells that the RTL instantiates have no simulation model in that
+library.
+
+The data sheet and board figures below are assumed, not measured. The SRAM
+figures are those of the interface budget in :doc:`ring`.
+
+======================================  ==============
+Figure                                  Value
+======================================  ==============
+SRAM setup and hold                     1.4 ns, 0.4 ns
+SRAM clock to output, output hold       3.0 ns, 1.3 ns
+SRAM clock to low, to high impedance    1.3 ns, 3.0 ns
+SRAM clock, FPGA pin to SRAM            3.0 ns
+SRAM address, WE and data, pin to SRAM  3.3 ns
+USB FIFO clock to output                7.0 ns
+USB FIFO input setup                    7.5 ns
+DELAYG tap                              25 ps
+======================================  ==============
+
+The SRAM model drives the inverted word from low impedance until the data
+is valid and from the output hold time until high impedance. A capture
+outside the valid window then reads wrong data, and any other driver in
+those windows shows as bus contention.
+
+Checks
+------
+
+======================  =======================================================
+Check                   Where
+======================  =======================================================
+update frames           ``rgmii_sink`` compares every frame with
+                        ``frames.exp``, byte for byte and in order, and
+                        reports frames missing at the end
+updates                 ``lane_monitor`` compares the slot and the 16 bytes of
+                        every ``upd_valid`` of each lane
+latency                 ``lane_monitor`` counts core cycles from the lane's
+                        ``accepted`` to its ``upd_valid`` and compares them
+                        with the model's ``L``
+registers               ``usb_fifo`` compares every read, map look-up and the
+                        24 counters with ``host.cmd``
+Gray pointers           ``gray_monitor`` allows one bit of change per rx
+                        cycle in each record buffer's published pointer,
+                        outside its reset
+port B transmit         ``tb_top`` checks that port B sends no frame
+SRAM                    ``sram_nobl`` checks setup, hold and bus contention
+USB FIFO                ``usb_fifo`` checks the strobes and bus contention
+======================  =======================================================
+
+A lane's events are matched in acceptance order, because a lane issues its
+updates in the order it accepts them. A check that cannot run fails: a
+missing file, a latency that the model does not give, an event left over at
+the end or a timeout each count as a failure. Every run ends with the line
+``N passed, N failed`` and exits non-zero on any failure.
+
+Tests
+-----
+
+==================  =========================================================
+Target              What it covers
+==================  =========================================================
+``sim-short``       every read-write register read back, a refused horizon
+                    set, map entries in their second set and ways read back
+                    through the map port, short frames of one to four
+                    records, the eleven malformed classes and bad FCS on one
+                    copy, a frame missing on B, short preambles, saturated
+                    prices, volumes and flows, clamped timestamps, unmapped
+                    IDs (also as the last record of a frame), a stall (13
+                    full frames for two instruments of one lane, with walks
+                    and ring overflow), one frame lost on both copies (gap),
+                    a failover from A to B (A's clock stops for 40 us), a
+                    core reset between frames with traffic again 14 us
+                    later, extreme prices, drifting clocks on both ports
+``sim-arbiter``     feed restart on both copies, a stray far sequence on A,
+                    a jump beyond the window on both copies, A live but
+                    empty while B jumps 264 records (resync after the gap
+                    time), a frame lost on both copies with only A showing
+                    the next one (gap after the gap time), A's link down
+                    for 50 us while B carries the feed, a stray on A
+                    followed by B losing its clock
+``sim-resets``      each soft reset alone (rx_b and rx_a while the other
+                    port carries the feed, then tx, sram and core between
+                    frames), each followed at once by a register access
+                    that must get a reply and by a poll until the design is
+                    idle again, then a host reset while both ports carry
+                    the feed, with the FIFO purged and a write and read of
+                    ``SCRATCH`` after it
+``sim-r1``          one instrument carries the whole line, 30 full frames
+                    each with Poisson, paired, frame-bunched and
+                    burst-then-sparse timestamps. ``scripts/scenario.py
+                    load`` reports the lane load of each pattern, as core
+                    cycles between acceptances, from the run's dump.
+``sim-r3``          full line on both ports while the PHY clocks drift at
+                    up to 500 ppm per ms, with single-record frames among the
+                    full ones
+``sim-r4``          horizons of 4, 64, 1,024 and 65,536 ticks, walks,
+                    evict-all at every horizon, prices at both ends of the
+                    range
+``sim-r5``          a horizon change while the line runs full (see below)
+``sim-s1``          four primed instruments of one lane walk out 511 entries
+                    back to back at the full line
+``sim-phases``      the short case with both transmit clocks moved by 0,
+                    2.7 and 5.3 ns against the core clock. The three runs
+                    must give the same updates, latencies and update frames
+                    (finding S4).
+``sim-xcheck``      Icarus, four-state: every control output known after
+                    reset
+``sim-ring``        the ring controller alone against the SRAM pair, with
+                    random reads and writes of all four lanes checked after
+                    ``SRAM_RT`` core cycles
+``sim-coverage``    line coverage of the RTL over the committed cases, with
+                    the testbench and the cell library excluded
+                    (``tb/top/coverage.vlt``)
+``sim-models``      the board models on their own: PLL periods and phases,
+                    RGMII from source to sink and through IDDRX1F and
+                    ODDRX1F, the SRAM pair behind a small controller, the
+                    USB FIFO against a small responder
+``lint``            Verilator ``--lint-only -Wall`` and Yosys ``read_slang``
+                    of the whole RTL
+==================  =========================================================
+
+``make sim-top`` runs ``sim-short``, ``sim-arbiter`` and ``sim-resets``, and
+``make sim-top-long`` runs the long cases. The committed cases are
+``tests/cases/top-short.json``, ``top-arbiter.json`` and ``top-resets.json``,
+and ``make cases`` writes them again. The long cases are generated into
+``build/sim/`` from their recipe and seed.
+
+The horizon change of ``sim-r5`` takes effect at an event boundary that
+only the hardware decides, so the model cannot place it in advance. The
+testbench therefore writes every update, with a mark for the events that
+a lane accepted after the clearing sweep, and every update frame to
+``build/sim/r5/dump.txt``. ``scripts/scenario.py check`` then takes the first
+marked event as the boundary, splits port A's feed frame there, applies the
+new horizons between the two halves, runs the model and compares every
+update and its latency lane by lane. The update frames are rebuilt from the
+model's updates grouped by the original feed frames, so the split frame is
+compared whole.
+
+Icarus cannot parse the RTL's SystemVerilog, so ``sim-xcheck`` runs the
+design as Yosys elaborates it (``read_slang``, ``proc``) and written back
+as Verilog, with the same primitive models. It samples every output for
+80 us after reset, where the SRAM data bus may also float but never be
+unknown.
+
+``make sim-models-faults`` plants four faults in the model self-test (a
+second driver on the SRAM bus, an address change inside the SRAM hold time,
+a missing expected frame and a wrong register value) and passes only when
+each one is reported. This is how the model checks were seen to fail.
+
+Results
+-------
+
+The table gives the outcome of each run against the RTL as it stands in the
+repository, with the model latency of :doc:`lane`. "Updates" counts the
+updates compared with the model, each with its latency.
+
+=================  ============================================================
+Run                Outcome
+=================  ============================================================
+sim-models         169 passed, 0 failed
+sim-models-faults  each of the four planted faults reported
+sim-ring           every read returns its data after ``SRAM_RT`` cycles.
+                   Fails on bus contention (below).
+sim-short          every register read, map look-up and map read, all 112
+                   update frames and all 789 updates and latencies match.
+                   Fails on bus contention and on counters 3, 8 and 21.
+sim-resets         all update frames and updates match across the six soft
+                   resets, and every access after a reset gets its reply.
+                   Fails on bus contention and on counters 3 and 8.
+sim-arbiter        59 of 59 update frames and all 101 updates match. Fails
+                   on bus contention and on counters 3, 8 and 21.
+sim-r1             120 of 120 update frames and all 5,280 updates match, no
+                   record lost, 13.46 core cycles per event on the one lane
+                   (13.4 at the full line), latency 21 to 329 cycles. Fails on
+                   bus contention and on counters 3, 8 and 22.
+sim-r3             90 of 90 update frames and all 2,715 updates match, no
+                   multi-bit step of either published Gray pointer. Fails on
+                   bus contention and on counters 3, 8 and 17.
+sim-r4             120 of 120 update frames and all 2,076 updates match.
+                   Fails on bus contention and on counters 3, 8 and 17.
+sim-r5             the change took effect after the 1,760th event. All 3,520
+                   updates and 80 update frames match the model with the
+                   change there (7,127 checks). No record lost. The run fails
+                   on bus contention and on counters 3, 8 and 17.
+sim-s1             fails as the design review expects: 8 frames dropped full
+                   on each port, a resynchronization, and the updates from
+                   there on differ. The walking events take up to 2,065
+                   cycles.
+sim-phases         passes: the three runs give the same 789 updates with
+                   their latencies and the same 112 update frames
+sim-xcheck         36,000 samples, no unknown output. With ``+fault`` a forced
+                   unknown on ``trigger_out`` is reported
+                   (``vvp -n build/sim/xcheck/tb_xcheck +fault +samples=5``).
+sim-coverage       91.0 % of the RTL's lines (1,601 of 1,745) over
+                   ``sim-short`` and ``sim-arbiter``. Most of the lines left
+                   are in the update formatter's overflow handling, the
+                   transmit reset and the receive MAC's error states.
+lint-yosys         passes
+lint-verilator     fails on 41 warnings in the RTL (below)
+=================  ============================================================
+
+These failures come from the design and stay in the tests until it is
+fixed.
+
+* Bus contention. After every SRAM write followed by a read in the next
+  slot, the FPGA drives the data lines until the rising edge after the data
+  phase while the SRAMs have turned their outputs on. :doc:`ring` derives the
+  same overlap (up to 3.9 ns) and leaves it open.
+* Counters 3 and 8 (records of each port) and 17 (updates issued) count one
+  per cycle, so records or updates that fall in one cycle are counted once.
+  Counters 21 and 22 (clamped timestamps, forced-out entries) are tied to 0
+  in ``lsws_top``.
+
+What is not covered
+-------------------
+
+* Trace capture, snapshots and the MDIO master are not built, so no test
+  covers them (finding R9 among them). The 24-byte update format is not
+  built either.
+* A host access in the very first cycle after each reset, and a host reset
+  in every cycle of an access (findings R7 and S3), are left to the unit
+  testbenches. The accesses of ``sim-resets`` follow each reset within a
+  few host cycles.
+* The cases map at most 64 IDs. In ``sim-short`` six of them share both
+  candidate sets, so two land in their second set. Finding R2 (2,048 IDs with adversarial collisions) is
+  left to the map's unit testbench.
+* A window never empties by Welford removal steps in a whole event, because
+  the newest entry always stays in every window unless the whole window is
+  evicted at once. Removal to empty is therefore reached only through
+  evict-all here.
+* A core reset also takes both receive ports through a reset of about
+  8 us (:doc:`clocks`), and frames that arrive then are lost on both copies.
+  The model does not predict that loss, so ``sim-short`` sends nothing in
+  the 14 us after its core reset, and no test arrives during the clearing
+  sweep of a core reset. ``sim-r5`` covers events that wait out a sweep.
+* The pin-to-pin latency is not measured, only ``L``.
+* The smoke test has not run on the synthesized netlist.
+* The long cases take one to three minutes each and run outside CI, as do
+  ``sim-xcheck`` (about 15 minutes, most of it Icarus compiling the
+  elaborated design) and ``sim-ring``.
+
+Lint
+----
+
+``make lint`` runs Verilator with ``-Wall`` over every file in ``rtl/`` with
+``lsws_top`` as top, and Yosys ``read_slang`` of the same files with the ECP5
+cell library, as the synthesis script reads them. Waivers live only in
+``tb/top/lint.vlt``, each with its reason. They cover the primitive models
+(vendor names, unused vendor parameters and ports) and the power-up values
+of registers, which FPGA configuration loads.
+
+The Verilator warnings that remain belong to the RTL and are not waived.
+
+=====================  ===========================================
+Warning                Files
+=====================  ===========================================
+``UNUSEDSIGNAL``       34 in ``arb``, ``fmt``, ``host``, ``lane``,
+                       ``mac``, ``sram`` and ``top``
+``PINCONNECTEMPTY``    unused PLL and pad outputs in
+                       ``lsws_clocks.sv`` and ``lsws_top.sv``
+``SYNCASYNCNET``       ``rst_core`` in ``lsws_top.sv``
+``DECLFILENAME``       ``reset_synchronizer`` in ``lsws_resets.sv``
+``UNUSEDPARAM``        ``LANE`` in ``stats_lane.sv``
+=====================  ===========================================
+
+Continuous integration
+----------------------
+
+``.ci/run`` installs the Debian packages the flow uses and pytest, checks that
+``yosys``, ``nextpnr-ecp5``, ``ecppack``, ``verilator`` and ``iverilog`` are
+on the path, and runs ``make test``. That target runs every step below, also
+after a failure, so that one run shows them all, and then fails if any step
+failed. The steps are the model tests (``pytest tests/``, where no tests
+collected is a failure), ``lint-verilator``, ``lint-yosys``, ``sim-models``,
+``sim-models-faults``, ``sim-short``, ``sim-arbiter``, ``sim-resets``, and
+``synth`` and ``pack`` of the FPGA flow. Synthesis takes about 15 minutes of the run.

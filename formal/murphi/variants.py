@@ -1,0 +1,308 @@
+#!/usr/bin/env python3
+# Murphi variant runner
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+import xml.etree.ElementTree as ET
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+TIMEOUT = 300
+
+# Rule fixes turned off one at a time. Each must give a counterexample, which
+# becomes a test case. The arbiter cases use a window of two so that the
+# arbiter RTL can replay them with WINDOW = 2.
+CASES = [
+    ("arbiter-hold-flushed", "arbiter",
+     {"QUEUE_DEPTH": "2", "HOLD_FLUSHED": "false"},
+     "record delivered twice or out of feed order"),
+    ("arbiter-confirm", "arbiter",
+     {"QUEUE_DEPTH": "2", "CONFIRM": "false"},
+     "stray record delivered"),
+    ("arbiter-forward-first", "arbiter",
+     {"QUEUE_DEPTH": "2", "FORWARD_FIRST": "false"},
+     "record skipped while a live copy holds it"),
+    ("arbiter-gap-over-skew", "arbiter",
+     {"QUEUE_DEPTH": "2", "GAP_OVER_SKEW": "false"},
+     "record delivered twice or out of feed order"),
+    ("arbiter-skew-over-window", "arbiter",
+     {"QUEUE_DEPTH": "2", "SKEW": "WINDOW + 1"},
+     "record delivered twice or out of feed order"),
+    ("arbiter-ambiguous", "arbiter",
+     {"QUEUE_DEPTH": "2", "ACCEPT_AMBIGUOUS": "false"},
+     "stray record delivered"),
+    ("arbiter-hidden", "arbiter",
+     {"QUEUE_DEPTH": "2", "ACCEPT_HIDDEN": "false"},
+     "record skipped while a live copy holds it"),
+    ("arbiter-stray-with-restart", "arbiter",
+     {"QUEUE_DEPTH": "2", "STRAY_WITH_RESTART": "true"},
+     "record skipped while a live copy holds it"),
+]
+
+# Lane rules taken out one at a time. The lane model finds no counterexample
+# against the full rules, so these traces show the event sequences that need
+# each rule, for the lane testbench to replay.
+LANE_CASES = [
+    ("lane-no-forwarding", "lane",
+     [("      if b.current.forward then\n        u.win := b.unit[h].win;",
+       "      if false then\n        u.win := b.unit[h].win;"),
+      ("    lane.current.forward := !isundefined(b.last_inst) & b.last_inst = i;",
+       "    lane.current.forward := false;")],
+     ""),
+]
+
+# Deliberate bugs planted in copies of the models. Each must be caught.
+SEEDED = [
+    ("arbiter-seeded", "arbiter",
+     [("  expect := taken.seq + 1;", "  expect := taken.seq + 2;")],
+     ""),
+    ("lane-seeded", "lane",
+     [("  return (t - horizon(h) - e.ts + 2 * TS_MOD) % TS_MOD < TS_MOD / 2;",
+       "  return (t - horizon(h) - e.ts + 2 * TS_MOD) % TS_MOD <= TS_MOD / 2;")],
+     ""),
+]
+
+
+def say(text):
+    print(text, flush=True)
+
+
+def set_constants(source, constants):
+    for name, value in constants.items():
+        pattern = re.compile(r"^(\s*%s\s*:\s*)[^;]+;" % re.escape(name), re.M)
+        source, count = pattern.subn(lambda m: m.group(1) + value + ";", source)
+        if count != 1:
+            raise SystemExit("constant %s not found exactly once" % name)
+    return source
+
+
+def apply_edits(source, edits):
+    for old, new in edits:
+        if source.count(old) != 1:
+            raise SystemExit("edit target not found exactly once: %r" % old)
+        source = source.replace(old, new)
+    return source
+
+
+def run_model(name, source, work):
+    os.makedirs(work, exist_ok=True)
+    model = os.path.join(work, name + ".m")
+    csource = os.path.join(work, name + ".c")
+    binary = os.path.join(work, name)
+    with open(model, "w") as handle:
+        handle.write(source)
+    subprocess.run(["rumur", "--threads", "1", "--deadlock-detection", "stuck",
+                    "--output-format", "machine-readable",
+                    "--counterexample-trace", "full",
+                    "--output", csource, model], check=True,
+                   stdout=subprocess.DEVNULL)
+    subprocess.run(["cc", "-O2", "-mcx16", "-pthread", "-o", binary, csource],
+                   check=True)
+    start = time.time()
+    try:
+        result = subprocess.run([binary], capture_output=True, text=True,
+                                timeout=TIMEOUT)
+    except subprocess.TimeoutExpired:
+        raise SystemExit("%s ran past %d s" % (name, TIMEOUT))
+    with open(os.path.join(work, name + ".xml"), "w") as handle:
+        handle.write(result.stdout)
+    return result.stdout, time.time() - start
+
+
+def parse_trace(text):
+    root = ET.fromstring(text)
+    error = root.find("error")
+    if error is None:
+        return None, []
+    message = error.findtext("message", "").strip()
+    steps = []
+    transition = None
+    for node in error:
+        if node.tag == "transition":
+            transition = {
+                "rule": re.sub(r'^(Rule|Startstate) "?|"$', "",
+                               (node.text or "").strip()).strip('"'),
+                "params": {p.get("name"): p.text for p in node.findall("parameter")},
+            }
+        elif node.tag == "state" and transition is not None:
+            state = {c.get("name"): c.get("value")
+                     for c in node.findall("state_component")}
+            steps.append((transition, state))
+            transition = None
+    return message, steps
+
+
+def value(text):
+    if text is None or text == "Undefined":
+        return None
+    if re.fullmatch(r"-?\d+", text):
+        return int(text)
+    if text in ("true", "false"):
+        return text == "true"
+    return text
+
+
+PORTS = {"0": "A", "1": "B"}
+
+
+def arbiter_stimulus(steps):
+    """Records entering each port, port events and arbiter steps."""
+    out = []
+    before = {}
+    for transition, state in steps:
+        rule, params = transition["rule"], transition["params"]
+        if rule in ("send", "stray"):
+            port = params["p"]
+            old = int(before.get("buffer[%s].count" % port, "0"))
+            new = int(state["buffer[%s].count" % port])
+            pushed = []
+            for k in range(old, new):
+                seq = int(state["buffer[%s].entries[%d].seq" % (port, k)])
+                gid = int(state["buffer[%s].entries[%d].gid" % (port, k)])
+                pushed.append({"seq": seq, "stray": True} if rule == "stray"
+                              else {"seq": seq, "feed_index": gid})
+            item = {"port": PORTS[port], "records": pushed}
+            if rule == "send":
+                item["feed_index"] = int(state["sent[%s]" % port]) - 1
+                item["copies_sent"] = int(params["copies"])
+            out.append(item)
+        elif rule == "restart":
+            out.append({"feed": "restart to sequence 0",
+                        "from_feed_index": int(state["restart_at"])})
+        elif rule in ("fail", "recover", "force_down", "release"):
+            out.append({"port": PORTS[params["p"]], "event": rule})
+        elif rule == "decide":
+            out.append({"arbiter": "decision"})
+        elif rule in ("gap_timeout", "resync_timeout"):
+            out.append({"arbiter": "gap time expires", "port": PORTS[params["p"]]})
+        before = state
+    return out
+
+
+def lane_stimulus(steps):
+    """Events offered to the lane queue, by core cycle."""
+    out = []
+    cycle = 0
+    for transition, _ in steps:
+        rule, params = transition["rule"], transition["params"]
+        if rule == "clock":
+            cycle += 1
+        elif rule == "arrive":
+            out.append({"cycle": cycle, "instrument": int(params["i"]),
+                        "lag": int(params["lag"])})
+    out.append({"cycle": cycle, "end": "violation in this cycle"})
+    return out
+
+
+def to_case(case, model, constants, message, steps):
+    previous = {}
+    records = []
+    for index, (transition, state) in enumerate(steps):
+        changes = {key: value(val) for key, val in state.items()
+                   if previous.get(key) != val}
+        params = {key: value(val) for key, val in transition["params"].items()}
+        records.append({"step": index, "rule": transition["rule"],
+                        "params": params, "changes": changes})
+        previous = state
+    return {
+        "generated_by": "formal/murphi/variants.py --cases from formal/murphi/%s.m; "
+                        "do not edit" % model,
+        "case": "murphi-" + case,
+        "model": model,
+        "constants": constants,
+        "violation": message.rsplit(": ", 1)[-1],
+        "stimulus": (arbiter_stimulus if model == "arbiter" else lane_stimulus)(steps),
+        "steps": records,
+    }
+
+
+def write_case(case, data):
+    path = os.path.join(ROOT, "tests", "cases", "murphi-%s.json" % case)
+    with open(path, "w") as handle:
+        json.dump(data, handle, indent=1)
+        handle.write("\n")
+    say("variant %s: wrote %s" % (case, os.path.relpath(path, ROOT)))
+
+
+def check_variant(name, model, source, expected, work):
+    say("variant %s: running" % name)
+    text, seconds = run_model(name.replace("-", "_"), source, work)
+    message, steps = parse_trace(text)
+    if message is None:
+        say("variant %s: FAIL, no counterexample (%.1f s)" % (name, seconds))
+        return None
+    if expected not in message:
+        say("variant %s: FAIL, unexpected error: %s" % (name, message))
+        return None
+    say("variant %s: caught in %d steps (%.1f s): %s"
+        % (name, len(steps), seconds, message.rsplit(": ", 1)[-1]))
+    return message, steps
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", action="store_true",
+                        help="turn each rule fix off and write the test cases")
+    parser.add_argument("--selftest", action="store_true",
+                        help="plant each seeded bug and check that it is caught")
+    parser.add_argument("--only", help="run only the variant of this name")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "murphi"))
+    args = parser.parse_args()
+    if not (args.cases or args.selftest):
+        parser.error("give --cases, --selftest or both")
+    if shutil.which("rumur") is None:
+        raise SystemExit("rumur not found: install the Debian package rumur")
+
+    work = os.path.join(args.build, "variants")
+    passed = failed = 0
+
+    if args.cases:
+        for case, model, constants, expected in CASES:
+            if args.only and case != args.only:
+                continue
+            with open(os.path.join(HERE, model + ".m")) as handle:
+                source = set_constants(handle.read(), constants)
+            result = check_variant(case, model, source, expected, work)
+            if result is None:
+                failed += 1
+                continue
+            data = to_case(case, model, constants, result[0], result[1])
+            write_case(case, data)
+            passed += 1
+        for case, model, edits, expected in LANE_CASES:
+            if args.only and case != args.only:
+                continue
+            with open(os.path.join(HERE, model + ".m")) as handle:
+                source = apply_edits(handle.read(), edits)
+            result = check_variant(case, model, source, expected, work)
+            if result is None:
+                failed += 1
+                continue
+            data = to_case(case, model, {"edits": [new for _, new in edits]},
+                           result[0], result[1])
+            write_case(case, data)
+            passed += 1
+
+    if args.selftest:
+        for name, model, edits, expected in SEEDED:
+            if args.only and name != args.only:
+                continue
+            with open(os.path.join(HERE, model + ".m")) as handle:
+                source = apply_edits(handle.read(), edits)
+            if check_variant(name, model, source, expected, work) is None:
+                failed += 1
+            else:
+                passed += 1
+
+    say("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -206,11 +206,14 @@ event (accepted in cycle ``b``) has reached all of the following.
 * For every ``h``, the unit can take a first op in ``c + 2 + 2h``, which is
   four cycles after the previous event's insertion op.
 
-The rule looks only at the previous event, because each of these points
-also holds for that event against the one before it. It makes the slots,
-the ops and the forwarding of the new event start from an idle lane, which
-is why its latency depends on its own data alone. ``accepted`` is high in
-cycle ``c``.
+The third point has not decided a single acceptance in the runs of this
+page, because the ring write and the decision stagger already hold the next
+event back as long, but it is the point that makes the forwarded cache
+final. The rule looks only at the previous event, because each of these
+points also holds for that event against the one before it. It makes the
+slots, the ops and the forwarding of the new event start from an idle lane,
+which is why its latency depends on its own data alone. ``accepted`` is high
+in cycle ``c``.
 
 Latency
 -------
@@ -282,11 +285,15 @@ frame-bunched, 44 events per timestamp                11.4
 burst then sparse, 44 events 1 tick apart, 44 at 66   12.4
 ====================================================  ===============
 
-Narrow horizons cost more, because more events walk and a walk takes four
-cycles per entry (the Welford op rate) against two for its reads. With
+Narrow horizons cost more, because more events remove two or more entries
+from a window. Such an event walks, and the next event waits until the
+check of the walk's first read, seven cycles after its slot, has ended the
+walk. A walk also takes four cycles per entry (the Welford op rate) against
+two for its reads. With
 horizons of 100, 1,000, 4,000 and 8,000 ticks the same patterns need 13.8,
 14.6, 11.8 and 15.3 cycles per event, so a single instrument cannot carry
-the full line there and the record buffers fill.
+the full line there and the record buffers fill. The throughput test fails
+on these three runs.
 
 Resources and timing
 --------------------
@@ -299,20 +306,20 @@ The target is 67 MHz, a third above the 50 MHz core clock.
 ==================  ==============  ==========================================
 Figure              Result          Note
 ==================  ==============  ==========================================
-Fmax                67.49 MHz       passes 67 MHz, seed 1
-TRELLIS_COMB        16,795          against the 8,000 LUTs of the estimate
+Fmax                71.12 MHz       passes 67 MHz, seed 1 (69.92 MHz
+                                    with seed 2)
+TRELLIS_COMB        17,013          against the 8,000 LUTs of the estimate
 TRELLIS_FF          12,777
 DP16KD              41              42 once a snapshot reads the last
                                     sequence, which nothing reads yet
 MULT18X18D          24              six per horizon unit
 ==================  ==============  ==========================================
 
-The routed critical path runs from the same-instrument flag of a horizon
-unit through its decision into the window registers, and 12.3 ns of its
-14.8 ns are routing. The lane exceeds the LUT estimate about twice. Most of
-it is the width that every horizon unit moves each event: the forwarded
-window registers (196 bits), the collision bypass of its three macros (294
-bits) and the Welford pipeline.
+The routed critical path (14.1 ns) runs from the pointer macro through the
+clamp compare and the ``t - H`` select into a horizon unit. The lane exceeds
+the LUT estimate about twice. Most of it is the width that every horizon
+unit moves each event: the forwarded window registers (196 bits), the
+collision bypass of its three macros (294 bits) and the Welford pipeline.
 
 Sweep
 -----

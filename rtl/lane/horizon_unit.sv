@@ -1,0 +1,472 @@
+// Horizon unit: decision, walk, cache and Welford steps of one horizon
+
+module horizon_unit
+  import lsws_pkg::*;
+#(
+  parameter int H      = 0,
+  parameter int ADDR_W = 9,
+  parameter int TAG_W  = 2
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+
+  // Sweep: clear starts it, the registers then hold zeros for the writes
+  input  logic                     clear,
+  input  logic                     sweep_write,
+  input  logic [ADDR_W-1:0]        sweep_addr,
+
+  // Event, held by the lane from its cycle 1 until the next acceptance
+  input  logic                     accept,
+  input  logic                     read_window,
+  input  logic                     decide,
+  input  logic [ADDR_W-1:0]        window_addr,
+  input  logic [ADDR_W-1:0]        ev_addr,
+  input  logic [TAG_W-1:0]         ev_tag,
+  input  logic [8:0]               ev_head,
+  input  entry_t                   ev_entry,
+  input  logic                     ev_evict_all,
+
+  // Same instrument and t - H of the event being accepted
+  input  logic                     accept_same,
+  input  logic [23:0]              accept_limit,
+
+  // Ring reads
+  output logic                     rq_valid,
+  output logic [8:0]               rq_position,
+  output logic [1:0]               rq_count,
+  input  logic                     rq_grant,
+  input  logic                     rsp_valid,
+  input  entry_t                   rsp_entry,
+
+  // Acceptance of the next event
+  output logic                     decided,
+  output logic [2:0]               ready_in,
+  output logic [4:0]               free_in,
+
+  // Reciprocal ROM port
+  output logic [8:0]               rom_addr,
+  input  logic [16:0]              rom_mant,
+
+  // Results for the update
+  output logic                     forced,
+  output logic                     insert_issued,
+  output logic [COUNT_W-1:0]       insert_count,
+  output logic [TAG_W-1:0]         insert_tag,
+  output logic                     mean_done,
+  output logic signed [33:0]       mean_value,
+  output logic [TAG_W-1:0]         mean_tag,
+  output logic                     m2_done,
+  output logic [63:0]              m2_value,
+  output logic [TAG_W-1:0]         m2_tag
+);
+
+  localparam int FORCED_W = (H == HORIZONS - 1) ? 16 : 0;
+  localparam int WINDOW_W = FORCED_W + COUNT_W + SUM_VOLUME_W + SUM_FLOW_W + 2 * 72;
+  localparam logic [COUNT_W-1:0] FULL = COUNT_W'(RING_DEPTH);
+
+  typedef struct packed {
+    logic [COUNT_W-1:0]              n;
+    logic [SUM_VOLUME_W-1:0]         sum_volume;
+    logic signed [SUM_FLOW_W-1:0]    sum_flow;
+    entry_t                          c0;
+    entry_t                          c1;
+  } window_t;
+
+  // Window registers, forwarded to an event on the same instrument
+  window_t          window;
+  logic [15:0]      forced_count;
+
+  // Copies of the lane's event registers next to this unit, so that the
+  // decision does not wait for wires across the die
+  logic        ev_same;
+  logic [23:0] ev_limit;
+
+  always_ff @(posedge clk)
+    if (accept) begin
+      ev_same  <= accept_same;
+      ev_limit <= accept_limit;
+    end
+
+  // Event registers, taken in the decision cycle
+  logic [ADDR_W-1:0]  addr;
+  logic [TAG_W-1:0]   tag;
+  logic [8:0]         tail;
+  logic [COUNT_W-1:0] n_before;
+
+  //--------------------------------------------------------------------------
+  // Macros
+
+  logic [WINDOW_W-1:0] window_q, window_read, window_wdata;
+  logic                window_we;
+  logic signed [33:0]  mean_q, mean_read;
+  logic [63:0]         m2_q, m2_read;
+  logic [8:1]          decide_delay;
+  logic [ADDR_W-1:0]   mean_addr, m2_addr;
+
+  always_ff @(posedge clk)
+    if (rst) decide_delay <= '0;
+    else     decide_delay <= {decide_delay[7:1], decide};
+
+  // Register the words read two cycles ahead, so that the decision and the
+  // first op start from flip-flops and not from an EBR across the die
+  always_ff @(posedge clk) begin
+    window_read <= window_q;
+    if (decide)          mean_read <= mean_q;
+    if (decide_delay[8]) m2_read   <= m2_q;
+  end
+
+  lane_macro #(.WIDTH(WINDOW_W), .ADDR_W(ADDR_W)) window_macro (
+    .clk, .rd_en (read_window), .rd_addr (window_addr), .rd_data (window_q),
+    .wr_en (window_we || sweep_write), .wr_addr (sweep_write ? sweep_addr : addr),
+    .wr_data (window_wdata), .wr_be ('1)
+  );
+
+  lane_macro #(.WIDTH(34), .ADDR_W(ADDR_W)) mean_macro (
+    .clk, .rd_en (read_window), .rd_addr (window_addr), .rd_data (mean_q),
+    .wr_en (mean_done || sweep_write), .wr_addr (sweep_write ? sweep_addr : mean_addr),
+    .wr_data (mean_value), .wr_be ('1)
+  );
+
+  lane_macro #(.WIDTH(64), .ADDR_W(ADDR_W)) m2_macro (
+    .clk, .rd_en (decide_delay[6]), .rd_addr (addr), .rd_data (m2_q),
+    .wr_en (m2_done || sweep_write), .wr_addr (sweep_write ? sweep_addr : m2_addr),
+    .wr_data (m2_value), .wr_be ('1)
+  );
+
+  //--------------------------------------------------------------------------
+  // Decision
+
+  window_t     source;
+  logic [15:0] source_forced;
+  logic [23:0] age0, age1;
+  logic        due0, due1;
+  logic        empty_all, forced_out, none, one, two, walk;
+
+  if (FORCED_W > 0) begin : with_forced
+    assign source        = ev_same ? window : window_t'(window_read[WINDOW_W-FORCED_W-1:0]);
+    assign source_forced = ev_same ? forced_count : window_read[WINDOW_W-1 -: 16];
+    assign window_wdata  = {forced_count, window};
+  end else begin : without_forced
+    assign source        = ev_same ? window : window_t'(window_read);
+    assign source_forced = '0;
+    assign window_wdata  = window;
+  end
+
+  // An entry is due when bit 23 of (t - H - ts) mod 2^24 is clear. Both
+  // sources are compared side by side, and the forwarding select comes last.
+  window_t     read_word;
+  logic [23:0] read_age0, read_age1;
+  logic        read_due0, read_due1;
+
+  assign read_word = window_t'(window_read[WINDOW_W-FORCED_W-1:0]);
+  assign age0      = ev_limit - window.c0.ts;
+  assign age1      = ev_limit - window.c1.ts;
+  assign read_age0 = ev_limit - read_word.c0.ts;
+  assign read_age1 = ev_limit - read_word.c1.ts;
+  assign read_due0 = read_word.n != 0 && !read_age0[23];
+  assign read_due1 = read_word.n > 1 && !read_age1[23];
+  assign due0      = ev_same ? window.n != 0 && !age0[23] : read_due0;
+  assign due1      = ev_same ? window.n > 1 && !age1[23] : read_due1;
+
+  assign empty_all  = ev_evict_all && source.n != 0;
+  assign forced_out = !empty_all && !due0 && source.n == FULL;
+  assign none       = !empty_all && !due0 && source.n != FULL;
+  assign one        = !empty_all && due0 && !due1;
+  assign two        = !empty_all && due0 && due1 && source.n == 2;
+  assign walk       = !empty_all && due0 && due1 && source.n > 2;
+
+  //--------------------------------------------------------------------------
+  // Walk state
+
+  logic               walking, fill_c1, checking, undecided;
+  logic [COUNT_W-1:0] next_request, next_return, check_offset;
+  logic [1:0]         outstanding;
+  entry_t             walk_entry;
+  logic [23:0]        walk_age;
+  logic               walk_due, walk_last, check_due, check_stop;
+
+  assign walk_age   = ev_limit - walk_entry.ts;
+  assign walk_due   = !walk_age[23];
+  assign walk_last  = check_offset + 1'b1 == n_before;
+  assign check_due  = checking && walking && walk_due;
+  assign check_stop = checking && walking && (!walk_due || walk_last);
+
+  assign rq_valid    = rq_count != 0;
+  assign rq_position = tail + 9'(next_request);
+
+  //--------------------------------------------------------------------------
+  // Window next state. The sums follow one cycle after their decision or
+  // check, which keeps the adders out of the decision path.
+
+  logic                         sum_update, sum_from_base, sum_remove0, sum_remove1, sum_add;
+  logic [SUM_VOLUME_W-1:0]      base_volume;
+  logic signed [SUM_FLOW_W-1:0] base_flow;
+  logic [VOLUME_W-1:0]          remove0_volume, remove1_volume;
+  logic signed [FLOW_W-1:0]     remove0_flow, remove1_flow;
+
+  always_ff @(posedge clk) begin
+    sum_update    <= decide || check_due || check_stop;
+    sum_from_base <= decide;
+    if (decide) begin
+      base_volume    <= (empty_all || two) ? '0 : source.sum_volume;
+      base_flow      <= (empty_all || two) ? '0 : source.sum_flow;
+      sum_remove0    <= forced_out || one || walk;
+      sum_remove1    <= walk;
+      sum_add        <= !walk;
+      remove0_volume <= source.c0.volume;
+      remove0_flow   <= source.c0.flow;
+    end else begin
+      sum_remove0    <= check_due;
+      sum_remove1    <= 1'b0;
+      sum_add        <= check_stop;
+      remove0_volume <= walk_entry.volume;
+      remove0_flow   <= walk_entry.flow;
+    end
+    remove1_volume <= source.c1.volume;
+    remove1_flow   <= source.c1.flow;
+
+    if (sum_update) begin
+      window.sum_volume <= (sum_from_base ? base_volume : window.sum_volume)
+                         + (sum_add ? 21'(ev_entry.volume) : 21'd0)
+                         - (sum_remove0 ? 21'(remove0_volume) : 21'd0)
+                         - (sum_remove1 ? 21'(remove1_volume) : 21'd0);
+      window.sum_flow   <= (sum_from_base ? base_flow : window.sum_flow)
+                         + (sum_add ? 21'(ev_entry.flow) : 21'sd0)
+                         - (sum_remove0 ? 21'(remove0_flow) : 21'sd0)
+                         - (sum_remove1 ? 21'(remove1_flow) : 21'sd0);
+    end
+
+    // Count
+    if (decide)
+      window.n <= empty_all || two ? 10'd1 :
+                  forced_out       ? FULL :
+                  none             ? source.n + 1'b1 :
+                  one              ? source.n : source.n - 10'd2;
+    else if (check_stop)
+      window.n <= walk_due ? 10'd1 : window.n + 1'b1;
+    else if (check_due)
+      window.n <= window.n - 1'b1;
+
+    // Oldest entry
+    if (decide)
+      window.c0 <= (forced_out || (one && source.n > 1)) ? source.c1 :
+                   (empty_all || two || one || (none && source.n == 0)) ? ev_entry :
+                   source.c0;
+    else if (check_stop)
+      window.c0 <= walk_due ? ev_entry : walk_entry;
+
+    // Second oldest entry
+    if (rsp_valid && fill_c1)
+      window.c1 <= rsp_entry;
+    else if (decide)
+      window.c1 <= ((none && source.n == 1) || (one && source.n == 2)) ? ev_entry : source.c1;
+    else if (check_stop && !walk_due && walk_last)
+      window.c1 <= ev_entry;
+
+    // Forced-out count, saturating
+    if (decide)
+      forced_count <= source_forced + 16'(forced_out && source_forced != '1);
+
+    if (rst || clear) begin
+      window       <= '0;
+      forced_count <= '0;
+      sum_update   <= 1'b0;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Reads and their data
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      addr     <= ev_addr;
+      tag      <= ev_tag;
+      tail     <= ev_head - 9'(source.n);
+      n_before <= source.n;
+    end
+
+    // Capture read data, refills straight into c1
+    checking <= rsp_valid && !fill_c1;
+    if (rsp_valid && !fill_c1) begin
+      walk_entry   <= rsp_entry;
+      check_offset <= next_return;
+    end
+    if (rsp_valid) next_return <= next_return + 1'b1;
+    if (decide)    next_return <= 10'd2;
+
+    if (decide)
+      fill_c1 <= forced_out || (one && source.n > 2);
+    else if (check_stop && !walk_due && !walk_last)
+      fill_c1 <= 1'b1;
+    else if (rsp_valid)
+      fill_c1 <= 1'b0;
+
+    // Requests: a due walk entry asks for the offset two beyond it
+    if (decide)
+      rq_count <= walk ? (source.n > 3 ? 2'd2 : 2'd1) : 2'(forced_out || (one && source.n > 2));
+    else
+      case ({rq_grant, check_due && !walk_last && check_offset + 10'd2 < n_before})
+        2'b10:   rq_count <= rq_count - 1'b1;
+        2'b01:   rq_count <= rq_count + 1'b1;
+        default: ;
+      endcase
+    if (decide)        next_request <= 10'd2;
+    else if (rq_grant) next_request <= next_request + 1'b1;
+
+    case ({rq_grant, rsp_valid})
+      2'b10:   outstanding <= outstanding + 1'b1;
+      2'b01:   outstanding <= outstanding - 1'b1;
+      default: ;
+    endcase
+
+    if (decide)          walking <= walk;
+    else if (check_stop) walking <= 1'b0;
+
+    if (accept)                                  undecided <= 1'b1;
+    else if ((decide && !walk) || check_stop)    undecided <= 1'b0;
+
+    forced <= decide && forced_out;
+
+    if (rst || clear) begin
+      walking     <= 1'b0;
+      fill_c1     <= 1'b0;
+      checking    <= 1'b0;
+      undecided   <= 1'b0;
+      rq_count    <= '0;
+      outstanding <= '0;
+      forced      <= 1'b0;
+    end
+  end
+
+  assign decided = !undecided;
+
+  //--------------------------------------------------------------------------
+  // Window write-back once the event's registers are final
+
+  logic write_due;
+
+  always_ff @(posedge clk)
+    if (rst || clear)   write_due <= 1'b0;
+    else if (decide)    write_due <= 1'b1;
+    else if (window_we) write_due <= 1'b0;
+
+  assign window_we = write_due && !walking && !sum_update && rq_count == 0 && outstanding == 0
+                     && !fill_c1;
+
+  // Cycles until the last read's data is in the window registers
+  always_ff @(posedge clk)
+    if (rst || clear)       ready_in <= '0;
+    else if (rq_grant)      ready_in <= 3'd6;
+    else if (ready_in != 0) ready_in <= ready_in - 1'b1;
+
+  //--------------------------------------------------------------------------
+  // Op queue: one push a cycle, the second and third op of a decision follow
+  // in the next cycles, which still leaves them four cycles apart at issue
+
+  typedef struct packed {
+    logic               insert;
+    logic               first;
+    logic               fresh;
+    logic signed [23:0] price;
+  } op_t;
+
+  op_t                queue [4];
+  logic [1:0]         queue_head, queue_tail;
+  logic [2:0]         queue_count;
+  logic [1:0]         cooldown;
+  logic               pop, push;
+  op_t                push_op, head_op;
+  logic               defer_remove1, defer_insert, defer_insert2;
+  logic signed [23:0] defer_price;
+  logic               same_event;
+  logic [COUNT_W-1:0] op_count, op_start, op_k;
+  logic [8:0]         op_table;
+
+  assign pop     = queue_count != 0 && cooldown == 0;
+  assign free_in = 5'(cooldown) + 5'(queue_count) * 5'd4;
+  assign head_op = queue[queue_head];
+
+  always_comb begin
+    push    = 1'b1;
+    push_op = '{1'b1, 1'b0, 1'b0, ev_entry.price};
+    if (decide) begin
+      push_op.insert = empty_all || none;
+      push_op.first  = 1'b1;
+      push_op.fresh  = empty_all;
+      if (!(empty_all || none)) push_op.price = source.c0.price;
+    end else if (check_due) begin
+      push_op = '{1'b0, 1'b0, 1'b0, walk_entry.price};
+    end else if (check_stop) begin
+      push_op.insert = 1'b1;
+    end else if (defer_remove1) begin
+      push_op = '{1'b0, 1'b0, 1'b0, defer_price};
+    end else if (!defer_insert) begin
+      push = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      defer_remove1 <= two || walk;
+      defer_price   <= source.c1.price;
+      defer_insert  <= forced_out || one;
+      defer_insert2 <= two;
+    end else if (defer_remove1) begin
+      defer_remove1 <= 1'b0;
+      defer_insert  <= defer_insert2;
+      defer_insert2 <= 1'b0;
+    end else if (check_due && check_stop) begin
+      defer_insert <= 1'b1;
+    end else if (!check_due && !check_stop) begin
+      defer_insert <= 1'b0;
+    end
+
+    if (push) begin
+      queue[queue_tail] <= push_op;
+      queue_tail <= queue_tail + 1'b1;
+    end
+    queue_count <= queue_count + 3'(push) - 3'(pop);
+    if (pop) queue_head <= queue_head + 1'b1;
+    cooldown <= pop ? 2'd3 : (cooldown != 0 ? cooldown - 1'b1 : 2'd0);
+
+    if (decide) begin
+      same_event <= ev_same;
+      op_start   <= source.n;
+    end
+    if (pop) op_count <= op_k;
+
+    if (rst || clear) begin
+      queue_head    <= '0;
+      queue_tail    <= '0;
+      queue_count   <= '0;
+      cooldown      <= '0;
+      defer_remove1 <= 1'b0;
+      defer_insert  <= 1'b0;
+      defer_insert2 <= 1'b0;
+    end
+  end
+
+  // Window size after each op, counted through the event's ops
+  always_comb begin
+    logic [COUNT_W-1:0] previous;
+    previous = !head_op.first ? op_count : head_op.fresh ? '0 : op_start;
+    op_k     = head_op.insert ? previous + 1'b1 : previous - 1'b1;
+    op_table = head_op.insert ? 9'(previous) : 9'(previous - 10'd2);
+  end
+
+  assign insert_issued = pop && head_op.insert;
+  assign insert_count  = op_k;
+  assign insert_tag    = tag;
+
+  welford_unit #(.ADDR_W(ADDR_W), .TAG_W(TAG_W)) steps (
+    .clk, .rst (rst || clear),
+    .op_valid (pop), .op_insert (head_op.insert), .op_first (head_op.first),
+    .op_same (same_event), .op_fresh (head_op.fresh), .op_last (head_op.insert),
+    .op_price (head_op.price), .op_k, .op_table, .op_addr (addr), .op_tag (tag),
+    .rom_addr, .rom_mant,
+    .mean_base (mean_read), .m2_base (m2_read),
+    .mean_done, .mean_value, .mean_addr, .mean_tag,
+    .m2_done, .m2_value, .m2_addr, .m2_tag
+  );
+
+endmodule

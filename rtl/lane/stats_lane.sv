@@ -1,0 +1,410 @@
+// Statistics lane
+
+module stats_lane
+  import lsws_pkg::*;
+#(
+  parameter int    LANE     = 0,
+  parameter int    LOCAL_W  = 9,
+  parameter string ROM_FILE = "rtl/lane/recip_rom.hex"
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // Lane input
+  input  logic                   in_valid,
+  input  event_t                 in_event,
+  output logic                   in_ready,
+  output logic                   accepted,
+
+  // Ring controller
+  input  logic                   wheel_slot,
+  output logic                   sram_req_valid,
+  output sram_req_t              sram_req,
+  input  logic                   sram_rsp_valid,
+  input  logic [SRAM_DATA_W-1:0] sram_rsp_data,
+
+  // Formatter
+  output logic                   upd_valid,
+  output slot_t                  upd_slot,
+  output logic [127:0]           upd_data,
+
+  // Configuration
+  input  logic [3:0][21:0]       horizons,
+  input  logic                   sweep,
+  output logic                   sweep_busy
+);
+
+  localparam int TAG_W   = 2;
+  localparam int RECORDS = 2 ** TAG_W;
+  localparam int QUEUE   = 4;
+
+  //--------------------------------------------------------------------------
+  // Input queue
+
+  event_t     queue [QUEUE];
+  logic [1:0] queue_head;
+  logic [2:0] queue_count;
+  event_t     head;
+  logic       push, pop;
+
+  assign head     = queue[queue_head];
+  assign in_ready = !rst && queue_count != 3'(QUEUE);
+  assign push     = in_valid && in_ready;
+
+  always_ff @(posedge clk) begin
+    if (push) queue[2'(queue_head + queue_count[1:0])] <= in_event;
+    if (rst) begin
+      queue_head  <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 3'(push) - 3'(pop);
+      if (pop) queue_head <= queue_head + 1'b1;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Pointer macro, read in the cycle before each wheel slot
+
+  typedef struct packed {
+    logic [8:0]  head;
+    logic [63:0] ts;
+    logic [63:0] seq;
+  } pointer_t;
+
+  pointer_t           pointer_q, pointer_wdata;
+  logic               pointer_read, pointer_ok, pointer_we;
+  logic               sweep_active;
+  logic [LOCAL_W-1:0] sweep_addr;
+  logic [LOCAL_W-1:0] ev_local;
+
+  assign pointer_read = !wheel_slot && queue_count != 0;
+
+  always_ff @(posedge clk)
+    pointer_ok <= pointer_read && !rst;
+
+  lane_macro #(.WIDTH($bits(pointer_t)), .ADDR_W(LOCAL_W)) pointer_macro (
+    .clk, .rd_en (pointer_read), .rd_addr (head.index[LOCAL_W+1:2]), .rd_data (pointer_q),
+    .wr_en (pointer_we || sweep_active), .wr_addr (sweep_active ? sweep_addr : ev_local),
+    .wr_data (pointer_wdata), .wr_be ('1)
+  );
+
+  //--------------------------------------------------------------------------
+  // Horizons in force, sampled when a sweep starts
+
+  logic [3:0][21:0] horizon_q;
+  logic             sweep_start;
+
+  always_ff @(posedge clk)
+    if (rst || sweep_start) horizon_q <= horizons;
+
+  //--------------------------------------------------------------------------
+  // Acceptance
+
+  logic [3:0]       decided, rq_valid, rq_grant;
+  logic [3:0][2:0]  ready_in;
+  logic [3:0][4:0]  free_in;
+  logic [3:0][1:0]  rq_count;
+  logic [3:0][8:0]  rq_position;
+  logic             write_pending, write_issue, read_issue;
+  logic             sweep_request;
+  logic [2:0]       pending_reads;
+  logic             slots_clear, units_clear;
+  logic             accept;
+
+  assign pending_reads = 3'(rq_count[0]) + 3'(rq_count[1]) + 3'(rq_count[2]) + 3'(rq_count[3]);
+
+  // The last read may go in this slot only for horizon 3, whose next
+  // decision comes late enough for its data
+  assign slots_clear = pending_reads == 0 ||
+                       (pending_reads == 1 && rq_count[3] == 2'd1 && !write_pending);
+
+  always_comb begin
+    units_clear = &decided;
+    for (int h = 0; h < HORIZONS; h++)
+      if (32'(ready_in[h]) > 1 + 2 * h || 32'(free_in[h]) > 2 + 2 * h) units_clear = 1'b0;
+  end
+
+  assign accept   = wheel_slot && queue_count != 0 && pointer_ok && !rst && !sweep_request
+                    && !sweep_active && slots_clear && units_clear;
+  assign pop      = accept;
+  assign accepted = accept;
+
+  //--------------------------------------------------------------------------
+  // Event registers, from cycle 1 until the next acceptance
+
+  logic [10:0]        ev_index;
+  logic [63:0]        ev_elapsed;
+  entry_t             ev_entry;
+  logic [8:0]         ev_head;
+  logic [TAG_W-1:0]   ev_tag, next_tag;
+  logic [10:0]        prev_index;
+  logic               prev_valid;
+  logic               behind;
+  logic [63:0]        clamped_ts;
+  logic [3:0]         evict_all;
+  logic               same;
+  logic [3:0][23:0]   limit;
+  logic [64:0]        elapsed;
+  logic [3:0][23:0]   limit_from_event, limit_from_last;
+
+  // Clamp: the borrow of t - T says the event is behind the last timestamp
+  assign elapsed    = {1'b0, head.ts} - {1'b0, pointer_q.ts};
+  assign behind     = elapsed[64];
+  assign clamped_ts = behind ? pointer_q.ts : head.ts;
+
+  // Form t - H from both candidates so the clamp only selects
+  always_comb
+    for (int h = 0; h < HORIZONS; h++) begin
+      limit_from_event[h] = head.ts[23:0] - 24'(horizon_q[h]);
+      limit_from_last[h]  = pointer_q.ts[23:0] - 24'(horizon_q[h]);
+    end
+
+  assign limit = behind ? limit_from_last : limit_from_event;
+  assign same  = prev_valid && head.index == prev_index;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      ev_index   <= head.index;
+      ev_local   <= head.index[LOCAL_W+1:2];
+      ev_elapsed <= behind ? 64'd0 : elapsed[63:0];
+      ev_entry   <= '{clamped_ts[23:0], head.price, head.volume, head.flow};
+      ev_head    <= pointer_q.head;
+      ev_tag     <= next_tag;
+      prev_index <= head.index;
+    end
+    if (rst || sweep_start) begin
+      prev_valid <= 1'b0;
+      next_tag   <= '0;
+    end else if (accept) begin
+      prev_valid <= 1'b1;
+      next_tag   <= next_tag + 1'b1;
+    end
+  end
+
+  always_comb
+    for (int h = 0; h < HORIZONS; h++)
+      evict_all[h] = ev_elapsed[63:22] != 0 || ev_elapsed[21:0] >= horizon_q[h];
+
+  // Pointer write in cycle 1
+  logic [2*HORIZONS+1:0] accept_delay;
+
+  always_ff @(posedge clk)
+    if (rst) accept_delay <= '0;
+    else     accept_delay <= {accept_delay[2*HORIZONS:0], accept};
+
+  assign pointer_we = accept_delay[0];
+
+  always_ff @(posedge clk)
+    if (rst || sweep_start) pointer_wdata <= '0;
+    else if (accept)        pointer_wdata <= '{pointer_q.head + 1'b1, clamped_ts, head.seq};
+
+  //--------------------------------------------------------------------------
+  // Horizon units
+
+  logic [3:0][8:0]   rom_addr;
+  logic [3:0][16:0]  rom_mant;
+  logic [3:0]        forced, insert_issued, mean_done, m2_done;
+  logic [3:0][COUNT_W-1:0] insert_count;
+  logic [3:0][TAG_W-1:0]   insert_tag, mean_tag, m2_tag;
+  logic [3:0][33:0]  mean_value;
+  logic [3:0][63:0]  m2_value;
+  logic [3:0]        rsp_route;
+  logic [3:0]        read_window, decide;
+
+  for (genvar r = 0; r < 2; r++) begin : roms
+    recip_rom #(.FILE(ROM_FILE)) table_rom (
+      .clk,
+      .addr_a (rom_addr[2*r]),   .mant_a (rom_mant[2*r]),
+      .addr_b (rom_addr[2*r+1]), .mant_b (rom_mant[2*r+1])
+    );
+  end
+
+  // Window macro 0 is read with the pointer macro, before acceptance
+  assign read_window[0] = pointer_read;
+  assign decide[0]      = accept_delay[0];
+  for (genvar h = 1; h < HORIZONS; h++) begin : strobes
+    assign read_window[h] = accept_delay[2*h-2];
+    assign decide[h]      = accept_delay[2*h];
+  end
+
+  for (genvar h = 0; h < HORIZONS; h++) begin : units
+    horizon_unit #(.H(h), .ADDR_W(LOCAL_W), .TAG_W(TAG_W)) unit (
+      .clk, .rst,
+      .clear (sweep_start), .sweep_write (sweep_active), .sweep_addr,
+      .accept, .read_window (read_window[h]), .decide (decide[h]),
+      .window_addr (h == 0 ? head.index[LOCAL_W+1:2] : ev_local),
+      .ev_addr (ev_local), .ev_tag, .ev_head, .ev_entry, .ev_evict_all (evict_all[h]),
+      .accept_same (same), .accept_limit (limit[h]),
+      .rq_valid (rq_valid[h]), .rq_position (rq_position[h]), .rq_count (rq_count[h]),
+      .rq_grant (rq_grant[h]), .rsp_valid (rsp_route[h]), .rsp_entry (entry_t'(sram_rsp_data)),
+      .decided (decided[h]), .ready_in (ready_in[h]), .free_in (free_in[h]),
+      .rom_addr (rom_addr[h]), .rom_mant (rom_mant[h]),
+      .forced (forced[h]), .insert_issued (insert_issued[h]), .insert_count (insert_count[h]),
+      .insert_tag (insert_tag[h]),
+      .mean_done (mean_done[h]), .mean_value (mean_value[h]), .mean_tag (mean_tag[h]),
+      .m2_done (m2_done[h]), .m2_value (m2_value[h]), .m2_tag (m2_tag[h])
+    );
+  end
+
+  //--------------------------------------------------------------------------
+  // Wheel slots: reads by horizon order, the ring write when no read waits
+
+  always_comb begin
+    rq_grant = '0;
+    for (int h = HORIZONS - 1; h >= 0; h--)
+      if (rq_valid[h]) rq_grant = 4'(1) << h;
+    if (!wheel_slot) rq_grant = '0;
+  end
+
+  assign read_issue  = rq_grant != 0;
+  assign write_issue = wheel_slot && write_pending && rq_valid == 0;
+
+  always_ff @(posedge clk)
+    if (rst || sweep_start) write_pending <= 1'b0;
+    else if (accept)        write_pending <= 1'b1;
+    else if (write_issue)   write_pending <= 1'b0;
+
+  always_comb begin
+    sram_req       = '0;
+    sram_req_valid = read_issue || write_issue;
+    if (write_issue) begin
+      sram_req.write = 1'b1;
+      sram_req.addr  = {ev_index, ev_head};
+      sram_req.wdata = ev_entry;
+    end else
+      for (int h = 0; h < HORIZONS; h++)
+        if (rq_grant[h]) sram_req.addr = {ev_index, rq_position[h]};
+  end
+
+  // Route read data to the unit that asked, SRAM_RT cycles later
+  logic [SRAM_RT-1:0][3:0] read_track;
+
+  always_ff @(posedge clk)
+    if (rst) read_track <= '0;
+    else     read_track <= {read_track[SRAM_RT-2:0], rq_grant};
+
+  assign rsp_route = sram_rsp_valid ? read_track[SRAM_RT-1] : '0;
+
+  //--------------------------------------------------------------------------
+  // Update records, one per event in flight
+
+  typedef struct packed {
+    logic               gap;
+    logic               overflow;
+    logic               clamped;
+    logic               saturated;
+    logic [10:0]        index;
+    logic [1:0]         horizon;
+    logic [COUNT_W-1:0] count;
+    logic [23:0]        seq;
+    slot_t              slot;
+    logic signed [33:0] mean;
+    logic [63:0]        m2;
+    logic [3:0]         inserted;
+  } record_t;
+
+  record_t           records [RECORDS];
+  logic [TAG_W-1:0]  done_tag;
+  logic              done;
+  logic [3:0]        done_mask;
+
+  always_comb begin
+    done_mask = records[done_tag].inserted;
+    for (int h = 0; h < HORIZONS; h++)
+      if (insert_issued[h] && insert_tag[h] == done_tag) done_mask[h] = 1'b1;
+  end
+
+  assign done = done_mask == 4'hF && records[done_tag].inserted != 4'hF;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      records[next_tag].gap       <= head.gap;
+      records[next_tag].overflow  <= 1'b0;
+      records[next_tag].clamped   <= behind;
+      records[next_tag].saturated <= head.saturated;
+      records[next_tag].index     <= head.index;
+      records[next_tag].horizon   <= head.horizon;
+      records[next_tag].seq       <= head.seq[23:0];
+      records[next_tag].slot      <= head.slot;
+      records[next_tag].inserted  <= '0;
+    end
+    for (int h = 0; h < HORIZONS; h++) begin
+      if (insert_issued[h]) records[insert_tag[h]].inserted[h] <= 1'b1;
+      if (insert_issued[h] && records[insert_tag[h]].horizon == 2'(h))
+        records[insert_tag[h]].count <= insert_count[h];
+      if (mean_done[h] && records[mean_tag[h]].horizon == 2'(h))
+        records[mean_tag[h]].mean <= mean_value[h];
+      if (m2_done[h] && records[m2_tag[h]].horizon == 2'(h))
+        records[m2_tag[h]].m2 <= m2_value[h];
+    end
+    if (forced[HORIZONS-1]) records[ev_tag].overflow <= 1'b1;
+    if (rst || sweep_start) begin
+      done_tag <= '0;
+      for (int t = 0; t < RECORDS; t++) records[t].inserted <= 4'hF;
+    end else if (done) begin
+      done_tag <= done_tag + 1'b1;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Issue 13 cycles after the last insertion op
+
+  logic [12:1]              issue_valid;
+  logic [12:1][TAG_W-1:0]   issue_tag;
+  logic [31:0]              m2_bits;
+  record_t                  issued;
+  logic signed [33:0]       mean_rounded;
+
+  always_ff @(posedge clk) begin
+    if (rst) issue_valid <= '0;
+    else     issue_valid <= {issue_valid[11:1], done};
+    issue_tag <= {issue_tag[11:1], done_tag};
+  end
+
+  m2_float convert (.clk, .m2 (records[issue_tag[10]].m2), .value (m2_bits));
+
+  assign issued       = records[issue_tag[12]];
+  assign mean_rounded = (issued.mean + 34'sd2) >>> 2;
+
+  always_ff @(posedge clk) begin
+    upd_valid <= !rst && issue_valid[12];
+    upd_slot  <= issued.slot;
+    upd_data[127:32] <= {pack_header('{1'b0, issued.gap, issued.overflow, issued.clamped,
+                                       issued.saturated, issued.index, issued.horizon,
+                                       issued.count, 2'd0, 10'd0, issued.seq}),
+                         mean_rounded[31:0]};
+  end
+
+  assign upd_data[31:0] = m2_bits;
+
+  //--------------------------------------------------------------------------
+  // Sweep
+
+  logic [4:0] in_flight;
+
+  always_ff @(posedge clk)
+    if (rst) in_flight <= '0;
+    else     in_flight <= in_flight + 5'(accept) - 5'(upd_valid);
+
+  assign sweep_start = sweep_request && !sweep_active && in_flight == 0 && !write_pending
+                       && pending_reads == 0 && read_track == '0 && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst || sweep)  sweep_request <= 1'b1;
+    else if (sweep_start) sweep_request <= 1'b0;
+
+    if (rst) begin
+      sweep_active <= 1'b0;
+      sweep_addr   <= '0;
+    end else if (sweep_start) begin
+      sweep_active <= 1'b1;
+      sweep_addr   <= '0;
+    end else if (sweep_active) begin
+      sweep_addr <= sweep_addr + 1'b1;
+      if (&sweep_addr) sweep_active <= 1'b0;
+    end
+  end
+
+  assign sweep_busy = sweep_request || sweep_active;
+
+endmodule

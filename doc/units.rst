@@ -135,7 +135,10 @@ Signal              Dir  Type            Meaning
 ==================  ===  ==============  =====================================
 
 A core reset starts the same sweep. The sweep writes every state word of the
-lane in 512 cycles.
+lane in 512 cycles. A lane samples ``horizons`` when its sweep starts, after
+its accepted events have issued, so ``horizons`` must hold from the ``sweep``
+pulse until ``sweep_busy`` falls. ``sweep_busy`` rises in the cycle after
+``sweep``, and it is high during a reset and until the reset sweep ends.
 
 Formatter to transmit MAC (tx)
 ------------------------------

@@ -42,18 +42,22 @@ Constraints in force
 --------------------
 
 Only the pins are constrained. nextpnr 0.11.1 places everything else with
-the static placer, and no region constraint is given yet, because the lanes
-do not fit the device in the first full-size run (see the run record of that
-date in ``runs/``). Regions for the lanes are the first constraints to add
-once they fit: they keep each lane's state columns together and stop the
-placer from spreading one lane's multipliers across the die.
+the static placer, and no region constraint is given yet. The design fills
+94% of the LUT sites in its first full-size run (see the run record of that
+date in ``runs/``), which leaves the placer little room to honour regions.
+Regions for the lanes are the first constraints to add once the lanes have
+shrunk towards their budget: they keep each lane's state columns together
+and stop the placer from spreading one lane's multipliers across the die.
 
 Checking the placement
 ----------------------
 
-Every place-and-route run writes its placement as an SVG. ``make
-floorplan`` shrinks it with ``flow/placement_png.py`` to a 400-pixel PNG of
-placed-cell density, in which the left edge of the picture is the PHY side
-and the top edge is bank 0. Compare it with the table above: the ring
-controller's cells must sit at the right edge, and each lane should form one
-compact band.
+Every place-and-route run writes its placement as an SVG and the placed
+design as JSON. ``make floorplan`` turns them with ``flow/placement_png.py``
+into two small pictures: the density of placed cells, and each tile coloured
+by the unit that uses it most (lanes 0 to 3 red, orange, green and blue, ring
+controller black, port A purple, port B pink, arbiter, map and steering
+cyan, formatter and transmit MAC brown, host side grey). The left edge of a
+picture is the PHY side and the top edge is bank 0. Compare them with the
+table above: the ring controller's cells must sit at the right edge, and
+each lane should form one compact band.

@@ -32,8 +32,11 @@ toggle on the falling edge of the sram clock, 5 ns clear of any core edge,
 and counts four slots from each rising step it sees. After an sram reset
 nothing crosses between the domains until the first rising step has been
 seen, and writes are held back until a second one falls where the count
-expects it, which takes at most three wheels (120 ns). The core is held in
-reset longer than the sram side, so no lane request is lost to this.
+expects it, which takes at most three wheels (120 ns). A write offered
+before then would be dropped, so the core must leave reset at least six
+core cycles after the sram side. The reset block holds it 16 core cycles
+longer, and a simulation assertion in the controller flags any write
+offered too early.
 
 Round trip
 ----------

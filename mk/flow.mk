@@ -1,0 +1,170 @@
+# FPGA flow: synthesis, packing, place and route, bitstream
+
+FLOW_BUILD   := $(BUILD)/flow
+FLOW_TOP     := lsws_top
+FLOW_LPF     := constraints/lsws.lpf
+FLOW_SEED    := $(strip $(file < flow/seed))
+FLOW_DEVICE  := --85k --package CABGA554 --speed 7
+FLOW_SEEDS   := $(FLOW_SEED) 2 3 4
+YOSYS        ?= yosys
+NEXTPNR      ?= nextpnr-ecp5
+ECPPACK      ?= ecppack
+VERILATOR    ?= verilator
+
+.PHONY: synth pack pnr pnr-seeds bit check-pins check-pins-selftest timing-selftest floorplan \
+        ring-alone ring-unit resets-unit flow-tools FORCE
+
+flow-tools:
+	@for tool in $(YOSYS) $(NEXTPNR) $(ECPPACK) yosys-config; do \
+	  command -v $$tool > /dev/null || { echo "flow: $$tool is not on PATH"; exit 1; }; \
+	done
+
+# Content stamps: a stamp changes only when the hash of its inputs does
+define content_stamp
+	@mkdir -p $(@D)
+	@{ $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(@F) changed"; fi
+endef
+
+FLOW_RTL_INPUTS := $(RTL_SOURCES) $(wildcard rtl/*/*.hex) flow/synth.tcl
+
+$(FLOW_BUILD)/synth.stamp: FORCE | flow-tools
+	$(call content_stamp,echo $(RTL_SOURCES); cat $(FLOW_RTL_INPUTS); $(YOSYS) -V)
+
+$(FLOW_BUILD)/rtl.f: $(FLOW_BUILD)/synth.stamp
+	@printf '%s\n' $(RTL_SOURCES) > $@
+
+$(FLOW_BUILD)/$(FLOW_TOP).json: $(FLOW_BUILD)/synth.stamp $(FLOW_BUILD)/rtl.f
+	@echo "synth: yosys on $(words $(RTL_SOURCES)) files, log in $(FLOW_BUILD)/synth.log"
+	RTL_LIST=$(FLOW_BUILD)/rtl.f TOP=$(FLOW_TOP) STAT=$(FLOW_BUILD)/synth-stat.txt \
+	  NETLIST=$@.tmp $(YOSYS) -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
+	@mv $@.tmp $@
+	@grep -A40 "=== $(FLOW_TOP) ===" $(FLOW_BUILD)/synth-stat.txt | grep -E 'cells|LUT4|TRELLIS_FF|DP16KD|MULT18X18D' || true
+
+synth: $(FLOW_BUILD)/$(FLOW_TOP).json
+
+# Pins against the package data and the synthesized ports
+check-pins: $(FLOW_BUILD)/$(FLOW_TOP).json
+	$(PYTHON) scripts/check_pins.py --lpf $(FLOW_LPF) --netlist $<
+
+check-pins-selftest: $(FLOW_BUILD)/$(FLOW_TOP).json
+	@for case in tests/cases/pins-*.lpf; do \
+	  code=$$(sed -n 's/^# Expect: //p' $$case); \
+	  echo "check-pins-selftest: $$case must fail with $$code"; \
+	  if $(PYTHON) scripts/check_pins.py --lpf $$case --netlist $< > $(FLOW_BUILD)/selftest.log 2>&1; then \
+	    echo "check-pins-selftest: $$case passed, the check is blind"; exit 1; \
+	  fi; \
+	  grep -q "^$$code " $(FLOW_BUILD)/selftest.log || { \
+	    echo "check-pins-selftest: $$case failed without $$code"; cat $(FLOW_BUILD)/selftest.log; exit 1; }; \
+	  grep "^$$code " $(FLOW_BUILD)/selftest.log; \
+	done
+
+# The timing summary must fail on a run with a crossing beyond its window
+timing-selftest:
+	@mkdir -p $(FLOW_BUILD)
+	@for case in tests/cases/timing-*/; do \
+	  echo "timing-selftest: $$case must fail"; \
+	  if $(PYTHON) flow/timing_summary.py --report $$case/report.json --log $$case/pnr.log \
+	       > $(FLOW_BUILD)/timing-selftest.log 2>&1; then \
+	    echo "timing-selftest: $$case passed, the check is blind"; exit 1; \
+	  fi; \
+	  grep -F -f $$case/expect $(FLOW_BUILD)/timing-selftest.log || { \
+	    echo "timing-selftest: $$case failed for another reason"; cat $(FLOW_BUILD)/timing-selftest.log; exit 1; }; \
+	done
+
+# Packing only, for CI
+pack: $(FLOW_BUILD)/$(FLOW_TOP).json check-pins check-pins-selftest timing-selftest
+	@mkdir -p $(FLOW_BUILD)/pack
+	$(NEXTPNR) $(FLOW_DEVICE) --json $< --lpf $(FLOW_LPF) --pack-only \
+	  -l $(FLOW_BUILD)/pack/pack.log > /dev/null 2>&1
+	@grep -A30 'Device utilisation' $(FLOW_BUILD)/pack/pack.log | \
+	  grep -E 'TRELLIS_(COMB|FF|IO)|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC' || true
+
+# Full place and route on one seed
+# nextpnr stops with an error when a clock misses its target but still
+# writes its report, so the figures are extracted either way and the run
+# fails afterwards.
+$(FLOW_BUILD)/seed-%/timing.txt: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF)
+	@mkdir -p $(@D)
+	@rm -f $(@D)/report.json $(@D)/lsws.config $(@D)/routed.json $(@D)/placed.svg
+	@echo "pnr: seed $*, log in $(@D)/pnr.log"
+	@status=0; \
+	$(NEXTPNR) $(FLOW_DEVICE) --json $< --lpf $(FLOW_LPF) --placer static --router router2 --seed $* \
+	  --threads 1 --report $(@D)/report.json --placed-svg $(@D)/placed.svg \
+	  --write $(@D)/routed.json --textcfg $(@D)/lsws.config -l $(@D)/pnr.log > /dev/null 2>&1 \
+	  || status=$$?; \
+	echo "pnr: seed $* nextpnr exit status $$status"; \
+	grep -E '^(ERROR|Info: Max frequency)' $(@D)/pnr.log | tail -12; \
+	$(PYTHON) flow/timing_summary.py --report $(@D)/report.json --log $(@D)/pnr.log \
+	  --out $(@D)/timing.tmp; summary=$$?; \
+	if [ $$status -ne 0 ] || [ $$summary -ne 0 ]; then echo "pnr: seed $* fails"; exit 1; fi
+	@mv $(@D)/timing.tmp $@
+
+pnr: $(FLOW_BUILD)/seed-$(FLOW_SEED)/timing.txt
+	$(PYTHON) flow/utilization.py $(FLOW_BUILD)/seed-$(FLOW_SEED)/report.json
+
+# Four seeds, two at a time; every seed is reported even when one fails
+pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
+	-$(MAKE) -j2 -k $(foreach seed,$(FLOW_SEEDS),$(FLOW_BUILD)/seed-$(seed)/timing.txt)
+	$(PYTHON) flow/seed_summary.py $(foreach seed,$(FLOW_SEEDS),$(FLOW_BUILD)/seed-$(seed))
+
+bit: $(FLOW_BUILD)/seed-$(FLOW_SEED)/timing.txt
+	$(ECPPACK) --compress $(FLOW_BUILD)/seed-$(FLOW_SEED)/lsws.config $(FLOW_BUILD)/lsws.bit.tmp
+	@mv $(FLOW_BUILD)/lsws.bit.tmp $(FLOW_BUILD)/lsws.bit
+	@echo "bit: $(FLOW_BUILD)/lsws.bit"
+
+# Small placement picture for the run record
+floorplan:
+	$(PYTHON) flow/placement_png.py $(FLOW_BUILD)/seed-$(FLOW_SEED)/placed.svg \
+	  $(FLOW_BUILD)/seed-$(FLOW_SEED)/density.png
+	$(PYTHON) flow/placement_png.py $(FLOW_BUILD)/seed-$(FLOW_SEED)/routed.json \
+	  $(FLOW_BUILD)/seed-$(FLOW_SEED)/units.png
+
+# Ring controller alone, a third above its clocks
+RING_BUILD := $(FLOW_BUILD)/ring-alone
+
+$(RING_BUILD)/ring_alone.lpf: $(FLOW_LPF) flow/ring_alone.lpf
+	@mkdir -p $(@D)
+	@{ grep '"sram_' $(FLOW_LPF); cat flow/ring_alone.lpf; } > $@
+
+$(RING_BUILD)/ring_alone.json: $(RTL_PKG) rtl/sram/ring_controller.sv flow/ring_alone.sv flow/synth.tcl | flow-tools
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_PKG) rtl/sram/ring_controller.sv flow/ring_alone.sv > $(@D)/rtl.f
+	RTL_LIST=$(@D)/rtl.f TOP=ring_alone STAT=$(@D)/synth-stat.txt NETLIST=$@.tmp \
+	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+	@mv $@.tmp $@
+
+ring-alone: $(RING_BUILD)/ring_alone.json $(RING_BUILD)/ring_alone.lpf
+	$(NEXTPNR) $(FLOW_DEVICE) --json $< --lpf $(RING_BUILD)/ring_alone.lpf --placer static \
+	  --seed $(FLOW_SEED) --threads 1 --report $(RING_BUILD)/report.json \
+	  -l $(RING_BUILD)/pnr.log > /dev/null 2>&1
+	$(PYTHON) flow/timing_summary.py --report $(RING_BUILD)/report.json \
+	  --log $(RING_BUILD)/pnr.log --sram-period 7.5 --out $(RING_BUILD)/timing.txt
+	$(PYTHON) flow/utilization.py $(RING_BUILD)/report.json
+
+# Ring controller testbench
+RING_SIM_SOURCES := tb/models/tb_report.sv tb/models/sram_nobl.sv tb/models/ring_sram.sv \
+                    tb/models/ecp5_oddrx1f.sv tb/models/ecp5_iddrx1f.sv tb/models/ecp5_bb.sv \
+                    tb/models/ecp5_fd1s3bx.sv \
+                    $(RTL_PKG) rtl/sram/ring_controller.sv tb/sram/tb_ring_controller.sv
+
+$(FLOW_BUILD)/ring-unit/tb_ring_controller: $(RING_SIM_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	  -O2 --x-assign unique --x-initial unique -CFLAGS -O1 --top-module tb_ring_controller \
+	  --Mdir $(@D)/obj -o ../tb_ring_controller $(RING_SIM_SOURCES) > $(@D)/build.log
+
+ring-unit: $(FLOW_BUILD)/ring-unit/tb_ring_controller
+	$<
+
+# Reset block testbench
+RESETS_SIM_SOURCES := tb/models/tb_report.sv rtl/top/lsws_resets.sv tb/resets/tb_lsws_resets.sv
+
+$(FLOW_BUILD)/resets-unit/tb_lsws_resets: $(RESETS_SIM_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	  -O2 --x-assign unique --x-initial unique -CFLAGS -O1 --top-module tb_lsws_resets \
+	  --Mdir $(@D)/obj -o ../tb_lsws_resets $(RESETS_SIM_SOURCES) > $(@D)/build.log
+
+resets-unit: $(FLOW_BUILD)/resets-unit/tb_lsws_resets
+	$<

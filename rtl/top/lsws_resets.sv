@@ -1,0 +1,107 @@
+// Reset generation and synchronizers
+
+module lsws_resets #(
+  parameter int HOLD_CYCLES = 16
+) (
+  input  logic       reset_button_n,
+  input  logic       pll_lock,
+
+  input  logic       clk_core,
+  input  logic       clk_sram,
+  input  logic       clk_tx,
+  input  logic       clk_rx_a,
+  input  logic       clk_rx_b,
+  input  logic       clk_host,
+
+  // Core domain: soft reset requests and lost receive clocks
+  input  logic [5:0] reset_request,
+  input  logic [1:0] rx_clock_lost,
+
+  output logic       por_core,
+  output logic       por_host,
+  output logic       rst_core,
+  output logic       rst_sram,
+  output logic       rst_tx,
+  output logic       rst_rx_a,
+  output logic       rst_rx_b,
+  output logic       rst_host
+);
+
+  localparam int CORE = 0, SRAM = 1, TX = 2, RX_A = 3, RX_B = 4, HOST = 5;
+
+  // Power-on source: the button or a PLL out of lock
+  logic power_on;
+  assign power_on = !reset_button_n || !pll_lock;
+
+  // Release the power-on reset of the core domain
+  reset_synchronizer #(.STAGES(4)) core_power_on (.clk(clk_core), .arst(power_on), .rst(por_core));
+
+  // Stretch each request in the core domain. The counters sit outside every
+  // soft reset, so a core reset cannot cut its own request short.
+  localparam int COUNT_W = $clog2(2 * HOLD_CYCLES + 1);
+
+  logic [5:0][COUNT_W-1:0] remaining;
+  logic [5:0]              hold;
+  logic [5:0]              trigger;
+
+  assign trigger = reset_request | {1'b0, rx_clock_lost, 3'b000};
+
+  always_ff @(posedge clk_core)
+    if (por_core) begin
+      remaining <= '0;
+      hold      <= '0;
+    end else begin
+      for (int domain = 0; domain < 6; domain++) begin
+        if (trigger[domain])
+          remaining[domain] <= COUNT_W'(HOLD_CYCLES);
+        else if (remaining[domain] != '0)
+          remaining[domain] <= remaining[domain] - 1'b1;
+        hold[domain] <= trigger[domain] || remaining[domain] != '0;
+      end
+    end
+
+  // Keep the core in reset a little longer than the sram side, so the wheel
+  // is counted again before any lane can use it
+  logic [COUNT_W-1:0] sram_tail;
+  logic               core_hold;
+
+  always_ff @(posedge clk_core)
+    if (por_core) begin
+      sram_tail <= '0;
+      core_hold <= 1'b0;
+    end else begin
+      if (hold[SRAM])            sram_tail <= COUNT_W'(HOLD_CYCLES);
+      else if (sram_tail != '0)  sram_tail <= sram_tail - 1'b1;
+      core_hold <= hold[CORE] || hold[SRAM] || sram_tail != '0;
+    end
+
+  // Assert asynchronously, release on each domain's own clock
+  reset_synchronizer core_release (.clk(clk_core), .arst(power_on || core_hold),  .rst(rst_core));
+  reset_synchronizer sram_release (.clk(clk_sram), .arst(power_on || hold[SRAM]), .rst(rst_sram));
+  reset_synchronizer tx_release   (.clk(clk_tx),   .arst(power_on || hold[TX]),   .rst(rst_tx));
+  reset_synchronizer rx_a_release (.clk(clk_rx_a), .arst(power_on || hold[RX_A]), .rst(rst_rx_a));
+  reset_synchronizer rx_b_release (.clk(clk_rx_b), .arst(power_on || hold[RX_B]), .rst(rst_rx_b));
+  reset_synchronizer host_release (.clk(clk_host), .arst(power_on || hold[HOST]), .rst(rst_host));
+  reset_synchronizer host_power_on (.clk(clk_host), .arst(power_on), .rst(por_host));
+
+endmodule
+
+// Asynchronous assertion, synchronous release
+
+module reset_synchronizer #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic arst,
+  output logic rst
+);
+
+  logic [STAGES-1:0] stage = '1;
+
+  always_ff @(posedge clk or posedge arst)
+    if (arst) stage <= '1;
+    else      stage <= {stage[STAGES-2:0], 1'b0};
+
+  assign rst = stage[STAGES-1];
+
+endmodule

@@ -1,0 +1,377 @@
+// lamongan-sws top level
+
+module lsws_top
+  import lsws_pkg::*;
+(
+  // Board
+  input  logic        osc_25m,
+  input  logic        reset_button_n,
+  input  logic        trigger_in,
+  output logic        trigger_out,
+  output logic [7:0]  led,
+
+  // PHY A
+  input  logic        a_rxc,
+  input  logic        a_rx_ctl,
+  input  logic [3:0]  a_rxd,
+  output logic        a_txc,
+  output logic        a_tx_ctl,
+  output logic [3:0]  a_txd,
+
+  // PHY B
+  input  logic        b_rxc,
+  input  logic        b_rx_ctl,
+  input  logic [3:0]  b_rxd,
+  output logic        b_txc,
+  output logic        b_tx_ctl,
+  output logic [3:0]  b_txd,
+
+  // PHY management
+  output logic        mdc,
+  inout  wire         mdio,
+  output logic        phy_a_reset_n,
+  output logic        phy_b_reset_n,
+
+  // Ring SRAMs
+  output logic        sram_clk,
+  output logic [19:0] sram_addr,
+  output logic        sram_we_n,
+  inout  wire  [71:0] sram_dq,
+
+  // USB FIFO bridge
+  input  logic        usb_clkout,
+  inout  wire  [7:0]  usb_d,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+  output logic        usb_siwu
+);
+
+  // Clocks
+  logic clk_tx, clk_tx90, clk_sram, clk_core, clk_rx_a, clk_rx_b, clk_host, pll_lock;
+
+  lsws_clocks clocks (
+    .osc_25m, .a_rxc, .b_rxc, .usb_clkout,
+    .clk_tx, .clk_tx90, .clk_sram, .clk_core, .clk_rx_a, .clk_rx_b, .clk_host, .pll_lock
+  );
+
+  // Resets
+  logic       por_core, por_host;
+  logic       rst_core, rst_sram, rst_tx, rst_rx_a, rst_rx_b, rst_host;
+  logic [5:0] reset_request;
+  logic       rx_a_clock_lost, rx_b_clock_lost;
+
+  lsws_resets resets (
+    .reset_button_n, .pll_lock,
+    .clk_core, .clk_sram, .clk_tx, .clk_rx_a, .clk_rx_b, .clk_host,
+    .reset_request,
+    .rx_clock_lost ({rx_b_clock_lost, rx_a_clock_lost}),
+    .por_core, .por_host, .rst_core, .rst_sram, .rst_tx, .rst_rx_a, .rst_rx_b, .rst_host
+  );
+
+  // Configuration from the register file
+  logic [1:0]                       force_down;
+  logic [15:0]                      feed_udp_port;
+  logic [23:0]                      gap_time;
+  logic [47:0]                      tx_dst_mac, tx_src_mac;
+  logic [31:0]                      tx_src_ip, tx_dst_ip;
+  logic [15:0]                      tx_src_port, tx_dst_port;
+  logic [HORIZONS-1:0][HORIZON_W-1:0] horizons;
+  logic                             sweep, steer_hold, steer_drained;
+
+  // Receive side, port A
+  logic        a_rec_valid, a_frame_end, a_frame_good, a_fcs_error, a_malformed, a_rx_link_up;
+  record_t     a_rec;
+  logic        rx_a_flush;
+
+  rgmii_rx receive_a (
+    .clk (clk_rx_a), .rst (rst_rx_a), .flush (rx_a_flush),
+    .rgmii_rxd (a_rxd), .rgmii_rx_ctl (a_rx_ctl),
+    .feed_udp_port,
+    .rec_valid (a_rec_valid), .rec (a_rec),
+    .frame_end (a_frame_end), .frame_good (a_frame_good),
+    .frame_fcs_error (a_fcs_error), .frame_malformed (a_malformed),
+    .link_up (a_rx_link_up)
+  );
+
+  logic        a_head_valid, a_next_valid, a_pop, a_clock_active, a_link_up, a_in_reset;
+  record_t     a_head;
+  logic [63:0] a_next_seq;
+  logic [1:0]  a_count_accepted, a_count_fcs, a_count_malformed, a_count_full;
+  logic [2:0]  a_count_records;
+
+  record_buffer buffer_a (
+    .rx_clk (clk_rx_a), .rx_rst (rst_rx_a), .rx_flush (rx_a_flush),
+    .rec_valid (a_rec_valid), .rec (a_rec),
+    .frame_end (a_frame_end), .frame_good (a_frame_good),
+    .frame_fcs_error (a_fcs_error), .frame_malformed (a_malformed),
+    .rx_link_up (a_rx_link_up),
+    .clk (clk_core), .rst (rst_core),
+    .head_valid (a_head_valid), .head (a_head),
+    .next_valid (a_next_valid), .next_seq (a_next_seq), .pop (a_pop),
+    .clock_active (a_clock_active), .rx_clock_lost (rx_a_clock_lost),
+    .link_up (a_link_up), .in_reset (a_in_reset),
+    .count_accepted (a_count_accepted), .count_fcs_error (a_count_fcs),
+    .count_malformed (a_count_malformed), .count_dropped_full (a_count_full),
+    .count_records (a_count_records)
+  );
+
+  // Receive side, port B
+  logic        b_rec_valid, b_frame_end, b_frame_good, b_fcs_error, b_malformed, b_rx_link_up;
+  record_t     b_rec;
+  logic        rx_b_flush;
+
+  rgmii_rx receive_b (
+    .clk (clk_rx_b), .rst (rst_rx_b), .flush (rx_b_flush),
+    .rgmii_rxd (b_rxd), .rgmii_rx_ctl (b_rx_ctl),
+    .feed_udp_port,
+    .rec_valid (b_rec_valid), .rec (b_rec),
+    .frame_end (b_frame_end), .frame_good (b_frame_good),
+    .frame_fcs_error (b_fcs_error), .frame_malformed (b_malformed),
+    .link_up (b_rx_link_up)
+  );
+
+  logic        b_head_valid, b_next_valid, b_pop, b_clock_active, b_link_up, b_in_reset;
+  record_t     b_head;
+  logic [63:0] b_next_seq;
+  logic [1:0]  b_count_accepted, b_count_fcs, b_count_malformed, b_count_full;
+  logic [2:0]  b_count_records;
+
+  record_buffer buffer_b (
+    .rx_clk (clk_rx_b), .rx_rst (rst_rx_b), .rx_flush (rx_b_flush),
+    .rec_valid (b_rec_valid), .rec (b_rec),
+    .frame_end (b_frame_end), .frame_good (b_frame_good),
+    .frame_fcs_error (b_fcs_error), .frame_malformed (b_malformed),
+    .rx_link_up (b_rx_link_up),
+    .clk (clk_core), .rst (rst_core),
+    .head_valid (b_head_valid), .head (b_head),
+    .next_valid (b_next_valid), .next_seq (b_next_seq), .pop (b_pop),
+    .clock_active (b_clock_active), .rx_clock_lost (rx_b_clock_lost),
+    .link_up (b_link_up), .in_reset (b_in_reset),
+    .count_accepted (b_count_accepted), .count_fcs_error (b_count_fcs),
+    .count_malformed (b_count_malformed), .count_dropped_full (b_count_full),
+    .count_records (b_count_records)
+  );
+
+  // A/B arbiter
+  logic        merged_valid, merged_ready, merged_gap;
+  record_t     merged_record;
+  logic [1:0]  port_live;
+  logic        count_delivered, count_duplicate, count_gap, count_stray, count_resync;
+  logic [31:0] skipped;
+
+  ab_arbiter arbiter (
+    .clk (clk_core), .rst (rst_core),
+    .a_head_valid, .a_head, .a_next_valid, .a_next_seq, .a_pop,
+    .a_clock_active, .a_link_up, .a_in_reset,
+    .b_head_valid, .b_head, .b_next_valid, .b_next_seq, .b_pop,
+    .b_clock_active, .b_link_up, .b_in_reset,
+    .force_down, .gap_time,
+    .out_valid (merged_valid), .out_record (merged_record), .out_gap (merged_gap),
+    .out_ready (merged_ready),
+    .live (port_live),
+    .count_delivered, .count_duplicate, .count_gap, .skipped, .count_stray, .count_resync
+  );
+
+  // Instrument map
+  logic        mapped_valid, mapped_ready, mapped_gap, mapped_found;
+  record_t     mapped_record;
+  index_t      mapped_index;
+  horizon_t    mapped_horizon;
+  logic        map_cmd_valid, map_cmd_hash, map_cmd_done;
+  logic [1:0]  map_cmd_op, map_cmd_way;
+  logic [31:0] map_cmd_id, map_cmd_value, map_result_id, map_result_value;
+
+  instrument_map map (
+    .clk (clk_core), .rst (rst_core),
+    .in_valid (merged_valid), .in_record (merged_record), .in_gap (merged_gap),
+    .in_ready (merged_ready),
+    .out_valid (mapped_valid), .out_record (mapped_record), .out_gap (mapped_gap),
+    .out_found (mapped_found), .out_index (mapped_index), .out_horizon (mapped_horizon),
+    .out_ready (mapped_ready),
+    .cmd_valid (map_cmd_valid), .cmd_op (map_cmd_op), .cmd_hash (map_cmd_hash),
+    .cmd_way (map_cmd_way), .cmd_id (map_cmd_id), .cmd_value (map_cmd_value),
+    .cmd_done (map_cmd_done), .result_id (map_result_id), .result_value (map_result_value)
+  );
+
+  // Lane steering
+  logic [LANES-1:0] lane_valid, lane_ready, lane_issued;
+  logic [8:0]       slot_release;
+  event_t           lane_event;
+  logic             close_valid, count_unmapped;
+  slot_t            close_last;
+  logic [5:0]       close_count;
+
+  lane_steer steer (
+    .clk (clk_core), .rst (rst_core),
+    .in_valid (mapped_valid), .in_record (mapped_record), .in_gap (mapped_gap),
+    .in_found (mapped_found), .in_index (mapped_index), .in_horizon (mapped_horizon),
+    .in_ready (mapped_ready),
+    .lane_valid, .lane_event, .lane_ready, .lane_issued, .slot_release,
+    .close_valid, .close_last, .close_count,
+    .hold (steer_hold), .drained (steer_drained),
+    .count_unmapped
+  );
+
+  // Statistics lanes and the ring
+  logic                              wheel_slot;
+  logic [LANES-1:0]                  sram_req_valid, sram_rsp_valid;
+  sram_req_t [LANES-1:0]             sram_req;
+  logic [LANES-1:0][SRAM_DATA_W-1:0] sram_rsp_data;
+  logic [LANES-1:0]                  lane_accepted, lane_sweep_busy;
+  logic [LANES-1:0]                  upd_valid;
+  slot_t [LANES-1:0]                 upd_slot;
+  logic [LANES-1:0][127:0]           upd_data;
+
+  for (genvar k = 0; k < LANES; k++) begin : lanes
+    stats_lane #(.LANE(k)) lane (
+      .clk (clk_core), .rst (rst_core),
+      .in_valid (lane_valid[k]), .in_event (lane_event), .in_ready (lane_ready[k]),
+      .accepted (lane_accepted[k]),
+      .wheel_slot,
+      .sram_req_valid (sram_req_valid[k]), .sram_req (sram_req[k]),
+      .sram_rsp_valid (sram_rsp_valid[k]), .sram_rsp_data (sram_rsp_data[k]),
+      .upd_valid (upd_valid[k]), .upd_slot (upd_slot[k]), .upd_data (upd_data[k]),
+      .horizons, .sweep, .sweep_busy (lane_sweep_busy[k])
+    );
+  end
+
+  assign lane_issued = upd_valid;
+
+  ring_controller ring (
+    .core_clk (clk_core), .core_rst (rst_core), .sram_clk (clk_sram), .sram_rst (rst_sram),
+    .wheel_slot, .sram_req_valid, .sram_req, .sram_rsp_valid, .sram_rsp_data,
+    .sram_clk_out (sram_clk), .sram_we_n, .sram_addr, .sram_dq
+  );
+
+  // Update formatter and transmit MAC of port A
+  logic        count_frame_sent;
+  logic [7:0]  count_updates_dropped;
+  logic        tx_flush, desc_valid, desc_take, desc_done;
+  slot_t       desc_first;
+  logic [5:0]  desc_count;
+  logic [8:0]  payload_address;
+  logic [63:0] payload_data;
+
+  update_formatter formatter (
+    .clk (clk_core), .rst (rst_core),
+    .upd_valid, .upd_slot, .upd_data,
+    .close_valid, .close_last, .close_count,
+    .count_frame_sent, .count_updates_dropped, .slot_release,
+    .tx_clk (clk_tx), .tx_rst (rst_tx), .tx_flush,
+    .desc_valid, .desc_first, .desc_count, .desc_take, .desc_done,
+    .payload_address, .payload_data
+  );
+
+  rgmii_tx transmit_a (
+    .clk (clk_tx), .clk90 (clk_tx90), .rst (rst_tx), .flush (tx_flush),
+    .desc_valid, .desc_first, .desc_count, .desc_take, .desc_done,
+    .payload_address, .payload_data,
+    .dst_mac (tx_dst_mac), .src_mac (tx_src_mac), .src_ip (tx_src_ip), .dst_ip (tx_dst_ip),
+    .src_port (tx_src_port), .dst_port (tx_dst_port),
+    .rgmii_txc (a_txc), .rgmii_tx_ctl (a_tx_ctl), .rgmii_txd (a_txd)
+  );
+
+  // Port B sends idle
+  rgmii_tx_idle transmit_b (.clk90 (clk_tx90), .rgmii_txc (b_txc), .rgmii_tx_ctl (b_tx_ctl),
+                            .rgmii_txd (b_txd));
+
+  // Host bridge and register crossing
+  logic [7:0]  fifo_data_out;
+  logic        fifo_data_oe;
+  logic        host_req_valid, host_req_write, host_req_ready;
+  logic        host_rsp_valid, host_rsp_busy;
+  logic [15:0] host_req_addr;
+  logic [31:0] host_req_wdata, host_rsp_rdata;
+
+  host_bridge bridge (
+    .clk (clk_host), .rst (rst_host),
+    .fifo_data_in (usb_d), .fifo_data_out, .fifo_data_oe,
+    .fifo_rxf_n (usb_rxf_n), .fifo_txe_n (usb_txe_n),
+    .fifo_rd_n (usb_rd_n), .fifo_wr_n (usb_wr_n), .fifo_oe_n (usb_oe_n),
+    .fifo_siwu_n (usb_siwu),
+    .req_valid (host_req_valid), .req_write (host_req_write), .req_addr (host_req_addr),
+    .req_wdata (host_req_wdata), .req_ready (host_req_ready),
+    .rsp_valid (host_rsp_valid), .rsp_busy (host_rsp_busy), .rsp_rdata (host_rsp_rdata)
+  );
+
+  assign usb_d = fifo_data_oe ? fifo_data_out : 8'bz;
+
+  logic        reg_req, reg_write, reg_ack, reg_busy;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata, reg_rdata;
+
+  host_crossing crossing (
+    .host_clk (clk_host), .host_por (por_host), .host_rst (rst_host),
+    .req_valid (host_req_valid), .req_write (host_req_write), .req_addr (host_req_addr),
+    .req_wdata (host_req_wdata), .req_ready (host_req_ready),
+    .rsp_valid (host_rsp_valid), .rsp_busy (host_rsp_busy), .rsp_rdata (host_rsp_rdata),
+    .core_clk (clk_core), .core_por (por_core),
+    .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_busy, .reg_rdata
+  );
+
+  // Counter events in register map order. A record buffer reports how many
+  // events of a kind fell in one cycle, and the register file counts one per
+  // cycle, so a cycle with two of a kind counts once.
+  logic [23:0] count_event;
+  logic        count_saturated;
+
+  assign count_saturated = merged_valid && merged_ready && merged_record.saturated;
+
+  assign count_event = {
+    1'b0,                       // 23 horizon sets refused, counted inside
+    1'b0,                       // 22 forced-out entries
+    1'b0,                       // 21 clamped timestamps
+    count_saturated,            // 20
+    |count_updates_dropped,     // 19
+    count_frame_sent,           // 18
+    |upd_valid,                 // 17
+    count_unmapped,             // 16
+    count_resync,               // 15
+    count_stray,                // 14
+    count_gap,                  // 13 sequence numbers skipped
+    count_gap,                  // 12
+    count_duplicate,            // 11
+    count_delivered,            // 10
+    |b_count_full, |b_count_records, |b_count_malformed, |b_count_fcs, |b_count_accepted,
+    |a_count_full, |a_count_records, |a_count_malformed, |a_count_fcs, |a_count_accepted
+  };
+
+  register_file registers (
+    .clk (clk_core), .por (por_core), .core_in_reset (rst_core),
+    .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_busy, .reg_rdata,
+    .reset_request, .force_down, .feed_udp_port, .gap_time,
+    .tx_dst_mac, .tx_src_mac, .tx_src_ip, .tx_dst_ip, .tx_src_port, .tx_dst_port,
+    .horizons, .sweep, .sweep_busy (|lane_sweep_busy), .steer_hold, .steer_drained,
+    .map_cmd_valid, .map_cmd_op, .map_cmd_hash, .map_cmd_way, .map_cmd_id, .map_cmd_value,
+    .map_cmd_done, .map_result_id, .map_result_value,
+    .pll_lock, .port_live,
+    .clock_active ({b_clock_active, a_clock_active}),
+    .link_up ({b_link_up, a_link_up}),
+    .count_event, .count_skipped (skipped)
+  );
+
+  // PHY management. MDIO is left to the board pull-up and MDC stays low
+  // until an MDIO master is added, so the PHYs run on their strap settings.
+  assign mdc = 1'b0;
+
+  BB mdio_pad (.I(1'b0), .T(1'b1), .O(), .B(mdio));
+
+  assign phy_a_reset_n = !por_core;
+  assign phy_b_reset_n = !por_core;
+
+  // Trace is not built yet, so the trigger output stays low
+  assign trigger_out = 1'b0;
+
+  // Status lights
+  logic [25:0] heartbeat;
+
+  always_ff @(posedge clk_core)
+    if (por_core) heartbeat <= '0;
+    else          heartbeat <= heartbeat + 1'b1;
+
+  assign led = {heartbeat[25], |lane_sweep_busy, b_link_up, a_link_up, port_live, rst_core, pll_lock};
+
+endmodule

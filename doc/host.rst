@@ -248,6 +248,7 @@ configuration outputs       out  ``feed_udp_port``, ``gap_time``, ``tx_*``
 ``map_cmd_done``, results   in   completion and ``map_result_*`` of the map
 status inputs               in   ``STATUS`` bits: ``pll_lock``, ``link_up``,
                                  ``port_live``, ``clock_active``
-``count_event[23:0]``       in   counter pulses, bit k for counter k
+``count_amount[23:0]``      in   events of counter k in this cycle, 6 bits
+                                 each
 ``count_skipped[31:0]``     in   amount added to counter 13
 ==========================  ===  =============================================

@@ -105,7 +105,9 @@ Signal              Dir  Type         Meaning
 ``sram_rsp_data``   in   [71:0]       the read data
 ==================  ===  ===========  ========================================
 
-Every lane sees the same ``wheel_slot``. A lane accepts events only on a
+Every lane sees the same ``wheel_slot``. It runs free from the configuration
+power-on reset and is never touched by a core reset, so its phase is the same
+after every soft reset. A lane accepts events only on a
 cycle where ``wheel_slot`` is high, so every access of an event falls on the
 same phase of the wheel after every reset and failover.
 

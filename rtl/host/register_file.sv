@@ -49,7 +49,7 @@ module register_file
   input  logic [1:0]                  clock_active,
   input  logic [1:0]                  link_up,
 
-  input  logic [COUNTERS-1:0]         count_event,
+  input  logic [COUNTERS-1:0][5:0]    count_amount,
   input  logic [31:0]                 count_skipped
 );
 
@@ -193,10 +193,10 @@ module register_file
   // read adds the pending count to the RAM word, which gives every event
   // before the read. A counter stays dirty after a core reset until its turn
   // rewrites its word, and a dirty word reads as zero.
-  localparam int PENDING_W = $clog2(COUNTERS + 1);
+  localparam int PENDING_W = $clog2(63 * COUNTERS + 1);
   localparam int INDEX_W   = $clog2(COUNTERS);
 
-  logic [COUNTERS-1:0]                increment;
+  logic [COUNTERS-1:0][5:0]           increment;
   logic [COUNTERS-1:0][PENDING_W-1:0] pending;
   logic [31:0]                        pending_skipped;
   logic [COUNTERS-1:0]                dirty;
@@ -206,9 +206,9 @@ module register_file
   logic [31:0]                        bank_read  [COUNTERS];
 
   always_comb begin
-    increment          = count_event;
-    increment[REFUSED] = count_event[REFUSED] ||
-                         (reg_req && reg_write && !busy && reg_addr == REG_HORIZON_APPLY && !shadow_valid);
+    increment          = count_amount;
+    increment[REFUSED] = count_amount[REFUSED] +
+                         6'(reg_req && reg_write && !busy && reg_addr == REG_HORIZON_APPLY && !shadow_valid);
     flush_amount = 32'(turn) == SKIPPED ? pending_skipped : 32'(pending[turn]);
     flush_base   = dirty[turn] ? 32'd0 : bank_flush[turn];
   end
@@ -226,9 +226,9 @@ module register_file
         else
           pending[k] <= pending[k] + PENDING_W'(increment[k]);
       if (32'(turn) == SKIPPED)
-        pending_skipped <= count_event[SKIPPED] ? count_skipped : 32'd0;
+        pending_skipped <= count_amount[SKIPPED] != 0 ? count_skipped : 32'd0;
       else
-        pending_skipped <= pending_skipped + (count_event[SKIPPED] ? count_skipped : 32'd0);
+        pending_skipped <= pending_skipped + (count_amount[SKIPPED] != 0 ? count_skipped : 32'd0);
       dirty[turn] <= 1'b0;
       turn        <= 32'(turn) == COUNTERS - 1 ? '0 : turn + 1'b1;
     end

@@ -312,32 +312,48 @@ module lsws_top
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_busy, .reg_rdata
   );
 
-  // Counter events in register map order. A record buffer reports how many
-  // events of a kind fell in one cycle, and the register file counts one per
-  // cycle, so a cycle with two of a kind counts once.
-  logic [23:0] count_event;
-  logic        count_saturated;
+  // Counter increments in register map order, each the number of events of
+  // its kind in one cycle
+  logic [23:0][5:0] count_amount;
+  logic [2:0]       issued_count, clamped_count, overflow_count;
 
-  assign count_saturated = merged_valid && merged_ready && merged_record.saturated;
+  always_comb begin
+    issued_count   = '0;
+    clamped_count  = '0;
+    overflow_count = '0;
+    for (int k = 0; k < LANES; k++) begin
+      issued_count   = issued_count   + 3'(upd_valid[k]);
+      clamped_count  = clamped_count  + 3'(upd_valid[k] && upd_data[k][124]);
+      overflow_count = overflow_count + 3'(upd_valid[k] && upd_data[k][125]);
+    end
+  end
 
-  assign count_event = {
-    1'b0,                       // 23 horizon sets refused, counted inside
-    1'b0,                       // 22 forced-out entries
-    1'b0,                       // 21 clamped timestamps
-    count_saturated,            // 20
-    |count_updates_dropped,     // 19
-    count_frame_sent,           // 18
-    |upd_valid,                 // 17
-    count_unmapped,             // 16
-    count_resync,               // 15
-    count_stray,                // 14
-    count_gap,                  // 13 sequence numbers skipped
-    count_gap,                  // 12
-    count_duplicate,            // 11
-    count_delivered,            // 10
-    |b_count_full, |b_count_records, |b_count_malformed, |b_count_fcs, |b_count_accepted,
-    |a_count_full, |a_count_records, |a_count_malformed, |a_count_fcs, |a_count_accepted
-  };
+  always_comb begin
+    count_amount     = '0;
+    count_amount[0]  = 6'(a_count_accepted);
+    count_amount[1]  = 6'(a_count_fcs);
+    count_amount[2]  = 6'(a_count_malformed);
+    count_amount[3]  = 6'(a_count_records);
+    count_amount[4]  = 6'(a_count_full);
+    count_amount[5]  = 6'(b_count_accepted);
+    count_amount[6]  = 6'(b_count_fcs);
+    count_amount[7]  = 6'(b_count_malformed);
+    count_amount[8]  = 6'(b_count_records);
+    count_amount[9]  = 6'(b_count_full);
+    count_amount[10] = 6'(count_delivered);
+    count_amount[11] = 6'(count_duplicate);
+    count_amount[12] = 6'(count_gap);
+    count_amount[13] = 6'(count_gap);
+    count_amount[14] = 6'(count_stray);
+    count_amount[15] = 6'(count_resync);
+    count_amount[16] = 6'(count_unmapped);
+    count_amount[17] = 6'(issued_count);
+    count_amount[18] = 6'(count_frame_sent);
+    count_amount[19] = count_updates_dropped > 8'd63 ? 6'd63 : 6'(count_updates_dropped);
+    count_amount[20] = 6'(merged_valid && merged_ready && merged_record.saturated);
+    count_amount[21] = 6'(clamped_count);
+    count_amount[22] = 6'(overflow_count);
+  end
 
   register_file registers (
     .clk (clk_core), .por (por_core), .core_in_reset (rst_core),
@@ -350,7 +366,7 @@ module lsws_top
     .pll_lock, .port_live,
     .clock_active ({b_clock_active, a_clock_active}),
     .link_up ({b_link_up, a_link_up}),
-    .count_event, .count_skipped (skipped)
+    .count_amount, .count_skipped (skipped)
   );
 
   // PHY management. MDIO is left to the board pull-up and MDC stays low

@@ -60,7 +60,7 @@ module tb_host;
   logic        map_cmd_valid, map_cmd_hash, map_cmd_done;
   logic [1:0]  map_cmd_op, map_cmd_way;
   logic [31:0] map_cmd_id, map_cmd_value, map_result_id, map_result_value;
-  logic [23:0] count_event = '0;
+  logic [23:0][5:0] count_amount = '0;
   logic [31:0] count_skipped = '0;
 
   host_bridge bridge (
@@ -88,7 +88,7 @@ module tb_host;
     .map_cmd_valid, .map_cmd_op, .map_cmd_hash, .map_cmd_way, .map_cmd_id,
     .map_cmd_value, .map_cmd_done, .map_result_id, .map_result_value,
     .pll_lock(1'b1), .port_live(2'b01), .clock_active(2'b11), .link_up(2'b01),
-    .count_event, .count_skipped
+    .count_amount, .count_skipped
   );
 
   logic    map_out_valid, map_out_gap, map_out_found, map_in_ready;
@@ -285,9 +285,10 @@ module tb_host;
       foreach (counter_model[k]) counter_model[k] = 0;
     end else begin
       for (int k = 0; k < 23; k++)
-        if (count_event[k]) counter_model[k] += (k == 13) ? count_skipped : 1;
+        if (count_amount[k] != 0) counter_model[k] += (k == 13) ? count_skipped : count_amount[k];
     end
-    count_event   <= counting ? 24'($urandom()) & 24'h3FFFFF : '0;
+    for (int k = 0; k < 24; k++)
+      count_amount[k] <= (counting && k < 22) ? 6'($urandom_range(k == 19 ? 44 : 4)) : '0;
     count_skipped <= $urandom_range(300);
   end
 

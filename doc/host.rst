@@ -171,10 +171,11 @@ Counters
 Every counter is a 32-bit count that wraps and is cleared while the core is
 in reset. The counts are kept in a LUT RAM bank, to which each counter adds
 its recent events once every 24 cycles, and a read adds the events not yet
-moved, so the bank is not visible at the bus. Each ``count_event`` bit adds one in every cycle it is high,
-except bit 13, which adds ``count_skipped``. Counter 23 (horizon sets
-refused) counts the refusals of the register file itself, and its input bit
-should be tied low.
+moved, so the bank is not visible at the bus. Each ``count_amount`` field
+adds its value (0 to 63) in every cycle, except field 13, which adds
+``count_skipped`` in a cycle where it is not zero. Counter 23 (horizon sets
+refused) counts the refusals of the register file itself, and its input
+should be tied to zero.
 
 A read returns the count of every event before the cycle of ``reg_req``. An
 event in that same cycle is counted and shows in the next read.

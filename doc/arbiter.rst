@@ -49,11 +49,17 @@ A port is live while all of these hold: its ``clock_active`` is high, its
 down (``CONTROL`` bits 8 and 9). Only live ports take part in the rules
 below.
 
-A port that is not live but is out of reset and shows a head has that head
-popped and discarded, one record per decision, with no counter. This keeps
-records that sat in a forced-down or link-down port from returning later as
-held heads far below ``E``. A port in reset is never popped, because its
-buffer flushes itself.
+A port that the host forces down has its record buffer held in reset until
+it is released, like a port reset. Draining it one record per decision was
+not enough: a port forced down and released before the drain had finished
+brought old records back, and they were delivered a second time (the Murphi
+arbiter model's counterexample, see :doc:`formal`).
+
+A port that is not live for any other reason but is out of reset and shows a
+head has that head popped and discarded, one record per decision, with no
+counter. This keeps records that sat in a link-down port from returning
+later as held heads far below ``E``. A port in reset is never popped,
+because its buffer flushes itself.
 
 Decisions
 ~~~~~~~~~

@@ -102,13 +102,16 @@ module lsws_top
   logic [1:0]  a_count_accepted, a_count_fcs, a_count_malformed, a_count_full;
   logic [2:0]  a_count_records;
 
+  // A port forced down keeps its record buffer flushed until it is
+  // released, so records held there never come back below the expected
+  // sequence and get delivered twice
   record_buffer buffer_a (
     .rx_clk (clk_rx_a), .rx_rst (rst_rx_a), .rx_flush (rx_a_flush),
     .rec_valid (a_rec_valid), .rec (a_rec),
     .frame_end (a_frame_end), .frame_good (a_frame_good),
     .frame_fcs_error (a_fcs_error), .frame_malformed (a_malformed),
     .rx_link_up (a_rx_link_up),
-    .clk (clk_core), .rst (rst_core),
+    .clk (clk_core), .rst (rst_core || force_down[0]),
     .head_valid (a_head_valid), .head (a_head),
     .next_valid (a_next_valid), .next_seq (a_next_seq), .pop (a_pop),
     .clock_active (a_clock_active), .rx_clock_lost (rx_a_clock_lost),
@@ -145,7 +148,7 @@ module lsws_top
     .frame_end (b_frame_end), .frame_good (b_frame_good),
     .frame_fcs_error (b_fcs_error), .frame_malformed (b_malformed),
     .rx_link_up (b_rx_link_up),
-    .clk (clk_core), .rst (rst_core),
+    .clk (clk_core), .rst (rst_core || force_down[1]),
     .head_valid (b_head_valid), .head (b_head),
     .next_valid (b_next_valid), .next_seq (b_next_seq), .pop (b_pop),
     .clock_active (b_clock_active), .rx_clock_lost (rx_b_clock_lost),

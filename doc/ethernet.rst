@@ -24,9 +24,10 @@ the clock edge sits in the middle of the data. The rising-edge half gives
 bits 3:0 of the byte and RX_DV, the falling-edge half gives bits 7:4 and
 RX_DV xor RX_ER. The parameter ``INPUT_DELAY`` places a DELAYG with that tap
 value in front of each capture cell, to compensate the insertion delay of
-the receive clock tree (see the receive budget below). With
-``OUT_OF_CONTEXT`` set, fabric flops replace the IDDRX1F cells. This setting
-is only for timing the unit alone, where the pins have no I/O cells.
+the receive clock tree. The receive budget below sets it to 98 taps, and
+the top level must pass that value. With ``OUT_OF_CONTEXT`` set, fabric
+flops replace the IDDRX1F cells and no DELAYG is placed. This setting is
+only for timing the unit alone, where the pins have no I/O cells.
 
 Frame checks
 ~~~~~~~~~~~~
@@ -205,9 +206,17 @@ Each lane writes its updates into its own issue FIFO of 16 entries (slot and
 raises ``upd_valid`` and the formatter never pushes back. A merge takes one
 update every two core cycles from the lanes in fixed round-robin order and
 writes it into the payload RAM at its slot, as two 64-bit rows. The payload
-RAM holds 256 slots (512 rows, two EBRs), is written in the core domain and
-read in the tx domain. With each stored update the merge sets the slot's
-flag, which means written and not yet released.
+RAM holds 256 slots (512 rows), is written in the core domain and read in
+the tx domain. With each stored update the merge sets the slot's flag,
+which means written and not yet released.
+
+The payload RAM (``payload_ram``) instantiates two PDPW16KD blocks of
+512 x 36 with their output register on (``REGMODE`` set to ``OUTREG``).
+Yosys infers this RAM without the output register, and the block's 5 ns
+clock-to-out then leaves too little of the 6 ns tx period for routing. Read
+data appear two tx cycles after the address, as with the inferred RAM and
+its fabric register. ``tb/models/ecp5_pdpw16kd.sv`` models the block for
+simulation, because the Yosys cell library has only a blackbox for it.
 
 Frames
 ~~~~~~
@@ -227,6 +236,11 @@ while ``n - slot_release`` (modulo 512) is below 256. Steering must stall
 while its next slot is not free, because the formatter places every arriving
 update within the 256 slots from this pointer.
 
+The release pointer also stops at a slot whose update still waits in an
+issue FIFO. Behind the release pointer the merge would take that update
+for the slot's next lap. Each FIFO holds its lane's updates in slot order,
+so the formatter compares only the four FIFO heads with the pointer.
+
 Drops
 ~~~~~
 
@@ -244,6 +258,31 @@ updates that will never be sent, every core cycle, and ``count_frame_sent``
 for each frame sent. An update is counted as dropped once: when it is lost,
 when it arrives for a dropped frame, when its frame is dropped after it was
 stored, or when its frame comes back not sent.
+
+Late updates of a dropped frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One hazard is open. The walk passes the slots of a dropped frame without
+waiting, so the release pointer can pass a slot whose update is still
+inside its lane. When that update is issued, the merge places it within the
+256 slots ahead of the release pointer, which is the slot's next lap. It is
+then stored as the update of an event that steering has not yet steered,
+it is not counted as dropped, and the update that later comes for that lap
+finds the flag set and is lost. The steering stall on ``slot_release`` does
+not prevent this, because the misplacement happens before steering reuses
+the slot. It needs a loss first, and it affects only updates issued after
+their frame was dropped, so frames without a loss are never affected.
+
+For example, the close FIFO overflows, every frame up to the lost close is
+dropped at once, and the release pointer passes their slots at one slot
+every two cycles. An update of one of these frames that its
+lane issues after the pointer has passed is taken for the next lap. The
+hold at the issue FIFO heads covers the same case for updates that already
+wait in the formatter, and the testbench checks that (see the tests
+below). For updates still inside a lane the formatter has no information,
+so the fix must come from outside it, for example a lap bit carried with
+the slot through steering and the lane, so that the merge can tell the two
+laps apart.
 
 Two-horizon format
 ~~~~~~~~~~~~~~~~~~
@@ -265,10 +304,37 @@ Transmit MAC
 headers (42 bytes), the N updates read from the payload RAM, zeros up to the
 60-byte minimum (only for N = 1) and the FCS, followed by at least 12 idle
 byte times. The IPv4 header checksum is computed during the preamble. The
-identification field counts frames from 0 after each tx or core reset. The
-addresses and ports come from the core-domain registers through
-``mac_config_sync`` and apply to frames that start more than eight tx cycles
-after the write.
+identification field counts frames from 0 after each tx or core reset.
+
+Addresses and ports
+~~~~~~~~~~~~~~~~~~~
+
+The six ``TX_*`` values (24 bytes) cross from the core domain one byte at a
+time. A one-hot selector in the tx domain picks a byte of the register
+outputs, two flops sample it, and the byte is taken when two samples after
+the selector moved agree. Taken bytes go to a 16 x 8 distributed RAM (MAC
+addresses and ports) and to eight byte registers (IP addresses, which the
+checksum needs all at once). The loader moves on after each byte, so one
+pass over the 24 bytes takes 120 tx cycles. It writes nothing while a
+preamble or a header is being sent.
+
+The header is built three cycles ahead of the line. A position counter picks,
+for each of the 42 header bytes, the RAM, an IP register, a constant or
+one of the frame fields (total length, identification, checksum, UDP
+length), which are registered when the descriptor is taken. This replaces
+the 336-bit header shift register and the 192-bit synchronizer of the first
+version.
+
+A frame starts only on a complete set of values. When the loader finds a
+byte that differs from the stored one, it withdraws the set until one whole
+pass finds every byte unchanged. A frame therefore never mixes values from
+before and after a register write, and the write applies to every frame
+that starts more than 410 tx cycles (3.3 us) after it: up to three passes
+and one header in progress. A frame that becomes ready while the set is
+withdrawn waits. After a tx or core reset the first frame waits for two
+passes, 240 tx cycles. Note that a value held in two registers (a MAC
+address) is still written in two steps, and a frame between the two writes
+carries the first one only.
 
 TXD and TX_CTL leave through ODDRX1F cells on the tx clock, with TX_EN in the
 first half of the cycle and TX_EN xor TX_ER in the second. TXC is forwarded
@@ -298,11 +364,14 @@ link status            rx to core    one bit, two flops                none
 clock monitor          rx to core    divided clock bit, three flops    none
 feed port              core to rx    16 bits, two flops and the        skew below 8 ns
                                      agreement filter
-transmit addresses     core to tx    192 bits, two flops and the       skew below 8 ns
-                                     agreement filter
-descriptor pointer     core to tx    4-bit Gray, two flops; the        skew below 8 ns,
-                                     descriptor registers are          descriptor data
-                                     written a core cycle before       below 20 ns
+transmit addresses     core to tx    one byte at a time through a      skew below 8 ns
+                                     tx-side selector, two flops,
+                                     two agreeing samples, and a
+                                     whole unchanged pass before use
+descriptor pointer     core to tx    4-bit Gray, two flops and a       skew below 8 ns,
+                                     registered compare; the           descriptor data
+                                     descriptor registers are          below 20 ns
+                                     written a core cycle before
                                      the pointer moves
 returned pointer and   tx to core    4-bit Gray and eight status       skew below 8 ns
 status                               bits, two flops; a status bit
@@ -354,16 +423,37 @@ Item                                                         Setup (ns)  Hold (n
 data valid around RXC at the PHY pins (RGMII v2.0, assumed)  1.2         1.2
 board skew between RXC and data (assumed)                    -0.1        -0.1
 IDDRX1F setup and hold (assumed)                             -0.2        -0.2
-clock insertion delay left after DELAYG (assumed)            -0.3        -0.3
+insertion delay and DELAYG tap error (assumed)               -0.3        -0.3
 margin                                                       0.6         0.6
 ===========================================================  ==========  =========
 
-The receive clock reaches the IDDRX1F through the primary clock tree, while
-the data goes straight from the pad, so the capture edge is late by the
-difference. ``INPUT_DELAY`` must delay the data by that difference, taken
-from the routed design once the pins are placed. With ``INPUT_DELAY`` at 0
-the budget holds only if the insertion delay is below 0.6 ns, which is not
-expected.
+RXC reaches the IDDRX1F through its PCLK pin, a DCCA and the primary clock
+tree, while the data come from the neighbouring pad, so the capture edge is
+late by the clock insertion delay less the data path. The data must be
+delayed by the same amount to keep the edge in the middle of the window.
+
+==============================================  ========  ======================
+Figure                                          Value     Source
+==============================================  ========  ======================
+clock insertion delay, PCLK pin to I/O logic    2.50 ns   assumed
+data path, pad to I/O logic                     0.05 ns   nextpnr, routed
+DELAYG tap                                      25 ps     assumed
+``INPUT_DELAY``                                 98 taps   (2.50 - 0.05) / 0.025
+==============================================  ========  ======================
+
+The nextpnr timing model leaves global clock routing at zero, so the
+routed design cannot give the insertion delay, and nextpnr writes only the
+tap count to the bitstream, whatever ``DEL_MODE`` says. The figure must be
+confirmed from the device data sheet for speed grade 7 or measured on the
+board. If it turns out different, set ``INPUT_DELAY`` to the insertion
+delay less 0.05 ns, divided by 25 ps. The budget allows 0.3 ns of error in
+that figure and keeps 0.6 ns of margin beyond it. With ``INPUT_DELAY``
+at 0, the capture edge would sit 2.45 ns after the middle of the window,
+beyond its 1.2 ns.
+
+``tb_rgmii_rx`` delays the receive clock by 2.45 ns against the pins, as
+the clock tree does, and runs ``rgmii_rx`` with 98 taps through the DELAYG
+model. With 0 taps the same testbench captures the wrong nibbles and fails.
 
 Transmit
 ~~~~~~~~
@@ -386,37 +476,79 @@ Out-of-context timing
 ---------------------
 
 Both paths are timed alone with nextpnr, a third above their clocks: 167 MHz
-for rx, tx and tx90 and 67 MHz for the core side. Run ``make mac-timing``
-(seed with ``MAC_SEED``). The reports are in ``build/mac/timing``.
+for rx, tx and tx90 and 67 MHz for the core side. Synthesis uses
+``-nowidelut``, as the full flow does. Run ``make mac-timing`` (seed with
+``MAC_SEED``). The reports are in ``build/mac/timing``.
 
-The figures below are Fmax in MHz on seeds 1, 2 and 3.
+The figures below are Fmax in MHz from ``make mac-timing MAC_SEED=1``, ``2``
+and ``3`` on the design as described here.
 
 ========  ==========  ======  ======  ======  ========
 Path      Clock       Seed 1  Seed 2  Seed 3  Target
 ========  ==========  ======  ======  ======  ========
-rx_port   rx_clk      169.7   179.2   174.8   167
-rx_port   clk         121.1   123.2   126.5   67
-tx_port   tx_clk      163.3   162.5   162.3   167
+rx_port   rx_clk      170.5   180.5   189.1   167
+rx_port   clk         125.2   137.1   128.7   67
+tx_port   tx_clk      191.8   194.1   199.7   167
 tx_port   tx90        1009    1009    1009    167
-tx_port   clk         99.4    95.2    94.9    67
+tx_port   clk         80.5    82.4    80.0    67
 ========  ==========  ======  ======  ======  ========
 
 ========  ===========  ==========  =========  =====
 Path      Logic cells  Flip-flops  RAM cells  EBR
 ========  ===========  ==========  =========  =====
-rx_port   1,403        1,606       0          3
-tx_port   3,835        2,502       185        2
+rx_port   1,384        1,606       0          3
+tx_port   3,370        1,113       169        2
 ========  ===========  ==========  =========  =====
 
 Logic cells are nextpnr's TRELLIS_COMB, which include carry and
 distributed-RAM cells. The receive port fits its estimate of 2,400 LUTs and
-four EBRs. The transmit side misses 167 MHz on every seed, on the read of the
-payload RAM. yosys maps the RAM without its output register, so the path
-starts with the EBR's clock-to-out of 5.05 ns and leaves about 0.9 ns for
-routing. It meets 125 MHz with more than 1.8 ns of slack. It also takes more
-than twice the 1,500 LUTs of the estimate, mostly in the issue FIFOs (185
-distributed-RAM cells and their read multiplexers), the 336-bit header
-register and the 192-bit address crossing.
+four EBRs.
+
+The transmit side of the first version missed 167 MHz on every seed
+(162.3 to 163.3 MHz) on the read of the payload RAM, which started with the
+EBR's clock-to-out of 5.05 ns. With the output register of the block in use,
+the tx clock meets 167 MHz on all three seeds. The paths that then came up
+were in the new header logic (the selector of the stored byte, the frame
+length adder and the byte multiplexer), each cut by a register stage ahead
+of the header, and the descriptor handshake. The transmit side of the
+formatter now registers whether a descriptor waits and whether one is
+queued behind the frame on the line, so the take and the end of a frame no
+longer follow the pointer compare. The compare works on the synchronized
+write pointer as a third stage, so a frame starts one tx cycle (8 ns) later
+after its descriptor is written than in the first version. The delay is
+fixed and adds nothing to the synchronizer uncertainty.
+
+The table compares the transmit side before and after, both on seed 1. The
+first column is the first version as it was reported, synthesized without
+``-nowidelut``, and the second is the same design synthesized as now.
+
+=======================  ===========  ================  ==========
+tx_port                  First run    First version,    This
+                                      same settings     version
+=======================  ===========  ================  ==========
+logic cells              3,835        3,552             3,370
+flip-flops               2,502        2,502             1,113
+distributed-RAM cells    185          185               169
+EBR                      2            2                 2
+tx_clk Fmax, seed 1      163.3 MHz    163.6 MHz         191.8 MHz
+=======================  ===========  ================  ==========
+
+The address loader and the header built byte by byte remove about 1,400
+flip-flops (the 336-bit header register and the 192-bit synchronizer with
+its five stages), but not logic cells: the byte selector over the 24
+configuration bytes costs about as many LUTs as the header shift register
+saved. The logic cells fall by 182 (5 %) through the slot flags, now kept
+four to a word of distributed RAM (20 blocks fewer), and through the loss
+selection, which turns only the furthest lost slot back into a lap instead
+of all six. The transmit side stays at more than twice the 1,500 LUTs of the
+estimate. Its floor is set by the four issue FIFOs: 136 distributed-RAM
+blocks (544 logic cells) and their 4:1 read multiplexer of 136 bits (about
+408 LUTs), 950 cells before any control. The transmit MAC takes about 900
+more, mostly in the CRC and the header. When the lanes restart together
+after a sweep with their queues full, they issue faster than the merge
+takes updates, and the FIFOs hold the difference. A shallower FIFO saves
+nothing in distributed RAM, which comes 16 deep, and a shared buffer in EBR
+cannot take four writes in one cycle, so neither was built.
 
 Tests
 -----
@@ -439,14 +571,38 @@ Testbench              What it drives and checks
                        Gray pointer moves at most one bit per rx cycle
 ``tb_update_tx``       updates from all lanes in random order and in the same
                        cycles, frames of 1 to 44 updates, a late update that
-                       holds back 190 later slots, a flooded issue FIFO, a tx
-                       reset in mid-frame, a tx reset with five frames queued,
-                       a core reset in mid-frame with an update in the first
-                       cycle after; every frame byte against frames built by
-                       ``tb/fmt/update_cases.py`` with its own IPv4 checksum
-                       and CRC, the counters and the gap
+                       holds back 190 later slots, a flooded issue FIFO, nine
+                       short frames completing while a long one is sent (the
+                       descriptor FIFO takes seven, two are dropped), new
+                       addresses written while frames wait, a tx reset in
+                       mid-frame, a tx reset with five frames queued, a core
+                       reset in mid-frame with an update in the first cycle
+                       after, and 33 frames closed while the flags are cleared
+                       after a core reset (the close FIFO loses the last close
+                       and all 33 frames are dropped); every frame byte
+                       against frames built by ``tb/fmt/update_cases.py``
+                       with its own IPv4 checksum and CRC, the counters and
+                       the gap
 =====================  ==========================================================
 
-The descriptor FIFO running full and the close FIFO overflowing are not
-driven by either testbench, because when they happen depends on timing that
-the frame reference does not model.
+The descriptor and close FIFO cases are timed with wide margins, so their
+outcome does not depend on cycle timing that the frame reference leaves
+out. The long frame takes 308 core cycles on the line and the short frames
+complete within 40, and the 33 closes arrive within the 256 cycles of the
+flag clearing. Frames sent around the address change may carry either the
+old or the new addresses, and the testbench accepts either, but never a
+mix.
+
+``make mac-plant`` builds these faulty copies and expects the named
+failure from each.
+
+==========================================  ================  =======================================
+Fault                                       Testbench         Failure
+==========================================  ================  =======================================
+Gray pointer jumps to the committed count   ``tb_rgmii_rx``   Gray pointer moved by more than one bit
+header checksum without the protocol byte   ``tb_update_tx``  frame differs at byte 24 or 25
+receive data delay left at 0 taps           ``tb_rgmii_rx``   no good frame accepted
+release passes updates in the issue FIFOs   ``tb_update_tx``  updates dropped counter 32, expected 33
+frame pushed into a full descriptor FIFO    ``tb_update_tx``  a frame differs or is missing
+addresses kept while the loader rewrites    ``tb_update_tx``  a frame differs
+==========================================  ================  =======================================

@@ -4,7 +4,8 @@ MAC_BUILD := $(BUILD)/mac
 MAC_RTL   := rtl/common/lsws_pkg.sv $(sort $(wildcard rtl/mac/*.sv))
 FMT_RTL   := $(sort $(wildcard rtl/fmt/*.sv))
 MAC_TB_MODELS := tb/models/tb_report.sv tb/models/rgmii_source.sv tb/models/rgmii_sink.sv \
-                 tb/models/ecp5_iddrx1f.sv tb/models/ecp5_oddrx1f.sv
+                 tb/models/ecp5_iddrx1f.sv tb/models/ecp5_oddrx1f.sv \
+                 tb/models/ecp5_pdpw16kd.sv tb/models/ecp5_delayg.sv
 
 MAC_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 \
                        -Wno-fatal -Wno-lint -Wno-style -O2 \
@@ -51,7 +52,48 @@ $(MAC_BUILD)/plant/tx/tb_update_tx: $(MAC_BUILD)/plant/tx/rgmii_tx.sv $(MAC_RTL)
 	  $(MAC_TB_MODELS) $(MAC_RTL) $(filter-out rtl/fmt/rgmii_tx.sv,$(FMT_RTL)) \
 	  $(MAC_BUILD)/plant/tx/rgmii_tx.sv tb/fmt/tb_update_tx.sv
 
-mac-plant: $(MAC_BUILD)/plant/rx/tb_rgmii_rx $(MAC_BUILD)/plant/tx/tb_update_tx
+# A release pointer that runs past updates still waiting in the issue FIFOs
+$(MAC_BUILD)/plant/release/update_formatter.sv: rtl/fmt/update_formatter.sv
+	@mkdir -p $(@D)
+	sed 's/release_ptr != release_limit \&\& !(|head_at_release);/release_ptr != release_limit;/' $< > $@
+	@if cmp -s $< $@; then echo "mac-plant: the release fault did not apply"; exit 1; fi
+
+# A frame handed over although the descriptor FIFO is full
+$(MAC_BUILD)/plant/descfull/update_formatter.sv: rtl/fmt/update_formatter.sv
+	@mkdir -p $(@D)
+	sed 's/covered(head_first_lap, drop_valid, drop_until) || desc_full;/covered(head_first_lap, drop_valid, drop_until);/' $< > $@
+	@if cmp -s $< $@; then echo "mac-plant: the descriptor fault did not apply"; exit 1; fi
+
+$(MAC_BUILD)/plant/%/tb_update_tx: $(MAC_BUILD)/plant/%/update_formatter.sv $(MAC_RTL) $(FMT_RTL) \
+                                   $(MAC_TB_MODELS) tb/fmt/tb_update_tx.sv
+	$(VERILATOR) $(MAC_VERILATOR_FLAGS) --top-module tb_update_tx \
+	  --Mdir $(MAC_BUILD)/plant/$*/obj -o ../tb_update_tx \
+	  $(MAC_TB_MODELS) $(MAC_RTL) $(filter-out rtl/fmt/update_formatter.sv,$(FMT_RTL)) \
+	  $< tb/fmt/tb_update_tx.sv
+
+# Addresses that stay in force while the loader rewrites them
+$(MAC_BUILD)/plant/config/rgmii_tx.sv: rtl/fmt/rgmii_tx.sv
+	@mkdir -p $(@D)
+	perl -0pe 's/(if \(load_write && load_differs\) begin\n)\s*config_ready <= 1.b0;\n/$$1/' $< > $@
+	@if cmp -s $< $@; then echo "mac-plant: the address fault did not apply"; exit 1; fi
+
+$(MAC_BUILD)/plant/config/tb_update_tx: $(MAC_BUILD)/plant/config/rgmii_tx.sv $(MAC_RTL) $(FMT_RTL) \
+                                        $(MAC_TB_MODELS) tb/fmt/tb_update_tx.sv
+	$(VERILATOR) $(MAC_VERILATOR_FLAGS) --top-module tb_update_tx \
+	  --Mdir $(MAC_BUILD)/plant/config/obj -o ../tb_update_tx \
+	  $(MAC_TB_MODELS) $(MAC_RTL) $(filter-out rtl/fmt/rgmii_tx.sv,$(FMT_RTL)) \
+	  $< tb/fmt/tb_update_tx.sv
+
+# Receive data delay cells left at zero taps while the clock tree delays RXC
+$(MAC_BUILD)/plant/delay/tb_rgmii_rx: $(MAC_RTL) $(MAC_TB_MODELS) tb/mac/tb_rgmii_rx.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) $(MAC_VERILATOR_FLAGS) --top-module tb_rgmii_rx -GINPUT_DELAY=0 \
+	  --Mdir $(MAC_BUILD)/plant/delay/obj -o ../tb_rgmii_rx \
+	  $(MAC_TB_MODELS) $(MAC_RTL) tb/mac/tb_rgmii_rx.sv
+
+mac-plant: $(MAC_BUILD)/plant/rx/tb_rgmii_rx $(MAC_BUILD)/plant/tx/tb_update_tx \
+           $(MAC_BUILD)/plant/delay/tb_rgmii_rx $(MAC_BUILD)/plant/release/tb_update_tx \
+           $(MAC_BUILD)/plant/descfull/tb_update_tx $(MAC_BUILD)/plant/config/tb_update_tx
 	@if $(MAC_BUILD)/plant/rx/tb_rgmii_rx +verilator+seed+1 > $(MAC_BUILD)/plant/rx/run.log 2>&1; then \
 	  echo "mac-plant: a jumping Gray pointer was not caught"; exit 1; fi
 	@grep -m1 "Gray pointer moved" $(MAC_BUILD)/plant/rx/run.log || \
@@ -64,6 +106,29 @@ mac-plant: $(MAC_BUILD)/plant/rx/tb_rgmii_rx $(MAC_BUILD)/plant/tx/tb_update_tx
 	@grep -m1 "differs at byte 2[45]" $(MAC_BUILD)/plant/tx/run.log || \
 	  { echo "mac-plant: the transmit run failed for another reason"; exit 1; }
 	@echo "mac-plant: wrong header checksum caught"
+	@if $(MAC_BUILD)/plant/delay/tb_rgmii_rx +verilator+seed+1 > $(MAC_BUILD)/plant/delay/run.log 2>&1; then \
+	  echo "mac-plant: a missing receive data delay was not caught"; exit 1; fi
+	@grep -m1 "good frames: 0 frames accepted" $(MAC_BUILD)/plant/delay/run.log || \
+	  { echo "mac-plant: the delay run failed for another reason"; exit 1; }
+	@echo "mac-plant: missing receive data delay caught"
+	@if $(MAC_BUILD)/plant/release/tb_update_tx +verilator+seed+1 +cases=$(MAC_BUILD)/plant/tx/cases \
+	     > $(MAC_BUILD)/plant/release/run.log 2>&1; then \
+	  echo "mac-plant: a release past queued updates was not caught"; exit 1; fi
+	@grep -m1 "updates dropped counter 32, expected 33" $(MAC_BUILD)/plant/release/run.log || \
+	  { echo "mac-plant: the release run failed for another reason"; exit 1; }
+	@echo "mac-plant: release past queued updates caught"
+	@if $(MAC_BUILD)/plant/descfull/tb_update_tx +verilator+seed+1 +cases=$(MAC_BUILD)/plant/tx/cases \
+	     > $(MAC_BUILD)/plant/descfull/run.log 2>&1; then \
+	  echo "mac-plant: a frame pushed into a full descriptor FIFO was not caught"; exit 1; fi
+	@grep -m1 "FAIL: frame" $(MAC_BUILD)/plant/descfull/run.log || \
+	  { echo "mac-plant: the descriptor run failed for another reason"; exit 1; }
+	@echo "mac-plant: frame pushed into a full descriptor FIFO caught"
+	@if $(MAC_BUILD)/plant/config/tb_update_tx +verilator+seed+1 +cases=$(MAC_BUILD)/plant/tx/cases \
+	     > $(MAC_BUILD)/plant/config/run.log 2>&1; then \
+	  echo "mac-plant: a frame on half-loaded addresses was not caught"; exit 1; fi
+	@grep -m1 "FAIL: frame" $(MAC_BUILD)/plant/config/run.log || \
+	  { echo "mac-plant: the address run failed for another reason"; exit 1; }
+	@echo "mac-plant: frame on half-loaded addresses caught"
 
 $(MAC_BUILD)/tx/tb_update_tx: $(MAC_RTL) $(FMT_RTL) $(MAC_TB_MODELS) tb/fmt/tb_update_tx.sv
 	@mkdir -p $(MAC_BUILD)/tx
@@ -81,15 +146,16 @@ MAC_SEED   ?= 1
 MAC_TIMING := $(MAC_BUILD)/timing
 YOSYS      ?= yosys
 NEXTPNR    ?= nextpnr-ecp5
+MAC_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 .PHONY: mac-timing-rx mac-timing-tx
 
 mac-timing-rx: $(MAC_RTL)
 	@mkdir -p $(MAC_TIMING)
 	printf 'ctx.addClock("rx_clk", 167)\nctx.addClock("clk", 67)\n' > $(MAC_TIMING)/rx_clocks.py
-	$(YOSYS) -q -l $(MAC_TIMING)/rx_synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-	  read_slang $(MAC_RTL) --top rx_port -G OUT_OF_CONTEXT=1; \
-	  synth_ecp5 -top rx_port -json $(MAC_TIMING)/rx_port.json"
+	$(YOSYS) -q -l $(MAC_TIMING)/rx_synth.log -p "\
+	  read_slang -v $(MAC_CELLS) $(MAC_RTL) --top rx_port -G OUT_OF_CONTEXT=1; \
+	  synth_ecp5 -nowidelut -top rx_port -json $(MAC_TIMING)/rx_port.json"
 	$(NEXTPNR) --85k --package CABGA554 --speed 7 --out-of-context --seed $(MAC_SEED) \
 	  --json $(MAC_TIMING)/rx_port.json --pre-pack $(MAC_TIMING)/rx_clocks.py \
 	  --report $(MAC_TIMING)/rx_report.json --log $(MAC_TIMING)/rx_pnr.log --quiet
@@ -98,9 +164,9 @@ mac-timing-tx: $(MAC_RTL) $(FMT_RTL)
 	@mkdir -p $(MAC_TIMING)
 	printf 'ctx.addClock("tx_clk", 167)\nctx.addClock("tx_clk90", 167)\nctx.addClock("clk", 67)\n' \
 	  > $(MAC_TIMING)/tx_clocks.py
-	$(YOSYS) -q -l $(MAC_TIMING)/tx_synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-	  read_slang $(MAC_RTL) $(FMT_RTL) --top tx_port -G OUT_OF_CONTEXT=1; \
-	  synth_ecp5 -top tx_port -json $(MAC_TIMING)/tx_port.json"
+	$(YOSYS) -q -l $(MAC_TIMING)/tx_synth.log -p "\
+	  read_slang -v $(MAC_CELLS) $(MAC_RTL) $(FMT_RTL) --top tx_port -G OUT_OF_CONTEXT=1; \
+	  synth_ecp5 -nowidelut -top tx_port -json $(MAC_TIMING)/tx_port.json"
 	$(NEXTPNR) --85k --package CABGA554 --speed 7 --out-of-context --seed $(MAC_SEED) \
 	  --json $(MAC_TIMING)/tx_port.json --pre-pack $(MAC_TIMING)/tx_clocks.py \
 	  --report $(MAC_TIMING)/tx_report.json --log $(MAC_TIMING)/tx_pnr.log --quiet

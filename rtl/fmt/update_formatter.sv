@@ -46,22 +46,19 @@ module update_formatter
   typedef logic [8:0] lap_t;
 
   // Payload RAM, two 64-bit rows per slot
-  logic [63:0] payload [2*UPDATE_SLOTS];
   logic        payload_write;
   logic [8:0]  payload_write_address;
   logic [63:0] payload_write_data;
 
-  always_ff @(posedge clk)
-    if (payload_write)
-      payload[payload_write_address] <= payload_write_data;
-
-  // Register the read data twice, so that only routing follows the RAM output
-  logic [63:0] payload_read;
-
-  always_ff @(posedge tx_clk) begin
-    payload_read <= payload[payload_address];
-    payload_data <= payload_read;
-  end
+  payload_ram #(.WIDTH(64)) payload (
+    .write_clk     (clk),
+    .write_enable  (payload_write),
+    .write_address (payload_write_address),
+    .write_data    (payload_write_data),
+    .read_clk      (tx_clk),
+    .read_address  (payload_address),
+    .read_data     (payload_data)
+  );
 
   // Issue FIFOs
 
@@ -118,13 +115,29 @@ module update_formatter
   // One flag per slot: written and not yet released. The merge sets flags
   // in phase 1 and the release walk clears them in phase 0, so the flag RAM
   // needs one write port only.
-  logic flags [UPDATE_SLOTS];
   logic flag_write, flag_value;
   slot_t flag_address;
 
+  // Keep four flags per word, which needs a quarter of the distributed RAM.
+  // A flag is changed by reading its word in the same cycle and writing it
+  // back at the clock edge.
+  logic [3:0] flag_words [UPDATE_SLOTS / 4];
+  logic [3:0] flag_word_now, flag_word_next;
+
+  function automatic logic flag_of(slot_t slot, logic [3:0] word);
+    return word[slot[1:0]];
+  endfunction
+
+  assign flag_word_now = flag_words[flag_address[7:2]];
+
+  always_comb begin
+    flag_word_next = flag_word_now;
+    flag_word_next[flag_address[1:0]] = flag_value;
+  end
+
   always_ff @(posedge clk)
     if (flag_write)
-      flags[flag_address] <= flag_value;
+      flag_words[flag_address[7:2]] <= flag_word_next;
 
   logic phase;
   logic clearing;
@@ -170,23 +183,21 @@ module update_formatter
       issue_pop[l] = !phase && !clearing && pick_valid && pick == 2'(l);
 
   function automatic logic covered(lap_t value, logic valid, lap_t limit);
-    lap_t distance;
-    distance = limit - value;
-    return valid && !distance[8];
+    return valid && lap_t'(limit - value) < 9'd256;
   endfunction
 
   // Place the update in the 256 slots from the release pointer, which are
   // the only ones steering may have given out. Behind the frame base it
   // belongs to a frame decided already.
   logic [7:0] merge_offset;
-  lap_t       merge_lap, merge_lead;
+  lap_t       merge_lap;
   logic       merge_stale, merge_busy, merge_store, merge_lose;
 
   assign merge_offset = merge_slot - release_ptr[7:0];
   assign merge_lap    = release_ptr + 9'(merge_offset);
-  assign merge_lead   = merge_lap - base_ptr;
-  assign merge_stale  = merge_lead[8] || covered(merge_lap, drop_valid, drop_until);
-  assign merge_busy   = flags[merge_slot];
+  assign merge_stale  = lap_t'(merge_lap - base_ptr) >= 9'd256 ||
+                        covered(merge_lap, drop_valid, drop_until);
+  assign merge_busy   = flag_of(merge_slot, flag_words[merge_slot[7:2]]);
   assign merge_store  = merge_valid && !merge_stale && !merge_busy;
   assign merge_lose   = merge_valid && !merge_stale && merge_busy;
 
@@ -198,7 +209,6 @@ module update_formatter
   localparam int SOURCES = LANES + 2;
 
   logic [SOURCES-1:0] loss_valid;
-  lap_t               loss_lap [SOURCES];
   logic [7:0]         source_offset [SOURCES];
   logic [SOURCES-1:0] source_lost;
 
@@ -213,33 +223,35 @@ module update_formatter
     source_lost[LANES + 1]   = close_lost;
   end
 
+  // Offsets taken in one cycle share one release pointer, so they compare
+  // directly, and only the furthest one is turned back into a lap
   logic [7:0] loss_offset [SOURCES];
+  lap_t       loss_base, pair_base;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     for (int k = 0; k < SOURCES; k++) begin
       loss_valid[k]  <= !rst && source_lost[k];
-      loss_lap[k]    <= release_ptr + 9'(source_offset[k]);
       loss_offset[k] <= source_offset[k];
     end
+    loss_base <= release_ptr;
+  end
 
-  // Pick the furthest loss in two registered steps. Offsets taken in one
-  // cycle share one release pointer, so they compare directly.
+  // Pick the furthest loss in two registered steps
   logic       pair_valid [3];
-  lap_t       pair_lap [3];
   logic [7:0] pair_offset [3];
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
       if (loss_valid[2*p+1] && (!loss_valid[2*p] || loss_offset[2*p+1] > loss_offset[2*p])) begin
         pair_valid[p]  <= !rst;
-        pair_lap[p]    <= loss_lap[2*p+1];
         pair_offset[p] <= loss_offset[2*p+1];
       end else begin
         pair_valid[p]  <= !rst && loss_valid[2*p];
-        pair_lap[p]    <= loss_lap[2*p];
         pair_offset[p] <= loss_offset[2*p];
       end
     end
+    pair_base <= loss_base;
+  end
 
   logic loss_any;
   lap_t loss_furthest, loss_lead;
@@ -247,18 +259,15 @@ module update_formatter
   always_ff @(posedge clk) begin
     logic       found;
     logic [7:0] best;
-    lap_t       furthest;
-    found    = 1'b0;
-    best     = '0;
-    furthest = pair_lap[0];
+    found = 1'b0;
+    best  = '0;
     for (int p = 0; p < 3; p++)
       if (pair_valid[p] && (!found || pair_offset[p] > best)) begin
-        found    = 1'b1;
-        best     = pair_offset[p];
-        furthest = pair_lap[p];
+        found = 1'b1;
+        best  = pair_offset[p];
       end
     loss_any      <= !rst && found;
-    loss_furthest <= furthest;
+    loss_furthest <= pair_base + 9'(best);
   end
 
   assign loss_lead = loss_furthest - base_ptr;
@@ -270,16 +279,15 @@ module update_formatter
   lap_t       head_first_lap, head_end_lap;
   logic [5:0] head_count;
   logic       check_done, check_slot_ready, check_written;
-  lap_t       check_lead, head_offset;
+  lap_t       head_offset;
   logic [6:0] frame_written, gap_written;
   logic       frame_drop, frame_decide;
   logic       desc_full;
 
   assign head_offset      = 9'(8'(head_last - base_ptr[7:0]));
   assign check_done       = check_ptr == head_end_lap;
-  assign check_written    = flags[check_ptr[7:0]];
-  assign check_lead       = check_ptr - release_ptr;
-  assign check_slot_ready = !check_lead[8] &&
+  assign check_written    = flag_of(check_ptr[7:0], flag_words[check_ptr[7:2]]);
+  assign check_slot_ready = lap_t'(check_ptr - release_ptr) < 9'd256 &&
                             (check_written || covered(check_ptr, drop_valid, drop_until));
   assign frame_drop       = covered(head_first_lap, drop_valid, drop_until) || desc_full;
   assign frame_decide     = !clearing && head_loaded && check_done;
@@ -306,6 +314,19 @@ module update_formatter
   assign done_bin  = gray_to_bin(done_core);
   assign ack_step  = desc_ack != done_bin;
   assign desc_push = frame_decide && !frame_drop;
+
+  // Hold the release at a slot whose update still waits in an issue FIFO.
+  // Behind the release pointer the merge would take it for the next lap.
+  // Each FIFO holds its lane's slots in order, so comparing the heads is
+  // enough.
+  logic [LANES-1:0] head_at_release;
+  logic             release_step;
+
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      head_at_release[l] = !issue_empty[l] && issue_head[l][135:128] == release_ptr[7:0];
+
+  assign release_step = release_ptr != release_limit && !(|head_at_release);
 
   // The release limit only grows, so using last cycle's value is safe
   always_ff @(posedge clk)
@@ -351,7 +372,7 @@ module update_formatter
       flag_value   = 1'b1;
       flag_address = merge_slot;
     end else begin
-      flag_write   = release_ptr != release_limit;
+      flag_write   = release_step;
     end
   end
 
@@ -470,7 +491,7 @@ module update_formatter
       end
 
       // Release slots behind the frames still in use
-      if (!clearing && !phase && release_ptr != release_limit)
+      if (!clearing && !phase && release_step)
         release_ptr <= release_ptr + 1'b1;
     end
   end
@@ -488,14 +509,13 @@ module update_formatter
   // Transmit side
 
   logic            tx_side_reset;
-  logic [DESC_W:0] write_meta, write_tx, write_bin, read_ptr;
-  logic            busy;
+  logic [DESC_W:0] write_meta, write_sync, read_ptr, read_gray, read_gray_plus;
+  logic            busy, pending, pending_next, waiting;
 
   mac_reset_sync tx_reset_sync (.clk(tx_clk), .arst(rst), .rst(tx_side_reset));
 
   assign tx_flush   = tx_side_reset;
-  assign write_bin  = gray_to_bin(write_tx);
-  assign desc_valid = read_ptr != write_bin && !busy && !tx_rst && !tx_side_reset;
+  assign desc_valid = pending && !tx_rst && !tx_side_reset;
   assign desc_first = desc_first_lap[read_ptr[DESC_W-1:0]][7:0];
   assign desc_count = desc_count_mem[read_ptr[DESC_W-1:0]];
 
@@ -503,22 +523,48 @@ module update_formatter
   // not sent, one per cycle, so the core side counts their updates dropped
   logic finish, finish_sent;
 
-  assign finish      = tx_rst ? busy || read_ptr != write_bin : busy && desc_done;
+  assign finish      = tx_rst ? busy || waiting : busy && desc_done;
   assign finish_sent = !tx_rst;
+
+  // Register whether a descriptor waits, from the next values of the read
+  // pointer and of busy, to keep the compare off the take and finish paths.
+  // The write pointer passes two flops first, so the compare adds a third
+  // stage to the synchronizer. The Gray value of the following read pointer
+  // is kept ready for it.
+  function automatic logic [DESC_W:0] gray(logic [DESC_W:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  always_comb begin
+    if (finish)
+      pending_next = read_gray_plus != write_sync;
+    else if (!tx_rst && desc_valid && desc_take)
+      pending_next = 1'b0;
+    else
+      pending_next = read_gray != write_sync && (tx_rst || !busy);
+  end
 
   always_ff @(posedge tx_clk or posedge tx_side_reset) begin
     if (tx_side_reset) begin
       write_meta <= '0;
-      write_tx   <= '0;
+      write_sync <= '0;
       read_ptr   <= '0;
-      done_gray  <= '0;
-      busy       <= 1'b0;
+      read_gray      <= '0;
+      read_gray_plus <= gray(1);
+      done_gray      <= '0;
+      busy           <= 1'b0;
+      pending        <= 1'b0;
+      waiting        <= 1'b0;
     end else begin
       write_meta <= desc_write_gray;
-      write_tx   <= write_meta;
+      write_sync <= write_meta;
+      pending    <= pending_next;
+      waiting    <= finish ? read_gray_plus != write_sync : read_gray != write_sync;
       if (finish) begin
-        read_ptr <= read_ptr + 1'b1;
-        busy     <= 1'b0;
+        read_ptr       <= read_ptr + 1'b1;
+        read_gray      <= read_gray_plus;
+        read_gray_plus <= gray(read_ptr + 2'd2);
+        busy           <= 1'b0;
       end else if (tx_rst) begin
         busy <= 1'b0;
       end else if (desc_valid && desc_take) begin

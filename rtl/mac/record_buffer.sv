@@ -230,20 +230,11 @@ module record_buffer
   assign events_bin = {count_from_gray(events_core[11:9]), count_from_gray(events_core[8:6]),
                        count_from_gray(events_core[5:3]), count_from_gray(events_core[2:0])};
 
-  logic [2:0] accepted_delta, fcs_delta, malformed_delta, dropped_delta;
-
-  assign accepted_delta     = events_bin[11:9] - events_last[11:9];
-  assign fcs_delta          = events_bin[8:6]  - events_last[8:6];
-  assign malformed_delta    = events_bin[5:3]  - events_last[5:3];
-  assign dropped_delta      = events_bin[2:0]  - events_last[2:0];
-  assign count_accepted     = accepted_delta[1:0];
-  assign count_fcs_error    = fcs_delta[1:0];
-  assign count_malformed    = malformed_delta[1:0];
-  assign count_dropped_full = dropped_delta[1:0];
-
-  ptr_t records_delta;
-  assign records_delta = publish_bin - publish_last;
-  assign count_records = records_delta[2:0];
+  assign count_accepted     = 2'(events_bin[11:9] - events_last[11:9]);
+  assign count_fcs_error    = 2'(events_bin[8:6]  - events_last[8:6]);
+  assign count_malformed    = 2'(events_bin[5:3]  - events_last[5:3]);
+  assign count_dropped_full = 2'(events_bin[2:0]  - events_last[2:0]);
+  assign count_records      = 3'(publish_bin - publish_last);
 
   // Fetch two rows per record into a short queue of registers
   record_t      queue [QUEUE];
@@ -260,10 +251,9 @@ module record_buffer
   assign read_address = {fetch_ptr[ADDR_W-1:0], fetch_low};
   assign push         = low_ready;
 
+  // The record sits at the top of its two rows, the padding below it
   record_t fetched;
-  logic [2*ROW_W-1:0] fetched_rows;
-  assign fetched_rows = {high_row, read_data};
-  assign fetched      = fetched_rows[2*ROW_W-1 -: $bits(record_t)];
+  assign fetched = record_t'({high_row, read_data} >> (2*ROW_W - $bits(record_t)));
 
   always_ff @(posedge clk or posedge core_side_reset) begin
     if (core_side_reset) begin

@@ -31,12 +31,12 @@ module rgmii_rx
   logic reset;
   assign reset = rst || flush;
 
-  // Input delay, placed only when the board needs it
+  // Input delay, placed only when the board needs it and the pins have I/O cells
   logic [4:0] pins, delayed;
   assign pins = {rgmii_rx_ctl, rgmii_rxd};
 
   for (genvar i = 0; i < 5; i++) begin : input_delay
-    if (INPUT_DELAY != 0) begin : delay
+    if (INPUT_DELAY != 0 && !OUT_OF_CONTEXT) begin : delay
       DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY))
         input_cell (.A(pins[i]), .Z(delayed[i]));
     end else begin : direct

@@ -97,8 +97,10 @@ module tb_update_tx;
     updates_dropped += int'(count_updates_dropped);
   end
 
-  // Expected frames from the Python reference
+  // Expected frames from the Python reference. A frame sent around an
+  // address change may match its alternative, built with the old addresses.
   bytes_t expected [$];
+  bytes_t alternative [$];
 
   task automatic load_expected(input string path);
     int fd, count, code;
@@ -118,7 +120,13 @@ module tb_update_tx;
         code = $fscanf(fd, "%h", value);
         frame.push_back(value);
       end
-      expected.push_back(frame);
+      if (word == "either") begin
+        alternative[alternative.size() - 1] = frame;
+      end else begin
+        expected.push_back(frame);
+        frame = {};
+        alternative.push_back(frame);
+      end
     end
     $fclose(fd);
     note($sformatf("%0d update frames expected", expected.size()));
@@ -143,7 +151,7 @@ module tb_update_tx;
   endfunction
 
   function automatic void finish_frame(input bytes_t data, input bit had_error);
-    bytes_t body, want;
+    bytes_t body, want, other;
     int start;
     frames_seen++;
     if (had_error) begin
@@ -162,7 +170,13 @@ module tb_update_tx;
       fail($sformatf("frame %0d of %0d bytes not expected", frames_seen, body.size()));
       return;
     end
-    want = expected.pop_front();
+    want  = expected.pop_front();
+    other = alternative.pop_front();
+    if (other.size() != 0 && body == other) begin
+      frames_matched++;
+      pass($sformatf("frame %0d, with the addresses before the change", frames_seen));
+      return;
+    end
     if (body.size() != want.size()) begin
       fail($sformatf("frame %0d: %0d bytes, expected %0d", frames_seen, body.size(), want.size()));
       return;
@@ -277,6 +291,15 @@ module tb_update_tx;
           automatic int delay = slot, length = count;
           reset_in_frame(delay, length);
         join_none
+      end else if (word == "txconfig") begin
+        code = $fscanf(fd, "%h %h %h %h %h %h", mac_a, mac_b, ip_a, ip_b, port_a, port_b);
+        note("new transmit addresses");
+        dst_mac  = mac_a;
+        src_mac  = mac_b;
+        src_ip   = ip_a;
+        dst_ip   = ip_b;
+        src_port = port_a;
+        dst_port = port_b;
       end else if (word == "expect") begin
         code = $fscanf(fd, "%d %d", expect_sent, expect_dropped);
         checkpoints++;
@@ -325,7 +348,7 @@ module tb_update_tx;
           $sformatf("%0d of %0d frames matched", frames_matched, frames_seen));
     check(checkpoints == 2, $sformatf("%0d counter checkpoints in the stimulus, expected 2",
                                       checkpoints));
-    check(error_frames == 3, $sformatf("%0d frames ended with TX_ER, expected 3", error_frames));
+    check(error_frames == 4, $sformatf("%0d frames ended with TX_ER, expected 4", error_frames));
     check(min_gap >= 96.0, $sformatf("shortest gap between frames %0.1f ns", min_gap));
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -7,12 +7,9 @@ import sys
 import zlib
 from pathlib import Path
 
-DST_MAC = 0x01005E7F0102
-SRC_MAC = 0x020000000A01
-SRC_IP = 0x0A000001
-DST_IP = 0xEF7F0102
-SRC_PORT = 30100
-DST_PORT = 30200
+# Destination MAC, source MAC, source IP, destination IP, source and destination port
+FIRST_CONFIG = (0x01005E7F0102, 0x020000000A01, 0x0A000001, 0xEF7F0102, 30100, 30200)
+SECOND_CONFIG = (0x01005E2A0C05, 0x020000000A02, 0x0A000102, 0xEF2A0C05, 30111, 30222)
 
 MIN_BODY = 60
 CORE_NS = 20
@@ -26,17 +23,24 @@ def ip_checksum(header):
     return ~total & 0xFFFF
 
 
-def update_frame(updates, ident):
+def update_frame(updates, ident, config):
+    dst_mac, src_mac, src_ip, dst_ip, src_port, dst_port = config
     count = len(updates)
     total_length = 28 + 16 * count
     ip = struct.pack("!BBHHHBBH4s4s", 0x45, 0, total_length, ident, 0x4000, 64, 17, 0,
-                     SRC_IP.to_bytes(4, "big"), DST_IP.to_bytes(4, "big"))
+                     src_ip.to_bytes(4, "big"), dst_ip.to_bytes(4, "big"))
     ip = ip[:10] + struct.pack("!H", ip_checksum(ip)) + ip[12:]
-    udp = struct.pack("!HHHH", SRC_PORT, DST_PORT, 8 + 16 * count, 0)
-    body = (DST_MAC.to_bytes(6, "big") + SRC_MAC.to_bytes(6, "big") + b"\x08\x00" +
+    udp = struct.pack("!HHHH", src_port, dst_port, 8 + 16 * count, 0)
+    body = (dst_mac.to_bytes(6, "big") + src_mac.to_bytes(6, "big") + b"\x08\x00" +
             ip + udp + b"".join(updates))
     body += bytes(max(0, MIN_BODY - len(body)))
     return body + struct.pack("<I", zlib.crc32(body))
+
+
+def config_words(config):
+    dst_mac, src_mac, src_ip, dst_ip, src_port, dst_port = config
+    return (f"{dst_mac:012x} {src_mac:012x} {src_ip:08x} {dst_ip:08x} "
+            f"{src_port:04x} {dst_port:04x}")
 
 
 class Scenario:
@@ -49,17 +53,25 @@ class Scenario:
         self.now = 0
         self.sent = 0
         self.dropped = 0
+        self.config = FIRST_CONFIG
+        self.old_config = FIRST_CONFIG
+        self.either = 0
+        self.alternatives = {}
 
     def line_cycles(self, count):
         return ((66 + 16 * max(count, 3)) * TX_NS + CORE_NS - 1) // CORE_NS
 
-    def frame(self, count, lanes=4, burst=False, keep=True, spread=3, late=0):
+    def frame(self, count, lanes=4, burst=False, keep=True, spread=3, late=0,
+              advance=None, close_after=None, lane_of=None):
         """Issue one frame's updates from the lanes and close it."""
         rng = self.rng
         updates = [rng.randbytes(16) for _ in range(count)]
         slots = [(self.slot + k) % 256 for k in range(count)]
-        lane_of = [rng.randrange(lanes) for _ in range(count)]
-        close_at = self.now + rng.randrange(0, 2 * count + 2)
+        if lane_of is None:
+            lane_of = [rng.randrange(lanes) for _ in range(count)]
+        if close_after is None:
+            close_after = rng.randrange(0, 2 * count + 2)
+        close_at = self.now + close_after
         free = {}
         for k in range(count):
             lane = lane_of[k]
@@ -75,12 +87,23 @@ class Scenario:
         self.events.append((close_at, f"close {slots[-1]} {count}"))
         self.slot = (self.slot + count) % 256
         if keep:
-            self.expected.append(update_frame(updates, self.ident))
+            if self.either:
+                self.either -= 1
+                self.alternatives[len(self.expected)] = update_frame(updates, self.ident,
+                                                                     self.old_config)
+            self.expected.append(update_frame(updates, self.ident, self.config))
             self.ident = (self.ident + 1) % 65536
             self.sent += 1
         else:
             self.dropped += count
-        self.now += self.line_cycles(count) + 40
+        self.now += self.line_cycles(count) + 40 if advance is None else advance
+
+    def reconfigure(self, config, either):
+        """Write new addresses; the next frames may still go out with the old ones."""
+        self.events.append((self.now, "txconfig " + config_words(config)))
+        self.old_config = self.config
+        self.config = config
+        self.either = either
 
     def marker(self, word, advance=200):
         self.events.append((self.now, word))
@@ -94,15 +117,17 @@ class Scenario:
     def write(self, directory):
         directory.mkdir(parents=True, exist_ok=True)
         with open(directory / "stimulus.txt", "w") as out:
-            out.write(f"config {DST_MAC:012x} {SRC_MAC:012x} {SRC_IP:08x} {DST_IP:08x} "
-                      f"{SRC_PORT:04x} {DST_PORT:04x}\n")
+            out.write(f"config {config_words(FIRST_CONFIG)}\n")
             order = sorted(range(len(self.events)), key=lambda i: (self.events[i][0], i))
             for i in order:
                 out.write(f"{self.events[i][0]} {self.events[i][1]}\n")
             out.write(f"{self.now + 1500} expect {self.sent} {self.dropped}\n")
         with open(directory / "expected.txt", "w") as out:
-            for frame in self.expected:
+            for number, frame in enumerate(self.expected):
                 out.write(f"frame {len(frame)} " + " ".join(f"{b:02x}" for b in frame) + "\n")
+                if number in self.alternatives:
+                    other = self.alternatives[number]
+                    out.write(f"either {len(other)} " + " ".join(f"{b:02x}" for b in other) + "\n")
             out.write("end\n")
 
 
@@ -133,6 +158,20 @@ def main():
     scenario.frame(44, lanes=1, burst=True, keep=False)
     scenario.frame(5)
     scenario.frame(20)
+
+    print("update_cases: nine short frames complete while a long one is sent, "
+          "the descriptor FIFO takes seven of them")
+    scenario.now += 1000
+    scenario.frame(44, advance=150, close_after=90)
+    for k in range(9):
+        scenario.frame(1, keep=k < 7, spread=0, advance=4, close_after=1)
+    scenario.now += 2000
+
+    print("update_cases: new addresses written while frames wait, each frame uses one set")
+    scenario.reconfigure(SECOND_CONFIG, either=4)
+    for _ in range(6):
+        scenario.frame(1, spread=0, advance=6, close_after=1)
+    scenario.now += 1500
 
     print("update_cases: transmit reset in mid-frame")
     scenario.now += 1000
@@ -165,6 +204,21 @@ def main():
     scenario.now += 300
     scenario.frame(44)
     scenario.frame(1)
+
+    print("update_cases: 33 frames closed while the flags are cleared after a core reset, "
+          "the close FIFO loses the last close and every frame up to it is dropped")
+    scenario.frame(44, keep=False)
+    scenario.now -= scenario.line_cycles(44) + 40 - 100
+    scenario.marker("corereset", advance=0)
+    scenario.slot = 0
+    scenario.ident = 0
+    scenario.sent = 0
+    scenario.dropped = 0
+    for k in range(33):
+        scenario.frame(1, keep=False, spread=0, advance=3, close_after=1, lane_of=[k % 4])
+    scenario.now += 600
+    scenario.frame(5)
+    scenario.frame(30)
 
     scenario.write(directory)
     print(f"update_cases: {len(scenario.expected)} frames expected, "

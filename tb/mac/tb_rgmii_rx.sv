@@ -15,11 +15,18 @@ module tb_rgmii_rx;
     TRAILING_BYTE, MISSING_BYTE
   } fault_t;
 
+  // The receive clock reaches the capture cells later than the data by the
+  // insertion delay of the clock tree, which the data delay cells must match
+  parameter int      INPUT_DELAY     = 98;
+  parameter realtime CLOCK_INSERTION = 2.45;
+
   // Receive line and clocks
-  logic       rx_clk, rx_ctl;
+  logic       line_clk, rx_clk, rx_ctl;
   logic [3:0] rxd;
 
-  rgmii_source #(.NAME("A")) source (.rxc(rx_clk), .rx_ctl(rx_ctl), .rxd(rxd));
+  rgmii_source #(.NAME("A")) source (.rxc(line_clk), .rx_ctl(rx_ctl), .rxd(rxd));
+
+  assign #(CLOCK_INSERTION) rx_clk = line_clk;
 
   logic clk = 1'b0;
   always #10.0 clk = ~clk;
@@ -39,7 +46,7 @@ module tb_rgmii_rx;
   record_t rec;
   logic    rx_link_up, rx_flush;
 
-  rgmii_rx receiver (
+  rgmii_rx #(.INPUT_DELAY(INPUT_DELAY)) receiver (
     .clk             (rx_clk),
     .rst             (rx_rst),
     .flush           (rx_flush),
@@ -395,6 +402,8 @@ module tb_rgmii_rx;
     repeat (50) @(posedge clk);
     check(link_up, "in-band link status up after the gap");
 
+    note($sformatf("input delay of %0d taps, receive clock %0.2f ns behind the pins",
+                   INPUT_DELAY, CLOCK_INSERTION));
     note("good frames of 1 to 44 records");
     snapshot();
     send(1);

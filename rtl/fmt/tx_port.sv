@@ -7,6 +7,7 @@ module tx_port
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    wheel_slot,
 
   input  logic [LANES-1:0]        upd_valid,
   input  slot_t [LANES-1:0]       upd_slot,
@@ -45,6 +46,7 @@ module tx_port
   update_formatter formatter (
     .clk                   (clk),
     .rst                   (rst),
+    .wheel_slot            (wheel_slot),
     .upd_valid             (upd_valid),
     .upd_slot              (upd_slot),
     .upd_data              (upd_data),

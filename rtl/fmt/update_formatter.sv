@@ -10,6 +10,7 @@ module update_formatter
   // Core side
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    wheel_slot,
 
   input  logic [LANES-1:0]        upd_valid,
   input  slot_t [LANES-1:0]       upd_slot,
@@ -139,6 +140,9 @@ module update_formatter
     if (flag_write)
       flag_words[flag_address[7:2]] <= flag_word_next;
 
+  // The merge phase follows the free-running SRAM wheel, never the core
+  // reset, so an update reaches the payload RAM on the same cycle after
+  // every reset
   logic phase;
   logic clearing;
   lap_t clear_ptr;
@@ -392,7 +396,7 @@ module update_formatter
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase            <= 1'b0;
+      phase            <= wheel_slot;
       clearing         <= 1'b1;
       clear_ptr        <= '0;
       turn             <= '0;
@@ -413,7 +417,7 @@ module update_formatter
       desc_ack         <= '0;
       count_frame_sent <= 1'b0;
     end else begin
-      phase            <= !phase;
+      phase            <= wheel_slot;
       count_frame_sent <= 1'b0;
       merge_second     <= 1'b0;
 

@@ -259,7 +259,7 @@ module lsws_top
   logic [63:0] payload_data;
 
   update_formatter formatter (
-    .clk (clk_core), .rst (rst_core),
+    .clk (clk_core), .rst (rst_core), .wheel_slot,
     .upd_valid, .upd_slot, .upd_data,
     .close_valid, .close_last, .close_count,
     .count_frame_sent, .count_updates_dropped, .slot_release,

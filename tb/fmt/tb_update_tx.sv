@@ -19,6 +19,10 @@ module tb_update_tx;
 
   logic rst = 1'b1, tx_rst = 1'b1;
 
+  // Free-running wheel, as the ring controller gives it
+  logic wheel_slot = 1'b0;
+  always @(posedge clk) wheel_slot <= !wheel_slot;
+
   // Lane and steering side
   logic [LANES-1:0]        upd_valid;
   slot_t [LANES-1:0]       upd_slot;
@@ -39,6 +43,7 @@ module tb_update_tx;
   update_formatter formatter (
     .clk                   (clk),
     .rst                   (rst),
+    .wheel_slot            (wheel_slot),
     .upd_valid             (upd_valid),
     .upd_slot              (upd_slot),
     .upd_data              (upd_data),

@@ -89,13 +89,17 @@ Model                  Behaviour
 ``DCCA``               gated clock buffer
 ``BB``, ``FD1S3BX``    tristate pad, and flip-flop with preset that starts
                        high
+``PDPW16KD``           512 x 36 pseudo dual-port block RAM with its optional
+                       output register, in the 36-bit mode only, cleared at
+                       power-up. Any other mode or initial value stops the
+                       run.
 =====================  ======================================================
 
 The I/O and flip-flop cells of the Yosys ECP5 simulation library map onto
 ``TRELLIS_IO`` and ``TRELLIS_FF``, whose tristate ports Verilator 5.046
 cannot elaborate, so ``BB`` and ``FD1S3BX`` have their own models here. The
 other cells that the RTL instantiates have no simulation model in that
-library.
+library, so no run reads it.
 
 The data sheet and board figures below are assumed, not measured. The SRAM
 figures are those of the interface budget in :doc:`ring`.
@@ -246,8 +250,8 @@ Results
 -------
 
 The table gives the outcome of each run against the RTL as it stands in the
-repository, with the model latency of :doc:`lane`. "Updates" counts the
-updates compared with the model, each with its latency.
+repository, with the model latency of :doc:`lane`. Every update that the
+testbench compares carries its latency check.
 
 =================  ============================================================
 Run                Outcome
@@ -255,44 +259,53 @@ Run                Outcome
 sim-models         169 passed, 0 failed
 sim-models-faults  each of the four planted faults reported
 sim-ring           every read returns its data after ``SRAM_RT`` cycles.
-                   Fails on bus contention (below).
-sim-short          every register read, map look-up and map read, all 112
-                   update frames and all 789 updates and latencies match.
-                   Fails on bus contention and on counters 3, 8 and 21.
-sim-resets         all update frames and updates match across the six soft
-                   resets, and every access after a reset gets its reply.
-                   Fails on bus contention and on counters 3 and 8.
+                   Fails on bus contention.
+sim-short          every register read, map look-up and map read, 112 of 112
+                   update frames and all 789 updates match. Fails on bus
+                   contention and on counters 3, 8 and 21.
 sim-arbiter        59 of 59 update frames and all 101 updates match. Fails
                    on bus contention and on counters 3, 8 and 21.
-sim-r1             120 of 120 update frames and all 5,280 updates match, no
-                   record lost, 13.46 core cycles per event on the one lane
-                   (13.4 at the full line), latency 21 to 329 cycles. Fails on
-                   bus contention and on counters 3, 8 and 22.
-sim-r3             90 of 90 update frames and all 2,715 updates match, no
-                   multi-bit step of either published Gray pointer. Fails on
-                   bus contention and on counters 3, 8 and 17.
+sim-resets         82 of 82 update frames and all updates match across the
+                   six soft resets, and every access after a reset gets its
+                   reply. Fails on bus contention and on counters 3 and 8.
+sim-r1             120 of 120 update frames and all 5,280 updates match and
+                   no record is lost. Fails on bus contention and on
+                   counters 3, 8 and 22. Lane load in the table below.
+sim-r3             90 of 90 update frames and all 2,715 updates match, 2,715
+                   Gray steps on each port, none of more than one bit.
+                   Fails on bus contention and on counters 3, 8 and 17.
 sim-r4             120 of 120 update frames and all 2,076 updates match.
                    Fails on bus contention and on counters 3, 8 and 17.
 sim-r5             the change took effect after the 1,760th event. All 3,520
                    updates and 80 update frames match the model with the
-                   change there (7,127 checks). No record lost. The run fails
-                   on bus contention and on counters 3, 8 and 17.
+                   change there (7,127 checks), and no record is lost. The
+                   run fails on bus contention and on counters 3, 8 and 17.
 sim-s1             fails as the design review expects: 8 frames dropped full
                    on each port, a resynchronization, and the updates from
                    there on differ. The walking events take up to 2,065
                    cycles.
-sim-phases         passes: the three runs give the same 789 updates with
-                   their latencies and the same 112 update frames
+sim-phases         passes: the three runs give the same updates with their
+                   latencies and the same 112 update frames
 sim-xcheck         36,000 samples, no unknown output. With ``+fault`` a forced
                    unknown on ``trigger_out`` is reported
                    (``vvp -n build/sim/xcheck/tb_xcheck +fault +samples=5``).
-sim-coverage       91.0 % of the RTL's lines (1,601 of 1,745) over
-                   ``sim-short`` and ``sim-arbiter``. Most of the lines left
-                   are in the update formatter's overflow handling, the
-                   transmit reset and the receive MAC's error states.
+sim-coverage       92 % of the RTL's lines (1,718 of 1,856) over
+                   ``sim-short``, ``sim-arbiter`` and ``sim-resets``
 lint-yosys         passes
-lint-verilator     fails on 41 warnings in the RTL (below)
+lint-verilator     fails on 35 warnings in the RTL (below)
 =================  ============================================================
+
+The lane load of ``sim-r1`` is the mean number of core cycles between two
+acceptances of the one lane, against 13.4 at the full line.
+
+==================  ======  ================  ===========
+Timestamps          Events  Cycles per event  Latency max
+==================  ======  ================  ===========
+Poisson             1,320   13.34             71
+paired              1,320   13.32             43
+frame-bunched       1,320   13.35             193
+burst-then-sparse   1,320   13.63             329
+==================  ======  ================  ===========
 
 These failures come from the design and stay in the tests until it is
 fixed.
@@ -305,6 +318,7 @@ fixed.
   per cycle, so records or updates that fall in one cycle are counted once.
   Counters 21 and 22 (clamped timestamps, forced-out entries) are tied to 0
   in ``lsws_top``.
+* Finding S1 is open, and ``sim-s1`` fails as it should until a fix lands.
 
 What is not covered
 -------------------
@@ -346,17 +360,18 @@ of registers, which FPGA configuration loads.
 
 The Verilator warnings that remain belong to the RTL and are not waived.
 
-=====================  ===========================================
+=====================  ==============================================
 Warning                Files
-=====================  ===========================================
-``UNUSEDSIGNAL``       34 in ``arb``, ``fmt``, ``host``, ``lane``,
-                       ``mac``, ``sram`` and ``top``
-``PINCONNECTEMPTY``    unused PLL and pad outputs in
-                       ``lsws_clocks.sv`` and ``lsws_top.sv``
+=====================  ==============================================
+``UNUSEDSIGNAL``       27 in ``arb``, ``fmt``, ``host``, ``lane``,
+                       ``sram`` and ``top``
+``PINCONNECTEMPTY``    unused PLL and pad outputs in ``lsws_clocks.sv``
+                       and ``lsws_top.sv``
+``WIDTHEXPAND``        one in ``update_formatter.sv``
 ``SYNCASYNCNET``       ``rst_core`` in ``lsws_top.sv``
 ``DECLFILENAME``       ``reset_synchronizer`` in ``lsws_resets.sv``
 ``UNUSEDPARAM``        ``LANE`` in ``stats_lane.sv``
-=====================  ===========================================
+=====================  ==============================================
 
 Continuous integration
 ----------------------

@@ -18,7 +18,8 @@ module rgmii_source #(
 
   localparam int IDLE_BYTES = 12;
 
-  // Clock offset in ppm, a triangle between -limit and +limit
+  // Clock offset in ppm, a triangle between -limit and +limit that moves
+  // by ppm_rate every microsecond
   real ppm_start = 0.0;
   real ppm_rate  = 0.0;
   real ppm_limit = 100.0;

@@ -1,0 +1,214 @@
+# Top-level simulation, lint and the CI sequence
+
+SIM_BUILD     := $(BUILD)/sim
+VERILATOR     ?= verilator
+IVERILOG      ?= iverilog
+YOSYS         ?= yosys
+SIM_JOBS      ?= 2
+YOSYS_DATDIR  := $(shell yosys-config --datdir 2>/dev/null)
+
+# Primitive models, then the behavioural board models
+PRIMITIVE_MODELS := tb/models/ecp5_ehxplll.sv tb/models/ecp5_iddrx1f.sv \
+                    tb/models/ecp5_oddrx1f.sv tb/models/ecp5_dcca.sv \
+                    tb/models/ecp5_delayg.sv tb/models/ecp5_bb.sv \
+                    tb/models/ecp5_fd1s3bx.sv tb/models/ecp5_pdpw16kd.sv
+BOARD_MODELS     := tb/models/tb_report.sv tb/models/rgmii_source.sv \
+                    tb/models/rgmii_sink.sv tb/models/sram_nobl.sv \
+                    tb/models/ring_sram.sv tb/models/usb_fifo.sv
+
+VERILATOR_SIM_FLAGS := --binary --timing --timescale 1ns/1ps -j $(SIM_JOBS) \
+                       -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+                       -O2 --x-assign unique --x-initial unique \
+                       -CFLAGS -O1
+
+.PHONY: sim-models sim-models-faults sim-top sim-top-long sim-xcheck sim-phases sim-ring \
+        sim-coverage lint lint-verilator lint-yosys cases test test-model
+
+# Model self-test and its planted faults
+$(SIM_BUILD)/models/tb_models: $(BOARD_MODELS) $(PRIMITIVE_MODELS) tb/top/tb_models.sv
+	@mkdir -p $(SIM_BUILD)/models
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top-module tb_models \
+	  --Mdir $(SIM_BUILD)/models/obj -o ../tb_models \
+	  $(BOARD_MODELS) $(PRIMITIVE_MODELS) tb/top/tb_models.sv
+
+sim-models: $(SIM_BUILD)/models/tb_models
+	$(PYTHON) scripts/scenario.py models $(SIM_BUILD)/models
+	$(SIM_BUILD)/models/tb_models +stimulus=$(SIM_BUILD)/models
+
+sim-models-faults: $(SIM_BUILD)/models/tb_models
+	$(PYTHON) scripts/scenario.py models $(SIM_BUILD)/models
+	@for fault in contention timing frame usb; do \
+	  echo "sim-models-faults: planting $$fault"; \
+	  if $(SIM_BUILD)/models/tb_models +stimulus=$(SIM_BUILD)/models +fault=$$fault \
+	       > $(SIM_BUILD)/models/fault-$$fault.log 2>&1; then \
+	    echo "sim-models-faults: $$fault was not caught"; exit 1; \
+	  else \
+	    grep -m1 FAIL $(SIM_BUILD)/models/fault-$$fault.log; \
+	    echo "sim-models-faults: $$fault caught"; \
+	  fi; \
+	done
+
+# Lint of the whole RTL
+LINT_TOP ?= lsws_top
+
+lint: lint-verilator lint-yosys
+
+lint-verilator:
+	$(VERILATOR) --lint-only -Wall --timing --timescale 1ns/1ps --top-module $(LINT_TOP) \
+	  tb/top/lint.vlt $(RTL_SOURCES) $(PRIMITIVE_MODELS)
+	@echo "lint-verilator: $(LINT_TOP) clean"
+
+lint-yosys:
+	$(YOSYS) -q -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; \
+	  read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top $(LINT_TOP) $(RTL_SOURCES); \
+	  hierarchy -check -top $(LINT_TOP)"
+	@echo "lint-yosys: $(LINT_TOP) elaborates"
+
+# Top-level testbench
+TB_TOP_SOURCES := $(BOARD_MODELS) $(PRIMITIVE_MODELS) tb/top/lane_monitor.sv \
+                  tb/top/gray_monitor.sv tb/top/tb_top.sv
+MODEL_SOURCES  := $(wildcard model/lsws_model/*.py)
+
+$(SIM_BUILD)/top/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connect.svh
+	@mkdir -p $(SIM_BUILD)/top
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top-module tb_top -Itb/top \
+	  --Mdir $(SIM_BUILD)/top/obj -o ../tb_top \
+	  $(RTL_SOURCES) $(TB_TOP_SOURCES)
+
+# Committed cases run in CI, the long ones are generated with a fixed seed
+COMMITTED_CASES := short arbiter resets
+LONG_CASES      := r1 r3 r4 r5 s1
+
+$(COMMITTED_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/top-%.json \
+    scripts/scenario.py $(MODEL_SOURCES)
+	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$*
+
+$(LONG_CASES:%=$(SIM_BUILD)/%/case.json): $(SIM_BUILD)/%/case.json: scripts/scenario.py
+	@mkdir -p $(SIM_BUILD)/$*
+	$(PYTHON) scripts/scenario.py generate $* $@
+
+$(LONG_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: $(SIM_BUILD)/%/case.json \
+    $(MODEL_SOURCES)
+	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$*
+
+SIM_CASES := $(COMMITTED_CASES) $(LONG_CASES)
+
+ONLINE_CASES := $(filter-out r1 r5,$(SIM_CASES))
+
+$(ONLINE_CASES:%=sim-%): sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
+	@echo "sim-$*: running case $*"
+	$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=4000 \
+	  +dump=$(SIM_BUILD)/$*/dump.txt
+
+# One instrument at the full line, with the lane load of each pattern
+sim-r1: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r1/host.cmd
+	@echo "sim-r1: running case r1"
+	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/r1 +timeout_us=4000 \
+	  +dump=$(SIM_BUILD)/r1/dump.txt; run=$$?; \
+	$(PYTHON) scripts/scenario.py load $(SIM_BUILD)/r1/case.json $(SIM_BUILD)/r1; load=$$?; \
+	[ $$run -eq 0 ] && [ $$load -eq 0 ]
+
+# The horizon change lands where the hardware decides, so compare afterwards
+sim-r5: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r5/host.cmd
+	@echo "sim-r5: running case r5, compared after the run"
+	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/r5 +timeout_us=4000 +offline \
+	  +dump=$(SIM_BUILD)/r5/dump.txt; run=$$?; \
+	$(PYTHON) scripts/scenario.py check $(SIM_BUILD)/r5/case.json $(SIM_BUILD)/r5; check=$$?; \
+	[ $$run -eq 0 ] && [ $$check -eq 0 ]
+
+.PHONY: $(SIM_CASES:%=sim-%)
+
+sim-top: sim-short sim-arbiter sim-resets
+
+sim-top-long: sim-r1 sim-r3 sim-r4 sim-r5 sim-s1
+
+# The short case at three phases of the transmit clocks against the core
+# clock must give the same updates, latencies and update frames
+TX_PLL_OUTPUTS ?= 3
+
+sim-phases: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/short/host.cmd
+	@for shift in 0 2700 5300; do \
+	  echo "sim-phases: tx clocks moved by $$shift ps"; \
+	  $(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/short +timeout_us=4000 \
+	    +pll_shift_mask=$(TX_PLL_OUTPUTS) +pll_shift_ps=$$shift +offline \
+	    +dump=$(SIM_BUILD)/short/phase-$$shift.txt > $(SIM_BUILD)/short/phase-$$shift.log 2>&1; \
+	  grep -c "^frame" $(SIM_BUILD)/short/phase-$$shift.txt || exit 1; \
+	done; \
+	cmp $(SIM_BUILD)/short/phase-0.txt $(SIM_BUILD)/short/phase-2700.txt && \
+	cmp $(SIM_BUILD)/short/phase-0.txt $(SIM_BUILD)/short/phase-5300.txt && \
+	echo "sim-phases: the same updates, latencies and frames at all three phases"
+
+# Regenerate the committed cases
+cases:
+	$(PYTHON) scripts/scenario.py generate short tests/cases/top-short.json --seed 1
+	$(PYTHON) scripts/scenario.py generate arbiter tests/cases/top-arbiter.json --seed 1
+	$(PYTHON) scripts/scenario.py generate resets tests/cases/top-resets.json --seed 1
+
+# The CI sequence
+test-model:
+	$(PYTHON) -m pytest -q tests/
+
+# Every step runs even after a failure, so one CI run shows them all
+TEST_STEPS := test-model lint-verilator lint-yosys sim-models sim-models-faults sim-short \
+              sim-arbiter sim-resets synth pack
+
+test:
+	@passed=0; failed=0; missed=""; \
+	for step in $(TEST_STEPS); do \
+	  echo "test: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "test: $$step passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "test: $$step FAILED"; failed=$$((failed + 1)); missed="$$missed $$step"; \
+	  fi; \
+	done; \
+	[ -z "$$missed" ] || echo "test: failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Four-state run of the outputs after reset. Icarus cannot read the RTL's
+# SystemVerilog, so it runs the design as Yosys elaborates it.
+XCHECK_SOURCES := tb/models/tb_report.sv tb/models/sram_nobl.sv tb/models/ring_sram.sv \
+                  $(PRIMITIVE_MODELS) tb/top/tb_xcheck.sv
+
+$(SIM_BUILD)/xcheck/lsws_top.v: $(RTL_SOURCES)
+	@mkdir -p $(SIM_BUILD)/xcheck
+	$(YOSYS) -q -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; \
+	  read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top lsws_top $(RTL_SOURCES); \
+	  hierarchy -top lsws_top; proc; bwmuxmap; opt_clean; write_verilog -noattr $@"
+
+$(SIM_BUILD)/xcheck/tb_xcheck: $(SIM_BUILD)/xcheck/lsws_top.v $(XCHECK_SOURCES) tb/top/dut_connect.svh
+	$(IVERILOG) -g2012 -Itb/top -s tb_xcheck -o $@ $(SIM_BUILD)/xcheck/lsws_top.v $(XCHECK_SOURCES)
+
+sim-xcheck: $(SIM_BUILD)/xcheck/tb_xcheck
+	vvp -n $(SIM_BUILD)/xcheck/tb_xcheck
+
+# Ring controller against the SRAM models
+RING_SOURCES := rtl/common/lsws_pkg.sv rtl/top/lsws_clocks.sv rtl/sram/ring_controller.sv \
+                tb/models/tb_report.sv tb/models/sram_nobl.sv tb/models/ring_sram.sv \
+                $(PRIMITIVE_MODELS) tb/top/tb_ring.sv
+
+$(SIM_BUILD)/ring/tb_ring: $(RING_SOURCES)
+	@mkdir -p $(SIM_BUILD)/ring
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top-module tb_ring \
+	  --Mdir $(SIM_BUILD)/ring/obj -o ../tb_ring $(RING_SOURCES)
+
+sim-ring: $(SIM_BUILD)/ring/tb_ring
+	$(SIM_BUILD)/ring/tb_ring
+
+# Line coverage of the RTL over the committed cases
+$(SIM_BUILD)/coverage/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connect.svh tb/top/coverage.vlt
+	@mkdir -p $(SIM_BUILD)/coverage
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --coverage-line --top-module tb_top -Itb/top \
+	  --Mdir $(SIM_BUILD)/coverage/obj -o ../tb_top tb/top/coverage.vlt \
+	  $(RTL_SOURCES) $(TB_TOP_SOURCES)
+
+sim-coverage: $(SIM_BUILD)/coverage/tb_top $(COMMITTED_CASES:%=$(SIM_BUILD)/%/host.cmd)
+	@for case in $(COMMITTED_CASES); do \
+	  echo "sim-coverage: case $$case"; \
+	  $(SIM_BUILD)/coverage/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=4000 +finish_on_fail \
+	    +verilator+coverage+file+$(SIM_BUILD)/coverage/$$case.dat > $(SIM_BUILD)/coverage/$$case.log 2>&1; \
+	  tail -1 $(SIM_BUILD)/coverage/$$case.log; \
+	done
+	verilator_coverage --annotate $(SIM_BUILD)/coverage/annotated --annotate-min 1 \
+	  $(COMMITTED_CASES:%=$(SIM_BUILD)/coverage/%.dat)

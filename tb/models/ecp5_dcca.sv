@@ -1,0 +1,13 @@
+// DCCA simulation model
+
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  assign CLKO = CLKI & CE;
+
+endmodule

@@ -1,0 +1,195 @@
+// Top-level testbench
+
+module tb_top;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import tb_report::*;
+
+  // Board delays, assumed: output cell and trace, with the address and data
+  // lines 0.3 ns behind the forwarded clock
+  localparam realtime SRAM_CLOCK_DELAY = 3.0;
+  localparam realtime SRAM_LINE_DELAY  = 3.3;
+
+  string   stimulus_dir, dump_path;
+  int      dump = 0;
+  bit      offline = 1'b0;
+  longint  timeout_us = 5000;
+  realtime end_time;
+
+  // Oscillator and reset button
+  logic osc = 1'b0;
+  logic button_n = 1'b0;
+  always #20.0 osc = ~osc;
+  initial #500.0 button_n = 1'b1;
+
+  // PHY of port A and port B
+  logic       a_rxc, a_rx_ctl, a_txc, a_tx_ctl;
+  logic [3:0] a_rxd, a_txd;
+  logic       b_rxc, b_rx_ctl, b_txc, b_tx_ctl;
+  logic [3:0] b_rxd, b_txd;
+  logic       mdc, phy_a_reset_n, phy_b_reset_n;
+  wire        mdio;
+  pullup (mdio);
+
+  rgmii_source #(.NAME("A")) source_a (.rxc(a_rxc), .rx_ctl(a_rx_ctl), .rxd(a_rxd));
+  rgmii_source #(.NAME("B")) source_b (.rxc(b_rxc), .rx_ctl(b_rx_ctl), .rxd(b_rxd));
+  rgmii_sink   #(.NAME("A")) sink_a   (.txc(a_txc), .tx_ctl(a_tx_ctl), .txd(a_txd));
+
+  // Ring SRAMs behind the board traces
+  logic        sram_clk, sram_we_n;
+  logic [19:0] sram_addr;
+  wire  [71:0] sram_dq;
+  logic        sram_clk_board, sram_we_n_board;
+  logic [19:0] sram_addr_board;
+  assign #(SRAM_CLOCK_DELAY) sram_clk_board  = sram_clk;
+  assign #(SRAM_LINE_DELAY)  sram_addr_board = sram_addr;
+  assign #(SRAM_LINE_DELAY)  sram_we_n_board = sram_we_n;
+
+  ring_sram #(.T_DQ_IN(SRAM_LINE_DELAY)) ring (
+    .clk(sram_clk_board), .addr(sram_addr_board), .we_n(sram_we_n_board), .dq(sram_dq));
+
+  // USB FIFO
+  logic       usb_clkout, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu;
+  wire  [7:0] usb_d;
+  usb_fifo usb (.clkout(usb_clkout), .d(usb_d), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n),
+                .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu(usb_siwu));
+
+  logic       trigger_in = 1'b0, trigger_out;
+  logic [7:0] led;
+
+  `include "dut_connect.svh"
+
+  // Latency and update of every event, per lane
+  for (genvar k = 0; k < 4; k++) begin : lanes
+    lane_monitor #(.LANE(k)) monitor (
+      .clk(`LSWS_CORE_CLOCK), .reset(`LSWS_CORE_RESET),
+      .sweep_busy(`LSWS_LANE(k).sweep_busy), .counting(usb.traffic_started),
+      .in_valid(`LSWS_LANE(k).in_valid), .in_ready(`LSWS_LANE(k).in_ready),
+      .accepted(`LSWS_LANE(k).accepted),
+      .upd_valid(`LSWS_LANE(k).upd_valid), .upd_slot(`LSWS_LANE(k).upd_slot),
+      .upd_data(`LSWS_LANE(k).upd_data));
+  end
+
+  // Published Gray pointers of both record buffers
+  gray_monitor #(.NAME("record buffer A"), .WIDTH(`LSWS_GRAY_WIDTH)) gray_a (
+    .clk(a_rxc), .reset(`LSWS_RECORD_BUFFER(a).rx_flush), .value(`LSWS_RECORD_BUFFER(a).publish_gray));
+  gray_monitor #(.NAME("record buffer B"), .WIDTH(`LSWS_GRAY_WIDTH)) gray_b (
+    .clk(b_rxc), .reset(`LSWS_RECORD_BUFFER(b).rx_flush), .value(`LSWS_RECORD_BUFFER(b).publish_gray));
+
+  // Port B transmits idle
+  int port_b_frames = 0;
+  always @(posedge b_txc) if (b_tx_ctl) port_b_frames++;
+
+  function automatic void final_checks();
+    int events_left = 0, accepted = 0, issued = 0;
+    if (!offline) check(sink_a.expected.size() == 0,
+          $sformatf("tx A: %0d expected update frames not received", sink_a.expected.size()));
+    check(port_b_frames == 0, $sformatf("tx B: %0d byte times not idle", port_b_frames));
+    check(ring.low.timing_errors + ring.high.timing_errors == 0, "sram: setup and hold");
+    check(ring.low.contention_errors + ring.high.contention_errors == 0, "sram: no bus contention");
+    check(usb.protocol_errors == 0, "usb: FIFO protocol");
+    check(gray_a.steps > 0 && gray_a.errors == 0,
+          $sformatf("record buffer A: %0d Gray steps, %0d multi-bit", gray_a.steps, gray_a.errors));
+    check(gray_b.steps > 0 && gray_b.errors == 0,
+          $sformatf("record buffer B: %0d Gray steps, %0d multi-bit", gray_b.steps, gray_b.errors));
+    note($sformatf("port A sent %0d frames, clock %.1f to %.1f ppm", source_a.frames_sent,
+                   source_a.ppm_low, source_a.ppm_high));
+    note($sformatf("port B sent %0d frames, clock %.1f to %.1f ppm", source_b.frames_sent,
+                   source_b.ppm_low, source_b.ppm_high));
+    note($sformatf("sram: %0d reads, %0d writes", ring.low.reads, ring.low.writes));
+    note($sformatf("usb: %0d commands, %0d busy replies", usb.commands, usb.busy_replies));
+    note($sformatf("tx A: %0d frames received, %0d matched", sink_a.frames_received, sink_a.frames_matched));
+    note($sformatf("record buffers: %0d and %0d Gray steps", gray_a.steps, gray_b.steps));
+  endfunction
+
+  function automatic void lane_summary();
+    `define LANE_SUMMARY(k) \
+      note($sformatf("lane %0d: %0d accepted, %0d issued, %0d events left", \
+                     k, lanes[k].monitor.accepted_count, lanes[k].monitor.issued, \
+                     lanes[k].monitor.expected.size())); \
+      if (lanes[k].monitor.issued > 0) \
+        note($sformatf("lane %0d latency: %0d to %0d cycles", \
+                       k, lanes[k].monitor.latency_min, lanes[k].monitor.latency_max)); \
+      if (lanes[k].monitor.accepted_count > 0) \
+        note($sformatf("lane %0d load: %.2f cycles per event from first acceptance to last issue, %0d cycles stalled", \
+                       k, real'(lanes[k].monitor.last_issue - lanes[k].monitor.first_accept) / \
+                          real'(lanes[k].monitor.accepted_count), lanes[k].monitor.stall_cycles)); \
+      if (!offline) check(lanes[k].monitor.expected.size() == 0, $sformatf("lane %0d: every expected event issued", k));
+    `LANE_SUMMARY(0)
+    `LANE_SUMMARY(1)
+    `LANE_SUMMARY(2)
+    `LANE_SUMMARY(3)
+    `undef LANE_SUMMARY
+  endfunction
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("stimulus=%s", stimulus_dir)) stimulus_dir = "build/sim/short";
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("verbose=%d", verbose));
+    note($sformatf("top-level testbench, stimulus from %s", stimulus_dir));
+
+    // Write every update and frame for a later comparison or analysis, and
+    // leave the comparison to it in an offline run
+    if ($value$plusargs("dump=%s", dump_path)) begin
+      dump = $fopen(dump_path, "w");
+      if (dump == 0) fail($sformatf("cannot write %s", dump_path));
+      sink_a.dump = dump;
+      lanes[0].monitor.dump = dump;
+      lanes[1].monitor.dump = dump;
+      lanes[2].monitor.dump = dump;
+      lanes[3].monitor.dump = dump;
+      note($sformatf("updates and frames go to %s", dump_path));
+    end
+    if ($test$plusargs("offline")) begin
+      offline = 1'b1;
+      sink_a.offline = 1'b1;
+      lanes[0].monitor.offline = 1'b1;
+      lanes[1].monitor.offline = 1'b1;
+      lanes[2].monitor.offline = 1'b1;
+      lanes[3].monitor.offline = 1'b1;
+      note("offline run, the comparison follows the run");
+    end
+
+    sink_a.load({stimulus_dir, "/frames.exp"});
+    lanes[0].monitor.load({stimulus_dir, "/lanes.exp"});
+    lanes[1].monitor.load({stimulus_dir, "/lanes.exp"});
+    lanes[2].monitor.load({stimulus_dir, "/lanes.exp"});
+    lanes[3].monitor.load({stimulus_dir, "/lanes.exp"});
+
+    fork
+      usb.play({stimulus_dir, "/host.cmd"});
+      begin
+        wait (usb.traffic_started);
+        fork
+          source_a.play({stimulus_dir, "/port_a.stim"}, usb.traffic_base);
+          source_b.play({stimulus_dir, "/port_b.stim"}, usb.traffic_base);
+        join
+      end
+    join
+    end_time = $realtime + 200_000.0;
+    wait ((sink_a.expected.size() == 0 && !offline) || $realtime > end_time);
+    #5000.0;
+    if (dump != 0) $fclose(dump);
+
+    final_checks();
+    lane_summary();
+    $display("%0d passed, %0d failed", passed, failed);
+
+    // Coverage runs end normally so that the coverage data is written
+    if (failed != 0 && !$test$plusargs("finish_on_fail")) $fatal(1, "top-level testbench failed");
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #1us;
+    #(real'(timeout_us) * 1000.0);
+    fail($sformatf("timeout after %0d us", timeout_us));
+    final_checks();
+    lane_summary();
+    $display("%0d passed, %0d failed", passed, failed);
+    $fatal(1, "top-level testbench timed out");
+  end
+
+endmodule

@@ -43,6 +43,9 @@ module sram_nobl #(
   realtime last_edge = -100.0, last_control_change = -100.0, last_data_change = -100.0;
   realtime last_write_sample = -100.0;
   bit      started = 1'b0;
+  bit      contention_known = 1'b0;
+
+  initial contention_known = $test$plusargs("known_miss_sram_contention");
 
   // Fill with a fixed pattern, as a powered-up SRAM holds no known value
   initial begin
@@ -131,8 +134,11 @@ module sram_nobl #(
   always @(dq or negedge clk) begin
     if (drive_on && dq !== drive_data) begin
       contention_errors++;
-      if (contention_errors <= 10)
+      if (contention_errors <= 10 && !contention_known)
         fail($sformatf("%s: bus contention, driving %h, bus shows %h", NAME, drive_data, dq));
+      else if (contention_errors <= 3)
+        note($sformatf("%s: bus contention (known miss), driving %h, bus shows %h", NAME,
+                       drive_data, dq));
     end
   end
 

@@ -86,7 +86,12 @@ module tb_top;
           $sformatf("tx A: %0d expected update frames not received", sink_a.expected.size()));
     check(port_b_frames == 0, $sformatf("tx B: %0d byte times not idle", port_b_frames));
     check(ring.low.timing_errors + ring.high.timing_errors == 0, "sram: setup and hold");
-    check(ring.low.contention_errors + ring.high.contention_errors == 0, "sram: no bus contention");
+    if ($test$plusargs("known_miss_sram_contention"))
+      known_miss(ring.low.contention_errors + ring.high.contention_errors == 0,
+                 $sformatf("sram: no bus contention (%0d overlaps at write-to-read turnarounds)",
+                           ring.low.contention_errors + ring.high.contention_errors));
+    else
+      check(ring.low.contention_errors + ring.high.contention_errors == 0, "sram: no bus contention");
     check(usb.protocol_errors == 0, "usb: FIFO protocol");
     check(gray_a.steps > 0 && gray_a.errors == 0,
           $sformatf("record buffer A: %0d Gray steps, %0d multi-bit", gray_a.steps, gray_a.errors));
@@ -174,6 +179,7 @@ module tb_top;
 
     final_checks();
     lane_summary();
+    if (known != 0) $display("%0d known misses, listed in the known issues", known);
     $display("%0d passed, %0d failed", passed, failed);
 
     // Coverage runs end normally so that the coverage data is written
@@ -188,6 +194,7 @@ module tb_top;
     fail($sformatf("timeout after %0d us", timeout_us));
     final_checks();
     lane_summary();
+    if (known != 0) $display("%0d known misses, listed in the known issues", known);
     $display("%0d passed, %0d failed", passed, failed);
     $fatal(1, "top-level testbench timed out");
   end

@@ -567,7 +567,7 @@ module update_formatter
       if (finish) begin
         read_ptr       <= read_ptr + 1'b1;
         read_gray      <= read_gray_plus;
-        read_gray_plus <= gray(read_ptr + 2'd2);
+        read_gray_plus <= gray(read_ptr + (DESC_W + 1)'(2));
         busy           <= 1'b0;
       end else if (tx_rst) begin
         busy <= 1'b0;

@@ -19,3 +19,29 @@ lint_off -rule ZERODLY -file "*tb/models/ecp5_*.sv"
 // Register declarations carry the value that FPGA configuration loads, and
 // the logic relies on it where a register sits outside every reset
 lint_off -rule PROCASSINIT
+
+// Slices of wide buses are left unused on purpose: product bits below the
+// rounding point, record fields a unit does not need, and the compare bits
+// below a sign test
+lint_off -rule UNUSEDSIGNAL -file "*rtl/*" -match "Bits of *signal are not used*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/*" -match "Bits of function variable are not used*"
+
+// The trace capture that takes the trigger input and the lanes' acceptance
+// pulses is not built yet
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/lsws_top.sv" -match "*'trigger_in'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/lsws_top.sv" -match "*'lane_accepted'*"
+
+// Unused outputs of the PLL and of the MDIO pad are left open by name
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/lsws_clocks.sv"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/lsws_top.sv" -match "*'O'*"
+
+// The reset file holds the synchronizer cell it instantiates per domain
+lint_off -rule DECLFILENAME -file "*rtl/top/lsws_resets.sv" -match "*reset_synchronizer*"
+
+// The core reset is synchronous in the core domain and asserts the receive
+// domains' reset synchronizers asynchronously, as the reset plan requires
+lint_off -rule SYNCASYNCNET -file "*rtl/top/lsws_top.sv" -match "*rst_core*"
+
+// The rising-edge sample of the SRAM data pins is kept for the timing
+// budget's capture choice, and only the falling-edge sample is used
+lint_off -rule UNUSEDSIGNAL -file "*rtl/sram/ring_controller.sv" -match "*'dq_rise'*"

@@ -43,11 +43,18 @@ $(FLOW_BUILD)/$(FLOW_TOP).json: $(FLOW_BUILD)/synth.stamp $(FLOW_BUILD)/rtl.f
 
 synth: $(FLOW_BUILD)/$(FLOW_TOP).json
 
-# Pins against the package data and the synthesized ports
-check-pins: $(FLOW_BUILD)/$(FLOW_TOP).json
+# Pins against the package data and the top-level ports. The ports come from
+# an elaboration of the RTL, which takes seconds where synthesis takes minutes.
+$(FLOW_BUILD)/ports.json: $(FLOW_BUILD)/synth.stamp $(FLOW_BUILD)/rtl.f
+	$(YOSYS) -q -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; \
+	  read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v --top $(FLOW_TOP) -f $(FLOW_BUILD)/rtl.f; \
+	  hierarchy -top $(FLOW_TOP); write_json $@.tmp"
+	@mv $@.tmp $@
+
+check-pins: $(FLOW_BUILD)/ports.json
 	$(PYTHON) scripts/check_pins.py --lpf $(FLOW_LPF) --netlist $<
 
-check-pins-selftest: $(FLOW_BUILD)/$(FLOW_TOP).json
+check-pins-selftest: $(FLOW_BUILD)/ports.json
 	@for case in tests/cases/pins-*.lpf; do \
 	  code=$$(sed -n 's/^# Expect: //p' $$case); \
 	  echo "check-pins-selftest: $$case must fail with $$code"; \

@@ -154,8 +154,9 @@ test-model:
 	$(PYTHON) -m pytest -q tests/
 
 # Every step runs even after a failure, so one CI run shows them all
-TEST_STEPS := test-model lint-verilator lint-yosys sim-models sim-models-faults sim-short \
-              sim-arbiter sim-resets synth pack
+TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator lint-yosys \
+              sim-models sim-models-faults sim-short \
+              sim-arbiter sim-resets synth pack mutants
 
 test:
 	@passed=0; failed=0; missed=""; \

@@ -123,6 +123,10 @@ def code_lines(path):
         stripped = text.strip()
         if not stripped or stripped.startswith(("//", "#")):
             continue
+        # Pass over declarations: a changed width or bound there is nearly
+        # always an equivalent fault
+        if re.match(r"(logic|wire|reg|input|output|inout|localparam|parameter|typedef)\b", stripped):
+            continue
         result.append((number, text))
     return lines, result
 

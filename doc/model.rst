@@ -140,8 +140,8 @@ entry left this horizon) and ``n_after``, and for the event ``clamped`` and
 ``overflow``.
 
 The drop reasons are ``duplicate``, ``stray``, ``not_live`` (discarded from a
-port that is not live), ``flushed`` (by a reset) and ``undelivered`` (still
-queued at the end of the scenario).
+port that is not live), ``flushed`` (by a reset, or while the host forces the
+port down) and ``undelivered`` (still queued at the end of the scenario).
 
 A snapshot holds ``last_seq``, ``last_ts``, ``head``, ``forced_out`` and, for
 each of the four horizons, ``n``, ``sum_volume``, ``sum_flow``, ``mean`` (the

@@ -200,6 +200,108 @@ Findings
      - The latency check of every event in every top-level case, across
        the soft resets of ``make sim-resets``
 
+Findings of tests and models
+----------------------------
+
+The rows below were found after the two reviews, by the unit and top-level
+testbenches, the Murphi models, the reference model and the timing runs,
+each with the case that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - A write followed by a read in the next slot of the wheel. The
+       output enable of the data pins switches only on a clock edge, so
+       the FPGA drives the bus for a whole 10 ns cycle, while a clean
+       turnaround leaves at most 10 - tCHZ + tCLZ = 8.3 ns at the assumed
+       SRAM figures. The FPGA and the SRAMs drive together for up to
+       3.9 ns.
+     - Open. See :doc:`ring` for the budget and the options.
+     - ``make ring-unit`` and ``make sim-ring`` fail on it. Every
+       top-level case reports it as a known miss and fails once it is gone.
+   * - T2
+     - high
+     - The first full-size synthesis needed 134% of the device's LUT
+       sites. One lane took about 17,000 LUT sites out of context against
+       an estimate of 8,000, in its forwarded window registers, the
+       collision bypass of its state macros and its Welford pipelines.
+     - Open. See :doc:`lane` and the run records.
+     - ``make lane-ooc``, ``make pnr``
+   * - T3
+     - medium
+     - With horizons of 100, 1,000, 4,000 and 8,000 ticks, one instrument
+       carrying the full line needs 13.8 (Poisson), 14.6 (paired) and 15.3
+       (burst then sparse) core cycles per event against 13.4, because a
+       walk advances at the Welford op rate of four cycles per entry.
+     - Open. A third cache entry per horizon fixes the paired case for
+       about two more EBRs per horizon.
+     - ``make lane-test-throughput``, which fails on these three
+   * - T4
+     - medium
+     - Long runs of the model in a window that never empties, such as a
+       full ring of slowly moving prices. The rounding of the mean and
+       the 17-bit reciprocal accumulate like a random walk, and M2 reached
+       three times its exact value over one million events.
+     - Open. A 25-bit reciprocal with 20 fraction bits of the mean cut the
+       error in one such run from 7,908 to 11, at the cost of wider
+       products (:doc:`model`).
+     - ``python3 -m lsws_model drift``, ``tests/test_drift.py``
+   * - T5
+     - medium
+     - The formatter drops a frame on overflow. An update of that frame
+       still inside a lane, issued after the release pointer has passed
+       its slot, is taken for the slot's next lap and the real update of
+       that lap is lost.
+     - Partly fixed: the release pointer waits for updates queued in the
+       issue FIFOs. A lap bit carried from steering through the lane is
+       still to be designed.
+     - ``make mac-test`` (close FIFO overflow case), the lane part not yet
+       written
+   * - T6
+     - medium
+     - The formatter's merge phase toggled from the core reset while the
+       SRAM wheel runs free, so after a core reset an update reached the
+       payload RAM one core cycle later and its frame left 20 ns later.
+     - The merge phase is taken from ``wheel_slot``.
+     - Not yet written: a comparison of frame start times across core
+       resets
+   * - T7
+     - high
+     - A port forced down and released before its record buffer had
+       drained brought old records back, and the arbiter delivered them a
+       second time.
+     - A forced-down port's record buffer is held in reset until release.
+     - ``make model-arbiter``, ``tests/cases/murphi-arbiter-hold-flushed.json``
+   * - T8
+     - medium
+     - Two events of one kind in one cycle (records of one port, updates of
+       several lanes) were counted once.
+     - Every counter adds the number of its events in a cycle. The clamped
+       and forced-out counters count the flags of issued updates.
+     - Counter reads of ``make sim-short``, ``make arb-test-host``
+   * - T9
+     - medium
+     - A core held in reset refused every register access as busy, so the
+       host could neither watch it nor reset it again.
+     - ``ID``, ``VERSION``, ``CONTROL`` and ``STATUS`` are always served.
+     - ``make arb-test-host``
+   * - T10
+     - low
+     - Accepting only on the wheel slot puts acceptance on a 40 ns grid,
+       so the receive synchronizer uncertainty is 40 ns, not one core
+       cycle, and with the transmit crossing the pin-to-pin uncertainty is
+       48 ns, not the 28 ns of the architecture.
+     - The 48 ns figure is stated in :doc:`latency`.
+     - Not yet written: a pin-to-pin latency measurement
+
 Figures found sound
 -------------------
 

@@ -52,10 +52,17 @@ the ASIC macro.
 * A read of an address that is written in the same cycle returns the new
   data in the enabled bytes and the old data in the others.
 
-ECP5 leaves a read and a write of one address in one cycle undefined, so the
-wrapper registers the write and patches the enabled bytes into the read data
-itself. The lane writes whole words. The byte enables exist for the ASIC
-macro and are tested in the wrapper's testbench.
+ECP5 leaves a read and a write of one address on the same clock edge
+undefined. The wrapper therefore clocks the EBR write port on the falling
+edge, half a cycle before the read of the same cycle is sampled on the rising
+edge. The EBR then returns the new data in the enabled bytes and the old data
+in the others by itself, and no bypass register or merge is needed. The
+price is that the write inputs must settle in half a cycle (7.46 ns at the
+67 MHz target). nextpnr times these paths from the rising to the falling
+edge, and every unit drives its write ports from flip-flops through at most
+one LUT. The lane writes whole words. The byte enables exist for the ASIC
+macro and are tested in the wrapper's testbench, which changes its inputs
+just after the rising edge.
 
 Read ports and snapshot cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,19 +169,24 @@ Cycle      Stage
 =========  ==================================================================
 i          ``D = X - M``, reciprocal ROM read for ``k``
 i + 1      ``D * m(k)`` in two MULT18X18D
-i + 2      product summed and shifted, ``q = (D m) >>> (15 + e)``
-i + 3      ``M' = sat34(M +/- ((q + 1) >>> 1))``, or 0 for a removal to
-           ``k = 0``
+i + 2      product summed and shifted, ``q = (D m) >>> (15 + e)``, then
+           ``q >>> 1`` (inverted for a removal) and ``q[0]`` registered
+i + 3      ``M' = sat34(M +/- ((q + 1) >>> 1))`` in one adder with ``q[0]``
+           as its carry, or 0 for a removal to ``k = 0``
 i + 4      ``E = X - M'``
 i + 5      ``D * E`` in four MULT18X18D
-i + 6      the two outer products, which do not overlap, take ``2^11``
-           and the two middle products are summed
-i + 7      ``(D E + 2^11) >>> 12``
+i + 6      the two middle products summed
+i + 7      ``(D E + 2^11) >>> 12`` in one adder (see below)
 i + 8      ``Q' = clamp(Q +/- term)``, or 0 for a removal to ``k = 0``
 =========  ==================================================================
 
-``(q + 1) >>> 1`` equals the rounded ``Delta`` of :doc:`statistics`. The
-mean loop (stages ``i`` to ``i + 3``) is why ops are four cycles apart.
+``(q + 1) >>> 1`` equals the rounded ``Delta`` of :doc:`statistics`, and it
+equals ``(q >>> 1) + q[0]``. With ``D E = HH 2^34 + MID 2^17 + LL`` for the
+high product ``HH``, the sum ``MID`` of the middle products and the low
+product ``LL`` (below ``2^34``), only ``LL`` reaches below bit 12, so
+``(D E + 2^11) >>> 12 = HH 2^22 + MID 2^5 + (LL >> 12) + LL[11]``, with
+``LL[11]`` as the carry. The mean loop (stages ``i`` to ``i + 3``) is why
+ops are four cycles apart.
 ``n`` changes exactly in the decision or check cycle of each removal, and
 the sums one cycle later.
 
@@ -185,10 +197,35 @@ When an event has the same index as the event accepted just before it in
 the lane, each horizon takes ``n``, the sums and the cache from its own
 registers, and its first op continues from the unit's ``M`` and ``Q``
 registers. Otherwise it takes the macro words read in cycles ``2h - 1``
-(before acceptance for horizon 0) and ``7 + 2h``, each registered before
-use. The acceptance rule below makes both sources final by the time they
-are read, for every spacing of events, so the choice of source never
-changes a cycle count.
+(before acceptance for horizon 0) and ``7 + 2h``. The window and mean words
+are registered before use. The M2 word is loaded into the unit's ``Q``
+register in cycle ``9 + 2h``, after the previous event's last ``Q`` update
+(at most ``6 + 2h``) and before this event's first (at least ``10 + 2h``).
+An emptied window starts from zero in both. The acceptance rule below makes
+both sources final by the time they are read, for every spacing of events,
+so the choice of source never changes a cycle count.
+
+A horizon writes its window word back one cycle after its registers are
+final, from a register, because the write port works in half a cycle. An
+event that reads this word without forwarding is at least two events later.
+It is accepted at least eight cycles after the event between them, so it
+reads the word at least five cycles after the write.
+
+Update records
+~~~~~~~~~~~~~~
+
+The lane keeps a record for each of up to four events in flight. The header
+fields are written at acceptance. The count, mean and M2 of the chosen
+horizon are written when that horizon inserts, four cycles later and nine
+cycles later, into one of two stores in distributed RAM: horizons 0 and 1
+share one and horizons 2 and 3 the other. By the acceptance rule the
+insertion of an event on horizon ``h`` comes at the latest in cycle
+``2h - 2`` of the next event, counted from that event's acceptance, and the
+next event inserts on horizon ``h'`` from cycle ``2 + 2h'`` on. Events
+further apart never meet, because acceptances are at least eight cycles
+apart. Two insertions therefore fall in one cycle only when
+``h >= h' + 2``, and each store has one writer per cycle. A simulation
+assertion in the lane checks it.
 
 Acceptance
 ----------
@@ -301,25 +338,45 @@ Resources and timing
 One lane at full size (``LOCAL_W = 9``) is placed and routed alone with
 ``make lane-ooc``: Yosys ``synth_ecp5 -nowidelut`` and nextpnr-ecp5 with
 ``--out-of-context --85k --package CABGA554 --speed 7 --freq 67 --seed 1``.
-The target is 67 MHz, a third above the 50 MHz core clock.
+``make lane-ooc LANE_SEED=2`` routes the same netlist with seed 2. The target
+is 67 MHz, a third above the 50 MHz core clock.
 
 ==================  ==============  ==========================================
 Figure              Result          Note
 ==================  ==============  ==========================================
-Fmax                71.12 MHz       passes 67 MHz, seed 1 (69.92 MHz
+Fmax                77.20 MHz       passes 67 MHz, seed 1 (76.46 MHz
                                     with seed 2)
-TRELLIS_COMB        17,013          against the 8,000 LUTs of the estimate
-TRELLIS_FF          12,777
+TRELLIS_COMB        10,737          against the 8,000 LUTs of the estimate
+TRELLIS_FF          8,592
+TRELLIS_RAMW        144             input queue, update records, op queues
 DP16KD              41              42 once a snapshot reads the last
                                     sequence, which nothing reads yet
 MULT18X18D          24              six per horizon unit
 ==================  ==============  ==========================================
 
-The routed critical path (14.1 ns) runs from the pointer macro through the
-clamp compare and the ``t - H`` select into a horizon unit. The lane exceeds
-the LUT estimate about twice. Most of it is the width that every horizon
-unit moves each event: the forwarded window registers (196 bits), the
-collision bypass of its three macros (294 bits) and the Welford pipeline.
+The routed critical path (13.0 ns) runs from the event registers
+(``ev_elapsed`` or ``ev_same``) through a horizon's decision into its window
+registers. The half-cycle paths into the EBR write ports (see "Macro
+behaviour") are timed from the rising to the falling edge and meet the same
+Fmax, so they have at least 0.9 ns of slack at 67 MHz.
+
+A hierarchical synthesis (``synth_ecp5 -nowidelut -noflatten``) shows where
+the logic goes, counting a LUT4 as one, a CCU2C as two and a DPR16X4 as six.
+nextpnr adds about four per carry chain on top.
+
+====================================  ========
+Block                                 Logic
+====================================  ========
+horizon unit alone (each of four)     1,460
+Welford unit (each of four)           740
+lane top: queue, records, slots       1,800
+``m2_float``                          270
+13 macro wrappers                     150
+====================================  ========
+
+In a horizon unit about 400 of it is the next state of the two cache
+entries, which take one of five sources (the forwarded ``c1``, the read
+``c0`` and ``c1``, the new entry and a walk entry).
 
 Sweep
 -----

@@ -64,8 +64,8 @@ LANE_PLANT := $(LANE_BUILD)/plant
 
 lane-plant: $(LANE_BUILD)/cases/unit_commands.txt
 	@mkdir -p $(LANE_PLANT)
-	sed "s/? wr_be : '0;/? '0 : '0;/" rtl/lane/lane_macro.sv > $(LANE_PLANT)/lane_macro.sv
-	sed "s/40'sd1) >>> 1;/40'sd0) >>> 1;/" rtl/lane/welford_unit.sv > $(LANE_PLANT)/welford_unit.sv
+	sed "s/always_ff @(negedge clk)/always_ff @(posedge clk)/" rtl/lane/lane_macro.sv > $(LANE_PLANT)/lane_macro.sv
+	sed "s/? quotient3\[0\] :/? 1'b0 :/" rtl/lane/welford_unit.sv > $(LANE_PLANT)/welford_unit.sv
 	sed "s/32'(free_in\[h\]) > 2 + 2 \* h/32'(free_in[h]) > 6 + 2 * h/" rtl/lane/stats_lane.sv \
 	  > $(LANE_PLANT)/stats_lane.sv
 	@for unit in lane_macro welford_unit stats_lane; do \
@@ -98,12 +98,15 @@ $(LANE_BUILD)/ooc/stats_lane.json: $(LANE_PKG) $(LANE_RTL) $(LANE_ROM)
 	$(YOSYS) -q -l $(LANE_BUILD)/ooc/stats_lane.yosys.log \
 	  -p "read_slang $(LANE_PKG) $(LANE_RTL) --top stats_lane; synth_ecp5 -nowidelut -top stats_lane -json $@"
 
-$(LANE_BUILD)/ooc/stats_lane.log: $(LANE_BUILD)/ooc/stats_lane.json
-	$(NEXTPNR) $(LANE_DEVICE) --out-of-context --json $< --freq $(LANE_FREQ) --seed 1 \
-	  --report $(LANE_BUILD)/ooc/stats_lane.report.json > $@.tmp 2>&1 || \
+# make lane-ooc LANE_SEED=2 routes the same netlist with another seed
+LANE_SEED ?= 1
+
+$(LANE_BUILD)/ooc/stats_lane_seed%.log: $(LANE_BUILD)/ooc/stats_lane.json
+	$(NEXTPNR) $(LANE_DEVICE) --out-of-context --json $< --freq $(LANE_FREQ) --seed $* \
+	  --report $(LANE_BUILD)/ooc/stats_lane_seed$*.report.json > $@.tmp 2>&1 || \
 	  { grep -E "Max frequency|ERROR" $@.tmp; mv $@.tmp $@.failed; exit 1; }
 	mv $@.tmp $@
 
-lane-ooc: $(LANE_BUILD)/ooc/stats_lane.log
+lane-ooc: $(LANE_BUILD)/ooc/stats_lane_seed$(LANE_SEED).log
 	@grep -E "Max frequency for clock|TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|MULT18X18D:" $< \
 	  | sed 's/^Info: */  /' | sort -u

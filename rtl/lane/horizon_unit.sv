@@ -24,11 +24,15 @@ module horizon_unit
   input  logic [TAG_W-1:0]         ev_tag,
   input  logic [8:0]               ev_head,
   input  entry_t                   ev_entry,
+  input  logic signed [12:0]       ev_negative_volume,
+  input  logic signed [12:0]       ev_negative_flow,
   input  logic                     ev_evict_all,
 
-  // Same instrument and t - H of the event being accepted
+  // Same instrument as the event before, taken at acceptance, and t - H,
+  // taken by the strobe
   input  logic                     accept_same,
-  input  logic [23:0]              accept_limit,
+  input  logic                     limit_load,
+  input  logic [23:0]              limit_value,
 
   // Ring reads
   output logic                     rq_valid,
@@ -81,11 +85,10 @@ module horizon_unit
   logic        ev_same;
   logic [23:0] ev_limit;
 
-  always_ff @(posedge clk)
-    if (accept) begin
-      ev_same  <= accept_same;
-      ev_limit <= accept_limit;
-    end
+  always_ff @(posedge clk) begin
+    if (accept)     ev_same  <= accept_same;
+    if (limit_load) ev_limit <= limit_value;
+  end
 
   // Event registers, taken in the decision cycle
   logic [ADDR_W-1:0]  addr;
@@ -96,10 +99,11 @@ module horizon_unit
   //--------------------------------------------------------------------------
   // Macros
 
-  logic [WINDOW_W-1:0] window_q, window_read, window_wdata;
-  logic                window_we;
+  logic [WINDOW_W-1:0] window_q, window_read, window_wdata, window_write_data;
+  logic                window_we, window_write;
+  logic [ADDR_W-1:0]   window_write_addr;
   logic signed [33:0]  mean_q, mean_read;
-  logic [63:0]         m2_q, m2_read;
+  logic [63:0]         m2_q;
   logic [8:1]          decide_delay;
   logic [ADDR_W-1:0]   mean_addr, m2_addr;
 
@@ -109,16 +113,13 @@ module horizon_unit
 
   // Register the words read two cycles ahead, so that the decision and the
   // first op start from flip-flops and not from an EBR across the die
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     window_read <= window_q;
-    if (decide)          mean_read <= mean_q;
-    if (decide_delay[8]) m2_read   <= m2_q;
-  end
 
   lane_macro #(.WIDTH(WINDOW_W), .ADDR_W(ADDR_W)) window_macro (
     .clk, .rd_en (read_window), .rd_addr (window_addr), .rd_data (window_q),
-    .wr_en (window_we || sweep_write), .wr_addr (sweep_write ? sweep_addr : addr),
-    .wr_data (window_wdata), .wr_be ('1)
+    .wr_en (window_write || sweep_write), .wr_addr (sweep_write ? sweep_addr : window_write_addr),
+    .wr_data (window_write_data), .wr_be ('1)
   );
 
   lane_macro #(.WIDTH(34), .ADDR_W(ADDR_W)) mean_macro (
@@ -152,21 +153,11 @@ module horizon_unit
     assign window_wdata  = window;
   end
 
-  // An entry is due when bit 23 of (t - H - ts) mod 2^24 is clear. Both
-  // sources are compared side by side, and the forwarding select comes last.
-  window_t     read_word;
-  logic [23:0] read_age0, read_age1;
-  logic        read_due0, read_due1;
-
-  assign read_word = window_t'(window_read[WINDOW_W-FORCED_W-1:0]);
-  assign age0      = ev_limit - window.c0.ts;
-  assign age1      = ev_limit - window.c1.ts;
-  assign read_age0 = ev_limit - read_word.c0.ts;
-  assign read_age1 = ev_limit - read_word.c1.ts;
-  assign read_due0 = read_word.n != 0 && !read_age0[23];
-  assign read_due1 = read_word.n > 1 && !read_age1[23];
-  assign due0      = ev_same ? window.n != 0 && !age0[23] : read_due0;
-  assign due1      = ev_same ? window.n > 1 && !age1[23] : read_due1;
+  // An entry is due when bit 23 of (t - H - ts) mod 2^24 is clear
+  assign age0 = ev_limit - source.c0.ts;
+  assign age1 = ev_limit - source.c1.ts;
+  assign due0 = source.n != 0 && !age0[23];
+  assign due1 = source.n > 1 && !age1[23];
 
   assign empty_all  = ev_evict_all && source.n != 0;
   assign forced_out = !empty_all && !due0 && source.n == FULL;
@@ -174,6 +165,15 @@ module horizon_unit
   assign one        = !empty_all && due0 && !due1;
   assign two        = !empty_all && due0 && due1 && source.n == 2;
   assign walk       = !empty_all && due0 && due1 && source.n > 2;
+
+  // Start words of the first op, zero for an emptied window
+  logic empty_event;
+
+  always_ff @(posedge clk) begin
+    if (decide && empty_all) mean_read <= '0;
+    else if (decide)         mean_read <= mean_q;
+    if (decide)              empty_event <= empty_all;
+  end
 
   //--------------------------------------------------------------------------
   // Walk state
@@ -194,46 +194,66 @@ module horizon_unit
   assign rq_valid    = rq_count != 0;
   assign rq_position = tail + 9'(next_request);
 
+  // Cache entry selects
+  window_t read_word;
+
+  assign read_word = window_t'(window_read[WINDOW_W-FORCED_W-1:0]);
+
+  logic c0_shift, c0_new, c1_new;
+  logic c0_from_window_c1, c0_from_read_c1, c0_from_read_c0, c0_from_event, c0_from_walk, c0_take;
+  logic c1_from_response, c1_from_read, c1_from_event, c1_take;
+
+  assign c0_shift = forced_out || (one && source.n > 1);
+  assign c0_new   = empty_all || two || (one && source.n == 1) || (none && source.n == 0);
+  assign c1_new   = (none && source.n == 1) || (one && source.n == 2);
+
+  assign c0_from_window_c1 = decide && c0_shift && ev_same;
+  assign c0_from_read_c1   = decide && c0_shift && !ev_same;
+  assign c0_from_read_c0   = decide && !c0_shift && !c0_new && !ev_same;
+  assign c0_from_event     = (decide && c0_new) || (!decide && check_stop && walk_due);
+  assign c0_from_walk      = !decide && check_stop && !walk_due;
+  assign c0_take           = c0_from_window_c1 || c0_from_read_c1 || c0_from_read_c0
+                             || c0_from_event || c0_from_walk;
+
+  assign c1_from_response  = rsp_valid && fill_c1;
+  assign c1_from_read      = !c1_from_response && decide && !c1_new && !ev_same;
+  assign c1_from_event     = !c1_from_response && ((decide && c1_new)
+                             || (!decide && check_stop && !walk_due && walk_last));
+  assign c1_take           = c1_from_response || c1_from_read || c1_from_event;
+
   //--------------------------------------------------------------------------
   // Window next state. The sums follow one cycle after their decision or
-  // check, which keeps the adders out of the decision path.
+  // check, which keeps the adders out of the decision path. No step adds
+  // the new entry and removes two, so the sums take the removal and one
+  // other term, the second removal or the new entry negated.
 
-  logic                         sum_update, sum_from_base, sum_remove0, sum_remove1, sum_add;
+  logic                         sum_update, sum_from_base;
   logic [SUM_VOLUME_W-1:0]      base_volume;
   logic signed [SUM_FLOW_W-1:0] base_flow;
-  logic [VOLUME_W-1:0]          remove0_volume, remove1_volume;
-  logic signed [FLOW_W-1:0]     remove0_flow, remove1_flow;
+  logic signed [13:0]           remove_volume, other_volume, remove_flow, other_flow;
 
   always_ff @(posedge clk) begin
     sum_update    <= decide || check_due || check_stop;
     sum_from_base <= decide;
     if (decide) begin
-      base_volume    <= (empty_all || two) ? '0 : source.sum_volume;
-      base_flow      <= (empty_all || two) ? '0 : source.sum_flow;
-      sum_remove0    <= forced_out || one || walk;
-      sum_remove1    <= walk;
-      sum_add        <= !walk;
-      remove0_volume <= source.c0.volume;
-      remove0_flow   <= source.c0.flow;
+      base_volume   <= (empty_all || two) ? '0 : source.sum_volume;
+      base_flow     <= (empty_all || two) ? '0 : source.sum_flow;
+      remove_volume <= (forced_out || one || walk) ? 14'(source.c0.volume) : '0;
+      remove_flow   <= (forced_out || one || walk) ? 14'(source.c0.flow) : '0;
+      other_volume  <= walk ? 14'(source.c1.volume) : 14'(ev_negative_volume);
+      other_flow    <= walk ? 14'(source.c1.flow) : 14'(ev_negative_flow);
     end else begin
-      sum_remove0    <= check_due;
-      sum_remove1    <= 1'b0;
-      sum_add        <= check_stop;
-      remove0_volume <= walk_entry.volume;
-      remove0_flow   <= walk_entry.flow;
+      remove_volume <= check_due ? 14'(walk_entry.volume) : '0;
+      remove_flow   <= check_due ? 14'(walk_entry.flow) : '0;
+      other_volume  <= check_stop ? 14'(ev_negative_volume) : '0;
+      other_flow    <= check_stop ? 14'(ev_negative_flow) : '0;
     end
-    remove1_volume <= source.c1.volume;
-    remove1_flow   <= source.c1.flow;
 
     if (sum_update) begin
       window.sum_volume <= (sum_from_base ? base_volume : window.sum_volume)
-                         + (sum_add ? 21'(ev_entry.volume) : 21'd0)
-                         - (sum_remove0 ? 21'(remove0_volume) : 21'd0)
-                         - (sum_remove1 ? 21'(remove1_volume) : 21'd0);
+                         - 21'(remove_volume + other_volume);
       window.sum_flow   <= (sum_from_base ? base_flow : window.sum_flow)
-                         + (sum_add ? 21'(ev_entry.flow) : 21'sd0)
-                         - (sum_remove0 ? 21'(remove0_flow) : 21'sd0)
-                         - (sum_remove1 ? 21'(remove1_flow) : 21'sd0);
+                         - 21'(remove_flow + other_flow);
     end
 
     // Count
@@ -247,21 +267,14 @@ module horizon_unit
     else if (check_due)
       window.n <= window.n - 1'b1;
 
-    // Oldest entry
-    if (decide)
-      window.c0 <= (forced_out || (one && source.n > 1)) ? source.c1 :
-                   (empty_all || two || one || (none && source.n == 0)) ? ev_entry :
-                   source.c0;
-    else if (check_stop)
-      window.c0 <= walk_due ? ev_entry : walk_entry;
-
-    // Second oldest entry
-    if (rsp_valid && fill_c1)
-      window.c1 <= rsp_entry;
-    else if (decide)
-      window.c1 <= ((none && source.n == 1) || (one && source.n == 2)) ? ev_entry : source.c1;
-    else if (check_stop && !walk_due && walk_last)
-      window.c1 <= ev_entry;
+    // Oldest and second oldest entry, one select per source
+    if (c0_take)
+      window.c0 <= ({72{c0_from_window_c1}} & window.c1) | ({72{c0_from_read_c1}} & read_word.c1)
+                 | ({72{c0_from_read_c0}} & read_word.c0) | ({72{c0_from_event}} & ev_entry)
+                 | ({72{c0_from_walk}} & walk_entry);
+    if (c1_take)
+      window.c1 <= ({72{c1_from_response}} & rsp_entry) | ({72{c1_from_read}} & read_word.c1)
+                 | ({72{c1_from_event}} & ev_entry);
 
     // Forced-out count, saturating
     if (decide)
@@ -352,6 +365,17 @@ module horizon_unit
 
   assign window_we = write_due && !walking && !sum_update && rq_count == 0 && outstanding == 0
                      && !fill_c1;
+
+  // Register the write-back, because the macro takes its write on the
+  // falling edge and the enable logic with its fanout does not fit in half a
+  // cycle. The word lands one cycle later. No event reads it that soon: a
+  // later event on the same instrument either takes the forwarded registers
+  // or is accepted at least eight cycles after the next event.
+  always_ff @(posedge clk) begin
+    window_write      <= window_we && !rst && !clear;
+    window_write_addr <= addr;
+    window_write_data <= clear ? '0 : window_wdata;
+  end
 
   // Cycles until the last read's data is in the window registers
   always_ff @(posedge clk)
@@ -460,11 +484,12 @@ module horizon_unit
 
   welford_unit #(.ADDR_W(ADDR_W), .TAG_W(TAG_W)) steps (
     .clk, .rst (rst || clear),
-    .op_valid (pop), .op_insert (head_op.insert), .op_first (head_op.first),
-    .op_same (same_event), .op_fresh (head_op.fresh), .op_last (head_op.insert),
+    .op_valid (pop), .op_insert (head_op.insert),
+    .op_base (head_op.first && (!same_event || head_op.fresh)), .op_last (head_op.insert),
     .op_price (head_op.price), .op_k, .op_table, .op_addr (addr), .op_tag (tag),
     .rom_addr, .rom_mant,
-    .mean_base (mean_read), .m2_base (m2_read),
+    .mean_base (mean_read), .m2_base (m2_q),
+    .m2_load (decide_delay[8] && (!same_event || empty_event)), .m2_zero (empty_event),
     .mean_done, .mean_value, .mean_addr, .mean_tag,
     .m2_done, .m2_value, .m2_addr, .m2_tag
   );

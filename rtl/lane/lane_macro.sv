@@ -25,32 +25,20 @@ module lane_macro #(
 
   assign wr_padded = PADDED'(wr_data);
 
-  // Array with byte-enabled writes
-  always_ff @(posedge clk) begin
+  // Write on the falling edge. The EBR leaves a read and a write of one
+  // address on the same edge undefined, so the write port takes the inverted
+  // clock and is done half a cycle before the read of its cycle is sampled.
+  // A colliding read then returns the new data in the enabled bytes and the
+  // old data in the others, as the macro does, without a bypass. The write
+  // inputs must settle in half a cycle, which the timing report checks.
+  always_ff @(negedge clk)
     for (int b = 0; b < BYTES; b++)
       if (wr_en && wr_be[b]) mem[wr_addr][b*9 +: 9] <= wr_padded[b*9 +: 9];
-    if (rd_en) array_q <= mem[rd_addr];
-  end
 
-  // Collision bypass. The EBR leaves a read of the address being written
-  // undefined, so the written bytes are kept here and patched into the
-  // read data.
-  logic [PADDED-1:0] bypass_data;
-  logic [BYTES-1:0]  bypass_be;
-
+  // Read, held until the next one
   always_ff @(posedge clk)
-    if (rd_en) begin
-      bypass_data <= wr_padded;
-      bypass_be   <= (wr_en && wr_addr == rd_addr) ? wr_be : '0;
-    end
+    if (rd_en) array_q <= mem[rd_addr];
 
-  // Merge per byte
-  logic [PADDED-1:0] merged;
-
-  always_comb
-    for (int b = 0; b < BYTES; b++)
-      merged[b*9 +: 9] = bypass_be[b] ? bypass_data[b*9 +: 9] : array_q[b*9 +: 9];
-
-  assign rd_data = merged[WIDTH-1:0];
+  assign rd_data = array_q[WIDTH-1:0];
 
 endmodule

@@ -135,6 +135,7 @@ module stats_lane
   logic [10:0]        ev_index;
   logic [63:0]        ev_elapsed;
   entry_t             ev_entry;
+  logic signed [12:0] ev_negative_volume, ev_negative_flow;
   logic [8:0]         ev_head;
   logic [TAG_W-1:0]   ev_tag, next_tag;
   logic [10:0]        prev_index;
@@ -145,33 +146,40 @@ module stats_lane
   logic               same;
   logic [3:0][23:0]   limit;
   logic [64:0]        elapsed;
-  logic [3:0][23:0]   limit_from_event, limit_from_last;
+  logic [23:0]        limit_from_event, limit_from_last;
 
   // Clamp: the borrow of t - T says the event is behind the last timestamp
   assign elapsed    = {1'b0, head.ts} - {1'b0, pointer_q.ts};
   assign behind     = elapsed[64];
   assign clamped_ts = behind ? pointer_q.ts : head.ts;
 
-  // Form t - H from both candidates so the clamp only selects
-  always_comb
-    for (int h = 0; h < HORIZONS; h++) begin
-      limit_from_event[h] = head.ts[23:0] - 24'(horizon_q[h]);
-      limit_from_last[h]  = pointer_q.ts[23:0] - 24'(horizon_q[h]);
-    end
+  // Form t - H_0 from both candidates so the clamp only selects. Horizon 0
+  // decides in cycle 1. The other horizons decide later and take t - H from
+  // the registered entry in cycle 1.
+  assign limit_from_event = head.ts[23:0] - 24'(horizon_q[0]);
+  assign limit_from_last  = pointer_q.ts[23:0] - 24'(horizon_q[0]);
 
-  assign limit = behind ? limit_from_last : limit_from_event;
-  assign same  = prev_valid && head.index == prev_index;
+  always_comb begin
+    limit[0] = behind ? limit_from_last : limit_from_event;
+    for (int h = 1; h < HORIZONS; h++)
+      limit[h] = ev_entry.ts - 24'(horizon_q[h]);
+  end
+
+  assign same = prev_valid && head.index == prev_index;
 
   always_ff @(posedge clk) begin
     if (accept) begin
       ev_index   <= head.index;
       ev_local   <= head.index[LOCAL_W+1:2];
-      ev_elapsed <= behind ? 64'd0 : elapsed[63:0];
       ev_entry   <= '{clamped_ts[23:0], head.price, head.volume, head.flow};
+      ev_negative_volume <= -13'(head.volume);
+      ev_negative_flow   <= -13'(head.flow);
       ev_head    <= pointer_q.head;
       ev_tag     <= next_tag;
       prev_index <= head.index;
     end
+    if (accept && behind) ev_elapsed <= '0;
+    else if (accept)      ev_elapsed <= elapsed[63:0];
     if (rst || sweep_start) begin
       prev_valid <= 1'b0;
       next_tag   <= '0;
@@ -233,8 +241,10 @@ module stats_lane
       .clear (sweep_start), .sweep_write (sweep_active), .sweep_addr,
       .accept, .read_window (read_window[h]), .decide (decide[h]),
       .window_addr (h == 0 ? head.index[LOCAL_W+1:2] : ev_local),
-      .ev_addr (ev_local), .ev_tag, .ev_head, .ev_entry, .ev_evict_all (evict_all[h]),
-      .accept_same (same), .accept_limit (limit[h]),
+      .ev_addr (ev_local), .ev_tag, .ev_head, .ev_entry, .ev_negative_volume,
+      .ev_negative_flow, .ev_evict_all (evict_all[h]),
+      .accept_same (same), .limit_load (h == 0 ? accept : accept_delay[0]),
+      .limit_value (limit[h]),
       .rq_valid (rq_valid[h]), .rq_position (rq_position[h]), .rq_count (rq_count[h]),
       .rq_grant (rq_grant[h]), .rsp_valid (rsp_route[h]), .rsp_entry (entry_t'(sram_rsp_data)),
       .decided (decided[h]), .ready_in (ready_in[h]), .free_in (free_in[h]),
@@ -264,13 +274,15 @@ module stats_lane
     else if (accept)        write_pending <= 1'b1;
     else if (write_issue)   write_pending <= 1'b0;
 
+  // The write data is left on the bus for reads too, because the controller
+  // drives it only for a write
   always_comb begin
     sram_req       = '0;
     sram_req_valid = read_issue || write_issue;
+    sram_req.wdata = ev_entry;
     if (write_issue) begin
       sram_req.write = 1'b1;
       sram_req.addr  = {ev_index, ev_head};
-      sram_req.wdata = ev_entry;
     end else
       for (int h = 0; h < HORIZONS; h++)
         if (rq_grant[h]) sram_req.addr = {ev_index, rq_position[h]};
@@ -286,61 +298,51 @@ module stats_lane
   assign rsp_route = sram_rsp_valid ? read_track[SRAM_RT-1] : '0;
 
   //--------------------------------------------------------------------------
-  // Update records, one per event in flight
+  // Update records, one per event in flight, the header written at
+  // acceptance
 
   typedef struct packed {
     logic               gap;
-    logic               overflow;
     logic               clamped;
     logic               saturated;
     logic [10:0]        index;
-    logic [1:0]         horizon;
-    logic [COUNT_W-1:0] count;
     logic [23:0]        seq;
     slot_t              slot;
-    logic signed [33:0] mean;
-    logic [63:0]        m2;
-    logic [3:0]         inserted;
-  } record_t;
+  } header_t;
 
-  record_t           records [RECORDS];
-  logic [TAG_W-1:0]  done_tag;
-  logic              done;
-  logic [3:0]        done_mask;
+  header_t               headers [RECORDS];
+  logic [1:0]            chosen [RECORDS];
+  logic [RECORDS-1:0]    overflow;
+  logic [3:0]            inserted [RECORDS];
+  logic [TAG_W-1:0]      done_tag;
+  logic                  done;
+  logic [3:0]            done_mask;
 
   always_comb begin
-    done_mask = records[done_tag].inserted;
+    done_mask = inserted[done_tag];
     for (int h = 0; h < HORIZONS; h++)
       if (insert_issued[h] && insert_tag[h] == done_tag) done_mask[h] = 1'b1;
   end
 
-  assign done = done_mask == 4'hF && records[done_tag].inserted != 4'hF;
+  assign done = done_mask == 4'hF && inserted[done_tag] != 4'hF;
+
+  always_ff @(posedge clk)
+    if (accept)
+      headers[next_tag] <= '{head.gap, behind, head.saturated, head.index, head.seq[23:0],
+                             head.slot};
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      records[next_tag].gap       <= head.gap;
-      records[next_tag].overflow  <= 1'b0;
-      records[next_tag].clamped   <= behind;
-      records[next_tag].saturated <= head.saturated;
-      records[next_tag].index     <= head.index;
-      records[next_tag].horizon   <= head.horizon;
-      records[next_tag].seq       <= head.seq[23:0];
-      records[next_tag].slot      <= head.slot;
-      records[next_tag].inserted  <= '0;
+      chosen[next_tag]   <= head.horizon;
+      overflow[next_tag] <= 1'b0;
+      inserted[next_tag] <= '0;
     end
-    for (int h = 0; h < HORIZONS; h++) begin
-      if (insert_issued[h]) records[insert_tag[h]].inserted[h] <= 1'b1;
-      if (insert_issued[h] && records[insert_tag[h]].horizon == 2'(h))
-        records[insert_tag[h]].count <= insert_count[h];
-      if (mean_done[h] && records[mean_tag[h]].horizon == 2'(h))
-        records[mean_tag[h]].mean <= mean_value[h];
-      if (m2_done[h] && records[m2_tag[h]].horizon == 2'(h))
-        records[m2_tag[h]].m2 <= m2_value[h];
-    end
-    if (forced[HORIZONS-1]) records[ev_tag].overflow <= 1'b1;
+    for (int h = 0; h < HORIZONS; h++)
+      if (insert_issued[h]) inserted[insert_tag[h]][h] <= 1'b1;
+    if (forced[HORIZONS-1]) overflow[ev_tag] <= 1'b1;
     if (rst || sweep_start) begin
       done_tag <= '0;
-      for (int t = 0; t < RECORDS; t++) records[t].inserted <= 4'hF;
+      for (int t = 0; t < RECORDS; t++) inserted[t] <= 4'hF;
     end else if (done) begin
       done_tag <= done_tag + 1'b1;
     end
@@ -349,11 +351,8 @@ module stats_lane
   //--------------------------------------------------------------------------
   // Issue 13 cycles after the last insertion op
 
-  logic [12:1]              issue_valid;
-  logic [12:1][TAG_W-1:0]   issue_tag;
-  logic [31:0]              m2_bits;
-  record_t                  issued;
-  logic signed [33:0]       mean_rounded;
+  logic [12:1]                   issue_valid;
+  logic [12:1][TAG_W-1:0]        issue_tag;
 
   always_ff @(posedge clk) begin
     if (rst) issue_valid <= '0;
@@ -361,17 +360,74 @@ module stats_lane
     issue_tag <= {issue_tag[11:1], done_tag};
   end
 
-  m2_float convert (.clk, .m2 (records[issue_tag[10]].m2), .value (m2_bits));
+  // Keep the results of the chosen horizon only. Horizons 0 and 1 share one
+  // store and horizons 2 and 3 the other. Two events insert on their chosen
+  // horizons in the same cycle only when those horizons are at least two
+  // apart (the acceptance rule), so each store has one writer at a time.
+  logic [1:0][COUNT_W-1:0] result_count;
+  logic [1:0][33:0]        result_mean;
+  logic [1:0][63:0]        result_m2;
+  logic [3:0]              count_chosen, mean_chosen, m2_chosen;
 
-  assign issued       = records[issue_tag[12]];
-  assign mean_rounded = (issued.mean + 34'sd2) >>> 2;
+  always_comb
+    for (int h = 0; h < HORIZONS; h++) begin
+      count_chosen[h] = insert_issued[h] && chosen[insert_tag[h]] == 2'(h);
+      mean_chosen[h]  = mean_done[h] && chosen[mean_tag[h]] == 2'(h);
+      m2_chosen[h]    = m2_done[h] && chosen[m2_tag[h]] == 2'(h);
+    end
+
+  for (genvar p = 0; p < 2; p++) begin : results
+    logic [COUNT_W-1:0] counts [RECORDS];
+    logic [33:0]        means [RECORDS];
+    logic [63:0]        m2s [RECORDS];
+
+    always_ff @(posedge clk) begin
+      if (count_chosen[2*p+1])    counts[insert_tag[2*p+1]] <= insert_count[2*p+1];
+      else if (count_chosen[2*p]) counts[insert_tag[2*p]]   <= insert_count[2*p];
+      if (mean_chosen[2*p+1])     means[mean_tag[2*p+1]]    <= mean_value[2*p+1];
+      else if (mean_chosen[2*p])  means[mean_tag[2*p]]      <= mean_value[2*p];
+      if (m2_chosen[2*p+1])       m2s[m2_tag[2*p+1]]        <= m2_value[2*p+1];
+      else if (m2_chosen[2*p])    m2s[m2_tag[2*p]]          <= m2_value[2*p];
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst)
+        assert (!(count_chosen[2*p+1] && count_chosen[2*p]) && !(mean_chosen[2*p+1] && mean_chosen[2*p])
+                && !(m2_chosen[2*p+1] && m2_chosen[2*p]))
+          else $error("stats_lane: two results for result store %0d in one cycle", p);
+`endif
+
+    assign result_count[p] = counts[issue_tag[12]];
+    assign result_mean[p]  = means[issue_tag[12]];
+    assign result_m2[p]    = m2s[issue_tag[10]];
+  end
+
+  logic [31:0]        m2_bits;
+  header_t            issued;
+  logic [1:0]         issued_horizon;
+  logic signed [33:0] issued_mean, mean_rounded;
+
+  // Pick the M2 store a cycle ahead, to keep the select off the path into
+  // the normalizer
+  logic m2_upper;
+
+  always_ff @(posedge clk)
+    m2_upper <= chosen[issue_tag[9]][1];
+
+  m2_float convert (.clk, .m2 (result_m2[m2_upper]), .value (m2_bits));
+
+  assign issued         = headers[issue_tag[12]];
+  assign issued_horizon = chosen[issue_tag[12]];
+  assign issued_mean    = result_mean[issued_horizon[1]];
+  assign mean_rounded   = (issued_mean + 34'sd2) >>> 2;
 
   always_ff @(posedge clk) begin
     upd_valid <= !rst && issue_valid[12];
     upd_slot  <= issued.slot;
-    upd_data[127:32] <= {pack_header('{1'b0, issued.gap, issued.overflow, issued.clamped,
-                                       issued.saturated, issued.index, issued.horizon,
-                                       issued.count, 2'd0, 10'd0, issued.seq}),
+    upd_data[127:32] <= {pack_header('{1'b0, issued.gap, overflow[issue_tag[12]], issued.clamped,
+                                       issued.saturated, issued.index, issued_horizon,
+                                       result_count[issued_horizon[1]], 2'd0, 10'd0, issued.seq}),
                          mean_rounded[31:0]};
   end
 

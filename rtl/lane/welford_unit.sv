@@ -10,9 +10,7 @@ module welford_unit #(
   // Op, one every four cycles at most
   input  logic                     op_valid,
   input  logic                     op_insert,
-  input  logic                     op_first,
-  input  logic                     op_same,
-  input  logic                     op_fresh,
+  input  logic                     op_base,
   input  logic                     op_last,
   input  logic signed [23:0]       op_price,
   input  logic [9:0]               op_k,
@@ -24,9 +22,13 @@ module welford_unit #(
   output logic [8:0]               rom_addr,
   input  logic [16:0]              rom_mant,
 
-  // Macro words of the event's first op
+  // Start values of the event's first op, the macro words or zero. M2 is
+  // loaded between the previous event's last op and this event's first op
+  // reaching stage 9.
   input  logic signed [33:0]       mean_base,
   input  logic [63:0]              m2_base,
+  input  logic                     m2_load,
+  input  logic                     m2_zero,
 
   // Final mean of an event, four cycles after its insertion op
   output logic                     mean_done,
@@ -41,15 +43,9 @@ module welford_unit #(
   output logic [TAG_W-1:0]         m2_tag
 );
 
-  localparam logic signed [39:0] MEAN_MAX = 40'sd8589934591;
-  localparam logic signed [39:0] MEAN_MIN = -40'sd8589934592;
-
   typedef struct packed {
     logic               insert;
     logic               empty;
-    logic               first;
-    logic               same;
-    logic               fresh;
     logic               last;
     logic [ADDR_W-1:0]  addr;
     logic [TAG_W-1:0]   tag;
@@ -65,8 +61,7 @@ module welford_unit #(
     else     valid <= {valid[8:1], op_valid};
 
   always_ff @(posedge clk) begin
-    control[1] <= '{op_insert, op_k == 10'd0, op_first, op_same, op_fresh, op_last,
-                    op_addr, op_tag};
+    control[1] <= '{op_insert, op_k == 10'd0, op_last, op_addr, op_tag};
     for (int stage = 2; stage <= 9; stage++)
       control[stage] <= control[stage-1];
   end
@@ -77,7 +72,7 @@ module welford_unit #(
   logic signed [33:0] scaled1, base1;
 
   assign scaled_price = 34'(op_price) <<< 10;
-  assign mean_start   = op_fresh ? 34'sd0 : (op_first && !op_same) ? mean_base : mean;
+  assign mean_start   = op_base ? mean_base : mean;
   assign rom_addr     = op_table;
 
   logic [9:0] k1;
@@ -113,36 +108,43 @@ module welford_unit #(
     exp2        <= exp1;
   end
 
-  // Stage 3: q = (D m) >>> (15 + e)
+  // Stage 3: q = (D m) >>> (15 + e), so Delta = (q >>> 1) + q[0]. Keep the
+  // halved quotient already inverted for a removal and pass the rounding bit
+  // as the carry, which leaves one adder in the mean loop.
   logic signed [53:0] product3;
   logic signed [38:0] quotient3;
+  logic signed [39:0] operand3;
+  logic               carry3;
   logic signed [34:0] diff3;
   logic signed [33:0] scaled3, base3;
 
-  assign product3 = (54'(recip_high2) <<< 17) + 54'(recip_low2);
+  assign product3  = (54'(recip_high2) <<< 17) + 54'(recip_low2);
+  assign quotient3 = 39'(product3 >>> (5'd15 + 5'(exp2)));
 
   always_ff @(posedge clk) begin
-    quotient3 <= 39'(product3 >>> (5'd15 + 5'(exp2)));
-    diff3     <= diff2;
-    scaled3   <= scaled2;
-    base3     <= base2;
+    operand3 <= control[2].insert ? 40'(quotient3 >>> 1) : ~40'(quotient3 >>> 1);
+    carry3   <= control[2].insert ? quotient3[0] : !quotient3[0];
+    diff3    <= diff2;
+    scaled3  <= scaled2;
+    base3    <= base2;
   end
 
-  // Stage 4: M' = sat34(M +/- Delta), Delta = (q + 1) >>> 1
-  logic signed [39:0] delta4, sum4;
+  // Stage 4: M' = sat34(M +/- Delta)
+  logic signed [40:0] total4;
+  logic signed [39:0] sum4;
+  logic               over4;
   logic signed [34:0] diff4;
   logic signed [33:0] scaled4;
 
-  assign delta4 = (40'(quotient3) + 40'sd1) >>> 1;
-  assign sum4   = control[3].insert ? 40'(base3) + delta4 : 40'(base3) - delta4;
+  assign total4 = {40'(base3), 1'b1} + {operand3, carry3};
+  assign sum4   = total4[40:1];
+  assign over4  = sum4[39:33] != {7{sum4[39]}};
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst || (valid[3] && control[3].empty))
       mean <= '0;
     else if (valid[3])
-      mean <= control[3].empty  ? 34'sd0 :
-              sum4 > MEAN_MAX   ? 34'(MEAN_MAX) :
-              sum4 < MEAN_MIN   ? 34'(MEAN_MIN) : 34'(sum4);
+      mean <= over4 ? {sum4[39], {33{!sum4[39]}}} : sum4[33:0];
     diff4   <= diff3;
     scaled4 <= scaled3;
   end
@@ -165,38 +167,48 @@ module welford_unit #(
     low_low6   <= $signed({1'b0, diff5[16:0]}) * $signed({1'b0, error5[16:0]});
   end
 
-  // Stage 7: the outer products do not overlap, so they only take the
-  // rounding constant, and the middle products are summed beside them
-  logic signed [71:0] outer7;
+  // Stage 7: sum the middle products. The outer products do not overlap,
+  // and only the low one reaches below bit 12.
+  logic signed [35:0] high7;
+  logic [22:0]        low7;
   logic signed [36:0] middle7;
 
   always_ff @(posedge clk) begin
-    outer7  <= 72'($signed({high_high6, low_low6[33:0]})) + 72'sd2048;
+    high7   <= high_high6;
+    low7    <= low_low6[33:11];
     middle7 <= 37'(high_low6) + 37'(low_high6);
   end
 
-  // Stage 8: (D E + 2^11) >>> 12
+  // Stage 8: (D E + 2^11) >>> 12 = {high, low[33:12]} + (middle << 5) + low[11],
+  // with low[11] as the carry
+  logic signed [60:0] total8;
   logic signed [59:0] term8;
 
+  assign total8 = {60'($signed({high7, low7[22:1]})), 1'b1} + {60'(middle7) <<< 5, low7[0]};
+
   always_ff @(posedge clk)
-    term8 <= 60'((outer7 + (72'(middle7) <<< 17)) >>> 12);
+    term8 <= total8[60:1];
 
   // Stage 9: Q' = clamp(Q +/- term)
-  logic [63:0]        m2_start;
+  logic signed [67:0] total9;
   logic signed [66:0] m2_sum;
 
-  assign m2_start = control[8].fresh ? 64'd0 :
-                    (control[8].first && !control[8].same) ? m2_base : m2;
-  assign m2_sum   = control[8].insert ? $signed({3'b0, m2_start}) + 67'(term8)
-                                      : $signed({3'b0, m2_start}) - 67'(term8);
+  assign total9 = {3'b0, m2, 1'b1}
+                + {control[8].insert ? 67'(term8) : ~67'(term8), !control[8].insert};
+  assign m2_sum = total9[67:1];
+
+  // Clear as a synchronous reset, so that each bit keeps one LUT
+  logic m2_clear;
+
+  assign m2_clear = valid[8] ? control[8].empty || m2_sum[66] : m2_load && m2_zero;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst || m2_clear)
       m2 <= '0;
     else if (valid[8])
-      m2 <= control[8].empty ? 64'd0 :
-            m2_sum < 0       ? 64'd0 :
-            m2_sum[66:64] != 3'b0 ? {64{1'b1}} : m2_sum[63:0];
+      m2 <= m2_sum[65:64] != 2'b0 ? {64{1'b1}} : m2_sum[63:0];
+    else if (m2_load)
+      m2 <= m2_base;
 
   // Results of the insertion op
   assign mean_done  = valid[4] && control[4].last;

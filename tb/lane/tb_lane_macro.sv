@@ -45,15 +45,18 @@ module macro_check #(
     passed = 0;
     failed = 0;
 
-    // Fill every word so that the reference is defined
+    // Fill every word so that the reference is defined. Inputs change just
+    // after the rising edge, because the wrapper writes on the falling one.
     for (int a = 0; a < 2**ADDR_W; a++) begin
-      @(negedge clk);
+      @(posedge clk);
+      #1;
       wr_en = 1'b1; wr_addr = ADDR_W'(a); wr_data = random_word(); wr_be = '1;
       model[a] = wr_data;
     end
 
     for (int c = 0; c < CYCLES; c++) begin
-      @(negedge clk);
+      @(posedge clk);
+      #1;
 
       // Check the word of the previous read, or the held word
       if (expected_known) begin
@@ -85,7 +88,8 @@ module macro_check #(
       end
       if (wr_en) model[wr_addr] = merge(model[wr_addr], wr_data, wr_be);
     end
-    @(negedge clk);
+    @(posedge clk);
+    #1;
     if (rd_data === expected) passed++; else failed++;
     rd_en = 1'b0; wr_en = 1'b0;
     $display("tb_lane_macro: %s, %0d checks, %0d failed", NAME, passed + failed, failed);

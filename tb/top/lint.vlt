@@ -45,3 +45,8 @@ lint_off -rule SYNCASYNCNET -file "*rtl/top/lsws_top.sv" -match "*rst_core*"
 // The rising-edge sample of the SRAM data pins is kept for the timing
 // budget's capture choice, and only the falling-edge sample is used
 lint_off -rule UNUSEDSIGNAL -file "*rtl/sram/ring_controller.sv" -match "*'dq_rise'*"
+
+// Every horizon unit declares the forced-out count and only the last horizon
+// keeps it, and LANE names the lane of an instance without changing its logic
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/horizon_unit.sv" -match "*'forced_count'*"
+lint_off -rule UNUSEDPARAM -file "*rtl/lane/stats_lane.sv" -match "*'LANE'*"

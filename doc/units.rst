@@ -100,6 +100,7 @@ Signal              Dir  Type         Meaning
                                       cycle
 ``sram_req_valid``  out  logic        a request, only while wheel_slot is high
 ``sram_req``        out  sram_req_t   write flag, address and write data
+                                      (write data is ignored on reads)
 ``sram_rsp_valid``  in   logic        read data of the request made
                                       ``SRAM_RT`` core cycles earlier
 ``sram_rsp_data``   in   [71:0]       the read data

@@ -110,9 +110,9 @@ $(FLOW_BUILD)/seed-%/timing.txt: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF)
 pnr: $(FLOW_BUILD)/seed-$(FLOW_SEED)/timing.txt
 	$(PYTHON) flow/utilization.py $(FLOW_BUILD)/seed-$(FLOW_SEED)/report.json
 
-# Four seeds, two at a time; every seed is reported even when one fails
+# Four seeds side by side; every seed is reported even when one fails
 pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
-	-$(MAKE) -j2 -k $(foreach seed,$(FLOW_SEEDS),$(FLOW_BUILD)/seed-$(seed)/timing.txt)
+	-$(MAKE) -j4 -k $(foreach seed,$(FLOW_SEEDS),$(FLOW_BUILD)/seed-$(seed)/timing.txt)
 	$(PYTHON) flow/seed_summary.py $(foreach seed,$(FLOW_SEEDS),$(FLOW_BUILD)/seed-$(seed))
 
 bit: $(FLOW_BUILD)/seed-$(FLOW_SEED)/timing.txt

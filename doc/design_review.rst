@@ -223,8 +223,12 @@ each with the case that showed it.
        the FPGA drives the bus for a whole 10 ns cycle, while a clean
        turnaround leaves at most 10 - tCHZ + tCLZ = 8.3 ns at the assumed
        SRAM figures. The FPGA and the SRAMs drive together for up to
-       3.9 ns.
-     - Open. See :doc:`ring` for the budget and the options.
+       4.0 ns.
+     - Open. No timing of the output enable closes it at the assumed
+       figures: the SRAM leaves a 0.9 ns window (tCLZ - tH) against 0.5 ns
+       of output spread plus the trace terms. The best mitigation, a
+       delayed forwarded clock, leaves 1.45 ns. The fix is a wheel with
+       turnaround cycles, which changes the lane schedule (:doc:`ring`).
      - ``make ring-unit`` and ``make sim-ring`` fail on it. Every
        top-level case reports it as a known miss and fails once it is gone.
    * - T2

@@ -149,62 +149,159 @@ Figures marked (a) are assumed. They are typical of a 200 MHz-rated part run
 at 100 MHz and of an ECP5 -7 output at 8 mA, and must be replaced by the
 data sheet of the chosen SRAM and the board's trace lengths.
 
-=====================================  ========  =============================
-Figure                                 Value     Source
-=====================================  ========  =============================
-SRAM clock to data valid, tCO          3.0 ns    max (a)
-SRAM data hold after clock, tDOH       1.3 ns    min (a)
-SRAM clock to output on, tCLZ          1.3 ns    min (a)
-SRAM clock to output off, tCHZ         3.0 ns    max (a)
-SRAM setup, address, WE, data          1.4 ns    min (a)
-SRAM hold, address, WE, data           0.4 ns    min (a)
-FPGA register to pad, tOUT             2.5 to    LVCMOS33, 8 mA, fast slew (a)
-                                       4.0 ns
-tOUT spread between two SRAM pins      0.5 ns    same cell, same bank (a)
-FPGA input register setup, hold        0.5, 1.0  at the pad (a)
+=====================================  ==========  ===========================
+Figure                                 Value       Source
+=====================================  ==========  ===========================
+SRAM clock to data valid, tCO          3.0 ns      max (a)
+SRAM data hold after clock, tDOH       1.3 ns      min (a)
+SRAM clock to output on, tCLZ          1.3 ns      min (a)
+SRAM clock to output off, tCHZ         3.0 ns      max (a)
+SRAM setup, address, WE, data          1.4 ns      min (a)
+SRAM hold, address, WE, data, tH       0.4 ns      min (a)
+FPGA register to pad, tOUT             2.5 to      LVCMOS33, 8 mA, fast slew,
+                                       4.0 ns      for data and for the
+                                                   output enable (a)
+tOUT spread between two SRAM pins      0.5 ns      same cell, same bank (a)
+FPGA input register setup, hold        0.5, 1.0    at the pad (a)
                                        ns
-Board trace, every SRAM net            0.3 ns    matched to 0.1 ns (a)
-=====================================  ========  =============================
+Board trace, every SRAM net            0.3 ns      two nets differ by at most
+                                       ± 0.1 ns    0.2 ns (a)
+DELAYG tap                             25 ps       127 taps at most (a)
+=====================================  ==========  ===========================
 
-The SRAM clock leaves through the same kind of output cell as the address
-and data, so the output delay cancels between them and only the spread and
-the trace mismatch remain.
+Times below are in ns after the sram clock edge that launches the SRAM clock
+edge in question (a falling edge, because the forwarded clock is inverted).
+A signal reaches an SRAM ball tOUT plus its trace after the edge that
+launches it. Because the SRAM clock leaves through the same kind of output
+cell as the address, data and enable, tOUT cancels between them and only
+the spread and the trace difference remain, 0.7 ns in all. A turnaround
+compares the time one driver turns off at its own pin with the time the
+other turns on at its own pin, and the flight time along the line is not
+counted.
 
 =========================================  ==========================  ========
 Check                                      Arithmetic                  Margin
 =========================================  ==========================  ========
 address, WE and write data setup           5 - 0.5 - 0.2 - 1.4         2.9 ns
 address, WE and write data hold            5 - 0.5 - 0.2 - 0.4         3.9 ns
-read data setup at the falling edge        10 - 4.0 - 0.6 - 3.0 - 0.5  1.9 ns
-read data hold                             2.5 + 0.6 + 1.3 - 1.0       3.4 ns
-read then write, SRAM off before FPGA on   5 - 0.5 - 0.6 - 3.0         0.9 ns
-write then read, FPGA off before SRAM on   1.3 + 0.3 - 5 - 0.5         -3.9 ns
+read data setup at the falling edge        10 - 4.0 - 0.8 - 3.0 - 0.5  1.7 ns
+read data hold                             2.5 + 0.4 + 1.3 - 1.0       3.2 ns
+read then write, SRAM off before FPGA on   5 - 0.5 - 0.4 - 3.0         1.1 ns
+write then read, FPGA off before SRAM on   1.3 + 0.2 - 5 - 0.5         -4.0 ns
 =========================================  ==========================  ========
 
-The last row fails. After a write, the FPGA keeps driving the bus until the
-rising edge that follows the data phase, 5 ns after the SRAM edge, while an
-SRAM read in the next slot turns its outputs on 1.3 ns after that same edge.
-Every write that is followed by a read in the next slot (for example lane 0
-writes and lane 1 reads in one wheel) drives the 72 data lines against the
-SRAMs for up to 3.9 ns. The testbench SRAM model, which turns on at tCO
-rather than tCLZ, reports it as bus contention.
+The last row fails. Every write that is followed by a read in the next slot
+(for example lane 0 writes and lane 1 reads in one wheel) drives the 72 data
+lines against the SRAMs for up to 4.0 ns. The SRAM model of the testbenches
+reports it as bus contention.
 
-The cause is the output enable. It can change only on a rising edge,
-because the ECP5 I/O logic has no double-data-rate register for it in X1
-mode, so the FPGA drives for whole 10 ns cycles. A contention-free
-turnaround in both directions needs the drive to start at least tCHZ after
-one SRAM edge and to end within tCLZ of the next: a window of
-10 - 3.0 + 1.3 = 8.3 ns, shorter than one cycle. No choice of forwarded
-clock phase meets both turnarounds with one enable register, and the wheel
-has no spare cycle for a turnaround slot. The wheel, the SRAM part or the
-I/O clocking must change to close this.
+Write-to-read turnaround
+------------------------
 
-The overlap can be shared between the two turnarounds by moving the SRAM
-edge later. A DELAYG of about 2.9 ns on the forwarded clock (packed with its
-ODDRX1F, which nextpnr accepts) puts the SRAM edge 7.9 ns after the rising
-edge that switches the drivers, which leaves about 0.9 ns of overlap on
-each side at the figures above, and moves the read capture to the rising
-edge. It reduces the contention but does not remove it, so it is not built.
+The steps below follow lane 0 writing and lane 1 reading in one wheel, in
+the times of the round trip table, without pad delays.
+
+=====  ==========  ========================================================
+Time   Clock edge  Step
+=====  ==========  ========================================================
+40     sram        lane 0 address and WE low leave the I/O registers
+45     sram fall   the SRAMs take lane 0's write
+50     sram        lane 1 address and WE high leave the I/O registers
+55     sram fall   the SRAMs take lane 1's read
+60     sram        the enable registers turn the FPGA drivers on with lane
+                   0's write data
+65     sram fall   the SRAMs take the write data and, for lane 1's read,
+                   turn their outputs on after tCLZ and drive valid data
+                   after tCO
+70     sram        the enable registers turn the FPGA drivers off
+75     sram fall   the FPGA takes lane 1's word, and the SRAMs turn off
+                   tCHZ later unless lane 2 reads
+=====  ==========  ========================================================
+
+Let x be the time from the falling edge at 65, plus any delay added to the
+forwarded clock, to the edge at which the enable of a data pin turns the
+FPGA driver off (x = 5 ns as built). Two conditions bound it:
+
+* The driver must be off before the SRAMs turn on:
+  x + 0.5 <= 1.3 + 0.2, so x <= 1.0 ns.
+* The write data must stay on the ball for the SRAM hold time:
+  x - 0.5 - 0.2 >= 0.4, so x >= 1.1 ns.
+
+No x meets both. The window at the SRAM is tCLZ - tH = 0.9 ns wide, and
+the placement of any FPGA output edge against the forwarded clock is
+uncertain by 2 x 0.5 ns of spread plus the trace terms, which leaves the
+conditions 0.1 ns apart. No enable timing therefore closes the write-to-read
+turnaround at the assumed figures, whichever cell produces the enable.
+It would need a part with tCLZ - tH of at least 1.0 ns plus margin, or a
+smaller spread, and in either case an enable edge that can be placed inside
+the window, which the means below cannot do.
+
+Read-to-write is bounded in the same way. If y is the time at which the
+FPGA driver turns on, it must be at least tCHZ + 0.5 + 0.4 after the
+previous SRAM edge, so y >= -6.1 ns (y = -5 ns as built). One enable
+register keeps the driver on for a whole 10 ns cycle, so x - y = 10 and the
+two margins add up to (1.0 - x) + (y + 6.1) = -2.9 ns for any phase of the
+forwarded clock. A drive window shorter than a cycle is needed to close
+read-to-write and write-to-read together, and even then write-to-read fails
+by the 0.1 ns above.
+
+The means that the ECP5 offers to shorten or move the drive window were
+examined at these figures:
+
+=================================  ==============================================
+Means                              Result
+=================================  ==============================================
+DELAYG on the forwarded clock      Moves the SRAM edge later by up to 3.2 ns
+(after its ODDRX1F)                only. With the enable on a rising or falling
+                                   edge, x is either 0 or below, or 1.8 to 5 ns
+                                   (and y = x - 10), never the 1.0 to 1.1 ns
+                                   needed. It shares the 2.9 ns between the two
+                                   turnarounds.
+Enable on the falling edge, in     The enable register of a pin shares its clock,
+the I/O cell                       and any inversion of it, with the output
+                                   register of the pin, so the drive window
+                                   keeps its 10 ns.
+Falling-edge flip-flop in the      The tristate input is then driven through
+fabric on the enable               the fabric. nextpnr 0.11.1 reports only the
+                                   longest clock-to-pad delay, so the release
+                                   edge has no lower bound for the hold
+                                   condition, and the routed delay adds to x.
+Double-data-rate enable            In X1 mode the I/O logic has one tristate
+                                   register. The tristate DDR cell (TSHX2DQA)
+                                   works only with X2 gearing in a DQS group, on
+                                   a 200 MHz edge clock with a DQSBUFM, which
+                                   needs a PLL output that the 500 MHz VCO
+                                   cannot divide down to.
+Another PLL output                 A forwarded clock of its own phase needs a
+                                   fifth output, and lsws_clocks uses all four
+                                   EHXPLLL outputs.
+=================================  ==============================================
+
+Best mitigation
+---------------
+
+The overlap is smallest when the DELAYG on the forwarded clock shares it
+evenly between the two turnarounds: 102 taps (2.55 ns), so x = 2.45 ns and
+y = -7.55 ns. The read data then arrives too late for the falling edge, and
+it must be taken on the next rising edge by the input register of each data
+pin instead of the IDDRX1F. The word is presented on the same rising edge as
+before, so the round trip stays at ``SRAM_RT``. nextpnr 0.11.1 places such a
+DELAYG in the I/O logic of the clock pin, behind its ODDRX1F.
+
+=========================================  ==========================  ========
+Check with 102 taps on the clock           Arithmetic                  Margin
+=========================================  ==========================  ========
+address, WE and write data setup           2.9 + 2.55                  5.45 ns
+address, WE and write data hold            3.9 - 2.55                  1.35 ns
+read data setup at the rising edge         1.7 + 5 - 2.55              4.15 ns
+read data hold at the rising edge          3.2 + 2.55 - 5              0.75 ns
+read then write, SRAM off before FPGA on   -7.55 + 6.1                 -1.45 ns
+write then read, FPGA off before SRAM on   1.0 - 2.45                  -1.45 ns
+=========================================  ==========================  ========
+
+With equal output delays and 0.3 ns traces the overlap is 0.85 ns at each
+turnaround, against 3.4 ns at write-to-read as built. This reduces the
+contention but does not remove it, so it is not built.
 
 A wheel with turnaround cycles removes it. Twelve SRAM cycles per six core
 cycles hold two read slots per lane, one turnaround, two write slots shared
@@ -214,9 +311,6 @@ million that one lane needs when one instrument carries the full line
 (89% of each). That changes the lane's slot rules and its latency formula,
 so it is a change of the architecture and is not built.
 
-Read-to-write, by contrast, passes: the SRAM turns its outputs off by 3.0 ns
-after its edge, and the FPGA turns on 5 ns after it.
-
 Bus ownership
 -------------
 
@@ -225,7 +319,8 @@ SRAMs in the slot before the data phase of a read, the FPGA in the slot
 around the data phase of a write. The enable register of every data pin is
 loaded from the write flag of the slot whose data phase comes next, so the
 FPGA never enables its drivers in a slot that belongs to a read. The slots
-meet at their edges only, where the overlap of the last budget row arises.
+meet at their edges only, where the overlap of the write-to-read turnaround
+arises.
 
 Testbench
 ---------
@@ -241,8 +336,13 @@ and an sram reset in mid-traffic. The testbench checks:
 * the data of every read against a reference memory updated in slot order,
 * that the crossing registers load only at sram edges midway between core
   edges,
-* the SRAM model's setup, hold and contention checks.
+* the SRAM model's setup, hold and contention checks,
+* the smallest gap between the FPGA and SRAM drivers at each kind of
+  turnaround, which must not be negative, over more than 100 turnarounds
+  of each kind.
 
-The data, round trip and crossing checks pass. The SRAM model reports
-contention on every write followed by a read in the next slot, as the
-budget above predicts, so the testbench fails.
+The data, round trip and crossing checks pass. Over 1,177 turnarounds of
+each kind the testbench measures a smallest read-to-write gap of 1.7 ns and
+a smallest write-to-read gap of -3.4 ns, as the budget predicts with equal
+output delays and a 0.3 ns clock trace. The SRAM model reports contention
+on every write followed by a read in the next slot, so the testbench fails.

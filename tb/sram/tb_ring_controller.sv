@@ -87,6 +87,47 @@ module tb_ring_controller;
     end
   end
 
+  // Measure the data bus turnarounds between the FPGA and the SRAM drivers.
+  // A gap is the time from one driver turning off to the other turning on,
+  // negative while both drive. Gaps above one slot are not turnarounds.
+  wire     fpga_drive = dut.dq_hiz[0] === 1'b0;
+  wire     sram_drive = sram.low.drive_on;
+  realtime fpga_on_at = -100.0, fpga_off_at = -100.0, sram_on_at = -100.0, sram_off_at = -100.0;
+  realtime read_write_gap = 1.0e9, write_read_gap = 1.0e9;
+  int      read_write_turns = 0, write_read_turns = 0;
+
+  function automatic void note_read_write(realtime gap);
+    if (gap >= 10.0) return;
+    read_write_turns++;
+    if (gap < read_write_gap) read_write_gap = gap;
+  endfunction
+
+  function automatic void note_write_read(realtime gap);
+    if (gap >= 10.0) return;
+    write_read_turns++;
+    if (gap < write_read_gap) write_read_gap = gap;
+  endfunction
+
+  always @(fpga_drive) begin
+    if (fpga_drive) begin
+      fpga_on_at = $realtime;
+      if (!sram_drive) note_read_write($realtime - sram_off_at);
+    end else begin
+      fpga_off_at = $realtime;
+      if (sram_drive) note_write_read(sram_on_at - $realtime);
+    end
+  end
+
+  always @(sram_drive) begin
+    if (sram_drive) begin
+      sram_on_at = $realtime;
+      if (!fpga_drive) note_write_read($realtime - fpga_off_at);
+    end else begin
+      sram_off_at = $realtime;
+      if (fpga_drive) note_read_write(fpga_on_at - $realtime);
+    end
+  end
+
   // Offer requests on wheel slots
   always @(negedge clk_core) begin
     logic [31:0] roll;
@@ -221,6 +262,13 @@ module tb_ring_controller;
     check(crossing_loads > 1000, $sformatf("%0d crossing loads, every one midway between core edges",
                                            crossing_loads));
     note($sformatf("writes %0d, idle slots %0d", writes_issued, idle_slots));
+    note($sformatf("%0d read to write turnarounds, smallest gap %.3f ns",
+                   read_write_turns, read_write_gap));
+    note($sformatf("%0d write to read turnarounds, smallest gap %.3f ns",
+                   write_read_turns, write_read_gap));
+    check(read_write_turns > 100 && write_read_turns > 100, "both turnarounds seen");
+    check(read_write_gap >= 0.0 && write_read_gap >= 0.0,
+          "FPGA and SRAM never drive the data lines together");
     note($sformatf("sram model: %0d timing errors, %0d contention errors",
                    sram.low.timing_errors + sram.high.timing_errors,
                    sram.low.contention_errors + sram.high.contention_errors));

@@ -174,3 +174,174 @@ is stopped and releases it only after the hold, and that loss of PLL lock
 resets everything at once. It passes (34 checks). Resets of units in
 mid-traffic and an access in the first cycle after each reset are left to
 the top-level testbench.
+
+Crossing check
+--------------
+
+nextpnr checks no path between two clocks, so ``scripts/check_crossings.py``
+checks the crossings against the two tables of this section, which hold the
+crossing list above in a form that a script can read.
+
+The check reads the netlist that ``make synth`` writes. It traces the clock
+pin of every flip-flop, I/O register, block RAM and LUT RAM through the DCCA
+buffers to a PLL output or an input pin, and names the clock by the net at
+its clock pins without ``clk_``. A clock made by logic stops the check. It
+then follows every data, enable and reset input back through combinational
+cells to the registers that launch it. An input that a register of another
+clock reaches is a crossing, and so is a RAM written on one clock and read on
+another. Crossings are grouped by source clock, destination clock and
+destination register without its bit index. Inputs that only pins reach are
+left to the I/O budgets.
+
+Every group must match a row of the crossing table. Source, destination and
+register are shell patterns, and the first matching row applies. Synthesis
+merges equal registers and keeps several names for the net of one flip-flop
+(``transmit_a.count`` is also ``transmit_a.udp_length``), so a register
+pattern matches when it matches any of these names. The structure of the row
+sets what is checked.
+
+=========  ===================================================================
+Structure  Check
+=========  ===================================================================
+sync       every bit enters the data input of a flip-flop straight from a
+           flip-flop of the source clock, and this first stage has one load,
+           the data input of a second flip-flop on the same clock
+gray       as sync, and the evidence names the testbench assertion that the
+           value moves by one bit at a time
+held       the evidence names the testbench assertion that the data stay
+           stable while the toggle that qualifies them crosses
+static     none, for a value that is filtered after its synchronizer or read
+           only as a level
+memory     the evidence names the assertion on the pointer that guards the
+           RAM, and a register that reads a LUT RAM of the other clock is
+           reached from nothing else of that clock
+related    both clocks are outputs of one PLL
+reset      the flip-flop is a stage of a reset synchronizer, so its data
+           input is a constant or the previous stage on the same clock and
+           the same reset
+=========  ===================================================================
+
+Evidence is written as ``file:marker`` and passes when the file contains the
+marker. A dash names no assertion, which fails every structure that needs
+one. The "Listed as" column must name a crossing of the list above. Every
+group except a reset also needs a row in the bound table.
+
+============  ===========  ==============================  =========  =====================================  ======================
+Source        Destination  Register                        Structure  Evidence                               Listed as
+============  ===========  ==============================  =========  =====================================  ======================
+rx\_?         core         buffer\_?.publish_meta          gray       tb/mac/tb_rgmii_rx.sv:gray_errors      rx_a, rx_b to core
+rx\_?         core         buffer\_?.memory                memory     tb/mac/tb_rgmii_rx.sv:gray_errors      rx_a, rx_b to core
+rx\_?         core         buffer\_?.events_meta           gray       \-                                     rx to core
+rx\_?         core         buffer\_?.link_sync.meta        sync       \-                                     rx to core
+rx\_?         core         buffer\_?.monitor.sample        sync       \-                                     rx to core
+core          rx\_?        receive\_?.port_sync.meta       static     \-                                     core to rx
+core          rx\_?        buffer\_?.read_gray_meta        gray       \-                                     core to rx
+core          sram         ring.*                          related    \-                                     core to sram and back
+sram          core         ring.*                          related    \-                                     core to sram and back
+core          tx           formatter.write_meta            gray       \-                                     core to tx
+core          tx           formatter.payload.*             memory     \-                                     core to tx
+core          tx           transmit_a.count                memory     \-                                     core to tx
+core          tx           transmit_a.first                memory     \-                                     core to tx
+core          tx           transmit_a.total_length         memory     \-                                     core to tx
+core          tx           transmit_a.load_meta            static     \-                                     core to tx
+tx            core         formatter.done_meta             gray       \-                                     tx to core
+tx            core         formatter.status_meta           sync       \-                                     tx to core
+pll_lock      core         registers.reg_rdata             static     \-                                     PLL lock to core
+host          core         crossing.request_sync           sync       \-                                     host to core and back
+host          core         crossing.reg\_*                 held       tb/host/tb_host.sv:stability_errors    host to core and back
+host          core         registers.*                     held       tb/host/tb_host.sv:stability_errors    host to core and back
+core          host         crossing.ack_sync               sync       \-                                     host to core and back
+core          host         crossing.rsp\_*                 held       tb/host/tb_host.sv:stability_errors    host to core and back
+\*            \*           \*                              reset      \-                                     any to any
+============  ===========  ==============================  =========  =====================================  ======================
+
+The register file reads the PLL lock status as a level, and the reset
+synchronizers take it as an asynchronous reset. The lock has no clock, so
+it needs a row in the crossing table and none in the bound table.
+
+Routed delays
+~~~~~~~~~~~~~
+
+The routed part reads the report JSON and the log of a nextpnr run. nextpnr
+gives only the longest path of each ordered pair of clock edges, so each pair
+is held to the tightest bound of the crossings it carries. A skew bound is
+met when the longest path is below it, because no path is shorter than zero.
+The check fails on a missing report or log, a pair that the bound table
+lacks, a pair beyond its bound, a pair that the report and the last timing
+analysis of the log give differently, and a ``Max delay`` line that it cannot
+read. A clock written with ``posedge`` or ``negedge`` matches that edge
+only, and the first matching row applies.
+
+============  ==============  ========  ==============================================
+Source        Destination     Bound ns  Reason
+============  ==============  ========  ==============================================
+rx\_?         core            8.0       Gray bits, skew below one rx period
+core          rx\_?           20.0      one core period
+posedge core  negedge sram    4.0       falling-edge window of 5 ns less 1 ns of skew
+posedge core  posedge sram    9.0       10 ns window less 1 ns of skew
+posedge sram  posedge core    9.0       10 ns window less 1 ns of skew
+core          tx              8.0       descriptor Gray bits, skew below one tx period
+tx            core            20.0      one core period
+host          core            40.0      two core periods
+core          host            33.0      two host periods
+============  ==============  ========  ==============================================
+
+nextpnr has no timing arc from the write port of a RAM to its read port, so a
+memory crossing never shows in these figures. The pointer that guards the RAM
+is bounded instead.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+==================================  ===========================================================
+Target                              What it runs
+==================================  ===========================================================
+``make check-crossings``            both parts on ``build/flow/lsws_top.json`` and on the run of
+                                    the committed seed in ``build/flow``
+``make check-crossings-units``      both parts on the ring controller placed and routed alone,
+                                    and the routed part on the receive port, the transmit port
+                                    and the host side placed and routed alone
+``make check-crossings-selftest``   the check on the inputs ``tests/cases/crossings-*`` and
+                                    ``tests/cases/timing-long-crossing``, of which every one
+                                    but ``crossings-clean`` must fail with its expected message
+==================================  ===========================================================
+
+You can point ``make check-crossings`` at another netlist or run with
+``CROSSINGS_NETLIST`` and ``CROSSINGS_RUN``, the folder that holds
+``report.json`` and ``pnr.log``. A unit timed alone takes its clocks from
+pins, so ``--related core,sram`` declares the two clocks that the PLL
+relates in the design, and ``--alias rx_clk=rx_a,clk=core`` maps the clock
+names of the unit to those of the design. The check of the whole netlist
+takes about 10 s.
+
+Results
+~~~~~~~
+
+The netlist check has run on two netlists of the whole design, made before
+and after a change of the lane, with the same result. The routed check has
+run on the units placed and routed alone. No routed run of the whole
+design exists yet, so ``make check-crossings`` fails on the missing report.
+The placement estimates below were read by the same parser from a report
+rebuilt out of the log lines, because a run that is not routed has no report.
+
+==============================  ==================================================================
+Run                             Result
+==============================  ==================================================================
+whole design, netlist           75 groups, 63 pass. Eleven fail for want of a testbench assertion:
+                                the Gray values ``events_meta``, ``read_gray_meta``,
+                                ``write_meta`` and ``done_meta`` and the transmit RAMs that the
+                                descriptor pointer guards. The PLL lock row fails because the
+                                list above has no PLL lock crossing.
+ring controller alone           7 groups pass, core to sram 3.27 ns, to the falling edge 1.72 ns,
+                                sram to core 1.41 ns
+receive port alone              rx to core 1.30 ns, core to rx 1.30 ns
+transmit port alone             core to tx 1.06 ns, tx to core 1.30 ns
+host side alone                 host to core 1.36 ns, core to host 1.36 ns
+whole design after placement    the estimates that nextpnr printed after placing the second
+                                netlist of the first full run, which never finished routing,
+                                all within their bounds, the closest core to the falling sram
+                                edge at 3.58 ns against 4.0 ns
+==============================  ==================================================================
+
+The units were timed a third or more above their clocks and sit in a small
+part of the die, so their delays say little about the whole design.

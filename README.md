@@ -42,12 +42,75 @@ inputs changes.
 
 ## Status
 
-Figures below come from commit `STATUS_COMMIT` and name the run that made them.
+Figures below come from commit `5b751d8` (the RTL and constraints are the same since `214a96c`), where `make test` passed in 613 s on a clean clone, and name the run that made them.
 
 Met:
 
-STATUS_MET
+- The whole event path is built at full size: both RGMII ports with their
+  MACs and 256-record buffers, the A/B arbiter, the two-choice map of 4,096
+  entries, steering, four statistics lanes of 512 instruments with four
+  horizons and 512-entry rings, the ring SRAM controller with the 72-bit
+  bus, the update formatter and the transmit MAC, the host bridge and the
+  register file.
+- The three short top-level cases (`make sim-short sim-arbiter sim-resets`)
+  match the reference model on every update frame, every update and every
+  event's latency, through drifting clocks, bad and malformed frames, a
+  failover and each domain's soft reset (2,020, 388 and 676 checks).
+- The long cases for R1, R3, R4 and R5 match every update and latency with
+  no record lost (`make sim-top-long`, run by the testbench author before
+  the last lane change; see `doc/verification.rst`).
+- Model tests: 130 passed (`make model-test`). Lane unit test: 3,656 updates
+  and latencies bit-exact (`make lane-all`). Arbiter, map, steering and host
+  unit tests: 81 passed (`make arb-all`). Receive and transmit: 193 and 82
+  passed (`make mac-test`).
+- Murphi: the arbitration model (2.9 million states, 71 s) and the lane
+  pipeline model (12.2 million states, 180 s) find no error
+  (`runs/2026-12-21-murphi.md`).
+- Planted faults: the three drawn faults of `tests/mutants.tsv` are caught,
+  one of them in the constraints, and two drawn faults are listed as
+  equivalent with their reasons (`make mutants`).
+- Line coverage of the RTL by the three short cases: 92.0% (1,759 of 1,898
+  lines, `make sim-coverage`).
+- Every port has its pin and I/O standard on the planned banks, checked
+  against the Trellis package data (`make check-pins`).
+- Out of context, every unit is at least a third faster than its clock: lane
+  77.2 and 76.5 MHz (seeds 1, 2) against 67, arbiter and map 92.2 MHz,
+  register file 94.5 MHz, receive 170 to 189 MHz, transmit 192 to 200 MHz,
+  ring controller 178 MHz core and 187 MHz sram.
 
 Open (known issues):
 
-STATUS_OPEN
+- Full-size place and route: the design fits (66% of the LUT sites, 185 of
+  208 EBR, 96 of 156 MULT18) and places on four seeds, but router2 does not
+  converge on any of them (30,000 to 45,000 overused wires after 7 to 13
+  iterations), so no clock is met in routed timing, hold is not analysed
+  and no bitstream exists. After placement the core clock is estimated at
+  35 to 39 MHz against 50, the transmit and receive clocks at 71 to 134 MHz
+  against 125 (`runs/2026-12-21-pnr-second.md`).
+- The ring SRAM's write-to-read turnaround drives the data bus against the
+  SRAMs for up to 4.0 ns at the assumed datasheet figures. No output-enable
+  timing removes it; the fix is a wheel with turnaround cycles, which
+  changes the lane schedule. Every top-level case reports it as a known
+  miss (`doc/ring.rst`, review row T1).
+- Consecutive long eviction walks overflow both record buffers (review row
+  S1): four walks of 511 entries take 164 us against 57 us of backlog.
+  `make sim-s1` fails until a fix is designed.
+- One instrument carrying the full line with narrow horizons (100 to 8,000
+  ticks) needs up to 15.3 core cycles per event against 13.4
+  (`make lane-test-throughput`, three failing patterns, review row T3).
+- Welford drift in a window that never empties reaches three times the
+  exact M2 over one million events of slowly moving prices (review row T4).
+- An update still inside a lane when its frame is dropped on overflow can
+  be taken for its slot's next lap (review row T5).
+- LUT use is above the estimates: lane 10,737 LUT sites against 8,000,
+  formatter and transmit MAC 3,370 against 1,500, arbiter and map 3,423
+  against 3,000, host side about 2,400 against 1,600.
+- Not built: instrument snapshots, trace capture, the MDIO master and the
+  24-byte update format. Their register ranges read as zero.
+- Not run: the smoke test on the synthesized netlist (no simulation model
+  of MULT18X18D), a pin-to-pin latency measurement, a routed crossing check
+  of the full design. The receive input delay of 98 taps rests on an
+  assumed 2.5 ns clock insertion delay.
+- The synchronizer uncertainty of the pin-to-pin latency is 48 ns (a
+  40 ns acceptance grid and one transmit cycle), not the 28 ns of the
+  architecture (review row T10).

@@ -83,7 +83,8 @@ Open (known issues):
 - Full-size place and route: the design fits (66% of the LUT sites, 185 of
   208 EBR, 96 of 156 MULT18) and places on four seeds, but router2 does not
   converge on any of them (30,000 to 45,000 overused wires after 7 to 13
-  iterations), so no clock is met in routed timing, hold is not analysed
+  iterations), and router1 on two seeds still had 166,000 of 257,564 arcs
+  queued after 22 minutes, so no clock is met in routed timing, hold is not analysed
   and no bitstream exists. After placement the core clock is estimated at
   35 to 39 MHz against 50, the transmit and receive clocks at 71 to 134 MHz
   against 125 (`runs/2026-12-21-pnr-second.md`).

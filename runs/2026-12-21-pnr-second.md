@@ -9,7 +9,10 @@ the first run. Every seed placed in about 18 minutes, but router2 did not
 converge on any of them. Its overused wires fell from about 120,000 to
 30,000-45,000 in the first four iterations and then stayed there for another
 five to nine. Two more seeds were started with router1 for comparison
-(RESULT_ROUTER1). No routed timing, hold figure or bitstream exists yet.
+(`--router router1`, seeds 1 and 2, run by hand with the same
+options). They placed like the others and began routing 257,564 arcs, but
+after 22 minutes of routing 166,000 and 175,000 arcs were still queued and
+the runs were stopped with the session. No routed timing, hold figure or bitstream exists yet.
 
 ## Utilization after packing (seed 1)
 
@@ -60,6 +63,14 @@ seed 1: Info:     iter=9 wires=1335452 overused=40174 overuse=41223
 seed 2: Info:     iter=7 wires=1323446 overused=43502 overuse=44939
 seed 3: Info:     iter=13 wires=1358704 overused=37648 overuse=38527
 seed 4: Info:     iter=8 wires=1321350 overused=38226 overuse=39301
+```
+
+Router1, after 1,344 and 1,319 s of routing (iteration, arcs with and
+without rip-up, remaining arcs, seconds):
+
+```
+r1 seed 1: Info:     179000 |    42110     136883 |  320   679 |    166180|      12.15    1343.84|
+r1 seed 2: Info:     155000 |    32564     122432 |  219   781 |    175141|      16.02    1319.14|
 ```
 
 The static placer spreads the cells over the whole die (the picture

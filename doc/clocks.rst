@@ -65,7 +65,7 @@ for each pair of clocks, not by nextpnr itself.
      - clock-activity monitor, link status and counter events, each through a two-flop synchronizer or a Gray count
      - 20 ns, one core period
    * - core to rx
-     - ``FEED_UDP_PORT``, quasi-static configuration
+     - ``FEED_UDP_PORT``, quasi-static configuration, and the record buffer's Gray read pointer, which steps one record per core cycle
      - 20 ns
    * - core to sram and back
      - synchronous, 2:1 from one PLL, loaded only at the sram edge midway between core edges, see :doc:`ring`
@@ -75,20 +75,19 @@ for each pair of clocks, not by nextpnr itself.
      - descriptor Gray bits: skew below one tx period (8 ns)
    * - tx to core
      - descriptor read pointer, Gray coded
-     - skew below one core period (20 ns)
+     - skew below one tx period (8 ns), because the pointer can step on consecutive tx cycles during a transmit reset
    * - core to tx
      - transmit configuration (addresses, ports), quasi-static
      - 20 ns
    * - host to core and back
      - request and acknowledge toggles with address, data and response held stable while the toggle crosses
      - address and data below two core periods (40 ns) and two host periods (33 ns)
+   * - PLL lock to core
+     - ``STATUS`` bit 1, read by the register file as a level without a synchronizer. A falling lock resets the register file and both sides of the host crossing at once, so a read that samples the change is never answered. The core leaves reset four core edges after the lock rises, so every answered read sees a settled lock.
+     - none, the lock has no clock
    * - any to any
      - reset: asynchronous assertion, synchronous release in each domain
      - none, the release is synchronized
-
-The PLL lock status is read by the register file as a level. It changes
-only when the core clock itself starts or stops, so it needs no further
-synchronizer.
 
 Resets
 ------
@@ -231,20 +230,20 @@ Source        Destination  Register                        Structure  Evidence  
 ============  ===========  ==============================  =========  =====================================  ======================
 rx\_?         core         buffer\_?.publish_meta          gray       tb/mac/tb_rgmii_rx.sv:gray_errors      rx_a, rx_b to core
 rx\_?         core         buffer\_?.memory                memory     tb/mac/tb_rgmii_rx.sv:gray_errors      rx_a, rx_b to core
-rx\_?         core         buffer\_?.events_meta           gray       \-                                     rx to core
+rx\_?         core         buffer\_?.events_meta           gray       tb/mac/tb_rgmii_rx.sv:event_errors     rx to core
 rx\_?         core         buffer\_?.link_sync.meta        sync       \-                                     rx to core
 rx\_?         core         buffer\_?.monitor.sample        sync       \-                                     rx to core
 core          rx\_?        receive\_?.port_sync.meta       static     \-                                     core to rx
-core          rx\_?        buffer\_?.read_gray_meta        gray       \-                                     core to rx
+core          rx\_?        buffer\_?.read_gray_meta        gray       tb/mac/tb_rgmii_rx.sv:return_errors    core to rx
 core          sram         ring.*                          related    \-                                     core to sram and back
 sram          core         ring.*                          related    \-                                     core to sram and back
-core          tx           formatter.write_meta            gray       \-                                     core to tx
-core          tx           formatter.payload.*             memory     \-                                     core to tx
-core          tx           transmit_a.count                memory     \-                                     core to tx
-core          tx           transmit_a.first                memory     \-                                     core to tx
-core          tx           transmit_a.total_length         memory     \-                                     core to tx
+core          tx           formatter.write_meta            gray       tb/fmt/tb_update_tx.sv:write_errors    core to tx
+core          tx           formatter.payload.*             memory     tb/fmt/tb_update_tx.sv:payload_errors  core to tx
+core          tx           transmit_a.count                memory     tb/fmt/tb_update_tx.sv:entry_errors    core to tx
+core          tx           transmit_a.first                memory     tb/fmt/tb_update_tx.sv:entry_errors    core to tx
+core          tx           transmit_a.total_length         memory     tb/fmt/tb_update_tx.sv:entry_errors    core to tx
 core          tx           transmit_a.load_meta            static     \-                                     core to tx
-tx            core         formatter.done_meta             gray       \-                                     tx to core
+tx            core         formatter.done_meta             gray       tb/fmt/tb_update_tx.sv:done_errors     tx to core
 tx            core         formatter.status_meta           sync       \-                                     tx to core
 pll_lock      core         registers.reg_rdata             static     \-                                     PLL lock to core
 host          core         crossing.request_sync           sync       \-                                     host to core and back
@@ -281,7 +280,7 @@ posedge core  negedge sram    4.0       falling-edge window of 5 ns less 1 ns of
 posedge core  posedge sram    9.0       10 ns window less 1 ns of skew
 posedge sram  posedge core    9.0       10 ns window less 1 ns of skew
 core          tx              8.0       descriptor Gray bits, skew below one tx period
-tx            core            20.0      one core period
+tx            core            8.0       descriptor Gray bits, skew below one tx period
 host          core            40.0      two core periods
 core          host            33.0      two host periods
 ============  ==============  ========  ==============================================
@@ -327,11 +326,7 @@ rebuilt out of the log lines, because a run that is not routed has no report.
 ==============================  ==================================================================
 Run                             Result
 ==============================  ==================================================================
-whole design, netlist           75 groups, 63 pass. Eleven fail for want of a testbench assertion:
-                                the Gray values ``events_meta``, ``read_gray_meta``,
-                                ``write_meta`` and ``done_meta`` and the transmit RAMs that the
-                                descriptor pointer guards. The PLL lock row fails because the
-                                list above has no PLL lock crossing.
+whole design, netlist           75 groups, 75 pass
 ring controller alone           7 groups pass, core to sram 3.27 ns, to the falling edge 1.72 ns,
                                 sram to core 1.41 ns
 receive port alone              rx to core 1.30 ns, core to rx 1.30 ns

@@ -7,7 +7,7 @@ CROSSINGS_NETLIST ?= $(BUILD)/flow/lsws_top.json
 CROSSINGS_RUN     ?= $(BUILD)/flow/seed-$(strip $(file < flow/seed))
 CROSSINGS_CHECK   := $(PYTHON) $(CROSSINGS_SCRIPT) --list $(CROSSINGS_LIST) --root .
 
-.PHONY: check-crossings check-crossings-units check-crossings-selftest
+.PHONY: check-crossings check-crossings-netlist check-crossings-units check-crossings-selftest
 
 # Whole design: the synthesized netlist and the routed run of the committed seed
 check-crossings: SHELL := /bin/bash
@@ -16,6 +16,13 @@ check-crossings: $(CROSSINGS_NETLIST)
 	$(CROSSINGS_CHECK) --netlist $(CROSSINGS_NETLIST) \
 	  --report $(CROSSINGS_RUN)/report.json --log $(CROSSINGS_RUN)/pnr.log \
 	  2>&1 | tee $(CROSSINGS_BUILD)/check.txt; exit $${PIPESTATUS[0]}
+
+# Synthesized netlist only, for CI, where no routed run exists
+check-crossings-netlist: SHELL := /bin/bash
+check-crossings-netlist: $(CROSSINGS_NETLIST)
+	@mkdir -p $(CROSSINGS_BUILD)
+	$(CROSSINGS_CHECK) --netlist $(CROSSINGS_NETLIST) \
+	  2>&1 | tee $(CROSSINGS_BUILD)/netlist.txt; exit $${PIPESTATUS[0]}
 
 # Units placed and routed alone: the ring controller with both checks, the
 # receive port, the transmit port and the host side with the routed check,

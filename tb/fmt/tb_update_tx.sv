@@ -102,6 +102,161 @@ module tb_update_tx;
     updates_dropped += int'(count_updates_dropped);
   end
 
+  // Check that the descriptor pointers move one bit per change
+  logic [3:0] write_gray_before, done_gray_before;
+  bit         write_gray_armed = 1'b0, done_gray_armed = 1'b0;
+  int         write_gray_steps = 0, write_errors = 0;
+  int         done_gray_steps = 0, done_errors = 0;
+  realtime    done_gray_moved = 0.0, done_gray_closest = 1.0e9;
+
+  always @(posedge clk) begin
+    if (!rst && write_gray_armed) begin
+      if ($countones(formatter.desc_write_gray ^ write_gray_before) > 1) begin
+        write_errors++;
+        if (write_errors < 5)
+          fail($sformatf("descriptor write Gray pointer moved from %04b to %04b in one cycle",
+                         write_gray_before, formatter.desc_write_gray));
+      end
+      if (formatter.desc_write_gray != write_gray_before) write_gray_steps++;
+    end
+    write_gray_before = formatter.desc_write_gray;
+    write_gray_armed  = 1'b1;
+  end
+
+  always @(posedge tx_clk) begin
+    if (!formatter.tx_side_reset && done_gray_armed) begin
+      if ($countones(formatter.done_gray ^ done_gray_before) > 1) begin
+        done_errors++;
+        if (done_errors < 5)
+          fail($sformatf("descriptor done Gray pointer moved from %04b to %04b in one cycle",
+                         done_gray_before, formatter.done_gray));
+      end
+      if (formatter.done_gray != done_gray_before) begin
+        if (done_gray_steps > 0 && $realtime - done_gray_moved < done_gray_closest)
+          done_gray_closest = $realtime - done_gray_moved;
+        done_gray_moved = $realtime;
+        done_gray_steps++;
+      end
+    end
+    done_gray_before = formatter.done_gray;
+    done_gray_armed  = 1'b1;
+  end
+
+  // Keep the descriptors as the core side pushed them, by pointer value
+  bit         pushed [16];
+  slot_t      pushed_first [16];
+  logic [5:0] pushed_count [16];
+  realtime    pushed_at [16];
+  int         entry_errors = 0, descriptors_published = 0, descriptors_taken = 0;
+
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] value);
+    return {value[3], ^value[3:2], ^value[3:1], ^value[3:0]};
+  endfunction
+
+  function automatic void entry_error(input string what);
+    entry_errors++;
+    if (entry_errors < 5) fail(what);
+  endfunction
+
+  // Check that a push never overwrites a descriptor the transmitter has not finished
+  always @(posedge clk) begin
+    if (rst) begin
+      foreach (pushed[k]) pushed[k] = 1'b0;
+    end else if (formatter.desc_push) begin
+      logic [3:0] pointer;
+      pointer = formatter.desc_write;
+      if (4'(pointer - formatter.read_ptr) >= 4'd8)
+        entry_error($sformatf("descriptor %0d overwrites unfinished descriptor %0d",
+                              pointer, pointer - 4'd8));
+      pushed[pointer]       = 1'b1;
+      pushed[pointer ^ 8]   = 1'b0;
+      pushed_first[pointer] = formatter.head_first_lap[7:0];
+      pushed_count[pointer] = formatter.head_count;
+      pushed_at[pointer]    = $realtime;
+    end
+  end
+
+  // Check that every descriptor is written before the Gray pointer
+  // publishes it. The pointer is watched for changes rather than sampled, so
+  // that a pointer moving on the same edge as the write is caught.
+  always @(formatter.desc_write_gray) begin
+    logic [3:0] published;
+    published = gray_to_binary(formatter.desc_write_gray) - 4'd1;
+    if (!rst) begin
+      descriptors_published++;
+      if (!pushed[published] || !(pushed_at[published] < $realtime))
+        entry_error($sformatf("descriptor %0d published at %0t before it was written",
+                              published, $realtime));
+    end
+  end
+
+  // Check that every descriptor taken is the one pushed under its pointer
+  always @(posedge tx_clk)
+    if (desc_valid && desc_take) begin
+      logic [3:0] pointer;
+      pointer = formatter.read_ptr;
+      descriptors_taken++;
+      if (!pushed[pointer])
+        entry_error($sformatf("descriptor %0d taken but never written", pointer));
+      else if (desc_first != pushed_first[pointer] || desc_count != pushed_count[pointer])
+        entry_error($sformatf("descriptor %0d taken as %0d/%0d, pushed as %0d/%0d",
+                              pointer, desc_first, desc_count,
+                              pushed_first[pointer], pushed_count[pointer]));
+    end
+
+  // Check that the core writes no payload slot of an unfinished descriptor
+  realtime    row_written [512];
+  logic [8:0] address_history [2];
+  slot_t      frame_first;
+  logic [5:0] frame_count;
+  realtime    frame_taken;
+  int         payload_errors = 0, payload_rows_loaded = 0;
+
+  function automatic void payload_error(input string what);
+    payload_errors++;
+    if (payload_errors < 5) fail(what);
+  endfunction
+
+  always @(posedge clk)
+    if (!rst && formatter.payload_write) begin
+      logic [8:0] address;
+      address = formatter.payload_write_address;
+      row_written[address] = $realtime;
+      for (logic [3:0] pointer = formatter.read_ptr; pointer != formatter.desc_write;
+           pointer++)
+        if (pushed[pointer] &&
+            8'(address[8:1] - pushed_first[pointer]) < 8'(pushed_count[pointer]))
+          payload_error($sformatf("payload row %03h written under unfinished descriptor %0d",
+                                  address, pointer));
+    end
+
+  // Check that every payload row loaded for a frame lies in the frame and
+  // was written before the frame was taken. The row loaded now was addressed
+  // two transmit cycles earlier. The load on the edge that ends the payload
+  // reads the slot after the frame and is never sent, so it is left out.
+  always @(posedge tx_clk) begin
+    if (desc_valid && desc_take) begin
+      frame_first = desc_first;
+      frame_count = desc_count;
+      frame_taken = $realtime;
+    end
+    if (!transmitter.reset && !transmitter.payload_ending &&
+        (transmitter.header_ending ||
+         (transmitter.in_payload && transmitter.word_byte == 3'd7))) begin
+      logic [8:0] address;
+      address = address_history[1];
+      payload_rows_loaded++;
+      if (8'(address[8:1] - frame_first) >= 8'(frame_count))
+        payload_error($sformatf("payload row %03h loaded for the frame of slots %0d to %0d",
+                                address, frame_first, 8'(frame_first + frame_count - 1)));
+      else if (!(row_written[address] < frame_taken))
+        payload_error($sformatf("payload row %03h written at %0t, after its frame was taken at %0t",
+                                address, row_written[address], frame_taken));
+    end
+    address_history[1] = address_history[0];
+    address_history[0] = payload_address;
+  end
+
   // Expected frames from the Python reference. A frame sent around an
   // address change may match its alternative, built with the old addresses.
   bytes_t expected [$];
@@ -355,6 +510,31 @@ module tb_update_tx;
                                       checkpoints));
     check(error_frames == 4, $sformatf("%0d frames ended with TX_ER, expected 4", error_frames));
     check(min_gap >= 96.0, $sformatf("shortest gap between frames %0.1f ns", min_gap));
+
+    note($sformatf("write_errors %0d, %0d steps", write_errors, write_gray_steps));
+    check(write_errors == 0,
+          $sformatf("descriptor write Gray pointer moved more than one bit %0d times",
+                    write_errors));
+    check(write_gray_steps > 50, $sformatf("descriptor write Gray pointer stepped %0d times",
+                                           write_gray_steps));
+    note($sformatf("done_errors %0d, %0d steps, closest %0.1f ns apart", done_errors,
+                   done_gray_steps, done_gray_closest));
+    check(done_errors == 0,
+          $sformatf("descriptor done Gray pointer moved more than one bit %0d times",
+                    done_errors));
+    check(done_gray_steps > 50, $sformatf("descriptor done Gray pointer stepped %0d times",
+                                          done_gray_steps));
+    note($sformatf("entry_errors %0d, %0d descriptors published, %0d taken",
+                   entry_errors, descriptors_published, descriptors_taken));
+    check(entry_errors == 0, $sformatf("%0d descriptor entries unsafe across the crossing",
+                                       entry_errors));
+    check(descriptors_published > 50 && descriptors_taken > 50,
+          $sformatf("%0d descriptors published and %0d taken", descriptors_published,
+                    descriptors_taken));
+    note($sformatf("payload_errors %0d, %0d rows loaded", payload_errors, payload_rows_loaded));
+    check(payload_errors == 0, $sformatf("%0d payload rows unsafe across the crossing",
+                                         payload_errors));
+    check(payload_rows_loaded > 1000, $sformatf("%0d payload rows loaded", payload_rows_loaded));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "transmit path testbench failed");

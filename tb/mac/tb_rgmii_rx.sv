@@ -117,6 +117,54 @@ module tb_rgmii_rx;
     gray_armed  = 1'b1;
   end
 
+  // Check that each frame event counter moves one bit per change
+  localparam string EVENT_NAMES [4] = '{"dropped", "malformed", "FCS error", "accepted"};
+
+  logic [11:0] events_now, events_before;
+  bit          events_armed = 1'b0;
+  int          event_steps [4] = '{0, 0, 0, 0};
+  int          event_errors = 0;
+
+  assign events_now = {buffer.accepted_gray, buffer.fcs_gray, buffer.malformed_gray,
+                       buffer.dropped_gray};
+
+  always @(posedge rx_clk) begin
+    if (!buffer.rx_side_reset && events_armed)
+      for (int k = 0; k < 4; k++) begin
+        logic [2:0] change;
+        change = events_now[3*k +: 3] ^ events_before[3*k +: 3];
+        if ($countones(change) > 1) begin
+          event_errors++;
+          if (event_errors < 5)
+            fail($sformatf("%s counter Gray value moved from %03b to %03b in one cycle",
+                           EVENT_NAMES[k], events_before[3*k +: 3], events_now[3*k +: 3]));
+        end
+        if (change != 0) event_steps[k]++;
+      end
+    events_before = events_now;
+    events_armed  = 1'b1;
+  end
+
+  // Check that the read pointer returned to the receive side moves one bit per change
+  logic [8:0] read_gray_before;
+  bit         read_gray_armed = 1'b0;
+  int         return_steps = 0;
+  int         return_errors = 0;
+
+  always @(posedge clk) begin
+    if (!buffer.core_side_reset && read_gray_armed) begin
+      if ($countones(buffer.read_gray_core ^ read_gray_before) > 1) begin
+        return_errors++;
+        if (return_errors < 5)
+          fail($sformatf("read Gray pointer moved from %03h to %03h in one cycle",
+                         read_gray_before, buffer.read_gray_core));
+      end
+      if (buffer.read_gray_core != read_gray_before) return_steps++;
+    end
+    read_gray_before = buffer.read_gray_core;
+    read_gray_armed  = 1'b1;
+  end
+
   // Counters as the register file adds them up
   int total_accepted = 0, total_fcs = 0, total_malformed = 0, total_dropped = 0;
   int total_records = 0;
@@ -568,6 +616,18 @@ module tb_rgmii_rx;
     check(gray_errors == 0, $sformatf("published Gray pointer moved more than one bit %0d times",
                                       gray_errors));
     check(gray_steps > 1000, $sformatf("published Gray pointer stepped %0d times", gray_steps));
+    note($sformatf("event_errors %0d, steps %0d accepted %0d FCS %0d malformed %0d dropped",
+                   event_errors, event_steps[3], event_steps[2], event_steps[1], event_steps[0]));
+    check(event_errors == 0,
+          $sformatf("event counter Gray values moved more than one bit %0d times",
+                    event_errors));
+    for (int k = 0; k < 4; k++)
+      check(event_steps[k] > 1, $sformatf("%s counter Gray value stepped %0d times",
+                                          EVENT_NAMES[k], event_steps[k]));
+    note($sformatf("return_errors %0d, %0d steps", return_errors, return_steps));
+    check(return_errors == 0, $sformatf("read Gray pointer moved more than one bit %0d times",
+                                        return_errors));
+    check(return_steps > 1000, $sformatf("read Gray pointer stepped %0d times", return_steps));
     check(mismatches == 0, $sformatf("%0d record mismatches", mismatches));
     check(next_errors == 0, $sformatf("next_seq wrong %0d times", next_errors));
     note($sformatf("%0d records popped", popped));

@@ -41,13 +41,49 @@ position does not constrain the rest.
 Constraints in force
 --------------------
 
-Only the pins are constrained. nextpnr 0.11.1 places everything else with
-the static placer, and no region constraint is given yet. The design fills
-94% of the LUT sites in its first full-size run (see the run record of that
-date in ``runs/``), which leaves the placer little room to honour regions.
-Regions for the lanes are the first constraints to add once the lanes have
-shrunk towards their budget: they keep each lane's state columns together
-and stop the placer from spreading one lane's multipliers across the die.
+The pins are constrained in ``constraints/lsws.lpf``. Every place-and-route
+run also loads ``flow/regions.py`` before placement (``--pre-place``), which
+fixes the block RAMs and multipliers of each lane, of each of its horizon
+units and of the instrument map to sites inside a rectangle of tiles. The
+logic is then placed freely and gathers around its blocks. The EBR rows of
+the LFE5U-85F lie at tile rows 22, 46, 70 and 82 and the multiplier rows at
+10, 34 and 58, and a lane needs 42 EBRs and 24 multipliers, so the lanes
+take the die as follows (columns and rows of tiles, inclusive).
+
+==========  ======================  ==========================================
+Lane        Lane rectangle          Horizon units 0 to 3
+==========  ======================  ==========================================
+0           columns 2-124,          columns 2-33, 34-64, 65-95 and 96-124,
+            rows 2-27               EBR row 22, multiplier row 10
+1           columns 2-124,          the same columns, EBR row 46, multiplier
+            rows 28-51              row 34
+2           columns 2-63,           columns 2-17, 18-33, 34-48 and 49-63,
+            rows 52-93              EBR rows 70 and 82, multiplier row 58
+3           columns 64-124,         columns 64-78, 79-94, 95-108 and
+            rows 52-93              109-124, the same rows
+==========  ======================  ==========================================
+
+The instrument map has the rectangle of columns 2-40 and rows 2-51, next to
+the arbiter. The blocks of the record buffers, the formatter, the ring
+controller, the host bridge and the trace capture are placed freely.
+
+Each horizon unit keeps its 9 EBRs and 4 multipliers in its own rectangle.
+The script fixes them to the sites nearest the centre of the rectangle,
+units first, then the lane's own EBRs and 8 multipliers, then the map's 12
+EBRs. Synthesis merges equal logic across the four units of a lane (for
+example the copies of ``ev_same``), so a block can be named after one unit
+and feed another. The script therefore treats a carry chain, a LUT RAM or a
+LUT with the flip-flop that it feeds as one cluster, and a block in a
+cluster that holds cells of two units goes to the lane's rectangle.
+
+``REGION_LEVEL=unit`` also constrains every cell of a unit to its rectangle
+and ``REGION_LEVEL=lane`` every cell of a lane to the lane's rectangle. Both
+were tried and route worse than fixing the blocks alone (see the run records
+in ``runs/``), because the walls crowd the logic that the placer would
+otherwise spread. Without any of these constraints the static placer
+scatters each unit's RAMs along the whole width of the die (the window RAMs
+of one unit were found 110 columns apart), and most of the routing overuse
+sits on nets inside the units.
 
 Checking the placement
 ----------------------

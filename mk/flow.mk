@@ -91,12 +91,16 @@ pack: $(FLOW_BUILD)/$(FLOW_TOP).json check-pins check-pins-selftest timing-selft
 # nextpnr stops with an error when a clock misses its target but still
 # writes its report, so the figures are extracted either way and the run
 # fails afterwards.
-$(FLOW_BUILD)/seed-%/timing.txt: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF)
+$(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/$(FLOW_TOP).json FORCE
+	$(call content_stamp,sha256sum $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) flow/regions.py; $(NEXTPNR) --version)
+
+$(FLOW_BUILD)/seed-%/timing.txt: $(FLOW_BUILD)/pnr.stamp
 	@mkdir -p $(@D)
 	@rm -f $(@D)/report.json $(@D)/lsws.config $(@D)/routed.json $(@D)/placed.svg
 	@echo "pnr: seed $*, log in $(@D)/pnr.log"
 	@status=0; \
-	$(NEXTPNR) $(FLOW_DEVICE) --json $< --lpf $(FLOW_LPF) --placer static --router router2 --seed $* \
+	$(NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_BUILD)/$(FLOW_TOP).json --lpf $(FLOW_LPF) --pre-place flow/regions.py \
+	  --placer static --router router2 --seed $* \
 	  --threads 1 --report $(@D)/report.json --placed-svg $(@D)/placed.svg \
 	  --write $(@D)/routed.json --textcfg $(@D)/lsws.config -l $(@D)/pnr.log > /dev/null 2>&1 \
 	  || status=$$?; \

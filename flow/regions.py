@@ -1,0 +1,196 @@
+# Placement regions for nextpnr-ecp5 (run with --pre-place)
+import os
+import re
+
+# Tile rectangles, inclusive: x0, y0, x1, y1. The EBR rows of the LFE5U-85F
+# lie at y 22, 46, 70 and 82 and the multiplier rows at y 10, 34 and 58, so
+# lanes 0 and 1 take one horizontal band each and lanes 2 and 3 share the
+# lower half side by side. Every horizon unit gets a quarter of its lane.
+LANE_RECTS = {
+    0: (2, 2, 124, 27),
+    1: (2, 28, 124, 51),
+    2: (2, 52, 63, 93),
+    3: (64, 52, 124, 93),
+}
+
+UNIT_RECTS = {
+    0: [(2, 2, 33, 27), (34, 2, 64, 27), (65, 2, 95, 27), (96, 2, 124, 27)],
+    1: [(2, 28, 33, 51), (34, 28, 64, 51), (65, 28, 95, 51), (96, 28, 124, 51)],
+    2: [(2, 52, 17, 93), (18, 52, 33, 93), (34, 52, 48, 93), (49, 52, 63, 93)],
+    3: [(64, 52, 78, 93), (79, 52, 94, 93), (95, 52, 108, 93), (109, 52, 124, 93)],
+}
+
+# The instrument map sits between the receive side and the lanes
+OTHER_RECTS = {
+    "map": (2, 2, 40, 51),
+}
+
+UNIT_NAME = re.compile(r"lanes\[(\d)\]\.lane\.(units\[(\d)\]\.)?")
+
+# Create the regions
+for lane, rect in LANE_RECTS.items():
+    ctx.createRectangularRegion(f"lane{lane}", *rect)
+    for unit, unit_rect in enumerate(UNIT_RECTS[lane]):
+        ctx.createRectangularRegion(f"lane{lane}_unit{unit}", *unit_rect)
+for name, rect in OTHER_RECTS.items():
+    ctx.createRectangularRegion(name, *rect)
+
+
+# Fix only the block RAMs and multipliers and leave the logic free, unless
+# REGION_LEVEL is unit (every cell of a unit in its region) or lane
+REGION_LEVEL = os.environ.get("REGION_LEVEL", "hard")
+UNIT_LEVEL = REGION_LEVEL in ("unit", "hard")
+
+
+def region_of(cell_name):
+    match = UNIT_NAME.match(cell_name)
+    if match:
+        if match.group(3) is not None and UNIT_LEVEL:
+            return f"lane{match.group(1)}_unit{match.group(3)}"
+        return f"lane{match.group(1)}"
+    top = cell_name.split(".")[0]
+    return top if top in OTHER_RECTS else None
+
+
+# Name each cell's region
+regions = {}
+helpers = []
+for name, cell in ctx.cells:
+    region = region_of(name)
+    if region is not None:
+        regions[name] = region
+    elif name.startswith("$nextpnr_CCU2C_"):
+        helpers.append((name, cell))
+
+# Give the carry helpers that the packer added the region of their chain,
+# found through the names and drivers of their nets, so that no chain
+# straddles two regions
+def users_of(net):
+    try:
+        return [user.cell.name for user in list(net.users) if user.cell is not None]
+    except TypeError:
+        return []
+
+
+changed = True
+while changed:
+    changed = False
+    for name, cell in helpers:
+        if name in regions:
+            continue
+        for _, port in cell.ports:
+            net = port.net
+            if net is None or net.name.startswith("$PACKER"):
+                continue
+            region = region_of(net.name)
+            neighbours = [net.driver.cell.name] if net.driver.cell is not None else []
+            neighbours += users_of(net)
+            found = [regions[other] for other in neighbours if other in regions]
+            if region is None and found:
+                region = found[0]
+            if region is not None:
+                regions[name] = region
+                changed = True
+                break
+
+# Put every carry chain, LUT RAM and LUT with the flip-flop that it feeds
+# directly in one region. Synthesis shares equal logic between units, so a
+# cluster can hold cells of two units, and a cluster split between two
+# disjoint regions can never be legalised. Such a cluster takes the lane's
+# region, or none when it spans lanes.
+CLUSTER_PORTS = ("FCI", "FCO", "WRE", "DI")
+parent = {}
+
+
+def root_of(name):
+    while parent.get(name, name) != name:
+        name = parent[name]
+    return name
+
+
+for name, cell in ctx.cells:
+    for port_name, port in cell.ports:
+        if port_name in CLUSTER_PORTS or port_name.startswith("WAD") or port_name.startswith("WDO"):
+            net = port.net
+            if net is not None and net.driver.cell is not None \
+                    and not net.driver.cell.name.startswith("$PACKER"):
+                first, second = root_of(name), root_of(net.driver.cell.name)
+                if first != second:
+                    parent[first] = second
+
+clusters = {}
+for name, cell in ctx.cells:
+    clusters.setdefault(root_of(name), []).append(name)
+
+merged = 0
+for members in clusters.values():
+    if len(members) < 2:
+        continue
+    found = set(regions[member] for member in members if member in regions)
+    if len(found) < 2 and all(member in regions for member in members):
+        continue
+    lanes = set(region.split("_")[0] for region in found)
+    if len(found) == 1:
+        shared = found.pop()
+    elif len(lanes) == 1 and lanes.pop().startswith("lane"):
+        shared = next(iter(found)).split("_")[0]
+    else:
+        shared = None
+    merged += len(found) > 1
+    for member in members:
+        if shared is None:
+            regions.pop(member, None)
+        else:
+            regions[member] = shared
+
+# Fix the block RAMs and multipliers of every region to sites inside it,
+# nearest its centre, units first. The legaliser takes sites greedily, so a
+# lane's own blocks could otherwise take the last sites of one of its units
+# and leave a unit block without a legal site.
+HARD_TYPES = ("DP16KD", "MULT18X18D")
+rects = {}
+for lane, rect in LANE_RECTS.items():
+    rects[f"lane{lane}"] = rect
+    for unit, unit_rect in enumerate(UNIT_RECTS[lane]):
+        rects[f"lane{lane}_unit{unit}"] = unit_rect
+rects.update(OTHER_RECTS)
+
+free_sites = {kind: [] for kind in HARD_TYPES}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in free_sites:
+        location = ctx.getBelLocation(bel)
+        free_sites[kind].append((location.x, location.y, bel))
+
+hard_cells = {}
+for name, cell in ctx.cells:
+    if cell.type in HARD_TYPES and name in regions and "BEL" not in cell.attrs:
+        hard_cells.setdefault((regions[name], cell.type), []).append(name)
+
+order = sorted(hard_cells, key=lambda key: ("_unit" not in key[0], key[0] == "map", key))
+fixed = 0
+for region, kind in order:
+    x0, y0, x1, y1 = rects[region]
+    centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+    inside = [site for site in free_sites[kind] if x0 <= site[0] <= x1 and y0 <= site[1] <= y1]
+    inside.sort(key=lambda site: (abs(site[0] - centre_x) + abs(site[1] - centre_y), site[2]))
+    names = sorted(hard_cells[(region, kind)])
+    if len(inside) < len(names):
+        raise SystemExit(f"regions: {region} holds {len(inside)} {kind} sites for {len(names)} cells")
+    for name, site in zip(names, inside):
+        ctx.cells[name].setAttr("BEL", site[2])
+        free_sites[kind].remove(site)
+        fixed += 1
+
+# Constrain the cells
+counts = {}
+for name, region in regions.items():
+    if REGION_LEVEL != "hard":
+        ctx.constrainCellToRegion(name, region)
+    counts[region] = counts.get(region, 0) + 1
+
+for region in sorted(counts):
+    print(f"regions: {region} {counts[region]} cells")
+print(f"regions: {len(regions)} cells constrained, {fixed} block RAMs and multipliers fixed, "
+      f"{merged} shared chains widened, "
+      f"{sum(1 for name, _ in helpers if name not in regions)} carry helpers left free")

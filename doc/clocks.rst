@@ -85,6 +85,12 @@ for each pair of clocks, not by nextpnr itself.
    * - PLL lock to core
      - ``STATUS`` bit 1, read by the register file as a level without a synchronizer. A falling lock resets the register file and both sides of the host crossing at once, so a read that samples the change is never answered. The core leaves reset four core edges after the lock rises, so every answered read sees a settled lock.
      - none, the lock has no clock
+   * - domain resets to core
+     - the trace capture records the reset of each other domain, through a two-flop synchronizer on the level
+     - none, a reset lasts many core cycles
+   * - trigger_in to core
+     - the trigger pin, through a two-flop synchronizer in the trace capture
+     - none, the pin has no clock
    * - any to any
      - reset: asynchronous assertion, synchronous release in each domain
      - none, the release is synchronized
@@ -251,6 +257,7 @@ host          core         crossing.reg\_*                 held       tb/host/tb
 host          core         registers.*                     held       tb/host/tb_host.sv:stability_errors    host to core and back
 core          host         crossing.ack_sync               sync       \-                                     host to core and back
 core          host         crossing.rsp\_*                 held       tb/host/tb_host.sv:stability_errors    host to core and back
+\*            core         trace.reset_meta                sync       \-                                     domain resets to core
 \*            \*           \*                              reset      \-                                     any to any
 ============  ===========  ==============================  =========  =====================================  ======================
 

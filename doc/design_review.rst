@@ -121,7 +121,9 @@ Findings
      - One entry per event carries both cycle stamps. Ring accesses are
        traced for one selected lane only. A FIFO with a drop counter sits in
        front of the array.
-     - Not yet written, because the trace is not built.
+     - ``make trace-test``: the full-line case with all four lanes busy drops
+       no entry, and two overload cases see ``TRACE_DROPPED`` count exactly
+       the entries not held, with no event entry lost.
    * - R10
      - low
      - Bank 4 sits on the bottom edge at the right corner, and banks 2, 3

@@ -155,8 +155,11 @@ zero. The core is busy while any of these holds:
 * a horizon apply is in progress.
 
 A read of an address that holds no register returns zero, and a write to it
-has no effect. The ranges from 0x0200 (instrument snapshot) and from 0x0400
-(trace buffer) are reserved and read as zero until those blocks are added.
+has no effect. The register file forwards the snapshot range from 0x0200 to
+the lanes and the trace range from 0x0400 to the trace capture, and
+acknowledges a read there three cycles (snapshot words) or one cycle (trace)
+later than a read of its own registers. Both ranges are refused while the
+core is busy, like every other register.
 
 Configuration registers are set at power-on only and keep their values
 through every soft reset. ``HORIZON0`` to ``HORIZON3`` are the shadow set and

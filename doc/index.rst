@@ -30,9 +30,8 @@ issue of its update depends only on the event sequence, never on resets,
 failovers or clock phases, so the ASIC team can predict silicon latency from
 it.
 
-The instrument snapshot, the trace capture, the MDIO master and the 24-byte
-update are not built yet. The snapshot and trace register ranges read as
-zero, and :doc:`verification` lists what no test covers for that reason.
+The MDIO master and the 24-byte update are not built yet, and
+:doc:`verification` lists what no test covers for that reason.
 
 Documents
 ---------
@@ -62,6 +61,8 @@ Document                           Contents
                                    a reset of each domain does
 :doc:`pins`                        banks, clock inputs and the pin table
 :doc:`floorplan`                   placement of the units on the device
+:doc:`trace`                       trace capture, its entries, triggers and
+                                   registers
 :doc:`latency`                     deterministic latency, from the lane's L
                                    to the pin-to-pin latency
 :doc:`budget`                      line rate, SRAM bandwidth, buffer depths,

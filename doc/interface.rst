@@ -300,10 +300,30 @@ Address  Name                   Access  Power-on    Fields
 0x008C   ``MAP_RESULT_ID``      RO      0           ID of the entry read
 0x0090   ``MAP_RESULT_VALUE``   RO      0           value read, [17] found
 0x0100   counters               RO      0           see below
-0x0200   snapshot               RO      0           reserved for the instrument
-                                                    snapshot, reads as zero
-0x0400   trace                  RO      0           reserved for the trace
-                                                    buffer, reads as zero
+0x0200   ``SNAPSHOT_COMMAND``   WO                  [10:0] instrument index,
+                                                    write to start a snapshot
+0x0204   ``SNAPSHOT_STATUS``    RO      0           [0] done, [26:16] index of
+                                                    the last command
+0x0220   snapshot words         RO      0           40 words to 0x02BC, see
+                                                    "Snapshot"
+0x0400   ``TRACE_CONTROL``      WO                  [0] arm, [1] host trigger
+                                                    (write 1, reads 0)
+0x0404   ``TRACE_CONFIG``       RW      0x02FD0400  [10:0] pre-trigger
+                                                    entries, [13:12] ring lane,
+                                                    [25:16] kinds enabled
+0x0408   ``TRACE_TRIGGER``      RW      0x08        [4:0] sources enabled
+0x040C   ``TRACE_MATCH_INDEX``  RW      0           [10:0] instrument index
+0x0410   ``TRACE_MATCH_SEQ``    RW      0           [31:0] sequence bits 31:0
+0x0414   ``TRACE_ERROR_MASK``   RW      0           [22:0] counter k
+0x0418   ``TRACE_STATUS``       RO      0           [1:0] state, [4] stamp FIFO
+                                                    error, [12:8] sources
+0x041C   ``TRACE_ENTRIES``      RO      0           [11:0] entries held
+0x0420   ``TRACE_POSITION``     RO      0           [11:0] position of the
+                                                    trigger entry
+0x0424   ``TRACE_DROPPED``      RO      0           [31:0] entries dropped
+0x0428   ``TRACE_PAGE``         RW      0           [5:0] window page
+0x0600   trace window           RO                  32 entries of four words,
+                                                    see :doc:`trace`
 =======  =====================  ======  ==========  ============================
 
 The shadow horizons power on at 1,000, 10,000, 100,000 and 1,000,000 ticks,
@@ -342,6 +362,80 @@ k   Counter                     k   Counter
 20  saturated records           21  clamped timestamps
 22  forced-out entries          23  horizon sets refused
 ==  ==========================  ==  ==========================
+
+Snapshot
+~~~~~~~~
+
+A snapshot copies the state of one instrument, as its lane keeps it (see
+:doc:`statistics`), into a holding register from which you read it word by
+word. Write the instrument index to ``SNAPSHOT_COMMAND``, read
+``SNAPSHOT_STATUS`` until bit 0 is set, and then read the words below, for
+example with one burst read of 40 words from 0x0220. The words keep their
+values until the next ``SNAPSHOT_COMMAND`` write or core reset, so you can
+read them in any order and more than once.
+
+Every word describes the same event boundary: the state after each event on
+the instrument that its lane accepted before the snapshot began, and after
+no later event. ``SNAP_SEQ`` is the sequence number of the last of these
+events. The count ``n`` of horizon 3 is zero exactly when the instrument has
+had no event since the last core reset or horizon change, and every word is
+then zero.
+
+A value wider than 32 bits takes two words. For the value ``v`` that the
+reference model's snapshot gives, the ``LO`` word is ``v mod 2^32`` and the
+``HI`` word is ``floor(v / 2^32) mod 2^32``, which for a signed value is its
+two's complement sign-extended to 64 bits. A one-word signed value is
+sign-extended to 32 bits. The other unused bits read as zero, and so do the
+words marked reserved.
+
+==============  ================  ==============================  ============
+Address         Name              Contents                        Model key
+==============  ================  ==============================  ============
+0x0220          ``SNAP_SEQ_LO``   last sequence number, 31:0      ``last_seq``
+0x0224          ``SNAP_SEQ_HI``   last sequence number, 63:32     ``last_seq``
+0x0228          ``SNAP_TS_LO``    clamped last timestamp, 31:0    ``last_ts``
+0x022C          ``SNAP_TS_HI``    clamped last timestamp, 63:32   ``last_ts``
+0x0230          ``SNAP_HEAD``     [8:0] ring position of the      ``head``
+                                  next entry
+0x0234          ``SNAP_FORCED``   [15:0] forced-out count,        ``forced_out``
+                                  saturating
+0x0238, 0x023C                    reserved
+0x0240 + 32 h   ``SNAP_N``        [9:0] ``n`` of horizon ``h``    ``n``
+0x0244 + 32 h   ``SNAP_VOLUME``   [20:0] ``sum_volume``           ``sum_volume``
+0x0248 + 32 h   ``SNAP_FLOW``     ``sum_flow``, signed            ``sum_flow``
+0x024C + 32 h   ``SNAP_MEAN_LO``  ``M`` (s24.10), 31:0            ``mean``
+0x0250 + 32 h   ``SNAP_MEAN_HI``  ``M``, 63:32                    ``mean``
+0x0254 + 32 h   ``SNAP_M2_LO``    ``Q`` (M2 times 256), 31:0      ``m2``
+0x0258 + 32 h   ``SNAP_M2_HI``    ``Q``, 63:32                    ``m2``
+0x025C + 32 h                     reserved
+0x02C0-0x02FC                     reserved
+==============  ================  ==============================  ============
+
+``h`` is the horizon, 0 to 3, and the model keys of the horizon words are
+those of ``horizons[h]``. ``SNAPSHOT_STATUS`` bits [26:16] hold the index of
+the last command (0 after power-on), and bit 0 says whether that command's
+snapshot is done. The snapshot words read as zero while bit 0 is clear, and
+``SNAPSHOT_COMMAND`` reads as zero.
+
+The lane begins the snapshot on its first wheel slot two or more core cycles
+after the request (``reg_req``) of the ``SNAPSHOT_COMMAND`` write, which is
+two or three cycles after it. When no event of the instrument is in flight
+in its lane, bit 0 is set at most five cycles after that request. Otherwise
+it is set in the cycle after the update of the last included event is
+issued, so the wait is bounded by that event's latency ``L`` (see
+:doc:`lane`). A snapshot reads the lane state only in read-port cycles that
+no event uses, and it never delays or changes an event.
+
+A second ``SNAPSHOT_COMMAND`` write abandons the snapshot in progress and
+clears bit 0. Like every register outside ``ID``, ``VERSION``, ``CONTROL``
+and ``STATUS``, the snapshot registers are refused as busy during a core
+reset, a sweep and a horizon apply. A core reset clears bit 0, so the words
+read as zero until you take a new snapshot. A snapshot commanded before a
+``HORIZON_APPLY`` write is done before the sweep starts, because the sweep
+waits until every accepted event has been issued, and its words, which show
+the state under the old horizons, stay readable after the change. A
+snapshot taken after the change shows the cleared state, until new events
+arrive.
 
 Requests that meet
 ------------------

@@ -344,21 +344,25 @@ is 67 MHz, a third above the 50 MHz core clock.
 ==================  ==============  ==========================================
 Figure              Result          Note
 ==================  ==============  ==========================================
-Fmax                77.20 MHz       passes 67 MHz, seed 1 (76.46 MHz
+Fmax                76.39 MHz       passes 67 MHz, seed 1 (73.90 MHz
                                     with seed 2)
-TRELLIS_COMB        10,737          against the 8,000 LUTs of the estimate
-TRELLIS_FF          8,592
-TRELLIS_RAMW        144             input queue, update records, op queues
-DP16KD              41              42 once a snapshot reads the last
-                                    sequence, which nothing reads yet
+TRELLIS_COMB        12,302          against the 8,000 LUTs of the estimate
+TRELLIS_FF          9,867
+TRELLIS_RAMW        146             input queue, update records, op queues
+DP16KD              42              the pointer macro holds the last
+                                    sequence in its fourth EBR
 MULT18X18D          24              six per horizon unit
 ==================  ==============  ==========================================
 
-The routed critical path (13.0 ns) runs from the event registers
-(``ev_elapsed`` or ``ev_same``) through a horizon's decision into its window
-registers. The half-cycle paths into the EBR write ports (see "Macro
-behaviour") are timed from the rising to the falling edge and meet the same
-Fmax, so they have at least 0.9 ns of slack at 67 MHz.
+The snapshot added 1,565 TRELLIS_COMB, 1,275 TRELLIS_FF and one DP16KD to
+the figures before it (10,737, 8,592 and 41, with 77.20 MHz on seed 1 and
+76.46 MHz on seed 2). The routed critical path (13.1 ns, 10.1 ns of it
+routing) still runs from the event registers (``ev_elapsed`` or
+``ev_same``) through a horizon's decision into its window registers, and no
+snapshot signal lies on it. The half-cycle paths into the EBR write ports
+(see "Macro behaviour") are timed from the rising to the falling edge and
+meet the same Fmax, so on seed 1 they have at least 0.9 ns of slack at
+67 MHz.
 
 A hierarchical synthesis (``synth_ecp5 -nowidelut -noflatten``) shows where
 the logic goes, counting a LUT4 as one, a CCU2C as two and a DPR16X4 as six.
@@ -367,12 +371,19 @@ nextpnr adds about four per carry chain on top.
 ====================================  ========
 Block                                 Logic
 ====================================  ========
-horizon unit alone (each of four)     1,460
+horizon unit alone (each of four)     1,730
 Welford unit (each of four)           740
-lane top: queue, records, slots       1,800
+lane top: queue, records, slots       2,280
 ``m2_float``                          270
 13 macro wrappers                     150
 ====================================  ========
+
+The snapshot accounts for 270 of each horizon unit (its holding register,
+the select between read and captured words, and the word select) and 480 of
+the lane top (the record match, the pointer words and the word select).
+The horizon unit figure comes from synthesizing the unit alone before and
+after the change, and the lane top figure from the difference of the flat
+totals.
 
 In a horizon unit about 400 of it is the next state of the two cache
 entries, which take one of five sources (the forwarded ``c1``, the read
@@ -390,12 +401,102 @@ events wait in the queue and behind it in the record buffers. The horizons
 that the lane uses change only at a sweep, so a horizon change always comes
 with cleared windows.
 
+Snapshots
+---------
+
+A snapshot copies the state of one instrument into a holding register of
+the lane, from which the register file reads it one 32-bit word at a time.
+Only the request, the done flag and a word port leave the lane, so the
+holding register sits beside the macros that fill it and no wide bus
+crosses the die.
+
+==================  ===  ==============  ======================================
+Signal              Dir  Type            Meaning
+==================  ===  ==============  ======================================
+``snap_valid``      in   logic           one-cycle request for the instrument
+                                         at ``snap_local``
+``snap_local``      in   [LOCAL_W-1:0]   local index, ``index[10:2]``
+``snap_done``       out  logic           the holding register is complete
+``snap_word_addr``  in   [5:0]           word address, the byte offset from
+                                         0x0200 divided by four
+``snap_word``       out  [31:0]          the word at the address presented two
+                                         cycles earlier, zero while
+                                         ``snap_done`` is low
+==================  ===  ==============  ======================================
+
+The word layout is the one that the host sees, given in :doc:`interface`
+("Snapshot"). The lane returns zero for word addresses 0 to 7 and 48 to 63,
+which it does not hold.
+
+Start cycle
+~~~~~~~~~~~
+
+The lane registers the request and starts the snapshot in the first
+``wheel_slot`` cycle ``s`` after it in which no sweep is pending or running,
+which for a request in cycle ``r`` is ``r + 1`` or ``r + 2``. In ``s`` it
+reads all 13 macros at the local index, and in ``s + 1`` it loads their
+words into the holding register. The read port of every macro
+is free in ``s`` (see "Read ports and snapshot cycles"), and nothing that an
+event does depends on the snapshot, so the snapshot never changes an event
+or its latency ``L``.
+
+A macro output holds its word until the next read, and a snapshot read
+replaces it. The window words were already registered in the cycle after
+their read. The mean and M2 words are registered the same way before a
+horizon unit uses them, because a snapshot read in cycle ``2h`` of an event
+would otherwise replace the mean word before horizon ``h`` takes it in cycle
+``1 + 2h``, and one in cycle ``8 + 2h`` the M2 word before cycle ``9 + 2h``.
+
+Event boundary
+~~~~~~~~~~~~~~
+
+The snapshot includes every event on the instrument that the lane accepted
+before cycle ``s`` and no event accepted in ``s`` or later. Its words all
+belong to the state after the last included event, and ``last_seq`` is that
+event's sequence number.
+
+The read in ``s`` alone does not give this state while an included event is
+still in flight, because an event writes its macro words at different
+cycles: the pointer in cycle 1, each window word once its registers are
+final, each mean word in ``I_h + 4`` and each M2 word in ``I_h + 9``. The
+lane therefore keeps, for each of its four update records, the local index
+of the event and a busy flag that is set at acceptance and cleared when the
+update is issued. In ``s`` it takes the newest busy record whose local index
+matches, which is the last included event.
+
+* If no record matches, the words read in ``s`` are final and ``snap_done``
+  is high from ``s + 2``.
+* Otherwise, from ``s + 1`` on, the holding register also takes every
+  window, mean and M2 write that carries that record's tag, and
+  ``snap_done`` is high from the cycle after its ``upd_valid``.
+
+This is exact because every event writes each macro word of its index once,
+in the order of acceptance, and every write lands before the event's update
+is issued. A write in ``s`` is seen by the read, because the macros write
+on the falling edge. The pointer word of the last included event is always
+written by ``s``, so the pointer needs no capture. A tag is not reused while
+its record is busy, because at most four events are in flight (the lane
+testbench checks this). ``snap_done`` is therefore high at the latest
+``L + 1`` cycles after the last included event was accepted.
+
+Reset, sweep and a second request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst`` clears the request, the capture and ``snap_done``, so the words read
+zero until the next snapshot is done. A request that arrives while a sweep is
+pending or running waits for its end and then shows the cleared state. A
+sweep cannot start while a snapshot waits for an event, because the sweep
+first waits until every accepted event has issued its update, so a snapshot
+that started before a horizon change is done before the sweep with the old
+state. The sweep leaves the holding register alone. A new request abandons
+the snapshot in progress and clears ``snap_done`` in the next cycle.
+
 Ports
 -----
 
 The ports are those of :doc:`units` ("Lane input", "Lane to ring
-controller", "Lane to formatter" and "Lane configuration"), with ``clk`` and
-``rst`` (synchronous, active high). The parameters are ``LANE`` (0 to 3)
-and ``LOCAL_W`` (9, the local index width, smaller in unit testbenches).
-The input queue holds four events, and ``in_ready`` is low while ``rst`` is
-high.
+controller", "Lane to formatter" and "Lane configuration") and the
+snapshot port above, with ``clk`` and ``rst`` (synchronous, active high).
+The parameters are ``LANE`` (0 to 3) and ``LOCAL_W`` (9, the local index
+width, smaller in unit testbenches). The input queue holds four events, and
+``in_ready`` is low while ``rst`` is high.

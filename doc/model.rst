@@ -146,8 +146,8 @@ port down) and ``undelivered`` (still queued at the end of the scenario).
 A snapshot holds ``last_seq``, ``last_ts``, ``head``, ``forced_out`` and, for
 each of the four horizons, ``n``, ``sum_volume``, ``sum_flow``, ``mean`` (the
 s24.10 value ``M``) and ``m2`` (``Q``, M2 times 256) as the lane stores them.
-The register layout of a snapshot read is not defined yet, so you convert
-these values to it yourself.
+The register layout of a snapshot read is given in :doc:`interface`
+("Snapshot").
 
 Python interface
 ----------------

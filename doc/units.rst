@@ -28,6 +28,7 @@ Module                       Contains                          Clock
 ``host_bridge``              245 FIFO, command parser          host
 ``host_crossing``            request/acknowledge toggles       host, core
 ``register_file``            registers and counters            core
+``trace_capture``            trace buffer, triggers            core
 ===========================  ================================  ===============
 
 Record buffer to arbiter (core)
@@ -142,6 +143,27 @@ lane in 512 cycles. A lane samples ``horizons`` when its sweep starts, after
 its accepted events have issued, so ``horizons`` must hold from the ``sweep``
 pulse until ``sweep_busy`` falls. ``sweep_busy`` rises in the cycle after
 ``sweep``, and it is high during a reset and until the reset sweep ends.
+
+Lane snapshot (core)
+--------------------
+
+==================  ===  ==============  =====================================
+Signal              Dir  Type            Meaning
+==================  ===  ==============  =====================================
+``snap_valid``      in   logic           one-cycle request for the instrument
+                                         at ``snap_local``
+``snap_local``      in   [8:0]           local index, ``index[10:2]``
+``snap_done``       out  logic           the holding register is complete
+``snap_word_addr``  in   [5:0]           word address, the byte offset from
+                                         0x0200 divided by four
+``snap_word``       out  [31:0]          the word at the address presented two
+                                         cycles earlier, zero while
+                                         ``snap_done`` is low
+==================  ===  ==============  =====================================
+
+The register file drives ``snap_local`` and ``snap_word_addr`` to every lane
+and ``snap_valid`` to the lane of index bits 1:0. The rules are given in
+:doc:`lane` ("Snapshots").
 
 Formatter to transmit MAC (tx)
 ------------------------------

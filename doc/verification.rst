@@ -323,9 +323,11 @@ fixed.
 What is not covered
 -------------------
 
-* Trace capture, snapshots and the MDIO master are not built, so no test
-  covers them (finding R9 among them). The 24-byte update format is not
-  built either.
+* The MDIO master and the 24-byte update format are not built, so no test
+  covers them.
+* The trace capture and the snapshot are tested in their unit testbenches
+  (``make trace-test``, ``make snap-test``), not yet in the top-level
+  testbench.
 * A host access in the very first cycle after each reset, and a host reset
   in every cycle of an access (findings R7 and S3), are left to the unit
   testbenches. The accesses of ``sim-resets`` follow each reset within a

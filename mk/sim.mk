@@ -156,7 +156,8 @@ test-model:
 # Every step runs even after a failure, so one CI run shows them all
 TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator lint-yosys \
               sim-models sim-models-faults sim-short \
-              sim-arbiter sim-resets mac-test-rx mac-test-tx xassert-plant synth pack \
+              sim-arbiter sim-resets mac-test-rx mac-test-tx xassert-plant \
+              trace-test trace-plant snap-test synth pack \
               check-crossings-selftest check-crossings-netlist mutants
 
 test:

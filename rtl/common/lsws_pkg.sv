@@ -120,8 +120,9 @@ package lsws_pkg;
   localparam logic [15:0] REG_MAP_COMMAND    = 16'h0088;
   localparam logic [15:0] REG_MAP_RESULT     = 16'h008C;
   localparam logic [15:0] REG_COUNTER_BASE   = 16'h0100;
-  localparam logic [15:0] REG_SNAPSHOT_BASE  = 16'h0200;
-  localparam logic [15:0] REG_TRACE_BASE     = 16'h0400;
+  localparam logic [15:0] REG_SNAPSHOT_BASE   = 16'h0200;
+  localparam logic [15:0] REG_SNAPSHOT_STATUS = 16'h0204;
+  localparam logic [15:0] REG_TRACE_BASE      = 16'h0400;
 
   // Header word of an update
   function automatic logic [63:0] pack_header(update_header_t h);

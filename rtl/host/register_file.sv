@@ -50,7 +50,16 @@ module register_file
   input  logic [1:0]                  link_up,
 
   input  logic [COUNTERS-1:0][5:0]    count_amount,
-  input  logic [31:0]                 count_skipped
+  input  logic [31:0]                 count_skipped,
+
+  output logic                        trace_sel,
+  input  logic [31:0]                 trace_rdata,
+
+  output logic [LANES-1:0]            snap_valid,
+  output logic [8:0]                  snap_local,
+  output logic [5:0]                  snap_word_addr,
+  input  logic [LANES-1:0]            snap_done,
+  input  logic [LANES-1:0][31:0]      snap_word
 );
 
   localparam logic [15:0] REG_MAP_RESULT_VALUE = 16'h0090;
@@ -75,6 +84,12 @@ module register_file
   assign always_served = reg_addr == REG_ID || reg_addr == REG_VERSION ||
                          reg_addr == REG_CONTROL || reg_addr == REG_STATUS;
 
+  // Forward the trace range, whose read data comes a cycle later
+  logic trace_range, trace_waiting;
+
+  assign trace_range = reg_addr[15:10] == REG_TRACE_BASE[15:10];
+  assign trace_sel   = reg_req && !busy && trace_range;
+
   // Check a shadow set
   logic [HORIZONS-1:0][31:0] shadow;
   logic                      shadow_valid;
@@ -92,6 +107,14 @@ module register_file
   logic                      refused;
   logic [1:0]                control_force;
   logic [31:0]               scratch;
+  logic [10:0]               snap_index;
+  logic [1:0]                snap_wait;
+
+  // Snapshot words come from the lane of the last command, three cycles
+  // after the address: register file, lane address register, lane word
+  logic snap_read;
+
+  assign snap_read = reg_addr[15:8] == REG_SNAPSHOT_BASE[15:8] && reg_addr[7:5] != 3'd0;
 
   assign force_down = control_force;
 
@@ -124,12 +147,33 @@ module register_file
       map_waiting    <= 1'b0;
       apply_request  <= 1'b0;
       refused        <= 1'b0;
+      snap_valid     <= '0;
+      snap_local     <= '0;
+      snap_word_addr <= '0;
+      snap_index     <= '0;
+      snap_wait      <= '0;
+      trace_waiting  <= 1'b0;
     end else begin
       reg_ack       <= 1'b0;
       reg_busy      <= 1'b0;
       reset_request <= '0;
       map_cmd_valid <= 1'b0;
       apply_request <= 1'b0;
+      snap_valid    <= '0;
+      trace_waiting <= 1'b0;
+
+      if (trace_waiting) begin
+        reg_ack   <= 1'b1;
+        reg_rdata <= trace_rdata;
+      end
+
+      if (snap_wait != 2'd0) begin
+        snap_wait <= snap_wait - 1'b1;
+        if (snap_wait == 2'd1) begin
+          reg_ack   <= 1'b1;
+          reg_rdata <= snap_word[snap_index[1:0]];
+        end
+      end
 
       if (map_waiting && map_cmd_done) begin
         map_waiting <= 1'b0;
@@ -168,6 +212,11 @@ module register_file
           REG_TX_PORTS:      {tx_src_port, tx_dst_port} <= reg_wdata;
           REG_MAP_ID:        map_cmd_id        <= reg_wdata;
           REG_MAP_VALUE:     map_cmd_value     <= reg_wdata;
+          REG_SNAPSHOT_BASE: begin
+            snap_index <= reg_wdata[10:0];
+            snap_local <= reg_wdata[10:2];
+            snap_valid <= LANES'(1) << reg_wdata[1:0];
+          end
           REG_MAP_COMMAND: begin
             map_cmd_op   <= reg_wdata[1:0];
             map_cmd_hash <= reg_wdata[4];
@@ -180,6 +229,11 @@ module register_file
           end
           default: ;
         endcase
+      end else if (reg_req && trace_range) begin
+        trace_waiting <= 1'b1;
+      end else if (reg_req && snap_read) begin
+        snap_word_addr <= reg_addr[7:2];
+        snap_wait      <= 2'd3;
       end else if (reg_req) begin
         reg_ack   <= 1'b1;
         reg_rdata <= read_value(reg_addr);
@@ -274,6 +328,7 @@ module register_file
       REG_MAP_VALUE:        value = map_cmd_value;
       REG_MAP_RESULT:       value = map_result_id;
       REG_MAP_RESULT_VALUE: value = map_result_value;
+      REG_SNAPSHOT_STATUS:  value = {5'd0, snap_index, 15'd0, snap_done[snap_index[1:0]]};
       default:
         if (address[15:8] == REG_COUNTER_BASE[15:8] && 32'(address[7:2]) < COUNTERS && address[1:0] == 2'd0)
           value = counter_value(INDEX_W'(address[7:2]));

@@ -61,7 +61,15 @@ module horizon_unit
   output logic [TAG_W-1:0]         mean_tag,
   output logic                     m2_done,
   output logic [63:0]              m2_value,
-  output logic [TAG_W-1:0]         m2_tag
+  output logic [TAG_W-1:0]         m2_tag,
+
+  // Snapshot: read in a wheel slot, then capture the writes of one event
+  input  logic                     snapshot_read,
+  input  logic [ADDR_W-1:0]        snapshot_addr,
+  input  logic                     snapshot_capture,
+  input  logic [TAG_W-1:0]         snapshot_tag,
+  input  logic [2:0]               snapshot_select,
+  output logic [31:0]              snapshot_word
 );
 
   localparam int FORCED_W = (H == HORIZONS - 1) ? 16 : 0;
@@ -102,6 +110,7 @@ module horizon_unit
   logic [WINDOW_W-1:0] window_q, window_read, window_wdata, window_write_data;
   logic                window_we, window_write;
   logic [ADDR_W-1:0]   window_write_addr;
+  logic [TAG_W-1:0]    window_write_tag;
   logic signed [33:0]  mean_q, mean_read;
   logic [63:0]         m2_q;
   logic [8:1]          decide_delay;
@@ -112,24 +121,38 @@ module horizon_unit
     else     decide_delay <= {decide_delay[7:1], decide};
 
   // Register the words read two cycles ahead, so that the decision and the
-  // first op start from flip-flops and not from an EBR across the die
-  always_ff @(posedge clk)
+  // first op start from flip-flops and not from an EBR across the die. The
+  // registers also keep each word from a snapshot read in the next wheel
+  // slot, which replaces the macro output before the event takes it.
+  logic signed [33:0] mean_word;
+  logic [63:0]        m2_word;
+
+  always_ff @(posedge clk) begin
     window_read <= window_q;
+    mean_word   <= mean_q;
+    m2_word     <= m2_q;
+  end
+
+  // Event reads fall between wheel slots and snapshot reads on them
+  logic [ADDR_W-1:0] window_read_addr, m2_read_addr;
+
+  assign window_read_addr = snapshot_read ? snapshot_addr : window_addr;
+  assign m2_read_addr     = snapshot_read ? snapshot_addr : addr;
 
   lane_macro #(.WIDTH(WINDOW_W), .ADDR_W(ADDR_W)) window_macro (
-    .clk, .rd_en (read_window), .rd_addr (window_addr), .rd_data (window_q),
+    .clk, .rd_en (read_window || snapshot_read), .rd_addr (window_read_addr), .rd_data (window_q),
     .wr_en (window_write || sweep_write), .wr_addr (sweep_write ? sweep_addr : window_write_addr),
     .wr_data (window_write_data), .wr_be ('1)
   );
 
   lane_macro #(.WIDTH(34), .ADDR_W(ADDR_W)) mean_macro (
-    .clk, .rd_en (read_window), .rd_addr (window_addr), .rd_data (mean_q),
+    .clk, .rd_en (read_window || snapshot_read), .rd_addr (window_read_addr), .rd_data (mean_q),
     .wr_en (mean_done || sweep_write), .wr_addr (sweep_write ? sweep_addr : mean_addr),
     .wr_data (mean_value), .wr_be ('1)
   );
 
   lane_macro #(.WIDTH(64), .ADDR_W(ADDR_W)) m2_macro (
-    .clk, .rd_en (decide_delay[6]), .rd_addr (addr), .rd_data (m2_q),
+    .clk, .rd_en (decide_delay[6] || snapshot_read), .rd_addr (m2_read_addr), .rd_data (m2_q),
     .wr_en (m2_done || sweep_write), .wr_addr (sweep_write ? sweep_addr : m2_addr),
     .wr_data (m2_value), .wr_be ('1)
   );
@@ -171,7 +194,7 @@ module horizon_unit
 
   always_ff @(posedge clk) begin
     if (decide && empty_all) mean_read <= '0;
-    else if (decide)         mean_read <= mean_q;
+    else if (decide)         mean_read <= mean_word;
     if (decide)              empty_event <= empty_all;
   end
 
@@ -374,6 +397,7 @@ module horizon_unit
   always_ff @(posedge clk) begin
     window_write      <= window_we && !rst && !clear;
     window_write_addr <= addr;
+    window_write_tag  <= tag;
     window_write_data <= clear ? '0 : window_wdata;
   end
 
@@ -488,10 +512,73 @@ module horizon_unit
     .op_base (head_op.first && (!same_event || head_op.fresh)), .op_last (head_op.insert),
     .op_price (head_op.price), .op_k, .op_table, .op_addr (addr), .op_tag (tag),
     .rom_addr, .rom_mant,
-    .mean_base (mean_read), .m2_base (m2_q),
+    .mean_base (mean_read), .m2_base (m2_word),
     .m2_load (decide_delay[8] && (!same_event || empty_event)), .m2_zero (empty_event),
     .mean_done, .mean_value, .mean_addr, .mean_tag,
     .m2_done, .m2_value, .m2_addr, .m2_tag
   );
+
+  //--------------------------------------------------------------------------
+  // Snapshot holding register. The words read in the wheel slot are loaded
+  // one cycle later, and a write of the tracked event wins over them.
+
+  typedef struct packed {
+    logic [15:0]                  forced;
+    logic [COUNT_W-1:0]           n;
+    logic [SUM_VOLUME_W-1:0]      sum_volume;
+    logic signed [SUM_FLOW_W-1:0] sum_flow;
+  } held_t;
+
+  window_t            read_window_word, written_window;
+  held_t              held;
+  logic [15:0]        read_forced, written_forced;
+  logic signed [33:0] held_mean;
+  logic [63:0]        held_m2;
+  logic               snapshot_load, take_window, take_mean, take_m2;
+
+  assign read_window_word = window_t'(window_q[WINDOW_W-FORCED_W-1:0]);
+  assign written_window   = window_t'(window_write_data[WINDOW_W-FORCED_W-1:0]);
+
+  if (FORCED_W > 0) begin : held_with_forced
+    assign read_forced    = window_q[WINDOW_W-1 -: 16];
+    assign written_forced = window_write_data[WINDOW_W-1 -: 16];
+  end else begin : held_without_forced
+    assign read_forced    = '0;
+    assign written_forced = '0;
+  end
+
+  assign take_window = snapshot_capture && window_write && window_write_tag == snapshot_tag;
+  assign take_mean   = snapshot_capture && mean_done && mean_tag == snapshot_tag;
+  assign take_m2     = snapshot_capture && m2_done && m2_tag == snapshot_tag;
+
+  always_ff @(posedge clk) begin
+    snapshot_load <= snapshot_read;
+
+    if (take_window)
+      held <= '{written_forced, written_window.n, written_window.sum_volume,
+                written_window.sum_flow};
+    else if (snapshot_load)
+      held <= '{read_forced, read_window_word.n, read_window_word.sum_volume,
+                read_window_word.sum_flow};
+
+    if (take_mean)          held_mean <= mean_value;
+    else if (snapshot_load) held_mean <= mean_q;
+
+    if (take_m2)            held_m2 <= m2_value;
+    else if (snapshot_load) held_m2 <= m2_q;
+  end
+
+  // Word select, in the order of the register map
+  always_comb
+    case (snapshot_select)
+      3'd0:    snapshot_word = 32'(held.n);
+      3'd1:    snapshot_word = 32'(held.sum_volume);
+      3'd2:    snapshot_word = {{(32 - SUM_FLOW_W){held.sum_flow[SUM_FLOW_W-1]}}, held.sum_flow};
+      3'd3:    snapshot_word = held_mean[31:0];
+      3'd4:    snapshot_word = {{30{held_mean[33]}}, held_mean[33:32]};
+      3'd5:    snapshot_word = held_m2[31:0];
+      3'd6:    snapshot_word = held_m2[63:32];
+      default: snapshot_word = 32'(held.forced);
+    endcase
 
 endmodule

@@ -31,7 +31,15 @@ module stats_lane
   // Configuration
   input  logic [3:0][21:0]       horizons,
   input  logic                   sweep,
-  output logic                   sweep_busy
+  output logic                   sweep_busy,
+
+  // Snapshot. The inputs default to idle so that a lane whose snapshot port
+  // is not wired yet still builds and runs.
+  input  logic                   snap_valid     = 1'b0,
+  input  logic [LOCAL_W-1:0]     snap_local     = '0,
+  output logic                   snap_done,
+  input  logic [5:0]             snap_word_addr = '0,
+  output logic [31:0]            snap_word
 );
 
   localparam int TAG_W   = 2;
@@ -76,6 +84,8 @@ module stats_lane
   logic               sweep_active;
   logic [LOCAL_W-1:0] sweep_addr;
   logic [LOCAL_W-1:0] ev_local;
+  logic               snap_read;
+  logic [LOCAL_W-1:0] snap_addr;
 
   assign pointer_read = !wheel_slot && queue_count != 0;
 
@@ -83,7 +93,8 @@ module stats_lane
     pointer_ok <= pointer_read && !rst;
 
   lane_macro #(.WIDTH($bits(pointer_t)), .ADDR_W(LOCAL_W)) pointer_macro (
-    .clk, .rd_en (pointer_read), .rd_addr (head.index[LOCAL_W+1:2]), .rd_data (pointer_q),
+    .clk, .rd_en (pointer_read || snap_read),
+    .rd_addr (snap_read ? snap_addr : head.index[LOCAL_W+1:2]), .rd_data (pointer_q),
     .wr_en (pointer_we || sweep_active), .wr_addr (sweep_active ? sweep_addr : ev_local),
     .wr_data (pointer_wdata), .wr_be ('1)
   );
@@ -218,6 +229,10 @@ module stats_lane
   logic [3:0][63:0]  m2_value;
   logic [3:0]        rsp_route;
   logic [3:0]        read_window, decide;
+  logic              snap_capture;
+  logic [TAG_W-1:0]  snap_tag;
+  logic [2:0]        unit_select;
+  logic [3:0][31:0]  unit_word;
 
   for (genvar r = 0; r < 2; r++) begin : roms
     recip_rom #(.FILE(ROM_FILE)) table_rom (
@@ -252,7 +267,9 @@ module stats_lane
       .forced (forced[h]), .insert_issued (insert_issued[h]), .insert_count (insert_count[h]),
       .insert_tag (insert_tag[h]),
       .mean_done (mean_done[h]), .mean_value (mean_value[h]), .mean_tag (mean_tag[h]),
-      .m2_done (m2_done[h]), .m2_value (m2_value[h]), .m2_tag (m2_tag[h])
+      .m2_done (m2_done[h]), .m2_value (m2_value[h]), .m2_tag (m2_tag[h]),
+      .snapshot_read (snap_read), .snapshot_addr (snap_addr), .snapshot_capture (snap_capture),
+      .snapshot_tag (snap_tag), .snapshot_select (unit_select), .snapshot_word (unit_word[h])
     );
   end
 
@@ -432,6 +449,111 @@ module stats_lane
   end
 
   assign upd_data[31:0] = m2_bits;
+
+  //--------------------------------------------------------------------------
+  // Snapshot. Each update record keeps its event's local index and is busy
+  // from acceptance until the update issues, which is after the event's
+  // last macro write.
+
+  logic [RECORDS-1:0]              record_busy;
+  logic [RECORDS-1:0][LOCAL_W-1:0] record_local;
+
+  always_ff @(posedge clk) begin
+    if (accept) record_local[next_tag] <= head.index[LOCAL_W+1:2];
+    if (rst) begin
+      record_busy <= '0;
+    end else begin
+      if (issue_valid[12]) record_busy[issue_tag[12]] <= 1'b0;
+      if (accept)          record_busy[next_tag]      <= 1'b1;
+    end
+  end
+
+  // Find the newest busy record of the instrument, the last event that the
+  // snapshot includes
+  logic             match_found;
+  logic [TAG_W-1:0] match_tag;
+
+  always_comb begin
+    match_found = 1'b0;
+    match_tag   = '0;
+    for (int k = RECORDS; k >= 1; k--)
+      if (record_busy[TAG_W'(next_tag - TAG_W'(k))] &&
+          record_local[TAG_W'(next_tag - TAG_W'(k))] == snap_addr) begin
+        match_found = 1'b1;
+        match_tag   = TAG_W'(next_tag - TAG_W'(k));
+      end
+  end
+
+  // Read in the first wheel slot after the request, then wait for the
+  // tracked event to issue while its writes are captured
+  logic snap_pending, snap_active, snap_load, snap_track, snap_finish;
+
+  assign snap_read    = snap_pending && wheel_slot && !sweep_request && !sweep_active && !rst;
+  assign snap_capture = snap_active && snap_track;
+  assign snap_finish  = snap_active && (!snap_track || !record_busy[snap_tag]);
+
+  always_ff @(posedge clk) begin
+    snap_load <= snap_read;
+    if (snap_valid) snap_addr <= snap_local;
+    if (snap_read) begin
+      snap_track <= match_found;
+      snap_tag   <= match_tag;
+    end
+
+    if (rst) begin
+      snap_pending <= 1'b0;
+      snap_active  <= 1'b0;
+      snap_done    <= 1'b0;
+    end else if (snap_valid) begin
+      snap_pending <= 1'b1;
+      snap_active  <= 1'b0;
+      snap_done    <= 1'b0;
+    end else if (snap_read) begin
+      snap_pending <= 1'b0;
+      snap_active  <= 1'b1;
+    end else if (snap_finish) begin
+      snap_active  <= 1'b0;
+      snap_done    <= 1'b1;
+    end
+  end
+
+  // Pointer words, loaded from the read
+  logic [63:0] held_seq, held_ts;
+  logic [8:0]  held_head;
+
+  always_ff @(posedge clk)
+    if (snap_load) {held_head, held_ts, held_seq} <= pointer_q;
+
+  // Word port, two cycles from address to word. Word 13 is the forced-out
+  // count of horizon 3, and word 7 of each horizon is reserved.
+  logic [5:0]  word_addr;
+  logic [31:0] word;
+
+  assign unit_select = word_addr[5:3] == 3'd1 ? 3'd7 : word_addr[2:0];
+
+  always_comb begin
+    word = '0;
+    case (word_addr[5:3])
+      3'd1:
+        case (word_addr[2:0])
+          3'd0:    word = held_seq[31:0];
+          3'd1:    word = held_seq[63:32];
+          3'd2:    word = held_ts[31:0];
+          3'd3:    word = held_ts[63:32];
+          3'd4:    word = 32'(held_head);
+          3'd5:    word = unit_word[3];
+          default: ;
+        endcase
+      3'd2, 3'd3, 3'd4, 3'd5:
+        if (word_addr[2:0] != 3'd7) word = unit_word[word_addr[4:3] - 2'd2];
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    word_addr <= snap_word_addr;
+    snap_word <= snap_done && !snap_valid && !rst ? word : '0;
+  end
 
   //--------------------------------------------------------------------------
   // Sweep

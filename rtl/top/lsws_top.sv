@@ -227,6 +227,10 @@ module lsws_top
   logic [LANES-1:0]                  upd_valid;
   slot_t [LANES-1:0]                 upd_slot;
   logic [LANES-1:0][127:0]           upd_data;
+  logic [LANES-1:0]                  snap_valid, snap_done;
+  logic [8:0]                        snap_local;
+  logic [5:0]                        snap_word_addr;
+  logic [LANES-1:0][31:0]            snap_word;
 
   for (genvar k = 0; k < LANES; k++) begin : lanes
     stats_lane #(.LANE(k)) lane (
@@ -237,7 +241,9 @@ module lsws_top
       .sram_req_valid (sram_req_valid[k]), .sram_req (sram_req[k]),
       .sram_rsp_valid (sram_rsp_valid[k]), .sram_rsp_data (sram_rsp_data[k]),
       .upd_valid (upd_valid[k]), .upd_slot (upd_slot[k]), .upd_data (upd_data[k]),
-      .horizons, .sweep, .sweep_busy (lane_sweep_busy[k])
+      .horizons, .sweep, .sweep_busy (lane_sweep_busy[k]),
+      .snap_valid (snap_valid[k]), .snap_local, .snap_done (snap_done[k]), .snap_word_addr,
+      .snap_word (snap_word[k])
     );
   end
 
@@ -358,6 +364,9 @@ module lsws_top
     count_amount[22] = 6'(overflow_count);
   end
 
+  logic        trace_sel;
+  logic [31:0] trace_rdata;
+
   register_file registers (
     .clk (clk_core), .por (por_core), .core_in_reset (rst_core),
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_busy, .reg_rdata,
@@ -369,7 +378,23 @@ module lsws_top
     .pll_lock, .port_live,
     .clock_active ({b_clock_active, a_clock_active}),
     .link_up ({b_link_up, a_link_up}),
-    .count_amount, .count_skipped (skipped)
+    .count_amount, .count_skipped (skipped),
+    .snap_valid, .snap_local, .snap_word_addr, .snap_done, .snap_word,
+    .trace_sel, .trace_rdata
+  );
+
+  // Trace capture
+  trace_capture trace (
+    .clk (clk_core), .por (por_core),
+    .reg_sel (trace_sel), .reg_write, .reg_addr (reg_addr[9:0]), .reg_wdata,
+    .reg_rdata (trace_rdata),
+    .trigger_in, .trigger_out,
+    .lane_valid, .lane_ready, .lane_event, .lane_accepted, .upd_valid, .upd_data,
+    .sram_req_valid, .sram_req,
+    .a_pop, .b_pop, .a_head, .b_head,
+    .count_duplicate, .count_stray, .count_gap, .count_resync, .skipped,
+    .port_live, .count_amount,
+    .rst_core, .rst_sram, .rst_tx, .rst_rx_a, .rst_rx_b, .rst_host
   );
 
   // PHY management. MDIO is left to the board pull-up and MDC stays low
@@ -380,9 +405,6 @@ module lsws_top
 
   assign phy_a_reset_n = !por_core;
   assign phy_b_reset_n = !por_core;
-
-  // Trace is not built yet, so the trigger output stays low
-  assign trigger_out = 1'b0;
 
   // Status lights
   logic [25:0] heartbeat;

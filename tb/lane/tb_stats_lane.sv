@@ -25,6 +25,11 @@ module tb_stats_lane;
   logic [3:0][21:0]       horizons;
   logic                   sweep = 1'b0;
   logic                   sweep_busy;
+  logic                   snap_valid = 1'b0;
+  logic [LOCAL_W-1:0]     snap_local = '0;
+  logic                   snap_done;
+  logic [5:0]             snap_word_addr = '0;
+  logic [31:0]            snap_word;
 
   stats_lane #(.LANE(LANE), .LOCAL_W(LOCAL_W)) dut (.*);
 

@@ -26,11 +26,6 @@ lint_off -rule PROCASSINIT
 lint_off -rule UNUSEDSIGNAL -file "*rtl/*" -match "Bits of *signal are not used*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/*" -match "Bits of function variable are not used*"
 
-// The trace capture that takes the trigger input and the lanes' acceptance
-// pulses is not built yet
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/lsws_top.sv" -match "*'trigger_in'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/lsws_top.sv" -match "*'lane_accepted'*"
-
 // Unused outputs of the PLL and of the MDIO pad are left open by name
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/lsws_clocks.sv"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/lsws_top.sv" -match "*'O'*"

@@ -579,7 +579,11 @@ Testbench              What it drives and checks
                        reset in mid-frame with an update in the first cycle
                        after, and 33 frames closed while the flags are cleared
                        after a core reset (the close FIFO loses the last close
-                       and all 33 frames are dropped); every frame byte
+                       and all 33 frames are dropped), and a flooded lane
+                       that drops three frames while another lane still
+                       queues the first, so that the release pointer must
+                       wait at each queued slot (the testbench checks that
+                       this wait occurs); every frame byte
                        against frames built by ``tb/fmt/update_cases.py``
                        with its own IPv4 checksum and CRC, the counters and
                        the gap
@@ -602,7 +606,7 @@ Fault                                       Testbench         Failure
 Gray pointer jumps to the committed count   ``tb_rgmii_rx``   Gray pointer moved by more than one bit
 header checksum without the protocol byte   ``tb_update_tx``  frame differs at byte 24 or 25
 receive data delay left at 0 taps           ``tb_rgmii_rx``   no good frame accepted
-release passes updates in the issue FIFOs   ``tb_update_tx``  updates dropped counter 32, expected 33
+release passes updates in the issue FIFOs   ``tb_update_tx``  updates dropped counter short of 121
 frame pushed into a full descriptor FIFO    ``tb_update_tx``  a frame differs or is missing
 addresses kept while the loader rewrites    ``tb_update_tx``  a frame differs
 ==========================================  ================  =======================================

@@ -52,7 +52,9 @@ $(MAC_BUILD)/plant/tx/tb_update_tx: $(MAC_BUILD)/plant/tx/rgmii_tx.sv $(MAC_RTL)
 	  $(MAC_TB_MODELS) $(MAC_RTL) $(filter-out rtl/fmt/rgmii_tx.sv,$(FMT_RTL)) \
 	  $(MAC_BUILD)/plant/tx/rgmii_tx.sv tb/fmt/tb_update_tx.sv
 
-# A release pointer that runs past updates still waiting in the issue FIFOs
+# A release pointer that runs past updates still waiting in the issue FIFOs.
+# The updates it passes are stored for the next lap and never counted, so
+# the final dropped count comes out short (112 of 121 with the default cases).
 $(MAC_BUILD)/plant/release/update_formatter.sv: rtl/fmt/update_formatter.sv
 	@mkdir -p $(@D)
 	sed 's/release_ptr != release_limit \&\& !(|head_at_release);/release_ptr != release_limit;/' $< > $@
@@ -114,7 +116,7 @@ mac-plant: $(MAC_BUILD)/plant/rx/tb_rgmii_rx $(MAC_BUILD)/plant/tx/tb_update_tx 
 	@if $(MAC_BUILD)/plant/release/tb_update_tx +verilator+seed+1 +cases=$(MAC_BUILD)/plant/tx/cases \
 	     > $(MAC_BUILD)/plant/release/run.log 2>&1; then \
 	  echo "mac-plant: a release past queued updates was not caught"; exit 1; fi
-	@grep -m1 "updates dropped counter 32, expected 33" $(MAC_BUILD)/plant/release/run.log || \
+	@grep -m1 -E "updates dropped counter [0-9]+, expected 121" $(MAC_BUILD)/plant/release/run.log || \
 	  { echo "mac-plant: the release run failed for another reason"; exit 1; }
 	@echo "mac-plant: release past queued updates caught"
 	@if $(MAC_BUILD)/plant/descfull/tb_update_tx +verilator+seed+1 +cases=$(MAC_BUILD)/plant/tx/cases \

@@ -257,6 +257,14 @@ module tb_update_tx;
     address_history[0] = payload_address;
   end
 
+  // Count the release steps held back by an update still in an issue FIFO
+  int release_holds = 0;
+
+  always @(posedge clk)
+    if (!rst && !formatter.clearing && !formatter.phase &&
+        formatter.release_ptr != formatter.release_limit && |formatter.head_at_release)
+      release_holds++;
+
   // Expected frames from the Python reference. A frame sent around an
   // address change may match its alternative, built with the old addresses.
   bytes_t expected [$];
@@ -535,6 +543,9 @@ module tb_update_tx;
     check(payload_errors == 0, $sformatf("%0d payload rows unsafe across the crossing",
                                          payload_errors));
     check(payload_rows_loaded > 1000, $sformatf("%0d payload rows loaded", payload_rows_loaded));
+
+    note($sformatf("release pointer held %0d cycles at queued updates", release_holds));
+    check(release_holds > 0, "release pointer never held at a queued update");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "transmit path testbench failed");

@@ -98,6 +98,29 @@ class Scenario:
             self.dropped += count
         self.now += self.line_cycles(count) + 40 if advance is None else advance
 
+    def queued_drop(self, late_start=24):
+        """Drop three frames while lane 1 still queues most of the first one."""
+        first = self.slot
+
+        # Issue per-lane blocks of slots, one update every two cycles. Lane 1
+        # starts late, so its block still waits in its FIFO when the losses on
+        # lane 0 let the release pointer run, yet is issued before the pointer
+        # can reach it, which would be the open late-update hazard instead.
+        blocks = ((1, 0, 15, late_start), (2, 15, 15, 0), (3, 30, 14, 0), (0, 44, 44, 0))
+        for lane, offset, count, start in blocks:
+            for k in range(count):
+                slot = (first + offset + k) % 256
+                self.events.append((self.now + start + 2 * k,
+                                    f"update {lane} {slot} {self.rng.randbytes(16).hex()}"))
+
+        # Close all three before their updates arrive
+        for offset, count, delay in ((14, 15, 1), (43, 29, 2), (87, 44, 3)):
+            self.events.append((self.now + delay, f"close {(first + offset) % 256} {count}"))
+
+        self.slot = (first + 88) % 256
+        self.dropped += 88
+        self.now += 400
+
     def reconfigure(self, config, either):
         """Write new addresses; the next frames may still go out with the old ones."""
         self.events.append((self.now, "txconfig " + config_words(config)))
@@ -219,6 +242,12 @@ def main():
     scenario.now += 600
     scenario.frame(5)
     scenario.frame(30)
+
+    print("update_cases: lane 0 floods and drops three frames while lane 1 still queues "
+          "the first, the release pointer waits at each queued slot")
+    scenario.now += 400
+    scenario.queued_drop()
+    scenario.frame(6)
 
     scenario.write(directory)
     print(f"update_cases: {len(scenario.expected)} frames expected, "

@@ -91,21 +91,28 @@ pack: $(FLOW_BUILD)/$(FLOW_TOP).json check-pins check-pins-selftest timing-selft
 # nextpnr stops with an error when a clock misses its target but still
 # writes its report, so the figures are extracted either way and the run
 # fails afterwards.
+# Router and region level of the runs (see the floorplan document)
+FLOW_ROUTER  ?= router2
+FLOW_REGIONS ?= hard
+
 $(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/$(FLOW_TOP).json FORCE
-	$(call content_stamp,sha256sum $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) flow/regions.py; $(NEXTPNR) --version)
+	$(call content_stamp,sha256sum $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) flow/regions.py; \
+	  echo $(FLOW_ROUTER) $(FLOW_REGIONS); $(NEXTPNR) --version)
 
 $(FLOW_BUILD)/seed-%/timing.txt: $(FLOW_BUILD)/pnr.stamp
 	@mkdir -p $(@D)
 	@rm -f $(@D)/report.json $(@D)/lsws.config $(@D)/routed.json $(@D)/placed.svg
 	@echo "pnr: seed $*, log in $(@D)/pnr.log"
 	@status=0; \
+	REGION_LEVEL=$(FLOW_REGIONS) \
 	$(NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_BUILD)/$(FLOW_TOP).json --lpf $(FLOW_LPF) --pre-place flow/regions.py \
-	  --placer static --router router2 --seed $* \
+	  --placer static --router $(FLOW_ROUTER) --seed $* \
 	  --threads 1 --report $(@D)/report.json --placed-svg $(@D)/placed.svg \
-	  --write $(@D)/routed.json --textcfg $(@D)/lsws.config -l $(@D)/pnr.log > /dev/null 2>&1 \
+	  --write $(@D)/routed.json --textcfg $(@D)/lsws.config -l $(@D)/pnr.log > $(@D)/nextpnr.out 2>&1 \
 	  || status=$$?; \
 	echo "pnr: seed $* nextpnr exit status $$status"; \
 	grep -E '^(ERROR|Info: Max frequency)' $(@D)/pnr.log | tail -12; \
+	grep -E '^regions: .*(constrained|holds)|^Traceback|Error' $(@D)/nextpnr.out | tail -8; \
 	$(PYTHON) flow/timing_summary.py --report $(@D)/report.json --log $(@D)/pnr.log \
 	  --out $(@D)/timing.tmp; summary=$$?; \
 	if [ $$status -ne 0 ] || [ $$summary -ne 0 ]; then echo "pnr: seed $* fails"; exit 1; fi

@@ -55,24 +55,30 @@ Lane        Lane rectangle          Horizon units 0 to 3
 ==========  ======================  ==========================================
 0           columns 2-124,          columns 2-33, 34-64, 65-95 and 96-124,
             rows 2-27               EBR row 22, multiplier row 10
-1           columns 2-124,          the same columns, EBR row 46, multiplier
-            rows 28-51              row 34
+1           columns 2-124,          columns 2-40, 41-68, 69-96 and 97-124,
+            rows 28-51              EBR row 46, multiplier row 34
 2           columns 2-63,           columns 2-17, 18-33, 34-48 and 49-63,
             rows 52-93              EBR rows 70 and 82, multiplier row 58
 3           columns 64-124,         columns 64-78, 79-94, 95-108 and
             rows 52-93              109-124, the same rows
 ==========  ======================  ==========================================
 
-The instrument map has the rectangle of columns 2-40 and rows 2-51, next to
-the arbiter. The blocks of the record buffers, the formatter, the ring
-controller, the host bridge and the trace capture are placed freely.
+The PHY pins of both ports lie on rows 38 to 53 of the left edge, next to
+EBR row 46. The record buffers take their 3 EBRs each in columns 2-16 and the
+formatter its 2 payload EBRs in columns 2-24 of that row, and the host
+bridge its EBR in columns 40-64 of row 22, under the host pins. The
+instrument map takes its 12 EBRs from what lane 2 leaves in columns 2-48 of
+rows 70 and 82. The ring controller and the trace capture place their
+blocks freely.
 
 Each horizon unit keeps its 9 EBRs and 4 multipliers in its own rectangle.
-The script fixes them to the sites nearest the centre of the rectangle,
-units first, then the lane's own EBRs and 8 multipliers, then the map's 12
-EBRs. Synthesis merges equal logic across the four units of a lane (for
-example the copies of ``ev_same``), so a block can be named after one unit
-and feed another. The script therefore treats a carry chain, a LUT RAM or a
+The script fixes the blocks to the sites nearest the centre of their
+rectangle in this order: the units beside the pins, the horizon units, the
+map, and then the lane's own EBRs and 8 multipliers.
+
+Synthesis merges equal logic across the four units of a lane (for example
+the copies of ``ev_same``), so a block can be named after one unit and feed
+another. The script therefore treats a carry chain, a LUT RAM or a
 LUT with the flip-flop that it feeds as one cluster, and a block in a
 cluster that holds cells of two units goes to the lane's rectangle.
 
@@ -84,6 +90,12 @@ otherwise spread. Without any of these constraints the static placer
 scatters each unit's RAMs along the whole width of the die (the window RAMs
 of one unit were found 110 columns apart), and most of the routing overuse
 sits on nets inside the units.
+
+``make pnr`` routes with router1. Router2 brings the overuse down faster but
+has not converged on this design on any seed or region level: it reaches
+about 6,000 overused wires after 18 iterations and then rises again. You
+can set ``FLOW_ROUTER=router2`` and ``FLOW_REGIONS=unit`` or ``lane`` on
+the make command line to repeat those runs.
 
 Checking the placement
 ----------------------

@@ -289,10 +289,13 @@ sim-phases         passes: the three runs give the same updates with their
 sim-xcheck         36,000 samples, no unknown output. With ``+fault`` a forced
                    unknown on ``trigger_out`` is reported
                    (``vvp -n build/sim/xcheck/tb_xcheck +fault +samples=5``).
-sim-coverage       92 % of the RTL's lines (1,718 of 1,856) over
-                   ``sim-short``, ``sim-arbiter`` and ``sim-resets``
+sim-coverage       85 % of the RTL's lines (1,953 of 2,293) over
+                   ``sim-short``, ``sim-arbiter`` and ``sim-resets``, below
+                   the 90 % target because these cases do not reach the
+                   trace capture and the snapshot (92 %, 1,759 of 1,898,
+                   before those were added)
 lint-yosys         passes
-lint-verilator     fails on 35 warnings in the RTL (below)
+lint-verilator     passes with the waivers of ``tb/top/lint.vlt``
 =================  ============================================================
 
 The lane load of ``sim-r1`` is the mean number of core cycles between two

@@ -15,15 +15,22 @@ LANE_RECTS = {
 
 UNIT_RECTS = {
     0: [(2, 2, 33, 27), (34, 2, 64, 27), (65, 2, 95, 27), (96, 2, 124, 27)],
-    1: [(2, 28, 33, 51), (34, 28, 64, 51), (65, 28, 95, 51), (96, 28, 124, 51)],
+    1: [(2, 28, 40, 51), (41, 28, 68, 51), (69, 28, 96, 51), (97, 28, 124, 51)],
     2: [(2, 52, 17, 93), (18, 52, 33, 93), (34, 52, 48, 93), (49, 52, 63, 93)],
     3: [(64, 52, 78, 93), (79, 52, 94, 93), (95, 52, 108, 93), (109, 52, 124, 93)],
 }
 
-# The instrument map sits between the receive side and the lanes
+# The record buffers and the formatter keep their RAMs beside the PHY pins,
+# rows 38 to 53 of the left edge, and the host bridge beside the host pins.
+# The map takes the EBRs that lane 2 leaves in the lower left.
 OTHER_RECTS = {
-    "map": (2, 2, 40, 51),
+    "buffer_a": (2, 36, 14, 56),
+    "buffer_b": (2, 36, 16, 60),
+    "formatter": (2, 36, 24, 56),
+    "bridge": (40, 2, 64, 27),
+    "map": (2, 52, 48, 93),
 }
+PIN_UNITS = ("buffer_a", "buffer_b", "formatter", "bridge")
 
 UNIT_NAME = re.compile(r"lanes\[(\d)\]\.lane\.(units\[(\d)\]\.)?")
 
@@ -144,9 +151,10 @@ for members in clusters.values():
             regions[member] = shared
 
 # Fix the block RAMs and multipliers of every region to sites inside it,
-# nearest its centre, units first. The legaliser takes sites greedily, so a
-# lane's own blocks could otherwise take the last sites of one of its units
-# and leave a unit block without a legal site.
+# nearest its centre: the units beside the pins first, then the horizon
+# units, the map and the lanes' own blocks. The legaliser takes sites
+# greedily, so a lane's own blocks could otherwise take the last sites of
+# one of its units and leave a unit block without a legal site.
 HARD_TYPES = ("DP16KD", "MULT18X18D")
 rects = {}
 for lane, rect in LANE_RECTS.items():
@@ -167,7 +175,8 @@ for name, cell in ctx.cells:
     if cell.type in HARD_TYPES and name in regions and "BEL" not in cell.attrs:
         hard_cells.setdefault((regions[name], cell.type), []).append(name)
 
-order = sorted(hard_cells, key=lambda key: ("_unit" not in key[0], key[0] == "map", key))
+order = sorted(hard_cells, key=lambda key: (key[0] not in PIN_UNITS, "_unit" not in key[0],
+                                            key[0] != "map", key))
 fixed = 0
 for region, kind in order:
     x0, y0, x1, y1 = rects[region]

@@ -92,7 +92,7 @@ pack: $(FLOW_BUILD)/$(FLOW_TOP).json check-pins check-pins-selftest timing-selft
 # writes its report, so the figures are extracted either way and the run
 # fails afterwards.
 # Router and region level of the runs (see the floorplan document)
-FLOW_ROUTER  ?= router2
+FLOW_ROUTER  ?= router1
 FLOW_REGIONS ?= hard
 
 $(FLOW_BUILD)/pnr.stamp: $(FLOW_BUILD)/$(FLOW_TOP).json FORCE

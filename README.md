@@ -42,7 +42,10 @@ inputs changes.
 
 ## Status
 
-Figures below come from commit `5b751d8` (the RTL and constraints are the same since `214a96c`), where `make test` passed in 613 s on a clean clone, and name the run that made them.
+Figures below name the run that made them and the commit it ran on. The
+design of `aff2e06` and later (with the trace capture and the snapshot)
+passed `make test` on a clean clone in 25 min 43 s, on a machine that was
+running seven place-and-route jobs at the same time.
 
 Met:
 
@@ -52,42 +55,68 @@ Met:
   horizons and 512-entry rings, the ring SRAM controller with the 72-bit
   bus, the update formatter and the transmit MAC, the host bridge and the
   register file.
+- The trace capture (2,048 entries of 72 bits around a trigger, with both
+  cycle stamps of every event) and the four-horizon instrument snapshot
+  are built (`doc/trace.rst`, `doc/lane.rst`). Their unit testbenches,
+  written from the documents by another engineer than the RTL, pass:
+  `make trace-test` 573 checks, `make snap-test` 12,443 checks, with four
+  and six planted faults caught (`make trace-plant`, `make snap-plant`).
 - The three short top-level cases (`make sim-short sim-arbiter sim-resets`)
   match the reference model on every update frame, every update and every
   event's latency, through drifting clocks, bad and malformed frames, a
-  failover and each domain's soft reset (2,020, 388 and 676 checks).
+  failover and each domain's soft reset (2,020, 388 and 676 checks, also
+  with the trace capture and the snapshot in the design).
 - The long cases for R1, R3, R4 and R5 match every update and latency with
   no record lost (`make sim-top-long`, run by the testbench author before
   the last lane change; see `doc/verification.rst`).
 - Model tests: 130 passed (`make model-test`). Lane unit test: 3,656 updates
   and latencies bit-exact (`make lane-all`). Arbiter, map, steering and host
-  unit tests: 81 passed (`make arb-all`). Receive and transmit: 193 and 82
-  passed (`make mac-test`).
+  unit tests: 81 passed (`make arb-all`). Receive and transmit: 200 and 92
+  passed (`make mac-test`), and every planted fault of `make mac-plant` is
+  caught.
 - Murphi: the arbitration model (2.9 million states, 71 s) and the lane
   pipeline model (12.2 million states, 180 s) find no error
   (`runs/2026-12-21-murphi.md`).
 - Planted faults: the three drawn faults of `tests/mutants.tsv` are caught,
   one of them in the constraints, and two drawn faults are listed as
   equivalent with their reasons (`make mutants`).
-- Line coverage of the RTL by the three short cases: 92.0% (1,759 of 1,898
-  lines, `make sim-coverage`).
+- Every crossing group of the synthesized netlist (80) matches the
+  crossing list of `doc/clocks.rst`, and each Gray, held and memory
+  crossing names a testbench assertion that was seen to fail on a planted
+  fault (`make check-crossings-netlist`, `make xassert-plant`).
 - Every port has its pin and I/O standard on the planned banks, checked
   against the Trellis package data (`make check-pins`).
 - Out of context, every unit is at least a third faster than its clock: lane
-  77.2 and 76.5 MHz (seeds 1, 2) against 67, arbiter and map 92.2 MHz,
-  register file 94.5 MHz, receive 170 to 189 MHz, transmit 192 to 200 MHz,
-  ring controller 178 MHz core and 187 MHz sram.
+  76.4 and 73.9 MHz with the snapshot (seeds 1, 2) against 67, trace capture
+  111 MHz, arbiter and map 92.2 MHz, register file 94.5 MHz, receive 170 to
+  189 MHz, transmit 192 to 200 MHz, ring controller 178 MHz core and
+  187 MHz sram.
 
 Open (known issues):
 
-- Full-size place and route: the design fits (66% of the LUT sites, 185 of
-  208 EBR, 96 of 156 MULT18) and places on four seeds, but router2 does not
-  converge on any of them (30,000 to 45,000 overused wires after 7 to 13
-  iterations), and router1 on two seeds still had 166,000 of 257,564 arcs
-  queued after 22 minutes, so no clock is met in routed timing, hold is not analysed
-  and no bitstream exists. After placement the core clock is estimated at
-  35 to 39 MHz against 50, the transmit and receive clocks at 71 to 134 MHz
-  against 125 (`runs/2026-12-21-pnr-second.md`).
+- Full-size place and route: the design of `33b388d` (without the trace
+  capture and the snapshot) was placed and routed once, on seed 3 with
+  router1 and every horizon unit in its own region, in 8,541 s of routing
+  (`runs/2026-12-21-pnr-third.md`). It fits in 66% of the LUT sites, 185 of
+  208 EBRs and 96 of 156 multipliers. Routed: core 49.72 MHz against 50,
+  sram 168.1 against 100, host 89.3 against 60, tx 122.9 against 125,
+  rx_a 88.3 and rx_b 91.3 against 125, so four clocks miss. The crossing
+  from core to the falling sram edge takes 4.89 ns against its 4.0 ns
+  window; every other crossing is inside its bound. The critical paths are
+  the shared core reset gate between lanes and receive and transmit logic
+  spread away from its pins. Router2 converges on no seed or region level
+  (best about 5,700 overused wires). No bitstream was made from a routed
+  run, hold was not analysed, and only one seed routed.
+- With the trace capture and the snapshot the design packs to 63,422 LUT
+  sites (75%), 197 of 208 EBRs and 96 multipliers, and routes worse: router2
+  had 36,596 overused wires at its seventh iteration against 13,364 for the
+  design without them (`runs/2026-12-21-pnr-third.md`). The snapshot's
+  holding registers cost about 1,560 LUTs per lane.
+- After placement the core clock is estimated at 37 to 43 MHz against 50.
+  With the record buffers' and formatter's RAMs fixed beside the PHY pins,
+  the receive and transmit clocks are estimated at 122 to 131 MHz against
+  125 (`runs/2026-12-21-pnr-third.md`). No routed critical path has been
+  read yet.
 - The ring SRAM's write-to-read turnaround drives the data bus against the
   SRAMs for up to 4.0 ns at the assumed datasheet figures. No output-enable
   timing removes it; the fix is a wheel with turnaround cycles, which
@@ -103,11 +132,14 @@ Open (known issues):
   exact M2 over one million events of slowly moving prices (review row T4).
 - An update still inside a lane when its frame is dropped on overflow can
   be taken for its slot's next lap (review row T5).
-- LUT use is above the estimates: lane 10,737 LUT sites against 8,000,
-  formatter and transmit MAC 3,370 against 1,500, arbiter and map 3,423
-  against 3,000, host side about 2,400 against 1,600.
-- Not built: instrument snapshots, trace capture, the MDIO master and the
-  24-byte update format. Their register ranges read as zero.
+- LUT use is above the estimates: lane 12,302 LUT sites with the snapshot
+  against 8,000, formatter and transmit MAC 3,370 against 1,500, arbiter
+  and map 3,423 against 3,000, host side about 2,400 against 1,600.
+- Not built: the MDIO master and the 24-byte update format.
+- The trace capture and the snapshot are not yet exercised by the
+  top-level testbench, only by their unit testbenches. Line coverage of the RTL by the three
+  short cases fell to 85.0% (1,953 of 2,293 lines, `make sim-coverage`)
+  against the 90% target, because their lines are not reached there.
 - Not run: the smoke test on the synthesized netlist (no simulation model
   of MULT18X18D), a pin-to-pin latency measurement, a routed crossing check
   of the full design. The receive input delay of 98 taps rests on an

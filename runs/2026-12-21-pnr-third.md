@@ -1,0 +1,166 @@
+# Third full-size place and route: floorplan of the lane blocks
+
+The second run placed on every seed but router2 stalled at 30,000 to 45,000
+overused wires. This run found the cause in the placement, fixed it with
+`flow/regions.py`, and compared the region variants on the netlist of the
+second run (RTL of `33b388d`, 55,272 LUT sites). Every run used
+nextpnr-ecp5 0.11.1 with `--85k --package CABGA554 --speed 7 --lpf
+constraints/lsws.lpf --placer static --threads 1` and the region script
+before placement, run by hand side by side with the seeds named below.
+
+## Cause
+
+With `--router2-heatmap` the overuse after the fourth iteration sat mostly
+on nets inside the horizon units (34,655 of 61,683 overuse counts) and was
+spread over the whole die. The placement showed why: the static placer had
+put the window RAMs of one unit near the right edge and its mean and M2
+RAMs near the left edge, so the 10th to 90th percentile of one unit's cells
+spanned columns 11 to 119. Each unit's datapath then crossed the die.
+
+## Fixes and their effect
+
+`flow/regions.py` fixes the 9 EBRs and 4 multipliers of every horizon unit
+to sites inside a rectangle per unit, the lanes' own blocks inside their
+band and the map's EBRs near the arbiter (see the floorplan document). Two
+faults of the first version were found on the way. Synthesis merges equal
+logic across the units of a lane, so a carry chain or a LUT with its
+flip-flop can hold cells of two units, and such a cluster split across two
+disjoint regions can never be legalised. The static placer then spun in
+"Strict legalising" and the heap placer stopped with "Unable to find legal
+placement for cell 'lanes[2].lane.units[0].unit.accept_same_LUT4_Z'". The
+lane's own blocks also took the last multiplier sites of a unit. Clusters
+now take the lane's region, and the unit blocks are fixed first.
+
+| Variant | Seed | Wire length after placement | Best router2 overuse (iteration) | Then |
+|---|---|---|---|---|
+| no regions | 3 | 684,358 | 29,615 (8) | 53,685 at 17 in the second run |
+| every lane cell in its lane | 1 | 671,860 | 35,399 (5) | stopped |
+| every unit cell in its unit, blocks fixed | 1 | 602,647 | 17,267 (11) | 20,313 at 15 |
+| the same, register file in the lower left | 4 | 616,423 | 13,559 (11) | 13,853 at 14 |
+| blocks fixed, logic free | 1 | 550,695 | 6,150 (19) | 7,817 at 23 |
+| blocks fixed, logic free | 2 | 550,968 | 5,669 (19) | 6,586 at 23 |
+| blocks fixed, logic free | 3 | 557,095 | 9,367 (15) | 10,182 at 17 |
+| blocks fixed, logic free | 4 | 553,022 | 6,862 (17) | 9,293 at 22 |
+
+Fixing the blocks and leaving the logic free routes best: the walls of the
+unit regions crowd the logic that the placer would otherwise spread. This
+is the default of `make pnr` from `33b388d` on. Router2 still does not
+converge: after about 18 iterations the overuse grows again. With the
+blocks fixed, the remaining overuse sat at the right of the die between
+columns 72 and 111, where the ring controller, its response registers
+(`sram_rsp_data`, `ring.load`) and the right-hand units of every lane
+meet.
+
+The wire length is nextpnr's estimate at the end of placement. The heap
+placer with the logic free reached 47,256 overused wires at its
+third router2 iteration and was stopped. The simulated-annealing placer was
+stopped after 50 iterations at a wire length of 4.1 million.
+
+## Router1
+
+Router1 (`--router router1`) converges slowly but keeps going where
+router2 stalls. With every unit cell in its unit and the blocks fixed
+(`REGION_LEVEL=unit`, seed 3) it routed all 257,432 arcs in 8,541 s. This is
+the first routed run of the whole design. It reproduces with
+`make pnr FLOW_SEED=3 FLOW_ROUTER=router1 FLOW_REGIONS=unit` on `1376f59`
+with `rtl/` taken from `33b388d`, and its placement is pictured in
+`2026-12-21-pnr-third-units.png` (lanes 0 to 3 red, orange, green and blue,
+ring controller black, port A purple, port B pink, arbiter, map and steering
+cyan, formatter and transmit MAC brown, host side grey).
+
+```
+Info: Routing 257432 arcs.
+Info: Routing complete.
+Info: Router1 time 8540.75s
+Info: Max frequency for clock '$glbnet$clk_sram': 168.12 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock   '$glbnet$clk_tx': 122.90 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock         'clk_host': 89.33 MHz (PASS at 60.00 MHz)
+ERROR: Max frequency for clock         'clk_rx_b': 91.27 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock         'clk_rx_a': 88.33 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock '$glbnet$clk_core': 49.72 MHz (FAIL at 50.00 MHz)
+```
+
+| Resource | Used | Available | Share |
+|---|---|---|---|
+| LUT sites (`TRELLIS_COMB`) | 55,272 | 83,640 | 66.1% |
+| FF | 44,925 | 83,640 | 53.7% |
+| EBR | 185 | 208 | 88.9% |
+| MULT18 | 96 | 156 | 61.5% |
+| I/O | 149 | 365 | 40.8% |
+
+`flow/timing_summary.py` and the crossing check (`scripts/check_crossings.py`
+on the netlist and this run, 85 passed, 1 failed) read the routed delays
+between clocks:
+
+| From | To | Routed ns | Bound ns | Result |
+|---|---|---|---|---|
+| core | sram, rising | 5.63 | 9.0 | pass |
+| core | sram, falling | 4.89 | 4.0 | fail |
+| sram | core | 1.58 | 9.0 | pass |
+| core | tx | 4.21 | 8.0 | pass |
+| tx | core | 1.29 | 8.0 | pass |
+| core | rx_a, rx_b | 7.23, 6.60 | 20.0 | pass |
+| rx_a, rx_b | core | 2.19, 1.94 | 8.0 | pass |
+| host | core, core to host | 1.85, 1.99 | 40.0, 33.0 | pass |
+
+The failing crossing ends at `ring.marker_fall`, the flip-flop that samples
+the wheel phase on the falling sram edge, 0.89 ns beyond its window.
+nextpnr printed no hold violation. Whether its ECP5 timing model checks
+hold was not established, so hold is not claimed.
+
+The routed critical paths show what to fix next:
+
+- core, 20.11 ns: from the core reset flip-flop (`arbiter.rst`, net
+  `led[1]`) through a LUT that synthesis shares between lanes 3 and 0,
+  4.94 ns and 6.49 ns of routing across the die, into lane 0's acceptance
+  (`pointer_read`, `accept`) and on to unit 3. The lanes need their own
+  registered copy of the reset, kept apart in synthesis, so that no gate
+  is shared between lanes.
+- rx_a and rx_b, 11.3 and 11.0 ns: receive logic placed from column 2 to
+  column 80, because nothing held it beside its pins; 10 of the 11.3 ns are
+  routing.
+- tx, 8.14 ns: transmit logic spread from column 78 to column 112.
+- sram passes at 168 MHz; its longest path is the load enable of the
+  response registers (`ring.load`, 3.67 ns of routing).
+
+
+## After placement
+
+nextpnr's estimates after placement, MHz, not routed figures:
+
+| Variant, seed | core | sram | tx | rx_a | rx_b | host |
+|---|---|---|---|---|---|---|
+| no regions, 3 | 39.0 | 116.9 | 127.6 | 133.7 | 95.0 | 106.5 |
+| unit cells in units, 1 | 41.9 | 131.1 | 90.1 | 87.8 | 107.2 | 87.4 |
+| blocks fixed, 1 | 37.2 | 95.5 | 105.6 | 60.4 | 74.8 | 78.1 |
+| blocks fixed, 2 | 38.1 | 115.0 | 84.7 | 71.8 | 77.2 | 91.3 |
+
+The receive and transmit clocks lose most when the blocks are fixed, because
+the units take the EBR sites beside the PHY pins (rows 38 to 53 of the left
+edge) and the record buffers and the formatter's payload RAM are placed
+further in. Fixing the RAMs of the record buffers and the formatter beside
+the pins and the host bridge's under the host pins (the layout of
+`flow/regions.py` from this record on) moves the estimates of seed 1 to:
+
+| Variant, seed | core | sram | tx | rx_a | rx_b | host |
+|---|---|---|---|---|---|---|
+| blocks fixed, pin blocks beside the pins, 1 | 43.2 | 138.9 | 122.2 | 130.5 | 127.8 | 97.0 |
+
+With router2 that placement reached 5,886 overused wires at iteration 18
+and then rose again, like the others. Router1 runs of this layout were
+still routing when the record was written.
+
+## With the trace capture and the snapshot
+
+The design of `aff2e06` adds the trace capture and the instrument snapshot
+and packs to 63,422 LUT sites (75%), 51,381 flip-flops, 197 of 208 EBRs and
+96 multipliers. With the blocks fixed, router2 had 36,596 overused wires at
+its seventh iteration on seed 1, against 13,364 for the smaller design,
+and was stopped. A router1 run of it was still routing when the record was
+written.
+
+## Not run
+
+A routed run of the design with the trace capture and the snapshot, the
+four-seed summary (only seed 3 routed), a hold analysis and the bitstream
+(the run wrote no text configuration, and `ecppack` was not run).

@@ -325,15 +325,20 @@ Results
 
 The netlist check has run on two netlists of the whole design, made before
 and after a change of the lane, with the same result. The routed check has
-run on the units placed and routed alone. No routed run of the whole
-design exists yet, so ``make check-crossings`` fails on the missing report.
-The placement estimates below were read by the same parser from a report
-rebuilt out of the log lines, because a run that is not routed has no report.
+run on the units placed and routed alone and on routed runs of the whole
+design (see the third place-and-route record in ``runs/``). The placement
+estimates below were read by the same parser from a report rebuilt out of
+the log lines, because a run that is not routed has no report.
 
 ==============================  ==================================================================
 Run                             Result
 ==============================  ==================================================================
-whole design, netlist           75 groups, 75 pass
+whole design, netlist           80 groups, 80 pass, with the trace capture
+whole design, routed, seed 2    86 checks pass: core to sram 4.42 ns, to the falling edge
+                                1.94 ns, sram to core 1.58 ns, core to tx 5.05 ns, tx to core
+                                1.29 ns, rx to core 2.54 and 3.21 ns (design of ``33b388d``)
+whole design, routed, seed 3    85 of 86 pass: core to the falling sram edge takes 4.89 ns
+                                against 4.0 ns (every unit cell in its region)
 ring controller alone           7 groups pass, core to sram 3.27 ns, to the falling edge 1.72 ns,
                                 sram to core 1.41 ns
 receive port alone              rx to core 1.30 ns, core to rx 1.30 ns

@@ -94,29 +94,23 @@ Met:
 
 Open (known issues):
 
-- Full-size place and route: the design of `33b388d` (without the trace
-  capture and the snapshot) was placed and routed once, on seed 3 with
-  router1 and every horizon unit in its own region, in 8,541 s of routing
-  (`runs/2026-12-21-pnr-third.md`). It fits in 66% of the LUT sites, 185 of
-  208 EBRs and 96 of 156 multipliers. Routed: core 49.72 MHz against 50,
-  sram 168.1 against 100, host 89.3 against 60, tx 122.9 against 125,
-  rx_a 88.3 and rx_b 91.3 against 125, so four clocks miss. The crossing
-  from core to the falling sram edge takes 4.89 ns against its 4.0 ns
-  window; every other crossing is inside its bound. The critical paths are
-  the shared core reset gate between lanes and receive and transmit logic
-  spread away from its pins. Router2 converges on no seed or region level
-  (best about 5,700 overused wires). No bitstream was made from a routed
-  run, hold was not analysed, and only one seed routed.
+- Full-size place and route, design of `33b388d` (without the trace
+  capture and the snapshot), flow of `f4c5ca6`, router1, seed 2
+  (`runs/2026-12-21-pnr-third.md`): it fits in 66% of the LUT sites, 185 of
+  208 EBRs and 96 of 156 multipliers and routes in 2,216 s. Routed: core
+  59.54 MHz against 50, sram 189.2 against 100, tx 173.2 and rx_a 129.6
+  against 125, host 88.5 against 60, all met; rx_b 115.0 against 125 is
+  not met (15 LUT levels through the header checks). All 86 crossing
+  checks pass in the routed delays, nextpnr reported no hold violation and
+  the bitstream packs. Only seed 2 of this flow has been routed to the end,
+  so the committed seed (1) and the four-seed summary are open. Router2
+  converges on no seed or region level (best about 5,700 overused wires),
+  so `make pnr` uses router1.
 - With the trace capture and the snapshot the design packs to 63,422 LUT
   sites (75%), 197 of 208 EBRs and 96 multipliers, and routes worse: router2
   had 36,596 overused wires at its seventh iteration against 13,364 for the
   design without them (`runs/2026-12-21-pnr-third.md`). The snapshot's
   holding registers cost about 1,560 LUTs per lane.
-- After placement the core clock is estimated at 37 to 43 MHz against 50.
-  With the record buffers' and formatter's RAMs fixed beside the PHY pins,
-  the receive and transmit clocks are estimated at 122 to 131 MHz against
-  125 (`runs/2026-12-21-pnr-third.md`). No routed critical path has been
-  read yet.
 - The ring SRAM's write-to-read turnaround drives the data bus against the
   SRAMs for up to 4.0 ns at the assumed datasheet figures. No output-enable
   timing removes it; the fix is a wheel with turnaround cycles, which

@@ -1,5 +1,11 @@
 # Third full-size place and route: floorplan of the lane blocks
 
+The design of `33b388d` (without the trace capture and the snapshot) is
+placed and routed with the flow of `f4c5ca6`: router1 on seed 2 routes it in
+2,216 s, the core clock reaches 59.54 MHz against 50, every clock but rx_b
+meets its target, all 86 crossing checks pass and the bitstream packs. The
+rest of this record shows how the floorplan got there.
+
 The second run placed on every seed but router2 stalled at 30,000 to 45,000
 overused wires. This run found the cause in the placement, fixed it with
 `flow/regions.py`, and compared the region variants on the netlist of the
@@ -63,10 +69,7 @@ router2 stalls. With every unit cell in its unit and the blocks fixed
 (`REGION_LEVEL=unit`, seed 3) it routed all 257,432 arcs in 8,541 s. This is
 the first routed run of the whole design. It reproduces with
 `make pnr FLOW_SEED=3 FLOW_ROUTER=router1 FLOW_REGIONS=unit` on `1376f59`
-with `rtl/` taken from `33b388d`, and its placement is pictured in
-`2026-12-21-pnr-third-units.png` (lanes 0 to 3 red, orange, green and blue,
-ring controller black, port A purple, port B pink, arbiter, map and steering
-cyan, formatter and transmit MAC brown, host side grey).
+with `rtl/` taken from `33b388d`.
 
 ```
 Info: Routing 257432 arcs.
@@ -105,8 +108,8 @@ between clocks:
 
 The failing crossing ends at `ring.marker_fall`, the flip-flop that samples
 the wheel phase on the falling sram edge, 0.89 ns beyond its window.
-nextpnr printed no hold violation. Whether its ECP5 timing model checks
-hold was not established, so hold is not claimed.
+nextpnr printed no hold violation; it prints a "Hold/min time violation"
+line for each of the worst paths when its analysis finds any.
 
 The routed critical paths show what to fix next:
 
@@ -123,6 +126,76 @@ The routed critical paths show what to fix next:
 - sram passes at 168 MHz; its longest path is the load enable of the
   response registers (`ring.load`, 3.67 ns of routing).
 
+
+A second router1 run fixed the blocks only and left the logic free, with
+the lane rectangles shifted left so that columns 117 to 124 stayed free for
+the ring controller (lanes 0 and 1 in columns 2-116, lane 2 in 2-59, lane 3
+in 60-116, the map's EBRs in columns 2-59 of rows 22 and 46; seed 1). This
+layout was not kept, because router2 did worse on it (10,268 overused wires
+at iteration 12 against 7,744), and is not in `flow/regions.py`. Router1
+routed it in 3,245 s, and every one of the 86 crossing checks passed:
+
+```
+Info: Router1 time 3244.52s
+Info: Max frequency for clock '$glbnet$clk_sram': 180.15 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock   '$glbnet$clk_tx': 106.04 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock         'clk_host': 89.56 MHz (PASS at 60.00 MHz)
+ERROR: Max frequency for clock         'clk_rx_b': 95.11 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock         'clk_rx_a': 112.13 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock '$glbnet$clk_core': 49.16 MHz (FAIL at 50.00 MHz)
+```
+
+Core to the falling sram edge took 1.93 ns here. The core critical path
+(20.34 ns) ran from port A's clock monitor at column 6 through the
+arbiter, which the placer had put at column 100, and back to the record
+buffer's queue at column 53: 17.8 ns of it is routing. `ecppack
+--compress` packed its text configuration into a 1.7 MB bitstream.
+
+## The committed flow
+
+The flow of `f4c5ca6` fixes the blocks only, puts the RAMs of the record
+buffers, the formatter and the host bridge beside their pins, and routes
+with router1. On seed 2 it routed all arcs in 2,216 s. It reproduces with
+`make pnr FLOW_SEED=2` on `f4c5ca6` with `rtl/` taken from `33b388d`, and
+its placement is pictured in `2026-12-21-pnr-third-units.png` (lanes 0 to 3
+red, orange, green and blue, ring controller black, port A purple, port B
+pink, arbiter, map and steering cyan, formatter and transmit MAC brown, host
+side grey).
+
+```
+Info: Router1 time 2215.80s
+Info: Max frequency for clock '$glbnet$clk_sram': 189.21 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock   '$glbnet$clk_tx': 173.16 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock         'clk_host': 88.54 MHz (PASS at 60.00 MHz)
+ERROR: Max frequency for clock         'clk_rx_b': 114.96 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock         'clk_rx_a': 129.57 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_core': 59.54 MHz (PASS at 50.00 MHz)
+```
+
+| From | To | Routed ns | Bound ns | Result |
+|---|---|---|---|---|
+| core | sram, rising | 4.42 | 9.0 | pass |
+| core | sram, falling | 1.94 | 4.0 | pass |
+| sram | core | 1.58 | 9.0 | pass |
+| core | tx | 5.05 | 8.0 | pass |
+| tx | core | 1.29 | 8.0 | pass |
+| core | rx_a, rx_b | 5.79, 3.61 | 20.0 | pass |
+| rx_a, rx_b | core | 2.54, 3.21 | 8.0 | pass |
+| host | core, core to host | 2.21, 2.09 | 40.0, 33.0 | pass |
+
+The crossing check on the netlist and this run gives 86 passed, 0 failed.
+nextpnr printed no hold violation. `ecppack --compress` packed the text
+configuration that the run wrote into a 1.7 MB bitstream. The utilization is
+that of the seed 3 run above.
+
+The core critical path (16.80 ns) now stays at the left edge: from port B's
+clock monitor through the arbiter's liveness and view logic into the CE of
+record buffer A's queue, 2.96 ns of logic and 13.84 ns of routing over 15
+LUTs. rx_b misses by 0.7 ns on a path of 15 LUT levels through the header
+checks of `receive_b` into `buffer_b`, placed in columns 2 to 4 and rows 64
+to 76. The receive unit alone reached 170 to 189 MHz, so the fix is to keep
+that logic together beside its pins or to register the header check once
+more. Seed 1 of this flow was still routing when the record was written.
 
 ## After placement
 
@@ -147,8 +220,15 @@ the pins and the host bridge's under the host pins (the layout of
 | blocks fixed, pin blocks beside the pins, 1 | 43.2 | 138.9 | 122.2 | 130.5 | 127.8 | 97.0 |
 
 With router2 that placement reached 5,886 overused wires at iteration 18
-and then rose again, like the others. Router1 runs of this layout were
-still routing when the record was written.
+and then rose again, like the others. Router1 routed it (see "The committed
+flow" above).
+
+## Lane alone
+
+The lane with the snapshot, placed and routed alone (`make lane-ooc`,
+`--out-of-context --freq 67`), reaches 76.39 MHz on seed 1 and 73.90 MHz on
+seed 2 against 67 MHz, a third above the core clock, with 12,302 LUT sites,
+9,867 flip-flops, 42 EBRs and 24 multipliers (`doc/lane.rst`).
 
 ## With the trace capture and the snapshot
 
@@ -161,6 +241,9 @@ written.
 
 ## Not run
 
-A routed run of the design with the trace capture and the snapshot, the
-four-seed summary (only seed 3 routed), a hold analysis and the bitstream
-(the run wrote no text configuration, and `ecppack` was not run).
+A routed run of the design with the trace capture and the snapshot, and
+the four-seed summary of the committed flow (seed 2 routed, seed 1 was
+still routing). The seed 3 run wrote no text configuration, so its
+bitstream was not packed. Loading its routed JSON again to write one packs
+the design anew and moves the PLL to another site, so that configuration
+would not be the routed design.

@@ -334,6 +334,8 @@ the log lines, because a run that is not routed has no report.
 Run                             Result
 ==============================  ==================================================================
 whole design, netlist           80 groups, 80 pass, with the trace capture
+whole design, routed, seed 1    86 checks pass: core to sram 4.95 ns, to the falling edge
+                                1.91 ns, sram to core 1.60 ns (design of ``33b388d``)
 whole design, routed, seed 2    86 checks pass: core to sram 4.42 ns, to the falling edge
                                 1.94 ns, sram to core 1.58 ns, core to tx 5.05 ns, tx to core
                                 1.29 ns, rx to core 2.54 and 3.21 ns (design of ``33b388d``)

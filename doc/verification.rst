@@ -249,9 +249,14 @@ each one is reported. This is how the model checks were seen to fail.
 Results
 -------
 
-The table gives the outcome of each run against the RTL as it stands in the
-repository, with the model latency of :doc:`lane`. Every update that the
-testbench compares carries its latency check.
+The table gives the outcome of each run when the testbench was written,
+with the model latency of :doc:`lane`. Every update that the testbench
+compares carries its latency check. The counter failures it lists were
+fixed afterwards, when the register file started to take a per-cycle
+amount for each counter. In CI the short cases (``sim-short``,
+``sim-arbiter``, ``sim-resets``) now pass with 2,020, 388 and 676 checks
+and report the bus contention as a known miss. The long cases have not been
+rerun since.
 
 =================  ============================================================
 Run                Outcome
@@ -317,10 +322,6 @@ fixed.
   slot, the FPGA drives the data lines until the rising edge after the data
   phase while the SRAMs have turned their outputs on. :doc:`ring` derives the
   same overlap (up to 3.9 ns) and leaves it open.
-* Counters 3 and 8 (records of each port) and 17 (updates issued) count one
-  per cycle, so records or updates that fall in one cycle are counted once.
-  Counters 21 and 22 (clamped timestamps, forced-out entries) are tied to 0
-  in ``lsws_top``.
 * Finding S1 is open, and ``sim-s1`` fails as it should until a fix lands.
 
 What is not covered

@@ -95,15 +95,17 @@ Met:
 Open (known issues):
 
 - Full-size place and route, design of `33b388d` (without the trace
-  capture and the snapshot), flow of `f4c5ca6`, router1, seed 2
+  capture and the snapshot), flow of `f4c5ca6`, router1
   (`runs/2026-12-21-pnr-third.md`): it fits in 66% of the LUT sites, 185 of
-  208 EBRs and 96 of 156 multipliers and routes in 2,216 s. Routed: core
-  59.54 MHz against 50, sram 189.2 against 100, tx 173.2 and rx_a 129.6
-  against 125, host 88.5 against 60, all met; rx_b 115.0 against 125 is
-  not met (15 LUT levels through the header checks). All 86 crossing
-  checks pass in the routed delays, nextpnr reported no hold violation and
-  the bitstream packs. Only seed 2 of this flow has been routed to the end,
-  so the committed seed (1) and the four-seed summary are open. Router2
+  208 EBRs and 96 of 156 multipliers and routes in 2,555 s on the committed
+  seed 1 and 2,216 s on seed 2. Routed on seeds 1 and 2: core 62.4 and
+  59.5 MHz against 50, sram 196.6 and 189.2 against 100, tx 151.7 and
+  173.2 against 125, host 88.1 and 88.5 against 60, all met; rx_a 123.5
+  (not met) and 129.6, rx_b 133.9 and 115.0 (not met) against 125. The
+  receive misses run through 11 to 15 LUT levels of the header checks, so
+  one receive clock misses on each seed. All 86 crossing checks pass in the
+  routed delays on both seeds, nextpnr reported no hold violation and both
+  bitstreams pack. Seeds 3 and 4 of this flow were not run. Router2
   converges on no seed or region level (best about 5,700 overused wires),
   so `make pnr` uses router1.
 - With the trace capture and the snapshot the design packs to 63,422 LUT

@@ -1,10 +1,12 @@
 # Third full-size place and route: floorplan of the lane blocks
 
 The design of `33b388d` (without the trace capture and the snapshot) is
-placed and routed with the flow of `f4c5ca6`: router1 on seed 2 routes it in
-2,216 s, the core clock reaches 59.54 MHz against 50, every clock but rx_b
-meets its target, all 86 crossing checks pass and the bitstream packs. The
-rest of this record shows how the floorplan got there.
+placed and routed with the flow of `f4c5ca6` on two seeds. Router1 routes it
+in 2,555 s on the committed seed 1 and in 2,216 s on seed 2. The core clock
+reaches 62.36 and 59.54 MHz against 50, every clock but one receive clock
+meets its target (rx_a 123.5 MHz on seed 1, rx_b 115.0 MHz on seed 2,
+against 125), all 86 crossing checks pass on both and both bitstreams pack.
+The rest of this record shows how the floorplan got there.
 
 The second run placed on every seed but router2 stalled at 30,000 to 45,000
 overused wires. This run found the cause in the placement, fixed it with
@@ -155,9 +157,20 @@ buffer's queue at column 53: 17.8 ns of it is routing. `ecppack
 
 The flow of `f4c5ca6` fixes the blocks only, puts the RAMs of the record
 buffers, the formatter and the host bridge beside their pins, and routes
-with router1. On seed 2 it routed all arcs in 2,216 s. It reproduces with
-`make pnr FLOW_SEED=2` on `f4c5ca6` with `rtl/` taken from `33b388d`, and
-its placement is pictured in `2026-12-21-pnr-third-units.png` (lanes 0 to 3
+with router1. The runs reproduce with `make pnr` and `make pnr FLOW_SEED=2`
+on `f4c5ca6` with `rtl/` taken from `33b388d`.
+
+| Clock, MHz | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| core | 50 | 62.36 | 59.54 |
+| sram | 100 | 196.58 | 189.21 |
+| tx | 125 | 151.72 | 173.16 |
+| rx_a | 125 | 123.52 (fail) | 129.57 |
+| rx_b | 125 | 133.94 | 114.96 (fail) |
+| host | 60 | 88.13 | 88.54 |
+| router1 time, s | | 2,555 | 2,216 |
+
+Seed 2 in detail, with its placement pictured in `2026-12-21-pnr-third-units.png` (lanes 0 to 3
 red, orange, green and blue, ring controller black, port A purple, port B
 pink, arbiter, map and steering cyan, formatter and transmit MAC brown, host
 side grey).
@@ -195,7 +208,11 @@ LUTs. rx_b misses by 0.7 ns on a path of 15 LUT levels through the header
 checks of `receive_b` into `buffer_b`, placed in columns 2 to 4 and rows 64
 to 76. The receive unit alone reached 170 to 189 MHz, so the fix is to keep
 that logic together beside its pins or to register the header check once
-more. Seed 1 of this flow was still routing when the record was written.
+more. On seed 1 the rx_a path is of the same kind (`receive_a.status` to
+`receive_a.header_bad`, 8.10 ns over 11 LUTs), and the core path (16.04 ns)
+starts at a unit's `ev_same` register in lane 1. Every crossing passes there
+as well (core to the falling sram edge 1.91 ns), and its bitstream packs.
+Seeds 3 and 4 of this flow were not run.
 
 ## After placement
 
@@ -242,8 +259,8 @@ written.
 ## Not run
 
 A routed run of the design with the trace capture and the snapshot, and
-the four-seed summary of the committed flow (seed 2 routed, seed 1 was
-still routing). The seed 3 run wrote no text configuration, so its
+seeds 3 and 4 of the committed flow, so `make pnr-seeds` has no four-seed
+summary yet. The seed 3 run wrote no text configuration, so its
 bitstream was not packed. Loading its routed JSON again to write one packs
 the design anew and moves the PLL to another site, so that configuration
 would not be the routed design.

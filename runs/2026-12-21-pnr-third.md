@@ -253,8 +253,10 @@ The design of `aff2e06` adds the trace capture and the instrument snapshot
 and packs to 63,422 LUT sites (75%), 51,381 flip-flops, 197 of 208 EBRs and
 96 multipliers. With the blocks fixed, router2 had 36,596 overused wires at
 its seventh iteration on seed 1, against 13,364 for the smaller design,
-and was stopped. A router1 run of it was still routing when the record was
-written.
+and was stopped. A router1 run of it (seed 1, with the discarded layout
+that leaves columns 117 to 124 free) was stopped with 55,093 arcs still to
+route after 4,797 s, where the smaller design on the same layout had
+finished in 3,245 s.
 
 ## Not run
 

@@ -43,9 +43,10 @@ inputs changes.
 ## Status
 
 Figures below name the run that made them and the commit it ran on. The
-design of `aff2e06` and later (with the trace capture and the snapshot)
-passed `make test` on a clean clone in 25 min 43 s, on a machine that was
-running seven place-and-route jobs at the same time.
+design with the trace capture and the snapshot passed `make test` on clean
+clones of `aff2e06`, `f4c5ca6` and `f9abf2a` in 26 to 28 minutes, on a
+machine that was running place-and-route jobs and other test runs at the
+same time.
 
 Met:
 

@@ -160,19 +160,19 @@ TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator
               trace-test trace-plant snap-test synth pack \
               check-crossings-selftest check-crossings-netlist mutants
 
+# Groups run side by side, the steps joined by + in order. Steps that write
+# the same products share a group, and the products that several groups read
+# are built first.
+TEST_JOBS ?= 6
+TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist mutants \
+             sim-models+sim-models-faults sim-short sim-arbiter sim-resets \
+             mac-test-rx mac-test-tx xassert-plant trace-test+trace-plant snap-test \
+             check-crossings-selftest test-model doc-check lint-verilator lint-yosys
+TEST_PREBUILD := $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/models/tb_models
+
 test:
-	@passed=0; failed=0; missed=""; \
-	for step in $(TEST_STEPS); do \
-	  echo "test: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    echo "test: $$step passed"; passed=$$((passed + 1)); \
-	  else \
-	    echo "test: $$step FAILED"; failed=$$((failed + 1)); missed="$$missed $$step"; \
-	  fi; \
-	done; \
-	[ -z "$$missed" ] || echo "test: failed steps:$$missed"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@$(PYTHON) scripts/run_tests.py --jobs $(TEST_JOBS) --plan "$(TEST_PLAN)" \
+	  --prebuild "$(TEST_PREBUILD)" --logs $(BUILD)/test $(TEST_STEPS)
 
 # Four-state run of the outputs after reset. Icarus cannot read the RTL's
 # SystemVerilog, so it runs the design as Yosys elaborates it.

@@ -32,6 +32,14 @@ OTHER_RECTS = {
 }
 PIN_UNITS = ("buffer_a", "buffer_b", "formatter", "bridge")
 
+# The receive MACs stay beside the PHY pins at every region level. Left free,
+# the placer spread them up to column 80, and routing then took 10 of the
+# 11.3 ns of the receive clock's critical path.
+PIN_LOGIC_RECTS = {
+    "receive": (2, 32, 22, 60),
+}
+PIN_LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
 UNIT_NAME = re.compile(r"lanes\[(\d)\]\.lane\.(units\[(\d)\]\.)?")
 
 # Create the regions
@@ -40,6 +48,8 @@ for lane, rect in LANE_RECTS.items():
     for unit, unit_rect in enumerate(UNIT_RECTS[lane]):
         ctx.createRectangularRegion(f"lane{lane}_unit{unit}", *unit_rect)
 for name, rect in OTHER_RECTS.items():
+    ctx.createRectangularRegion(name, *rect)
+for name, rect in PIN_LOGIC_RECTS.items():
     ctx.createRectangularRegion(name, *rect)
 
 
@@ -197,6 +207,13 @@ for name, region in regions.items():
     if REGION_LEVEL != "hard":
         ctx.constrainCellToRegion(name, region)
     counts[region] = counts.get(region, 0) + 1
+
+# Keep the receive logic beside its pins
+for name, cell in ctx.cells:
+    if name.split(".")[0] in ("receive_a", "receive_b") and cell.type in PIN_LOGIC_TYPES \
+            and "BEL" not in cell.attrs:
+        ctx.constrainCellToRegion(name, "receive")
+        counts["receive"] = counts.get("receive", 0) + 1
 
 for region in sorted(counts):
     print(f"regions: {region} {counts[region]} cells")

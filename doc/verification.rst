@@ -18,8 +18,8 @@ recipe and seed. It holds the model scenario of :doc:`model` (map,
 register writes, the frames of each port with the core cycle in which they
 become visible, liveness events and counter reads) together with what only
 the testbench needs: the start of each frame on the wire in nanoseconds, the
-preamble length, the clock offset of each PHY, its clock stops and its link
-changes.
+preamble length, the clock offset of each PHY, its clock stops, its link
+changes and the outages of the loss cases.
 ``scripts/scenario.py stimulus`` runs the model on the case and writes the
 files that the testbench reads into ``build/sim/<case>/``.
 
@@ -27,7 +27,7 @@ files that the testbench reads into ``build/sim/<case>/``.
 File             Contents
 ===============  ============================================================
 ``port_a.stim``  frames of port A with their start times, clock offset,
-                 clock stops and link changes
+                 clock stops, link changes, halts and cuts
 ``port_b.stim``  the same for port B
 ``host.cmd``     host script: configuration, map writes, map look-ups, the
                  start of traffic, timed register writes and the final
@@ -63,7 +63,12 @@ Model                  Behaviour
                        It can stop its clock (the frame in progress is lost,
                        and nothing is sent while the clock is stopped) and
                        sends any frame bytes given, so a case can corrupt the
-                       FCS or send a malformed frame.
+                       FCS or send a malformed frame. A halt holds RXC high
+                       or low from its next edge of that level, with RX_CTL
+                       and RXD frozen. A cut drops RX_CTL at the next byte
+                       with the clock running and reports the link down or
+                       leaves it up. Frames due during a halt or a cut are
+                       lost, never sent late.
 ``rgmii_sink``         PHY transmit side on port A. It samples both edges of
                        TXC, checks the preamble and FCS of every frame, and
                        compares each frame with the next expected one byte
@@ -184,6 +189,16 @@ Target              What it covers
                     idle again, then a host reset while both ports carry
                     the feed, with the FIFO purged and a write and read of
                     ``SCRATCH`` after it
+``sim-loss-clock``  full line on both ports. Each port in turn has its
+                    receive clock held high in mid-frame for 21 us while
+                    the other carries the feed, then each port in turn has
+                    it held low (see "Feed and clock loss" below)
+``sim-loss-link``   the same with the link lost while the clock runs, then
+                    with the feed stopped and the link up
+``sim-loss-both``   both ports lost together and restored: clocks held
+                    (176 records lost, a gap), links lost (308 records, a
+                    resynchronization) and feeds stopped (132 records, a
+                    gap)
 ``sim-r1``          one instrument carries the whole line, 30 full frames
                     each with Poisson, paired, frame-bunched and
                     burst-then-sparse timestamps. ``scripts/scenario.py
@@ -207,7 +222,8 @@ Target              What it covers
 ``sim-ring``        the ring controller alone against the SRAM pair, with
                     random reads and writes of all four lanes checked after
                     ``SRAM_RT`` core cycles
-``sim-coverage``    line coverage of the RTL over the committed cases, with
+``sim-coverage``    line coverage of the RTL over ``sim-short``,
+                    ``sim-arbiter`` and ``sim-resets``, with
                     the testbench and the cell library excluded
                     (``tb/top/coverage.vlt``)
 ``sim-models``      the board models on their own: PLL periods and phases,
@@ -218,11 +234,82 @@ Target              What it covers
                     of the whole RTL
 ==================  =========================================================
 
-``make sim-top`` runs ``sim-short``, ``sim-arbiter`` and ``sim-resets``, and
-``make sim-top-long`` runs the long cases. The committed cases are
-``tests/cases/top-short.json``, ``top-arbiter.json`` and ``top-resets.json``,
-and ``make cases`` writes them again. The long cases are generated into
-``build/sim/`` from their recipe and seed.
+``make sim-top`` runs ``sim-short``, ``sim-arbiter`` and ``sim-resets``,
+``make sim-loss`` runs the three loss cases, and ``make sim-top-long`` runs
+the long cases. The committed cases are ``tests/cases/top-short.json``,
+``top-arbiter.json``, ``top-resets.json``, ``top-loss-clock.json``,
+``top-loss-link.json`` and ``top-loss-both.json``, and ``make cases`` writes
+them again. The long cases are generated into ``build/sim/`` from their
+recipe and seed.
+
+Feed and clock loss
+~~~~~~~~~~~~~~~~~~~
+
+The loss cases check that losing either feed or its receive clock loses no
+event that the other copy carried. Both ports carry 44-record frames back
+to back (one every 11.79 us, B 3 us behind A) for 24 instruments on all
+four lanes. ``scripts/scenario_loss.py`` writes them. An outage begins
+10 us into a frame of the port, so the frame in progress is cut. It ends
+16 us before the start of the port's first frame that is sent again, so
+that frame comes more than 12 us after the clock or the link returns. Every
+other outage edge stays at least 1 us from a frame start.
+
+=============  ===========================  =======================  =======================
+Outage         Source                       Model                    ``STATUS`` of the port
+=============  ===========================  =======================  =======================
+clock high     ``halt``, RXC held at 1      clock stop, then clock   not live, clock not
+                                            start 6 us after the     active, link down
+                                            clock returns
+clock low      ``halt``, RXC held at 0      as clock high            as clock high
+link lost      ``cut``, link reported down  link down, then link up  not live, clock active,
+                                                                     link down
+feed stopped   ``cut``, link left up        no liveness event        live, clock active,
+                                                                     link up
+=============  ===========================  =======================  =======================
+
+A halted clock leaves no frame outcome, because the port's receive domain
+is reset before the clock returns. A cut ends the frame in progress early,
+so the model receives its bytes up to the cut and counts an FCS error, as
+the receive MAC must. The host reads ``STATUS`` 4 us after each outage
+begins and 10 us after it ends, and compares bits 7:2 with the table above.
+
+The model delivers a record as soon as its frame is visible and does not
+know the backlog of the record buffers. A record still in a buffer when its
+port is lost would be delivered by the other copy, and the duplicate
+counter would then differ from the model. The cut comes 9.4 us after the
+frame before it became visible on that port, and in the runs below no
+record reached its lane more than 276 core cycles (5.5 us) after the model
+delivers it, so the buffers are empty when the port is lost.
+
+After the testbench run, ``scripts/scenario_loss.py check`` works out the
+outcome from the case alone and holds the model and the run to it.
+
+* Every record that a copy received whole is delivered once and in sequence
+  order, and the records that neither copy received form exactly the runs
+  that the case declares. Each port-alone case declares none.
+* A run of up to 255 records counts one gap and skips the run, and a longer
+  run counts one resynchronization, as the arbiter's classes of
+  :doc:`arbiter` give for a window of 256. No stray is discarded, and the
+  first record after each run carries the gap flag.
+* No record reaches its lane more than 500 core cycles later than the model
+  delivers it, measured from the smallest difference of the run. The
+  backlog of a full frame stays below 280 cycles, and a wait for the gap
+  time (1,000 cycles) exceeds the bound. This is how a gap or a
+  resynchronization that :doc:`arbiter` gives "at once" or "at the first
+  agreement" is told apart from one taken after the gap time, which
+  delivers the same records.
+
+The testbench meanwhile compares every update, latency and update frame with
+the model and the 24 counters at the end, among them the gaps, the records
+skipped, the resynchronizations, the duplicates and the FCS errors of the
+cut frames.
+
+``make sim-loss-plant`` runs the loss cases against three planted faults,
+each in a copy of one RTL file in ``build/sim/plant-*``, and passes only
+when each fault fails a case. It then gives the check two bad inputs (a
+delivered record removed from the model result, and the outcomes worked out
+for a window of 512) and passes only when each is reported. It takes about
+7 minutes and runs outside CI.
 
 The horizon change of ``sim-r5`` takes effect at an event boundary that
 only the hardware decides, so the model cannot place it in advance. The
@@ -273,6 +360,19 @@ sim-arbiter        59 of 59 update frames and all 101 updates match. Fails
 sim-resets         82 of 82 update frames and all updates match across the
                    six soft resets, and every access after a reset gets its
                    reply. Fails on bus contention and on counters 3 and 8.
+sim-loss-clock     31 of 31 update frames and all 1,364 updates and latencies
+                   match, with every ``STATUS`` read and counter (2,966
+                   checks). No record lost, largest lag 242 core cycles
+                   (10 checks). Reports the bus contention as a known miss.
+sim-loss-link      the same figures, largest lag 276 core cycles, and the
+                   four cut frames counted as FCS errors
+sim-loss-both      12 of 12 update frames and all 528 updates match (1,273
+                   checks). 616 records lost on both copies in runs of 176,
+                   308 and 132, with 2 gaps skipping 308 records and 1
+                   resynchronization, the record after each run 2 to 4
+                   core cycles behind the model (10 checks)
+sim-loss-plant     every planted fault fails a case, and both bad inputs to
+                   the check are reported (table below)
 sim-r1             120 of 120 update frames and all 5,280 updates match and
                    no record is lost. Fails on bus contention and on
                    counters 3, 8 and 22. Lane load in the table below.
@@ -303,6 +403,32 @@ lint-yosys         passes
 lint-verilator     passes with the waivers of ``tb/top/lint.vlt``
 =================  ============================================================
 
+The loss rows come from ``make sim-loss`` and ``make sim-loss-plant`` on the
+RTL of ``0e207df``, with the three short cases passing again in the same
+tree. ``make sim-loss`` took 50 and 56 s in two runs after the testbench was
+built. The planted faults failed these cases.
+
+====================  ==================================  ===================================
+Planted fault         File                                Failing cases and first failure
+====================  ==================================  ===================================
+port B reset with a   ``lsws_resets.sv``                  ``sim-loss-clock`` (1,440 failed
+lost clock on A                                           checks): ``STATUS`` during the halt
+                                                          on A shows B down, then updates,
+                                                          frames, counters and the loss
+                                                          check fail
+port A live with its  ``ab_arbiter.sv``                   ``sim-loss-link`` and
+link down                                                 ``sim-loss-both``: the ``STATUS``
+                                                          read during the link loss
+no resynchronization  ``ab_arbiter.sv``                   ``sim-loss-both``: the records after
+on agreement                                              the 308-record run lag by 852 to
+                                                          1,024 core cycles against a bound
+                                                          of 500
+====================  ==================================  ===================================
+
+The third fault delivers the same records with the same updates and
+latencies, because the resynchronization still happens after the gap
+time, so only the lag check catches it.
+
 The lane load of ``sim-r1`` is the mean number of core cycles between two
 acceptances of the one lane, against 13.4 at the full line.
 
@@ -329,6 +455,22 @@ What is not covered
 
 * The MDIO master and the 24-byte update format are not built, so no test
   covers them.
+* The loss cases lose a port only when its record buffer is empty and
+  restore it only 12 us before its next frame, because the model knows
+  neither the buffer backlog nor the time the port needs to become live
+  again. A loss in mid-backlog, a clock that stops for less than the
+  monitor's 320 ns, a clock that returns with a frame already under way and
+  two different kinds of loss on the two ports at once are not tested. The
+  time a port needs to become live again is not measured, only that it is
+  live 10 us after its clock or link returns.
+* A clock stop of the older kind (``stop``, used by ``sim-short`` and
+  ``sim-arbiter``) holds up the stimulus player, so frames due during the
+  stop are sent back to back when the clock returns. In ``sim-short`` 15
+  such frames follow the failover, and the port publishes 24 of their
+  records (741 Gray steps against 717 with those frames taken out of the
+  stimulus) as duplicates that the model does not know. The core reset later
+  in that case clears the counters that would show them. The loss cases use
+  ``halt`` and ``cut``, which drop such frames.
 * The trace capture and the snapshot are tested in their unit testbenches
   (``make trace-test``, ``make snap-test``), not yet in the top-level
   testbench.
@@ -388,5 +530,6 @@ on the path, and runs ``make test``. That target runs every step below, also
 after a failure, so that one run shows them all, and then fails if any step
 failed. The steps are the model tests (``pytest tests/``, where no tests
 collected is a failure), ``lint-verilator``, ``lint-yosys``, ``sim-models``,
-``sim-models-faults``, ``sim-short``, ``sim-arbiter``, ``sim-resets``, and
+``sim-models-faults``, ``sim-short``, ``sim-arbiter``, ``sim-resets``,
+``sim-loss-clock``, ``sim-loss-link``, ``sim-loss-both``, and
 ``synth`` and ``pack`` of the FPGA flow. Synthesis takes about 15 minutes of the run.

@@ -123,6 +123,82 @@ sim-r5: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r5/host.cmd
 
 .PHONY: $(SIM_CASES:%=sim-%)
 
+# Feed and receive clock loss, each port in turn and both together. After
+# the run the outcome is worked out from the case alone, the model is held
+# to it, and every record must reach its lane within the backlog bound.
+LOSS_CASES := loss-clock loss-link loss-both
+
+$(LOSS_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/top-%.json \
+    scripts/scenario.py $(MODEL_SOURCES)
+	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$*
+
+$(LOSS_CASES:%=sim-%): sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
+	@echo "sim-$*: running case $*"
+	@rm -f $(SIM_BUILD)/$*/dump.txt
+	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=2000 $(KNOWN_MISSES) \
+	  +dump=$(SIM_BUILD)/$*/dump.txt; run=$$?; \
+	echo "sim-$*: outcome of the losses"; \
+	$(PYTHON) scripts/scenario_loss.py check tests/cases/top-$*.json $(SIM_BUILD)/$*; check=$$?; \
+	[ $$run -eq 0 ] && [ $$check -eq 0 ]
+
+sim-loss: $(LOSS_CASES:%=sim-%)
+
+# Planted faults that the loss cases must catch, each in a copy of one RTL
+# file: port B reset with a lost clock on A, a port live with its link down,
+# and no resynchronization on agreement. Then two bad inputs to the check.
+LOSS_PLANTS := shared_reset link_ignored agree_ignored
+
+LOSS_PLANT_shared_reset_FILE  := rtl/top/lsws_resets.sv
+LOSS_PLANT_shared_reset_SED   := s/hold\[RX_B\]), .rst(rst_rx_b)/hold[RX_B] || hold[RX_A]), .rst(rst_rx_b)/
+LOSS_PLANT_link_ignored_FILE  := rtl/arb/ab_arbiter.sv
+LOSS_PLANT_link_ignored_SED   := s/live\[0\] = a_clock_active \& a_link_up \&/live[0] = a_clock_active \&/
+LOSS_PLANT_agree_ignored_FILE := rtl/arb/ab_arbiter.sv
+LOSS_PLANT_agree_ignored_SED  := s/view_agree          <= (live == 2'b11)/view_agree          <= 1'b0 \&\& (live == 2'b11)/
+
+LOSS_CHECK_PLANTS := loss-clock:missing_event loss-link:missing_event loss-both:missing_event \
+                     loss-both:wrong_window
+
+sim-loss-plant: sim-loss
+	@for plant in $(LOSS_PLANTS); do $(MAKE) --no-print-directory sim-loss-plant-$$plant || exit 1; done
+	@for pair in $(LOSS_CHECK_PLANTS); do \
+	  case=$${pair%%:*}; plant=$${pair##*:}; \
+	  if $(PYTHON) scripts/scenario_loss.py check tests/cases/top-$$case.json $(SIM_BUILD)/$$case \
+	       --plant $$plant > $(SIM_BUILD)/$$case/check-$$plant.log 2>&1; then \
+	    echo "sim-loss-plant: $$plant in the check of $$case was not caught"; exit 1; \
+	  fi; \
+	  echo "sim-loss-plant: $$plant in the check of $$case caught:"; \
+	  grep FAIL $(SIM_BUILD)/$$case/check-$$plant.log; \
+	done
+	@echo "sim-loss-plant: $(words $(LOSS_PLANTS)) planted faults and $(words $(LOSS_CHECK_PLANTS)) bad inputs caught"
+
+sim-loss-plant-%:
+	@mkdir -p $(SIM_BUILD)/plant-$*
+	sed -e "$(LOSS_PLANT_$*_SED)" $(LOSS_PLANT_$*_FILE) > $(SIM_BUILD)/plant-$*/$(notdir $(LOSS_PLANT_$*_FILE))
+	@if cmp -s $(LOSS_PLANT_$*_FILE) $(SIM_BUILD)/plant-$*/$(notdir $(LOSS_PLANT_$*_FILE)); then \
+	  echo "sim-loss-plant-$*: the fault did not apply"; exit 1; fi
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top-module tb_top -Itb/top \
+	  --Mdir $(SIM_BUILD)/plant-$*/obj -o ../tb_top \
+	  $(patsubst $(LOSS_PLANT_$*_FILE),$(SIM_BUILD)/plant-$*/$(notdir $(LOSS_PLANT_$*_FILE)),$(RTL_SOURCES)) \
+	  $(TB_TOP_SOURCES) > $(SIM_BUILD)/plant-$*/build.log 2>&1
+	@caught=""; \
+	for case in $(LOSS_CASES); do \
+	  mkdir -p $(SIM_BUILD)/plant-$*/$$case; cp $(SIM_BUILD)/$$case/model.json $(SIM_BUILD)/plant-$*/$$case/; \
+	  $(SIM_BUILD)/plant-$*/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=2000 $(KNOWN_MISSES) \
+	    +dump=$(SIM_BUILD)/plant-$*/$$case/dump.txt > $(SIM_BUILD)/plant-$*/$$case.log 2>&1; run=$$?; \
+	  $(PYTHON) scripts/scenario_loss.py check tests/cases/top-$$case.json $(SIM_BUILD)/plant-$*/$$case \
+	    >> $(SIM_BUILD)/plant-$*/$$case.log 2>&1; check=$$?; \
+	  if [ $$run -eq 0 ] && [ $$check -eq 0 ]; then \
+	    echo "sim-loss-plant-$*: $$case passes"; \
+	  else \
+	    caught="$$caught $$case"; \
+	    echo "sim-loss-plant-$*: $$case fails: $$(grep -c FAIL $(SIM_BUILD)/plant-$*/$$case.log) failed checks, first:"; \
+	    grep -m2 FAIL $(SIM_BUILD)/plant-$*/$$case.log; \
+	  fi; \
+	done; \
+	[ -n "$$caught" ] || { echo "sim-loss-plant-$*: the planted fault was not caught"; exit 1; }
+
+.PHONY: sim-loss sim-loss-plant $(LOSS_CASES:%=sim-%)
+
 sim-top: sim-short sim-arbiter sim-resets
 
 sim-top-long: sim-r1 sim-r3 sim-r4 sim-r5 sim-s1
@@ -148,6 +224,9 @@ cases:
 	$(PYTHON) scripts/scenario.py generate short tests/cases/top-short.json --seed 1
 	$(PYTHON) scripts/scenario.py generate arbiter tests/cases/top-arbiter.json --seed 1
 	$(PYTHON) scripts/scenario.py generate resets tests/cases/top-resets.json --seed 1
+	$(PYTHON) scripts/scenario.py generate loss-clock tests/cases/top-loss-clock.json --seed 1
+	$(PYTHON) scripts/scenario.py generate loss-link tests/cases/top-loss-link.json --seed 2
+	$(PYTHON) scripts/scenario.py generate loss-both tests/cases/top-loss-both.json --seed 3
 
 # The CI sequence
 test-model:
@@ -156,7 +235,7 @@ test-model:
 # Every step runs even after a failure, so one CI run shows them all
 TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator lint-yosys \
               sim-models sim-models-faults sim-short \
-              sim-arbiter sim-resets mac-test-rx mac-test-tx xassert-plant \
+              sim-arbiter sim-resets sim-loss-clock sim-loss-link sim-loss-both mac-test-rx mac-test-tx xassert-plant \
               trace-test trace-plant snap-test synth pack \
               check-crossings-selftest check-crossings-netlist mutants
 

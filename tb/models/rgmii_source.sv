@@ -29,6 +29,10 @@ module rgmii_source #(
 
   bit  clock_stopped = 1'b0;
   bit  link_up       = 1'b1;
+  bit  halt_request  = 1'b0;
+  bit  halt_level    = 1'b0;
+  bit  halted        = 1'b0;
+  bit  muted         = 1'b0;
   bit  player_done   = 1'b0;
   int  frames_sent   = 0;
   int  frames_lost   = 0;
@@ -56,7 +60,7 @@ module rgmii_source #(
 
   // Queue one frame with preamble, SFD and the minimum gap
   task automatic push_frame(input logic [7:0] frame [$], input int preamble);
-    if (clock_stopped) begin
+    if (clock_stopped || halt_request || muted) begin
       frames_lost++;
       return;
     end
@@ -86,6 +90,15 @@ module rgmii_source #(
         wait (!clock_stopped);
         edge_time = $realtime + NOMINAL_PERIOD;
       end
+
+      // Halt with the clock low, RX_CTL and RXD frozen mid-byte
+      if (halt_request && !halt_level) begin
+        line_queue.delete();
+        halted = 1'b1;
+        wait (!halt_request);
+        halted = 1'b0;
+        edge_time = $realtime + NOMINAL_PERIOD / 2.0;
+      end
       ppm_now = ppm_at(edge_time);
       if (ppm_now < ppm_low)  ppm_low  = ppm_now;
       if (ppm_now > ppm_high) ppm_high = ppm_now;
@@ -99,6 +112,16 @@ module rgmii_source #(
       rxd    = item[9] ? item[3:0] : status_nibble();
       #(edge_time + CLOCK_DELAY - $realtime);
       rxc = 1'b1;
+
+      // Halt with the clock high. The held edge counts as taken, so the
+      // clock falls half a period after it returns.
+      if (halt_request && halt_level) begin
+        line_queue.delete();
+        halted = 1'b1;
+        wait (!halt_request);
+        halted = 1'b0;
+        edge_time = $realtime - CLOCK_DELAY;
+      end
       #(edge_time + period / 2.0 - $realtime);
       rx_ctl = item[9] ^ item[8];
       rxd    = item[9] ? item[7:4] : status_nibble();
@@ -107,6 +130,43 @@ module rgmii_source #(
       edge_time += period;
     end
   end
+
+  // Stop the clock at its next edge to the given level for a time, with
+  // RX_CTL and RXD frozen. The player goes on, so that frames due meanwhile
+  // are lost rather than sent late.
+  task automatic halt_for(input longint length_ns, input bit level);
+    fork
+      begin
+        halt_level   = level;
+        halt_request = 1'b1;
+        wait (halted);
+        note($sformatf("port %s: receive clock held %0d for %0d ns", NAME, level, length_ns));
+        #(real'(length_ns));
+        halt_request = 1'b0;
+        wait (!halted);
+        note($sformatf("port %s: receive clock runs again", NAME));
+      end
+    join_none
+  endtask
+
+  // Drop RX_CTL at the next byte and send nothing for a time while the
+  // clock runs, with the link reported down or still up
+  task automatic cut_for(input longint length_ns, input bit link);
+    fork
+      begin
+        muted   = 1'b1;
+        link_up = link;
+        line_queue.delete();
+        if (link) note($sformatf("port %s: RX_CTL falls, feed stopped with the link up for %0d ns",
+                                 NAME, length_ns));
+        else      note($sformatf("port %s: RX_CTL falls, link down for %0d ns", NAME, length_ns));
+        #(real'(length_ns));
+        muted   = 1'b0;
+        link_up = 1'b1;
+        note($sformatf("port %s: feed back, link up", NAME));
+      end
+    join_none
+  endtask
 
   // Play a stimulus file: timed frames, clock stops and link changes
   task automatic play(input string path, input realtime base = 0.0);
@@ -149,6 +209,12 @@ module rgmii_source #(
         #(real'(length_ns));
         clock_stopped = 1'b0;
         note($sformatf("port %s: receive clock runs again", NAME));
+      end else if (word == "halt") begin
+        code = $fscanf(fd, "%d %d", length_ns, count);
+        halt_for(length_ns, count != 0);
+      end else if (word == "cut") begin
+        code = $fscanf(fd, "%d %d", length_ns, count);
+        cut_for(length_ns, count != 0);
       end else if (word == "link") begin
         code = $fscanf(fd, "%d", count);
         link_up = count != 0;

@@ -245,6 +245,7 @@ TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator
 TEST_JOBS ?= 6
 TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist mutants \
              sim-models+sim-models-faults sim-short sim-arbiter sim-resets \
+             sim-loss-clock sim-loss-link sim-loss-both \
              mac-test-rx mac-test-tx xassert-plant trace-test+trace-plant snap-test \
              check-crossings-selftest test-model doc-check lint-verilator lint-yosys
 TEST_PREBUILD := $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/models/tb_models

@@ -23,7 +23,8 @@ clk_sram    100       CLKOS2       5         0       ring controller sram side a
                                                      SRAM I/O registers
 clk_core    50        CLKOS3       10        0       arbiter, map, steering, lanes,
                                                      formatter core side, register
-                                                     file, ring controller core side
+                                                     file, MDIO master, ring
+                                                     controller core side
 clk_rx_a    125       a_rxc        DCCA      PHY     receive MAC A, record buffer A
                                                      write side
 clk_rx_b    125       b_rxc        DCCA      PHY     receive MAC B, record buffer B
@@ -41,6 +42,10 @@ either way, limited by the 5 ns path that samples ``wheel_slot`` on the
 falling edge of the sram clock. ``ecppll`` offers a 625 MHz VCO for
 these outputs, which cannot give 100 and 50 MHz, so the dividers are set by
 hand. Each clock has a FREQUENCY constraint in ``constraints/lsws.lpf``.
+
+MDC is not a clock inside the FPGA. The MDIO master counts core cycles and
+drives MDC from a register, 12 cycles low and 12 high (2.083 MHz), and
+nothing in the design is clocked by it (see :doc:`interface`).
 
 Crossings
 ---------
@@ -91,6 +96,9 @@ for each pair of clocks, not by nextpnr itself.
    * - trigger_in to core
      - the trigger pin, through a two-flop synchronizer in the trace capture
      - none, the pin has no clock
+   * - mdio to core
+     - the MDIO pin, which the PHY changes after a rising edge of MDC, through a two-flop synchronizer in the MDIO master, which takes the level 440 ns after that edge
+     - none, the pin has no clock in nextpnr, and the MDIO budget of :doc:`pins` bounds it
    * - any to any
      - reset: asynchronous assertion, synchronous release in each domain
      - none, the release is synchronized
@@ -122,7 +130,9 @@ configuration registers only on it, never on a soft reset. The core side of
 the host crossing also runs on ``por_core`` and the host side on
 ``por_host``, so a soft reset of either side never moves a toggle. The
 request counters of the reset block sit outside every soft reset, so a
-core reset cannot cut its own request short.
+core reset cannot cut its own request short. The MDIO master and the PHY
+reset pins are also reset by ``por_core`` alone, so no soft reset cuts a
+management frame or moves a PHY reset pin.
 
 What a reset of one domain alone does
 -------------------------------------

@@ -291,6 +291,17 @@ Address  Name                   Access  Power-on    Fields
 0x0054   ``TX_DST_IP``          RW      0
 0x0058   ``TX_PORTS``           RW      0           [31:16] source, [15:0]
                                                     destination UDP port
+0x0060   ``MDIO_COMMAND``       RW      0           [15:0] data, [20:16]
+                                                    register, [28:24] PHY,
+                                                    [31:30] op code, see "PHY
+                                                    management"
+0x0064   ``MDIO_STATUS``        RO      0           [15:0] read data, [16]
+                                                    busy, [17] done, [18]
+                                                    refused, [19] no answer
+0x0068   ``PHY_CONTROL``        RW      0x00000303  [0] hold PHY A in reset,
+                                                    [1] hold PHY B in reset,
+                                                    [8] and [9] reset pin of
+                                                    A and B low (RO)
 0x0080   ``MAP_ID``             RW      0           instrument ID
 0x0084   ``MAP_VALUE``          RW      0           [10:0] index, [13:12]
                                                     horizon, [16] valid
@@ -437,6 +448,143 @@ the state under the old horizons, stay readable after the change. A
 snapshot taken after the change shows the cleared state, until new events
 arrive.
 
+PHY management
+~~~~~~~~~~~~~~
+
+The MDIO master (``mdio_master``, inside the register file) runs IEEE 802.3
+clause 22 management frames on the bus that both PHYs share, and drives
+their reset pins. The PHYs are told apart by their PHY address. The board is
+assumed to strap PHY A to address 1 and PHY B to address 2. Avoid address
+0, which many PHYs also answer as a broadcast address, so that both could
+drive one read.
+
+You start an access with one write of ``MDIO_COMMAND`` and read
+``MDIO_STATUS`` until bit 16 (busy) is clear and bit 17 (done) is set. After
+a read, bits 15:0 hold the PHY register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``MDIO_COMMAND``
+     - 15:0
+     - data to write, kept but not sent by a read
+   * -
+     - 20:16
+     - register address
+   * -
+     - 28:24
+     - PHY address
+   * -
+     - 31:30
+     - op code, 01 write, 10 read
+   * - ``MDIO_STATUS``
+     - 15:0
+     - data of the last completed read
+   * -
+     - 16
+     - busy, an access is running
+   * -
+     - 17
+     - done, the last accepted access has ended
+   * -
+     - 18
+     - refused, the last write of a known op code came while an access was
+       running and was dropped
+   * -
+     - 19
+     - no answer, the last completed read found MDIO high in bit 47
+   * - ``PHY_CONTROL``
+     - 0
+     - hold PHY A in reset
+   * -
+     - 1
+     - hold PHY B in reset
+   * -
+     - 8
+     - ``phy_a_reset_n`` is driven low, read only
+   * -
+     - 9
+     - ``phy_b_reset_n`` is driven low, read only
+
+A write of ``MDIO_COMMAND`` with op code 01 or 10 is accepted when no access
+runs. It clears done, refused and no answer, sets busy and starts the frame.
+A write with op code 00 or 11 is ignored and changes no bit, also while an
+access runs. A read of ``MDIO_COMMAND`` returns the fields of the last
+accepted command, and zero in the other bits. ``MDIO_STATUS`` bits 15:0
+keep the data of the last completed read, and a write access leaves them
+unchanged.
+
+Frame
+^^^^^
+
+MDC is a register output of the core clock, never a clock inside the
+FPGA. Every bit of a frame lasts 24 core cycles (480 ns, MDC at 2.083 MHz).
+MDC is low for the first 12 cycles of a bit and high for the last 12. The
+master changes MDIO only at the start of a bit, together with the falling
+edge of MDC, so what it drives is stable for 240 ns before and after each
+rising edge. While no frame runs, MDC is low and MDIO is released to the
+board pull-up.
+
+======  ==========================  ==========================================
+Bits    Field                       MDIO driven by
+======  ==========================  ==========================================
+0-31    preamble, 32 ones           master
+32-33   start, 01                   master
+34-35   op code, 10 or 01           master
+36-40   PHY address, MSB first      master
+41-45   register address, MSB       master
+        first
+46      turnaround                  write: master, 1. Read: nobody
+47      turnaround                  write: master, 0. Read: the PHY, 0
+48-63   data, bit 15 first          write: master. Read: the PHY
+64      idle, MDC stays low         nobody
+======  ==========================  ==========================================
+
+Counted from the core cycle ``t`` of the write's request (``reg_req``), bit
+``k`` takes cycles ``t + 2 + 24 k`` to ``t + 25 + 24 k``, with MDC high in
+the last 12 of them. The master drives MDIO from cycle ``t + 2`` and
+releases it at ``t + 1106`` (the start of bit 46) for a read and at
+``t + 1538`` (bit 64) for a write. Busy is set from cycle ``t + 2``. In cycle
+``t + 1562`` busy is clear and done is set, and after a read the data and
+the no-answer bit change in that same cycle. An access thus takes 1,560 core
+cycles (31.2 us) from the start of its preamble. An access that you send
+after the write's reply reaches the core after cycle ``t + 2``, so a status
+read never misses the access and sees either busy or done.
+
+The master reads MDIO through a two-flop synchronizer. For each bit that
+the PHY drives (47 to 63) it takes the level that the line had two core
+cycles before the edge that raises MDC, 440 ns after the previous rising
+edge. The PHY must drive 0 in bit 47. When the line is high there, no PHY
+answered, because none has that address or it is held in reset, and bit 19
+is set. The data is then what the pull-up gives, 0xFFFF. The bus budget is
+in :doc:`pins`.
+
+PHY resets
+^^^^^^^^^^
+
+``phy_a_reset_n`` and ``phy_b_reset_n`` follow the hold bits of
+``PHY_CONTROL``. Both bits are set at power-on, so both PHYs stay in reset
+until you release them. Setting a bit drives its pin low from cycle
+``t + 2`` of the write. Clearing it releases the pin 500,002 core cycles
+(10.0 ms) after the request, so every reset pulse lasts at least 10 ms, even
+when you set and clear the bit in quick succession. The 10 ms is an assumed
+minimum, typical of gigabit PHY datasheets. Bits 8 and 9 show when a pin
+has risen. Allow the PHY's own recovery time after that before its first
+access. The board is assumed to pull both reset lines low while the FPGA is
+being configured and does not drive them yet.
+
+``mdio_master`` takes the bit time and the release wait as parameters
+(``HALF_PERIOD`` 12 and ``RELEASE_CYCLES`` 500,000), so that a unit
+testbench can shorten them. The design uses the values above.
+
+The MDIO master, its three registers and the reset pins are reset by the
+core power-on reset alone. What a soft reset or another request does while
+an access runs is given in "MDIO accesses and PHY resets" below.
+
 Requests that meet
 ------------------
 
@@ -573,3 +721,58 @@ Trace and counters
    * - a burst read across several counters
      - Each word is read in its own core cycle, so the words of a burst do
        not form one consistent snapshot.
+
+MDIO accesses and PHY resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - an ``MDIO_COMMAND`` write while an access runs
+     - The write is dropped whole and bit 18 (refused) is set. The running
+       access, the read-back of ``MDIO_COMMAND`` and the other status bits
+       do not change. Bit 18 stays set after the running access ends, until
+       the next accepted command clears it.
+   * - an ``MDIO_COMMAND`` write as an access ends
+     - The write reaches the master one core cycle after its request and is
+       accepted when busy is clear in that cycle. Whether a write sent just
+       as the access ends is accepted is free, and bit 18 tells which.
+   * - a write with op code 00 or 11
+     - Ignored, also while an access runs. No bit changes.
+   * - a ``PHY_CONTROL`` write during an access
+     - The pins follow the hold bits as in "PHY resets", and the frame runs
+       on. A PHY put into reset during a read stops driving, so the bits
+       that follow read as ones from the pull-up.
+   * - a ``PHY_CONTROL`` write that sets a hold bit again while its pin
+       waits to rise
+     - The pin stays low, and the 500,002-cycle wait starts again from the
+       next write that clears the bit.
+   * - a read of a PHY that is held in reset or not fitted
+     - The frame is sent, because the other PHY shares the bus. Bit 19 (no
+       answer) is set and the data is 0xFFFF.
+   * - a core or sram soft reset, a clearing sweep or a horizon apply during
+       an access
+     - The access runs to its end, and its status and data are kept. The
+       three MDIO registers are refused as busy (status 0x01), as every
+       register outside ``ID``, ``VERSION``, ``CONTROL`` and ``STATUS`` is,
+       until the sweep ends, so a command written then is not made. The
+       reset pins do not change.
+   * - a host soft reset during an access
+     - The access runs on. An ``MDIO_COMMAND`` or ``PHY_CONTROL`` write that
+       has reached the core is made once, even when its reply is lost. Read
+       ``MDIO_COMMAND`` and ``MDIO_STATUS`` to learn whether the command
+       was accepted.
+   * - a tx, rx_a or rx_b soft reset
+     - No effect on the master or the pins. A receive reset does not reset
+       the PHY.
+   * - power-on, the reset button or the PLL out of lock
+     - The frame is cut at once. MDC goes low, MDIO is released and both
+       reset pins go low as soon as the core power-on reset is asserted,
+       also while the core clock is stopped. The three registers return to
+       their power-on values, so the PHYs stay in reset until you clear the
+       hold bits again. A PHY that saw part of a frame waits for the next
+       preamble. A reset that comes while MDC is high cuts that high phase
+       short.

@@ -49,6 +49,57 @@ Port            Ball   Function       Use
 ``usb_clkout``  A12    PCLKT0_0       60 MHz clock of the USB FIFO bridge
 ==============  =====  =============  ==========================================
 
+MDIO budget
+-----------
+
+MDC, MDIO and both PHY reset pins sit in the PHY banks at 2.5 V. The MDIO
+master drives MDC and MDIO from core-clock registers in the fabric and
+reads MDIO through a two-flop synchronizer (see "PHY management" in
+:doc:`interface`). nextpnr times no path between these pins, so the budget
+below rests on the clause 22 figures of IEEE 802.3 (22.2.2.11 and 22.3.4)
+and on delays that are assumed, not read from a routed run.
+
+=========================================  ===========  ====================
+Assumed figure                             Value        Note
+=========================================  ===========  ====================
+core edge to ball, MDC and MDIO outputs    2 to 10 ns   assumed, fabric
+                                                        flip-flop, LVCMOS25
+                                                        at 8 mA fast
+ball to the first synchronizer stage       1 to 6 ns    assumed, setup
+                                                        included
+board trace, each line                     0 to 1 ns    assumed
+MDC high and low time distortion           2 ns         assumed, output
+                                                        buffer
+oscillator tolerance                       100 ppm      assumed
+=========================================  ===========  ====================
+
+A bit starts at a core edge ``E``, where MDIO changes and MDC falls, and MDC
+rises at ``R = E + 240 ns``. For a read, the master takes the level that the
+first synchronizer stage captured at ``R - 40 ns``, 440 ns after the rising
+edge of the bit before.
+
+==========================  ===========  ================================  ========
+Clause 22 figure            Required     Design, worst case in ns          Margin
+==========================  ===========  ================================  ========
+MDC period                  400 ns min   480 less 100 ppm = 479.95         79.95
+MDC high and low time       160 ns min   240 - 2 = 238                     78
+MDIO setup, master drives   10 ns min    240 + 2 - 11 = 231                221
+MDIO hold, master drives    10 ns min    240 + 2 - 11 = 231                221
+PHY output delay, read      300 ns max   data at the first stage by        122
+                                         11 + 300 + 7 = 318 after ``R``,
+                                         captured at 440
+PHY output hold, read       0 ns min     next bit at the first stage no    43
+                                         earlier than 480 + 2 + 1 = 483
+                                         after ``R``, captured at 440
+==========================  ===========  ================================  ========
+
+The bus never has two drivers. In a read the master releases MDIO at the
+start of bit 46, at most 11 ns after ``E``, and the PHY may drive from the
+rising edge of that bit, 240 ns later. The PHY is assumed to release the
+line within the same 300 ns after the rising edge of bit 63. The idle bit
+then keeps the next frame at least 480 + 240 - 311 = 409 ns away. With
+these margins the pins need neither I/O registers nor an input delay.
+
 Checking the pins
 -----------------
 

@@ -8,7 +8,8 @@ NEXTPNR   ?= nextpnr-ecp5
 ARB_BUILD := $(BUILD)/arb
 ARB_PKG   := rtl/common/lsws_pkg.sv
 ARB_RTL   := rtl/arb/ab_arbiter.sv rtl/arb/instrument_map.sv rtl/arb/lane_steer.sv
-HOST_RTL  := rtl/host/host_bridge.sv rtl/host/host_crossing.sv rtl/host/register_file.sv
+HOST_RTL  := rtl/host/host_bridge.sv rtl/host/host_crossing.sv rtl/host/mdio_master.sv \
+             rtl/host/register_file.sv
 
 ARB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 \
                        -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -O2 \
@@ -21,14 +22,14 @@ ARB_DEVICE := --85k --package CABGA554 --speed 7
 
 arb-all: arb-lint arb-test arb-plant
 
-# Lint every unit alone
+# Lint every unit alone, finding the modules it instantiates in its folder
 arb-lint:
 	@for unit in $(ARB_RTL) $(HOST_RTL); do \
 	  echo "arb-lint: $$unit"; \
-	  $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL $(ARB_PKG) $$unit \
+	  $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -y $$(dirname $$unit) $(ARB_PKG) $$unit \
 	    --top-module $$(basename $$unit .sv) || exit 1; \
 	done
-	@echo "arb-lint: 6 units clean"
+	@echo "arb-lint: $(words $(ARB_RTL) $(HOST_RTL)) units clean"
 
 # Unit testbenches
 $(ARB_BUILD)/tb_ab_arbiter/tb_ab_arbiter: $(ARB_PKG) rtl/arb/ab_arbiter.sv tb/arb/tb_ab_arbiter.sv
@@ -109,19 +110,22 @@ ARB_PLANT_stable_FILE := rtl/host/host_crossing.sv
 ARB_PLANT_stable_SED  := s/^      ack_sync <= {ack_sync\[0\], acknowledge_toggle};/&\n      held_wdata <= req_wdata;/
 ARB_PLANT_stable_TB   := tb/host/tb_host.sv
 ARB_PLANT_stable_TOP  := tb_host
-ARB_PLANT_stable_DEPS := rtl/arb/instrument_map.sv rtl/host/host_bridge.sv rtl/host/register_file.sv
+ARB_PLANT_stable_DEPS := rtl/arb/instrument_map.sv rtl/host/host_bridge.sv rtl/host/mdio_master.sv \
+                         rtl/host/register_file.sv
 
 ARB_PLANT_dirty_FILE := rtl/host/register_file.sv
 ARB_PLANT_dirty_SED  := s/base = dirty\[index\] ? 32'd0 : bank_read\[index\];/base = bank_read[index];/
 ARB_PLANT_dirty_TB   := tb/host/tb_host.sv
 ARB_PLANT_dirty_TOP  := tb_host
-ARB_PLANT_dirty_DEPS := rtl/arb/instrument_map.sv rtl/host/host_bridge.sv rtl/host/host_crossing.sv
+ARB_PLANT_dirty_DEPS := rtl/arb/instrument_map.sv rtl/host/host_bridge.sv rtl/host/host_crossing.sv \
+                        rtl/host/mdio_master.sv
 
 ARB_PLANT_host_FILE := rtl/host/host_crossing.sv
 ARB_PLANT_host_SED  := s/if (host_por) begin/if (host_rst) begin/
 ARB_PLANT_host_TB   := tb/host/tb_host.sv
 ARB_PLANT_host_TOP  := tb_host
-ARB_PLANT_host_DEPS := rtl/arb/instrument_map.sv rtl/host/host_bridge.sv rtl/host/register_file.sv
+ARB_PLANT_host_DEPS := rtl/arb/instrument_map.sv rtl/host/host_bridge.sv rtl/host/mdio_master.sv \
+                       rtl/host/register_file.sv
 
 arb-plant:
 	@for plant in $(ARB_PLANTS); do $(MAKE) --no-print-directory arb-plant-$$plant || exit 1; done
@@ -160,7 +164,8 @@ arb-timing: $(foreach top,$(ARB_OOC),$(ARB_BUILD)/timing/$(top).log)
 	done
 
 $(ARB_BUILD)/timing/ooc_arb_chain.json: $(ARB_PKG) $(ARB_RTL) tb/arb/ooc_arb.sv
-$(ARB_BUILD)/timing/ooc_register_file.json: $(ARB_PKG) $(ARB_RTL) rtl/host/register_file.sv tb/arb/ooc_arb.sv
+$(ARB_BUILD)/timing/ooc_register_file.json: $(ARB_PKG) $(ARB_RTL) rtl/host/mdio_master.sv rtl/host/register_file.sv \
+                                            tb/arb/ooc_arb.sv
 $(ARB_BUILD)/timing/ooc_host.json: rtl/host/host_bridge.sv rtl/host/host_crossing.sv tb/host/ooc_host.sv
 
 $(ARB_BUILD)/timing/%.json:

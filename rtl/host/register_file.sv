@@ -59,7 +59,13 @@ module register_file
   output logic [8:0]                  snap_local,
   output logic [5:0]                  snap_word_addr,
   input  logic [LANES-1:0]            snap_done,
-  input  logic [LANES-1:0][31:0]      snap_word
+  input  logic [LANES-1:0][31:0]      snap_word,
+
+  output logic                        mdc,
+  output logic                        mdio_out,
+  output logic                        mdio_oe,
+  input  logic                        mdio_in,
+  output logic [1:0]                  phy_reset_n
 );
 
   localparam logic [15:0] REG_MAP_RESULT_VALUE = 16'h0090;
@@ -109,6 +115,9 @@ module register_file
   logic [31:0]               scratch;
   logic [10:0]               snap_index;
   logic [1:0]                snap_wait;
+  logic                      mdio_command_valid;
+  logic [31:0]               mdio_command_word;
+  logic [1:0]                phy_hold;
 
   // Snapshot words come from the lane of the last command, three cycles
   // after the address: register file, lane address register, lane word
@@ -153,6 +162,9 @@ module register_file
       snap_index     <= '0;
       snap_wait      <= '0;
       trace_waiting  <= 1'b0;
+      mdio_command_valid <= 1'b0;
+      mdio_command_word  <= '0;
+      phy_hold           <= 2'b11;
     end else begin
       reg_ack       <= 1'b0;
       reg_busy      <= 1'b0;
@@ -161,6 +173,7 @@ module register_file
       apply_request <= 1'b0;
       snap_valid    <= '0;
       trace_waiting <= 1'b0;
+      mdio_command_valid <= 1'b0;
 
       if (trace_waiting) begin
         reg_ack   <= 1'b1;
@@ -212,6 +225,11 @@ module register_file
           REG_TX_PORTS:      {tx_src_port, tx_dst_port} <= reg_wdata;
           REG_MAP_ID:        map_cmd_id        <= reg_wdata;
           REG_MAP_VALUE:     map_cmd_value     <= reg_wdata;
+          REG_MDIO_COMMAND: begin
+            mdio_command_valid <= 1'b1;
+            mdio_command_word  <= reg_wdata;
+          end
+          REG_PHY_CONTROL:   phy_hold          <= reg_wdata[1:0];
           REG_SNAPSHOT_BASE: begin
             snap_index <= reg_wdata[10:0];
             snap_local <= reg_wdata[10:2];
@@ -301,6 +319,23 @@ module register_file
     return base + (32'(index) == SKIPPED ? pending_skipped : 32'(pending[index]));
   endfunction
 
+  // PHY management
+  logic [1:0]  mdio_op, phy_in_reset;
+  logic [4:0]  mdio_phy, mdio_register;
+  logic [15:0] mdio_data, mdio_read_data;
+  logic        mdio_busy, mdio_done, mdio_refused, mdio_no_answer;
+
+  mdio_master mdio (
+    .clk, .por,
+    .command_valid (mdio_command_valid), .command_word (mdio_command_word),
+    .command_op (mdio_op), .command_phy (mdio_phy), .command_register (mdio_register),
+    .command_data (mdio_data),
+    .busy (mdio_busy), .done (mdio_done), .refused (mdio_refused), .no_answer (mdio_no_answer),
+    .read_data (mdio_read_data),
+    .phy_hold, .phy_in_reset,
+    .mdc, .mdio_out, .mdio_oe, .mdio_in, .phy_reset_n
+  );
+
   // Read a register
   function automatic logic [31:0] read_value(logic [15:0] address);
     logic [31:0] value = '0;
@@ -329,6 +364,10 @@ module register_file
       REG_MAP_RESULT:       value = map_result_id;
       REG_MAP_RESULT_VALUE: value = map_result_value;
       REG_SNAPSHOT_STATUS:  value = {5'd0, snap_index, 15'd0, snap_done[snap_index[1:0]]};
+      REG_MDIO_COMMAND:     value = {mdio_op, 1'b0, mdio_phy, 3'd0, mdio_register, mdio_data};
+      REG_MDIO_STATUS:      value = {12'd0, mdio_no_answer, mdio_refused, mdio_done, mdio_busy,
+                                     mdio_read_data};
+      REG_PHY_CONTROL:      value = {22'd0, phy_in_reset, 6'd0, phy_hold};
       default:
         if (address[15:8] == REG_COUNTER_BASE[15:8] && 32'(address[7:2]) < COUNTERS && address[1:0] == 2'd0)
           value = counter_value(INDEX_W'(address[7:2]));

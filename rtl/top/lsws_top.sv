@@ -366,6 +366,7 @@ module lsws_top
 
   logic        trace_sel;
   logic [31:0] trace_rdata;
+  logic        mdio_out, mdio_oe, mdio_in;
 
   register_file registers (
     .clk (clk_core), .por (por_core), .core_in_reset (rst_core),
@@ -380,7 +381,9 @@ module lsws_top
     .link_up ({b_link_up, a_link_up}),
     .count_amount, .count_skipped (skipped),
     .snap_valid, .snap_local, .snap_word_addr, .snap_done, .snap_word,
-    .trace_sel, .trace_rdata
+    .trace_sel, .trace_rdata,
+    .mdc, .mdio_out, .mdio_oe, .mdio_in,
+    .phy_reset_n ({phy_b_reset_n, phy_a_reset_n})
   );
 
   // Trace capture
@@ -397,14 +400,8 @@ module lsws_top
     .rst_core, .rst_sram, .rst_tx, .rst_rx_a, .rst_rx_b, .rst_host
   );
 
-  // PHY management. MDIO is left to the board pull-up and MDC stays low
-  // until an MDIO master is added, so the PHYs run on their strap settings.
-  assign mdc = 1'b0;
-
-  BB mdio_pad (.I(1'b0), .T(1'b1), .O(), .B(mdio));
-
-  assign phy_a_reset_n = !por_core;
-  assign phy_b_reset_n = !por_core;
+  // MDIO pad, released to the board pull-up while the master does not drive
+  BB mdio_pad (.I(mdio_out), .T(!mdio_oe), .O(mdio_in), .B(mdio));
 
   // Status lights
   logic [25:0] heartbeat;

@@ -154,8 +154,11 @@ module ooc_register_file
   input  logic [31:0] map_result_id_in,
   input  logic [31:0] map_result_value_in,
   input  logic [6:0]  status_in,
-  input  logic [23:0] count_event_in,
+  input  logic [23:0][5:0] count_amount_in,
   input  logic [31:0] count_skipped_in,
+  input  logic [31:0] trace_rdata_in,
+  input  logic [LANES-1:0] snap_done_in,
+  input  logic [LANES-1:0][31:0] snap_word_in,
   output logic        reg_ack_out,
   output logic        reg_busy_out,
   output logic [31:0] reg_rdata_out,
@@ -167,7 +170,10 @@ module ooc_register_file
   logic [31:0] reg_wdata, reg_rdata, map_result_id, map_result_value, count_skipped;
   logic [3:0]  control;
   logic [6:0]  status;
-  logic [23:0] count_event;
+  logic [23:0][5:0] count_amount;
+  logic [31:0] trace_rdata;
+  logic [LANES-1:0] snap_done;
+  logic [LANES-1:0][31:0] snap_word;
 
   // Register the inputs
   always_ff @(posedge clk) begin
@@ -181,8 +187,11 @@ module ooc_register_file
     map_result_id    <= map_result_id_in;
     map_result_value <= map_result_value_in;
     status           <= status_in;
-    count_event      <= count_event_in;
+    count_amount     <= count_amount_in;
     count_skipped    <= count_skipped_in;
+    trace_rdata      <= trace_rdata_in;
+    snap_done        <= snap_done_in;
+    snap_word        <= snap_word_in;
   end
 
   logic [5:0]  reset_request;
@@ -194,6 +203,11 @@ module ooc_register_file
   logic [HORIZONS-1:0][HORIZON_W-1:0] horizons;
   logic        sweep, steer_hold, map_cmd_valid, map_cmd_hash;
   logic [1:0]  map_cmd_op, map_cmd_way;
+  logic        trace_sel, mdc, mdio_out, mdio_oe;
+  logic [LANES-1:0] snap_valid;
+  logic [8:0]  snap_local;
+  logic [5:0]  snap_word_addr;
+  logic [1:0]  phy_reset_n;
 
   register_file unit (
     .clk, .por, .core_in_reset,
@@ -204,7 +218,9 @@ module ooc_register_file
     .map_cmd_valid, .map_cmd_op, .map_cmd_hash, .map_cmd_way, .map_cmd_id, .map_cmd_value,
     .map_cmd_done(control[2]), .map_result_id, .map_result_value,
     .pll_lock(status[0]), .port_live(status[2:1]), .clock_active(status[4:3]), .link_up(status[6:5]),
-    .count_event, .count_skipped
+    .count_amount, .count_skipped,
+    .trace_sel, .trace_rdata, .snap_valid, .snap_local, .snap_word_addr, .snap_done, .snap_word,
+    .mdc, .mdio_out, .mdio_oe, .mdio_in(control[3]), .phy_reset_n
   );
 
   // Fold the configuration outputs into one register so none is removed
@@ -216,7 +232,9 @@ module ooc_register_file
                       map_cmd_op, map_cmd_way, 16'd0} ^ {16'd0, feed_udp_port} ^ {8'd0, gap_time} ^
                      tx_dst_mac[47:16] ^ tx_dst_mac[31:0] ^ tx_src_mac[47:16] ^ tx_src_mac[31:0] ^
                      tx_src_ip ^ tx_dst_ip ^ {tx_src_port, tx_dst_port} ^ map_cmd_id ^ map_cmd_value ^
-                     32'(horizons[0]) ^ 32'(horizons[1]) ^ 32'(horizons[2]) ^ 32'(horizons[3]);
+                     32'(horizons[0]) ^ 32'(horizons[1]) ^ 32'(horizons[2]) ^ 32'(horizons[3]) ^
+                     {trace_sel, snap_valid, snap_local, snap_word_addr, mdc, mdio_out, mdio_oe,
+                      phy_reset_n, 7'd0};
   end
 
 endmodule

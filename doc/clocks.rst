@@ -107,12 +107,13 @@ synchronous, active-high reset.
 Source                  Resets
 ======================  =============================================================
 reset button or PLL     every domain, and the power-on resets ``por_core`` and
-out of lock             ``por_host``
+out of lock             ``por_host``; each rx domain then stays in reset until its
+                        receive clock has been seen (see `Lost receive clock`_)
 soft reset request      the domain named by the request (``CONTROL`` bits 0 to 5),
-                        held for 16 core cycles
+                        held for 17 core cycles
 sram soft reset         the sram side and the core, the core for a further 16 core
                         cycles
-receive clock lost      that rx domain, from the moment the record buffer reports
+receive clock lost      that rx domain, from the moment its clock monitor reports
                         the clock lost until 16 core cycles after it reports it
                         back
 ======================  =============================================================
@@ -122,37 +123,195 @@ configuration registers only on it, never on a soft reset. The core side of
 the host crossing also runs on ``por_core`` and the host side on
 ``por_host``, so a soft reset of either side never moves a toggle. The
 request counters of the reset block sit outside every soft reset, so a
-core reset cannot cut its own request short.
+core reset cannot cut its own request short. The receive clock monitors and
+the trace capture also run on ``por_core`` only.
+
+Soft reset timing
+~~~~~~~~~~~~~~~~~
+
+A soft reset starts with a write to ``CONTROL``. Count the core edge that
+samples the write's ``reg_req`` as core edge 0. The register file pulses
+``reset_request`` in the next cycle, and each reset then rises and falls as
+below. A reset "high at edge n" is sampled high by the logic at that edge,
+and the first cycle after a reset is the first cycle of the domain's clock
+whose closing edge samples it low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Reset
+     - Rises
+     - Last edge that samples it high
+   * - ``rst_core``, core request
+     - after core edge 2
+     - core edge 22 (20 cycles)
+   * - ``rst_core``, sram request
+     - after core edge 2
+     - core edge 38 (36 cycles)
+   * - ``rst_sram``
+     - after core edge 1
+     - the third sram edge after core edge 18
+   * - ``rst_tx``, ``rst_rx_a``, ``rst_rx_b``, ``rst_host``
+     - after core edge 1
+     - the third edge of the domain's own clock after core edge 18
+
+A core reset also reaches the far side of the two dual-clock units through
+a ``mac_reset_sync``. The write side of each record buffer and the transmit
+side of the formatter are reset from the assertion of ``rst_core`` until the
+second edge of their own clock after it falls. An rx reset, already released
+on the receive clock, resets the write side of its record buffer directly
+and the read side (``in_reset``) until the second core edge after it falls.
 
 What a reset of one domain alone does
 -------------------------------------
 
-===============  ==========================================  ==========================================
-Domain           Inside                                      What the rest sees
-===============  ==========================================  ==========================================
-core             arbiter, map, steering, lanes, formatter    register accesses are answered busy until
-                 core side and counters return to reset;     the sweep ends; the record buffers are
-                 each lane clears its state in a 512-cycle   flushed; both rx domains are reset too,
-                 sweep; configuration is kept; the wheel     because the reset clears the receive
-                 keeps its phase                             clock monitors, until each monitor has
-                                                             seen its clock again (8.2 us)
-sram             the ring controller's sram side restarts;   as a core reset, because the core is
-                 a write the SRAMs have taken finishes; the  reset with it and held 16 cycles longer
-                 wheel is found again within two wheels      so that the wheel is counted before a
-                                                             lane can use it
-tx               the frame in progress ends with an error;   lanes run on; updates issued meanwhile
-                 the descriptor FIFO and payload are         are counted as dropped
-                 flushed
-rx_a or rx_b     the frame in progress is dropped; the       the arbiter treats the port as down
-                 port's record buffer is flushed             until both sides are out of reset; the
-                                                             other port carries the feed
-host             bridge and command parser return to idle;   configuration and traffic are unaffected;
-                 an access in flight is dropped whole        the core never sees a half access
-===============  ==========================================  ==========================================
+The table gives, for each reset on its own, what you see at the ports and
+registers when it comes while its domain is busy, and what becomes of an
+access in the first cycle after it ends. Counters are those of
+:doc:`interface` by their number ``k``, and edges are counted as in
+`Soft reset timing`_. No port takes a transfer while the logic behind it is
+in reset. Register accesses during a reset are given in :doc:`interface`
+under "Resets".
 
-No port accepts a transfer while the logic behind it is in reset. The first
-cycle after a reset ends is an ordinary cycle: a lane request, a register
-access or a received frame in that cycle is taken normally.
+.. list-table::
+   :header-rows: 1
+   :widths: 11 17 42 30
+
+   * - Reset
+     - Traffic at the reset
+     - Outcome
+     - Access in the first cycle after it
+   * - ``rx_a`` (``rx_b`` alike, with port B, bits 3, 5 and 7 and counters 5
+       to 9)
+     - a frame half received on port A while port B carries the same feed
+     - The frame in progress on port A is dropped and not counted. Port A's
+       record buffer is emptied on both sides at once, so records of port A
+       that the arbiter has not delivered are discarded. ``STATUS`` bit 2 (port
+       A live) reads 0 from core edge 2, and bit 6 (link A up) by core edge 5
+       at the latest. The arbiter keeps ``E`` and takes every record from port
+       B, so every record that port B carries is delivered exactly once and in
+       order, with its update and its ``L`` as without the reset. Bit 4 (rx_a
+       clock active), counters 0 to 4 up to the dropped frame, every other
+       counter, the configuration and the other domains are unaffected.
+     - A frame whose first preamble byte the receive clock samples on the
+       edge that releases ``rst_rx_a``, or on a later edge, is received and
+       checked as usual. A frame whose first byte came earlier is skipped
+       whole and not counted. Port A is live again when ``in_reset`` has
+       fallen and the MAC has seen the in-band status with the link up in
+       two idle rx cycles, so after a frame that starts in the first cycle
+       it is live in the idle gap that follows, before that frame's first
+       record reaches the arbiter. Its records are delivered, or dropped as
+       duplicates when port B has delivered them first.
+   * - ``tx``
+     - an update frame half sent on port A and more frames queued
+     - The frame on the line ends at the first tx edge of the reset with one
+       byte time of TX_EN and TX_ER high, and TX_EN then stays low. The
+       formatter returns that frame and every frame it hands over while the
+       reset lasts as not sent, one per tx cycle. Their updates count in
+       counter 19 (updates dropped), not in counter 18, and their slots are
+       released. The lanes, the arbiter and both receive ports run on, each
+       ``L`` is unchanged, register accesses are served, and the ``TX_*``
+       values are kept. The IPv4 identification restarts at 0.
+     - A frame that waits in the first tx cycle after the reset is offered
+       to the transmit MAC at once, and the MAC takes it when its address
+       loader has made two passes over the ``TX_*`` bytes, 240 tx cycles
+       after the reset ends. The frame is then sent whole with
+       identification 0. An update that a lane issues in any cycle is taken
+       by the formatter, whose core side never sees the tx reset.
+   * - ``sram``
+     - ring reads and writes of every lane in flight
+     - The core is reset with the sram side, so the core row below applies,
+       with ``rst_core`` high to core edge 38. A write that the controller has
+       already issued to the SRAMs completes its WE# pulse and data phase. No
+       further write is issued, read data in flight are dropped, and the
+       address pins hold their last value with WE# high. The ring contents are
+       kept but the swept lane state never reads them again.
+     - No ring request can come in the first cycle after the sram reset,
+       because the core stays in reset to core edge 38 and then sweeps. The
+       sram side has found the wheel again within two wheels (four core
+       cycles) of its release. The first request after the sweep is served
+       with the usual round trip of ``SRAM_RT`` (6) core cycles.
+   * - ``core``
+     - events in flight in every lane, records waiting in both record
+       buffers, an update frame on the line
+     - No event that a lane has accepted or queued before the reset is ever
+       issued: the lanes raise no ``upd_valid`` after core edge 2 until the
+       sweep ends, and every update not yet sent in a frame is lost. The
+       arbiter forgets ``E``, and the map pipeline, steering and formatter are
+       emptied. Both record buffers are emptied on both sides and a frame in
+       progress on either port is dropped (see `Records during a core reset`_).
+       The formatter's transmit side is flushed too, so the update frame on the
+       line ends with one error byte as in the tx row, and every frame not yet
+       started is lost. The rx and tx domains are not reset: ``STATUS`` bits 4
+       to 7 keep their values, and bits 2 and 3 (port live) read 0 at core
+       edges 3 to 24. The counters read 0 afterwards. The configuration
+       registers, horizons, map entries, the wheel phase and the trace capture
+       are kept, and the map result registers read zero afterwards. ``STATUS``
+       bit 0 reads 1 from core edge 3 until every lane has swept its 512 state
+       words, which ends at core edge 535 (551 after an sram request).
+     - An event offered to a lane at core edge 23 is taken into the lane's
+       input queue and accepted on the first wheel slot after the sweep,
+       core edge 536 or 537, with its usual ``L``. A register access at core
+       edge 23 is refused as busy, and one at core edge 536 is served. A
+       frame is received as stated in `Records during a core reset`_, and
+       its records are delivered after the sweep.
+   * - ``host``
+     - a register access in flight: command bytes being read, an access in
+       the core, or a reply being sent
+     - From the first host edge of the reset the bridge holds OE#, RD# and
+       WR# high and releases D. Command bytes already read are dropped, an
+       access whose request has crossed is made in the core exactly once
+       and its reply is never sent, and a reply being sent is cut short.
+       The ``CONTROL`` write that requests the host reset is never answered.
+       The core, the traffic and the configuration are unaffected.
+     - The bridge drives OE# low at the first host edge after the reset and
+       RD# at the second if RXF# is low, so the first command byte moves on
+       the third. The access of that command is made once the acknowledge
+       of an access still in flight has crossed back, and it is answered as
+       usual.
+   * - reset button or PLL out of lock
+     - any of the above
+     - Every domain and both power-on resets are asserted at once, so every
+       row above applies together. Besides, the configuration registers and
+       the horizons return to their power-on values, the trace capture
+       returns to idle with its power-on configuration and its stamp
+       restarts, and the snapshot index reads 0. Both sides of the host
+       crossing are reset, so an access in flight is lost, and whether the
+       core made it is free. The map keeps its entries, because its RAM has
+       no reset. The receive clock monitors restart from "lost".
+     - ``rst_core``, ``rst_sram``, ``rst_tx``, ``rst_host`` and ``por_host``
+       fall just after the third edge of their own clock after the button is
+       released (or the PLL locks), ``por_core`` after the fourth core edge.
+       Each rx domain stays in reset until 16 core cycles after its monitor has
+       seen its clock for 4.1 us, and frames are then taken as in the rx row.
+       Commands that wait in the USB device are read as in the host row and
+       answered with status 0x01 until the sweep ends.
+
+Records during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Records that arrive during a core reset are discarded. The record buffer's
+read side is core logic, and a port must not take a transfer while the logic
+behind it is in reset. Nothing would be gained by keeping them either: the
+reset clears ``E``, every window and the update slots, so the stream starts
+again from empty state whatever the buffers hold, and a write side that kept
+its records while the read side restarted from zero would have to be
+resynchronized with a handshake.
+
+Every record already in either buffer and the frame in progress on either
+port are dropped. A frame whose first preamble byte the receive clock
+samples while ``rst_core`` is high, or earlier, is dropped, and one whose
+first byte is sampled 16 ns (two rx cycles) or more after ``rst_core``
+falls is received. For a first byte in between, either outcome is allowed,
+because the write side leaves reset on the second rx edge after the fall.
+None of these drops is counted. Records received during the sweep wait in
+the buffer and are delivered after it: the sweep lasts 10.2 us, well inside
+the 57 us of backlog that a buffer holds at the full line (see
+:doc:`budget`).
+
+Lost receive clock
+~~~~~~~~~~~~~~~~~~
 
 A receive clock that stops and returns puts its domain through a reset
 before the port is live again. The record buffer's clock monitor raises
@@ -160,25 +319,46 @@ before the port is live again. The record buffer's clock monitor raises
 divided receive clock for 16 core cycles. The reset block asserts the rx
 reset asynchronously, which works with the clock stopped, and holds it
 until 16 core cycles after the monitor has counted 64 edges of the divided
-clock (8.2 us of running clock). The rx domain then leaves reset after
-three edges of the returned clock. The monitor starts from "lost" after
-every core reset, so the same sequence follows power-on and every core
-reset.
+clock (4.1 us of running clock). The rx domain then leaves reset after
+three edges of the returned clock. The monitor is reset by ``por_core``
+alone and starts from "lost", so the same sequence follows every power-on
+reset, and the reset block holds the rx reset from ``por_core`` straight
+into the monitor's report. No soft reset, core reset or forced-down port
+touches the monitor.
 
 Testbench
 ---------
 
-``make resets-unit`` runs ``tb/resets/tb_lsws_resets.sv`` on the reset block
-alone, with every domain on its own free-running clock. It checks that every
-reset is high from power-on and while the button is held, that each is
-released after the button, that each soft reset request resets its own
-domain alone for at least 16 core cycles and leaves the power-on resets
-alone, that an sram request holds the core at least 16 cycles longer than
-the sram side, that a lost receive clock resets its domain while the clock
-is stopped and releases it only after the hold, and that loss of PLL lock
-resets everything at once. It passes (34 checks). Resets of units in
-mid-traffic and an access in the first cycle after each reset are left to
-the top-level testbench.
+``make resets-unit`` runs two testbenches. ``tb/resets/tb_lsws_resets.sv``
+runs the reset block alone, with every domain on its own free-running clock.
+It checks that every reset is high from power-on and while the button is
+held and is released after the button, that each soft reset request resets
+its own domain alone and leaves the power-on resets alone, the rise and
+release edges of the timing table above for every request (counted from
+the ``reset_request`` pulse, one edge after ``reg_req``), that a lost
+receive clock resets its domain at once while the clock is stopped and
+releases it only after the hold, that loss of PLL lock resets everything at
+once, and that an rx domain whose clock is not yet reported stays in reset
+without a gap from power-on (41 checks). ``tb/resets/tb_register_busy.sv``
+runs the register file with stand-ins for the lanes and the trace capture
+and checks each row of the busy table of :doc:`interface` during a core
+reset and during a sweep, and a snapshot word read with a core reset
+starting on each edge of its wait (38 checks). A horizon apply is not
+exercised there. ``make mac-test`` checks the receive side of the rx and
+core rows: the clock stays reported active through a core reset, and a
+frame sampled from the release edge on is received while one sampled a cycle
+earlier is not, after both kinds of reset.
+
+``make resets-plant`` builds five faulty copies and expects the named check
+to fail on each: an rx reset released for a cycle after power-on, trace
+accesses refused while busy, a snapshot word answered through a core reset,
+the record buffer's write side released through its synchronizer after an rx
+reset, and the clock monitor reset by the core reset. All five are caught.
+
+The mid-traffic resets of each domain at the top level and an access in the
+first cycle after each of them, as listed in the table above, are not yet
+covered by a top-level testbench. ``make sim-resets`` resets each domain
+between frames and accesses a register a few host cycles after the reset.
 
 Crossing check
 --------------

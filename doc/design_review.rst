@@ -206,8 +206,9 @@ Findings of tests and models
 ----------------------------
 
 The rows below were found after the two reviews, by the unit and top-level
-testbenches, the Murphi models, the reference model and the timing runs,
-each with the case that showed it.
+testbenches, the Murphi models, the reference model, the timing runs and a
+reading of the RTL against the reset table of :doc:`clocks`, each with the
+case that showed it.
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +308,46 @@ each with the case that showed it.
        48 ns, not the 28 ns of the architecture.
      - The 48 ns figure is stated in :doc:`latency`.
      - Not yet written: a pin-to-pin latency measurement
+   * - T11
+     - high
+     - A core reset also reset the receive clock monitors, so both
+       ports reported their clocks lost and both rx domains went through a
+       reset of 4.1 us: frames on both copies were lost well after the
+       core reset ended. A forced-down port reported its clock lost too.
+     - The monitors run on the core power-on reset only. Records that
+       arrive during the core reset itself are discarded, with the reason
+       in :doc:`clocks`.
+     - ``make mac-test`` (clock still active after a core reset), ``make
+       resets-plant``. A top-level mid-traffic core reset is not yet
+       written.
+   * - T12
+     - medium
+     - The register file refused the trace registers as busy during a core
+       reset or sweep while the capture ran on. A snapshot word read whose
+       three-cycle wait met the start of a core reset came back with status
+       0x00 and either zero or the old word.
+     - The trace range is always served. Snapshot reads are refused only in
+       a core reset, and a word read is refused when the reset starts before
+       its acknowledge (:doc:`interface`).
+     - ``make resets-unit`` (register file testbench), ``make
+       resets-plant``
+   * - T13
+     - low
+     - After a power-on reset each rx reset was released for up to one
+       core cycle, between the end of ``por_core`` and the clock monitor's
+       report, because the request counters are held clear by ``por_core``.
+     - The rx resets are held by ``por_core`` and ``rx_clock_lost``
+       directly.
+     - ``make resets-unit``, ``make resets-plant``
+   * - T14
+     - medium
+     - The record buffer's write side left an rx reset two rx edges after
+       ``rst_rx``, so a frame that began in the first two rx cycles after
+       the reset was skipped.
+     - The rx reset resets the write side directly. A core reset still
+       passes through the synchronizer.
+     - ``make mac-test`` (a frame on the release edge is received, one a
+       cycle earlier is not), ``make resets-plant``
 
 Figures found sound
 -------------------

@@ -167,8 +167,8 @@ reset and samples the top bit in the core domain. Each change of the sampled
 bit is an edge, nominally one every 64 ns. When 16 core cycles (320 ns) pass
 without an edge, ``clock_active`` falls and ``rx_clock_lost`` rises.
 ``clock_active`` returns after 64 edges in a row, each within 320 ns of the
-last, which takes 4.1 us. The monitor is reset by the core reset, so every
-core reset also reports the receive clocks lost for 4.1 us.
+last, which takes 4.1 us. The monitor is reset by the core power-on reset
+only, so no soft reset and no forced-down port reports the clock lost.
 
 The reset controller must hold the rx reset of the port while
 ``rx_clock_lost`` is high. The reset is asserted at once, without the
@@ -393,7 +393,7 @@ rx of one port   frame in progress dropped; buffer flushed on both    not affect
                  sides; ``in_reset`` stays high until both sides are
                  out of reset
 core             frame in progress dropped; every record buffer       formatter emptied; the frame on the line ends
-                 flushed; receive clocks reported lost for 4.1 us     with an error byte; for 256 core cycles the
+                 flushed on both sides; the rx domains run on         with an error byte; for 256 core cycles the
                                                                       slot flags are cleared and updates wait in the
                                                                       issue FIFOs
 tx               not affected                                         the frame on the line ends with an error byte
@@ -403,9 +403,12 @@ tx               not affected                                         the frame 
                                                                       meanwhile are counted dropped
 ===============  ===================================================  ===============================================
 
-Each side of the record buffer resets the other through a reset
-synchronizer, and the buffer's pointer registers reset asynchronously, so
-the flush happens even while the receive clock is stopped.
+A core reset reaches the write side of the record buffer through a reset
+synchronizer. An rx reset comes released on the receive clock already, so
+it resets the write side directly and the read side through a
+synchronizer. The buffer's pointer registers reset asynchronously, so the
+flush happens even while the receive clock is stopped. The exact edges are
+in the reset table of :doc:`clocks`.
 
 RGMII timing budgets
 --------------------
@@ -565,7 +568,10 @@ Testbench              What it drives and checks
                        ends with the frame), back-to-back frames with core
                        stalls, a full buffer and the frame that does not fit,
                        a port change, rx and core resets in mid-frame with a
-                       pop in the first cycle after, a drifting receive clock
+                       pop in the first cycle after, a frame whose first byte
+                       is sampled on the edge that ends an rx or a core reset
+                       and one sampled an edge earlier, the clock monitor
+                       through a core reset, a drifting receive clock
                        (up to 300 ppm), a stopped clock and link changes;
                        every record, every counter, and that the published
                        Gray pointer moves at most one bit per rx cycle

@@ -146,7 +146,8 @@ later for an ordinary register. A ``MAP_COMMAND`` write with a command (bits
 cycles after the request, so a read of the result registers after it sees
 its result.
 
-While the core is busy every access is refused. ``reg_ack`` then comes with
+While the core is busy every access is refused, except the ranges that the
+busy table of :doc:`interface` serves. ``reg_ack`` then comes with
 ``reg_busy`` high, a refused write has no effect and a refused read returns
 zero. The core is busy while any of these holds:
 
@@ -158,8 +159,9 @@ A read of an address that holds no register returns zero, and a write to it
 has no effect. The register file forwards the snapshot range from 0x0200 to
 the lanes and the trace range from 0x0400 to the trace capture, and
 acknowledges a read there three cycles (snapshot words) or one cycle (trace)
-later than a read of its own registers. Both ranges are refused while the
-core is busy, like every other register.
+later than a read of its own registers. The trace range is served while the
+core is busy, and snapshot reads are refused only while the core is in reset
+or when a core reset starts during their wait.
 
 Configuration registers are set at power-on only and keep their values
 through every soft reset. ``HORIZON0`` to ``HORIZON3`` are the shadow set and
@@ -220,9 +222,11 @@ Case                                         Outcome
 map write and record look-up in one cycle    the record sees the new entry
                                              (see :doc:`arbiter`)
 ``MAP_COMMAND`` in flight at a core reset    the command completes and is
-                                             acknowledged, the result
-                                             registers keep its result
-access during a core or sram reset           refused as busy
+                                             acknowledged, and the result
+                                             registers read zero after the
+                                             reset
+access during a core or sram reset           refused as busy, except as
+                                             in :doc:`interface`
 access during an rx or tx reset              served normally
 access during a host reset                   see the crossing resets above
 first access after a core reset and sweep    served

@@ -246,12 +246,41 @@ burst read  0x42, address (2), N (1)     0x62, status, N words of 4 bytes,
 ==========  ===========================  =====================================
 
 Status is 0x00 when the access was made and 0x01 when the core refused it as
-busy (a core reset or a clearing sweep is running). ``ID``, ``VERSION``,
-``CONTROL`` and ``STATUS`` are always served, so that you can watch a core
-held in reset and reset it again. A refused write has no
-effect, and a refused read returns zero data. In a burst, one busy word makes
-the status 0x01 and its data zero. An unknown command byte is answered with
-0xEE and dropped.
+busy. A refused write has no effect, and a refused read returns zero data.
+In a burst, one busy word makes the status 0x01 and its data zero. An
+unknown command byte is answered with 0xEE and dropped.
+
+The core is busy while it is in reset (a core or sram soft reset, or the
+power-on reset), while its lanes sweep their state after a reset, and during
+a horizon apply. Which accesses are refused then depends on the range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Access
+     - Core in reset
+     - Sweep or apply
+   * - ``ID``, ``VERSION``, ``CONTROL``, ``STATUS``
+     - served
+     - served
+   * - trace registers and window (0x0400 to 0x07FF), reads and writes
+     - served
+     - served
+   * - reads of ``SNAPSHOT_STATUS`` and of the snapshot words (0x0200 to
+       0x02FC)
+     - refused
+     - served
+   * - every other access, ``SNAPSHOT_COMMAND`` writes included
+     - refused
+     - refused
+
+The always-served registers let you watch a core held in reset and reset it
+again. The trace capture runs on the power-on reset only, so its registers
+and buffer stay readable through every soft reset. A snapshot word is read
+from its lane three cycles after the request, and it is refused when the
+core is in reset in any of the four core cycles from the request to the
+acknowledge, because the reset clears the lane's holding registers.
 
 Registers
 ---------
@@ -269,7 +298,7 @@ Address  Name                   Access  Power-on    Fields
                                                     soft reset (write 1, reads
                                                     0); [8] force port A down,
                                                     [9] force port B down
-0x000C   ``STATUS``             RO                  [0] sweep busy, [1] PLL
+0x000C   ``STATUS``             RO                  [0] core busy, [1] PLL
                                                     lock, [2] port A live, [3]
                                                     port B live, [4] rx_a clock
                                                     active, [5] rx_b clock
@@ -415,7 +444,8 @@ Address         Name              Contents                        Model key
 those of ``horizons[h]``. ``SNAPSHOT_STATUS`` bits [26:16] hold the index of
 the last command (0 after power-on), and bit 0 says whether that command's
 snapshot is done. The snapshot words read as zero while bit 0 is clear, and
-``SNAPSHOT_COMMAND`` reads as zero.
+``SNAPSHOT_COMMAND`` reads as zero. ``STATUS`` bit 0 (core busy) is set while
+the core is in reset or its lanes sweep.
 
 The lane begins the snapshot on its first wheel slot two or more core cycles
 after the request (``reg_req``) of the ``SNAPSHOT_COMMAND`` write, which is
@@ -427,15 +457,42 @@ issued, so the wait is bounded by that event's latency ``L`` (see
 no event uses, and it never delays or changes an event.
 
 A second ``SNAPSHOT_COMMAND`` write abandons the snapshot in progress and
-clears bit 0. Like every register outside ``ID``, ``VERSION``, ``CONTROL``
-and ``STATUS``, the snapshot registers are refused as busy during a core
-reset, a sweep and a horizon apply. A core reset clears bit 0, so the words
-read as zero until you take a new snapshot. A snapshot commanded before a
-``HORIZON_APPLY`` write is done before the sweep starts, because the sweep
-waits until every accepted event has been issued, and its words, which show
-the state under the old horizons, stay readable after the change. A
-snapshot taken after the change shows the cleared state, until new events
-arrive.
+clears bit 0. A ``SNAPSHOT_COMMAND`` write is refused while the core is
+busy, and a read of the snapshot range only while the core is in reset (see
+`Host command protocol`_).
+
+Across a core reset the snapshot behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Read
+     - Result
+   * - ``SNAPSHOT_STATUS`` or a word, requested while the core is in reset
+     - status 0x01, data zero
+   * - a word requested before the reset, with the reset starting within
+       the four cycles up to its acknowledge
+     - status 0x01, data zero
+   * - ``SNAPSHOT_STATUS`` after the reset, during or after the sweep
+     - status 0x00, the index of the last command with bit 0 clear
+   * - a word after the reset, before a new snapshot is done
+     - status 0x00, data zero
+
+The reset abandons a snapshot in progress, including one commanded just
+before it, so poll bit 0 again and command the snapshot anew when it stays
+clear. A word read with status 0x00 is the word of the snapshot that is done
+at the time of the read, or zero when none is (after a reset or a new
+command). To be sure
+that no reset or new command came between your reads, read
+``SNAPSHOT_STATUS`` after the words as well: bit 0 still set with the same
+index means that every word belongs to that snapshot.
+
+A snapshot commanded before a ``HORIZON_APPLY`` write is done before the
+sweep starts, because the sweep waits until every accepted event has been
+issued. Its words, which show the state under the old horizons, stay
+readable during the apply and its sweep and after the change. A snapshot
+taken after the change shows the cleared state, until new events arrive.
 
 Requests that meet
 ------------------
@@ -501,8 +558,11 @@ Resets
 ~~~~~~
 
 No port takes a transfer while the logic behind it is in reset. The bridge
-reads no command byte from the USB FIFO while the host domain is in reset,
-and it takes the first byte in the first cycle after the reset ends.
+reads no command byte from the USB FIFO while the host domain is in reset.
+It starts to read in the first cycle after the reset ends, and the first
+byte moves on the third host edge. The outcome of each reset at the Ethernet and SRAM ports, with the cycles at
+which it starts and ends, is in the reset table of :doc:`clocks`. The rows
+below give what a host access sees.
 
 .. list-table::
    :header-rows: 1
@@ -520,16 +580,22 @@ and it takes the first byte in the first cycle after the reset ends.
        the core is made there exactly once, and its reply is never sent.
        After the reset the bridge sends no new request until the
        acknowledge equals the request, so the next access waits for the old
-       one to finish and is then made once. The ``CONTROL`` write that resets
-       the host domain can therefore lose its reply. Purge the device FIFO
+       one to finish and is then made once. Purge the device FIFO
        after a host reset, and read a register again if you need to know
        whether a write whose reply was lost took effect (see :doc:`host`).
+       The ``CONTROL`` write that requests the host reset itself is made
+       and never answered.
    * - core soft reset, sram soft reset or the clearing sweep
-     - Every access gets status 0x01 until the sweep ends. A refused write
-       has no effect and a refused read returns zero. The ``CONTROL`` write
-       that starts the reset is answered with status 0x00 before the reset
-       begins. A core or sram reset clears the counters and keeps the
-       configuration registers and the map.
+     - Accesses are refused as busy until the sweep ends, except those that
+       the table of `Host command protocol`_ serves: the always-served
+       registers and the trace range throughout, and snapshot reads once
+       the reset itself has ended. An access whose request comes in the
+       first cycle after the sweep is served. The ``CONTROL`` write that
+       starts the reset is answered with status 0x00 before the reset
+       begins. A core or sram reset clears the counters and the snapshot
+       and keeps the configuration registers, the map and the trace
+       capture. ``MAP_RESULT_ID`` and ``MAP_RESULT_VALUE`` read zero after
+       it.
    * - tx soft reset
      - Register accesses complete as usual. The transmit configuration
        applies from the first frame after the reset.

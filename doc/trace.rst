@@ -294,9 +294,9 @@ Registers
 
 The registers sit at 0x0400 to 0x07FF. Configuration registers are set at
 power-on only. A read of an address that holds no register returns zero and
-a write to it has no effect. While the core is busy (a core reset or a
-sweep), the register file refuses these accesses as it does others (see
-:doc:`host`), although the capture itself runs on.
+a write to it has no effect. The register file serves these accesses while
+the core is busy too (a core reset or a sweep), because the capture runs on
+the power-on reset only (see :doc:`interface`).
 
 .. list-table::
    :header-rows: 1

@@ -343,11 +343,17 @@ What is not covered
   the newest entry always stays in every window unless the whole window is
   evicted at once. Removal to empty is therefore reached only through
   evict-all here.
-* A core reset also takes both receive ports through a reset of about
-  8 us (:doc:`clocks`), and frames that arrive then are lost on both copies.
-  The model does not predict that loss, so ``sim-short`` sends nothing in
-  the 14 us after its core reset, and no test arrives during the clearing
-  sweep of a core reset. ``sim-r5`` covers events that wait out a sweep.
+* A core reset drops the frames that arrive on both copies while it lasts
+  (see the reset table of :doc:`clocks`). The model flushes the record
+  buffers at the ``CONTROL`` write and keeps every later frame, so it does
+  not predict that loss, and ``sim-short`` sends nothing in the 14 us after
+  its core reset. No test arrives during a core reset or the clearing sweep
+  that follows it. ``sim-r5`` covers events that wait out a sweep.
+* The mid-traffic reset of each domain and the access in the first cycle
+  after each reset, as the reset table of :doc:`clocks` gives them, have no
+  top-level test yet. The unit testbenches of ``make resets-unit`` and
+  ``make mac-test`` cover the reset block, the register file's busy rules
+  and the receive side.
 * The pin-to-pin latency is not measured, only ``L``.
 * The smoke test has not run on the synthesized netlist.
 * The long cases take one to three minutes each and run outside CI, as do

@@ -12,7 +12,7 @@ ECPPACK      ?= ecppack
 VERILATOR    ?= verilator
 
 .PHONY: synth pack pnr pnr-seeds bit check-pins check-pins-selftest timing-selftest floorplan \
-        ring-alone ring-unit resets-unit flow-tools FORCE
+        ring-alone ring-unit resets-unit resets-plant flow-tools FORCE
 
 flow-tools:
 	@for tool in $(YOSYS) $(NEXTPNR) $(ECPPACK) yosys-config; do \
@@ -175,14 +175,94 @@ $(FLOW_BUILD)/ring-unit/tb_ring_controller: $(RING_SIM_SOURCES)
 ring-unit: $(FLOW_BUILD)/ring-unit/tb_ring_controller
 	$<
 
-# Reset block testbench
-RESETS_SIM_SOURCES := tb/models/tb_report.sv rtl/top/lsws_resets.sv tb/resets/tb_lsws_resets.sv
+# Reset block and register file testbenches
+RESETS_BUILD         := $(FLOW_BUILD)/resets-unit
+RESETS_BLOCK_SOURCES := tb/models/tb_report.sv rtl/top/lsws_resets.sv tb/resets/tb_lsws_resets.sv
+RESETS_REG_SOURCES   := rtl/common/lsws_pkg.sv tb/models/tb_report.sv rtl/host/register_file.sv \
+                        tb/resets/tb_register_busy.sv
+RESETS_VERILATOR     := $(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint \
+                        -Wno-style -O2 --x-assign unique --x-initial unique -CFLAGS -O1
 
-$(FLOW_BUILD)/resets-unit/tb_lsws_resets: $(RESETS_SIM_SOURCES)
+$(RESETS_BUILD)/tb_lsws_resets: $(RESETS_BLOCK_SOURCES)
 	@mkdir -p $(@D)
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
-	  -O2 --x-assign unique --x-initial unique -CFLAGS -O1 --top-module tb_lsws_resets \
-	  --Mdir $(@D)/obj -o ../tb_lsws_resets $(RESETS_SIM_SOURCES) > $(@D)/build.log
+	$(RESETS_VERILATOR) --top-module tb_lsws_resets --Mdir $(@D)/obj-block -o ../$(@F) \
+	  $(RESETS_BLOCK_SOURCES) > $(@D)/build-block.log
 
-resets-unit: $(FLOW_BUILD)/resets-unit/tb_lsws_resets
-	$<
+$(RESETS_BUILD)/tb_register_busy: $(RESETS_REG_SOURCES)
+	@mkdir -p $(@D)
+	$(RESETS_VERILATOR) --top-module tb_register_busy --Mdir $(@D)/obj-registers -o ../$(@F) \
+	  $(RESETS_REG_SOURCES) > $(@D)/build-registers.log
+
+resets-unit: $(RESETS_BUILD)/tb_lsws_resets $(RESETS_BUILD)/tb_register_busy
+	@echo "resets-unit: reset block"
+	$(RESETS_BUILD)/tb_lsws_resets
+	@echo "resets-unit: register file across core resets and sweeps"
+	$(RESETS_BUILD)/tb_register_busy
+
+# Planted faults: each copy must fail its testbench on the named check
+RESETS_PLANT := $(RESETS_BUILD)/plant
+
+# rx reset released between the power-on reset and the monitor's report
+$(RESETS_PLANT)/gap/lsws_resets.sv: rtl/top/lsws_resets.sv
+	@mkdir -p $(@D)
+	sed 's/assign rx_hold = {por_core || rx_clock_lost\[1\] || hold\[RX_B\],/assign rx_hold = {hold[RX_B],/; s/^\( *\)por_core || rx_clock_lost\[0\] || hold\[RX_A\]};/\1hold[RX_A]};/' $< > $@
+	@if cmp -s $< $@; then echo "resets-plant: the gap fault did not apply"; exit 1; fi
+
+# Trace accesses refused while the core is busy
+$(RESETS_PLANT)/trace/register_file.sv: rtl/host/register_file.sv
+	@mkdir -p $(@D)
+	sed 's/busy \&\& !always_served \&\& !trace_range;/busy \&\& !always_served;/; s/assign trace_sel   = reg_req \&\& trace_range;/assign trace_sel   = reg_req \&\& !busy \&\& trace_range;/' $< > $@
+	@if cmp -s $< $@; then echo "resets-plant: the trace fault did not apply"; exit 1; fi
+
+# Snapshot word answered although a core reset met its wait
+$(RESETS_PLANT)/word/register_file.sv: rtl/host/register_file.sv
+	@mkdir -p $(@D)
+	sed 's/reg_busy  <= snap_refused || core_in_reset;/reg_busy  <= 1'"'"'b0;/' $< > $@
+	@if cmp -s $< $@; then echo "resets-plant: the word fault did not apply"; exit 1; fi
+
+# Write side of the record buffer released through the synchronizer after an rx reset
+$(RESETS_PLANT)/late/record_buffer.sv: rtl/mac/record_buffer.sv
+	@mkdir -p $(@D)
+	sed 's/assign rx_side_reset = rx_rst || core_reset_rx;/assign rx_side_reset = core_reset_rx;/; s/mac_reset_sync rx_reset_sync   (.clk(rx_clk), .arst(rst),/mac_reset_sync rx_reset_sync   (.clk(rx_clk), .arst(rst || rx_rst),/' $< > $@
+	@if cmp -s $< $@; then echo "resets-plant: the late fault did not apply"; exit 1; fi
+
+# Clock monitor reset by the core reset
+$(RESETS_PLANT)/monitor/record_buffer.sv: rtl/mac/record_buffer.sv
+	@mkdir -p $(@D)
+	sed 's/    .por          (por),/    .por          (rst),/' $< > $@
+	@if cmp -s $< $@; then echo "resets-plant: the monitor fault did not apply"; exit 1; fi
+
+RESETS_RX_SOURCES := tb/models/tb_report.sv tb/models/rgmii_source.sv tb/models/ecp5_iddrx1f.sv \
+                     tb/models/ecp5_delayg.sv rtl/common/lsws_pkg.sv $(sort $(wildcard rtl/mac/*.sv)) \
+                     tb/mac/tb_rgmii_rx.sv
+
+$(RESETS_PLANT)/late/tb $(RESETS_PLANT)/monitor/tb: $(RESETS_PLANT)/%/tb: $(RESETS_PLANT)/%/record_buffer.sv \
+    $(RESETS_RX_SOURCES)
+	$(RESETS_VERILATOR) --top-module tb_rgmii_rx --Mdir $(@D)/obj -o ../tb \
+	  $(filter-out rtl/mac/record_buffer.sv,$(RESETS_RX_SOURCES)) $< > $(@D)/build.log
+
+$(RESETS_PLANT)/gap/tb: $(RESETS_PLANT)/gap/lsws_resets.sv $(RESETS_BLOCK_SOURCES)
+	$(RESETS_VERILATOR) --top-module tb_lsws_resets --Mdir $(@D)/obj -o ../tb \
+	  $(filter-out rtl/top/lsws_resets.sv,$(RESETS_BLOCK_SOURCES)) $< > $(@D)/build.log
+
+$(RESETS_PLANT)/trace/tb $(RESETS_PLANT)/word/tb: $(RESETS_PLANT)/%/tb: $(RESETS_PLANT)/%/register_file.sv \
+    $(RESETS_REG_SOURCES)
+	$(RESETS_VERILATOR) --top-module tb_register_busy --Mdir $(@D)/obj -o ../tb \
+	  $(filter-out rtl/host/register_file.sv,$(RESETS_REG_SOURCES)) $< > $(@D)/build.log
+
+RESETS_PLANTS := gap:"held without a gap" trace:"trace read during the reset" \
+                 word:"word read with the core reset from edge 2" \
+                 late:"frame 0 edges before the end of an rx reset" \
+                 monitor:"receive clock still reported active after the core reset"
+
+resets-plant: $(foreach plant,gap trace word late monitor,$(RESETS_PLANT)/$(plant)/tb)
+	@for plant in $(RESETS_PLANTS); do \
+	  name=$${plant%%:*}; expect=$${plant#*:}; \
+	  echo "resets-plant: $$name must fail on: $$expect"; \
+	  if $(RESETS_PLANT)/$$name/tb > $(RESETS_PLANT)/$$name/run.log 2>&1; then \
+	    echo "resets-plant: $$name passed, the testbench is blind"; exit 1; \
+	  fi; \
+	  grep "FAIL: .*$$expect" $(RESETS_PLANT)/$$name/run.log || { \
+	    echo "resets-plant: $$name failed for another reason"; tail -5 $(RESETS_PLANT)/$$name/run.log; exit 1; }; \
+	done; \
+	echo "resets-plant: every planted fault caught"

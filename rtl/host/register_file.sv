@@ -84,11 +84,20 @@ module register_file
   assign always_served = reg_addr == REG_ID || reg_addr == REG_VERSION ||
                          reg_addr == REG_CONTROL || reg_addr == REG_STATUS;
 
-  // Forward the trace range, whose read data comes a cycle later
+  // Forward the trace range, whose read data comes a cycle later. The
+  // capture runs on the power-on reset only, so it is served while busy.
   logic trace_range, trace_waiting;
 
   assign trace_range = reg_addr[15:10] == REG_TRACE_BASE[15:10];
-  assign trace_sel   = reg_req && !busy && trace_range;
+  assign trace_sel   = reg_req && trace_range;
+
+  // Refuse a snapshot read only while the core is in reset, when the lanes
+  // clear their holding registers. A snapshot command waits for an idle core.
+  logic snap_range, refuse;
+
+  assign snap_range = reg_addr[15:8] == REG_SNAPSHOT_BASE[15:8];
+  assign refuse     = snap_range && !reg_write ? core_in_reset
+                                               : busy && !always_served && !trace_range;
 
   // Check a shadow set
   logic [HORIZONS-1:0][31:0] shadow;
@@ -109,6 +118,7 @@ module register_file
   logic [31:0]               scratch;
   logic [10:0]               snap_index;
   logic [1:0]                snap_wait;
+  logic                      snap_refused;
 
   // Snapshot words come from the lane of the last command, three cycles
   // after the address: register file, lane address register, lane word
@@ -152,6 +162,7 @@ module register_file
       snap_word_addr <= '0;
       snap_index     <= '0;
       snap_wait      <= '0;
+      snap_refused   <= 1'b0;
       trace_waiting  <= 1'b0;
     end else begin
       reg_ack       <= 1'b0;
@@ -167,11 +178,15 @@ module register_file
         reg_rdata <= trace_rdata;
       end
 
+      // Refuse a word whose wait meets a core reset, which may have cleared it
       if (snap_wait != 2'd0) begin
         snap_wait <= snap_wait - 1'b1;
+        if (core_in_reset)
+          snap_refused <= 1'b1;
         if (snap_wait == 2'd1) begin
           reg_ack   <= 1'b1;
-          reg_rdata <= snap_word[snap_index[1:0]];
+          reg_busy  <= snap_refused || core_in_reset;
+          reg_rdata <= snap_refused || core_in_reset ? '0 : snap_word[snap_index[1:0]];
         end
       end
 
@@ -180,7 +195,7 @@ module register_file
         reg_ack     <= 1'b1;
       end
 
-      if (reg_req && busy && !always_served) begin
+      if (reg_req && refuse) begin
         reg_ack   <= 1'b1;
         reg_busy  <= 1'b1;
         reg_rdata <= '0;
@@ -234,6 +249,7 @@ module register_file
       end else if (reg_req && snap_read) begin
         snap_word_addr <= reg_addr[7:2];
         snap_wait      <= 2'd3;
+        snap_refused   <= 1'b0;
       end else if (reg_req) begin
         reg_ack   <= 1'b1;
         reg_rdata <= read_value(reg_addr);
@@ -308,7 +324,8 @@ module register_file
       REG_ID:               value = ID_VALUE;
       REG_VERSION:          value = VERSION_VALUE;
       REG_CONTROL:          value = {22'd0, control_force, 8'd0};
-      REG_STATUS:           value = {24'd0, link_up, clock_active, port_live, pll_lock, sweep_busy};
+      REG_STATUS:           value = {24'd0, link_up, clock_active, port_live, pll_lock,
+                                     sweep_busy || core_in_reset};
       REG_FEED_UDP_PORT:    value = {16'd0, feed_udp_port};
       REG_GAP_TIME:         value = {8'd0, gap_time};
       REG_SCRATCH:          value = scratch;

@@ -18,6 +18,7 @@ module record_buffer
 
   // Core side
   input  logic        clk,
+  input  logic        por,
   input  logic        rst,
 
   output logic        head_valid,
@@ -57,11 +58,15 @@ module record_buffer
     return result;
   endfunction
 
-  // Resets of both sides meet here, so either one flushes the buffer
-  logic rx_side_reset, core_side_reset;
+  // Resets of both sides meet here, so either one flushes the buffer. The
+  // rx reset arrives released on the receive clock already, so it bypasses
+  // the synchronizer and the write side leaves reset in the same cycle.
+  logic rx_side_reset, core_side_reset, core_reset_rx;
 
-  mac_reset_sync rx_reset_sync   (.clk(rx_clk), .arst(rx_rst || rst), .rst(rx_side_reset));
+  mac_reset_sync rx_reset_sync   (.clk(rx_clk), .arst(rst), .rst(core_reset_rx));
   mac_reset_sync core_reset_sync (.clk(clk),    .arst(rst || rx_rst), .rst(core_side_reset));
+
+  assign rx_side_reset = rx_rst || core_reset_rx;
 
   assign rx_flush = rx_side_reset;
   assign in_reset = core_side_reset;
@@ -294,11 +299,12 @@ module record_buffer
   assign next_valid = queue_count > 1;
   assign next_seq   = queue[1].seq;
 
-  // Clock activity and link status
+  // Clock activity and link status. The monitor runs through every soft
+  // reset, so a core reset or a forced-down port never reports the clock lost.
   rx_clock_monitor monitor (
     .rx_clk       (rx_clk),
     .clk          (clk),
-    .rst          (rst),
+    .por          (por),
     .clock_active (clock_active),
     .clock_lost   (rx_clock_lost)
   );

@@ -7,7 +7,7 @@ module rx_clock_monitor #(
   input  logic rx_clk,
 
   input  logic clk,
-  input  logic rst,
+  input  logic por,
   output logic clock_active,
   output logic clock_lost
 );
@@ -33,7 +33,7 @@ module rx_clock_monitor #(
   logic [$clog2(GOOD+1)-1:0]    run;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (por) begin
       idle         <= '0;
       run          <= '0;
       clock_active <= 1'b0;

@@ -12,6 +12,7 @@ module rx_port
   input  logic        rgmii_rx_ctl,
 
   input  logic        clk,
+  input  logic        por,
   input  logic        rst,
   input  logic [15:0] feed_udp_port,
 
@@ -65,6 +66,7 @@ module rx_port
     .frame_malformed    (frame_malformed),
     .rx_link_up         (rx_link_up),
     .clk                (clk),
+    .por                (por),
     .rst                (rst),
     .head_valid         (head_valid),
     .head               (head),

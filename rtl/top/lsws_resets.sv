@@ -75,12 +75,20 @@ module lsws_resets #(
       core_hold <= hold[CORE] || hold[SRAM] || sram_tail != '0;
     end
 
+  // Hold each rx domain straight from the power-on reset into the clock
+  // monitor's report, because the request counters stay cleared until one
+  // core cycle after por_core and would let the rx reset go for that cycle.
+  logic [1:0] rx_hold;
+
+  assign rx_hold = {por_core || rx_clock_lost[1] || hold[RX_B],
+                    por_core || rx_clock_lost[0] || hold[RX_A]};
+
   // Assert asynchronously, release on each domain's own clock
   reset_synchronizer core_release (.clk(clk_core), .arst(power_on || core_hold),  .rst(rst_core));
   reset_synchronizer sram_release (.clk(clk_sram), .arst(power_on || hold[SRAM]), .rst(rst_sram));
   reset_synchronizer tx_release   (.clk(clk_tx),   .arst(power_on || hold[TX]),   .rst(rst_tx));
-  reset_synchronizer rx_a_release (.clk(clk_rx_a), .arst(power_on || hold[RX_A]), .rst(rst_rx_a));
-  reset_synchronizer rx_b_release (.clk(clk_rx_b), .arst(power_on || hold[RX_B]), .rst(rst_rx_b));
+  reset_synchronizer rx_a_release (.clk(clk_rx_a), .arst(power_on || rx_hold[0]), .rst(rst_rx_a));
+  reset_synchronizer rx_b_release (.clk(clk_rx_b), .arst(power_on || rx_hold[1]), .rst(rst_rx_b));
   reset_synchronizer host_release (.clk(clk_host), .arst(power_on || hold[HOST]), .rst(rst_host));
   reset_synchronizer host_power_on (.clk(clk_host), .arst(power_on), .rst(por_host));
 

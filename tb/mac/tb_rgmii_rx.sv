@@ -32,6 +32,7 @@ module tb_rgmii_rx;
   always #10.0 clk = ~clk;
 
   // Resets as the reset controller drives them
+  logic por = 1'b1;
   logic rst = 1'b1;
   logic rx_reset_request = 1'b1;
   logic rx_rst;
@@ -80,6 +81,7 @@ module tb_rgmii_rx;
     .frame_malformed    (frame_malformed),
     .rx_link_up         (rx_link_up),
     .clk                (clk),
+    .por                (por),
     .rst                (rst),
     .head_valid         (head_valid),
     .head               (head),
@@ -399,6 +401,23 @@ module tb_rgmii_rx;
     end
   endtask
 
+  // Edges of the receive clock: the one after which a reset reads low, and
+  // the one that first samples RX_DV of a frame
+  int   rx_edges = 0, release_edge = 0, first_dv_edge = 0;
+  bit   watch_core = 1'b0;
+  logic watched_before = 1'b1, dv_before = 1'b0;
+
+  always @(posedge rx_clk) begin
+    logic watched;
+    rx_edges++;
+    #0.01;
+    watched = watch_core ? buffer.rx_side_reset : rx_rst;
+    if (watched_before && !watched) release_edge = rx_edges;
+    if (!dv_before && receiver.rise[4]) first_dv_edge = rx_edges;
+    watched_before = watched;
+    dv_before      = receiver.rise[4];
+  end
+
   // Check the counters that moved since a snapshot
   int base_accepted, base_fcs, base_malformed, base_dropped, base_records;
 
@@ -434,6 +453,34 @@ module tb_rgmii_rx;
           $sformatf("%s: %0d records still expected", what, expected.size()));
   endtask
 
+  // Queue a frame, then end an rx or a core reset lead receive edges later,
+  // so that the first byte is sampled lead edges before the release
+  task automatic frame_at_release(input bit core, input int lead, input bit kept);
+    bytes_t  data;
+    record_t want [$];
+    string   kind, what;
+    kind = core ? "a core" : "an rx";
+    what = $sformatf("frame %0d edges before the end of %s reset", lead, kind);
+    settle(50);
+    if (core) rst = 1'b1;
+    else      rx_reset_request = 1'b1;
+    repeat (12) @(posedge rx_clk);
+    snapshot();
+    data = build_frame(2, GOOD, 16'd30001, want);
+    source.push_frame(data, 7);
+    repeat (lead) @(posedge rx_clk);
+    #0.5;
+    if (core) rst = 1'b0;
+    else      rx_reset_request = 1'b0;
+    if (kept) foreach (want[k]) expected.push_back(want[k]);
+    settle();
+    check(first_dv_edge - release_edge == -lead,
+          $sformatf("%s: first byte sampled %0d edges from the release", what,
+                    first_dv_edge - release_edge));
+    check_delivered(what);
+    check_counts(what, kept, 0, 0, 0, kept ? 2 : 0);
+  endtask
+
   initial begin
     bytes_t known;
     fault_t fault;
@@ -444,6 +491,7 @@ module tb_rgmii_rx;
     check(crc32(known) == 32'hCBF4_3926, "reference CRC on \"123456789\"");
 
     repeat (5) @(posedge clk);
+    por = 1'b0;
     rst = 1'b0;
     rx_reset_request = 1'b0;
     while (!(!in_reset && clock_active)) @(posedge clk);
@@ -542,6 +590,16 @@ module tb_rgmii_rx;
     check_delivered("after receive reset");
     check_counts("receive reset", 2, 0, 0, 0, 15);
 
+    note("a frame sampled from the edge that ends an rx reset is received, one before is not");
+    frame_at_release(1'b0, 0, 1'b1);
+    frame_at_release(1'b0, 1, 1'b0);
+
+    note("after a core reset the write side takes frames from its own release edge");
+    watch_core = 1'b1;
+    frame_at_release(1'b1, 0, 1'b1);
+    frame_at_release(1'b1, 1, 1'b0);
+    watch_core = 1'b0;
+
     note("core reset in mid-frame, pop in the first cycle after it");
     consume = 1'b0;
     send(8);
@@ -554,6 +612,7 @@ module tb_rgmii_rx;
     rst <= 1'b0;
     @(posedge clk);
     check(in_reset, "core side in reset until both sides are out of reset");
+    check(clock_active && !rx_clock_lost, "receive clock still reported active after the core reset");
     while (!(!in_reset)) @(posedge clk);
     check(!head_valid, "buffer flushed by the core reset");
     force pop = 1'b1;

@@ -24,36 +24,100 @@ module tb_lsws_resets;
   lsws_resets dut (.*);
 
   localparam int CORE = 0, SRAM = 1, TX = 2, RX_A = 3, RX_B = 4, HOST = 5;
+  localparam int SAMPLES = 60;
 
   function automatic logic [5:0] domain_resets();
     return {rst_host, rst_rx_b, rst_rx_a, rst_tx, rst_sram, rst_core};
   endfunction
 
-  // Count core cycles while a domain's reset is high
-  task automatic soft_reset(int domain, string name, int expected_core_cycles);
-    int high = 0, core_high = 0;
-    logic [5:0] others;
+  function automatic logic domain_reset(int domain);
+    return domain_resets()[domain];
+  endfunction
+
+  // Wait for a rising edge of a domain's clock
+  task automatic domain_edge(int domain);
+    case (domain)
+      SRAM:    @(posedge clk_sram);
+      TX:      @(posedge clk_tx);
+      RX_A:    @(posedge clk_rx_a);
+      RX_B:    @(posedge clk_rx_b);
+      HOST:    @(posedge clk_host);
+      default: @(posedge clk_core);
+    endcase
+  endtask
+
+  // Count the domain's own edges from the end of the hold to the release.
+  // The hold falls just after the 18th core edge that follows the request.
+  task automatic release_edges(int domain, output int edges);
+    repeat (18) @(posedge clk_core);
+    #0.5;
+    edges = 0;
+    while (domain_reset(domain) && edges < 10) begin
+      domain_edge(domain);
+      #0.01;
+      edges++;
+    end
+  endtask
+
+  // Pulse one request for a single core edge, as the register file does,
+  // and sample every reset in the middle of each core cycle after it. Sample
+  // j lies between the core edges j and j + 1 counted from the request edge.
+  task automatic soft_reset(int domain, string name);
+    logic [SAMPLES:1] core_level, own_level;
+    logic [5:0]       others;
+    int               first_high, high, edges;
+    logic             was_high;
     note($sformatf("soft reset of %s", name));
     @(negedge clk_core);
+    was_high = domain_reset(domain);
     reset_request[domain] = 1'b1;
-    @(negedge clk_core);
-    reset_request = '0;
     others = '0;
-    repeat (80) begin
-      @(posedge clk_core);
-      if (domain_resets()[domain]) high++;
-      if (rst_core) core_high++;
-      others |= domain_resets() & ~(6'b1 << domain) & ~(domain == SRAM ? 6'b1 : 6'b0);
-    end
-    check(high >= 16, $sformatf("%s reset held %0d core cycles, at least 16", name, high));
-    check(domain_resets() == '0, $sformatf("%s reset released", name));
+    fork
+      begin
+        for (int j = 1; j <= SAMPLES; j++) begin
+          @(negedge clk_core);
+          reset_request = '0;
+          core_level[j] = rst_core;
+          own_level[j]  = domain_reset(domain);
+          others |= domain_resets() & ~(6'b1 << domain) & ~(domain == SRAM ? 6'b1 : 6'b0);
+        end
+      end
+      release_edges(domain, edges);
+    join
+
+    check(!was_high && domain_resets() == '0, $sformatf("%s reset low before and after", name));
     check(others == '0, $sformatf("no other domain reset by the %s request", name));
     check(por_core == 1'b0 && por_host == 1'b0,
           $sformatf("power-on resets untouched by the %s request", name));
-    if (domain == SRAM)
-      check(core_high >= high + 16, $sformatf("core held %0d cycles, sram %0d, core at least 16 longer",
-                                              core_high, high));
+    if (domain != CORE)
+      check(own_level[1], $sformatf("%s reset asserted in the cycle after the request edge", name));
+
+    // The core reset rises after the edge that follows the request edge and
+    // is high for 20 core cycles, 16 more after an sram request
+    first_high = 0;
+    high  = 0;
+    for (int j = SAMPLES; j >= 1; j--)
+      if (core_level[j]) begin
+        first_high = j;
+        high++;
+      end
+    if (domain == CORE || domain == SRAM) begin
+      check(first_high == 2 && high == (domain == SRAM ? 36 : 20),
+            $sformatf("%s request: core reset from sample %0d for %0d core cycles, expected 2 and %0d",
+                      name, first_high, high, domain == SRAM ? 36 : 20));
+    end
+    if (domain != CORE)
+      check(edges == 3, $sformatf("%s reset released by the third %s edge after the hold, took %0d",
+                                  name, name, edges));
   endtask
+
+  // A receive domain held by its clock monitor must stay in reset without a
+  // gap from power-on until the monitor reports its clock
+  int  rx_b_gaps = 0;
+  bit  watch_rx_b = 1'b0;
+
+  always @(posedge clk_rx_b)
+    if (watch_rx_b && !rst_rx_b) rx_b_gaps++;
 
   initial begin
     if ($test$plusargs("verbose")) verbose = 1;
@@ -71,20 +135,21 @@ module tb_lsws_resets;
     check(domain_resets() == '0 && !por_core && !por_host, "every reset released after the button");
 
     // Each soft reset alone
-    soft_reset(CORE, "core", 16);
-    soft_reset(SRAM, "sram", 16);
-    soft_reset(TX,   "tx",   16);
-    soft_reset(RX_A, "rx_a", 16);
-    soft_reset(RX_B, "rx_b", 16);
-    soft_reset(HOST, "host", 16);
+    soft_reset(CORE, "core");
+    soft_reset(SRAM, "sram");
+    soft_reset(TX,   "tx");
+    soft_reset(RX_A, "rx_a");
+    soft_reset(RX_B, "rx_b");
+    soft_reset(HOST, "host");
 
     // A receive clock that stops and returns
     note("rx_a clock stops and returns");
     rx_a_running = 0;
     #200;
     rx_clock_lost[0] = 1'b1;
-    #50;
-    check(rst_rx_a === 1'b1, "rx_a reset asserted with its clock stopped");
+    #1;
+    check(rst_rx_a === 1'b1, "rx_a reset asserted at once with its clock stopped");
+    #49;
     check(rst_rx_b === 1'b0 && rst_core === 1'b0, "other domains run on");
     #500;
     rx_a_running = 1;
@@ -95,14 +160,24 @@ module tb_lsws_resets;
     repeat (30) @(posedge clk_core);
     check(rst_rx_a === 1'b0, "rx_a reset released after the hold");
 
-    // PLL loses lock
-    note("PLL loses lock");
+    // PLL loses lock while the rx_b monitor reports its clock lost, as it
+    // does after every power-on reset until it has counted the clock again
+    note("PLL loses lock, rx_b clock not yet counted");
     pll_lock = 1'b0;
     #1;
     check(domain_resets() == '1 && por_core && por_host, "loss of lock resets everything at once");
+    rx_clock_lost[1] = 1'b1;
+    watch_rx_b = 1'b1;
+    #100;
     pll_lock = 1'b1;
-    #300;
-    check(domain_resets() == '0, "every reset released after lock returns");
+    #1000;
+    check(rx_b_gaps == 0, $sformatf("rx_b reset held without a gap after power-on (%0d low samples)",
+                                    rx_b_gaps));
+    check(domain_resets() == 6'b010000, "every other reset released after lock returns");
+    rx_clock_lost[1] = 1'b0;
+    watch_rx_b = 1'b0;
+    repeat (25) @(posedge clk_core);
+    check(domain_resets() == '0, "rx_b released once its clock is reported");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "reset block testbench failed");

@@ -179,6 +179,7 @@ ring-unit: $(FLOW_BUILD)/ring-unit/tb_ring_controller
 RESETS_BUILD         := $(FLOW_BUILD)/resets-unit
 RESETS_BLOCK_SOURCES := tb/models/tb_report.sv rtl/top/lsws_resets.sv tb/resets/tb_lsws_resets.sv
 RESETS_REG_SOURCES   := rtl/common/lsws_pkg.sv tb/models/tb_report.sv rtl/host/register_file.sv \
+                        rtl/host/mdio_master.sv \
                         tb/resets/tb_register_busy.sv
 RESETS_VERILATOR     := $(VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint \
                         -Wno-style -O2 --x-assign unique --x-initial unique -CFLAGS -O1

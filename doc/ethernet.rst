@@ -53,6 +53,15 @@ dropped full      the frame is good but one of its records   frames dropped full
 accepted          the frame is good and fits                 frames accepted
 ================  =========================================  ====================
 
+Each header check compares its byte, or the 16-bit word that the byte
+ends, in the cycle the byte arrives. The result is registered and collected
+into the header status one cycle later. A good frame is at least 78 bytes
+long, so the status has settled long before the frame ends or hands over its
+first record. The outcome is decided one rx cycle after RX_DV falls, from
+registered compares of the CRC residue and of the byte count. The UDP port is
+compared in the cycle of its second byte, as the feed port section below
+assumes.
+
 A false carrier (RX_DV low with RX_ER high) is not a frame and is ignored.
 After a reset the MAC waits for RX_DV to be low before it looks for a
 preamble, so it never starts inside a frame. A frame that is under way when
@@ -68,6 +77,14 @@ them changed and hands the record over as ``record_t``. ``frame_last`` is set
 on record N of the frame, which is known from the header before the first
 record arrives. The MAC hands over no record of a frame whose header has
 already failed a check.
+
+The clip tests run one cycle ahead, on the record as it will stand after its
+last byte, so the saturation itself is only a multiplexer. ``rec_valid``
+rises one cycle after the record register is loaded, in step with the frame
+outcome, and the record register holds for at least 32 cycles. The last
+record of a good frame reaches the record buffer four cycles before the
+frame outcome. A record that ends with the frame (a frame without FCS)
+arrives in the same cycle as the outcome, and the buffer does not write it.
 
 In-band status
 ~~~~~~~~~~~~~~
@@ -118,7 +135,30 @@ commit. Writes pass through a register stage, and every row is written at
 least four rx cycles before the published Gray pointer covers it.
 
 The full check compares ``write_ptr`` with the synchronized read pointer,
-which lags the true one, so the buffer can only look fuller than it is.
+which lags the true one, so the buffer can only look fuller than it is. It
+compares the two in Gray code, from registers two rx cycles behind the
+write pointer, which never moves in the two cycles before a record.
+
+Receive path timing
+~~~~~~~~~~~~~~~~~~~
+
+The counts below start at the rising RXC edge at which the IDDRX1F samples
+the low nibble of the last FCS byte. They follow from the register stages,
+with the IDDRX1F presenting both halves of a byte at the next rising edge,
+and include the rx cycle that the registered frame checks add.
+
+===============================================  =========
+Step                                             rx cycles
+===============================================  =========
+frame outcome reaches the record buffer          5
+``commit_ptr`` takes the frame                   6
+published Gray pointer covers record ``j``       8 + j
+===============================================  =========
+
+A temporary probe in ``tb_rgmii_rx`` (``make mac-test-rx``, seed 1, the
+first six good frames) measured 6 cycles to the commit and 8 to the first
+step of the Gray pointer. On the receive side of ``0e207df``, before the
+frame checks were registered, it measured 5 and 7.
 
 Core side
 ~~~~~~~~~
@@ -481,13 +521,15 @@ for rx, tx and tx90 and 67 MHz for the core side. Synthesis uses
 ``MAC_SEED``). The reports are in ``build/mac/timing``.
 
 The figures below are Fmax in MHz from ``make mac-timing MAC_SEED=1``, ``2``
-and ``3`` on the design as described here.
+and ``3``. The receive rows come from ``make mac-timing-rx`` on the receive
+side as described here, the transmit rows from the runs of the transmit side
+below, which has not changed since.
 
 ========  ==========  ======  ======  ======  ========
 Path      Clock       Seed 1  Seed 2  Seed 3  Target
 ========  ==========  ======  ======  ======  ========
-rx_port   rx_clk      170.5   180.5   189.1   167
-rx_port   clk         125.2   137.1   128.7   67
+rx_port   rx_clk      199.5   209.4   221.4   167
+rx_port   clk         129.8   131.7   131.3   67
 tx_port   tx_clk      191.8   194.1   199.7   167
 tx_port   tx90        1009    1009    1009    167
 tx_port   clk         80.5    82.4    80.0    67
@@ -496,7 +538,7 @@ tx_port   clk         80.5    82.4    80.0    67
 ========  ===========  ==========  =========  =====
 Path      Logic cells  Flip-flops  RAM cells  EBR
 ========  ===========  ==========  =========  =====
-rx_port   1,384        1,606       0          3
+rx_port   1,271        1,660       0          3
 tx_port   3,370        1,113       169        2
 ========  ===========  ==========  =========  =====
 
@@ -517,6 +559,69 @@ longer follow the pointer compare. The compare works on the synchronized
 write pointer as a third stage, so a frame starts one tx cycle (8 ns) later
 after its descriptor is written than in the first version. The delay is
 fixed and adds nothing to the synchronizer uncertainty.
+
+Receive logic levels
+~~~~~~~~~~~~~~~~~~~~
+
+The first routed runs of the whole design missed 125 MHz on one receive
+clock per seed, on paths of 11 to 15 LUT levels through the header checks
+(``receive_a.status`` to ``receive_a.header_bad``, see the third
+place-and-route record in ``runs/``). Alone, the same receive port had at
+most 6 levels. In the synthesized netlist of the whole design of
+``0e207df`` the header check took 12 levels on port A and 10 on port B. Yosys maps the whole design
+in one ABC9 run, and the likely cause is that ABC9 trades depth for area
+wherever the longest path of the design, in the core, leaves room.
+Registers bound the depth whatever the mapper does, so the receive side now
+works as follows:
+
+* every header check is registered, and the header status collects the
+  results a cycle later,
+* the frame outcome is decided one rx cycle after RX_DV falls, from
+  registered compares of the CRC residue and the byte count,
+* the header positions are decoded into one flag per field, a byte ahead,
+* the clip tests of the saturation run a cycle ahead of the hand-over,
+* every bit of the CRC step is a single XOR tree over the byte and the old
+  CRC instead of eight chained steps,
+* the record buffer's full check compares Gray values from registers, so
+  the decode chain of the read pointer (8 levels in the whole design) is
+  gone.
+
+``make mac-levels`` counts the LUT levels in front of every flip-flop on
+the receive clocks in ``build/flow/lsws_top.json``, where the entry into a
+carry chain counts as one level and the ripple along it as none. It prints
+the deepest paths and fails above 6 levels (``MAC_LEVELS_LIMIT``). On the
+netlist of ``0e207df`` it failed with 12 and 10 levels.
+
+The table compares the receive side of ``0e207df`` (before) with the one
+described here (after). The whole-design figures come from ``make synth``
+and ``make mac-levels`` on the design with the trace capture and the
+snapshot, the others from ``make mac-timing-rx`` on seeds 1 to 3.
+
+====================================  =====================  =====================
+rx_port                               Before                 After
+====================================  =====================  =====================
+logic cells                           1,384                  1,271
+flip-flops                            1,606                  1,660
+rx_clk Fmax, seeds 1, 2, 3            170.5, 180.5, 189.1    199.5, 209.4, 221.4
+worst rx path, seed 1                 5.87 ns, 6 LUTs        5.01 ns, a 20-bit
+                                      (port compare to       carry chain and one
+                                      ``header_bad``)        LUT (checksum adder)
+worst rx path, seeds 2 and 3          6 LUTs, 4 LUTs and a   the checksum adder
+                                      carry chain            on both
+deepest path of the whole design      12 and 10 levels       5 and 5 levels
+                                      (rx_a, rx_b)           (rx_a, rx_b)
+====================================  =====================  =====================
+
+The three short top-level cases (``make sim-short sim-arbiter sim-resets``)
+pass before and after with the same counts, and their dumps show the same
+update frames byte for byte and the same L for every update. The records
+reach the core 8 ns later, and the issue cycles of 202 of the 1,103 updates
+move: 180 by one wheel slot (2 core cycles) later, 10 by two slots later
+and 12 of the reset case by one slot earlier. The cause of the earlier
+ones was not traced.
+
+The receive side was not placed and routed at full size after this change,
+so the routed receive clocks of the whole design are not yet known.
 
 The table compares the transmit side before and after, both on seed 1. The
 first column is the first version as it was reported, synthesized without

@@ -63,8 +63,9 @@ which the event meets them. Record ``j`` counts from 0 in a feed frame of
        last byte of the FCS
      - fixed by the frame
    * - receive path
-     - from the last FCS byte to the commit of the frame, then j + 1 steps of
-       the published pointer, in rx cycles (see :doc:`ethernet`)
+     - 8 + j rx cycles from the RXC edge that samples the last FCS byte to
+       the published pointer that covers record j, of which 6 to the commit
+       of the frame (see :doc:`ethernet`)
      - fixed
    * - receive crossing
      - the two-flop synchronizer of the published Gray pointer
@@ -100,6 +101,12 @@ which the event meets them. Record ``j`` counts from 0 in a feed frame of
        :doc:`ethernet`), then 8 + 42 + 16 k byte times of preamble, headers
        and earlier updates (24 k in the two-horizon format)
      - fixed
+
+The receive MAC decides a frame's outcome one rx cycle after RX_DV falls,
+so that its frame checks come from registers. This cycle is part of the 8 + j
+above and adds 8 ns to every pin-to-pin latency. It is fixed and leaves the
+uncertainty below unchanged. It can move the acceptance of an event to the
+next wheel slot, but L stays the same.
 
 Synchronizer uncertainty
 ------------------------

@@ -208,3 +208,88 @@ for part in ("rx", "tx"):
 sys.exit(1 if failed else 0)
 endef
 export MAC_TIMING_PY
+
+# Logic levels of the receive clocks in the synthesized netlist of the whole
+# design. A LUT counts one level and so does the entry to a carry chain,
+# while the ripple along it counts none. Fails above the limit.
+MAC_LEVELS_NETLIST ?= $(BUILD)/flow/lsws_top.json
+MAC_LEVELS_CLOCKS  ?= clk_rx_a clk_rx_b
+MAC_LEVELS_LIMIT   ?= 6
+
+.PHONY: mac-levels
+
+mac-levels: $(MAC_LEVELS_NETLIST)
+	$(PYTHON) -c "$$MAC_LEVELS_PY" $(MAC_LEVELS_NETLIST) $(MAC_LEVELS_LIMIT) $(MAC_LEVELS_CLOCKS)
+
+define MAC_LEVELS_PY
+import collections, json, sys
+path, limit, clocks = sys.argv[1], int(sys.argv[2]), sys.argv[3:]
+print(f"mac-levels: reading {path}")
+modules = json.load(open(path))["modules"]
+tops = [name for name, body in modules.items() if body.get("attributes", {}).get("top")]
+if len(tops) != 1:
+    sys.exit(f"mac-levels: {len(tops)} top modules in {path}")
+top = modules[tops[0]]
+cells = top["cells"]
+names = collections.defaultdict(set)
+for name, net in top["netnames"].items():
+    for bit in net["bits"]:
+        names[bit].add(name)
+driver = {}
+for cell_name, cell in cells.items():
+    for port, direction in cell["port_directions"].items():
+        if direction == "output":
+            for bit in cell["connections"][port]:
+                driver[bit] = (cell_name, port)
+COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21"}
+CARRY_HALF = {"S0": ["A0", "B0", "C0", "D0", "CIN"]}
+sys.setrecursionlimit(100000)
+depth = {}
+def levels(bit):
+    if isinstance(bit, str) or bit not in driver:
+        return (0, "a constant or a pin")
+    cell_name, port = driver[bit]
+    cell = cells[cell_name]
+    if cell["type"] not in COMBINATIONAL:
+        return (0, cell_name)
+    key = (cell_name, port)
+    if key not in depth:
+        depth[key] = (0, cell_name)
+        inputs = [p for p, d in cell["port_directions"].items() if d == "input"]
+        if cell["type"] == "CCU2C":
+            inputs = CARRY_HALF.get(port, inputs)
+        best = (0, "a constant or a pin")
+        for input_port in inputs:
+            for source in cell["connections"].get(input_port, []):
+                found = levels(source)
+                step = 0 if input_port == "CIN" else 1
+                if (found[0] + step, found[1] in cells) > (best[0], best[1] in cells):
+                    best = (found[0] + step, found[1])
+        depth[key] = best
+    return depth[key]
+failed = False
+for clock in clocks:
+    ends = []
+    for cell_name, cell in cells.items():
+        if cell["type"] != "TRELLIS_FF" or clock not in names[cell["connections"]["CLK"][0]]:
+            continue
+        for port in ("DI", "M", "CE", "LSR"):
+            for bit in cell["connections"].get(port, []):
+                found = levels(bit)
+                ends.append((found[0], found[1], f"{cell_name}.{port}"))
+    if not ends:
+        print(f"mac-levels: {clock}: no flip-flop on this clock")
+        failed = True
+        continue
+    ends.sort(key=lambda end: -end[0])
+    histogram = collections.Counter(end[0] for end in ends)
+    print(f"mac-levels: {clock}: {len(ends)} flip-flop inputs, levels " +
+          ", ".join(f"{level}: {histogram[level]}" for level in sorted(histogram)))
+    for level, start, end in ends[:3]:
+        print(f"mac-levels: {clock}: {level} levels from {start} to {end}")
+    if ends[0][0] > limit:
+        print(f"mac-levels: {clock}: {ends[0][0]} levels, above the limit of {limit}")
+        failed = True
+sys.exit(1 if failed else 0)
+endef
+export MAC_LEVELS_PY

@@ -95,7 +95,7 @@ module record_buffer
   // Receive side
 
   ptr_t write_ptr, commit_ptr, publish_ptr, publish_gray;
-  ptr_t read_gray_meta, read_gray_rx, read_ptr_rx;
+  ptr_t read_gray_meta, read_gray_rx, read_gray_late, write_gray;
   ptr_t read_gray_core;
   logic frame_full, buffer_full;
   logic low_pending;
@@ -104,11 +104,15 @@ module record_buffer
 
   assign packed_record = {rec, {(2*ROW_W-$bits(record_t)){1'b0}}};
 
-  // The full flag lags the write pointer by one cycle, which is safe because
-  // records arrive at most one per 32 cycles
+  // The full flag lags the write pointer by two cycles, which is safe
+  // because records arrive at most one per 32 cycles and the pointer never
+  // moves in the two cycles before a record. Compare in Gray code, where
+  // full means the two top bits differ and the rest agree, to keep the
+  // decode chain of the read pointer out of the path.
   always_ff @(posedge rx_clk) begin
-    read_ptr_rx <= from_gray(read_gray_rx);
-    buffer_full <= write_ptr == {~read_ptr_rx[PTR_W-1], read_ptr_rx[ADDR_W-1:0]};
+    write_gray     <= to_gray(write_ptr);
+    read_gray_late <= read_gray_rx;
+    buffer_full    <= write_gray == (read_gray_late ^ ptr_t'(3 << (PTR_W - 2)));
   end
 
   // Write the high row with the record and the low row one cycle later

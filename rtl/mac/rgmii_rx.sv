@@ -63,13 +63,16 @@ module rgmii_rx
   logic [7:0] data;
   logic       dv, error, idle;
   logic [3:0] status;
+  logic       data_preamble, data_sfd;
 
   always_ff @(posedge clk) begin
-    data   <= {fall[3:0], rise[3:0]};
-    dv     <= rise[4];
-    error  <= rise[4] ^ fall[4];
-    idle   <= !rise[4] && !fall[4];
-    status <= rise[3:0];
+    data          <= {fall[3:0], rise[3:0]};
+    dv            <= rise[4];
+    error         <= rise[4] ^ fall[4];
+    idle          <= !rise[4] && !fall[4];
+    status        <= rise[3:0];
+    data_preamble <= {fall[3:0], rise[3:0]} == 8'h55;
+    data_sfd      <= {fall[3:0], rise[3:0]} == 8'hD5;
   end
 
   // In-band status, taken when two idle cycles agree
@@ -95,72 +98,76 @@ module rgmii_rx
   typedef enum logic [2:0] {WAIT_GAP, IDLE, PREAMBLE, BODY, DISCARD} state_t;
   state_t state;
 
+  logic body_byte;
+  assign body_byte = state == BODY && dv;
+
   logic [10:0] count;
   logic [31:0] crc, crc_next;
   logic        error_seen;
   logic        header_bad;
   logic [7:0]  last_byte;
   logic [15:0] total_length;
-  logic        length_ok;
+  logic [15:0] udp_length;
+  logic        length_aligned, length_inside, length_ok;
   logic [5:0]  records;
+  logic [10:0] frame_bytes;
   logic [19:0] checksum;
   logic [16:0] checksum_folded;
+  logic        sum_word;
 
   crc32_byte crc_step (.crc(crc), .data(data), .next(crc_next));
 
   logic [15:0] word;
   assign word = {last_byte, data};
 
-  // Header fields by byte position
-  typedef enum logic [3:0] {
-    NONE, TYPE_HIGH, TYPE_LOW, VERSION, LENGTH, RECORDS, RECORDS_LEFT, FLAGS, OFFSET,
-    PROTOCOL, FOLD, CHECKSUM, PORT, UDP_LENGTH, PAYLOAD
+  // Header fields by byte position, one flag each
+  typedef enum int {
+    TYPE_HIGH, TYPE_LOW, VERSION, LENGTH, RECORDS, RECORDS_LEFT, FLAGS, OFFSET,
+    PROTOCOL, FOLD, CHECKSUM, PORT, UDP_LENGTH, PAYLOAD, FIELDS
   } field_t;
 
-  function automatic field_t field_at(logic [10:0] position);
-    case (position)
-      11'd12:  return TYPE_HIGH;
-      11'd13:  return TYPE_LOW;
-      11'd14:  return VERSION;
-      11'd17:  return LENGTH;
-      11'd18:  return RECORDS;
-      11'd19:  return RECORDS_LEFT;
-      11'd20:  return FLAGS;
-      11'd21:  return OFFSET;
-      11'd23:  return PROTOCOL;
-      11'd34:  return FOLD;
-      11'd35:  return CHECKSUM;
-      11'd37:  return PORT;
-      11'd39:  return UDP_LENGTH;
-      11'(PAYLOAD_AT - 1): return PAYLOAD;
-      default: return NONE;
-    endcase
-  endfunction
+  localparam logic [10:0] FIELD_AT [FIELDS] = '{
+    11'd12, 11'd13, 11'd14, 11'd17, 11'd18, 11'd19, 11'd20, 11'd21,
+    11'd23, 11'd34, 11'd35, 11'd37, 11'd39, 11'(PAYLOAD_AT - 1)
+  };
 
-  field_t field;
-  logic   sum_word;
+  logic [FIELDS-1:0] at;
+
+  // Header checks, one flag each
+  typedef enum int {
+    BAD_TYPE_HIGH, BAD_TYPE_LOW, BAD_VERSION, BAD_FLAGS, BAD_OFFSET, BAD_PROTOCOL,
+    BAD_CHECKSUM, BAD_PORT, BAD_UDP_LENGTH, CHECKS
+  } check_t;
+
+  logic [CHECKS-1:0] mismatch;
 
   // Payload position, counted apart from the byte count to keep it short
   logic        in_payload;
   logic [4:0]  record_byte;
   logic        record_closing;
   logic [5:0]  records_left;
-  logic [10:0] frame_bytes;
 
   logic [255:0] record_bytes;
   logic         record_full;
   logic         record_last;
 
-  // Frame outcome
-  logic length_good;
-  assign length_good = count == frame_bytes;
+  // Frame outcome, decided one cycle after RX_DV falls so that the CRC and
+  // length compares come straight from registers
+  logic closing_body, closing_malformed;
+  logic crc_match, length_match;
 
   always_ff @(posedge clk) begin
-    frame_end       <= 1'b0;
-    frame_good      <= 1'b0;
-    frame_fcs_error <= 1'b0;
-    frame_malformed <= 1'b0;
-    record_full     <= 1'b0;
+    crc_match    <= crc == CRC_RESIDUE;
+    length_match <= count == frame_bytes;
+  end
+
+  always_ff @(posedge clk) begin
+    frame_end         <= 1'b0;
+    frame_good        <= 1'b0;
+    frame_fcs_error   <= 1'b0;
+    frame_malformed   <= 1'b0;
+    closing_body      <= 1'b0;
+    closing_malformed <= 1'b0;
 
     if (reset) begin
       state <= WAIT_GAP;
@@ -168,63 +175,96 @@ module rgmii_rx
       case (state)
         WAIT_GAP: if (!dv) state <= IDLE;
 
-        IDLE: if (dv) state <= data == 8'h55 ? PREAMBLE : DISCARD;
+        IDLE: if (dv) state <= data_preamble ? PREAMBLE : DISCARD;
 
         PREAMBLE: begin
           if (!dv) begin
-            frame_end       <= 1'b1;
-            frame_malformed <= 1'b1;
-            state           <= IDLE;
-          end else if (data == 8'hD5) begin
+            closing_malformed <= 1'b1;
+            state             <= IDLE;
+          end else if (data_sfd) begin
             state <= BODY;
-          end else if (data != 8'h55) begin
+          end else if (!data_preamble) begin
             state <= DISCARD;
           end
         end
 
         BODY: begin
           if (!dv) begin
-            frame_end <= 1'b1;
-            if (error_seen || crc != CRC_RESIDUE)
-              frame_fcs_error <= 1'b1;
-            else if (header_bad || !length_ok || !length_good)
-              frame_malformed <= 1'b1;
-            else
-              frame_good <= 1'b1;
-            state <= IDLE;
+            closing_body <= 1'b1;
+            state        <= IDLE;
           end
         end
 
         DISCARD: begin
           if (!dv) begin
-            frame_end       <= 1'b1;
-            frame_malformed <= 1'b1;
-            state           <= IDLE;
+            closing_malformed <= 1'b1;
+            state             <= IDLE;
           end
         end
 
         default: state <= WAIT_GAP;
       endcase
+
+      // Body registers hold until the cycle after closing, so they are
+      // still those of the frame here
+      frame_end <= closing_body || closing_malformed;
+      if (closing_malformed)
+        frame_malformed <= 1'b1;
+      if (closing_body) begin
+        if (error_seen || !crc_match)
+          frame_fcs_error <= 1'b1;
+        else if (header_bad || !length_ok || !length_match)
+          frame_malformed <= 1'b1;
+        else
+          frame_good <= 1'b1;
+      end
     end
+  end
+
+  // Register each header check, then collect it. A good frame has at least
+  // 78 bytes, so every check has settled long before its end or its first
+  // record. The checks are not gated by RX_DV: after the last byte only a
+  // frame that ends inside its header can see a field flag, and that frame
+  // is malformed by its length anyway.
+  always_ff @(posedge clk) begin
+    mismatch[BAD_TYPE_HIGH]  <= at[TYPE_HIGH]  && data != 8'h08;
+    mismatch[BAD_TYPE_LOW]   <= at[TYPE_LOW]   && data != 8'h00;
+    mismatch[BAD_VERSION]    <= at[VERSION]    && data != 8'h45;
+    mismatch[BAD_FLAGS]      <= at[FLAGS]      && data[5:0] != '0;
+    mismatch[BAD_OFFSET]     <= at[OFFSET]     && data != 8'h00;
+    mismatch[BAD_PROTOCOL]   <= at[PROTOCOL]   && data != 8'd17;
+    mismatch[BAD_PORT]       <= at[PORT]       && word != udp_port;
+    mismatch[BAD_UDP_LENGTH] <= at[UDP_LENGTH] && word != udp_length;
+
+    // A carry out of the fold leaves at most 0x000E below it, so the
+    // end-around add gives 0xFFFF only from 0x0FFFF
+    mismatch[BAD_CHECKSUM]   <= at[CHECKSUM]   && checksum_folded != 17'h0_FFFF;
+
+    if (state != BODY)
+      header_bad <= 1'b0;
+    else if (mismatch != '0)
+      header_bad <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    record_full <= 1'b0;
 
     // Start of the body
     if (state != BODY) begin
       count          <= '0;
       crc            <= '1;
       error_seen     <= 1'b0;
-      header_bad     <= 1'b0;
       checksum       <= '0;
       length_ok      <= 1'b0;
       in_payload     <= 1'b0;
-      field          <= NONE;
+      at             <= '0;
       sum_word       <= 1'b0;
       record_byte    <= '0;
       record_closing <= 1'b0;
-      records_left   <= '0;
     end
 
     // Body bytes
-    if (state == BODY && dv) begin
+    if (body_byte) begin
       if (count != '1)
         count <= count + 1'b1;
       crc       <= crc_next;
@@ -232,43 +272,39 @@ module rgmii_rx
       if (error)
         error_seen <= 1'b1;
 
-      // Header fields, decoded one byte ahead
-      field    <= field_at(count + 1'b1);
-      sum_word <= count >= 11'd14 && count <= 11'd32 && !count[0];
+      // Flag the header field of the next byte
+      for (int f = 0; f < FIELDS; f++)
+        at[f] <= count == FIELD_AT[f] - 11'd1;
+      sum_word <= count[10:6] == '0 && count[5:0] >= 6'd14 && count[5:0] <= 6'd32 && !count[0];
 
       if (sum_word)
         checksum <= checksum + 20'(word);
 
-      case (field)
-        TYPE_HIGH:  if (data != 8'h08) header_bad <= 1'b1;
-        TYPE_LOW:   if (data != 8'h00) header_bad <= 1'b1;
-        VERSION:    if (data != 8'h45) header_bad <= 1'b1;
-        LENGTH:     total_length <= word;
-        RECORDS: begin
-          records     <= 6'((total_length - 16'd28) >> 5);
-          frame_bytes <= total_length[10:0] + 11'd18;
-          length_ok   <= total_length[4:0] == 5'd28 && total_length >= 16'd60 &&
-                         total_length <= 16'(28 + 32 * MAX_RECORDS);
-        end
-        RECORDS_LEFT: records_left <= length_ok ? records : 6'd0;
-        FLAGS:      if (data[5:0] != '0) header_bad <= 1'b1;
-        OFFSET:     if (data != 8'h00) header_bad <= 1'b1;
-        PROTOCOL:   if (data != 8'd17) header_bad <= 1'b1;
-        FOLD:       checksum_folded <= 17'(checksum[15:0]) + 17'(checksum[19:16]);
-        CHECKSUM:   if (checksum_folded[15:0] + 16'(checksum_folded[16]) != 16'hFFFF)
-                      header_bad <= 1'b1;
-        PORT:       if (word != udp_port) header_bad <= 1'b1;
-        UDP_LENGTH: if (word != total_length - 16'd20) header_bad <= 1'b1;
-        PAYLOAD:    in_payload <= 1'b1;
-        default: ;
-      endcase
+      // Derive the lengths from the total length, a byte after it is taken
+      if (at[LENGTH])
+        total_length <= word;
+      if (at[RECORDS]) begin
+        records        <= 6'((total_length - 16'd28) >> 5);
+        frame_bytes    <= total_length[10:0] + 11'd18;
+        udp_length     <= total_length - 16'd20;
+        length_aligned <= total_length[4:0] == 5'd28;
+        length_inside  <= total_length >= 16'd60 && total_length <= 16'(28 + 32 * MAX_RECORDS);
+      end
+      if (at[RECORDS_LEFT]) begin
+        length_ok    <= length_aligned && length_inside;
+        records_left <= length_aligned && length_inside ? records : 6'd0;
+      end
+      if (at[FOLD])
+        checksum_folded <= 17'(checksum[15:0]) + 17'(checksum[19:16]);
+      if (at[PAYLOAD])
+        in_payload <= 1'b1;
 
       // Collect records of the payload
       if (in_payload) begin
         record_bytes   <= {record_bytes[247:0], data};
         record_byte    <= record_byte + 1'b1;
-        record_closing <= record_byte == 5'd30;
-        if (record_closing && records_left != 0) begin
+        record_closing <= record_byte == 5'd30 && records_left != 0;
+        if (record_closing) begin
           records_left <= records_left - 1'b1;
           record_full  <= !header_bad;
           record_last  <= records_left == 6'd1;
@@ -277,22 +313,37 @@ module rgmii_rx
     end
   end
 
+  // Find the clipped fields a cycle ahead, from the record as it stands
+  // once the byte in flight is shifted in
+  logic [255:0] record_ahead;
+  logic signed [31:0] ahead_price, ahead_flow;
+  logic        [31:0] ahead_volume;
+  logic price_clipped, volume_clipped, flow_clipped;
+
+  assign record_ahead = {record_bytes[247:0], data};
+  assign ahead_volume = record_ahead[159:128];
+  assign ahead_flow   = record_ahead[127:96];
+  assign ahead_price  = record_ahead[95:64];
+
+  // Test the bits above each field for a sign extension
+  always_ff @(posedge clk) begin
+    price_clipped  <= ahead_price[31:PRICE_W-1] != '0 && ahead_price[31:PRICE_W-1] != '1;
+    volume_clipped <= ahead_volume[31:VOLUME_W] != '0;
+    flow_clipped   <= ahead_flow[31:FLOW_W-1] != '0 && ahead_flow[31:FLOW_W-1] != '1;
+  end
+
   // Saturate and hand over a finished record
   logic signed [31:0] raw_price, raw_flow;
   logic        [31:0] raw_volume;
   logic signed [PRICE_W-1:0]  price;
   logic        [VOLUME_W-1:0] volume;
   logic signed [FLOW_W-1:0]   flow;
-  logic price_clipped, volume_clipped, flow_clipped;
 
   assign raw_volume = record_bytes[159:128];
   assign raw_flow   = record_bytes[127:96];
   assign raw_price  = record_bytes[95:64];
 
   always_comb begin
-    price_clipped  = raw_price > 32'sd8388607 || raw_price < -32'sd8388608;
-    volume_clipped = raw_volume > 32'd4095;
-    flow_clipped   = raw_flow > 32'sd2047 || raw_flow < -32'sd2048;
     price  = !price_clipped ? raw_price[PRICE_W-1:0] :
              raw_price[31] ? {1'b1, {(PRICE_W-1){1'b0}}} : {1'b0, {(PRICE_W-1){1'b1}}};
     volume = volume_clipped ? '1 : raw_volume[VOLUME_W-1:0];
@@ -300,8 +351,13 @@ module rgmii_rx
              raw_flow[31] ? {1'b1, {(FLOW_W-1){1'b0}}} : {1'b0, {(FLOW_W-1){1'b1}}};
   end
 
+  // Hold the record and raise its valid a cycle later, in step with the
+  // frame outcome. The record stays put for at least 32 cycles.
+  logic record_ready;
+
   always_ff @(posedge clk) begin
-    rec_valid <= record_full && !reset;
+    record_ready <= record_full && !reset;
+    rec_valid    <= record_ready && !reset;
     if (record_full) begin
       rec.id         <= record_bytes[255:224];
       rec.seq        <= record_bytes[223:160];

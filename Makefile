@@ -11,7 +11,7 @@ all: help
 
 help:
 	@echo "make test       model tests, lint and the short top-level testbench (CI)"
-	@echo "make model      Murphi models of the arbiter and the lane pipeline"
+	@echo "make model      Murphi models of the arbiter, the lane and the bounded-work lane"
 	@echo "make synth      synthesis of the whole design"
 	@echo "make pnr        full-size place and route, timing and bitstream"
 

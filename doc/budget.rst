@@ -61,11 +61,9 @@ time of the longest walk               40.9 us       511 x 4 core cycles, the
 The 70% figure is kept as the capacity because it is the one the
 specification gives. The wheel has no turnaround slot, and :doc:`ring` shows
 that a write followed by a read in the next slot drives the data lines
-against the SRAMs at the assumed timing figures. A turnaround slot in every
-wheel does not fit the budget. To last a whole number of core cycles the
-wheel would grow to six slots (three core cycles), and a lane would get
-16.7 M slots a second, less than the 18.7 M that one instrument needs at the
-full line.
+against the SRAMs at the assumed timing figures. The wheel that removes the
+overlap, with a deselect after each write, and its budget are given in
+:doc:`lane_schedule` ("Wheel" and "Budget").
 
 The slot limit is not the binding one. Each horizon's Welford unit takes one
 op every four cycles, so a walk advances at four cycles per entry, and a lane

@@ -143,12 +143,16 @@ Findings
        four cycles a walk takes 40.9 us and the four 164 us. Steering stalls
        the arbiter meanwhile, and the record buffers hold only 57 us of
        backlog, so records are lost on both copies.
-     - Open, the fix is not designed yet. Every walk read pays for an
-       earlier insertion, so the mean load stays within the lane's margin
-       (:doc:`budget`). The burst is the fault, and no buffer depth bounds
-       it, because every instrument of a lane can be primed this way. Two
-       walks in a row already overflow the backlog.
-     - ``make sim-s1``, which fails until a fix lands
+     - Open in the RTL. Every walk read pays for an earlier insertion, so
+       the mean load stays within the lane's margin (:doc:`budget`). The
+       burst is the fault, and no buffer depth bounds it, because every
+       instrument of a lane can be primed this way. Two walks in a row
+       already overflow the backlog. :doc:`lane_schedule` specifies the
+       fix: a credit bounds the wheels of every event, and due entries
+       that a cut walk leaves are the window's lag, flagged and counted.
+     - ``make sim-s1``, which fails until the RTL follows the fix.
+       ``tests/test_wheel.py`` runs S1 with 4, 16 and 512 primed
+       instruments through the model of the fix and its record buffers.
    * - S2
      - high
      - The arbiter holds an out-of-window head forever. Port A is live but
@@ -226,11 +230,13 @@ each with the case that showed it.
        turnaround leaves at most 10 - tCHZ + tCLZ = 8.3 ns at the assumed
        SRAM figures. The FPGA and the SRAMs drive together for up to
        4.0 ns.
-     - Open. No timing of the output enable closes it at the assumed
-       figures: the SRAM leaves a 0.9 ns window (tCLZ - tH) against 0.5 ns
-       of output spread plus the trace terms. The best mitigation, a
-       delayed forwarded clock, leaves 1.45 ns. The fix is a wheel with
-       turnaround cycles, which changes the lane schedule (:doc:`ring`).
+     - Open in the RTL. No timing of the output enable closes it at the
+       assumed figures: the SRAM leaves a 0.9 ns window (tCLZ - tH)
+       against 0.5 ns of output spread plus the trace terms. The best
+       mitigation, a delayed forwarded clock, leaves 1.45 ns.
+       :doc:`lane_schedule` specifies the fix: a wheel of four core cycles
+       with a deselect after every write, which needs the chip enable
+       pin.
      - ``make ring-unit`` and ``make sim-ring`` fail on it. Every
        top-level case reports it as a known miss and fails once it is gone.
    * - T2
@@ -247,19 +253,27 @@ each with the case that showed it.
        carrying the full line needs 13.8 (Poisson), 14.6 (paired) and 15.3
        (burst then sparse) core cycles per event against 13.4, because a
        walk advances at the Welford op rate of four cycles per entry.
-     - Open. A third cache entry per horizon fixes the paired case for
-       about two more EBRs per horizon.
-     - ``make lane-test-throughput``, which fails on these three
+     - Open in the RTL. :doc:`lane_schedule` specifies a wheel that
+       serves one event at a time with all its read slots and a Welford
+       unit that takes one op per cycle. In the model the three patterns
+       need 11.26, 11.63 and 10.80 cycles per event with no record lost,
+       and only burst then sparse lags (175 of 1,320 events).
+     - ``make lane-test-throughput``, which fails on these three.
+       ``tests/test_wheel.py`` for the model of the fix.
    * - T4
      - medium
      - Long runs of the model in a window that never empties, such as a
        full ring of slowly moving prices. The rounding of the mean and
        the 17-bit reciprocal accumulate like a random walk, and M2 reached
        three times its exact value over one million events.
-     - Open. A 25-bit reciprocal with 20 fraction bits of the mean cut the
-       error in one such run from 7,908 to 11, at the cost of wider
-       products (:doc:`model`).
-     - ``python3 -m lsws_model drift``, ``tests/test_drift.py``
+     - Open in the RTL. A 25-bit reciprocal with 20 fraction bits of the
+       mean cut the error in one such run from 7,908 to 11, at the cost of
+       wider products (:doc:`model`), but its error still grows with the
+       run. :doc:`lane_schedule` keeps the exact price sum instead of the
+       mean and forms Welford's term from it, with a stated bound of
+       ``n / 16``.
+     - ``python3 -m lsws_model drift``, ``tests/test_drift.py``, and for the
+       fix ``make model-drift-long`` (ten million events per pattern)
    * - T5
      - medium
      - The formatter drops a frame on overflow. An update of that frame
@@ -267,10 +281,11 @@ each with the case that showed it.
        its slot, is taken for the slot's next lap and the real update of
        that lap is lost.
      - Partly fixed: the release pointer waits for updates queued in the
-       issue FIFOs. A lap bit carried from steering through the lane is
-       still to be designed.
-     - ``make mac-test`` (close FIFO overflow case), the lane part not yet
-       written
+       issue FIFOs. :doc:`lane_schedule` specifies the lap bit carried from
+       steering through the lane, not built.
+     - ``make mac-test`` (close FIFO overflow case). The lap rule is in the
+       model (``tests/cases/slot-lap.json``), the lane part in the RTL is
+       not yet written
    * - T6
      - medium
      - The formatter's merge phase toggled from the core reset while the

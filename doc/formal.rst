@@ -5,8 +5,9 @@ Two Murphi models check the protocols whose ordering rules are a main job of
 their block. The arbiter model treats the A/B merge as an exchange of
 messages, in which any record, port event or timeout can come at any moment.
 The lane model runs the statistics lane cycle by cycle, with its state
-macros, caches, ring SRAM and Welford units. Both models are small on
-purpose. They use the smallest sizes at which requests still collide, and
+macros, caches, ring SRAM and Welford units. A third model checks the
+bounded-work schedule of :doc:`lane_schedule`, which the RTL does not follow
+yet. The models are small on purpose. They use the smallest sizes at which requests still collide, and
 each section below says what that leaves out.
 
 The models are in ``formal/murphi``. They are checked with rumur, which
@@ -18,19 +19,20 @@ Running the models
 You need the Debian package ``rumur`` and a C compiler. The targets below
 never install anything. They stop with an error when ``rumur`` is missing.
 
-=======================  ====================================================
-Target                   Effect
-=======================  ====================================================
-``make model``           checks both models, fails on any error
-``make model-arbiter``   checks the arbiter model alone
-``make model-lane``      checks the lane model alone
-``make model-selftest``  plants a bug in a copy of each model and fails
-                         unless the check catches it, then compares the
-                         lane model's latency function with the lane
-                         schedule
-``make model-cases``     turns each rule fix off, one at a time, and writes
-                         the counterexample of each to ``tests/cases``
-=======================  ====================================================
+=========================  ====================================================
+Target                     Effect
+=========================  ====================================================
+``make model``             checks the three models, fails on any error
+``make model-arbiter``     checks the arbiter model alone
+``make model-lane``        checks the lane model alone
+``make model-lane_wheel``  checks the bounded-work lane model alone
+``make model-selftest``    plants a bug in a copy of each model and fails
+                           unless the check catches it, then compares the
+                           lane model's latency function with the lane
+                           schedule
+``make model-cases``       turns each rule fix off, one at a time, and writes
+                           the counterexample of each to ``tests/cases``
+=========================  ====================================================
 
 ``make model`` generates each verifier with two threads and deadlock
 detection, compiles it with ``cc -O2 -mcx16 -pthread`` and runs it under a
@@ -357,6 +359,87 @@ What the lane model leaves out
 * Timestamps older than the last one (the clamp changes no timing) and a
   full-width last timestamp.
 
+Bounded-work lane model
+-----------------------
+
+The model (``lane_wheel.m``) follows :doc:`lane_schedule`. One rule firing is
+one event. The rule chooses the instrument, the ticks since its last event,
+the wheels that the credit allows (two to five) and an idle gap of up to two
+cycles before the acceptance, and then runs the event's wheels cycle by
+cycle: the decisions, the read slots with their priorities, the speculative
+walk reads, the checks, the end rule and the cut, the ring write in the
+second wheel's write slot and the ops. Times that reach into the next event
+(registers final, unit free, macro words written, update issue) are carried
+over and checked when the next event uses them.
+
+The sizes are two instruments, two horizons of 1 and 2 ticks, a ring of
+eight entries and one read slot per read cycle, half the slots of the
+design for half its horizons, so that horizons compete for slots as they
+do with four. Ages count ticks before the instrument's last timestamp and
+stop at 3, where every entry is due for good. Instrument 1 only takes
+events that empty its windows, as in the lane model. Entries carry their
+age and the lap of their ring position instead of values, so the model
+checks which entries are where but not the sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Property
+     - Reported as
+   * - the window words and registers that an event decides from equal the
+       reference, ``c0`` and ``c1`` included
+     - ``window count differs from the reference``, ``c0 differs ...``,
+       ``c1 differs ...``
+   * - forwarded registers are final by the decision, and a macro word is
+       written before an event reads it
+     - ``forwarded window not final at the decision``, ``window word read
+       before its write``
+   * - a ring read returns the latest write, and never the entry that the
+       event writes
+     - ``ring read does not return the latest write``, ``read of the entry
+       that this event writes``
+   * - due entries are a prefix of the window, as the walk assumes
+     - ``due entries are not a prefix``
+   * - an event removes only due entries, and all of them unless the credit
+       cut it
+     - ``removed an entry that is not due``, ``due entry left without a cut``
+   * - the entries kept as ``c0`` and ``c1`` equal the reference
+     - ``retained c0 differs from the reference`` and the same for ``c1``
+   * - the lag flag is set exactly when the reference window holds a due
+       entry
+     - ``lag flag differs from the reference``
+   * - a unit takes no op of an event while the last event still uses it,
+       and updates issue in acceptance order
+     - ``unit still busy with the last event``, ``updates issue out of order``
+   * - the write uses the write slot of the second wheel
+     - ``write in a read slot``, ``ring write missing``
+
+Covers require a walk cut by the credit, a walk over three wheels, a
+lagging window and back-to-back events that forward.
+
+What the bounded-work lane model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Four horizons and rings of 512 entries.
+* The arithmetic: values, sums, ``S`` and ``Q``. The model of the arithmetic
+  is the reference model and its drift test.
+* The latency formula. The reference model computes ``L`` with the same
+  rules (``wheel.plan``), and ``tests/test_wheel.py`` checks hand-worked
+  values, but no table compares the two implementations.
+* The credit balance itself, which any allowed wheel count stands for,
+  the record buffers, other lanes, snapshots, the sweep and resets.
+* Idle gaps longer than two cycles, which change nothing that an event can
+  see once every carried time lies in the past.
+
+Three faults planted by ``make model-selftest`` are caught, each in a few
+seconds: a due test one tick early (``lag flag differs from the
+reference``), a cut that keeps entries that are not yet read
+(``forwarded window not final at the decision``) and decisions that are not
+staggered (the same). A fourth fault, a completion deadline one cycle late,
+is not caught at these sizes, because the speculative walk always has the
+entry after the walk's end on chip long before the deadline.
+
 Test cases
 ----------
 
@@ -408,8 +491,10 @@ Model       States        Time    Result
 ==========  ============  ======  ====================================
 arbiter     2,886,284     71 s    no error, every cover reached
 lane        12,239,668    180 s   no error, every cover reached
+lane_wheel  109,217       151 s   no error, every cover reached
 ==========  ============  ======  ====================================
 
 The times were taken with two threads on a machine shared with other jobs.
-``runs/2026-12-21-murphi.md`` records these runs, the self-test and the
-runs that shaped the models.
+``runs/2026-12-21-murphi.md`` records the runs of the arbiter and lane
+models, the self-test and the runs that shaped them, and
+``runs/2026-12-21-lane-schedule.md`` those of the bounded-work lane model.

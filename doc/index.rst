@@ -51,6 +51,9 @@ Document                           Contents
 :doc:`arbiter`                     A/B arbiter, instrument map and steering
 :doc:`lane`                        statistics lane, its state macros,
                                    pipeline, latency and throughput
+:doc:`lane_schedule`               bounded-work lane schedule, turnaround
+                                   wheel, lag and exact mean: a change that
+                                   the RTL does not follow yet
 :doc:`ethernet`                    receive MAC, record buffer, update
                                    formatter, transmit MAC and RGMII budgets
 :doc:`ring`                        ring SRAM controller, wheel, round trip,

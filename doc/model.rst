@@ -36,6 +36,8 @@ Command        What it does
                ``N passed, N failed``
 ``drift``      measures how far the fixed-point mean and M2 move from exact
                arithmetic over a long random run
+``drift-``     revision 2: checks M2 against exact arithmetic after every
+``bound``      event on the worst patterns, against the bound ``n / 16``
 =============  ===============================================================
 
 A missing file, malformed JSON or a scenario that breaks the schema below
@@ -175,6 +177,12 @@ Module                             Main names
 ``lsws_model.latency``             ``cycles``, the latency of one event's
                                    ``Work``
 ``lsws_model.scenario``            ``run``, ``Device``
+``lsws_model.wheel``               ``plan`` of one event, ``wheels_allowed``
+                                   and ``next_credit`` (revision 2)
+``lsws_model.line``                ``simulate``, the record buffer and the
+                                   wheel at the full line (revision 2)
+``lsws_model.slots``               ``PayloadSlots``, update slots with and
+                                   without the lap bit
 =================================  ============================================
 
 ``colliding_ids(s0, s1, k)`` returns ``k`` IDs with ``h0 = s0`` and
@@ -255,6 +263,33 @@ update issue after the last insertion    13
 Each mapped event also carries ``schedule``: the insertion cycles ``I_h``,
 the number of ring reads and the slot of the ring write. The ring write
 never changes ``L``, because it takes only a slot that no read wants.
+
+Revision 2
+----------
+
+``Statistics``, ``Device``, ``scenario.run`` and ``run --revision`` take a
+revision. Revision 1, the default, is the design as built, which the
+top-level cases compare with the RTL. Revision 2 is the bounded-work
+schedule of :doc:`lane_schedule`, which the RTL does not follow yet. It
+changes the result as follows.
+
+* ``work`` adds ``due`` (entries due at the event, per horizon), ``lag``
+  (due entries still in the window after it) and ``credit`` (the balance
+  before the event).
+* ``schedule`` gives ``wheels``, ``removed``, ``lag``, ``insert``, ``reads``
+  and ``latency`` from ``wheel.plan``, and ``latency`` is that ``L``.
+* ``update`` carries the exact mean and the lag flag, and an event adds
+  ``lap``, the lap bit of its slot.
+* ``counters`` adds ``lagging_updates`` (counter 24).
+* A snapshot shows ``sum_price`` and ``m2`` as ``Q`` with 16 fraction bits.
+
+Revision 2 keeps one credit balance for the whole wheel, reset by a core
+reset and by a horizon change. The model retires due entries from its own
+ring with full timestamps, which the lane does with 31-bit ages.
+
+``make model-drift-long`` runs ``drift-bound`` for ten million events on each
+of three price patterns side by side and takes about twelve minutes (725 s
+in the run that :doc:`lane_schedule` cites).
 
 M2 drift
 --------

@@ -303,13 +303,13 @@ With equal output delays and 0.3 ns traces the overlap is 0.85 ns at each
 turnaround, against 3.4 ns at write-to-read as built. This reduces the
 contention but does not remove it, so it is not built.
 
-A wheel with turnaround cycles removes it. Twelve SRAM cycles per six core
-cycles hold two read slots per lane, one turnaround, two write slots shared
-by the lanes in turn, and a second turnaround. A lane then has 16.7 million
-reads and 4.17 million writes a second, against the 14.9 million and 3.73
-million that one lane needs when one instrument carries the full line
-(89% of each). That changes the lane's slot rules and its latency formula,
-so it is a change of the architecture and is not built.
+A wheel with a deselect cycle after every write removes it. A deselect
+needs the chip enable, which the board straps today, so it takes one more
+pin. :doc:`lane_schedule` ("Wheel") specifies that wheel: four core cycles
+that serve one event at a time, a write slot followed by a deselect in one
+core cycle and two read slots in each of the other three. It changes the
+lane's slot rules and its latency, so it is a change of the architecture
+and is not built.
 
 Bus ownership
 -------------

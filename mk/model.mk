@@ -1,9 +1,9 @@
-# Murphi models of the arbiter and the lane pipeline
+# Murphi models of the arbiter, the lane pipeline and the bounded-work lane
 
 RUMUR          ?= rumur
 MURPHI_DIR     := formal/murphi
 MURPHI_BUILD   := $(BUILD)/murphi
-MURPHI_MODELS  := arbiter lane
+MURPHI_MODELS  := arbiter lane lane_wheel
 MURPHI_THREADS ?= 2
 MURPHI_LIMIT   ?= 300
 

@@ -30,13 +30,16 @@ PLANTED_FAULTS := \
   'update-bytes.json|test_update.py|"top_price": 8388607|"top_price": 8388608' \
   'stats-walk.json|test_stats.py|"latency": 31|"latency": 29' \
   'registers.json|test_scenario.py|1280530259, 65536|1280530259, 65537' \
-  'update-frame.json|test_update.py|00010030000000030000000000000000|00010030000000030000000000000001'
+  'update-frame.json|test_update.py|00010030000000030000000000000000|00010030000000030000000000000001' \
+  'wheel-cases.json|test_wheel.py|"latency": 23|"latency": 24' \
+  'slot-lap.json|test_wheel.py|"dropped": 1|"dropped": 0'
 PLANTED_PYTEST := PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -rf -p no:cacheprovider
 
 .PHONY: model-test-planted
 model-test-planted:
 	@rm -rf $(PLANTED); mkdir -p $(PLANTED); \
 	cp -r tests $(PLANTED)/tests; ln -s $(CURDIR)/model $(PLANTED)/model; \
+	ln -s $(CURDIR)/scripts $(PLANTED)/scripts; \
 	echo "model-test-planted: baseline run of the unchanged copy"; \
 	$(PLANTED_PYTEST) $(PLANTED)/tests > $(PLANTED)/baseline.log 2>&1; \
 	grep '^FAILED' $(PLANTED)/baseline.log | cut -d' ' -f2 | sort > $(PLANTED)/baseline.failed; \
@@ -65,3 +68,25 @@ model-test-planted:
 	done; \
 	echo "$$caught passed, $$missed failed"; \
 	[ $$missed -eq 0 ]
+
+# M2 of the bounded-work lane against exact arithmetic over ten million
+# events per price pattern, outside CI. The three patterns run side by side.
+DRIFT_EVENTS   ?= 10000000
+DRIFT_PATTERNS := middle top bottom
+
+.PHONY: model-drift-long
+model-drift-long:
+	@mkdir -p $(TESTS_BUILD)
+	@echo "model-drift-long: $(DRIFT_EVENTS) events per pattern: $(DRIFT_PATTERNS)"
+	@start=$$(date +%s); failed=0; \
+	for pattern in $(DRIFT_PATTERNS); do \
+	  PYTHONPATH=model PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m lsws_model drift-bound \
+	    --events $(DRIFT_EVENTS) --pattern $$pattern > $(TESTS_BUILD)/drift-$$pattern.log 2>&1 & \
+	done; \
+	wait; \
+	for pattern in $(DRIFT_PATTERNS); do \
+	  grep -E "largest|FAIL" $(TESTS_BUILD)/drift-$$pattern.log | tail -1 | sed "s/^/model-drift-long: /"; \
+	  grep -q "1 passed, 0 failed" $(TESTS_BUILD)/drift-$$pattern.log || failed=$$((failed + 1)); \
+	done; \
+	echo "model-drift-long: $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ] && echo "3 passed, 0 failed" || { echo "model-drift-long: FAIL"; exit 1; }

@@ -66,6 +66,16 @@ SEEDED = [
      [("  return (t - horizon(h) - e.ts + 2 * TS_MOD) % TS_MOD < TS_MOD / 2;",
        "  return (t - horizon(h) - e.ts + 2 * TS_MOD) % TS_MOD <= TS_MOD / 2;")],
      ""),
+    ("lane-wheel-due", "lane_wheel",
+     [("  return e.age >= horizon(h);", "  return e.age + 1 >= horizon(h);")],
+     "lag flag differs from the reference"),
+    ("lane-wheel-retention", "lane_wheel",
+     [("              while m > 0 & !(on_chip(u[h], m, limit) & on_chip(u[h], m + 1, limit)) do",
+       "              while false & m > 0 & !(on_chip(u[h], m, limit) & on_chip(u[h], m + 1, limit)) do")],
+     "forwarded window not final at the decision"),
+    ("lane-wheel-stagger", "lane_wheel",
+     [("  return h + 1;", "  return 1;")],
+     "forwarded window not final at the decision"),
 ]
 
 

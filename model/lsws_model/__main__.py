@@ -9,7 +9,7 @@ from .instrument_map import Entry, place_all
 
 
 def run_command(args) -> int:
-    result = scenario.run_file(args.scenario)
+    result = scenario.run_file(args.scenario, args.revision)
     text = json.dumps(result, indent=1 if args.pretty else None)
     if args.output:
         with open(args.output, "w") as f:
@@ -53,6 +53,8 @@ def main(argv=None) -> int:
     command.add_argument("scenario")
     command.add_argument("-o", "--output", help="result JSON (default stdout)")
     command.add_argument("--pretty", action="store_true")
+    command.add_argument("--revision", type=int, choices=(1, 2), default=1,
+                         help="lane schedule and arithmetic, 2 for the bounded-work lane")
 
     command = commands.add_parser("place", help="place map entries from a JSON list")
     command.add_argument("entries")
@@ -60,6 +62,13 @@ def main(argv=None) -> int:
     command = commands.add_parser("drift", help="M2 and mean drift against exact arithmetic")
     command.add_argument("--events", type=int, default=1_000_000)
     command.add_argument("--instruments", type=int, default=4)
+    command.add_argument("--seed", type=int, default=1)
+
+    command = commands.add_parser("drift-bound",
+                                  help="revision 2 M2 against exact arithmetic, bound n/16")
+    command.add_argument("--events", type=int, default=10_000_000)
+    command.add_argument("--pattern", action="append", choices=sorted(drift.BOUND_PATTERNS),
+                         help="price pattern, repeatable (default all)")
     command.add_argument("--seed", type=int, default=1)
 
     commands.add_parser("selfcheck", help="hand-worked values")
@@ -78,6 +87,9 @@ def main(argv=None) -> int:
         return 2
     if args.command == "drift":
         return drift.main(args.events, args.instruments, args.seed)
+    if args.command == "drift-bound":
+        return drift.bound_main(args.pattern or sorted(drift.BOUND_PATTERNS),
+                                args.events, args.seed)
     return selfcheck.main()
 
 

@@ -101,3 +101,94 @@ def main(events: int, instruments: int, seed: int) -> int:
           f"mean {statistics.fmean(every_m2):.4g}; mean max {float(max(worst_mean)):.4g}, "
           f"median {statistics.median(every_mean):.4g}")
     return 0
+
+
+# Revision 2: the bound |M2 - exact| <= n/16 on the worst patterns
+
+BOUND_HORIZONS = (64, 1024, 16384, 4194303)
+BOUND_PATTERNS = {
+    "middle": 100_000,
+    "top": PRICE_MAX - 200,
+    "bottom": PRICE_MIN + 200,
+}
+
+
+def bound_run(pattern: str, events: int, seed: int, report: int = 1_000_000) -> dict:
+    """Slowly moving prices in windows that never empty, checked after every event.
+
+    Events come 0 to 8 ticks apart, so with the horizons above no window ever
+    empties: horizon 0 holds about 16 entries, horizon 1 about 256, and
+    horizons 2 and 3 are held to 512 by the ring.
+    """
+    from collections import deque
+    from .stats import RING_DEPTH, Window2
+
+    generator = random.Random(seed)
+    price = BOUND_PATTERNS[pattern]
+    windows = [Window2() for _ in range(4)]
+    entries = [deque() for _ in range(4)]       # (ts, price) oldest first
+    square = [0, 0, 0, 0]                       # exact sum of price squared
+    worst = 0.0
+    worst_at = None
+    smallest = [RING_DEPTH] * 4
+    clock = 0
+    started = time.time()
+    print(f"drift bound: {pattern} prices, {events} events, seed {seed}, "
+          f"horizons {list(BOUND_HORIZONS)}", flush=True)
+    for count in range(1, events + 1):
+        clock += generator.randint(0, 8)
+        price = min(max(price + generator.randint(-3, 3), PRICE_MIN), PRICE_MAX)
+        for h in range(4):
+            window, queue = windows[h], entries[h]
+            while queue and (clock - queue[0][0] >= BOUND_HORIZONS[h]
+                             or len(queue) == RING_DEPTH):
+                _, old = queue.popleft()
+                window.n, window.sum_price, window.m2 = _remove(window, old)
+                square[h] -= old * old
+            window.m2 = _insert(window, price)
+            window.n += 1
+            window.sum_price += price
+            square[h] += price * price
+            queue.append((clock, price))
+
+            # |Q / 2^16 - M2| <= n / 16, both sides times 2^16 n
+            n = window.n
+            exact = n * square[h] - window.sum_price ** 2
+            error = abs(window.m2 * n - (exact << 16))
+            ratio = error / (n * n * 4096)
+            if ratio > worst:
+                worst, worst_at = ratio, (count, h, n)
+            if count > 1000:
+                smallest[h] = min(smallest[h], n)
+        if count % report == 0:
+            print(f"  {count} events, {time.time() - started:.0f} s, largest error "
+                  f"{worst:.3g} of the bound n/16", flush=True)
+    seconds = time.time() - started
+    print(f"drift bound: {pattern}: largest |M2 - exact| is {worst:.4g} of n/16 "
+          f"(event, horizon, n = {worst_at}), smallest n per horizon after the "
+          f"first 1,000 events {smallest}, "
+          f"{seconds:.0f} s", flush=True)
+    return {"pattern": pattern, "events": events, "worst": worst,
+            "worst_at": worst_at, "smallest_n": smallest, "seconds": seconds}
+
+
+def _insert(window, price: int) -> int:
+    from .stats import insert_step2
+    return insert_step2(window.n, window.sum_price, window.m2, price)
+
+
+def _remove(window, price: int) -> tuple:
+    from .stats import remove_step2
+    m2 = remove_step2(window.n, window.sum_price, window.m2, price)
+    return window.n - 1, window.sum_price - price, m2
+
+
+def bound_main(patterns, events: int, seed: int) -> int:
+    failed = 0
+    for pattern in patterns:
+        result = bound_run(pattern, events, seed)
+        if result["worst"] > 1:
+            failed += 1
+            print(f"drift bound: FAIL, {pattern} exceeds n/16", flush=True)
+    print(f"{len(patterns) - failed} passed, {failed} failed")
+    return 1 if failed else 0

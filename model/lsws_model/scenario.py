@@ -8,7 +8,7 @@ from .feed import FEED_UDP_PORT, Record, build_feed_frame, parse_feed_frame, sat
 from .instrument_map import Entry as MapEntry
 from .instrument_map import InstrumentMap, MapWrite, place_all, set_of
 from .stats import Statistics
-from .update import Flags, TransmitConfig, update_bytes, update_frame
+from .update import Flags, TransmitConfig, update_bytes, update_bytes2, update_frame
 
 COUNTERS = (
     "port_a_frames", "port_a_fcs_errors", "port_a_malformed", "port_a_records",
@@ -31,6 +31,7 @@ REGISTER_NAMES = {
     0x0088: "MAP_COMMAND", 0x008C: "MAP_RESULT_ID", 0x0090: "MAP_RESULT_VALUE",
 }
 ADDRESSES = {name: address for address, name in REGISTER_NAMES.items()}
+LAG_COUNTER = "lagging_updates"
 COUNTER_BASE = 0x0100
 
 # Order of simultaneous scenario items
@@ -51,18 +52,21 @@ def address_of(value) -> int:
 class Device:
     """Register file, arbiter, map, lanes and transmit path of the whole design."""
 
-    def __init__(self):
+    def __init__(self, revision: int = 1):
+        self.revision = revision
+        self.counter_names = COUNTERS + ((LAG_COUNTER,) if revision == 2 else ())
         self.registers = {name: 0 for name in ADDRESSES}
         self.registers.update(ID=0x4C535753, VERSION=0x00010000,
                               FEED_UDP_PORT=FEED_UDP_PORT, GAP_TIME=1000,
                               HORIZON0=1000, HORIZON1=10000, HORIZON2=100000,
                               HORIZON3=1000000)
-        self.stats = Statistics()
+        self.stats = Statistics(revision=revision)
         self.map = InstrumentMap()
         self.arbiter = Arbiter()
-        self.counters = [0] * len(COUNTERS)
+        self.counters = [0] * len(self.counter_names)
         self.ident = 0
         self.slot = 0
+        self.lap = 0
         self.frame_numbers = {p: 0 for p in PORTS}
         self.open_updates = []
         self.open_sequences = []
@@ -73,12 +77,12 @@ class Device:
         """Counters as the register file shows them, the arbiter's included."""
         values = list(self.counters)
         for name, value in self.arbiter.counters.items():
-            if name in COUNTERS:
-                values[COUNTERS.index(name)] = value & 0xFFFFFFFF
+            if name in self.counter_names:
+                values[self.counter_names.index(name)] = value & 0xFFFFFFFF
         return values
 
     def count(self, name: str, amount: int = 1) -> None:
-        k = COUNTERS.index(name)
+        k = self.counter_names.index(name)
         self.counters[k] = (self.counters[k] + amount) & 0xFFFFFFFF
 
     def transmit_config(self) -> TransmitConfig:
@@ -148,7 +152,7 @@ class Device:
                                                   if entry else 0)
 
     def read(self, address: int) -> int:
-        if COUNTER_BASE <= address < COUNTER_BASE + 4 * len(COUNTERS):
+        if COUNTER_BASE <= address < COUNTER_BASE + 4 * len(self.counter_names):
             return self.counter_values()[(address - COUNTER_BASE) // 4]
         name = REGISTER_NAMES.get(address)
         if name == "STATUS":
@@ -166,9 +170,10 @@ class Device:
         self.arbiter.reset()
         for port in PORTS:
             self.drop_all(self.arbiter.flush(port, now))
-        self.counters = [0] * len(COUNTERS)
+        self.counters = [0] * len(self.counter_names)
         self.arbiter.counters = dict.fromkeys(self.arbiter.counters, 0)
         self.slot = 0
+        self.lap = 0
         self.ident = 0
         self.registers.update(MAP_RESULT_ID=0, MAP_RESULT_VALUE=0)
         if self.open_updates:
@@ -249,8 +254,18 @@ class Device:
                                 values.volume, values.flow)
         window = self.stats.instrument(entry.index).windows[entry.horizon]
         flags = Flags(delivery.gap, work.overflow, work.clamped, values.saturated)
-        data = update_bytes(flags, entry.index, record.seq, entry.horizon, window)
-        timing = latency.schedule(work)
+        if self.revision == 1:
+            data = update_bytes(flags, entry.index, record.seq, entry.horizon, window)
+            timing = latency.schedule(work)
+            schedule = {"insert": timing.insert, "reads": len(timing.reads),
+                        "ring_write": timing.ring_write}
+        else:
+            lagging = work.lag[entry.horizon] > 0
+            data = update_bytes2(flags, entry.index, record.seq, entry.horizon,
+                                 window, lagging)
+            timing = work.plan
+            schedule = timing.to_json()
+            self.count(LAG_COUNTER, lagging)
 
         self.count("updates_issued")
         self.count("saturated", values.saturated)
@@ -260,10 +275,12 @@ class Device:
         self.open_sequences.append(record.seq)
         event.update(index=entry.index, lane=entry.index & 3,
                      horizon=entry.horizon, slot=self.slot, update=data.hex(),
-                     latency=timing.latency, work=work.to_json(),
-                     schedule={"insert": timing.insert, "reads": len(timing.reads),
-                               "ring_write": timing.ring_write})
+                     latency=timing.latency, work=work.to_json(), schedule=schedule)
+        if self.revision == 2:
+            event["lap"] = self.lap
         self.slot = (self.slot + 1) & 0xFF
+        if self.slot == 0:
+            self.lap ^= 1
 
     def close_frame(self, now: int) -> None:
         frame = update_frame(self.open_updates, self.transmit_config(), self.ident)
@@ -300,14 +317,14 @@ def frame_of(item: dict, registers: dict) -> bytes:
 SCENARIO_KEYS = {"map", "writes", "ports", "liveness", "snapshots", "reads"}
 
 
-def run(scenario: dict) -> dict:
+def run(scenario: dict, revision: int = 1) -> dict:
     unknown = set(scenario) - SCENARIO_KEYS
     if unknown:
         raise ValueError(f"unknown scenario keys: {sorted(unknown)}")
     unknown = set(scenario.get("ports", {})) - set(PORTS)
     if unknown:
         raise ValueError(f"unknown ports: {sorted(unknown)}")
-    device = Device()
+    device = Device(revision)
 
     # Host placement of the map entries, issued before any traffic
     entries = [MapEntry(number(e["id"]), number(e["index"]), number(e.get("horizon", 0)))
@@ -377,11 +394,11 @@ def run(scenario: dict) -> dict:
         device.note(now, f"{len(device.open_updates)} updates wait for a close "
                          f"at the end of the scenario")
     device.out["open_updates"] = [u.hex() for u in device.open_updates]
-    device.out["counters"] = dict(zip(COUNTERS, device.counter_values()))
+    device.out["counters"] = dict(zip(device.counter_names, device.counter_values()))
     device.out["arbiter"] = {"expected": device.arbiter.expected}
     return device.out
 
 
-def run_file(path: str) -> dict:
+def run_file(path: str, revision: int = 1) -> dict:
     with open(path) as f:
-        return run(json.load(f))
+        return run(json.load(f), revision)

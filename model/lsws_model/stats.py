@@ -178,25 +178,36 @@ class Instrument:
 
 
 class Statistics:
-    """State of every instrument, the horizons in force and their shadow set."""
+    """State of every instrument, the horizons in force and their shadow set.
 
-    def __init__(self, instruments: int = 2048):
+    Revision 1 is the lane as built. Revision 2 is the bounded-work schedule
+    with the exact price sum; it keeps one credit balance for the whole wheel.
+    """
+
+    def __init__(self, instruments: int = 2048, revision: int = 1):
+        if revision not in (1, 2):
+            raise ValueError(f"unknown revision {revision}")
         self.instruments = instruments
+        self.revision = revision
         self.horizons = list(POWER_ON_HORIZONS)
         self.shadow = list(POWER_ON_HORIZONS)
         self.refused = False
         self.state = {}
+        self.credit = None
+        self.clear()
 
-    def instrument(self, index: int) -> Instrument:
+    def instrument(self, index: int):
         if not 0 <= index < self.instruments:
             raise ValueError(f"instrument index {index} outside 0 to {self.instruments - 1}")
         if index not in self.state:
-            self.state[index] = Instrument()
+            self.state[index] = Instrument() if self.revision == 1 else Instrument2()
         return self.state[index]
 
     def clear(self) -> None:
         """Sweep every state word, as a core reset or a horizon change does."""
+        from . import wheel
         self.state = {}
+        self.credit = wheel.CREDIT_MAX
 
     def write_shadow(self, h: int, value: int) -> None:
         """Keep the whole word, so that an apply can refuse 2^22 and above."""
@@ -214,8 +225,212 @@ class Statistics:
 
     def event(self, index: int, ts: int, seq: int, price: int, volume: int,
               flow: int) -> Work:
-        return self.instrument(index).apply(ts, seq, price, volume, flow,
-                                            self.horizons)
+        instrument = self.instrument(index)
+        if self.revision == 1:
+            return instrument.apply(ts, seq, price, volume, flow, self.horizons)
+        from . import wheel
+        work = instrument.apply(ts, seq, price, volume, flow, self.horizons,
+                                wheel.wheels_allowed(self.credit), wheel.plan_of)
+        work.credit = self.credit
+        self.credit = wheel.next_credit(self.credit, work.plan.wheels)
+        return work
 
     def snapshot(self, index: int) -> dict:
         return self.instrument(index).snapshot()
+
+
+# Revision 2: exact price sum, Welford term from it, bounded eviction
+
+M2_FRAC = 16
+Q_MAX = (1 << 72) - 1
+NORM_BITS = 34
+
+
+def rho(k: int) -> int:
+    """34-bit mantissa of 2^(2e + 33) / (k (k + 1)), rounded half up."""
+    e = k.bit_length() - 1
+    return ((1 << (2 * e + 34)) + k * (k + 1)) // (2 * k * (k + 1))
+
+
+RHO = [None] + [rho(k) for k in range(1, RING_DEPTH)]
+
+
+def welford_term(v: int, k: int) -> int:
+    """V^2 / (k (k + 1)) with 16 fraction bits, from the normalized square."""
+    a = abs(v)
+    if a == 0:
+        return 0
+    square = a * a
+    if k == 1:
+        return square << (M2_FRAC - 1)
+    shift = max(0, square.bit_length() - NORM_BITS)
+    top = square >> shift
+    e = k.bit_length() - 1
+    product = top * RHO[k]
+    down = 2 * e + 33 - M2_FRAC - shift
+    if down <= 0:
+        return product << -down
+    return (product + (1 << (down - 1))) >> down
+
+
+def insert_step2(n: int, total: int, m2: int, price: int) -> int:
+    """Q after inserting price into a window of n entries with price sum total."""
+    if n == 0:
+        return 0
+    return min(Q_MAX, m2 + welford_term(n * price - total, n))
+
+
+def remove_step2(n: int, total: int, m2: int, price: int) -> int:
+    """Q after removing price from a window of n entries with price sum total.
+
+    A window left with one entry has no spread, so Q restarts from 0 there.
+    """
+    if n <= 2:
+        return 0
+    return max(0, m2 - welford_term(n * price - total, n - 1))
+
+
+def exact_mean8(n: int, total: int) -> int:
+    """Window mean in s24.8, rounded half up, 0 for an empty window."""
+    if n == 0:
+        return 0
+    return (512 * total + n) // (2 * n)
+
+
+@dataclass(frozen=True)
+class Entry2:
+    ts: int          # full timestamp, the ring keeps bits 23:0
+    price: int
+    volume: int
+    flow: int
+
+
+@dataclass
+class Window2:
+    n: int = 0
+    sum_volume: int = 0
+    sum_flow: int = 0
+    sum_price: int = 0
+    m2: int = 0
+
+    def insert(self, entry: Entry2) -> None:
+        self.m2 = insert_step2(self.n, self.sum_price, self.m2, entry.price)
+        self.n += 1
+        self.sum_volume += entry.volume
+        self.sum_flow += entry.flow
+        self.sum_price += entry.price
+
+    def remove(self, entry: Entry2) -> None:
+        self.m2 = remove_step2(self.n, self.sum_price, self.m2, entry.price)
+        self.n -= 1
+        self.sum_volume -= entry.volume
+        self.sum_flow -= entry.flow
+        self.sum_price -= entry.price
+
+    def clear(self) -> None:
+        self.n = self.sum_volume = self.sum_flow = self.sum_price = self.m2 = 0
+
+    @property
+    def mean8(self) -> int:
+        return exact_mean8(self.n, self.sum_price)
+
+    def to_json(self) -> dict:
+        return {"n": self.n, "sum_volume": self.sum_volume,
+                "sum_flow": self.sum_flow, "sum_price": self.sum_price,
+                "m2": self.m2}
+
+
+@dataclass
+class Work2(Work):
+    due: list = field(default_factory=lambda: [0] * HORIZONS)
+    lag: list = field(default_factory=lambda: [0] * HORIZONS)
+    plan: object = None
+    credit: object = None
+
+    def to_json(self) -> dict:
+        item = super().to_json()
+        item.update(due=list(self.due), lag=list(self.lag),
+                    credit=self.credit)
+        return item
+
+
+@dataclass
+class Instrument2:
+    head: int = 0
+    last_ts: int = 0
+    last_seq: int = 0
+    forced_out: int = 0
+    ring: list = field(default_factory=lambda: [None] * RING_DEPTH)
+    windows: list = field(default_factory=lambda: [Window2() for _ in range(HORIZONS)])
+
+    def entry(self, h: int, offset: int) -> Entry2:
+        return self.ring[(self.head - self.windows[h].n + offset) % RING_DEPTH]
+
+    def due_count(self, h: int, ts: int, horizon: int) -> int:
+        """Entries of window h with t - ts >= H, a prefix because ts only rises."""
+        count = 0
+        while count < self.windows[h].n and ts - self.entry(h, count).ts >= horizon:
+            count += 1
+        return count
+
+    def apply(self, ts: int, seq: int, price: int, volume: int, flow: int,
+              horizons, allowed: int, planner) -> Work2:
+        """Clamp, evict up to what the schedule retires, force out and insert."""
+        work = Work2(n_before=[w.n for w in self.windows])
+
+        # Clamp to the last timestamp
+        if ts < self.last_ts:
+            ts = self.last_ts
+            work.clamped = True
+
+        # Classify each horizon from the exact ages
+        elapsed = ts - self.last_ts
+        full = self.windows[HORIZONS - 1].n == RING_DEPTH
+        works = []
+        for h, window in enumerate(self.windows):
+            evict_all = window.n > 0 and elapsed >= horizons[h]
+            due = 0 if evict_all else self.due_count(h, ts, horizons[h])
+            forced = full and window.n == RING_DEPTH and due == 0 \
+                and self.due_count(HORIZONS - 1, ts, horizons[HORIZONS - 1]) == 0
+            work.evict_all[h] = evict_all
+            work.due[h] = due
+            works.append((window.n, due, forced, evict_all))
+        work.plan = plan = planner(works, allowed)
+
+        # Retire what the schedule allows, oldest first
+        for h, window in enumerate(self.windows):
+            if work.evict_all[h]:
+                window.clear()
+                continue
+            retire = min(work.due[h], plan.removed[h])
+            for _ in range(retire):
+                window.remove(self.entry(h, 0))
+            work.removals[h] = retire
+
+        # Force out the oldest ring entry
+        if self.windows[HORIZONS - 1].n == RING_DEPTH:
+            oldest = self.ring[self.head]
+            for h, window in enumerate(self.windows):
+                if window.n == RING_DEPTH:
+                    window.remove(oldest)
+                    work.forced[h] = True
+            self.forced_out = min(self.forced_out + 1, FORCED_MAX)
+            work.overflow = True
+
+        # Insert at the head
+        entry = Entry2(ts, price, volume, flow)
+        self.ring[self.head] = entry
+        self.head = (self.head + 1) % RING_DEPTH
+        for window in self.windows:
+            window.insert(entry)
+
+        self.last_ts = ts
+        self.last_seq = seq
+        work.n_after = [w.n for w in self.windows]
+        work.lag = [self.due_count(h, ts, horizons[h]) for h in range(HORIZONS)]
+        return work
+
+    def snapshot(self) -> dict:
+        return {"last_seq": self.last_seq, "last_ts": self.last_ts,
+                "head": self.head, "forced_out": self.forced_out,
+                "horizons": [w.to_json() for w in self.windows]}

@@ -14,8 +14,8 @@ def round_mean(mean: int) -> int:
     return (mean + 2) >> 2
 
 
-def m2_binary32(q: int) -> int:
-    """Bits of the binary32 value nearest to q / 256, ties to even."""
+def m2_binary32(q: int, fraction: int = 8) -> int:
+    """Bits of the binary32 value nearest to q / 2^fraction, ties to even."""
     if q == 0:
         return 0
     shift = q.bit_length() - 24
@@ -31,8 +31,8 @@ def m2_binary32(q: int) -> int:
             significand >>= 1
             shift += 1
 
-    # The value is significand * 2^(shift - 8) with the leading one at bit 23
-    biased = shift + 15 + 127
+    # The value is significand * 2^(shift - fraction) with the leading one at bit 23
+    biased = shift + 23 - fraction + 127
     return (biased << 23) | (significand & 0x7FFFFF)
 
 
@@ -70,6 +70,19 @@ def wide_update_bytes(flags: Flags, index: int, seq: int, horizon_a: int,
                   window_b.n, two_horizons=True)
     return struct.pack(">QQQ", word, block(window_a.mean, window_a.m2),
                        block(window_b.mean, window_b.m2))
+
+
+def block2(window, lag: bool) -> int:
+    """Revision 2 horizon block: exact mean, lag flag in place of the M2 sign."""
+    return (((window.mean8 & 0xFFFFFFFF) << 32) | (lag << 31)
+            | m2_binary32(window.m2, 16))
+
+
+def update_bytes2(flags: Flags, index: int, seq: int, horizon: int, window,
+                  lag: bool) -> bytes:
+    """Revision 2 16-byte update."""
+    word = header(flags, index, seq, horizon, window.n)
+    return struct.pack(">QQ", word, block2(window, lag))
 
 
 @dataclass

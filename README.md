@@ -29,7 +29,8 @@ Other targets, run outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make model` | both Murphi models (needs the Debian package rumur) |
+| `make model` | the three Murphi models (needs the Debian package rumur) |
+| `make model-drift-long` | M2 of the bounded-work lane against exact arithmetic, ten million events per pattern (about 12 minutes) |
 | `make sim-top-long` | the long top-level cases for findings R1, R3, R4, R5 and S1 |
 | `make sim-coverage`, `make sim-xcheck`, `make sim-phases` | line coverage, the four-state Icarus run, the transmit phase test |
 | `make lane-all`, `make mac-test`, `make arb-all` | unit testbenches and their planted faults |
@@ -70,14 +71,17 @@ Met:
 - The long cases for R1, R3, R4 and R5 match every update and latency with
   no record lost (`make sim-top-long`, run by the testbench author before
   the last lane change; see `doc/verification.rst`).
-- Model tests: 130 passed (`make model-test`). Lane unit test: 3,656 updates
+- Model tests: 157 passed (`make model-test`), 27 of them for the
+  bounded-work lane schedule that the RTL does not follow yet. Lane unit test: 3,656 updates
   and latencies bit-exact (`make lane-all`). Arbiter, map, steering and host
   unit tests: 81 passed (`make arb-all`). Receive and transmit: 200 and 92
   passed (`make mac-test`), and every planted fault of `make mac-plant` is
   caught.
 - Murphi: the arbitration model (2.9 million states, 71 s) and the lane
   pipeline model (12.2 million states, 180 s) find no error
-  (`runs/2026-12-21-murphi.md`).
+  (`runs/2026-12-21-murphi.md`), and neither does the model of the
+  bounded-work lane schedule (109,217 states, 151 s,
+  `runs/2026-12-21-lane-schedule.md`).
 - Planted faults: the three drawn faults of `tests/mutants.tsv` are caught,
   one of them in the constraints, and two drawn faults are listed as
   equivalent with their reasons (`make mutants`).
@@ -94,6 +98,14 @@ Met:
   187 MHz sram.
 
 Open (known issues):
+
+- The fix of review rows S1, T1, T3, T4 and T5 is specified in
+  `doc/lane_schedule.rst` (bounded-work lane schedule) and is in the
+  reference model as revision 2 and in a Murphi model. The RTL does not
+  follow it yet, so the turnaround, walk, throughput, drift and lap items
+  below stay open, and so does the 48 ns uncertainty, which the change
+  brings to 28 ns. It adds one pin (`sram_ce_n`), needs 144 of the 156
+  multipliers and is estimated at about 1,350 more LUT sites per lane.
 
 - Full-size place and route, design of `33b388d` (without the trace
   capture and the snapshot), flow of `f4c5ca6`, router1

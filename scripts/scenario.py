@@ -11,6 +11,7 @@ import zlib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 
 def progress(text: str) -> None:

@@ -4,6 +4,7 @@ import importlib.util
 import json
 import random
 import struct
+import sys
 
 import pytest
 
@@ -23,6 +24,7 @@ def generator_module():
     """scripts/scenario.py, which writes the top-level cases from the model."""
     spec = importlib.util.spec_from_file_location("case_generator", ROOT / "scripts" / "scenario.py")
     module = importlib.util.module_from_spec(spec)
+    sys.modules[spec.name] = module
     spec.loader.exec_module(module)
     return module
 

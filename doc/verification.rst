@@ -23,20 +23,29 @@ changes.
 ``scripts/scenario.py stimulus`` runs the model on the case and writes the
 files that the testbench reads into ``build/sim/<case>/``.
 
-===============  ============================================================
-File             Contents
-===============  ============================================================
-``port_a.stim``  frames of port A with their start times, clock offset,
-                 clock stops and link changes
-``port_b.stim``  the same for port B
-``host.cmd``     host script: configuration, map writes, map look-ups, the
-                 start of traffic, timed register writes and the final
-                 counter read, each read with its expected value
-``frames.exp``   every update frame that port A must send, byte for byte
-``lanes.exp``    every event in acceptance order with its lane, update slot,
-                 latency ``L`` and 16-byte update
-``model.json``   the full model result, for debugging
-===============  ============================================================
+=================  ==========================================================
+File               Contents
+=================  ==========================================================
+``port_a.stim``    frames of port A with their start times, clock offset,
+                   clock stops and link changes
+``port_b.stim``    the same for port B
+``host.cmd``       host script: configuration, map writes, map look-ups, the
+                   start of traffic, timed register accesses, snapshots,
+                   trace readouts, trigger pulses and the counter reads,
+                   each read with its expected value
+``frames.exp``     every update frame that port A must send, byte for byte
+``lanes.exp``      every event in acceptance order with its lane, update
+                   slot, latency ``L`` and 16-byte update
+``snapshots.exp``  the 40 snapshot words from 0x0220 after every event of
+                   the instruments that the case watches
+``model.json``     the full model result, for debugging
+=================  ==========================================================
+
+The FIFO model plays the plain register items of ``host.cmd``. The items
+that need the testbench's monitors (snapshots, trace readouts, counter reads
+while counting, batches of commands sent at once, the trigger pin and the
+reset button) are played by ``tb/top/host_player.svh`` in ``tb_top``, which
+also reports an item that starts more than 5 us after its time.
 
 Times on the wire count from the start of traffic, which the host script
 marks once the configuration and the map are written and the design reports
@@ -47,7 +56,10 @@ estimates, so every case keeps decisions that depend on time (the gap time,
 a failover, a reset) well clear of them, as :doc:`model` requires. For the
 same reason a case sends nothing on a port for 12 us after its clock returns
 or its link comes up, because the time the port needs to become live again
-is the design's.
+is the design's. Nothing is sent while a receive clock is stopped, and no
+frame that ends within 2 us of a stop, because whether it arrived depends on
+that timing. A frame that the stop cuts at least 300 ns before its end is
+lost.
 
 Board models
 ------------
@@ -137,7 +149,60 @@ latency                 ``lane_monitor`` counts core cycles from the lane's
                         ``accepted`` to its ``upd_valid`` and compares them
                         with the model's ``L``
 registers               ``usb_fifo`` compares every read, map look-up and the
-                        24 counters with ``host.cmd``
+                        24 counters with ``host.cmd``. The counters are read
+                        at the end of each case and before each core or sram
+                        reset, and ``TRACE_STATUS`` bit 4 (stamp FIFO error)
+                        must be clear at the end.
+live counter reads      ``bus_monitor`` counts the updates issued before each
+                        register request since the last core reset. A read of
+                        counter 17 must return exactly that count, and at
+                        least one read of a case must come within 24 cycles
+                        of an update.
+accesses during resets  a batch of commands is sent at once behind a
+                        ``CONTROL`` reset write. Each reply must give the
+                        outcome of :doc:`interface` ("Resets"), and
+                        ``bus_monitor`` shows which requests met the reset.
+                        After a host reset or the reset button, no command
+                        byte may move while the host domain is in reset and
+                        the first one must move on the third host edge after
+                        it.
+trace entries           ``trace_monitor`` keeps its own copy of the stamp
+                        counter and records, cycle by cycle, every event's
+                        acceptance and issue at the lanes, every ring
+                        request, the arbiter's duplicate, stray, gap and
+                        resync pulses with the head popped the cycle before,
+                        each change of the live ports and each reset. Every
+                        entry read through the window must match one of
+                        these (lane, index, sequence bits and both stamps of
+                        an event), in its source's order, stamped after the
+                        arming write. No expected entry may be missing
+                        between the first and the last 40 cycles of the
+                        entries read, and ``TRACE_DROPPED`` must equal the
+                        missing count. ``TRACE_ENTRIES``, ``TRACE_POSITION``
+                        and ``TRACE_STATUS`` must fit P, and a second read of
+                        page 0 must be the same.
+trigger                 ``trace_monitor`` checks that the trigger entry sits
+                        at ``TRACE_POSITION``, is stamped with the first
+                        cycle after arming in which an enabled source fired,
+                        and names exactly the sources that fired then. The
+                        pin fires in the second or third cycle after its
+                        rise. ``trigger_out`` must rise once per capture, two
+                        cycles after the trigger cycle, stay high for eight
+                        cycles, and rise 60 to 100 ns after the pin.
+snapshots               ``snapshot_monitor`` finds the start cycle from the
+                        ``SNAPSHOT_COMMAND`` request and the wheel slots, and
+                        the last event of the instrument that the lane
+                        accepted before it. The done flag must rise in the
+                        cycle that :doc:`lane` gives, and all 40 words must
+                        equal the model's state after that event
+                        (``snapshots.exp``), or zero without one.
+map writes              ``bus_monitor`` checks that a record that enters the
+                        map in the cycle of a map write or later sees the new
+                        entry, and an earlier one the old entry
+horizon apply           ``bus_monitor`` checks that every event issued before
+                        the sweep ended precedes the first event under the
+                        new set, and that every record delivered after the
+                        apply's acknowledge follows it
 Gray pointers           ``gray_monitor`` allows one bit of change per rx
                         cycle in each record buffer's published pointer,
                         outside its reset
@@ -184,6 +249,50 @@ Target              What it covers
                     idle again, then a host reset while both ports carry
                     the feed, with the FIFO purged and a write and read of
                     ``SCRATCH`` after it
+``sim-registers``   the power-on value of every register of :doc:`interface`
+                    in bursts over the whole map (the snapshot words, the
+                    trace registers and window and the unused addresses
+                    included), every writable field written with three
+                    patterns and read back, counter 17 read ten times while
+                    a frame's events are issued, an access while port A's
+                    receive clock is stopped (rx_a held in reset), each soft
+                    reset alone with a batch of accesses sent behind its
+                    ``CONTROL`` write, a host reset with a read queued behind
+                    it while both ports carry the feed, and the reset button
+                    with reads queued during it, then every power-on value
+                    again
+``sim-snapshot``    a snapshot of an instrument without events, snapshots
+                    every 21 us while full frames of one instrument (or two
+                    of one lane) arrive back to back, two commands sent at
+                    once, the words read twice, a snapshot commanded at once
+                    before a ``HORIZON_APPLY`` (its words stay readable, the
+                    next snapshot reads zero), snapshots under the new
+                    horizons, a core reset with ``SNAPSHOT_STATUS`` and
+                    ``SNAPSHOT_COMMAND`` refused during its sweep, and the
+                    cleared words after it
+``sim-trace``       full line on both ports over 21 instruments of all four
+                    lanes, and three captures. The first records the ring
+                    accesses of lane 2 and the events of the others with
+                    P = 2047 and is triggered by an instrument match and a
+                    sequence match on one event, so it ends at the trigger.
+                    The second records events only with P = 1024, is
+                    triggered by a ``TRACE_CONTROL`` write and ignores a
+                    second write and two pin pulses. The third is armed by a
+                    write that also sets the host trigger (ignored), records
+                    events, duplicates, resets and live-port changes with
+                    P = 1024, is triggered by ``trigger_in`` and sees port
+                    B's receive domain reset while A carries the feed. Both
+                    full buffers (2,048 entries) are read out, each in about
+                    3.5 ms, with both receive clocks stopped to shorten the
+                    run.
+``sim-collisions``  full line, a map write that moves an ID carrying 40 % of
+                    the records to another lane, index and horizon, then a
+                    horizon change. ``scripts/scenario_host.py check`` takes
+                    both boundaries from the updates, as ``sim-r5`` does for
+                    the horizon change, and compares every update, latency
+                    and update frame with the model.
+``sim-top-plant``   the planted faults of ``scripts/plant_top.py`` (see
+                    Results)
 ``sim-r1``          one instrument carries the whole line, 30 full frames
                     each with Poisson, paired, frame-bunched and
                     burst-then-sparse timestamps. ``scripts/scenario.py
@@ -218,10 +327,13 @@ Target              What it covers
                     of the whole RTL
 ==================  =========================================================
 
-``make sim-top`` runs ``sim-short``, ``sim-arbiter`` and ``sim-resets``, and
+``make sim-top`` runs ``sim-short``, ``sim-arbiter``, ``sim-resets``,
+``sim-registers``, ``sim-snapshot``, ``sim-trace`` and ``sim-collisions``, and
 ``make sim-top-long`` runs the long cases. The committed cases are
-``tests/cases/top-short.json``, ``top-arbiter.json`` and ``top-resets.json``,
-and ``make cases`` writes them again. The long cases are generated into
+``tests/cases/top-short.json``, ``top-arbiter.json``, ``top-resets.json``,
+``top-registers.json``, ``top-snapshot.json``, ``top-trace.json`` and
+``top-collisions.json``, and ``make cases`` writes them again. The recipes of
+the last four are in ``scripts/scenario_host.py``. The long cases are generated into
 ``build/sim/`` from their recipe and seed.
 
 The horizon change of ``sim-r5`` takes effect at an event boundary that
@@ -254,9 +366,10 @@ with the model latency of :doc:`lane`. Every update that the testbench
 compares carries its latency check. The counter failures it lists were
 fixed afterwards, when the register file started to take a per-cycle
 amount for each counter. In CI the short cases (``sim-short``,
-``sim-arbiter``, ``sim-resets``) now pass with 2,020, 388 and 676 checks
-and report the bus contention as a known miss. The long cases have not been
-rerun since.
+``sim-arbiter``, ``sim-resets``) now pass with 2,837, 490 and 940 checks,
+with the counters read before each core or sram reset and the checks of the
+trace status, the horizon applies and the map writes added, and report the
+bus contention as a known miss. The long cases have not been rerun since.
 
 =================  ============================================================
 Run                Outcome
@@ -294,11 +407,9 @@ sim-phases         passes: the three runs give the same updates with their
 sim-xcheck         36,000 samples, no unknown output. With ``+fault`` a forced
                    unknown on ``trigger_out`` is reported
                    (``vvp -n build/sim/xcheck/tb_xcheck +fault +samples=5``).
-sim-coverage       85 % of the RTL's lines (1,953 of 2,293) over
-                   ``sim-short``, ``sim-arbiter`` and ``sim-resets``, below
-                   the 90 % target because these cases do not reach the
-                   trace capture and the snapshot (92 %, 1,759 of 1,898,
-                   before those were added)
+sim-coverage       93 % of the RTL's lines (2,148 of 2,293) over the seven
+                   committed cases, against 85 % (1,953) over ``sim-short``,
+                   ``sim-arbiter`` and ``sim-resets`` alone
 lint-yosys         passes
 lint-verilator     passes with the waivers of ``tb/top/lint.vlt``
 =================  ============================================================
@@ -315,6 +426,77 @@ frame-bunched       1,320   13.35             193
 burst-then-sparse   1,320   13.63             329
 ==================  ======  ================  ===========
 
+The cases of the registers, the snapshot and the trace capture were run
+with ``make sim-registers sim-snapshot sim-trace sim-collisions`` on the
+design of ``0e207df``, one after the other on a machine that ran other jobs
+as well (a load of about 10 on 15 cores). Each also reports the bus contention as a known miss.
+
+==============  ======  ======  =============================================
+Run             Checks  Time    Outcome
+==============  ======  ======  =============================================
+sim-registers   2,838   27 s    every power-on value, read-back, counter read
+                                and reset outcome as specified. All ten
+                                counter reads came within 24 cycles of an
+                                update.
+sim-snapshot    3,659   20 s    20 snapshots done, 5 of them waiting for an
+                                event in flight (at most 23 cycles after the
+                                request), every done cycle and every word as
+                                the model gives
+sim-trace       11,556  145 s   captures of 108, 2,048 and 2,048 entries, no
+                                entry dropped or missing, every trigger and
+                                ``trigger_out`` pulse as specified
+sim-collisions  2,397   13 s    965 checks in the run and 1,432 after it. The
+                                nearest record of the moved ID entered the
+                                map 25 cycles from the write.
+==============  ======  ======  =============================================
+
+Together they add about 3 minutes 25 seconds to ``make test``. The two
+readouts of 2,048 entries make most of it: at the bridge's rate a burst of
+128 words takes about 54 us, so a whole buffer takes 3.5 ms of simulated
+time, which runs at about 60 us a second with the receive clocks stopped.
+
+The counter read before the core reset of ``sim-short`` found a fault of the
+case generator. Frames that it scheduled while port A's receive clock was
+stopped were sent once the clock ran again, and the port counted frames
+that the model never saw. The core reset cleared the counters before the
+only read, so the old end check missed it. The generator now sends nothing
+while a clock is stopped and no frame that ends within 2 us of a stop.
+
+``make sim-top-plant`` builds one copy of the RTL with the faults of
+``scripts/plant_top.py``, each switched on by its own plusarg, and runs each
+until its check fails. All 13 were caught.
+
+==================  ====================================================  ==========
+Fault               Caught by                                             Case
+==================  ====================================================  ==========
+trace_stamp         acceptance stamps one cycle late, so event entries    trace
+                    differ from the lanes
+trace_drop          one drop counted at the trigger entry, so             trace
+                    ``TRACE_DROPPED`` differs from the missing count
+trace_match         the sequence match never fires, so the sources read   trace
+                    01, not 03
+trace_flag          the stamp FIFO error is set, so the end check of      short
+                    ``TRACE_STATUS`` fails
+snapshot_track      an event in flight is not tracked, so no snapshot is  snapshot
+                    done when :doc:`lane` says
+counter_pending     reads leave out the pending count, so counter 17      registers
+                    reads 2 with 3 issued
+gap_reset           ``GAP_TIME`` powers on at 1,001, caught by the        registers
+                    power-on burst
+busy_sweep          accesses are served during a sweep, so the sram       registers
+                    reset batch gets status 00, not 01
+bridge_first_byte   the first byte after a host reset moves one edge      registers
+                    late
+count_frames        port A frames are counted twice, caught by the        short
+                    counters before the core reset
+map_horizon         map writes store a wrong horizon, caught by the map   collisions
+                    write check
+apply_order         the steering is not held and the lanes accept before  collisions
+                    the sweep, caught by the horizon apply check
+sweep_skipped       no sweep after a horizon apply, caught by the         collisions
+                    comparison after the run
+==================  ====================================================  ==========
+
 These failures come from the design and stay in the tests until it is
 fixed.
 
@@ -329,13 +511,28 @@ What is not covered
 
 * The MDIO master and the 24-byte update format are not built, so no test
   covers them.
-* The trace capture and the snapshot are tested in their unit testbenches
-  (``make trace-test``, ``make snap-test``), not yet in the top-level
-  testbench.
-* A host access in the very first cycle after each reset, and a host reset
-  in every cycle of an access (findings R7 and S3), are left to the unit
-  testbenches. The accesses of ``sim-resets`` follow each reset within a
-  few host cycles.
+* A host access cannot meet a soft reset of tx, rx_a or rx_b, which lasts
+  about 16 core cycles. The first access of a batch sent behind the
+  ``CONTROL`` write reaches the core 160 to 180 ns after such a reset has
+  ended, and ``sim-registers`` reports that gap. The rx_a domain is met
+  while its clock is stopped, which holds it in reset. An access in the
+  very first core cycle after each reset, and a host reset in every cycle
+  of an access (findings R7 and S3), are left to the unit testbenches. On
+  the host side the first byte after a host reset and after the reset
+  button is checked to the edge.
+* The PLL out of lock is not exercised, only the reset button, which gives
+  the same power-on reset.
+* No capture holds a stray, gap, resync or time mark entry (time marks come
+  every 2^20 cycles, 21 ms), the error-class trigger is not used, and no
+  ``TRACE_CONFIG`` write falls inside a capture.
+* The read values of the write-only ``HORIZON_APPLY`` and ``MAP_COMMAND``
+  are not specified and not checked.
+* A map write and a record of the same ID never met in one cycle. The
+  nearest record in ``sim-collisions`` entered the map 25 cycles from the
+  write, so the same cycle is left to the map's unit testbench.
+* Of the two snapshot commands that ``sim-snapshot`` sends at once, only
+  the outcome of the second is checked. Whether the first was still waiting
+  for an event when it was abandoned is not recorded.
 * The cases map at most 64 IDs. In ``sim-short`` six of them share both
   candidate sets, so two land in their second set. Finding R2 (2,048 IDs with adversarial collisions) is
   left to the map's unit testbench.
@@ -388,5 +585,6 @@ on the path, and runs ``make test``. That target runs every step below, also
 after a failure, so that one run shows them all, and then fails if any step
 failed. The steps are the model tests (``pytest tests/``, where no tests
 collected is a failure), ``lint-verilator``, ``lint-yosys``, ``sim-models``,
-``sim-models-faults``, ``sim-short``, ``sim-arbiter``, ``sim-resets``, and
+``sim-models-faults``, ``sim-short``, ``sim-arbiter``, ``sim-resets``,
+``sim-registers``, ``sim-snapshot``, ``sim-trace``, ``sim-collisions``, and
 ``synth`` and ``pack`` of the FPGA flow. Synthesis takes about 15 minutes of the run.

@@ -66,21 +66,24 @@ lint-yosys:
 
 # Top-level testbench
 TB_TOP_SOURCES := $(BOARD_MODELS) $(PRIMITIVE_MODELS) tb/top/lane_monitor.sv \
-                  tb/top/gray_monitor.sv tb/top/tb_top.sv
+                  tb/top/gray_monitor.sv tb/top/trace_monitor.sv tb/top/snapshot_monitor.sv \
+                  tb/top/bus_monitor.sv tb/top/tb_top.sv
 MODEL_SOURCES  := $(wildcard model/lsws_model/*.py)
 
-$(SIM_BUILD)/top/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connect.svh
+$(SIM_BUILD)/top/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connect.svh tb/top/host_player.svh
 	@mkdir -p $(SIM_BUILD)/top
 	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top-module tb_top -Itb/top \
 	  --Mdir $(SIM_BUILD)/top/obj -o ../tb_top \
 	  $(RTL_SOURCES) $(TB_TOP_SOURCES)
 
-# Committed cases run in CI, the long ones are generated with a fixed seed
-COMMITTED_CASES := short arbiter resets
+# Committed cases run in CI, the long ones are generated with a fixed seed.
+# The collisions case is compared after the run.
+HOST_CASES      := registers snapshot trace collisions
+COMMITTED_CASES := short arbiter resets $(HOST_CASES)
 LONG_CASES      := r1 r3 r4 r5 s1
 
 $(COMMITTED_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/top-%.json \
-    scripts/scenario.py $(MODEL_SOURCES)
+    scripts/scenario.py scripts/scenario_host.py $(MODEL_SOURCES)
 	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$*
 
 $(LONG_CASES:%=$(SIM_BUILD)/%/case.json): $(SIM_BUILD)/%/case.json: scripts/scenario.py
@@ -98,12 +101,16 @@ SIM_CASES := $(COMMITTED_CASES) $(LONG_CASES)
 # reports each overlap and fails the run once the overlap is gone.
 KNOWN_MISSES ?= +known_miss_sram_contention
 
-ONLINE_CASES := $(filter-out r1 r5,$(SIM_CASES))
+ONLINE_CASES := $(filter-out r1 r5 collisions,$(SIM_CASES))
+
+# The trace case reads the whole buffer out twice, about 3.5 ms each
+TIMEOUT_US       ?= 4000
+TIMEOUT_US_trace ?= 12000
 
 $(ONLINE_CASES:%=sim-%): sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
 	@echo "sim-$*: running case $*"
-	$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=4000 $(KNOWN_MISSES) \
-	  +dump=$(SIM_BUILD)/$*/dump.txt
+	$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=$(or $(TIMEOUT_US_$*),$(TIMEOUT_US)) \
+	  $(KNOWN_MISSES) +dump=$(SIM_BUILD)/$*/dump.txt
 
 # One instrument at the full line, with the lane load of each pattern
 sim-r1: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r1/host.cmd
@@ -121,11 +128,34 @@ sim-r5: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r5/host.cmd
 	$(PYTHON) scripts/scenario.py check $(SIM_BUILD)/r5/case.json $(SIM_BUILD)/r5; check=$$?; \
 	[ $$run -eq 0 ] && [ $$check -eq 0 ]
 
+# A map write and a horizon change land where the hardware decides, so
+# compare afterwards
+sim-collisions: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/collisions/host.cmd
+	@echo "sim-collisions: running case collisions, compared after the run"
+	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/collisions +timeout_us=4000 +offline $(KNOWN_MISSES) \
+	  +dump=$(SIM_BUILD)/collisions/dump.txt; run=$$?; \
+	$(PYTHON) scripts/scenario_host.py check tests/cases/top-collisions.json $(SIM_BUILD)/collisions; \
+	check=$$?; [ $$run -eq 0 ] && [ $$check -eq 0 ]
+
 .PHONY: $(SIM_CASES:%=sim-%)
 
-sim-top: sim-short sim-arbiter sim-resets
+sim-top: sim-short sim-arbiter sim-resets $(HOST_CASES:%=sim-%)
 
 sim-top-long: sim-r1 sim-r3 sim-r4 sim-r5 sim-s1
+
+# Planted faults of the top-level checks, each behind a plusarg of one
+# planted build, each run until its check fails
+TOP_PLANT := $(BUILD)/plant-top
+
+sim-top-plant: $(COMMITTED_CASES:%=$(SIM_BUILD)/%/host.cmd) scripts/plant_top.py
+	$(PYTHON) scripts/plant_top.py write $(TOP_PLANT)
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top-module tb_top -Itb/top \
+	  --Mdir $(TOP_PLANT)/obj -o ../tb_top \
+	  $(RTL_SOURCES:rtl/%=$(TOP_PLANT)/rtl/%) $(TB_TOP_SOURCES) > $(TOP_PLANT)/build.log 2>&1 || \
+	  { tail -20 $(TOP_PLANT)/build.log; exit 1; }
+	$(PYTHON) scripts/plant_top.py run $(TOP_PLANT) $(SIM_BUILD) $(PLANTS)
+
+.PHONY: sim-top-plant
 
 # The short case at three phases of the transmit clocks against the core
 # clock must give the same updates, latencies and update frames
@@ -148,6 +178,9 @@ cases:
 	$(PYTHON) scripts/scenario.py generate short tests/cases/top-short.json --seed 1
 	$(PYTHON) scripts/scenario.py generate arbiter tests/cases/top-arbiter.json --seed 1
 	$(PYTHON) scripts/scenario.py generate resets tests/cases/top-resets.json --seed 1
+	@for case in $(HOST_CASES); do \
+	  $(PYTHON) scripts/scenario.py generate $$case tests/cases/top-$$case.json --seed 1 || exit 1; \
+	done
 
 # The CI sequence
 test-model:
@@ -156,7 +189,7 @@ test-model:
 # Every step runs even after a failure, so one CI run shows them all
 TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator lint-yosys \
               sim-models sim-models-faults sim-short \
-              sim-arbiter sim-resets mac-test-rx mac-test-tx xassert-plant \
+              sim-arbiter sim-resets $(HOST_CASES:%=sim-%) mac-test-rx mac-test-tx xassert-plant \
               trace-test trace-plant snap-test synth pack \
               check-crossings-selftest check-crossings-netlist mutants
 
@@ -205,7 +238,8 @@ sim-ring: $(SIM_BUILD)/ring/tb_ring
 	$(SIM_BUILD)/ring/tb_ring
 
 # Line coverage of the RTL over the committed cases
-$(SIM_BUILD)/coverage/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connect.svh tb/top/coverage.vlt
+$(SIM_BUILD)/coverage/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connect.svh \
+    tb/top/host_player.svh tb/top/coverage.vlt
 	@mkdir -p $(SIM_BUILD)/coverage
 	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --coverage-line --top-module tb_top -Itb/top \
 	  --Mdir $(SIM_BUILD)/coverage/obj -o ../tb_top tb/top/coverage.vlt \
@@ -214,9 +248,12 @@ $(SIM_BUILD)/coverage/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connec
 sim-coverage: $(SIM_BUILD)/coverage/tb_top $(COMMITTED_CASES:%=$(SIM_BUILD)/%/host.cmd)
 	@for case in $(COMMITTED_CASES); do \
 	  echo "sim-coverage: case $$case"; \
-	  $(SIM_BUILD)/coverage/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=4000 +finish_on_fail $(KNOWN_MISSES) \
-	    +verilator+coverage+file+$(SIM_BUILD)/coverage/$$case.dat > $(SIM_BUILD)/coverage/$$case.log 2>&1; \
-	  tail -1 $(SIM_BUILD)/coverage/$$case.log; \
+	  case $$case in collisions) mode=+offline;; *) mode=;; esac; \
+	  $(SIM_BUILD)/coverage/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=12000 +finish_on_fail $$mode \
+	    $(KNOWN_MISSES) +verilator+coverage+file+$(SIM_BUILD)/coverage/$$case.dat \
+	    > $(SIM_BUILD)/coverage/$$case.log 2>&1; \
+	  grep -h "passed, .* failed" $(SIM_BUILD)/coverage/$$case.log || \
+	    { echo "sim-coverage: case $$case gave no result"; exit 1; }; \
 	done
 	verilator_coverage --annotate $(SIM_BUILD)/coverage/annotated --annotate-min 1 \
 	  $(COMMITTED_CASES:%=$(SIM_BUILD)/coverage/%.dat)

@@ -252,13 +252,17 @@ class Case:
             start = at_ns + (skew_ns if port == "b" else 0)
             frame = self.frame_bytes(records, faults.get(port))
             length = max(length, wire_ns(frame, preamble))
-            # A frame cut by a clock stop is lost, and none is sent while the
-            # port comes back after the stop
-            if any(s + d <= start < s + d + RETURN_NS for s, d in self.stops[port]):
+            # A frame that a clock stop cuts at least 300 ns before its end is
+            # lost. None is sent while the clock is stopped or the port comes
+            # back, nor one that ends too close to the stop to say whether it
+            # arrived.
+            own = wire_ns(frame, preamble)
+            if any(s <= start < s + d + RETURN_NS or start + own - 300 <= s < start + own + 2000
+                   for s, d in self.stops[port]):
                 continue
             if any(s - length - 2000 < start < s + d + RETURN_NS for s, d in self.downs[port]):
                 continue
-            stopped = any(s - length - 2000 < start < s + d for s, d in self.stops[port])
+            stopped = any(start < s < start + own - 300 for s, d in self.stops[port])
             item = {"ns": start, "preamble": preamble}
             if stopped:
                 item["frame"] = frame.hex()
@@ -654,6 +658,12 @@ def case_resets(seed: int) -> Case:
 
 CASES = {"short": case_short, "arbiter": case_arbiter, "resets": case_resets, "s1": case_s1, "r1": case_r1, "r3": case_r3, "r4": case_r4, "r5": case_r5}
 
+# Cases of the registers, the snapshot and the trace capture
+sys.modules.setdefault("scenario", sys.modules[__name__])
+import scenario_host  # noqa: E402
+
+CASES.update(scenario_host.CASES)
+
 
 def generate(name: str, seed: int, path: str) -> int:
     case = CASES[name](seed)
@@ -680,6 +690,8 @@ def host_lines(case: dict, result: dict) -> list:
         elif item["ns"] is None and item["action"] == "read":
             lines.append(f"read {ADDRESSES[item['address']]:04x} {item['value']:08x} "
                          f"{item['mask']:08x} {item['address']}")
+        elif item["ns"] is None:
+            lines += scenario_host.host_item(item, result)
     for write in result["map_writes"]:
         for register in write["registers"]:
             lines.append(f"write {register['address']:04x} {register['value']:08x} 00")
@@ -722,9 +734,13 @@ def host_lines(case: dict, result: dict) -> list:
             lines.append("poll 0018 00000000 00000000 100000 first_access_after_reset")
             lines.append("poll 000c 00000002 00000003 100000 idle_after_reset")
         elif item["action"] == "counters":
-            words = [r["value"] for r in sorted(result["reads"], key=lambda r: r["address"])]
+            reads = [r for r in result["reads"] if r["time"] == core_cycle(item["ns"])]
+            words = [r["value"] for r in sorted(reads, key=lambda r: r["address"])]
             lines.append("note counters")
             lines.append(f"burst 0100 {len(words)} " + " ".join(f"{w:08x} ffffffff" for w in words))
+            lines.append("read 0418 00000000 00000010 trace_stamp_fifo_error")
+        else:
+            lines += scenario_host.host_item(item, result)
     lines.append("end")
     return lines
 
@@ -735,7 +751,8 @@ def stimulus(path: str, directory: str) -> int:
         case = json.load(f)
     os.makedirs(directory, exist_ok=True)
     progress(f"running the reference model on {path}")
-    result = model.run(case["scenario"])
+    options = scenario_host.prepare(case)
+    result = model.run(case["scenario"], **options)
     with open(os.path.join(directory, "model.json"), "w") as f:
         json.dump(result, f)
     if result["map_unplaced"]:
@@ -784,6 +801,7 @@ def stimulus(path: str, directory: str) -> int:
 
     with open(os.path.join(directory, "host.cmd"), "w") as f:
         f.write("\n".join(host_lines(case, result)) + "\n")
+    scenario_host.write_files(result, directory)
 
     updates = sum(e["mapped"] for e in result["events"])
     progress(f"{len(result['events'])} records delivered, {updates} updates, "

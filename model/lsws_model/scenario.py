@@ -66,6 +66,7 @@ class Device:
         self.frame_numbers = {p: 0 for p in PORTS}
         self.open_updates = []
         self.open_sequences = []
+        self.watch = set()
         self.out = dict(feed_frames={p: [] for p in PORTS}, events=[], drops=[],
                         update_frames=[], snapshots=[], reads=[], notes=[])
 
@@ -258,6 +259,9 @@ class Device:
         self.count("forced_out", work.overflow)
         self.open_updates.append(data)
         self.open_sequences.append(record.seq)
+        if entry.index in self.watch:
+            self.out["watched"].append({"index": entry.index, "seq": record.seq,
+                                        **self.stats.snapshot(entry.index)})
         event.update(index=entry.index, lane=entry.index & 3,
                      horizon=entry.horizon, slot=self.slot, update=data.hex(),
                      latency=timing.latency, work=work.to_json(),
@@ -300,7 +304,9 @@ def frame_of(item: dict, registers: dict) -> bytes:
 SCENARIO_KEYS = {"map", "writes", "ports", "liveness", "snapshots", "reads"}
 
 
-def run(scenario: dict) -> dict:
+def run(scenario: dict, watch=()) -> dict:
+    """Run a scenario. For each index in `watch` the result also lists the
+    snapshot after every event of that instrument, under "watched"."""
     unknown = set(scenario) - SCENARIO_KEYS
     if unknown:
         raise ValueError(f"unknown scenario keys: {sorted(unknown)}")
@@ -308,6 +314,9 @@ def run(scenario: dict) -> dict:
     if unknown:
         raise ValueError(f"unknown ports: {sorted(unknown)}")
     device = Device()
+    if watch:
+        device.watch = set(watch)
+        device.out["watched"] = []
 
     # Host placement of the map entries, issued before any traffic
     entries = [MapEntry(number(e["id"]), number(e["index"]), number(e.get("horizon", 0)))

@@ -1,5 +1,6 @@
 // Design under test and the paths the monitors probe
 
+`define LSWS_DUT        tb_top.dut
 `define LSWS_CORE_CLOCK tb_top.dut.clk_core
 `define LSWS_CORE_RESET tb_top.dut.rst_core
 `define LSWS_LANE(k)    tb_top.dut.lanes[k].lane

@@ -59,6 +59,16 @@ module tb_top;
 
   `include "dut_connect.svh"
 
+  typedef logic [31:0] word_queue_t [$];
+  typedef logic [7:0]  byte_queue_t [$];
+
+  word_queue_t last_snapshot;
+  longint      last_live = 0, last_live_cycle = -1;
+  int          live_reads = 0, live_counting = 0;
+  int          button_hold_ns = 0, button_taken = 0;
+  event        button_pressed;
+  bit          host_start = 1'b0, host_done = 1'b0;
+
   // Latency and update of every event, per lane
   for (genvar k = 0; k < 4; k++) begin : lanes
     lane_monitor #(.LANE(k)) monitor (
@@ -69,6 +79,52 @@ module tb_top;
       .upd_valid(`LSWS_LANE(k).upd_valid), .upd_slot(`LSWS_LANE(k).upd_slot),
       .upd_data(`LSWS_LANE(k).upd_data));
   end
+
+  // Trace capture against the events and other entries seen in the core
+  trace_monitor trace_check (
+    .clk(`LSWS_CORE_CLOCK), .por(`LSWS_DUT.por_core), .rst_core(`LSWS_CORE_RESET),
+    .accepted(`LSWS_DUT.lane_accepted), .upd_valid(`LSWS_DUT.upd_valid), .upd_data(`LSWS_DUT.upd_data),
+    .lane_valid(`LSWS_DUT.lane_valid), .lane_ready(`LSWS_DUT.lane_ready),
+    .lane_event(`LSWS_DUT.lane_event),
+    .sram_req_valid(`LSWS_DUT.sram_req_valid), .sram_req(`LSWS_DUT.sram_req),
+    .a_pop(`LSWS_DUT.a_pop), .b_pop(`LSWS_DUT.b_pop), .a_head(`LSWS_DUT.a_head), .b_head(`LSWS_DUT.b_head),
+    .count_duplicate(`LSWS_DUT.count_duplicate), .count_stray(`LSWS_DUT.count_stray),
+    .count_gap(`LSWS_DUT.count_gap), .count_resync(`LSWS_DUT.count_resync),
+    .skipped(`LSWS_DUT.skipped), .port_live(`LSWS_DUT.port_live),
+    .other_resets({`LSWS_DUT.rst_host, `LSWS_DUT.rst_rx_b, `LSWS_DUT.rst_rx_a, `LSWS_DUT.rst_tx,
+                   `LSWS_DUT.rst_sram}),
+    .reg_sel(`LSWS_DUT.trace_sel), .reg_write(`LSWS_DUT.reg_write), .reg_addr(`LSWS_DUT.reg_addr[9:0]),
+    .reg_wdata(`LSWS_DUT.reg_wdata),
+    .trigger_in(trigger_in), .trigger_out(trigger_out));
+
+  // Snapshots against the model at the boundary the lanes define
+  snapshot_monitor snap (
+    .clk(`LSWS_CORE_CLOCK), .rst_core(`LSWS_CORE_RESET), .wheel_slot(`LSWS_DUT.wheel_slot),
+    .sweep_busy(`LSWS_DUT.lane_sweep_busy), .in_valid(`LSWS_DUT.lane_valid),
+    .in_ready(`LSWS_DUT.lane_ready), .in_event(`LSWS_DUT.lane_event),
+    .accepted(`LSWS_DUT.lane_accepted), .upd_valid(`LSWS_DUT.upd_valid),
+    .snap_done(`LSWS_DUT.snap_done),
+    .reg_req(`LSWS_DUT.reg_req), .reg_write(`LSWS_DUT.reg_write), .reg_addr(`LSWS_DUT.reg_addr),
+    .reg_wdata(`LSWS_DUT.reg_wdata), .reg_ack(`LSWS_DUT.reg_ack), .reg_busy(`LSWS_DUT.reg_busy));
+
+  // Register requests, live counter reads, map writes and horizon applies
+  bus_monitor bus (
+    .clk(`LSWS_CORE_CLOCK), .por(`LSWS_DUT.por_core), .rst_core(`LSWS_CORE_RESET),
+    .rst_sram(`LSWS_DUT.rst_sram), .rst_tx(`LSWS_DUT.rst_tx), .rst_rx_a(`LSWS_DUT.rst_rx_a),
+    .rst_rx_b(`LSWS_DUT.rst_rx_b), .sweep_busy(`LSWS_DUT.lane_sweep_busy),
+    .reg_req(`LSWS_DUT.reg_req), .reg_write(`LSWS_DUT.reg_write), .reg_addr(`LSWS_DUT.reg_addr),
+    .reg_wdata(`LSWS_DUT.reg_wdata), .reg_ack(`LSWS_DUT.reg_ack), .reg_busy(`LSWS_DUT.reg_busy),
+    .reg_rdata(`LSWS_DUT.reg_rdata),
+    .upd_valid(`LSWS_DUT.upd_valid), .upd_data(`LSWS_DUT.upd_data),
+    .map_in_valid(`LSWS_DUT.merged_valid), .map_in_ready(`LSWS_DUT.merged_ready),
+    .map_in_record(`LSWS_DUT.merged_record),
+    .map_out_valid(`LSWS_DUT.mapped_valid), .map_out_ready(`LSWS_DUT.mapped_ready),
+    .map_out_found(`LSWS_DUT.mapped_found), .map_out_index(`LSWS_DUT.mapped_index),
+    .map_out_horizon(`LSWS_DUT.mapped_horizon),
+    .map_cmd_valid(`LSWS_DUT.map_cmd_valid), .map_cmd_op(`LSWS_DUT.map_cmd_op),
+    .map_cmd_id(`LSWS_DUT.map_cmd_id), .map_cmd_value(`LSWS_DUT.map_cmd_value));
+
+  `include "host_player.svh"
 
   // Published Gray pointers of both record buffers
   gray_monitor #(.NAME("record buffer A"), .WIDTH(`LSWS_GRAY_WIDTH)) gray_a (
@@ -105,6 +161,14 @@ module tb_top;
     note($sformatf("usb: %0d commands, %0d busy replies", usb.commands, usb.busy_replies));
     note($sformatf("tx A: %0d frames received, %0d matched", sink_a.frames_received, sink_a.frames_matched));
     note($sformatf("record buffers: %0d and %0d Gray steps", gray_a.steps, gray_b.steps));
+    if (live_reads != 0)
+      check(live_counting != 0, $sformatf("usb: %0d of %0d counter reads came within 24 cycles of an update",
+                                          live_counting, live_reads));
+    trace_check.final_check();
+    bus.final_check();
+    if (snap.snapshots != 0)
+      note($sformatf("snapshots: %0d done, %0d waited for an event in flight, longest wait %0d cycles",
+                     snap.snapshots, snap.tracked, snap.longest_wait));
   endfunction
 
   function automatic void lane_summary();
@@ -161,18 +225,18 @@ module tb_top;
     lanes[1].monitor.load({stimulus_dir, "/lanes.exp"});
     lanes[2].monitor.load({stimulus_dir, "/lanes.exp"});
     lanes[3].monitor.load({stimulus_dir, "/lanes.exp"});
+    snap.load({stimulus_dir, "/snapshots.exp"});
 
+    host_start = 1'b1;
+    wait (usb.traffic_started);
     fork
-      usb.play({stimulus_dir, "/host.cmd"});
-      begin
-        wait (usb.traffic_started);
-        fork
-          source_a.play({stimulus_dir, "/port_a.stim"}, usb.traffic_base);
-          source_b.play({stimulus_dir, "/port_b.stim"}, usb.traffic_base);
-        join
-      end
+      source_a.play({stimulus_dir, "/port_a.stim"}, usb.traffic_base);
+      source_b.play({stimulus_dir, "/port_b.stim"}, usb.traffic_base);
     join
-    end_time = $realtime + 200_000.0;
+    wait (host_done);
+    // An offline run has nothing to wait for once the host script, which
+    // ends with the counter read after the traffic drained, is done
+    end_time = $realtime + (offline ? 20_000.0 : 200_000.0);
     wait ((sink_a.expected.size() == 0 && !offline) || $realtime > end_time);
     #5000.0;
     if (dump != 0) $fclose(dump);
@@ -185,6 +249,14 @@ module tb_top;
     // Coverage runs end normally so that the coverage data is written
     if (failed != 0 && !$test$plusargs("finish_on_fail")) $fatal(1, "top-level testbench failed");
     $finish;
+  end
+
+  // Run the host script in a process of its own, because Verilator 5.046
+  // cannot build it as a branch of the fork in the main process
+  initial begin
+    wait (host_start);
+    host_play({stimulus_dir, "/host.cmd"});
+    host_done = 1'b1;
   end
 
   // Stop a run that hangs

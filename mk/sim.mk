@@ -277,9 +277,9 @@ TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator
 # the same products share a group, and the products that several groups read
 # are built first.
 TEST_JOBS ?= 6
-TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist mutants \
+TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist sim-trace mutants \
              sim-models+sim-models-faults sim-short sim-arbiter sim-resets \
-             sim-loss-clock sim-loss-link sim-loss-both \
+             sim-loss-clock sim-loss-link sim-loss-both sim-registers sim-snapshot sim-collisions \
              mac-test-rx mac-test-tx xassert-plant trace-test+trace-plant snap-test \
              check-crossings-selftest test-model doc-check lint-verilator lint-yosys
 TEST_PREBUILD := $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/models/tb_models

@@ -44,6 +44,9 @@ def main():
     args = parser.parse_args()
 
     groups = parse_plan(args.plan, args.steps)
+    if args.jobs < 1:
+        print("test: --jobs must be at least 1")
+        return 2
     os.makedirs(args.logs, exist_ok=True)
     start = time.monotonic()
     lock = threading.Lock()

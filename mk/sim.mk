@@ -66,10 +66,10 @@ lint-yosys:
 
 # Top-level testbench
 TB_TOP_SOURCES := $(BOARD_MODELS) $(PRIMITIVE_MODELS) tb/top/lane_monitor.sv \
-                  tb/top/gray_monitor.sv tb/top/tb_top.sv
+                  tb/top/gray_monitor.sv tb/top/reset_probe.sv tb/top/tb_top.sv
 MODEL_SOURCES  := $(wildcard model/lsws_model/*.py)
 
-$(SIM_BUILD)/top/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connect.svh
+$(SIM_BUILD)/top/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connect.svh tb/top/reset_paths.svh
 	@mkdir -p $(SIM_BUILD)/top
 	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top-module tb_top -Itb/top \
 	  --Mdir $(SIM_BUILD)/top/obj -o ../tb_top \
@@ -199,6 +199,78 @@ sim-loss-plant-%:
 
 .PHONY: sim-loss sim-loss-plant $(LOSS_CASES:%=sim-%)
 
+# Each domain's reset alone in mid-traffic and an access in the first cycle
+# after it. The reset probe of tb_top aims the accesses at their edges and
+# checks the outcome of the reset table against the case and the model.
+# Two rx outcomes differ from the documents and run as listed known misses.
+RESET_CASES  := reset-rx-a reset-rx-b reset-tx reset-sram reset-core reset-host reset-button
+RESET_MISSES ?= +known_miss_rx_link_early +known_miss_rx_frame_early
+
+$(RESET_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/top-%.json \
+    scripts/scenario.py scripts/scenario_resets.py $(MODEL_SOURCES)
+	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$*
+
+$(RESET_CASES:%=sim-%): sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
+	@echo "sim-$*: running case $*"
+	$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=2000 $(KNOWN_MISSES) $(RESET_MISSES) \
+	  +dump=$(SIM_BUILD)/$*/dump.txt
+
+sim-reset: $(RESET_CASES:%=sim-%)
+
+# Every check of the reset probe against wrong expectations, then planted
+# faults in copies of the RTL, each of which must fail the cases named
+RESET_PLANTS := rx_flush host_strobe tx_error sram_tail core_frames monitor_reset
+
+RESET_PLANT_rx_flush_FILE       := rtl/mac/record_buffer.sv
+RESET_PLANT_rx_flush_SED        := s/\.arst(rst || rx_rst), \.rst(core_side_reset)/.arst(rst), .rst(core_side_reset)/
+RESET_PLANT_rx_flush_CASES      := reset-rx-a reset-rx-b
+RESET_PLANT_host_strobe_FILE    := rtl/host/host_bridge.sv
+RESET_PLANT_host_strobe_SED     := 0,/fifo_oe_n     <= 1'b1;/s//fifo_oe_n     <= 1'b0;/
+RESET_PLANT_host_strobe_CASES   := reset-host
+RESET_PLANT_tx_error_FILE       := rtl/fmt/rgmii_tx.sv
+RESET_PLANT_tx_error_SED        := s/out_error  <= out_enable \&\& !out_error;/out_error  <= 1'b0;/
+RESET_PLANT_tx_error_CASES      := reset-tx reset-core
+RESET_PLANT_sram_tail_FILE      := rtl/top/lsws_resets.sv
+RESET_PLANT_sram_tail_SED       := s/core_hold <= hold\[CORE\] || hold\[SRAM\] || sram_tail != '0;/core_hold <= hold[CORE] || hold[SRAM];/
+RESET_PLANT_sram_tail_CASES     := reset-sram
+RESET_PLANT_core_frames_FILE    := rtl/mac/record_buffer.sv
+RESET_PLANT_core_frames_SED     := s/\.arst(rst), \.rst(core_reset_rx)/.arst(1'b0), .rst(core_reset_rx)/
+RESET_PLANT_core_frames_CASES   := reset-core reset-sram
+RESET_PLANT_monitor_reset_FILE  := rtl/mac/record_buffer.sv
+RESET_PLANT_monitor_reset_SED   := s/\.por          (por),/.por          (por || rst),/
+RESET_PLANT_monitor_reset_CASES := reset-core
+
+sim-reset-plant: $(SIM_BUILD)/top/tb_top $(RESET_CASES:%=$(SIM_BUILD)/%/host.cmd)
+	@for case in $(RESET_CASES); do \
+	  $(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=2000 $(KNOWN_MISSES) \
+	    $(RESET_MISSES) +reset_plant > $(SIM_BUILD)/$$case/plant.log 2>&1; \
+	  summary=$$(grep "reset probe: [0-9]* of [0-9]* checks passed" $(SIM_BUILD)/$$case/plant.log); \
+	  echo "sim-reset-plant: $$case with every expectation wrong: $${summary#*reset probe: }"; \
+	  echo "$$summary" | grep -q "probe: 0 of [1-9]" || exit 1; \
+	done
+	@for plant in $(RESET_PLANTS); do $(MAKE) --no-print-directory sim-reset-plant-$$plant || exit 1; done
+	@echo "sim-reset-plant: every probe check failed on a wrong expectation, $(words $(RESET_PLANTS)) planted faults caught"
+
+sim-reset-plant-%:
+	@mkdir -p $(SIM_BUILD)/plant-$*
+	sed -e "$(RESET_PLANT_$*_SED)" $(RESET_PLANT_$*_FILE) > $(SIM_BUILD)/plant-$*/$(notdir $(RESET_PLANT_$*_FILE))
+	@if cmp -s $(RESET_PLANT_$*_FILE) $(SIM_BUILD)/plant-$*/$(notdir $(RESET_PLANT_$*_FILE)); then \
+	  echo "sim-reset-plant-$*: the fault did not apply"; exit 1; fi
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top-module tb_top -Itb/top \
+	  --Mdir $(SIM_BUILD)/plant-$*/obj -o ../tb_top \
+	  $(patsubst $(RESET_PLANT_$*_FILE),$(SIM_BUILD)/plant-$*/$(notdir $(RESET_PLANT_$*_FILE)),$(RTL_SOURCES)) \
+	  $(TB_TOP_SOURCES) > $(SIM_BUILD)/plant-$*/build.log 2>&1
+	@for case in $(RESET_PLANT_$*_CASES); do \
+	  if $(SIM_BUILD)/plant-$*/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=2000 $(KNOWN_MISSES) \
+	       $(RESET_MISSES) > $(SIM_BUILD)/plant-$*/$$case.log 2>&1; then \
+	    echo "sim-reset-plant-$*: $$case passes, the fault was not caught"; exit 1; \
+	  fi; \
+	  echo "sim-reset-plant-$*: $$case fails: $$(grep -c FAIL $(SIM_BUILD)/plant-$*/$$case.log) failed checks, first:"; \
+	  grep -m2 FAIL $(SIM_BUILD)/plant-$*/$$case.log; \
+	done
+
+.PHONY: sim-reset sim-reset-plant $(RESET_CASES:%=sim-%)
+
 sim-top: sim-short sim-arbiter sim-resets
 
 sim-top-long: sim-r1 sim-r3 sim-r4 sim-r5 sim-s1
@@ -227,6 +299,13 @@ cases:
 	$(PYTHON) scripts/scenario.py generate loss-clock tests/cases/top-loss-clock.json --seed 1
 	$(PYTHON) scripts/scenario.py generate loss-link tests/cases/top-loss-link.json --seed 2
 	$(PYTHON) scripts/scenario.py generate loss-both tests/cases/top-loss-both.json --seed 3
+	$(PYTHON) scripts/scenario.py generate reset-rx-a tests/cases/top-reset-rx-a.json --seed 1
+	$(PYTHON) scripts/scenario.py generate reset-rx-b tests/cases/top-reset-rx-b.json --seed 2
+	$(PYTHON) scripts/scenario.py generate reset-tx tests/cases/top-reset-tx.json --seed 3
+	$(PYTHON) scripts/scenario.py generate reset-core tests/cases/top-reset-core.json --seed 4
+	$(PYTHON) scripts/scenario.py generate reset-sram tests/cases/top-reset-sram.json --seed 5
+	$(PYTHON) scripts/scenario.py generate reset-host tests/cases/top-reset-host.json --seed 6
+	$(PYTHON) scripts/scenario.py generate reset-button tests/cases/top-reset-button.json --seed 7
 
 # The CI sequence
 test-model:
@@ -235,7 +314,8 @@ test-model:
 # Every step runs even after a failure, so one CI run shows them all
 TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator lint-yosys \
               sim-models sim-models-faults sim-short \
-              sim-arbiter sim-resets sim-loss-clock sim-loss-link sim-loss-both mac-test-rx mac-test-tx xassert-plant \
+              sim-arbiter sim-resets sim-loss-clock sim-loss-link sim-loss-both \
+              $(RESET_CASES:%=sim-%) mac-test-rx mac-test-tx xassert-plant \
               trace-test trace-plant snap-test synth pack \
               check-crossings-selftest check-crossings-netlist mutants
 
@@ -245,7 +325,7 @@ TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator
 TEST_JOBS ?= 6
 TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist mutants \
              sim-models+sim-models-faults sim-short sim-arbiter sim-resets \
-             sim-loss-clock sim-loss-link sim-loss-both \
+             sim-loss-clock sim-loss-link sim-loss-both $(RESET_CASES:%=sim-%) \
              mac-test-rx mac-test-tx xassert-plant trace-test+trace-plant snap-test \
              check-crossings-selftest test-model doc-check lint-verilator lint-yosys
 TEST_PREBUILD := $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/models/tb_models

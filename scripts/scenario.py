@@ -661,6 +661,11 @@ import scenario_loss  # noqa: E402
 
 CASES.update(scenario_loss.cases(sys.modules[__name__]))
 
+# Each domain's reset in mid-traffic
+import scenario_resets  # noqa: E402
+
+CASES.update(scenario_resets.cases(sys.modules[__name__]))
+
 
 def generate(name: str, seed: int, path: str) -> int:
     case = CASES[name](seed)
@@ -797,6 +802,10 @@ def stimulus(path: str, directory: str) -> int:
 
     with open(os.path.join(directory, "host.cmd"), "w") as f:
         f.write("\n".join(host_lines(case, result)) + "\n")
+
+    # Reset cases rework these files and add the items of the reset probe
+    if "resets" in case and scenario_resets.stimulus(sys.modules[__name__], case, result, directory):
+        return 1
 
     updates = sum(e["mapped"] for e in result["events"])
     progress(f"{len(result['events'])} records delivered, {updates} updates, "

@@ -38,10 +38,11 @@ class Port:
     link_up: bool = True
     clock_active: bool = True
     forced_down: bool = False
+    blocked: bool = False       # held out by a reset of its own or of the core
 
     @property
     def live(self) -> bool:
-        return self.link_up and self.clock_active and not self.forced_down
+        return self.link_up and self.clock_active and not self.forced_down and not self.blocked
 
 
 class Arbiter:

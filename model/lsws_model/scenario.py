@@ -7,6 +7,7 @@ from .arbiter import PORTS, Arbiter, Queued
 from .feed import FEED_UDP_PORT, Record, build_feed_frame, parse_feed_frame, saturate
 from .instrument_map import Entry as MapEntry
 from .instrument_map import InstrumentMap, MapWrite, place_all, set_of
+from .resets import Resets
 from .stats import Statistics
 from .update import Flags, TransmitConfig, update_bytes, update_frame
 
@@ -66,6 +67,8 @@ class Device:
         self.frame_numbers = {p: 0 for p in PORTS}
         self.open_updates = []
         self.open_sequences = []
+        self.open_lanes = []
+        self.resets = Resets()
         self.out = dict(feed_frames={p: [] for p in PORTS}, events=[], drops=[],
                         update_frames=[], snapshots=[], reads=[], notes=[])
 
@@ -98,12 +101,17 @@ class Device:
             self.arbiter.ports["a"].forced_down = bool(value & 0x100)
             self.arbiter.ports["b"].forced_down = bool(value & 0x200)
             if value & 0x3:
+                self.transmit_cut(now, "sram" if value & 0x2 else "core")
                 self.core_reset(now)
+                self.resets.core_reset("sram" if value & 0x2 else "core", now)
+                self.resets.flush_transmit(now)
             if value & 0x4:
                 self.ident = 0
+                self.transmit_reset(now)
             for bit, port in ((0x8, "a"), (0x10, "b")):
                 if value & bit:
                     self.drop_all(self.arbiter.flush(port, now))
+                    self.resets.rx_reset(port, now)
         elif name == "HORIZON_APPLY":
             if self.stats.apply_shadow():
                 self.registers["HORIZON_STATUS"] = 0
@@ -147,10 +155,18 @@ class Device:
             self.registers["MAP_RESULT_VALUE"] = (entry.value() | (1 << 17)
                                                   if entry else 0)
 
-    def read(self, address: int) -> int:
+    def read(self, address: int, now=None) -> int:
         if COUNTER_BASE <= address < COUNTER_BASE + 4 * len(COUNTERS):
             return self.counter_values()[(address - COUNTER_BASE) // 4]
         name = REGISTER_NAMES.get(address)
+        if name == "STATUS" and now is not None and self.resets.windows:
+            value = 2 | self.resets.busy(now)
+            for k, port in enumerate(PORTS):
+                state = self.arbiter.ports[port]
+                live, clock, link = self.resets.status(
+                    port, now, int(state.live), int(state.clock_active), int(state.link_up))
+                value |= (live << (2 + k)) | (clock << (4 + k)) | (link << (6 + k))
+            return value
         if name == "STATUS":
             live = [self.arbiter.ports[p] for p in PORTS]
             return ((live[0].live << 2) | (live[1].live << 3)
@@ -174,7 +190,51 @@ class Device:
         if self.open_updates:
             self.note(now, f"core reset discards an open update frame of "
                            f"{len(self.open_updates)} updates")
-        self.open_updates, self.open_sequences = [], []
+        self.open_updates, self.open_sequences, self.open_lanes = [], [], []
+
+    def transmit_reset(self, now: int) -> None:
+        """Update frames on the line or queued are returned not sent. The IP
+        identification is taken as a frame is sent, so it restarts at 0 with the
+        first frame sent after the reset."""
+        dropped, kept = self.resets.tx_reset(now)
+        for frame in dropped:
+            self.out["update_frames"].remove(frame)
+            self.out.setdefault("dropped_frames", []).append(frame)
+            self.count("update_frames", -1)
+            self.count("updates_dropped", frame["count"])
+        for ident, frame in enumerate(kept):
+            data = bytes.fromhex(frame["hex"])
+            config = TransmitConfig(
+                dst_mac=int.from_bytes(data[0:6], "big"), src_mac=int.from_bytes(data[6:12], "big"),
+                src_ip=int.from_bytes(data[26:30], "big"), dst_ip=int.from_bytes(data[30:34], "big"),
+                src_port=int.from_bytes(data[34:36], "big"), dst_port=int.from_bytes(data[36:38], "big"))
+            updates = data[42:42 + 16 * frame["count"]]
+            frame["ident"] = ident
+            frame["hex"] = update_frame([updates[16 * k:16 * k + 16] for k in range(frame["count"])],
+                                        config, ident).hex()
+        self.ident = len(kept)
+
+    def transmit_cut(self, now: int, kind: str) -> None:
+        """Whether the reset cuts an update frame on the line, for cases with wire timing."""
+        if self.resets.timed:
+            self.out.setdefault("resets", []).append(
+                {"time": now, "kind": kind, "on_line": self.resets.on_line(now + 2)})
+
+    def power_on(self, now: int, release: int) -> None:
+        """Button: every domain resets and the registers return to their power-on values."""
+        self.transmit_cut(now, "power")
+        registers = Device().registers
+        self.core_reset(now)
+        self.registers = registers
+        horizons = self.stats.horizons
+        self.stats = Statistics()
+        if horizons != self.stats.horizons:
+            self.note(now, "power-on restores the power-on horizons")
+        for port in PORTS:
+            self.arbiter.ports[port].forced_down = False
+        self.arbiter.gap_time = self.registers["GAP_TIME"]
+        self.resets.power_on(now, release)
+        self.resets.flush_transmit(now)
 
     def liveness(self, port: str, event: str, now: int) -> None:
         state = self.arbiter.ports[port]
@@ -203,8 +263,13 @@ class Device:
                 "seq": drop.item.record.seq, "reason": drop.reason})
 
     # Traffic
-    def arrive(self, port: str, frame: bytes, now: int, records=None) -> None:
+    def arrive(self, port: str, frame: bytes, now: int, records=None, timing=None) -> None:
         parsed = parse_feed_frame(frame, self.registers["FEED_UDP_PORT"])
+        lost = self.resets.fate(port, timing, now) if timing else None
+        if lost:
+            self.out["feed_frames"][port].append({"time": now, "hex": frame.hex(),
+                                                  "status": lost, "records": 0})
+            return
         item = {"time": now, "hex": frame.hex(), "status": parsed.drop or "ok",
                 "records": len(parsed.records)}
         if parsed.drop:
@@ -258,6 +323,7 @@ class Device:
         self.count("forced_out", work.overflow)
         self.open_updates.append(data)
         self.open_sequences.append(record.seq)
+        self.open_lanes.append(entry.index & 3)
         event.update(index=entry.index, lane=entry.index & 3,
                      horizon=entry.horizon, slot=self.slot, update=data.hex(),
                      latency=timing.latency, work=work.to_json(),
@@ -271,11 +337,15 @@ class Device:
             "time": now, "ident": self.ident, "count": len(self.open_updates),
             "first_seq": self.open_sequences[0], "last_seq": self.open_sequences[-1],
             "hex": frame.hex()})
+        self.resets.schedule(self.out["update_frames"][-1],
+                             max(self.open_lanes.count(lane) for lane in range(4)), now)
         self.ident = (self.ident + 1) & 0xFFFF
         self.count("update_frames")
-        self.open_updates, self.open_sequences = [], []
+        self.open_updates, self.open_sequences, self.open_lanes = [], [], []
 
     def settle(self, now: int) -> None:
+        for port in PORTS:
+            self.arbiter.ports[port].blocked = self.resets.blocked(port, now)
         deliveries, drops = self.arbiter.settle(now)
         self.drop_all(drops)
         for delivery in deliveries:
@@ -297,7 +367,7 @@ def frame_of(item: dict, registers: dict) -> bytes:
     return frame
 
 
-SCENARIO_KEYS = {"map", "writes", "ports", "liveness", "snapshots", "reads"}
+SCENARIO_KEYS = {"map", "writes", "ports", "liveness", "snapshots", "reads", "power_on"}
 
 
 def run(scenario: dict) -> dict:
@@ -308,6 +378,9 @@ def run(scenario: dict) -> dict:
     if unknown:
         raise ValueError(f"unknown ports: {sorted(unknown)}")
     device = Device()
+    device.resets.arrivals = scenario.get("ports", {})
+    device.resets.timed = any("start" in item or "aim" in item
+                              for items in device.resets.arrivals.values() for item in items)
 
     # Host placement of the map entries, issued before any traffic
     entries = [MapEntry(number(e["id"]), number(e["index"]), number(e.get("horizon", 0)))
@@ -322,6 +395,8 @@ def run(scenario: dict) -> dict:
         timeline.append((number(item.get("time", 0)), WRITE, len(timeline), "write", item))
     for item in scenario.get("liveness", []):
         timeline.append((number(item["time"]), WRITE, len(timeline), "liveness", item))
+    for item in scenario.get("power_on", []):
+        timeline.append((number(item["time"]), WRITE, len(timeline), "power_on", item))
     for port in PORTS:
         for item in scenario.get("ports", {}).get(port, []):
             timeline.append((number(item["time"]), ARRIVAL, len(timeline),
@@ -336,7 +411,8 @@ def run(scenario: dict) -> dict:
     now = 0
     while True:
         upcoming = timeline[position][0] if position < len(timeline) else None
-        candidates = [t for t in (device.arbiter.deadline(), upcoming) if t is not None]
+        candidates = [t for t in (device.arbiter.deadline(), upcoming,
+                                  device.resets.changes(now)) if t is not None]
         if not candidates:
             break
         now = max(now, min(candidates))
@@ -350,9 +426,11 @@ def run(scenario: dict) -> dict:
                 device.write(address_of(item["address"]), number(item["value"]), now)
             elif kind == "liveness":
                 device.liveness(item["port"], item["event"], now)
+            elif kind == "power_on":
+                device.power_on(now, number(item["release"]))
             else:
                 frame = frame_of(item, device.registers)
-                device.arrive(item["port"], frame, now)
+                device.arrive(item["port"], frame, now, timing=item)
         device.settle(now)
         deadline = device.arbiter.deadline()
         if deadline is not None and deadline <= now:
@@ -365,7 +443,7 @@ def run(scenario: dict) -> dict:
             else:
                 address = address_of(item["address"])
                 device.out["reads"].append({"time": now, "address": address,
-                                            "value": device.read(address)})
+                                            "value": device.read(address, now)})
 
     # Whatever is still queued at the end
     for port in PORTS:

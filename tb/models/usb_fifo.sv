@@ -7,7 +7,8 @@ module usb_fifo #(
   parameter realtime T_SETUP   = 7.5,
   parameter realtime T_OE_ON   = 7.0,
   parameter realtime T_OE_OFF  = 2.0,
-  parameter realtime REPLY_TIMEOUT = 200_000.0
+  parameter realtime REPLY_TIMEOUT = 200_000.0,
+  parameter realtime AIM_TIMEOUT   = 2_000_000.0
 ) (
   output logic       clkout,
   inout  wire  [7:0] d,
@@ -43,6 +44,15 @@ module usb_fifo #(
   longint  cycle = 0;
   int      rx_count = 0, tx_count = 0, rx_paused = 0, tx_busy = 0;
   bit      armed = 1'b0;
+
+  // Aimed commands: the last byte is left to another model, which pushes it
+  // at a time of its choice and clears aim_waiting
+  int         aim_id = 0;
+  bit         aim_waiting = 1'b0;
+  bit         aim_purge = 1'b0;
+  logic [7:0] aim_last = 8'h00;
+  logic [31:0] burst_words [$];
+  logic [31:0] aim_replies [int];
 
   initial begin
     clkout = 1'b0;
@@ -169,6 +179,27 @@ module usb_fifo #(
     if (status == 8'h01) busy_replies++;
   endtask
 
+  // Send a command but its last byte, and wait until that byte is pushed
+  task automatic aim_command(input int id, input logic [7:0] command [$], output bit ok);
+    realtime deadline;
+    commands++;
+    aim_last = command[command.size() - 1];
+    command.pop_back();
+    send(command);
+    aim_purge   = 1'b0;
+    aim_id      = id;
+    aim_waiting = 1'b1;
+    deadline = $realtime + AIM_TIMEOUT;
+    while (aim_waiting && $realtime < deadline) @(posedge clkout);
+    ok = !aim_waiting;
+    aim_waiting = 1'b0;
+    if (!ok) fail($sformatf("usb: the last byte of aimed command %0d was never pushed", id));
+    if (aim_purge) begin
+      note($sformatf("usb: %0d reply bytes purged after aimed command %0d", from_device.size(), id));
+      from_device.delete();
+    end
+  endtask
+
   // Play a host script: register accesses checked against expected values
   task automatic play(input string path);
     int fd, code, count, timeout_ns;
@@ -234,6 +265,46 @@ module usb_fifo #(
         note($sformatf("usb: host reset, %0d reply bytes purged", from_device.size()));
         from_device.delete();
         to_device.delete();
+      end else if (word == "aimwrite" || word == "aimread") begin
+        if (word == "aimwrite") begin
+          code = $fscanf(fd, "%d %h %h %h", count, address, value, expect_status);
+          command = '{8'h57, address[15:8], address[7:0],
+                      value[31:24], value[23:16], value[15:8], value[7:0]};
+          expect_value = '0;
+          mask = '0;
+          label = "write";
+        end else begin
+          code = $fscanf(fd, "%d %h %h %h %h %s", count, address, expect_value, mask,
+                         expect_status, label);
+          command = '{8'h52, address[15:8], address[7:0]};
+        end
+        aim_command(count, command, ok);
+        if (ok) receive(word == "aimwrite" ? 2 : 6, reply, ok);
+        if (!ok) fail($sformatf("usb: no reply to aimed command %0d (%04x)", count, address));
+        else begin
+          data = word == "aimwrite" ? '0 : {reply[2], reply[3], reply[4], reply[5]};
+          aim_replies[count] = data;
+          check(reply[0] == (word == "aimwrite" ? 8'h77 : 8'h72) && reply[1] == expect_status &&
+                (data & mask) == (expect_value & mask),
+                $sformatf("usb: aimed %s %0d of %s (%04x), reply %02x status %02x data %08x, expected status %02x data %08x mask %08x",
+                          word == "aimwrite" ? "write" : "read", count, label, address,
+                          reply[0], reply[1], data, expect_status, expect_value, mask));
+          if (reply[1] == 8'h01) busy_replies++;
+        end
+      end else if (word == "aimlost") begin
+        // An aimed write whose reply a reset cuts: nothing is expected back
+        code = $fscanf(fd, "%d %h %h", count, address, value);
+        aim_command(count, '{8'h57, address[15:8], address[7:0],
+                             value[31:24], value[23:16], value[15:8], value[7:0]}, ok);
+      end else if (word == "lostwrite") begin
+        // A write whose reply a reset may cut: nothing is expected back
+        code = $fscanf(fd, "%h %h", address, value);
+        commands++;
+        send('{8'h57, address[15:8], address[7:0], value[31:24], value[23:16], value[15:8], value[7:0]});
+      end else if (word == "purge") begin
+        note($sformatf("usb: %0d reply bytes purged", from_device.size()));
+        from_device.delete();
+        to_device.delete();
       end else if (word == "raw") begin
         code = $fscanf(fd, "%d", count);
         command.delete();
@@ -258,6 +329,10 @@ module usb_fifo #(
         receive(2 + 4 * count, reply, ok);
         if (!ok || reply[0] != 8'h62 || reply[1] != 8'h00)
           fail($sformatf("usb: burst read of %04x, reply %p", address, reply));
+        burst_words.delete();
+        if (ok && reply.size() == 2 + 4 * count)
+          for (int k = 0; k < count; k++)
+            burst_words.push_back({reply[2 + 4 * k], reply[3 + 4 * k], reply[4 + 4 * k], reply[5 + 4 * k]});
         for (int k = 0; k < count; k++) begin
           code = $fscanf(fd, "%h %h", expect_value, mask);
           if (ok && reply.size() == 2 + 4 * count) begin

@@ -38,6 +38,14 @@ module lane_monitor #(
   int        latency_min = 1 << 30, latency_max = 0;
   bit        loaded = 1'b0;
 
+  // A "cut" line of lanes.exp marks a core reset in mid-traffic: the events
+  // expected before it that the lane has not issued when the reset comes
+  // are lost with the reset
+  int        cuts [$];
+  int        taken = 0;
+  int        lost = 0;
+  bit        reset_last = 1'b0;
+
   // Read this lane's events, in acceptance order
   task automatic load(input string path);
     int fd, code, lane, slot, latency;
@@ -50,6 +58,10 @@ module lane_monitor #(
       return;
     end
     while ($fscanf(fd, "%s", word) == 1) begin
+      if (word == "cut") begin
+        cuts.push_back(taken + expected.size());
+        continue;
+      end
       if (word != "event") break;
       code = $fscanf(fd, "%d %d %d %h %h", lane, slot, latency, seq, update);
       if (lane == LANE) expected.push_back('{slot, latency, seq, update});
@@ -66,6 +78,19 @@ module lane_monitor #(
     sweep_last = sweep_busy;
     if (accept_cycles.size() != 0) busy_cycles++;
     if (in_valid && !in_ready) stall_cycles++;
+
+    if (reset && !reset_last && counting && cuts.size() != 0) begin
+      accept_cycles.delete();
+      accept_epochs.delete();
+      while (taken < cuts[0] && expected.size() != 0) begin
+        void'(expected.pop_front());
+        taken++;
+        lost++;
+      end
+      void'(cuts.pop_front());
+      note($sformatf("lane %0d: %0d expected events lost with the core reset", LANE, lost));
+    end
+    reset_last = reset;
 
     if (reset && accept_cycles.size() != 0) begin
       fail($sformatf("lane %0d: reset with %0d accepted events not issued", LANE, accept_cycles.size()));
@@ -104,6 +129,7 @@ module lane_monitor #(
                     accept_epochs[0], upd_data, accepted_at);
         void'(accept_epochs.pop_front());
         want = expected.pop_front();
+        taken++;
         if (int'(cycle - accepted_at) < latency_min) latency_min = int'(cycle - accepted_at);
         if (int'(cycle - accepted_at) > latency_max) latency_max = int'(cycle - accepted_at);
         if (want.slot != int'(upd_slot) || want.update !== upd_data) begin

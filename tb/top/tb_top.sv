@@ -76,6 +76,9 @@ module tb_top;
   gray_monitor #(.NAME("record buffer B"), .WIDTH(`LSWS_GRAY_WIDTH)) gray_b (
     .clk(b_rxc), .reset(`LSWS_RECORD_BUFFER(b).rx_flush), .value(`LSWS_RECORD_BUFFER(b).publish_gray));
 
+  // Timing and outcome of the reset cases
+  reset_probe resets ();
+
   // Port B transmits idle
   int port_b_frames = 0;
   always @(posedge b_txc) if (b_tx_ctl) port_b_frames++;
@@ -105,6 +108,7 @@ module tb_top;
     note($sformatf("usb: %0d commands, %0d busy replies", usb.commands, usb.busy_replies));
     note($sformatf("tx A: %0d frames received, %0d matched", sink_a.frames_received, sink_a.frames_matched));
     note($sformatf("record buffers: %0d and %0d Gray steps", gray_a.steps, gray_b.steps));
+    resets.final_checks();
   endfunction
 
   function automatic void lane_summary();

@@ -1,0 +1,29 @@
+// Paths the reset probe watches and drives
+
+`ifndef RESET_PATHS_SVH
+`define RESET_PATHS_SVH
+
+`define RESET_DUT         tb_top.dut
+`define RESET_USB         tb_top.usb
+`define RESET_SINK        tb_top.sink_a
+`define RESET_SOURCE_A    tb_top.source_a
+`define RESET_SOURCE_B    tb_top.source_b
+`define RESET_BUTTON      tb_top.button_n
+
+// Lane input of the steering, driven for an event offered by the probe
+`define RESET_STEER_VALID tb_top.dut.steer.lane_valid
+`define RESET_STEER_EVENT tb_top.dut.steer.lane_event
+
+// Register bus from the host crossing, driven for an access of the probe
+`define RESET_REG_REQ     tb_top.dut.crossing.reg_req
+`define RESET_REG_WRITE   tb_top.dut.crossing.reg_write
+`define RESET_REG_ADDR    tb_top.dut.crossing.reg_addr
+`define RESET_REG_PENDING tb_top.dut.crossing.pending
+
+// Internal state named by the reset table
+`define RESET_RX_HOLD     tb_top.dut.resets.rx_hold
+`define RESET_TX_ENABLE   tb_top.dut.transmit_a.out_enable
+`define RESET_TX_ERROR    tb_top.dut.transmit_a.out_error
+`define RESET_WHEEL_FOUND tb_top.dut.ring.aligned
+
+`endif

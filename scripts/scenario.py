@@ -672,6 +672,11 @@ import scenario_host  # noqa: E402
 
 CASES.update(scenario_host.CASES)
 
+# Each domain's reset in mid-traffic
+import scenario_resets  # noqa: E402
+
+CASES.update(scenario_resets.cases(sys.modules[__name__]))
+
 
 def generate(name: str, seed: int, path: str) -> int:
     case = CASES[name](seed)
@@ -816,6 +821,10 @@ def stimulus(path: str, directory: str) -> int:
     with open(os.path.join(directory, "host.cmd"), "w") as f:
         f.write("\n".join(host_lines(case, result)) + "\n")
     scenario_host.write_files(result, directory)
+
+    # Reset cases rework these files and add the items of the reset probe
+    if "resets" in case and scenario_resets.stimulus(sys.modules[__name__], case, result, directory):
+        return 1
 
     updates = sum(e["mapped"] for e in result["events"])
     progress(f"{len(result['events'])} records delivered, {updates} updates, "

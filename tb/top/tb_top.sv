@@ -132,6 +132,9 @@ module tb_top;
   gray_monitor #(.NAME("record buffer B"), .WIDTH(`LSWS_GRAY_WIDTH)) gray_b (
     .clk(b_rxc), .reset(`LSWS_RECORD_BUFFER(b).rx_flush), .value(`LSWS_RECORD_BUFFER(b).publish_gray));
 
+  // Timing and outcome of the reset cases
+  reset_probe resets ();
+
   // Port B transmits idle
   int port_b_frames = 0;
   always @(posedge b_txc) if (b_tx_ctl) port_b_frames++;
@@ -169,6 +172,7 @@ module tb_top;
     if (snap.snapshots != 0)
       note($sformatf("snapshots: %0d done, %0d waited for an event in flight, longest wait %0d cycles",
                      snap.snapshots, snap.tracked, snap.longest_wait));
+    resets.final_checks();
   endfunction
 
   function automatic void lane_summary();

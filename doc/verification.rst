@@ -23,22 +23,6 @@ changes and the outages of the loss cases.
 ``scripts/scenario.py stimulus`` runs the model on the case and writes the
 files that the testbench reads into ``build/sim/<case>/``.
 
-File             Contents
-===============  ============================================================
-``port_a.stim``  frames of port A with their start times, clock offset,
-                 clock stops, link changes, halts and cuts
-``port_b.stim``  the same for port B
-``host.cmd``     host script: configuration, map writes, map look-ups, the
-                 start of traffic, timed register writes and the final
-                 counter read, each read with its expected value
-``frames.exp``   every update frame that port A must send, byte for byte
-``lanes.exp``    every event in acceptance order with its lane, update slot,
-                 latency ``L`` and 16-byte update
-``model.json``   the full model result, for debugging
-``resets.stim``  the reset cases only: the resets the probe waits for, the
-                 accesses it aims at their edges and the checks it makes
-===============  ============================================================
-=======
 =================  ==========================================================
 File               Contents
 =================  ==========================================================
@@ -52,6 +36,8 @@ File               Contents
 ``frames.exp``     every update frame that port A must send, byte for byte
 ``lanes.exp``      every event in acceptance order with its lane, update
                    slot, latency ``L`` and 16-byte update
+``resets.stim``  the reset cases only: the resets the probe waits for, the
+                 accesses it aims at their edges and the checks it makes
 ``snapshots.exp``  the 40 snapshot words from 0x0220 after every event of
                    the instruments that the case watches
 ``model.json``     the full model result, for debugging
@@ -372,6 +358,30 @@ Target              What it covers
                     of the whole RTL
 ==================  =========================================================
 
+``make sim-top`` runs ``sim-short``, ``sim-arbiter``, ``sim-resets``,
+``sim-registers``, ``sim-snapshot``, ``sim-trace`` and ``sim-collisions``,
+``make sim-loss`` runs the three loss cases, ``make sim-reset`` the seven
+reset cases and ``make sim-top-long`` the long cases. The committed cases are ``tests/cases/top-short.json``,
+``top-arbiter.json``, ``top-resets.json``, ``top-registers.json``,
+``top-snapshot.json``, ``top-trace.json``, ``top-collisions.json``,
+``top-loss-clock.json``, ``top-loss-link.json``, ``top-loss-both.json`` and
+``top-reset-*.json``, and ``make cases`` writes them again. The recipes of
+the last four are in ``scripts/scenario_host.py``. The long cases are generated into
+``build/sim/`` from their recipe and seed.
+
+Feed and clock loss
+~~~~~~~~~~~~~~~~~~~
+
+The loss cases check that losing either feed or its receive clock loses no
+event that the other copy carried. Both ports carry 44-record frames back
+to back (one every 11.79 us, B 3 us behind A) for 24 instruments on all
+four lanes. ``scripts/scenario_loss.py`` writes them. An outage begins
+10 us into a frame of the port, so the frame in progress is cut. It ends
+16 us before the start of the port's first frame that is sent again, so
+that frame comes more than 12 us after the clock or the link returns. Every
+other outage edge stays at least 1 us from a frame start.
+
+=============  ===========================  =======================  =======================
 Outage         Source                       Model                    ``STATUS`` of the port
 =============  ===========================  =======================  =======================
 clock high     ``halt``, RXC held at 1      clock stop, then clock   not live, clock not
@@ -427,31 +437,7 @@ when each fault fails a case. It then gives the check two bad inputs (a
 delivered record removed from the model result, and the outcomes worked out
 for a window of 512) and passes only when each is reported. It takes about
 7 minutes and runs outside CI.
-=======
-``make sim-top`` runs ``sim-short``, ``sim-arbiter``, ``sim-resets``,
-``sim-registers``, ``sim-snapshot``, ``sim-trace`` and ``sim-collisions``,
-``make sim-loss`` runs the three loss cases, ``make sim-reset`` the seven
-reset cases and ``make sim-top-long`` the long cases. The committed cases are ``tests/cases/top-short.json``,
-``top-arbiter.json``, ``top-resets.json``, ``top-registers.json``,
-``top-snapshot.json``, ``top-trace.json``, ``top-collisions.json``,
-``top-loss-clock.json``, ``top-loss-link.json``, ``top-loss-both.json`` and
-``top-reset-*.json``, and ``make cases`` writes them again. The recipes of
-the last four are in ``scripts/scenario_host.py``. The long cases are generated into
-``build/sim/`` from their recipe and seed.
 
-Feed and clock loss
-~~~~~~~~~~~~~~~~~~~
-
-The loss cases check that losing either feed or its receive clock loses no
-event that the other copy carried. Both ports carry 44-record frames back
-to back (one every 11.79 us, B 3 us behind A) for 24 instruments on all
-four lanes. ``scripts/scenario_loss.py`` writes them. An outage begins
-10 us into a frame of the port, so the frame in progress is cut. It ends
-16 us before the start of the port's first frame that is sent again, so
-that frame comes more than 12 us after the clock or the link returns. Every
-other outage edge stays at least 1 us from a frame start.
-
-=============  ===========================  =======================  ================
 The horizon change of ``sim-r5`` takes effect at an event boundary that
 only the hardware decides, so the model cannot place it in advance. The
 testbench therefore writes every update, with a mark for the events that
@@ -835,7 +821,8 @@ What is not covered
   sent behind the ``CONTROL`` write reaches the core 160 to 180 ns after
   such a reset has ended, and the case reports that gap. The reset cases
   aim their accesses at the first cycle instead (see "Resets of one
-  domain").
+  domain"). On the host side the first byte after a host reset and after
+  the reset button is checked to the edge.
 * A host reset in every cycle of an access (findings R7 and S3) is left to
   the unit testbenches. A host soft reset always comes while its own
   ``CONTROL`` write is in the core, so ``sim-reset-host`` cannot reach a

@@ -36,11 +36,11 @@ File               Contents
 ``frames.exp``     every update frame that port A must send, byte for byte
 ``lanes.exp``      every event in acceptance order with its lane, update
                    slot, latency ``L`` and 16-byte update
-``resets.stim``  the reset cases only: the resets the probe waits for, the
-                 accesses it aims at their edges and the checks it makes
 ``snapshots.exp``  the 40 snapshot words from 0x0220 after every event of
                    the instruments that the case watches
 ``model.json``     the full model result, for debugging
+``resets.stim``    the reset cases only: the resets the probe waits for, the
+                   accesses it aims at their edges and the checks it makes
 =================  ==========================================================
 
 The FIFO model plays the plain register items of ``host.cmd``. The items

@@ -84,6 +84,17 @@ Model                  Behaviour
                        strobe protocol and bus contention once the bridge has
                        released the strobes after reset, and plays the host
                        script.
+``mdio_phy``           Clause 22 PHY, one for each port, at the addresses 1
+                       (A) and 2 (B) that the board straps. It holds 32
+                       registers with the defaults and writable bits that
+                       the case gives, answers a read of its address after
+                       each rising edge of MDC (A 300 ns after it, B at the
+                       edge itself) and takes the data of a write. While its
+                       reset pin is low, and for a recovery time after the
+                       pin rises, it ignores the bus and releases the line,
+                       and a falling pin returns its registers to their
+                       defaults. PHY A also checks every frame on the bus
+                       (see "PHY management" below).
 ``EHXPLLL``            PLL. It measures the reference and derives every
                        output from the dividers and phase settings
                        (``CPHASE`` and ``FPHASE``, relative to the feedback
@@ -120,6 +131,7 @@ SRAM address, WE and data, pin to SRAM  3.3 ns
 USB FIFO clock to output                7.0 ns
 USB FIFO input setup                    7.5 ns
 DELAYG tap                              25 ps
+PHY recovery after its reset pin rises  100 us
 ======================================  ==============
 
 The SRAM model drives the inverted word from low impedance until the data
@@ -149,6 +161,12 @@ Gray pointers           ``gray_monitor`` allows one bit of change per rx
 port B transmit         ``tb_top`` checks that port B sends no frame
 SRAM                    ``sram_nobl`` checks setup, hold and bus contention
 USB FIFO                ``usb_fifo`` checks the strobes and bus contention
+MDIO bus                ``mdio_phy`` A checks the frame, MDC and MDIO
+                        timing and the line release of every frame and
+                        compares each frame with ``mdio.exp``
+PHYs                    each ``mdio_phy`` compares the accesses to its
+                        address, its reset pulses and its registers with
+                        ``mdio.exp``
 ======================  =======================================================
 
 A lane's events are matched in acceptance order, because a lane issues its
@@ -199,6 +217,13 @@ Target              What it covers
                     (176 records lost, a gap), links lost (308 records, a
                     resynchronization) and feeds stopped (132 records, a
                     gap)
+``sim-mdio``        PHY reset pins from power-on to their release, reads
+                    and writes of both PHYs, a refused and an ignored
+                    command, reads that no PHY answers, and a host reset,
+                    a core reset, a receive reset and a PHY reset during an
+                    access (see "PHY management" below)
+``sim-mdio-long``   the same, then the end of a short reset pulse of PHY B
+                    and its registers back at their defaults
 ``sim-r1``          one instrument carries the whole line, 30 full frames
                     each with Poisson, paired, frame-bunched and
                     burst-then-sparse timestamps. ``scripts/scenario.py
@@ -238,9 +263,9 @@ Target              What it covers
 ``make sim-loss`` runs the three loss cases, and ``make sim-top-long`` runs
 the long cases. The committed cases are ``tests/cases/top-short.json``,
 ``top-arbiter.json``, ``top-resets.json``, ``top-loss-clock.json``,
-``top-loss-link.json`` and ``top-loss-both.json``, and ``make cases`` writes
-them again. The long cases are generated into ``build/sim/`` from their
-recipe and seed.
+``top-loss-link.json``, ``top-loss-both.json`` and ``top-mdio.json``, and
+``make cases`` writes them again. The long cases and ``mdio-long`` are
+generated into ``build/sim/`` from their recipe and seed.
 
 Feed and clock loss
 ~~~~~~~~~~~~~~~~~~~
@@ -333,6 +358,108 @@ second driver on the SRAM bus, an address change inside the SRAM hold time,
 a missing expected frame and a wrong register value) and passes only when
 each one is reported. This is how the model checks were seen to fail.
 
+PHY management
+~~~~~~~~~~~~~~
+
+Two ``mdio_phy`` models sit on ``mdc``, ``mdio`` and the two reset pins
+beside the board pull-up. ``scripts/scenario_mdio.py`` writes the case and,
+from a model of the master and of both PHYs along the planned host times,
+what the PHY models must see into ``mdio.exp``: every frame on the bus in
+order, every access to each PHY with its outcome (answered, ignored in
+reset, or cut by the PHY's own reset), the number of reset pulses that end
+in the run, the pin level at the end and every register at the end. It
+refuses to write a case in which an access or a ``PHY_CONTROL`` read comes
+within 20 us of a pin edge or of the end of the recovery time. Every other
+case gets an ``mdio.exp`` in which the bus stays idle and both PHYs stay in
+reset, and the models hold those cases to it. The host script checks
+``MDIO_COMMAND``, ``MDIO_STATUS`` (busy right after each command, and its
+final value) and ``PHY_CONTROL`` with the values that the same model gives.
+
+The checks and their figures come from "PHY management" in
+:doc:`interface`.
+
+========================  ====================================================
+Check                     Rule
+========================  ====================================================
+preamble and start        32 ones, then 01
+op code                   01 or 10, never 00 or 11
+frame                     op code, PHY and register address and the 16 data
+                          bits that the line carried, against the next frame
+                          of ``mdio.exp``
+write turnaround          1, then 0
+read turnaround           the line released in bit 46, 0 from the PHY in
+                          bit 47
+idle bit                  the line released in bit 64, and at least 960 ns
+                          from the last rising edge of MDC in a frame to the
+                          first of the next
+MDC                       period 480 ns, high and low 240 ns within a frame
+MDIO setup and hold       in every bit that the master drives, no change for
+                          240 ns before and after the rising edge of MDC
+cut frame                 no gap of more than two bit times inside a frame
+PHY accesses              each frame to the PHY's address against its next
+                          access in ``mdio.exp``, outcome included, so a PHY
+                          is accessed in reset only where the case means it
+PHY drive                 while the PHY drives 0, the line reads 0
+reset pin                 low at power-on, every low pulse that ends lasts
+                          at least 10 ms, the number of pulses and the level
+                          at the end
+registers                 all 32 of each PHY at the end
+========================  ====================================================
+
+Verilator has two states and resolves a line that two drivers pull apart as
+1, so a released line cannot be told from one driven high by its level. PHY
+A therefore reads the line 107 ns into bit 46 of a read and into the idle
+bit, where it must be high, and then pulls it low for 2 ns, where the line
+must follow. The pull lies between two core clock edges, so the master's
+synchronizer never samples it, and the master takes no bit there. A PHY that
+drives 0 while the master drives 1 shows in the "PHY drive" check.
+
+The pins have no board delay in the testbench, so the budget of :doc:`pins`
+is not simulated. The PHYs answer at both ends of the clause 22 output
+window instead, A 300 ns after the rising edge of MDC and B at the edge.
+
+The case runs eight short feed frames while the first accesses are made,
+and the update frames, updates and counters are checked as in every case.
+Times count from the start of traffic.
+
+==========  ================================================  ==================================================
+Time        Host                                              Outcome checked
+==========  ================================================  ==================================================
+0 to 0.2    power-on values, a read of A and a write of B     ``PHY_CONTROL`` 0x303, the MDIO registers 0, no
+ms          while both are held, op codes 00 and 11, a read   answer (bit 19, data 0xFFFF), no frame and no bit
+            of address 5 and a write of address 31            changed by the bad op codes, nothing taken by B
+0.2 ms      both hold bits cleared, A's set again 100 us      ``PHY_CONTROL`` 40 us before and after each rise:
+            later and cleared 50 us after that                B rises 10 ms after its clear and A 10 ms after its
+                                                              second clear
+10.5 ms     reads of registers 2, 3 and 4 of both, writes of  every value, B's register 4 still at its default
+            registers 0, 4, 9, 16 and 31, reads back
+            a read of A, then a command with op code 11 and   op code 11 changes no bit, the write is refused
+            a write of B while it runs                        (bit 18) and never sent, ``MDIO_COMMAND`` and the
+                                                              read unchanged, bit 18 kept after the read and
+                                                              cleared by the next command
+            a write of A sent without waiting for its         ``MDIO_COMMAND`` shows it, it completes once, A
+            reply, then a host reset                          takes it
+            a read of B, then a core soft reset and, during   the three refused (status 0x01, zero data), the
+            the sweep, writes of ``MDIO_COMMAND`` and         read completes with its data, the pins unchanged
+            ``PHY_CONTROL`` and a read of ``MDIO_STATUS``
+            a write of A, then an rx_a soft reset             the write completes
+11.5 ms     B put in reset 27 us into a read of its           data bits 15:10 from B and 3:0 ones from the
+            register 9 (0x0000), its bit cleared at once      pull-up, bit 19 clear, B's pin still low 60 us
+                                                              later, B's registers back at their defaults
+==========  ================================================  ==================================================
+
+The release wait of the design (500,000 core cycles) is simulated in full,
+so the case runs for 11.6 ms of simulated time. ``sim-mdio-long`` waits
+another 10 ms for B's short pulse to end, reads ``PHY_CONTROL`` 40 us
+before and after its expected rise, and reads B's registers 0, 4, 9 and 16
+at their defaults.
+
+``make sim-mdio-plant`` plants faults in copies of ``mdio_master.sv`` and
+``register_file.sv`` in ``build/sim/plant-mdio-*`` and gives the PHY models
+wrong expectations in copies of ``mdio.exp``, and passes only when each is
+reported with its own message (table in "Results" below). It runs outside
+CI.
+
 Results
 -------
 
@@ -341,8 +468,9 @@ with the model latency of :doc:`lane`. Every update that the testbench
 compares carries its latency check. The counter failures it lists were
 fixed afterwards, when the register file started to take a per-cycle
 amount for each counter. In CI the short cases (``sim-short``,
-``sim-arbiter``, ``sim-resets``) now pass with 2,020, 388 and 676 checks
-and report the bus contention as a known miss. The long cases have not been
+``sim-arbiter``, ``sim-resets``) now pass with 2,030, 398 and 686 checks,
+ten of each from the PHY models, and report the bus contention as a known
+miss. The long cases have not been
 rerun since.
 
 =================  ============================================================
@@ -373,6 +501,16 @@ sim-loss-both      12 of 12 update frames and all 528 updates match (1,273
                    core cycles behind the model (10 checks)
 sim-loss-plant     every planted fault fails a case, and both bad inputs to
                    the check are reported (table below)
+sim-mdio           33 of 33 frames and 31 of 31 PHY accesses match, with
+                   every register, reset pin and status read and 56 release
+                   probes (9,242 checks). Fails on the refused command,
+                   which stretches a bit of the running frame (below), and
+                   reports the bus contention as a known miss.
+sim-mdio-long      37 of 37 frames and 35 of 35 accesses match, and B's
+                   short pulse lasts 10,000.72 us (10,329 checks). Fails on
+                   the refused command as ``sim-mdio`` does.
+sim-mdio-plant     every planted fault and wrong expectation is reported
+                   with its own message (table below)
 sim-r1             120 of 120 update frames and all 5,280 updates match and
                    no record is lost. Fails on bus contention and on
                    counters 3, 8 and 22. Lane load in the table below.
@@ -429,6 +567,43 @@ The third fault delivers the same records with the same updates and
 latencies, because the resynchronization still happens after the gap
 time, so only the lag check catches it.
 
+The MDIO rows come from ``make sim-mdio``, ``make sim-mdio-long`` and
+``make sim-mdio-plant`` on the RTL of ``faf1e52``. ``sim-mdio`` took 3 min
+47 s and ``sim-mdio-long`` 6 min 2 s on a machine shared with other runs,
+about 20 s per simulated millisecond, because both wait out the 10 ms
+release of the reset pins. Each planted fault of ``sim-mdio-plant`` sits in
+a copy of the RTL file or of ``mdio.exp`` that the table names. A fault
+that shows in the first frames runs for 400 us, the others to the end of
+the case. The target passes only when every message listed for a fault is
+reported.
+
+==================================  ====================  ==================================================
+Planted fault                       File                  Reported
+==================================  ====================  ==================================================
+start bits 00                       ``mdio_master.sv``    start bits 01 missing
+start bit sent three bits late      ``mdio_master.sv``    preamble of 35 ones
+write turnaround 11                 ``mdio_master.sv``    second turnaround bit of a write not 0
+write that drives the idle bit      ``mdio_master.sv``    line driven low in the idle bit
+MDC rising one cycle early          ``mdio_master.sv``    setup 220 ns, MDC high for 260 ns
+MDC rising one cycle late           ``mdio_master.sv``    hold 220 ns, MDC low for 260 ns
+bit of 26 core cycles               ``mdio_master.sv``    MDC period 520 ns
+PHY and register address swapped    ``mdio_master.sv``    first frame phy 2 register 1 instead of phy 1
+                                                          register 2, and the wrong access at PHY B
+op codes 00 and 11 accepted         ``mdio_master.sv``    op code 00 on the bus, ``MDIO_COMMAND`` read back
+no-answer bit never set             ``mdio_master.sv``    ``MDIO_STATUS`` after the read of the held PHY A
+reset pins high during power-on     ``mdio_master.sv``    reset pin high at power-on, both PHYs
+master driving the whole read       ``mdio_master.sv``    line driven high in the first turnaround bit, and
+                                                          PHY A's 0 overdriven in a data bit
+refused bit never set               ``mdio_master.sv``    ``MDIO_STATUS`` after the refused command
+release of 490,000 cycles           ``mdio_master.sv``    ``PHY_CONTROL`` read 40 us before B's rise
+master reset by a core soft reset   ``register_file.sv``  frame cut, PHY A still in reset at the end
+access in reset not listed          ``mdio.exp``          PHY A's first access, ignored in reset
+idle time of 40 us                  ``mdio.exp``          33 us between two frames
+A's register 4 as 0x0DE2            ``mdio.exp``          register 4 holds 0x0DE1 at the end
+two pulses of B                     ``mdio.exp``          one reset pulse of B ended
+minimum pulse of 10.3 ms            ``mdio.exp``          B's power-on pulse of 10,236 us
+==================================  ====================  ==================================================
+
 The lane load of ``sim-r1`` is the mean number of core cycles between two
 acceptances of the one lane, against 13.4 at the full line.
 
@@ -449,12 +624,29 @@ fixed.
   phase while the SRAMs have turned their outputs on. :doc:`ring` derives the
   same overlap (up to 3.9 ns) and leaves it open.
 * Finding S1 is open, and ``sim-s1`` fails as it should until a fix lands.
+* A refused ``MDIO_COMMAND`` write stretches the bit in progress of the
+  running frame by one core cycle. ``mdio_master`` takes the refusal in a
+  branch of its if-chain that skips the frame sequencer for that cycle, so
+  in ``sim-mdio`` MDC stays high for 260 ns and the bit lasts 500 ns,
+  against 240 ns and 480 ns in "Frame" of :doc:`interface`, and done comes
+  a cycle late. The frame still meets clause 22 (160 ns high, 400 ns
+  period). ``sim-mdio`` and ``sim-mdio-long`` fail on it until the RTL is
+  fixed.
 
 What is not covered
 -------------------
 
-* The MDIO master and the 24-byte update format are not built, so no test
-  covers them.
+* The 24-byte update format is not built, so no test covers it.
+* Of the MDIO requests that meet, ``sim-mdio`` leaves out a command written
+  just as an access ends (its outcome is free), the reset button or a PLL
+  out of lock during a frame (the host script cannot press the button), an
+  sram reset, a horizon apply with its clearing sweep and a tx reset during an
+  access, and a ``PHY_CONTROL`` write that sets a hold bit during an access
+  to the other PHY. The release of a reset pin is bracketed by reads 40 us
+  before and after it, not timed to the core cycle, and the fall of a pin
+  two cycles after the request is not timed. The PHY models answer no
+  broadcast address, and only eight short feed frames run beside the
+  accesses.
 * The loss cases lose a port only when its record buffer is empty and
   restore it only 12 us before its next frame, because the model knows
   neither the buffer backlog nor the time the port needs to become live
@@ -531,5 +723,6 @@ after a failure, so that one run shows them all, and then fails if any step
 failed. The steps are the model tests (``pytest tests/``, where no tests
 collected is a failure), ``lint-verilator``, ``lint-yosys``, ``sim-models``,
 ``sim-models-faults``, ``sim-short``, ``sim-arbiter``, ``sim-resets``,
-``sim-loss-clock``, ``sim-loss-link``, ``sim-loss-both``, and
-``synth`` and ``pack`` of the FPGA flow. Synthesis takes about 15 minutes of the run.
+``sim-loss-clock``, ``sim-loss-link``, ``sim-loss-both``, ``sim-mdio``, and
+``synth`` and ``pack`` of the FPGA flow. Synthesis takes about 15 minutes of the run,
+and ``sim-mdio`` about 5 minutes in a group of its own.

@@ -65,7 +65,7 @@ lint-yosys:
 	@echo "lint-yosys: $(LINT_TOP) elaborates"
 
 # Top-level testbench
-TB_TOP_SOURCES := $(BOARD_MODELS) $(PRIMITIVE_MODELS) tb/top/lane_monitor.sv \
+TB_TOP_SOURCES := $(BOARD_MODELS) $(PRIMITIVE_MODELS) tb/models/mdio_phy.sv tb/top/lane_monitor.sv \
                   tb/top/gray_monitor.sv tb/top/tb_top.sv
 MODEL_SOURCES  := $(wildcard model/lsws_model/*.py)
 
@@ -80,7 +80,7 @@ COMMITTED_CASES := short arbiter resets
 LONG_CASES      := r1 r3 r4 r5 s1
 
 $(COMMITTED_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/top-%.json \
-    scripts/scenario.py $(MODEL_SOURCES)
+    scripts/scenario.py scripts/scenario_mdio.py $(MODEL_SOURCES)
 	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$*
 
 $(LONG_CASES:%=$(SIM_BUILD)/%/case.json): $(SIM_BUILD)/%/case.json: scripts/scenario.py
@@ -129,7 +129,7 @@ sim-r5: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r5/host.cmd
 LOSS_CASES := loss-clock loss-link loss-both
 
 $(LOSS_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/top-%.json \
-    scripts/scenario.py $(MODEL_SOURCES)
+    scripts/scenario.py scripts/scenario_mdio.py $(MODEL_SOURCES)
 	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$*
 
 $(LOSS_CASES:%=sim-%): sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
@@ -199,6 +199,153 @@ sim-loss-plant-%:
 
 .PHONY: sim-loss sim-loss-plant $(LOSS_CASES:%=sim-%)
 
+# MDIO master and PHY reset pins against two PHY models. The case waits out
+# the reset release of the design (10 ms), so it simulates about 12 ms.
+# mdio-long also waits for a short pulse to end.
+$(SIM_BUILD)/mdio/host.cmd: tests/cases/top-mdio.json scripts/scenario.py scripts/scenario_mdio.py \
+    $(MODEL_SOURCES)
+	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/mdio
+
+$(SIM_BUILD)/mdio-long/case.json: scripts/scenario.py scripts/scenario_mdio.py
+	@mkdir -p $(SIM_BUILD)/mdio-long
+	$(PYTHON) scripts/scenario.py generate mdio-long $@
+
+$(SIM_BUILD)/mdio-long/host.cmd: $(SIM_BUILD)/mdio-long/case.json $(MODEL_SOURCES)
+	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/mdio-long
+
+sim-mdio sim-mdio-long: sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
+	@echo "sim-$*: running case $*"
+	$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=30000 $(KNOWN_MISSES)
+
+# Planted faults that sim-mdio must report, each in a copy of one RTL file,
+# with the message that must report it and the simulated time it needs
+MDIO_PLANTS := start_bits preamble write_turnaround idle_release mdc_setup mdc_hold mdc_period \
+               address_swap op_unchecked no_answer_lost power_on_pins read_release refused_lost \
+               release_short core_reset_cuts
+
+MDIO_MASTER := rtl/host/mdio_master.sv
+
+MDIO_PLANT_start_bits_FILE       := $(MDIO_MASTER)
+MDIO_PLANT_start_bits_SED        := s/{2'b01, command_word/{2'b00, command_word/
+MDIO_PLANT_start_bits_US         := 400
+MDIO_PLANT_start_bits_FAIL       := mdio: start bits 01
+MDIO_PLANT_preamble_FILE         := $(MDIO_MASTER)
+MDIO_PLANT_preamble_SED          := s/bit_index == 7'd31 ? frame\[31\]/bit_index == 7'd30 ? frame[31]/
+MDIO_PLANT_preamble_US           := 400
+MDIO_PLANT_preamble_FAIL         := mdio: preamble of 35 ones
+MDIO_PLANT_write_turnaround_FILE := $(MDIO_MASTER)
+MDIO_PLANT_write_turnaround_SED  := s/2'b10, command_word\[15:0\]/2'b11, command_word[15:0]/
+MDIO_PLANT_write_turnaround_US   := 400
+MDIO_PLANT_write_turnaround_FAIL := mdio: second turnaround bit of a write is 0
+MDIO_PLANT_read_release_FILE     := $(MDIO_MASTER)
+MDIO_PLANT_read_release_SED      := s/bit_index + 1'b1 < 7'(TURNAROUND) ||/bit_index + 1'b1 < 7'(IDLE_BIT) ||/
+MDIO_PLANT_read_release_US       := 30000
+MDIO_PLANT_read_release_FAIL     := mdio: line released in the first turnaround bit of a read, driven high;phy A: line low while it drives 0
+MDIO_PLANT_idle_release_FILE     := $(MDIO_MASTER)
+MDIO_PLANT_idle_release_SED      := s/(!reading \&\& bit_index + 1'b1 < 7'(IDLE_BIT))/(!reading \&\& bit_index + 1'b1 <= 7'(IDLE_BIT))/
+MDIO_PLANT_idle_release_US       := 400
+MDIO_PLANT_idle_release_FAIL     := mdio: line released in the idle bit, driven low
+MDIO_PLANT_mdc_setup_FILE        := $(MDIO_MASTER)
+MDIO_PLANT_mdc_setup_SED         := s/PHASE_W'(HALF_PERIOD - 1) \&\& bit_index/PHASE_W'(HALF_PERIOD - 2) \&\& bit_index/
+MDIO_PLANT_mdc_setup_US          := 400
+MDIO_PLANT_mdc_setup_FAIL        := mdio: setup 220.000 ns;mdc: high for 260.000 ns
+MDIO_PLANT_mdc_hold_FILE         := $(MDIO_MASTER)
+MDIO_PLANT_mdc_hold_SED          := s/PHASE_W'(HALF_PERIOD - 1) \&\& bit_index/PHASE_W'(HALF_PERIOD) \&\& bit_index/
+MDIO_PLANT_mdc_hold_US           := 400
+MDIO_PLANT_mdc_hold_FAIL         := mdio: hold 220.000 ns;mdc: low for 260.000 ns
+MDIO_PLANT_mdc_period_FILE       := $(MDIO_MASTER)
+MDIO_PLANT_mdc_period_SED        := s/PERIOD     = 2 \* HALF_PERIOD;/PERIOD     = 2 * HALF_PERIOD + 2;/
+MDIO_PLANT_mdc_period_US         := 400
+MDIO_PLANT_mdc_period_FAIL       := mdc: period 520.000 ns
+MDIO_PLANT_address_swap_FILE     := $(MDIO_MASTER)
+MDIO_PLANT_address_swap_SED      := s/command_word\[28:24\], command_word\[20:16\],/command_word[20:16], command_word[28:24],/
+MDIO_PLANT_address_swap_US       := 400
+MDIO_PLANT_address_swap_FAIL     := mdio: frame 1 op 2 phy 2 register 1
+MDIO_PLANT_op_unchecked_FILE     := $(MDIO_MASTER)
+MDIO_PLANT_op_unchecked_SED      := s/assign command_known = .*/assign command_known = 1'b1;/
+MDIO_PLANT_op_unchecked_US       := 400
+MDIO_PLANT_op_unchecked_FAIL     := mdio: op code 00
+MDIO_PLANT_no_answer_lost_FILE   := $(MDIO_MASTER)
+MDIO_PLANT_no_answer_lost_SED    := s/no_answer <= ta_sample;/no_answer <= 1'b0;/
+MDIO_PLANT_no_answer_lost_US     := 400
+MDIO_PLANT_no_answer_lost_FAIL   := usb: read MDIO_STATUS_read_phy1_reg2
+MDIO_PLANT_power_on_pins_FILE    := $(MDIO_MASTER)
+MDIO_PLANT_power_on_pins_SED     := s/assign phy_reset_n = por ? 2'b00/assign phy_reset_n = por ? 2'b11/
+MDIO_PLANT_power_on_pins_US      := 400
+MDIO_PLANT_power_on_pins_FAIL    := phy A: reset pin low at power-on;phy B: reset pin low at power-on
+MDIO_PLANT_refused_lost_FILE     := $(MDIO_MASTER)
+MDIO_PLANT_refused_lost_SED      := s/refused <= 1'b1;/refused <= 1'b0;/
+MDIO_PLANT_refused_lost_US       := 30000
+MDIO_PLANT_refused_lost_FAIL     := usb: read MDIO_STATUS_refused
+MDIO_PLANT_release_short_FILE    := $(MDIO_MASTER)
+MDIO_PLANT_release_short_SED     := s/RELEASE_CYCLES = 500_000/RELEASE_CYCLES = 490_000/
+MDIO_PLANT_release_short_US      := 30000
+MDIO_PLANT_release_short_FAIL    := usb: read PHY_CONTROL_before_b_rises
+MDIO_PLANT_core_reset_cuts_FILE  := rtl/host/register_file.sv
+MDIO_PLANT_core_reset_cuts_SED   := s/^    \.clk, \.por,$$/    .clk, .por (por || core_in_reset),/
+MDIO_PLANT_core_reset_cuts_US    := 30000
+MDIO_PLANT_core_reset_cuts_FAIL  := mdio: frame cut after;phy A: 1 reset pulses ended and pin at 0
+
+# Wrong expectations for the PHY models: an access in reset not listed, a
+# longer idle time, a register value, the number of reset pulses and the
+# minimum pulse
+MDIO_EXPECT_PLANTS := access_in_reset idle_time final_register pulse_count min_pulse
+
+MDIO_EXPECT_access_in_reset_SED  := 0,/^access 2 1 2 ffff ffff reset$$/{//d}
+MDIO_EXPECT_access_in_reset_US   := 400
+MDIO_EXPECT_access_in_reset_FAIL := phy A: reset op 2 register 2 data ffff, expected answered
+MDIO_EXPECT_idle_time_SED        := s/^timing 480 240 240 240 960 /timing 480 240 240 240 40000 /
+MDIO_EXPECT_idle_time_US         := 400
+MDIO_EXPECT_idle_time_FAIL       := to the first of the next, 40000 required
+MDIO_EXPECT_final_register_SED   := s/^final 1 4 0de1$$/final 1 4 0de2/
+MDIO_EXPECT_final_register_US    := 30000
+MDIO_EXPECT_final_register_FAIL  := phy A: register 4 holds 0de1 at the end, expected 0de2
+MDIO_EXPECT_pulse_count_SED      := s/^pulses 2 1 0$$/pulses 2 2 0/
+MDIO_EXPECT_pulse_count_US       := 30000
+MDIO_EXPECT_pulse_count_FAIL     := phy B: 1 reset pulses ended and pin at 0, expected 2 and 0
+MDIO_EXPECT_min_pulse_SED        := s/^timing \(.*\) 10000000 /timing \1 10300000 /
+MDIO_EXPECT_min_pulse_US         := 30000
+MDIO_EXPECT_min_pulse_FAIL       := phy B: reset pulse of
+
+sim-mdio-plant: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/mdio/host.cmd
+	@for plant in $(MDIO_PLANTS); do $(MAKE) --no-print-directory sim-mdio-plant-$$plant || exit 1; done
+	@for plant in $(MDIO_EXPECT_PLANTS); do $(MAKE) --no-print-directory sim-mdio-expect-$$plant || exit 1; done
+	@echo "sim-mdio-plant: $(words $(MDIO_PLANTS)) planted faults and $(words $(MDIO_EXPECT_PLANTS)) wrong expectations reported"
+
+# Fail unless the run's log reports every message of the list
+MDIO_CAUGHT = missing=$$(echo "$$messages" | tr ';' '\n' | while read -r message; do \
+	  grep "FAIL: " $$log | grep -qF "$$message" || echo "$$message"; done); \
+	if [ -n "$$missing" ]; then echo "$$name: not reported: $$missing"; exit 1; fi; \
+	echo "$$name: caught, $$(grep -c FAIL $$log) failed checks, first:"; grep -m3 FAIL $$log
+
+sim-mdio-plant-%: $(SIM_BUILD)/mdio/host.cmd
+	@mkdir -p $(SIM_BUILD)/plant-mdio-$*
+	sed -e "$(MDIO_PLANT_$*_SED)" $(MDIO_PLANT_$*_FILE) > $(SIM_BUILD)/plant-mdio-$*/$(notdir $(MDIO_PLANT_$*_FILE))
+	@if cmp -s $(MDIO_PLANT_$*_FILE) $(SIM_BUILD)/plant-mdio-$*/$(notdir $(MDIO_PLANT_$*_FILE)); then \
+	  echo "sim-mdio-plant-$*: the fault did not apply"; exit 1; fi
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top-module tb_top -Itb/top \
+	  --Mdir $(SIM_BUILD)/plant-mdio-$*/obj -o ../tb_top \
+	  $(patsubst $(MDIO_PLANT_$*_FILE),$(SIM_BUILD)/plant-mdio-$*/$(notdir $(MDIO_PLANT_$*_FILE)),$(RTL_SOURCES)) \
+	  $(TB_TOP_SOURCES) > $(SIM_BUILD)/plant-mdio-$*/build.log 2>&1
+	@echo "sim-mdio-plant-$*: running case mdio for up to $(MDIO_PLANT_$*_US) us"
+	@$(SIM_BUILD)/plant-mdio-$*/tb_top +stimulus=$(SIM_BUILD)/mdio +timeout_us=$(MDIO_PLANT_$*_US) \
+	  $(KNOWN_MISSES) > $(SIM_BUILD)/plant-mdio-$*/run.log 2>&1; \
+	log=$(SIM_BUILD)/plant-mdio-$*/run.log; messages="$(MDIO_PLANT_$*_FAIL)"; name=sim-mdio-plant-$*; \
+	$(MDIO_CAUGHT)
+
+sim-mdio-expect-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/mdio/host.cmd
+	@rm -rf $(SIM_BUILD)/expect-mdio-$* && cp -r $(SIM_BUILD)/mdio $(SIM_BUILD)/expect-mdio-$*
+	sed -i -e "$(MDIO_EXPECT_$*_SED)" $(SIM_BUILD)/expect-mdio-$*/mdio.exp
+	@if cmp -s $(SIM_BUILD)/mdio/mdio.exp $(SIM_BUILD)/expect-mdio-$*/mdio.exp; then \
+	  echo "sim-mdio-expect-$*: the wrong expectation did not apply"; exit 1; fi
+	@echo "sim-mdio-expect-$*: running case mdio for up to $(MDIO_EXPECT_$*_US) us"
+	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/expect-mdio-$* +timeout_us=$(MDIO_EXPECT_$*_US) \
+	  $(KNOWN_MISSES) > $(SIM_BUILD)/expect-mdio-$*/run.log 2>&1; \
+	log=$(SIM_BUILD)/expect-mdio-$*/run.log; messages="$(MDIO_EXPECT_$*_FAIL)"; name=sim-mdio-expect-$*; \
+	$(MDIO_CAUGHT)
+
+.PHONY: sim-mdio sim-mdio-long sim-mdio-plant
+
 sim-top: sim-short sim-arbiter sim-resets
 
 sim-top-long: sim-r1 sim-r3 sim-r4 sim-r5 sim-s1
@@ -227,6 +374,7 @@ cases:
 	$(PYTHON) scripts/scenario.py generate loss-clock tests/cases/top-loss-clock.json --seed 1
 	$(PYTHON) scripts/scenario.py generate loss-link tests/cases/top-loss-link.json --seed 2
 	$(PYTHON) scripts/scenario.py generate loss-both tests/cases/top-loss-both.json --seed 3
+	$(PYTHON) scripts/scenario.py generate mdio tests/cases/top-mdio.json --seed 1
 
 # The CI sequence
 test-model:
@@ -235,7 +383,7 @@ test-model:
 # Every step runs even after a failure, so one CI run shows them all
 TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator lint-yosys \
               sim-models sim-models-faults sim-short \
-              sim-arbiter sim-resets sim-loss-clock sim-loss-link sim-loss-both mac-test-rx mac-test-tx xassert-plant \
+              sim-arbiter sim-resets sim-loss-clock sim-loss-link sim-loss-both sim-mdio mac-test-rx mac-test-tx xassert-plant \
               trace-test trace-plant snap-test synth pack \
               check-crossings-selftest check-crossings-netlist mutants
 
@@ -245,7 +393,7 @@ TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator
 TEST_JOBS ?= 6
 TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist mutants \
              sim-models+sim-models-faults sim-short sim-arbiter sim-resets \
-             sim-loss-clock sim-loss-link sim-loss-both \
+             sim-loss-clock sim-loss-link sim-loss-both sim-mdio \
              mac-test-rx mac-test-tx xassert-plant trace-test+trace-plant snap-test \
              check-crossings-selftest test-model doc-check lint-verilator lint-yosys
 TEST_PREBUILD := $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/models/tb_models

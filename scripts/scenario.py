@@ -661,6 +661,11 @@ import scenario_loss  # noqa: E402
 
 CASES.update(scenario_loss.cases(sys.modules[__name__]))
 
+# MDIO master and PHY reset case
+import scenario_mdio  # noqa: E402
+
+CASES.update(scenario_mdio.cases(sys.modules[__name__]))
+
 
 def generate(name: str, seed: int, path: str) -> int:
     case = CASES[name](seed)
@@ -731,6 +736,8 @@ def host_lines(case: dict, result: dict) -> list:
             lines.append(f"write 0008 {1 << item['bit']:08x} 00")
             lines.append("poll 0018 00000000 00000000 100000 first_access_after_reset")
             lines.append("poll 000c 00000002 00000003 100000 idle_after_reset")
+        elif item["action"] == "lines":
+            lines.extend(item["lines"])
         elif item["action"] == "counters":
             words = [r["value"] for r in sorted(result["reads"], key=lambda r: r["address"])]
             lines.append("note counters")
@@ -797,6 +804,7 @@ def stimulus(path: str, directory: str) -> int:
 
     with open(os.path.join(directory, "host.cmd"), "w") as f:
         f.write("\n".join(host_lines(case, result)) + "\n")
+    scenario_mdio.write_expectations(case, directory)
 
     updates = sum(e["mapped"] for e in result["events"])
     progress(f"{len(result['events'])} records delivered, {updates} updates, "

@@ -31,6 +31,12 @@ module tb_top;
   wire        mdio;
   pullup (mdio);
 
+  // PHY management: A answers at the end of the clause 22 window, B at once
+  mdio_phy #(.NAME("A"), .ADDRESS(1), .BUS_CHECKS(1'b1), .OUTPUT_DELAY(300.0)) phy_a (
+    .mdc(mdc), .mdio(mdio), .reset_n(phy_a_reset_n));
+  mdio_phy #(.NAME("B"), .ADDRESS(2), .BUS_CHECKS(1'b0), .OUTPUT_DELAY(0.0)) phy_b (
+    .mdc(mdc), .mdio(mdio), .reset_n(phy_b_reset_n));
+
   rgmii_source #(.NAME("A")) source_a (.rxc(a_rxc), .rx_ctl(a_rx_ctl), .rxd(a_rxd));
   rgmii_source #(.NAME("B")) source_b (.rxc(b_rxc), .rx_ctl(b_rx_ctl), .rxd(b_rxd));
   rgmii_sink   #(.NAME("A")) sink_a   (.txc(a_txc), .tx_ctl(a_tx_ctl), .txd(a_txd));
@@ -93,6 +99,8 @@ module tb_top;
     else
       check(ring.low.contention_errors + ring.high.contention_errors == 0, "sram: no bus contention");
     check(usb.protocol_errors == 0, "usb: FIFO protocol");
+    phy_a.final_checks();
+    phy_b.final_checks();
     check(gray_a.steps > 0 && gray_a.errors == 0,
           $sformatf("record buffer A: %0d Gray steps, %0d multi-bit", gray_a.steps, gray_a.errors));
     check(gray_b.steps > 0 && gray_b.errors == 0,
@@ -157,6 +165,8 @@ module tb_top;
     end
 
     sink_a.load({stimulus_dir, "/frames.exp"});
+    phy_a.load({stimulus_dir, "/mdio.exp"});
+    phy_b.load({stimulus_dir, "/mdio.exp"});
     lanes[0].monitor.load({stimulus_dir, "/lanes.exp"});
     lanes[1].monitor.load({stimulus_dir, "/lanes.exp"});
     lanes[2].monitor.load({stimulus_dir, "/lanes.exp"});

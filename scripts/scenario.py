@@ -677,6 +677,11 @@ import scenario_resets  # noqa: E402
 
 CASES.update(scenario_resets.cases(sys.modules[__name__]))
 
+# MDIO master and PHY reset case
+import scenario_mdio  # noqa: E402
+
+CASES.update(scenario_mdio.cases(sys.modules[__name__]))
+
 
 def generate(name: str, seed: int, path: str) -> int:
     case = CASES[name](seed)
@@ -749,6 +754,8 @@ def host_lines(case: dict, result: dict) -> list:
             lines.append(f"write 0008 {1 << item['bit']:08x} 00")
             lines.append("poll 0018 00000000 00000000 100000 first_access_after_reset")
             lines.append("poll 000c 00000002 00000003 100000 idle_after_reset")
+        elif item["action"] == "lines":
+            lines.extend(item["lines"])
         elif item["action"] == "counters":
             reads = [r for r in result["reads"] if r["time"] == core_cycle(item["ns"])]
             words = [r["value"] for r in sorted(reads, key=lambda r: r["address"])]
@@ -825,6 +832,8 @@ def stimulus(path: str, directory: str) -> int:
     # Reset cases rework these files and add the items of the reset probe
     if "resets" in case and scenario_resets.stimulus(sys.modules[__name__], case, result, directory):
         return 1
+
+    scenario_mdio.write_expectations(case, directory)
 
     updates = sum(e["mapped"] for e in result["events"])
     progress(f"{len(result['events'])} records delivered, {updates} updates, "

@@ -75,9 +75,7 @@ module mdio_master #(
       refused          <= 1'b0;
       no_answer        <= 1'b0;
       read_data        <= '0;
-    end else if (command_valid && command_known && running) begin
-      refused <= 1'b1;
-    end else if (command_valid && command_known) begin
+    end else if (command_valid && command_known && !running) begin
       // Take the command and start the preamble
       running          <= 1'b1;
       reading          <= command_word[31:30] == OP_READ;
@@ -96,6 +94,10 @@ module mdio_master #(
       no_answer        <= 1'b0;
     end else if (running) begin
       phase <= phase == PHASE_W'(PERIOD - 1) ? '0 : phase + 1'b1;
+
+      // Refuse a command while a frame runs, without holding the frame up
+      if (command_valid && command_known)
+        refused <= 1'b1;
 
       // Raise MDC and take the bit that the synchronizer saw two cycles ago
       if (phase == PHASE_W'(HALF_PERIOD - 1) && bit_index != 7'(IDLE_BIT)) begin

@@ -825,8 +825,10 @@ def stimulus(path: str, directory: str) -> int:
                     f"{event['update']}\n")
         f.write("end\n")
 
-    with open(os.path.join(directory, "host.cmd"), "w") as f:
-        f.write("\n".join(host_lines(case, result)) + "\n")
+    # Reset cases write their own host script below
+    if "resets" not in case:
+        with open(os.path.join(directory, "host.cmd"), "w") as f:
+            f.write("\n".join(host_lines(case, result)) + "\n")
     scenario_host.write_files(result, directory)
 
     # Reset cases rework these files and add the items of the reset probe

@@ -2,7 +2,8 @@
 
 // Items that the FIFO model plays itself
 function automatic bit fifo_item(string word);
-  return word inside {"start", "note", "write", "read", "poll", "hostreset", "raw", "burst", "end"};
+  return word inside {"start", "note", "write", "read", "poll", "hostreset", "raw", "burst", "aimwrite", "aimread", "aimlost",
+                      "lostwrite", "purge", "end"};
 endfunction
 
 // Next non-empty line of the script

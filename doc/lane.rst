@@ -344,25 +344,37 @@ is 67 MHz, a third above the 50 MHz core clock.
 ==================  ==============  ==========================================
 Figure              Result          Note
 ==================  ==============  ==========================================
-Fmax                76.39 MHz       passes 67 MHz, seed 1 (73.90 MHz
+Fmax                70.14 MHz       passes 67 MHz, seed 1 (68.64 MHz
                                     with seed 2)
-TRELLIS_COMB        12,302          against the 8,000 LUTs of the estimate
-TRELLIS_FF          9,867
+TRELLIS_COMB        11,246          against the 8,000 LUTs of the estimate
+TRELLIS_FF          10,683
 TRELLIS_RAMW        146             input queue, update records, op queues
 DP16KD              42              the pointer macro holds the last
                                     sequence in its fourth EBR
 MULT18X18D          24              six per horizon unit
 ==================  ==============  ==========================================
 
-The snapshot added 1,565 TRELLIS_COMB, 1,275 TRELLIS_FF and one DP16KD to
-the figures before it (10,737, 8,592 and 41, with 77.20 MHz on seed 1 and
-76.46 MHz on seed 2). The routed critical path (13.1 ns, 10.1 ns of it
-routing) still runs from the event registers (``ev_elapsed`` or
-``ev_same``) through a horizon's decision into its window registers, and no
-snapshot signal lies on it. The half-cycle paths into the EBR write ports
-(see "Macro behaviour") are timed from the rising to the falling edge and
-meet the same Fmax, so on seed 1 they have at least 0.9 ns of slack at
-67 MHz.
+Yosys maps the lane to 6,956 LUT4, 1,428 CCU2C, 146 DPR16X4 and 10,683
+flip-flops. The snapshot takes 511 LUT4, 1,654 flip-flops, two DPR16X4 and
+one DP16KD of this, the difference to the same synthesis with
+``snap_valid`` tied low inside the lane, where every snapshot register and
+select falls away. A
+holding register that selects between the read and the written words and is
+read through a 40-word multiplexer costs 1,565 LUT4 by the same measure,
+and the lane with it 12,309 TRELLIS_COMB at 69.44 and 70.45 MHz on seeds 1
+and 2. All of these figures come from ``make lane-ooc`` with Yosys 0.69 and
+nextpnr-ecp5 0.11.1.
+
+The routed critical paths (14.3 ns on seed 1, 14.6 ns on seed 2, three
+quarters of each routing) run from the update records into the M2
+normalizer and from ``ev_same`` through a horizon's decision into its
+window registers, and no snapshot signal lies on them. The copies of
+``ev_same`` in the four horizon units, and the two registers of each unit
+that take the entry count at the decision, carry ``(* keep *)``, because
+Yosys merges equal registers and the merged register sits near none of its
+loads. The half-cycle paths into the EBR write ports (see "Macro
+behaviour") are timed from the rising to the falling edge and meet the same
+Fmax.
 
 A hierarchical synthesis (``synth_ecp5 -nowidelut -noflatten``) shows where
 the logic goes, counting a LUT4 as one, a CCU2C as two and a DPR16X4 as six.
@@ -378,12 +390,9 @@ lane top: queue, records, slots       2,280
 13 macro wrappers                     150
 ====================================  ========
 
-The snapshot accounts for 270 of each horizon unit (its holding register,
-the select between read and captured words, and the word select) and 480 of
-the lane top (the record match, the pointer words and the word select).
-The horizon unit figure comes from synthesizing the unit alone before and
-after the change, and the lane top figure from the difference of the flat
-totals.
+The table was made with the holding register and its multiplexer, which
+accounted for 270 of each horizon unit and 480 of the lane top, and it has
+not been repeated since. The flat figures above give the snapshot as it is.
 
 In a horizon unit about 400 of it is the next state of the two cache
 entries, which take one of five sources (the forwarded ``c1``, the read
@@ -404,11 +413,12 @@ with cleared windows.
 Snapshots
 ---------
 
-A snapshot copies the state of one instrument into a holding register of
+A snapshot copies the state of one instrument into holding registers of
 the lane, from which the register file reads it one 32-bit word at a time.
-Only the request, the done flag and a word port leave the lane, so the
-holding register sits beside the macros that fill it and no wide bus
-crosses the die.
+Each horizon unit holds the words of its own macros, and the lane top holds
+the pointer words. The holding registers load only from the macro read
+ports, and only the request, the done flag and a word port leave the lane,
+so no wide bus crosses the die.
 
 ==================  ===  ==============  ======================================
 Signal              Dir  Type            Meaning
@@ -416,12 +426,13 @@ Signal              Dir  Type            Meaning
 ``snap_valid``      in   logic           one-cycle request for the instrument
                                          at ``snap_local``
 ``snap_local``      in   [LOCAL_W-1:0]   local index, ``index[10:2]``
-``snap_done``       out  logic           the holding register is complete
+``snap_done``       out  logic           every word is held
 ``snap_word_addr``  in   [5:0]           word address, the byte offset from
                                          0x0200 divided by four
 ``snap_word``       out  [31:0]          the word at the address presented two
                                          cycles earlier, zero while
-                                         ``snap_done`` is low
+                                         ``snap_done`` is low (see "Word
+                                         port")
 ==================  ===  ==============  ======================================
 
 The word layout is the one that the host sees, given in :doc:`interface`
@@ -435,7 +446,7 @@ The lane registers the request and starts the snapshot in the first
 ``wheel_slot`` cycle ``s`` after it in which no sweep is pending or running,
 which for a request in cycle ``r`` is ``r + 1`` or ``r + 2``. In ``s`` it
 reads all 13 macros at the local index, and in ``s + 1`` it loads their
-words into the holding register. The read port of every macro
+words into the holding registers. The read port of every macro
 is free in ``s`` (see "Read ports and snapshot cycles"), and nothing that an
 event does depends on the snapshot, so the snapshot never changes an event
 or its latency ``L``.
@@ -466,30 +477,66 @@ matches, which is the last included event.
 
 * If no record matches, the words read in ``s`` are final and ``snap_done``
   is high from ``s + 2``.
-* Otherwise, from ``s + 1`` on, the holding register also takes every
-  window, mean and M2 write that carries that record's tag, and
-  ``snap_done`` is high from the cycle after its ``upd_valid``.
+* Otherwise, each window, mean and M2 word that this record's event writes
+  from ``s + 1`` on is read again in the first ``wheel_slot`` cycle from its
+  write on, and loaded in the cycle after that read. ``snap_done`` is high
+  from the cycle after the event's ``upd_valid``.
 
 This is exact because every event writes each macro word of its index once,
 in the order of acceptance, and every write lands before the event's update
 is issued. A write in ``s`` is seen by the read, because the macros write
-on the falling edge. The pointer word of the last included event is always
-written by ``s``, so the pointer needs no capture. A tag is not reused while
-its record is busy, because at most four events are in flight (the lane
-testbench checks this). ``snap_done`` is therefore high at the latest
-``L + 1`` cycles after the last included event was accepted.
+on the falling edge, and a write in the cycle of a second read is seen by
+that read for the same reason. A wheel slot falls in the write cycle or the
+next one, and a later event on the instrument writes the same word no
+sooner than two cycles after the tracked event for a window word and four
+cycles for a mean or M2 word, so the second read always comes first. The
+window write of the later event waits for its sums, which follow its
+decision by a cycle, and the ops of one horizon are four cycles apart. The
+last write of the tracked event, an M2 word in ``I_h + 9``, is read again by
+``I_h + 10`` and loaded by ``I_h + 11``, before its update in ``I + 13``. The
+pointer word of the last included event is always written by ``s``, so the
+pointer is read once. A tag is not reused while its record is busy, because
+at most four events are in flight (the lane testbench checks this).
+``snap_done`` is therefore high at the latest ``L + 1`` cycles after the
+last included event was accepted.
+
+Two simulation assertions in the lane guard the second reads: a word that
+waits for its second read is not written again, and no second read is
+waiting or loading when the snapshot finishes. ``make lane-plant`` plants a
+fault against each and sees the snapshot testbench stop on it.
+
+Word port
+~~~~~~~~~
+
+In the cycle in which ``snap_word_addr`` presents an address, the lane
+copies the holding registers of that word into registers of their own and
+clears those of every other word. ``snap_word`` is the OR of these selected
+registers, registered, so a word arrives two cycles after its address
+without a 32-bit multiplexer over the 40 words. Each horizon unit ORs its
+own selected words, and the lane extends the signed words (``SNAP_FLOW`` and
+``SNAP_MEAN_HI``) once for all four horizons.
+
+No word is selected in cycle ``s + 1``, in which the holding registers load,
+so an address presented in that cycle reads zero even when ``snap_done``
+rises in ``s + 2``. The register window never shows this, because the
+register file presents a word address only for a host read, and a host
+read reaches the core several cycles after the ``SNAPSHOT_COMMAND`` write
+has been acknowledged.
 
 Reset, sweep and a second request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst`` clears the request, the capture and ``snap_done``, so the words read
-zero until the next snapshot is done. A request that arrives while a sweep is
-pending or running waits for its end and then shows the cleared state. A
-sweep cannot start while a snapshot waits for an event, because the sweep
-first waits until every accepted event has issued its update, so a snapshot
-that started before a horizon change is done before the sweep with the old
-state. The sweep leaves the holding register alone. A new request abandons
-the snapshot in progress and clears ``snap_done`` in the next cycle.
+zero until the next snapshot is done. These flags and the word register
+take ``rst`` itself, not the lane's registered copy (see "Ports"), so
+``snap_done`` is low from the cycle after ``rst`` rises. A request that
+arrives while a sweep is pending or running waits for its end and then
+shows the cleared state. A sweep cannot start while a snapshot waits for an
+event, because the sweep first waits until every accepted event has issued
+its update, so a snapshot that started before a horizon change is done
+before the sweep with the old state. The sweep leaves the holding registers
+alone. A new request abandons the snapshot in progress and clears
+``snap_done`` in the next cycle.
 
 Ports
 -----
@@ -498,5 +545,32 @@ The ports are those of :doc:`units` ("Lane input", "Lane to ring
 controller", "Lane to formatter" and "Lane configuration") and the
 snapshot port above, with ``clk`` and ``rst`` (synchronous, active high).
 The parameters are ``LANE`` (0 to 3) and ``LOCAL_W`` (9, the local index
-width, smaller in unit testbenches). The input queue holds four events, and
-``in_ready`` is low while ``rst`` is high.
+width, smaller in unit testbenches). The input queue holds four events.
+
+Reset
+~~~~~
+
+Each lane registers ``rst`` in a flip-flop of its own and resets its event
+logic from that copy, one cycle after ``rst``. The register carries
+``(* keep *)``, because Yosys would otherwise merge the four equal copies
+into one. The copy is high after configuration, and this initial value
+also keeps Yosys from merging other registers of ``rst``, which have none,
+into it. The core reset then reaches each lane through its own flip-flop,
+and no gate on the reset path is shared between lanes, where a shared gate
+would put a net across the die into the acceptance of every lane. The delay
+changes no update and no latency, because a reset drops every event in
+flight and a latency counts from the acceptance. The lane is in reset from
+the cycle after ``rst`` rises to the cycle after it falls, and its ports
+show it as follows.
+
+* ``in_ready``, ``accepted`` and ``upd_valid`` are low in these cycles. The
+  registers behind ``in_ready`` and ``upd_valid`` take ``rst`` itself, in a
+  gate of their own lane, so that the steering and the formatter, which
+  combine the lanes, see flip-flops and no reset gate.
+* In the first cycle of ``rst`` the lane can still take and accept an
+  event. The reset drops it with the others.
+* ``sweep_busy`` is high from the second cycle after ``rst`` rises until the
+  reset sweep ends. The reset sweep starts at the earliest in the second
+  cycle after ``rst`` falls.
+* The snapshot flags and ``snap_word`` follow ``rst`` itself (see "Reset,
+  sweep and a second request").

@@ -59,17 +59,24 @@ lane-test-throughput: $(LANE_BUILD)/tb/tb_stats_lane $(LANE_BUILD)/cases/through
 	$< +commands=$(LANE_BUILD)/cases/throughput_commands.txt \
 	  +expected=$(LANE_BUILD)/cases/throughput_expected.txt
 
-# Planted faults: each copy must fail its testbench
-LANE_PLANT := $(LANE_BUILD)/plant
+# Planted faults: each copy must fail its testbench. The last two break the
+# second snapshot reads and must stop the snapshot testbench on the lane's
+# own assertions.
+LANE_PLANT      := $(LANE_BUILD)/plant
+LANE_SNAP_CASES := $(BUILD)/snaptb/cases
 
-lane-plant: $(LANE_BUILD)/cases/unit_commands.txt
+lane-plant: $(LANE_BUILD)/cases/unit_commands.txt $(LANE_SNAP_CASES)/unit_commands.txt
 	@mkdir -p $(LANE_PLANT)
 	sed "s/always_ff @(negedge clk)/always_ff @(posedge clk)/" rtl/lane/lane_macro.sv > $(LANE_PLANT)/lane_macro.sv
 	sed "s/? quotient3\[0\] :/? 1'b0 :/" rtl/lane/welford_unit.sv > $(LANE_PLANT)/welford_unit.sv
 	sed "s/32'(free_in\[h\]) > 2 + 2 \* h/32'(free_in[h]) > 6 + 2 * h/" rtl/lane/stats_lane.sv \
 	  > $(LANE_PLANT)/stats_lane.sv
-	@for unit in lane_macro welford_unit stats_lane; do \
-	  if cmp -s $(LANE_PLANT)/$$unit.sv rtl/lane/$$unit.sv; then \
+	sed "s/assign window_reread = snapshot_slot \&\&/assign window_reread = 1'b0 \&\&/" \
+	  rtl/lane/horizon_unit.sv > $(LANE_PLANT)/horizon_unit.sv
+	sed "s/if (issue_valid\[12\]) record_busy\[issue_tag\[12\]\]/if (issue_valid[4]) record_busy[issue_tag[4]]/" \
+	  rtl/lane/stats_lane.sv > $(LANE_PLANT)/stats_lane_done.sv
+	@for unit in lane_macro welford_unit stats_lane horizon_unit stats_lane_done; do \
+	  if cmp -s $(LANE_PLANT)/$$unit.sv rtl/lane/$${unit%_done}.sv; then \
 	    echo "lane-plant: the fault in $$unit was not planted"; exit 1; fi; \
 	done
 	$(VERILATOR) $(LANE_VERILATOR_FLAGS) --top-module tb_lane_macro --Mdir $(LANE_PLANT)/obj_macro \
@@ -80,6 +87,14 @@ lane-plant: $(LANE_BUILD)/cases/unit_commands.txt
 	$(VERILATOR) $(LANE_VERILATOR_FLAGS) --top-module tb_stats_lane --Mdir $(LANE_PLANT)/obj_lane \
 	  -o ../tb_lane $(LANE_PKG) $(filter-out rtl/lane/stats_lane.sv,$(LANE_RTL)) \
 	  $(LANE_PLANT)/stats_lane.sv tb/lane/tb_stats_lane.sv > /dev/null
+	$(VERILATOR) $(LANE_VERILATOR_FLAGS) --top-module tb_lane_snapshot -GLOCAL_W=3 \
+	  --Mdir $(LANE_PLANT)/obj_reread -o ../tb_reread $(LANE_PKG) \
+	  $(filter-out rtl/lane/horizon_unit.sv,$(LANE_RTL)) $(LANE_PLANT)/horizon_unit.sv \
+	  tb/lane/tb_lane_snapshot.sv > /dev/null
+	$(VERILATOR) $(LANE_VERILATOR_FLAGS) --top-module tb_lane_snapshot -GLOCAL_W=3 \
+	  --Mdir $(LANE_PLANT)/obj_done -o ../tb_done $(LANE_PKG) \
+	  $(filter-out rtl/lane/stats_lane.sv,$(LANE_RTL)) $(LANE_PLANT)/stats_lane_done.sv \
+	  tb/lane/tb_lane_snapshot.sv > /dev/null
 	@caught=0; \
 	for plant in macro welford lane; do \
 	  if $(LANE_PLANT)/tb_$$plant +commands=$(LANE_BUILD)/cases/unit_commands.txt \
@@ -90,7 +105,19 @@ lane-plant: $(LANE_BUILD)/cases/unit_commands.txt
 	    caught=$$((caught + 1)); \
 	  fi; \
 	done; \
-	echo "$$caught passed, $$((3 - caught)) failed"; test $$caught -eq 3
+	for plant in reread:"written again before its second read" done:"done before horizon"; do \
+	  name=$${plant%%:*}; message=$${plant#*:}; \
+	  $(LANE_PLANT)/tb_$$name +commands=$(LANE_SNAP_CASES)/unit_commands.txt \
+	    +expected=$(LANE_SNAP_CASES)/unit_expected.txt +suite=unit +seed=1 \
+	    > $(LANE_PLANT)/$$name.log 2>&1; \
+	  if grep -q "Assertion failed.*$$message" $(LANE_PLANT)/$$name.log; then \
+	    echo "lane-plant: $$name fault caught: $$(grep -m1 'Assertion failed' $(LANE_PLANT)/$$name.log)"; \
+	    caught=$$((caught + 1)); \
+	  else \
+	    echo "lane-plant: $$name fault not caught by its assertion"; \
+	  fi; \
+	done; \
+	echo "$$caught passed, $$((5 - caught)) failed"; test $$caught -eq 5
 
 # Out-of-context place and route of one lane, full size
 $(LANE_BUILD)/ooc/stats_lane.json: $(LANE_PKG) $(LANE_RTL) $(LANE_ROM)

@@ -63,13 +63,20 @@ module horizon_unit
   output logic [63:0]              m2_value,
   output logic [TAG_W-1:0]         m2_tag,
 
-  // Snapshot: read in a wheel slot, then capture the writes of one event
+  // Snapshot: read in a wheel slot, then read again after each write of one
+  // event. A word is selected by its group and index in the cycle its
+  // address is presented.
+  input  logic                     snapshot_slot,
   input  logic                     snapshot_read,
   input  logic [ADDR_W-1:0]        snapshot_addr,
   input  logic                     snapshot_capture,
   input  logic [TAG_W-1:0]         snapshot_tag,
-  input  logic [2:0]               snapshot_select,
-  output logic [31:0]              snapshot_word
+  input  logic                     snapshot_group,
+  input  logic                     snapshot_forced_group,
+  input  logic [2:0]               snapshot_index,
+  output logic [31:0]              snapshot_word,
+  output logic                     snapshot_flow_sign,
+  output logic                     snapshot_mean_sign
 );
 
   localparam int FORCED_W = (H == HORIZONS - 1) ? 16 : 0;
@@ -89,11 +96,12 @@ module horizon_unit
   logic [15:0]      forced_count;
 
   // Copies of the lane's event registers next to this unit, so that the
-  // decision does not wait for wires across the die
+  // decision does not wait for wires across the die. Keep them, because
+  // synthesis would merge the equal copies of the four units into one.
   logic        ev_same;
   logic [23:0] ev_limit;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (accept)     ev_same  <= accept_same;
     if (limit_load) ev_limit <= limit_value;
   end
@@ -102,7 +110,7 @@ module horizon_unit
   logic [ADDR_W-1:0]  addr;
   logic [TAG_W-1:0]   tag;
   logic [8:0]         tail;
-  logic [COUNT_W-1:0] n_before;
+  logic [COUNT_W-1:0] n_before, op_start;
 
   //--------------------------------------------------------------------------
   // Macros
@@ -133,26 +141,31 @@ module horizon_unit
     m2_word     <= m2_q;
   end
 
-  // Event reads fall between wheel slots and snapshot reads on them
+  // Event reads fall between wheel slots and snapshot reads on them, so the
+  // wheel slot alone selects the address
   logic [ADDR_W-1:0] window_read_addr, m2_read_addr;
+  logic              window_reread, mean_reread, m2_reread;
 
-  assign window_read_addr = snapshot_read ? snapshot_addr : window_addr;
-  assign m2_read_addr     = snapshot_read ? snapshot_addr : addr;
+  assign window_read_addr = snapshot_slot ? snapshot_addr : window_addr;
+  assign m2_read_addr     = snapshot_slot ? snapshot_addr : addr;
 
   lane_macro #(.WIDTH(WINDOW_W), .ADDR_W(ADDR_W)) window_macro (
-    .clk, .rd_en (read_window || snapshot_read), .rd_addr (window_read_addr), .rd_data (window_q),
+    .clk, .rd_en (read_window || snapshot_read || window_reread), .rd_addr (window_read_addr),
+    .rd_data (window_q),
     .wr_en (window_write || sweep_write), .wr_addr (sweep_write ? sweep_addr : window_write_addr),
     .wr_data (window_write_data), .wr_be ('1)
   );
 
   lane_macro #(.WIDTH(34), .ADDR_W(ADDR_W)) mean_macro (
-    .clk, .rd_en (read_window || snapshot_read), .rd_addr (window_read_addr), .rd_data (mean_q),
+    .clk, .rd_en (read_window || snapshot_read || mean_reread), .rd_addr (window_read_addr),
+    .rd_data (mean_q),
     .wr_en (mean_done || sweep_write), .wr_addr (sweep_write ? sweep_addr : mean_addr),
     .wr_data (mean_value), .wr_be ('1)
   );
 
   lane_macro #(.WIDTH(64), .ADDR_W(ADDR_W)) m2_macro (
-    .clk, .rd_en (decide_delay[6] || snapshot_read), .rd_addr (m2_read_addr), .rd_data (m2_q),
+    .clk, .rd_en (decide_delay[6] || snapshot_read || m2_reread), .rd_addr (m2_read_addr),
+    .rd_data (m2_q),
     .wr_en (m2_done || sweep_write), .wr_addr (sweep_write ? sweep_addr : m2_addr),
     .wr_data (m2_value), .wr_be ('1)
   );
@@ -313,12 +326,20 @@ module horizon_unit
   //--------------------------------------------------------------------------
   // Reads and their data
 
+  // Take the entry count twice, once for the walk checks and once for the
+  // Welford ops. Keep both, so that synthesis does not merge them into one
+  // register that sits near neither.
+  (* keep *) always_ff @(posedge clk)
+    if (decide) n_before <= source.n;
+
+  (* keep *) always_ff @(posedge clk)
+    if (decide) op_start <= source.n;
+
   always_ff @(posedge clk) begin
     if (decide) begin
       addr     <= ev_addr;
       tag      <= ev_tag;
       tail     <= ev_head - 9'(source.n);
-      n_before <= source.n;
     end
 
     // Capture read data, refills straight into c1
@@ -427,7 +448,7 @@ module horizon_unit
   logic               defer_remove1, defer_insert, defer_insert2;
   logic signed [23:0] defer_price;
   logic               same_event;
-  logic [COUNT_W-1:0] op_count, op_start, op_k;
+  logic [COUNT_W-1:0] op_count, op_k;
   logic [8:0]         op_table;
 
   assign pop     = queue_count != 0 && cooldown == 0;
@@ -477,11 +498,8 @@ module horizon_unit
     if (pop) queue_head <= queue_head + 1'b1;
     cooldown <= pop ? 2'd3 : (cooldown != 0 ? cooldown - 1'b1 : 2'd0);
 
-    if (decide) begin
-      same_event <= ev_same;
-      op_start   <= source.n;
-    end
-    if (pop) op_count <= op_k;
+    if (decide) same_event <= ev_same;
+    if (pop)    op_count   <= op_k;
 
     if (rst || clear) begin
       queue_head    <= '0;
@@ -519,8 +537,11 @@ module horizon_unit
   );
 
   //--------------------------------------------------------------------------
-  // Snapshot holding register. The words read in the wheel slot are loaded
-  // one cycle later, and a write of the tracked event wins over them.
+  // Snapshot holding registers. They load only from the macro outputs, once
+  // from the read in the wheel slot and again for each word that the
+  // tracked event writes after it, from a second read in the next wheel
+  // slot. A later event on the instrument writes the same word at least two
+  // cycles after the tracked one, so the second read comes first.
 
   typedef struct packed {
     logic [15:0]                  forced;
@@ -529,56 +550,94 @@ module horizon_unit
     logic signed [SUM_FLOW_W-1:0] sum_flow;
   } held_t;
 
-  window_t            read_window_word, written_window;
+  window_t            read_window_word;
   held_t              held;
-  logic [15:0]        read_forced, written_forced;
+  logic [15:0]        read_forced;
   logic signed [33:0] held_mean;
   logic [63:0]        held_m2;
-  logic               snapshot_load, take_window, take_mean, take_m2;
+  logic               take_window, take_mean, take_m2;
+  logic               window_again, mean_again, m2_again;
+  logic               window_load, mean_load, m2_snapshot_load;
 
   assign read_window_word = window_t'(window_q[WINDOW_W-FORCED_W-1:0]);
-  assign written_window   = window_t'(window_write_data[WINDOW_W-FORCED_W-1:0]);
 
   if (FORCED_W > 0) begin : held_with_forced
-    assign read_forced    = window_q[WINDOW_W-1 -: 16];
-    assign written_forced = window_write_data[WINDOW_W-1 -: 16];
+    assign read_forced = window_q[WINDOW_W-1 -: 16];
   end else begin : held_without_forced
-    assign read_forced    = '0;
-    assign written_forced = '0;
+    assign read_forced = '0;
   end
 
+  // Writes of the tracked event
   assign take_window = snapshot_capture && window_write && window_write_tag == snapshot_tag;
   assign take_mean   = snapshot_capture && mean_done && mean_tag == snapshot_tag;
   assign take_m2     = snapshot_capture && m2_done && m2_tag == snapshot_tag;
 
+  // Read each written word again in the first wheel slot from its write on
+  assign window_reread = snapshot_slot && snapshot_capture && (window_again || take_window);
+  assign mean_reread   = snapshot_slot && snapshot_capture && (mean_again || take_mean);
+  assign m2_reread     = snapshot_slot && snapshot_capture && (m2_again || take_m2);
+
   always_ff @(posedge clk) begin
-    snapshot_load <= snapshot_read;
+    if (rst || !snapshot_capture) begin
+      window_again <= 1'b0;
+      mean_again   <= 1'b0;
+      m2_again     <= 1'b0;
+    end else begin
+      window_again <= (window_again || take_window) && !window_reread;
+      mean_again   <= (mean_again || take_mean) && !mean_reread;
+      m2_again     <= (m2_again || take_m2) && !m2_reread;
+    end
 
-    if (take_window)
-      held <= '{written_forced, written_window.n, written_window.sum_volume,
-                written_window.sum_flow};
-    else if (snapshot_load)
-      held <= '{read_forced, read_window_word.n, read_window_word.sum_volume,
-                read_window_word.sum_flow};
-
-    if (take_mean)          held_mean <= mean_value;
-    else if (snapshot_load) held_mean <= mean_q;
-
-    if (take_m2)            held_m2 <= m2_value;
-    else if (snapshot_load) held_m2 <= m2_q;
+    window_load      <= snapshot_read || window_reread;
+    mean_load        <= snapshot_read || mean_reread;
+    m2_snapshot_load <= snapshot_read || m2_reread;
   end
 
-  // Word select, in the order of the register map
-  always_comb
-    case (snapshot_select)
-      3'd0:    snapshot_word = 32'(held.n);
-      3'd1:    snapshot_word = 32'(held.sum_volume);
-      3'd2:    snapshot_word = {{(32 - SUM_FLOW_W){held.sum_flow[SUM_FLOW_W-1]}}, held.sum_flow};
-      3'd3:    snapshot_word = held_mean[31:0];
-      3'd4:    snapshot_word = {{30{held_mean[33]}}, held_mean[33:32]};
-      3'd5:    snapshot_word = held_m2[31:0];
-      3'd6:    snapshot_word = held_m2[63:32];
-      default: snapshot_word = 32'(held.forced);
-    endcase
+`ifndef SYNTHESIS
+  // A word waiting for its second read must not be written again
+  always_ff @(posedge clk)
+    if (!rst && snapshot_capture)
+      assert (!(window_again && window_write && window_write_addr == snapshot_addr)
+              && !(mean_again && mean_done && mean_addr == snapshot_addr)
+              && !(m2_again && m2_done && m2_addr == snapshot_addr)
+              && !(sweep_write && (window_again || mean_again || m2_again)))
+        else $error("horizon_unit %0d: snapshot word written again before its second read", H);
+`endif
+
+  always_ff @(posedge clk) begin
+    if (window_load)
+      held <= '{read_forced, read_window_word.n, read_window_word.sum_volume,
+                read_window_word.sum_flow};
+    if (mean_load)        held_mean <= mean_q;
+    if (m2_snapshot_load) held_m2   <= m2_q;
+  end
+
+  // Word select. Each word is registered where it is selected and zero
+  // elsewhere, so the word port is an OR of the selected registers instead
+  // of a wide multiplexer.
+  logic [COUNT_W-1:0]           selected_n;
+  logic [SUM_VOLUME_W-1:0]      selected_volume;
+  logic signed [SUM_FLOW_W-1:0] selected_flow;
+  logic [31:0]                  selected_mean_low, selected_m2_low, selected_m2_high;
+  logic [1:0]                   selected_mean_high;
+  logic [15:0]                  selected_forced;
+
+  always_ff @(posedge clk) begin
+    selected_n         <= snapshot_group && snapshot_index == 3'd0 ? held.n : '0;
+    selected_volume    <= snapshot_group && snapshot_index == 3'd1 ? held.sum_volume : '0;
+    selected_flow      <= snapshot_group && snapshot_index == 3'd2 ? held.sum_flow : '0;
+    selected_mean_low  <= snapshot_group && snapshot_index == 3'd3 ? held_mean[31:0] : '0;
+    selected_mean_high <= snapshot_group && snapshot_index == 3'd4 ? held_mean[33:32] : '0;
+    selected_m2_low    <= snapshot_group && snapshot_index == 3'd5 ? held_m2[31:0] : '0;
+    selected_m2_high   <= snapshot_group && snapshot_index == 3'd6 ? held_m2[63:32] : '0;
+    selected_forced    <= snapshot_forced_group && snapshot_index == 3'd5 ? held.forced : '0;
+  end
+
+  // The lane extends the signed words, once for all horizons
+  assign snapshot_word      = 32'(selected_n) | 32'(selected_volume) | 32'(unsigned'(selected_flow))
+                            | selected_mean_low | 32'(selected_mean_high) | selected_m2_low
+                            | selected_m2_high | 32'(selected_forced);
+  assign snapshot_flow_sign = selected_flow[SUM_FLOW_W-1];
+  assign snapshot_mean_sign = selected_mean_high[1];
 
 endmodule

@@ -47,28 +47,51 @@ module stats_lane
   localparam int QUEUE   = 4;
 
   //--------------------------------------------------------------------------
+  // Reset copy. Each lane registers rst in a flip-flop of its own, and keep
+  // stops synthesis from merging the copies of the four lanes, so that no
+  // gate on the reset path is shared across the die. The event logic runs
+  // one cycle behind rst. The registers behind in_ready, upd_valid and the
+  // snapshot port take rst itself, each in a gate of its own lane, so that
+  // the ports see a reset in the cycle after rst rises.
+
+  logic rst_lane;
+
+  // Start in reset. The initial value also keeps other registers of rst,
+  // which have none, from being merged into this copy.
+  initial rst_lane = 1'b1;
+
+  (* keep *) always_ff @(posedge clk)
+    rst_lane <= rst;
+
+  //--------------------------------------------------------------------------
   // Input queue
 
   event_t     queue [QUEUE];
   logic [1:0] queue_head;
-  logic [2:0] queue_count;
+  logic [2:0] queue_count, queue_next;
   event_t     head;
   logic       push, pop;
 
-  assign head     = queue[queue_head];
-  assign in_ready = !rst && queue_count != 3'(QUEUE);
-  assign push     = in_valid && in_ready;
+  assign head       = queue[queue_head];
+  assign push       = in_valid && in_ready;
+  assign queue_next = queue_count + 3'(push) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (push) queue[2'(queue_head + queue_count[1:0])] <= in_event;
-    if (rst) begin
+    if (rst_lane) begin
       queue_head  <= '0;
       queue_count <= '0;
     end else begin
-      queue_count <= queue_count + 3'(push) - 3'(pop);
+      queue_count <= queue_next;
       if (pop) queue_head <= queue_head + 1'b1;
     end
   end
+
+  // Register in_ready, so that the steering logic that combines the lanes
+  // sees flip-flops and no reset gate. It is low while the lane is in reset,
+  // which rst itself announces a cycle ahead.
+  always_ff @(posedge clk)
+    in_ready <= !rst && (rst_lane || queue_next != 3'(QUEUE));
 
   //--------------------------------------------------------------------------
   // Pointer macro, read in the cycle before each wheel slot
@@ -90,7 +113,7 @@ module stats_lane
   assign pointer_read = !wheel_slot && queue_count != 0;
 
   always_ff @(posedge clk)
-    pointer_ok <= pointer_read && !rst;
+    pointer_ok <= pointer_read && !rst_lane;
 
   lane_macro #(.WIDTH($bits(pointer_t)), .ADDR_W(LOCAL_W)) pointer_macro (
     .clk, .rd_en (pointer_read || snap_read),
@@ -106,7 +129,7 @@ module stats_lane
   logic             sweep_start;
 
   always_ff @(posedge clk)
-    if (rst || sweep_start) horizon_q <= horizons;
+    if (rst_lane || sweep_start) horizon_q <= horizons;
 
   //--------------------------------------------------------------------------
   // Acceptance
@@ -135,7 +158,7 @@ module stats_lane
       if (32'(ready_in[h]) > 1 + 2 * h || 32'(free_in[h]) > 2 + 2 * h) units_clear = 1'b0;
   end
 
-  assign accept   = wheel_slot && queue_count != 0 && pointer_ok && !rst && !sweep_request
+  assign accept   = wheel_slot && queue_count != 0 && pointer_ok && !rst_lane && !sweep_request
                     && !sweep_active && slots_clear && units_clear;
   assign pop      = accept;
   assign accepted = accept;
@@ -191,7 +214,7 @@ module stats_lane
     end
     if (accept && behind) ev_elapsed <= '0;
     else if (accept)      ev_elapsed <= elapsed[63:0];
-    if (rst || sweep_start) begin
+    if (rst_lane || sweep_start) begin
       prev_valid <= 1'b0;
       next_tag   <= '0;
     end else if (accept) begin
@@ -208,14 +231,14 @@ module stats_lane
   logic [2*HORIZONS+1:0] accept_delay;
 
   always_ff @(posedge clk)
-    if (rst) accept_delay <= '0;
-    else     accept_delay <= {accept_delay[2*HORIZONS:0], accept};
+    if (rst_lane) accept_delay <= '0;
+    else          accept_delay <= {accept_delay[2*HORIZONS:0], accept};
 
   assign pointer_we = accept_delay[0];
 
   always_ff @(posedge clk)
-    if (rst || sweep_start) pointer_wdata <= '0;
-    else if (accept)        pointer_wdata <= '{pointer_q.head + 1'b1, clamped_ts, head.seq};
+    if (rst_lane || sweep_start) pointer_wdata <= '0;
+    else if (accept)             pointer_wdata <= '{pointer_q.head + 1'b1, clamped_ts, head.seq};
 
   //--------------------------------------------------------------------------
   // Horizon units
@@ -231,8 +254,11 @@ module stats_lane
   logic [3:0]        read_window, decide;
   logic              snap_capture;
   logic [TAG_W-1:0]  snap_tag;
-  logic [2:0]        unit_select;
+  logic [3:0]        snap_group;
+  logic              snap_forced_group;
+  logic [2:0]        snap_index;
   logic [3:0][31:0]  unit_word;
+  logic [3:0]        unit_flow_sign, unit_mean_sign;
 
   for (genvar r = 0; r < 2; r++) begin : roms
     recip_rom #(.FILE(ROM_FILE)) table_rom (
@@ -252,7 +278,7 @@ module stats_lane
 
   for (genvar h = 0; h < HORIZONS; h++) begin : units
     horizon_unit #(.H(h), .ADDR_W(LOCAL_W), .TAG_W(TAG_W)) unit (
-      .clk, .rst,
+      .clk, .rst (rst_lane),
       .clear (sweep_start), .sweep_write (sweep_active), .sweep_addr,
       .accept, .read_window (read_window[h]), .decide (decide[h]),
       .window_addr (h == 0 ? head.index[LOCAL_W+1:2] : ev_local),
@@ -268,8 +294,11 @@ module stats_lane
       .insert_tag (insert_tag[h]),
       .mean_done (mean_done[h]), .mean_value (mean_value[h]), .mean_tag (mean_tag[h]),
       .m2_done (m2_done[h]), .m2_value (m2_value[h]), .m2_tag (m2_tag[h]),
-      .snapshot_read (snap_read), .snapshot_addr (snap_addr), .snapshot_capture (snap_capture),
-      .snapshot_tag (snap_tag), .snapshot_select (unit_select), .snapshot_word (unit_word[h])
+      .snapshot_slot (wheel_slot), .snapshot_read (snap_read), .snapshot_addr (snap_addr),
+      .snapshot_capture (snap_capture), .snapshot_tag (snap_tag),
+      .snapshot_group (snap_group[h]), .snapshot_forced_group (h == HORIZONS - 1 && snap_forced_group),
+      .snapshot_index (snap_index), .snapshot_word (unit_word[h]),
+      .snapshot_flow_sign (unit_flow_sign[h]), .snapshot_mean_sign (unit_mean_sign[h])
     );
   end
 
@@ -287,9 +316,9 @@ module stats_lane
   assign write_issue = wheel_slot && write_pending && rq_valid == 0;
 
   always_ff @(posedge clk)
-    if (rst || sweep_start) write_pending <= 1'b0;
-    else if (accept)        write_pending <= 1'b1;
-    else if (write_issue)   write_pending <= 1'b0;
+    if (rst_lane || sweep_start) write_pending <= 1'b0;
+    else if (accept)             write_pending <= 1'b1;
+    else if (write_issue)        write_pending <= 1'b0;
 
   // The write data is left on the bus for reads too, because the controller
   // drives it only for a write
@@ -309,8 +338,8 @@ module stats_lane
   logic [SRAM_RT-1:0][3:0] read_track;
 
   always_ff @(posedge clk)
-    if (rst) read_track <= '0;
-    else     read_track <= {read_track[SRAM_RT-2:0], rq_grant};
+    if (rst_lane) read_track <= '0;
+    else          read_track <= {read_track[SRAM_RT-2:0], rq_grant};
 
   assign rsp_route = sram_rsp_valid ? read_track[SRAM_RT-1] : '0;
 
@@ -357,7 +386,7 @@ module stats_lane
     for (int h = 0; h < HORIZONS; h++)
       if (insert_issued[h]) inserted[insert_tag[h]][h] <= 1'b1;
     if (forced[HORIZONS-1]) overflow[ev_tag] <= 1'b1;
-    if (rst || sweep_start) begin
+    if (rst_lane || sweep_start) begin
       done_tag <= '0;
       for (int t = 0; t < RECORDS; t++) inserted[t] <= 4'hF;
     end else if (done) begin
@@ -372,8 +401,8 @@ module stats_lane
   logic [12:1][TAG_W-1:0]        issue_tag;
 
   always_ff @(posedge clk) begin
-    if (rst) issue_valid <= '0;
-    else     issue_valid <= {issue_valid[11:1], done};
+    if (rst_lane) issue_valid <= '0;
+    else          issue_valid <= {issue_valid[11:1], done};
     issue_tag <= {issue_tag[11:1], done_tag};
   end
 
@@ -409,7 +438,7 @@ module stats_lane
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
-      if (!rst)
+      if (!rst_lane)
         assert (!(count_chosen[2*p+1] && count_chosen[2*p]) && !(mean_chosen[2*p+1] && mean_chosen[2*p])
                 && !(m2_chosen[2*p+1] && m2_chosen[2*p]))
           else $error("stats_lane: two results for result store %0d in one cycle", p);
@@ -439,8 +468,10 @@ module stats_lane
   assign issued_mean    = result_mean[issued_horizon[1]];
   assign mean_rounded   = (issued_mean + 34'sd2) >>> 2;
 
+  // Drop an update when rst rises, a cycle before the lane is in reset,
+  // because its event is already lost
   always_ff @(posedge clk) begin
-    upd_valid <= !rst && issue_valid[12];
+    upd_valid <= !rst && !rst_lane && issue_valid[12];
     upd_slot  <= issued.slot;
     upd_data[127:32] <= {pack_header('{1'b0, issued.gap, overflow[issue_tag[12]], issued.clamped,
                                        issued.saturated, issued.index, issued_horizon,
@@ -460,7 +491,7 @@ module stats_lane
 
   always_ff @(posedge clk) begin
     if (accept) record_local[next_tag] <= head.index[LOCAL_W+1:2];
-    if (rst) begin
+    if (rst_lane) begin
       record_busy <= '0;
     end else begin
       if (issue_valid[12]) record_busy[issue_tag[12]] <= 1'b0;
@@ -469,26 +500,31 @@ module stats_lane
   end
 
   // Find the newest busy record of the instrument, the last event that the
-  // snapshot includes
-  logic             match_found;
-  logic [TAG_W-1:0] match_tag;
+  // snapshot includes. Compare every record in place, then rank the matches
+  // by age, to keep the index arithmetic off the wide compares.
+  logic [RECORDS-1:0] record_match;
+  logic               match_found;
+  logic [TAG_W-1:0]   match_tag;
+
+  always_comb
+    for (int t = 0; t < RECORDS; t++)
+      record_match[t] = record_busy[t] && record_local[t] == snap_addr;
 
   always_comb begin
     match_found = 1'b0;
     match_tag   = '0;
     for (int k = RECORDS; k >= 1; k--)
-      if (record_busy[TAG_W'(next_tag - TAG_W'(k))] &&
-          record_local[TAG_W'(next_tag - TAG_W'(k))] == snap_addr) begin
+      if (record_match[TAG_W'(next_tag - TAG_W'(k))]) begin
         match_found = 1'b1;
         match_tag   = TAG_W'(next_tag - TAG_W'(k));
       end
   end
 
   // Read in the first wheel slot after the request, then wait for the
-  // tracked event to issue while its writes are captured
+  // tracked event to issue while the horizon units read its writes again
   logic snap_pending, snap_active, snap_load, snap_track, snap_finish;
 
-  assign snap_read    = snap_pending && wheel_slot && !sweep_request && !sweep_active && !rst;
+  assign snap_read    = snap_pending && wheel_slot && !sweep_request && !sweep_active && !rst_lane;
   assign snap_capture = snap_active && snap_track;
   assign snap_finish  = snap_active && (!snap_track || !record_busy[snap_tag]);
 
@@ -524,36 +560,56 @@ module stats_lane
   always_ff @(posedge clk)
     if (snap_load) {held_head, held_ts, held_seq} <= pointer_q;
 
-  // Word port, two cycles from address to word. Word 13 is the forced-out
-  // count of horizon 3, and word 7 of each horizon is reserved.
-  logic [5:0]  word_addr;
+`ifndef SYNTHESIS
+  // Finish every second read of the tracked event's words before done. The
+  // selected registers would otherwise show a word that is still changing.
+  for (genvar h = 0; h < HORIZONS; h++) begin : snapshot_checks
+    always_ff @(posedge clk)
+      if (!rst && snap_finish)
+        assert (!units[h].unit.window_again && !units[h].unit.mean_again
+                && !units[h].unit.m2_again && !units[h].unit.window_reread
+                && !units[h].unit.mean_reread && !units[h].unit.m2_reread
+                && (snap_load || !(units[h].unit.window_load || units[h].unit.mean_load
+                                   || units[h].unit.m2_snapshot_load)))
+          else $error("stats_lane: snapshot done before horizon %0d read its words again", h);
+  end
+`endif
+
+  // Word port, two cycles from address to word. Group 1 holds the pointer
+  // words and the forced-out count of horizon 3 (word 13), groups 2 to 5 the
+  // horizons. Word 7 of each horizon is reserved. The selected registers
+  // take nothing in the cycle in which the words are loaded, so an address
+  // presented then reads zero instead of the old word.
+  logic [5:1] group;
+
+  always_comb
+    for (int g = 1; g <= 5; g++)
+      group[g] = snap_word_addr[5:3] == 3'(g) && !snap_load;
+
+  assign snap_group        = group[5:2];
+  assign snap_forced_group = group[1];
+  assign snap_index        = snap_word_addr[2:0];
+
+  logic [31:0] selected_seq_low, selected_seq_high, selected_ts_low, selected_ts_high;
+  logic [8:0]  selected_head;
   logic [31:0] word;
 
-  assign unit_select = word_addr[5:3] == 3'd1 ? 3'd7 : word_addr[2:0];
-
-  always_comb begin
-    word = '0;
-    case (word_addr[5:3])
-      3'd1:
-        case (word_addr[2:0])
-          3'd0:    word = held_seq[31:0];
-          3'd1:    word = held_seq[63:32];
-          3'd2:    word = held_ts[31:0];
-          3'd3:    word = held_ts[63:32];
-          3'd4:    word = 32'(held_head);
-          3'd5:    word = unit_word[3];
-          default: ;
-        endcase
-      3'd2, 3'd3, 3'd4, 3'd5:
-        if (word_addr[2:0] != 3'd7) word = unit_word[word_addr[4:3] - 2'd2];
-      default: ;
-    endcase
-  end
-
   always_ff @(posedge clk) begin
-    word_addr <= snap_word_addr;
-    snap_word <= snap_done && !snap_valid && !rst ? word : '0;
+    selected_seq_low  <= group[1] && snap_index == 3'd0 ? held_seq[31:0] : '0;
+    selected_seq_high <= group[1] && snap_index == 3'd1 ? held_seq[63:32] : '0;
+    selected_ts_low   <= group[1] && snap_index == 3'd2 ? held_ts[31:0] : '0;
+    selected_ts_high  <= group[1] && snap_index == 3'd3 ? held_ts[63:32] : '0;
+    selected_head     <= group[1] && snap_index == 3'd4 ? held_head : '0;
   end
+
+  // Extend the flow and mean words of every horizon from their sign bits
+  assign word = selected_seq_low | selected_seq_high | selected_ts_low | selected_ts_high
+              | 32'(selected_head) | unit_word[0] | unit_word[1] | unit_word[2] | unit_word[3]
+              | {{(32 - SUM_FLOW_W){|unit_flow_sign}}, {SUM_FLOW_W{1'b0}}}
+              | {{30{|unit_mean_sign}}, 2'b00};
+
+  always_ff @(posedge clk)
+    snap_word <= snap_done && !snap_valid && !rst ? word : '0;
 
   //--------------------------------------------------------------------------
   // Sweep
@@ -561,17 +617,17 @@ module stats_lane
   logic [4:0] in_flight;
 
   always_ff @(posedge clk)
-    if (rst) in_flight <= '0;
-    else     in_flight <= in_flight + 5'(accept) - 5'(upd_valid);
+    if (rst_lane) in_flight <= '0;
+    else          in_flight <= in_flight + 5'(accept) - 5'(upd_valid);
 
   assign sweep_start = sweep_request && !sweep_active && in_flight == 0 && !write_pending
-                       && pending_reads == 0 && read_track == '0 && !rst;
+                       && pending_reads == 0 && read_track == '0 && !rst_lane;
 
   always_ff @(posedge clk) begin
-    if (rst || sweep)  sweep_request <= 1'b1;
-    else if (sweep_start) sweep_request <= 1'b0;
+    if (rst_lane || sweep) sweep_request <= 1'b1;
+    else if (sweep_start)  sweep_request <= 1'b0;
 
-    if (rst) begin
+    if (rst_lane) begin
       sweep_active <= 1'b0;
       sweep_addr   <= '0;
     end else if (sweep_start) begin

@@ -130,19 +130,20 @@ module tb_stats_lane;
   end
 
   //--------------------------------------------------------------------------
-  // Commands
+  // Commands, driven on the falling edge so that the lane samples settled
+  // inputs on the rising edge and the handshake is read before it
 
   string commands_file, expected_file;
   int    offered = 0;
 
   task automatic wait_idle();
-    while (issued + skipped != offered || in_valid) @(posedge clk);
-    repeat (4) @(posedge clk);
+    while (issued + skipped != offered || in_valid) @(negedge clk);
+    repeat (4) @(negedge clk);
   endtask
 
   task automatic wait_sweep();
-    @(posedge clk);
-    while (sweep_busy) @(posedge clk);
+    @(negedge clk);
+    while (sweep_busy) @(negedge clk);
   endtask
 
   initial begin
@@ -165,8 +166,8 @@ module tb_stats_lane;
     $display("tb_stats_lane: %0d expected updates", expected.size());
 
     horizons = {22'd1000000, 22'd100000, 22'd10000, 22'd1000};
-    repeat (5) @(posedge clk);
-    rst <= 1'b0;
+    repeat (5) @(negedge clk);
+    rst = 1'b0;
     wait_sweep();
 
     fd = $fopen(commands_file, "r");
@@ -177,42 +178,50 @@ module tb_stats_lane;
       if (kind == "E") begin
         code = $sscanf(line, "%s %h %h %h %h %h %h %h %h %h %h", kind, a[0], a[1], a[2],
                        a[3], a[4], a[5], a[6], a[7], a[8], a[9]);
-        in_event.index     <= a[0][10:0];
-        in_event.horizon   <= a[1][1:0];
-        in_event.seq       <= a[2];
-        in_event.ts        <= a[3];
-        in_event.price     <= a[4][23:0];
-        in_event.volume    <= a[5][11:0];
-        in_event.flow      <= a[6][11:0];
-        in_event.saturated <= a[7][0];
-        in_event.gap       <= a[8][0];
-        in_event.slot      <= a[9][7:0];
-        in_valid <= 1'b1;
-        @(posedge clk);
-        while (!in_ready) @(posedge clk);
-        in_valid <= 1'b0;
+        in_event.index     = a[0][10:0];
+        in_event.horizon   = a[1][1:0];
+        in_event.seq       = a[2];
+        in_event.ts        = a[3];
+        in_event.price     = a[4][23:0];
+        in_event.volume    = a[5][11:0];
+        in_event.flow      = a[6][11:0];
+        in_event.saturated = a[7][0];
+        in_event.gap       = a[8][0];
+        in_event.slot      = a[9][7:0];
+        in_valid = 1'b1;
+        begin
+          logic taken;
+          // Sample in_ready once the inputs set at this edge have settled
+          do begin
+            #1 taken = in_ready;
+            @(negedge clk);
+          end while (!taken);
+        end
+        in_valid = 1'b0;
         offered++;
         if (offered % 500 == 0)
           $display("tb_stats_lane: %0d events offered, %0d updates checked", offered, issued);
       end else if (kind == "S") begin
         code = $sscanf(line, "%s %h %h %h %h", kind, a[0], a[1], a[2], a[3]);
         wait_idle();
-        horizons <= {a[3][21:0], a[2][21:0], a[1][21:0], a[0][21:0]};
-        sweep    <= 1'b1;
-        @(posedge clk);
-        sweep    <= 1'b0;
+        horizons = {a[3][21:0], a[2][21:0], a[1][21:0], a[0][21:0]};
+        sweep    = 1'b1;
+        @(negedge clk);
+        sweep    = 1'b0;
         wait_sweep();
         $display("tb_stats_lane: horizons %0d %0d %0d %0d after sweep", a[0], a[1], a[2],
                  a[3]);
       end else if (kind == "R" || kind == "X") begin
-        // R resets an idle lane, X one with events in flight. The next event
-        // is offered in the first cycle after the reset.
+        // R resets an idle lane, X one with events in flight. Reset is held
+        // for three cycles, and the lane is in reset from the second. Forget
+        // the acceptances once the lane can take no more, and offer the next
+        // event in the first cycle after the reset.
         if (kind == "R") wait_idle();
-        rst <= 1'b1;
-        @(posedge clk);
+        rst = 1'b1;
+        repeat (2) @(negedge clk);
         accepts.delete();
-        repeat (2) @(posedge clk);
-        rst <= 1'b0;
+        @(negedge clk);
+        rst = 1'b0;
         $display("tb_stats_lane: core reset with %0d events in flight, their updates dropped",
                  offered - issued - skipped);
         skipped += offered - issued - skipped;
@@ -221,7 +230,7 @@ module tb_stats_lane;
         wait_idle();
         run_first  = -1;
         run_events = 0;
-        in_valid   <= 1'b0;
+        in_valid   = 1'b0;
       end else if (kind == "Q") begin
         code = $sscanf(line, "%s %h", kind, a[0]);
         wait_idle();

@@ -528,8 +528,7 @@ Reset, sweep and a second request
 
 ``rst`` clears the request, the capture and ``snap_done``, so the words read
 zero until the next snapshot is done. These flags and the word register
-take ``rst`` itself, not the lane's registered copy (see "Ports"), so
-``snap_done`` is low from the cycle after ``rst`` rises. A request that
+take ``rst``, so ``snap_done`` is low from the cycle after ``rst`` rises. A request that
 arrives while a sweep is pending or running waits for its end and then
 shows the cleared state. A sweep cannot start while a snapshot waits for an
 event, because the sweep first waits until every accepted event has issued
@@ -545,32 +544,18 @@ The ports are those of :doc:`units` ("Lane input", "Lane to ring
 controller", "Lane to formatter" and "Lane configuration") and the
 snapshot port above, with ``clk`` and ``rst`` (synchronous, active high).
 The parameters are ``LANE`` (0 to 3) and ``LOCAL_W`` (9, the local index
-width, smaller in unit testbenches). The input queue holds four events.
+width, smaller in unit testbenches). The input queue holds four events, and
+``in_ready`` is low while ``rst`` is high.
 
 Reset
 ~~~~~
 
-Each lane registers ``rst`` in a flip-flop of its own and resets its event
-logic from that copy, one cycle after ``rst``. The register carries
-``(* keep *)``, because Yosys would otherwise merge the four equal copies
-into one. The copy is high after configuration, and this initial value
-also keeps Yosys from merging other registers of ``rst``, which have none,
-into it. The core reset then reaches each lane through its own flip-flop,
-and no gate on the reset path is shared between lanes, where a shared gate
-would put a net across the die into the acceptance of every lane. The delay
-changes no update and no latency, because a reset drops every event in
-flight and a latency counts from the acceptance. The lane is in reset from
-the cycle after ``rst`` rises to the cycle after it falls, and its ports
-show it as follows.
-
-* ``in_ready``, ``accepted`` and ``upd_valid`` are low in these cycles. The
-  registers behind ``in_ready`` and ``upd_valid`` take ``rst`` itself, in a
-  gate of their own lane, so that the steering and the formatter, which
-  combine the lanes, see flip-flops and no reset gate.
-* In the first cycle of ``rst`` the lane can still take and accept an
-  event. The reset drops it with the others.
-* ``sweep_busy`` is high from the second cycle after ``rst`` rises until the
-  reset sweep ends. The reset sweep starts at the earliest in the second
-  cycle after ``rst`` falls.
-* The snapshot flags and ``snap_word`` follow ``rst`` itself (see "Reset,
-  sweep and a second request").
+Each lane takes its ``rst`` from a reset synchronizer of its own in the
+reset block, with exactly the timing of ``rst_core``. The synchronizers
+carry ``(* keep *)``, because Yosys would otherwise merge the four equal
+copies into one. The core reset then reaches each lane through its own
+flip-flop, and no gate on the reset path is shared between lanes, where a
+shared gate would put a net across the die into the acceptance of every
+lane. ``in_ready`` is low while ``rst`` is high, ``upd_valid`` is low from
+the cycle after ``rst`` rises, and the reset sweep starts in the cycle after
+``rst`` falls.

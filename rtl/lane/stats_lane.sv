@@ -47,23 +47,6 @@ module stats_lane
   localparam int QUEUE   = 4;
 
   //--------------------------------------------------------------------------
-  // Reset copy. Each lane registers rst in a flip-flop of its own, and keep
-  // stops synthesis from merging the copies of the four lanes, so that no
-  // gate on the reset path is shared across the die. The event logic runs
-  // one cycle behind rst. The registers behind in_ready, upd_valid and the
-  // snapshot port take rst itself, each in a gate of its own lane, so that
-  // the ports see a reset in the cycle after rst rises.
-
-  logic rst_lane;
-
-  // Start in reset. The initial value also keeps other registers of rst,
-  // which have none, from being merged into this copy.
-  initial rst_lane = 1'b1;
-
-  (* keep *) always_ff @(posedge clk)
-    rst_lane <= rst;
-
-  //--------------------------------------------------------------------------
   // Input queue
 
   event_t     queue [QUEUE];
@@ -78,7 +61,7 @@ module stats_lane
 
   always_ff @(posedge clk) begin
     if (push) queue[2'(queue_head + queue_count[1:0])] <= in_event;
-    if (rst_lane) begin
+    if (rst) begin
       queue_head  <= '0;
       queue_count <= '0;
     end else begin
@@ -87,11 +70,7 @@ module stats_lane
     end
   end
 
-  // Register in_ready, so that the steering logic that combines the lanes
-  // sees flip-flops and no reset gate. It is low while the lane is in reset,
-  // which rst itself announces a cycle ahead.
-  always_ff @(posedge clk)
-    in_ready <= !rst && (rst_lane || queue_next != 3'(QUEUE));
+  assign in_ready = !rst && queue_count != 3'(QUEUE);
 
   //--------------------------------------------------------------------------
   // Pointer macro, read in the cycle before each wheel slot
@@ -113,7 +92,7 @@ module stats_lane
   assign pointer_read = !wheel_slot && queue_count != 0;
 
   always_ff @(posedge clk)
-    pointer_ok <= pointer_read && !rst_lane;
+    pointer_ok <= pointer_read && !rst;
 
   lane_macro #(.WIDTH($bits(pointer_t)), .ADDR_W(LOCAL_W)) pointer_macro (
     .clk, .rd_en (pointer_read || snap_read),
@@ -129,7 +108,7 @@ module stats_lane
   logic             sweep_start;
 
   always_ff @(posedge clk)
-    if (rst_lane || sweep_start) horizon_q <= horizons;
+    if (rst || sweep_start) horizon_q <= horizons;
 
   //--------------------------------------------------------------------------
   // Acceptance
@@ -158,7 +137,7 @@ module stats_lane
       if (32'(ready_in[h]) > 1 + 2 * h || 32'(free_in[h]) > 2 + 2 * h) units_clear = 1'b0;
   end
 
-  assign accept   = wheel_slot && queue_count != 0 && pointer_ok && !rst_lane && !sweep_request
+  assign accept   = wheel_slot && queue_count != 0 && pointer_ok && !rst && !sweep_request
                     && !sweep_active && slots_clear && units_clear;
   assign pop      = accept;
   assign accepted = accept;
@@ -214,7 +193,7 @@ module stats_lane
     end
     if (accept && behind) ev_elapsed <= '0;
     else if (accept)      ev_elapsed <= elapsed[63:0];
-    if (rst_lane || sweep_start) begin
+    if (rst || sweep_start) begin
       prev_valid <= 1'b0;
       next_tag   <= '0;
     end else if (accept) begin
@@ -231,14 +210,14 @@ module stats_lane
   logic [2*HORIZONS+1:0] accept_delay;
 
   always_ff @(posedge clk)
-    if (rst_lane) accept_delay <= '0;
-    else          accept_delay <= {accept_delay[2*HORIZONS:0], accept};
+    if (rst) accept_delay <= '0;
+    else     accept_delay <= {accept_delay[2*HORIZONS:0], accept};
 
   assign pointer_we = accept_delay[0];
 
   always_ff @(posedge clk)
-    if (rst_lane || sweep_start) pointer_wdata <= '0;
-    else if (accept)             pointer_wdata <= '{pointer_q.head + 1'b1, clamped_ts, head.seq};
+    if (rst || sweep_start) pointer_wdata <= '0;
+    else if (accept)        pointer_wdata <= '{pointer_q.head + 1'b1, clamped_ts, head.seq};
 
   //--------------------------------------------------------------------------
   // Horizon units
@@ -278,7 +257,7 @@ module stats_lane
 
   for (genvar h = 0; h < HORIZONS; h++) begin : units
     horizon_unit #(.H(h), .ADDR_W(LOCAL_W), .TAG_W(TAG_W)) unit (
-      .clk, .rst (rst_lane),
+      .clk, .rst,
       .clear (sweep_start), .sweep_write (sweep_active), .sweep_addr,
       .accept, .read_window (read_window[h]), .decide (decide[h]),
       .window_addr (h == 0 ? head.index[LOCAL_W+1:2] : ev_local),
@@ -316,9 +295,9 @@ module stats_lane
   assign write_issue = wheel_slot && write_pending && rq_valid == 0;
 
   always_ff @(posedge clk)
-    if (rst_lane || sweep_start) write_pending <= 1'b0;
-    else if (accept)             write_pending <= 1'b1;
-    else if (write_issue)        write_pending <= 1'b0;
+    if (rst || sweep_start) write_pending <= 1'b0;
+    else if (accept)        write_pending <= 1'b1;
+    else if (write_issue)   write_pending <= 1'b0;
 
   // The write data is left on the bus for reads too, because the controller
   // drives it only for a write
@@ -338,8 +317,8 @@ module stats_lane
   logic [SRAM_RT-1:0][3:0] read_track;
 
   always_ff @(posedge clk)
-    if (rst_lane) read_track <= '0;
-    else          read_track <= {read_track[SRAM_RT-2:0], rq_grant};
+    if (rst) read_track <= '0;
+    else     read_track <= {read_track[SRAM_RT-2:0], rq_grant};
 
   assign rsp_route = sram_rsp_valid ? read_track[SRAM_RT-1] : '0;
 
@@ -386,7 +365,7 @@ module stats_lane
     for (int h = 0; h < HORIZONS; h++)
       if (insert_issued[h]) inserted[insert_tag[h]][h] <= 1'b1;
     if (forced[HORIZONS-1]) overflow[ev_tag] <= 1'b1;
-    if (rst_lane || sweep_start) begin
+    if (rst || sweep_start) begin
       done_tag <= '0;
       for (int t = 0; t < RECORDS; t++) inserted[t] <= 4'hF;
     end else if (done) begin
@@ -401,8 +380,8 @@ module stats_lane
   logic [12:1][TAG_W-1:0]        issue_tag;
 
   always_ff @(posedge clk) begin
-    if (rst_lane) issue_valid <= '0;
-    else          issue_valid <= {issue_valid[11:1], done};
+    if (rst) issue_valid <= '0;
+    else     issue_valid <= {issue_valid[11:1], done};
     issue_tag <= {issue_tag[11:1], done_tag};
   end
 
@@ -438,7 +417,7 @@ module stats_lane
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
-      if (!rst_lane)
+      if (!rst)
         assert (!(count_chosen[2*p+1] && count_chosen[2*p]) && !(mean_chosen[2*p+1] && mean_chosen[2*p])
                 && !(m2_chosen[2*p+1] && m2_chosen[2*p]))
           else $error("stats_lane: two results for result store %0d in one cycle", p);
@@ -468,10 +447,9 @@ module stats_lane
   assign issued_mean    = result_mean[issued_horizon[1]];
   assign mean_rounded   = (issued_mean + 34'sd2) >>> 2;
 
-  // Drop an update when rst rises, a cycle before the lane is in reset,
-  // because its event is already lost
+  // Drop an update when rst rises, because its event is lost
   always_ff @(posedge clk) begin
-    upd_valid <= !rst && !rst_lane && issue_valid[12];
+    upd_valid <= !rst && issue_valid[12];
     upd_slot  <= issued.slot;
     upd_data[127:32] <= {pack_header('{1'b0, issued.gap, overflow[issue_tag[12]], issued.clamped,
                                        issued.saturated, issued.index, issued_horizon,
@@ -491,7 +469,7 @@ module stats_lane
 
   always_ff @(posedge clk) begin
     if (accept) record_local[next_tag] <= head.index[LOCAL_W+1:2];
-    if (rst_lane) begin
+    if (rst) begin
       record_busy <= '0;
     end else begin
       if (issue_valid[12]) record_busy[issue_tag[12]] <= 1'b0;
@@ -524,7 +502,7 @@ module stats_lane
   // tracked event to issue while the horizon units read its writes again
   logic snap_pending, snap_active, snap_load, snap_track, snap_finish;
 
-  assign snap_read    = snap_pending && wheel_slot && !sweep_request && !sweep_active && !rst_lane;
+  assign snap_read    = snap_pending && wheel_slot && !sweep_request && !sweep_active && !rst;
   assign snap_capture = snap_active && snap_track;
   assign snap_finish  = snap_active && (!snap_track || !record_busy[snap_tag]);
 
@@ -617,17 +595,17 @@ module stats_lane
   logic [4:0] in_flight;
 
   always_ff @(posedge clk)
-    if (rst_lane) in_flight <= '0;
-    else          in_flight <= in_flight + 5'(accept) - 5'(upd_valid);
+    if (rst) in_flight <= '0;
+    else     in_flight <= in_flight + 5'(accept) - 5'(upd_valid);
 
   assign sweep_start = sweep_request && !sweep_active && in_flight == 0 && !write_pending
-                       && pending_reads == 0 && read_track == '0 && !rst_lane;
+                       && pending_reads == 0 && read_track == '0 && !rst;
 
   always_ff @(posedge clk) begin
-    if (rst_lane || sweep) sweep_request <= 1'b1;
+    if (rst || sweep) sweep_request <= 1'b1;
     else if (sweep_start)  sweep_request <= 1'b0;
 
-    if (rst_lane) begin
+    if (rst) begin
       sweep_active <= 1'b0;
       sweep_addr   <= '0;
     end else if (sweep_start) begin

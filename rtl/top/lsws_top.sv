@@ -60,6 +60,7 @@ module lsws_top
   // Resets
   logic       por_core, por_host;
   logic       rst_core, rst_sram, rst_tx, rst_rx_a, rst_rx_b, rst_host;
+  logic [3:0] rst_lane;
   logic [5:0] reset_request;
   logic       rx_a_clock_lost, rx_b_clock_lost;
 
@@ -68,7 +69,7 @@ module lsws_top
     .clk_core, .clk_sram, .clk_tx, .clk_rx_a, .clk_rx_b, .clk_host,
     .reset_request,
     .rx_clock_lost ({rx_b_clock_lost, rx_a_clock_lost}),
-    .por_core, .por_host, .rst_core, .rst_sram, .rst_tx, .rst_rx_a, .rst_rx_b, .rst_host
+    .por_core, .por_host, .rst_core, .rst_lane, .rst_sram, .rst_tx, .rst_rx_a, .rst_rx_b, .rst_host
   );
 
   // Configuration from the register file
@@ -234,7 +235,7 @@ module lsws_top
 
   for (genvar k = 0; k < LANES; k++) begin : lanes
     stats_lane #(.LANE(k)) lane (
-      .clk (clk_core), .rst (rst_core),
+      .clk (clk_core), .rst (rst_lane[k]),
       .in_valid (lane_valid[k]), .in_event (lane_event), .in_ready (lane_ready[k]),
       .accepted (lane_accepted[k]),
       .wheel_slot,

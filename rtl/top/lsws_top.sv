@@ -59,6 +59,9 @@ module lsws_top
 
   // Resets
   logic       por_core, por_host;
+  // Receive input delay in taps, from the receive budget
+  localparam int RX_INPUT_DELAY = 98;
+
   logic       rst_core, rst_sram, rst_tx, rst_rx_a, rst_rx_b, rst_host;
   logic [3:0] rst_lane;
   logic [5:0] reset_request;
@@ -87,7 +90,7 @@ module lsws_top
   record_t     a_rec;
   logic        rx_a_flush;
 
-  rgmii_rx receive_a (
+  rgmii_rx #(.INPUT_DELAY(RX_INPUT_DELAY)) receive_a (
     .clk (clk_rx_a), .rst (rst_rx_a), .flush (rx_a_flush),
     .rgmii_rxd (a_rxd), .rgmii_rx_ctl (a_rx_ctl),
     .feed_udp_port,
@@ -127,7 +130,7 @@ module lsws_top
   record_t     b_rec;
   logic        rx_b_flush;
 
-  rgmii_rx receive_b (
+  rgmii_rx #(.INPUT_DELAY(RX_INPUT_DELAY)) receive_b (
     .clk (clk_rx_b), .rst (rst_rx_b), .flush (rx_b_flush),
     .rgmii_rxd (b_rxd), .rgmii_rx_ctl (b_rx_ctl),
     .feed_udp_port,

@@ -37,8 +37,16 @@ module tb_top;
   mdio_phy #(.NAME("B"), .ADDRESS(2), .BUS_CHECKS(1'b0), .OUTPUT_DELAY(0.0)) phy_b (
     .mdc(mdc), .mdio(mdio), .reset_n(phy_b_reset_n));
 
-  rgmii_source #(.NAME("A")) source_a (.rxc(a_rxc), .rx_ctl(a_rx_ctl), .rxd(a_rxd));
-  rgmii_source #(.NAME("B")) source_b (.rxc(b_rxc), .rx_ctl(b_rx_ctl), .rxd(b_rxd));
+  rgmii_source #(.NAME("A")) source_a (.rxc(a_rxc_phy), .rx_ctl(a_rx_ctl), .rxd(a_rxd));
+  rgmii_source #(.NAME("B")) source_b (.rxc(b_rxc_phy), .rx_ctl(b_rx_ctl), .rxd(b_rxd));
+
+  // Receive clock tree, assumed as in the receive budget: the clocks reach
+  // the I/O logic 2.45 ns after the data pins, and the design's input delay
+  // of 98 taps puts the data back in the middle of the window
+  localparam realtime RX_CLOCK_INSERTION = 2.45;
+  logic a_rxc_phy, b_rxc_phy;
+  assign #(RX_CLOCK_INSERTION) a_rxc = a_rxc_phy;
+  assign #(RX_CLOCK_INSERTION) b_rxc = b_rxc_phy;
   rgmii_sink   #(.NAME("A")) sink_a   (.txc(a_txc), .tx_ctl(a_tx_ctl), .txd(a_txd));
 
   // Ring SRAMs behind the board traces

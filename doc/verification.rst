@@ -99,7 +99,8 @@ The I/O and flip-flop cells of the Yosys ECP5 simulation library map onto
 ``TRELLIS_IO`` and ``TRELLIS_FF``, whose tristate ports Verilator 5.046
 cannot elaborate, so ``BB`` and ``FD1S3BX`` have their own models here. The
 other cells that the RTL instantiates have no simulation model in that
-library, so no run reads it.
+library, so the RTL runs do not read it. The netlist run reads its logic
+cells (see `Netlist simulation`_).
 
 The data sheet and board figures below are assumed, not measured. The SRAM
 figures are those of the interface budget in :doc:`ring`.
@@ -324,6 +325,120 @@ fixed.
   same overlap (up to 3.9 ns) and leaves it open.
 * Finding S1 is open, and ``sim-s1`` fails as it should until a fix lands.
 
+Netlist simulation
+------------------
+
+``make sim-netlist`` runs the short case on the netlist that ``make synth``
+writes, in place of the RTL. Yosys writes ``build/flow/lsws_top.json`` back
+as Verilog, and Verilator builds it with the cell models below and the board
+models of the RTL testbench. No hierarchy is left in the netlist, so its
+testbench ``tb/netlist/tb_netlist.sv`` checks only what the pins show:
+
+* every update frame on port A's transmit side, byte for byte against
+  ``frames.exp``,
+* the status of every register write and the value of every read, poll,
+  map look-up and counter read of ``host.cmd``,
+* port B idle, SRAM setup and hold and the USB FIFO protocol, with the SRAM
+  bus contention as a known miss, as in the RTL runs.
+
+The same testbench then runs on the RTL, and the target fails unless the
+two runs send the same update frames, each starting at the same picosecond
+on port A. ``make sim-netlist-selftest`` shows that this comparison fails
+when one of the runs has both transmit clocks moved by 2.7 ns.
+
+========================  ======================================  =========
+Netlist cell              Model                                   Instances
+========================  ======================================  =========
+``LUT4``                  Yosys ECP5 library, ``common_sim.vh``   41,034
+``TRELLIS_FF``            Yosys ECP5 library, ``common_sim.vh``   51,452
+``TRELLIS_DPR16X4``       Yosys ECP5 library, ``common_sim.vh``   855
+``CCU2C``                 Yosys ECP5 library, ``ccu2c_sim.vh``    7,041
+``$_TBUF_`` (USB data)    Yosys ``simcells.v``                    8
+``TRELLIS_IO``            ``tb/netlist/ecp5_trellis_io.sv``       73
+``DP16KD``                ``tb/netlist/ecp5_dp16kd.sv``           195
+``MULT18X18D``            ``tb/models/ecp5_mult18x18d.sv``        96
+``ODDRX1F``               ``tb/models``, as in the RTL runs       101
+``IDDRX1F``               ``tb/models``, as in the RTL runs       82
+``DCCA``                  ``tb/models``, as in the RTL runs       3
+``PDPW16KD``              ``tb/models``, as in the RTL runs       2
+``EHXPLLL``               ``tb/models``, as in the RTL runs       1
+========================  ======================================  =========
+
+The library is read in place from ``yosys-config --datdir``, and the
+target fails when it is missing. Its ``TRELLIS_IO`` compares the T input
+with z, which Verilator refuses as a tristate on an input, so the project's
+model is read first and Verilator keeps it. The library holds ``DP16KD``
+only as a black box. The model here covers the modes that ``synth_ecp5``
+writes: 9 and 18 bits on both ports, and 36 bits with port A writing and
+port B reading, each without the output register and its reset, and with
+chip select 0. It lays out the 36-bit halves and ``INITVAL`` as the Yosys
+memory mapping does. A read and a write of one address on the two ports in
+the same edge return the old data. Any other setting stops the run.
+
+Multiplier model
+~~~~~~~~~~~~~~~~
+
+Every ``MULT18X18D`` in the netlist has all its parameters at their
+defaults, so all five register stages are bypassed and the multiplier is
+combinational. In 64 of them ``SIGNEDA`` and ``SIGNEDB`` are tied high, in
+32 tied low, ``SOURCEA`` and ``SOURCEB`` are tied low, and only the product
+``P`` is used. The model describes exactly this set. ``P`` is the 36-bit
+product of A and B, each extended by its own sign input. Any other parameter value,
+or a shift input driven high, stops the run with ``$fatal``, and the cascade
+and shift outputs are driven unknown.
+
+``make mult-test`` compares the model with an integer multiply. It applies
+every pair of 16 corner operands (0 to 3, both ends of each range and the
+values around the sign bit) and 20,000 random pairs, a quarter of them of
+small magnitude, in each of the four signedness combinations, and checks
+that the product follows the operands without a clock and holds through
+clock edges. ``make mult-plant`` builds three faulty copies of the model (B
+taken as unsigned, A extended by ``SIGNEDB``, the top product bit lost),
+each of which must fail the test, and checks that a clocked output stage
+and a driven shift input each stop the run.
+
+Outcome of the netlist runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs below used the design of ``0e207df`` and Verilator 5.046, on a
+machine that was running other jobs at the same time.
+
+========================  ===================================================
+Run                       Outcome
+========================  ===================================================
+``mult-test``             81,027 passed, 0 failed
+``mult-plant``            each planted fault caught (20,211, 20,208 and
+                          34,189 failing checks), and both settings refused
+``sim-netlist``           436 passed, 0 failed: 112 of 112 update frames,
+                          320 register checks and 4 final checks, with 3,100
+                          overlaps of the known SRAM bus contention as in the
+                          RTL run. The 112 frames and their start times
+                          equal those of the RTL run.
+``sim-netlist-selftest``  the comparison reports the frames 2.7 ns late
+========================  ===================================================
+
+In the ``sim-netlist`` run the Verilator build of the netlist testbench
+took 25 minutes (6.5 in Verilator, 18 in the C++ compiler on two jobs),
+after the 8 minutes of ``make synth``, and the short case took 76 s on the
+netlist against 14 s on the RTL. An earlier build of the same
+netlist, on a busier machine, ran the case in 156 s. Because of the build,
+``sim-netlist`` runs outside CI.
+
+The netlist run leaves these unchecked:
+
+* The latency ``L`` and the update of each event at its lane, because the
+  lane monitors probe ports inside the core. A wrong update still shows in
+  its frame, and a change of latency shows wherever it moves a frame on
+  port A.
+* The Gray steps of the record buffers' published pointers.
+* Timing. The netlist runs without the library's delays and before
+  placement, so the run checks the logic that synthesis wrote, and timing
+  is left to nextpnr.
+* The arbiter, reset and long cases, which run on the RTL only.
+
+The ``DP16KD`` and ``TRELLIS_IO`` models have no unit test of their own.
+The netlist run is the only test that exercises them.
+
 What is not covered
 -------------------
 
@@ -349,7 +464,8 @@ What is not covered
   the 14 us after its core reset, and no test arrives during the clearing
   sweep of a core reset. ``sim-r5`` covers events that wait out a sweep.
 * The pin-to-pin latency is not measured, only ``L``.
-* The smoke test has not run on the synthesized netlist.
+* On the synthesized netlist only the short case runs, and it compares
+  what the pins show (see `Netlist simulation`_).
 * The long cases take one to three minutes each and run outside CI, as do
   ``sim-xcheck`` (about 15 minutes, most of it Icarus compiling the
   elaborated design) and ``sim-ring``.

@@ -9,8 +9,8 @@ NETLIST_CASE   ?= short
 # cell is then left unused (see tb/netlist/netlist.vlt)
 NETLIST_CELLS  := tb/netlist/netlist.vlt tb/netlist/ecp5_trellis_io.sv tb/netlist/ecp5_cells.sv
 NETLIST_MODELS := tb/models/ecp5_ehxplll.sv tb/models/ecp5_iddrx1f.sv tb/models/ecp5_oddrx1f.sv \
-                  tb/models/ecp5_dcca.sv tb/models/ecp5_pdpw16kd.sv tb/models/ecp5_mult18x18d.sv \
-                  tb/netlist/ecp5_dp16kd.sv
+                  tb/models/ecp5_dcca.sv tb/models/ecp5_delayg.sv tb/models/ecp5_pdpw16kd.sv \
+                  tb/models/ecp5_mult18x18d.sv tb/netlist/ecp5_dp16kd.sv
 NETLIST_BOARD  := tb/models/tb_report.sv tb/models/rgmii_source.sv tb/models/rgmii_sink.sv \
                   tb/models/sram_nobl.sv tb/models/ring_sram.sv tb/models/usb_fifo.sv
 

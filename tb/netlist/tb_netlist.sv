@@ -29,8 +29,14 @@ module tb_netlist;
   wire        mdio;
   pullup (mdio);
 
-  rgmii_source #(.NAME("A")) source_a (.rxc(a_rxc), .rx_ctl(a_rx_ctl), .rxd(a_rxd));
-  rgmii_source #(.NAME("B")) source_b (.rxc(b_rxc), .rx_ctl(b_rx_ctl), .rxd(b_rxd));
+  rgmii_source #(.NAME("A")) source_a (.rxc(a_rxc_phy), .rx_ctl(a_rx_ctl), .rxd(a_rxd));
+  rgmii_source #(.NAME("B")) source_b (.rxc(b_rxc_phy), .rx_ctl(b_rx_ctl), .rxd(b_rxd));
+
+  // Receive clock tree, assumed as in the receive budget
+  localparam realtime RX_CLOCK_INSERTION = 2.45;
+  logic a_rxc_phy, b_rxc_phy;
+  assign #(RX_CLOCK_INSERTION) a_rxc = a_rxc_phy;
+  assign #(RX_CLOCK_INSERTION) b_rxc = b_rxc_phy;
   rgmii_sink   #(.NAME("A")) sink_a   (.txc(a_txc), .tx_ctl(a_tx_ctl), .txd(a_txd));
 
   // Ring SRAMs behind the board traces

@@ -7,7 +7,9 @@ crossings, resources and pins), recomputed its budgets and kept only faults
 that they could show with a failing case. The architecture was then fixed.
 Rows R1 to R10 come from the first review and rows S1 to S5 from a second
 review of the fixed architecture. Any later change to the architecture is
-reviewed the same way and adds rows here.
+reviewed the same way and adds rows here. Rows W1 to W23 come from a review
+of the bounded-work lane schedule (:doc:`lane_schedule`) against the
+requirements and the specification.
 
 A row names the tests or runs that cover it once they exist, and says "not
 yet written" for any part that no test covers yet. The outcome of each run
@@ -148,11 +150,15 @@ Findings
        burst is the fault, and no buffer depth bounds it, because every
        instrument of a lane can be primed this way. Two walks in a row
        already overflow the backlog. :doc:`lane_schedule` specifies the
-       fix: a credit bounds the wheels of every event, and due entries
-       that a cut walk leaves are the window's lag, flagged and counted.
+       fix: a credit of up to 1,600 cycles bounds the wheels of every
+       event, a walk takes every free read slot, and record buffers of 512
+       records hold the burst. The four walks of S1 finish with no lag. Due
+       entries that a cut walk leaves, when more instruments are primed,
+       are the window's lag, flagged and counted (rows W1 to W3).
      - ``make sim-s1``, which fails until the RTL follows the fix.
-       ``tests/test_wheel.py`` runs S1 with 4, 16 and 512 primed
-       instruments through the model of the fix and its record buffers.
+       ``tests/test_wheel.py`` runs S1 as stated and with 16 and 512 primed
+       instruments through the model of the fix and its record buffers
+       (``test_s1_as_stated_has_no_lag``, ``test_long_cases_lag``).
    * - S2
      - high
      - The arbiter holds an out-of-window head forever. Port A is live but
@@ -255,10 +261,10 @@ case that showed it.
        (burst then sparse) core cycles per event against 13.4, because a
        walk advances at the Welford op rate of four cycles per entry.
      - Open in the RTL. :doc:`lane_schedule` specifies a wheel that
-       serves one event at a time with all its read slots and a Welford
-       unit that takes one op per cycle. In the model the three patterns
-       need 11.26, 11.63 and 10.80 cycles per event with no record lost,
-       and only burst then sparse lags (175 of 1,320 events).
+       serves one event at a time with all its read slots, walks that take
+       every free slot and a Welford unit that takes two removal ops per
+       cycle. In the model the three patterns need 11.59, 11.63 and 9.49 cycles per
+       event with no record lost and no lag.
      - ``make lane-test-throughput``, which fails on these three.
        ``tests/test_wheel.py`` for the model of the fix.
    * - T4
@@ -270,9 +276,9 @@ case that showed it.
      - Open in the RTL. A 25-bit reciprocal with 20 fraction bits of the
        mean cut the error in one such run from 7,908 to 11, at the cost of
        wider products (:doc:`model`), but its error still grows with the
-       run. :doc:`lane_schedule` keeps the exact price sum instead of the
-       mean and forms Welford's term from it, with a stated bound of
-       ``n / 16``.
+       run. :doc:`lane_schedule` keeps the exact price sum and sum of
+       squares and runs Welford's recurrence on ``n M2`` in integers, so M2
+       has no error (rows W12 and W13).
      - ``python3 -m lsws_model drift``, ``tests/test_drift.py``, and for the
        fix ``make model-drift-long`` (ten million events per pattern)
    * - T5
@@ -363,6 +369,264 @@ case that showed it.
        passes through the synchronizer.
      - ``make mac-test`` (a frame on the release edge is received, one a
        cycle earlier is not), ``make resets-plant``
+
+Review of the bounded-work lane schedule
+----------------------------------------
+
+The rows below come from a review of the first version of
+:doc:`lane_schedule`, which worked event sequences through it cycle by
+cycle and recomputed its budgets. The page was then revised. Tests that
+need the RTL are not yet written, because the RTL does not follow the page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - high
+     - Lag in cases that must have none. With a credit cap of 240 cycles a
+       walk gets 63 wheels and one read per read cycle, 3 a wheel. S1
+       retires 183 of 511 entries, then 2, 2 and 6, and 53 events lag. One
+       instrument at the full line with bursts of 128 events a tick apart
+       and 128 events 66 ticks apart lags on 36 of 1,320 events at the
+       power-on horizons, and the R1 burst pattern lags on 175 at 100 to
+       8,000 ticks.
+     - A walking horizon takes every free read slot (6 a wheel) and its
+       unit two removal ops per cycle, so a walk of 511 entries takes 88
+       wheels. The cap becomes 1,600 cycles, which four such walks in a row
+       need 1,356 of. Record buffers of 512 records hold the larger burst
+       (W2).
+     - ``tests/test_wheel.py``: ``test_s1_as_stated_has_no_lag``,
+       ``test_long_cases_lag`` (sim-s1 case, no lag),
+       ``test_burst_then_sparse_any_length`` (bursts of 44 to 511 at both
+       horizon sets), ``test_r1_patterns``. ``make sim-s1`` and ``make
+       lane-test-throughput`` on the RTL, not yet written.
+   * - W2
+     - high
+     - With 256-record buffers the record buffer bound allows a cap of at
+       most 2,358.4 - 569 - 1,512 = 277 cycles, while S1 without lag needs
+       about 2,700 at one walk read per read cycle. No cap meets both.
+     - Record buffers of 512 records (six EBRs a port, 195 EBRs in the
+       design). With the cap of 1,600 the bound is 2,199 + ``GAP_TIME`` +
+       512, 5,551 cycles at a gap time of 2,840, so at most 484 records
+       are held.
+     - ``line.delay_bound`` and ``line.records_bound``, checked by every
+       ``check_line`` of ``tests/test_wheel.py``, with a gap wait of 2,840
+       cycles and a sweep in the S1 cases.
+   * - W3
+     - high
+     - The same conflict counted with both read slots for a walk: a cap of
+       about 2,000 gives ``c - v`` of 2,569 cycles even with no stall,
+       above the 2,358.4 that 256 records allow, and 264 records.
+     - As W1 and W2. The EBRs come from the reciprocal table that the
+       exact arithmetic removes (W16), 8 in all, against 6 for the deeper
+       buffers.
+     - As W1 and W2.
+   * - W4
+     - high
+     - An event on the same index as the lane's last event read its Q
+       macro in cycle ``d_h + 6``. After the cut of 66 due entries of 100
+       in horizon 0 (three wheels, insertion in cycle 12) Q was written in
+       cycle 20 and read in the writer's 19, so the follower continued
+       from the Q of the event before.
+     - An event on the same index continues from the unit's own ``S`` and
+       ``T`` and reads no macro word. ``T`` changes by an adder and is final
+       one cycle after the insertion, by ``4w + 1``, before the follower's
+       first op in the writer's ``4w + d_h + 1``.
+     - ``test_forwarding_and_dividers`` (both cut cases followed by the
+       same index), ``test_forwarding_check_sees_the_old_rules`` (the old
+       timing is flagged), the wheel cases ``cut-66`` and ``h1-cut-w3``.
+       An assertion in the lane testbench, not yet written.
+   * - W5
+     - medium
+     - Horizon 3's epoch bits sat in the pointer word, written in cycle 1
+       with the epoch from before the event. With ``H_3`` = 1,000,000, an
+       event that removes ``c0`` across a 2^24 boundary left epoch 0 for a
+       ``c0`` of epoch 1, and a later event on the index after another one
+       found an entry 599,900 ticks old due.
+     - The pointer word is written with horizon 3's window word in cycle
+       ``4w + 6``, with the epoch of the oldest entry after the event. The
+       snapshot boundary counts an event as written after its cycle
+       ``4w + 6``.
+     - ``test_epoch_written_with_the_window_word``. The lane testbench
+       case across a 2^24 boundary, not yet written.
+   * - W6
+     - low
+     - The two mean dividers were argued from acceptance spacing, but each
+       division started when ``S`` became final, which varies with the
+       event. With a horizon 3 cut on one index followed by two events on
+       another, the first divider was needed again while still busy.
+     - Every division starts 12 cycles before the issue. Insertions come
+       by ``4w``, so ``L <= 4w + 14``, and events of a lane with one event
+       of the lane between them issue at least 14 cycles apart, above the
+       11 cycles of a divider.
+     - ``test_forwarding_and_dividers`` (this case),
+       ``test_forwarding_check_sees_the_old_rules``,
+       ``test_event_work_is_bounded`` (``I <= 4w``). A divider occupancy
+       assertion in the lane testbench, not yet written.
+   * - W7
+     - low
+     - The same with a horizon 0 cut of three wheels followed by two
+       events with empty windows on other indices: the third division
+       started on the divider of the first one cycle early.
+     - As W6.
+     - As W6, case "h0 cut, then two idle events".
+   * - W8
+     - low
+     - "End of an event" required registered results and also said that a
+       walk that has requested every entry does not hold the event. For 7
+       due entries of 8 in horizon 0 the second reading ends the event
+       after two wheels, and the insertion comes after ``4w + d_0``.
+     - The sentence is replaced: a walk is complete only once its results
+       are registered. The case takes three wheels and ``L`` = 26.
+     - Wheel case ``walk-7-of-8-h0``.
+   * - W9
+     - high
+     - Removing ``wheel_slot`` removed the phase finder of the sram side. An
+       sram reset released on the sram edge that coincides with a core edge
+       leaves 0 ns for every crossing register, against 1 ns of assumed
+       skew, so requests and responses can shift by a cycle.
+     - The toggle behind ``wheel_slot`` stays, set at configuration and
+       never reset, with its falling-edge sampler. Only the four-slot count
+       goes. Nothing crosses after an sram reset until the phase has been
+       seen twice.
+     - ``make ring-unit`` with the sram reset released on each sram edge of
+       a core period, not yet written. The "core rise to sram fall" check
+       of the timing summary stays.
+   * - W10
+     - medium
+     - The same fault counted on the crossing margins: -1.0 ns against
+       +9.0 ns on the coincident phase.
+     - As W9.
+     - As W9.
+   * - W11
+     - medium
+     - ``sram_ce_n`` in an sram reset was not specified. Held low after a
+       write slot, it turns the following deselect into a read, and the
+       SRAMs drive the bus against the write's data phase for 4.0 ns.
+     - An sram reset and configuration hold ``sram_ce_n`` high, stated with
+       ``sram_we_n`` in the reset table of :doc:`clocks`.
+     - ``make ring-unit`` and ``make sim-resets`` with an sram reset after
+       each write slot, not yet written.
+   * - W12
+     - high
+     - M2 at extreme prices. Inserting 8,388,607 into {-8,388,608,
+       8,388,607} with a 34-bit reciprocal gave M2 off by 2,730.8 tick
+       squared against ``n / 16`` = 0.19, and a 16-entry window at both ends
+       of the range reached 25,394 over 1,000 events.
+     - The lane keeps the exact sum of squares ``T`` beside ``S`` and runs
+       Welford's recurrence on ``G = n M2`` in integers, where both
+       divisions are exact. M2 has no error, and R4's Welford recurrence
+       still holds step by step.
+     - ``test_m2_exact_at_both_ends_of_the_range`` (both cases),
+       ``test_m2_exact_short_run``, ``make model-drift-long`` (pattern
+       ``extreme``).
+   * - W13
+     - high
+     - The ``n / 16`` bound rested on independent roundings. Bid-ask pairs
+       67 ticks apart with prices ``p`` and ``p +- 14`` round the same way
+       in every period, and M2 grows 0.5 unit per event: 72 times ``n / 16``
+       after ten million events.
+     - As W12. The bound is 0 for every sequence and run length.
+     - ``test_m2_exact_on_paired_prices``, ``make model-drift-long``
+       (pattern ``paired``), ``test_m2_check_sees_a_wrong_m2`` (the check
+       fails on a step one unit off).
+   * - W14
+     - low
+     - ``n x`` was counted as one MULT18X18D, but a 24-bit price needs two,
+       which makes 160 multipliers of 156.
+     - The exact arithmetic needs no ``n x``. A unit has two squarers of
+       three MULT18X18D each, and the update path seven per lane: 124 in
+       the design.
+     - ``make lane-ooc`` multiplier count, not yet written for this RTL.
+   * - W15
+     - high
+     - The multiplier total with ``n x`` in two MULT18X18D: 10 per unit,
+       160 in the design.
+     - As W14.
+     - As W14.
+   * - W16
+     - low
+     - The 33-bit ``rho`` table needs four EBRs a lane, not two: 205 of 208
+       EBRs.
+     - No reciprocal table: 40 EBRs a lane and 195 in the design with the
+       deeper record buffers.
+     - ``make pnr`` EBR total, once the RTL exists.
+   * - W17
+     - medium
+     - The normalizing and placing shifters of the Welford term cost about
+       +520 LUT4 per unit, not +120, about 90% of the device in all.
+     - The exact arithmetic has no such shifters. The estimate is -340 per
+       unit and +730 for the update path of a lane, +410 a lane in all,
+       and the Welford unit and the update path are synthesized alone
+       before their RTL is adopted.
+     - ``synth_ecp5 -nowidelut`` of the Welford unit and the update path,
+       then ``make lane-ooc``, not yet run.
+   * - W18
+     - medium
+     - ``GAP_TIME`` at or below 1,000 cut the skew between the copies that
+       the design tolerates to 74 records. B lagging A by 1,500 cycles
+       with a frame lost on A lost 44 events that B carried.
+     - The 512-record buffers keep the limit of 2,840 cycles (about 212
+       records) with the cap of 1,600.
+     - ``check_line`` with a gap wait of 2,840 cycles in
+       ``tests/test_wheel.py``. ``make sim-arbiter`` with a skew just below
+       the gap time and a lost frame, not yet written.
+   * - W19
+     - low
+     - The same cut counted at 949 cycles: B lagging by 1,200 cycles with
+       ``GAP_TIME`` 1,300 loses 44 events.
+     - As W18.
+     - As W18.
+   * - W20
+     - medium
+     - The bound left out the arbiter's duplicate pops, which come before
+       deliveries: a copy one frame behind adds 88 cycles, and with
+       256-record buffers 264 records were held.
+     - A duplicate is popped in the same decision as a delivery. With the
+       512-record buffers the 88 cycles would also fit the 345 cycles to
+       spare.
+     - ``test_duplicates_of_a_lagging_copy`` (a copy one frame behind,
+       with the pops of the design as built and with the fix). ``make
+       sim-arbiter`` with a lagging copy at the full line, not yet written.
+   * - W21
+     - high
+     - Rule 2 pops a duplicate before rule 4 delivers, and a decision is
+       skipped when the other port's head changes. With A's first 14
+       records unmapped and B's copy about 560 ns behind, A's record 14 is
+       delivered 28 cycles later when B's first head is seen one cycle
+       earlier, so the pin-to-pin latency varies by 560 ns with the
+       synchronizer phases. This holds for the design as built too.
+     - A delivery and a pop of rules 1 to 3 on the other port share one
+       decision, and a decision is skipped only for a change on the port
+       it delivers from (:doc:`lane_schedule`, "Arbiter decisions"). The
+       outcomes stay those of the arbiter model.
+     - ``make sim-phases`` with B delayed 0.3 to 2 us and unmapped records
+       ahead of mapped ones, not yet written.
+   * - W22
+     - low
+     - Forwarding across a sweep: the last event before a horizon change
+       and the first after it on the same index decided from the old
+       registers and reported a count of 301 where the model gives 1.
+     - A sweep and a core reset void the forwarded registers.
+     - ``make model`` (the sweep rule of ``lane_wheel.m``) and ``make
+       model-selftest`` (variant ``lane-wheel-sweep``). ``make sim-r5`` with
+       the same index on both sides of the apply, not yet written.
+   * - W23
+     - low
+     - Counter 24 had no place in the counter bank, which moves 24
+       counters in a round of 24 cycles, so it read 0 or added to
+       counter 0.
+     - The round becomes 25 cycles and ``count_amount`` 25 fields, and
+       :doc:`lane_schedule` lists :doc:`host` and :doc:`units`.
+     - ``make arb-test-host`` counter reads after a case with lagging
+       updates, not yet written. ``test_long_cases_lag`` checks counter 24
+       in the model.
 
 Figures found sound
 -------------------

@@ -368,9 +368,11 @@ the wheels that the credit allows (two to five) and an idle gap of up to two
 cycles before the acceptance, and then runs the event's wheels cycle by
 cycle: the decisions, the read slots with their priorities, the speculative
 walk reads, the checks, the end rule and the cut, the ring write in the
-second wheel's write slot and the ops. Times that reach into the next event
-(registers final, unit free, macro words written, update issue) are carried
-over and checked when the next event uses them.
+second wheel's write slot and the ops, up to two removals per cycle. Times
+that reach into the next event (registers final, unit free, macro words
+written, update issue) are carried over and checked when the next event
+uses them. A second rule sweeps: it clears every word, as a horizon change
+does, and voids the forwarded registers.
 
 The sizes are two instruments, two horizons of 1 and 2 ticks, a ring of
 eight entries and one read slot per read cycle, half the slots of the
@@ -414,6 +416,9 @@ checks which entries are where but not the sums.
      - ``unit still busy with the last event``, ``updates issue out of order``
    * - the write uses the write slot of the second wheel
      - ``write in a read slot``, ``ring write missing``
+   * - the first event after a sweep decides from cleared words, also on the
+       index of the last event before it
+     - ``window count differs from the reference``
 
 Covers require a walk cut by the credit, a walk over three wheels, a
 lagging window and back-to-back events that forward.
@@ -422,21 +427,26 @@ What the bounded-work lane model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Four horizons and rings of 512 entries.
-* The arithmetic: values, sums, ``S`` and ``Q``. The model of the arithmetic
+* The arithmetic: values, sums, ``S`` and ``T``. The model of the arithmetic
   is the reference model and its drift test.
+* Two walk reads of one horizon in one read cycle. A walk takes every free
+  slot, and with one slot per read cycle it takes one. A run with two slots
+  per read cycle is recorded in ``runs/2026-12-21-lane-schedule.md``.
 * The latency formula. The reference model computes ``L`` with the same
   rules (``wheel.plan``), and ``tests/test_wheel.py`` checks hand-worked
   values, but no table compares the two implementations.
 * The credit balance itself, which any allowed wheel count stands for,
-  the record buffers, other lanes, snapshots, the sweep and resets.
+  the record buffers, other lanes, snapshots, resets, and the epoch bits of
+  a lagging window.
 * Idle gaps longer than two cycles, which change nothing that an event can
   see once every carried time lies in the past.
 
-Three faults planted by ``make model-selftest`` are caught, each in a few
+Four faults planted by ``make model-selftest`` are caught, each in a few
 seconds: a due test one tick early (``lag flag differs from the
 reference``), a cut that keeps entries that are not yet read
-(``forwarded window not final at the decision``) and decisions that are not
-staggered (the same). A fourth fault, a completion deadline one cycle late,
+(``forwarded window not final at the decision``), decisions that are not
+staggered (the same) and a sweep that keeps the forwarded registers
+(``window count differs from the reference``). A fourth fault, a completion deadline one cycle late,
 is not caught at these sizes, because the speculative walk always has the
 entry after the walk's end on chip long before the deadline.
 
@@ -491,7 +501,7 @@ Model       States        Time    Result
 ==========  ============  ======  ====================================
 arbiter     2,886,284     71 s    no error, every cover reached
 lane        12,239,668    180 s   no error, every cover reached
-lane_wheel  109,217       151 s   no error, every cover reached
+lane_wheel  109,217       127 s   no error, every cover reached
 ==========  ============  ======  ====================================
 
 The times were taken with two threads on a machine shared with other jobs.

@@ -52,8 +52,9 @@ Document                           Contents
 :doc:`lane`                        statistics lane, its state macros,
                                    pipeline, latency and throughput
 :doc:`lane_schedule`               bounded-work lane schedule, turnaround
-                                   wheel, lag and exact mean: a change that
-                                   the RTL does not follow yet
+                                   wheel, lag, exact mean and M2, deeper
+                                   record buffers and arbiter decisions: a
+                                   change that the RTL does not follow yet
 :doc:`ethernet`                    receive MAC, record buffer, update
                                    formatter, transmit MAC and RGMII budgets
 :doc:`ring`                        ring SRAM controller, wheel, round trip,

@@ -1,28 +1,38 @@
 Bounded-work lane schedule
 ==========================
 
-This page specifies a change of the ring wheel, the lane schedule and the
-statistics arithmetic, and the RTL does not follow it yet. Until it does,
-:doc:`lane`, :doc:`ring`, :doc:`latency`, :doc:`budget` and :doc:`statistics`
-describe the design as built, and the reference model gives both behaviours
-(see "How it was checked").
+This page specifies a change of the ring wheel, the lane schedule, the
+statistics arithmetic, the record buffers and the arbiter's decisions, and
+the RTL does not follow it yet. Until it does, :doc:`lane`, :doc:`ring`,
+:doc:`latency`, :doc:`budget`, :doc:`statistics`, :doc:`arbiter` and
+:doc:`ethernet` describe the design as built, and the reference model gives
+both behaviours (see "How it was checked").
 
 The four lanes share one SRAM wheel of four core cycles, and the wheel serves
 one event at a time in sequence order. An event takes two wheels, and more
-only while one of its horizons is still walking and the credit allows. Every
-mapped event adds 13 core cycles to the credit and every wheel spends 4, so
-no sequence of events can keep the wheel busy for longer than the line
-brings events, plus a fixed burst. An event whose walk the credit cuts
-leaves its remaining due entries in the window. They are the window's lag,
-the update flags it and a counter counts it, and later events of the
-instrument retire them. Each wheel has a deselect cycle after its write
-slot, so the FPGA never drives the data bus into a read. The mean becomes
-the exact price sum divided by the count, and M2 follows Welford's
-recurrence from that exact mean, so a window that never empties no longer
-drifts. An update slot carries a lap bit from steering to the formatter.
+only while one of its horizons is still walking and the credit allows. A
+walking horizon takes every read slot that no other request needs, and its
+Welford unit retires two entries per cycle. Every mapped event adds 13 core
+cycles to the credit and every wheel spends 4, up to a balance of 1,600
+cycles, so no sequence of events can keep the wheel busy for longer than the
+line brings events, plus a fixed burst. The burst is large enough for four
+walks of 511 entries in a row, and the record buffers grow to 512 records to
+hold it. An event whose walk the credit still cuts leaves its remaining due
+entries in the window. They are the window's lag, the update flags it and a
+counter counts it, and later events of the instrument retire them.
+
+Each wheel has a deselect cycle after its write slot, so the FPGA never
+drives the data bus into a read. The lane keeps the exact sum of squares
+of the price beside the exact price sum, so the state behind the mean and
+M2 carries no rounding error, and M2 still follows Welford's recurrence,
+carried out in integers. Only the update rounds, once, to its fields. An update slot carries a lap bit from steering to the
+formatter, and a delivery and the pop of a duplicate share one arbiter
+decision.
 
 This change fixes review rows S1, T1, T3, T4 and T5 of :doc:`design_review`
 together, because all five sit in the schedule, the arithmetic and the wheel.
+Rows W1 to W23 of the same table come from a review of an earlier version
+of this page, and this version answers them.
 
 What changes
 ------------
@@ -37,8 +47,11 @@ What changes
      - The wheel becomes four core cycles with two read slots in cycles 0,
        2 and 3 and a write slot and a deselect in cycle 1 ("Wheel"). It
        starts when an event needs it and belongs to that event, so
-       ``wheel_slot`` and the phase finder of the sram side go. The owning
-       lane presents up to two requests per core cycle, each answered
+       ``wheel_slot`` leaves the lane interface. The toggle behind it stays,
+       set at configuration and never reset, together with its falling-edge
+       sampler on the sram side, because the sram side still needs the 2:1
+       phase of every crossing ("Phase of the sram side"). The owning lane
+       presents up to two requests per core cycle, each answered
        ``SRAM_RT`` = 6 cycles later. A new output ``sram_ce_n`` deselects the
        SRAMs in every cycle without an access. The write-to-read margin
        becomes +6.0 ns.
@@ -46,39 +59,50 @@ What changes
      - The acceptance rule, the wheel count and the credit replace the
        per-horizon acceptance conditions ("Events on the wheel"). Horizons
        decide in cycles 1, 2, 3 and 5 of the first wheel, walk reads are
-       speculative and take any free read slot, results are checked in the
-       cycle the response register holds them, and the Welford unit takes
-       one op per cycle ("Schedule of one event"). A cut walk leaves lag
-       ("Lag"). The mean macros hold the price sum, the M2 macros a 72-bit
-       ``Q``, the reciprocal table becomes the table ``rho``, and each window
-       keeps seven more timestamp bits of its oldest entry ("State").
-       Forwarding and the macro read cycles follow "Forwarding". The update
-       record and the snapshot follow "Formats and registers".
+       speculative and take every free read slot, results are checked in
+       the cycle the response register holds them, and the Welford unit
+       takes two removal ops per cycle ("Schedule of one event"). A cut walk
+       leaves lag ("Lag"). The mean macros hold the price sum ``S``, the M2
+       macros the sum of squares ``T``, the reciprocal table goes, and each
+       window keeps seven more timestamp bits of its oldest entry ("State").
+       Forwarding, the macro write cycles and the sweep follow
+       "Forwarding". The update record and the snapshot follow "Formats and
+       registers".
    * - :doc:`latency`
      - A lane accepts on any core cycle, and ``L`` follows "Latency". The
        receive term of the pin-to-pin uncertainty falls from 40 ns to one
-       core cycle, so the total becomes 28 ns. The formatter's merge
-       cadence starts when an update arrives instead of following
-       ``wheel_slot``.
+       core cycle, so the total becomes 28 ns, once the arbiter follows
+       "Arbiter decisions". The formatter's merge cadence starts when an
+       update arrives instead of following ``wheel_slot``.
    * - :doc:`budget`
-     - The SRAM load, the record buffer derivation and the multiplier count
-       follow "Budget" and "Cost". The stall list of the record buffer
-       gains the credit burst and loses the longest walk.
+     - The SRAM load, the record buffer derivation, the EBR and the
+       multiplier counts follow "Budget" and "Cost". The stall list of the
+       record buffer gains the credit burst and loses the longest walk.
    * - :doc:`statistics`
-     - The window keeps the exact price sum ``S`` instead of ``M``, and the
-       Welford steps follow "Arithmetic". The due test compares full ages,
+     - The window keeps ``S`` and ``T`` instead of ``M`` and ``Q``, and
+       Welford's steps follow "Arithmetic". The due test compares full ages,
        because an entry may stay in a window past ``H_3``.
    * - :doc:`formats`, :doc:`interface`
-     - Bit 31 of a horizon block carries the lag flag. The mean in the
-       update is exact. The snapshot shows ``S`` and a 72-bit ``Q``. Counter
-       24 counts lagging updates. ``sram_ce_n`` joins the pin table on bank
-       1. ``GAP_TIME`` must stay at or below 1,000.
-   * - :doc:`arbiter`, :doc:`ethernet`, :doc:`units`
-     - Steering records the lane of each event in an order FIFO so that the
-       lanes take events in sequence order, and numbers update slots modulo
-       512. The lane to formatter interface carries the 9-bit slot, and the
-       formatter discards an update whose slot the release pointer has
-       passed ("Lap bit").
+     - Bit 31 of a horizon block carries the lag flag. The mean and M2 in
+       the update are exact before their final rounding. The snapshot shows
+       ``S`` and ``T``. Counter 24 counts lagging updates. ``sram_ce_n`` joins
+       the pin table on bank 1. ``GAP_TIME`` keeps its limit of 2,840 cycles.
+   * - :doc:`arbiter`
+     - A delivery and a pop that delivers nothing share one decision, and a
+       decision is skipped only for a change on a port that it pops
+       ("Arbiter decisions"). Steering records the lane of each event in an
+       order FIFO so that the lanes take events in sequence order, and
+       numbers update slots modulo 512. The window ``W`` stays 256 records.
+   * - :doc:`ethernet`, :doc:`units`
+     - Each record buffer holds 512 records in six EBRs. The lane to
+       formatter interface carries the 9-bit slot, and the formatter
+       discards an update whose slot the release pointer has passed ("Lap
+       bit").
+   * - :doc:`host`, :doc:`units`
+     - The counter bank takes 25 counters, so its round is 25 cycles and
+       ``count_amount`` has 25 fields.
+   * - :doc:`clocks`
+     - An sram reset and configuration hold ``sram_ce_n`` high.
 
 Wheel
 -----
@@ -118,6 +142,25 @@ events per second, at most          6.25 M               two wheels each
 events per second at the full line  3.73 M               :doc:`budget`
 ==================================  ===================  ====================
 
+Phase of the sram side
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing register of the ring controller loads at phase 0, the sram
+edge midway between two core edges (:doc:`ring`, "Round trip"). The wheel
+no longer needs ``wheel_slot``, but the sram side still needs to know which
+of its two edges is phase 0, because an sram reset or a configuration
+releases it on either edge. The toggle that drives ``wheel_slot`` today
+therefore stays, set at configuration and never reset, and so does its
+sampler on the falling sram edge (the "core rise to sram fall" path of
+5 ns). The sram side counts phase from the sampled toggle instead of four
+slots, and the rule of :doc:`ring` that nothing crosses after an sram
+reset until the phase has been seen twice stays as it is.
+
+An sram reset and configuration hold ``sram_ce_n`` high, like ``sram_we_n``.
+A chip enable held low through a reset would turn the deselect after a
+write into a read, and the SRAMs would drive the bus while the write's data
+phase finishes.
+
 Events on the wheel
 -------------------
 
@@ -148,13 +191,19 @@ the second on, it either ends or takes one more wheel (see "End of an
 event"). The number of wheels it may take comes from a credit balance ``B``
 of core cycles, kept by the sequencer:
 
-    w_max = floor((B + 13) / 4),    B' = min(240, B + 13 - 4 w)
+    w_max = floor((B + 13) / 4),    B' = min(1600, B + 13 - 4 w)
 
-``B`` is 240 after a core reset or a sweep. ``B'`` is never negative because
-``w <= w_max``, and with ``B = 0`` an event still gets three wheels. The
-largest ``w`` is 63, when ``B`` is 240. Over any run of consecutive mapped
-events the wheels therefore take at most 13 cycles per event plus 240 in
-all, which "Budget" turns into the record buffer bound.
+``B`` is 1,600 after a core reset or a sweep. ``B'`` is never negative
+because ``w <= w_max``, and with ``B = 0`` an event still gets three wheels.
+The largest ``w`` is 403, when ``B`` is 1,600. Over any run of consecutive
+mapped events the wheels therefore take at most 13 cycles per event plus
+1,600 in all, which "Budget" turns into the record buffer bound.
+
+The cap is set by S1 as the review states it. A walk of 511 entries takes
+88 wheels (352 cycles), which an event gets while ``B >= 352 - 13 = 339``.
+Each walk lowers ``B`` by 339, so the fourth walk in a row still gets its
+wheels when the cap is at least ``3 x 339 + 339 = 1,356``. The cap of 1,600
+leaves 244 cycles for other long walks among them.
 
 Schedule of one event
 ---------------------
@@ -165,7 +214,8 @@ which is one cycle after its acceptance.
 =========  ==================================================================
 Cycle      Step
 =========  ==================================================================
--1         Accept. The pointer, window and sum macros are read at the index.
+-1         Accept. The pointer, window, sum and M2 macros are read at the
+           index, unless the lane's last event had the same index.
 0          Compare the timestamp with the last one and form the clamped
            ``t`` and the ages of the cached entries.
 1, 2, 3,   Horizon 0, 1, 2, 3 decides from its cached entries ``c0`` and
@@ -176,8 +226,8 @@ cycle      cycle: cycles 2, 3, 4 and 6.
 s + 6      The response register holds the word read in slot ``s``. A walk
            entry is checked in this cycle.
 s + 7      The word, or the check result, is in the horizon's registers.
-from d+1   Ops issue one per cycle per horizon, removals oldest first and
-           the insertion last.
+from d+1   Removal ops issue, up to two per cycle per horizon, oldest first,
+           and the insertion in a later cycle.
 4w - 1     The event ends or takes one more wheel.
 I + 13     Update issued, where ``I`` is the latest insertion op.
 =========  ==================================================================
@@ -198,12 +248,14 @@ Read slots
 In each read cycle of the event's wheels, the two slots go first to the
 entries asked for at decisions and at walk ends, lowest horizon and lowest
 offset first, a request made in cycle ``x`` being eligible from ``x + 1``.
-Slots left over go to walk reads, lowest horizon first and at most one per
-horizon per cycle. A walking horizon reads offsets 4, 5 and on in order,
-once offsets 2 and 3 are read, without waiting for results, until a result
-shows an entry that is not due or the window ends. The reads beyond the end
-are wasted. When the first entry that is not due, at offset ``E``, is
-known, offset ``E + 1`` is asked for unless it has been read.
+Slots left over go to walk reads, lowest horizon first, so a horizon that
+walks alone takes both slots of a read cycle. A walking horizon reads
+offsets 4, 5 and on in order, once offsets 2 and 3 are read, without
+waiting for results, until a result shows an entry that is not due or the
+window ends. The reads beyond the end are wasted. When the first entry that
+is not due, at offset ``E``, is known, offset ``E + 1`` is asked for unless
+it has been read. A walk that runs alone reads 6 entries a wheel, so 511
+entries take 88 wheels.
 
 End of an event
 ~~~~~~~~~~~~~~~
@@ -218,27 +270,35 @@ cycle:
 
 Here ``d_h`` is the horizon's decision cycle. The deadline puts every word
 that the next event uses in its registers by the next event's decision of
-the same horizon. An event that is not complete takes wheel ``w + 1`` if
+the same horizon. A walk that has requested every entry of its window is
+not complete until the results are registered, so it may still take a
+wheel for them. An event that is not complete takes wheel ``w + 1`` if
 ``w + 1 <= w_max``. Otherwise the credit cuts it: each horizon that is still
 walking removes the longest prefix of entries known due that leaves the two
 entries after it read by the deadline, and keeps those two as ``c0`` and
 ``c1``. The due entries it keeps are its lag.
 
 The end rule looks only backwards, so an event whose walk ends early in a
-wheel may still take that wheel and end in the next one. A walk that has
-requested every entry of its window does not hold the event for its
-results, because they arrive within the last wheel.
+wheel may still take that wheel and end in the next one.
 
 Ops and issue
 ~~~~~~~~~~~~~
 
 A removal op issues when its entry's result is in the registers, or one
-cycle after the decision for ``c0`` and ``c1``, one per cycle and in offset
-order. The insertion issues one cycle after the horizon's removals are
-known: the decision, the check that found the end, or the end of the event
-for a cut walk. Every insertion issues by cycle ``4w + d_h``, before the
-next event's first op in that unit. The update is issued 13 cycles after the
-latest insertion of the four horizons.
+cycle after the decision for ``c0`` and ``c1``, up to two per cycle and in
+offset order. The insertion issues in the cycle after the horizon's last
+removal, and no earlier than one cycle after the removals are known: the
+decision, the check that found the end, or the end of the event for a cut
+walk. The update is issued 13 cycles after the latest insertion of the four
+horizons.
+
+Every insertion comes by cycle ``4w``. Results reach a horizon at most two
+per cycle, because a read cycle has two slots, so its removal ops never
+queue and each issues in the cycle its result is registered, by ``4w - 1``
+at the latest. The removals of ``c0`` and ``c1`` issue together in
+``d_h + 1``. The end of a walk is known by ``4w - 1``, so the insertion
+follows by ``4w``, and a horizon that only decides inserts by
+``d_h + 2 <= 7``.
 
 Lag
 ---
@@ -253,7 +313,7 @@ The lane flags the chosen horizon's lag in the update (bit 31 of the
 horizon block, see "Formats and registers"), and counter 24 counts the
 updates so flagged. A later event of the instrument finds the lagging
 entries due and retires them first, under its own credit. A window that
-lags keeps its entries in ``n``, the sums and ``M2`` until then, and so does
+lags keeps its entries in ``n``, the sums and ``T`` until then, and so does
 its snapshot.
 
 An entry may stay in a window past ``H_3`` while it lags, so the 24-bit age
@@ -264,28 +324,41 @@ apart, so 31 bits of an age are exact. Each window keeps bits 30:24 of its
 oldest entry's timestamp (horizons 0 to 2 in their window macro, horizon 3
 in the seven free bits of the pointer macro), and a walk extends each entry
 it reads from the one before it. The due test is
-``(t - ts) mod 2^31 >= H_h``.
+``(t - ts) mod 2^31 >= H_h``. The epoch bits must be those of the oldest
+entry after the event, so the pointer word is written with horizon 3's
+window word ("Forwarding"). With the epoch of the entry that the event
+removed, an entry 599,900 ticks old across a 2^24 boundary would test as
+``2^24 + 599,900`` ticks old, due against a horizon of 1,000,000.
 
 Forwarding
 ----------
 
-Each horizon keeps its window registers (``n``, the sums, ``c0`` and ``c1``)
-from the last event of its lane. An event on the same index as that event
-decides from these registers, because the end rule makes them final by its
-decision cycle. Any other event reads the macros in its acceptance cycle.
-The window and sum words of an index are written by cycle ``4w + 6`` of the
-event that last changed them. An event that reads them from the macros
-follows at least one other event of the lane, which takes two wheels, so it
-is accepted in cycle ``4w + 7`` or later and finds them written.
-``Q`` is final seven cycles after the insertion, so each horizon reads its
-``Q`` macro in cycle ``d_h + 6``, just before its first op needs it. The
-writer's last insertion comes by cycle ``4w + 5`` and its ``Q`` is written
-by cycle ``4w + 13``, while a reader that follows another event reads ``Q``
-in cycle ``4w + 15`` or later.
+Each horizon keeps its registers (``n``, the sums, ``S``, ``T``, ``c0``,
+``c1`` and the epoch bits) from the last event of its lane. An event on the
+same index as that event continues from these registers and reads none of
+the index's macro words. It decides horizon ``h`` in cycle ``d_h``, the
+writer's ``4w + d_h``, by which the deadline of "End of an event" has made
+``c0`` and ``c1`` final. Its first op comes in cycle ``d_h + 1``, the
+writer's ``4w + d_h + 1`` or later, and ``S`` and ``T`` are final one cycle
+after the writer's insertion, by ``4w + 1``. The Welford unit therefore
+continues from its own ``S`` and ``T`` as the lane as built continues from
+its own mean and M2.
 
-A snapshot reads all macros of an instrument in a cycle in which no event
-reads a macro (an acceptance cycle or a ``Q`` read cycle), and the event
-boundary rule of :doc:`lane` ("Snapshots") stays.
+Any other event reads the macros in its acceptance cycle. Each event writes
+the window, sum and M2 words of horizon ``h`` in cycle ``4w + d_h + 1``
+(``4w + 2``, ``4w + 3``, ``4w + 4`` and ``4w + 6``), and the pointer word,
+with horizon 3's epoch bits, in cycle ``4w + 6`` with horizon 3's words.
+Two events of a lane end at least eight cycles apart, so a macro sees at
+most one write per cycle. An event that reads the words from the macros
+follows at least one other event of the lane, which takes two wheels, so
+it is accepted in cycle ``4w + 7`` or later and finds them written.
+
+A sweep and a core reset void the forwarded registers, so the first event
+after either reads the cleared macros even when its index equals that of
+the last event before. A snapshot reads all macros of an instrument in a
+cycle that is not an acceptance cycle, and the event boundary rule of
+:doc:`lane` ("Snapshots") stays, with an event's last macro write in its
+cycle ``4w + 6``.
 
 Latency
 -------
@@ -306,13 +379,15 @@ no window holds an entry                                 2        20
 ``c0`` leaves every window                               2        21
 ``c0`` and ``c1`` leave horizon 0, offset 2 not due      3        23
 66 due entries of 100 in horizon 0, three wheels         3        26
-6 due entries of 8 in horizon 1, credit ample            4        28
+66 due entries of 100 in horizon 1, three wheels         3        26
+7 due entries of 8 in horizon 0, credit ample            3        26
+6 due entries of 8 in horizon 1, credit ample            4        27
 =======================================================  =======  =====
 
-Every insertion comes by cycle ``4w + 5``, so ``L <= 4w + 19``. The longest
-event takes 63 wheels, and its ``L`` is at most 271. The update is issued
-exactly ``L`` cycles after the acceptance, and no wheel phase enters ``L``,
-because the wheel starts with the event.
+Every insertion comes by cycle ``4w``, so ``L <= 4w + 14``. The longest
+event takes 403 wheels, and its ``L`` is at most 1,626. The update is
+issued exactly ``L`` cycles after the acceptance, and no wheel phase enters
+``L``, because the wheel starts with the event.
 
 The wheel starts on the cycle after the acceptance, so no wait for a
 wheel phase lies between the receive synchronizer and the acceptance. The
@@ -327,9 +402,39 @@ total                       28 ns
 ==========================  ========  =======================================
 
 This holds only if every cadence between the two synchronizers starts with
-its work. The formatter's merge, which takes an update every two cycles,
-must therefore start its cadence when an update arrives, since an update
-can now be issued on either phase of a free-running cadence.
+its work, and if nothing that the other copy does moves a delivery. The
+formatter's merge, which takes an update every two cycles, must therefore
+start its cadence when an update arrives, since an update can now be issued
+on either phase of a free-running cadence. The arbiter must deliver as in
+"Arbiter decisions". As built, a duplicate popped ahead of a delivery can
+move it by tens of cycles, depending only on when the other copy's head
+became visible (review row W21), and the 48 ns of :doc:`latency` does not
+hold either in that case.
+
+Arbiter decisions
+-----------------
+
+The decisions of :doc:`arbiter` ("Decisions") keep their rules and their
+order, with two changes.
+
+* When rule 4 delivers a record, the same decision also pops one head of
+  the other port if rule 1, 2 or 3 applies to it. Rules 1 to 3 take a
+  decision of their own only when no record can be delivered.
+* A decision is skipped when ``head_valid``, ``next_valid``, ``in_reset`` or
+  the liveness changed between the two cycles on a port whose head it
+  delivers. A change on the other port only takes that port's pop out of
+  the decision.
+
+The cycle in which a record is delivered then depends on its own port's
+records, ``E`` and the lane queues, never on the arrival of the other copy.
+The records delivered, dropped and counted are the same as today: a head
+that rule 1, 2 or 3 pops together with a delivery is popped by the same rule
+one decision earlier today, and the delivery of the other port's current
+head does not change which rule applies to it. The arbiter's Murphi model
+fires each pop as a step of its own, so a combined decision is the same
+pair of steps in the order that the rules give today. Duplicates no longer
+take decisions ahead of deliveries, which removes them from the record
+buffer bound as well.
 
 Arithmetic
 ----------
@@ -344,95 +449,101 @@ Name               Width                     Meaning
 ``sum_volume``     unsigned 21               sum of volume over the window
 ``sum_flow``       signed 21                 sum of flow over the window
 ``S``              signed 34                 sum of price over the window
-``Q``              unsigned 72               M2 of price times 2^16
+``T``              unsigned 56               sum of price squared over the window
 =================  ========================  ====================================
 
-``S`` replaces ``M`` in the mean macros at the same width, and ``Q`` fills the
-72 bits of the two M2 EBRs. The mean of a window is ``S / n``, exactly.
+``S`` replaces ``M`` in the mean macros at the same width, and ``T`` replaces
+``Q`` in the M2 macros. ``|S| <= 512 x 2^23 = 2^32`` and
+``T <= 512 x 2^46 = 2^55``. The reciprocal table goes, because no step
+divides.
 
 Welford steps
 ~~~~~~~~~~~~~
 
-With the mean exact, Welford's term ``(x - mean)(x - mean')`` of an insertion
-into ``n`` entries equals ``V^2 / (n (n + 1))``, and that of a removal from ``n``
-entries equals ``V^2 / ((n - 1) n)``, where ``V = n x - S`` is exact and ``S``
-is the sum before the step. Both are ``term(V, k) = V^2 / (k (k + 1))`` with
-``k = n`` or ``k = n - 1``.
+Write ``G = n M2``, which is the integer ``n T - S^2``. With ``V = n x - S``,
+where ``S`` and ``n`` are taken before the step, Welford's recurrence
+becomes, in integers:
 
-* Insertion: ``Q' = min(Q + term(V, n), 2^72 - 1)``, or 0 into an empty
-  window. ``S' = S + x``.
-* Removal: ``Q' = max(Q - term(V, n - 1), 0)``, or 0 when the window is left
-  with one entry or none, which has no spread. ``S' = S - x``.
+* Insertion into ``n >= 1`` entries: ``G' = G + (G + V^2) / n``, and ``G' = 0``
+  into an empty window.
+* Removal from ``n >= 2`` entries: ``G' = G - (G + V^2) / n``, and ``G' = 0``
+  when one entry or none is left.
 
-``term`` is formed as follows. For ``k = 1`` it is ``V^2 2^15`` exactly.
-Otherwise ``P = V^2`` is exact (``|V| < 2^34``), ``P`` is cut to its leading 34
-bits, ``P_t = floor(P / 2^s)``, and multiplied by the table value
-``rho(k) = round(2^(2e + 33) / (k (k + 1)))`` with ``e = floor(log2 k)``, a
-34-bit number. The term is ``P_t rho(k) 2^(s + 16 - 2e - 33)``, rounded half up
-to an integer. ``model/lsws_model/stats.py`` (``welford_term``) gives it bit
-for bit, and ``recip.py`` will write ``rho`` in place of ``m(k)``.
+Both divisions are exact, because ``G + V^2 = n (T + n x^2 - 2 x S)``, and
+the quotient is the change of ``n T - S^2`` that ``T' = T +- x^2`` and
+``S' = S +- x`` give. The lane therefore runs the recurrence as those two
+additions, with no rounding and no division in the loop, and forms
+``G = n T - S^2`` only for the update. M2 of a window is ``G / n``
+exactly. ``model/lsws_model/stats.py`` runs the recurrence on ``G`` with its
+exact divisions and checks after every step that ``G`` equals ``n T - S^2``.
 
-The step has no loop through a multiplier: ``S`` and ``n`` change by adders,
-and ``Q`` by one adder after the products. The unit therefore takes one op per
-cycle, and a walk runs at the rate of its reads. Its products are
-``n x`` (one MULT18X18D), ``V^2`` (four) and ``P_t rho`` (four).
+The step has no loop through a multiplier: ``S``, ``T`` and ``n`` change by
+adders. Each removal or insertion needs ``x^2``, which is formed from
+``|x|`` split into 12-bit halves in three MULT18X18D, and a horizon unit has
+two such squarers so that it takes two removal ops per cycle. The insertion
+uses one of them in its own cycle.
 
 The mean in an update is ``S / n`` in s24.8, rounded half up, which is
-``floor((512 S + n) / (2 n))``, and 0 for an empty window. It is exact, so
-the case of review row R4 (insert 0, 0 and 1, remove the 1) now gives a mean
-of 0.
-Each lane divides it with two 11-cycle dividers used in turn, since events
-of one lane are at least eight cycles apart.
+``floor((512 S + n) / (2 n))``, and 0 for an empty window. The M2 field is
+the binary32 value nearest to ``G / n``, ties to even, and 0 for a window of
+one entry or none. The case of review row R4 (insert 0, 0 and 1, remove the
+1) gives a mean of 0 and an M2 of 0.
+
+For the update the lane forms ``G = n T - S^2`` in seven MULT18X18D (three
+for ``S^2`` from ``|S|`` in halves of 17 and 16 bits, four for ``n T``),
+normalizes ``G`` and divides it by ``n`` to 26 bits and a sticky bit.
+Each lane has two mean dividers of 11 cycles (radix 8) and two M2 dividers
+(radix 16, 7 cycles behind two cycles of products and one of
+normalization), and uses each pair in turn. Every division starts 12 cycles
+before the issue, when ``S`` and ``T`` of the last insertion are final.
+Two events of a lane with one event of the lane between them issue at least
+14 cycles apart: the later one is accepted at least ``4w + 8`` cycles after
+the earlier one, and ``20 <= L <= 4w + 14``. A divider is therefore free
+again 3 cycles before its next division starts. Divisions that start at an
+insertion instead can meet, because the insertion cycle varies with the
+event (``tests/test_wheel.py``, ``test_forwarding_check_sees_the_old_rules``).
 
 Bound on the error of M2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mean has no error, so only the terms do. ``P`` is exact while
-``|V| < 2^17`` and otherwise ``P_t`` is low by less than ``2^-33`` of ``P``,
-``rho`` is within ``2^-32`` of its exact value, and the final rounding is
-within ``2^-17`` tick squared. One step therefore adds at most
-``2^-31 T + 2^-17`` tick squared, where ``T`` is the exact term, and none for
-``k = 1``. If the prices of a window lie within ``D`` ticks of each other,
-``|x - mean| <= D`` and ``T <= 2 D^2``.
+``G`` is exact after every step, so M2 as the lane keeps it and as the
+snapshot shows it (``S``, ``T`` and ``n``) equals the exact M2 of the
+window's entries:
 
-``Q`` is exact while a window holds one entry or none. After ``N`` steps since
-then, the error is at most ``N (2^-17 + 2^-30 D^2)``, if every step errs by
-its full bound in the same direction. They do not. The final roundings are
-independent with zero mean, and the error of ``rho`` cancels to first order,
-because an insertion into ``n`` entries is always followed, before the next
-one, by a removal that brings the window back to ``n`` entries with the same
-``rho(n)``. Taking every step's error as independent with zero mean, the
-error after ``N`` steps has a standard deviation of at most
-``sqrt(N / 3) (2^-17 + 2^-30 D^2)``. For ten million events,
-``N = 2 x 10^7`` (an insertion and a removal per event) and
-``sqrt(N / 3) = 2,582``, so six standard deviations stay within ``n / 16``
-tick squared when
+    ``|M2 - exact| = 0 <= n / 16`` tick squared
 
-    D^2 <= 4,330 n - 8,190
+for every window, every event sequence and every run length. Nothing
+accumulates, so the bound needs no assumption on the prices, the spread or
+the length of the run. The update then rounds ``G / n`` once to binary32,
+within ``2^-24`` of M2 relative, by the rule of :doc:`formats`, and that
+rounding does not carry into the next event.
 
-that is ``D <= 21`` ticks for ``n = 2``, ``D <= 247`` for ``n = 16`` and
-``D <= 1,486`` for ``n = 512``. Slowly moving prices meet this at any level of
-the price range, because the error depends on ``V`` and not on the price
-itself. A window whose prices spread over a large part of the range does
-not: with ``D`` near ``2^24`` one step may add ``2^17`` tick squared, which is
-still below ``10^-6`` of M2 but far above ``n / 16``.
+The model meets this on the worst patterns, ten million events each, with
+windows that never empty (``make model-drift-long``, :doc:`model`, run on
+the code of this page):
 
-The model meets the bound with a wide margin on the worst patterns, ten
-million events each, with windows that never empty (``make
-model-drift-long``, :doc:`model`):
+====================  ==========================  =============
+Prices                Largest ``|M2 - exact|``    Run time
+====================  ==========================  =============
+walk near 100,000     0                           764 s
+walk near 8,388,407   0                           772 s
+walk near -8,388,408  0                           775 s
+bid-ask pairs         0                           716 s
+both ends of range    0                           773 s
+====================  ==========================  =============
 
-====================  ===================================  ===============
-Prices                Largest ``|M2 - exact| / (n / 16)``   Run time
-====================  ===================================  ===============
-walk near 100,000     0.033                                 725 s, the
-walk near 8,388,407   0.020                                 three side by
-walk near -8,388,408  0.027                                 side
-====================  ===================================  ===============
+The five patterns ran three at a time and took 1,545 s in all. The
+largest exact M2 was 3.6 x 10^16 tick squared, at both ends of the range.
 
-The runs use horizons of 64, 1,024, 16,384 and 4,194,303 ticks and events 0
-to 8 ticks apart, and every price moves by -3 to +3 ticks per event. After
-the first 1,000 events horizon 0 always holds 9 entries or more, horizon 1
-210 or more, and horizons 2 and 3 hold 512.
+The walks use horizons of 64, 1,024, 16,384 and 4,194,303 ticks and events
+0 to 8 ticks apart, and every price moves by -3 to +3 ticks per event. The
+bid-ask pairs come 67 ticks apart with prices ``p`` and ``p`` +14 or -14 in
+turn, and horizons of 600, 4,288, 17,152 and 4,194,303 ticks, so horizon 0
+holds 17 and 18 entries in turn. The last pattern draws every price from
+within 3 ticks of -8,388,608 or 8,388,607. After the first 1,000 events no
+window holds fewer than 9 entries. The three walks give the same M2,
+because M2 does not depend on the price level, but they reach the largest
+``S`` and ``T`` at the top and the bottom of the range.
 
 Lap bit
 -------
@@ -457,21 +568,23 @@ Bits     Field
 =======  =================================================================
 63:32    mean of price, s24.8, ``floor((512 S + n) / (2 n))``
 31       lag: the horizon's window still holds a due entry
-30:0     M2 of price as IEEE 754 binary32 of ``Q / 2^16``, without its sign
-         bit, which is always 0
+30:0     M2 of price as IEEE 754 binary32 nearest to ``G / n``, ties to
+         even, without its sign bit, which is always 0
 =======  =================================================================
 
 Snapshot words of horizon ``h``, replacing the mean and M2 words:
 
-==============  ==================  ==============================  ===========
+==============  ==================  ==============================  ==============
 Address         Name                Contents                        Model key
-==============  ==================  ==============================  ===========
+==============  ==================  ==============================  ==============
 0x024C + 32 h   ``SNAP_SUM_LO``     ``S``, 31:0                     ``sum_price``
 0x0250 + 32 h   ``SNAP_SUM_HI``     ``S``, 63:32, sign-extended     ``sum_price``
-0x0254 + 32 h   ``SNAP_M2_LO``      ``Q`` (M2 times 2^16), 31:0     ``m2``
-0x0258 + 32 h   ``SNAP_M2_HI``      ``Q``, 63:32                    ``m2``
-0x025C + 32 h   ``SNAP_M2_TOP``     [7:0] ``Q``, 71:64              ``m2``
-==============  ==================  ==============================  ===========
+0x0254 + 32 h   ``SNAP_SQ_LO``      ``T``, 31:0                     ``sum_square``
+0x0258 + 32 h   ``SNAP_SQ_HI``      ``T``, 55:32, zero-extended     ``sum_square``
+0x025C + 32 h                       0
+==============  ==================  ==============================  ==============
+
+You get M2 from a snapshot as ``T - S^2 / n``, exactly.
 
 New counter:
 
@@ -481,8 +594,13 @@ k   Counter
 24  lagging updates, at 0x0160: issued updates with the lag flag set
 ==  ==============================================================
 
+The counter bank of :doc:`host` then moves 25 counters, one per cycle, so
+each counter reaches the bank once every 25 cycles, and ``count_amount``
+carries 25 fields of 6 bits.
+
 New pin: ``sram_ce_n``, output, LVCMOS33, bank 1, launched like ``sram_we_n``
-by an ODDRX1F with ``D0 = D1``, low for every read and write slot.
+by an ODDRX1F with ``D0 = D1``, low for every read and write slot, and high
+from configuration and during an sram reset.
 
 Budget
 ------
@@ -490,108 +608,119 @@ Budget
 Record buffer
 ~~~~~~~~~~~~~
 
+Each port's record buffer holds 512 records, in 1,024 rows of 108 bits at
+1,024 x 18, which is six EBRs, three more than today. The depth stays a
+power of two, so the Gray pointer still changes one bit at the wrap.
+
 This bound holds for every event sequence at the full line, with 44-record
-frames back to back on both ports and 256-record buffers. A full frame
-occupies 589.6 core cycles on the wire, and its records become visible
-together once it has passed its FCS. Write ``v_i`` for the cycle in which
-record ``i`` becomes visible and ``c_i`` for its acceptance. A record reaches
-its lane queue at most ``delta = 10`` cycles after it becomes visible when
-the arbiter and the map are idle (two for the arbiter's decision, five for
-the map, three for steering and the queue), and the RTL must keep it so.
+frames back to back on both ports. A full frame occupies 589.6 core cycles
+on the wire, and its records become visible together once it has passed its
+FCS. Write ``v_i`` for the cycle in which record ``i`` becomes visible and
+``c_i`` for its acceptance. A record reaches its lane queue at most
+``delta = 10`` cycles after it becomes visible when the arbiter and the map
+are idle (two for the arbiter's decision, five for the map, three for
+steering and the queue), and the RTL must keep it so.
 
 Take the latest record ``j <= k`` at or before which the wheel was idle. The
 wheel has been busy since, so
 
-    c_k <= v_j + delta + G + sum over i = j .. k-1 of 4 w_i
+    c_k <= v_j + delta + A + G + sum over i = j .. k-1 of 4 w_i
 
 where ``G`` is every stall in between: arbiter waits for a late copy, at most
-``GAP_TIME``, and the clearing sweep of a horizon change, 512 cycles. The
-credit bounds the sum by ``13 (k - j) + 240``. Records ``j`` and ``k`` lie in
-frames ``f_j <= f_k``, so ``k - j <= 44 (f_k - f_j) + 43`` and
-``v_k - v_j >= 589.6 (f_k - f_j)``. Then
+``GAP_TIME``, and the clearing sweep of a horizon change, 512 cycles.
+``A = 30`` cycles covers what the line model does not simulate: the drain
+of the last update before a sweep (at most 14 cycles after the last wheel,
+from ``L <= 4w + 14``, and 6 for the handshake), the gap decision (8) and the
+second row of a record read (2). The credit bounds the sum by
+``13 (k - j) + 1600``. Records ``j`` and ``k`` lie in frames ``f_j <= f_k``, so
+``k - j <= 44 (f_k - f_j) + 43`` and ``v_k - v_j >= 589.6 (f_k - f_j)``. Then
 
-    c_k - v_k <= delta + G + 240 + 13 x 43 + (13 x 44 - 589.6)(f_k - f_j)
-             <= 10 + G + 240 + 559 = 809 + G
+    c_k - v_k <= delta + A + G + 1600 + 13 x 43 + (13 x 44 - 589.6)(f_k - f_j)
+             <= 10 + 30 + G + 1600 + 559 = 2,199 + G
 
-With one gap time of 1,000 cycles and one sweep, ``c_k - v_k <= 2,321``. A
+With one gap time of 2,840 cycles and one sweep, ``c_k - v_k <= 5,551``. A
 buffer holds the frame it is receiving (44 records) and the visible records
-that have not yet been accepted, which became visible in the last 2,321
-cycles and so belong to at most four frames, 176 records. That is 220
-records, below 256, with 37 cycles to spare on the delay (4 x 589.6 =
-2,358.4). ``GAP_TIME`` must therefore stay at or below 1,000 cycles, the
-power-on value, where the budget has so far allowed 2,840.
+that have not yet been accepted, which became visible in the last 5,551
+cycles and so belong to at most ten frames, 440 records. That is 484
+records, below 512, with 345 cycles to spare on the delay (10 x 589.6 =
+5,896). ``GAP_TIME`` therefore keeps its limit of 2,840 cycles, and the skew
+between the copies that the design tolerates stays about 212 records.
 
-The earlier record buffer budget counted the 212 records of backlog as
-2,840 cycles of stall. That leaves out the processing of the frame that has
-just become visible, which takes up to ``13 x 43`` cycles even with no stall,
-so this bound replaces it.
-
-Unmapped records and the duplicates of the other copy take the arbiter two
-cycles each and no wheel, which the 13 cycles per record cover.
+Duplicates of the other copy take no decision of their own while a record
+can be delivered ("Arbiter decisions"). As built they would add up to 44
+decisions, 88 cycles, for the frame of a copy that lags by one frame time,
+which the 345 cycles would still cover. Unmapped records take the arbiter
+two cycles each and no wheel, which the 13 cycles per record cover.
 ``model/lsws_model/line.py`` runs the same steps record by record, and the
 tests below check the largest buffer and the largest delay against these
-figures.
+figures (``line.delay_bound`` and ``line.records_bound``).
+
+The window ``W`` of the arbiter stays 256 records. It bounds how far a head
+may lie from ``E``, which is the skew between the copies plus any gap, and
+not the backlog, because both copies wait behind the same ``E``.
 
 Lag in the review cases
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Lag is zero in every case below except S1 and one pattern of R1 with narrow
-horizons. The figures come from ``pytest tests/test_wheel.py -s`` on the model
-of this change.
+Lag is zero in every case below except those that prime more instruments of
+one lane than S1 does. The figures come from ``pytest tests/test_wheel.py
+-s`` on the model of this page.
 
 ================================  =========  ===========  ===========  ========
 Case                              Events     Lag          Cycles per   Largest
                                              (events)     event        buffer
 ================================  =========  ===========  ===========  ========
-R1 Poisson, power-on              1,320      0            9.61         88
+R1 Poisson, power-on              1,320      0            9.79         88
 R1 paired, power-on               1,320      0            9.95         88
-R1 frame-bunched, power-on        1,320      0            9.05         88
-R1 burst then sparse, power-on    1,320      0            9.21         88
-R1 Poisson, 100 to 8,000          1,320      0            11.26        88
+R1 frame-bunched, power-on        1,320      0            8.56         88
+R1 burst then sparse, power-on    1,320      0            8.68         88
+R1 Poisson, 100 to 8,000          1,320      0            11.59        88
 R1 paired, 100 to 8,000           1,320      0            11.63        88
-R1 frame-bunched, 100 to 8,000    1,320      0            9.23         88
-R1 burst, sparse, 100 to 8,000    1,320      175          10.80        95
+R1 frame-bunched, 100 to 8,000    1,320      0            9.31         88
+R1 burst, sparse, 100 to 8,000    1,320      0            9.49         88
+bursts, power-on                  264 to     0            8.36 to      88 to 95
+                                  2,132                   8.67
+bursts, 100 to 8,000              264 to     0            9.01 to      88 to 108
+                                  2,132                   9.22
 R5, change at full line           3,520      0                         90
-R3, R4, short cases               5,894      0
-S1 (``make sim-s1`` case)         3,372      53
-S1, 16 primed in one lane         32         32                        76
-S1, 512 primed in one lane        1,024      1,024                     95
-silent feed, 256 primed           512        512                       95
+R1, R3, R4, short cases           11,174     0
+S1 (``make sim-s1`` case)         3,372      0
+S1 as stated                      1,764      0                         162
+S1 as stated, gap wait, sweep     1,764      0                         426
+S1, 16 primed in one lane         32         30                        76
+S1, 512 primed in one lane        1,024      1,022                     197
+S1, 512 primed, gap wait, sweep   1,024      1,022                     447
+silent feed, 256 primed           512        504                       197
 ================================  =========  ===========  ===========  ========
 
 The cycles per event are the wheel cycles divided by the events, against
 13.4 at the full line. The R1 cases run one instrument at the full line.
 The short cases are ``top-short``, ``top-arbiter`` and ``top-resets``, run
-through the whole model with revision 2. With a gap wait of 1,000 cycles
-and a sweep placed before the first walk, the largest buffer of the 512
-primed instruments becomes 209 and the largest delay 2,318 cycles, inside
-the bound of 2,321.
+through the whole model with revision 2. "Bursts" are one instrument at the
+full line with bursts of 44, 100, 128, 200, 256 and 511 events one tick
+apart, each followed by as many events 66 ticks apart, at both horizon
+sets. "S1 as stated" primes four instruments of one lane as the ``sim-s1``
+case does, walks them back to back and then runs 40 frames of other
+instruments. A gap wait of 2,840 cycles and a sweep placed before the first
+walk give the largest delays: 5,082 cycles for S1 as stated and 5,518 for
+512 primed instruments, inside the bound of 5,551.
 
-Where lag is not zero:
-
-* R1 burst then sparse with horizons of 100, 1,000, 4,000 and 8,000 ticks.
-  In each cycle of 200 events after the first, horizon 3 lags for 24 or 25
-  events from the 19th sparse event on, by at most 44 entries, and horizon
-  2 for 9 or 10 events from the 61st, by at most 36. At the 19th sparse
-  event horizon 3 walks out the burst three events after horizon 1 has, and
-  the two walks together need more wheels than 240 cycles of credit give.
-* S1 as the review states it, in the ``sim-s1`` case: the first walking
-  event retires 183 of its 511 due entries with the full credit, the next
-  three retire 2, 2 and 6, and the four instruments lag until their later
-  events have retired the rest, 653 events after the first walk. 53 events
-  leave a window lagging and 19 updates carry the flag (the others report a
-  horizon that does not lag).
-* S1 with 16 or 512 primed instruments in one lane, and a feed that falls
-  silent for most of ``H_3`` and then carries the full line to 256 primed
-  instruments with all but their newest entries due: every event leaves
-  horizon 3 lagging, by up to 509 entries, and no record is lost.
+Where lag is not zero, a lane holds more primed instruments than the credit
+can serve in a row: S1 with 16 or 512 primed instruments whose horizons 1
+to 3 all hold 511 due entries, and a feed that falls silent for most of
+``H_3`` and then carries the full line to 256 primed instruments with all
+but their newest entries due. The first events walk their windows out, and
+once the credit is spent every event leaves horizon 3 lagging, by up to
+509 entries. No record is lost.
 
 Device resources
 ~~~~~~~~~~~~~~~~
 
-The multipliers of a horizon unit go from 6 to 9, so a lane takes 36 and the
-design 144 of 156. The EBRs stay at 42 per lane and 197 in the design with
-the trace capture and the snapshot (see "Cost").
+A horizon unit takes six MULT18X18D (two squarers) and the update path of
+a lane seven, so a lane takes 31 and the design 124 of 156. A lane loses
+the two EBRs of the reciprocal table, 40 instead of 42, and the record
+buffers gain six, so the design takes 197 - 8 + 6 = 195 EBRs of 208 with the
+trace capture and the snapshot, and 197 with the 24-byte update.
 
 Cost
 ----
@@ -604,43 +733,44 @@ removes. Nothing of this change has been synthesized.
 Resource            Budget   Lane as      Change    Where
                              built
 ==================  =======  ===========  ========  ==========================
-LUT sites           8,000    12,302       +1,350    see below
-FFs                          9,867        +600      op pipelines, speculative
+LUT sites           8,000    12,302       +410      see below
+FFs                          9,867        +700      op pipelines, speculative
                                                     walk, dividers
-EBR                 40 + 2   42           0         ``S`` and ``Q`` fit the mean
+EBR                 40 + 2   42           -2        ``S`` and ``T`` fit the mean
                                                     and M2 macros, the epochs
-                                                    fit free bits, ``rho``
-                                                    replaces ``m(k)``
-MULT18X18D          24       24           +12       three per horizon unit
+                                                    fit free bits, no
+                                                    reciprocal table
+MULT18X18D          24       24           +7        squarers and ``G``
 ==================  =======  ===========  ========  ==========================
 
 ==========================================  ======  ============================
 Block                                       Change  Reason
 ==========================================  ======  ============================
-Welford unit (each of four, 740 today)      +120    two shifters to normalize
-                                                    ``P`` and place the term,
-                                                    in place of the mean loop
-horizon unit (each of four, 1,730 today)    +150    walk scoreboard of up to
-                                                    eight reads, end rule,
-                                                    31-bit ages
+Welford unit (each of four, 740 today)      -340    two squarers' adders and the
+                                                    ``S`` and ``T`` adders
+                                                    replace the mean loop and
+                                                    its products
+horizon unit (each of four, 1,730 today)    +200    walk scoreboard of up to 16
+                                                    reads, end rule, 31-bit ages
 lane top (2,280 today)                      +240    two requests per cycle,
                                                     credit and wheel count,
                                                     lag flag, lap bit
 mean dividers                               +200    two radix-8 dividers
-``m2_float`` (270 today)                    +30     72-bit ``Q``
+M2 path, replacing ``m2_float`` (270)       +730    ``G`` adders, normalizer, two
+                                                    radix-16 dividers, rounding
 old walk and slot bookkeeping               -200    removed
 ==========================================  ======  ============================
 
-At four lanes this adds about 5,400 LUT sites to the 63,422 of the design
-with the trace capture and the snapshot, about 82% of the device, or about
-77% once the planned cut of about 1,000 sites per lane lands. The design
+At four lanes this adds about 1,640 LUT sites to the 63,422 of the design
+with the trace capture and the snapshot, about 78% of the device, or about
+73% once the planned cut of about 1,000 sites per lane lands. The design
 already routes worse at 75% than without the trace capture and the snapshot
-(``runs/2026-12-21-pnr-third.md``), so the lane's LUT figure must
-be measured as soon as the RTL exists, and the two dividers are the first
-to trade for the Welford unit's multipliers if it is too high. The ring
-controller loses its four-lane wheel and phase finder and gains the
-sequencer's request path, which is taken as no change. The floorplan must
-give each horizon unit nine multipliers instead of six.
+(``runs/2026-12-21-pnr-third.md``). The Welford unit and the M2 path must
+therefore be synthesized alone (``synth_ecp5 -nowidelut``) before their RTL
+is adopted, and the lane's figure measured as soon as it exists. The ring
+controller loses its four-lane wheel and gains the sequencer's request
+path, which is taken as no change. The floorplan must give each horizon
+unit six multipliers, as today, and each lane seven more.
 
 How it was checked
 ------------------
@@ -650,20 +780,22 @@ The reference model gives both behaviours. ``Statistics``, ``Device`` and
 the top-level cases compare with today's RTL) or ``revision=2`` (this page),
 and ``python3 -m lsws_model run --revision 2`` runs a scenario with it.
 ``model/lsws_model/wheel.py`` gives the schedule of one event cycle by cycle
-(``plan``) and the credit, ``line.py`` the record buffer at the full line
-and ``slots.py`` the update slots with and without the lap bit.
-``tests/test_wheel.py`` holds the tests that this page cites, and ``make
-test-model`` runs them with the others: 157 passed in 52 s, against 130 in
-18 s before this change. ``make model-test-planted`` changes one expected
-value at a time in the case files, two of them new for this page, and all
-14 are caught.
+(``plan``), the credit and the timing of forwarding, macro words and
+dividers over a run of events (``lane_hazards``), ``line.py`` the record
+buffer at the full line and ``slots.py`` the update slots with and without
+the lap bit. ``tests/test_wheel.py`` holds the tests that this page cites,
+and ``make test-model`` runs them with the others: 175 passed in 39 s, 45
+of them in ``tests/test_wheel.py``, against 157 in 33 s on the same machine
+before this revision. ``make
+model-test-planted`` changes one expected value at a time in the case files,
+two of them for this page, and all 14 are caught.
 
 ``formal/murphi/lane_wheel.m`` checks the schedule in Murphi beside the
-model of the lane as built (:doc:`formal`, "Bounded-work lane model"). It
-explores 109,217 states in 151 s with no error (``make model-lane_wheel``),
-and ``make model-selftest`` sees it catch three planted faults.
+model of the lane as built (:doc:`formal`, "Bounded-work lane model"),
+with walks that take every free slot, two removal ops per cycle and the
+sweep. It explores 109,217 states in 127 s with no error (``make model``),
+and ``make model-selftest`` sees it catch four planted faults.
 
 Not done: RTL, simulation against the RTL, synthesis, timing, and a board.
-The review of this page against the requirements is still to come, and
-:doc:`design_review` keeps rows S1, T1, T3, T4 and T5 open until the RTL
-follows it.
+The rows of :doc:`design_review` name the RTL tests that are still to be
+written. S1, T1, T3, T4 and T5 stay open until the RTL follows this page.

@@ -281,15 +281,21 @@ changes the result as follows.
 * ``update`` carries the exact mean and the lag flag, and an event adds
   ``lap``, the lap bit of its slot.
 * ``counters`` adds ``lagging_updates`` (counter 24).
-* A snapshot shows ``sum_price`` and ``m2`` as ``Q`` with 16 fraction bits.
+* A snapshot shows ``sum_price`` (``S``) and ``sum_square`` (``T``), from
+  which M2 is ``T - S^2 / n`` exactly. The window also keeps ``g``
+  (``n M2``), which it updates by Welford's recurrence with exact
+  divisions and checks against ``n T - S^2`` after every step.
 
 Revision 2 keeps one credit balance for the whole wheel, reset by a core
 reset and by a horizon change. The model retires due entries from its own
 ring with full timestamps, which the lane does with 31-bit ages.
 
 ``make model-drift-long`` runs ``drift-bound`` for ten million events on each
-of three price patterns side by side and takes about twelve minutes (725 s
-in the run that :doc:`lane_schedule` cites).
+of five price patterns, three at a time (``DRIFT_JOBS``), and takes about
+26 minutes. The patterns are slow walks near the middle and both
+ends of the price range, bid-ask pairs with a fixed spread and prices at
+both ends of the range at once. A pattern fails when ``|M2 - exact|``
+exceeds ``n / 16`` anywhere.
 
 M2 drift
 --------

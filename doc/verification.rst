@@ -616,6 +616,7 @@ side of the record buffer                                   reset, then updates
 clock monitor reset by the core reset  core                 link and clock bits of ``STATUS`` from core
                                                             edge 4
 =====================================  ===================  ===============================================
+
 PHY management
 ~~~~~~~~~~~~~~
 

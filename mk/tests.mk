@@ -70,23 +70,23 @@ model-test-planted:
 	[ $$missed -eq 0 ]
 
 # M2 of the bounded-work lane against exact arithmetic over ten million
-# events per price pattern, outside CI. The three patterns run side by side.
+# events per price pattern, outside CI. At most three patterns run at once.
 DRIFT_EVENTS   ?= 10000000
-DRIFT_PATTERNS := middle top bottom
+DRIFT_JOBS     ?= 3
+DRIFT_PATTERNS := middle top bottom paired extreme
 
 .PHONY: model-drift-long
 model-drift-long:
 	@mkdir -p $(TESTS_BUILD)
 	@echo "model-drift-long: $(DRIFT_EVENTS) events per pattern: $(DRIFT_PATTERNS)"
 	@start=$$(date +%s); failed=0; \
-	for pattern in $(DRIFT_PATTERNS); do \
-	  PYTHONPATH=model PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m lsws_model drift-bound \
-	    --events $(DRIFT_EVENTS) --pattern $$pattern > $(TESTS_BUILD)/drift-$$pattern.log 2>&1 & \
-	done; \
-	wait; \
+	printf '%s\n' $(DRIFT_PATTERNS) | xargs -P $(DRIFT_JOBS) -I{} sh -c \
+	  'PYTHONPATH=model PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m lsws_model drift-bound \
+	    --events $(DRIFT_EVENTS) --pattern {} > $(TESTS_BUILD)/drift-{}.log 2>&1'; \
 	for pattern in $(DRIFT_PATTERNS); do \
 	  grep -E "largest|FAIL" $(TESTS_BUILD)/drift-$$pattern.log | tail -1 | sed "s/^/model-drift-long: /"; \
 	  grep -q "1 passed, 0 failed" $(TESTS_BUILD)/drift-$$pattern.log || failed=$$((failed + 1)); \
 	done; \
 	echo "model-drift-long: $$(( $$(date +%s) - start )) s"; \
-	[ $$failed -eq 0 ] && echo "3 passed, 0 failed" || { echo "model-drift-long: FAIL"; exit 1; }
+	passed=$$(( $(words $(DRIFT_PATTERNS)) - failed )); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

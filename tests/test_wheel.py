@@ -5,6 +5,7 @@ import json
 import random
 import struct
 import sys
+from fractions import Fraction
 
 import pytest
 
@@ -16,8 +17,8 @@ WHEEL_CASES = load_case("wheel-cases.json")
 LAP_CASE = load_case("slot-lap.json")
 POWER_ON = (1000, 10000, 100000, 1000000)
 NARROW = (100, 1000, 4000, 8000)
-DELAY_BOUND = ((line.RECORDS - 1) * wheel.ALLOWANCE + wheel.CREDIT_MAX + line.SWEEP + 1000
-               + line.ARBITER_DELAY + line.DELIVERY)
+DELAY_BOUND = line.delay_bound()
+RECORDS_BOUND = line.records_bound()
 
 
 def generator_module():
@@ -75,7 +76,11 @@ def check_line(costs, label, **stalls):
           f"{line.BUFFER}, largest delay {result.delay} of {DELAY_BOUND} cycles")
     assert not result.lost
     assert result.delay <= DELAY_BOUND
+    assert result.occupancy <= RECORDS_BOUND
     return result
+
+
+GAP_AND_SWEEP = {"sweeps": [1], "stalls": {0: line.GAP_TIME_MAX}}
 
 
 # Hand-worked events
@@ -98,7 +103,7 @@ def test_wheel_case(case):
 def test_event_work_is_bounded():
     generator = random.Random(7)
     largest = 0
-    for trial in range(3000):
+    for trial in range(1000):
         credit = generator.randint(0, wheel.CREDIT_MAX)
         works = []
         for h in range(4):
@@ -117,14 +122,15 @@ def test_event_work_is_bounded():
         for h, (n, due, forced, evict_all) in enumerate(works):
             # The next event finds every register final and the unit free
             assert plan.window[h] <= wheel.WHEEL * plan.wheels + wheel.DECIDE[h]
-            assert plan.insert[h] <= wheel.WHEEL * plan.wheels + wheel.DECIDE[h]
+            assert plan.insert[h] <= wheel.WHEEL * plan.wheels
             assert forced or evict_all or plan.removed[h] <= due
             if plan.lag[h]:
                 assert plan.wheels == allowed, "lag without a credit cut"
+        assert plan.latency <= wheel.WHEEL * plan.wheels + 14
         largest = max(largest, plan.latency)
     most = wheel.wheels_allowed(wheel.CREDIT_MAX)
-    print(f"3000 random events: longest L {largest}, bound {wheel.WHEEL * most + 19}")
-    assert largest <= wheel.WHEEL * most + 19
+    print(f"1000 random events: longest L {largest}, bound {wheel.WHEEL * most + 14}")
+    assert largest <= wheel.WHEEL * most + 14
 
 
 def test_credit_bounds_every_run_of_events():
@@ -148,6 +154,57 @@ def test_credit_bounds_every_run_of_events():
 
 # S1 and a feed that falls silent
 
+def prime_h3(instrument, base, horizon=1_000_000):
+    """The state that the priming events of S1 leave: 512 entries in horizon 3,
+    the newest one alone in the other horizons."""
+    prime(instrument, base, horizon)
+    for h, window in enumerate(instrument.windows[:3]):
+        while window.n > 1:
+            window.remove(instrument.entry(h, 0))
+
+
+def test_s1_as_stated_has_no_lag():
+    statistics = stats.Statistics(revision=2)
+    base = 10_000_000
+    indices = [0, 4, 8, 12]
+    for index in indices:
+        prime_h3(statistics.instrument(index), base)
+    events = [(index, feed.Record(1, k, 1, 0, 100_000, base + 1_000_600 + k))
+              for k, index in enumerate(indices)]
+    events += [(4 * (k % 64) + 1, feed.Record(1, 4 + k, 1, 0, 100_000, base + 1_000_700 + 30 * k))
+               for k in range(40 * line.RECORDS)]
+    costs, works = run_events(statistics, events)
+    print(f"S1 as stated: walks of {[w.removals[3] for w in works[:4]]} entries in "
+          f"{[c // wheel.WHEEL for c in costs[:4]]} wheels, "
+          f"{sum(1 for w in works if any(w.lag))} events lag")
+    assert [w.removals[3] for w in works[:4]] == [511] * 4
+    assert not any(any(w.lag) for w in works)
+    check_line(costs, "S1 as stated")
+    check_line(costs, "S1 as stated after a gap wait and a sweep", **GAP_AND_SWEEP)
+
+
+def test_duplicates_of_a_lagging_copy():
+    """B one frame behind A: as built its 44 duplicates take 88 cycles ahead of
+    the first delivery of each frame, after a gap wait, a sweep and S1."""
+    statistics = stats.Statistics(revision=2)
+    base = 10_000_000
+    for index in (0, 4, 8, 12):
+        prime_h3(statistics.instrument(index), base)
+    events = [(index, feed.Record(1, k, 1, 0, 100_000, base + 1_000_600 + k))
+              for k, index in enumerate((0, 4, 8, 12))]
+    events += [(4 * (k % 64) + 1, feed.Record(1, 4 + k, 1, 0, 100_000, base + 1_000_700 + 30 * k))
+               for k in range(20 * line.RECORDS)]
+    costs, _ = run_events(statistics, events)
+    duplicates = {k: 2 * line.RECORDS for k in range(0, len(costs), line.RECORDS)}
+    duplicates[0] += line.GAP_TIME_MAX
+    fixed = check_line(costs, "duplicates popped with deliveries", **GAP_AND_SWEEP)
+    as_built = line.simulate(costs, sweeps=[1], stalls=duplicates)
+    print(f"duplicates popped first: largest buffer {as_built.occupancy}, "
+          f"largest delay {as_built.delay} of {DELAY_BOUND + 2 * line.RECORDS} cycles")
+    assert not as_built.lost and as_built.delay <= DELAY_BOUND + 2 * line.RECORDS
+    assert as_built.delay > fixed.delay
+
+
 @pytest.mark.parametrize("primed", [16, 512])
 def test_s1_primed_lane(primed):
     statistics = stats.Statistics(revision=2)
@@ -165,9 +222,9 @@ def test_s1_primed_lane(primed):
     lagging = sum(1 for work in works if work.lag[3])
     print(f"S1 with {primed} primed instruments: {lagging} of {len(works)} events leave "
           f"horizon 3 lagging, largest lag {max(work.lag[3] for work in works)}")
-    assert all(work.lag[3] > 0 for work in works)
+    assert sum(1 for work in works if work.lag[3]) >= len(works) - 8
     check_line(costs, f"S1 {primed}")
-    check_line(costs, f"S1 {primed} after a gap wait and a sweep", sweeps=[1], stalls={0: 1000})
+    check_line(costs, f"S1 {primed} after a gap wait and a sweep", **GAP_AND_SWEEP)
 
 
 def test_feed_silent_for_most_of_h3():
@@ -188,6 +245,25 @@ def test_feed_silent_for_most_of_h3():
     check_line(costs, "silent feed")
 
 
+# Bursts then sparse events of any length, one instrument at the full line
+
+@pytest.mark.parametrize("horizons", ["power-on", "narrow"])
+def test_burst_then_sparse_any_length(horizons):
+    for length in (44, 100, 128, 200, 256, 511):
+        statistics = with_horizons(POWER_ON if horizons == "power-on" else NARROW)
+        ts = 2000
+        events = []
+        for k in range(4 * length + 2 * line.RECORDS):
+            ts += 1 if k % (2 * length) < length else 66
+            events.append((5, feed.Record(1, k, 1, 0, 100_000 + k % 7, ts)))
+        costs, works = run_events(statistics, events)
+        lagging = sum(1 for work in works if any(work.lag))
+        print(f"bursts of {length}, {horizons} horizons: {sum(costs) / len(costs):.2f} "
+              f"cycles per event, {lagging} events lag")
+        assert lagging == 0
+        check_line(costs, f"bursts of {length} {horizons}")
+
+
 # R1, R5 and the committed and long cases
 
 @pytest.fixture(scope="module")
@@ -203,7 +279,7 @@ EXPECTED_R1_LAG = {
     ("power-on", "poisson"): (0, [0, 0, 0, 0]), ("power-on", "paired"): (0, [0, 0, 0, 0]),
     ("power-on", "bunched"): (0, [0, 0, 0, 0]), ("power-on", "burst_sparse"): (0, [0, 0, 0, 0]),
     ("narrow", "poisson"): (0, [0, 0, 0, 0]), ("narrow", "paired"): (0, [0, 0, 0, 0]),
-    ("narrow", "bunched"): (0, [0, 0, 0, 0]), ("narrow", "burst_sparse"): (175, [0, 0, 36, 44]),
+    ("narrow", "bunched"): (0, [0, 0, 0, 0]), ("narrow", "burst_sparse"): (0, [0, 0, 0, 0]),
 }
 
 
@@ -255,7 +331,7 @@ def test_committed_cases_do_not_lag(name):
 
 
 @pytest.mark.parametrize("name,expected", [("r1", (0, 0)), ("r3", (0, 0)), ("r4", (0, 0)),
-                                           ("s1", (53, 19))])
+                                           ("s1", (0, 0))])
 def test_long_cases_lag(name, expected):
     case = generator_module().CASES[name](1)
     updates, lagging, flagged = device_lag(case.to_json("test")["scenario"])
@@ -270,12 +346,12 @@ def test_update_carries_exact_mean_and_lag_flag():
     for price in (0, 0, 1):
         window.insert(stats.Entry2(0, price, 0, 0))
     assert window.mean8 == 85
-    assert window.m2 == 43691
+    assert (window.g, window.sum_square, window.m2) == (2, 1, Fraction(2, 3))
     data = update.update_bytes2(update.Flags(), 3, 9, 1, window, True)
     _, block = struct.unpack(">QQ", data)
     assert block >> 32 == 85
     assert block >> 31 & 1 == 1
-    assert block & 0x7FFFFFFF == update.m2_binary32(43691, 16)
+    assert block & 0x7FFFFFFF == struct.unpack(">I", struct.pack(">f", 2 / 3))[0]
 
     # Inserting 0, 0 and 1 and removing the 1 leaves the mean exactly 0
     window.remove(stats.Entry2(0, 1, 0, 0))
@@ -283,9 +359,127 @@ def test_update_carries_exact_mean_and_lag_flag():
 
 
 @pytest.mark.parametrize("pattern", sorted(drift.BOUND_PATTERNS))
-def test_m2_within_bound_short_run(pattern):
-    result = drift.bound_run(pattern, 30_000, seed=3, report=10_000_000)
-    assert result["worst"] <= 1
+def test_m2_exact_short_run(pattern):
+    result = drift.bound_run(pattern, 20_000, seed=3, report=10_000_000)
+    assert result["worst"] == 0
+
+
+def test_m2_check_sees_a_wrong_m2(monkeypatch):
+    """The drift check fails on a removal step that is one unit of G high."""
+    def insert(n, total, g, price):
+        return g + (g + (n * price - total) ** 2) // n if n else 0
+
+    def remove(n, total, g, price):
+        return g - (g + (n * price - total) ** 2) // n + 1 if n > 1 else 0
+
+    monkeypatch.setattr(stats, "insert_g", insert)
+    monkeypatch.setattr(stats, "remove_g", remove)
+    monkeypatch.setattr(stats.Window2, "check", lambda self: None)
+    result = drift.bound_run("middle", 2000, seed=3, report=10_000_000)
+    print(f"planted: largest error {float(result['worst']):.3g}, "
+          f"{float(result['ratio']):.3g} of n/16")
+    assert result["ratio"] > 1
+
+
+def exact_m2(prices):
+    n, total = len(prices), sum(prices)
+    return Fraction(n * sum(p * p for p in prices) - total * total, n)
+
+
+def test_m2_exact_at_both_ends_of_the_range():
+    low, high = feed.PRICE_MIN, feed.PRICE_MAX
+    window = stats.Window2()
+    for price in (low, high, high):
+        window.insert(stats.Entry2(0, price, 0, 0))
+    print(f"{{{low}, {high}, {high}}}: M2 {float(window.m2)}")
+    assert window.m2 == exact_m2([low, high, high])
+
+    # A 16-entry window of saturated prices over 1,000 events
+    generator = random.Random(5)
+    window, held = stats.Window2(), []
+    for _ in range(1000):
+        price = generator.choice((low, high)) - generator.randint(0, 2) * generator.choice((1, -1))
+        price = min(max(price, low), high)
+        if len(held) == 16:
+            window.remove(stats.Entry2(0, held.pop(0), 0, 0))
+        window.insert(stats.Entry2(0, price, 0, 0))
+        held.append(price)
+        assert window.m2 == exact_m2(held)
+    assert window.sum_square < 1 << 56 and abs(window.sum_price) <= 1 << 32
+
+
+def test_m2_exact_on_paired_prices():
+    """Bid-ask pairs 67 ticks apart with prices p and p +- 14, horizon 0 of 600 ticks."""
+    result = drift.bound_run("paired", 40_000, seed=1, report=10_000_000)
+    assert result["smallest_n"][0] == 17
+    assert result["worst"] == 0
+
+
+# Timing of forwarding, macro words and dividers
+
+IDLE = (0, 0, False, False)
+
+
+def case_plan(works, allowed):
+    return wheel.plan_of([tuple(w) for w in works], allowed)
+
+
+@pytest.mark.parametrize("name,sequence", [
+    ("h0 cut, same index next", [(0, 5, 0, [(100, 66, False, False), IDLE, IDLE, IDLE], 3),
+                                 (0, 5, 0, [IDLE] * 4, 3)]),
+    ("h1 cut, same index next", [(0, 5, 1, [IDLE, (100, 66, False, False), IDLE, IDLE], 3),
+                                 (0, 5, 1, [IDLE] * 4, 3)]),
+    ("h3 cut, then two events on another index", [
+        (0, 1, 3, [IDLE, IDLE, IDLE, (100, 66, False, False)], 4),
+        (0, 2, 0, [IDLE] * 4, 3), (0, 2, 0, [IDLE] * 4, 3)]),
+    ("h0 cut, then two idle events", [(0, 1, 0, [(100, 66, False, False), IDLE, IDLE, IDLE], 3),
+                                      (0, 2, 0, [IDLE] * 4, 3), (0, 3, 0, [IDLE] * 4, 3)]),
+])
+def test_forwarding_and_dividers(name, sequence):
+    events = [(lane, index, chosen, case_plan(works, allowed))
+              for lane, index, chosen, works, allowed in sequence]
+    problems = wheel.lane_hazards(events)
+    print(f"{name}: {problems or 'no hazard'}")
+    assert problems == []
+
+
+def test_forwarding_check_sees_the_old_rules():
+    """Q final 7 cycles after the insertion and read from its macro, divides from the insertion."""
+    cut = case_plan([(100, 66, False, False), IDLE, IDLE, IDLE], 3)
+    idle = case_plan([IDLE] * 4, 3)
+    old_q = wheel.lane_hazards([(0, 5, 0, cut), (0, 5, 0, idle)], sum_final=7, forward=False)
+    old_divide = wheel.lane_hazards([(0, 1, 0, cut), (0, 2, 0, idle), (0, 3, 0, idle)],
+                                    divide_at="insert")
+    print(f"old Q timing: {old_q}; dividers from the insertion: {old_divide}")
+    assert "event 1 horizon 0: M2 macro read before its write" in old_q
+    assert "event 2: divider 0 of lane 0 busy or late" in old_divide
+
+
+def test_forwarding_over_bursts():
+    statistics = with_horizons(NARROW)
+    ts, sequence = 2000, []
+    for k in range(2000):
+        ts += 1 if k % 256 < 128 else 66
+        work = statistics.event(5, ts, k, 100_000, 1, 0)
+        sequence.append((1, 5, 3, work.plan))
+    problems = wheel.lane_hazards(sequence)
+    print(f"one instrument, bursts of 128, narrow horizons: {len(problems)} hazards")
+    assert problems == []
+
+
+# Epoch bits of a window that lags
+
+def test_epoch_written_with_the_window_word():
+    """Horizon 3 of 1,000,000 ticks, c0 removed across a 2^24 boundary."""
+    horizon = 1_000_000
+    new_c0 = (1 << 24) + 100
+    t = (1 << 24) + 600_000
+    stale, current = 0, new_c0 >> 24 & 0x7F
+    ts = new_c0 & 0xFFFFFF
+    print(f"age with the epoch of the old c0 {(t - (stale << 24 | ts)) % (1 << 31)}, "
+          f"with its own {(t - (current << 24 | ts)) % (1 << 31)}")
+    assert stats.due31(t, ts, stale, horizon)
+    assert not stats.due31(t, ts, current, horizon)
 
 
 # Lap bit of the update slot

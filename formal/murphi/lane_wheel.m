@@ -15,6 +15,7 @@ const
   WHEEL       : 4;
   WRITE_AT    : 1;     -- wheel cycle of the write slot
   READS       : 1;     -- read slots per read cycle, half of four horizons' two
+  OPS         : 2;     -- removal ops of one unit per cycle
   WRITE_CYCLE : WHEEL + WRITE_AT;
   READY       : 7;     -- slot to the first cycle with the result registered
   ISSUE       : 13;
@@ -271,6 +272,8 @@ ruleset i : inst_t; lag : lag_t; allowed : wheels_t; gap : 0..GAPS do
     forward  : boolean;
     write_at : cycle_t;
     cut      : boolean;
+    ready    : cycle_t;
+    used     : 0..OPS;
   begin
     -- Times carried over from the last event are relative to this wheel start
     for h : horizon_t do
@@ -439,13 +442,15 @@ ruleset i : inst_t; lag : lag_t; allowed : wheels_t; gap : 0..GAPS do
           end;
         end;
         for h : horizon_t do
-          if granted < READS & u[h].state = WALK & u[h].next < u[h].n
-             & !known_end(u[h], c) & !ended & !isundefined(u[h].slot[2])
-             & (u[h].n <= 3 | !isundefined(u[h].slot[3])) then
-            u[h].slot[u[h].next] := c;
-            u[h].checked[u[h].next] := true;
-            u[h].next := u[h].next + 1;
-            granted := granted + 1;
+          for k : 1..READS do
+            if granted < READS & u[h].state = WALK & u[h].next < u[h].n
+               & !known_end(u[h], c) & !ended & !isundefined(u[h].slot[2])
+               & (u[h].n <= 3 | !isundefined(u[h].slot[3])) then
+              u[h].slot[u[h].next] := c;
+              u[h].checked[u[h].next] := true;
+              u[h].next := u[h].next + 1;
+              granted := granted + 1;
+            end;
           end;
         end;
 
@@ -551,17 +556,25 @@ ruleset i : inst_t; lag : lag_t; allowed : wheels_t; gap : 0..GAPS do
       reg[h] := w;
       macro[i][h] := w;
 
-      -- Ops one per cycle, the insertion last
+      -- Removals two per cycle in offset order, the insertion last
       op := -LAST;
+      used := 0;
       if !u[h].emptied then
         for k : offset_t do
           if k < u[h].removed then
             if k < 2 | isundefined(u[h].slot[k]) then
-              op := op < decide(h) + 1 ? decide(h) + 1 : op + 1;
-            elsif u[h].slot[k] + READY > op + 1 then
-              op := u[h].slot[k] + READY;
+              ready := decide(h) + 1;
+            else
+              ready := u[h].slot[k] + READY;
+            end;
+            if ready > op then
+              op := ready;
+              used := 1;
+            elsif used < OPS then
+              used := used + 1;
             else
               op := op + 1;
+              used := 1;
             end;
           end;
         end;
@@ -602,6 +615,35 @@ ruleset i : inst_t; lag : lag_t; allowed : wheels_t; gap : 0..GAPS do
     cover lagging "a window lags";
     cover forward & gap = 0 "back-to-back events forwarded";
   end;
+end;
+
+-- A horizon change sweeps every state word and voids the forwarded registers
+
+rule "sweep"
+  true
+==>
+begin
+  undefine owner;
+  undefine reg;
+  undefine ref;
+  undefine sram;
+  undefine macro;
+  for i : inst_t do
+    head[i] := 0;
+    laps[i] := 0;
+    ref[i].head := 0;
+    for h : horizon_t do
+      ref[i].n[h] := 0;
+      macro[i][h].n := 0;
+      written[i][h] := -LAST;
+    end;
+  end;
+  for h : horizon_t do
+    final[h] := -LAST;
+    free[h] := -LAST;
+  end;
+  issued := -LAST;
+  lagging := false;
 end;
 
 invariant "no register time beyond the next event"

@@ -76,6 +76,10 @@ SEEDED = [
     ("lane-wheel-stagger", "lane_wheel",
      [("  return h + 1;", "  return 1;")],
      "forwarded window not final at the decision"),
+    ("lane-wheel-sweep", "lane_wheel",
+     [("==>\nbegin\n  undefine owner;\n  undefine reg;\n",
+       "==>\nbegin\n")],
+     "window count differs from the reference"),
 ]
 
 

@@ -103,91 +103,110 @@ def main(events: int, instruments: int, seed: int) -> int:
     return 0
 
 
-# Revision 2: the bound |M2 - exact| <= n/16 on the worst patterns
+# Revision 2: M2 against exact sums on the worst patterns
 
 BOUND_HORIZONS = (64, 1024, 16384, 4194303)
+PAIRED_HORIZONS = (600, 4288, 17152, 4194303)
 BOUND_PATTERNS = {
     "middle": 100_000,
     "top": PRICE_MAX - 200,
     "bottom": PRICE_MIN + 200,
+    "paired": 100_000,
+    "extreme": 0,
 }
 
 
-def bound_run(pattern: str, events: int, seed: int, report: int = 1_000_000) -> dict:
-    """Slowly moving prices in windows that never empty, checked after every event.
+def _step(pattern: str, count: int, price: int, generator: random.Random) -> tuple:
+    """Gap in ticks and price of the next event of a pattern."""
+    if pattern == "paired":
+        # Bid-ask pairs 67 ticks apart, the second price 14 above or below
+        first = count % 2 == 1
+        spread = 14 if count % 4 == 0 else -14
+        return (67 if first else 0), (BOUND_PATTERNS["paired"] if first
+                                      else BOUND_PATTERNS["paired"] + spread)
+    if pattern == "extreme":
+        end = generator.choice((PRICE_MIN, PRICE_MAX))
+        return generator.randint(0, 8), end - generator.randint(0, 3) * (1 if end > 0 else -1)
+    return (generator.randint(0, 8),
+            min(max(price + generator.randint(-3, 3), PRICE_MIN), PRICE_MAX))
 
-    Events come 0 to 8 ticks apart, so with the horizons above no window ever
-    empties: horizon 0 holds about 16 entries, horizon 1 about 256, and
-    horizons 2 and 3 are held to 512 by the ring.
+
+def bound_run(pattern: str, events: int, seed: int, report: int = 1_000_000) -> dict:
+    """Windows that never empty, checked against exact sums after every event.
+
+    With the gaps of each pattern no window ever empties after the first
+    events, and horizon 3 is held to 512 by the ring. The error is
+    |G / n - exact M2| in tick squared.
     """
     from collections import deque
     from .stats import RING_DEPTH, Window2
 
     generator = random.Random(seed)
+    horizons = PAIRED_HORIZONS if pattern == "paired" else BOUND_HORIZONS
     price = BOUND_PATTERNS[pattern]
     windows = [Window2() for _ in range(4)]
     entries = [deque() for _ in range(4)]       # (ts, price) oldest first
-    square = [0, 0, 0, 0]                       # exact sum of price squared
-    worst = 0.0
+    sums = [0, 0, 0, 0]
+    squares = [0, 0, 0, 0]
+    worst = Fraction(0)
     worst_at = None
+    ratio = Fraction(0)                         # largest |M2 - exact| / (n / 16)
     smallest = [RING_DEPTH] * 4
+    largest_g = Fraction(0)                     # largest exact M2
     clock = 0
     started = time.time()
     print(f"drift bound: {pattern} prices, {events} events, seed {seed}, "
-          f"horizons {list(BOUND_HORIZONS)}", flush=True)
+          f"horizons {list(horizons)}", flush=True)
     for count in range(1, events + 1):
-        clock += generator.randint(0, 8)
-        price = min(max(price + generator.randint(-3, 3), PRICE_MIN), PRICE_MAX)
+        gap, price = _step(pattern, count, price, generator)
+        clock += gap
         for h in range(4):
             window, queue = windows[h], entries[h]
-            while queue and (clock - queue[0][0] >= BOUND_HORIZONS[h]
-                             or len(queue) == RING_DEPTH):
+            while queue and (clock - queue[0][0] >= horizons[h] or len(queue) == RING_DEPTH):
                 _, old = queue.popleft()
-                window.n, window.sum_price, window.m2 = _remove(window, old)
-                square[h] -= old * old
-            window.m2 = _insert(window, price)
-            window.n += 1
-            window.sum_price += price
-            square[h] += price * price
+                window.remove(_entry(old))
+                sums[h] -= old
+                squares[h] -= old * old
+            window.insert(_entry(price))
+            sums[h] += price
+            squares[h] += price * price
             queue.append((clock, price))
 
-            # |Q / 2^16 - M2| <= n / 16, both sides times 2^16 n
+            # Exact n M2 from sums kept here, against Welford's G
             n = window.n
-            exact = n * square[h] - window.sum_price ** 2
-            error = abs(window.m2 * n - (exact << 16))
-            ratio = error / (n * n * 4096)
-            if ratio > worst:
-                worst, worst_at = ratio, (count, h, n)
-            if count > 1000:
-                smallest[h] = min(smallest[h], n)
+            exact = n * squares[h] - sums[h] * sums[h]
+            if exact != window.g or worst_at is None:
+                error = Fraction(abs(window.g - exact), n)
+                if error > worst or worst_at is None:
+                    worst, worst_at = error, (count, h, n)
+                ratio = max(ratio, error * 16 / n)
+            if count > 1000 and n < smallest[h]:
+                smallest[h] = n
+            if exact > largest_g * n:
+                largest_g = Fraction(exact, n)
         if count % report == 0:
-            print(f"  {count} events, {time.time() - started:.0f} s, largest error "
-                  f"{worst:.3g} of the bound n/16", flush=True)
+            print(f"  {count} events, {time.time() - started:.0f} s, largest |M2 - exact| "
+                  f"{float(worst):.3g} tick squared", flush=True)
     seconds = time.time() - started
-    print(f"drift bound: {pattern}: largest |M2 - exact| is {worst:.4g} of n/16 "
-          f"(event, horizon, n = {worst_at}), smallest n per horizon after the "
-          f"first 1,000 events {smallest}, "
+    print(f"drift bound: {pattern}: largest |M2 - exact| is {float(worst):.4g} tick squared "
+          f"(event, horizon, n = {worst_at}), largest M2 {float(largest_g):.4g}, smallest n per "
+          f"horizon after the first 1,000 events {smallest}, {float(ratio):.4g} of n/16, "
           f"{seconds:.0f} s", flush=True)
-    return {"pattern": pattern, "events": events, "worst": worst,
-            "worst_at": worst_at, "smallest_n": smallest, "seconds": seconds}
+    return {"pattern": pattern, "events": events, "worst": worst, "worst_at": worst_at,
+            "ratio": ratio,
+            "smallest_n": smallest, "largest_m2": float(largest_g), "seconds": seconds}
 
 
-def _insert(window, price: int) -> int:
-    from .stats import insert_step2
-    return insert_step2(window.n, window.sum_price, window.m2, price)
-
-
-def _remove(window, price: int) -> tuple:
-    from .stats import remove_step2
-    m2 = remove_step2(window.n, window.sum_price, window.m2, price)
-    return window.n - 1, window.sum_price - price, m2
+def _entry(price: int):
+    from .stats import Entry2
+    return Entry2(0, price, 0, 0)
 
 
 def bound_main(patterns, events: int, seed: int) -> int:
     failed = 0
     for pattern in patterns:
         result = bound_run(pattern, events, seed)
-        if result["worst"] > 1:
+        if result["ratio"] > 1:
             failed += 1
             print(f"drift bound: FAIL, {pattern} exceeds n/16", flush=True)
     print(f"{len(patterns) - failed} passed, {failed} failed")

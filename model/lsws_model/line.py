@@ -5,12 +5,29 @@ from dataclasses import dataclass, field
 CORE_NS = 20
 FRAME_NS = 1474 * 8            # a full frame of 44 records, preamble to gap
 RECORDS = 44
-BUFFER = 256
+BUFFER = 512
+FRAME_CYCLES = 589.6           # a full frame on the wire, core cycles
 ARBITER_SPACING = 2            # one decision every two core cycles
 ARBITER_DELAY = 2              # visible head to its delivery
 DELIVERY = 8                   # delivery to the lane queue: map, steering, queue
 DOWNSTREAM = 10                # records between the arbiter and acceptance
 SWEEP = 512
+GAP_TIME_MAX = 2840            # largest GAP_TIME that the bound allows
+TAIL = 30                      # apply drain, gap decision and two-row read, not simulated
+
+
+def delay_bound(gap_time: int = GAP_TIME_MAX) -> int:
+    """Largest commit-to-acceptance time for any event sequence, core cycles."""
+    from . import wheel
+    return (ARBITER_DELAY + DELIVERY + TAIL + gap_time + SWEEP + wheel.CREDIT_MAX
+            + (RECORDS - 1) * wheel.ALLOWANCE)
+
+
+def records_bound(gap_time: int = GAP_TIME_MAX) -> int:
+    """Records held by one buffer at that delay: frames made visible within it
+    and the frame being received."""
+    frames = int(delay_bound(gap_time) // FRAME_CYCLES) + 1
+    return RECORDS * (frames + 1)
 
 
 @dataclass

@@ -1,6 +1,7 @@
 """Window statistics of one lane, bit for bit."""
 
 from dataclasses import dataclass, field
+from fractions import Fraction
 
 from .recip import exponent, mantissa
 
@@ -239,55 +240,35 @@ class Statistics:
         return self.instrument(index).snapshot()
 
 
-# Revision 2: exact price sum, Welford term from it, bounded eviction
+# Revision 2: exact Welford recurrence on G = n M2, bounded eviction
 
-M2_FRAC = 16
-Q_MAX = (1 << 72) - 1
-NORM_BITS = 34
-
-
-def rho(k: int) -> int:
-    """34-bit mantissa of 2^(2e + 33) / (k (k + 1)), rounded half up."""
-    e = k.bit_length() - 1
-    return ((1 << (2 * e + 34)) + k * (k + 1)) // (2 * k * (k + 1))
+SQUARE_MAX = (1 << 56) - 1
+EPOCH_BITS = 7
+AGE_MASK = (1 << 31) - 1
 
 
-RHO = [None] + [rho(k) for k in range(1, RING_DEPTH)]
+def insert_g(n: int, total: int, g: int, price: int) -> int:
+    """G = n M2 after inserting price into n entries with price sum total.
 
-
-def welford_term(v: int, k: int) -> int:
-    """V^2 / (k (k + 1)) with 16 fraction bits, from the normalized square."""
-    a = abs(v)
-    if a == 0:
-        return 0
-    square = a * a
-    if k == 1:
-        return square << (M2_FRAC - 1)
-    shift = max(0, square.bit_length() - NORM_BITS)
-    top = square >> shift
-    e = k.bit_length() - 1
-    product = top * RHO[k]
-    down = 2 * e + 33 - M2_FRAC - shift
-    if down <= 0:
-        return product << -down
-    return (product + (1 << (down - 1))) >> down
-
-
-def insert_step2(n: int, total: int, m2: int, price: int) -> int:
-    """Q after inserting price into a window of n entries with price sum total."""
+    Welford's insertion M2' = M2 + V^2 / (n (n + 1)) with V = n x - S, times
+    n + 1. The division is exact because G + V^2 = n (T + n x^2 - 2 x S).
+    """
     if n == 0:
         return 0
-    return min(Q_MAX, m2 + welford_term(n * price - total, n))
+    v = n * price - total
+    quotient, remainder = divmod(g + v * v, n)
+    assert remainder == 0, "Welford insertion step is not exact"
+    return g + quotient
 
 
-def remove_step2(n: int, total: int, m2: int, price: int) -> int:
-    """Q after removing price from a window of n entries with price sum total.
-
-    A window left with one entry has no spread, so Q restarts from 0 there.
-    """
-    if n <= 2:
+def remove_g(n: int, total: int, g: int, price: int) -> int:
+    """G after removing price from n entries with price sum total (before)."""
+    if n <= 1:
         return 0
-    return max(0, m2 - welford_term(n * price - total, n - 1))
+    v = n * price - total
+    quotient, remainder = divmod(g + v * v, n)
+    assert remainder == 0, "Welford removal step is not exact"
+    return g - quotient
 
 
 def exact_mean8(n: int, total: int) -> int:
@@ -295,6 +276,12 @@ def exact_mean8(n: int, total: int) -> int:
     if n == 0:
         return 0
     return (512 * total + n) // (2 * n)
+
+
+def due31(t: int, ts: int, epoch: int, horizon: int) -> bool:
+    """Due test of a lagging window: ts is timestamp bits 23:0, epoch bits 30:24."""
+    stored = (epoch << 24 | ts) & AGE_MASK
+    return (t - stored) & AGE_MASK >= horizon
 
 
 @dataclass(frozen=True)
@@ -307,37 +294,57 @@ class Entry2:
 
 @dataclass
 class Window2:
+    """Count, sums and the exact sum of squares T that the lane keeps.
+
+    ``g`` runs Welford's recurrence on n M2 in exact integers, and every step
+    checks that it equals n T - S^2, which is what the lane forms from T.
+    """
     n: int = 0
     sum_volume: int = 0
     sum_flow: int = 0
     sum_price: int = 0
-    m2: int = 0
+    sum_square: int = 0
+    g: int = 0
 
     def insert(self, entry: Entry2) -> None:
-        self.m2 = insert_step2(self.n, self.sum_price, self.m2, entry.price)
+        self.g = insert_g(self.n, self.sum_price, self.g, entry.price)
         self.n += 1
         self.sum_volume += entry.volume
         self.sum_flow += entry.flow
         self.sum_price += entry.price
+        self.sum_square += entry.price * entry.price
+        self.check()
 
     def remove(self, entry: Entry2) -> None:
-        self.m2 = remove_step2(self.n, self.sum_price, self.m2, entry.price)
+        self.g = remove_g(self.n, self.sum_price, self.g, entry.price)
         self.n -= 1
         self.sum_volume -= entry.volume
         self.sum_flow -= entry.flow
         self.sum_price -= entry.price
+        self.sum_square -= entry.price * entry.price
+        self.check()
+
+    def check(self) -> None:
+        assert 0 <= self.sum_square <= SQUARE_MAX
+        assert self.g == self.n * self.sum_square - self.sum_price ** 2, \
+            "Welford recurrence differs from n T - S^2"
 
     def clear(self) -> None:
-        self.n = self.sum_volume = self.sum_flow = self.sum_price = self.m2 = 0
+        self.n = self.sum_volume = self.sum_flow = self.sum_price = 0
+        self.sum_square = self.g = 0
 
     @property
     def mean8(self) -> int:
         return exact_mean8(self.n, self.sum_price)
 
+    @property
+    def m2(self) -> Fraction:
+        return Fraction(self.g, self.n) if self.n else Fraction(0)
+
     def to_json(self) -> dict:
         return {"n": self.n, "sum_volume": self.sum_volume,
                 "sum_flow": self.sum_flow, "sum_price": self.sum_price,
-                "m2": self.m2}
+                "sum_square": self.sum_square}
 
 
 @dataclass

@@ -72,10 +72,32 @@ def wide_update_bytes(flags: Flags, index: int, seq: int, horizon_a: int,
                        block(window_b.mean, window_b.m2))
 
 
+def m2_binary32_ratio(g: int, n: int) -> int:
+    """Bits of the binary32 value nearest to g / n, ties to even."""
+    if g == 0:
+        return 0
+    k = 24 - (g.bit_length() - n.bit_length())
+    while True:
+        numerator, divisor = (g << k, n) if k >= 0 else (g, n << -k)
+        if numerator >= divisor << 24:
+            k -= 1
+        elif numerator < divisor << 23:
+            k += 1
+        else:
+            break
+    significand, rest = divmod(numerator, divisor)
+    if 2 * rest > divisor or (2 * rest == divisor and significand & 1):
+        significand += 1
+    if significand == 1 << 24:
+        significand >>= 1
+        k -= 1
+    return ((23 - k + 127) << 23) | (significand & 0x7FFFFF)
+
+
 def block2(window, lag: bool) -> int:
     """Revision 2 horizon block: exact mean, lag flag in place of the M2 sign."""
     return (((window.mean8 & 0xFFFFFFFF) << 32) | (lag << 31)
-            | m2_binary32(window.m2, 16))
+            | m2_binary32_ratio(window.g, max(window.n, 1)))
 
 
 def update_bytes2(flags: Flags, index: int, seq: int, horizon: int, window,

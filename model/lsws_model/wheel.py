@@ -12,7 +12,8 @@ MIN_WHEELS = 2
 READY = 7                      # slot to the first cycle with the result registered
 ISSUE = 13                     # last insertion op to update issue
 ALLOWANCE = 13                 # credit of one event, core cycles
-CREDIT_MAX = 240               # largest credit balance, core cycles
+CREDIT_MAX = 1600              # largest credit balance, core cycles
+OPS_PER_CYCLE = 2              # Welford ops of one horizon unit per cycle
 LIMIT = 4096                   # cycles, guard against a schedule that never ends
 
 
@@ -179,20 +180,19 @@ def plan(works, allowed: int) -> Plan:
                     result.reads.append((cycle, unit.h, offset, checked))
                     granted += 1
             for unit in units:
-                if granted == READS_PER_CYCLE:
-                    break
-                if not unit.walking or unit.done or unit.next_offset >= unit.work.n:
-                    continue
-                if any(o < unit.work.n and o not in unit.slot for o in (2, 3)):
-                    continue
-                if unit.known_due(cycle)[1] is not None:
-                    continue
-                offset = unit.next_offset
-                unit.next_offset += 1
-                unit.slot[offset] = cycle
-                unit.known[offset] = cycle + READY
-                result.reads.append((cycle, unit.h, offset, True))
-                granted += 1
+                while granted < READS_PER_CYCLE:
+                    if not unit.walking or unit.done or unit.next_offset >= unit.work.n:
+                        break
+                    if any(o < unit.work.n and o not in unit.slot for o in (2, 3)):
+                        break
+                    if unit.known_due(cycle)[1] is not None:
+                        break
+                    offset = unit.next_offset
+                    unit.next_offset += 1
+                    unit.slot[offset] = cycle
+                    unit.known[offset] = cycle + READY
+                    result.reads.append((cycle, unit.h, offset, True))
+                    granted += 1
 
         if ended and cycle >= WHEEL * wheels - 1:
             break
@@ -200,15 +200,21 @@ def plan(works, allowed: int) -> Plan:
         if cycle > LIMIT:
             raise RuntimeError("lane schedule does not end")
 
-    # Issue each horizon's ops one per cycle, the insertion last
+    # Issue each horizon's removals two per cycle in offset order, then the insertion
     for unit in units:
         issue = None
+        used = 0
         for j in range(unit.removed):
             if unit.walking and j >= 2:
                 ready = unit.known[j]
             else:
                 ready = DECIDE[unit.h] + 1
-            issue = ready if issue is None else max(ready, issue + 1)
+            if issue is None or ready > issue:
+                issue, used = ready, 1
+            elif used < OPS_PER_CYCLE:
+                used += 1
+            else:
+                issue, used = issue + 1, 1
         ready = unit.final + 1
         result.insert[unit.h] = ready if issue is None else max(ready, issue + 1)
         result.removed[unit.h] = unit.removed
@@ -225,3 +231,61 @@ def plan(works, allowed: int) -> Plan:
 def plan_of(works, allowed: int) -> Plan:
     """Plan from (n, due, forced, evict_all) tuples."""
     return plan([HorizonWork(*w) for w in works], allowed)
+
+
+# Forwarding and dividers over back-to-back events
+
+SUM_FINAL = 1          # insertion op to the cycle its S and T registers are final
+MACRO_WRITE = 6        # every macro word of an event is written by cycle 4w + 6
+Q_READ = 6             # decision to the macro read of M2, when it is not forwarded
+DIVIDE = 11            # cycles of one division of a lane
+DIVIDE_LEAD = 12       # a division starts this many cycles before the issue
+
+
+def lane_hazards(events, sum_final: int = SUM_FINAL, forward: bool = True,
+                 divide_at: str = "issue") -> list:
+    """Check macro, register and divider timing of events accepted back to back.
+
+    ``events`` holds (lane, index, chosen horizon, plan) in sequence order. An
+    event on the index of its lane's last event continues from the horizon
+    registers when ``forward`` is set, and reads the macros otherwise. Each
+    lane uses its two dividers in turn, starting DIVIDE_LEAD cycles before the
+    issue, or one cycle after the chosen horizon's insertion for ``insert``.
+    """
+    problems = []
+    accept = 0
+    last = {}
+    written = {}
+    dividers = {}
+    for k, (lane, index, chosen, plan) in enumerate(events):
+        zero = accept + FRONT
+        previous = last.get(lane)
+        for h in range(HORIZONS):
+            if previous and previous[0] == index:
+                before_zero, before = previous[1] + FRONT, previous[2]
+                if before_zero + before.window[h] > zero + DECIDE[h]:
+                    problems.append(f"event {k} horizon {h}: window registers not final")
+                final = before_zero + before.insert[h] + sum_final
+                if forward and final > zero + DECIDE[h] + 1:
+                    problems.append(f"event {k} horizon {h}: S and T registers not final")
+                if not forward and final + 1 > zero + DECIDE[h] + Q_READ:
+                    problems.append(f"event {k} horizon {h}: M2 macro read before its write")
+            elif written.get((lane, index), -1) > accept:
+                problems.append(f"event {k}: macro words read before their write")
+            if plan.window[h] > WHEEL * plan.wheels + MACRO_WRITE or \
+                    plan.insert[h] + sum_final > WHEEL * plan.wheels + MACRO_WRITE:
+                problems.append(f"event {k} horizon {h}: macro word not final by 4w + 6")
+
+        # Divide for the update on the lane's next divider
+        issue = accept + plan.latency
+        start = issue - DIVIDE_LEAD if divide_at == "issue" else zero + plan.insert[chosen] + 1
+        busy, turn = dividers.get(lane, ([-1, -1], 0))
+        if start <= busy[turn] or start + DIVIDE > issue:
+            problems.append(f"event {k}: divider {turn} of lane {lane} busy or late")
+        busy[turn] = start + DIVIDE - 1
+        dividers[lane] = (busy, 1 - turn)
+
+        written[(lane, index)] = zero + WHEEL * plan.wheels + MACRO_WRITE + 1
+        last[lane] = (index, accept, plan)
+        accept += WHEEL * plan.wheels
+    return problems

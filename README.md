@@ -30,7 +30,7 @@ Other targets, run outside CI:
 | Target | What it runs |
 |---|---|
 | `make model` | the three Murphi models (needs the Debian package rumur) |
-| `make model-drift-long` | M2 of the bounded-work lane against exact arithmetic, ten million events per pattern (about 12 minutes) |
+| `make model-drift-long` | M2 of the bounded-work lane against exact arithmetic, ten million events on each of five patterns (about 26 minutes) |
 | `make sim-top-long` | the long top-level cases for findings R1, R3, R4, R5 and S1 |
 | `make sim-coverage`, `make sim-xcheck`, `make sim-phases` | line coverage, the four-state Icarus run, the transmit phase test |
 | `make lane-all`, `make mac-test`, `make arb-all` | unit testbenches and their planted faults |
@@ -71,7 +71,7 @@ Met:
 - The long cases for R1, R3, R4 and R5 match every update and latency with
   no record lost (`make sim-top-long`, run by the testbench author before
   the last lane change; see `doc/verification.rst`).
-- Model tests: 157 passed (`make model-test`), 27 of them for the
+- Model tests: 175 passed (`make model-test`), 45 of them for the
   bounded-work lane schedule that the RTL does not follow yet. Lane unit test: 3,656 updates
   and latencies bit-exact (`make lane-all`). Arbiter, map, steering and host
   unit tests: 81 passed (`make arb-all`). Receive and transmit: 200 and 92
@@ -80,7 +80,7 @@ Met:
 - Murphi: the arbitration model (2.9 million states, 71 s) and the lane
   pipeline model (12.2 million states, 180 s) find no error
   (`runs/2026-12-21-murphi.md`), and neither does the model of the
-  bounded-work lane schedule (109,217 states, 151 s,
+  bounded-work lane schedule (109,217 states, 127 s,
   `runs/2026-12-21-lane-schedule.md`).
 - Planted faults: the three drawn faults of `tests/mutants.tsv` are caught,
   one of them in the constraints, and two drawn faults are listed as
@@ -100,12 +100,14 @@ Met:
 Open (known issues):
 
 - The fix of review rows S1, T1, T3, T4 and T5 is specified in
-  `doc/lane_schedule.rst` (bounded-work lane schedule) and is in the
-  reference model as revision 2 and in a Murphi model. The RTL does not
-  follow it yet, so the turnaround, walk, throughput, drift and lap items
-  below stay open, and so does the 48 ns uncertainty, which the change
-  brings to 28 ns. It adds one pin (`sram_ce_n`), needs 144 of the 156
-  multipliers and is estimated at about 1,350 more LUT sites per lane.
+  `doc/lane_schedule.rst` (bounded-work lane schedule), revised after its
+  review (rows W1 to W23), and is in the reference model as revision 2 and
+  in a Murphi model. The RTL does not follow it yet, so the turnaround,
+  walk, throughput, drift and lap items below stay open, and so does the
+  48 ns uncertainty, which the change brings to 28 ns. It adds one pin
+  (`sram_ce_n`), doubles the record buffers to 512 records (195 of 208
+  EBRs), needs 124 of the 156 multipliers and is estimated at about 410
+  more LUT sites per lane. Nothing of it has been synthesized.
 
 - Full-size place and route, design of `33b388d` (without the trace
   capture and the snapshot), flow of `f4c5ca6`, router1
@@ -133,12 +135,13 @@ Open (known issues):
   miss (`doc/ring.rst`, review row T1).
 - Consecutive long eviction walks overflow both record buffers (review row
   S1): four walks of 511 entries take 164 us against 57 us of backlog.
-  `make sim-s1` fails until a fix is designed.
+  `make sim-s1` fails until the RTL follows the fix.
 - One instrument carrying the full line with narrow horizons (100 to 8,000
   ticks) needs up to 15.3 core cycles per event against 13.4
   (`make lane-test-throughput`, three failing patterns, review row T3).
 - Welford drift in a window that never empties reaches three times the
   exact M2 over one million events of slowly moving prices (review row T4).
+  The fix keeps M2 exact.
 - An update still inside a lane when its frame is dropped on overflow can
   be taken for its slot's next lap (review row T5).
 - LUT use is above the estimates: lane 12,302 LUT sites with the snapshot
@@ -155,4 +158,7 @@ Open (known issues):
   assumed 2.5 ns clock insertion delay.
 - The synchronizer uncertainty of the pin-to-pin latency is 48 ns (a
   40 ns acceptance grid and one transmit cycle), not the 28 ns of the
-  architecture (review row T10).
+  architecture (review row T10). A duplicate that the arbiter pops ahead of
+  a delivery can also move that delivery by tens of core cycles, depending
+  on when the other copy arrives (review row W21). The arbiter change of
+  `doc/lane_schedule.rst` removes this, and is not built.

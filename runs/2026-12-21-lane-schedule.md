@@ -109,3 +109,105 @@ model lane_wheel: 	109217 states, 2621208 rules fired in 151s.
 model lane_wheel: 	109217 states, 2621208 rules fired in 135s.
 model: 3 passed, 0 failed
 ```
+
+## Review of the schedule and revision
+
+A review of `doc/lane_schedule.rst` against the requirements and the
+specification reported 23 findings, each with a worked case (rows W1 to
+W23 of `doc/design_review.rst`). The causes sat in five places.
+
+The credit cap of 240 cycles could not hold S1: with one walk read per read
+cycle a walk of 511 entries needs about 172 wheels and got 63, so the
+`sim-s1` case lagged on 53 events, and R1 burst then sparse on 175. No cap
+fits 256-record buffers, which allow about 277 cycles once a gap wait and a
+sweep are counted. Fix: a walking horizon takes every free read slot, its
+unit retires two entries per cycle, the cap is 1,600 cycles and the record
+buffers hold 512 records. Four walks of 511 entries now take 88 wheels each
+and need 1,356 cycles of credit.
+
+The Welford term formed from a 34-bit reciprocal erred by up to 2^-31 of
+itself per step. Extreme prices (W12) and a periodic bid-ask pattern
+(W13) broke the `n / 16` bound, which rested on independent roundings. Fix:
+the lane keeps the exact sum of squares `T` beside `S`, and the model runs
+Welford's recurrence on `G = n M2` with exact divisions and checks
+`G = n T - S^2` after every step. This also removed the `n x` product that
+pushed the multipliers to 160 of 156 and the reciprocal table that would
+have needed four EBRs a lane.
+
+The forwarding and divider timing took `Q` from its macro on the same
+index and started divisions at the insertion (W4, W6, W7). Fix: a same-index
+event continues from the unit's `S` and `T`, and every division starts 12
+cycles before the issue. The pointer word moved to the write cycle of
+horizon 3's words (W5). The phase finder of the sram side, the chip enable
+in a reset, the sweep, counter 24 and the self-contradicting end rule were
+specified (W8 to W11, W22, W23). The arbiter's duplicate pops, which moved
+deliveries by the other copy's phase in the design as built too (W21), now
+share a decision with a delivery.
+
+| Figure | Before the review | After |
+|---|---|---|
+| credit cap | 240 cycles | 1,600 cycles |
+| walk reads of a lone walking horizon | 3 a wheel | 6 a wheel |
+| removal ops of a unit | 1 a cycle | 2 a cycle |
+| `sim-s1` case, events that lag | 53 | 0 |
+| R1 burst then sparse, 100 to 8,000 ticks, events that lag | 175 | 0 |
+| record buffer | 256 records, 3 EBRs | 512 records, 6 EBRs |
+| delay bound | 2,321 of 2,358.4 cycles, `GAP_TIME` <= 1,000 | 5,551 of 5,896 cycles, `GAP_TIME` <= 2,840 |
+| `L` | <= 4w + 19 | <= 4w + 14 |
+| M2 | `Q` with rounded terms | exact |
+| multipliers in the design | 144 stated, 160 counted | 124 |
+| EBRs in the design | 197 stated, 205 counted | 195 |
+| LUT sites per lane, estimate | +1,350 | +410 |
+
+Runs on the code of this worktree, in order:
+
+```
+pytest tests/test_wheel.py -s: 1 failed, 44 passed in 26.20s (the failure is described below)
+make model-drift-long
+model-drift-long: drift bound: middle: largest |M2 - exact| is 0 tick squared ..., 764 s
+model-drift-long: drift bound: paired: largest |M2 - exact| is 0 tick squared ..., smallest n per horizon after the first 1,000 events [17, 127, 511, 512], 0 of n/16, 716 s
+model-drift-long: drift bound: extreme: largest |M2 - exact| is 0 tick squared ..., largest M2 3.603e+16, ..., 773 s
+model-drift-long: 1545 s
+5 passed, 0 failed
+make model-selftest
+variant lane-wheel-sweep: caught in 4 steps (0.0 s): window count differs from the reference
+6 passed, 0 failed
+```
+
+The first version of `test_duplicates_of_a_lagging_copy` failed: it put
+the 88 cycles of duplicate pops only on frames after the first, where the
+wheel, not the arbiter, held the records back, so the delay did not grow.
+The case of the review puts them at the start of the busy period, and the
+test now does so (largest delay 5,170 cycles as built, 5,082 with the
+fix). The drift check is seen to fail on a removal step one unit of `G`
+high (`test_m2_check_sees_a_wrong_m2`, 178 times `n / 16` after 2,000
+events).
+
+The Murphi model of the schedule gained the sweep and two removal ops per
+cycle. With one read slot per read cycle a walk still takes one read a
+cycle, so the two-slot walk is not exercised there. A copy with two slots
+per read cycle (`READS` = 2, one thread) found no error in 53,089 states
+and 123 s, but it caught neither the retention nor the stagger fault
+(53,089 and 52,273 states, no error), so the committed model keeps one
+slot. `make model-selftest` and `make model` on the committed model:
+
+```
+variant lane-wheel-retention: caught in 7 steps (0.2 s): forwarded window not final at the decision
+variant lane-wheel-stagger: caught in 11 steps (1.7 s): forwarded window not final at the decision
+variant lane-wheel-sweep: caught in 4 steps (0.0 s): window count differs from the reference
+model lane_wheel: 	109217 states, 2730425 rules fired in 127s.
+model: 3 passed, 0 failed
+```
+
+The state count equals that of the model before the revision. The sweep
+leads back to the start state, and the removal pairs added no state at
+these sizes.
+
+`make test-model`: 175 passed in 39 s. `make model-test-planted`: 14
+passed, 0 failed. `make doc-check`: 21 passed, after a blank line was
+added after a table of `doc/verification.rst` that failed it before this
+work.
+
+Not run: anything on the RTL, which does not follow the page, and a
+synthesis of the Welford unit and the update path. The RTL tests that rows
+W1 to W23 name are not yet written.

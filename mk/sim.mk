@@ -500,18 +500,20 @@ TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator
               sim-arbiter sim-resets sim-loss-clock sim-loss-link sim-loss-both $(HOST_CASES:%=sim-%) \
               $(RESET_CASES:%=sim-%) sim-mdio mac-test-rx mac-test-tx xassert-plant \
               trace-test trace-plant snap-test synth pack \
-              check-crossings-selftest check-crossings-netlist mutants
+              check-crossings-selftest check-crossings-netlist mac-levels resets-unit \
+              mult-test mult-plant mutants
 
 # Groups run side by side, the steps joined by + in order. Steps that write
 # the same products share a group, and the products that several groups read
 # are built first.
 TEST_JOBS ?= 6
-TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist sim-trace mutants \
+TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist+mac-levels sim-trace mutants \
              sim-models+sim-models-faults sim-short sim-arbiter sim-resets \
              sim-loss-clock sim-loss-link sim-loss-both sim-registers sim-snapshot sim-collisions \
              $(RESET_CASES:%=sim-%) sim-mdio \
              mac-test-rx mac-test-tx xassert-plant trace-test+trace-plant snap-test \
-             check-crossings-selftest test-model doc-check lint-verilator lint-yosys
+             check-crossings-selftest test-model doc-check lint-verilator lint-yosys resets-unit \
+             mult-test+mult-plant
 TEST_PREBUILD := $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/models/tb_models
 
 test:

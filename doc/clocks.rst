@@ -365,10 +365,14 @@ accesses refused while busy, a snapshot word answered through a core reset,
 the record buffer's write side released through its synchronizer after an rx
 reset, and the clock monitor reset by the core reset. All five are caught.
 
-The mid-traffic resets of each domain at the top level and an access in the
-first cycle after each of them, as listed in the table above, are not yet
-covered by a top-level testbench. ``make sim-resets`` resets each domain
-between frames and accesses a register a few host cycles after the reset.
+At the top level, ``make sim-reset`` resets each domain alone in
+mid-traffic and makes the access of the table in the first cycle after each
+reset (see :doc:`verification`, "Resets of one domain"). Two receive
+outcomes differ from the table and run there as listed known misses: a port
+is live again two core cycles after an rx reset even when a frame starts on
+the release edge, and a frame whose first byte is sampled one edge before
+the release is received. ``make sim-resets`` resets each domain between
+frames and accesses a register a few host cycles after the reset.
 
 Crossing check
 --------------

@@ -339,8 +339,7 @@ case that showed it.
        arrive during the core reset itself are discarded, with the reason
        in :doc:`clocks`.
      - ``make mac-test`` (clock still active after a core reset), ``make
-       resets-plant``. A top-level mid-traffic core reset is not yet
-       written.
+       resets-plant``, ``make sim-reset-core``.
    * - T12
      - medium
      - The register file refused the trace registers as busy during a core

@@ -259,4 +259,10 @@ status inputs               in   ``STATUS`` bits: ``pll_lock``, ``link_up``,
 ``count_amount[23:0]``      in   events of counter k in this cycle, 6 bits
                                  each
 ``count_skipped[31:0]``     in   amount added to counter 13
+``trace_sel``, trace bus    i/o  forwarded trace range of :doc:`trace`
+``snap_*``                  i/o  snapshot request, words and done flags of
+                                 the lanes (:doc:`lane`)
+``mdc``, ``mdio_*``         i/o  MDIO master pins, ``mdio_in`` already
+                                 synchronized (:doc:`interface`)
+``phy_reset_n[1:0]``        out  PHY reset pins of ports A and B
 ==========================  ===  =============================================

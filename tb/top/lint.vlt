@@ -26,9 +26,8 @@ lint_off -rule PROCASSINIT
 lint_off -rule UNUSEDSIGNAL -file "*rtl/*" -match "Bits of *signal are not used*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/*" -match "Bits of function variable are not used*"
 
-// Unused outputs of the PLL and of the MDIO pad are left open by name
+// Unused outputs of the PLL are left open by name
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/lsws_clocks.sv"
-lint_off -rule PINCONNECTEMPTY -file "*rtl/top/lsws_top.sv" -match "*'O'*"
 
 // The reset file holds the synchronizer cell it instantiates per domain
 lint_off -rule DECLFILENAME -file "*rtl/top/lsws_resets.sv" -match "*reset_synchronizer*"

@@ -262,7 +262,7 @@ status inputs               in   ``STATUS`` bits: ``pll_lock``, ``link_up``,
 ``trace_sel``, trace bus    i/o  forwarded trace range of :doc:`trace`
 ``snap_*``                  i/o  snapshot request, words and done flags of
                                  the lanes (:doc:`lane`)
-``mdc``, ``mdio_*``         i/o  MDIO master pins, ``mdio_in`` already
-                                 synchronized (:doc:`interface`)
+``mdc``, ``mdio_*``         i/o  MDIO master pins, ``mdio_in`` straight from
+                                 the pad (:doc:`interface`)
 ``phy_reset_n[1:0]``        out  PHY reset pins of ports A and B
 ==========================  ===  =============================================

@@ -496,7 +496,11 @@ beyond its 1.2 ns.
 
 ``tb_rgmii_rx`` delays the receive clock by 2.45 ns against the pins, as
 the clock tree does, and runs ``rgmii_rx`` with 98 taps through the DELAYG
-model. With 0 taps the same testbench captures the wrong nibbles and fails.
+model. With 0 taps the same testbench captures the wrong nibbles and fails. The
+top-level testbench delays both receive clocks by the same 2.45 ns between
+the PHY models and the pins, and the top level passes 98 taps to both
+receive MACs. With the top level's delay set to 0, the short case received
+no frame and failed every counter check (run once by hand on ``e20252f``).
 
 Transmit
 ~~~~~~~~

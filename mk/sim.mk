@@ -550,23 +550,25 @@ $(SIM_BUILD)/ring/tb_ring: $(RING_SOURCES)
 sim-ring: $(SIM_BUILD)/ring/tb_ring
 	$(SIM_BUILD)/ring/tb_ring
 
-# Line coverage of the RTL over the committed cases
+# Line coverage of the RTL over every case that CI runs
+COVERAGE_CASES := $(COMMITTED_CASES) $(LOSS_CASES) $(RESET_CASES) mdio
+
 $(SIM_BUILD)/coverage/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connect.svh \
-    tb/top/host_player.svh tb/top/coverage.vlt
+    tb/top/host_player.svh tb/top/reset_paths.svh tb/top/coverage.vlt
 	@mkdir -p $(SIM_BUILD)/coverage
 	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --coverage-line --top-module tb_top -Itb/top \
 	  --Mdir $(SIM_BUILD)/coverage/obj -o ../tb_top tb/top/coverage.vlt \
 	  $(RTL_SOURCES) $(TB_TOP_SOURCES)
 
-sim-coverage: $(SIM_BUILD)/coverage/tb_top $(COMMITTED_CASES:%=$(SIM_BUILD)/%/host.cmd)
-	@for case in $(COMMITTED_CASES); do \
+sim-coverage: $(SIM_BUILD)/coverage/tb_top $(COVERAGE_CASES:%=$(SIM_BUILD)/%/host.cmd)
+	@for case in $(COVERAGE_CASES); do \
 	  echo "sim-coverage: case $$case"; \
-	  case $$case in collisions) mode=+offline;; *) mode=;; esac; \
-	  $(SIM_BUILD)/coverage/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=12000 +finish_on_fail $$mode \
+	  case $$case in collisions) mode=+offline;; reset-*) mode="$(RESET_MISSES)";; *) mode=;; esac; \
+	  $(SIM_BUILD)/coverage/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=30000 +finish_on_fail $$mode \
 	    $(KNOWN_MISSES) +verilator+coverage+file+$(SIM_BUILD)/coverage/$$case.dat \
 	    > $(SIM_BUILD)/coverage/$$case.log 2>&1; \
 	  grep -h "passed, .* failed" $(SIM_BUILD)/coverage/$$case.log || \
 	    { echo "sim-coverage: case $$case gave no result"; exit 1; }; \
 	done
 	verilator_coverage --annotate $(SIM_BUILD)/coverage/annotated --annotate-min 1 \
-	  $(COMMITTED_CASES:%=$(SIM_BUILD)/coverage/%.dat)
+	  $(COVERAGE_CASES:%=$(SIM_BUILD)/coverage/%.dat)

@@ -490,6 +490,15 @@ Across a core reset the snapshot behaves as follows.
    * - a word after the reset, before a new snapshot is done
      - status 0x00, data zero
 
+The bridge reads the next command only after it has sent the reply of the
+``CONTROL`` write, so a command that you queue behind that write reaches the
+register file (``reg_req``) at core edge 25 at the earliest, with edges
+counted as in "Soft reset timing" of :doc:`clocks`. A snapshot read queued
+there meets the sweep of a core request and not its reset, and is served as
+in the last two rows (``SNAPSHOT_STATUS`` with the index and bit 0 clear, a
+word as zero). After an sram request the core is in reset to core edge 38,
+so the same read is refused.
+
 The reset abandons a snapshot in progress, including one commanded just
 before it, so poll bit 0 again and command the snapshot anew when it stays
 clear. A word read with status 0x00 is the word of the snapshot that is done

@@ -315,9 +315,9 @@ Target              What it covers
                     once, the words read twice, a snapshot commanded at once
                     before a ``HORIZON_APPLY`` (its words stay readable, the
                     next snapshot reads zero), snapshots under the new
-                    horizons, a core reset with ``SNAPSHOT_STATUS`` and
-                    ``SNAPSHOT_COMMAND`` refused during its sweep, and the
-                    cleared words after it
+                    horizons, a core reset with ``SNAPSHOT_STATUS`` read
+                    with bit 0 clear and ``SNAPSHOT_COMMAND`` refused during
+                    its sweep, and the cleared words after it
 ``sim-trace``       full line on both ports over 21 instruments of all four
                     lanes, and three captures. The first records the ring
                     accesses of lane 2 and the events of the others with
@@ -616,6 +616,7 @@ side of the record buffer                                   reset, then updates
 clock monitor reset by the core reset  core                 link and clock bits of ``STATUS`` from core
                                                             edge 4
 =====================================  ===================  ===============================================
+
 PHY management
 ~~~~~~~~~~~~~~
 

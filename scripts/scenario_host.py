@@ -308,12 +308,14 @@ def case_snapshot(seed: int) -> Case:
     lines(case, [f"snapshot {hot['index']:03x}", f"snapshot {neighbour['index']:03x}"], t - 20_000)
     t += 2 * SNAPSHOT_NS + 20_000
 
-    # A core reset clears the done flag and the words, and refuses the snapshot registers
+    # A core reset clears the done flag and the words, and refuses a new command.
+    # The read queued behind the reset write reaches the core after the reset
+    # and during the sweep, so it is served with the last index and bit 0 clear.
     reset_at = t
     counters_at(case, reset_at - 10_000)
     lines(case, ["note core_reset",
                  *batch("snapshot_core_reset", "core", "must",
-                        ["w 0008 00000001 00", "r 0204 00000000 ffffffff 01",
+                        ["w 0008 00000001 00", f"r 0204 {neighbour['index'] << 16:08x} ffffffff 00",
                          f"w 0200 {hot['index']:08x} 01"]),
                  "poll 000c 00000000 00000001 100000 sweep_done", "snapcleared"], reset_at)
     model_write(case, "CONTROL", 1, reset_at)

@@ -208,27 +208,28 @@ for name, region in regions.items():
         ctx.constrainCellToRegion(name, region)
     counts[region] = counts.get(region, 0) + 1
 
-# Keep the receive logic beside its pins. A cluster that holds a receive
-# cell goes there whole, because a cluster with one member bound to a region
-# and another free can stall the legaliser.
+# Keep the receive logic beside its pins when RECEIVE_REGION is set. A
+# cluster that holds a receive cell goes there whole, because a cluster with
+# one member bound to a region and another free can stall the legaliser.
 def is_receive(name):
     return name.split(".")[0] in ("receive_a", "receive_b")
 
 
-pinned = set()
-for members in clusters.values():
-    if any(is_receive(member) for member in members):
-        pinned.update(members)
-shared = sum(1 for name in pinned if not is_receive(name))
-print(f"regions: {shared} cells of other units share a cluster with receive logic")
-for name, cell in ctx.cells:
-    if is_receive(name):
-        pinned.add(name)
-for name in sorted(pinned):
-    cell = ctx.cells[name]
-    if cell.type in PIN_LOGIC_TYPES and "BEL" not in cell.attrs:
-        ctx.constrainCellToRegion(name, "receive")
-        counts["receive"] = counts.get("receive", 0) + 1
+if os.environ.get("RECEIVE_REGION", "0") == "1":
+    pinned = set()
+    for members in clusters.values():
+        if any(is_receive(member) for member in members):
+            pinned.update(members)
+    shared = sum(1 for name in pinned if not is_receive(name))
+    print(f"regions: {shared} cells of other units share a cluster with receive logic")
+    for name, cell in ctx.cells:
+        if is_receive(name):
+            pinned.add(name)
+    for name in sorted(pinned):
+        cell = ctx.cells[name]
+        if cell.type in PIN_LOGIC_TYPES and "BEL" not in cell.attrs:
+            ctx.constrainCellToRegion(name, "receive")
+            counts["receive"] = counts.get("receive", 0) + 1
 
 for region in sorted(counts):
     print(f"regions: {region} {counts[region]} cells")

@@ -372,10 +372,9 @@ Target              What it covers
 ``sim-ring``        the ring controller alone against the SRAM pair, with
                     random reads and writes of all four lanes checked after
                     ``SRAM_RT`` core cycles
-``sim-coverage``    line coverage of the RTL over ``sim-short``,
-                    ``sim-arbiter`` and ``sim-resets``, with
-                    the testbench and the cell library excluded
-                    (``tb/top/coverage.vlt``)
+``sim-coverage``    line coverage of the RTL over every top-level case that
+                    CI runs, with the testbench and the cell library
+                    excluded (``tb/top/coverage.vlt``)
 ``sim-models``      the board models on their own: PLL periods and phases,
                     RGMII from source to sink and through IDDRX1F and
                     ODDRX1F, the SRAM pair behind a small controller, the
@@ -792,9 +791,10 @@ sim-phases         passes: the three runs give the same updates with their
 sim-xcheck         36,000 samples, no unknown output. With ``+fault`` a forced
                    unknown on ``trigger_out`` is reported
                    (``vvp -n build/sim/xcheck/tb_xcheck +fault +samples=5``).
-sim-coverage       93 % of the RTL's lines (2,148 of 2,293) over the seven
-                   committed cases, against 85 % (1,953) over ``sim-short``,
-                   ``sim-arbiter`` and ``sim-resets`` alone
+sim-coverage       94.0 % of the RTL's lines (2,278 of 2,401) over the 21
+                   cases that CI runs, on ``d54064d``. Before the host,
+                   loss, reset and MDIO cases it was 85 % (1,953 of 2,293)
+                   over ``sim-short``, ``sim-arbiter`` and ``sim-resets``
 lint-yosys         passes
 lint-verilator     passes with the waivers of ``tb/top/lint.vlt``
 sim-reset-rx-a     487 checks pass, 21 of the probe's 31. The other 10 and

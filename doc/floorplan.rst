@@ -91,6 +91,15 @@ scatters each unit's RAMs along the whole width of the die (the window RAMs
 of one unit were found 110 columns apart), and most of the routing overuse
 sits on nets inside the units.
 
+With ``RECEIVE_REGION=1`` in the environment the script also keeps the
+logic of both receive MACs, with every cluster that holds some of it, in
+columns 2 to 22 and rows 32 to 60 beside the PHY pins. Left free, the placer
+spread that logic up to column 80 in an earlier run. On the design with
+every unit the static placer's strict legalisation then ran for more than
+20 minutes without finishing on every seed tried, with the clusters pinned
+whole and without, so the region is off by default and the receive clocks
+rely on the pipelined header checks instead.
+
 ``make pnr`` routes with router1. Router2 brings the overuse down faster but
 has not converged on this design on any seed or region level: it reaches
 about 6,000 overused wires after 18 iterations and then rises again. You

@@ -25,6 +25,7 @@ UNITS = [
     (r"^(arbiter|map|steer)", (0, 170, 170)),
     (r"^(formatter|transmit)", (120, 90, 40)),
     (r"^(registers|bridge|crossing)", (120, 120, 120)),
+    (r"^trace", (200, 190, 0)),
 ]
 
 

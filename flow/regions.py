@@ -32,9 +32,9 @@ OTHER_RECTS = {
 }
 PIN_UNITS = ("buffer_a", "buffer_b", "formatter", "bridge")
 
-# The receive MACs stay beside the PHY pins at every region level. Left free,
-# the placer spread them up to column 80, and routing then took 10 of the
-# 11.3 ns of the receive clock's critical path.
+# The receive MACs can be kept beside the PHY pins (RECEIVE_REGION=1). Left
+# free, the placer spread them up to column 80 in an earlier run, and routing
+# took 10 of the 11.3 ns of the receive clock's critical path.
 PIN_LOGIC_RECTS = {
     "receive": (2, 32, 22, 60),
 }

@@ -20,10 +20,17 @@ make test
 ```
 
 `make test` runs the model tests, Verilator and Yosys lint, the board-model
-self-checks, the three short top-level testbench cases against the reference
-model, synthesis of the whole design and nextpnr packing for the device. It
-prints each step and ends with `N passed, N failed`. `.ci/run` installs what
-the checks use, checks that the FPGA tools are on `PATH` and calls it.
+self-checks, 21 top-level testbench cases against the reference model (the
+short, arbiter and reset cases, feed and clock loss, each domain's reset in
+mid-traffic, registers, snapshot, trace capture, request collisions and
+MDIO), the unit testbenches of the receive and transmit MACs, trace capture,
+snapshot, resets and multiplier model with their planted faults, synthesis
+of the whole design, nextpnr packing, the pin, crossing and logic-level
+checks and the planted faults of `tests/mutants.tsv`. The steps run in
+parallel groups (`TEST_JOBS`, 6 by default) after the shared testbenches are
+built. Each step prints its log and time, and the run ends with
+`N passed, N failed`. `.ci/run` installs what the checks use, checks that
+the FPGA tools are on `PATH` and calls it.
 
 Other targets, run outside CI:
 
@@ -32,22 +39,21 @@ Other targets, run outside CI:
 | `make model` | the three Murphi models (needs the Debian package rumur) |
 | `make model-drift-long` | M2 of the bounded-work lane against exact arithmetic, ten million events on each of five patterns (about 26 minutes) |
 | `make sim-top-long` | the long top-level cases for findings R1, R3, R4, R5 and S1 |
-| `make sim-coverage`, `make sim-xcheck`, `make sim-phases` | line coverage, the four-state Icarus run, the transmit phase test |
+| `make sim-coverage`, `make sim-xcheck`, `make sim-phases` | line coverage over every CI case, the four-state Icarus run, the transmit phase test |
+| `make sim-netlist` | the short case on the synthesized netlist (about 25 minutes to build) |
+| `make sim-loss-plant`, `make sim-reset-plant`, `make sim-mdio-plant`, `make sim-top-plant` | planted faults of the loss, reset, MDIO and host cases |
 | `make lane-all`, `make mac-test`, `make arb-all` | unit testbenches and their planted faults |
 | `make pnr`, `make pnr-seeds`, `make bit` | full-size place and route, four seeds, bitstream |
 | `make doc-check` | renders every document and checks the port table |
-| `make mutants` | the planted faults of `tests/mutants.tsv` (also in `make test`) |
 
 `build/` holds every product. Each stage rebuilds when the content of its
 inputs changes.
 
 ## Status
 
-Figures below name the run that made them and the commit it ran on. The
-design with the trace capture and the snapshot passed `make test` on clean
-clones of `aff2e06`, `f4c5ca6` and `f9abf2a` in 26 to 28 minutes, on a
-machine that was running place-and-route jobs and other test runs at the
-same time.
+Figures below name the run that made them and the commit it ran on.
+
+ROUTED_PLACEHOLDER
 
 Met:
 
@@ -55,110 +61,90 @@ Met:
   MACs and 256-record buffers, the A/B arbiter, the two-choice map of 4,096
   entries, steering, four statistics lanes of 512 instruments with four
   horizons and 512-entry rings, the ring SRAM controller with the 72-bit
-  bus, the update formatter and the transmit MAC, the host bridge and the
-  register file.
-- The trace capture (2,048 entries of 72 bits around a trigger, with both
-  cycle stamps of every event) and the four-horizon instrument snapshot
-  are built (`doc/trace.rst`, `doc/lane.rst`). Their unit testbenches,
-  written from the documents by another engineer than the RTL, pass:
-  `make trace-test` 573 checks, `make snap-test` 12,443 checks, with four
-  and six planted faults caught (`make trace-plant`, `make snap-plant`).
-- The three short top-level cases (`make sim-short sim-arbiter sim-resets`)
-  match the reference model on every update frame, every update and every
-  event's latency, through drifting clocks, bad and malformed frames, a
-  failover and each domain's soft reset (2,020, 388 and 676 checks, also
-  with the trace capture and the snapshot in the design).
-- The long cases for R1, R3, R4 and R5 match every update and latency with
-  no record lost (`make sim-top-long`, run by the testbench author before
-  the last lane change; see `doc/verification.rst`).
-- Model tests: 175 passed (`make model-test`), 45 of them for the
-  bounded-work lane schedule that the RTL does not follow yet. Lane unit test: 3,656 updates
-  and latencies bit-exact (`make lane-all`). Arbiter, map, steering and host
-  unit tests: 81 passed (`make arb-all`). Receive and transmit: 200 and 92
-  passed (`make mac-test`), and every planted fault of `make mac-plant` is
-  caught.
-- Murphi: the arbitration model (2.9 million states, 71 s) and the lane
-  pipeline model (12.2 million states, 180 s) find no error
-  (`runs/2026-12-21-murphi.md`), and neither does the model of the
-  bounded-work lane schedule (109,217 states, 127 s,
-  `runs/2026-12-21-lane-schedule.md`).
-- Planted faults: the three drawn faults of `tests/mutants.tsv` are caught,
-  one of them in the constraints, and two drawn faults are listed as
-  equivalent with their reasons (`make mutants`).
-- Every crossing group of the synthesized netlist (80) matches the
-  crossing list of `doc/clocks.rst`, and each Gray, held and memory
-  crossing names a testbench assertion that was seen to fail on a planted
-  fault (`make check-crossings-netlist`, `make xassert-plant`).
+  bus, the update formatter and the transmit MAC, the trace capture, the
+  four-horizon instrument snapshot, the host bridge, the register file and
+  the clause 22 MDIO master with the PHY reset pins.
+- `make test` passed on a clean clone of `fc07539` in 9 min 20 s (41
+  steps), on a machine that was running four place-and-route jobs and
+  a coverage run at the same time.
+- The top-level testbench compares every update frame, update, event
+  latency and counter with the reference model in 21 cases: the short,
+  arbiter and reset cases (2,847, 500 and 950 checks); feed and clock loss
+  on each port in turn and on both (clock held high and low in mid-frame,
+  link lost, feed stopped), where no event that the other copy carried is
+  lost; each domain's reset alone in mid-traffic with an access in the
+  first cycle after it (seven cases); every register's reset value,
+  read-back and counters, snapshots against back-to-back events, three
+  trace captures read out in full through the USB bridge, the request
+  collisions of `doc/interface.rst`, and MDIO against two clause 22 PHY
+  models. Line coverage over these cases is 94.0% (2,278 of 2,401 lines,
+  `make sim-coverage` on `d54064d`). Every new check was seen to fail on
+  planted faults or wrong expectations (`doc/verification.rst`).
+- The short case passes on the synthesized netlist with a MULT18X18D model
+  that is checked against a plain multiply (`make sim-netlist`, design of
+  `0e207df`; 112 of 112 frames identical to the RTL run).
+- The receive header checks are pipelined: no receive-clock path of the
+  synthesized netlist has more than five LUT levels (`make mac-levels`,
+  in CI), and the receive port alone reaches 199.5 to 221.4 MHz out of
+  context. Both receive MACs get the 98-tap input delay of the receive
+  budget, which the top-level testbench now needs to receive at all.
+- The snapshot reads the lane state through the macro read ports into
+  per-word registers: 511 LUT4 per lane instead of 1,565, with the lane
+  at 70.1 and 68.6 MHz out of context on seeds 1 and 2 against 67
+  (`make lane-ooc`). Each lane takes its reset from a synchronizer of its
+  own, kept apart in synthesis, with the timing of the core reset.
+- A core reset no longer resets the receive domains; the documents state
+  every domain's reset outcome in mid-traffic and that records arriving
+  during a core reset are discarded (`doc/clocks.rst`).
+- Model tests: 175 passed (`make model-test`). Lane unit test: 3,655
+  updates and latencies bit-exact, inputs now driven on the falling edge
+  (`make lane-all`). Receive and transmit: 229 and 92 passed
+  (`make mac-test`).
+- Murphi: the arbitration model (2.9 million states, 69 s), the lane
+  pipeline model (12.2 million states, 176 s) and the model of the
+  bounded-work lane schedule (109,217 states, 127 s) find no error
+  (`runs/2026-12-21-murphi.md`, `runs/2026-12-21-lane-schedule.md`).
+- Every crossing group of the synthesized netlist (88) matches the crossing
+  list of `doc/clocks.rst` (`make check-crossings-netlist`), and each Gray,
+  held and memory crossing names a testbench assertion that was seen to
+  fail on a planted fault (`make xassert-plant`).
 - Every port has its pin and I/O standard on the planned banks, checked
   against the Trellis package data (`make check-pins`).
-- Out of context, every unit is at least a third faster than its clock: lane
-  76.4 and 73.9 MHz with the snapshot (seeds 1, 2) against 67, trace capture
-  111 MHz, arbiter and map 92.2 MHz, register file 94.5 MHz, receive 170 to
-  189 MHz, transmit 192 to 200 MHz, ring controller 178 MHz core and
-  187 MHz sram.
 
 Open (known issues):
 
 - The fix of review rows S1, T1, T3, T4 and T5 is specified in
-  `doc/lane_schedule.rst` (bounded-work lane schedule), revised after its
-  review (rows W1 to W23), and is in the reference model as revision 2 and
-  in a Murphi model. The RTL does not follow it yet, so the turnaround,
-  walk, throughput, drift and lap items below stay open, and so does the
-  48 ns uncertainty, which the change brings to 28 ns. It adds one pin
-  (`sram_ce_n`), doubles the record buffers to 512 records (195 of 208
-  EBRs), needs 124 of the 156 multipliers and is estimated at about 410
-  more LUT sites per lane. Nothing of it has been synthesized.
-
-- Full-size place and route, design of `33b388d` (without the trace
-  capture and the snapshot), flow of `f4c5ca6`, router1
-  (`runs/2026-12-21-pnr-third.md`): it fits in 66% of the LUT sites, 185 of
-  208 EBRs and 96 of 156 multipliers and routes in 2,555 s on the committed
-  seed 1 and 2,216 s on seed 2. Routed on seeds 1 and 2: core 62.4 and
-  59.5 MHz against 50, sram 196.6 and 189.2 against 100, tx 151.7 and
-  173.2 against 125, host 88.1 and 88.5 against 60, all met; rx_a 123.5
-  (not met) and 129.6, rx_b 133.9 and 115.0 (not met) against 125. The
-  receive misses run through 11 to 15 LUT levels of the header checks, so
-  one receive clock misses on each seed. All 86 crossing checks pass in the
-  routed delays on both seeds, nextpnr reported no hold violation and both
-  bitstreams pack. Seeds 3 and 4 of this flow were not run. Router2
-  converges on no seed or region level (best about 5,700 overused wires),
-  so `make pnr` uses router1.
-- With the trace capture and the snapshot the design packs to 63,422 LUT
-  sites (75%), 197 of 208 EBRs and 96 multipliers, and routes worse: router2
-  had 36,596 overused wires at its seventh iteration against 13,364 for the
-  design without them (`runs/2026-12-21-pnr-third.md`). The snapshot's
-  holding registers cost about 1,560 LUTs per lane.
-- The ring SRAM's write-to-read turnaround drives the data bus against the
-  SRAMs for up to 4.0 ns at the assumed datasheet figures. No output-enable
-  timing removes it; the fix is a wheel with turnaround cycles, which
-  changes the lane schedule. Every top-level case reports it as a known
-  miss (`doc/ring.rst`, review row T1).
-- Consecutive long eviction walks overflow both record buffers (review row
-  S1): four walks of 511 entries take 164 us against 57 us of backlog.
-  `make sim-s1` fails until the RTL follows the fix.
-- One instrument carrying the full line with narrow horizons (100 to 8,000
-  ticks) needs up to 15.3 core cycles per event against 13.4
-  (`make lane-test-throughput`, three failing patterns, review row T3).
-- Welford drift in a window that never empties reaches three times the
-  exact M2 over one million events of slowly moving prices (review row T4).
-  The fix keeps M2 exact.
-- An update still inside a lane when its frame is dropped on overflow can
-  be taken for its slot's next lap (review row T5).
-- LUT use is above the estimates: lane 12,302 LUT sites with the snapshot
-  against 8,000, formatter and transmit MAC 3,370 against 1,500, arbiter
-  and map 3,423 against 3,000, host side about 2,400 against 1,600.
-- Not built: the MDIO master and the 24-byte update format.
-- The trace capture and the snapshot are not yet exercised by the
-  top-level testbench, only by their unit testbenches. Line coverage of the RTL by the three
-  short cases fell to 85.0% (1,953 of 2,293 lines, `make sim-coverage`)
-  against the 90% target, because their lines are not reached there.
-- Not run: the smoke test on the synthesized netlist (no simulation model
-  of MULT18X18D), a pin-to-pin latency measurement, a routed crossing check
-  of the full design. The receive input delay of 98 taps rests on an
-  assumed 2.5 ns clock insertion delay.
-- The synchronizer uncertainty of the pin-to-pin latency is 48 ns (a
-  40 ns acceptance grid and one transmit cycle), not the 28 ns of the
-  architecture (review row T10). A duplicate that the arbiter pops ahead of
-  a delivery can also move that delivery by tens of core cycles, depending
-  on when the other copy arrives (review row W21). The arbiter change of
-  `doc/lane_schedule.rst` removes this, and is not built.
+  `doc/lane_schedule.rst` (bounded-work lane schedule), reviewed, revised
+  after the review (rows W1 to W23 of `doc/design_review.rst`), and built
+  into the reference model as revision 2 and into a Murphi model. The
+  revision has not been reviewed again, and the RTL does not follow it
+  yet, so the items below stay open: SRAM turnaround contention (T1,
+  reported by every top-level case as a known miss), consecutive long
+  walks overflowing both record buffers (S1, `make sim-s1` fails), narrow
+  horizons needing 15.3 core cycles per event against 13.4 (T3, three
+  failing patterns of `make lane-test-throughput`), Welford drift in a
+  window that never empties (T4) and a late update of a dropped frame
+  taken for its slot's next lap (T5). The change adds `sram_ce_n`, doubles
+  the record buffers to 512 records (195 of 208 EBRs), needs 124 of the 156
+  multipliers and is estimated at about 410 more LUT sites per lane; none of
+  it is synthesized. The pin-to-pin latency has not been measured, and its
+  synchronizer uncertainty is 48 ns (a 40 ns acceptance grid and one
+  transmit cycle), not the 28 ns of the architecture (review row T10). A
+  duplicate that the arbiter pops ahead of a delivery can move that
+  delivery by tens of core cycles, depending on when the other copy arrives
+  (review row W21).
+- Two receive-reset outcomes differ from `doc/clocks.rst` and run as listed
+  known misses of `make sim-reset`: a port is live again two core cycles
+  after an rx reset even when a frame starts on the release edge, and a
+  frame whose first byte is sampled one edge before the release is
+  received.
+- The long top-level cases (`make sim-top-long`) have not been rerun since
+  the last lane change, and `make sim-netlist` ran on the design of
+  `0e207df`, before the receive input delay.
+- LUT use is above the estimates: lane about 11,250 LUT sites against
+  8,000, formatter and transmit MAC 3,370 against 1,500, arbiter and map
+  3,423 against 3,000, host side about 2,400 against 1,600.
+- Not built: the 24-byte update format.
+- The receive input delay of 98 taps rests on an assumed 2.5 ns clock
+  insertion delay, and the MDIO pin budget on assumed fabric and board
+  delays (`doc/pins.rst`).

@@ -95,10 +95,12 @@ With ``RECEIVE_REGION=1`` in the environment the script also keeps the
 logic of both receive MACs, with every cluster that holds some of it, in
 columns 2 to 22 and rows 32 to 60 beside the PHY pins. Left free, the placer
 spread that logic up to column 80 in an earlier run. On the design with
-every unit the static placer's strict legalisation then ran for more than
-20 minutes without finishing on every seed tried, with the clusters pinned
-whole and without, so the region is off by default and the receive clocks
-rely on the pipelined header checks instead.
+every unit the static placer's strict legalisation then ran for 10 to 25
+minutes without finishing in each of nine runs (four seeds on each of two
+netlists with the receive cells pinned one by one, and one seed with their
+clusters pinned whole) and was stopped. Without the region it finished in
+under two minutes on all four seeds, so the region is off by default and
+the receive clocks rely on the pipelined header checks instead.
 
 ``make pnr`` routes with router1. Router2 brings the overuse down faster but
 has not converged on this design on any seed or region level: it reaches

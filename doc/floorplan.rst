@@ -98,8 +98,8 @@ spread that logic up to column 80 in an earlier run. On the design with
 every unit the static placer's strict legalisation then ran for 10 to 25
 minutes without finishing in each of nine runs (four seeds on each of two
 netlists with the receive cells pinned one by one, and one seed with their
-clusters pinned whole) and was stopped. Without the region it finished in
-under two minutes on all four seeds, so the region is off by default and
+clusters pinned whole) and was stopped. Without the region it finished on
+all four seeds, so the region is off by default and
 the receive clocks rely on the pipelined header checks instead.
 
 ``make pnr`` routes with router1. Router2 brings the overuse down faster but

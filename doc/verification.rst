@@ -1011,10 +1011,10 @@ when one of the runs has both transmit clocks moved by 2.7 ns.
 ========================  ======================================  =========
 Netlist cell              Model                                   Instances
 ========================  ======================================  =========
-``LUT4``                  Yosys ECP5 library, ``common_sim.vh``   41,034
-``TRELLIS_FF``            Yosys ECP5 library, ``common_sim.vh``   51,452
+``LUT4``                  Yosys ECP5 library, ``common_sim.vh``   37,103
+``TRELLIS_FF``            Yosys ECP5 library, ``common_sim.vh``   55,036
 ``TRELLIS_DPR16X4``       Yosys ECP5 library, ``common_sim.vh``   855
-``CCU2C``                 Yosys ECP5 library, ``ccu2c_sim.vh``    7,041
+``CCU2C``                 Yosys ECP5 library, ``ccu2c_sim.vh``    7,029
 ``$_TBUF_`` (USB data)    Yosys ``simcells.v``                    8
 ``TRELLIS_IO``            ``tb/netlist/ecp5_trellis_io.sv``       73
 ``DP16KD``                ``tb/netlist/ecp5_dp16kd.sv``           195
@@ -1022,6 +1022,7 @@ Netlist cell              Model                                   Instances
 ``ODDRX1F``               ``tb/models``, as in the RTL runs       101
 ``IDDRX1F``               ``tb/models``, as in the RTL runs       82
 ``DCCA``                  ``tb/models``, as in the RTL runs       3
+``DELAYG``                ``tb/models``, as in the RTL runs       10
 ``PDPW16KD``              ``tb/models``, as in the RTL runs       2
 ``EHXPLLL``               ``tb/models``, as in the RTL runs       1
 ========================  ======================================  =========
@@ -1062,8 +1063,11 @@ and a driven shift input each stop the run.
 Outcome of the netlist runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The runs below used the design of ``0e207df`` and Verilator 5.046, on a
-machine that was running other jobs at the same time.
+The ``mult`` runs used the design of ``0e207df``. ``sim-netlist`` ran on
+the design of ``e20252f`` (the instance counts above are from its
+synthesis), with both receive clocks 2.45 ns behind the PHY models as in
+the RTL testbench. All runs used Verilator 5.046, on a machine that was
+running other jobs at the same time.
 
 ========================  ===================================================
 Run                       Outcome
@@ -1071,19 +1075,15 @@ Run                       Outcome
 ``mult-test``             81,027 passed, 0 failed
 ``mult-plant``            each planted fault caught (20,211, 20,208 and
                           34,189 failing checks), and both settings refused
-``sim-netlist``           436 passed, 0 failed: 112 of 112 update frames,
-                          320 register checks and 4 final checks, with 3,100
-                          overlaps of the known SRAM bus contention as in the
-                          RTL run. The 112 frames and their start times
+``sim-netlist``           462 passed, 0 failed, with 3,116 overlaps of the
+                          known SRAM bus contention as in the RTL run. The 112 frames and their start times
                           equal those of the RTL run.
 ``sim-netlist-selftest``  the comparison reports the frames 2.7 ns late
 ========================  ===================================================
 
 In the ``sim-netlist`` run the Verilator build of the netlist testbench
-took 25 minutes (6.5 in Verilator, 18 in the C++ compiler on two jobs),
-after the 8 minutes of ``make synth``, and the short case took 76 s on the
-netlist against 14 s on the RTL. An earlier build of the same
-netlist, on a busier machine, ran the case in 156 s. Because of the build,
+took 1,370 s after the 8 minutes of ``make synth``, and the short case took
+93 s on the netlist against 17 s on the RTL. Because of the build,
 ``sim-netlist`` runs outside CI.
 
 The netlist run leaves these unchecked:

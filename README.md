@@ -82,7 +82,8 @@ Met:
   planted faults or wrong expectations (`doc/verification.rst`).
 - The short case passes on the synthesized netlist with a MULT18X18D model
   that is checked against a plain multiply (`make sim-netlist`, design of
-  `0e207df`; 112 of 112 frames identical to the RTL run).
+  `e20252f`, 462 checks; its 112 update frames and their start times equal
+  the RTL run's).
 - The receive header checks are pipelined: no receive-clock path of the
   synthesized netlist has more than five LUT levels (`make mac-levels`,
   in CI), and the receive port alone reaches 199.5 to 221.4 MHz out of
@@ -139,8 +140,7 @@ Open (known issues):
   frame whose first byte is sampled one edge before the release is
   received.
 - The long top-level cases (`make sim-top-long`) have not been rerun since
-  the last lane change, and `make sim-netlist` ran on the design of
-  `0e207df`, before the receive input delay.
+  the last lane change.
 - LUT use is above the estimates: lane about 11,250 LUT sites against
   8,000, formatter and transmit MAC 3,370 against 1,500, arbiter and map
   3,423 against 3,000, host side about 2,400 against 1,600.

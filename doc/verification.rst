@@ -1076,8 +1076,9 @@ Run                       Outcome
 ``mult-plant``            each planted fault caught (20,211, 20,208 and
                           34,189 failing checks), and both settings refused
 ``sim-netlist``           462 passed, 0 failed, with 3,116 overlaps of the
-                          known SRAM bus contention as in the RTL run. The 112 frames and their start times
-                          equal those of the RTL run.
+                          known SRAM bus contention as in the RTL run. The
+                          112 frames and their start times equal those of
+                          the RTL run.
 ``sim-netlist-selftest``  the comparison reports the frames 2.7 ns late
 ========================  ===================================================
 

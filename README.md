@@ -53,7 +53,18 @@ inputs changes.
 
 Figures below name the run that made them and the commit it ran on.
 
-ROUTED_PLACEHOLDER
+Place and route of the design with every unit (`e20252f`, flow of
+`651e607`, `runs/2026-12-21-pnr-fourth.md`) is open: it packs to 59,277 LUT
+sites (70%), 54,964 flip-flops, 197 of 208 EBRs and 96 of 156 multipliers
+and places on four seeds, but router1 had not finished any seed when the runs
+were stopped (84,000 to 91,000 of 287,310 arcs left after about
+3,000 s on each seed). No routed timing, hold figure, routed crossing
+check or bitstream exists for it. The last routed run is of `33b388d`,
+without the trace capture and the snapshot (`runs/2026-12-21-pnr-third.md`):
+core 62.4 and 59.5 MHz against 50, sram, tx and host met, one receive clock
+short of 125 MHz on each seed (123.5 and 115.0), every crossing check
+passing and both bitstreams packed. The receive paths that failed there
+are now pipelined.
 
 Met:
 

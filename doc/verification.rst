@@ -1199,12 +1199,20 @@ Continuous integration
 
 ``.ci/run`` installs the Debian packages the flow uses and pytest, checks that
 ``yosys``, ``nextpnr-ecp5``, ``ecppack``, ``verilator`` and ``iverilog`` are
-on the path, and runs ``make test``. That target runs every step below, also
-after a failure, so that one run shows them all, and then fails if any step
-failed. The steps are the model tests (``pytest tests/``, where no tests
-collected is a failure), ``lint-verilator``, ``lint-yosys``, ``sim-models``,
-``sim-models-faults``, ``sim-short``, ``sim-arbiter``, ``sim-resets``,
-``sim-loss-clock``, ``sim-loss-link``, ``sim-loss-both``, the seven
-``sim-reset-*`` cases, ``sim-registers``, ``sim-snapshot``, ``sim-trace``, ``sim-collisions``, ``sim-mdio``, and
-``synth`` and ``pack`` of the FPGA flow. Synthesis takes about 15 minutes of the run,
-and ``sim-mdio`` about 5 minutes in a group of its own.
+on the path, and runs ``make test``. That target runs every step of
+``TEST_STEPS`` in ``mk/sim.mk``, also after a failure, so that one run shows
+them all, and then fails if any step failed. The steps are the model tests
+(``pytest tests/``, where no tests collected is a failure), doc and pin
+checks, ``lint-verilator``, ``lint-yosys``, the board-model checks, the 21
+top-level cases of the tables above, the unit testbenches of the receive
+and transmit MACs, the trace capture, the snapshot, the resets and the
+multiplier model with their planted faults, ``synth``, ``pack``, the
+netlist crossing and logic-level checks and ``mutants``.
+
+``scripts/run_tests.py`` first builds the top-level and board-model
+testbenches, then runs the steps in the groups of ``TEST_PLAN`` side by
+side, ``TEST_JOBS`` (6) at a time. Steps that write the same products share
+a group and run in order in it. The script fails when the plan leaves out a
+step or names one twice. Synthesis, packing and the netlist checks form the
+longest group, about 7 minutes in a clean-clone run of ``fc07539``, and
+``sim-mdio`` (5 minutes there) and ``sim-trace`` run in groups of their own.

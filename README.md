@@ -75,9 +75,10 @@ Met:
   bus, the update formatter and the transmit MAC, the trace capture, the
   four-horizon instrument snapshot, the host bridge, the register file and
   the clause 22 MDIO master with the PHY reset pins.
-- `make test` passed on a clean clone of `fc07539` in 9 min 20 s (41
-  steps), on a machine that was running four place-and-route jobs and
-  a coverage run at the same time.
+- `.ci/run` passed on a clean clone of `4b8c03c` with an empty home in
+  6 min 59 s (41 steps, 412 s of them in `make test` after the package
+  installs), on a machine that was running five place-and-route jobs at
+  the same time.
 - The top-level testbench compares every update frame, update, event
   latency and counter with the reference model in 21 cases: the short,
   arbiter and reset cases (2,847, 500 and 950 checks); feed and clock loss

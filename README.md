@@ -104,7 +104,8 @@ Met:
 - The snapshot reads the lane state through the macro read ports into
   per-word registers: 511 LUT4 per lane instead of 1,565, with the lane
   at 70.1 and 68.6 MHz out of context on seeds 1 and 2 against 67
-  (`make lane-ooc`). Each lane takes its reset from a synchronizer of its
+  (`make lane-ooc` on `753868c`, before the lane reset moved to the reset
+  block). Each lane takes its reset from a synchronizer of its
   own, kept apart in synthesis, with the timing of the core reset.
 - A core reset no longer resets the receive domains; the documents state
   every domain's reset outcome in mid-traffic and that records arriving
@@ -117,8 +118,9 @@ Met:
   pipeline model (12.2 million states, 176 s) and the model of the
   bounded-work lane schedule (109,217 states, 127 s) find no error
   (`runs/2026-12-21-murphi.md`, `runs/2026-12-21-lane-schedule.md`).
-- Every crossing group of the synthesized netlist (88) matches the crossing
-  list of `doc/clocks.rst` (`make check-crossings-netlist`), and each Gray,
+- The crossing check of the synthesized netlist against the crossing list
+  of `doc/clocks.rst` passes all 88 of its checks (`make
+  check-crossings-netlist`, in CI), and each Gray,
   held and memory crossing names a testbench assertion that was seen to
   fail on a planted fault (`make xassert-plant`).
 - Every port has its pin and I/O standard on the planned banks, checked

@@ -8,8 +8,8 @@ the RTL does not follow it yet. Until it does, :doc:`lane`, :doc:`ring`,
 :doc:`ethernet` describe the design as built, and the reference model gives
 both behaviours (see "How it was checked").
 
-The four lanes share one SRAM wheel of four core cycles, and the wheel serves
-one event at a time in sequence order. An event takes two wheels, and more
+One statistics lane serves all 2,048 instruments. Its SRAM wheel of four core
+cycles serves one event at a time in sequence order. An event takes two wheels, and more
 only while one of its horizons is still walking and the credit allows. A
 walking horizon takes every read slot that no other request needs, and its
 Welford unit retires two entries per cycle. Every mapped event adds 13 core
@@ -34,6 +34,32 @@ together, because all five sit in the schedule, the arithmetic and the wheel.
 Rows W1 to W23 of the same table come from a review of an earlier version
 of this page, and this version answers them.
 
+One lane
+--------
+
+An event holds the wheel from its acceptance to its end, so the wheel works
+on one event at a time, and four lanes would each be idle at least three
+quarters of the time. One lane therefore replaces the four lanes of
+:doc:`lane`. Its pointer, window, sum and M2 macros each hold 2,048 words in
+four banks of 512. Index bits 1:0 select the bank (the lane of the design as
+built) and bits 10:2 the word, so the macros keep their EBRs and widths. An
+event reads one word of every macro in its acceptance cycle, and the bank of
+the index selects the read data in the next cycle. Only one event writes at
+a time, so a macro sees at most one write per cycle. A sweep writes the same
+word of all four banks in each cycle, so it still takes 512 cycles and the
+record buffer bound keeps its sweep stall.
+
+The design then holds one set of four horizon units, Welford units, update
+dividers and forwarding registers instead of four: 31 multipliers instead of
+124, and about 35,000 fewer LUT sites (see "Cost"). Steering hands every
+mapped event to the one lane queue in sequence order, so no order FIFO is
+needed, and the trace capture and the snapshot see one lane. The schedule,
+the credit, the latency and every update are those of the rest of this page,
+and the reference model gives them unchanged, since none of them depends on
+how the state is split between lanes. Forwarding now refers to the previous
+event of the whole feed: an event continues from the horizon registers only
+when its index equals that event's index ("Forwarding").
+
 What changes
 ------------
 
@@ -56,7 +82,8 @@ What changes
        SRAMs in every cycle without an access. The write-to-read margin
        becomes +6.0 ns.
    * - :doc:`lane`
-     - The acceptance rule, the wheel count and the credit replace the
+     - One lane of 2,048 instruments in four macro banks replaces the four
+       lanes ("One lane"). The acceptance rule, the wheel count and the credit replace the
        per-horizon acceptance conditions ("Events on the wheel"). Horizons
        decide in cycles 1, 2, 3 and 5 of the first wheel, walk reads are
        speculative and take every free read slot, results are checked in
@@ -90,9 +117,8 @@ What changes
    * - :doc:`arbiter`
      - A delivery and a pop that delivers nothing share one decision, and a
        decision is skipped only for a change on a port that it pops
-       ("Arbiter decisions"). Steering records the lane of each event in an
-       order FIFO so that the lanes take events in sequence order, and
-       numbers update slots modulo 512. The window ``W`` stays 256 records.
+       ("Arbiter decisions"). Steering hands every mapped event to the one
+       lane queue and numbers update slots modulo 512. The window ``W`` stays 256 records.
    * - :doc:`ethernet`, :doc:`units`
      - Each record buffer holds 512 records in six EBRs. The lane to
        formatter interface carries the 9-bit slot, and the formatter
@@ -167,20 +193,18 @@ Events on the wheel
 Acceptance
 ~~~~~~~~~~
 
-Steering pushes events into the lane queues in sequence order and records
-the lane of each in a 16-entry order FIFO. The wheel sequencer takes the
-event that heads that FIFO from its lane's queue. It accepts the event in
-cycle
+Steering pushes mapped events into the lane queue in sequence order. The
+wheel sequencer accepts the event that heads the queue in cycle
 
     c = max(q, c_prev + 4 w_prev)
 
-where ``q`` is the first cycle in which the event heads its lane's queue with
+where ``q`` is the first cycle in which the event heads the queue with
 no sweep pending or running, ``c_prev`` is the acceptance cycle of the
 previous event and ``w_prev`` its number of wheels. The event's first wheel
 starts in cycle ``c + 1``, which this page calls cycle 0 of the event. The
-lanes work on events one at a time, and the end rule below leaves every
+end rule below leaves every
 register, unit and macro word ready for an event that starts ``4 w``
-cycles later, so no other condition is needed. A lane raises ``accepted`` in cycle
+cycles later, so no other condition is needed. The lane raises ``accepted`` in cycle
 ``c``.
 
 Wheel count and credit
@@ -215,7 +239,7 @@ which is one cycle after its acceptance.
 Cycle      Step
 =========  ==================================================================
 -1         Accept. The pointer, window, sum and M2 macros are read at the
-           index, unless the lane's last event had the same index.
+           index, unless the previous event had the same index.
 0          Compare the timestamp with the last one and form the clamped
            ``t`` and the ages of the cached entries.
 1, 2, 3,   Horizon 0, 1, 2, 3 decides from its cached entries ``c0`` and
@@ -334,7 +358,7 @@ Forwarding
 ----------
 
 Each horizon keeps its registers (``n``, the sums, ``S``, ``T``, ``c0``,
-``c1`` and the epoch bits) from the last event of its lane. An event on the
+``c1`` and the epoch bits) from the previous event. An event on the
 same index as that event continues from these registers and reads none of
 the index's macro words. It decides horizon ``h`` in cycle ``d_h``, the
 writer's ``4w + d_h``, by which the deadline of "End of an event" has made
@@ -348,10 +372,12 @@ Any other event reads the macros in its acceptance cycle. Each event writes
 the window, sum and M2 words of horizon ``h`` in cycle ``4w + d_h + 1``
 (``4w + 2``, ``4w + 3``, ``4w + 4`` and ``4w + 6``), and the pointer word,
 with horizon 3's epoch bits, in cycle ``4w + 6`` with horizon 3's words.
-Two events of a lane end at least eight cycles apart, so a macro sees at
-most one write per cycle. An event that reads the words from the macros
-follows at least one other event of the lane, which takes two wheels, so
-it is accepted in cycle ``4w + 7`` or later and finds them written.
+Two events end at least eight cycles apart, so a macro sees at most one
+write per cycle. An event that reads the words of its index from the macros
+after an event on the same index follows at least one other event, which
+takes two wheels, so it is accepted in cycle ``4w + 7`` or later of the
+writer and finds them written. A read in the cycle after a write returns the
+new word, as :doc:`lane` states for the macros.
 
 A sweep and a core reset void the forwarded registers, so the first event
 after either reads the cleared macros even when its index equals that of
@@ -492,11 +518,11 @@ one entry or none. The case of review row R4 (insert 0, 0 and 1, remove the
 For the update the lane forms ``G = n T - S^2`` in seven MULT18X18D (three
 for ``S^2`` from ``|S|`` in halves of 17 and 16 bits, four for ``n T``),
 normalizes ``G`` and divides it by ``n`` to 26 bits and a sticky bit.
-Each lane has two mean dividers of 11 cycles (radix 8) and two M2 dividers
+The lane has two mean dividers of 11 cycles (radix 8) and two M2 dividers
 (radix 16, 7 cycles behind two cycles of products and one of
 normalization), and uses each pair in turn. Every division starts 12 cycles
 before the issue, when ``S`` and ``T`` of the last insertion are final.
-Two events of a lane with one event of the lane between them issue at least
+Two events with one event between them issue at least
 14 cycles apart: the later one is accepted at least ``4w + 8`` cycles after
 the earlier one, and ``20 <= L <= 4w + 14``. A divider is therefore free
 again 3 cycles before its next division starts. Divisions that start at an
@@ -662,8 +688,8 @@ not the backlog, because both copies wait behind the same ``E``.
 Lag in the review cases
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Lag is zero in every case below except those that prime more instruments of
-one lane than S1 does. The figures come from ``pytest tests/test_wheel.py
+Lag is zero in every case below except those that prime more instruments
+than S1 does. The figures come from ``pytest tests/test_wheel.py
 -s`` on the model of this page.
 
 ================================  =========  ===========  ===========  ========
@@ -687,8 +713,8 @@ R1, R3, R4, short cases           11,174     0
 S1 (``make sim-s1`` case)         3,372      0
 S1 as stated                      1,764      0                         162
 S1 as stated, gap wait, sweep     1,764      0                         426
-S1, 16 primed in one lane         32         30                        76
-S1, 512 primed in one lane        1,024      1,022                     197
+S1, 16 primed in one bank         32         30                        76
+S1, 512 primed in one bank        1,024      1,022                     197
 S1, 512 primed, gap wait, sweep   1,024      1,022                     447
 silent feed, 256 primed           512        504                       197
 ================================  =========  ===========  ===========  ========
@@ -699,14 +725,14 @@ The short cases are ``top-short``, ``top-arbiter`` and ``top-resets``, run
 through the whole model with revision 2. "Bursts" are one instrument at the
 full line with bursts of 44, 100, 128, 200, 256 and 511 events one tick
 apart, each followed by as many events 66 ticks apart, at both horizon
-sets. "S1 as stated" primes four instruments of one lane as the ``sim-s1``
-case does, walks them back to back and then runs 40 frames of other
+sets. "S1 as stated" primes four instruments of one bank (index bits 1:0
+equal) as the ``sim-s1`` case does, walks them back to back and then runs 40 frames of other
 instruments. A gap wait of 2,840 cycles and a sweep placed before the first
 walk give the largest delays: 5,082 cycles for S1 as stated and 5,518 for
 512 primed instruments, inside the bound of 5,551.
 
-Where lag is not zero, a lane holds more primed instruments than the credit
-can serve in a row: S1 with 16 or 512 primed instruments whose horizons 1
+Where lag is not zero, the feed carries more primed instruments than the
+credit can serve in a row: S1 with 16 or 512 primed instruments whose horizons 1
 to 3 all hold 511 due entries, and a feed that falls silent for most of
 ``H_3`` and then carries the full line to 256 primed instruments with all
 but their newest entries due. The first events walk their windows out, and
@@ -716,30 +742,28 @@ once the credit is spent every event leaves horizon 3 lagging, by up to
 Device resources
 ~~~~~~~~~~~~~~~~
 
-A horizon unit takes six MULT18X18D (two squarers) and the update path of
-a lane seven, so a lane takes 31 and the design 124 of 156. A lane loses
-the two EBRs of the reciprocal table, 40 instead of 42, and the record
-buffers gain six, so the design takes 197 - 8 + 6 = 195 EBRs of 208 with the
-trace capture and the snapshot, and 197 with the 24-byte update.
+A horizon unit takes six MULT18X18D (two squarers) and the update path
+seven, so the lane takes 31 of 156. The macros keep their 160 EBRs, the four
+reciprocal tables (8 EBRs) go, and the record buffers gain six, so the design
+takes 197 - 8 + 6 = 195 EBRs of 208 with the trace capture and the snapshot,
+and 197 with the 24-byte update.
 
 Cost
 ----
 
-The figures below are estimates per lane, made from the block figures of
-:doc:`lane` ("Resources and timing") and the logic the change adds and
-removes. Nothing of this change has been synthesized.
+The figures below are estimates, made from the block figures of :doc:`lane`
+("Resources and timing") and the logic that the change adds and removes.
+Nothing of this change has been synthesized.
 
 ==================  =======  ===========  ========  ==========================
-Resource            Budget   Lane as      Change    Where
+Resource            Budget   One lane as  Change    Where
                              built
 ==================  =======  ===========  ========  ==========================
-LUT sites           8,000    12,302       +410      see below
+LUT sites           8,000    12,302       +1,010    see below
 FFs                          9,867        +700      op pipelines, speculative
                                                     walk, dividers
-EBR                 40 + 2   42           -2        ``S`` and ``T`` fit the mean
-                                                    and M2 macros, the epochs
-                                                    fit free bits, no
-                                                    reciprocal table
+EBR                 40 + 2   42           +118      the macros of all four
+                                                    banks, no reciprocal table
 MULT18X18D          24       24           +7        squarers and ``G``
 ==================  =======  ===========  ========  ==========================
 
@@ -755,22 +779,23 @@ horizon unit (each of four, 1,730 today)    +200    walk scoreboard of up to 16
 lane top (2,280 today)                      +240    two requests per cycle,
                                                     credit and wheel count,
                                                     lag flag, lap bit
+bank select of the macro read data          +600    about 1,200 bits, 4 to 1
 mean dividers                               +200    two radix-8 dividers
 M2 path, replacing ``m2_float`` (270)       +730    ``G`` adders, normalizer, two
                                                     radix-16 dividers, rounding
 old walk and slot bookkeeping               -200    removed
 ==========================================  ======  ============================
 
-At four lanes this adds about 1,640 LUT sites to the 63,422 of the design
-with the trace capture and the snapshot, about 78% of the device, or about
-73% once the planned cut of about 1,000 sites per lane lands. The design
-already routes worse at 75% than without the trace capture and the snapshot
-(``runs/2026-12-21-pnr-third.md``). The Welford unit and the M2 path must
-therefore be synthesized alone (``synth_ecp5 -nowidelut``) before their RTL
-is adopted, and the lane's figure measured as soon as it exists. The ring
-controller loses its four-lane wheel and gains the sequencer's request
-path, which is taken as no change. The floorplan must give each horizon
-unit six multipliers, as today, and each lane seven more.
+The lane's budget of the requirements is per lane of four. Against the four
+lanes of the design with the trace capture and the snapshot (59,277 LUT
+sites, ``runs/2026-12-21-pnr-fourth.md``, about 11,250 per lane) one lane of
+about 13,300 LUT sites leaves the design at about 27,000 sites, 32% of the
+device. The Welford unit and the M2 path are synthesized alone
+(``synth_ecp5 -nowidelut``) before their RTL is adopted, and the lane's
+figure is measured as soon as it exists. The ring controller loses its
+four-lane wheel and gains the lane's request path, which is taken as no
+change. The floorplan gives each horizon unit six multipliers, as today,
+and the update path seven.
 
 How it was checked
 ------------------

@@ -51,7 +51,7 @@ record buffer bound keeps its sweep stall.
 
 The design then holds one set of four horizon units, Welford units, update
 dividers and forwarding registers instead of four: 31 multipliers instead of
-124, and about 35,000 fewer LUT sites (see "Cost"). Steering hands every
+124, and about 30,000 fewer LUT sites (see "Cost"). Steering hands every
 mapped event to the one lane queue in sequence order, so no order FIFO is
 needed, and the trace capture and the snapshot see one lane. The schedule,
 the credit, the latency and every update are those of the rest of this page,
@@ -217,7 +217,8 @@ of core cycles, kept by the sequencer:
 
     w_max = floor((B + 13) / 4),    B' = min(1600, B + 13 - 4 w)
 
-``B`` is 1,600 after a core reset or a sweep. ``B'`` is never negative
+``B`` is 1,600 after a core reset, and a sweep leaves it as it is, because a
+refill there would let one busy period spend the cap twice. ``B'`` is never negative
 because ``w <= w_max``, and with ``B = 0`` an event still gets three wheels.
 The largest ``w`` is 403, when ``B`` is 1,600. Over any run of consecutive
 mapped events the wheels therefore take at most 13 cycles per event plus
@@ -272,8 +273,9 @@ Read slots
 In each read cycle of the event's wheels, the two slots go first to the
 entries asked for at decisions and at walk ends, lowest horizon and lowest
 offset first, a request made in cycle ``x`` being eligible from ``x + 1``.
-Slots left over go to walk reads, lowest horizon first, so a horizon that
-walks alone takes both slots of a read cycle. A walking horizon reads
+Slots left over go to walk reads, one to each walking horizon in a pass,
+lowest horizon first, so two walking horizons take one slot each and a
+horizon that walks alone takes both slots of a read cycle. A walking horizon reads
 offsets 4, 5 and on in order, once offsets 2 and 3 are read, without
 waiting for results, until a result shows an entry that is not due or the
 window ends. The reads beyond the end are wasted. When the first entry that
@@ -696,15 +698,15 @@ than S1 does. The figures come from ``pytest tests/test_wheel.py
 Case                              Events     Lag          Cycles per   Largest
                                              (events)     event        buffer
 ================================  =========  ===========  ===========  ========
-R1 Poisson, power-on              1,320      0            9.79         88
+R1 Poisson, power-on              1,320      0            9.58         88
 R1 paired, power-on               1,320      0            9.95         88
 R1 frame-bunched, power-on        1,320      0            8.56         88
 R1 burst then sparse, power-on    1,320      0            8.68         88
-R1 Poisson, 100 to 8,000          1,320      0            11.59        88
+R1 Poisson, 100 to 8,000          1,320      0            11.25        88
 R1 paired, 100 to 8,000           1,320      0            11.63        88
-R1 frame-bunched, 100 to 8,000    1,320      0            9.31         88
+R1 frame-bunched, 100 to 8,000    1,320      0            9.16         88
 R1 burst, sparse, 100 to 8,000    1,320      0            9.49         88
-bursts, power-on                  264 to     0            8.36 to      88 to 95
+bursts, power-on                  264 to     0            8.43 to      88 to 95
                                   2,132                   8.67
 bursts, 100 to 8,000              264 to     0            9.01 to      88 to 108
                                   2,132                   9.22
@@ -759,7 +761,7 @@ Nothing of this change has been synthesized.
 Resource            Budget   One lane as  Change    Where
                              built
 ==================  =======  ===========  ========  ==========================
-LUT sites           8,000    12,302       +1,010    see below
+LUT sites           8,000    11,246       +3,060    see below
 FFs                          9,867        +700      op pipelines, speculative
                                                     walk, dividers
 EBR                 40 + 2   42           +118      the macros of all four
@@ -779,7 +781,7 @@ horizon unit (each of four, 1,730 today)    +200    walk scoreboard of up to 16
 lane top (2,280 today)                      +240    two requests per cycle,
                                                     credit and wheel count,
                                                     lag flag, lap bit
-bank select of the macro read data          +600    about 1,200 bits, 4 to 1
+bank select of the macro read data          +2,650  1,325 bits, two LUT4 each
 mean dividers                               +200    two radix-8 dividers
 M2 path, replacing ``m2_float`` (270)       +730    ``G`` adders, normalizer, two
                                                     radix-16 dividers, rounding
@@ -788,8 +790,8 @@ old walk and slot bookkeeping               -200    removed
 
 The lane's budget of the requirements is per lane of four. Against the four
 lanes of the design with the trace capture and the snapshot (59,277 LUT
-sites, ``runs/2026-12-21-pnr-fourth.md``, about 11,250 per lane) one lane of
-about 13,300 LUT sites leaves the design at about 27,000 sites, 32% of the
+sites, ``runs/2026-12-21-pnr-fourth.md``, 11,246 per lane) one lane of
+about 14,300 LUT sites leaves the design at about 29,600 sites, 35% of the
 device. The Welford unit and the M2 path are synthesized alone
 (``synth_ecp5 -nowidelut``) before their RTL is adopted, and the lane's
 figure is measured as soon as it exists. The ring controller loses its

@@ -498,3 +498,59 @@ def test_late_update_of_a_dropped_frame(lap):
     assert payload.stored == {int(k): v for k, v in expected["stored"].items()}
     assert payload.dropped == expected["dropped"]
     assert payload.lost == expected["lost"]
+
+
+# Review of the one-lane change
+
+def test_sweep_keeps_the_credit():
+    """A gap wait, S1 as stated and a horizon change, then one instrument that
+    spends credit: a refill at the sweep would let the busy period spend the
+    cap twice and overflow the buffer."""
+    statistics = stats.Statistics(revision=2)
+    base = 10_000_000
+    costs = []
+    for k in range(4):
+        instrument = statistics.instrument(4 * k)
+        prime(instrument, base)
+        for h, window in enumerate(instrument.windows[:3]):
+            while window.n > 1:
+                window.remove(instrument.entry(h, 0))
+    for k in range(4):
+        work = statistics.event(4 * k, base + 1_000_600 + k, k, 100_000, 1, 0)
+        costs.append(wheel.WHEEL * work.plan.wheels)
+    before = statistics.credit
+    for h, value in enumerate((536, 1072, 2144, 4288)):
+        statistics.write_shadow(h, value)
+    assert statistics.apply_shadow()
+    assert statistics.credit == before
+    sweep = len(costs)
+    ts = base + 2_000_000
+    for k in range(2000):
+        if k % 4 == 0:
+            ts += 134
+        work = statistics.event(5, ts, 4 + k, 100_000 + k % 7, 1, 0)
+        costs.append(wheel.WHEEL * work.plan.wheels)
+    check_line(costs, "S1 as stated, sweep, then one instrument at the line",
+               sweeps=[sweep], stalls={0: line.GAP_TIME_MAX})
+
+
+def test_walking_horizons_share_the_slots():
+    """Four due entries in every horizon: shared walk slots end the event in six
+    wheels, and one instrument at the full line with such groups never lags."""
+    plan = wheel.plan_of([(16, 4, False, False), (32, 4, False, False),
+                          (64, 4, False, False), (128, 4, False, False)], 403)
+    print(f"four walks: wheels {plan.wheels}, L {plan.latency}")
+    assert plan.wheels == 6
+    assert plan.latency == 35
+    statistics = with_horizons((536, 1072, 2144, 4288))
+    ts, lagging, cycles = 10_000, 0, 0
+    for k in range(6000):
+        if k % 4 == 0:
+            ts += 134
+        work = statistics.event(5, ts, k, 100_000 + k % 7, 1, 0)
+        lagging += any(work.lag)
+        cycles += wheel.WHEEL * work.plan.wheels
+    print(f"groups of four every 134 ticks: {cycles / 6000:.2f} cycles per event, "
+          f"{lagging} lagging updates")
+    assert lagging == 0
+    assert cycles / 6000 < 13.4

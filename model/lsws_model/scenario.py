@@ -183,7 +183,7 @@ class Device:
 
     # Resets and liveness
     def core_reset(self, now: int) -> None:
-        self.stats.clear()
+        self.stats.reset()
         self.arbiter.reset()
         for port in PORTS:
             self.drop_all(self.arbiter.flush(port, now))
@@ -233,7 +233,7 @@ class Device:
         self.core_reset(now)
         self.registers = registers
         horizons = self.stats.horizons
-        self.stats = Statistics()
+        self.stats = Statistics(revision=self.revision)
         if horizons != self.stats.horizons:
             self.note(now, "power-on restores the power-on horizons")
         for port in PORTS:

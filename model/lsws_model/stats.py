@@ -195,7 +195,7 @@ class Statistics:
         self.refused = False
         self.state = {}
         self.credit = None
-        self.clear()
+        self.reset()
 
     def instrument(self, index: int):
         if not 0 <= index < self.instruments:
@@ -205,9 +205,15 @@ class Statistics:
         return self.state[index]
 
     def clear(self) -> None:
-        """Sweep every state word, as a core reset or a horizon change does."""
-        from . import wheel
+        """Sweep every state word, as a horizon change does. The credit balance
+        stays, because a refill here would let one busy period spend the cap
+        twice and break the record buffer bound."""
         self.state = {}
+
+    def reset(self) -> None:
+        """Core reset: sweep and refill the credit."""
+        from . import wheel
+        self.clear()
         self.credit = wheel.CREDIT_MAX
 
     def write_shadow(self, h: int, value: int) -> None:

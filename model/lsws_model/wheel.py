@@ -179,20 +179,26 @@ def plan(works, allowed: int) -> Plan:
                         unit.known[offset] = cycle + READY
                     result.reads.append((cycle, unit.h, offset, checked))
                     granted += 1
-            for unit in units:
-                while granted < READS_PER_CYCLE:
+            # Share the walk slots: one to each walking horizon in a pass, lowest first
+            progress = True
+            while granted < READS_PER_CYCLE and progress:
+                progress = False
+                for unit in units:
+                    if granted == READS_PER_CYCLE:
+                        break
                     if not unit.walking or unit.done or unit.next_offset >= unit.work.n:
-                        break
+                        continue
                     if any(o < unit.work.n and o not in unit.slot for o in (2, 3)):
-                        break
+                        continue
                     if unit.known_due(cycle)[1] is not None:
-                        break
+                        continue
                     offset = unit.next_offset
                     unit.next_offset += 1
                     unit.slot[offset] = cycle
                     unit.known[offset] = cycle + READY
                     result.reads.append((cycle, unit.h, offset, True))
                     granted += 1
+                    progress = True
 
         if ended and cycle >= WHEEL * wheels - 1:
             break

@@ -230,18 +230,20 @@ under "Resets".
        identification 0. An update that a lane issues in any cycle is taken
        by the formatter, whose core side never sees the tx reset.
    * - ``sram``
-     - ring reads and writes of every lane in flight
+     - ring reads and writes in flight
      - The core is reset with the sram side, so the core row below applies,
-       with ``rst_core`` high to core edge 38. A write that the controller has
-       already issued to the SRAMs completes its WE# pulse and data phase. No
-       further write is issued, read data in flight are dropped, and the
-       address pins hold their last value with WE# high. The ring contents are
-       kept but the swept lane state never reads them again.
+       with ``rst_core`` high to core edge 38. From the first sram edge of the
+       reset, ``sram_ce_n`` and WE# are high in every SRAM cycle, so the SRAMs
+       neither read nor write. A write that the controller has already issued
+       to the SRAMs completes its WE# pulse and data phase. Requests not yet
+       issued are dropped, read data in flight are dropped, and the address
+       pins hold their last value. The ring contents are kept but the swept
+       lane state never reads them again.
      - No ring request can come in the first cycle after the sram reset,
        because the core stays in reset to core edge 38 and then sweeps. The
-       sram side has found the wheel again within two wheels (four core
-       cycles) of its release. The first request after the sweep is served
-       with the usual round trip of ``SRAM_RT`` (6) core cycles.
+       sram side has its phase again 30 to 40 ns after its release. The first
+       request after the sweep is served with the usual round trip of
+       ``SRAM_RT`` (6) core cycles.
    * - ``core``
      - events in flight in every lane, records waiting in both record
        buffers, an update frame on the line

@@ -3,8 +3,9 @@ Pins and banks
 
 The board puts the two ring SRAMs on the right side of the device and the
 two PHYs on the left, each group in banks of its own I/O voltage. The host
-bridge and the board signals share bank 0 on the top edge. Bank 8 is left
-to configuration and bank 1 is free.
+bridge and the board signals share bank 0 on the top edge. Bank 1 carries
+the SRAMs' chip enable and is otherwise free. Bank 8 is left to
+configuration.
 
 Banks
 -----
@@ -14,7 +15,7 @@ Bank   Side       VCCIO   Group                                     Balls  Used
 =====  =========  ======  ========================================  =====  =====
 0      top left   3.3 V   host bridge, oscillator, reset button,    32     27
                           trigger in and out, LEDs
-1      top right  3.3 V   free, for a second SRAM clock or control  40     0
+1      top right  3.3 V   ring SRAMs, chip enable                   40     1
 2      right      3.3 V   ring SRAMs, data 31:0                     32     32
 3      right      3.3 V   ring SRAMs, data 71:32, clock, WE,        48     48
                           address 5:0
@@ -28,11 +29,15 @@ Bank   Side       VCCIO   Group                                     Balls  Used
        left
 =====  =========  ======  ========================================  =====  =====
 
-The SRAM group has 94 signals (20 address, 72 data, clock and WE) and banks
-2, 3 and 4 have exactly 94 balls, so none is spare. Bank 4 sits on the
-bottom edge at the right corner. Chip enable, ADV/LD, OE, the byte writes,
-CEN and ZZ of both SRAMs are strapped on the board. Bank 1, at the same
-voltage, takes any SRAM control line that the board later needs.
+The SRAM group has 95 signals (20 address, 72 data, clock, WE and chip
+enable). Banks 2, 3 and 4 have exactly 94 balls, so none is spare, and the
+chip enable ``sram_ce_n`` sits on ball C22 of bank 1, at the same voltage.
+C22 is a plain ball at the right end of the top edge, next to ``sram_dq[2]``
+on C23 in bank 2. It drives the chip enable of both SRAMs. Bank 4 sits on
+the bottom edge at the right corner. ADV/LD, OE, the byte writes, CEN and
+ZZ of both SRAMs are strapped on the board. The other 39 balls of bank 1
+are free for any SRAM control line that the board later needs, except A24
+and A25, which are the inputs of a PLL.
 
 Ball A3, the complement input of the PLL pin, is left unused next to the
 oscillator.
@@ -106,12 +111,14 @@ Checking the pins
 ``make check-pins`` runs ``scripts/check_pins.py`` on the LPF and the
 synthesized netlist. It fails when a ball does not exist in the CABGA554
 package of the Trellis database, when a ball carries two ports, when a port
-sits outside the banks of its group, when two I/O types in one bank need
+sits outside the banks of its group (banks 2, 3 and 4 for the SRAM lines,
+bank 1 for ``sram_ce_n``), when two I/O types in one bank need
 different VCCIO, when a clock input is not on a ball of the function above,
 when a top-level port has no LOCATE or no IOBUF, or when an output has no
 DRIVE. ``make check-pins-selftest`` runs it on the deliberately wrong copies
-``tests/cases/pins-*.lpf`` (an SRAM line in a PHY bank, a receive clock on a
-plain ball, two ports on the oscillator ball, an output without DRIVE) and
+``tests/cases/pins-*.lpf`` (an SRAM line in a PHY bank, the chip enable in
+the host bank, a receive clock on a plain ball, two ports on the oscillator
+ball, an output without DRIVE) and
 fails unless each is caught with its own error.
 
 The LPF is written by ``flow/pin_plan.py``. Edit the plan there and run it
@@ -153,6 +160,7 @@ Bank  Port            Ball  I/O type  Ball function
 0     usb_siwu        D11   LVCMOS33  PCLKC0_1
 0     usb_txe_n       A11   LVCMOS33
 0     usb_wr_n        B11   LVCMOS33  GR_PCLK0_0
+1     sram_ce_n       C22   LVCMOS33
 2     sram_dq[0]      C25   LVCMOS33  URC_GPLL0T_IN
 2     sram_dq[1]      C26   LVCMOS33  URC_GPLL0C_IN
 2     sram_dq[2]      C23   LVCMOS33

@@ -37,6 +37,11 @@ def sram_group():
     return [(port, ball, SRAM_IO) for port, ball in zip(ports, balls)]
 
 
+def sram_control_group():
+    """Return the SRAM controls that the three SRAM banks have no ball for, on bank 1."""
+    return [("sram_ce_n", "C22", SRAM_IO)]
+
+
 def phy_group():
     """Return the RGMII, MDIO and PHY reset pins on banks 7 and 6."""
     rows = []
@@ -104,7 +109,8 @@ def main():
     args = parser.parse_args()
     groups = [("Host and board, bank 0", host_group()),
               ("PHYs, bank 7 (port A) and bank 6 (port B)", phy_group()),
-              ("Ring SRAMs, banks 2, 3 and 4", sram_group())]
+              ("Ring SRAMs, banks 2, 3 and 4", sram_group()),
+              ("Ring SRAM controls, bank 1", sram_control_group())]
     with open(args.out, "w") as out:
         write_lpf(out, groups)
     count = sum(len(rows) for _, rows in groups)

@@ -8,11 +8,12 @@ module ring_alone
   output logic                   probe,
   output logic                   sram_clk,
   output logic                   sram_we_n,
+  output logic                   sram_ce_n,
   output logic [SRAM_ADDR_W-1:0] sram_addr,
   inout  wire  [SRAM_DATA_W-1:0] sram_dq
 );
 
-  localparam int STIMULUS_W = LANES * ($bits(sram_req_t) + 1);
+  localparam int STIMULUS_W = 2 * ($bits(sram_req_t) + 1);
 
   // Hold both sides in reset for the first cycles
   logic [3:0] core_start = '0, sram_start = '0;
@@ -32,25 +33,20 @@ module ring_alone
     stimulus <= {stimulus[STIMULUS_W-2:0], lfsr[31]};
   end
 
-  logic                              wheel_slot;
-  logic [LANES-1:0]                  req_valid, rsp_valid;
-  sram_req_t [LANES-1:0]             req;
-  logic [LANES-1:0][SRAM_DATA_W-1:0] rsp_data;
+  logic [1:0]                  req_valid, rsp_valid;
+  sram_req_t [1:0]             req;
+  logic [1:0][SRAM_DATA_W-1:0] rsp_data;
 
   assign {req_valid, req} = stimulus;
 
   ring_controller ring (
     .core_clk (clk_core), .core_rst, .sram_clk (clk_sram), .sram_rst,
-    .wheel_slot,
-    .sram_req_valid (req_valid),
-    .sram_req       (req),
-    .sram_rsp_valid (rsp_valid),
-    .sram_rsp_data  (rsp_data),
-    .sram_clk_out (sram_clk), .sram_we_n, .sram_addr, .sram_dq
+    .req_valid, .req, .rsp_valid, .rsp_data,
+    .sram_clk_out (sram_clk), .sram_we_n, .sram_ce_n, .sram_addr, .sram_dq
   );
 
   // Fold the responses into one pin
   always_ff @(posedge clk_core)
-    probe <= ^{rsp_valid, rsp_data, wheel_slot};
+    probe <= ^{rsp_valid, rsp_data};
 
 endmodule

@@ -16,6 +16,7 @@ VCCIO = {"LVCMOS33": 3.3, "LVTTL33": 3.3, "LVCMOS25": 2.5, "LVCMOS18": 1.8,
 
 # Bank rules by port name, first match wins
 GROUPS = [
+    ("ring SRAM controls", r"^sram_ce_n$", {1}),
     ("ring SRAMs", r"^sram_", {2, 3, 4}),
     ("PHY A", r"^(a_|phy_a_|mdc$|mdio$)", {7}),
     ("PHY B", r"^(b_|phy_b_)", {6}),

@@ -8,154 +8,150 @@ module ring_controller
   input  logic                               sram_clk,
   input  logic                               sram_rst,
 
-  output logic                               wheel_slot,
-  input  logic [LANES-1:0]                   sram_req_valid,
-  input  sram_req_t [LANES-1:0]              sram_req,
-  output logic [LANES-1:0]                   sram_rsp_valid,
-  output logic [LANES-1:0][SRAM_DATA_W-1:0]  sram_rsp_data,
+  input  logic [1:0]                         req_valid,
+  input  sram_req_t [1:0]                    req,
+  output logic [1:0]                         rsp_valid,
+  output logic [1:0][SRAM_DATA_W-1:0]        rsp_data,
 
   output logic                               sram_clk_out,
   output logic                               sram_we_n,
+  output logic                               sram_ce_n,
   output logic [SRAM_ADDR_W-1:0]             sram_addr,
   inout  wire  [SRAM_DATA_W-1:0]             sram_dq
 );
 
   // The slot pipeline below is laid out for exactly this round trip
-  if (SRAM_RT != 6 || LANES != 4) begin : check_size
-    $error("ring_controller is built for SRAM_RT = 6 and four lanes");
+  if (SRAM_RT != 6) begin : check_round_trip
+    $error("ring_controller is built for SRAM_RT = 6");
   end
 
-  // Wheel phase. The toggle runs free from configuration on and ignores
-  // the core reset, so the wheel keeps its phase through every reset.
-  logic wheel_toggle = 1'b0;
+  // Phase toggle. It runs free from configuration on and ignores every
+  // reset, so the sram side can find its phase again after its own reset.
+  logic phase_toggle = 1'b0;
 
   always_ff @(posedge core_clk)
-    wheel_toggle <= ~wheel_toggle;
+    phase_toggle <= ~phase_toggle;
 
-  assign wheel_slot = wheel_toggle;
+  // Qualify the two slots. Slot 1 carries reads only and never follows a
+  // write, so the SRAM cycle after a write is always a deselect. A request
+  // that breaks this is dropped rather than risk two drivers on the bus.
+  logic slot0_write, slot0_read, slot1_read;
 
-  // Hold the requests of a wheel slot for two core cycles
-  sram_req_t [LANES-1:0] held_req;
-  logic [LANES-1:0]      held_write;
+  assign slot0_write = req_valid[0] && req[0].write;
+  assign slot0_read  = req_valid[0] && !req[0].write;
+  assign slot1_read  = req_valid[1] && !req[1].write && !slot0_write;
+
+  // Register both slots for the crossing
+  sram_req_t [1:0] held_req;
+  logic [1:0]      held_select;
+  logic            held_write;
 
   always_ff @(posedge core_clk) begin
-    if (wheel_slot) held_req <= sram_req;
-    if (core_rst)        held_write <= '0;
-    else if (wheel_slot) held_write <= sram_req_valid & {sram_req[3].write, sram_req[2].write,
-                                                         sram_req[1].write, sram_req[0].write};
+    held_req <= req;
+    if (core_rst) begin
+      held_select <= '0;
+      held_write  <= 1'b0;
+    end else begin
+      held_select <= {slot1_read, req_valid[0]};
+      held_write  <= slot0_write;
+    end
   end
 
   // Track reads to their response cycle
-  logic [SRAM_RT-1:0][LANES-1:0] read_track;
+  logic [SRAM_RT-1:0][1:0] read_track;
 
   always_ff @(posedge core_clk)
     if (core_rst) read_track <= '0;
-    else begin
-      read_track[0] <= wheel_slot ? sram_req_valid & ~{sram_req[3].write, sram_req[2].write,
-                                                       sram_req[1].write, sram_req[0].write}
-                                  : '0;
-      for (int stage = 1; stage < SRAM_RT; stage++)
-        read_track[stage] <= read_track[stage-1];
-    end
+    else          read_track <= {read_track[SRAM_RT-2:0], slot1_read, slot0_read};
 
-  // Take the read data from the sram side on every core edge
-  logic [LANES-1:0][SRAM_DATA_W-1:0] response;
+  assign rsp_valid = read_track[SRAM_RT-1];
 
-  always_ff @(posedge core_clk)
-    sram_rsp_data <= response;
-
-  assign sram_rsp_valid = read_track[SRAM_RT-1];
-
-  // Sample the wheel on the falling edge, half a cycle clear of the core
-  // edges, and count the four slots of the wheel from it. Every register
-  // that crosses from or to the core domain is loaded only at phase 0,
-  // the sram edge between two core edges, so each crossing has 10 ns.
-  // Nothing crosses before the first wheel start is seen, and writes wait
-  // until a wheel start falls where the count expects it. The marker resets
-  // high, so a wheel_slot that is already high is not taken for a start.
-  logic       marker_fall, marker, marker_last;
-  logic [1:0] phase;
-  logic       found, aligned, load;
+  // Find the phase. The toggle is sampled on the falling edge, half a
+  // cycle clear of the core edges, and each step that reaches the marker
+  // makes the sram edge after next phase 0, the edge midway between two
+  // core edges. Every register that crosses loads only there, so each
+  // crossing has 10 ns. After an sram reset nothing crosses until a second
+  // step falls where the first one predicts.
+  logic marker_fall = 1'b0, marker = 1'b0, marker_last = 1'b0;
+  logic phase, found, aligned, load;
 
   always_ff @(negedge sram_clk)
-    marker_fall <= wheel_slot;
+    marker_fall <= phase_toggle;
+
+  always_ff @(posedge sram_clk) begin
+    marker      <= marker_fall;
+    marker_last <= marker;
+  end
 
   always_ff @(posedge sram_clk)
     if (sram_rst) begin
-      marker      <= 1'b1;
-      marker_last <= 1'b1;
-      phase       <= '0;
-      found       <= 1'b0;
-      aligned     <= 1'b0;
+      phase   <= 1'b0;
+      found   <= 1'b0;
+      aligned <= 1'b0;
+    end else if (marker != marker_last) begin
+      phase   <= 1'b1;
+      found   <= 1'b1;
+      aligned <= found && !phase;
     end else begin
-      marker      <= marker_fall;
-      marker_last <= marker;
-      if (marker && !marker_last) begin
-        phase   <= 2'd3;
-        found   <= 1'b1;
-        aligned <= phase == 2'd2;
-      end else begin
-        phase <= phase + 2'd1;
-      end
+      phase   <= !phase;
     end
 
-  assign load = phase == 2'd3 && found;
+  assign load = phase && aligned;
 
-  // Capture lanes 1 to 3 at phase 0
-  sram_req_t [LANES-1:1] batch;
-  logic [LANES-1:1]      batch_write;
-
-  always_ff @(posedge sram_clk)
-    if (load) batch <= held_req[LANES-1:1];
-
-  always_ff @(posedge sram_clk)
-    if (sram_rst)  batch_write <= '0;
-    else if (load) batch_write <= held_write[LANES-1:1];
-
-  // Issue one lane per sram cycle, lane 0 straight from the core register
-  sram_req_t                slot_req;
-  logic                     slot_write;
-  logic                     write_a = 1'b0, write_b = 1'b0, write_c = 1'b0;
-  logic [SRAM_ADDR_W-1:0]   addr_a;
-  logic [SRAM_DATA_W-1:0]   wdata_a, wdata_b, wdata_c;
-
-  always_comb begin
-    unique case (phase)
-      2'd3: begin slot_req = held_req[0]; slot_write = held_write[0]; end
-      2'd0: begin slot_req = batch[1];    slot_write = batch_write[1]; end
-      2'd1: begin slot_req = batch[2];    slot_write = batch_write[2]; end
-      default: begin slot_req = batch[3]; slot_write = batch_write[3]; end
-    endcase
-  end
+  // Issue slot 0 at phase 0 and slot 1 one sram cycle later. A cycle
+  // without a request deselects. The reset stops new accesses but lets a
+  // write already given to the SRAMs finish its data phase.
+  logic [SRAM_ADDR_W-1:0] address = '0, slot1_address = '0;
+  logic                   select = 1'b0, slot1_select = 1'b0;
+  logic                   write_a = 1'b0, write_b = 1'b0, write_c = 1'b0;
+  logic [SRAM_DATA_W-1:0] wdata_a, wdata_b;
 
   always_ff @(posedge sram_clk) begin
-    if (load || phase != 2'd3) begin
-      addr_a  <= slot_req.addr;
-      wdata_a <= slot_req.wdata;
+    if (load) begin
+      address       <= held_req[0].addr;
+      slot1_address <= held_req[1].addr;
+      wdata_a       <= held_req[0].wdata;
+      select        <= held_select[0] && !sram_rst;
+      slot1_select  <= held_select[1];
+    end else begin
+      address       <= slot1_address;
+      select        <= slot1_select && !sram_rst;
+      slot1_select  <= 1'b0;
     end
-    wdata_b <= wdata_a;
-    wdata_c <= wdata_b;
-    // Let a write already given to the SRAMs finish its data phase
-    write_a <= slot_write && aligned && !sram_rst;
+    write_a <= load && held_write && !sram_rst;
     write_b <= write_a;
     write_c <= write_b;
+    wdata_b <= wdata_a;
   end
 
 `ifndef SYNTHESIS
-  // Flag a write offered before the wheel is counted, which would be lost
+  // Flag requests that break the slot rules and are dropped
+  always_ff @(posedge core_clk)
+    if (!core_rst) begin
+      if (slot0_write && req_valid[1])
+        $error("ring_controller: a slot-1 request shares its core cycle with a write");
+      if (req_valid[1] && req[1].write)
+        $error("ring_controller: a write in slot 1");
+    end
+
+  // Flag a request offered before the sram side has its phase, which would be lost
   always_ff @(posedge sram_clk)
-    if (!sram_rst && slot_write && !aligned && (load || phase != 2'd3))
-      $error("ring_controller: write offered before the wheel is aligned");
+    if (!sram_rst && !aligned && held_select != '0)
+      $error("ring_controller: request offered before the sram side has its phase");
 `endif
 
-  // Collect the four read words and hand them over at phase 0
-  logic [SRAM_DATA_W-1:0]            read_word;
-  logic [LANES-2:0][SRAM_DATA_W-1:0] read_hold;
+  // Collect the two read words and hand them over at phase 0
+  logic [SRAM_DATA_W-1:0]      read_word, read_first;
+  logic [1:0][SRAM_DATA_W-1:0] response, response_taken;
 
   always_ff @(posedge sram_clk) begin
-    for (int lane = 0; lane < LANES - 1; lane++)
-      if (phase == 2'(lane)) read_hold[lane] <= read_word;
-    if (load) response <= {read_word, read_hold[2], read_hold[1], read_hold[0]};
+    read_first <= read_word;
+    if (load) response <= {read_word, read_first};
+  end
+
+  always_ff @(posedge core_clk) begin
+    response_taken <= response;
+    rsp_data       <= response_taken;
   end
 
   // Forward the clock inverted, so the SRAMs sample in the middle of every
@@ -164,8 +160,10 @@ module ring_controller
 
   ODDRX1F we_pin (.SCLK(sram_clk), .RST(1'b0), .D0(~write_a), .D1(~write_a), .Q(sram_we_n));
 
+  ODDRX1F ce_pin (.SCLK(sram_clk), .RST(1'b0), .D0(~select), .D1(~select), .Q(sram_ce_n));
+
   for (genvar bit_index = 0; bit_index < SRAM_ADDR_W; bit_index++) begin : address_pins
-    ODDRX1F pin (.SCLK(sram_clk), .RST(1'b0), .D0(addr_a[bit_index]), .D1(addr_a[bit_index]),
+    ODDRX1F pin (.SCLK(sram_clk), .RST(1'b0), .D0(address[bit_index]), .D1(address[bit_index]),
                  .Q(sram_addr[bit_index]));
   end
 
@@ -178,7 +176,7 @@ module ring_controller
   logic [SRAM_DATA_W-1:0] dq_out, dq_in, dq_hiz, dq_rise;
 
   for (genvar bit_index = 0; bit_index < SRAM_DATA_W; bit_index++) begin : data_pins
-    ODDRX1F out_reg (.SCLK(sram_clk), .RST(1'b0), .D0(wdata_c[bit_index]), .D1(wdata_c[bit_index]),
+    ODDRX1F out_reg (.SCLK(sram_clk), .RST(1'b0), .D0(wdata_b[bit_index]), .D1(wdata_b[bit_index]),
                      .Q(dq_out[bit_index]));
     (* syn_useioff *)
     FD1S3BX hiz_reg (.CK(sram_clk), .PD(1'b0), .D(~write_c), .Q(dq_hiz[bit_index]));

@@ -11,6 +11,7 @@ module ring_sram #(
   input  logic        clk,
   input  logic [19:0] addr,
   input  logic        we_n,
+  input  logic        ce_n = 1'b0,
   inout  wire  [71:0] dq
 );
   timeunit 1ns;
@@ -18,10 +19,10 @@ module ring_sram #(
 
   sram_nobl #(.NAME("sram low"), .SEED(1), .T_SETUP(T_SETUP), .T_HOLD(T_HOLD),
               .T_CLOCK_Q(T_CLOCK_Q), .T_HOLD_Q(T_HOLD_Q), .T_HIGH_Z(T_HIGH_Z), .T_DQ_IN(T_DQ_IN))
-    low (.clk, .addr, .we_n, .dq(dq[35:0]));
+    low (.clk, .addr, .we_n, .ce_n, .dq(dq[35:0]));
 
   sram_nobl #(.NAME("sram high"), .SEED(2), .T_SETUP(T_SETUP), .T_HOLD(T_HOLD),
               .T_CLOCK_Q(T_CLOCK_Q), .T_HOLD_Q(T_HOLD_Q), .T_HIGH_Z(T_HIGH_Z), .T_DQ_IN(T_DQ_IN))
-    high (.clk, .addr, .we_n, .dq(dq[71:36]));
+    high (.clk, .addr, .we_n, .ce_n, .dq(dq[71:36]));
 
 endmodule

@@ -18,6 +18,7 @@ module sram_nobl #(
   input  logic              clk,
   input  logic [ADDR_W-1:0] addr,
   input  logic              we_n,
+  input  logic              ce_n = 1'b0,
   inout  wire  [DATA_W-1:0] dq
 );
   timeunit 1ns;
@@ -38,14 +39,11 @@ module sram_nobl #(
   wire [DATA_W-1:0] dq_in;
   assign #(T_DQ_IN) dq_in = dq;
 
-  int      reads = 0, writes = 0;
+  int      reads = 0, writes = 0, deselects = 0;
   int      timing_errors = 0, contention_errors = 0;
   realtime last_edge = -100.0, last_control_change = -100.0, last_data_change = -100.0;
   realtime last_write_sample = -100.0;
   bit      started = 1'b0;
-  bit      contention_known = 1'b0;
-
-  initial contention_known = $test$plusargs("known_miss_sram_contention");
 
   // Fill with a fixed pattern, as a powered-up SRAM holds no known value
   initial begin
@@ -64,10 +62,11 @@ module sram_nobl #(
     if (timing_errors <= 10) fail($sformatf("%s: %s", NAME, what));
   endfunction
 
-  // Check setup and hold of address, WE and write data
-  always @(addr or we_n) begin
+  // Check setup and hold of address, WE, CE and write data
+  always @(addr or we_n or ce_n) begin
     if (started && $realtime - last_edge < T_HOLD)
-      timing_error($sformatf("address or WE changes %.3f ns after the clock", $realtime - last_edge));
+      timing_error($sformatf("address, WE or CE changes %.3f ns after the clock",
+                             $realtime - last_edge));
     last_control_change = $realtime;
   end
 
@@ -77,13 +76,13 @@ module sram_nobl #(
     last_data_change = $realtime;
   end
 
-  // One access per clock: WE low writes, high reads
+  // One access per clock: CE high deselects, else WE low writes and high reads
   always @(posedge clk) begin
-    logic              write_now, read_now, was_driving;
+    logic              select_now, write_now, read_now, was_driving;
     realtime           edge_time;
     logic [DATA_W-1:0] data_now;
     if (started && $realtime - last_control_change < T_SETUP)
-      timing_error($sformatf("address or WE setup %.3f ns", $realtime - last_control_change));
+      timing_error($sformatf("address, WE or CE setup %.3f ns", $realtime - last_control_change));
     last_edge = $realtime;
 
     // Complete a write issued two clocks ago
@@ -98,6 +97,10 @@ module sram_nobl #(
       writes++;
     end
 
+    // Treat an unknown chip enable as a deselect and report it
+    if ($isunknown(ce_n)) timing_error("chip enable unknown at the clock");
+    select_now = ce_n === 1'b0;
+    if (!select_now) deselects++;
     write_now = !we_n;
     read_now  = stage_valid[0] && !stage_write[0];
     data_now  = memory[stage_addr[0]];
@@ -105,7 +108,7 @@ module sram_nobl #(
     stage_valid[1] = stage_valid[0];
     stage_write[1] = stage_write[0];
     stage_addr[1]  = stage_addr[0];
-    stage_valid[0] = !$isunknown({we_n, addr});
+    stage_valid[0] = select_now && !$isunknown({we_n, addr});
     stage_write[0] = write_now;
     stage_addr[0]  = addr;
     started = 1'b1;
@@ -134,11 +137,8 @@ module sram_nobl #(
   always @(dq or negedge clk) begin
     if (drive_on && dq !== drive_data) begin
       contention_errors++;
-      if (contention_errors <= 10 && !contention_known)
+      if (contention_errors <= 10)
         fail($sformatf("%s: bus contention, driving %h, bus shows %h", NAME, drive_data, dq));
-      else if (contention_errors <= 3)
-        note($sformatf("%s: bus contention (known miss), driving %h, bus shows %h", NAME,
-                       drive_data, dq));
     end
   end
 

@@ -315,3 +315,7 @@ LOCATE COMP "sram_addr[18]" SITE "AB26";
 IOBUF PORT "sram_addr[18]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
 LOCATE COMP "sram_addr[19]" SITE "AA26";
 IOBUF PORT "sram_addr[19]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
+
+# Ring SRAM controls, bank 1
+LOCATE COMP "sram_ce_n" SITE "C22";
+IOBUF PORT "sram_ce_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;

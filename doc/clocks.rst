@@ -21,7 +21,7 @@ clk_tx      125       CLKOP        4         0       transmit MAC, port B idle
 clk_tx90    125       CLKOS        4         90      forwarded TXC of both ports
 clk_sram    100       CLKOS2       5         0       ring controller sram side and
                                                      SRAM I/O registers
-clk_core    50        CLKOS3       10        0       arbiter, map, steering, lanes,
+clk_core    50        CLKOS3       10        0       arbiter, map, steering, lane,
                                                      formatter core side, register
                                                      file, MDIO master, ring
                                                      controller core side
@@ -38,10 +38,10 @@ Every output with phase 0 has the coarse phase setting 2, so their rising
 edges are taken to coincide at the VCO. CLKOS has the setting 3, one VCO
 period (2 ns) later, which is 90 degrees of 8 ns. The phase of the outputs
 is not measured. The core-to-sram crossing tolerates an offset of about 3 ns
-either way, limited by the 5 ns path that samples ``wheel_slot`` on the
-falling edge of the sram clock. ``ecppll`` offers a 625 MHz VCO for
-these outputs, which cannot give 100 and 50 MHz, so the dividers are set by
-hand. Each clock has a FREQUENCY constraint in ``constraints/lsws.lpf``.
+either way, limited by the 5 ns path that samples the ring controller's
+phase toggle on the falling edge of the sram clock. ``ecppll`` offers a
+625 MHz VCO for these outputs, which cannot give 100 and 50 MHz, so the
+dividers are set by hand. Each clock has a FREQUENCY constraint in ``constraints/lsws.lpf``.
 
 MDC is not a clock inside the FPGA. The MDIO master counts core cycles and
 drives MDC from a register, 12 cycles low and 12 high (2.083 MHz), and
@@ -136,6 +136,17 @@ trace capture, the MDIO master and the PHY reset pins also run on
 ``por_core`` only, so no soft reset cuts a management frame or moves a PHY
 reset pin.
 
+The statistics lane takes ``rst_lane``, a copy of ``rst_core`` with the same
+timing from a synchronizer of its own. The lane spreads its state over RAM
+columns across the die, and its reset tree then shares no gate with the
+rest of the core. The synchronizer is kept apart in synthesis, because
+synthesis would merge two equal synchronizers.
+
+An sram reset and configuration hold ``sram_ce_n`` high, as they hold
+``sram_we_n``. A chip enable held low through a reset would turn the
+deselect that follows a write into a read, and the SRAMs would drive the bus
+while the write's data phase finishes.
+
 Soft reset timing
 ~~~~~~~~~~~~~~~~~
 
@@ -220,33 +231,34 @@ under "Resets".
        formatter returns that frame and every frame it hands over while the
        reset lasts as not sent, one per tx cycle. Their updates count in
        counter 19 (updates dropped), not in counter 18, and their slots are
-       released. The lanes, the arbiter and both receive ports run on, each
+       released. The lane, the arbiter and both receive ports run on, each
        ``L`` is unchanged, register accesses are served, and the ``TX_*``
        values are kept. The IPv4 identification restarts at 0.
      - A frame that waits in the first tx cycle after the reset is offered
        to the transmit MAC at once, and the MAC takes it when its address
        loader has made two passes over the ``TX_*`` bytes, 240 tx cycles
        after the reset ends. The frame is then sent whole with
-       identification 0. An update that a lane issues in any cycle is taken
+       identification 0. An update that the lane issues in any cycle is taken
        by the formatter, whose core side never sees the tx reset.
    * - ``sram``
-     - ring reads and writes of every lane in flight
+     - ring reads and writes of the lane in flight
      - The core is reset with the sram side, so the core row below applies,
        with ``rst_core`` high to core edge 38. A write that the controller has
        already issued to the SRAMs completes its WE# pulse and data phase. No
-       further write is issued, read data in flight are dropped, and the
-       address pins hold their last value with WE# high. The ring contents are
-       kept but the swept lane state never reads them again.
+       further access is issued, read data in flight are dropped, and the
+       address pins hold their last value with ``sram_we_n`` and
+       ``sram_ce_n`` high. The ring contents are kept but the swept lane
+       state never reads them again.
      - No ring request can come in the first cycle after the sram reset,
        because the core stays in reset to core edge 38 and then sweeps. The
-       sram side has found the wheel again within two wheels (four core
-       cycles) of its release. The first request after the sweep is served
-       with the usual round trip of ``SRAM_RT`` (6) core cycles.
+       sram side has found its phase again within four core cycles of its
+       release. The first request after the sweep is served with the usual
+       round trip of ``SRAM_RT`` (6) core cycles.
    * - ``core``
-     - events in flight in every lane, records waiting in both record
+     - events in flight in the lane, records waiting in both record
        buffers, an update frame on the line
-     - No event that a lane has accepted or queued before the reset is ever
-       issued: the lanes raise no ``upd_valid`` after core edge 2 until the
+     - No event that the lane has accepted or queued before the reset is ever
+       issued: the lane raises no ``upd_valid`` after core edge 2 until the
        sweep ends, and every update not yet sent in a frame is lost. The
        arbiter forgets ``E``, and the map pipeline, steering and formatter are
        emptied. Both record buffers are emptied on both sides and a frame in
@@ -258,11 +270,11 @@ under "Resets".
        edges 3 to 24. The counters read 0 afterwards. The configuration
        registers, horizons, map entries, the wheel phase and the trace capture
        are kept, and the map result registers read zero afterwards. ``STATUS``
-       bit 0 reads 1 from core edge 3 until every lane has swept its 512 state
+       bit 0 reads 1 from core edge 3 until the lane has swept its 512 state
        words, which ends at core edge 535 (551 after an sram request).
-     - An event offered to a lane at core edge 23 is taken into the lane's
-       input queue and accepted on the first wheel slot after the sweep,
-       core edge 536 or 537, with its usual ``L``. A register access at core
+     - An event offered to the lane at core edge 23 is taken into the lane's
+       input queue and accepted in the first cycle after the sweep, core
+       edge 536, with its usual ``L``. A register access at core
        edge 23 is refused as busy, and one at core edge 536 is served. A
        frame is received as stated in `Records during a core reset`_, and
        its records are delivered after the sweep.
@@ -350,7 +362,7 @@ receive clock resets its domain at once while the clock is stopped and
 releases it only after the hold, that loss of PLL lock resets everything at
 once, and that an rx domain whose clock is not yet reported stays in reset
 without a gap from power-on (41 checks). ``tb/resets/tb_register_busy.sv``
-runs the register file with stand-ins for the lanes and the trace capture
+runs the register file with stand-ins for the lane and the trace capture
 and checks each row of the busy table of :doc:`interface` during a core
 reset and during a sweep, and a snapshot word read with a core reset
 starting on each edge of its wait (38 checks). A horizon apply is not

@@ -86,7 +86,7 @@ address space exactly.
 Update
 ------
 
-An update is issued for every event that a lane accepts. The 16-byte update
+An update is issued for every event that the lane accepts. The 16-byte update
 is an 8-byte header followed by one 8-byte horizon block. The 24-byte update
 adds a second horizon block, and its header already has the fields for it.
 
@@ -119,17 +119,27 @@ Horizon block, as one 64-bit big-endian word:
 Bits     Field
 =======  =================================================================
 63:32    mean of price, signed fixed point with 8 fraction bits (s24.8)
-31:0     M2 of price, IEEE 754 binary32
+31       lag: the horizon's window still holds an entry that is due
+30:0     M2 of price, IEEE 754 binary32 without its sign bit
 =======  =================================================================
 
-The statistics keep the mean with 10 fraction bits and M2 with 8 (see
-:doc:`statistics`). The update rounds them once, as follows.
+The lane keeps the exact sum ``S`` of the prices in the window and the exact
+sum ``T`` of their squares (see :doc:`statistics`), so the mean and M2 carry
+no error until the update rounds each of them once. With ``n`` entries in
+the window:
 
-* Mean: ``(M + 2) >>> 2``, an arithmetic shift, which rounds half up. The
-  result always fits in 32 bits.
-* M2: the binary32 value nearest to ``Q / 256``, ties to even. ``Q = 0``
-  gives +0.0. Every ``Q`` below 2^64 is finite in binary32, so no overflow
-  case exists.
+* Mean: ``floor((512 S + n) / (2 n))``, which is ``S / n`` rounded half up to
+  8 fraction bits, and 0 for ``n = 0``. The result always fits in 32 bits,
+  because the mean lies in the range of a saturated price.
+* M2: the binary32 value nearest to ``G / n``, ties to even, where
+  ``G = n T - S^2``, and +0.0 for ``n <= 1``. M2 is never negative, so its
+  sign bit is always 0 and is left out, and bit 31 carries the lag flag. M2
+  stays below 2^57 (512 entries, each below 2^48), so it is always finite.
+
+The lag flag is set when the wheel's credit cut the event's walk short and
+the window of the horizon still holds entries older than the horizon. Later
+events of the instrument remove them. Counter 24 counts the issued updates
+whose block A has the flag set (see :doc:`interface`).
 
 Update frame
 ------------

@@ -152,12 +152,12 @@ busy table of :doc:`interface` serves. ``reg_ack`` then comes with
 zero. The core is busy while any of these holds:
 
 * the core is in reset (``core_in_reset``),
-* a lane sweeps (``sweep_busy``),
+* the lane sweeps (``sweep_busy``),
 * a horizon apply is in progress.
 
 A read of an address that holds no register returns zero, and a write to it
 has no effect. The register file forwards the snapshot range from 0x0200 to
-the lanes and the trace range from 0x0400 to the trace capture, and
+the lane and the trace range from 0x0400 to the trace capture, and
 acknowledges a read there three cycles (snapshot words) or one cycle (trace)
 later than a read of its own registers. The trace range is served while the
 core is busy, and snapshot reads are refused only while the core is in reset
@@ -174,9 +174,11 @@ Counters
 ~~~~~~~~
 
 Every counter is a 32-bit count that wraps and is cleared while the core is
-in reset. The counts are kept in a LUT RAM bank, to which each counter adds
-its recent events once every 24 cycles, and a read adds the events not yet
-moved, so the bank is not visible at the bus. Each ``count_amount`` field
+in reset. The counts of the 25 counters are kept in a LUT RAM bank. The bank
+takes one counter per cycle, so each counter adds its recent events to its
+word once every 25 cycles, and a read adds the events not yet moved, so the
+bank is not visible at the bus. A pending count then holds at most
+25 x 63 = 1,575 events, in 11 bits. Each ``count_amount`` field
 adds its value (0 to 63) in every cycle, except field 13, which adds
 ``count_skipped`` in a cycle where it is not zero. Counter 23 (horizon sets
 refused) counts the refusals of the register file itself, and its input
@@ -201,7 +203,7 @@ A valid set clears ``HORIZON_STATUS`` bit 0 and is applied in these steps.
 2. When the steering reports ``steer_drained`` (every event it has pushed has
    been issued), ``horizons`` takes the new values and ``sweep`` pulses for
    one cycle.
-3. Every lane must raise ``sweep_busy`` in the cycle after the pulse and
+3. The lane must raise ``sweep_busy`` in the cycle after the pulse and
    hold it until its sweep ends.
 4. When ``sweep_busy`` falls, ``steer_hold`` falls and events flow again.
 
@@ -249,19 +251,22 @@ Signal                      Dir  Meaning
 ``force_down[1:0]``         out  ``CONTROL`` bits 9:8
 configuration outputs       out  ``feed_udp_port``, ``gap_time``, ``tx_*``
 ``horizons``, ``sweep``     out  lane configuration of :doc:`units`
-``sweep_busy``              in   OR of the lanes' ``sweep_busy``
+``sweep_busy``              in   the lane's ``sweep_busy``
 ``steer_hold``              out  stop taking records in the steering
 ``steer_drained``           in   every pushed event is issued
 ``map_cmd_*``               out  map command port, one-cycle ``valid``
 ``map_cmd_done``, results   in   completion and ``map_result_*`` of the map
 status inputs               in   ``STATUS`` bits: ``pll_lock``, ``link_up``,
                                  ``port_live``, ``clock_active``
-``count_amount[23:0]``      in   events of counter k in this cycle, 6 bits
+``count_amount[24:0]``      in   events of counter k in this cycle, 6 bits
                                  each
 ``count_skipped[31:0]``     in   amount added to counter 13
 ``trace_sel``, trace bus    i/o  forwarded trace range of :doc:`trace`
-``snap_*``                  i/o  snapshot request, words and done flags of
-                                 the lanes (:doc:`lane`)
+``snap_valid``              out  one-cycle snapshot command to the lane
+``snap_index``              out  instrument index of the command, 11 bits
+``snap_word_addr``          out  word address of a snapshot read
+``snap_done``               in   the lane's snapshot is done
+``snap_word``               in   snapshot word of the lane (:doc:`lane`)
 ``mdc``, ``mdio_*``         i/o  MDIO master pins, ``mdio_in`` straight from
                                  the pad (:doc:`interface`)
 ``phy_reset_n[1:0]``        out  PHY reset pins of ports A and B

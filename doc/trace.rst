@@ -6,8 +6,9 @@ around a trigger, so that you can read the latency of every event on the
 board and see the gaps, failovers and resets among the events. It keeps
 2,048 entries of 72 bits in eight EBRs (2048 x 9 each). An entry is made for
 every issued event, and one for every duplicate, stray, gap, resync,
-change of the live ports, domain reset, trigger and time mark. For one lane
-that you select, the ring accesses can be recorded in place of its events.
+change of the live ports, domain reset, trigger and time mark. The ring
+requests of the lane can be recorded as well, in one entry for each core
+cycle in which the lane asks for the ring.
 
 Entries wait in holders and a short queue, and a merge writes one entry per
 core cycle into the array. The capture keeps the last entries before the
@@ -25,14 +26,15 @@ Stamps
 A 48-bit stamp counter is zero in the first core cycle after the power-on
 reset and counts every core cycle. No soft reset touches it. An entry holds
 bits 19:0 of the counter in the cycle of the event that made it (2^20 cycles
-are 21 ms). For an issued event these are two cycles: the cycle in which its
+are 21 ms). For an issued event these are two cycles: the cycle in which the
 lane's ``accepted`` output was high, and the cycle in which its
 ``upd_valid`` was high. The event's latency is
 
   L = (issue stamp - acceptance stamp) mod 2^20,
 
 which is the L of :doc:`latency` as long as L is below 2^20 cycles. The
-longest event, a walk of 511 entries, takes about 2,100 cycles.
+longest event, 403 wheels under the full credit, takes 4 x 403 + 14 = 1,626
+cycles.
 
 A time mark entry is made whenever bits 19:0 of the counter are zero, about
 48 times a second, and carries bits 47:20. To find the full stamp of any
@@ -44,34 +46,33 @@ do not need absolute stamps.
 Acceptance and issue
 ~~~~~~~~~~~~~~~~~~~~
 
-A lane gives each accepted event the next of its four update records and
-issues the records in turn, 13 cycles after the record's last insertion op
-(``done_tag`` in ``stats_lane`` only ever steps by one), so a lane issues its
-events in acceptance order. The capture therefore keeps one FIFO of
-acceptance stamps per lane. The lane's ``accepted`` pushes the stamp and its
+The lane issues its events in acceptance order. An event of ``w`` wheels
+accepted in cycle ``c`` issues in ``c + L`` with ``20 <= L <= 4 w + 14``,
+and the next event is accepted in ``c + 4 w`` at the earliest, so its update
+comes at least six cycles after this one. The capture therefore keeps one
+FIFO of acceptance stamps. The lane's ``accepted`` pushes the stamp and its
 ``upd_valid`` pops the oldest, which is the stamp of the event issued.
 
-The FIFO holds 16 stamps, and at most 11 events of a lane are in flight at
-once. An event that was accepted 13 or more cycles ago and has not issued
-yet was not done 13 cycles ago, so it held one of the four update records
-then. At most seven more were accepted in the last 13 cycles, because
-acceptance falls only on ``wheel_slot`` cycles.
+The FIFO holds 16 stamps, and at most three events are in flight at once.
+An event still in flight in cycle ``t`` was followed by an acceptance after
+``t - 14``, and acceptances lie at least eight cycles apart, so only the
+last three events accepted by cycle ``t`` can still be in flight.
 
 Core reset
 ~~~~~~~~~~
 
-A core reset empties every lane, and an event accepted before it is never
-issued. The capture empties the four stamp FIFOs in every cycle in which
+A core reset empties the lane, and an event accepted before it is never
+issued. The capture empties the stamp FIFO in every cycle in which
 ``rst_core`` is high and ignores ``accepted`` and ``upd_valid`` in those
-cycles, so a lane's first event after the reset finds an empty FIFO, as the
-lane itself does. The stamp counter runs on, so every L stays the difference
-of two cycles of one count. An sram reset resets the core with it and
-behaves the same. The stamp FIFOs run in every state of the capture and
-whatever lane the ring trace selects, and arming never touches them.
+cycles, so the lane's first event after the reset finds an empty FIFO, as
+the lane itself does. The stamp counter runs on, so every L stays the
+difference of two cycles of one count. An sram reset resets the core with it
+and behaves the same. The stamp FIFO runs in every state of the capture and
+whatever kinds are enabled, and arming never touches it.
 
 ``TRACE_STATUS`` bit 4 is set if an ``accepted`` ever finds its FIFO full or
 an ``upd_valid`` finds it empty, outside a core reset. Neither can happen
-with the lane as built, so a testbench of the whole design must see the bit
+with the lane, so a testbench of the whole design must see the bit
 clear, and a testbench of the capture alone sets it by driving more than 16
 acceptances ahead of their issues, or an issue without an acceptance.
 
@@ -87,7 +88,7 @@ Event entry
 Bits     Field
 =======  ==================================================================
 71       1
-70:69    lane
+70:69    zero
 68:58    instrument index
 57:40    sequence number, bits 17:0
 39:20    acceptance stamp
@@ -96,8 +97,7 @@ Bits     Field
 
 The index and the sequence bits are those of the update header (see
 :doc:`formats`). One entry is made per issued update, in the issue cycle,
-while the capture runs and events are enabled. While ring accesses are
-recorded, the selected lane makes no event entries.
+while the capture runs and events are enabled.
 
 Other entries
 ~~~~~~~~~~~~~
@@ -114,7 +114,10 @@ Bits     Field
 =====  ==============  ====================================================
 Kind   Entry           Payload
 =====  ==============  ====================================================
-1      ring access     [22] write, [21:20] lane, [19:0] SRAM address
+1      ring access     [43] slot 1 requested, [42] slot 1 write, [41:22]
+                       slot 1 SRAM address, [21] slot 0 requested, [20]
+                       slot 0 write, [19:0] slot 0 SRAM address, the
+                       fields of a slot without a request zero
 2      duplicate       [24] port (0 A, 1 B), [23:0] sequence number of the
                        dropped head, bits 23:0
 3      stray           as duplicate, for the discarded stray head
@@ -135,7 +138,8 @@ Kinds 0 and 10 to 15 are never written. The stamp is the cycle below.
 ===========================  ==============================================
 Entry                        Stamp cycle
 ===========================  ==============================================
-ring access                  ``sram_req_valid`` of the selected lane is high
+ring access                  either bit of the lane's ``sram_req_valid`` is
+                             high
 kinds 2 to 5                 the arbiter's ``count_duplicate``,
                              ``count_stray``, ``count_gap`` or
                              ``count_resync`` pulse. The port and sequence
@@ -181,7 +185,7 @@ discarded.
 While armed, the capture holds the last P entries written, where P is
 ``TRACE_CONFIG`` bits 10:0 at the arming write. A trigger taken while armed
 makes the trigger entry, which the merge writes in the first cycle, from the
-second after the trigger fired, in which no lane holder is full. With q
+second after the trigger fired, in which the event holder is empty. With q
 entries held at that moment (q = P, or fewer if fewer have been written since
 arming), the capture holds
 
@@ -196,9 +200,9 @@ trigger entry is the last one.
 Every entry other than an event that precedes the trigger entry was made in
 the trigger cycle or earlier. Entries made in the cycles just before the
 trigger can still wait in the queue when the trigger entry is written, so
-they follow it. Because event entries are written first, an event entry
-made after the trigger cycle can precede the trigger entry while events keep
-the lane holders full. The stamps show where every entry belongs.
+they follow it. Because event entries are written first, the entry of an
+event issued in the cycle after the trigger can precede the trigger entry.
+The stamps show where every entry belongs.
 
 Triggers
 ~~~~~~~~
@@ -207,8 +211,8 @@ Triggers
 Bit   Source               Fires in the cycle in which
 ====  ===================  ==================================================
 0     instrument match     the steering hands an event whose index equals
-                           ``TRACE_MATCH_INDEX`` to its lane (``lane_valid``
-                           and ``lane_ready`` of that lane both high)
+                           ``TRACE_MATCH_INDEX`` to the lane (``lane_valid``
+                           and ``lane_ready`` both high)
 1     sequence match       the same, for sequence bits 31:0 equal to
                            ``TRACE_MATCH_SEQ``
 2     error class          counter k of :doc:`interface` counts, for any k
@@ -221,9 +225,10 @@ Bit   Source               Fires in the cycle in which
 A source counts only while its bit in ``TRACE_TRIGGER`` is set. A trigger is
 taken when an enabled source fires while the capture is armed, except in the
 cycle of an arming write. A write that sets both bits 0 and 1 of
-``TRACE_CONTROL`` therefore arms without a trigger. Counter 23 is counted
-inside the register file, so ``TRACE_ERROR_MASK`` bit 23 reads as zero and
-``count_amount`` field 23 never fires bit 2.
+``TRACE_CONTROL`` therefore arms without a trigger. ``TRACE_ERROR_MASK``
+has a bit for each of the 25 counters. Counter 23 is counted inside the
+register file, so its bit reads as zero and ``count_amount`` field 23 never
+fires bit 2.
 
 ``trigger_out`` goes high two core cycles after the cycle in which the
 trigger fired and stays high for eight core cycles (160 ns). A trigger that is
@@ -237,35 +242,39 @@ only when the first flop resolves late.
 Queues and drops
 ~~~~~~~~~~~~~~~~
 
-Each lane has a holder for its newest event entry, and the other entries
-pass through one queue of 16 entries in distributed RAM. The merge writes
-one entry per cycle, from the first of these that holds one:
+The event entry waits in a holder of its own, and the other entries pass
+through one queue of 16 entries in distributed RAM. The merge writes one
+entry per cycle, from the first of these that holds one:
 
-#. the lane holders, lane 0 first,
+#. the event holder,
 #. the trigger holder,
 #. the queue.
 
-Ring accesses enter the queue directly. The arbiter's entry and the reset,
+Ring entries enter the queue directly. The arbiter's entry and the reset,
 failover and time mark entries each wait in a holder of their own and enter
-the queue, in that order, in a cycle without a ring access. An entry is
+the queue, in that order, in a cycle without a ring entry. An entry is
 dropped and counted in ``TRACE_DROPPED`` when it finds its holder still
-full, or the queue full for a ring access. Entries of one source are written
+full, or the queue full for a ring entry. Entries of one source are written
 in the order of their events.
 
-No event entry is dropped. A lane issues at most once every four cycles,
-because each horizon unit takes one Welford op every four cycles and inserts
-the events in order. An exhaustive search over the states of the four
-holders under that rule shows that the entry of lane k is written at most
-k + 1 cycles after it enters its holder, so it has left before its lane
-issues again. The same search finds a drop if the trigger entry is given the
-first place, which is why events come first.
+No event entry is dropped. The merge serves the event holder first, so the
+holder is empty again in the cycle after every entry, and the lane issues at
+most once every six cycles.
 
-The queue gets the cycles that events leave. At the full line with all four
-lanes busy the capture receives about 0.15 entries a cycle (an event and a
-duplicate every 13.4 cycles). Inside a feed frame, where the arbiter decides
-every other cycle and delivers and drops in turn, it receives about 0.5, and
-about 0.8 with the ring accesses of one lane. That is below the one write per
-cycle, so the queue only absorbs bursts.
+The queue gets the cycles that events leave. At the full line the capture
+receives about 0.15 entries a cycle (an event and a duplicate every 13.4
+cycles), and inside a feed frame, where the arbiter decides every other
+cycle, below 0.4. That is below the one write per cycle, so without ring
+entries the queue only absorbs bursts.
+
+Ring entries come in up to seven cycles of every eight while the wheel runs
+(cycles 0, 2 and 3 of each wheel and the write in cycle 1 of the second). An
+arbiter entry that waits behind two or more of them in a row can find its
+holder full when the next one comes, and inside a feed frame the ring and
+duplicate entries together exceed one a cycle. Disable kinds 2 to 5 when you
+trace the ring at the full line. An event of ``w`` wheels makes at most
+``3 w + 1`` ring entries and one event entry in its ``4 w`` cycles, so ring
+entries and events alone stay below one entry a cycle over every event.
 
 Reading the buffer
 ~~~~~~~~~~~~~~~~~~
@@ -316,9 +325,9 @@ the power-on reset only (see :doc:`interface`).
      - ``TRACE_CONFIG``
      - RW
      - 0x02FD0400
-     - [10:0] P, pre-trigger entries; [13:12] ring lane; [25:16] kinds
-       enabled, bit 16 + k for kind k and bit 16 for events (bit 24 reads 0,
-       because the trigger entry is always made)
+     - [10:0] P, pre-trigger entries; [25:16] kinds enabled, bit 16 + k
+       for kind k and bit 16 for events (bit 24 reads 0, because the
+       trigger entry is always made)
    * - 0x0408
      - ``TRACE_TRIGGER``
      - RW
@@ -338,7 +347,7 @@ the power-on reset only (see :doc:`interface`).
      - ``TRACE_ERROR_MASK``
      - RW
      - 0
-     - [22:0] counter k, bit 23 reads 0
+     - [24:0] counter k, bit 23 reads 0
    * - 0x0418
      - ``TRACE_STATUS``
      - RO
@@ -372,8 +381,8 @@ the power-on reset only (see :doc:`interface`).
 
 ``TRACE_STATUS`` bits 12:8, ``TRACE_POSITION`` and bit 4 are cleared
 by arming. ``TRACE_POSITION`` is valid from the trigger on. Set kind 1
-(bit 17 of ``TRACE_CONFIG``) to record the ring accesses of the lane in bits
-13:12 in place of its events. A write of ``TRACE_CONFIG``, ``TRACE_TRIGGER``,
+(bit 17 of ``TRACE_CONFIG``) to record the ring requests of the lane. A
+write of ``TRACE_CONFIG``, ``TRACE_TRIGGER``,
 ``TRACE_MATCH_INDEX``, ``TRACE_MATCH_SEQ`` or ``TRACE_ERROR_MASK`` applies
 to events from the cycle after the write, except P, which the capture takes
 when it is armed.
@@ -412,8 +421,8 @@ trace capture has.
      - the capture runs on and records the reset, and events accepted before
        the reset make no entry, see `Core reset`_
    * - a write of ``TRACE_CONFIG`` while a capture runs
-     - kinds and ring lane apply to events from the cycle after the write,
-       and a new P from the next arming
+     - kinds apply to events from the cycle after the write, and a new P
+       from the next arming
    * - an entry while its holder or the queue is full
      - dropped and counted, see `Queues and drops`_
 
@@ -471,7 +480,7 @@ for its own registers.
      - to the ball, registered
    * - ``lane_valid``, ``lane_ready``
      - in
-     - 4 each
+     - 1 each
      - steering hand-off
    * - ``lane_event``
      - in
@@ -479,16 +488,16 @@ for its own registers.
      - the event handed off
    * - ``lane_accepted``
      - in
-     - 4
-     - the lanes' ``accepted``
+     - 1
+     - the lane's ``accepted``
    * - ``upd_valid``, ``upd_data``
      - in
-     - 4, 4 x 128
-     - the lanes' updates as issued
+     - 1, 128
+     - the lane's update as issued
    * - ``sram_req_valid``, ``sram_req``
      - in
-     - 4, 4 x sram_req_t
-     - the lanes' ring requests
+     - 2, 2 x sram_req_t
+     - the lane's ring requests, slot 0 and slot 1
    * - ``a_pop``, ``b_pop``, ``a_head``, ``b_head``
      - in
      - 1, 1, record_t, record_t
@@ -507,7 +516,7 @@ for its own registers.
      - live ports
    * - ``count_amount``
      - in
-     - 24 x 6
+     - 25 x 6
      - counter increments of :doc:`interface`
    * - ``rst_core``
      - in
@@ -544,8 +553,8 @@ Resources
 ---------
 
 The array holds 2,048 x 72 = 147,456 bits, exactly eight EBRs of 18,432 bits
-in 2048 x 9 mode. The queue and the four stamp FIFOs sit in distributed RAM,
-and the holders in registers. ``make trace-timing`` lints the unit,
+in 2048 x 9 mode. The queue and the stamp FIFO sit in distributed RAM, and
+the holders in registers. ``make trace-timing`` lints the unit,
 synthesizes it alone, places and routes it out of context at 67 MHz (a third
 above the core clock) and fails when the unit needs more than 1,800 LUTs or
 eight EBRs, the budget of :doc:`budget`.
@@ -553,13 +562,13 @@ eight EBRs, the budget of :doc:`budget`.
 ===============================  ===========================
 Figure, unit alone               Seed 1
 ===============================  ===========================
-LUTs, logic and RAM              1,588
-of which distributed RAM         198, in 33 blocks of 16 x 4
-flip-flops                       1,318
+LUTs, logic and RAM              1,202
+of which distributed RAM         132, in 22 blocks of 16 x 4
+flip-flops                       1,005
 EBRs                             8
-highest clock frequency          111 MHz
+highest clock frequency          129 MHz
 ===============================  ===========================
 
-Seeds 2 and 3 reach 116 and 115 MHz. ``make trace-test`` runs the unit
+Seeds 2 and 3 reach 123 and 133 MHz. ``make trace-test`` runs the unit
 testbench ``tb/trace/tb_trace.sv``, and ``make trace-plant`` four planted
 faults that it must catch.

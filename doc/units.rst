@@ -21,7 +21,7 @@ Module                       Contains                          Clock
 ``ab_arbiter``               A/B merge                         core
 ``instrument_map``           two-choice map                    core
 ``lane_steer``               steering, slot numbers, closes    core
-``stats_lane`` x4            one statistics lane               core
+``stats_lane``               the statistics lane               core
 ``ring_controller``          wheel, SRAM pins                  core, sram
 ``update_formatter``         issue merge, payload RAM          core, tx
 ``rgmii_tx``                 transmit MAC, ODDRX1F, TXC        tx, tx90
@@ -151,8 +151,8 @@ Lane snapshot (core)
 Signal              Dir  Type            Meaning
 ==================  ===  ==============  =====================================
 ``snap_valid``      in   logic           one-cycle request for the instrument
-                                         at ``snap_local``
-``snap_local``      in   [8:0]           local index, ``index[10:2]``
+                                         at ``snap_index``
+``snap_index``      in   index_t         instrument index, 11 bits
 ``snap_done``       out  logic           the holding register is complete
 ``snap_word_addr``  in   [5:0]           word address, the byte offset from
                                          0x0200 divided by four
@@ -161,9 +161,9 @@ Signal              Dir  Type            Meaning
                                          ``snap_done`` is low
 ==================  ===  ==============  =====================================
 
-The register file drives ``snap_local`` and ``snap_word_addr`` to every lane
-and ``snap_valid`` to the lane of index bits 1:0. The rules are given in
-:doc:`lane` ("Snapshots").
+The register file drives ``snap_valid``, ``snap_index`` and
+``snap_word_addr`` to the lane, and takes ``snap_done`` and ``snap_word``
+from it. The rules are given in :doc:`lane` ("Snapshots").
 
 Formatter to transmit MAC (tx)
 ------------------------------

@@ -45,7 +45,7 @@ TRACETB_PLANTS := dropped flush pulse ring
 TRACETB_PLANT_dropped := s/dropped <= dropped + 32'(drops);/dropped <= dropped;/
 TRACETB_PLANT_flush   := s/\.flush (por || rst_core_q)/.flush (por)/
 TRACETB_PLANT_pulse   := s/pulse_remaining <= 3'd7;/pulse_remaining <= 3'd6;/
-TRACETB_PLANT_ring    := s/ring_lane_q == 2'(k));/ring_lane_q != 2'(k));/
+TRACETB_PLANT_ring    := s/ring_payload_q <= {ring_slot\[1\], ring_slot\[0\]};/ring_payload_q <= {ring_slot[0], ring_slot[1]};/
 
 # Names of the failing checks in a run log, without their figures
 TRACETB_NAMES = sed -n 's/^\[[0-9]*\] FAIL: //p' $(1) | sed -E 's/0x[0-9a-f]+|[0-9]+//g' | sort -u

@@ -54,6 +54,25 @@ LANE_SPACING = 8
 BYTE_CYCLES = 0.4
 LOADER_CYCLES = 96
 
+# Revision 2 serves every event in one lane, in sequence order, so the frame
+# follows the lane's acceptances. A record reaches the lane queue between
+# ARRIVE_MIN and ARRIVE_MAX core cycles after the model delivers it, plus one
+# arbiter decision (ARRIVE_PER_RECORD) for every earlier record of its feed
+# frame. The slow path is the steering path of 10 cycles, a gap decision of 8
+# and the second row of a record read, 2. The lane accepts it once the
+# previous event's wheels are over, in cycle c, and issues it in c + L. The
+# frame reaches the transmit MAC HAND_MIN to HAND_MAX cycles after the issue
+# of its last update: the merge, the walk past the last slot and the
+# descriptor write. HAND_MIN, HAND_MAX and ARRIVE_MIN are estimates that the
+# one-lane RTL has not yet confirmed.
+ARRIVE_MIN = 5
+ARRIVE_MAX = 20
+ARRIVE_PER_RECORD = 2
+WHEEL_CYCLES = 4
+HAND_MIN = 2
+HAND_MAX = 16
+SWEEP_CYCLES = 512
+
 
 class ResetError(RuntimeError):
     """A scenario places an item where the documents leave its outcome open."""
@@ -82,12 +101,15 @@ class Sent:
 class Resets:
     """What each reset leaves behind, for the scenario runner."""
 
-    def __init__(self, arrivals=None):
+    def __init__(self, arrivals=None, revision: int = 1):
         self.arrivals = arrivals or {}
+        self.revision = revision
         self.timed = False
         self.windows = []
         self.sent = []
         self.loader_until = None
+        self.lane_free = (0, 0)         # earliest and latest end of the lane's last event
+        self.issued = None              # earliest and latest issue of its update
 
     # Frames on the wire
     def fate(self, port: str, item: dict, arrival: int):
@@ -221,6 +243,9 @@ class Resets:
 
     def core_reset(self, kind: str, now: int) -> None:
         self.windows.append(Window(kind, now))
+        sweep_end = now + SWEEP_END[kind]
+        self.lane_free = (sweep_end + 1, sweep_end + 2)
+        self.issued = None
 
     def power_on(self, now: int, release: int) -> None:
         rx_release = release + BUTTON_RX_RELEASE
@@ -230,12 +255,36 @@ class Resets:
                  "a_live": rx_release + RX_IN_RESET_TAIL + LINK_RETURN,
                  "b_live": rx_release + RX_IN_RESET_TAIL + LINK_RETURN}
         self.windows.append(Window("power", now, release=release, ports=ports))
+        sweep_end = release + BUTTON_CORE + BUTTON_SWEEP
+        self.lane_free = (sweep_end, sweep_end + UNSURE)
+        self.issued = None
+
+    # One lane, revision 2
+    def accept(self, delivered: int, position: int, wheels: int, latency: int) -> None:
+        """Acceptance and issue window of the next event of the one lane. `position`
+        counts the earlier records of its feed frame."""
+        earliest = max(delivered + ARRIVE_MIN, self.lane_free[0])
+        latest = max(delivered + ARRIVE_MAX + ARRIVE_PER_RECORD * position, self.lane_free[1])
+        self.lane_free = (earliest + WHEEL_CYCLES * wheels, latest + WHEEL_CYCLES * wheels)
+        self.issued = (earliest + latency, latest + latency)
+
+    def apply(self, now: int) -> None:
+        """A horizon apply holds the steering until every event has issued, then sweeps."""
+        drained = (now, now) if self.issued is None else \
+            (max(now, self.issued[0]), max(now, self.issued[1] + WHEEL_CYCLES))
+        self.lane_free = (max(self.lane_free[0], drained[0] + SWEEP_CYCLES),
+                          max(self.lane_free[1], drained[1] + SWEEP_CYCLES + 2 * WHEEL_CYCLES))
 
     # Update frames
     def schedule(self, frame: dict, records_per_lane: int, close: int, handover=None) -> None:
-        """Earliest and latest handover, start and end of a closed frame on the line."""
+        """Earliest and latest handover, start and end of a closed frame on the line.
+        Revision 2 takes the handover from the issue of the frame's last update."""
         wire = (8 + len(frame["hex"]) // 2 + 12) * BYTE_CYCLES
-        if handover is None:
+        if handover is None and self.revision == 2:
+            if self.issued is None:
+                raise ResetError(f"update frame closed at {close} without an accepted event")
+            handover = [self.issued[0] + HAND_MIN, self.issued[1] + HAND_MAX]
+        elif handover is None:
             handover = [close + LEAD_MIN + LANE_SPACING * (records_per_lane - 1),
                         close + LEAD_MAX + LEAD_PER_LANE_RECORD * records_per_lane]
         if self.sent:

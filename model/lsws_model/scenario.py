@@ -73,7 +73,8 @@ class Device:
         self.open_sequences = []
         self.watch = set()
         self.open_lanes = []
-        self.resets = Resets()
+        self.frame_position = 0
+        self.resets = Resets(revision=revision)
         self.out = dict(feed_frames={p: [] for p in PORTS}, events=[], drops=[],
                         update_frames=[], snapshots=[], reads=[], notes=[])
 
@@ -120,6 +121,7 @@ class Device:
         elif name == "HORIZON_APPLY":
             if self.stats.apply_shadow():
                 self.registers["HORIZON_STATUS"] = 0
+                self.resets.apply(now)
             else:
                 self.registers["HORIZON_STATUS"] = 1
                 self.count("horizons_refused")
@@ -297,6 +299,8 @@ class Device:
 
     def deliver(self, delivery) -> None:
         item, record = delivery.item, delivery.item.record
+        position = self.frame_position
+        self.frame_position = 0 if item.last else position + 1
         self.count("records_delivered")
         event = {"time": delivery.time, "port": item.port, "seq": record.seq,
                  "id": record.id, "gap": delivery.gap, "frame_last": item.last}
@@ -310,11 +314,11 @@ class Device:
             # Close the open frame early after a jump or at 44 events
             if self.open_updates and (delivery.gap or len(self.open_updates) == 44):
                 self.close_frame(delivery.time)
-            self.accept(event, entry, record, delivery)
+            self.accept(event, entry, record, delivery, position)
         if item.last and self.open_updates:
             self.close_frame(delivery.time)
 
-    def accept(self, event: dict, entry: MapEntry, record, delivery) -> None:
+    def accept(self, event: dict, entry: MapEntry, record, delivery, position: int = 0) -> None:
         values = saturate(record)
         work = self.stats.event(entry.index, record.ts, record.seq, values.price,
                                 values.volume, values.flow)
@@ -332,6 +336,7 @@ class Device:
             timing = work.plan
             schedule = timing.to_json()
             self.count(LAG_COUNTER, lagging)
+            self.resets.accept(delivery.time, position, timing.wheels, timing.latency)
 
         self.count("updates_issued")
         self.count("saturated", values.saturated)
@@ -342,8 +347,8 @@ class Device:
         if entry.index in self.watch:
             self.out["watched"].append({"index": entry.index, "seq": record.seq,
                                         **self.stats.snapshot(entry.index)})
-        self.open_lanes.append(entry.index & 3)
-        event.update(index=entry.index, lane=entry.index & 3,
+        self.open_lanes.append(entry.index & 3 if self.revision == 1 else 0)
+        event.update(index=entry.index, lane=entry.index & 3 if self.revision == 1 else 0,
                      horizon=entry.horizon, slot=self.slot, update=data.hex(),
                      latency=timing.latency, work=work.to_json(), schedule=schedule)
         if self.revision == 2:

@@ -4,11 +4,10 @@ package lsws_pkg;
 
   // Sizes
   localparam int INSTRUMENTS      = 2048;
-  localparam int LANES            = 4;
   localparam int HORIZONS         = 4;
   localparam int RING_DEPTH       = 512;
   localparam int MAX_RECORDS      = 44;
-  localparam int RECORD_BUFFER    = 256;
+  localparam int RECORD_BUFFER    = 512;
   localparam int UPDATE_SLOTS     = 256;
 
   // Fixed-point widths
@@ -36,7 +35,7 @@ package lsws_pkg;
 
   typedef logic [10:0] index_t;
   typedef logic [1:0]  horizon_t;
-  typedef logic [7:0]  slot_t;
+  typedef logic [8:0]  slot_t;
 
   // Saturated record as the unpacker stores it
   typedef struct packed {
@@ -126,6 +125,9 @@ package lsws_pkg;
   localparam logic [15:0] REG_SNAPSHOT_BASE   = 16'h0200;
   localparam logic [15:0] REG_SNAPSHOT_STATUS = 16'h0204;
   localparam logic [15:0] REG_TRACE_BASE      = 16'h0400;
+
+  // Counters at REG_COUNTER_BASE + 4 k
+  localparam int COUNTERS = 25;
 
   // Header word of an update
   function automatic logic [63:0] pack_header(update_header_t h);

@@ -2,9 +2,7 @@
 
 module register_file
   import lsws_pkg::*;
-#(
-  parameter int COUNTERS = 24
-) (
+(
   input  logic                        clk,
   input  logic                        por,
   input  logic                        core_in_reset,
@@ -55,11 +53,11 @@ module register_file
   output logic                        trace_sel,
   input  logic [31:0]                 trace_rdata,
 
-  output logic [LANES-1:0]            snap_valid,
-  output logic [8:0]                  snap_local,
+  output logic                        snap_valid,
+  output index_t                      snap_index,
   output logic [5:0]                  snap_word_addr,
-  input  logic [LANES-1:0]            snap_done,
-  input  logic [LANES-1:0][31:0]      snap_word,
+  input  logic                        snap_done,
+  input  logic [31:0]                 snap_word,
 
   output logic                        mdc,
   output logic                        mdio_out,
@@ -97,8 +95,8 @@ module register_file
   assign trace_range = reg_addr[15:10] == REG_TRACE_BASE[15:10];
   assign trace_sel   = reg_req && trace_range;
 
-  // Refuse a snapshot read only while the core is in reset, when the lanes
-  // clear their holding registers. A snapshot command waits for an idle core.
+  // Refuse a snapshot read only while the core is in reset, when the lane
+  // clears its holding registers. A snapshot command waits for an idle core.
   logic snap_range, refuse;
 
   assign snap_range = reg_addr[15:8] == REG_SNAPSHOT_BASE[15:8];
@@ -122,15 +120,14 @@ module register_file
   logic                      refused;
   logic [1:0]                control_force;
   logic [31:0]               scratch;
-  logic [10:0]               snap_index;
   logic [1:0]                snap_wait;
   logic                      mdio_command_valid;
   logic [31:0]               mdio_command_word;
   logic [1:0]                phy_hold;
   logic                      snap_refused;
 
-  // Snapshot words come from the lane of the last command, three cycles
-  // after the address: register file, lane address register, lane word
+  // Snapshot words come three cycles after the address: register file,
+  // lane address register, lane word
   logic snap_read;
 
   assign snap_read = reg_addr[15:8] == REG_SNAPSHOT_BASE[15:8] && reg_addr[7:5] != 3'd0;
@@ -166,8 +163,7 @@ module register_file
       map_waiting    <= 1'b0;
       apply_request  <= 1'b0;
       refused        <= 1'b0;
-      snap_valid     <= '0;
-      snap_local     <= '0;
+      snap_valid     <= 1'b0;
       snap_word_addr <= '0;
       snap_index     <= '0;
       snap_wait      <= '0;
@@ -182,7 +178,7 @@ module register_file
       reset_request <= '0;
       map_cmd_valid <= 1'b0;
       apply_request <= 1'b0;
-      snap_valid    <= '0;
+      snap_valid    <= 1'b0;
       trace_waiting <= 1'b0;
       mdio_command_valid <= 1'b0;
 
@@ -199,7 +195,7 @@ module register_file
         if (snap_wait == 2'd1) begin
           reg_ack   <= 1'b1;
           reg_busy  <= snap_refused || core_in_reset;
-          reg_rdata <= snap_refused || core_in_reset ? '0 : snap_word[snap_index[1:0]];
+          reg_rdata <= snap_refused || core_in_reset ? '0 : snap_word;
         end
       end
 
@@ -247,8 +243,7 @@ module register_file
           REG_PHY_CONTROL:   phy_hold          <= reg_wdata[1:0];
           REG_SNAPSHOT_BASE: begin
             snap_index <= reg_wdata[10:0];
-            snap_local <= reg_wdata[10:2];
-            snap_valid <= LANES'(1) << reg_wdata[1:0];
+            snap_valid <= 1'b1;
           end
           REG_MAP_COMMAND: begin
             map_cmd_op   <= reg_wdata[1:0];
@@ -380,7 +375,7 @@ module register_file
       REG_MAP_VALUE:        value = map_cmd_value;
       REG_MAP_RESULT:       value = map_result_id;
       REG_MAP_RESULT_VALUE: value = map_result_value;
-      REG_SNAPSHOT_STATUS:  value = {5'd0, snap_index, 15'd0, snap_done[snap_index[1:0]]};
+      REG_SNAPSHOT_STATUS:  value = {5'd0, snap_index, 15'd0, snap_done};
       REG_MDIO_COMMAND:     value = {mdio_op, 1'b0, mdio_phy, 3'd0, mdio_register, mdio_data};
       REG_MDIO_STATUS:      value = {12'd0, mdio_no_answer, mdio_refused, mdio_done, mdio_busy,
                                      mdio_read_data};

@@ -20,7 +20,7 @@ module lsws_resets #(
   output logic       por_core,
   output logic       por_host,
   output logic       rst_core,
-  output logic [3:0] rst_lane,
+  output logic       rst_lane,
   output logic       rst_sram,
   output logic       rst_tx,
   output logic       rst_rx_a,
@@ -87,11 +87,9 @@ module lsws_resets #(
   // Assert asynchronously, release on each domain's own clock
   reset_synchronizer core_release (.clk(clk_core), .arst(power_on || core_hold),  .rst(rst_core));
 
-  // Give each lane a synchronizer of its own, with the timing of rst_core,
-  // so that no gate on a lane's reset path is shared across the die
-  for (genvar k = 0; k < 4; k++) begin : lane_release
-    reset_synchronizer release_lane (.clk(clk_core), .arst(power_on || core_hold), .rst(rst_lane[k]));
-  end
+  // Give the lane a synchronizer of its own, with the timing of rst_core,
+  // so that its wide reset tree shares no gate with the rest of the core
+  reset_synchronizer lane_release (.clk(clk_core), .arst(power_on || core_hold), .rst(rst_lane));
   reset_synchronizer sram_release (.clk(clk_sram), .arst(power_on || hold[SRAM]), .rst(rst_sram));
   reset_synchronizer tx_release   (.clk(clk_tx),   .arst(power_on || hold[TX]),   .rst(rst_tx));
   reset_synchronizer rx_a_release (.clk(clk_rx_a), .arst(power_on || rx_hold[0]), .rst(rst_rx_a));

@@ -36,6 +36,7 @@ module lsws_top
   output logic        sram_clk,
   output logic [19:0] sram_addr,
   output logic        sram_we_n,
+  output logic        sram_ce_n,
   inout  wire  [71:0] sram_dq,
 
   // USB FIFO bridge
@@ -62,8 +63,7 @@ module lsws_top
   // Receive input delay in taps, from the receive budget
   localparam int RX_INPUT_DELAY = 98;
 
-  logic       rst_core, rst_sram, rst_tx, rst_rx_a, rst_rx_b, rst_host;
-  logic [3:0] rst_lane;
+  logic       rst_core, rst_lane, rst_sram, rst_tx, rst_rx_a, rst_rx_b, rst_host;
   logic [5:0] reset_request;
   logic       rx_a_clock_lost, rx_b_clock_lost;
 
@@ -204,12 +204,12 @@ module lsws_top
   );
 
   // Lane steering
-  logic [LANES-1:0] lane_valid, lane_ready, lane_issued;
-  logic [8:0]       slot_release;
-  event_t           lane_event;
-  logic             close_valid, count_unmapped;
-  slot_t            close_last;
-  logic [5:0]       close_count;
+  logic       lane_valid, lane_ready, lane_issued;
+  logic [8:0] slot_release;
+  event_t     lane_event;
+  logic       close_valid, count_unmapped;
+  slot_t      close_last;
+  logic [5:0] close_count;
 
   lane_steer steer (
     .clk (clk_core), .rst (rst_core),
@@ -222,41 +222,35 @@ module lsws_top
     .count_unmapped
   );
 
-  // Statistics lanes and the ring
-  logic                              wheel_slot;
-  logic [LANES-1:0]                  sram_req_valid, sram_rsp_valid;
-  sram_req_t [LANES-1:0]             sram_req;
-  logic [LANES-1:0][SRAM_DATA_W-1:0] sram_rsp_data;
-  logic [LANES-1:0]                  lane_accepted, lane_sweep_busy;
-  logic [LANES-1:0]                  upd_valid;
-  slot_t [LANES-1:0]                 upd_slot;
-  logic [LANES-1:0][127:0]           upd_data;
-  logic [LANES-1:0]                  snap_valid, snap_done;
-  logic [8:0]                        snap_local;
-  logic [5:0]                        snap_word_addr;
-  logic [LANES-1:0][31:0]            snap_word;
+  // Statistics lane and the ring
+  logic [1:0]                  sram_req_valid, sram_rsp_valid;
+  sram_req_t [1:0]             sram_req;
+  logic [1:0][SRAM_DATA_W-1:0] sram_rsp_data;
+  logic                        lane_accepted, lane_sweep_busy;
+  logic                        upd_valid;
+  slot_t                       upd_slot;
+  logic [127:0]                upd_data;
+  logic                        snap_valid, snap_done;
+  index_t                      snap_index;
+  logic [5:0]                  snap_word_addr;
+  logic [31:0]                 snap_word;
 
-  for (genvar k = 0; k < LANES; k++) begin : lanes
-    stats_lane #(.LANE(k)) lane (
-      .clk (clk_core), .rst (rst_lane[k]),
-      .in_valid (lane_valid[k]), .in_event (lane_event), .in_ready (lane_ready[k]),
-      .accepted (lane_accepted[k]),
-      .wheel_slot,
-      .sram_req_valid (sram_req_valid[k]), .sram_req (sram_req[k]),
-      .sram_rsp_valid (sram_rsp_valid[k]), .sram_rsp_data (sram_rsp_data[k]),
-      .upd_valid (upd_valid[k]), .upd_slot (upd_slot[k]), .upd_data (upd_data[k]),
-      .horizons, .sweep, .sweep_busy (lane_sweep_busy[k]),
-      .snap_valid (snap_valid[k]), .snap_local, .snap_done (snap_done[k]), .snap_word_addr,
-      .snap_word (snap_word[k])
-    );
-  end
+  stats_lane lane (
+    .clk (clk_core), .rst (rst_lane),
+    .in_valid (lane_valid), .in_event (lane_event), .in_ready (lane_ready),
+    .accepted (lane_accepted),
+    .sram_req_valid, .sram_req, .sram_rsp_valid, .sram_rsp_data,
+    .upd_valid, .upd_slot, .upd_data,
+    .horizons, .sweep, .sweep_busy (lane_sweep_busy),
+    .snap_valid, .snap_index, .snap_done, .snap_word_addr, .snap_word
+  );
 
   assign lane_issued = upd_valid;
 
   ring_controller ring (
     .core_clk (clk_core), .core_rst (rst_core), .sram_clk (clk_sram), .sram_rst (rst_sram),
-    .wheel_slot, .sram_req_valid, .sram_req, .sram_rsp_valid, .sram_rsp_data,
-    .sram_clk_out (sram_clk), .sram_we_n, .sram_addr, .sram_dq
+    .req_valid (sram_req_valid), .req (sram_req), .rsp_valid (sram_rsp_valid), .rsp_data (sram_rsp_data),
+    .sram_clk_out (sram_clk), .sram_we_n, .sram_ce_n, .sram_addr, .sram_dq
   );
 
   // Update formatter and transmit MAC of port A
@@ -269,7 +263,7 @@ module lsws_top
   logic [63:0] payload_data;
 
   update_formatter formatter (
-    .clk (clk_core), .rst (rst_core), .wheel_slot,
+    .clk (clk_core), .rst (rst_core),
     .upd_valid, .upd_slot, .upd_data,
     .close_valid, .close_last, .close_count,
     .count_frame_sent, .count_updates_dropped, .slot_release,
@@ -326,20 +320,9 @@ module lsws_top
   );
 
   // Counter increments in register map order, each the number of events of
-  // its kind in one cycle
-  logic [23:0][5:0] count_amount;
-  logic [2:0]       issued_count, clamped_count, overflow_count;
-
-  always_comb begin
-    issued_count   = '0;
-    clamped_count  = '0;
-    overflow_count = '0;
-    for (int k = 0; k < LANES; k++) begin
-      issued_count   = issued_count   + 3'(upd_valid[k]);
-      clamped_count  = clamped_count  + 3'(upd_valid[k] && upd_data[k][124]);
-      overflow_count = overflow_count + 3'(upd_valid[k] && upd_data[k][125]);
-    end
-  end
+  // its kind in one cycle. Bits 124 and 125 are the clamped and overflow
+  // flags of the update header, bit 31 the lag flag of the horizon block.
+  logic [COUNTERS-1:0][5:0] count_amount;
 
   always_comb begin
     count_amount     = '0;
@@ -360,12 +343,13 @@ module lsws_top
     count_amount[14] = 6'(count_stray);
     count_amount[15] = 6'(count_resync);
     count_amount[16] = 6'(count_unmapped);
-    count_amount[17] = 6'(issued_count);
+    count_amount[17] = 6'(upd_valid);
     count_amount[18] = 6'(count_frame_sent);
     count_amount[19] = count_updates_dropped > 8'd63 ? 6'd63 : 6'(count_updates_dropped);
     count_amount[20] = 6'(merged_valid && merged_ready && merged_record.saturated);
-    count_amount[21] = 6'(clamped_count);
-    count_amount[22] = 6'(overflow_count);
+    count_amount[21] = 6'(upd_valid && upd_data[124]);
+    count_amount[22] = 6'(upd_valid && upd_data[125]);
+    count_amount[24] = 6'(upd_valid && upd_data[31]);
   end
 
   logic        trace_sel;
@@ -377,14 +361,14 @@ module lsws_top
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_busy, .reg_rdata,
     .reset_request, .force_down, .feed_udp_port, .gap_time,
     .tx_dst_mac, .tx_src_mac, .tx_src_ip, .tx_dst_ip, .tx_src_port, .tx_dst_port,
-    .horizons, .sweep, .sweep_busy (|lane_sweep_busy), .steer_hold, .steer_drained,
+    .horizons, .sweep, .sweep_busy (lane_sweep_busy), .steer_hold, .steer_drained,
     .map_cmd_valid, .map_cmd_op, .map_cmd_hash, .map_cmd_way, .map_cmd_id, .map_cmd_value,
     .map_cmd_done, .map_result_id, .map_result_value,
     .pll_lock, .port_live,
     .clock_active ({b_clock_active, a_clock_active}),
     .link_up ({b_link_up, a_link_up}),
     .count_amount, .count_skipped (skipped),
-    .snap_valid, .snap_local, .snap_word_addr, .snap_done, .snap_word,
+    .snap_valid, .snap_index, .snap_word_addr, .snap_done, .snap_word,
     .trace_sel, .trace_rdata,
     .mdc, .mdio_out, .mdio_oe, .mdio_in,
     .phy_reset_n ({phy_b_reset_n, phy_a_reset_n})
@@ -414,6 +398,6 @@ module lsws_top
     if (por_core) heartbeat <= '0;
     else          heartbeat <= heartbeat + 1'b1;
 
-  assign led = {heartbeat[25], |lane_sweep_busy, b_link_up, a_link_up, port_live, rst_core, pll_lock};
+  assign led = {heartbeat[25], lane_sweep_busy, b_link_up, a_link_up, port_live, rst_core, pll_lock};
 
 endmodule

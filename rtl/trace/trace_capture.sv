@@ -17,16 +17,16 @@ module trace_capture
   input  logic                    trigger_in,
   output logic                    trigger_out,
 
-  // Steering and lanes
+  // Steering and the lane
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [LANES-1:0]        lane_valid,
-  input  logic [LANES-1:0]        lane_ready,
+  input  logic                    lane_valid,
+  input  logic                    lane_ready,
   input  event_t                  lane_event,
-  input  logic [LANES-1:0]        lane_accepted,
-  input  logic [LANES-1:0]        upd_valid,
-  input  logic [LANES-1:0][127:0] upd_data,
-  input  logic [LANES-1:0]        sram_req_valid,
-  input  sram_req_t [LANES-1:0]   sram_req,
+  input  logic                    lane_accepted,
+  input  logic                    upd_valid,
+  input  logic [127:0]            upd_data,
+  input  logic [1:0]              sram_req_valid,
+  input  sram_req_t [1:0]         sram_req,
 
   // Arbiter
   input  logic                    a_pop,
@@ -40,7 +40,7 @@ module trace_capture
   input  logic [31:0]             skipped,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]              port_live,
-  input  logic [23:0][5:0]        count_amount,
+  input  logic [COUNTERS-1:0][5:0] count_amount,
 
   // Domain resets, each in its own clock except the core
   input  logic                    rst_core,
@@ -88,15 +88,14 @@ module trace_capture
   //--------------------------------------------------------------------------
   // Configuration
 
-  logic [ADDR_W-1:0] pre_count;
-  logic [1:0]        ring_lane;
-  logic [9:0]        kinds;
-  logic [4:0]        sources_enabled;
-  index_t            match_index;
-  logic [31:0]       match_seq;
-  logic [23:0]       error_mask;
-  logic [5:0]        page;
-  logic              write_access, read_access;
+  logic [ADDR_W-1:0]   pre_count;
+  logic [9:0]          kinds;
+  logic [4:0]          sources_enabled;
+  index_t              match_index;
+  logic [31:0]         match_seq;
+  logic [COUNTERS-1:0] error_mask;
+  logic [5:0]          page;
+  logic                write_access, read_access;
 
   assign write_access = reg_sel && reg_write;
   assign read_access  = reg_sel && !reg_write;
@@ -104,7 +103,6 @@ module trace_capture
   always_ff @(posedge clk)
     if (por) begin
       pre_count       <= ADDR_W'(1024);
-      ring_lane       <= '0;
       kinds           <= 10'h2FD;
       sources_enabled <= 5'h08;
       match_index     <= '0;
@@ -115,14 +113,13 @@ module trace_capture
       case (reg_addr)
         OFFSET_CONFIG: begin
           pre_count <= reg_wdata[10:0];
-          ring_lane <= reg_wdata[13:12];
           kinds     <= reg_wdata[25:16] & 10'h2FF;
         end
         OFFSET_TRIGGER:     sources_enabled <= reg_wdata[4:0];
         OFFSET_MATCH_INDEX: match_index     <= reg_wdata[10:0];
         OFFSET_MATCH_SEQ:   match_seq       <= reg_wdata;
         // Counter 23 counts inside the register file, so its bit stays clear
-        OFFSET_ERROR_MASK:  error_mask      <= {1'b0, reg_wdata[22:0]};
+        OFFSET_ERROR_MASK:  error_mask      <= {reg_wdata[24], 1'b0, reg_wdata[22:0]};
         OFFSET_PAGE:        page            <= reg_wdata[5:0];
         default: ;
       endcase
@@ -162,15 +159,17 @@ module trace_capture
     pop_seq  <= b_pop ? b_head.seq[23:0] : a_head.seq[23:0];
   end
 
+  // Ring payload of one core cycle, slot 1 above slot 0
+  localparam int RING_W = 2 * (2 + SRAM_ADDR_W);
+
   logic                            arm_q, host_fire_q;
   logic                            match_index_q, match_seq_q, error_q, pin_q;
-  logic [LANES-1:0]                accepted_q, issued_q;
-  index_t [LANES-1:0]              issued_index_q;
-  logic [LANES-1:0][17:0]          issued_seq_q;
+  logic                            accepted_q, issued_q;
+  index_t                          issued_index_q;
+  logic [17:0]                     issued_seq_q;
   logic                            rst_core_q;
-  logic                            ring_valid_q, ring_write_q;
-  logic [1:0]                      ring_lane_q;
-  logic [SRAM_ADDR_W-1:0]          ring_addr_q;
+  logic                            ring_valid_q;
+  logic [RING_W-1:0]               ring_payload_q;
   logic                            arbiter_valid_q, arbiter_port_q;
   logic [1:0]                      arbiter_kind_q;
   logic [23:0]                     arbiter_value_q;
@@ -180,13 +179,19 @@ module trace_capture
   logic [9:0]                      kinds_q;
   logic [4:0]                      enabled_q;
   logic                            handed;
-  logic [23:0]                     counting;
+  logic [COUNTERS-1:0]             counting;
+  logic [1:0][RING_W/2-1:0]        ring_slot;
 
-  assign handed = |(lane_valid & lane_ready);
+  assign handed = lane_valid && lane_ready;
 
   always_comb
-    for (int k = 0; k < 24; k++)
+    for (int k = 0; k < COUNTERS; k++)
       counting[k] = count_amount[k] != '0;
+
+  // Clear the fields of an idle slot
+  always_comb
+    for (int k = 0; k < 2; k++)
+      ring_slot[k] = sram_req_valid[k] ? {1'b1, sram_req[k].write, sram_req[k].addr} : '0;
 
   always_ff @(posedge clk) begin
     tap_stamp     <= stamp;
@@ -200,20 +205,16 @@ module trace_capture
     kinds_q       <= kinds;
     enabled_q     <= sources_enabled;
 
-    // Lanes
-    accepted_q    <= lane_accepted;
-    issued_q      <= upd_valid;
-    rst_core_q    <= rst_core;
-    for (int k = 0; k < LANES; k++) begin
-      issued_index_q[k] <= upd_data[k][122:112];
-      issued_seq_q[k]   <= upd_data[k][81:64];
-    end
+    // Lane
+    accepted_q     <= lane_accepted;
+    issued_q       <= upd_valid;
+    rst_core_q     <= rst_core;
+    issued_index_q <= upd_data[122:112];
+    issued_seq_q   <= upd_data[81:64];
 
-    // Ring requests of the selected lane
-    ring_valid_q <= sram_req_valid[ring_lane];
-    ring_write_q <= sram_req[ring_lane].write;
-    ring_lane_q  <= ring_lane;
-    ring_addr_q  <= sram_req[ring_lane].addr;
+    // Ring requests of both slots
+    ring_valid_q   <= sram_req_valid != '0;
+    ring_payload_q <= {ring_slot[1], ring_slot[0]};
 
     // Arbiter, kinds in the order duplicate, stray, gap, resync
     arbiter_valid_q <= count_duplicate || count_stray || count_gap || count_resync;
@@ -260,72 +261,46 @@ module trace_capture
       trigger_out <= 1'b0;
 
   //--------------------------------------------------------------------------
-  // Acceptance stamps, one FIFO per lane, kept in step with the lane in
-  // every state of the capture
+  // Acceptance stamps, kept in step with the lane in every state of the
+  // capture. The lane issues in acceptance order.
 
-  logic [LANES-1:0]              stamp_full, stamp_valid;
-  logic [LANES-1:0][STAMP_W-1:0] accept_stamp;
-  logic                          stamp_error;
+  logic               stamp_full, stamp_valid;
+  logic [STAMP_W-1:0] accept_stamp;
+  logic               stamp_error;
 
-  for (genvar k = 0; k < LANES; k++) begin : stamps
-    trace_queue #(.WIDTH(STAMP_W)) accept_fifo (
-      .clk, .flush (por || rst_core_q),
-      .push (accepted_q[k]), .push_data (tap_stamp[STAMP_W-1:0]), .full (stamp_full[k]),
-      .pop (issued_q[k]), .valid (stamp_valid[k]), .head (accept_stamp[k])
-    );
-  end
+  trace_queue #(.WIDTH(STAMP_W)) accept_fifo (
+    .clk, .flush (por || rst_core_q),
+    .push (accepted_q), .push_data (tap_stamp[STAMP_W-1:0]), .full (stamp_full),
+    .pop (issued_q), .valid (stamp_valid), .head (accept_stamp)
+  );
 
   //--------------------------------------------------------------------------
-  // Hold the newest event entry of each lane. The merge serves the holders
-  // first, lane 0 first, and a lane issues at most once every four cycles,
-  // so no event entry is dropped.
+  // Hold the newest event entry. The merge serves the holder first, so it
+  // is empty again in the cycle after every push.
 
   localparam int EVENT_W = 2 + 11 + 18 + 2 * STAMP_W;
 
-  logic                          flush_queues, recording;
-  logic [LANES-1:0]              lane_push, lane_held, lane_take, lane_drop;
-  logic [LANES-1:0][EVENT_W-3:0] lane_entry;
-  logic                          event_ready;
-  logic [EVENT_W-1:0]            event_data;
+  logic               flush_queues, recording;
+  logic               event_push, event_held;
+  logic [EVENT_W-1:0] event_data;
 
   assign flush_queues = por || arm_q;
   assign recording    = capturing && !arm_q;
+  assign event_push   = recording && issued_q && !rst_core_q && kinds_q[0];
 
-  always_comb begin
-    event_ready = 1'b0;
-    event_data  = '0;
-    lane_take   = '0;
-    for (int k = LANES - 1; k >= 0; k--) begin
-      lane_push[k] = recording && issued_q[k] && !rst_core_q && kinds_q[0] &&
-                     !(kinds_q[1] && ring_lane_q == 2'(k));
-      if (lane_held[k]) begin
-        event_ready  = 1'b1;
-        event_data   = {2'(k), lane_entry[k]};
-        lane_take    = '0;
-        lane_take[k] = recording;
-      end
-    end
-    lane_drop = lane_push & lane_held & ~lane_take;
+  always_ff @(posedge clk) begin
+    if (flush_queues)    event_held <= 1'b0;
+    else if (event_push) event_held <= 1'b1;
+    else if (recording)  event_held <= 1'b0;
+    if (event_push)
+      event_data <= {2'b00, issued_index_q, issued_seq_q, accept_stamp, tap_stamp[STAMP_W-1:0]};
   end
-
-  always_ff @(posedge clk)
-    for (int k = 0; k < LANES; k++) begin
-      if (flush_queues)
-        lane_held[k] <= 1'b0;
-      else if (lane_push[k] && !lane_drop[k])
-        lane_held[k] <= 1'b1;
-      else if (lane_take[k])
-        lane_held[k] <= 1'b0;
-      if (lane_push[k] && !lane_drop[k])
-        lane_entry[k] <= {issued_index_q[k], issued_seq_q[k], accept_stamp[k],
-                          tap_stamp[STAMP_W-1:0]};
-    end
 
   //--------------------------------------------------------------------------
   // Queue the other entries. Ring accesses push directly and the others wait
   // in holders for a cycle without one.
 
-  localparam int OTHER_W = 4 + STAMP_W + MARK_W;
+  localparam int OTHER_W = 4 + STAMP_W + RING_W;
 
   logic               arbiter_held, reset_held, failover_held, mark_held;
   logic               arbiter_take, reset_take, failover_take, mark_take;
@@ -353,20 +328,20 @@ module trace_capture
     mark_take     = 1'b0;
     other_push    = !other_full;
     if (ring_push)
-      other_data = {KIND_RING, tap_stamp[STAMP_W-1:0], 5'd0, ring_write_q, ring_lane_q, ring_addr_q};
+      other_data = {KIND_RING, tap_stamp[STAMP_W-1:0], ring_payload_q};
     else if (arbiter_held) begin
       arbiter_take = !other_full;
-      other_data   = {KIND_ARBITER + 4'(arbiter_kind), arbiter_stamp, 3'd0, arbiter_payload};
+      other_data   = {KIND_ARBITER + 4'(arbiter_kind), arbiter_stamp, RING_W'(arbiter_payload)};
     end else if (reset_held) begin
       reset_take = !other_full;
-      other_data = {KIND_RESET, reset_stamp, 22'd0, reset_rising};
+      other_data = {KIND_RESET, reset_stamp, RING_W'(reset_rising)};
     end else if (failover_held) begin
       failover_take = !other_full;
-      other_data    = {KIND_FAILOVER, failover_stamp, 24'd0, failover_change};
+      other_data    = {KIND_FAILOVER, failover_stamp, RING_W'(failover_change)};
     end else begin
       mark_take  = mark_held && !other_full;
       other_push = mark_held && !other_full;
-      other_data = {KIND_MARK, STAMP_W'(0), mark_high};
+      other_data = {KIND_MARK, STAMP_W'(0), RING_W'(mark_high)};
     end
   end
 
@@ -423,8 +398,6 @@ module trace_capture
             4'(reset_push && reset_held && !reset_take) +
             4'(failover_push && failover_held && !failover_take) +
             4'(mark_push && mark_held && !mark_take);
-    for (int k = 0; k < LANES; k++)
-      drops = drops + 4'(lane_drop[k]);
   end
 
   always_ff @(posedge clk)
@@ -455,7 +428,7 @@ module trace_capture
     trigger_pop = 1'b0;
     other_pop   = 1'b0;
     merge_valid = recording;
-    if (event_ready)
+    if (event_held)
       merge_entry = {1'b1, event_data};
     else if (trigger_held) begin
       trigger_pop = recording;
@@ -463,7 +436,7 @@ module trace_capture
     end else begin
       other_pop   = recording && other_ready;
       merge_valid = recording && other_ready;
-      merge_entry = {1'b0, other_head[OTHER_W-1 -: 4 + STAMP_W], 19'd0, other_head[MARK_W-1:0]};
+      merge_entry = {1'b0, other_head[OTHER_W-1 -: 4 + STAMP_W], 3'd0, other_head[RING_W-1:0]};
     end
   end
 
@@ -532,7 +505,7 @@ module trace_capture
   // Flag a stamp FIFO that overflows or underflows
   always_ff @(posedge clk)
     if (por || arm_q) stamp_error <= 1'b0;
-    else if (!rst_core_q && ((accepted_q & stamp_full) != '0 || (issued_q & ~stamp_valid) != '0))
+    else if (!rst_core_q && (accepted_q && stamp_full || issued_q && !stamp_valid))
       stamp_error <= 1'b1;
 
   //--------------------------------------------------------------------------
@@ -569,11 +542,11 @@ module trace_capture
       present_q <= {1'b0, logical} < held && reg_addr[1:0] == 2'd0;
       word_q    <= reg_addr[3:2];
       case (reg_addr)
-        OFFSET_CONFIG:      value_q <= {6'd0, kinds, 2'd0, ring_lane, 1'b0, pre_count};
+        OFFSET_CONFIG:      value_q <= {6'd0, kinds, 5'd0, pre_count};
         OFFSET_TRIGGER:     value_q <= {27'd0, sources_enabled};
         OFFSET_MATCH_INDEX: value_q <= {21'd0, match_index};
         OFFSET_MATCH_SEQ:   value_q <= match_seq;
-        OFFSET_ERROR_MASK:  value_q <= {8'd0, error_mask};
+        OFFSET_ERROR_MASK:  value_q <= 32'(error_mask);
         OFFSET_STATUS:      value_q <= {19'd0, trigger_sources, 3'd0, stamp_error, 2'd0, state_code};
         OFFSET_ENTRIES:     value_q <= {20'd0, held};
         OFFSET_POSITION:    value_q <= {20'd0, position};

@@ -154,11 +154,11 @@ module ooc_register_file
   input  logic [31:0] map_result_id_in,
   input  logic [31:0] map_result_value_in,
   input  logic [6:0]  status_in,
-  input  logic [23:0][5:0] count_amount_in,
+  input  logic [COUNTERS-1:0][5:0] count_amount_in,
   input  logic [31:0] count_skipped_in,
   input  logic [31:0] trace_rdata_in,
-  input  logic [LANES-1:0] snap_done_in,
-  input  logic [LANES-1:0][31:0] snap_word_in,
+  input  logic        snap_done_in,
+  input  logic [31:0] snap_word_in,
   output logic        reg_ack_out,
   output logic        reg_busy_out,
   output logic [31:0] reg_rdata_out,
@@ -170,10 +170,10 @@ module ooc_register_file
   logic [31:0] reg_wdata, reg_rdata, map_result_id, map_result_value, count_skipped;
   logic [3:0]  control;
   logic [6:0]  status;
-  logic [23:0][5:0] count_amount;
+  logic [COUNTERS-1:0][5:0] count_amount;
   logic [31:0] trace_rdata;
-  logic [LANES-1:0] snap_done;
-  logic [LANES-1:0][31:0] snap_word;
+  logic        snap_done;
+  logic [31:0] snap_word;
 
   // Register the inputs
   always_ff @(posedge clk) begin
@@ -204,8 +204,8 @@ module ooc_register_file
   logic        sweep, steer_hold, map_cmd_valid, map_cmd_hash;
   logic [1:0]  map_cmd_op, map_cmd_way;
   logic        trace_sel, mdc, mdio_out, mdio_oe;
-  logic [LANES-1:0] snap_valid;
-  logic [8:0]  snap_local;
+  logic        snap_valid;
+  index_t      snap_index;
   logic [5:0]  snap_word_addr;
   logic [1:0]  phy_reset_n;
 
@@ -219,7 +219,7 @@ module ooc_register_file
     .map_cmd_done(control[2]), .map_result_id, .map_result_value,
     .pll_lock(status[0]), .port_live(status[2:1]), .clock_active(status[4:3]), .link_up(status[6:5]),
     .count_amount, .count_skipped,
-    .trace_sel, .trace_rdata, .snap_valid, .snap_local, .snap_word_addr, .snap_done, .snap_word,
+    .trace_sel, .trace_rdata, .snap_valid, .snap_index, .snap_word_addr, .snap_done, .snap_word,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(control[3]), .phy_reset_n
   );
 
@@ -233,8 +233,8 @@ module ooc_register_file
                      tx_dst_mac[47:16] ^ tx_dst_mac[31:0] ^ tx_src_mac[47:16] ^ tx_src_mac[31:0] ^
                      tx_src_ip ^ tx_dst_ip ^ {tx_src_port, tx_dst_port} ^ map_cmd_id ^ map_cmd_value ^
                      32'(horizons[0]) ^ 32'(horizons[1]) ^ 32'(horizons[2]) ^ 32'(horizons[3]) ^
-                     {trace_sel, snap_valid, snap_local, snap_word_addr, mdc, mdio_out, mdio_oe,
-                      phy_reset_n, 7'd0};
+                     {trace_sel, snap_valid, snap_index, snap_word_addr, mdc, mdio_out, mdio_oe,
+                      phy_reset_n, 8'd0};
   end
 
 endmodule

@@ -60,7 +60,7 @@ module tb_host;
   logic        map_cmd_valid, map_cmd_hash, map_cmd_done;
   logic [1:0]  map_cmd_op, map_cmd_way;
   logic [31:0] map_cmd_id, map_cmd_value, map_result_id, map_result_value;
-  logic [23:0][5:0] count_amount = '0;
+  logic [COUNTERS-1:0][5:0] count_amount = '0;
   logic [31:0] count_skipped = '0;
 
   host_bridge bridge (
@@ -271,7 +271,7 @@ module tb_host;
   end
 
   // Counter stimulus and the expected value at each read
-  int unsigned counter_model[24];
+  int unsigned counter_model[COUNTERS];
   int unsigned counter_at_read[$];
   bit          counting = 0;
   bit          dirty_at_read;
@@ -284,11 +284,11 @@ module tb_host;
     if (core_in_reset) begin
       foreach (counter_model[k]) counter_model[k] = 0;
     end else begin
-      for (int k = 0; k < 23; k++)
-        if (count_amount[k] != 0) counter_model[k] += (k == 13) ? count_skipped : count_amount[k];
+      for (int k = 0; k < COUNTERS; k++)
+        if (k != 23 && count_amount[k] != 0) counter_model[k] += (k == 13) ? count_skipped : count_amount[k];
     end
-    for (int k = 0; k < 24; k++)
-      count_amount[k] <= (counting && k < 22) ? 6'($urandom_range(k == 19 ? 44 : 4)) : '0;
+    for (int k = 0; k < COUNTERS; k++)
+      count_amount[k] <= (counting && (k < 22 || k == 24)) ? 6'($urandom_range(k == 19 ? 44 : k == 24 ? 1 : 4)) : '0;
     count_skipped <= $urandom_range(300);
   end
 
@@ -477,7 +477,7 @@ module tb_host;
       int good = 0;
       for (int i = 0; i < 12; i++) begin
         int k;
-        k = (i * 5) % 23;
+        k = i == 11 ? 24 : (i * 5) % 23;
         $display("  reading counter %0d", k);
         read_ok(REG_COUNTER_BASE + 16'(4 * k), data);
         if (counter_at_read.size() > 0 && data == counter_at_read[$]) good++;
@@ -526,13 +526,24 @@ module tb_host;
     begin
       int good;
       good = 0;
-      for (int k = 0; k < 24; k++) begin
+      for (int k = 0; k < COUNTERS; k++) begin
         read_ok(REG_COUNTER_BASE + 16'(4 * k), data);
         if (data == counter_at_read[$]) good++;
       end
-      check(good == 24, $sformatf("all 24 counters match while counting (%0d)", good));
+      check(good == COUNTERS, $sformatf("all %0d counters match while counting (%0d)", COUNTERS, good));
     end
     counting = 0;
+
+    // Counter 24 at 0x0160 holds its own count, and the word after it reads zero
+    repeat (2 * COUNTERS) @(posedge core_clk);
+    counter_at_read.delete();
+    read_ok(16'h0160, data);
+    check(data == counter_at_read[$] && data == counter_model[24] && data > 100,
+          $sformatf("counter 24 at 0x0160 reads %0d, model %0d", data, counter_model[24]));
+    read_ok(16'h015C, data);
+    check(data == counter_model[23], $sformatf("counter 23 at 0x015C reads %0d, model %0d", data, counter_model[23]));
+    read_ok(16'h0164, data);
+    check(data == 0, $sformatf("0x0164 beyond the last counter reads zero, got %0d", data));
 
     // Host reset from the board after odd and even access counts
     for (int parity = 0; parity < 2; parity++) begin

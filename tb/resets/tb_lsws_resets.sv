@@ -20,7 +20,7 @@ module tb_lsws_resets;
   logic [5:0] reset_request = '0;
   logic [1:0] rx_clock_lost = '0;
   logic       por_core, por_host, rst_core, rst_sram, rst_tx, rst_rx_a, rst_rx_b, rst_host;
-  logic [3:0] rst_lane;
+  logic       rst_lane;
 
   lsws_resets dut (.*);
 
@@ -120,11 +120,11 @@ module tb_lsws_resets;
   always @(posedge clk_rx_b)
     if (watch_rx_b && !rst_rx_b) rx_b_gaps++;
 
-  // Count core clock phases where a lane reset differs from rst_core
+  // Count core clock phases where the lane reset differs from rst_core
   int lane_differs = 0;
 
   always @(clk_core)
-    if (rst_lane !== {4{rst_core}}) lane_differs++;
+    if (rst_lane !== rst_core) lane_differs++;
 
   initial begin
     if ($test$plusargs("verbose")) verbose = 1;
@@ -185,7 +185,7 @@ module tb_lsws_resets;
     watch_rx_b = 1'b0;
     repeat (25) @(posedge clk_core);
     check(domain_resets() == '0, "rx_b released once its clock is reported");
-    check(lane_differs == 0, $sformatf("every lane reset equal to rst_core (%0d core phases differ)",
+    check(lane_differs == 0, $sformatf("the lane reset equal to rst_core (%0d core phases differ)",
                                        lane_differs));
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -30,10 +30,10 @@ module tb_register_busy;
   logic [31:0]                         map_cmd_id, map_cmd_value;
   logic                                trace_sel;
   logic [31:0]                         trace_rdata;
-  logic [LANES-1:0]                    snap_valid, snap_done;
-  logic [8:0]                          snap_local;
+  logic                                snap_valid, snap_done;
+  index_t                              snap_index;
   logic [5:0]                          snap_word_addr;
-  logic [LANES-1:0][31:0]              snap_word;
+  logic [31:0]                         snap_word;
 
   register_file registers (
     .clk, .por, .core_in_reset,
@@ -46,24 +46,26 @@ module tb_register_busy;
     .pll_lock (1'b1), .port_live (2'b11), .clock_active (2'b11), .link_up (2'b11),
     .count_amount ('0), .count_skipped ('0),
     .trace_sel, .trace_rdata,
-    .snap_valid, .snap_local, .snap_word_addr, .snap_done, .snap_word
+    .snap_valid, .snap_index, .snap_word_addr, .snap_done, .snap_word
   );
 
-  // Lane word ports as the lanes build them: two cycles from address to
+  // Lane word port as the lane builds it: two cycles from address to
   // word, and zero while in reset or while the snapshot is not done. A
-  // core reset clears the done flag, as the lanes do.
+  // core reset clears the done flag, as the lane does. The word carries the
+  // index of the command, so a read shows that the index reached the lane.
   logic [5:0] word_addr;
   logic       done_flag = 1'b0;
+  index_t     held_index = '0;
 
   always_ff @(posedge clk) begin
     word_addr <= snap_word_addr;
     if (core_in_reset)      done_flag <= 1'b0;
-    else if (|snap_valid)   done_flag <= 1'b1;
-    for (int k = 0; k < LANES; k++)
-      snap_word[k] <= done_flag && !core_in_reset ? {8'hA0 + 8'(k), 18'd0, word_addr} : '0;
+    else if (snap_valid)    done_flag <= 1'b1;
+    if (snap_valid) held_index <= snap_index;
+    snap_word <= done_flag && !core_in_reset ? {8'hA0, 5'd0, held_index, 2'd0, word_addr} : '0;
   end
 
-  assign snap_done = {LANES{done_flag}};
+  assign snap_done = done_flag;
 
   // Trace capture stand-in: read data a cycle after the select, and a log of
   // the writes it takes
@@ -77,7 +79,7 @@ module tb_register_busy;
   int snapshot_commands = 0;
 
   always @(posedge clk)
-    if (|snap_valid) snapshot_commands++;
+    if (snap_valid) snapshot_commands++;
 
   // One access: request for one cycle, then wait for the acknowledge
   int request_cycle, ack_cycle, cycle = 0;
@@ -132,7 +134,7 @@ module tb_register_busy;
         #1 core_in_reset = 1'b1;
       end
     join
-    check(busy == want_busy && (want_busy ? rdata == '0 : rdata == 32'hA200_0011),
+    check(busy == want_busy && (want_busy ? rdata == '0 : rdata == 32'hA000_0611),
           $sformatf("word read with the core reset from edge %0d: status %0d data %08h", offset,
                     busy, rdata));
     repeat (20) @(posedge clk);
@@ -156,9 +158,9 @@ module tb_register_busy;
     expect_write(REG_SCRATCH, 32'h1234_5678, 1'b0, "SCRATCH write");
     expect_write(REG_SNAPSHOT_BASE, 32'd6, 1'b0, "SNAPSHOT_COMMAND write");
     repeat (4) @(posedge clk);
-    expect_read(16'h0204, 1'b0, 32'h0006_0001, "SNAPSHOT_STATUS read, lane 2 done");
+    expect_read(16'h0204, 1'b0, 32'h0006_0001, "SNAPSHOT_STATUS read, done");
     access(1'b0, 16'h0244, '0, busy, rdata, latency);
-    check(!busy && rdata == 32'hA200_0011 && latency == 4,
+    check(!busy && rdata == 32'hA000_0611 && latency == 4,
           $sformatf("snapshot word read, data %08h after %0d cycles", rdata, latency));
     access(1'b0, 16'h0418, '0, busy, rdata, latency);
     check(!busy && rdata == 32'h7AC3_0018 && latency == 2,
@@ -199,7 +201,7 @@ module tb_register_busy;
     repeat (4) @(posedge clk);
     #1 sweep_busy = 1'b1;
     expect_read(16'h0204, 1'b0, 32'h0006_0001, "SNAPSHOT_STATUS during the sweep: done");
-    expect_read(16'h0244, 1'b0, 32'hA200_0011, "snapshot word during the sweep keeps its value");
+    expect_read(16'h0244, 1'b0, 32'hA000_0611, "snapshot word during the sweep keeps its value");
     #1 sweep_busy = 1'b0;
     expect_read(REG_SCRATCH, 1'b0, 32'h1234_5678, "first access after the sweep served");
 

@@ -8,13 +8,16 @@ module tb_trace;
 
   localparam int DEPTH      = 2048;
   localparam int STAMP_FIFO = 16;
-  localparam int IN_FLIGHT  = 11;
+  localparam int IN_FLIGHT  = 3;
+  localparam int ACCEPT_GAP = 8;
+  localparam int ISSUE_GAP  = 6;
   localparam int WINDOW     = 64;
   localparam int UNBOUNDED  = 1 << 30;
 
   localparam logic [31:0] CONFIG_POWER_ON  = 32'h02FD0400;
   localparam logic [31:0] TRIGGER_POWER_ON = 32'h00000008;
-  localparam logic [31:0] CONFIG_MASK      = 32'h02FF37FF;
+  localparam logic [31:0] CONFIG_MASK      = 32'h02FF07FF;
+  localparam logic [31:0] ERROR_MASK_BITS  = 32'h017FFFFF;
 
   // Register offsets in the range
   localparam logic [9:0] TRACE_CONTROL     = 10'h000;
@@ -41,14 +44,15 @@ module tb_trace;
   localparam int SOURCE_HOST  = 3;
   localparam int SOURCE_PIN   = 4;
 
-  // Entry sources, lanes 0 to 3 first
-  localparam int FROM_RING     = 4;
-  localparam int FROM_ARBITER  = 5;
-  localparam int FROM_RESET    = 6;
-  localparam int FROM_FAILOVER = 7;
-  localparam int FROM_MARK     = 8;
-  localparam int FROM_TRIGGER  = 9;
-  localparam int FROM_COUNT    = 10;
+  // Entry sources
+  localparam int FROM_EVENT    = 0;
+  localparam int FROM_RING     = 1;
+  localparam int FROM_ARBITER  = 2;
+  localparam int FROM_RESET    = 3;
+  localparam int FROM_FAILOVER = 4;
+  localparam int FROM_MARK     = 5;
+  localparam int FROM_TRIGGER  = 6;
+  localparam int FROM_COUNT    = 7;
 
   // Reset domains, bits as in CONTROL
   localparam int CORE = 0, SRAM = 1, TX = 2, RX_A = 3, RX_B = 4, HOST = 5;
@@ -64,21 +68,21 @@ module tb_trace;
   logic [31:0]             reg_rdata;
   logic                    trigger_in = 1'b0;
   logic                    trigger_out;
-  logic [LANES-1:0]        lane_valid = '0;
-  logic [LANES-1:0]        lane_ready = '0;
+  logic                    lane_valid = '0;
+  logic                    lane_ready = '0;
   event_t                  lane_event = '0;
-  logic [LANES-1:0]        lane_accepted = '0;
-  logic [LANES-1:0]        upd_valid = '0;
-  logic [LANES-1:0][127:0] upd_data = '0;
-  logic [LANES-1:0]        sram_req_valid = '0;
-  sram_req_t [LANES-1:0]   sram_req = '0;
+  logic                    lane_accepted = '0;
+  logic                    upd_valid = '0;
+  logic [127:0]            upd_data = '0;
+  logic [1:0]              sram_req_valid = '0;
+  sram_req_t [1:0]         sram_req = '0;
   logic                    a_pop = 1'b0, b_pop = 1'b0;
   record_t                 a_head = '0, b_head = '0;
   logic                    count_duplicate = 1'b0, count_stray = 1'b0;
   logic                    count_gap = 1'b0, count_resync = 1'b0;
   logic [31:0]             skipped = '0;
   logic [1:0]              port_live = 2'b11;
-  logic [23:0][5:0]        count_amount = '0;
+  logic [COUNTERS-1:0][5:0] count_amount = '0;
   logic                    rst_core = 1'b0, rst_sram = 1'b0, rst_tx = 1'b0;
   logic                    rst_rx_a = 1'b0, rst_rx_b = 1'b0, rst_host = 1'b0;
 
@@ -98,7 +102,7 @@ module tb_trace;
   } made_t;
 
   made_t       made[$];
-  longint      stamp_fifo[LANES][$];
+  longint      stamp_fifo[$];
   logic [31:0] m_config, m_trigger, m_match_seq, m_error_mask;
   logic [10:0] m_match_index;
   logic [5:0]  m_page;
@@ -121,7 +125,7 @@ module tb_trace;
 
   function automatic void model_reset();
     made.delete();
-    for (int l = 0; l < LANES; l++) stamp_fifo[l].delete();
+    stamp_fifo.delete();
     m_config          = CONFIG_POWER_ON;
     m_trigger         = TRIGGER_POWER_ON;
     m_match_index     = '0;
@@ -166,11 +170,9 @@ module tb_trace;
   // Step the model over one core cycle, as the capture samples it at the edge
   function automatic void model_step(longint c);
     bit          capturing = m_armed && c > m_arm_cycle;
-    bit          ring_mode = m_config[17];
-    int          ring_lane = int'(m_config[13:12]);
     bit          writing = reg_sel && reg_write;
     bit          arming = writing && reg_addr == TRACE_CONTROL && reg_wdata[0];
-    bit          handed = |(lane_valid & lane_ready);
+    bit          handed = lane_valid && lane_ready;
     logic [4:0]  fired = '0;
     logic [4:0]  domains;
     logic [5:0]  seen;
@@ -178,8 +180,8 @@ module tb_trace;
     // Trigger sources of this cycle
     fired[SOURCE_INDEX] = handed && lane_event.index == m_match_index;
     fired[SOURCE_SEQ]   = handed && lane_event.seq[31:0] == m_match_seq;
-    for (int k = 0; k < 23; k++)
-      if (m_error_mask[k] && count_amount[k] != 6'd0) fired[SOURCE_ERROR] = 1'b1;
+    for (int k = 0; k < COUNTERS; k++)
+      if (k != 23 && m_error_mask[k] && count_amount[k] != 6'd0) fired[SOURCE_ERROR] = 1'b1;
     fired[SOURCE_HOST]  = writing && reg_addr == TRACE_CONTROL && reg_wdata[1];
     fired[SOURCE_PIN]   = pin_sync[1] && !pin_sync_last;
     if (capturing && !m_taken && !arming && |(fired & m_trigger[4:0])) begin
@@ -192,30 +194,31 @@ module tb_trace;
       add(FROM_TRIGGER, other_entry(4'd8, c, 47'(m_trigger_sources)), c);
     end
 
-    // Stamp FIFOs and event entries
+    // Stamp FIFO and event entries
     if (rst_core) begin
-      for (int l = 0; l < LANES; l++) stamp_fifo[l].delete();
+      stamp_fifo.delete();
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        if (upd_valid[l]) begin
-          longint accepted_at = 0;
-          if (stamp_fifo[l].size() == 0) m_fifo_error = 1'b1;
-          else accepted_at = stamp_fifo[l].pop_front();
-          if (capturing && kind_on(0) && !(ring_mode && ring_lane == l))
-            add(l, {1'b1, 2'(l), upd_data[l][122:112], upd_data[l][81:64],
-                    accepted_at[19:0], c[19:0]}, c);
-        end
-        if (lane_accepted[l]) begin
-          if (stamp_fifo[l].size() >= STAMP_FIFO) m_fifo_error = 1'b1;
-          else stamp_fifo[l].push_back(c);
-        end
+      if (upd_valid) begin
+        longint accepted_at = 0;
+        if (stamp_fifo.size() == 0) m_fifo_error = 1'b1;
+        else accepted_at = stamp_fifo.pop_front();
+        if (capturing && kind_on(0))
+          add(FROM_EVENT, {1'b1, 2'b00, upd_data[122:112], upd_data[81:64],
+                           accepted_at[19:0], c[19:0]}, c);
+      end
+      if (lane_accepted) begin
+        if (stamp_fifo.size() >= STAMP_FIFO) m_fifo_error = 1'b1;
+        else stamp_fifo.push_back(c);
       end
     end
 
-    // Ring accesses of the selected lane
-    if (capturing && ring_mode && sram_req_valid[ring_lane])
-      add(FROM_RING, other_entry(4'd1, c, {24'd0, sram_req[ring_lane].write, 2'(ring_lane),
-                                           sram_req[ring_lane].addr}), c);
+    // Ring requests of both slots, an idle slot as zero
+    if (capturing && kind_on(1) && sram_req_valid != 2'b00) begin
+      logic [1:0][21:0] slot;
+      for (int k = 0; k < 2; k++)
+        slot[k] = sram_req_valid[k] ? {1'b1, sram_req[k].write, sram_req[k].addr} : 22'd0;
+      add(FROM_RING, other_entry(4'd1, c, 47'(slot)), c);
+    end
 
     // Arbiter entries
     if (capturing && count_duplicate && kind_on(2))
@@ -274,7 +277,7 @@ module tb_trace;
         TRACE_TRIGGER:     m_trigger     = reg_wdata & 32'h1F;
         TRACE_MATCH_INDEX: m_match_index = reg_wdata[10:0];
         TRACE_MATCH_SEQ:   m_match_seq   = reg_wdata;
-        TRACE_ERROR_MASK:  m_error_mask  = reg_wdata & 32'h007FFFFF;
+        TRACE_ERROR_MASK:  m_error_mask  = reg_wdata & ERROR_MASK_BITS;
         TRACE_PAGE:        m_page        = reg_wdata[5:0];
         default: ;
       endcase
@@ -316,9 +319,10 @@ module tb_trace;
     logic [63:0] seq;
   } pending_t;
 
-  event_t   lane_input[LANES][$];
-  pending_t pending[LANES][$];
-  longint   last_due[LANES];
+  event_t   lane_input[$];
+  pending_t pending[$];
+  longint   last_due;
+  longint   last_accept;
 
   // Traffic knobs
   int     handoff_percent = 0;
@@ -326,7 +330,7 @@ module tb_trace;
   int     accept_percent  = 100;
   int     latency_min     = 13;
   int     latency_max     = 120;
-  int     ring_percent[LANES] = '{default: 0};
+  int     ring_percent    = 0;
   int     pop_percent     = 0;
   int     drop_percent    = 50;
   int     stray_percent   = 20;
@@ -337,21 +341,23 @@ module tb_trace;
   bit     reset_garbage   = 1'b0;
   bit     full_line       = 1'b0;
   bit     overload        = 1'b0;
+  bit     wheel_ring      = 1'b0;
   longint full_line_start = 0;
   logic [31:0] full_line_seq = 32'h0100_0000;
   bit     popped_last     = 1'b0;
   longint live_next       = 0;
 
-  // Scheduled stimulus, by tick
+  // Scheduled stimulus, by tick. A planned acceptance gives its latency and
+  // issues exactly then, closer to its neighbours than the lane would.
   int          accept_plan[longint];
-  bit [3:0]    raw_accept_at[longint];
-  bit [3:0]    raw_issue_at[longint];
-  bit [3:0]    ring_at[longint];
+  logic [10:0] accept_index_at[longint];
+  bit          raw_accept_at[longint];
+  bit          raw_issue_at[longint];
+  logic [1:0]  ring_at[longint];
   int          arbiter_at[longint];
   logic [1:0]  live_at[longint];
   int          count_at[longint];
   event_t      handoff_at[longint];
-  int          handoff_lane_at[longint];
   bit          handoff_ready_at[longint];
   longint      reset_from[6] = '{default: 0};
   longint      reset_to[6]   = '{default: 0};
@@ -374,27 +380,28 @@ module tb_trace;
     return u;
   endfunction
 
-  function automatic void lanes_flush();
-    for (int l = 0; l < LANES; l++) begin
-      lane_input[l].delete();
-      pending[l].delete();
-      last_due[l] = 0;
-    end
+  function automatic void lane_flush();
+    lane_input.delete();
+    pending.delete();
+    last_due    = 0;
+    last_accept = -ACCEPT_GAP;
   endfunction
 
-  function automatic void accept(int l, longint t, int latency, logic [10:0] index, logic [63:0] seq);
+  // Accept an event, issued in order and at least ISSUE_GAP cycles after the
+  // one before unless it is planned
+  function automatic void accept(longint t, int latency, logic [10:0] index, logic [63:0] seq, bit planned);
     pending_t p;
-    p.due   = t + latency > last_due[l] + 4 ? t + latency : last_due[l] + 4;
+    p.due   = planned || t + latency > last_due + ISSUE_GAP ? t + latency : last_due + ISSUE_GAP;
     p.index = index;
     p.seq   = seq;
-    last_due[l] = p.due;
-    pending[l].push_back(p);
-    lane_accepted[l] = 1'b1;
+    last_due    = p.due;
+    last_accept = t;
+    pending.push_back(p);
+    lane_accepted = 1'b1;
   endfunction
 
   function automatic void drive(longint t);
     bit core_reset;
-    int l;
 
     por            = t >= por_from && t < por_to;
     rst_core       = t >= reset_from[CORE] && t < reset_to[CORE];
@@ -405,9 +412,9 @@ module tb_trace;
     rst_host       = t >= reset_from[HOST] && t < reset_to[HOST];
     trigger_in     = t >= pin_from && t < pin_to;
     core_reset     = rst_core;
-    lane_valid     = '0;
-    lane_ready     = 4'($urandom);
-    lane_accepted  = '0;
+    lane_valid     = 1'b0;
+    lane_ready     = 1'($urandom);
+    lane_accepted  = 1'b0;
     upd_valid      = '0;
     sram_req_valid = '0;
     a_pop          = 1'b0;
@@ -422,77 +429,82 @@ module tb_trace;
     count_amount    = '0;
 
     if (por) begin
-      lanes_flush();
+      lane_flush();
       return;
     end
 
     // Steering hand-off
     if (handoff_at.exists(t)) begin
-      l             = handoff_lane_at[t];
-      lane_event    = handoff_at[t];
-      lane_valid[l] = 1'b1;
-      lane_ready[l] = handoff_ready_at[t];
+      lane_event = handoff_at[t];
+      lane_valid = 1'b1;
+      lane_ready = handoff_ready_at[t];
     end else if (!core_reset && overload) begin
-      l             = int'(t % 4);
-      lane_event    = random_event();
-      lane_valid[l] = 1'b1;
-      lane_ready[l] = 1'b1;
+      lane_event = random_event();
+      lane_valid = 1'b1;
+      lane_ready = 1'b1;
     end else if (!core_reset && full_line) begin
       longint position = (t - full_line_start) % 590;
       if (position < 176 && position % 4 == 2) begin
-        l              = int'($urandom_range(0, 3));
         lane_event     = random_event();
         lane_event.seq = {32'd0, full_line_seq};
-        lane_valid[l]  = 1'b1;
-        lane_ready[l]  = 1'b1;
+        lane_valid     = 1'b1;
+        lane_ready     = 1'b1;
       end
     end else if (!core_reset && $urandom_range(0, 99) < handoff_percent) begin
-      l             = int'($urandom_range(0, 3));
-      lane_event    = random_event();
-      lane_valid[l] = 1'b1;
-      lane_ready[l] = lane_input[l].size() < 4 && $urandom_range(0, 99) >= stall_percent;
+      lane_event = random_event();
+      lane_valid = 1'b1;
+      lane_ready = lane_input.size() < 4 && $urandom_range(0, 99) >= stall_percent;
     end
-    for (l = 0; l < LANES; l++)
-      if (lane_valid[l] && lane_ready[l] && !core_reset) lane_input[l].push_back(lane_event);
+    if (lane_valid && lane_ready && !core_reset) lane_input.push_back(lane_event);
 
-    // Lanes
-    for (l = 0; l < LANES; l++) begin
-      if (core_reset) begin
-        lane_input[l].delete();
-        pending[l].delete();
-        last_due[l] = 0;
-        if (reset_garbage) begin
-          lane_accepted[l] = 1'($urandom);
-          upd_valid[l]     = 1'($urandom);
-          upd_data[l]      = update_of(11'($urandom), {$urandom, $urandom});
-        end
-        continue;
+    // Lane
+    if (core_reset) begin
+      lane_flush();
+      if (reset_garbage) begin
+        lane_accepted = 1'($urandom);
+        upd_valid     = 1'($urandom);
+        upd_data      = update_of(11'($urandom), {$urandom, $urandom});
       end
-      if (pending[l].size() != 0 && pending[l][0].due == t) begin
-        pending_t p = pending[l].pop_front();
-        upd_valid[l] = 1'b1;
-        upd_data[l]  = update_of(p.index, p.seq);
+    end else begin
+      if (pending.size() != 0 && pending[0].due == t) begin
+        pending_t p = pending.pop_front();
+        upd_valid = 1'b1;
+        upd_data  = update_of(p.index, p.seq);
       end
-      if (accept_plan.exists(t * 4 + l)) begin
-        accept(l, t, accept_plan[t * 4 + l], 11'($urandom_range(0, 1023)), {$urandom, $urandom});
-      end else if (t % 2 == 0 && lane_input[l].size() != 0 && pending[l].size() < IN_FLIGHT &&
+      if (accept_plan.exists(t)) begin
+        accept(t, accept_plan[t], accept_index_at.exists(t) ? accept_index_at[t] : 11'($urandom_range(0, 1023)),
+               {$urandom, $urandom}, 1'b1);
+      end else if (t >= last_accept + ACCEPT_GAP && lane_input.size() != 0 && pending.size() < IN_FLIGHT &&
                    $urandom_range(0, 99) < accept_percent) begin
-        event_t e = lane_input[l].pop_front();
-        accept(l, t, overload ? 20 : int'($urandom_range(latency_min, latency_max)), e.index, e.seq);
+        event_t e = lane_input.pop_front();
+        accept(t, overload ? 20 : int'($urandom_range(latency_min, latency_max)), e.index, e.seq, 1'b0);
+
+        // Requests of the event's two wheels, the write in cycle 1 of the second
+        if (wheel_ring)
+          for (int k = 0; k < 2 * 4; k++)
+            if (k != 1) ring_at[t + 1 + k] = k == 5 ? 2'b01 : 2'b11;
       end
-      if (raw_accept_at.exists(t) && raw_accept_at[t][l]) lane_accepted[l] = 1'b1;
-      if (raw_issue_at.exists(t) && raw_issue_at[t][l]) begin
-        upd_valid[l] = 1'b1;
-        upd_data[l]  = update_of(11'($urandom), {$urandom, $urandom});
+      if (raw_accept_at.exists(t)) lane_accepted = 1'b1;
+      if (raw_issue_at.exists(t)) begin
+        upd_valid = 1'b1;
+        upd_data  = update_of(11'($urandom), {$urandom, $urandom});
       end
     end
 
-    // Ring requests, each lane on every other cycle
-    for (l = 0; l < LANES; l++) begin
-      bit planned = ring_at.exists(t) && ring_at[t][l];
-      if (planned || (!core_reset && t % 2 == 0 && $urandom_range(0, 99) < ring_percent[l])) begin
-        sram_req_valid[l] = 1'b1;
-        sram_req[l]       = {$urandom, $urandom, $urandom};
+    // Ring requests: two reads, a read in slot 0, or a write in slot 0 alone
+    begin
+      logic [1:0] slots = '0;
+      if (ring_at.exists(t)) slots = ring_at[t];
+      else if (!core_reset && $urandom_range(0, 99) < ring_percent) slots = 2'($urandom_range(1, 3));
+      for (int k = 0; k < 2; k++)
+        if (slots[k]) begin
+          sram_req_valid[k] = 1'b1;
+          sram_req[k]       = {$urandom, $urandom, $urandom};
+        end
+      if (slots == 2'b01 && (wheel_ring || $urandom_range(0, 1) == 0)) sram_req[0].write = 1'b1;
+      else if (slots[1]) begin
+        sram_req[0].write = 1'b0;
+        sram_req[1].write = 1'b0;
       end
     end
 
@@ -546,6 +558,7 @@ module tb_trace;
 
     // Counter increments
     if ($urandom_range(0, 99) < count_percent) count_amount[$urandom_range(0, 11)] = 6'($urandom_range(1, 63));
+    if ($urandom_range(0, 99) < count_percent) count_amount[24] = 6'd1;
     if (count_at.exists(t)) count_amount[count_at[t]] = 6'd1;
   endfunction
 
@@ -553,7 +566,7 @@ module tb_trace;
 
   function automatic void quiet();
     handoff_percent = 0;
-    ring_percent    = '{default: 0};
+    ring_percent    = 0;
     pop_percent     = 0;
     gap_percent     = 0;
     resync_percent  = 0;
@@ -561,18 +574,18 @@ module tb_trace;
     count_percent   = 0;
     full_line       = 1'b0;
     overload        = 1'b0;
+    wheel_ring      = 1'b0;
     reset_garbage   = 1'b0;
     latency_min     = 13;
     latency_max     = 120;
     accept_percent  = 100;
   endfunction
 
-  function automatic void moderate(int ring_lane);
+  function automatic void moderate();
     quiet();
     handoff_percent = 20;
     latency_max     = 160;
-    ring_percent[ring_lane] = 30;
-    ring_percent[(ring_lane + 1) % 4] = 30;
+    ring_percent    = 15;
     pop_percent     = 30;
     gap_percent     = 2;
     resync_percent  = 1;
@@ -585,14 +598,18 @@ module tb_trace;
     reset_to[domain]   = from + length;
   endfunction
 
-  function automatic void schedule_handoff(longint t, int lane, logic [10:0] index,
-                                           logic [31:0] seq, bit ready);
+  function automatic void schedule_handoff(longint t, logic [10:0] index, logic [31:0] seq, bit ready);
     event_t e = random_event();
     e.index              = index;
     e.seq[31:0]          = seq;
     handoff_at[t]        = e;
-    handoff_lane_at[t]   = lane;
     handoff_ready_at[t]  = ready;
+  endfunction
+
+  // Plan an acceptance at t that issues at t + latency with the given index
+  function automatic void plan_event(longint t, int latency, logic [10:0] index);
+    accept_plan[t]     = latency;
+    accept_index_at[t] = index;
   endfunction
 
   // Register port
@@ -637,8 +654,8 @@ module tb_trace;
     write_register(TRACE_CONTROL, 32'h1);
   endtask
 
-  task automatic set_config(int pre, int ring_lane, logic [9:0] kinds);
-    write_register(TRACE_CONFIG, {6'd0, kinds, 2'd0, 2'(ring_lane), 1'b0, 11'(pre)});
+  task automatic set_config(int pre, logic [9:0] kinds);
+    write_register(TRACE_CONFIG, {6'd0, kinds, 5'd0, 11'(pre)});
   endtask
 
   task automatic wait_state(logic [1:0] state, int limit, string what, output bit reached);
@@ -682,8 +699,8 @@ module tb_trace;
 
   function automatic string describe(logic [71:0] value);
     if (value[71])
-      return $sformatf("event lane %0d index %0d seq 0x%05h accepted %0d issued %0d (L %0d)",
-                       value[70:69], value[68:58], value[57:40], value[39:20], value[19:0],
+      return $sformatf("event index %0d seq 0x%05h accepted %0d issued %0d (L %0d)",
+                       value[68:58], value[57:40], value[39:20], value[19:0],
                        (value[19:0] - value[39:20]) & 20'hFFFFF);
     return $sformatf("kind %0d stamp %0d payload 0x%012h", value[70:67], value[66:47], value[46:0]);
   endfunction
@@ -729,8 +746,8 @@ module tb_trace;
         end
         last_of[m.source] = mapped[i];
         if (i == q) continue;
-        if (q >= 0 && i < q && m.cycle > trigger_at && m.source < LANES) late_events++;
-        if (q >= 0 && i < q && m.cycle > trigger_at && (m.source >= LANES || m.cycle > trigger_at + window)) begin
+        if (q >= 0 && i < q && m.cycle > trigger_at && m.source == FROM_EVENT) late_events++;
+        if (q >= 0 && i < q && m.cycle > trigger_at && (m.source != FROM_EVENT || m.cycle > trigger_at + window)) begin
           late_pre++;
           if (late_pre <= 5) note($sformatf("%s: entry %0d of cycle %0d held before the trigger of cycle %0d: %s",
                                             name, i, m.cycle, trigger_at, describe(held[i])));
@@ -751,7 +768,7 @@ module tb_trace;
       bit allowed;
       if (kept[k] || made[k].source == FROM_TRIGGER) continue;
       if (q >= 0 && made[k].cycle < trigger_at) earlier++;
-      if (q >= 0 && made[k].cycle < trigger_at && made[k].source < LANES) lost_events++;
+      if (q >= 0 && made[k].cycle < trigger_at && made[k].source == FROM_EVENT) lost_events++;
       allowed = made[k].cycle + window >= last || (q == pre && made[k].cycle <= first + window);
       if (!allowed) begin
         interior++;
@@ -836,8 +853,8 @@ module tb_trace;
   // Fire a trigger source in cycle t (a tick at least three ahead)
   task automatic fire(int source, longint t, logic [10:0] index, logic [31:0] seq, int counter);
     case (source)
-      SOURCE_INDEX: schedule_handoff(t, int'($urandom_range(0, 3)), index, 32'h0000_0001, 1'b1);
-      SOURCE_SEQ:   schedule_handoff(t, int'($urandom_range(0, 3)), 11'd5, seq, 1'b1);
+      SOURCE_INDEX: schedule_handoff(t, index, 32'h0000_0001, 1'b1);
+      SOURCE_SEQ:   schedule_handoff(t, 11'd5, seq, 1'b1);
       SOURCE_ERROR: count_at[t] = counter;
       SOURCE_PIN: begin
         pin_from = t - 2;
@@ -886,7 +903,7 @@ module tb_trace;
     write_register(TRACE_MATCH_SEQ, 32'hFFFF_FFFF);
     expect_register(TRACE_MATCH_SEQ, 32'hFFFF_FFFF, "all ones");
     write_register(TRACE_ERROR_MASK, 32'hFFFF_FFFF);
-    expect_register(TRACE_ERROR_MASK, 32'h007F_FFFF, "all ones");
+    expect_register(TRACE_ERROR_MASK, ERROR_MASK_BITS, "all ones");
     write_register(TRACE_PAGE, 32'hFFFF_FFFF);
     expect_register(TRACE_PAGE, 32'h3F, "all ones");
 
@@ -933,23 +950,23 @@ module tb_trace;
     longint base;
     note("every kind: one entry of each, sparse");
     quiet();
-    set_config(2047, 2, KINDS_RING);
+    set_config(2047, KINDS_RING);
     base = (tick + 20) & ~longint'(1);
 
     // An event accepted before arming and issued after it
-    accept_plan[(base - 10) * 4 + 3] = 60;
+    accept_plan[base - 10] = 60;
     wait_tick(base - 1);
     arm();
     expect_register(TRACE_STATUS, 32'h1, "armed");
     expect_register(TRACE_ENTRIES, 32'h0, "armed");
 
-    accept_plan[(base + 100) * 4 + 0] = 30;
-    accept_plan[(base + 102) * 4 + 1] = 28;
-    accept_plan[(base + 150) * 4 + 2] = 40;
-    accept_plan[(base + 150) * 4 + 3] = 13;
-    ring_at[base + 200] = 4'b0100;
-    ring_at[base + 202] = 4'b0001;
-    ring_at[base + 204] = 4'b0100;
+    accept_plan[base + 100] = 30;
+    accept_plan[base + 110] = 28;
+    accept_plan[base + 150] = 40;
+    accept_plan[base + 160] = 36;
+    ring_at[base + 200] = 2'b01;
+    ring_at[base + 201] = 2'b11;
+    ring_at[base + 204] = 2'b01;
     arbiter_at[base + 250] = 1;
     arbiter_at[base + 251] = 3;
     arbiter_at[base + 300] = 2;
@@ -990,27 +1007,40 @@ module tb_trace;
     check_capture("every kind", WINDOW, 1'b0, 1'b0, held);
     for (int kind = 0; kind <= 8; kind++)
       check(count_kind(held, kind) != 0, $sformatf("every kind: kind %0d held", kind));
-    check(count_kind(held, 1) == 2, $sformatf("every kind: ring accesses of lane 2 only, %0d held", count_kind(held, 1)));
+    check(count_kind(held, 1) == 3, $sformatf("every kind: one ring entry per cycle with a request, %0d held", count_kind(held, 1)));
+    begin
+      int both = 0;
+      foreach (held[i])
+        if (!held[i][71] && held[i][70:67] == 4'd1) begin
+          check(held[i][46:44] == 3'd0 && held[i][21], $sformatf("every kind: ring entry with slot 0, %s", describe(held[i])));
+          if (held[i][43]) both++;
+        end
+      check(both == 1, $sformatf("every kind: one ring entry with both slots, %0d held", both));
+    end
     check(count_kind(held, 7) == 8, $sformatf("every kind: eight reset entries, %0d held", count_kind(held, 7)));
   endtask
 
   // Random traffic, one trigger source, a given P and set of kinds
-  task automatic test_random(string name, int source, int pre, logic [9:0] kinds, int ring_lane, int wait_for);
+  task automatic test_random(string name, int source, int pre, logic [9:0] kinds, int wait_for);
     logic [71:0] held[];
     bit reached;
-    int counter = int'($urandom_range(12, 22));
-    note($sformatf("%s: source %0d, P %0d, kinds 0x%03h, ring lane %0d", name, source, pre, kinds, ring_lane));
+    int counter = int'($urandom_range(12, 23));
+    if (counter == 23) counter = 24;
+    note($sformatf("%s: source %0d, P %0d, kinds 0x%03h", name, source, pre, kinds));
     quiet();
-    set_config(pre, ring_lane, kinds);
+    set_config(pre, kinds);
     write_register(TRACE_TRIGGER, 32'(1 << source));
     write_register(TRACE_ERROR_MASK, 32'(1 << counter));
-    moderate(ring_lane);
+    moderate();
     wait_cycles(200);
     arm();
     wait_cycles(wait_for);
     fire(source, tick + 4, MATCH_INDEX, MATCH_SEQ, counter);
     wait_state(2'd3, 2000, name, reached);
-    check_capture(name, WINDOW, 1'b0, 1'b0, held);
+
+    // Ring requests in consecutive cycles can keep a holder full, so drops
+    // are allowed, and counted, only while ring entries are recorded
+    check_capture(name, WINDOW, kinds[1], 1'b0, held);
     frozen = held;
   endtask
 
@@ -1024,7 +1054,7 @@ module tb_trace;
     read_register(TRACE_ENTRIES, first_read[1]);
     read_register(TRACE_POSITION, first_read[2]);
     read_register(TRACE_DROPPED, first_read[3]);
-    moderate(1);
+    moderate();
     write_register(TRACE_TRIGGER, 32'h1F);
     for (int domain = 0; domain < 6; domain++) begin
       longint ends = tick + 4 + 16 + domain;
@@ -1062,14 +1092,14 @@ module tb_trace;
     for (int round = 0; round < 2; round++) begin
       longint t;
       quiet();
-      set_config(2047, 0, KINDS_DEFAULT);
+      set_config(2047, KINDS_DEFAULT);
       write_register(TRACE_TRIGGER, 32'(enabled[round]));
       write_register(TRACE_ERROR_MASK, 32'h0000_1000);
-      moderate(0);
+      moderate();
       arm();
       wait_cycles(300);
       t = tick + 6;
-      schedule_handoff(t, 2, MATCH_INDEX, MATCH_SEQ, 1'b1);
+      schedule_handoff(t, MATCH_INDEX, MATCH_SEQ, 1'b1);
       count_at[t] = 12;
       pin_from = t - 2;
       pin_to   = t + 2;
@@ -1091,10 +1121,10 @@ module tb_trace;
     longint t;
     note("arming and a trigger in one cycle");
     quiet();
-    set_config(2047, 0, KINDS_DEFAULT);
+    set_config(2047, KINDS_DEFAULT);
     write_register(TRACE_TRIGGER, 32'h1F);
     write_register(TRACE_ERROR_MASK, 32'h0080_1000);
-    moderate(0);
+    moderate();
 
     // Arm and host trigger in one write
     write_register(TRACE_CONTROL, 32'h3);
@@ -1112,11 +1142,11 @@ module tb_trace;
 
     // Index match, error and pin in the arming cycle, sequence match in the next
     t = tick + 6;
-    schedule_handoff(t, 1, MATCH_INDEX, 32'h0, 1'b1);
+    schedule_handoff(t, MATCH_INDEX, 32'h0, 1'b1);
     count_at[t] = 12;
     pin_from = t - 2;
     pin_to   = t + 2;
-    schedule_handoff(t + 1, 3, 11'd7, MATCH_SEQ, 1'b1);
+    schedule_handoff(t + 1, 11'd7, MATCH_SEQ, 1'b1);
     wait_tick(t);
     arm();
     wait_cycles(100);
@@ -1126,7 +1156,7 @@ module tb_trace;
     // A hand-off without ready fires nothing
     write_register(TRACE_TRIGGER, 32'h03);
     arm();
-    schedule_handoff(tick + 4, 0, MATCH_INDEX, MATCH_SEQ, 1'b0);
+    schedule_handoff(tick + 4, MATCH_INDEX, MATCH_SEQ, 1'b0);
     wait_cycles(40);
     read_register(TRACE_STATUS, status);
     check(status == 32'h1, $sformatf("a hand-off without lane_ready fires nothing, TRACE_STATUS 0x%08h", status));
@@ -1139,13 +1169,13 @@ module tb_trace;
     bit reached;
     note("triggers during post-trigger capture");
     quiet();
-    set_config(2000, 0, KINDS_DEFAULT);
+    set_config(2000, KINDS_DEFAULT);
     write_register(TRACE_TRIGGER, 32'h1F);
     write_register(TRACE_ERROR_MASK, 32'h0000_1000);
-    moderate(0);
+    moderate();
     handoff_percent = 5;
     pop_percent = 5;
-    ring_percent = '{default: 0};
+    ring_percent = 0;
     arm();
     wait_cycles(400);
     fire(SOURCE_HOST, tick + 4, MATCH_INDEX, MATCH_SEQ, 0);
@@ -1157,7 +1187,7 @@ module tb_trace;
     arm();
     expect_register(TRACE_STATUS, 32'h001, "post-trigger: armed again");
     expect_register(TRACE_POSITION, 32'h0, "post-trigger: armed again");
-    set_config(100, 0, KINDS_DEFAULT);
+    set_config(100, KINDS_DEFAULT);
     expect_register(TRACE_CONFIG, {6'd0, KINDS_DEFAULT, 5'd0, 11'd100}, "post-trigger: new P");
     wait_cycles(400);
     fire(SOURCE_HOST, tick + 4, MATCH_INDEX, MATCH_SEQ, 0);
@@ -1181,30 +1211,30 @@ module tb_trace;
     expect_register(TRACE_STATUS, 32'h803, "done: a trigger is ignored");
   endtask
 
-  // Core and sram resets in mid-traffic with all four lanes busy
+  // Core and sram resets in mid-traffic with the lane busy
   task automatic test_core_reset();
     logic [71:0] held[];
     bit reached;
-    int after_reset[LANES] = '{default: 0};
+    int after_reset = 0;
     int spanning = 0;
     longint reset_at, reset_end;
     note("core reset in mid-traffic");
     quiet();
-    set_config(1024, 0, KINDS_DEFAULT);
+    set_config(1024, KINDS_DEFAULT);
     write_register(TRACE_TRIGGER, 32'h08);
-    moderate(0);
-    ring_percent = '{default: 0};
+    moderate();
+    ring_percent = 0;
     handoff_percent = 45;
     latency_max = 300;
     reset_garbage = 1'b1;
     arm();
     wait_cycles(800);
 
-    // Core reset ending on a wheel slot, and an acceptance in the first cycle after
+    // Core reset, and an acceptance in the first cycle after it
     reset_at  = (tick + 10) | 1;
     reset_end = reset_at + 21;
     schedule_reset(CORE, reset_at, 21);
-    for (int l = 0; l < LANES; l++) accept_plan[reset_end * 4 + l] = 13 + 4 * l;
+    plan_event(reset_end, 20, 11'd2040);
     wait_tick(reset_end);
     expect_register(TRACE_STATUS, 32'h1, "first cycle after a core reset");
     expect_register(TRACE_CONFIG, {6'd0, KINDS_DEFAULT, 5'd0, 11'd1024}, "first cycle after a core reset");
@@ -1222,22 +1252,21 @@ module tb_trace;
     check_capture("core reset", WINDOW, 1'b0, 1'b0, held);
     foreach (held[i]) begin
       if (!held[i][71]) continue;
-      if (held[i][39:20] >= 20'((reset_end - por_to) & 20'hFFFFF)) after_reset[held[i][70:69]]++;
+      if (held[i][39:20] >= 20'((reset_end - por_to) & 20'hFFFFF)) after_reset++;
     end
-    for (int l = 0; l < LANES; l++)
-      check(after_reset[l] != 0, $sformatf("core reset: lane %0d issued events accepted after the reset", l));
+    check(after_reset != 0, $sformatf("core reset: %0d events accepted after the reset issued", after_reset));
     reset_garbage = 1'b0;
   endtask
 
   // Finding R9: the full line loses nothing, and an overload is counted
   task automatic test_r9();
     logic [71:0] held[];
-    note("R9: four lanes at the full line rate");
+    note("R9: the lane at the full line rate, default kinds");
     quiet();
-    set_config(2047, 1, KINDS_RING);
+    set_config(2047, KINDS_DEFAULT);
     write_register(TRACE_TRIGGER, 32'h08);
-    latency_max = 300;
-    ring_percent[1] = 60;
+    latency_min = 20;
+    latency_max = 22;
     full_line_start = tick + 10;
     full_line = 1'b1;
     wait_cycles(100);
@@ -1249,9 +1278,26 @@ module tb_trace;
     check(count_kind(held, 0) > 100 && count_kind(held, 2) > 100,
           $sformatf("R9 full line: %0d events and %0d duplicates held", count_kind(held, 0), count_kind(held, 2)));
 
-    note("R9: overload of four event lanes and the arbiter, 1.5 entries a cycle");
+    note("R9: the lane at the full line rate, ring requests of every wheel, duplicates off");
     quiet();
-    set_config(2047, 0, KINDS_DEFAULT);
+    set_config(2047, KINDS_RING & ~10'h004);
+    latency_min = 20;
+    latency_max = 22;
+    wheel_ring = 1'b1;
+    full_line_start = tick + 10;
+    full_line = 1'b1;
+    wait_cycles(100);
+    arm();
+    wait_tick(full_line_start + 3 * 590 + 400);
+    fire(SOURCE_HOST, tick + 4, MATCH_INDEX, MATCH_SEQ, 0);
+    wait_cycles(20);
+    check_capture("R9 full line with the ring", WINDOW, 1'b0, 1'b0, held);
+    check(count_kind(held, 0) > 100 && count_kind(held, 1) > 700,
+          $sformatf("R9 full line with the ring: %0d events and %0d ring entries held", count_kind(held, 0), count_kind(held, 1)));
+
+    note("R9: the arbiter at its highest rate, with events");
+    quiet();
+    set_config(2047, KINDS_DEFAULT);
     arm();
     overload = 1'b1;
     pop_percent = 100;
@@ -1262,19 +1308,14 @@ module tb_trace;
     wait_cycles(400);
     fire(SOURCE_HOST, tick + 4, MATCH_INDEX, MATCH_SEQ, 0);
     wait_cycles(20);
-    check_capture("R9 four lanes", UNBOUNDED, 1'b1, 1'b1, held);
-    begin
-      logic [31:0] dropped;
-      read_register(TRACE_DROPPED, dropped);
-      check(dropped != 0, $sformatf("R9 four lanes: TRACE_DROPPED counts, %0d", dropped));
-    end
+    check_capture("R9 arbiter", UNBOUNDED, 1'b0, 1'b1, held);
 
-    note("R9: overload with the ring accesses of one lane, 1.75 entries a cycle");
+    note("R9: overload with a ring request in every cycle");
     quiet();
-    set_config(2047, 1, KINDS_RING);
+    set_config(2047, KINDS_RING);
     arm();
     overload = 1'b1;
-    ring_percent[1] = 100;
+    ring_percent = 100;
     pop_percent = 100;
     drop_percent = 100;
     wait_cycles(400);
@@ -1301,17 +1342,17 @@ module tb_trace;
     logic [31:0] status;
     note("stamp FIFO error bit");
     quiet();
-    set_config(2047, 0, KINDS_DEFAULT);
+    set_config(2047, KINDS_DEFAULT);
     write_register(TRACE_TRIGGER, 32'h08);
     arm();
     fire(SOURCE_HOST, tick + 4, MATCH_INDEX, MATCH_SEQ, 0);
     wait_cycles(40);
     expect_register(TRACE_STATUS, 32'h803, "FIFO: done, no error");
 
-    // Overflow lane 1 while done, then empty the FIFOs with a core reset. The
+    // Overflow the FIFO while done, then empty it with a core reset. The
     // unit's own assertion on these cases is switched off meanwhile.
     $assertoff(0, dut);
-    for (int i = 0; i < STAMP_FIFO + 1; i++) raw_accept_at[tick + 4 + 2 * i] = 4'b0010;
+    for (int i = 0; i < STAMP_FIFO + 1; i++) raw_accept_at[tick + 4 + 2 * i] = 1'b1;
     wait_cycles(2 * STAMP_FIFO + 10);
     expect_register(TRACE_STATUS, 32'h813, "FIFO: overflow sets bit 4");
     schedule_reset(CORE, tick + 4, 16);
@@ -1323,7 +1364,7 @@ module tb_trace;
     wait_cycles(40);
 
     // An update with an empty FIFO
-    raw_issue_at[tick + 4] = 4'b0100;
+    raw_issue_at[tick + 4] = 1'b1;
     wait_cycles(20);
     expect_register(TRACE_STATUS, 32'h813, "FIFO: underflow sets bit 4");
     $asserton(0, dut);
@@ -1338,63 +1379,56 @@ module tb_trace;
   task automatic test_config_timing();
     logic [71:0] held[];
     longint t;
-    bit kept[LANES] = '{default: 0};
+    bit kept[4] = '{default: 0};
     note("configuration change among four events");
     quiet();
-    set_config(2047, 0, KINDS_DEFAULT);
+    set_config(2047, KINDS_DEFAULT);
     write_register(TRACE_TRIGGER, 32'h08);
     arm();
-    t = (tick + 40) & ~longint'(1);
-    accept_plan[(t - 20) * 4 + 2] = 19;
-    accept_plan[(t - 20) * 4 + 0] = 20;
-    accept_plan[(t - 20) * 4 + 1] = 21;
-    accept_plan[(t - 20) * 4 + 3] = 22;
+    t = (tick + 60) & ~longint'(1);
+    for (int k = 0; k < 4; k++) plan_event(t - 32 + 8 * k, 31 - 7 * k, 11'(2001 + k));
     wait_tick(t);
-    set_config(2047, 0, KINDS_DEFAULT & ~10'h001);
+    set_config(2047, KINDS_DEFAULT & ~10'h001);
     wait_cycles(200);
     fire(SOURCE_HOST, tick + 4, MATCH_INDEX, MATCH_SEQ, 0);
     wait_cycles(20);
     check_capture("configuration change", WINDOW, 1'b0, 1'b0, held);
-    foreach (held[i]) if (held[i][71]) kept[held[i][70:69]] = 1'b1;
-    check(kept[2] && kept[0] && !kept[1] && !kept[3],
+    foreach (held[i]) if (held[i][71] && held[i][68:58] >= 11'd2001 && held[i][68:58] <= 11'd2004) kept[held[i][68:58] - 11'd2001] = 1'b1;
+    check(kept[0] && kept[1] && !kept[2] && !kept[3],
           $sformatf("configuration change: events of the cycles before, of and after the write kept %0b %0b %0b %0b, expected 1 1 0 0",
-                    kept[2], kept[0], kept[1], kept[3]));
+                    kept[0], kept[1], kept[2], kept[3]));
 
-    // Move the ring trace from lane 0 to lane 2 between two requests
-    set_config(2047, 0, KINDS_RING);
+    // Turn the ring kind off between two requests
+    set_config(2047, KINDS_RING);
     arm();
     t = (tick + 40) & ~longint'(1);
-    ring_at[t] = 4'b0101;
-    ring_at[t + 1] = 4'b1010;
-    ring_at[t + 2] = 4'b0101;
+    ring_at[t] = 2'b11;
+    ring_at[t + 1] = 2'b01;
+    ring_at[t + 2] = 2'b11;
     wait_tick(t);
-    set_config(2047, 2, KINDS_RING);
+    set_config(2047, KINDS_RING & ~10'h002);
     wait_cycles(200);
     fire(SOURCE_HOST, tick + 4, MATCH_INDEX, MATCH_SEQ, 0);
     wait_cycles(20);
-    check_capture("ring lane change", WINDOW, 1'b0, 1'b0, held);
-    check(held.size() == 3 && !held[0][71] && held[0][70:67] == 4'd1 && held[0][21:20] == 2'd0 &&
-          !held[1][71] && held[1][70:67] == 4'd1 && held[1][21:20] == 2'd2,
-          "ring lane change: lane 0 in the write cycle, then lane 2");
+    check_capture("ring kind change", WINDOW, 1'b0, 1'b0, held);
+    check(held.size() == 2 && !held[0][71] && held[0][70:67] == 4'd1 && held[0][43] && held[0][21],
+          "ring kind change: the requests of the write cycle kept, none after");
   endtask
 
   // Entries of the arming cycle are discarded, those of the next cycle kept
   task automatic test_arming_boundary();
     logic [71:0] held[];
     longint w;
-    bit kept[LANES] = '{default: 0};
+    bit kept[4] = '{default: 0};
     note("arming boundary");
     quiet();
-    set_config(2047, 0, KINDS_DEFAULT);
+    set_config(2047, KINDS_DEFAULT);
     write_register(TRACE_TRIGGER, 32'h08);
     arm();
     fire(SOURCE_HOST, tick + 4, MATCH_INDEX, MATCH_SEQ, 0);
     wait_cycles(20);
-    w = (tick + 40) & ~longint'(1);
-    accept_plan[(w - 20) * 4 + 2] = 19;
-    accept_plan[(w - 20) * 4 + 0] = 20;
-    accept_plan[(w - 20) * 4 + 1] = 21;
-    accept_plan[(w - 20) * 4 + 3] = 22;
+    w = (tick + 60) & ~longint'(1);
+    for (int k = 0; k < 4; k++) plan_event(w - 32 + 8 * k, 31 - 7 * k, 11'(2011 + k));
     live_at[w] = 2'b10;
     live_at[w + 1] = 2'b10;
     arbiter_at[w + 1] = 6;
@@ -1405,10 +1439,10 @@ module tb_trace;
     fire(SOURCE_HOST, tick + 200, MATCH_INDEX, MATCH_SEQ, 0);
     wait_cycles(20);
     check_capture("arming boundary", WINDOW, 1'b0, 1'b0, held);
-    foreach (held[i]) if (held[i][71]) kept[held[i][70:69]] = 1'b1;
-    check(!kept[2] && !kept[0] && kept[1] && kept[3],
+    foreach (held[i]) if (held[i][71] && held[i][68:58] >= 11'd2011 && held[i][68:58] <= 11'd2014) kept[held[i][68:58] - 11'd2011] = 1'b1;
+    check(!kept[0] && !kept[1] && kept[2] && kept[3],
           $sformatf("arming boundary: events of the cycles before, of and after arming kept %0b %0b %0b %0b, expected 0 0 1 1",
-                    kept[2], kept[0], kept[1], kept[3]));
+                    kept[0], kept[1], kept[2], kept[3]));
     check(count_kind(held, 5) == 1 && count_kind(held, 6) == 1,
           $sformatf("arming boundary: the resync after arming and one failover kept, %0d and %0d",
                     count_kind(held, 5), count_kind(held, 6)));
@@ -1421,7 +1455,7 @@ module tb_trace;
     longint t;
     note("status read in the trigger cycle");
     quiet();
-    set_config(2047, 0, KINDS_DEFAULT);
+    set_config(2047, KINDS_DEFAULT);
     write_register(TRACE_TRIGGER, 32'h10);
     arm();
     wait_cycles(20);
@@ -1446,11 +1480,11 @@ module tb_trace;
     logic [31:0] status;
     note("time marks: waiting for cycle 2^20");
     quiet();
-    set_config(2047, 0, KINDS_DEFAULT);
+    set_config(2047, KINDS_DEFAULT);
     write_register(TRACE_TRIGGER, 32'h08);
     wait_tick(por_to + (longint'(1) << 20) - 600);
-    moderate(0);
-    ring_percent = '{default: 0};
+    moderate();
+    ring_percent = 0;
     arm();
     wait_tick(por_to + (longint'(1) << 20) + 300);
     fire(SOURCE_HOST, tick + 4, MATCH_INDEX, MATCH_SEQ, 0);
@@ -1463,10 +1497,10 @@ module tb_trace;
 
     note("time marks: waiting for cycle 2^21 with kind 9 disabled");
     quiet();
-    set_config(2047, 0, KINDS_DEFAULT & ~10'h200);
+    set_config(2047, KINDS_DEFAULT & ~10'h200);
     wait_tick(por_to + (longint'(1) << 21) - 300);
-    moderate(0);
-    ring_percent = '{default: 0};
+    moderate();
+    ring_percent = 0;
     arm();
     wait_tick(por_to + (longint'(1) << 21) + 300);
     fire(SOURCE_HOST, tick + 4, MATCH_INDEX, MATCH_SEQ, 0);
@@ -1481,9 +1515,9 @@ module tb_trace;
     logic [71:0] held[];
     note("power-on reset in mid-capture");
     quiet();
-    set_config(500, 3, KINDS_RING);
+    set_config(500, KINDS_RING);
     write_register(TRACE_TRIGGER, 32'h1F);
-    moderate(3);
+    moderate();
     arm();
     wait_cycles(700);
     por_from = tick + 4;
@@ -1497,7 +1531,7 @@ module tb_trace;
     expect_register(TRACE_DROPPED, 32'h0, "after a power-on reset");
     expect_register(TRACE_MATCH_INDEX, 32'h0, "after a power-on reset");
     expect_register(TRACE_WINDOW, 32'h0, "window after a power-on reset");
-    set_config(2047, 0, KINDS_DEFAULT);
+    set_config(2047, KINDS_DEFAULT);
     arm();
     wait_cycles(300);
     fire(SOURCE_HOST, tick + 4, MATCH_INDEX, MATCH_SEQ, 0);
@@ -1518,28 +1552,28 @@ module tb_trace;
     void'($value$plusargs("verilator+seed+%d", seed));
     void'($value$plusargs("verbose=%d", verbose));
     model_reset();
-    lanes_flush();
+    lane_flush();
     note($sformatf("tb_trace: seed %0d", seed));
 
     test_power_on();
     finish_test("power on");
     test_every_kind();
     finish_test("every kind");
-    test_random("instrument match", SOURCE_INDEX, 1024, KINDS_DEFAULT, 0, 4000);
+    test_random("instrument match", SOURCE_INDEX, 1024, KINDS_DEFAULT, 4000);
     finish_test("instrument match");
     test_frozen();
     finish_test("frozen");
-    test_random("sequence match", SOURCE_SEQ, 100, KINDS_RING, 2, 3000);
+    test_random("sequence match", SOURCE_SEQ, 100, KINDS_RING, 3000);
     finish_test("sequence match");
-    test_random("error class", SOURCE_ERROR, 2047, KINDS_RING, 3, 7000);
+    test_random("error class", SOURCE_ERROR, 2047, KINDS_RING, 7000);
     finish_test("error class");
-    test_random("host command", SOURCE_HOST, 0, 10'h2F1, 0, 500);
+    test_random("host command", SOURCE_HOST, 0, 10'h2F1, 500);
     finish_test("host command");
-    test_random("trigger_in", SOURCE_PIN, 1500, KINDS_RING, 1, 600);
+    test_random("trigger_in", SOURCE_PIN, 1500, KINDS_RING, 600);
     finish_test("trigger_in");
-    test_random("pre-trigger part not full", SOURCE_HOST, 1800, KINDS_RING, 0, 300);
+    test_random("pre-trigger part not full", SOURCE_HOST, 1800, KINDS_RING, 300);
     finish_test("pre-trigger part not full");
-    test_random("P of one", SOURCE_PIN, 1, KINDS_DEFAULT, 0, 2000);
+    test_random("P of one", SOURCE_PIN, 1, KINDS_DEFAULT, 2000);
     finish_test("P of one");
     test_several_sources();
     finish_test("several sources");

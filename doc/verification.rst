@@ -3,7 +3,7 @@ Verification
 
 The top-level testbench ``tb_top`` places ``lsws_top`` on a simulated board
 and compares everything it sends against the reference model of
-:doc:`model`. Both PHYs, the two ring SRAMs, the USB FIFO, the oscillator and
+:doc:`model`, revision 2, which follows :doc:`lane_schedule`. Both PHYs, the two ring SRAMs, the USB FIFO, the oscillator and
 the reset button are behavioural models, and the ECP5 primitives that Yosys
 models only as black boxes are replaced by simulation models. The testbench
 runs in Verilator 5.046 with ``--timing``. A second, short testbench runs in
@@ -23,25 +23,35 @@ changes and the outages of the loss cases.
 ``scripts/scenario.py stimulus`` runs the model on the case and writes the
 files that the testbench reads into ``build/sim/<case>/``.
 
-=================  ==========================================================
-File               Contents
-=================  ==========================================================
-``port_a.stim``    frames of port A with their start times, clock offset,
-                   clock stops, link changes, halts and cuts
-``port_b.stim``    the same for port B
-``host.cmd``       host script: configuration, map writes, map look-ups, the
-                   start of traffic, timed register accesses, snapshots,
-                   trace readouts, trigger pulses and the counter reads,
-                   each read with its expected value
-``frames.exp``     every update frame that port A must send, byte for byte
-``lanes.exp``      every event in acceptance order with its lane, update
-                   slot, latency ``L`` and 16-byte update
-``snapshots.exp``  the 40 snapshot words from 0x0220 after every event of
-                   the instruments that the case watches
-``model.json``     the full model result, for debugging
-``resets.stim``    the reset cases only: the resets the probe waits for, the
-                   accesses it aims at their edges and the checks it makes
-=================  ==========================================================
+The testbench is built for one lane and the ``sram_ce_n`` pin
+(``TB_DEFINES=+define+LSWS_SRAM_CE_N``, the default), and the model runs
+with ``MODEL_REVISION=2``. You build it for the four lanes of the design as
+built with ``TB_DEFINES=+define+LSWS_FOUR_LANES`` and take their expected
+results from ``MODEL_REVISION=1``. Give such a run its own ``BUILD`` folder,
+because the stimulus files do not record the revision they were written for.
+
+==================  ==========================================================
+File                Contents
+==================  ==========================================================
+``port_a.stim``     frames of port A with their start times, clock offset,
+                    clock stops, link changes, halts and cuts
+``port_b.stim``     the same for port B
+``host.cmd``        host script: configuration, map writes, map look-ups, the
+                    start of traffic, timed register accesses, snapshots,
+                    trace readouts, trigger pulses and the counter reads,
+                    each read with its expected value
+``frames.exp``      every update frame that port A must send, byte for byte
+``lanes.exp``       every event in acceptance order with its lane, update
+                    slot with the lap in bit 8, latency ``L`` and 16-byte
+                    update, then the number of updates with the lag flag
+``duplicate.stim``  the update that the lap case sends twice, and the update
+                    that must arrive late, or ``none``
+``snapshots.exp``   the 40 snapshot words from 0x0220 after every event of
+                    the instruments that the case watches
+``model.json``      the full model result, for debugging
+``resets.stim``     the reset cases only: the resets the probe waits for, the
+                    accesses it aims at their edges and the checks it makes
+==================  ==========================================================
 
 The FIFO model plays the plain register items of ``host.cmd``. The items
 that need the testbench's monitors (snapshots, trace readouts, counter reads
@@ -95,7 +105,11 @@ Model                  Behaviour
                        the second edge after the address, read data is driven
                        after the next edge. The model checks setup and hold
                        of every input and reports bus contention.
-``ring_sram``          two ``sram_nobl`` side by side on one address
+``ring_sram``          two ``sram_nobl`` side by side on one address. The
+                       design's ``sram_ce_n`` reaches its chip enable through
+                       the same board delay as WE#. Until the models have
+                       the port, the testbench is built without
+                       ``LSWS_SRAM_CE_N`` and the chip enable stays strapped.
 ``usb_fifo``           FT2232H synchronous 245 FIFO with a 60 MHz CLKOUT. It
                        pauses RXF# and TXE# as USB packets would, checks the
                        strobe protocol and bus contention once the bridge has
@@ -167,13 +181,27 @@ Check                   Where
 update frames           ``rgmii_sink`` compares every frame with
                         ``frames.exp``, byte for byte and in order, and
                         reports frames missing at the end
-updates                 ``lane_monitor`` compares the slot and the 16 bytes of
-                        every ``upd_valid`` of each lane
+updates                 ``lane_monitor`` compares the 9-bit slot and the 16
+                        bytes of every ``upd_valid`` of the lane
 latency                 ``lane_monitor`` counts core cycles from the lane's
                         ``accepted`` to its ``upd_valid`` and compares them
                         with the model's ``L``
+lag                     every run prints the updates issued with the lag flag
+                        (bit 31 of the horizon block), which must equal the
+                        model's count. With ``+lag_none`` the run fails on any
+                        lagging update. An offline run counts them from its
+                        dump.
+pin-to-pin latency      ``pin_monitor`` records, at the balls, the RXC edge
+                        that samples byte 0 of every record on each port and
+                        the TXC edge of byte 0 of every update, as
+                        :doc:`latency` defines them, into the file named by
+                        ``+pins``. ``scripts/pin_latency.py`` takes the port
+                        that the model delivers from, and checks that every
+                        event is timed in every run and that its latency
+                        varies over the runs by no more than the bound.
 registers               ``usb_fifo`` compares every read, map look-up and the
-                        24 counters with ``host.cmd``. The counters are read
+                        25 counters, counter 24 (lagging updates) included,
+                        with ``host.cmd``. The counters are read
 resets                  ``reset_probe`` checks the edges and outcomes of the
                         reset table of :doc:`clocks` (see "Resets of one
                         domain" below)
@@ -234,7 +262,8 @@ Gray pointers           ``gray_monitor`` allows one bit of change per rx
                         cycle in each record buffer's published pointer,
                         outside its reset
 port B transmit         ``tb_top`` checks that port B sends no frame
-SRAM                    ``sram_nobl`` checks setup, hold and bus contention
+SRAM                    ``sram_nobl`` checks setup, hold and bus contention.
+                        Contention fails the run like any other check.
 USB FIFO                ``usb_fifo`` checks the strobes and bus contention
 MDIO bus                ``mdio_phy`` A checks the frame, MDC and MDIO
                         timing and the line release of every frame and
@@ -363,6 +392,19 @@ Target              What it covers
 ``sim-r5``          a horizon change while the line runs full (see below)
 ``sim-s1``          four primed instruments of one lane walk out 511 entries
                     back to back at the full line
+``sim-s1-stated``   finding S1 as the review states it, at the full line
+                    (see "Bounded-work cases" below)
+``sim-s1-16``       S1 with 16 primed instruments of one bank
+``sim-s1-512``      S1 with 512 primed instruments of one bank
+``sim-silent``      the feed silent for most of ``H_3``, then the full line to
+                    256 primed instruments
+``sim-r1-narrow``   the four patterns of ``sim-r1`` at horizons of 100, 1,000,
+                    4,000 and 8,000 ticks
+``sim-lap``         finding T5: a dropped update frame whose late update
+                    arrives after the release pointer has passed its slot
+``sim-pins``        the pin-to-pin latency of every event over nine runs at
+                    three receive and three transmit clock phases, with two
+                    core resets and a failover
 ``sim-phases``      the short case with both transmit clocks moved by 0,
                     2.7 and 5.3 ns against the core clock. The three runs
                     must give the same updates, latencies and update frames
@@ -386,14 +428,133 @@ Target              What it covers
 ``make sim-top`` runs ``sim-short``, ``sim-arbiter``, ``sim-resets``,
 ``sim-registers``, ``sim-snapshot``, ``sim-trace`` and ``sim-collisions``,
 ``make sim-loss`` runs the three loss cases, ``make sim-reset`` the seven
-reset cases and ``make sim-top-long`` the long cases. The committed cases are ``tests/cases/top-short.json``,
+reset cases, ``make sim-top-long`` the long cases and ``make
+sim-bounded-long`` the long cases of the bounded-work schedule. The committed cases are ``tests/cases/top-short.json``,
 ``top-arbiter.json``, ``top-resets.json``, ``top-registers.json``,
 ``top-snapshot.json``, ``top-trace.json``, ``top-collisions.json``,
 ``top-loss-clock.json``, ``top-loss-link.json``, ``top-loss-both.json`` and
-``top-reset-*.json`` and ``top-mdio.json``, and ``make cases`` writes them
-again. The recipes of
-the last four are in ``scripts/scenario_host.py``. The long cases and ``mdio-long`` are generated into
+``top-reset-*.json``, ``top-mdio.json`` and ``top-lap.json``, and ``make
+cases`` writes them again. The recipes of the register, snapshot, trace
+and collision cases are in ``scripts/scenario_host.py``, and those of the
+bounded-work cases in ``scripts/scenario_bounded.py``. The long cases and ``mdio-long`` are generated into
 ``build/sim/`` from their recipe and seed.
+
+Bounded-work cases
+~~~~~~~~~~~~~~~~~~
+
+These cases check the bounded-work lane schedule of :doc:`lane_schedule` at
+the pins. ``scripts/scenario_bounded.py`` writes them. Every case compares
+each update frame, update, latency and counter, counter 24 included, with
+the model. No record may be lost on either copy, which the counters of
+frames dropped full (4 and 9) and of records delivered show, together with
+the update frames.
+
+=================  =========================================================  ==============
+Case               Traffic                                                    Lag
+=================  =========================================================  ==============
+``s1-stated``      instruments 0, 4, 8 and 12 primed, then a full frame that  none
+                   starts with their four walks and 40 full frames of 64
+                   instruments of bank 1, 30 ticks apart
+``s1-16``          16 instruments of bank 0 primed, then each of them twice,  as the model
+                   30 ticks apart, in full frames
+``s1-512``         the same with all 512 instruments of bank 0                as the model
+``silent``         256 instruments of bank 0 primed, a pause of 50 us on the  as the model
+                   wire while the timestamps jump by 900,000 ticks, then
+                   each of them twice
+``r1``             one instrument, 30 full frames of each timestamp           none
+                   pattern, power-on horizons
+``r1-narrow``      the same at horizons of 100, 1,000, 4,000 and 8,000 ticks  none
+``r5``             the horizon change of finding R5 at the full line          none
+``lap``            the lap case of finding T5, below                          none
+``pins``           frames that find the design idle, below                    as the model
+=================  =========================================================  ==============
+
+All frames of these cases are full and back to back on both ports, B 3 us
+behind A, except in ``lap`` and ``pins``. Priming gives an instrument 511
+entries a tick apart and one entry 999,000 ticks later. That last event
+empties horizons 0 to 2, so horizon 3 holds 512 entries, the newest alone
+in the others, as in finding S1. The silent feed uses the timestamps
+instead of a silence on the wire, because the design reads time only from
+the records.
+
+The table "Lag in the review cases" of :doc:`lane_schedule` primes
+horizons 1 to 3 with 511 due entries each in its cases of 16 and 512
+instruments. No event sequence reaches that state at the power-on
+horizons, because ``H_3 >= 4 H_1``: an event that finds 511 entries due in
+horizon 1 either removes them or, arriving ``H_1`` or more after the
+previous one, empties the window at once. The cases therefore prime
+horizon 3 alone, and the model gives 24 lagging events of 32 and 1,016 of
+1,024, where the table gives 30 and 1,022 for its state. The silent feed
+reaches the state of the table, because its first events empty horizons 0
+to 2 in both.
+
+``make model-bounded`` runs every case through the model and compares its
+figures with the table, the R1 patterns each from cleared windows as the
+table does and the other cases from their first walk on. It takes about a
+minute. ``make model-bounded-plant`` changes one figure of the table and
+must fail.
+
+==============================  ======  ===========  ========  ==================
+Case                            Events  Lag          Largest   With a gap wait
+                                        (events)     buffer    and a sweep
+==============================  ======  ===========  ========  ==================
+``s1-stated``, from the walks   1,764   0            162       426, 5,082 cycles
+``s1-16``, from the walks       32      24           76        76, 5,362 cycles
+``s1-512``, from the walks      1,024   1,016        197       447, 5,518 cycles
+``silent``, after the pause     512     504          197       447, 5,518 cycles
+``r1``, four patterns           1,320   0            88
+``r1-narrow``, four patterns    1,320   0            88
+``r5``                          3,520   0            90
+R1, R3, R4 and the short cases  11,174  0
+``s1``                          3,372   0
+==============================  ======  ===========  ========  ==================
+
+The R1 patterns need 9.79, 9.95, 8.56 and 8.68 cycles per event at the
+power-on horizons and 11.59, 11.63, 9.31 and 9.49 at the narrow ones, as
+the table gives. Run one after the other, as the case runs them, the last
+three start with the entries of the pattern before and need 0.2 to 0.3
+cycles more. The records delivered are 3,812, 8,224, 263,168 and 131,584 in
+the four primed cases, so ``sim-s1-512`` carries 70 ms of traffic and
+``sim-silent`` 35 ms, and both run for a long time.
+
+Lap case
+~~~~~~~~
+
+No sequence of feed frames loses an update or a close in the formatter of
+the one lane. Updates are issued at least six cycles apart, and only as
+many frames are open as events wait in the lane queue, far fewer than the
+32 closes that the close FIFO holds. The lap case therefore makes the loss
+itself. ``lap_injector`` sends the update of a cheap event a second time on
+the lane output, two cycles after the lane issued it, by forcing
+``upd_valid``, ``upd_slot`` and ``upd_data``. The formatter finds the slot
+flagged and loses the copy, and it drops the frame that holds it, whose
+second event walks 511 entries. That walk issues its update 366 cycles
+after its acceptance, about 350 cycles after the loss.
+
+The generator removes the dropped frame from ``frames.exp``, moves the IP
+identification of every later frame down by one and expects counter 17
+one higher, counter 18 one lower and counter 19 higher by the frame's
+updates and the lost copy. The forced update is an issue without an
+acceptance, so the trace capture must report a stamp FIFO error. The
+testbench checks that the late update arrives when
+``(slot - slot_release) mod 512`` is 256 or more, and 330 updates follow,
+so the update of the same slot in its next lap must reach its frame.
+
+Pin-to-pin latency
+~~~~~~~~~~~~~~~~~~
+
+``sim-pins`` runs the ``pins`` case nine times: both receive clocks, and
+every frame with them, moved by 0, 7.3 and 13.9 ns (``+rx_phase_ps``),
+each with the transmit clocks moved by 0, 2.7 and 5.3 ns (``+pll_shift_ps``).
+Each frame of one to eight records follows the previous one by 25 us, so
+it finds the record buffer empty, the lane idle and the transmit MAC idle.
+The case has two core resets in pauses and a failover, in which port A's
+clock stops for 150 us while B carries the feed.
+``scripts/pin_latency.py`` then requires every event to spread by no more
+than ``PIN_BOUND_NS``, 28 ns from :doc:`lane_schedule` ("Latency"). Run
+with ``PIN_BOUND_NS=48`` for the design as built. ``make sim-pins-plant``
+adds a run whose transmit times are 40 ns late and then sets a bound of
+1 ns, and the check must fail on each.
 
 Feed and clock loss
 ~~~~~~~~~~~~~~~~~~~
@@ -453,7 +614,7 @@ outcome from the case alone and holds the model and the run to it.
   delivers the same records.
 
 The testbench meanwhile compares every update, latency and update frame with
-the model and the 24 counters at the end, among them the gaps, the records
+the model and the 25 counters at the end, among them the gaps, the records
 skipped, the resynchronizations, the duplicates and the FCS errors of the
 cut frames.
 
@@ -557,7 +718,8 @@ The probe checks, each on the edges of the table:
 * the error byte at the first tx edge of a transmit reset and TX_EN low
   afterwards, the tx edge on which the waiting frame is taken, and that
   updates are issued while the transmit side is in reset,
-* WE# high and the address pins held through an sram reset, the wheel found
+* WE# high, CE# high in the build with ``sram_ce_n``, and the address pins
+  held through an sram reset, the wheel found
   within four core cycles and the round trip of the first ring read after
   the sweep,
 * OE#, RD# and WR# high and D released through a host reset, and OE# low on
@@ -973,11 +1135,23 @@ sweep_skipped       no sweep after a horizon apply, caught by the         collis
 These failures come from the design and stay in the tests until it is
 fixed.
 
-* Bus contention. After every SRAM write followed by a read in the next
-  slot, the FPGA drives the data lines until the rising edge after the data
-  phase while the SRAMs have turned their outputs on. :doc:`ring` derives the
-  same overlap (up to 3.9 ns) and leaves it open.
-* Finding S1 is open, and ``sim-s1`` fails as it should until a fix lands.
+* Bus contention (finding T1). In the design as built, after every SRAM
+  write followed by a read in the next slot, the FPGA drives the data lines
+  until the rising edge after the data phase while the SRAMs have turned
+  their outputs on. :doc:`ring` derives the same overlap (up to 3.9 ns).
+  The wheel of :doc:`lane_schedule` puts a deselect after every write, so
+  the check is a plain one, and every top-level case fails on it until that
+  wheel is built.
+* Findings S1 and T3 are open in the design as built. ``sim-s1``,
+  ``sim-s1-stated`` and ``sim-r1-narrow`` lose records on both copies and
+  fail as they should until the one lane lands. ``sim-lap`` fails on the
+  formatter as built, whose release pointer stops at the slot after the
+  lost one (finding T5).
+* The snapshot monitor, the ring-access entries of the trace monitor and
+  the first ring read of the reset probe still follow the wheel slot and
+  four lanes of the design as built. In the one-lane build the wheel slot
+  reads as always high, so these checks need the rules of :doc:`lane` and
+  :doc:`ring` for the one lane before they can pass there.
 * A refused ``MDIO_COMMAND`` write stretches the bit in progress of the
   running frame by one core cycle. ``mdio_master`` takes the refusal in a
   branch of its if-chain that skips the frame sequencer for that cycle, so
@@ -986,6 +1160,69 @@ fixed.
   a cycle late. The frame still meets clause 22 (160 ns high, 400 ns
   period). ``sim-mdio`` and ``sim-mdio-long`` fail on it until the RTL is
   fixed.
+
+Runs of the bounded-work cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No RTL of the one lane exists in the tree that these tests were written
+in, so no case has run against revision 2 of the model on RTL. The model
+runs and the checks that do not depend on the new RTL were run as below,
+the latter on the four lanes as built with ``TB_DEFINES=+define+LSWS_FOUR_LANES``
+and ``MODEL_REVISION=1``. ``make test-model`` passes with 195 tests, 20 of
+them in ``tests/test_top_cases.py``, which runs every committed top-level
+case through revision 2 of the model. It found that the reset button put the
+model back on the statistics of the lanes as built, so ``top-reset-button``
+could not be run against revision 2 until that was fixed.
+
+=======================  ====================================================
+Run                      Outcome
+=======================  ====================================================
+``model-bounded``        21 passed in 44 s, every figure of the table of the
+                         section "Bounded-work cases" above
+``model-bounded-plant``  the planted buffer of 163 for ``s1-stated`` fails
+``sim-short``            2,851 passed, 21 failed, all on bus contention
+                         (3,116 overlaps, the first 20 reported by the
+                         SRAM models). No lagging update, counter 24 reads 0.
+``sim-r1``               16,023 passed, 21 failed on bus contention (21,120
+                         overlaps), no lagging update, 13.32 to 13.64 cycles
+                         per event
+``sim-r5``               3,879 passed in the run and 7,128 after it, 21
+                         failed on bus contention, no lagging update
+``sim-collisions``       976 passed in the run and 1,432 after it, 21 failed
+                         on bus contention
+``sim-r1-narrow``        fails as finding T3 predicts: 8 frames dropped full
+                         on A and 7 on B, 88 events of the last pattern
+                         missing, 14.17, 14.99 and 12.05 cycles per event in
+                         the first three patterns
+``sim-s1-stated``        fails as finding S1 predicts: 4 frames dropped full
+                         on each port, and the updates differ from there on
+``sim-lap``              2,737 passed, 22 failed: bus contention, and the
+                         late update came with the release pointer at slot 0,
+                         before it had passed slot 1. The formatter as built
+                         waits at a slot beyond the lost one. All 27 frames
+                         match.
+``sim-pins``             nine runs of 223 events, 208 delivered from A and 15
+                         from B, each run failing only on bus contention (852
+                         overlaps). The largest spread is 39 ns, inside the
+                         48 ns of :doc:`latency`. With the bound of 28 ns, 74
+                         events spread further and the check fails.
+``sim-pins-plant``       the run 40 ns late spreads 187 events beyond 48 ns,
+                         and the bound of 1 ns fails on all 223
+``sim-bounded-plant``    each wrong expectation reported: a lag count of 10
+                         per lane, ``+lag_none`` with a nonzero count, counter
+                         24 expected as 1, and the lap case without its
+                         duplicate (counter 17 one short)
+=======================  ====================================================
+
+``sim-s1-16``, ``sim-s1-512`` and ``sim-silent`` were run on the model
+only. The chip enable was not simulated, because the SRAM models have no
+``ce_n`` port yet. The testbench of the one lane was built against today's
+RTL with its lane 0 in place of the one lane and run on a copy of the lap
+case whose instruments all sit in lane 0. Its lane monitor, lag count and
+duplicate behaved as in the four-lane build (844 updates and latencies and
+27 frames matched). The snapshot and trace monitors, which take the lane
+vectors of the design as built through ports of one lane, reported events
+they could not match there, so that run says nothing about them.
 
 Netlist simulation
 ------------------
@@ -1162,7 +1399,9 @@ What is not covered
   A PLL out of lock is not tested, only the reset button. The model knows
   a frame's time on the wire only in the reset cases, so ``sim-short``
   still sends nothing in the 14 us after its core reset.
-* The pin-to-pin latency is not measured, only ``L``.
+* The pin-to-pin latency is measured only in ``sim-pins``, where every
+  frame finds the design idle. Queueing behind earlier frames, for which
+  :doc:`latency` states no bound, is not measured.
 * On the synthesized netlist only the short case runs, and it compares
   what the pins show (see `Netlist simulation`_).
 * The long cases take one to three minutes each and run outside CI, as do
@@ -1203,11 +1442,15 @@ on the path, and runs ``make test``. That target runs every step of
 ``TEST_STEPS`` in ``mk/sim.mk``, also after a failure, so that one run shows
 them all, and then fails if any step failed. The steps are the model tests
 (``pytest tests/``, where no tests collected is a failure), doc and pin
-checks, ``lint-verilator``, ``lint-yosys``, the board-model checks, the 21
-top-level cases of the tables above, the unit testbenches of the receive
+checks, ``lint-verilator``, ``lint-yosys``, the board-model checks, the 22
+top-level cases of the tables above (``sim-lap`` the newest), the wrong
+expectations of ``sim-bounded-plant``, ``model-bounded`` and its planted
+figure, the unit testbenches of the receive
 and transmit MACs, the trace capture, the snapshot, the resets and the
 multiplier model with their planted faults, ``synth``, ``pack``, the
-netlist crossing and logic-level checks and ``mutants``.
+netlist crossing and logic-level checks and ``mutants``. ``sim-lap``
+and ``sim-bounded-plant`` share the group of ``sim-short``, whose stimulus
+the plants copy.
 
 ``scripts/run_tests.py`` first builds the top-level and board-model
 testbenches, then runs the steps in the groups of ``TEST_PLAN`` side by

@@ -18,7 +18,7 @@ NETLIST_BOARD  := tb/models/tb_report.sv tb/models/rgmii_source.sv tb/models/rgm
 # had not got through a tenth of the model after 25 minutes.
 NETLIST_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 \
                            -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
-                           --flatten -O2 --x-assign unique --x-initial unique -CFLAGS -O1
+                           --flatten -O2 --x-assign unique --x-initial unique -CFLAGS -O1 $(TB_DEFINES)
 
 .PHONY: sim-netlist sim-netlist-selftest netlist-library mult-test mult-plant
 
@@ -67,7 +67,7 @@ $(NETLIST_BUILD)/rtl/tb_netlist: $(RTL_SOURCES) $(NETLIST_RTL_MODELS) $(NETLIST_
 # result line.
 define NETLIST_RUN
 	start=$$(date +%s); \
-	$(1) +stimulus=$(BUILD)/sim/$(NETLIST_CASE) +timeout_us=4000 +known_miss_sram_contention \
+	$(1) +stimulus=$(BUILD)/sim/$(NETLIST_CASE) +timeout_us=4000 \
 	  +dump=$(2)-frames.txt +times=$(2)-times.txt $(3) > $(2).log 2>&1; \
 	status=$$?; \
 	grep -E "FAIL|KNOWN MISS|frames received|^[0-9]+ (passed|known)" $(2).log; \

@@ -16,10 +16,16 @@ BOARD_MODELS     := tb/models/tb_report.sv tb/models/rgmii_source.sv \
                     tb/models/rgmii_sink.sv tb/models/sram_nobl.sv \
                     tb/models/ring_sram.sv tb/models/usb_fifo.sv
 
+# The design has the sram_ce_n pin and one lane. TB_DEFINES=+define+LSWS_FOUR_LANES
+# builds the testbench for the four lanes as built, MODEL_REVISION=1 gives
+# their expected results.
+TB_DEFINES     ?= +define+LSWS_SRAM_CE_N
+MODEL_REVISION ?= 2
+
 VERILATOR_SIM_FLAGS := --binary --timing --timescale 1ns/1ps -j $(SIM_JOBS) \
                        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                        -O2 --x-assign unique --x-initial unique \
-                       -CFLAGS -O1
+                       -CFLAGS -O1 $(TB_DEFINES)
 
 .PHONY: sim-models sim-models-faults sim-top sim-top-long sim-xcheck sim-phases sim-ring \
         sim-coverage lint lint-verilator lint-yosys cases test test-model
@@ -66,6 +72,7 @@ lint-yosys:
 
 # Top-level testbench
 TB_TOP_SOURCES := $(BOARD_MODELS) $(PRIMITIVE_MODELS) tb/top/lane_monitor.sv \
+                  tb/top/lap_injector.sv tb/top/pin_monitor.sv \
                   tb/top/gray_monitor.sv tb/top/trace_monitor.sv tb/top/snapshot_monitor.sv \
                   tb/top/bus_monitor.sv tb/top/reset_probe.sv tb/models/mdio_phy.sv tb/top/tb_top.sv
 MODEL_SOURCES  := $(wildcard model/lsws_model/*.py)
@@ -85,22 +92,22 @@ LONG_CASES      := r1 r3 r4 r5 s1
 
 $(COMMITTED_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/top-%.json \
     scripts/scenario.py scripts/scenario_host.py scripts/scenario_mdio.py $(MODEL_SOURCES)
-	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$*
+	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$* --revision $(MODEL_REVISION)
 
-$(LONG_CASES:%=$(SIM_BUILD)/%/case.json): $(SIM_BUILD)/%/case.json: scripts/scenario.py
+$(LONG_CASES:%=$(SIM_BUILD)/%/case.json): $(SIM_BUILD)/%/case.json: scripts/scenario.py \
+    scripts/scenario_bounded.py
 	@mkdir -p $(SIM_BUILD)/$*
 	$(PYTHON) scripts/scenario.py generate $* $@
 
 $(LONG_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: $(SIM_BUILD)/%/case.json \
     $(MODEL_SOURCES)
-	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$*
+	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$* --revision $(MODEL_REVISION)
 
 SIM_CASES := $(COMMITTED_CASES) $(LONG_CASES)
 
-# Open issues whose checks run as known misses: the SRAM write-to-read
-# turnaround drives the data bus against the SRAMs. The check still runs,
-# reports each overlap and fails the run once the overlap is gone.
-KNOWN_MISSES ?= +known_miss_sram_contention
+# Open issues whose checks run as known misses. Bus contention on the SRAM
+# data lines is a plain check.
+KNOWN_MISSES ?=
 
 ONLINE_CASES := $(filter-out r1 r5 collisions,$(SIM_CASES))
 
@@ -108,15 +115,19 @@ ONLINE_CASES := $(filter-out r1 r5 collisions,$(SIM_CASES))
 TIMEOUT_US       ?= 4000
 TIMEOUT_US_trace ?= 12000
 
+# Cases in which no update may lag
+LAG_NONE := short arbiter resets r1 r3 r4 r5 s1
+$(foreach case,$(LAG_NONE),$(eval LAG_$(case) := +lag_none))
+
 $(ONLINE_CASES:%=sim-%): sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
 	@echo "sim-$*: running case $*"
 	$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=$(or $(TIMEOUT_US_$*),$(TIMEOUT_US)) \
-	  $(KNOWN_MISSES) +dump=$(SIM_BUILD)/$*/dump.txt
+	  $(KNOWN_MISSES) $(LAG_$*) +dump=$(SIM_BUILD)/$*/dump.txt
 
 # One instrument at the full line, with the lane load of each pattern
 sim-r1: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r1/host.cmd
 	@echo "sim-r1: running case r1"
-	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/r1 +timeout_us=4000 $(KNOWN_MISSES) \
+	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/r1 +timeout_us=4000 $(KNOWN_MISSES) $(LAG_r1) \
 	  +dump=$(SIM_BUILD)/r1/dump.txt; run=$$?; \
 	$(PYTHON) scripts/scenario.py load $(SIM_BUILD)/r1/case.json $(SIM_BUILD)/r1; load=$$?; \
 	[ $$run -eq 0 ] && [ $$load -eq 0 ]
@@ -124,9 +135,10 @@ sim-r1: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r1/host.cmd
 # The horizon change lands where the hardware decides, so compare afterwards
 sim-r5: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r5/host.cmd
 	@echo "sim-r5: running case r5, compared after the run"
-	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/r5 +timeout_us=4000 +offline $(KNOWN_MISSES) \
+	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/r5 +timeout_us=4000 +offline $(KNOWN_MISSES) $(LAG_r5) \
 	  +dump=$(SIM_BUILD)/r5/dump.txt; run=$$?; \
-	$(PYTHON) scripts/scenario.py check $(SIM_BUILD)/r5/case.json $(SIM_BUILD)/r5; check=$$?; \
+	$(PYTHON) scripts/scenario.py check $(SIM_BUILD)/r5/case.json $(SIM_BUILD)/r5 --revision $(MODEL_REVISION) \
+	  --lag-none; check=$$?; \
 	[ $$run -eq 0 ] && [ $$check -eq 0 ]
 
 # A map write and a horizon change land where the hardware decides, so
@@ -135,7 +147,8 @@ sim-collisions: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/collisions/host.cmd
 	@echo "sim-collisions: running case collisions, compared after the run"
 	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/collisions +timeout_us=4000 +offline $(KNOWN_MISSES) \
 	  +dump=$(SIM_BUILD)/collisions/dump.txt; run=$$?; \
-	$(PYTHON) scripts/scenario_host.py check tests/cases/top-collisions.json $(SIM_BUILD)/collisions; \
+	$(PYTHON) scripts/scenario_host.py check tests/cases/top-collisions.json $(SIM_BUILD)/collisions \
+	  --revision $(MODEL_REVISION); \
 	check=$$?; [ $$run -eq 0 ] && [ $$check -eq 0 ]
 
 .PHONY: $(SIM_CASES:%=sim-%)
@@ -147,7 +160,7 @@ LOSS_CASES := loss-clock loss-link loss-both
 
 $(LOSS_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/top-%.json \
     scripts/scenario.py scripts/scenario_mdio.py $(MODEL_SOURCES)
-	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$*
+	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$* --revision $(MODEL_REVISION)
 
 $(LOSS_CASES:%=sim-%): sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
 	@echo "sim-$*: running case $*"
@@ -225,7 +238,7 @@ RESET_MISSES ?= +known_miss_rx_link_early +known_miss_rx_frame_early
 
 $(RESET_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/top-%.json \
     scripts/scenario.py scripts/scenario_resets.py $(MODEL_SOURCES)
-	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$*
+	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/$* --revision $(MODEL_REVISION)
 
 $(RESET_CASES:%=sim-%): sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
 	@echo "sim-$*: running case $*"
@@ -293,14 +306,14 @@ sim-reset-plant-%:
 # mdio-long also waits for a short pulse to end.
 $(SIM_BUILD)/mdio/host.cmd: tests/cases/top-mdio.json scripts/scenario.py scripts/scenario_mdio.py \
     $(MODEL_SOURCES)
-	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/mdio
+	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/mdio --revision $(MODEL_REVISION)
 
 $(SIM_BUILD)/mdio-long/case.json: scripts/scenario.py scripts/scenario_mdio.py
 	@mkdir -p $(SIM_BUILD)/mdio-long
 	$(PYTHON) scripts/scenario.py generate mdio-long $@
 
 $(SIM_BUILD)/mdio-long/host.cmd: $(SIM_BUILD)/mdio-long/case.json $(MODEL_SOURCES)
-	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/mdio-long
+	$(PYTHON) scripts/scenario.py stimulus $< $(SIM_BUILD)/mdio-long --revision $(MODEL_REVISION)
 
 sim-mdio sim-mdio-long: sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
 	@echo "sim-$*: running case $*"
@@ -489,6 +502,7 @@ cases:
 	$(PYTHON) scripts/scenario.py generate reset-host tests/cases/top-reset-host.json --seed 6
 	$(PYTHON) scripts/scenario.py generate reset-button tests/cases/top-reset-button.json --seed 7
 	$(PYTHON) scripts/scenario.py generate mdio tests/cases/top-mdio.json --seed 1
+	$(PYTHON) scripts/scenario.py generate lap tests/cases/top-lap.json --seed 1
 
 # The CI sequence
 test-model:
@@ -498,7 +512,8 @@ test-model:
 TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator lint-yosys \
               sim-models sim-models-faults sim-short \
               sim-arbiter sim-resets sim-loss-clock sim-loss-link sim-loss-both $(HOST_CASES:%=sim-%) \
-              $(RESET_CASES:%=sim-%) sim-mdio mac-test-rx mac-test-tx xassert-plant \
+              $(RESET_CASES:%=sim-%) sim-mdio sim-lap sim-bounded-plant model-bounded \
+              model-bounded-plant mac-test-rx mac-test-tx xassert-plant \
               trace-test trace-plant snap-test synth pack \
               check-crossings-selftest check-crossings-netlist mac-levels resets-unit \
               mult-test mult-plant mutants
@@ -508,12 +523,12 @@ TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator
 # are built first.
 TEST_JOBS ?= 6
 TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist+mac-levels sim-trace mutants \
-             sim-models+sim-models-faults sim-short sim-arbiter sim-resets \
+             sim-models+sim-models-faults sim-short+sim-lap+sim-bounded-plant sim-arbiter sim-resets \
              sim-loss-clock sim-loss-link sim-loss-both sim-registers sim-snapshot sim-collisions \
              $(RESET_CASES:%=sim-%) sim-mdio \
              mac-test-rx mac-test-tx xassert-plant trace-test+trace-plant snap-test \
              check-crossings-selftest test-model doc-check lint-verilator lint-yosys resets-unit \
-             mult-test+mult-plant
+             mult-test+mult-plant model-bounded+model-bounded-plant
 TEST_PREBUILD := $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/models/tb_models
 
 test:
@@ -532,7 +547,7 @@ $(SIM_BUILD)/xcheck/lsws_top.v: $(RTL_SOURCES)
 	  hierarchy -top lsws_top; proc; bwmuxmap; opt_clean; write_verilog -noattr $@"
 
 $(SIM_BUILD)/xcheck/tb_xcheck: $(SIM_BUILD)/xcheck/lsws_top.v $(XCHECK_SOURCES) tb/top/dut_connect.svh
-	$(IVERILOG) -g2012 -Itb/top -s tb_xcheck -o $@ $(SIM_BUILD)/xcheck/lsws_top.v $(XCHECK_SOURCES)
+	$(IVERILOG) -g2012 $(TB_DEFINES:+define+%=-D%) -Itb/top -s tb_xcheck -o $@ $(SIM_BUILD)/xcheck/lsws_top.v $(XCHECK_SOURCES)
 
 sim-xcheck: $(SIM_BUILD)/xcheck/tb_xcheck
 	vvp -n $(SIM_BUILD)/xcheck/tb_xcheck

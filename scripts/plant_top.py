@@ -125,7 +125,7 @@ def write_copy(directory: str) -> int:
 def run_one(binary: str, stimulus: str, case: str, name: str, expect: str, log: str):
     """Run one planted fault until its check fails, or to the end."""
     arguments = [binary, f"+stimulus={stimulus}/{case}", f"+timeout_us={TIMEOUT_US.get(case, 4000)}",
-                 "+known_miss_sram_contention", f"+plant_{name}"]
+                 f"+plant_{name}"]
     directory = os.path.join(stimulus, case, "plant")
     if case in OFFLINE:
         os.makedirs(directory, exist_ok=True)

@@ -79,6 +79,7 @@ CORE_NS = 20
 VISIBLE_NS = 600
 WRITE_NS = 1000
 BYTE_NS = 8
+LAG_ADDRESS = 0x0160
 SKEW_NS = 3000
 IDLE_GAP = 12
 RETURN_NS = 12_000
@@ -86,6 +87,11 @@ RETURN_NS = 12_000
 MALFORMED = ("ethertype", "ihl", "fragment", "protocol", "ip_checksum",
              "ip_length", "udp_port", "udp_length", "records_45", "trailing",
              "truncated")
+
+
+def slot_of(event: dict) -> int:
+    """Update slot with its lap in bit 8, as the one lane carries it."""
+    return event["slot"] | event.get("lap", 0) << 8
 
 
 def wire_ns(frame: bytes, preamble: int = 7) -> int:
@@ -682,6 +688,11 @@ import scenario_mdio  # noqa: E402
 
 CASES.update(scenario_mdio.cases(sys.modules[__name__]))
 
+# Cases of the bounded-work lane schedule
+import scenario_bounded  # noqa: E402
+
+CASES.update(scenario_bounded.cases(sys.modules[__name__]))
+
 
 def generate(name: str, seed: int, path: str) -> int:
     case = CASES[name](seed)
@@ -761,21 +772,40 @@ def host_lines(case: dict, result: dict) -> list:
             words = [r["value"] for r in sorted(reads, key=lambda r: r["address"])]
             lines.append("note counters")
             lines.append(f"burst 0100 {len(words)} " + " ".join(f"{w:08x} ffffffff" for w in words))
-            lines.append("read 0418 00000000 00000010 trace_stamp_fifo_error")
+            # A forced duplicate is an issue without an acceptance, which the
+            # trace capture flags as a stamp FIFO error
+            error = 0x10 if "duplicate" in case else 0
+            lines.append(f"read 0418 {error:08x} 00000010 trace_stamp_fifo_error")
         else:
             lines += scenario_host.host_item(item, result)
     lines.append("end")
     return lines
 
 
-def stimulus(path: str, directory: str) -> int:
+def counter_reads(scenario: dict) -> None:
+    """Read counter 24 (lagging updates) wherever the 24 counters before it are read."""
+    last = 0x0100 + 4 * 23
+    times = {r["time"] for r in scenario["reads"] if r["address"] == last}
+    times -= {r["time"] for r in scenario["reads"] if r["address"] == LAG_ADDRESS}
+    scenario["reads"] += [{"time": t, "address": LAG_ADDRESS} for t in sorted(times)]
+
+
+def lagging(update: bytes) -> bool:
+    """Lag flag, bit 31 of the horizon block."""
+    return bool(update[12] & 0x80)
+
+
+def stimulus(path: str, directory: str, revision: int = 2) -> int:
     from lsws_model import scenario as model
     with open(path) as f:
         case = json.load(f)
     os.makedirs(directory, exist_ok=True)
-    progress(f"running the reference model on {path}")
+    progress(f"running the reference model, revision {revision}, on {path}")
     options = scenario_host.prepare(case)
-    result = model.run(case["scenario"], **options)
+    counter_reads(case["scenario"])
+    result = model.run(case["scenario"], revision=revision, **options)
+    if "duplicate" in case:
+        duplicate_outcome(result, case["duplicate"])
     with open(os.path.join(directory, "model.json"), "w") as f:
         json.dump(result, f)
     if result["map_unplaced"]:
@@ -811,8 +841,10 @@ def stimulus(path: str, directory: str) -> int:
             f.write(f"frame {len(data)} {hex_bytes(data)}\n")
         f.write("end\n")
 
-    # Per lane, in acceptance order: slot, latency, sequence and update
+    # Per lane, in acceptance order: slot, latency, sequence and update, then
+    # the number of updates with the lag flag
     missing = 0
+    flagged = 0
     with open(os.path.join(directory, "lanes.exp"), "w") as f:
         for event in result["events"]:
             if not event["mapped"]:
@@ -821,9 +853,18 @@ def stimulus(path: str, directory: str) -> int:
             if latency is None:
                 missing += 1
                 latency = -1
-            f.write(f"event {event['lane']} {event['slot']} {latency} {event['seq'] & 0xFFFFFF:06x} "
+            flagged += lagging(bytes.fromhex(event["update"]))
+            f.write(f"event {event['lane']} {slot_of(event)} {latency} {event['seq'] & 0xFFFFFF:06x} "
                     f"{event['update']}\n")
+        f.write(f"lagging {flagged}\n")
         f.write("end\n")
+    with open(os.path.join(directory, "duplicate.stim"), "w") as f:
+        if "duplicate" in case:
+            late = next(e for e in result["events"] if e["seq"] == case["late"])
+            f.write(f"duplicate {case['duplicate'] & 0xFFFFFF:06x} late {case['late'] & 0xFFFFFF:06x} "
+                    f"{slot_of(late)}\n")
+        else:
+            f.write("none\n")
 
     # Reset cases write their own host script below
     if "resets" not in case:
@@ -832,6 +873,7 @@ def stimulus(path: str, directory: str) -> int:
     scenario_host.write_files(result, directory)
 
     # Reset cases rework these files and add the items of the reset probe
+    case["model_revision"] = revision
     if "resets" in case and scenario_resets.stimulus(sys.modules[__name__], case, result, directory):
         return 1
 
@@ -839,7 +881,8 @@ def stimulus(path: str, directory: str) -> int:
 
     updates = sum(e["mapped"] for e in result["events"])
     progress(f"{len(result['events'])} records delivered, {updates} updates, "
-             f"{len(result['update_frames'])} update frames, {len(result['drops'])} drops")
+             f"{len(result['update_frames'])} update frames, {len(result['drops'])} drops, "
+             f"{flagged} updates with the lag flag")
     for note in result["notes"]:
         progress(f"model note at cycle {note['time']}: {note['note']}")
     if missing:
@@ -889,7 +932,55 @@ def split_at(scenario: dict, boundary: int, horizons) -> int:
     raise RuntimeError(f"no frame on port A holds sequence {boundary:06x}")
 
 
-def check_offline(path: str, directory: str) -> int:
+def compare_updates(events: list, updates: list, revision: int, verdict) -> None:
+    """Every update and latency in acceptance order, per lane as built or in the one lane."""
+    lanes = range(4) if revision == 1 else [None]
+    for lane in lanes:
+        name = f"lane {lane}" if lane is not None else "lane"
+        want = [e for e in events if lane is None or e["lane"] == lane]
+        got = [u for u in updates if lane is None or u["lane"] == lane]
+        verdict(len(want) == len(got), f"{name}: {len(got)} updates, expected {len(want)}")
+        for event, update in zip(want, got):
+            verdict(update["data"].hex() == event["update"] and update["slot"] == slot_of(event),
+                    f"{name}: seq {event['seq'] & 0xFFFFFF:06x} update {update['data'].hex()} "
+                    f"slot {update['slot']}, expected {event['update']} slot {slot_of(event)}")
+            verdict(event["latency"] is not None and update["latency"] == event["latency"],
+                    f"{name}: seq {event['seq'] & 0xFFFFFF:06x} latency {update['latency']}, "
+                    f"expected {event['latency']}")
+    issued = sum(lagging(u["data"]) for u in updates)
+    progress(f"lagging updates: {issued} issued with the lag flag, "
+             f"{sum(lagging(bytes.fromhex(e['update'])) for e in events)} in the model")
+
+
+def duplicate_outcome(result: dict, seq: int) -> None:
+    """The update of seq sent twice: the formatter loses the copy and drops the
+    frame that holds it, with every update of it, and sends the rest."""
+    from lsws_model.update import TransmitConfig, update_frame
+    frame = next(f for f in result["update_frames"] if f["first_seq"] <= seq <= f["last_seq"])
+    position = result["update_frames"].index(frame)
+    result["update_frames"].remove(frame)
+
+    # The IP identification is taken as a frame is sent, so the later frames move down by one
+    for later in result["update_frames"][position:]:
+        data = bytes.fromhex(later["hex"])
+        config = TransmitConfig(
+            dst_mac=int.from_bytes(data[0:6], "big"), src_mac=int.from_bytes(data[6:12], "big"),
+            src_ip=int.from_bytes(data[26:30], "big"), dst_ip=int.from_bytes(data[30:34], "big"),
+            src_port=int.from_bytes(data[34:36], "big"), dst_port=int.from_bytes(data[36:38], "big"))
+        updates = data[42:42 + 16 * later["count"]]
+        later["ident"] = (later["ident"] - 1) & 0xFFFF
+        later["hex"] = update_frame([updates[16 * k:16 * k + 16] for k in range(later["count"])],
+                                    config, later["ident"]).hex()
+    amounts = {17: 1, 18: -1, 19: frame["count"] + 1}
+    for read in result["reads"]:
+        k = (read["address"] - 0x0100) // 4
+        if read["time"] > frame["time"] and read["address"] & 3 == 0 and k in amounts:
+            read["value"] = (read["value"] + amounts[k]) & 0xFFFFFFFF
+    progress(f"update of seq {seq & 0xFFFFFF:06x} sent twice: update frame {frame['ident']} "
+             f"of {frame['count']} updates dropped")
+
+
+def check_offline(path: str, directory: str, revision: int = 2, lag_none: bool = False) -> int:
     from lsws_model import scenario as model
     from lsws_model.update import TransmitConfig, update_frame
     with open(path) as f:
@@ -920,22 +1011,13 @@ def check_offline(path: str, directory: str) -> int:
 
     scenario = json.loads(json.dumps(case["scenario"]))
     split = split_at(scenario, boundary, case["offline"]["horizons"])
-    result = model.run(scenario)
+    result = model.run(scenario, revision=revision)
 
-    # Updates lane by lane in acceptance order
+    # Updates in acceptance order, then the lag of the run
     events = [e for e in result["events"] if e["mapped"]]
-    for lane in range(4):
-        want = [e for e in events if e["lane"] == lane]
-        got = [u for u in updates if u["lane"] == lane]
-        verdict(len(want) == len(got), f"lane {lane}: {len(got)} updates, expected {len(want)}")
-        for event, update in zip(want, got):
-            verdict(update["data"].hex() == event["update"] and update["slot"] == event["slot"],
-                    f"lane {lane}: seq {event['seq'] & 0xFFFFFF:06x} update "
-                    f"{update['data'].hex()} slot {update['slot']}, expected "
-                    f"{event['update']} slot {event['slot']}")
-            verdict(event["latency"] is not None and update["latency"] == event["latency"],
-                    f"lane {lane}: seq {event['seq'] & 0xFFFFFF:06x} latency "
-                    f"{update['latency']}, expected {event['latency']}")
+    compare_updates(events, updates, revision, verdict)
+    if lag_none:
+        verdict(not any(lagging(u["data"]) for u in updates), "lagging updates: none allowed in this case")
 
     # Frames per feed frame, the split one joined again
     groups = []
@@ -1003,10 +1085,14 @@ def main(argv=None) -> int:
     command = commands.add_parser("stimulus", help="run the model on a case, write testbench files")
     command.add_argument("case")
     command.add_argument("directory")
+    command.add_argument("--revision", type=int, choices=(1, 2), default=2,
+                         help="model revision, 1 for the lanes as built")
 
     command = commands.add_parser("check", help="compare an offline run with the model")
     command.add_argument("case")
     command.add_argument("directory")
+    command.add_argument("--revision", type=int, choices=(1, 2), default=2)
+    command.add_argument("--lag-none", action="store_true", help="fail on any lagging update")
 
     command = commands.add_parser("load", help="lane load of each timestamp pattern")
     command.add_argument("case")
@@ -1016,12 +1102,12 @@ def main(argv=None) -> int:
     if args.command == "load":
         return lane_load(args.case, args.directory)
     if args.command == "check":
-        return check_offline(args.case, args.directory)
+        return check_offline(args.case, args.directory, args.revision, args.lag_none)
     if args.command == "models":
         return models_stimulus(args.directory, args.seed)
     if args.command == "generate":
         return generate(args.case, args.seed, args.output)
-    return stimulus(args.case, args.directory)
+    return stimulus(args.case, args.directory, args.revision)
 
 
 if __name__ == "__main__":

@@ -493,8 +493,13 @@ def snapshot_words(state: dict) -> list:
         words[base] = window["n"]
         words[base + 1] = window["sum_volume"]
         words[base + 2] = window["sum_flow"] & 0xFFFFFFFF
-        pair(base + 3, window["mean"])
-        pair(base + 5, window["m2"])
+        if "sum_price" in window:
+            # The one lane shows the exact S and T in place of the mean and M2
+            pair(base + 3, window["sum_price"])
+            pair(base + 5, window["sum_square"])
+        else:
+            pair(base + 3, window["mean"])
+            pair(base + 5, window["m2"])
     return words
 
 
@@ -531,7 +536,7 @@ def split_frame(scenario_items: dict, boundary: int, writes: list) -> bool:
     raise RuntimeError(f"no frame on port A holds sequence {boundary:06x}")
 
 
-def check_collisions(path: str, directory: str) -> int:
+def check_collisions(path: str, directory: str, revision: int = 2) -> int:
     from lsws_model import feed
     from lsws_model import scenario as model
     from lsws_model.update import TransmitConfig, update_frame
@@ -584,20 +589,10 @@ def check_collisions(path: str, directory: str) -> int:
     split_frame(scenario_items, horizon_boundary,
                 [(f"HORIZON{h}", v) for h, v in enumerate(offline["horizons"])]
                 + [("HORIZON_APPLY", 1)])
-    result = model.run(scenario_items)
+    result = model.run(scenario_items, revision=revision)
 
     events = [e for e in result["events"] if e["mapped"]]
-    for lane in range(4):
-        want = [e for e in events if e["lane"] == lane]
-        got = [u for u in updates if u["lane"] == lane]
-        verdict(len(want) == len(got), f"lane {lane}: {len(got)} updates, expected {len(want)}")
-        for event, update in zip(want, got):
-            verdict(update["data"].hex() == event["update"] and update["slot"] == event["slot"],
-                    f"lane {lane}: seq {event['seq'] & 0xFFFFFF:06x} update {update['data'].hex()} "
-                    f"slot {update['slot']}, expected {event['update']} slot {event['slot']}")
-            verdict(event["latency"] is not None and update["latency"] == event["latency"],
-                    f"lane {lane}: seq {event['seq'] & 0xFFFFFF:06x} latency {update['latency']}, "
-                    f"expected {event['latency']}")
+    scenario.compare_updates(events, updates, revision, verdict)
 
     # Update frames per original feed frame, so a split frame is compared whole
     groups = []
@@ -631,8 +626,9 @@ def main(argv=None) -> int:
     command = commands.add_parser("check", help="compare the offline collisions run with the model")
     command.add_argument("case")
     command.add_argument("directory")
+    command.add_argument("--revision", type=int, choices=(1, 2), default=2)
     args = parser.parse_args(argv)
-    return check_collisions(args.case, args.directory)
+    return check_collisions(args.case, args.directory, args.revision)
 
 
 if __name__ == "__main__":

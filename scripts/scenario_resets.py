@@ -513,24 +513,30 @@ def stimulus(base, case: dict, result: dict, directory: str) -> int:
     from lsws_model.feed import Record, saturate
     from lsws_model.stats import Statistics
     from lsws_model.scenario import ADDRESSES
-    from lsws_model.update import Flags, update_bytes
+    from lsws_model.update import Flags, update_bytes, update_bytes2
     extra = case["resets"]
+    revision = case.get("model_revision", 1)
     failed = 0
 
     # Events offered to a lane by the probe: each is the first event on its
     # instrument after a core reset
     offered = {}
     for event in extra["offered"]:
-        stats = Statistics()
+        stats = Statistics(revision=revision)
         values = saturate(Record(0, event["seq"], event["volume"], event["flow"],
                                  event["price"], event["ts"]))
         work = stats.event(event["index"], event["ts"], event["seq"], values.price,
                            values.volume, values.flow)
         window = stats.instrument(event["index"]).windows[1]
-        data = update_bytes(Flags(False, work.overflow, work.clamped, values.saturated),
-                            event["index"], event["seq"], 1, window)
+        flags = Flags(False, work.overflow, work.clamped, values.saturated)
+        if revision == 1:
+            data = update_bytes(flags, event["index"], event["seq"], 1, window)
+            cycles = latency.schedule(work).latency
+        else:
+            data = update_bytes2(flags, event["index"], event["seq"], 1, window, work.lag[1] > 0)
+            cycles = work.plan.latency
         offered.setdefault(event["time"], []).append(
-            f"event {event['lane']} {OFFERED_SLOT} {latency.schedule(work).latency} "
+            f"event {event['lane']} {OFFERED_SLOT} {cycles} "
             f"{event['seq'] & 0xFFFFFF:06x} {data.hex()}")
 
     # Lanes: a cut at each core reset, then the offered events
@@ -540,12 +546,13 @@ def stimulus(base, case: dict, result: dict, directory: str) -> int:
         while pending and event["time"] >= pending[0]:
             lines += ["cut"] + offered.get(pending.pop(0), [])
         if event["mapped"]:
-            lines.append(f"event {event['lane']} {event['slot']} {event['latency']} "
+            lines.append(f"event {event['lane']} {base.slot_of(event)} {event['latency']} "
                          f"{event['seq'] & 0xFFFFFF:06x} {event['update']}")
     for time in pending:
         lines += ["cut"] + offered.get(time, [])
+    flagged = sum(base.lagging(bytes.fromhex(line.split()[5])) for line in lines if line.startswith("event"))
     with open(os.path.join(directory, "lanes.exp"), "w") as f:
-        f.write("\n".join(lines + ["end"]) + "\n")
+        f.write("\n".join(lines + [f"lagging {flagged}", "end"]) + "\n")
 
     # Update frames: a mark at each core reset, and the frame that a
     # transmit reset cuts on the line
@@ -605,6 +612,10 @@ def stimulus(base, case: dict, result: dict, directory: str) -> int:
             if word.startswith("@online:"):
                 words[k] = str(int(next(r["on_line"] for r in result["resets"]
                                         if r["time"] == int(word.split(":")[1]))))
+        # The one lane carries the lap in a ninth slot bit, the last field of the event
+        if words[0] == "event" and revision == 2:
+            bits = int(words[3], 16)
+            words[3] = f"{(bits >> 8) << 9 | (bits & 0xFF):050x}"
         probe.append(" ".join(words))
     for k, known in sorted(extra["counters"].items(), key=lambda item: int(item[0])):
         probe.append(f"counter {k} {counters[int(k)]:08x} ffffffff known {known}")

@@ -233,7 +233,7 @@ class Device:
         self.core_reset(now)
         self.registers = registers
         horizons = self.stats.horizons
-        self.stats = Statistics()
+        self.stats = Statistics(revision=self.revision)
         if horizons != self.stats.horizons:
             self.note(now, "power-on restores the power-on horizons")
         for port in PORTS:

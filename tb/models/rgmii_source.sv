@@ -77,12 +77,16 @@ module rgmii_source #(
   // Drive one byte time per clock, DDR with the clock delayed
   initial begin : line
     realtime edge_time, period;
+    int phase_ps;
     logic [9:0] item;
     bit from_queue;
     rxc    = 1'b0;
     rx_ctl = 1'b0;
     rxd    = status_nibble();
     edge_time = 1.0;
+
+    // Move the clock by the receive phase of a pin latency run
+    if ($value$plusargs("rx_phase_ps=%d", phase_ps)) edge_time += real'(phase_ps) / 1000.0;
     forever begin
       if (clock_stopped) begin
         rxc    = 1'b0;

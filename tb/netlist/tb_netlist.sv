@@ -49,8 +49,17 @@ module tb_netlist;
   assign #(SRAM_LINE_DELAY)  sram_addr_board = sram_addr;
   assign #(SRAM_LINE_DELAY)  sram_we_n_board = sram_we_n;
 
+  logic        sram_ce_n, sram_ce_n_board;
+  assign #(SRAM_LINE_DELAY)  sram_ce_n_board = sram_ce_n;
+`ifdef LSWS_SRAM_CE_N
+  ring_sram #(.T_DQ_IN(SRAM_LINE_DELAY)) ring (
+    .clk(sram_clk_board), .addr(sram_addr_board), .we_n(sram_we_n_board), .ce_n(sram_ce_n_board),
+    .dq(sram_dq));
+`else
+  assign sram_ce_n = 1'b0;
   ring_sram #(.T_DQ_IN(SRAM_LINE_DELAY)) ring (
     .clk(sram_clk_board), .addr(sram_addr_board), .we_n(sram_we_n_board), .dq(sram_dq));
+`endif
 
   // USB FIFO
   logic       usb_clkout, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu;
@@ -86,12 +95,9 @@ module tb_netlist;
           $sformatf("tx A: %0d expected update frames not received", sink_a.expected.size()));
     check(port_b_frames == 0, $sformatf("tx B: %0d byte times not idle", port_b_frames));
     check(ring.low.timing_errors + ring.high.timing_errors == 0, "sram: setup and hold");
-    if ($test$plusargs("known_miss_sram_contention"))
-      known_miss(ring.low.contention_errors + ring.high.contention_errors == 0,
-                 $sformatf("sram: no bus contention (%0d overlaps at write-to-read turnarounds)",
-                           ring.low.contention_errors + ring.high.contention_errors));
-    else
-      check(ring.low.contention_errors + ring.high.contention_errors == 0, "sram: no bus contention");
+    check(ring.low.contention_errors + ring.high.contention_errors == 0,
+          $sformatf("sram: no bus contention (%0d overlaps)",
+                    ring.low.contention_errors + ring.high.contention_errors));
     check(usb.protocol_errors == 0, "usb: FIFO protocol");
     note($sformatf("port A sent %0d frames, clock %.1f to %.1f ppm", source_a.frames_sent,
                    source_a.ppm_low, source_a.ppm_high));

@@ -2,7 +2,9 @@
 
 module bus_monitor
   import lsws_pkg::*;
-(
+#(
+  parameter int LANES = 1
+) (
   input logic                    clk,
   input logic                    por,
   input logic                    rst_core,

@@ -3,9 +3,21 @@
 `define LSWS_DUT        tb_top.dut
 `define LSWS_CORE_CLOCK tb_top.dut.clk_core
 `define LSWS_CORE_RESET tb_top.dut.rst_core
-`define LSWS_LANE(k)    tb_top.dut.lanes[k].lane
 `define LSWS_RECORD_BUFFER(p) tb_top.dut.buffer_``p
+
+// One lane serves every instrument. LSWS_FOUR_LANES builds the testbench
+// for the four lanes and the wheel slot of the design as built.
+`ifdef LSWS_FOUR_LANES
+`define LSWS_LANES      4
+`define LSWS_LANE(k)    tb_top.dut.lanes[k].lane
+`define LSWS_WHEEL_SLOT tb_top.dut.wheel_slot
 `define LSWS_GRAY_WIDTH 9
+`else
+`define LSWS_LANES      1
+`define LSWS_LANE(k)    tb_top.dut.lane
+`define LSWS_WHEEL_SLOT 1'b1
+`define LSWS_GRAY_WIDTH 10
+`endif
 
 lsws_top dut (
   .osc_25m        (osc),
@@ -29,6 +41,9 @@ lsws_top dut (
   .sram_clk       (sram_clk),
   .sram_addr      (sram_addr),
   .sram_we_n      (sram_we_n),
+`ifdef LSWS_SRAM_CE_N
+  .sram_ce_n      (sram_ce_n),
+`endif
   .sram_dq        (sram_dq),
   .usb_clkout     (usb_clkout),
   .usb_d          (usb_d),

@@ -1,7 +1,8 @@
 // Lane latency and update monitor
 
 module lane_monitor #(
-  parameter int LANE = 0
+  parameter int LANE       = 0,
+  parameter bit ALL_EVENTS = 1'b0
 ) (
   input logic         clk,
   input logic         reset,
@@ -11,8 +12,9 @@ module lane_monitor #(
   input logic         in_ready,
   input logic         accepted,
   input logic         upd_valid,
-  input logic [7:0]   upd_slot,
-  input logic [127:0] upd_data
+  input logic [8:0]   upd_slot,
+  input logic [127:0] upd_data,
+  input logic         injected
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -38,6 +40,10 @@ module lane_monitor #(
   int        latency_min = 1 << 30, latency_max = 0;
   bit        loaded = 1'b0;
 
+  // Updates with the lag flag (bit 31 of the horizon block), as issued and
+  // as the model gives them
+  int        lagging = 0, lagging_expected = -1;
+
   // A "cut" line of lanes.exp marks a core reset in mid-traffic: the events
   // expected before it that the lane has not issued when the reset comes
   // are lost with the reset
@@ -62,9 +68,13 @@ module lane_monitor #(
         cuts.push_back(taken + expected.size());
         continue;
       end
+      if (word == "lagging") begin
+        code = $fscanf(fd, "%d", lagging_expected);
+        continue;
+      end
       if (word != "event") break;
       code = $fscanf(fd, "%d %d %d %h %h", lane, slot, latency, seq, update);
-      if (lane == LANE) expected.push_back('{slot, latency, seq, update});
+      if (lane == LANE || ALL_EVENTS) expected.push_back('{slot, latency, seq, update});
     end
     $fclose(fd);
     loaded = 1'b1;
@@ -105,8 +115,12 @@ module lane_monitor #(
       if (first_accept < 0) first_accept = cycle;
     end
 
-    if (upd_valid && !reset) begin
+    // A duplicate that the testbench forces on the lane output is not an event
+    if (upd_valid && !reset && injected) begin
+      note($sformatf("lane %0d: duplicate of slot %0d forced on the lane output", LANE, upd_slot));
+    end else if (upd_valid && !reset) begin
       issued++;
+      if (upd_data[31]) lagging++;
       last_issue = cycle;
       if (accept_cycles.size() == 0) begin
         fail($sformatf("lane %0d: update of slot %0d without an accepted event", LANE, upd_slot));

@@ -26,4 +26,14 @@
 `define RESET_TX_ERROR    tb_top.dut.transmit_a.out_error
 `define RESET_WHEEL_FOUND tb_top.dut.ring.aligned
 
+// Lanes of the design as built, or the one lane with its two request slots
+`ifdef LSWS_FOUR_LANES
+`define RESET_LANES       4
+`define RESET_WHEEL_SLOT  tb_top.dut.wheel_slot
+`else
+`define RESET_LANES       1
+`define RESET_WHEEL_SLOT  1'b1
+`endif
+`define RESET_BIT(value, k) 1'((value) >> (k))
+
 `endif

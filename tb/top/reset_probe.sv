@@ -95,7 +95,8 @@ module reset_probe;
   int         popped [2] = '{0, 0};
   int         flushed [2] = '{0, 0};
   bit         in_reset_last [2] = '{1'b0, 1'b0};
-  int         outstanding [LANES] = '{0, 0, 0, 0};
+  localparam int LANES = `RESET_LANES;
+  int         outstanding [LANES] = '{default: 0};
 
   // Read the reset items of a case
   function automatic logic [7:0] hex_byte(string text, int at);
@@ -351,6 +352,7 @@ module reset_probe;
     value = event_t'(injects[k].data[$bits(event_t)-1:0]);
     #1.0;
     force `RESET_STEER_EVENT = value;
+`ifdef LSWS_FOUR_LANES
     case (injects[k].lane)
       0: force `RESET_STEER_VALID[0] = 1'b1;
       1: force `RESET_STEER_VALID[1] = 1'b1;
@@ -373,6 +375,15 @@ module reset_probe;
       2: release `RESET_STEER_VALID[2];
       default: release `RESET_STEER_VALID[3];
     endcase
+`else
+    force `RESET_STEER_VALID = 1'b1;
+    @(posedge `RESET_DUT.clk_core);
+    #1.0;
+    force `RESET_STEER_VALID = 1'b0;
+    @(posedge `RESET_DUT.clk_core);
+    #1.0;
+    release `RESET_STEER_VALID;
+`endif
     release `RESET_STEER_EVENT;
   endtask
 
@@ -522,7 +533,8 @@ module reset_probe;
     // Events each lane has accepted and not yet issued
     for (int lane = 0; lane < LANES; lane++) begin
       if (`RESET_DUT.rst_core) outstanding[lane] = 0;
-      else outstanding[lane] += int'(`RESET_DUT.lane_accepted[lane]) - int'(`RESET_DUT.upd_valid[lane]);
+      else outstanding[lane] += int'(`RESET_BIT(`RESET_DUT.lane_accepted, lane)) -
+                                int'(`RESET_BIT(`RESET_DUT.upd_valid, lane));
     end
   endfunction
 
@@ -629,7 +641,7 @@ module reset_probe;
   // First ring read after the sweep, and its data SRAM_RT core cycles later
   function automatic void trip_check(int k, int rel);
     int want = checks[k].value + int'(plant);
-    if (checks[k].state == 0 && rel > checks[k].offset && `RESET_DUT.wheel_slot)
+    if (checks[k].state == 0 && rel > checks[k].offset && `RESET_WHEEL_SLOT)
       for (int lane = 0; lane < LANES; lane++)
         if (`RESET_DUT.sram_req_valid[lane] && !`RESET_DUT.sram_req[lane].write && checks[k].state == 0) begin
           checks[k].state = 1;
@@ -862,17 +874,23 @@ module reset_probe;
     endcase
   endfunction
 
-  // No write is issued and the address pins hold during an sram reset
+  // No write or access is issued and the address pins hold during an sram reset
   function automatic void quiet_check(int k);
+    logic chip_enable_n = 1'b1;
+`ifdef LSWS_SRAM_CE_N
+    chip_enable_n = `RESET_DUT.sram_ce_n;
+`endif
     if (`RESET_DUT.rst_sram) begin
       checks[k].count++;
       if (checks[k].count == 2) checks[k].seen = int'(`RESET_DUT.sram_addr);
-      if (checks[k].count >= 2 && (!`RESET_DUT.sram_we_n == !plant || int'(`RESET_DUT.sram_addr) != checks[k].seen))
+      if (checks[k].count >= 2 && (!`RESET_DUT.sram_we_n == !plant || !chip_enable_n == !plant ||
+                                   int'(`RESET_DUT.sram_addr) != checks[k].seen))
         if (!checks[k].failed)
-          verdict(k, 1'b0, $sformatf("sram edge %0d of the reset: WE# %0d, address %05x, held %05x",
-                                     checks[k].count, `RESET_DUT.sram_we_n, `RESET_DUT.sram_addr, checks[k].seen));
+          verdict(k, 1'b0, $sformatf("sram edge %0d of the reset: WE# %0d, CE# %0d, address %05x, held %05x",
+                                     checks[k].count, `RESET_DUT.sram_we_n, chip_enable_n,
+                                     `RESET_DUT.sram_addr, checks[k].seen));
     end else if (checks[k].count > 0) begin
-      verdict(k, 1'b1, $sformatf("WE# high and the address held for %0d sram edges of the reset",
+      verdict(k, 1'b1, $sformatf("WE# and CE# high and the address held for %0d sram edges of the reset",
                                  checks[k].count - 1));
     end
   endfunction

@@ -2,7 +2,9 @@
 
 module snapshot_monitor
   import lsws_pkg::*;
-(
+#(
+  parameter int LANES = 1
+) (
   input logic             clk,
   input logic             rst_core,
   input logic             wheel_slot,

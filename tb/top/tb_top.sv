@@ -14,6 +14,7 @@ module tb_top;
   int      dump = 0;
   bit      offline = 1'b0;
   longint  timeout_us = 5000;
+  int      rx_phase_ps = 0;
   realtime end_time;
 
   // Oscillator and reset button
@@ -49,18 +50,34 @@ module tb_top;
   assign #(RX_CLOCK_INSERTION) b_rxc = b_rxc_phy;
   rgmii_sink   #(.NAME("A")) sink_a   (.txc(a_txc), .tx_ctl(a_tx_ctl), .txd(a_txd));
 
+  // Record and update times at the balls, for the pin-to-pin latency
+  pin_monitor pins (
+    .a_rxc(a_rxc_phy), .a_rx_ctl(a_rx_ctl), .a_rxd(a_rxd),
+    .b_rxc(b_rxc_phy), .b_rx_ctl(b_rx_ctl), .b_rxd(b_rxd),
+    .a_txc(a_txc), .a_tx_ctl(a_tx_ctl), .a_txd(a_txd));
+
   // Ring SRAMs behind the board traces
-  logic        sram_clk, sram_we_n;
+  logic        sram_clk, sram_we_n, sram_ce_n;
   logic [19:0] sram_addr;
   wire  [71:0] sram_dq;
-  logic        sram_clk_board, sram_we_n_board;
+  logic        sram_clk_board, sram_we_n_board, sram_ce_n_board;
   logic [19:0] sram_addr_board;
   assign #(SRAM_CLOCK_DELAY) sram_clk_board  = sram_clk;
   assign #(SRAM_LINE_DELAY)  sram_addr_board = sram_addr;
   assign #(SRAM_LINE_DELAY)  sram_we_n_board = sram_we_n;
+  assign #(SRAM_LINE_DELAY)  sram_ce_n_board = sram_ce_n;
 
+  // The chip enable needs the sram_ce_n pin of the design and the ce_n port
+  // of the SRAM models. Without them the board strap holds it low.
+`ifdef LSWS_SRAM_CE_N
+  ring_sram #(.T_DQ_IN(SRAM_LINE_DELAY)) ring (
+    .clk(sram_clk_board), .addr(sram_addr_board), .we_n(sram_we_n_board), .ce_n(sram_ce_n_board),
+    .dq(sram_dq));
+`else
+  assign sram_ce_n = 1'b0;
   ring_sram #(.T_DQ_IN(SRAM_LINE_DELAY)) ring (
     .clk(sram_clk_board), .addr(sram_addr_board), .we_n(sram_we_n_board), .dq(sram_dq));
+`endif
 
   // USB FIFO
   logic       usb_clkout, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu;
@@ -84,21 +101,85 @@ module tb_top;
   bit          host_start = 1'b0, host_done = 1'b0;
 
   // Latency and update of every event, per lane
-  for (genvar k = 0; k < 4; k++) begin : lanes
-    lane_monitor #(.LANE(k)) monitor (
+  bit   stimulus_ready = 1'b0;
+  event summary_request;
+  int   lagging = 0, lagging_expected = 0, lag_unknown = 0;
+  int   duplicates_wanted = 0, duplicates_sent = 0;
+  int   late_wanted = 0, late_seen = 0, late_passed = 0;
+
+  logic [`LSWS_LANES-1:0] upd_forced;
+
+  for (genvar k = 0; k < `LSWS_LANES; k++) begin : lanes
+    logic injected;
+    assign upd_forced[k] = injected;
+
+    lane_monitor #(.LANE(k), .ALL_EVENTS(`LSWS_LANES == 1)) monitor (
       .clk(`LSWS_CORE_CLOCK), .reset(`LSWS_CORE_RESET),
       .sweep_busy(`LSWS_LANE(k).sweep_busy), .counting(usb.traffic_started),
       .in_valid(`LSWS_LANE(k).in_valid), .in_ready(`LSWS_LANE(k).in_ready),
       .accepted(`LSWS_LANE(k).accepted),
-      .upd_valid(`LSWS_LANE(k).upd_valid), .upd_slot(`LSWS_LANE(k).upd_slot),
-      .upd_data(`LSWS_LANE(k).upd_data));
+      .upd_valid(`LSWS_LANE(k).upd_valid), .upd_slot(9'(`LSWS_LANE(k).upd_slot)),
+      .upd_data(`LSWS_LANE(k).upd_data), .injected(injected));
+
+    // Duplicate of one update on the lane output, for the lap case
+    lap_injector #(.LANE(k)) injector (
+      .clk(`LSWS_CORE_CLOCK), .reset(`LSWS_CORE_RESET),
+      .upd_valid(`LSWS_LANE(k).upd_valid), .upd_slot(9'(`LSWS_LANE(k).upd_slot)),
+      .upd_data(`LSWS_LANE(k).upd_data), .slot_release(`LSWS_DUT.slot_release), .injected(injected));
+
+    // A released register keeps the forced value until the lane next
+    // assigns it, so hold upd_valid low for one more cycle before the release
+    always @(injector.force_request) begin
+      force `LSWS_LANE(k).upd_valid = 1'b1;
+      force `LSWS_LANE(k).upd_slot  = $bits(`LSWS_LANE(k).upd_slot)'(injector.slot);
+      force `LSWS_LANE(k).upd_data  = injector.data;
+      @(posedge `LSWS_CORE_CLOCK);
+      #1.0;
+      force `LSWS_LANE(k).upd_valid = 1'b0;
+      release `LSWS_LANE(k).upd_slot;
+      release `LSWS_LANE(k).upd_data;
+      @(posedge `LSWS_CORE_CLOCK);
+      #1.0;
+      release `LSWS_LANE(k).upd_valid;
+    end
+
+    initial begin
+      wait (stimulus_ready);
+      monitor.dump = dump;
+      monitor.offline = offline;
+      monitor.load({stimulus_dir, "/lanes.exp"});
+      injector.load({stimulus_dir, "/duplicate.stim"});
+    end
+
+    always @(summary_request) begin
+      note($sformatf("lane %0d: %0d accepted, %0d issued, %0d events left", k,
+                     monitor.accepted_count, monitor.issued, monitor.expected.size()));
+      if (monitor.issued > 0)
+        note($sformatf("lane %0d latency: %0d to %0d cycles", k, monitor.latency_min,
+                       monitor.latency_max));
+      if (monitor.accepted_count > 0)
+        note($sformatf("lane %0d load: %.2f cycles per event from first acceptance to last issue, %0d cycles stalled",
+                       k, real'(monitor.last_issue - monitor.first_accept) / real'(monitor.accepted_count),
+                       monitor.stall_cycles));
+      if (!offline) check(monitor.expected.size() == 0, $sformatf("lane %0d: every expected event issued", k));
+      duplicates_wanted = int'(injector.wanted);
+      duplicates_sent += int'(injector.done);
+      if (injector.late_seen) begin
+        late_seen++;
+        late_passed += int'(injector.late_passed);
+      end
+      late_wanted = int'(injector.late_wanted);
+      lagging += monitor.lagging;
+      if (monitor.lagging_expected < 0) lag_unknown++;
+      else lagging_expected += monitor.lagging_expected;
+    end
   end
 
   // Trace capture against the events and other entries seen in the core
-  trace_monitor trace_check (
+  trace_monitor #(.LANES(`LSWS_LANES)) trace_check (
     .clk(`LSWS_CORE_CLOCK), .por(`LSWS_DUT.por_core), .rst_core(`LSWS_CORE_RESET),
     .accepted(`LSWS_DUT.lane_accepted), .upd_valid(`LSWS_DUT.upd_valid), .upd_data(`LSWS_DUT.upd_data),
-    .lane_valid(`LSWS_DUT.lane_valid), .lane_ready(`LSWS_DUT.lane_ready),
+    .upd_forced(upd_forced), .lane_valid(`LSWS_DUT.lane_valid), .lane_ready(`LSWS_DUT.lane_ready),
     .lane_event(`LSWS_DUT.lane_event),
     .sram_req_valid(`LSWS_DUT.sram_req_valid), .sram_req(`LSWS_DUT.sram_req),
     .a_pop(`LSWS_DUT.a_pop), .b_pop(`LSWS_DUT.b_pop), .a_head(`LSWS_DUT.a_head), .b_head(`LSWS_DUT.b_head),
@@ -112,8 +193,8 @@ module tb_top;
     .trigger_in(trigger_in), .trigger_out(trigger_out));
 
   // Snapshots against the model at the boundary the lanes define
-  snapshot_monitor snap (
-    .clk(`LSWS_CORE_CLOCK), .rst_core(`LSWS_CORE_RESET), .wheel_slot(`LSWS_DUT.wheel_slot),
+  snapshot_monitor #(.LANES(`LSWS_LANES)) snap (
+    .clk(`LSWS_CORE_CLOCK), .rst_core(`LSWS_CORE_RESET), .wheel_slot(`LSWS_WHEEL_SLOT),
     .sweep_busy(`LSWS_DUT.lane_sweep_busy), .in_valid(`LSWS_DUT.lane_valid),
     .in_ready(`LSWS_DUT.lane_ready), .in_event(`LSWS_DUT.lane_event),
     .accepted(`LSWS_DUT.lane_accepted), .upd_valid(`LSWS_DUT.upd_valid),
@@ -122,7 +203,7 @@ module tb_top;
     .reg_wdata(`LSWS_DUT.reg_wdata), .reg_ack(`LSWS_DUT.reg_ack), .reg_busy(`LSWS_DUT.reg_busy));
 
   // Register requests, live counter reads, map writes and horizon applies
-  bus_monitor bus (
+  bus_monitor #(.LANES(`LSWS_LANES)) bus (
     .clk(`LSWS_CORE_CLOCK), .por(`LSWS_DUT.por_core), .rst_core(`LSWS_CORE_RESET),
     .rst_sram(`LSWS_DUT.rst_sram), .rst_tx(`LSWS_DUT.rst_tx), .rst_rx_a(`LSWS_DUT.rst_rx_a),
     .rst_rx_b(`LSWS_DUT.rst_rx_b), .sweep_busy(`LSWS_DUT.lane_sweep_busy),
@@ -159,12 +240,9 @@ module tb_top;
           $sformatf("tx A: %0d expected update frames not received", sink_a.expected.size()));
     check(port_b_frames == 0, $sformatf("tx B: %0d byte times not idle", port_b_frames));
     check(ring.low.timing_errors + ring.high.timing_errors == 0, "sram: setup and hold");
-    if ($test$plusargs("known_miss_sram_contention"))
-      known_miss(ring.low.contention_errors + ring.high.contention_errors == 0,
-                 $sformatf("sram: no bus contention (%0d overlaps at write-to-read turnarounds)",
-                           ring.low.contention_errors + ring.high.contention_errors));
-    else
-      check(ring.low.contention_errors + ring.high.contention_errors == 0, "sram: no bus contention");
+    check(ring.low.contention_errors + ring.high.contention_errors == 0,
+          $sformatf("sram: no bus contention (%0d overlaps)",
+                    ring.low.contention_errors + ring.high.contention_errors));
     check(usb.protocol_errors == 0, "usb: FIFO protocol");
     phy_a.final_checks();
     phy_b.final_checks();
@@ -185,31 +263,41 @@ module tb_top;
                                           live_counting, live_reads));
     trace_check.final_check();
     bus.final_check();
+    if (pins.dump != 0) begin
+      note($sformatf("pins: %0d records on A, %0d on B and %0d updates timed", pins.records[0],
+                     pins.records[1], pins.updates));
+      $fclose(pins.dump);
+    end
     if (snap.snapshots != 0)
       note($sformatf("snapshots: %0d done, %0d waited for an event in flight, longest wait %0d cycles",
                      snap.snapshots, snap.tracked, snap.longest_wait));
     resets.final_checks();
   endfunction
 
-  function automatic void lane_summary();
-    `define LANE_SUMMARY(k) \
-      note($sformatf("lane %0d: %0d accepted, %0d issued, %0d events left", \
-                     k, lanes[k].monitor.accepted_count, lanes[k].monitor.issued, \
-                     lanes[k].monitor.expected.size())); \
-      if (lanes[k].monitor.issued > 0) \
-        note($sformatf("lane %0d latency: %0d to %0d cycles", \
-                       k, lanes[k].monitor.latency_min, lanes[k].monitor.latency_max)); \
-      if (lanes[k].monitor.accepted_count > 0) \
-        note($sformatf("lane %0d load: %.2f cycles per event from first acceptance to last issue, %0d cycles stalled", \
-                       k, real'(lanes[k].monitor.last_issue - lanes[k].monitor.first_accept) / \
-                          real'(lanes[k].monitor.accepted_count), lanes[k].monitor.stall_cycles)); \
-      if (!offline) check(lanes[k].monitor.expected.size() == 0, $sformatf("lane %0d: every expected event issued", k));
-    `LANE_SUMMARY(0)
-    `LANE_SUMMARY(1)
-    `LANE_SUMMARY(2)
-    `LANE_SUMMARY(3)
-    `undef LANE_SUMMARY
-  endfunction
+  // Per-lane figures, then the lagging updates of the run. A case that
+  // must not lag gives +lag_none.
+  task automatic lane_summary();
+    -> summary_request;
+    #1.0;
+    if (duplicates_wanted != 0)
+      check(duplicates_sent == 1, $sformatf("lap case: %0d duplicate updates forced, 1 planned",
+                                            duplicates_sent));
+    if (late_wanted != 0) begin
+      string outcome = "came before";
+      if (late_seen == 0) outcome = "never came, so it is unknown whether";
+      else if (late_passed != 0) outcome = "came after";
+      check(late_seen == 1 && late_passed == 1,
+            $sformatf("lap case: the late update %s the release pointer had passed its slot", outcome));
+    end
+    note($sformatf("lagging updates: %0d issued with the lag flag, %0d in the model", lagging,
+                   lagging_expected));
+    if (!offline)
+      check(lag_unknown == 0 && lagging == lagging_expected,
+            $sformatf("lagging updates: %0d issued, %0d expected", lagging, lagging_expected));
+    if ($test$plusargs("lag_none"))
+      check(lagging == 0 && (offline || lagging_expected == 0),
+            $sformatf("lagging updates: none allowed in this case, %0d issued", lagging));
+  endtask
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -224,36 +312,29 @@ module tb_top;
       dump = $fopen(dump_path, "w");
       if (dump == 0) fail($sformatf("cannot write %s", dump_path));
       sink_a.dump = dump;
-      lanes[0].monitor.dump = dump;
-      lanes[1].monitor.dump = dump;
-      lanes[2].monitor.dump = dump;
-      lanes[3].monitor.dump = dump;
       note($sformatf("updates and frames go to %s", dump_path));
     end
     if ($test$plusargs("offline")) begin
       offline = 1'b1;
       sink_a.offline = 1'b1;
-      lanes[0].monitor.offline = 1'b1;
-      lanes[1].monitor.offline = 1'b1;
-      lanes[2].monitor.offline = 1'b1;
-      lanes[3].monitor.offline = 1'b1;
       note("offline run, the comparison follows the run");
     end
 
     sink_a.load({stimulus_dir, "/frames.exp"});
     phy_a.load({stimulus_dir, "/mdio.exp"});
     phy_b.load({stimulus_dir, "/mdio.exp"});
-    lanes[0].monitor.load({stimulus_dir, "/lanes.exp"});
-    lanes[1].monitor.load({stimulus_dir, "/lanes.exp"});
-    lanes[2].monitor.load({stimulus_dir, "/lanes.exp"});
-    lanes[3].monitor.load({stimulus_dir, "/lanes.exp"});
+    pins.open_dump(stimulus_dir);
+    stimulus_ready = 1'b1;
     snap.load({stimulus_dir, "/snapshots.exp"});
 
     host_start = 1'b1;
     wait (usb.traffic_started);
+    // A pin latency run moves both receive clocks, and their frames with them
+    if ($value$plusargs("rx_phase_ps=%d", rx_phase_ps))
+      note($sformatf("receive clocks and frames moved by %0d ps", rx_phase_ps));
     fork
-      source_a.play({stimulus_dir, "/port_a.stim"}, usb.traffic_base);
-      source_b.play({stimulus_dir, "/port_b.stim"}, usb.traffic_base);
+      source_a.play({stimulus_dir, "/port_a.stim"}, usb.traffic_base + real'(rx_phase_ps) / 1000.0);
+      source_b.play({stimulus_dir, "/port_b.stim"}, usb.traffic_base + real'(rx_phase_ps) / 1000.0);
     join
     wait (host_done);
     // An offline run has nothing to wait for once the host script, which

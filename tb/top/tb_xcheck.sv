@@ -33,8 +33,17 @@ module tb_xcheck;
   assign #(SRAM_CLOCK_DELAY) sram_clk_board  = sram_clk;
   assign #(SRAM_LINE_DELAY)  sram_addr_board = sram_addr;
   assign #(SRAM_LINE_DELAY)  sram_we_n_board = sram_we_n;
+  logic        sram_ce_n, sram_ce_n_board;
+  assign #(SRAM_LINE_DELAY)  sram_ce_n_board = sram_ce_n;
+`ifdef LSWS_SRAM_CE_N
+  ring_sram #(.T_DQ_IN(SRAM_LINE_DELAY)) ring (
+    .clk(sram_clk_board), .addr(sram_addr_board), .we_n(sram_we_n_board), .ce_n(sram_ce_n_board),
+    .dq(sram_dq));
+`else
+  assign sram_ce_n = 1'b0;
   ring_sram #(.T_DQ_IN(SRAM_LINE_DELAY)) ring (
     .clk(sram_clk_board), .addr(sram_addr_board), .we_n(sram_we_n_board), .dq(sram_dq));
+`endif
 
   logic       usb_clkout = 1'b0, usb_rxf_n = 1'b1, usb_txe_n = 1'b1;
   logic       usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu;
@@ -83,6 +92,9 @@ module tb_xcheck;
       sample("phy_b_reset_n", phy_b_reset_n, 1);
       sample("sram_clk",      sram_clk, 1);
       sample("sram_we_n",     sram_we_n, 1);
+`ifdef LSWS_SRAM_CE_N
+      sample("sram_ce_n",     sram_ce_n, 1);
+`endif
       sample("sram_addr",     sram_addr, 20);
       sample("usb_rd_n",      usb_rd_n, 1);
       sample("usb_wr_n",      usb_wr_n, 1);

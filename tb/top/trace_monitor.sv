@@ -2,7 +2,9 @@
 
 module trace_monitor
   import lsws_pkg::*;
-(
+#(
+  parameter int LANES = 1
+) (
   input logic                    clk,
   input logic                    por,
   input logic                    rst_core,
@@ -11,6 +13,7 @@ module trace_monitor
   input logic [LANES-1:0]        accepted,
   input logic [LANES-1:0]        upd_valid,
   input logic [LANES-1:0][127:0] upd_data,
+  input logic [LANES-1:0]        upd_forced,
   input logic [LANES-1:0]        lane_valid,
   input logic [LANES-1:0]        lane_ready,
   input event_t                  lane_event,
@@ -144,7 +147,7 @@ module trace_monitor
         if (rst_core) accept_fifo[k].delete();
         else begin
           if (accepted[k]) accept_fifo[k].push_back(now);
-          if (upd_valid[k]) begin
+          if (upd_valid[k] && !upd_forced[k]) begin
             if (accept_fifo[k].size() == 0)
               fail($sformatf("trace monitor: lane %0d issues without an acceptance", k));
             else

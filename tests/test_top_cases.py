@@ -1,0 +1,31 @@
+# Committed top-level cases on the model of the one lane
+
+import json
+
+import pytest
+
+from conftest import CASES
+
+from lsws_model import scenario
+
+TOP_CASES = sorted(path.name for path in CASES.glob("top-*.json"))
+
+
+@pytest.mark.parametrize("name", TOP_CASES)
+def test_case_runs_on_revision_2(name):
+    with open(CASES / name) as handle:
+        body = json.load(handle)["scenario"]
+    result = scenario.run(body, revision=2)
+    mapped = [e for e in result["events"] if e["mapped"]]
+    flagged = sum(1 for e in mapped if bytes.fromhex(e["update"])[12] & 0x80)
+    print(f"{name}: {len(mapped)} updates, {flagged} with the lag flag")
+    assert all(e["latency"] is not None and 0 <= e["slot"] < 256 and e["lap"] in (0, 1)
+               for e in mapped)
+    assert result["counters"]["lagging_updates"] == flagged
+
+
+def test_power_on_keeps_the_revision():
+    """The button must leave the one lane's statistics in place, not those of the lanes as built."""
+    device = scenario.Device(revision=2)
+    device.power_on(0, 100)
+    assert device.stats.revision == 2

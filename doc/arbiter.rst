@@ -5,8 +5,8 @@ The A and B ports carry two copies of one feed. The arbiter (``ab_arbiter``)
 merges the heads of the two record buffers into one stream of strictly rising
 sequence numbers, the instrument map (``instrument_map``) turns each
 instrument ID into an instrument index and a chosen horizon, and the steering
-(``lane_steer``) hands every mapped record to one of the four lanes with its
-update slot. All three units run in the core clock. The record buffer
+(``lane_steer``) hands every mapped record to the queue of the statistics lane
+with its update slot. All three units run in the core clock. The record buffer
 interface and the types are those of :doc:`units`.
 
 Arbiter
@@ -26,7 +26,7 @@ decision.
 
 Each head on a live port falls in one of four classes, where ``d = s - E``
 modulo 2^64 for a head of sequence ``s`` and the window ``W`` is 256 records,
-one record buffer span.
+half a record buffer.
 
 ==============  =========================  ==================================
 Class           Condition                  Treatment
@@ -64,26 +64,23 @@ because its buffer flushes itself.
 Decisions
 ~~~~~~~~~
 
-The arbiter classifies the heads in one cycle and registers the result, and
-in the next cycle it takes the first of the decisions below that applies and
-pops at most one record. A decision therefore acts on the heads, ``E`` and
-the liveness of the cycle before. It is skipped when ``head_valid``,
-``next_valid``, ``in_reset`` or the liveness of either port changed between
-the two cycles, so a port that has just emptied is never popped. A decision
-that pops a record or moves ``E`` is followed by one cycle without a
-decision, in which the record buffer presents its new head and the new
-classification is made. The first decision after a core reset sets ``E`` as
-described above and is followed by such a cycle too. At most one record is
-thus delivered every two cycles, against one record every 13.4 cycles on a
-saturated feed.
+The arbiter classifies the heads in one cycle and registers the result, the
+view, and decides in the next cycle from the view, ``E`` and the liveness of
+the cycle before. The view of a port is steady when the port's
+``head_valid``, ``next_valid``, ``in_reset`` and liveness are the same in
+both cycles, the port was not popped in the cycle before and ``E`` did not
+move then. A port is thus never popped after it has emptied or while its
+buffer presents a new head.
+
+The rules are these.
 
 1. Discard the head of a port that is not live (see above).
-2. Drop a duplicate head of a live port, port A first.
+2. Drop a duplicate head of a live port.
 3. Discard a stray. A held head of a live port whose next record
    (``next_valid`` with ``next_seq``) is in the window is a stray and is
    popped and counted.
-4. Deliver the current head, port A first, when the output register is free.
-   The record carries the gap flag if ``E`` jumped since the last delivery.
+4. Deliver the current head when the output register is free. The record
+   carries the gap flag if ``E`` jumped since the last delivery.
 5. Skip a gap. When every live port shows an ahead head, ``E`` jumps to the
    lowest of them. The gap counter counts one and the skipped counter adds
    the difference between the new and the old ``E``.
@@ -94,6 +91,57 @@ saturated feed.
    ``E`` jumps to the lowest ahead head as in rule 5. Otherwise ``E`` jumps
    to the best held head of the live ports as in rule 6, provided that head
    is confirmed.
+
+A decision delivers at most one record and pops at most one head of each
+port. It is the first of these that applies.
+
+* While ``E`` is undefined after a core reset, rule 1 pops a head of a port
+  with a steady view. Otherwise, with both views steady and a head shown,
+  the decision sets ``E`` as described above.
+* When a live port shows the current head and the output register is free,
+  the decision delivers it by rule 4, port A's copy first, if that port's
+  view is steady, and is skipped otherwise. If rule 1, 2 or 3 applies to the
+  other port's head and that port's view is steady too, the same decision
+  pops it by that rule.
+* The delivery waits, however, while rule 1, 2 or 3 applies to the other
+  port's head and that head or its next record lies exactly ``W`` below or
+  ``W`` above ``E``. It also waits after such a view until a steady view of
+  that port shows none.
+* When no record can be delivered, rules 1 to 3 pop the head of a port with
+  a steady view, rule 1 first and port A first within each rule.
+* When no live port shows the current head and both views are steady,
+  rules 5 to 7 apply in their order.
+
+A popped port's view is not steady in the next cycle, and after a decision
+that moves ``E`` neither view is. A record is therefore delivered at most
+every two cycles, against one record every 13.4 cycles on a saturated feed,
+and each port is popped at most every two cycles, as :doc:`units` requires.
+A pop alone leaves the other port's view steady, so the two ports can be
+popped in consecutive cycles.
+
+Apart from the window edge, a delivery waits only for the delivering port's
+view to be steady and for the output register. A duplicate or any other change on the other
+port cannot delay it, because a duplicate takes no decision of its own while
+a record can be delivered and a change on the other port only takes that
+port's pop out. When the other copy trails the delivering one by less than
+the window, the cycle of every delivery is therefore the one that the
+delivering copy alone would give. When both copies show the current record
+in the same view, port A's copy is delivered at the cycle that A's view
+gives.
+
+A head of the other port that is popped after a delivery, or that comes up
+behind a head popped with it, is classified against the new ``E``. This
+changes the outcome only for a record exactly ``W`` below or above the old
+``E``, which crosses the edge of the window. Below ``E`` a duplicate becomes
+a held head, and a copy that repeats it would show it confirmed, so that
+after the gap time a resynchronization would deliver the records from there
+a second time. Above ``E`` a stray becomes an ahead head, and after the gap
+time ``E`` would jump to it over records that the other copy still carries.
+The wait at the window edges pops these heads first, so the records
+delivered, dropped and counted are those of one decision per pop in the
+order of the rules. It can delay a delivery only while the other copy shows
+a record a whole window away from ``E``, which is beyond the skew that
+``GAP_TIME`` allows (see "Outcomes" below) or a stray.
 
 The best held head is the lower of the held heads above ``E``, or the lower
 of those below ``E`` when no held head lies above it. A head lies above
@@ -182,9 +230,9 @@ it reaches ``E``. A copy that lags the other by more than 256 records shows
 held heads, which stay at the head of that port until the other port stops
 showing heads in the window for the gap time. It then causes a
 resynchronization back to its own head, and the records from there on are
-delivered a second time. The record buffers hold 256 records, so the
-tolerated skew between the copies is about 212 records at the full line rate
-in any case.
+delivered a second time. ``GAP_TIME`` must exceed the skew and is limited to
+2,840 core cycles (:doc:`budget`), so the tolerated skew between the copies
+is about 212 records at the full line rate in any case.
 
 Two further cases are accepted as they are, because no rule that sees only
 the heads and the next records can tell them apart.
@@ -215,7 +263,12 @@ Signal            Dir  Type            Meaning
 ``live``          out  [1:0]           port B (1) and A (0) are live
 ``count_*``       out  logic           one-cycle counter pulses, see below
 ``skipped``       out  [31:0]          with ``count_gap``, the jump distance
+``count_port``    out  logic           with ``count_duplicate`` or
+                                       ``count_stray``, the port popped (1 B)
 ================  ===  ==============  =======================================
+
+A delivery and a pop of the other port in one decision raise ``a_pop`` and
+``b_pop`` together, and their counter pulses come in the same cycle.
 
 Counters
 ~~~~~~~~
@@ -284,7 +337,7 @@ look-up   both sets are searched as for a record, and the result has bit 17
 The register write of ``MAP_COMMAND`` is acknowledged only when the command
 has left the pipeline, so a read of the result registers that follows it
 always sees its result. A command does not need room in the output queue, so
-map writes proceed while the lanes stall the steering.
+map writes proceed while the lane stalls the steering.
 
 When a host command and a record arrive at the map in the same cycle, the
 command enters first and the record one cycle later. A record therefore sees
@@ -345,14 +398,21 @@ Steering
 
 The steering takes the map output in order. A record with ``found`` low is
 dropped and counted as unmapped. A mapped record becomes an ``event_t`` with
-the next update slot, which counts modulo 256 from 0 after a core reset, and
-is offered to lane ``index[1:0]``. The event waits in the steering's output
-register until that lane's ``in_ready`` is high, and the map output stalls
-meanwhile, then the map's input and finally the arbiter. Records wait in the
-record buffers while the arbiter is stalled.
+the next update slot and is offered to the lane's input queue. The event
+waits in the steering's output register until the lane's ``in_ready`` is
+high, and the map output stalls meanwhile, then the map's input and finally
+the arbiter. Records wait in the record buffers while the arbiter is
+stalled. Every mapped event goes to the one lane queue in sequence order, so
+no order has to be restored behind the lane.
 
-Each lane owns its small input queue. A stalled lane stalls every lane,
-because the events stay in sequence order.
+Update slots count modulo 512 from 0 after a core reset. Bits 7:0 are the
+formatter's slot and bit 8 is its lap, counted the same way as the
+formatter's release pointer ``slot_release``. The lane returns the 9-bit slot
+with the update (``upd_slot``). The steering takes no mapped record while
+its next slot ``n`` has ``(n - slot_release) mod 512`` at 256 or above, so it
+never gives out a slot that the formatter still holds. The formatter uses
+the lap to discard the late update of a dropped frame (:doc:`ethernet`,
+"Late updates").
 
 Update frames
 ~~~~~~~~~~~~~
@@ -364,7 +424,7 @@ A frame is closed in these cases.
 * The record is the last of its feed frame (``frame_last``). The close comes
   in the cycle after the steering takes the record from the map, whether the
   record is mapped or dropped as unmapped. The event itself can still wait
-  for its lane then. A frame with no mapped event is not closed.
+  for the lane then. A frame with no mapped event is not closed.
 * A mapped record carries the gap flag and the open frame holds events. The
   open frame is closed first, in a cycle of its own, because the last record
   of the previous feed frame may have been lost.
@@ -372,8 +432,8 @@ A frame is closed in these cases.
   is closed first, in a cycle of its own. This happens only when a
   ``frame_last`` record was lost without a gap, for example as a stray.
 
-``close_last`` is the slot of the frame's last event and ``close_count`` is
-its number of events, 1 to 44. The membership of a frame depends only on the
+``close_last`` is the 9-bit slot of the frame's last event and
+``close_count`` is its number of events, 1 to 44. The membership of a frame depends only on the
 delivered sequence, never on timing. The two copies carry the same frames and
 a frame is lost whole, so a gap normally begins right after a ``frame_last``
 record and the two early closes act only when a frame end was lost.
@@ -383,10 +443,10 @@ Horizon changes
 
 The steering has a ``hold`` input from the register file. While ``hold`` is
 high the steering takes no record from the map, and an event already in its
-output register still goes to its lane. ``drained`` is high while ``hold`` is
+output register still goes to the lane. ``drained`` is high while ``hold`` is
 high, no event waits in the output register and every event pushed so far
-has been issued by its lane (one ``upd_valid`` per event, taken on the
-``lane_issued`` inputs). The register file
+has been issued by the lane (one ``upd_valid`` per event, taken on the
+``lane_issued`` input). The register file
 uses this to change the horizons at one event boundary (see :doc:`host`).
 
 Ports
@@ -396,12 +456,12 @@ Ports
 Signal                 Dir  Type         Meaning
 =====================  ===  ===========  ======================================
 ``in_*``               in   see map      the map output, with ``in_ready`` out
-``lane_valid``         out  [3:0]        an event is offered to lane l
-``lane_event``         out  event_t      the event, shared by the four lanes
-``lane_ready``         in   [3:0]        the lanes' ``in_ready``
-``lane_issued``        in   [3:0]        the lanes' ``upd_valid``
+``lane_valid``         out  logic        an event is offered to the lane
+``lane_event``         out  event_t      the event, with its 9-bit slot
+``lane_ready``         in   logic        the lane's ``in_ready``
+``lane_issued``        in   logic        the lane's ``upd_valid``
 ``close_*``            out  see units    close token of :doc:`units`
-``slot_release``       in   [8:0]        formatter's release pointer, with lap
+``slot_release``       in   slot_t       formatter's release pointer, with lap
 ``hold``               in   logic        take no record from the map
 ``drained``            out  logic        held, and every pushed event issued
 ``count_unmapped``     out  logic        one-cycle counter pulse

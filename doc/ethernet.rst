@@ -7,9 +7,9 @@ RGMII lines on the port's receive clock, checks every frame, unpacks its
 records with the saturation of :doc:`formats` and writes them into the record
 buffer as they arrive. The buffer makes a frame's records visible to the core
 only after the whole frame has passed its checks. On the transmit side,
-``update_formatter`` collects the updates that the four lanes issue, groups
-them into the update frames that steering closes and hands each complete
-frame to ``rgmii_tx``, which sends it on port A. The two are wrapped as
+``update_formatter`` collects the updates that the statistics lane issues,
+groups them into the update frames that steering closes and hands each
+complete frame to ``rgmii_tx``, which sends it on port A. The two are wrapped as
 ``tx_port``. Port B transmits idle through ``rgmii_tx_idle``.
 
 Receive MAC
@@ -111,10 +111,11 @@ Record buffer
 Storage and commit
 ~~~~~~~~~~~~~~~~~~
 
-The buffer holds 256 records. Each record is stored as two rows of 108 bits
-(216 bits for the 210 of ``record_t``), so the RAM is 512 rows and takes
-three EBRs. The write side keeps three pointers, counted in records with one
-wrap bit.
+The buffer holds 512 records. Each record is stored as two rows of 108 bits
+(216 bits for the 210 of ``record_t``), so the RAM is 1,024 rows and takes
+six EBRs at 1,024 x 18. The write side keeps three pointers, counted in
+records with one wrap bit, 10 bits in all. The depth is a power of two, so
+the Gray code of a pointer changes one bit at the wrap too.
 
 ==================  ============================================================
 Pointer             Meaning
@@ -175,10 +176,12 @@ Depth and backlog
 ~~~~~~~~~~~~~~~~~
 
 The depth leaves room for one frame in progress beside the backlog. With
-256 records and at most 44 in the frame being received, 212 records
+512 records and at most 44 in the frame being received, 468 records
 committed ahead of it can wait for the core. At the full line one record
-arrives every 268 ns, so the backlog lasts 212 x 268 ns = 57 us. The queue
+arrives every 268 ns, so the backlog lasts 468 x 268 ns = 125 us. The queue
 of three records on the core side adds to this and is not counted.
+:doc:`budget` derives the depth from the longest delay between a record
+becoming visible and its acceptance.
 
 Counters
 ~~~~~~~~
@@ -241,22 +244,28 @@ Update formatter
 Issue and merge
 ~~~~~~~~~~~~~~~
 
-Each lane writes its updates into its own issue FIFO of 16 entries (slot and
-128 bits, in distributed RAM). An update is issued in the cycle its lane
-raises ``upd_valid`` and the formatter never pushes back. A merge takes one
-update every two core cycles from the lanes in fixed round-robin order and
-writes it into the payload RAM at its slot, as two 64-bit rows. The payload
-RAM holds 256 slots (512 rows), is written in the core domain and read in
-the tx domain. With each stored update the merge sets the slot's flag,
-which means written and not yet released.
+The lane writes its updates into an issue FIFO of 16 entries (9-bit slot
+and 128 bits, in distributed RAM). An update is issued in the cycle the
+lane raises ``upd_valid``, and the formatter never pushes back. The merge
+takes the update at the head of the FIFO in one cycle and stores it in the
+next, the store phase, writing the high row at its slot and setting the
+slot's flag, which means written and not yet released. The low row follows
+one cycle later. The merge takes at most one update every two cycles. Its
+cadence starts when an update is there to take, so an update issued while
+the FIFO is empty reaches its store phase exactly two cycles after its
+issue, whatever the cycle. The lane issues updates at least six cycles
+apart, so the FIFO holds more than one update only under a fault, and then
+up to 16.
 
-The payload RAM (``payload_ram``) instantiates two PDPW16KD blocks of
-512 x 36 with their output register on (``REGMODE`` set to ``OUTREG``).
-Yosys infers this RAM without the output register, and the block's 5 ns
-clock-to-out then leaves too little of the 6 ns tx period for routing. Read
-data appear two tx cycles after the address, as with the inferred RAM and
-its fabric register. ``tb/models/ecp5_pdpw16kd.sv`` models the block for
-simulation, because the Yosys cell library has only a blackbox for it.
+The payload RAM holds 256 slots (512 rows), addressed by bits 7:0 of the
+slot, and is written in the core domain and read in the tx domain.
+``payload_ram`` instantiates two PDPW16KD blocks of 512 x 36 with their
+output register on (``REGMODE`` set to ``OUTREG``). Yosys infers this RAM
+without the output register, and the block's 5 ns clock-to-out then leaves
+too little of the 6 ns tx period for routing. Read data appear two tx
+cycles after the address, as with the inferred RAM and its fabric register.
+``tb/models/ecp5_pdpw16kd.sv`` models the block for simulation, because the
+Yosys cell library has only a blackbox for it.
 
 Frames
 ~~~~~~
@@ -268,24 +277,38 @@ the frame is complete. It is handed to the transmit side as a descriptor
 (first slot and count) through a descriptor FIFO of eight with Gray-coded
 pointers, or it is dropped. The transmit side returns each descriptor with a
 sent or not-sent status once the frame is on the wire or discarded, and only
-then are the frame's slots released and their flags cleared.
+then are the frame's slots released and their flags cleared. The release
+walk clears one flag in every cycle that is not a store phase.
 
-``slot_release`` gives the release pointer, counted with a lap bit. Slot
-``n`` of steering, counted the same way from the same core reset, is free
-while ``n - slot_release`` (modulo 512) is below 256. Steering must stall
-while its next slot is not free, because the formatter places every arriving
-update within the 256 slots from this pointer.
+``slot_release`` gives the release pointer as a 9-bit slot, bit 8 being the
+lap, counted from 0 after a core reset as steering counts its slots. Slot
+``n`` is free for steering while ``(n - slot_release) mod 512`` is below 256,
+and steering stalls while its next slot is not free.
 
-The release pointer also stops at a slot whose update still waits in an
-issue FIFO. Behind the release pointer the merge would take that update
-for the slot's next lap. Each FIFO holds its lane's updates in slot order,
-so the formatter compares only the four FIFO heads with the pointer.
+Late updates
+~~~~~~~~~~~~
+
+The formatter stores an update of slot ``n`` only while
+``(n - slot_release) mod 512`` is below 256. An update whose slot the release
+pointer has already passed is discarded and counted as dropped. Such an
+update belongs to a frame that was dropped while the update was still
+inside the lane. The walk passes the slots of a dropped frame without
+waiting, so the release pointer can pass them before all their updates are
+issued. Without the lap the update would be taken for the slot's next lap,
+and the real update of that lap would find the flag set and be lost. An
+update could only be taken for a later lap if steering gave out 256 more
+slots while it was still inside the lane, which the lane's short input
+queue prevents.
+
+An update that comes after the walk has passed its slot, while the release
+pointer has not yet, is discarded too, because its frame has already been
+decided.
 
 Drops
 ~~~~~
 
-An update is lost when its lane's issue FIFO is full, or when its slot still
-holds an update of an earlier lap that has not been released. A close is
+An update is lost when the issue FIFO is full, or when its slot still
+holds an update of the same lap (an update issued twice). A close is
 lost when the close FIFO is full. After a loss the formatter drops, whole,
 every frame that has not yet been handed to the transmit side and whose first
 slot lies at or before the furthest lost slot. The walk passes the slots of
@@ -296,33 +319,9 @@ when it completes. Frames after the lost slots go on normally.
 The formatter outputs ``count_updates_dropped``, the number of issued
 updates that will never be sent, every core cycle, and ``count_frame_sent``
 for each frame sent. An update is counted as dropped once: when it is lost,
-when it arrives for a dropped frame, when its frame is dropped after it was
-stored, or when its frame comes back not sent.
-
-Late updates of a dropped frame
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-One hazard is open. The walk passes the slots of a dropped frame without
-waiting, so the release pointer can pass a slot whose update is still
-inside its lane. When that update is issued, the merge places it within the
-256 slots ahead of the release pointer, which is the slot's next lap. It is
-then stored as the update of an event that steering has not yet steered,
-it is not counted as dropped, and the update that later comes for that lap
-finds the flag set and is lost. The steering stall on ``slot_release`` does
-not prevent this, because the misplacement happens before steering reuses
-the slot. It needs a loss first, and it affects only updates issued after
-their frame was dropped, so frames without a loss are never affected.
-
-For example, the close FIFO overflows, every frame up to the lost close is
-dropped at once, and the release pointer passes their slots at one slot
-every two cycles. An update of one of these frames that its
-lane issues after the pointer has passed is taken for the next lap. The
-hold at the issue FIFO heads covers the same case for updates that already
-wait in the formatter, and the testbench checks that (see the tests
-below). For updates still inside a lane the formatter has no information,
-so the fix must come from outside it, for example a lap bit carried with
-the slot through steering and the lane, so that the merge can tell the two
-laps apart.
+when it arrives late or for a dropped frame, when its frame is dropped after
+it was stored, or when its frame comes back not sent. The register file adds
+``count_updates_dropped`` to counter 19 (updates dropped).
 
 Two-horizon format
 ~~~~~~~~~~~~~~~~~~
@@ -332,9 +331,11 @@ bits, so the slot addressing, the merge's two writes per update, the frame
 walk, the drop rule and the descriptors stay as they are. The payload RAM
 becomes 512 rows of 96 bits in three EBRs instead of two, and the transmit
 MAC loads a row every 12 bytes instead of 8. The issue FIFO entries grow by
-64 bits, which adds 64 distributed-RAM cells and the matching read
-multiplexers. Counted from the figures below this is about 7 % of the
-transmit side, inside the tenth that the specification allows.
+64 bits, which adds 16 distributed-RAM cells. The growth was estimated at
+about 7 % of the transmit side of four lanes. The transmit side of one lane
+is 38 % smaller while the growth of the payload path and the transmit MAC
+stays, so the share against the tenth that the specification allows has to
+be estimated again.
 
 Transmit MAC
 ------------
@@ -528,30 +529,50 @@ for rx, tx and tx90 and 67 MHz for the core side. Synthesis uses
 ``MAC_SEED``). The reports are in ``build/mac/timing``.
 
 The figures below are Fmax in MHz from ``make mac-timing MAC_SEED=1``, ``2``
-and ``3``. The receive rows come from ``make mac-timing-rx`` on the receive
-side as described here, the transmit rows from the runs of the transmit side
-below, which has not changed since.
+and ``3`` on the record buffer of 512 records and the formatter of one lane
+described here, with nextpnr run on one thread.
 
 ========  ==========  ======  ======  ======  ========
 Path      Clock       Seed 1  Seed 2  Seed 3  Target
 ========  ==========  ======  ======  ======  ========
-rx_port   rx_clk      199.5   209.4   221.4   167
-rx_port   clk         129.8   131.7   131.3   67
-tx_port   tx_clk      191.8   194.1   199.7   167
+rx_port   rx_clk      186.5   186.9   200.5   167
+rx_port   clk         121.7   130.8   118.1   67
+tx_port   tx_clk      188.6   176.4   193.0   167
 tx_port   tx90        1009    1009    1009    167
-tx_port   clk         80.5    82.4    80.0    67
+tx_port   clk         103.1   108.3   107.4   67
 ========  ==========  ======  ======  ======  ========
 
 ========  ===========  ==========  =========  =====
 Path      Logic cells  Flip-flops  RAM cells  EBR
 ========  ===========  ==========  =========  =====
-rx_port   1,271        1,660       0          3
-tx_port   3,370        1,113       169        2
+rx_port   1,290        1,674       0          6
+tx_port   2,095        1,039       68         2
 ========  ===========  ==========  =========  =====
 
 Logic cells are nextpnr's TRELLIS_COMB, which include carry and
-distributed-RAM cells. The receive port fits its estimate of 2,400 LUTs and
-four EBRs.
+distributed-RAM cells. The receive port fits its estimate of 2,400 LUTs,
+but its record buffer of 512 records takes six EBRs against the four of the
+estimate.
+
+The table compares both paths on seed 1 before and after the record buffer
+of 512 records and the formatter of one lane, both run with the same tools.
+
+========================  ============  ===========  ============  ===========
+Figure                    rx_port       rx_port      tx_port       tx_port
+                          before        after        before        after
+========================  ============  ===========  ============  ===========
+logic cells               1,270         1,290        3,389         2,095
+flip-flops                1,660         1,674        1,113         1,039
+distributed-RAM cells     0             0            169           68
+EBR                       3             6            2             2
+core clock Fmax           124.5 MHz     121.7 MHz    78.8 MHz      103.1 MHz
+rx or tx clock Fmax       202.3 MHz     186.5 MHz    199.3 MHz     188.6 MHz
+========================  ============  ===========  ============  ===========
+
+The receive port gains three EBRs and the 10-bit pointers. The transmit side
+loses three of its four issue FIFOs, their 4:1 read multiplexer of 136
+bits and the hold of the release pointer at the FIFO heads, so it falls by
+1,294 logic cells (38 %).
 
 The transmit side of the first version missed 167 MHz on every seed
 (162.3 to 163.3 MHz) on the read of the payload RAM, which started with the
@@ -630,13 +651,15 @@ ones was not traced.
 The receive side was not placed and routed at full size after this change,
 so the routed receive clocks of the whole design are not yet known.
 
-The table compares the transmit side before and after, both on seed 1. The
-first column is the first version as it was reported, synthesized without
-``-nowidelut``, and the second is the same design synthesized as now.
+The next table records an earlier change of the transmit side of four
+lanes, all on seed 1. The first column is the first version as it was
+reported, synthesized without ``-nowidelut``, the second is the same design
+synthesized with it, and the third is the transmit side of four lanes after
+the change.
 
 =======================  ===========  ================  ==========
-tx_port                  First run    First version,    This
-                                      same settings     version
+tx_port                  First run    First version,    After the
+                                      same settings     change
 =======================  ===========  ================  ==========
 logic cells              3,835        3,552             3,370
 flip-flops               2,502        2,502             1,113
@@ -652,15 +675,11 @@ configuration bytes costs about as many LUTs as the header shift register
 saved. The logic cells fall by 182 (5 %) through the slot flags, now kept
 four to a word of distributed RAM (20 blocks fewer), and through the loss
 selection, which turns only the furthest lost slot back into a lap instead
-of all six. The transmit side stays at more than twice the 1,500 LUTs of the
-estimate. Its floor is set by the four issue FIFOs: 136 distributed-RAM
-blocks (544 logic cells) and their 4:1 read multiplexer of 136 bits (about
-408 LUTs), 950 cells before any control. The transmit MAC takes about 900
-more, mostly in the CRC and the header. When the lanes restart together
-after a sweep with their queues full, they issue faster than the merge
-takes updates, and the FIFOs hold the difference. A shallower FIFO saves
-nothing in distributed RAM, which comes 16 deep, and a shared buffer in EBR
-cannot take four writes in one cycle, so neither was built.
+of all six. With four lanes the transmit side stayed at more than twice the
+1,500 LUTs of the estimate, its floor set by the four issue FIFOs and their
+read multiplexer. With one lane it takes 2,095 logic cells, still above the
+estimate. The transmit MAC takes about 900 of them, mostly in the CRC and
+the header.
 
 Tests
 -----
@@ -675,7 +694,9 @@ Testbench              What it drives and checks
                        malformed class and FCS error each followed by a good
                        frame (among them a frame without FCS, whose last record
                        ends with the frame), back-to-back frames with core
-                       stalls, a full buffer and the frame that does not fit,
+                       stalls, a buffer filled to its 512 records and the
+                       queue of three, a frame one record too long for the
+                       room left and one that fits it exactly,
                        a port change, rx and core resets in mid-frame with a
                        pop in the first cycle after, a frame whose first byte
                        is sampled on the edge that ends an rx or a core reset
@@ -684,24 +705,28 @@ Testbench              What it drives and checks
                        (up to 300 ppm), a stopped clock and link changes;
                        every record, every counter, and that the published
                        Gray pointer moves at most one bit per rx cycle
-``tb_update_tx``       updates from all lanes in random order and in the same
-                       cycles, frames of 1 to 44 updates, a late update that
-                       holds back 190 later slots, a flooded issue FIFO, nine
-                       short frames completing while a long one is sent (the
+``tb_update_tx``       updates at random intervals and in consecutive cycles,
+                       frames of 1 to 44 updates, a late update that holds
+                       back 190 later slots, a flooded issue FIFO, nine short
+                       frames completing while a long one is sent (the
                        descriptor FIFO takes seven, two are dropped), new
                        addresses written while frames wait, a tx reset in
                        mid-frame, a tx reset with five frames queued, a core
                        reset in mid-frame with an update in the first cycle
-                       after, and 33 frames closed while the flags are cleared
+                       after, 33 frames closed while the flags are cleared
                        after a core reset (the close FIFO loses the last close
-                       and all 33 frames are dropped), and a flooded lane
-                       that drops three frames while another lane still
-                       queues the first, so that the release pointer must
-                       wait at each queued slot (the testbench checks that
-                       this wait occurs); every frame byte
-                       against frames built by ``tb/fmt/update_cases.py``
-                       with its own IPv4 checksum and CRC, the counters and
-                       the gap
+                       and all 33 frames are dropped), and the case of review
+                       row T5 on the slots of ``tests/cases/slot-lap.json``:
+                       frame 10 to 19 dropped with the updates of 10 to 14
+                       in, the release pointer at 30, the update of 15
+                       issued then, and slot 271, the next lap of 15, in a
+                       frame that is sent; every frame byte against frames
+                       built by ``tb/fmt/update_cases.py`` with its own IPv4
+                       checksum and CRC, the counters, the gap, the release
+                       pointer and the number of late updates discarded in
+                       the T5 case, and that every update issued while the
+                       issue FIFO is empty reaches its store phase two
+                       cycles later
 =====================  ==========================================================
 
 The descriptor and close FIFO cases are timed with wide margins, so their
@@ -721,7 +746,7 @@ Fault                                       Testbench         Failure
 Gray pointer jumps to the committed count   ``tb_rgmii_rx``   Gray pointer moved by more than one bit
 header checksum without the protocol byte   ``tb_update_tx``  frame differs at byte 24 or 25
 receive data delay left at 0 taps           ``tb_rgmii_rx``   no good frame accepted
-release passes updates in the issue FIFOs   ``tb_update_tx``  updates dropped counter short of 121
+update placed by its 8-bit slot             ``tb_update_tx``  no late update discarded, a frame lost
 frame pushed into a full descriptor FIFO    ``tb_update_tx``  a frame differs or is missing
 addresses kept while the loader rewrites    ``tb_update_tx``  a frame differs
 ==========================================  ================  =======================================

@@ -2,39 +2,48 @@ Deterministic latency
 =====================
 
 The latency of an event has two parts. Inside the core, the number of core
-cycles from the moment its lane accepts the event to the moment the lane
-issues its update is called L. L depends only on the event sequence and is
-the same after every reset and every A/B failover. Around it lie the receive
-and transmit paths, which are fixed except for queueing behind earlier
-events and for the two clock-domain crossings. The crossings add a stated
-uncertainty, and nothing else varies.
+cycles from the moment the statistics lane accepts the event to the moment
+the lane issues its update is called L. L depends only on the event sequence
+and is the same after every reset and every A/B failover. Around it lie the
+receive and transmit paths, which are fixed except for queueing behind
+earlier events and for the two clock-domain crossings. The crossings add a
+stated uncertainty, and nothing else varies.
 
 Acceptance and issue
 --------------------
 
-An event is accepted in the core cycle in which its lane takes it from its
-input queue, the cycle in which the lane's ``accepted`` output is high. A
-lane accepts events only in cycles where ``wheel_slot`` is high, so every
-SRAM access of an event falls at the same offset from its acceptance, on
-the same phase of the wheel, whatever the reset timing or the receive timing
+An event is accepted in the core cycle in which the lane takes it from its
+input queue, the cycle in which the lane's ``accepted`` output is high. The
+lane accepts an event on any core cycle once the previous event has ended,
+and the event's SRAM wheel starts in the next cycle and belongs to it (see
+:doc:`lane`). Every SRAM access of the event therefore falls at a fixed
+offset from its acceptance, whatever the reset timing or the receive timing
 was.
 
-An update is issued in the core cycle in which its lane's ``upd_valid`` is
-high (see :doc:`units`). L is the issue cycle minus the acceptance cycle.
-:doc:`lane` gives L as a function of the event's own work, which the
-reference model reports per event: the entries of each horizon before the
-event, its removals by time, a forced-out entry and a window emptied at
-once. Nothing else enters L, for these reasons.
+An update is issued in the core cycle in which the lane's ``upd_valid`` is
+high (see :doc:`units`). L is the issue cycle minus the acceptance cycle:
 
-* Each lane owns its wheel slots, so no lane waits for another.
+    L = 1 + max(I_0, I_1, I_2, I_3) + 13
+
+where ``I_h`` is the cycle, counted from cycle 0 of the event's first wheel,
+in which horizon ``h`` issues its insertion. ``I_h`` follows from the
+event's own work (the entries of each horizon before the event, its removals
+by time and a forced-out entry) and from the number of wheels that the
+credit allows, both of which the event sequence decides. :doc:`lane` gives
+the schedule, and the reference model reports L per event. Every insertion
+comes by cycle ``4w``, where ``w`` is the number of wheels of the event, so
+``L <= 4w + 14``. The shortest L is 20 cycles, for an event whose windows
+are all empty, and the longest event takes 403 wheels, so L is at most
+1,626. Nothing else enters L, for these reasons.
+
+* The wheel starts with the event, so no wheel phase enters L.
 * The SRAM round trip is a fixed ``SRAM_RT`` core cycles from the request
-  on a wheel slot to the read data.
-* The lane accepts an event only when the previous event's schedule leaves
-  room for it, so the new event's slots, ops and forwarding run as in an
-  idle lane.
-* A snapshot reads the lane state only in read-port cycles that no event
-  uses.
-* The formatter never pushes back on a lane.
+  to the read data.
+* The credit and the wheel count depend only on the events before, which
+  the event sequence gives.
+* A snapshot reads the lane state only in cycles in which no event is
+  accepted.
+* The formatter never pushes back on the lane.
 
 The trace buffer stores the acceptance and issue cycle of every event it
 records, so you can read L of each event from the board and compare it with
@@ -72,23 +81,20 @@ which the event meets them. Record ``j`` counts from 0 in a feed frame of
      - part of the uncertainty
    * - record read, arbiter, map and steering
      - the read of the record's two rows into the core-side queue, the
-       decision, the four-cycle map look-up and the steering register, see
+       decision, the five-cycle map look-up and the steering register, see
        :doc:`arbiter`
      - fixed
    * - queueing ahead of the lane
-     - the arbiter's one decision every two core cycles behind the earlier
+     - the arbiter's one delivery every two core cycles behind the earlier
        records of the frame, and the lane's queue behind earlier events
      - depends on earlier events
-   * - wait for the wheel slot
-     - none or one core cycle
-     - part of the uncertainty
    * - lane
      - L core cycles
      - fixed by the event sequence
    * - frame completion
      - from the issue of this update to the issue of the last update of its
-       update frame, then the formatter's merge and its walk over the
-       frame's slots (see :doc:`ethernet`)
+       update frame, then the formatter's merge, whose cadence starts with
+       the update, and its walk over the frame's slots (see :doc:`ethernet`)
      - fixed by the event sequence
    * - transmit crossing
      - the Gray pointer synchronizer of the formatter's descriptor queue
@@ -105,46 +111,50 @@ which the event meets them. Record ``j`` counts from 0 in a feed frame of
 The receive MAC decides a frame's outcome one rx cycle after RX_DV falls,
 so that its frame checks come from registers. This cycle is part of the 8 + j
 above and adds 8 ns to every pin-to-pin latency. It is fixed and leaves the
-uncertainty below unchanged. It can move the acceptance of an event to the
-next wheel slot, but L stays the same.
+uncertainty below unchanged.
 
 Synchronizer uncertainty
 ------------------------
 
-The pin-to-pin latency of an event varies by at most 48 ns between runs of
+The pin-to-pin latency of an event varies by at most 28 ns between runs of
 the same event sequence through the same frames at the pins, provided its
-feed frame finds the record buffer empty, its lanes idle and the transmit
-MAC idle. L itself never varies.
+feed frame finds the record buffer empty, the lane idle and the transmit MAC
+idle. L itself never varies.
 
 ==========================  ========  =======================================
 Crossing                    Bound     Cause
 ==========================  ========  =======================================
-receive, rx to core         40 ns     synchronizer, then the wait for the
-                                      next wheel slot
+receive, rx to core         20 ns     synchronizer
 transmit, core to tx        8 ns      synchronizer into the tx clock
-total                       48 ns
+total                       28 ns
 ==========================  ========  =======================================
 
 The receive clock comes from the PHY and follows the sender, while the core
 clock comes from the board's oscillator. The two drift against each other,
-so a frame can arrive at any phase of the core clock. The synchronizer alone
-would place the record's arrival in the core on a 20 ns grid. Because the
-lane then waits for the next wheel slot, the acceptance falls on the 40 ns
-grid of the wheel, which contains the synchronizer's core cycle. The time
-from the pin to the acceptance therefore spans exactly one wheel period.
-The tx and core clocks come from one PLL with their edges aligned at the
-VCO (see :doc:`clocks`), so in one build the transmit crossing will usually
-take the same number of tx cycles every time. The bound still allows one tx
-cycle, because the descriptor queue is built and checked as an asynchronous
-crossing.
+so a frame can arrive at any phase of the core clock, and the synchronizer
+places the record's arrival in the core on the 20 ns grid of the core clock.
+From there to the acceptance every step takes a fixed number of cycles or
+waits for earlier events. The arbiter delivers a record as soon as the
+delivering port's view allows, so a copy that trails by less than the
+arbiter's window, and its duplicates, never move it (see :doc:`arbiter`,
+"Decisions"), and the lane accepts on any cycle. The tx and core clocks come
+from one PLL with their edges aligned at the VCO (see :doc:`clocks`), so in
+one build the transmit crossing will usually take the same number of tx
+cycles every time. The bound still allows one tx cycle, because the
+descriptor queue is built and checked as an asynchronous crossing.
 
 The bound holds only if nothing between the two synchronizers depends on the
-cycle in which the last core reset ended. The wheel is never reset (see
-:doc:`ring`). A unit between the two synchronizers that works on a fixed
-cadence of several core cycles, such as the formatter's merge, must
-therefore take its phase from ``wheel_slot`` or start the cadence when work
-arrives. A cadence that restarts with the core reset would move the event
-by a core cycle from one reset to the next.
+cycle in which the last core reset ended or on a free-running phase. Every
+cadence there starts with its work. The wheel starts with the event, and the
+formatter's merge, which takes an update every two cycles, starts when an
+update is there to take (see :doc:`ethernet`, "Issue and merge"). A merge
+on a free-running phase would store an update one cycle later on every
+other issue cycle, and one that restarted with the core reset would move it
+from one reset to the next.
+
+The first record after a core reset is an exception. The decision that sets
+``E`` waits until both ports' views are steady (:doc:`arbiter`), so the other
+copy's first head can delay the first delivery by up to two core cycles.
 
 The feed's timestamps come from the site's timing network, which
 distributes a 125 MHz clock and time to its nodes (Development of a White

@@ -17,13 +17,13 @@ Module                       Contains                          Clock
 ``lsws_clocks``              EHXPLLL, clock buffers            all
 ``lsws_resets``              reset synchronizers, soft resets  all
 ``rgmii_rx`` x2              IDDRX1F capture, MAC, unpacker    rx_a, rx_b
-``record_buffer`` x2         dual-clock record FIFO            rx, core
+``record_buffer`` x2         dual-clock FIFO of 512 records    rx, core
 ``ab_arbiter``               A/B merge                         core
 ``instrument_map``           two-choice map                    core
 ``lane_steer``               steering, slot numbers, closes    core
 ``stats_lane`` x4            one statistics lane               core
 ``ring_controller``          wheel, SRAM pins                  core, sram
-``update_formatter``         issue merge, payload RAM          core, tx
+``update_formatter``         merge, payload RAM, lap check     core, tx
 ``rgmii_tx``                 transmit MAC, ODDRX1F, TXC        tx, tx90
 ``host_bridge``              245 FIFO, command parser          host
 ``host_crossing``            request/acknowledge toggles       host, core
@@ -60,8 +60,9 @@ Arbiter to map to steering (core)
 skipped before this record) on a valid/ready pair. ``instrument_map`` looks the
 ID up in a fixed number of cycles and passes the record on with ``found``,
 ``index`` and ``horizon``. ``lane_steer`` drops unmapped records, gives each
-mapped record the next update slot (mod 256) and pushes it to the input queue
-of lane ``index[1:0]``. A full queue stalls the pipeline back to the arbiter.
+mapped record the next update slot (modulo 512, bit 8 the lap) and pushes it
+to the lane's input queue. A full queue stalls the pipeline back to the
+arbiter.
 
 Steering to formatter (core)
 ----------------------------
@@ -70,7 +71,7 @@ Steering to formatter (core)
 Signal              Dir  Type       Meaning
 ==================  ===  =========  ==========================================
 ``close_valid``     out  logic      an update frame is closed
-``close_last``      out  slot_t     the slot of its last update
+``close_last``      out  slot_t     the 9-bit slot of its last update
 ``close_count``     out  [5:0]      its number of updates, 1 to 44
 ==================  ===  =========  ==========================================
 
@@ -120,12 +121,13 @@ Lane to formatter (core)
 Signal              Dir  Type          Meaning
 ==================  ===  ============  =======================================
 ``upd_valid``       out  logic         the lane issues an update this cycle
-``upd_slot``        out  slot_t        the event's update slot
+``upd_slot``        out  slot_t        the event's 9-bit update slot
 ``upd_data``        out  [127:0]       the 16-byte update, byte 0 in [127:120]
 ==================  ===  ============  =======================================
 
 An update counts as issued in the cycle ``upd_valid`` is high. The formatter
-never pushes back.
+never pushes back. It discards an update whose slot its release pointer has
+passed (:doc:`ethernet`, "Late updates").
 
 Lane configuration (core)
 -------------------------
@@ -168,10 +170,10 @@ and ``snap_valid`` to the lane of index bits 1:0. The rules are given in
 Formatter to transmit MAC (tx)
 ------------------------------
 
-``update_formatter`` writes updates into a dual-clock payload RAM at their
-slot, and when every update of a closed frame has been issued it passes the
-frame's first slot and count to the tx domain through a Gray-coded descriptor
-FIFO. ``rgmii_tx`` builds headers from the configuration, reads the payload
+``update_formatter`` writes updates into a dual-clock payload RAM at bits 7:0
+of their slot, and when every update of a closed frame has been issued it
+passes the frame's first slot (8 bits) and count to the tx domain through a
+Gray-coded descriptor FIFO. ``rgmii_tx`` builds headers from the configuration, reads the payload
 RAM and sends the frame. Frames are sent in the order they were closed.
 
 Register bus (core)

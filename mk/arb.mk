@@ -74,7 +74,7 @@ arb-seeds: $(ARB_BUILD)/tb_ab_arbiter/tb_ab_arbiter $(ARB_BUILD)/tb_instrument_m
 	done; done
 
 # Planted faults: each testbench must fail on its mutated unit
-ARB_PLANTS := arbiter confirm forward map steer host stable dirty
+ARB_PLANTS := arbiter confirm forward decide edge upper hold map steer lap stall host stable dirty
 
 ARB_PLANT_arbiter_FILE := rtl/arb/ab_arbiter.sv
 ARB_PLANT_arbiter_SED  := s/assign duplicate\[p\] *= .*;/assign duplicate[p] = 1'b0;/
@@ -83,7 +83,7 @@ ARB_PLANT_arbiter_TOP  := tb_ab_arbiter
 ARB_PLANT_arbiter_DEPS :=
 
 ARB_PLANT_confirm_FILE := rtl/arb/ab_arbiter.sv
-ARB_PLANT_confirm_SED  := s/ \&\& view_confirmed) begin/) begin/
+ARB_PLANT_confirm_SED  := s/ \&\& view_confirmed)$$/)/
 ARB_PLANT_confirm_TB   := tb/arb/tb_ab_arbiter.sv
 ARB_PLANT_confirm_TOP  := tb_ab_arbiter
 ARB_PLANT_confirm_DEPS :=
@@ -93,6 +93,35 @@ ARB_PLANT_forward_SED  := s/above\[0\] != above\[1\] ? above\[1\] : //
 ARB_PLANT_forward_TB   := tb/arb/tb_ab_arbiter.sv
 ARB_PLANT_forward_TOP  := tb_ab_arbiter
 ARB_PLANT_forward_DEPS :=
+
+# A decision skipped for a change on either port, as before the combined
+# decisions, which lets the lagging copy move a delivery
+ARB_PLANT_decide_FILE := rtl/arb/ab_arbiter.sv
+ARB_PLANT_decide_SED  := s/assign steady\[p\] = ~quiet\[p\] \& (view_flags\[p\] == flags\[p\]);/assign steady[p] = ~|quiet \& (view_flags == flags);/
+ARB_PLANT_decide_TB   := tb/arb/tb_ab_arbiter.sv
+ARB_PLANT_decide_TOP  := tb_ab_arbiter
+ARB_PLANT_decide_DEPS :=
+
+# A delivery ahead of a pop at the window edge of the other port
+ARB_PLANT_edge_FILE := rtl/arb/ab_arbiter.sv
+ARB_PLANT_edge_SED  := s/ \&\& output_free \&\& !other_edge)/ \&\& output_free)/
+ARB_PLANT_edge_TB   := tb/arb/tb_ab_arbiter.sv
+ARB_PLANT_edge_TOP  := tb_ab_arbiter
+ARB_PLANT_edge_DEPS :=
+
+# The next record at the upper edge of the window left out of the wait
+ARB_PLANT_upper_FILE := rtl/arb/ab_arbiter.sv
+ARB_PLANT_upper_SED  := s/(n == 64'(WINDOW)))));/1'b0)));/
+ARB_PLANT_upper_TB   := tb/arb/tb_ab_arbiter.sv
+ARB_PLANT_upper_TOP  := tb_ab_arbiter
+ARB_PLANT_upper_DEPS :=
+
+# The edge hold dropped, so a head presented late after a pop is missed
+ARB_PLANT_hold_FILE := rtl/arb/ab_arbiter.sv
+ARB_PLANT_hold_SED  := s/assign edge_wait  = edge_owed | (edge_hold \& ~steady);/assign edge_wait  = edge_owed;/
+ARB_PLANT_hold_TB   := tb/arb/tb_ab_arbiter.sv
+ARB_PLANT_hold_TOP  := tb_ab_arbiter
+ARB_PLANT_hold_DEPS :=
 
 ARB_PLANT_map_FILE := rtl/arb/instrument_map.sv
 ARB_PLANT_map_SED  := s/HASH1_PLUS  = 32'h88000A80/HASH1_PLUS  = 32'h88000A84/
@@ -105,6 +134,20 @@ ARB_PLANT_steer_SED  := s/(in_gap || open_count == 6'(MAX_RECORDS))/(open_count 
 ARB_PLANT_steer_TB   := tb/arb/tb_lane_steer.sv
 ARB_PLANT_steer_TOP  := tb_lane_steer
 ARB_PLANT_steer_DEPS :=
+
+# Events given the 8-bit slot without its lap
+ARB_PLANT_lap_FILE := rtl/arb/lane_steer.sv
+ARB_PLANT_lap_SED  := s/lane_event.slot       <= next_slot;/lane_event.slot       <= {1'b0, next_slot[7:0]};/
+ARB_PLANT_lap_TB   := tb/arb/tb_lane_steer.sv
+ARB_PLANT_lap_TOP  := tb_lane_steer
+ARB_PLANT_lap_DEPS :=
+
+# One slot more than the formatter holds
+ARB_PLANT_stall_FILE := rtl/arb/lane_steer.sv
+ARB_PLANT_stall_SED  := s/>= 9'd256;/>= 9'd257;/
+ARB_PLANT_stall_TB   := tb/arb/tb_lane_steer.sv
+ARB_PLANT_stall_TOP  := tb_lane_steer
+ARB_PLANT_stall_DEPS :=
 
 ARB_PLANT_stable_FILE := rtl/host/host_crossing.sv
 ARB_PLANT_stable_SED  := s/^      ack_sync <= {ack_sync\[0\], acknowledge_toggle};/&\n      held_wdata <= req_wdata;/

@@ -52,13 +52,13 @@ $(MAC_BUILD)/plant/tx/tb_update_tx: $(MAC_BUILD)/plant/tx/rgmii_tx.sv $(MAC_RTL)
 	  $(MAC_TB_MODELS) $(MAC_RTL) $(filter-out rtl/fmt/rgmii_tx.sv,$(FMT_RTL)) \
 	  $(MAC_BUILD)/plant/tx/rgmii_tx.sv tb/fmt/tb_update_tx.sv
 
-# A release pointer that runs past updates still waiting in the issue FIFOs.
-# The updates it passes are stored for the next lap and never counted, so
-# the final dropped count comes out short (112 of 121 with the default cases).
-$(MAC_BUILD)/plant/release/update_formatter.sv: rtl/fmt/update_formatter.sv
+# Updates stored by their 8-bit slot, the lap taken from the release pointer
+# as before the lap bit. The late update of the dropped frame is then stored
+# on the next lap of its slot, and the real update of that lap is lost.
+$(MAC_BUILD)/plant/lap/update_formatter.sv: rtl/fmt/update_formatter.sv
 	@mkdir -p $(@D)
-	sed 's/release_ptr != release_limit \&\& !(|head_at_release);/release_ptr != release_limit;/' $< > $@
-	@if cmp -s $< $@; then echo "mac-plant: the release fault did not apply"; exit 1; fi
+	sed "s/<= {upd_slot, upd_data};/<= {release_ptr + 9'(8'(upd_slot[7:0] - release_ptr[7:0])), upd_data};/" $< > $@
+	@if cmp -s $< $@; then echo "mac-plant: the lap fault did not apply"; exit 1; fi
 
 # A frame handed over although the descriptor FIFO is full
 $(MAC_BUILD)/plant/descfull/update_formatter.sv: rtl/fmt/update_formatter.sv
@@ -94,7 +94,7 @@ $(MAC_BUILD)/plant/delay/tb_rgmii_rx: $(MAC_RTL) $(MAC_TB_MODELS) tb/mac/tb_rgmi
 	  $(MAC_TB_MODELS) $(MAC_RTL) tb/mac/tb_rgmii_rx.sv
 
 mac-plant: $(MAC_BUILD)/plant/rx/tb_rgmii_rx $(MAC_BUILD)/plant/tx/tb_update_tx \
-           $(MAC_BUILD)/plant/delay/tb_rgmii_rx $(MAC_BUILD)/plant/release/tb_update_tx \
+           $(MAC_BUILD)/plant/delay/tb_rgmii_rx $(MAC_BUILD)/plant/lap/tb_update_tx \
            $(MAC_BUILD)/plant/descfull/tb_update_tx $(MAC_BUILD)/plant/config/tb_update_tx
 	@if $(MAC_BUILD)/plant/rx/tb_rgmii_rx +verilator+seed+1 > $(MAC_BUILD)/plant/rx/run.log 2>&1; then \
 	  echo "mac-plant: a jumping Gray pointer was not caught"; exit 1; fi
@@ -113,12 +113,12 @@ mac-plant: $(MAC_BUILD)/plant/rx/tb_rgmii_rx $(MAC_BUILD)/plant/tx/tb_update_tx 
 	@grep -m1 "good frames: 0 frames accepted" $(MAC_BUILD)/plant/delay/run.log || \
 	  { echo "mac-plant: the delay run failed for another reason"; exit 1; }
 	@echo "mac-plant: missing receive data delay caught"
-	@if $(MAC_BUILD)/plant/release/tb_update_tx +verilator+seed+1 +cases=$(MAC_BUILD)/plant/tx/cases \
-	     > $(MAC_BUILD)/plant/release/run.log 2>&1; then \
-	  echo "mac-plant: a release past queued updates was not caught"; exit 1; fi
-	@grep -m1 -E "updates dropped counter [0-9]+, expected 121" $(MAC_BUILD)/plant/release/run.log || \
-	  { echo "mac-plant: the release run failed for another reason"; exit 1; }
-	@echo "mac-plant: release past queued updates caught"
+	@if $(MAC_BUILD)/plant/lap/tb_update_tx +verilator+seed+1 +cases=$(MAC_BUILD)/plant/tx/cases \
+	     > $(MAC_BUILD)/plant/lap/run.log 2>&1; then \
+	  echo "mac-plant: an update stored without its lap was not caught"; exit 1; fi
+	@grep -m1 "0 late updates discarded, expected 1" $(MAC_BUILD)/plant/lap/run.log || \
+	  { echo "mac-plant: the lap run failed for another reason"; exit 1; }
+	@echo "mac-plant: update stored without its lap caught"
 	@if $(MAC_BUILD)/plant/descfull/tb_update_tx +verilator+seed+1 +cases=$(MAC_BUILD)/plant/tx/cases \
 	     > $(MAC_BUILD)/plant/descfull/run.log 2>&1; then \
 	  echo "mac-plant: a frame pushed into a full descriptor FIFO was not caught"; exit 1; fi

@@ -75,7 +75,7 @@ $(XASSERT_BUILD)/overwrite/update_formatter.sv: rtl/fmt/update_formatter.sv mk/x
 # Transmitter reading the payload one slot ahead of its frame
 $(XASSERT_BUILD)/payloadread/rgmii_tx.sv: rtl/fmt/rgmii_tx.sv mk/xassert.mk
 	@mkdir -p $(@D)
-	sed 's/assign payload_address = {first + slot_t.(row\[6:1\]), row\[0\]};/assign payload_address = {first + slot_t'"'"'(row[6:1]) + 1'"'"'b1, row[0]};/' $< > $@
+	sed 's/assign payload_address = {first + 8.(row\[6:1\]), row\[0\]};/assign payload_address = {first + 8'"'"'(row[6:1]) + 1'"'"'b1, row[0]};/' $< > $@
 	$(XASSERT_APPLIED)
 
 # Low row of an update written into the slot before its own, which can

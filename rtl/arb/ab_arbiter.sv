@@ -3,7 +3,7 @@
 module ab_arbiter
   import lsws_pkg::*;
 #(
-  parameter int WINDOW = RECORD_BUFFER
+  parameter int WINDOW = 256
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -40,7 +40,8 @@ module ab_arbiter
   output logic        count_gap,
   output logic [31:0] skipped,
   output logic        count_stray,
-  output logic        count_resync
+  output logic        count_resync,
+  output logic        count_port
 );
 
   localparam int WINDOW_BITS = $clog2(WINDOW);
@@ -72,12 +73,11 @@ module ab_arbiter
   logic        expected_valid;
   logic [63:0] expected;
   logic        gap_pending;
-  logic        quiet;
   logic [23:0] wait_count;
 
   // Classify the heads against E
   logic [1:0][63:0] distance;
-  logic [1:0]       shown, current, ahead, duplicate, held, stray, stale;
+  logic [1:0]       shown, current, ahead, duplicate, held, stray, stale, window_edge;
 
   for (genvar p = 0; p < 2; p++) begin : side
     logic [63:0] d, n;
@@ -94,6 +94,9 @@ module ab_arbiter
     assign stray[p]         = held[p] & next_valid[p] &
                               ((n[63:WINDOW_BITS] == '0) | (n[63:WINDOW_BITS] == '1));
     assign stale[p]         = ~live[p] & ~in_reset[p] & head_valid[p];
+    assign window_edge[p]   = shown[p] & ((d == 64'(-WINDOW)) | (d == 64'(WINDOW)) |
+                                         (next_valid[p] & ((n == 64'(-WINDOW)) |
+                                                           (n == 64'(WINDOW)))));
   end
 
   // Confirm a held head by its next record or by a held head of the other
@@ -134,17 +137,19 @@ module ab_arbiter
   end
 
   // Register the classification. A decision uses the view of the cycle
-  // before, and is skipped when a head, a next record or the liveness of a
-  // port changed since then, so it never pops a port that has emptied.
+  // before. A port's view is steady when its head, next record, reset and
+  // liveness have not changed since then, it was not popped in the cycle
+  // before and E did not move, so the view still holds for that port alone.
   logic [1:0]             view_shown, view_current, view_ahead, view_duplicate;
-  logic [1:0]             view_held, view_stray, view_stale;
-  logic [7:0]             view_flags, flags;
+  logic [1:0]             view_held, view_stray, view_stale, view_edge;
+  logic [1:0][3:0]        view_flags, flags;
   logic                   view_agree, view_every_ahead, view_confirmed;
   logic [WINDOW_BITS-1:0] view_ahead_distance;
   logic [63:0]            view_gap_target, view_held_target, view_init_target;
 
-  assign flags = {live, head_valid[1], head_valid[0], next_valid[1], next_valid[0],
-                  in_reset[1], in_reset[0]};
+  for (genvar p = 0; p < 2; p++) begin : port_flags
+    assign flags[p] = {live[p], head_valid[p], next_valid[p], in_reset[p]};
+  end
 
   always_ff @(posedge clk) begin
     view_shown          <= shown;
@@ -154,6 +159,7 @@ module ab_arbiter
     view_held           <= held;
     view_stray          <= stray;
     view_stale          <= stale;
+    view_edge           <= window_edge;
     view_flags          <= flags;
     view_agree          <= (live == 2'b11) & (held == 2'b11) & (head[0].seq == head[1].seq);
     view_every_ahead    <= (live != 2'b00) & ((ahead | ~live) == 2'b11);
@@ -165,58 +171,114 @@ module ab_arbiter
   end
 
   // Decide
-  logic output_free, fresh, expired;
+  logic       output_free, expired;
+  logic [1:0] quiet, steady, poppable;
 
   assign output_free = ~out_valid | out_ready;
-  assign fresh       = view_flags == flags;
   assign expired     = wait_count >= gap_time;
+  assign poppable    = view_stale | view_duplicate | view_stray;
 
-  typedef enum logic [3:0] {
-    NONE, INIT, FLUSH, DROP, STRAY, DELIVER, GAP, RESYNC
-  } action_t;
+  for (genvar p = 0; p < 2; p++) begin : port_steady
+    assign steady[p] = ~quiet[p] & (view_flags[p] == flags[p]);
+  end
 
-  action_t action;
-  logic    port;
+  typedef enum logic [1:0] {
+    KEEP, FLUSH, DROP, STRAY
+  } pop_t;
+
+  typedef enum logic [1:0] {
+    STAY, INIT, GAP, RESYNC
+  } jump_t;
+
+  logic  deliver, deliver_port;
+  pop_t  drop;
+  logic  drop_port;
+  jump_t jump;
+
+  // Rule 1, 2 or 3 for one port, in that order
+  function automatic pop_t pop_rule(logic p);
+    if (view_stale[p])     return FLUSH;
+    if (view_duplicate[p]) return DROP;
+    if (view_stray[p])     return STRAY;
+    return KEEP;
+  endfunction
+
+  // Port A first within each rule
+  function automatic logic first_port(logic [1:0] rule_1, logic [1:0] rule_2,
+                                      logic [1:0] rule_3);
+    if (rule_1 != 2'b00) return ~rule_1[0];
+    if (rule_2 != 2'b00) return ~rule_2[0];
+    return ~rule_3[0];
+  endfunction
+
+  // A delivery takes the pop of the other port along and depends only on
+  // its own port's view. A pop alone is taken only when no record can be
+  // delivered, so a duplicate never delays a delivery. The exception is a
+  // head to pop on the other port whose head or next record lies exactly
+  // W below E or W above it. It is popped first, as in one pop per
+  // decision, because a delivery would move that record across the edge of
+  // the window and change its class or that of the head before it. Below E
+  // a repeat of the record would be confirmed and could later take a
+  // resync. The hold lasts until a steady view of that port shows no such
+  // head, so a head that the buffer presents late after a pop is still
+  // popped first.
+  logic [1:0] edge_owed, edge_hold, edge_wait;
+  logic       other_edge;
+
+  assign edge_owed  = view_edge & poppable;
+  assign edge_wait  = edge_owed | (edge_hold & ~steady);
+  assign other_edge = edge_wait[view_current[0]];
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      if (rst)
+        edge_hold[p] <= 1'b0;
+      else if (steady[p])
+        edge_hold[p] <= edge_owed[p];
 
   always_comb begin
-    action = NONE;
-    port   = 1'b0;
+    deliver      = 1'b0;
+    deliver_port = ~view_current[0];
+    drop         = KEEP;
+    drop_port    = first_port(view_stale & steady, view_duplicate & steady, view_stray & steady);
+    jump         = STAY;
 
-    if (!quiet && fresh) begin
-      if (view_stale != 2'b00) begin
-        action = FLUSH;
-        port   = ~view_stale[0];
-      end else if (!expected_valid) begin
-        if (view_shown != 2'b00)
-          action = INIT;
-      end else if (view_duplicate != 2'b00) begin
-        action = DROP;
-        port   = ~view_duplicate[0];
-      end else if (view_stray != 2'b00) begin
-        action = STRAY;
-        port   = ~view_stray[0];
-      end else if (view_current != 2'b00) begin
-        if (output_free) begin
-          action = DELIVER;
-          port   = ~view_current[0];
-        end
-      end else if (view_every_ahead) begin
-        action = GAP;
-      end else if (view_agree) begin
-        action = RESYNC;
-      end else if (expired && view_ahead != 2'b00) begin
-        action = GAP;
-      end else if (expired && view_held != 2'b00 && view_confirmed) begin
-        action = RESYNC;
+    if (!expected_valid) begin
+      if ((view_stale & steady) != 2'b00) begin
+        drop      = FLUSH;
+        drop_port = ~(view_stale[0] & steady[0]);
+      end else if (view_shown != 2'b00 && steady == 2'b11) begin
+        jump = INIT;
       end
+    end else if (view_current != 2'b00 && output_free && !other_edge) begin
+      if (steady[deliver_port]) begin
+        deliver   = 1'b1;
+        drop_port = ~deliver_port;
+        if (steady[drop_port])
+          drop = pop_rule(drop_port);
+      end
+    end else if ((poppable & steady) != 2'b00) begin
+      drop = pop_rule(drop_port);
+    end else if (view_current == 2'b00 && steady == 2'b11) begin
+      if (view_every_ahead)
+        jump = GAP;
+      else if (view_agree)
+        jump = RESYNC;
+      else if (expired && view_ahead != 2'b00)
+        jump = GAP;
+      else if (expired && view_held != 2'b00 && view_confirmed)
+        jump = RESYNC;
     end
   end
 
-  logic popping;
+  logic moving;
+  logic [1:0] popped;
 
-  assign popping = action == FLUSH || action == DROP || action == STRAY || action == DELIVER;
-  assign a_pop   = popping && port == 1'b0;
-  assign b_pop   = popping && port == 1'b1;
+  assign moving    = deliver || jump != STAY;
+  assign popped[0] = (deliver && deliver_port == 1'b0) || (drop != KEEP && drop_port == 1'b0);
+  assign popped[1] = (deliver && deliver_port == 1'b1) || (drop != KEEP && drop_port == 1'b1);
+  assign a_pop     = popped[0];
+  assign b_pop     = popped[1];
 
   // Update E, the timer and the output register
   always_ff @(posedge clk) begin
@@ -224,15 +286,15 @@ module ab_arbiter
       expected_valid <= 1'b0;
       expected       <= '0;
       gap_pending    <= 1'b0;
-      quiet          <= 1'b1;
+      quiet          <= 2'b11;
       wait_count     <= '0;
       out_valid      <= 1'b0;
       out_record     <= '0;
       out_gap        <= 1'b0;
     end else begin
-      quiet <= action != NONE;
+      quiet <= popped | {2{moving}};
 
-      if (action != NONE || view_shown == 2'b00 || view_current != 2'b00)
+      if (moving || popped != 2'b00 || view_shown == 2'b00 || view_current != 2'b00)
         wait_count <= '0;
       else if (wait_count != '1)
         wait_count <= wait_count + 1'b1;
@@ -240,17 +302,18 @@ module ab_arbiter
       if (out_ready)
         out_valid <= 1'b0;
 
-      case (action)
+      if (deliver) begin
+        expected    <= expected + 64'd1;
+        gap_pending <= 1'b0;
+        out_valid   <= 1'b1;
+        out_record  <= deliver_port ? head[1] : head[0];
+        out_gap     <= gap_pending;
+      end
+
+      case (jump)
         INIT: begin
           expected_valid <= 1'b1;
           expected       <= view_init_target;
-        end
-        DELIVER: begin
-          expected    <= expected + 64'd1;
-          gap_pending <= 1'b0;
-          out_valid   <= 1'b1;
-          out_record  <= port ? head[1] : head[0];
-          out_gap     <= gap_pending;
         end
         GAP: begin
           expected    <= view_gap_target;
@@ -274,13 +337,15 @@ module ab_arbiter
       skipped         <= '0;
       count_stray     <= 1'b0;
       count_resync    <= 1'b0;
+      count_port      <= 1'b0;
     end else begin
-      count_delivered <= action == DELIVER;
-      count_duplicate <= action == DROP;
-      count_gap       <= action == GAP;
+      count_delivered <= deliver;
+      count_duplicate <= drop == DROP;
+      count_gap       <= jump == GAP;
       skipped         <= 32'(view_ahead_distance);
-      count_stray     <= action == STRAY;
-      count_resync    <= action == RESYNC;
+      count_stray     <= drop == STRAY;
+      count_resync    <= jump == RESYNC;
+      count_port      <= drop_port;
     end
   end
 

@@ -14,10 +14,10 @@ module lane_steer
   input  horizon_t          in_horizon,
   output logic              in_ready,
 
-  output logic [LANES-1:0]  lane_valid,
+  output logic              lane_valid,
   output event_t            lane_event,
-  input  logic [LANES-1:0]  lane_ready,
-  input  logic [LANES-1:0]  lane_issued,
+  input  logic              lane_ready,
+  input  logic              lane_issued,
 
   output logic              close_valid,
   output slot_t             close_last,
@@ -26,32 +26,24 @@ module lane_steer
   input  logic              hold,
   output logic              drained,
 
-  input  logic [8:0]        slot_release,
+  input  slot_t             slot_release,
 
   output logic              count_unmapped
 );
 
-  // Output register towards the lanes
-  logic       event_valid;
-  logic [1:0] event_lane;
-  logic       event_leaving, event_free;
+  // Output register towards the lane queue
+  logic event_leaving, event_free;
 
-  assign event_leaving = event_valid && lane_ready[event_lane];
-  assign event_free    = !event_valid || event_leaving;
+  assign event_leaving = lane_valid && lane_ready;
+  assign event_free    = !lane_valid || event_leaving;
 
-  always_comb
-    for (int l = 0; l < LANES; l++)
-      lane_valid[l] = event_valid && event_lane == 2'(l);
+  // Update slots count modulo 512, bit 8 being the lap. Steering waits while
+  // 256 slots are still held by the formatter, so a slot is never reused
+  // before its frame has left or been dropped.
+  slot_t next_slot;
+  logic  slots_full;
 
-  // Update slots are counted with a lap bit. Steering waits while 256 slots
-  // are still held by the formatter, so a slot is never reused before its
-  // frame has left or been dropped.
-  logic [8:0] slot_count;
-  slot_t      next_slot;
-  logic       slots_full;
-
-  assign next_slot  = slot_count[7:0];
-  assign slots_full = slot_count - slot_release >= 9'd256;
+  assign slots_full = next_slot - slot_release >= 9'd256;
 
   // Close the open frame early on a gap or a full frame
   logic [5:0] open_count;
@@ -65,10 +57,9 @@ module lane_steer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      event_valid    <= 1'b0;
-      event_lane     <= '0;
+      lane_valid     <= 1'b0;
       lane_event     <= '0;
-      slot_count     <= '0;
+      next_slot      <= '0;
       open_count     <= '0;
       close_valid    <= 1'b0;
       close_last     <= '0;
@@ -79,7 +70,7 @@ module lane_steer
       count_unmapped <= 1'b0;
 
       if (event_leaving)
-        event_valid <= 1'b0;
+        lane_valid <= 1'b0;
 
       if (early_close && !hold) begin
         close_valid <= 1'b1;
@@ -90,8 +81,7 @@ module lane_steer
 
       // Push a mapped record, drop an unmapped one
       if (take && in_found) begin
-        event_valid           <= 1'b1;
-        event_lane            <= in_index[1:0];
+        lane_valid            <= 1'b1;
         lane_event.index      <= in_index;
         lane_event.horizon    <= in_horizon;
         lane_event.seq        <= in_record.seq;
@@ -102,7 +92,7 @@ module lane_steer
         lane_event.saturated  <= in_record.saturated;
         lane_event.gap        <= in_gap;
         lane_event.slot       <= next_slot;
-        slot_count            <= slot_count + 1'b1;
+        next_slot             <= next_slot + 1'b1;
         if (in_record.frame_last) begin
           close_valid <= 1'b1;
           close_last  <= next_slot;
@@ -127,21 +117,14 @@ module lane_steer
 
   // Track events pushed but not yet issued
   logic [9:0] outstanding;
-  logic [2:0] issued_now;
-
-  always_comb begin
-    issued_now = '0;
-    for (int l = 0; l < LANES; l++)
-      issued_now = issued_now + lane_issued[l];
-  end
 
   always_ff @(posedge clk) begin
     if (rst)
       outstanding <= '0;
     else
-      outstanding <= outstanding + 10'(event_leaving) - 10'(issued_now);
+      outstanding <= outstanding + 10'(event_leaving) - 10'(lane_issued);
   end
 
-  assign drained = hold && !event_valid && outstanding == '0;
+  assign drained = hold && !lane_valid && outstanding == '0;
 
 endmodule

@@ -8,7 +8,7 @@ package lsws_pkg;
   localparam int HORIZONS         = 4;
   localparam int RING_DEPTH       = 512;
   localparam int MAX_RECORDS      = 44;
-  localparam int RECORD_BUFFER    = 256;
+  localparam int RECORD_BUFFER    = 512;
   localparam int UPDATE_SLOTS     = 256;
 
   // Fixed-point widths
@@ -36,7 +36,9 @@ package lsws_pkg;
 
   typedef logic [10:0] index_t;
   typedef logic [1:0]  horizon_t;
-  typedef logic [7:0]  slot_t;
+
+  // Update slot, its lap in bit 8
+  typedef logic [8:0]  slot_t;
 
   // Saturated record as the unpacker stores it
   typedef struct packed {

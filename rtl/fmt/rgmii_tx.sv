@@ -18,7 +18,7 @@ module rgmii_tx
   input  logic [15:0] dst_port,
 
   input  logic        desc_valid,
-  input  slot_t       desc_first,
+  input  logic [7:0]  desc_first,
   input  logic [5:0]  desc_count,
   output logic        desc_take,
   output logic        desc_done,
@@ -145,7 +145,7 @@ module rgmii_tx
 
   logic [10:0]  index;
   logic [10:0]  payload_end, body_end;
-  slot_t        first;
+  logic [7:0]   first;
   logic [5:0]   count;
   logic [6:0]   row;
   logic [15:0]  ident;
@@ -174,7 +174,7 @@ module rgmii_tx
 
   assign idle            = !(preamble || body || trailer || gap);
   assign desc_take       = idle && desc_valid && !reset && config_ready;
-  assign payload_address = {first + slot_t'(row[6:1]), row[0]};
+  assign payload_address = {first + 8'(row[6:1]), row[0]};
 
   // Byte of the frame body, by section flags kept one byte ahead
   always_comb begin

@@ -7,11 +7,10 @@ module tx_port
 ) (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    wheel_slot,
 
-  input  logic [LANES-1:0]        upd_valid,
-  input  slot_t [LANES-1:0]       upd_slot,
-  input  logic [LANES-1:0][127:0] upd_data,
+  input  logic                    upd_valid,
+  input  slot_t                   upd_slot,
+  input  logic [127:0]            upd_data,
 
   input  logic                    close_valid,
   input  slot_t                   close_last,
@@ -24,7 +23,7 @@ module tx_port
   input  logic [15:0]             src_port,
   input  logic [15:0]             dst_port,
 
-  output logic [8:0]              slot_release,
+  output slot_t                   slot_release,
   output logic                    count_frame_sent,
   output logic [7:0]              count_updates_dropped,
 
@@ -38,7 +37,7 @@ module tx_port
 );
 
   logic        tx_flush, desc_valid, desc_take, desc_done;
-  slot_t       desc_first;
+  logic [7:0]  desc_first;
   logic [5:0]  desc_count;
   logic [8:0]  payload_address;
   logic [63:0] payload_data;
@@ -46,7 +45,6 @@ module tx_port
   update_formatter formatter (
     .clk                   (clk),
     .rst                   (rst),
-    .wheel_slot            (wheel_slot),
     .upd_valid             (upd_valid),
     .upd_slot              (upd_slot),
     .upd_data              (upd_data),

@@ -10,17 +10,16 @@ module update_formatter
   // Core side
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    wheel_slot,
 
-  input  logic [LANES-1:0]        upd_valid,
-  input  slot_t [LANES-1:0]       upd_slot,
-  input  logic [LANES-1:0][127:0] upd_data,
+  input  logic                    upd_valid,
+  input  slot_t                   upd_slot,
+  input  logic [127:0]            upd_data,
 
   input  logic                    close_valid,
   input  slot_t                   close_last,
   input  logic [5:0]              close_count,
 
-  output logic [8:0]              slot_release,
+  output slot_t                   slot_release,
 
   output logic                    count_frame_sent,
   output logic [7:0]              count_updates_dropped,
@@ -31,7 +30,7 @@ module update_formatter
   output logic                    tx_flush,
 
   output logic                    desc_valid,
-  output slot_t                   desc_first,
+  output logic [7:0]              desc_first,
   output logic [5:0]              desc_count,
   input  logic                    desc_take,
   input  logic                    desc_done,
@@ -61,42 +60,37 @@ module update_formatter
     .read_data     (payload_data)
   );
 
-  // Issue FIFOs
+  // Issue FIFO
 
-  logic [ISSUE_W:0]   issue_write [LANES];
-  logic [ISSUE_W:0]   issue_read  [LANES];
-  logic [LANES-1:0]   issue_full, issue_empty, issue_lost;
-  logic [LANES-1:0]   issue_pop;
-  logic [135:0]       issue_head  [LANES];
+  logic [ISSUE_W:0] issue_write, issue_read;
+  logic             issue_full, issue_empty, issue_lost, issue_pop;
+  logic [136:0]     issue_head;
+  logic [136:0]     issue_entries [ISSUE_DEPTH];
 
-  for (genvar l = 0; l < LANES; l++) begin : lane
-    logic [135:0] entries [ISSUE_DEPTH];
+  assign issue_full  = issue_write == {~issue_read[ISSUE_W], issue_read[ISSUE_W-1:0]};
+  assign issue_empty = issue_write == issue_read;
+  assign issue_lost  = upd_valid && issue_full;
+  assign issue_head  = issue_entries[issue_read[ISSUE_W-1:0]];
 
-    assign issue_full[l]  = issue_write[l] == {~issue_read[l][ISSUE_W], issue_read[l][ISSUE_W-1:0]};
-    assign issue_empty[l] = issue_write[l] == issue_read[l];
-    assign issue_lost[l]  = upd_valid[l] && issue_full[l];
-    assign issue_head[l]  = entries[issue_read[l][ISSUE_W-1:0]];
+  always_ff @(posedge clk)
+    if (upd_valid && !issue_full)
+      issue_entries[issue_write[ISSUE_W-1:0]] <= {upd_slot, upd_data};
 
-    always_ff @(posedge clk)
-      if (upd_valid[l] && !issue_full[l])
-        entries[issue_write[l][ISSUE_W-1:0]] <= {upd_slot[l], upd_data[l]};
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        issue_write[l] <= '0;
-        issue_read[l]  <= '0;
-      end else begin
-        if (upd_valid[l] && !issue_full[l])
-          issue_write[l] <= issue_write[l] + 1'b1;
-        if (issue_pop[l])
-          issue_read[l] <= issue_read[l] + 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_write <= '0;
+      issue_read  <= '0;
+    end else begin
+      if (upd_valid && !issue_full)
+        issue_write <= issue_write + 1'b1;
+      if (issue_pop)
+        issue_read <= issue_read + 1'b1;
     end
   end
 
   // Close FIFO
 
-  logic [13:0]      close_entries [CLOSE_DEPTH];
+  logic [14:0]      close_entries [CLOSE_DEPTH];
   logic [CLOSE_W:0] close_write, close_read;
   logic             close_full, close_empty, close_lost;
   slot_t            head_last;
@@ -114,10 +108,10 @@ module update_formatter
   // Slot flags and pointers
 
   // One flag per slot: written and not yet released. The merge sets flags
-  // in phase 1 and the release walk clears them in phase 0, so the flag RAM
-  // needs one write port only.
-  logic flag_write, flag_value;
-  slot_t flag_address;
+  // in its store cycle and the release walk clears them in any other cycle,
+  // so the flag RAM needs one write port only.
+  logic       flag_write, flag_value;
+  logic [7:0] flag_address;
 
   // Keep four flags per word, which needs a quarter of the distributed RAM.
   // A flag is changed by reading its word in the same cycle and writing it
@@ -125,7 +119,7 @@ module update_formatter
   logic [3:0] flag_words [UPDATE_SLOTS / 4];
   logic [3:0] flag_word_now, flag_word_next;
 
-  function automatic logic flag_of(slot_t slot, logic [3:0] word);
+  function automatic logic flag_of(logic [7:0] slot, logic [3:0] word);
     return word[slot[1:0]];
   endfunction
 
@@ -140,9 +134,10 @@ module update_formatter
     if (flag_write)
       flag_words[flag_address[7:2]] <= flag_word_next;
 
-  // The merge phase follows the free-running SRAM wheel, never the core
-  // reset, so an update reaches the payload RAM on the same cycle after
-  // every reset
+  // The merge takes an update in one cycle and stores it in the next, the
+  // store phase. The cadence starts with the update, never with the core
+  // reset or a free-running phase, so an update reaches the payload RAM a
+  // fixed number of cycles after its issue.
   logic phase;
   logic clearing;
   lap_t clear_ptr;
@@ -160,48 +155,31 @@ module update_formatter
 
   // Merge
 
-  logic [1:0]   turn;
   logic         merge_valid;
   slot_t        merge_slot;
   logic [127:0] merge_data;
   logic         merge_second;
   logic [63:0]  merge_low;
-  slot_t        merge_low_slot;
+  logic [7:0]   merge_low_slot;
 
-  // Pick the next lane in fixed round-robin order, on phase 0
-  logic [1:0] pick;
-  logic       pick_valid;
-
-  always_comb begin
-    pick       = turn;
-    pick_valid = 1'b0;
-    for (int k = LANES - 1; k >= 0; k--)
-      if (!issue_empty[2'(turn + k)]) begin
-        pick       = 2'(turn + k);
-        pick_valid = 1'b1;
-      end
-  end
-
-  always_comb
-    for (int l = 0; l < LANES; l++)
-      issue_pop[l] = !phase && !clearing && pick_valid && pick == 2'(l);
+  assign issue_pop = !phase && !clearing && !issue_empty;
 
   function automatic logic covered(lap_t value, logic valid, lap_t limit);
     return valid && lap_t'(limit - value) < 9'd256;
   endfunction
 
-  // Place the update in the 256 slots from the release pointer, which are
-  // the only ones steering may have given out. Behind the frame base it
-  // belongs to a frame decided already.
-  logic [7:0] merge_offset;
-  lap_t       merge_lap;
-  logic       merge_stale, merge_busy, merge_store, merge_lose;
+  // Store an update only within the 256 slots from the release pointer,
+  // the only ones steering may have given out. An update whose slot the
+  // release pointer has passed is the late update of a dropped frame, and
+  // behind the frame base an update belongs to a frame decided already.
+  logic [8:0] merge_offset;
+  logic       merge_late, merge_stale, merge_busy, merge_store, merge_lose;
 
-  assign merge_offset = merge_slot - release_ptr[7:0];
-  assign merge_lap    = release_ptr + 9'(merge_offset);
-  assign merge_stale  = lap_t'(merge_lap - base_ptr) >= 9'd256 ||
-                        covered(merge_lap, drop_valid, drop_until);
-  assign merge_busy   = flag_of(merge_slot, flag_words[merge_slot[7:2]]);
+  assign merge_offset = merge_slot - release_ptr;
+  assign merge_late   = merge_offset >= 9'd256;
+  assign merge_stale  = merge_late || lap_t'(merge_slot - base_ptr) >= 9'd256 ||
+                        covered(merge_slot, drop_valid, drop_until);
+  assign merge_busy   = flag_of(merge_slot[7:0], flag_words[merge_slot[7:2]]);
   assign merge_store  = merge_valid && !merge_stale && !merge_busy;
   assign merge_lose   = merge_valid && !merge_stale && merge_busy;
 
@@ -209,22 +187,24 @@ module update_formatter
 
   // Register every lost slot with its lap, then move the end of the drop
   // region to the furthest one. A slot behind the base is decided already
-  // and is ignored when the region moves.
-  localparam int SOURCES = LANES + 2;
+  // and is ignored when the region moves. A lost update whose slot the
+  // release pointer has passed is late and moves nothing.
+  localparam int SOURCES = 3;
 
   logic [SOURCES-1:0] loss_valid;
   logic [7:0]         source_offset [SOURCES];
   logic [SOURCES-1:0] source_lost;
+  logic [8:0]         issue_offset;
+
+  assign issue_offset = upd_slot - release_ptr;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      source_offset[l] = upd_slot[l] - release_ptr[7:0];
-      source_lost[l]   = issue_lost[l];
-    end
-    source_offset[LANES]     = merge_offset;
-    source_lost[LANES]       = merge_lose;
-    source_offset[LANES + 1] = close_last - release_ptr[7:0];
-    source_lost[LANES + 1]   = close_lost;
+    source_offset[0] = issue_offset[7:0];
+    source_lost[0]   = issue_lost && !issue_offset[8];
+    source_offset[1] = merge_offset[7:0];
+    source_lost[1]   = merge_lose;
+    source_offset[2] = 8'(close_last - release_ptr);
+    source_lost[2]   = close_lost;
   end
 
   // Offsets taken in one cycle share one release pointer, so they compare
@@ -241,20 +221,20 @@ module update_formatter
   end
 
   // Pick the furthest loss in two registered steps
-  logic       pair_valid [3];
-  logic [7:0] pair_offset [3];
+  logic       pair_valid [2];
+  logic [7:0] pair_offset [2];
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 3; p++) begin
-      if (loss_valid[2*p+1] && (!loss_valid[2*p] || loss_offset[2*p+1] > loss_offset[2*p])) begin
-        pair_valid[p]  <= !rst;
-        pair_offset[p] <= loss_offset[2*p+1];
-      end else begin
-        pair_valid[p]  <= !rst && loss_valid[2*p];
-        pair_offset[p] <= loss_offset[2*p];
-      end
+    if (loss_valid[1] && (!loss_valid[0] || loss_offset[1] > loss_offset[0])) begin
+      pair_valid[0]  <= !rst;
+      pair_offset[0] <= loss_offset[1];
+    end else begin
+      pair_valid[0]  <= !rst && loss_valid[0];
+      pair_offset[0] <= loss_offset[0];
     end
-    pair_base <= loss_base;
+    pair_valid[1]  <= !rst && loss_valid[2];
+    pair_offset[1] <= loss_offset[2];
+    pair_base      <= loss_base;
   end
 
   logic loss_any;
@@ -265,7 +245,7 @@ module update_formatter
     logic [7:0] best;
     found = 1'b0;
     best  = '0;
-    for (int p = 0; p < 3; p++)
+    for (int p = 0; p < 2; p++)
       if (pair_valid[p] && (!found || pair_offset[p] > best)) begin
         found = 1'b1;
         best  = pair_offset[p];
@@ -283,12 +263,10 @@ module update_formatter
   lap_t       head_first_lap, head_end_lap;
   logic [5:0] head_count;
   logic       check_done, check_slot_ready, check_written;
-  lap_t       head_offset;
   logic [6:0] frame_written, gap_written;
   logic       frame_drop, frame_decide;
   logic       desc_full;
 
-  assign head_offset      = 9'(8'(head_last - base_ptr[7:0]));
   assign check_done       = check_ptr == head_end_lap;
   assign check_written    = flag_of(check_ptr[7:0], flag_words[check_ptr[7:2]]);
   assign check_slot_ready = lap_t'(check_ptr - release_ptr) < 9'd256 &&
@@ -319,18 +297,9 @@ module update_formatter
   assign ack_step  = desc_ack != done_bin;
   assign desc_push = frame_decide && !frame_drop;
 
-  // Hold the release at a slot whose update still waits in an issue FIFO.
-  // Behind the release pointer the merge would take it for the next lap.
-  // Each FIFO holds its lane's slots in order, so comparing the heads is
-  // enough.
-  logic [LANES-1:0] head_at_release;
-  logic             release_step;
+  logic release_step;
 
-  always_comb
-    for (int l = 0; l < LANES; l++)
-      head_at_release[l] = !issue_empty[l] && issue_head[l][135:128] == release_ptr[7:0];
-
-  assign release_step = release_ptr != release_limit && !(|head_at_release);
+  assign release_step = release_ptr != release_limit;
 
   // The release limit only grows, so using last cycle's value is safe
   always_ff @(posedge clk)
@@ -340,22 +309,15 @@ module update_formatter
 
   // Counters
 
-  logic [2:0] lanes_lost;
   logic       merge_dropped;
   logic [6:0] frame_dropped, unsent_dropped;
-
-  always_comb begin
-    lanes_lost = '0;
-    for (int l = 0; l < LANES; l++)
-      lanes_lost = lanes_lost + 3'(issue_lost[l]);
-  end
 
   always_ff @(posedge clk) begin
     merge_dropped  <= merge_valid && (merge_stale || merge_busy);
     frame_dropped  <= frame_decide ? (frame_drop ? frame_written : gap_written) : '0;
     unsent_dropped <= ack_step && !status_core[desc_ack[DESC_W-1:0]] ?
                       7'(desc_count_mem[desc_ack[DESC_W-1:0]]) : '0;
-    count_updates_dropped <= 8'(lanes_lost) + 8'(merge_dropped) + 8'(frame_dropped) +
+    count_updates_dropped <= 8'(issue_lost) + 8'(merge_dropped) + 8'(frame_dropped) +
                              8'(unsent_dropped);
     if (rst)
       count_updates_dropped <= '0;
@@ -363,7 +325,8 @@ module update_formatter
 
   // Core state
 
-  // Flag writes: the merge in phase 1, the release walk or the clearing sweep
+  // Flag writes: the merge in its store phase, the release walk or the
+  // clearing sweep
   always_comb begin
     flag_write   = 1'b0;
     flag_value   = 1'b0;
@@ -374,7 +337,7 @@ module update_formatter
     end else if (phase) begin
       flag_write   = merge_store;
       flag_value   = 1'b1;
-      flag_address = merge_slot;
+      flag_address = merge_slot[7:0];
     end else begin
       flag_write   = release_step;
     end
@@ -383,7 +346,7 @@ module update_formatter
   // Payload writes: high row with the flag, low row one cycle later
   always_comb begin
     payload_write         = 1'b0;
-    payload_write_address = {merge_slot, 1'b0};
+    payload_write_address = {merge_slot[7:0], 1'b0};
     payload_write_data    = merge_data[127:64];
     if (phase && merge_store) begin
       payload_write = 1'b1;
@@ -396,10 +359,9 @@ module update_formatter
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase            <= wheel_slot;
+      phase            <= 1'b0;
       clearing         <= 1'b1;
       clear_ptr        <= '0;
-      turn             <= '0;
       merge_valid      <= 1'b0;
       merge_second     <= 1'b0;
       close_write      <= '0;
@@ -417,7 +379,7 @@ module update_formatter
       desc_ack         <= '0;
       count_frame_sent <= 1'b0;
     end else begin
-      phase            <= wheel_slot;
+      phase            <= issue_pop;
       count_frame_sent <= 1'b0;
       merge_second     <= 1'b0;
 
@@ -428,18 +390,14 @@ module update_formatter
           clearing <= 1'b0;
       end
 
-      // Take one update in phase 0, store it in phase 1
-      if (!phase) begin
-        merge_valid <= pick_valid && !clearing;
-        if (pick_valid) begin
-          {merge_slot, merge_data} <= issue_head[pick];
-          turn <= pick + 1'b1;
-        end
-      end else begin
-        merge_valid    <= 1'b0;
+      // Take one update, store it in the next cycle
+      merge_valid <= issue_pop;
+      if (issue_pop)
+        {merge_slot, merge_data} <= issue_head;
+      if (phase) begin
         merge_second   <= merge_store;
         merge_low      <= merge_data[63:0];
-        merge_low_slot <= merge_slot;
+        merge_low_slot <= merge_slot[7:0];
       end
 
       // Queue closes
@@ -457,8 +415,8 @@ module update_formatter
       // Load the head frame
       if (!clearing && !head_loaded && !close_empty) begin
         head_loaded    <= 1'b1;
-        head_end_lap   <= base_ptr + head_offset + 1'b1;
-        head_first_lap <= base_ptr + head_offset + 1'b1 - 9'(head_count_in);
+        head_end_lap   <= head_last + 1'b1;
+        head_first_lap <= head_last + 1'b1 - 9'(head_count_in);
         head_count     <= head_count_in;
         close_read     <= close_read + 1'b1;
       end

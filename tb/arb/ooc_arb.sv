@@ -22,12 +22,12 @@ module ooc_arb_chain
   input  logic [1:0]        cmd_way_in,
   input  logic [31:0]       cmd_id_in,
   input  logic [31:0]       cmd_value_in,
-  input  logic [LANES-1:0]  lane_ready_in,
-  input  logic [LANES-1:0]  lane_issued_in,
+  input  logic              lane_ready_in,
+  input  logic              lane_issued_in,
   input  logic              hold_in,
   output logic [1:0]        pop_out,
   output logic [1:0]        live_out,
-  output logic [LANES-1:0]  lane_valid_out,
+  output logic              lane_valid_out,
   output event_t            lane_event_out,
   output logic              close_valid_out,
   output slot_t             close_last_out,
@@ -50,13 +50,14 @@ module ooc_arb_chain
   logic             cmd_valid, cmd_hash, cmd_done;
   logic [1:0]       cmd_op, cmd_way;
   logic [31:0]      cmd_id, cmd_value, result_id, result_value, skipped;
-  logic [LANES-1:0] lane_ready, lane_issued, lane_valid;
+  logic             lane_ready, lane_issued, lane_valid;
   logic             hold, drained, a_pop, b_pop;
   event_t           lane_event;
   logic             close_valid;
   slot_t            close_last;
   logic [5:0]       close_count;
   logic             count_delivered, count_duplicate, count_gap, count_stray, count_resync, count_unmapped;
+  logic             count_port;
 
   // Register the inputs
   always_ff @(posedge clk) begin
@@ -100,7 +101,8 @@ module ooc_arb_chain
     .force_down, .gap_time,
     .out_valid(arb_valid), .out_record(arb_record), .out_gap(arb_gap), .out_ready(arb_ready),
     .live,
-    .count_delivered, .count_duplicate, .count_gap, .skipped, .count_stray, .count_resync
+    .count_delivered, .count_duplicate, .count_gap, .skipped, .count_stray, .count_resync,
+    .count_port
   );
 
   instrument_map map (
@@ -131,7 +133,7 @@ module ooc_arb_chain
     close_count_out  <= close_count;
     drained_out      <= drained;
     count_out        <= {count_delivered, count_duplicate, count_gap, count_stray, count_resync,
-                         count_unmapped, 1'b0};
+                         count_unmapped, count_port};
     skipped_out      <= skipped;
     cmd_done_out     <= cmd_done;
     result_id_out    <= result_id;

@@ -35,6 +35,7 @@ module tb_ab_arbiter;
   logic        out_ready = 1'b1;
   logic [1:0]  live;
   logic        count_delivered, count_duplicate, count_gap, count_stray, count_resync;
+  logic        count_port;
   logic [31:0] skipped;
 
   ab_arbiter dut (.*);
@@ -45,6 +46,7 @@ module tb_ab_arbiter;
   longint      delivered_seq[$];
   bit          delivered_gap[$];
   int          delivered_cycle[$];
+  int          delivered_port[$];
   int          delivered_total, duplicates, gaps, skipped_total, strays, resyncs;
   int          passed = 0, failed = 0;
 
@@ -52,6 +54,7 @@ module tb_ab_arbiter;
     delivered_seq.delete();
     delivered_gap.delete();
     delivered_cycle.delete();
+    delivered_port.delete();
     delivered_total = 0;
     duplicates      = 0;
     gaps            = 0;
@@ -76,8 +79,12 @@ module tb_ab_arbiter;
     end
   end
 
-  // Advance the buffers and collect the output
+  // Advance the buffers and collect the output. The output stalls follow
+  // a fixed pattern from pattern_start while ready_pattern is set.
   bit hide_a, hide_b;
+  int hide_mode     = 0;      // 0 at random, 1 never, 2 after every pop
+  bit ready_pattern = 1'b0;
+  int pattern_start = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -98,8 +105,8 @@ module tb_ab_arbiter;
 
     // Hide the new head for one more cycle now and then, which is slower than
     // the buffer interface allows, to exercise the arbiter's freshness check
-    hide_a = a_pop && $urandom_range(1);
-    hide_b = b_pop && $urandom_range(1);
+    hide_a = a_pop && hide_mode != 1 && ($urandom_range(1) || hide_mode == 2);
+    hide_b = b_pop && hide_mode != 1 && ($urandom_range(1) || hide_mode == 2);
     a_head_valid <= queue_a.size() > 0 && !hide_a;
     a_head       <= queue_a.size() > 0 && !hide_a ? queue_a[0] : '0;
     a_next_valid <= queue_a.size() > 1 && !hide_a;
@@ -109,12 +116,16 @@ module tb_ab_arbiter;
     b_next_valid <= queue_b.size() > 1 && !hide_b;
     b_next_seq   <= queue_b.size() > 1 && !hide_b ? queue_b[1].seq : '0;
 
-    out_ready <= $urandom_range(99) < ready_percent;
+    if (ready_pattern)
+      out_ready <= (cycle + 1 - pattern_start) % 7 != 3;
+    else
+      out_ready <= $urandom_range(99) < ready_percent;
 
     if (out_valid && out_ready) begin
       delivered_seq.push_back(out_record.seq);
       delivered_gap.push_back(out_gap);
       delivered_cycle.push_back(cycle);
+      delivered_port.push_back(int'(out_record.volume) - 1);
     end
     delivered_total += count_delivered;
     duplicates      += count_duplicate;
@@ -140,6 +151,7 @@ module tb_ab_arbiter;
       arrival_t item;
       item.cycle  = start + int'(s - first) * spacing;
       item.record = make_record(s);
+      item.record.volume = VOLUME_W'(port + 1);
       if (port == 0) plan_a.push_back(item);
       else           plan_b.push_back(item);
     end
@@ -149,6 +161,7 @@ module tb_ab_arbiter;
     arrival_t item;
     item.cycle  = at;
     item.record = make_record(seq);
+    item.record.volume = VOLUME_W'(port + 1);
     if (port == 0) plan_a.push_back(item);
     else           plan_b.push_back(item);
   endtask
@@ -236,6 +249,91 @@ module tb_ab_arbiter;
   function automatic void range_into(ref longint list[$], input longint first, input longint last);
     for (longint s = first; s <= last; s++) list.push_back(s);
   endfunction
+
+  // Send feed frames of 44 records as a record buffer publishes them, about
+  // 2.5 records per core cycle once the frame has passed its FCS, one frame
+  // every 590 core cycles
+  task automatic send_frames(int port, int first_frame, int frames, int start);
+    for (int f = first_frame; f < first_frame + frames; f++)
+      for (int k = 0; k < MAX_RECORDS; k++)
+        send_one(port, longint'(1 + MAX_RECORDS * f + k), start + 590 * f + (2 * k) / 5);
+  endtask
+
+  // Run six frames on the leading port, with the other port's copies of
+  // frames 1 to 5 delayed by lag cycles, or without them for a negative lag. The buffer models show
+  // every head as early as the interface allows, so the runs are exact.
+  // The plans are built in order, and a sort could swap records that
+  // arrive in the same cycle.
+  int run_cycles[$], run_ports[$];
+
+  task automatic timing_run(int leader, int lag, bit pattern);
+    int start;
+    core_reset();
+    hide_mode     = 1;
+    ready_pattern = pattern;
+    start         = cycle + 10;
+    pattern_start = start;
+    send_frames(leader, 0, 6, start);
+    if (lag >= 0) send_frames(1 - leader, 1, 5, start + lag);
+    run_until_idle();
+    run_cycles.delete();
+    foreach (delivered_cycle[i]) run_cycles.push_back(delivered_cycle[i] - start);
+    run_ports = delivered_port;
+    hide_mode     = 0;
+    ready_pattern = 1'b0;
+  endtask
+
+  // Compare every delivery cycle with the run of the leading port alone
+  // (review row W21)
+  task automatic check_timing(int leader, bit pattern, int first_lag, int last_lag);
+    int    alone[$];
+    int    moved_runs = 0, wrong_runs = 0;
+    string first_moved = "", first_wrong = "";
+    timing_run(leader, -1, pattern);
+    alone = run_cycles;
+    if (delivered_seq.size() != 6 * MAX_RECORDS || duplicates != 0) begin
+      $display("FAIL: port %s alone delivered %0d records with %0d duplicates",
+               leader ? "B" : "A", delivered_seq.size(), duplicates);
+      failed++;
+      return;
+    end
+    for (int lag = first_lag; lag <= last_lag; lag++) begin
+      bit wrong = 0;
+      timing_run(leader, lag, pattern);
+      if (delivered_seq.size() != alone.size() || duplicates != 5 * MAX_RECORDS || strays != 0)
+        wrong = 1;
+      foreach (delivered_seq[i])
+        if (delivered_seq[i] != longint'(i + 1) || run_ports[i] != leader) wrong = 1;
+      if (wrong) begin
+        if (wrong_runs == 0)
+          first_wrong = $sformatf("lag %0d: %0d records, %0d duplicates, %0d strays",
+                                  lag, delivered_seq.size(), duplicates, strays);
+        wrong_runs++;
+        continue;
+      end
+      foreach (alone[i])
+        if (run_cycles[i] != alone[i]) begin
+          if (moved_runs == 0)
+            first_moved = $sformatf("lag %0d: record %0d delivered in cycle %0d, alone in %0d",
+                                    lag, i + 1, run_cycles[i], alone[i]);
+          moved_runs++;
+          break;
+        end
+    end
+    if (wrong_runs == 0 && moved_runs == 0) begin
+      $display("PASS: delivery cycles independent of the copy on %s, lags %0d to %0d, %s output",
+               leader ? "A" : "B", first_lag, last_lag, pattern ? "stalled" : "free");
+      passed++;
+    end else begin
+      if (wrong_runs != 0)
+        $display("  %0d runs with a wrong stream, first at %s", wrong_runs, first_wrong);
+      if (moved_runs != 0)
+        $display("  %0d runs with a moved delivery, first at %s", moved_runs, first_moved);
+      $display("FAIL: delivery cycles depend on the copy on %s, %s output",
+               leader ? "A" : "B", pattern ? "stalled" : "free");
+      failed++;
+    end
+  endtask
 
   // Directed cases
   initial begin
@@ -489,9 +587,60 @@ module tb_ab_arbiter;
     range_into(expected, 2000, 2100);
     expect_stream("core reset in mid-traffic", expected, gap_at, 101, 0, 0, 0, 0);
 
+    // A stray on B with a record exactly the window below E behind it,
+    // shown together with A's current head. A delivery first would move
+    // that record out of the window, so the stray and then the record are
+    // popped ahead of the delivery, and the record counts as a duplicate.
+    // B then delivers from 1302, and A's later copies are duplicates. The
+    // buffers present each new head at once, and then a cycle late.
+    for (int mode = 1; mode <= 2; mode++) begin
+      hide_mode = mode;
+      core_reset();
+      start = cycle + 10;
+      send(0, 1000, 1300, start);
+      start = start + 301 * 14 + 500;
+      send_one(0, 64'd1301, start);
+      send_one(1, 64'd77777777, start);
+      send_one(1, 64'd1045, start);
+      send(1, 1046, 1340, start + 1, 1);
+      send(0, 1302, 1340, start + 3000);
+      run_until_idle();
+      expected.delete(); gap_at.delete();
+      range_into(expected, 1000, 1340);
+      expect_stream($sformatf("stray with a record the window below E behind it, popped first, %s",
+                              mode == 1 ? "heads at once" : "heads late"),
+                    expected, gap_at, 296, 0, 0, 1, 0);
+    end
+    hide_mode = 0;
+
+    // A duplicate on B with a record exactly the window above E behind it
+    // and a duplicate after that, shown together with A's current head. A
+    // delivery first would turn that record from a stray into an ahead head,
+    // and the gap time would then jump E to it. It is popped as a stray
+    // ahead of the delivery instead. B then delivers from 1302.
+    for (int mode = 1; mode <= 2; mode++) begin
+      hide_mode = mode;
+      core_reset();
+      start = cycle + 10;
+      send(0, 1000, 1300, start);
+      start = start + 301 * 14 + 500;
+      send_one(0, 64'd1301, start);
+      send_one(1, 64'd1290, start);
+      send_one(1, 64'd1557, start);
+      send(1, 1291, 1340, start + 1, 1);
+      send(0, 1302, 1340, start + 3000);
+      run_until_idle();
+      expected.delete(); gap_at.delete();
+      range_into(expected, 1000, 1340);
+      expect_stream($sformatf("record the window above E behind a duplicate, popped first, %s",
+                              mode == 1 ? "heads at once" : "heads late"),
+                    expected, gap_at, 51, 0, 0, 1, 0);
+    end
+    hide_mode = 0;
+
     // Random losses on both copies with skew and output stalls
     for (int round = 0; round < 4; round++) begin
-      int     skew, both_missing, runs;
+      int     skew, both_missing, runs, run_length;
       bit     in_run, a, b;
       skew         = $urandom_range(300);
       both_missing = 0;
@@ -512,9 +661,18 @@ module tb_ab_arbiter;
           in_run = 0;
         end else begin
           both_missing++;
-          if (!in_run) runs++;
+          if (!in_run) begin
+            runs++;
+            run_length = 0;
+          end
+          run_length++;
           in_run = 1;
         end
+      end
+      // Records lost at the very end leave no gap to skip
+      if (in_run) begin
+        runs--;
+        both_missing -= run_length;
       end
       sort_plans();
       run_until_idle();
@@ -522,6 +680,13 @@ module tb_ab_arbiter;
                     expected, gap_at, -1, runs, both_missing, 0, 0);
     end
     ready_percent = 100;
+
+    // B's duplicates share decisions with A's deliveries, so no lag of B
+    // moves a delivery
+    check_timing(0, 1'b0, 0, 120);
+    check_timing(0, 1'b1, 0, 120);
+    check_timing(1, 1'b0, 1, 120);
+    check_timing(1, 1'b1, 1, 120);
 
     $display("tb_ab_arbiter: %0d passed, %0d failed", passed, failed);
     $display("%0d passed, %0d failed", passed, failed);
@@ -531,7 +696,7 @@ module tb_ab_arbiter;
 
   // Stop a hung run
   initial begin
-    #50ms;
+    #150ms;
     $fatal(1, "tb_ab_arbiter: timeout");
   end
 

@@ -16,22 +16,26 @@ module tb_lane_steer;
   index_t           in_index = '0;
   horizon_t         in_horizon = '0;
   logic             in_ready;
-  logic [LANES-1:0] lane_valid;
+  logic             lane_valid;
   event_t           lane_event;
-  logic [LANES-1:0] lane_ready = '1;
-  logic [LANES-1:0] lane_issued = '0;
+  logic             lane_ready = 1'b1;
+  logic             lane_issued = 1'b0;
   logic             close_valid;
   slot_t            close_last;
   logic [5:0]       close_count;
   logic             hold = 1'b0;
   logic             drained;
   logic             count_unmapped;
-  logic [8:0]       slot_release;
+  slot_t            slot_release;
 
   lane_steer dut (.*);
 
-  // Release every slot at once, so the slot stall stays out of these cases
-  assign slot_release = dut.slot_count;
+  // Release every slot at once, so the slot stall stays out of the cases
+  // until release_held is set
+  bit    release_held = 1'b0;
+  slot_t release_value = '0;
+
+  assign slot_release = release_held ? release_value : dut.next_slot;
 
   int passed = 0, failed = 0;
   int cycle = 0;
@@ -63,7 +67,7 @@ module tb_lane_steer;
   } expected_event_t;
 
   input_t          stream[$];
-  expected_event_t lane_expect[LANES][$];
+  expected_event_t lane_expect[$];
   int              close_expect_last[$], close_expect_count[$];
   int              unmapped_expect;
 
@@ -73,17 +77,17 @@ module tb_lane_steer;
     foreach (stream[i]) begin
       input_t r = stream[i];
       if (r.found && open > 0 && (r.gap || open == MAX_RECORDS)) begin
-        close_expect_last.push_back((next_slot - 1) & 255);
+        close_expect_last.push_back((next_slot - 1) & 511);
         close_expect_count.push_back(open);
         open = 0;
       end
       if (r.found) begin
         expected_event_t e;
         e.seq   = r.seq;
-        e.slot  = next_slot & 255;
+        e.slot  = next_slot & 511;
         e.gap   = r.gap;
         e.index = r.index;
-        lane_expect[r.index & 3].push_back(e);
+        lane_expect.push_back(e);
         next_slot++;
         if (r.last) begin
           close_expect_last.push_back(e.slot);
@@ -93,7 +97,7 @@ module tb_lane_steer;
       end else begin
         unmapped_expect++;
         if (r.last && open > 0) begin
-          close_expect_last.push_back((next_slot - 1) & 255);
+          close_expect_last.push_back((next_slot - 1) & 511);
           close_expect_count.push_back(open);
           open = 0;
         end
@@ -101,36 +105,34 @@ module tb_lane_steer;
     end
   endfunction
 
-  // Lanes take events at random and issue them later
+  // The lane takes events at random and issues them later, in order
   int  lane_wrong = 0, lanes_taken = 0, taken_in_hold = 0;
-  int  pending_issue[LANES][$];
+  int  pending_issue[$];
   int  closes_seen = 0, close_wrong = 0, unmapped_seen = 0;
   int  ready_percent = 70;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    for (int l = 0; l < LANES; l++) begin
-      if (lane_valid[l] && lane_ready[l]) begin
-        expected_event_t e;
-        lanes_taken++;
-        if (lane_expect[l].size() == 0) lane_wrong++;
-        else begin
-          e = lane_expect[l].pop_front();
-          if (lane_event.seq != 64'(e.seq) || lane_event.slot != slot_t'(e.slot) ||
-              lane_event.gap != e.gap || lane_event.index != index_t'(e.index) ||
-              lane_event.horizon != horizon_t'(e.index >> 3)) begin
-            if (lane_wrong < 5)
-              $display("  lane %0d got seq %0d slot %0d gap %0d, expected seq %0d slot %0d gap %0d",
-                       l, lane_event.seq, lane_event.slot, lane_event.gap, e.seq, e.slot, e.gap);
-            lane_wrong++;
-          end
+    if (lane_valid && lane_ready) begin
+      expected_event_t e;
+      lanes_taken++;
+      if (lane_expect.size() == 0) lane_wrong++;
+      else begin
+        e = lane_expect.pop_front();
+        if (lane_event.seq != 64'(e.seq) || lane_event.slot != slot_t'(e.slot) ||
+            lane_event.gap != e.gap || lane_event.index != index_t'(e.index) ||
+            lane_event.horizon != horizon_t'(e.index >> 3)) begin
+          if (lane_wrong < 5)
+            $display("  lane got seq %0d slot %0d gap %0d, expected seq %0d slot %0d gap %0d",
+                     lane_event.seq, lane_event.slot, lane_event.gap, e.seq, e.slot, e.gap);
+          lane_wrong++;
         end
-        pending_issue[l].push_back(cycle + 6 + $urandom_range(20));
       end
-      lane_issued[l] <= pending_issue[l].size() > 0 && pending_issue[l][0] <= cycle;
-      if (pending_issue[l].size() > 0 && pending_issue[l][0] <= cycle) void'(pending_issue[l].pop_front());
-      lane_ready[l] <= $urandom_range(99) < ready_percent;
+      pending_issue.push_back(cycle + 6 + $urandom_range(20));
     end
+    lane_issued <= pending_issue.size() > 0 && pending_issue[0] <= cycle;
+    if (pending_issue.size() > 0 && pending_issue[0] <= cycle) void'(pending_issue.pop_front());
+    lane_ready <= $urandom_range(99) < ready_percent;
     if (close_valid) begin
       if (closes_seen >= close_expect_last.size() ||
           close_last != slot_t'(close_expect_last[closes_seen]) ||
@@ -218,8 +220,7 @@ module tb_lane_steer;
           while (!drained && waited < 2000) begin
             @(posedge clk);
             waited++;
-            if (drained && (pending_issue[0].size() + pending_issue[1].size() +
-                            pending_issue[2].size() + pending_issue[3].size()) != 0) begin
+            if (drained && pending_issue.size() != 0) begin
               $display("  drained with events not yet issued");
               lane_wrong++;
             end
@@ -248,10 +249,8 @@ module tb_lane_steer;
     rst = 1'b1;
     repeat (3) @(negedge clk);
     rst = 1'b0;
-    for (int l = 0; l < LANES; l++) begin
-      lane_expect[l].delete();
-      pending_issue[l].delete();
-    end
+    lane_expect.delete();
+    pending_issue.delete();
     stream.delete();
     close_expect_last.delete();
     close_expect_count.delete();
@@ -267,6 +266,55 @@ module tb_lane_steer;
     repeat (50) @(posedge clk);
     check(lanes_taken == 3 && lane_wrong == 0 && closes_seen == 1 && close_wrong == 0,
           "slots restart at 0 after a core reset");
+
+    // Hold the release pointer and check that steering gives out exactly
+    // 256 slots ahead of it, once from slot 3 and once across the wrap
+    for (int round = 0; round < 2; round++) begin
+      int first, steered;
+      first = (3 + 300 * round) & 511;
+      lane_expect.delete();
+      stream.delete();
+      close_expect_last.delete();
+      close_expect_count.delete();
+      closes_seen = 0;
+      for (int k = 0; k < 300; k++) begin
+        input_t r;
+        r.seq = 20000 + 300 * round + k; r.last = k % 30 == 29; r.gap = 0; r.found = 1;
+        r.index = $urandom_range(2047);
+        stream.push_back(r);
+      end
+      begin
+        int next_slot_model;
+        next_slot_model = first;
+        foreach (stream[i]) begin
+          expected_event_t e;
+          e.seq = stream[i].seq; e.slot = next_slot_model; e.gap = 0; e.index = stream[i].index;
+          lane_expect.push_back(e);
+          if (stream[i].last) begin
+            close_expect_last.push_back(next_slot_model);
+            close_expect_count.push_back(30);
+          end
+          next_slot_model = (next_slot_model + 1) & 511;
+        end
+      end
+      release_value = slot_t'(first);
+      release_held  = 1'b1;
+      lanes_taken   = 0;
+      fork
+        drive();
+        begin
+          repeat (2000) @(posedge clk);
+          steered = lanes_taken;
+          @(negedge clk);
+          release_value = slot_t'(first + 256);
+        end
+      join
+      repeat (50) @(posedge clk);
+      check(steered == 256 && lanes_taken == 300 && lane_wrong == 0 && close_wrong == 0,
+            $sformatf("release held at slot %0d: %0d events steered, then %0d after the release",
+                      first, steered, lanes_taken));
+      release_held = 1'b0;
+    end
 
     $display("tb_lane_steer: %0d passed, %0d failed", passed, failed);
     $display("%0d passed, %0d failed", passed, failed);

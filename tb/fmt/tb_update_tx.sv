@@ -19,23 +19,19 @@ module tb_update_tx;
 
   logic rst = 1'b1, tx_rst = 1'b1;
 
-  // Free-running wheel, as the ring controller gives it
-  logic wheel_slot = 1'b0;
-  always @(posedge clk) wheel_slot <= !wheel_slot;
-
   // Lane and steering side
-  logic [LANES-1:0]        upd_valid;
-  slot_t [LANES-1:0]       upd_slot;
-  logic [LANES-1:0][127:0] upd_data;
-  logic                    close_valid;
-  slot_t                   close_last;
-  logic [5:0]              close_count;
-  logic                    count_frame_sent;
-  logic [8:0]              slot_release;
-  logic [7:0]              count_updates_dropped;
+  logic         upd_valid;
+  slot_t        upd_slot;
+  logic [127:0] upd_data;
+  logic         close_valid;
+  slot_t        close_last;
+  logic [5:0]   close_count;
+  logic         count_frame_sent;
+  slot_t        slot_release;
+  logic [7:0]   count_updates_dropped;
 
   logic        tx_flush, desc_valid, desc_take, desc_done;
-  slot_t       desc_first;
+  logic [7:0]  desc_first;
   logic [5:0]  desc_count;
   logic [8:0]  payload_address;
   logic [63:0] payload_data;
@@ -43,7 +39,6 @@ module tb_update_tx;
   update_formatter formatter (
     .clk                   (clk),
     .rst                   (rst),
-    .wheel_slot            (wheel_slot),
     .upd_valid             (upd_valid),
     .upd_slot              (upd_slot),
     .upd_data              (upd_data),
@@ -144,7 +139,7 @@ module tb_update_tx;
 
   // Keep the descriptors as the core side pushed them, by pointer value
   bit         pushed [16];
-  slot_t      pushed_first [16];
+  logic [7:0] pushed_first [16];
   logic [5:0] pushed_count [16];
   realtime    pushed_at [16];
   int         entry_errors = 0, descriptors_published = 0, descriptors_taken = 0;
@@ -207,14 +202,23 @@ module tb_update_tx;
   // Check that the core writes no payload slot of an unfinished descriptor
   realtime    row_written [512];
   logic [8:0] address_history [2];
-  slot_t      frame_first;
+  logic [7:0] frame_first;
   logic [5:0] frame_count;
   realtime    frame_taken;
   int         payload_errors = 0, payload_rows_loaded = 0;
+  int         write_messages = 0, load_messages = 0;
 
-  function automatic void payload_error(input string what);
+  // Count every fault, and print the first few of writes and of loads
+  // apart, so that a run full of one kind still shows the other
+  function automatic void payload_error(input string what, input bit load = 1'b0);
     payload_errors++;
-    if (payload_errors < 5) fail(what);
+    if (load) begin
+      load_messages++;
+      if (load_messages < 5) fail(what);
+    end else begin
+      write_messages++;
+      if (write_messages < 5) fail(what);
+    end
   endfunction
 
   always @(posedge clk)
@@ -248,22 +252,40 @@ module tb_update_tx;
       payload_rows_loaded++;
       if (8'(address[8:1] - frame_first) >= 8'(frame_count))
         payload_error($sformatf("payload row %03h loaded for the frame of slots %0d to %0d",
-                                address, frame_first, 8'(frame_first + frame_count - 1)));
+                                address, frame_first, 8'(frame_first + frame_count - 1)), 1'b1);
       else if (!(row_written[address] < frame_taken))
         payload_error($sformatf("payload row %03h written at %0t, after its frame was taken at %0t",
-                                address, row_written[address], frame_taken));
+                                address, row_written[address], frame_taken), 1'b1);
     end
     address_history[1] = address_history[0];
     address_history[0] = payload_address;
   end
 
-  // Count the release steps held back by an update still in an issue FIFO
-  int release_holds = 0;
+  // Count the updates discarded because the release pointer had passed
+  // their slot, and check that an update issued while the issue FIFO is
+  // empty reaches its store cycle two cycles later, whatever the cycle
+  int late_updates = 0, idle_merges = 0, merge_delay_errors = 0;
+  int issue_cycle = 0, core_cycle = 0;
+  bit merge_idle_at_issue = 1'b0;
 
-  always @(posedge clk)
-    if (!rst && !formatter.clearing && !formatter.phase &&
-        formatter.release_ptr != formatter.release_limit && |formatter.head_at_release)
-      release_holds++;
+  always @(posedge clk) begin
+    core_cycle++;
+    if (!rst && formatter.merge_valid && formatter.merge_late) late_updates++;
+    if (!rst && formatter.phase && merge_idle_at_issue) begin
+      idle_merges++;
+      if (core_cycle - issue_cycle != 2) begin
+        merge_delay_errors++;
+        if (merge_delay_errors < 5)
+          fail($sformatf("update stored %0d cycles after its issue, expected 2",
+                         core_cycle - issue_cycle));
+      end
+      merge_idle_at_issue = 1'b0;
+    end
+    if (!rst && upd_valid && !formatter.clearing && formatter.issue_empty) begin
+      issue_cycle         = core_cycle;
+      merge_idle_at_issue = 1'b1;
+    end
+  end
 
   // Expected frames from the Python reference. A frame sent around an
   // address change may match its alternative, built with the old addresses.
@@ -411,10 +433,10 @@ module tb_update_tx;
   // Play the stimulus cycle by cycle in the core domain
   string path;
   int    expect_sent = -1, expect_dropped = -1;
-  int    checkpoints = 0;
+  int    checkpoints = 0, late_checks = 0;
 
   task automatic play(input string file);
-    int fd, code, at, lane, slot, count, cycle;
+    int fd, code, at, slot, count, cycle;
     string word;
     logic [127:0] data;
     logic [47:0] mac_a, mac_b;
@@ -438,16 +460,16 @@ module tb_update_tx;
     while ($fscanf(fd, "%d %s", at, word) == 2) begin
       while (cycle < at) begin
         @(posedge clk);
-        upd_valid   <= '0;
+        upd_valid   <= 1'b0;
         close_valid <= 1'b0;
         cycle++;
       end
       if (word == "update") begin
-        code = $fscanf(fd, "%d %d %h", lane, slot, data);
-        if (code != 3) fail($sformatf("unreadable update in cycle %0d", at));
-        upd_valid[lane] <= 1'b1;
-        upd_slot[lane]  <= slot_t'(slot);
-        upd_data[lane]  <= data;
+        code = $fscanf(fd, "%d %h", slot, data);
+        if (code != 2) fail($sformatf("unreadable update in cycle %0d", at));
+        upd_valid <= 1'b1;
+        upd_slot  <= slot_t'(slot);
+        upd_data  <= data;
       end else if (word == "close") begin
         code = $fscanf(fd, "%d %d", slot, count);
         close_valid <= 1'b1;
@@ -468,6 +490,18 @@ module tb_update_tx;
         dst_ip   = ip_b;
         src_port = port_a;
         dst_port = port_b;
+      end else if (word == "release") begin
+        code = $fscanf(fd, "%d", slot);
+        check(slot_release == slot_t'(slot),
+              $sformatf("release pointer at slot %0d, expected %0d", slot_release, slot));
+      end else if (word == "late") begin
+        code = $fscanf(fd, "%d", count);
+        late_checks++;
+        note($sformatf("%0d updates discarded as late since the last mark", late_updates));
+        if (count >= 0)
+          check(late_updates == count,
+                $sformatf("%0d late updates discarded, expected %0d", late_updates, count));
+        late_updates = 0;
       end else if (word == "expect") begin
         code = $fscanf(fd, "%d %d", expect_sent, expect_dropped);
         checkpoints++;
@@ -479,7 +513,7 @@ module tb_update_tx;
         rst <= 1'b1;
         repeat (4) @(posedge clk);
         rst             <= 1'b0;
-        upd_valid       <= '0;
+        upd_valid       <= 1'b0;
         close_valid     <= 1'b0;
         frames_sent     = 0;
         updates_dropped = 0;
@@ -488,13 +522,13 @@ module tb_update_tx;
       end
     end
     @(posedge clk);
-    upd_valid   <= '0;
+    upd_valid   <= 1'b0;
     close_valid <= 1'b0;
     $fclose(fd);
   endtask
 
   initial begin
-    upd_valid   = '0;
+    upd_valid   = 1'b0;
     upd_slot    = '0;
     upd_data    = '0;
     close_valid = 1'b0;
@@ -544,8 +578,13 @@ module tb_update_tx;
                                          payload_errors));
     check(payload_rows_loaded > 1000, $sformatf("%0d payload rows loaded", payload_rows_loaded));
 
-    note($sformatf("release pointer held %0d cycles at queued updates", release_holds));
-    check(release_holds > 0, "release pointer never held at a queued update");
+    note($sformatf("%0d updates issued to an idle merge, %0d stored late or early",
+                   idle_merges, merge_delay_errors));
+    check(merge_delay_errors == 0 && idle_merges > 100,
+          $sformatf("%0d updates issued to an idle merge, %0d stored late or early",
+                    idle_merges, merge_delay_errors));
+    check(late_checks == 2, $sformatf("%0d late update checks in the stimulus, expected 2",
+                                      late_checks));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "transmit path testbench failed");

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Write the stimulus and the expected update frames for the transmit testbench."""
 
+import json
 import random
 import struct
 import sys
 import zlib
 from pathlib import Path
+
+CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 
 # Destination MAC, source MAC, source IP, destination IP, source and destination port
 FIRST_CONFIG = (0x01005E7F0102, 0x020000000A01, 0x0A000001, 0xEF7F0102, 30100, 30200)
@@ -14,6 +17,7 @@ SECOND_CONFIG = (0x01005E2A0C05, 0x020000000A02, 0x0A000102, 0xEF2A0C05, 30111, 
 MIN_BODY = 60
 CORE_NS = 20
 TX_NS = 8
+SLOTS = 512
 
 
 def ip_checksum(header):
@@ -61,31 +65,30 @@ class Scenario:
     def line_cycles(self, count):
         return ((66 + 16 * max(count, 3)) * TX_NS + CORE_NS - 1) // CORE_NS
 
-    def frame(self, count, lanes=4, burst=False, keep=True, spread=3, late=0,
-              advance=None, close_after=None, lane_of=None):
-        """Issue one frame's updates from the lanes and close it."""
+    def frame(self, count, step=2, keep=True, spread=3, late=0, advance=None,
+              close_after=None, skip=()):
+        """Issue one frame's updates in slot order and close it.
+
+        Updates come at least step cycles apart on average, later by up to
+        4 spread cycles each. The update at position count // 2 comes late
+        cycles later than its turn, and the positions in skip are not issued.
+        """
         rng = self.rng
         updates = [rng.randbytes(16) for _ in range(count)]
-        slots = [(self.slot + k) % 256 for k in range(count)]
-        if lane_of is None:
-            lane_of = [rng.randrange(lanes) for _ in range(count)]
+        slots = [(self.slot + k) % SLOTS for k in range(count)]
         if close_after is None:
             close_after = rng.randrange(0, 2 * count + 2)
         close_at = self.now + close_after
-        free = {}
+        free = self.now
         for k in range(count):
-            lane = lane_of[k]
-            if burst:
-                at = self.now + k
-            else:
-                at = max(free.get(lane, self.now), self.now + k + rng.randrange(0, spread * 4 + 1))
-            free[lane] = at + 1
+            at = max(free, self.now + step * k + rng.randrange(0, spread * 4 + 1))
+            free = at + 1
             if late and k == count // 2:
                 at += late
-                free[lane] = at + 1
-            self.events.append((at, f"update {lane} {slots[k]} {updates[k].hex()}"))
+            if k not in skip:
+                self.events.append((at, f"update {slots[k]} {updates[k].hex()}"))
         self.events.append((close_at, f"close {slots[-1]} {count}"))
-        self.slot = (self.slot + count) % 256
+        self.slot = (self.slot + count) % SLOTS
         if keep:
             if self.either:
                 self.either -= 1
@@ -98,28 +101,38 @@ class Scenario:
             self.dropped += count
         self.now += self.line_cycles(count) + 40 if advance is None else advance
 
-    def queued_drop(self, late_start=24):
-        """Drop three frames while lane 1 still queues most of the first one."""
-        first = self.slot
+    def slot_lap(self, case):
+        """Play the slots of a lap case: the late update of a dropped frame
+        after the release pointer has passed its slot, then the real update
+        of the same slot on its next lap.
 
-        # Issue per-lane blocks of slots, one update every two cycles. Lane 1
-        # starts late, so its block still waits in its FIFO when the losses on
-        # lane 0 let the release pointer run, yet is issued before the pointer
-        # can reach it, which would be the open late-update hazard instead.
-        blocks = ((1, 0, 15, late_start), (2, 15, 15, 0), (3, 30, 14, 0), (0, 44, 44, 0))
-        for lane, offset, count, start in blocks:
-            for k in range(count):
-                slot = (first + offset + k) % 256
-                self.events.append((self.now + start + 2 * k,
-                                    f"update {lane} {slot} {self.rng.randbytes(16).hex()}"))
-
-        # Close all three before their updates arrive
-        for offset, count, delay in ((14, 15, 1), (43, 29, 2), (87, 44, 3)):
-            self.events.append((self.now + delay, f"close {(first + offset) % 256} {count}"))
-
-        self.slot = (first + 88) % 256
-        self.dropped += 88
-        self.now += 400
+        Frame A starts at the first slot issued and takes 10 slots. Only the
+        updates issued before the release step come in time. Frame B fills
+        the slots up to the release pointer of the case, and one of its
+        updates is issued twice, so the second one is lost and both frames
+        are dropped. The release pointer then stands where the case puts it.
+        """
+        steps = case["steps"]
+        at_release = next(k for k, step in enumerate(steps) if step["do"] == "release")
+        early = [step["slot"] for step in steps[:at_release]]
+        release = steps[at_release]["to"]
+        late, real = (step["slot"] for step in steps[at_release + 1:])
+        while self.slot != early[0]:
+            self.frame(min(44, (early[0] - self.slot) % SLOTS))
+        self.frame(10, keep=False, advance=40, close_after=30,
+                   skip=range(len(early), 10))
+        self.dropped -= 10 - len(early) - 1
+        repeat = (self.slot + 5) % SLOTS
+        self.frame(release - self.slot, keep=False, advance=60, close_after=25)
+        self.events.append((self.now - 5, f"update {repeat} {self.rng.randbytes(16).hex()}"))
+        self.dropped += 1
+        self.now += 300
+        self.marker(f"release {release}", advance=0)
+        self.events.append((self.now, f"update {late} {self.rng.randbytes(16).hex()}"))
+        self.now += 100
+        while (self.slot - release) % SLOTS <= (real - release) % SLOTS:
+            self.frame(40)
+        return late, real
 
     def reconfigure(self, config, either):
         """Write new addresses; the next frames may still go out with the old ones."""
@@ -163,22 +176,22 @@ def main():
     for count in (1, 2, 3, 44, 1, 4, 43):
         scenario.frame(count)
 
-    print("update_cases: random frames, updates from all lanes in random order")
+    print("update_cases: random frames, updates at random intervals")
     for _ in range(30):
         scenario.frame(scenario.rng.randrange(1, 45))
 
-    print("update_cases: all four lanes issuing in the same cycles")
+    print("update_cases: updates in consecutive cycles, up to 28 in a row")
     for _ in range(6):
-        scenario.frame(scenario.rng.randrange(8, 45), spread=0)
+        scenario.frame(scenario.rng.randrange(8, 29), step=1, spread=0)
 
     print("update_cases: a late update holds back 190 later slots")
     scenario.frame(10, late=3000)
     for _ in range(5):
-        scenario.frame(38, lanes=3)
+        scenario.frame(38)
     scenario.now += 2000
 
-    print("update_cases: one lane floods its issue FIFO, its frame is dropped")
-    scenario.frame(44, lanes=1, burst=True, keep=False)
+    print("update_cases: updates in every cycle flood the issue FIFO, the frame is dropped")
+    scenario.frame(44, step=1, spread=0, keep=False)
     scenario.frame(5)
     scenario.frame(20)
 
@@ -238,16 +251,20 @@ def main():
     scenario.sent = 0
     scenario.dropped = 0
     for k in range(33):
-        scenario.frame(1, keep=False, spread=0, advance=3, close_after=1, lane_of=[k % 4])
+        scenario.frame(1, keep=False, spread=0, advance=3, close_after=1)
     scenario.now += 600
     scenario.frame(5)
     scenario.frame(30)
 
-    print("update_cases: lane 0 floods and drops three frames while lane 1 still queues "
-          "the first, the release pointer waits at each queued slot")
-    scenario.now += 400
-    scenario.queued_drop()
+    print("update_cases: the slots of tests/cases/slot-lap.json, the late update of a dropped "
+          "frame after the release pointer has passed its slot and the next lap of the slot")
+    case = json.loads((CASES / "slot-lap.json").read_text())
+    scenario.now += 2000
+    scenario.marker("late -1", advance=0)
+    late, real = scenario.slot_lap(case)
+    scenario.marker(f"late {case['with_lap']['dropped']}", advance=0)
     scenario.frame(6)
+    print(f"update_cases: late update of slot {late} discarded, slot {real} sent")
 
     scenario.write(directory)
     print(f"update_cases: {len(scenario.expected)} frames expected, "

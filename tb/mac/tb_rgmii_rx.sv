@@ -100,7 +100,7 @@ module tb_rgmii_rx;
   );
 
   // Published Gray pointer moves at most one bit per receive cycle
-  logic [8:0] gray_before;
+  logic [$clog2(RECORD_BUFFER):0] gray_before;
   bit         gray_armed = 1'b0;
   int         gray_steps = 0;
   int         gray_errors = 0;
@@ -148,7 +148,7 @@ module tb_rgmii_rx;
   end
 
   // Check that the read pointer returned to the receive side moves one bit per change
-  logic [8:0] read_gray_before;
+  logic [$clog2(RECORD_BUFFER):0] read_gray_before;
   bit         read_gray_armed = 1'b0;
   int         return_steps = 0;
   int         return_errors = 0;
@@ -537,18 +537,22 @@ module tb_rgmii_rx;
     check_counts("back-to-back frames", 34, 6, 0, 0, total_records - base_records);
     stall_percent = 0;
 
-    note("buffer full: a frame that does not fit is dropped whole");
+    // Fill the buffer with full frames, then offer one record more than the
+    // room left, then exactly the room left. The queue of three on the core
+    // side adds to the depth.
+    note($sformatf("buffer full: a frame that does not fit is dropped whole (%0d records)",
+                   RECORD_BUFFER));
     snapshot();
     consume = 1'b0;
-    for (int k = 0; k < 5; k++) send(44);
-    send(40, GOOD, 16'd30001, 1'b0);
-    send(39);
+    for (int k = 0; k < RECORD_BUFFER / 44; k++) send(44);
+    send(RECORD_BUFFER + 3 - 44 * (RECORD_BUFFER / 44) + 1, GOOD, 16'd30001, 1'b0);
+    send(RECORD_BUFFER + 3 - 44 * (RECORD_BUFFER / 44));
     send(1, GOOD, 16'd30001, 1'b0);
     settle();
     check(head_valid && next_valid, "records waiting while the core does not pop");
     consume = 1'b1;
     check_delivered("buffer full");
-    check_counts("buffer full", 6, 0, 0, 2, 259);
+    check_counts("buffer full", RECORD_BUFFER / 44 + 1, 0, 0, 2, RECORD_BUFFER + 3);
 
     note("after the full buffer drains, frames fit again");
     snapshot();

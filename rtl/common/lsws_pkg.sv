@@ -35,6 +35,8 @@ package lsws_pkg;
 
   typedef logic [10:0] index_t;
   typedef logic [1:0]  horizon_t;
+
+  // Update slot, its lap in bit 8
   typedef logic [8:0]  slot_t;
 
   // Saturated record as the unpacker stores it

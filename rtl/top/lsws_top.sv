@@ -167,6 +167,7 @@ module lsws_top
   record_t     merged_record;
   logic [1:0]  port_live;
   logic        count_delivered, count_duplicate, count_gap, count_stray, count_resync;
+  logic        count_port;
   logic [31:0] skipped;
 
   ab_arbiter arbiter (
@@ -179,7 +180,8 @@ module lsws_top
     .out_valid (merged_valid), .out_record (merged_record), .out_gap (merged_gap),
     .out_ready (merged_ready),
     .live (port_live),
-    .count_delivered, .count_duplicate, .count_gap, .skipped, .count_stray, .count_resync
+    .count_delivered, .count_duplicate, .count_gap, .skipped, .count_stray, .count_resync,
+    .count_port
   );
 
   // Instrument map
@@ -257,7 +259,7 @@ module lsws_top
   logic        count_frame_sent;
   logic [7:0]  count_updates_dropped;
   logic        tx_flush, desc_valid, desc_take, desc_done;
-  slot_t       desc_first;
+  logic [7:0]  desc_first;
   logic [5:0]  desc_count;
   logic [8:0]  payload_address;
   logic [63:0] payload_data;
@@ -382,8 +384,8 @@ module lsws_top
     .trigger_in, .trigger_out,
     .lane_valid, .lane_ready, .lane_event, .lane_accepted, .upd_valid, .upd_data,
     .sram_req_valid, .sram_req,
-    .a_pop, .b_pop, .a_head, .b_head,
-    .count_duplicate, .count_stray, .count_gap, .count_resync, .skipped,
+    .a_head, .b_head,
+    .count_duplicate, .count_stray, .count_gap, .count_resync, .count_port, .skipped,
     .port_live, .count_amount,
     .rst_core, .rst_sram, .rst_tx, .rst_rx_a, .rst_rx_b, .rst_host
   );

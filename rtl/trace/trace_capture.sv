@@ -29,14 +29,13 @@ module trace_capture
   input  sram_req_t [1:0]         sram_req,
 
   // Arbiter
-  input  logic                    a_pop,
-  input  logic                    b_pop,
   input  record_t                 a_head,
   input  record_t                 b_head,
   input  logic                    count_duplicate,
   input  logic                    count_stray,
   input  logic                    count_gap,
   input  logic                    count_resync,
+  input  logic                    count_port,
   input  logic [31:0]             skipped,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]              port_live,
@@ -149,15 +148,20 @@ module trace_capture
 
   //--------------------------------------------------------------------------
   // Register every tap once. A duplicate or stray pulse comes one cycle
-  // after its pop, so the popped head is held a cycle to meet it.
+  // after its pop, and a delivery can pop the other port's head in the same
+  // cycle, so both heads are held a cycle and the arbiter's count_port picks
+  // the dropped one.
 
   logic                            pop_port;
-  logic [23:0]                     pop_seq;
+  logic [23:0]                     pop_seq, a_seq_q, b_seq_q;
 
   always_ff @(posedge clk) begin
-    pop_port <= b_pop;
-    pop_seq  <= b_pop ? b_head.seq[23:0] : a_head.seq[23:0];
+    a_seq_q <= a_head.seq[23:0];
+    b_seq_q <= b_head.seq[23:0];
   end
+
+  assign pop_port = count_port;
+  assign pop_seq  = count_port ? b_seq_q : a_seq_q;
 
   // Ring payload of one core cycle, slot 1 above slot 0
   localparam int RING_W = 2 * (2 + SRAM_ADDR_W);

@@ -76,7 +76,7 @@ module tb_trace;
   logic [127:0]            upd_data = '0;
   logic [1:0]              sram_req_valid = '0;
   sram_req_t [1:0]         sram_req = '0;
-  logic                    a_pop = 1'b0, b_pop = 1'b0;
+  logic                    a_pop = 1'b0, b_pop = 1'b0, count_port = 1'b0;
   record_t                 a_head = '0, b_head = '0;
   logic                    count_duplicate = 1'b0, count_stray = 1'b0;
   logic                    count_gap = 1'b0, count_resync = 1'b0;
@@ -87,6 +87,9 @@ module tb_trace;
   logic                    rst_rx_a = 1'b0, rst_rx_b = 1'b0, rst_host = 1'b0;
 
   trace_capture dut (.*);
+
+  // Name the popped port beside its count pulse, as the arbiter does
+  always @(posedge clk) count_port <= b_pop;
 
   // Ticks never restart, cycles restart with the power-on reset as the stamp counter does
   longint tick  = 0;

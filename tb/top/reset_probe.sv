@@ -555,7 +555,7 @@ module reset_probe;
 
   function automatic void accept_check(int k, int rel);
     int shift = plant ? 100 : 0;
-    if (rel <= checks[k].offset || !`RESET_DUT.lane_accepted[checks[k].value[1:0]]) return;
+    if (rel <= checks[k].offset || !`RESET_BIT(`RESET_DUT.lane_accepted, checks[k].value[1:0])) return;
     verdict(k, rel >= checks[k].first + shift && rel <= checks[k].last + shift,
             $sformatf("lane %0d accepts its first event at core edge %0d, expected %0d to %0d",
                       checks[k].value, rel, checks[k].first + shift, checks[k].last + shift));

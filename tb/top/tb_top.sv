@@ -70,14 +70,21 @@ module tb_top;
   // The chip enable needs the sram_ce_n pin of the design and the ce_n port
   // of the SRAM models. Without them the board strap holds it low.
 `ifdef LSWS_SRAM_CE_N
-  ring_sram #(.T_DQ_IN(SRAM_LINE_DELAY)) ring (
+  ring_sram ring (
     .clk(sram_clk_board), .addr(sram_addr_board), .we_n(sram_we_n_board), .ce_n(sram_ce_n_board),
     .dq(sram_dq));
 `else
   assign sram_ce_n = 1'b0;
-  ring_sram #(.T_DQ_IN(SRAM_LINE_DELAY)) ring (
+  ring_sram ring (
     .clk(sram_clk_board), .addr(sram_addr_board), .we_n(sram_we_n_board), .dq(sram_dq));
 `endif
+
+  // The FPGA's data drive reaches the SRAM balls after the line delay, as its
+  // other outputs do, so that a turnaround compares the two drivers as the
+  // interface budget does
+  for (genvar b = 0; b < 72; b++) begin : data_lines
+    initial dut.ring.data_pins[b].pad.delay = SRAM_LINE_DELAY;
+  end
 
   // USB FIFO
   logic       usb_clkout, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu;

@@ -30,6 +30,9 @@ Target                     Effect
                            unless the check catches it, then compares the
                            lane model's latency function with the lane
                            schedule
+``make model-equivalent``  runs to the end each planted fault that the
+                           bounded-work lane model cannot catch at its sizes,
+                           and fails if one is caught after all
 ``make model-cases``       turns each rule fix off, one at a time, and writes
                            the counterexample of each to ``tests/cases``
 =========================  ====================================================
@@ -364,24 +367,38 @@ Bounded-work lane model
 
 The model (``lane_wheel.m``) follows :doc:`lane_schedule`. One rule firing is
 one event. The rule chooses the instrument, the ticks since its last event,
-the wheels that the credit allows (two to five) and an idle gap of up to two
-cycles before the acceptance, and then runs the event's wheels cycle by
-cycle: the decisions, the read slots with their priorities, the speculative
-walk reads, the checks, the end rule and the cut, the ring write in the
-second wheel's write slot and the ops, up to two removals per cycle. Times
-that reach into the next event (registers final, unit free, macro words
-written, update issue) are carried over and checked when the next event
-uses them. A second rule sweeps: it clears every word, as a horizon change
-does, and voids the forwarded registers.
+an idle gap of up to two cycles before the acceptance and the most wheels
+that the event may take. It then runs the event's wheels cycle by cycle: the
+decisions, the read slots with their priorities, the speculative walk reads
+and their sharing between walking horizons, the checks, the end rule and the
+cut, the ring write in the second wheel's write slot and the ops, up to two
+removals per cycle. Each SRAM cycle of a wheel carries a read, the write or
+a deselect, taken from the wheel table of :doc:`lane_schedule`. Times that
+reach into the next event (registers final, unit free, macro words written,
+update issue) are carried over to the earliest next acceptance,
+``c_prev + 4 w_prev``, and checked when the next event uses them. An event
+forwards from the horizon registers only when the previous event of the
+feed had the same instrument. A sweep clears every word, as a horizon change
+does, voids the forwarded registers and keeps the credit. A core reset does
+the same and refills the credit.
 
-The sizes are two instruments, two horizons of 1 and 2 ticks, a ring of
-eight entries and one read slot per read cycle, half the slots of the
-design for half its horizons, so that horizons compete for slots as they
-do with four. Ages count ticks before the instrument's last timestamp and
-stop at 3, where every entry is due for good. Instrument 1 only takes
-events that empty its windows, as in the lane model. Entries carry their
-age and the lap of their ring position instead of values, so the model
-checks which entries are where but not the sums.
+The sizes are two instruments, two horizons of 2 and 3 ticks, a ring of
+eight entries and two read slots per read cycle, as in the design. Ages
+count ticks before the instrument's last timestamp and stop at 3, where
+every entry is due for good. Instrument 1 only takes events that empty its
+windows, as in the lane model. Entries carry their age and the lap of their
+ring position instead of values, so the model checks which entries are
+where but not the sums.
+
+The credit keeps the allowance of 13 cycles and the rule for ``w_max`` and
+``B'``, with a cap of 7 cycles instead of 1,600, so ``w_max`` runs from 3 to
+5. An event may also be cut at any wheel count from 3 up to ``w_max``,
+because in the design the long walks of other instruments, which a ring of
+eight entries cannot make, can leave less credit than the model's balance.
+A ghost ``spent`` keeps the largest excess of wheel cycles over 13 per event
+on any run of events since the core reset. It must stay within the cap,
+which is the bound that :doc:`lane_schedule` ("Wheel count and credit")
+gives for the record buffers.
 
 .. list-table::
    :header-rows: 1
@@ -394,15 +411,19 @@ checks which entries are where but not the sums.
      - ``window count differs from the reference``, ``c0 differs ...``,
        ``c1 differs ...``
    * - forwarded registers are final by the decision, and a macro word is
-       written before an event reads it
+       written, in cycle ``4w + d_h + 1``, before an event reads it
      - ``forwarded window not final at the decision``, ``window word read
-       before its write``
+       before its write``, ``window word written before it is final``
    * - a ring read returns the latest write, and never the entry that the
        event writes
      - ``ring read does not return the latest write``, ``read of the entry
        that this event writes``
    * - due entries are a prefix of the window, as the walk assumes
      - ``due entries are not a prefix``
+   * - the walk reads of a read cycle are those of passes that give one read
+       to each walking horizon, lowest horizon first, after the requested
+       entries
+     - ``walk reads not shared in passes``
    * - an event removes only due entries, and all of them unless the credit
        cut it
      - ``removed an entry that is not due``, ``due entry left without a cut``
@@ -412,43 +433,85 @@ checks which entries are where but not the sums.
        entry
      - ``lag flag differs from the reference``
    * - a unit takes no op of an event while the last event still uses it,
-       and updates issue in acceptance order
-     - ``unit still busy with the last event``, ``updates issue out of order``
-   * - the write uses the write slot of the second wheel
-     - ``write in a read slot``, ``ring write missing``
+       every insertion comes by cycle ``4w``, and updates issue in
+       acceptance order
+     - ``unit still busy with the last event``, ``insertion after the last
+       wheel``, ``updates issue out of order``
+   * - the write uses the write slot of the second wheel, and the SRAM cycle
+       after it is a deselect
+     - ``write outside the write slot``, ``ring write missing``, ``no
+       deselect after the write``
+   * - no event takes more wheels than the credit allows, and over any run
+       of events since the core reset, sweeps included, the wheels take at
+       most 13 cycles per event plus the cap
+     - ``more wheels than the credit allows``, ``wheels beyond the credit
+       bound``
    * - the first event after a sweep decides from cleared words, also on the
        index of the last event before it
      - ``window count differs from the reference``
 
 Covers require a walk cut by the credit, a walk over three wheels, a
-lagging window and back-to-back events that forward.
+lagging window, back-to-back events that forward, two walking horizons
+that each take a walk read in one read cycle, a balance that allows only
+three wheels and a sweep with part of the credit spent.
 
 What the bounded-work lane model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Four horizons and rings of 512 entries.
+* Decision reads of more than two horizons competing for the slots. With
+  two horizons and two slots, the reads asked at the two decisions fit
+  cycles 2 and 3 whatever the decision cycles, so the stagger of the
+  decisions is not checked. A copy with one slot per read cycle, in which
+  two horizons compete as four do with two slots, took 202,250 states and
+  358 s, past the limit, and is not run.
 * The arithmetic: values, sums, ``S`` and ``T``. The model of the arithmetic
   is the reference model and its drift test.
-* Two walk reads of one horizon in one read cycle. A walk takes every free
-  slot, and with one slot per read cycle it takes one. A run with two slots
-  per read cycle is recorded in ``runs/2026-12-21-lane-schedule.md``.
+* A credit refill at a sweep. The sweep empties every window, and the events
+  that fill a window again before it can walk restore the credit at these
+  sizes, so a refill changes nothing that the model sees.
+  ``test_sweep_keeps_the_credit`` in ``tests/test_wheel.py`` checks the rule
+  at full size on the reference model.
 * The latency formula. The reference model computes ``L`` with the same
   rules (``wheel.plan``), and ``tests/test_wheel.py`` checks hand-worked
   values, but no table compares the two implementations.
-* The credit balance itself, which any allowed wheel count stands for,
-  the record buffers, other lanes, snapshots, resets, and the epoch bits of
-  a lagging window.
+* The record buffers, snapshots, resets other than the core reset, the
+  pointer word and the epoch bits of a lagging window.
 * Idle gaps longer than two cycles, which change nothing that an event can
   see once every carried time lies in the past.
 
-Four faults planted by ``make model-selftest`` are caught, each in a few
-seconds: a due test one tick early (``lag flag differs from the
-reference``), a cut that keeps entries that are not yet read
-(``forwarded window not final at the decision``), decisions that are not
-staggered (the same) and a sweep that keeps the forwarded registers
-(``window count differs from the reference``). A fourth fault, a completion deadline one cycle late,
-is not caught at these sizes, because the speculative walk always has the
-entry after the walk's end on chip long before the deadline.
+Planted faults
+~~~~~~~~~~~~~~
+
+``make model-selftest`` plants each fault below in a copy of the model and
+fails unless the check reports the expected property.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Planted fault
+     - Reported as
+   * - due test one tick early
+     - ``lag flag differs from the reference``
+   * - sweep keeps the forwarded registers
+     - ``window count differs from the reference``
+   * - walk slots to the lowest walking horizon first (the former rule)
+     - ``walk reads not shared in passes``
+   * - next event accepted one cycle before ``c_prev + 4 w_prev``
+     - ``forwarded window not final at the decision``
+   * - read in the SRAM cycle after the write
+     - ``no deselect after the write``
+
+Three faults are not caught at these sizes, and a full run of each finds no
+error (``make model-equivalent``): decisions that
+are not staggered, a cut that keeps entries not read by the deadline, and a
+sweep that refills the credit. The first two were caught by the earlier
+model with one slot per read cycle and horizons of 1 and 2 ticks, and
+:doc:`lane_schedule` keeps both rules for four horizons. A completion
+deadline one cycle late was not caught by that model either, because the
+speculative walk has the entry after the walk's end on chip long before the
+deadline, and it was not tried on this one.
 
 Test cases
 ----------
@@ -463,9 +526,12 @@ records) and checks that the property named in ``violation`` holds.
 Field           Content
 ==============  ==============================================================
 ``case``        name of the case
-``model``       ``arbiter`` or ``lane``
+``model``       ``arbiter``, ``lane`` or ``lane_wheel``
 ``constants``   the model constants changed for the case (arbiter), or the
-                edits made to the model (lane)
+                edits made to the model (lane and bounded-work lane)
+``sizes``       the sizes of the bounded-work lane model (``H0``, ``H1``,
+                ``RING``, ``AGE_CAP``, ``READS``, ``WHEEL``, ``ALLOWANCE``,
+                ``CAP``)
 ``violation``   the property that the trace breaks in the model variant
 ``stimulus``    the inputs in order, see below
 ``steps``       every model step with its rule, parameters and the state
@@ -493,6 +559,18 @@ the even cycles are ``wheel_slot`` cycles. The horizons are 1 and 2 ticks,
 and the last item gives the cycle in which the model variant breaks its
 property.
 
+For the bounded-work lane, each item is an event or ``{"lane": "sweep"}``
+or ``{"lane": "core reset"}``. An event gives ``instrument``, ``lag``,
+``gap``, ``wheels_allowed`` (the rule's most wheels), ``credit`` before it,
+``credit_after`` (absent for the last event, which breaks the property) and
+``works``, one ``[n, due, forced, emptied]`` per horizon, the window before
+the event aged by ``lag`` in the form that ``wheel.plan_of`` takes.
+``tests/test_murphi_wheel.py`` runs every such case through the reference
+schedule with horizons 2 and 3 empty. It checks that each event before the
+last leaves the balance that the model shows, with the model's cap, and for
+``murphi-lane-wheel-lowest-first`` that the last event gives both walking
+horizons one slot each of a read cycle.
+
 Results
 -------
 
@@ -501,10 +579,11 @@ Model       States        Time    Result
 ==========  ============  ======  ====================================
 arbiter     2,886,284     71 s    no error, every cover reached
 lane        12,239,668    180 s   no error, every cover reached
-lane_wheel  109,217       127 s   no error, every cover reached
+lane_wheel  110,647       189 s   no error, every cover reached
 ==========  ============  ======  ====================================
 
 The times were taken with two threads on a machine shared with other jobs.
 ``runs/2026-12-21-murphi.md`` records the runs of the arbiter and lane
 models, the self-test and the runs that shaped them, and
-``runs/2026-12-21-lane-schedule.md`` those of the bounded-work lane model.
+``runs/2026-12-21-lane-schedule.md`` and ``runs/2026-12-22-lane-wheel.md``
+those of the bounded-work lane model.

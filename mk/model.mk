@@ -7,7 +7,7 @@ MURPHI_MODELS  := arbiter lane lane_wheel
 MURPHI_THREADS ?= 2
 MURPHI_LIMIT   ?= 300
 
-.PHONY: model model-selftest model-cases model-tool $(MURPHI_MODELS:%=model-%)
+.PHONY: model model-selftest model-equivalent model-cases model-tool $(MURPHI_MODELS:%=model-%)
 
 model: $(MURPHI_MODELS:%=model-%)
 	@echo "model: $(words $(MURPHI_MODELS)) passed, 0 failed"
@@ -44,6 +44,11 @@ $(MURPHI_MODELS:%=model-%): model-%: model-tool
 model-selftest: model-tool
 	$(PYTHON) $(MURPHI_DIR)/variants.py --selftest --build $(MURPHI_BUILD)
 	$(PYTHON) $(MURPHI_DIR)/latency_table.py --build $(MURPHI_BUILD)
+
+# Run to the end each planted fault that the bounded-work lane model cannot
+# tell from the rule at its sizes, and fail if one is caught after all
+model-equivalent: model-tool
+	$(PYTHON) $(MURPHI_DIR)/variants.py --equivalent --build $(MURPHI_BUILD)
 
 # Turn each rule fix off and write its counterexample to tests/cases
 model-cases: model-tool

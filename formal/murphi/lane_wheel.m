@@ -6,24 +6,29 @@ const
   INSTRUMENTS : 2;
   RING        : 8;
   TOP         : HORIZONS - 1;
-  H0          : 1;     -- horizons in ticks
-  H1          : 2;
-  AGE_CAP     : 3;     -- an age at or above the largest horizon stays due
-  OTHER_LAG   : 2;     -- instrument 1 only empties its windows
+  H0          : 2;     -- horizons in ticks
+  H1          : 3;
+  AGE_CAP     : H1;    -- an age at or above the largest horizon stays due
+  OTHER_LAG   : H1;    -- instrument 1 only empties its windows
 
   -- Wheel and schedule, in core cycles
   WHEEL       : 4;
   WRITE_AT    : 1;     -- wheel cycle of the write slot
-  READS       : 1;     -- read slots per read cycle, half of four horizons' two
+  READS       : 2;     -- read slots in a read cycle
   OPS         : 2;     -- removal ops of one unit per cycle
   WRITE_CYCLE : WHEEL + WRITE_AT;
   READY       : 7;     -- slot to the first cycle with the result registered
   ISSUE       : 13;
   FRONT       : 1;
   MIN_WHEELS  : 2;
-  MAX_WHEELS  : 5;
-  LAST        : WHEEL * MAX_WHEELS;
   GAPS        : 2;     -- idle cycles between events that the model tries
+
+  -- Credit in core cycles. The cap of 7 instead of 1,600 keeps the largest
+  -- wheel count at 5 and the states few.
+  ALLOWANCE   : 13;
+  CAP         : 7;
+  MAX_WHEELS  : (CAP + ALLOWANCE) / WHEEL;
+  LAST        : WHEEL * MAX_WHEELS;
 
 type
   inst_t    : 0..INSTRUMENTS - 1;
@@ -35,6 +40,10 @@ type
   cycle_t   : -LAST..LAST + 3 * WHEEL;
   wheels_t  : MIN_WHEELS..MAX_WHEELS;
   lag_t     : 0..OTHER_LAG;
+  credit_t  : 0..CAP;
+  spent_t   : 0..CAP + LAST;
+  sram_t    : 0..2 * WHEEL - 1;
+  op_t      : enum { IDLE, READ, WRITE };
 
   entry_t : record
     age : age_t;        -- ticks before the instrument's last timestamp
@@ -65,6 +74,9 @@ type
     checked  : array [offset_t] of boolean;
   end;
 
+  want_t  : array [horizon_t] of offset_t;
+  grant_t : array [horizon_t] of 0..READS;
+
   reference_t : record
     ring : array [pos_t] of entry_t;     -- undefined where no entry was written
     head : pos_t;
@@ -84,6 +96,8 @@ var
   issued   : cycle_t;                                          -- last update issue
   laps     : array [inst_t] of 0..1;                           -- flips when head wraps
   lagging  : boolean;                                          -- ghost, some window lags
+  credit   : credit_t;                                         -- balance B
+  spent    : spent_t;                                          -- ghost, see below
 
 -- Small helpers
 
@@ -112,9 +126,32 @@ begin
   return a + lag > AGE_CAP ? AGE_CAP : a + lag;
 end;
 
-function read_cycle(c : cycle_t) : boolean;
+-- Use of the SRAM cycles of a wheel: reads, the write, its deselect, reads
+function wheel_use(s : sram_t) : op_t;
 begin
-  return c >= 0 & c % WHEEL != WRITE_AT;
+  if s = 2 * WRITE_AT then
+    return WRITE;
+  elsif s = 2 * WRITE_AT + 1 then
+    return IDLE;
+  elsif s % 2 < READS then
+    return READ;
+  else
+    return IDLE;
+  end;
+end;
+
+function slots(c : cycle_t) : 0..READS;
+begin
+  if c < 0 then
+    return 0;
+  end;
+  return (wheel_use(2 * (c % WHEEL)) = READ ? 1 : 0)
+       + (wheel_use(2 * (c % WHEEL) + 1) = READ ? 1 : 0);
+end;
+
+function wheels_allowed(b : credit_t) : wheels_t;
+begin
+  return (b + ALLOWANCE) / WHEEL;
 end;
 
 -- Any time before the wheel start counts alike
@@ -217,15 +254,55 @@ begin
   return u.slot[j] <= limit;
 end;
 
--- Start from cleared state, as after the sweep
+-- A walking horizon may take a walk read in cycle c
+function walks(var u : unit_t; c : cycle_t) : boolean;
+begin
+  if u.state != WALK | u.next >= u.n | known_end(u, c) | isundefined(u.slot[2]) then
+    return false;
+  end;
+  return u.n <= 3 | !isundefined(u.slot[3]);
+end;
 
-startstate "reset"
+-- Grants of passes that give one read to each walking horizon, lowest
+-- first: every slot used while a horizon wants one, no horizon ahead of a
+-- lower one that still wants a read, and none more than one ahead of a
+-- higher one that still wants a read
+function shared(want : want_t; taken : grant_t; open : 0..READS) : boolean;
+var total : 0..HORIZONS * READS; wanted : 0..HORIZONS * (RING + 1);
+begin
+  total := 0;
+  wanted := 0;
+  for h : horizon_t do
+    if taken[h] > want[h] then
+      return false;
+    end;
+    total := total + taken[h];
+    wanted := wanted + want[h];
+  end;
+  if total != (wanted < open ? wanted : open) then
+    return false;
+  end;
+  for a : horizon_t do
+    for b : horizon_t do
+      if a < b then
+        if taken[a] < want[a] & taken[b] > taken[a] then
+          return false;
+        end;
+        if taken[b] < want[b] & taken[a] > taken[b] + 1 then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- Clear every state word and the carried times, as a sweep does
+procedure clear_words();
 begin
   undefine ref;
   undefine sram;
   undefine macro;
-  undefine reg;
-  undefine owner;
   for i : inst_t do
     head[i] := 0;
     laps[i] := 0;
@@ -244,19 +321,43 @@ begin
   lagging := false;
 end;
 
--- One event: accepted gap cycles after the lane could take it, with a
--- credit that grants up to allowed wheels. The rule runs the event's cycles.
+-- Start from cleared state, as after the sweep
 
-ruleset i : inst_t; lag : lag_t; allowed : wheels_t; gap : 0..GAPS do
+startstate "reset"
+begin
+  undefine reg;
+  undefine owner;
+  clear_words();
+  credit := CAP;
+  spent := 0;
+end;
+
+-- One event, accepted gap cycles after the lane could take it. The rule
+-- runs the event's cycles. It may end at any wheel count from three to the
+-- credit's w_max, because walks of hundreds of entries that the model
+-- cannot make would have left less credit than the model's balance. Idle
+-- gaps are tried only with the full w_max, to keep the states few.
+
+ruleset i : inst_t; lag : lag_t; gap : 0..GAPS; most : MIN_WHEELS + 1..MAX_WHEELS do
   rule "event"
-    (i = 0 | lag = OTHER_LAG) & (gap = 0 | allowed = MIN_WHEELS)
+    (i = 0 | lag = OTHER_LAG) & most <= wheels_allowed(credit)
+    & (gap = 0 | most = wheels_allowed(credit))
   ==>
   var
     u        : array [horizon_t] of unit_t;
     c        : cycle_t;
     wheels   : wheels_t;
+    allowed  : wheels_t;
     ended    : boolean;
     granted  : 0..READS;
+    open     : 0..READS;
+    want     : want_t;
+    taken    : grant_t;
+    progress : boolean;
+    walkers  : 0..HORIZONS;
+    bus      : op_t;
+    previous : op_t;
+    start    : cycle_t;
     complete : boolean;
     limit    : cycle_t;
     j        : offset_t;
@@ -287,6 +388,8 @@ ruleset i : inst_t; lag : lag_t; allowed : wheels_t; gap : 0..GAPS do
 
     age_instrument(i, lag);
     forward := !isundefined(owner) & owner = i;
+    allowed := most;
+    cover wheels_allowed(credit) = MIN_WHEELS + 1 "credit down to three wheels";
 
     -- Classify each horizon from the window word the lane holds
     for h : horizon_t do
@@ -334,6 +437,7 @@ ruleset i : inst_t; lag : lag_t; allowed : wheels_t; gap : 0..GAPS do
     ended := false;
     c := 0;
     write_at := -LAST;
+    previous := IDLE;
     while !ended | c < WHEEL * wheels do
 
       -- Decide from the cached entries
@@ -428,11 +532,11 @@ ruleset i : inst_t; lag : lag_t; allowed : wheels_t; gap : 0..GAPS do
       end;
 
       -- Spend the read slots: requested entries first, then walk reads
-      if read_cycle(c) & c < WHEEL * wheels then
-        granted := 0;
+      granted := 0;
+      if c < WHEEL * wheels & slots(c) > 0 then
         for h : horizon_t do
           for k : offset_t do
-            if granted < READS & u[h].asked[k] then
+            if granted < slots(c) & u[h].asked[k] then
               if u[h].eligible[k] <= c then
                 u[h].asked[k] := false;
                 u[h].slot[k] := c;
@@ -441,18 +545,35 @@ ruleset i : inst_t; lag : lag_t; allowed : wheels_t; gap : 0..GAPS do
             end;
           end;
         end;
+
+        -- Share the slots left over, one walk read to each walking horizon in a pass
+        open := slots(c) - granted;
         for h : horizon_t do
-          for k : 1..READS do
-            if granted < READS & u[h].state = WALK & u[h].next < u[h].n
-               & !known_end(u[h], c) & !ended & !isundefined(u[h].slot[2])
-               & (u[h].n <= 3 | !isundefined(u[h].slot[3])) then
+          want[h] := walks(u[h], c) ? u[h].n - u[h].next : 0;
+          taken[h] := 0;
+        end;
+        progress := true;
+        while granted < slots(c) & progress do
+          progress := false;
+          for h : horizon_t do
+            if granted < slots(c) & walks(u[h], c) then
               u[h].slot[u[h].next] := c;
               u[h].checked[u[h].next] := true;
               u[h].next := u[h].next + 1;
+              taken[h] := taken[h] + 1;
               granted := granted + 1;
+              progress := true;
             end;
           end;
         end;
+        assert shared(want, taken, open) "walk reads not shared in passes";
+        walkers := 0;
+        for h : horizon_t do
+          if taken[h] > 0 then
+            walkers := walkers + 1;
+          end;
+        end;
+        cover walkers = HORIZONS "walking horizons share a read cycle";
 
         -- Read the SRAM in the slot, which must hold the latest write
         for h : horizon_t do
@@ -473,11 +594,27 @@ ruleset i : inst_t; lag : lag_t; allowed : wheels_t; gap : 0..GAPS do
 
       -- Write the new entry in the second wheel's write slot
       if c = WRITE_CYCLE then
-        assert !read_cycle(c) "write in a read slot";
+        assert wheel_use(2 * (c % WHEEL)) = WRITE "write outside the write slot";
         e.age := 0;
         e.lap := laps[i];
         sram[i][head[i]] := e;
         write_at := c;
+      end;
+
+      -- Drive the bus: the granted reads fill the read halves in order, and
+      -- the SRAM cycle after a write must deselect
+      for half : 0..1 do
+        bus := IDLE;
+        if wheel_use(2 * (c % WHEEL) + half) = READ then
+          if granted > 0 then
+            bus := READ;
+            granted := granted - 1;
+          end;
+        elsif wheel_use(2 * (c % WHEEL) + half) = WRITE & c = write_at then
+          bus := WRITE;
+        end;
+        assert previous != WRITE | bus = IDLE "no deselect after the write";
+        previous := bus;
       end;
 
       c := c + 1;
@@ -592,23 +729,35 @@ ruleset i : inst_t; lag : lag_t; allowed : wheels_t; gap : 0..GAPS do
       assert (ref_due(i, h) > 0) = (reg[h].n > 0 & due(reg[h].c0, h)) "lag flag differs from the reference";
     end;
 
-    -- Updates issue in order, and every window word is final before any
-    -- later event on another instrument reads it
+    -- Updates issue in order
     assert latest + ISSUE > issued "updates issue out of order";
     issued := latest + ISSUE;
+
+    -- Write the window words in cycle 4w + d_h + 1, readable from the next
     for h : horizon_t do
-      written[i][h] := final[h] + 1;
+      assert insert[h] <= WHEEL * wheels "insertion after the last wheel";
+      assert final[h] <= WHEEL * wheels + decide(h) + 1 "window word written before it is final";
+      written[i][h] := WHEEL * wheels + decide(h) + 2;
     end;
 
-    -- Rebase every time on the next wheel start
+    -- Spend the credit. The ghost spent is the largest excess of wheel
+    -- cycles over the allowance on any run of events since the core reset,
+    -- which the cap must bound across sweeps too.
+    assert wheels <= allowed "more wheels than the credit allows";
+    credit := credit + ALLOWANCE - WHEEL * wheels > CAP ? CAP : credit + ALLOWANCE - WHEEL * wheels;
+    spent := spent + WHEEL * wheels < ALLOWANCE ? 0 : spent + WHEEL * wheels - ALLOWANCE;
+    assert spent <= CAP "wheels beyond the credit bound";
+
+    -- Rebase every time on the earliest next wheel start, c_prev + 4 w_prev
+    start := WHEEL * wheels;
     for h : horizon_t do
-      final[h] := past(final[h] - WHEEL * wheels);
-      free[h] := past(free[h] - WHEEL * wheels);
+      final[h] := past(final[h] - start);
+      free[h] := past(free[h] - start);
       for k : inst_t do
-        written[k][h] := past(written[k][h] - WHEEL * wheels);
+        written[k][h] := past(written[k][h] - start);
       end;
     end;
-    issued := past(issued - WHEEL * wheels);
+    issued := past(issued - start);
 
     cover cut "credit cuts a walk";
     cover !cut & wheels >= 3 "walk over three wheels";
@@ -617,7 +766,8 @@ ruleset i : inst_t; lag : lag_t; allowed : wheels_t; gap : 0..GAPS do
   end;
 end;
 
--- A horizon change sweeps every state word and voids the forwarded registers
+-- A horizon change sweeps every state word and voids the forwarded
+-- registers. The credit stays, because the busy period goes on.
 
 rule "sweep"
   true
@@ -625,25 +775,21 @@ rule "sweep"
 begin
   undefine owner;
   undefine reg;
-  undefine ref;
-  undefine sram;
-  undefine macro;
-  for i : inst_t do
-    head[i] := 0;
-    laps[i] := 0;
-    ref[i].head := 0;
-    for h : horizon_t do
-      ref[i].n[h] := 0;
-      macro[i][h].n := 0;
-      written[i][h] := -LAST;
-    end;
-  end;
-  for h : horizon_t do
-    final[h] := -LAST;
-    free[h] := -LAST;
-  end;
-  issued := -LAST;
-  lagging := false;
+  clear_words();
+  cover credit < CAP "sweep with credit spent";
+end;
+
+-- A core reset also refills the credit
+
+rule "core reset"
+  true
+==>
+begin
+  credit := CAP;
+  spent := 0;
+  undefine reg;
+  undefine owner;
+  clear_words();
 end;
 
 invariant "no register time beyond the next event"

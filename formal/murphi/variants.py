@@ -55,6 +55,10 @@ LANE_CASES = [
       ("    lane.current.forward := !isundefined(b.last_inst) & b.last_inst = i;",
        "    lane.current.forward := false;")],
      ""),
+    ("lane-wheel-lowest-first", "lane_wheel",
+     [("            if granted < slots(c) & walks(u[h], c) then",
+       "            while granted < slots(c) & walks(u[h], c) do")],
+     "walk reads not shared in passes"),
 ]
 
 # Deliberate bugs planted in copies of the models. Each must be caught.
@@ -69,17 +73,37 @@ SEEDED = [
     ("lane-wheel-due", "lane_wheel",
      [("  return e.age >= horizon(h);", "  return e.age + 1 >= horizon(h);")],
      "lag flag differs from the reference"),
-    ("lane-wheel-retention", "lane_wheel",
-     [("              while m > 0 & !(on_chip(u[h], m, limit) & on_chip(u[h], m + 1, limit)) do",
-       "              while false & m > 0 & !(on_chip(u[h], m, limit) & on_chip(u[h], m + 1, limit)) do")],
-     "forwarded window not final at the decision"),
-    ("lane-wheel-stagger", "lane_wheel",
-     [("  return h + 1;", "  return 1;")],
-     "forwarded window not final at the decision"),
     ("lane-wheel-sweep", "lane_wheel",
      [("==>\nbegin\n  undefine owner;\n  undefine reg;\n",
        "==>\nbegin\n")],
      "window count differs from the reference"),
+    ("lane-wheel-lowest-first", "lane_wheel",
+     [("            if granted < slots(c) & walks(u[h], c) then",
+       "            while granted < slots(c) & walks(u[h], c) do")],
+     "walk reads not shared in passes"),
+    ("lane-wheel-accept-early", "lane_wheel",
+     [("    start := WHEEL * wheels;", "    start := WHEEL * wheels - 1;")],
+     "forwarded window not final at the decision"),
+    ("lane-wheel-no-deselect", "lane_wheel",
+     [("  elsif s = 2 * WRITE_AT + 1 then\n    return IDLE;",
+       "  elsif s = 2 * WRITE_AT + 1 then\n    return READ;")],
+     "no deselect after the write"),
+]
+
+# Planted faults that the bounded-work lane model cannot tell from the rule
+# at its sizes. A full run of each finds no error, and --equivalent repeats it.
+EQUIVALENT = [
+    ("lane-wheel-retention", "lane_wheel",
+     [("              while m > 0 & !(on_chip(u[h], m, limit) & on_chip(u[h], m + 1, limit)) do",
+       "              while false & m > 0 & !(on_chip(u[h], m, limit) & on_chip(u[h], m + 1, limit)) do")],
+     "a cut walk never has its kept entries read after the deadline"),
+    ("lane-wheel-stagger", "lane_wheel",
+     [("  return h + 1;", "  return 1;")],
+     "the reads asked at two decisions fit cycles 2 and 3 either way"),
+    ("lane-wheel-sweep-refill", "lane_wheel",
+     [("  cover credit < CAP \"sweep with credit spent\";\n",
+       "  cover credit < CAP \"sweep with credit spent\";\n  credit := CAP;\n")],
+     "the credit has recovered before the emptied windows can walk again"),
 ]
 
 
@@ -104,14 +128,14 @@ def apply_edits(source, edits):
     return source
 
 
-def run_model(name, source, work):
+def run_model(name, source, work, threads=1):
     os.makedirs(work, exist_ok=True)
     model = os.path.join(work, name + ".m")
     csource = os.path.join(work, name + ".c")
     binary = os.path.join(work, name)
     with open(model, "w") as handle:
         handle.write(source)
-    subprocess.run(["rumur", "--threads", "1", "--deadlock-detection", "stuck",
+    subprocess.run(["rumur", "--threads", str(threads), "--deadlock-detection", "stuck",
                     "--output-format", "machine-readable",
                     "--counterexample-trace", "full",
                     "--output", csource, model], check=True,
@@ -214,6 +238,63 @@ def lane_stimulus(steps):
     return out
 
 
+def model_constants(model):
+    """Numeric constants of a model, with names resolved once."""
+    with open(os.path.join(HERE, model + ".m")) as handle:
+        text = handle.read()
+    values = {}
+    for name, expression in re.findall(r"^\s*([A-Z][A-Z0-9_]*)\s*:\s*([^;]+);", text, re.M):
+        expression = re.sub(r"--.*", "", expression).strip()
+        try:
+            values[name] = int(eval(expression, {"__builtins__": {}}, dict(values)))
+        except (NameError, SyntaxError):
+            pass
+    return values
+
+
+def window_work(state, i, h, lag, sizes):
+    """Window n, due entries, forced and emptied of horizon h before an event."""
+    horizons = [sizes["H0"], sizes["H1"]]
+    top = len(horizons) - 1
+    n = int(state["ref[%d].n[%d]" % (i, h)])
+    n_top = int(state["ref[%d].n[%d]" % (i, top)])
+    head = int(state["ref[%d].head" % i])
+    emptied = n > 0 and lag >= horizons[h]
+    due = 0
+    if not emptied:
+        while due < n:
+            position = (head - n + due) % sizes["RING"]
+            age = min(sizes["AGE_CAP"], int(state["ref[%d].ring[%d].age" % (i, position)]) + lag)
+            if age < horizons[h]:
+                break
+            due += 1
+    forced = not emptied and n_top == sizes["RING"] and n == sizes["RING"] and due == 0
+    return [n, due, forced, emptied]
+
+
+def lane_wheel_stimulus(steps):
+    """Events, sweeps and core resets, with each event's windows and credit."""
+    sizes = model_constants("lane_wheel")
+    out = []
+    before = None
+    for transition, state in steps:
+        rule, params = transition["rule"], transition["params"]
+        if rule == "event":
+            i, lag = int(params["i"]), int(params["lag"])
+            if out and "credit_after" not in out[-1] and "instrument" in out[-1]:
+                out[-1]["credit_after"] = int(before["credit"])
+            out.append({"instrument": i, "lag": lag, "gap": int(params["gap"]),
+                        "wheels_allowed": int(params["most"]),
+                        "credit": int(before["credit"]),
+                        "works": [window_work(before, i, h, lag, sizes) for h in range(2)]})
+        elif rule in ("sweep", "core reset"):
+            if out and "instrument" in out[-1]:
+                out[-1]["credit_after"] = int(before["credit"])
+            out.append({"lane": rule})
+        before = state
+    return out
+
+
 def to_case(case, model, constants, message, steps):
     previous = {}
     records = []
@@ -224,16 +305,24 @@ def to_case(case, model, constants, message, steps):
         records.append({"step": index, "rule": transition["rule"],
                         "params": params, "changes": changes})
         previous = state
-    return {
+    data = {
         "generated_by": "formal/murphi/variants.py --cases from formal/murphi/%s.m; "
                         "do not edit" % model,
         "case": "murphi-" + case,
         "model": model,
         "constants": constants,
         "violation": message.rsplit(": ", 1)[-1],
-        "stimulus": (arbiter_stimulus if model == "arbiter" else lane_stimulus)(steps),
+        "stimulus": {"arbiter": arbiter_stimulus, "lane": lane_stimulus,
+                     "lane_wheel": lane_wheel_stimulus}[model](steps),
         "steps": records,
     }
+    if model == "lane_wheel":
+        sizes = model_constants(model)
+        data["sizes"] = {name: sizes[name] for name in
+                         ("H0", "H1", "RING", "AGE_CAP", "READS", "WHEEL", "ALLOWANCE", "CAP")}
+        data["derivation"] = ("counterexample of the model with the edits above; each event's "
+                              "works are its windows before the event, aged by its lag")
+    return data
 
 
 def write_case(case, data):
@@ -265,11 +354,13 @@ def main():
                         help="turn each rule fix off and write the test cases")
     parser.add_argument("--selftest", action="store_true",
                         help="plant each seeded bug and check that it is caught")
+    parser.add_argument("--equivalent", action="store_true",
+                        help="run each fault listed as equivalent to the end")
     parser.add_argument("--only", help="run only the variant of this name")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "murphi"))
     args = parser.parse_args()
-    if not (args.cases or args.selftest):
-        parser.error("give --cases, --selftest or both")
+    if not (args.cases or args.selftest or args.equivalent):
+        parser.error("give --cases, --selftest or --equivalent")
     if shutil.which("rumur") is None:
         raise SystemExit("rumur not found: install the Debian package rumur")
 
@@ -312,6 +403,32 @@ def main():
             if check_variant(name, model, source, expected, work) is None:
                 failed += 1
             else:
+                passed += 1
+
+    if args.equivalent:
+        for name, model, edits, reason in EQUIVALENT:
+            if args.only and name != args.only:
+                continue
+            with open(os.path.join(HERE, model + ".m")) as handle:
+                source = apply_edits(handle.read(), edits)
+
+            # Drop the covers, because a fault may change which states are reached
+            source = re.sub(r"^\s*cover .*;\n", "", source, flags=re.M)
+            say("variant %s: running to the end, two threads" % name)
+            text, seconds = run_model(name.replace("-", "_"), source, work, threads=2)
+            message, _ = parse_trace(text)
+            summary = ET.fromstring(text).find("summary")
+            states = summary.get("states") if summary is not None else "?"
+            if message is not None:
+                say("variant %s: caught after all (%.1f s): %s"
+                    % (name, seconds, message.rsplit(": ", 1)[-1]))
+                failed += 1
+            elif summary is None:
+                say("variant %s: FAIL, no summary in the verifier output" % name)
+                failed += 1
+            else:
+                say("variant %s: no error in %s states (%.1f s), %s"
+                    % (name, states, seconds, reason))
                 passed += 1
 
     say("%d passed, %d failed" % (passed, failed))

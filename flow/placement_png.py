@@ -15,10 +15,11 @@ BEL = re.compile(r"X(\d+)/Y(\d+)/")
 
 # Unit colours by top-level instance name, first match wins
 UNITS = [
-    (r"^lanes\[0\]", (200, 30, 30)),
-    (r"^lanes\[1\]", (230, 140, 20)),
-    (r"^lanes\[2\]", (40, 150, 40)),
-    (r"^lanes\[3\]", (30, 90, 200)),
+    (r"^lane\.(units|macros)\[0\]", (200, 30, 30)),
+    (r"^lane\.(units|macros)\[1\]", (230, 140, 20)),
+    (r"^lane\.(units|macros)\[2\]", (40, 150, 40)),
+    (r"^lane\.(units|macros)\[3\]", (30, 90, 200)),
+    (r"^lane\.", (240, 120, 160)),
     (r"^ring", (0, 0, 0)),
     (r"^(receive|buffer)_a", (150, 40, 170)),
     (r"^(receive|buffer)_b", (220, 80, 200)),

@@ -3,26 +3,17 @@ import os
 import re
 
 # Tile rectangles, inclusive: x0, y0, x1, y1. The EBR rows of the LFE5U-85F
-# lie at y 22, 46, 70 and 82 and the multiplier rows at y 10, 34 and 58, so
-# lanes 0 and 1 take one horizontal band each and lanes 2 and 3 share the
-# lower half side by side. Every horizon unit gets a quarter of its lane.
-LANE_RECTS = {
-    0: (2, 2, 124, 27),
-    1: (2, 28, 124, 51),
-    2: (2, 52, 63, 93),
-    3: (64, 52, 124, 93),
-}
-
-UNIT_RECTS = {
-    0: [(2, 2, 33, 27), (34, 2, 64, 27), (65, 2, 95, 27), (96, 2, 124, 27)],
-    1: [(2, 28, 40, 51), (41, 28, 68, 51), (69, 28, 96, 51), (97, 28, 124, 51)],
-    2: [(2, 52, 17, 93), (18, 52, 33, 93), (34, 52, 48, 93), (49, 52, 63, 93)],
-    3: [(64, 52, 78, 93), (79, 52, 94, 93), (95, 52, 108, 93), (109, 52, 124, 93)],
-}
+# lie at y 22, 46, 70 and 82 and the multiplier rows at y 10, 34 and 58. The
+# one lane spans the die, and each horizon unit takes a horizontal band with
+# one EBR row for its window, sum and square macros. Horizon 3's band has no
+# multiplier row, so its multipliers go to the row above it.
+LANE_RECT = (2, 2, 124, 93)
+UNIT_RECTS = [(2, 2, 124, 27), (2, 28, 124, 51), (2, 52, 124, 75), (2, 76, 124, 93)]
+HARD_RECTS = {("lane_unit3", "MULT18X18D"): (2, 52, 124, 75)}
 
 # The record buffers and the formatter keep their RAMs beside the PHY pins,
 # rows 38 to 53 of the left edge, and the host bridge beside the host pins.
-# The map takes the EBRs that lane 2 leaves in the lower left.
+# The map takes EBRs of the lower left.
 OTHER_RECTS = {
     "buffer_a": (2, 36, 14, 56),
     "buffer_b": (2, 36, 16, 60),
@@ -40,13 +31,12 @@ PIN_LOGIC_RECTS = {
 }
 PIN_LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
-UNIT_NAME = re.compile(r"lanes\[(\d)\]\.lane\.(units\[(\d)\]\.)?")
+UNIT_NAME = re.compile(r"lane\.((units|macros)\[(\d)\]\.)?")
 
 # Create the regions
-for lane, rect in LANE_RECTS.items():
-    ctx.createRectangularRegion(f"lane{lane}", *rect)
-    for unit, unit_rect in enumerate(UNIT_RECTS[lane]):
-        ctx.createRectangularRegion(f"lane{lane}_unit{unit}", *unit_rect)
+ctx.createRectangularRegion("lane", *LANE_RECT)
+for unit, unit_rect in enumerate(UNIT_RECTS):
+    ctx.createRectangularRegion(f"lane_unit{unit}", *unit_rect)
 for name, rect in OTHER_RECTS.items():
     ctx.createRectangularRegion(name, *rect)
 for name, rect in PIN_LOGIC_RECTS.items():
@@ -63,8 +53,8 @@ def region_of(cell_name):
     match = UNIT_NAME.match(cell_name)
     if match:
         if match.group(3) is not None and UNIT_LEVEL:
-            return f"lane{match.group(1)}_unit{match.group(3)}"
-        return f"lane{match.group(1)}"
+            return f"lane_unit{match.group(3)}"
+        return "lane"
     top = cell_name.split(".")[0]
     return top if top in OTHER_RECTS else None
 
@@ -114,7 +104,7 @@ while changed:
 # directly in one region. Synthesis shares equal logic between units, so a
 # cluster can hold cells of two units, and a cluster split between two
 # disjoint regions can never be legalised. Such a cluster takes the lane's
-# region, or none when it spans lanes.
+# region, or none when it spans the lane and another unit.
 CLUSTER_PORTS = ("FCI", "FCO", "WRE", "DI")
 parent = {}
 
@@ -166,11 +156,9 @@ for members in clusters.values():
 # greedily, so a lane's own blocks could otherwise take the last sites of
 # one of its units and leave a unit block without a legal site.
 HARD_TYPES = ("DP16KD", "MULT18X18D")
-rects = {}
-for lane, rect in LANE_RECTS.items():
-    rects[f"lane{lane}"] = rect
-    for unit, unit_rect in enumerate(UNIT_RECTS[lane]):
-        rects[f"lane{lane}_unit{unit}"] = unit_rect
+rects = {"lane": LANE_RECT}
+for unit, unit_rect in enumerate(UNIT_RECTS):
+    rects[f"lane_unit{unit}"] = unit_rect
 rects.update(OTHER_RECTS)
 
 free_sites = {kind: [] for kind in HARD_TYPES}
@@ -189,7 +177,7 @@ order = sorted(hard_cells, key=lambda key: (key[0] not in PIN_UNITS, "_unit" not
                                             key[0] != "map", key))
 fixed = 0
 for region, kind in order:
-    x0, y0, x1, y1 = rects[region]
+    x0, y0, x1, y1 = HARD_RECTS.get((region, kind), rects[region])
     centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
     inside = [site for site in free_sites[kind] if x0 <= site[0] <= x1 and y0 <= site[1] <= y1]
     inside.sort(key=lambda site: (abs(site[0] - centre_x) + abs(site[1] - centre_y), site[2]))

@@ -1,643 +1,717 @@
-// Horizon unit: decision, walk, cache and Welford steps of one horizon
+// Horizon unit of the statistics lane
 
 module horizon_unit
   import lsws_pkg::*;
 #(
   parameter int H      = 0,
-  parameter int ADDR_W = 9,
-  parameter int TAG_W  = 2
+  parameter int DECIDE = 1
 ) (
   input  logic                     clk,
   input  logic                     rst,
 
-  // Sweep: clear starts it, the registers then hold zeros for the writes
-  input  logic                     clear,
-  input  logic                     sweep_write,
-  input  logic [ADDR_W-1:0]        sweep_addr,
+  // Event
+  input  logic                     running,
+  input  logic [10:0]              cycle,
+  input  logic [7:0]               phase,
+  input  logic                     forward,
+  input  logic [1:0]               tag,
+  input  logic [30:0]              t31,
+  input  logic [21:0]              horizon,
+  input  logic                     elapsed_over,
+  input  entry_t                   new_entry,
+  input  logic [6:0]               new_epoch,
+  input  logic [8:0]               head,
+  input  logic [8:0]               wheels_max,
+  input  logic                     ending,
 
-  // Event, held by the lane from its cycle 1 until the next acceptance
-  input  logic                     accept,
-  input  logic                     read_window,
-  input  logic                     decide,
-  input  logic [ADDR_W-1:0]        window_addr,
-  input  logic [ADDR_W-1:0]        ev_addr,
-  input  logic [TAG_W-1:0]         ev_tag,
-  input  logic [8:0]               ev_head,
-  input  entry_t                   ev_entry,
-  input  logic signed [12:0]       ev_negative_volume,
-  input  logic signed [12:0]       ev_negative_flow,
-  input  logic                     ev_evict_all,
+  // Macro words read at acceptance
+  input  logic [9:0]               load_n,
+  input  logic [20:0]              load_volume,
+  input  logic signed [20:0]       load_flow,
+  input  entry_t                   load_c0,
+  input  entry_t                   load_c1,
+  input  logic [6:0]               load_epoch,
+  input  logic [15:0]              load_forced,
+  input  logic signed [33:0]       load_sum,
+  input  logic [55:0]              load_square,
 
-  // Same instrument as the event before, taken at acceptance, and t - H,
-  // taken by the strobe
-  input  logic                     accept_same,
-  input  logic                     limit_load,
-  input  logic [23:0]              limit_value,
+  // Read requests and grants
+  output logic [1:0]               want_first,
+  output logic                     first_checked,
+  output logic [1:0]               want_walk,
+  output logic [8:0]               read_next,
+  output logic [8:0]               tail,
+  input  logic [1:0]               granted,
 
-  // Ring reads
-  output logic                     rq_valid,
-  output logic [8:0]               rq_position,
-  output logic [1:0]               rq_count,
-  input  logic                     rq_grant,
-  input  logic                     rsp_valid,
-  input  entry_t                   rsp_entry,
+  // Responses, slot 0 and slot 1
+  input  logic [1:0]               rsp_mine,
+  input  logic [1:0][8:0]          rsp_offset,
+  input  logic [1:0]               rsp_checked,
+  input  logic [1:0][71:0]         rsp_data,
 
-  // Acceptance of the next event
-  output logic                     decided,
-  output logic [2:0]               ready_in,
-  output logic [4:0]               free_in,
-
-  // Reciprocal ROM port
-  output logic [8:0]               rom_addr,
-  input  logic [16:0]              rom_mant,
-
-  // Results for the update
+  // Status for the sequencer and the update
+  output logic                     complete,
+  output logic                     resolved_out,
+  output logic [10:0]              insert_out,
+  output logic [1:0]               unit_tag,
+  output logic                     lag,
   output logic                     forced,
-  output logic                     insert_issued,
-  output logic [COUNT_W-1:0]       insert_count,
-  output logic [TAG_W-1:0]         insert_tag,
-  output logic                     mean_done,
-  output logic signed [33:0]       mean_value,
-  output logic [TAG_W-1:0]         mean_tag,
-  output logic                     m2_done,
-  output logic [63:0]              m2_value,
-  output logic [TAG_W-1:0]         m2_tag,
 
-  // Snapshot: read in a wheel slot, then read again after each write of one
-  // event. A word is selected by its group and index in the cycle its
-  // address is presented.
-  input  logic                     snapshot_slot,
-  input  logic                     snapshot_read,
-  input  logic [ADDR_W-1:0]        snapshot_addr,
-  input  logic                     snapshot_capture,
-  input  logic [TAG_W-1:0]         snapshot_tag,
-  input  logic                     snapshot_group,
-  input  logic                     snapshot_forced_group,
-  input  logic [2:0]               snapshot_index,
-  output logic [31:0]              snapshot_word,
-  output logic                     snapshot_flow_sign,
-  output logic                     snapshot_mean_sign
+  // Window state, also the macro write data
+  output logic [9:0]               n,
+  output logic [20:0]              sum_volume,
+  output logic signed [20:0]       sum_flow,
+  output logic signed [33:0]       sum_price,
+  output logic [55:0]              sum_square,
+  output entry_t                   c0,
+  output entry_t                   c1,
+  output logic [6:0]               epoch,
+  output logic [15:0]              forced_count
 );
 
-  localparam int FORCED_W = (H == HORIZONS - 1) ? 16 : 0;
-  localparam int WINDOW_W = FORCED_W + COUNT_W + SUM_VOLUME_W + SUM_FLOW_W + 2 * 72;
-  localparam logic [COUNT_W-1:0] FULL = COUNT_W'(RING_DEPTH);
-
   typedef struct packed {
-    logic [COUNT_W-1:0]              n;
-    logic [SUM_VOLUME_W-1:0]         sum_volume;
-    logic signed [SUM_FLOW_W-1:0]    sum_flow;
-    entry_t                          c0;
-    entry_t                          c1;
-  } window_t;
-
-  // Window registers, forwarded to an event on the same instrument
-  window_t          window;
-  logic [15:0]      forced_count;
-
-  // Copies of the lane's event registers next to this unit, so that the
-  // decision does not wait for wires across the die. Keep them, because
-  // synthesis would merge the equal copies of the four units into one.
-  logic        ev_same;
-  logic [23:0] ev_limit;
-
-  (* keep *) always_ff @(posedge clk) begin
-    if (accept)     ev_same  <= accept_same;
-    if (limit_load) ev_limit <= limit_value;
-  end
-
-  // Event registers, taken in the decision cycle
-  logic [ADDR_W-1:0]  addr;
-  logic [TAG_W-1:0]   tag;
-  logic [8:0]         tail;
-  logic [COUNT_W-1:0] n_before, op_start;
+    entry_t     entry;
+    logic [6:0] epoch;
+  } cached_t;
 
   //--------------------------------------------------------------------------
-  // Macros
+  // Due test on 31-bit ages. x = t - ts on 31 bits, so the age is x less the
+  // epoch times 2^24, and a horizon below 2^22 leaves only the epoch bits to
+  // compare above bit 23.
 
-  logic [WINDOW_W-1:0] window_q, window_read, window_wdata, window_write_data;
-  logic                window_we, window_write;
-  logic [ADDR_W-1:0]   window_write_addr;
-  logic [TAG_W-1:0]    window_write_tag;
-  logic signed [33:0]  mean_q, mean_read;
-  logic [63:0]         m2_q;
-  logic [8:1]          decide_delay;
-  logic [ADDR_W-1:0]   mean_addr, m2_addr;
+  function automatic logic is_due(input logic [30:0] now, input logic [23:0] ts,
+                                  input logic [6:0] entry_epoch, input logic [21:0] limit);
+    logic [30:0] x;
+    x = now - {7'd0, ts};
+    return x[30:24] != entry_epoch || x[23:0] >= {2'b00, limit};
+  endfunction
 
-  always_ff @(posedge clk)
-    if (rst) decide_delay <= '0;
-    else     decide_delay <= {decide_delay[7:1], decide};
-
-  // Register the words read two cycles ahead, so that the decision and the
-  // first op start from flip-flops and not from an EBR across the die. The
-  // registers also keep each word from a snapshot read in the next wheel
-  // slot, which replaces the macro output before the event takes it.
-  logic signed [33:0] mean_word;
-  logic [63:0]        m2_word;
-
-  always_ff @(posedge clk) begin
-    window_read <= window_q;
-    mean_word   <= mean_q;
-    m2_word     <= m2_q;
-  end
-
-  // Event reads fall between wheel slots and snapshot reads on them, so the
-  // wheel slot alone selects the address
-  logic [ADDR_W-1:0] window_read_addr, m2_read_addr;
-  logic              window_reread, mean_reread, m2_reread;
-
-  assign window_read_addr = snapshot_slot ? snapshot_addr : window_addr;
-  assign m2_read_addr     = snapshot_slot ? snapshot_addr : addr;
-
-  lane_macro #(.WIDTH(WINDOW_W), .ADDR_W(ADDR_W)) window_macro (
-    .clk, .rd_en (read_window || snapshot_read || window_reread), .rd_addr (window_read_addr),
-    .rd_data (window_q),
-    .wr_en (window_write || sweep_write), .wr_addr (sweep_write ? sweep_addr : window_write_addr),
-    .wr_data (window_write_data), .wr_be ('1)
-  );
-
-  lane_macro #(.WIDTH(34), .ADDR_W(ADDR_W)) mean_macro (
-    .clk, .rd_en (read_window || snapshot_read || mean_reread), .rd_addr (window_read_addr),
-    .rd_data (mean_q),
-    .wr_en (mean_done || sweep_write), .wr_addr (sweep_write ? sweep_addr : mean_addr),
-    .wr_data (mean_value), .wr_be ('1)
-  );
-
-  lane_macro #(.WIDTH(64), .ADDR_W(ADDR_W)) m2_macro (
-    .clk, .rd_en (decide_delay[6] || snapshot_read || m2_reread), .rd_addr (m2_read_addr),
-    .rd_data (m2_q),
-    .wr_en (m2_done || sweep_write), .wr_addr (sweep_write ? sweep_addr : m2_addr),
-    .wr_data (m2_value), .wr_be ('1)
-  );
+  function automatic logic [6:0] extend(input logic [23:0] ts, input logic [23:0] previous,
+                                        input logic [6:0] previous_epoch);
+    return previous_epoch + 7'(ts < previous);
+  endfunction
 
   //--------------------------------------------------------------------------
-  // Decision
+  // Decision source: forwarded registers or the words read at acceptance
 
-  window_t     source;
-  logic [15:0] source_forced;
-  logic [23:0] age0, age1;
-  logic        due0, due1;
-  logic        empty_all, forced_out, none, one, two, walk;
+  logic [9:0]         source_n;
+  cached_t            source_c0, source_c1;
+  logic [15:0]        source_forced;
 
-  if (FORCED_W > 0) begin : with_forced
-    assign source        = ev_same ? window : window_t'(window_read[WINDOW_W-FORCED_W-1:0]);
-    assign source_forced = ev_same ? forced_count : window_read[WINDOW_W-1 -: 16];
-    assign window_wdata  = {forced_count, window};
-  end else begin : without_forced
-    assign source        = ev_same ? window : window_t'(window_read);
-    assign source_forced = '0;
-    assign window_wdata  = window;
-  end
-
-  // An entry is due when bit 23 of (t - H - ts) mod 2^24 is clear
-  assign age0 = ev_limit - source.c0.ts;
-  assign age1 = ev_limit - source.c1.ts;
-  assign due0 = source.n != 0 && !age0[23];
-  assign due1 = source.n > 1 && !age1[23];
-
-  assign empty_all  = ev_evict_all && source.n != 0;
-  assign forced_out = !empty_all && !due0 && source.n == FULL;
-  assign none       = !empty_all && !due0 && source.n != FULL;
-  assign one        = !empty_all && due0 && !due1;
-  assign two        = !empty_all && due0 && due1 && source.n == 2;
-  assign walk       = !empty_all && due0 && due1 && source.n > 2;
-
-  // Start words of the first op, zero for an emptied window
-  logic empty_event;
-
-  always_ff @(posedge clk) begin
-    if (decide && empty_all) mean_read <= '0;
-    else if (decide)         mean_read <= mean_word;
-    if (decide)              empty_event <= empty_all;
+  always_comb begin
+    source_n        = forward ? n : load_n;
+    source_c0       = forward ? '{c0, epoch} : '{load_c0, load_epoch};
+    source_forced   = forward ? forced_count : load_forced;
+    source_c1.entry = forward ? c1 : load_c1;
+    source_c1.epoch = extend(source_c1.entry.ts, source_c0.entry.ts, source_c0.epoch);
   end
 
   //--------------------------------------------------------------------------
-  // Walk state
+  // Decision in cycle DECIDE
 
-  logic               walking, fill_c1, checking, undecided;
-  logic [COUNT_W-1:0] next_request, next_return, check_offset;
-  logic [1:0]         outstanding;
-  entry_t             walk_entry;
-  logic [23:0]        walk_age;
-  logic               walk_due, walk_last, check_due, check_stop;
+  typedef enum logic [1:0] {IDLE, SETTLED, REFILL, WALK} mode_t;
 
-  assign walk_age   = ev_limit - walk_entry.ts;
-  assign walk_due   = !walk_age[23];
-  assign walk_last  = check_offset + 1'b1 == n_before;
-  assign check_due  = checking && walking && walk_due;
-  assign check_stop = checking && walking && (!walk_due || walk_last);
+  logic       decide;
+  logic       c0_due, c1_due, evict, forced_now;
+  mode_t      mode_now;
+  logic [1:0] removed_now;
 
-  assign rq_valid    = rq_count != 0;
-  assign rq_position = tail + 9'(next_request);
+  assign decide = phase[DECIDE];
 
-  // Cache entry selects
-  window_t read_word;
-
-  assign read_word = window_t'(window_read[WINDOW_W-FORCED_W-1:0]);
-
-  logic c0_shift, c0_new, c1_new;
-  logic c0_from_window_c1, c0_from_read_c1, c0_from_read_c0, c0_from_event, c0_from_walk, c0_take;
-  logic c1_from_response, c1_from_read, c1_from_event, c1_take;
-
-  assign c0_shift = forced_out || (one && source.n > 1);
-  assign c0_new   = empty_all || two || (one && source.n == 1) || (none && source.n == 0);
-  assign c1_new   = (none && source.n == 1) || (one && source.n == 2);
-
-  assign c0_from_window_c1 = decide && c0_shift && ev_same;
-  assign c0_from_read_c1   = decide && c0_shift && !ev_same;
-  assign c0_from_read_c0   = decide && !c0_shift && !c0_new && !ev_same;
-  assign c0_from_event     = (decide && c0_new) || (!decide && check_stop && walk_due);
-  assign c0_from_walk      = !decide && check_stop && !walk_due;
-  assign c0_take           = c0_from_window_c1 || c0_from_read_c1 || c0_from_read_c0
-                             || c0_from_event || c0_from_walk;
-
-  assign c1_from_response  = rsp_valid && fill_c1;
-  assign c1_from_read      = !c1_from_response && decide && !c1_new && !ev_same;
-  assign c1_from_event     = !c1_from_response && ((decide && c1_new)
-                             || (!decide && check_stop && !walk_due && walk_last));
-  assign c1_take           = c1_from_response || c1_from_read || c1_from_event;
-
-  //--------------------------------------------------------------------------
-  // Window next state. The sums follow one cycle after their decision or
-  // check, which keeps the adders out of the decision path. No step adds
-  // the new entry and removes two, so the sums take the removal and one
-  // other term, the second removal or the new entry negated.
-
-  logic                         sum_update, sum_from_base;
-  logic [SUM_VOLUME_W-1:0]      base_volume;
-  logic signed [SUM_FLOW_W-1:0] base_flow;
-  logic signed [13:0]           remove_volume, other_volume, remove_flow, other_flow;
-
-  always_ff @(posedge clk) begin
-    sum_update    <= decide || check_due || check_stop;
-    sum_from_base <= decide;
-    if (decide) begin
-      base_volume   <= (empty_all || two) ? '0 : source.sum_volume;
-      base_flow     <= (empty_all || two) ? '0 : source.sum_flow;
-      remove_volume <= (forced_out || one || walk) ? 14'(source.c0.volume) : '0;
-      remove_flow   <= (forced_out || one || walk) ? 14'(source.c0.flow) : '0;
-      other_volume  <= walk ? 14'(source.c1.volume) : 14'(ev_negative_volume);
-      other_flow    <= walk ? 14'(source.c1.flow) : 14'(ev_negative_flow);
+  always_comb begin
+    c0_due      = is_due(t31, source_c0.entry.ts, source_c0.epoch, horizon);
+    c1_due      = source_n >= 2 && is_due(t31, source_c1.entry.ts, source_c1.epoch, horizon);
+    evict       = elapsed_over && source_n != 0;
+    forced_now  = source_n == 10'd512 && !c0_due;
+    removed_now = '0;
+    if (evict || source_n == 0 || (!c0_due && !forced_now)) begin
+      mode_now = SETTLED;
+    end else if (!c0_due || !c1_due || source_n <= 2) begin
+      removed_now = c0_due && c1_due ? 2'd2 : 2'd1;
+      mode_now    = source_n >= 3 && removed_now == 2'd1 ? REFILL : SETTLED;
     end else begin
-      remove_volume <= check_due ? 14'(walk_entry.volume) : '0;
-      remove_flow   <= check_due ? 14'(walk_entry.flow) : '0;
-      other_volume  <= check_stop ? 14'(ev_negative_volume) : '0;
-      other_flow    <= check_stop ? 14'(ev_negative_flow) : '0;
-    end
-
-    if (sum_update) begin
-      window.sum_volume <= (sum_from_base ? base_volume : window.sum_volume)
-                         - 21'(remove_volume + other_volume);
-      window.sum_flow   <= (sum_from_base ? base_flow : window.sum_flow)
-                         - 21'(remove_flow + other_flow);
-    end
-
-    // Count
-    if (decide)
-      window.n <= empty_all || two ? 10'd1 :
-                  forced_out       ? FULL :
-                  none             ? source.n + 1'b1 :
-                  one              ? source.n : source.n - 10'd2;
-    else if (check_stop)
-      window.n <= walk_due ? 10'd1 : window.n + 1'b1;
-    else if (check_due)
-      window.n <= window.n - 1'b1;
-
-    // Oldest and second oldest entry, one select per source
-    if (c0_take)
-      window.c0 <= ({72{c0_from_window_c1}} & window.c1) | ({72{c0_from_read_c1}} & read_word.c1)
-                 | ({72{c0_from_read_c0}} & read_word.c0) | ({72{c0_from_event}} & ev_entry)
-                 | ({72{c0_from_walk}} & walk_entry);
-    if (c1_take)
-      window.c1 <= ({72{c1_from_response}} & rsp_entry) | ({72{c1_from_read}} & read_word.c1)
-                 | ({72{c1_from_event}} & ev_entry);
-
-    // Forced-out count, saturating
-    if (decide)
-      forced_count <= source_forced + 16'(forced_out && source_forced != '1);
-
-    if (rst || clear) begin
-      window       <= '0;
-      forced_count <= '0;
-      sum_update   <= 1'b0;
+      mode_now = WALK;
     end
   end
 
-  //--------------------------------------------------------------------------
-  // Reads and their data
-
-  // Take the entry count twice, once for the walk checks and once for the
-  // Welford ops. Keep both, so that synthesis does not merge them into one
-  // register that sits near neither.
-  (* keep *) always_ff @(posedge clk)
-    if (decide) n_before <= source.n;
-
-  (* keep *) always_ff @(posedge clk)
-    if (decide) op_start <= source.n;
+  // Event registers of the unit, kept after the event for its late
+  // responses. The new entry is kept too, because a walk may settle after
+  // the next event has been accepted.
+  mode_t       mode;
+  logic [9:0]  window_n;
+  logic [30:0] event_t31;
+  logic [21:0] event_horizon;
+  logic        after_decide, evict_q, walking;
+  logic [1:0]  removed_q;
+  cached_t     own;
+  logic [10:0] cycle_next;
 
   always_ff @(posedge clk) begin
+    after_decide <= decide && !rst;
+    cycle_next   <= cycle + 1'b1;
     if (decide) begin
-      addr     <= ev_addr;
-      tag      <= ev_tag;
-      tail     <= ev_head - 9'(source.n);
+      window_n      <= source_n;
+      event_t31     <= t31;
+      event_horizon <= horizon;
+      evict_q       <= evict;
+      removed_q     <= removed_now;
+      tail          <= head - source_n[8:0];
+      unit_tag      <= tag;
+      own           <= '{new_entry, new_epoch};
     end
-
-    // Capture read data, refills straight into c1
-    checking <= rsp_valid && !fill_c1;
-    if (rsp_valid && !fill_c1) begin
-      walk_entry   <= rsp_entry;
-      check_offset <= next_return;
-    end
-    if (rsp_valid) next_return <= next_return + 1'b1;
-    if (decide)    next_return <= 10'd2;
-
-    if (decide)
-      fill_c1 <= forced_out || (one && source.n > 2);
-    else if (check_stop && !walk_due && !walk_last)
-      fill_c1 <= 1'b1;
-    else if (rsp_valid)
-      fill_c1 <= 1'b0;
-
-    // Requests: a due walk entry asks for the offset two beyond it
-    if (decide)
-      rq_count <= walk ? (source.n > 3 ? 2'd2 : 2'd1) : 2'(forced_out || (one && source.n > 2));
-    else
-      case ({rq_grant, check_due && !walk_last && check_offset + 10'd2 < n_before})
-        2'b10:   rq_count <= rq_count - 1'b1;
-        2'b01:   rq_count <= rq_count + 1'b1;
-        default: ;
-      endcase
-    if (decide)        next_request <= 10'd2;
-    else if (rq_grant) next_request <= next_request + 1'b1;
-
-    case ({rq_grant, rsp_valid})
-      2'b10:   outstanding <= outstanding + 1'b1;
-      2'b01:   outstanding <= outstanding - 1'b1;
-      default: ;
-    endcase
-
-    if (decide)          walking <= walk;
-    else if (check_stop) walking <= 1'b0;
-
-    if (accept)                                  undecided <= 1'b1;
-    else if ((decide && !walk) || check_stop)    undecided <= 1'b0;
-
-    forced <= decide && forced_out;
-
-    if (rst || clear) begin
-      walking     <= 1'b0;
-      fill_c1     <= 1'b0;
-      checking    <= 1'b0;
-      undecided   <= 1'b0;
-      rq_count    <= '0;
-      outstanding <= '0;
-      forced      <= 1'b0;
-    end
+    // The first event after a reset takes tag 0
+    if (rst) unit_tag <= 2'd3;
+    if (rst)         mode <= IDLE;
+    else if (decide) mode <= mode_now;
   end
 
-  assign decided = !undecided;
-
   //--------------------------------------------------------------------------
-  // Window write-back once the event's registers are final
-
-  logic write_due;
-
-  always_ff @(posedge clk)
-    if (rst || clear)   write_due <= 1'b0;
-    else if (decide)    write_due <= 1'b1;
-    else if (window_we) write_due <= 1'b0;
-
-  assign window_we = write_due && !walking && !sum_update && rq_count == 0 && outstanding == 0
-                     && !fill_c1;
-
-  // Register the write-back, because the macro takes its write on the
-  // falling edge and the enable logic with its fanout does not fit in half a
-  // cycle. The word lands one cycle later. No event reads it that soon: a
-  // later event on the same instrument either takes the forwarded registers
-  // or is accepted at least eight cycles after the next event.
-  always_ff @(posedge clk) begin
-    window_write      <= window_we && !rst && !clear;
-    window_write_addr <= addr;
-    window_write_tag  <= tag;
-    window_write_data <= clear ? '0 : window_wdata;
-  end
-
-  // Cycles until the last read's data is in the window registers
-  always_ff @(posedge clk)
-    if (rst || clear)       ready_in <= '0;
-    else if (rq_grant)      ready_in <= 3'd6;
-    else if (ready_in != 0) ready_in <= ready_in - 1'b1;
-
-  //--------------------------------------------------------------------------
-  // Op queue: one push a cycle, the second and third op of a decision follow
-  // in the next cycles, which still leaves them four cycles apart at issue
+  // Responses, each extended from the entry before it in offset order
 
   typedef struct packed {
-    logic               insert;
-    logic               first;
-    logic               fresh;
+    logic       valid;
+    logic       checked;
+    logic       due;
+    logic [8:0] offset;
+    cached_t    item;
+  } result_t;
+
+  result_t [1:0] arrival, result;
+  logic    [23:0] last_ts;
+  logic    [6:0]  last_epoch;
+
+  always_comb begin
+    logic [23:0] previous;
+    logic [6:0]  previous_epoch;
+    previous       = last_ts;
+    previous_epoch = last_epoch;
+    for (int k = 0; k < 2; k++) begin
+      arrival[k].valid      = rsp_mine[k];
+      arrival[k].checked    = rsp_checked[k];
+      arrival[k].offset     = rsp_offset[k];
+      arrival[k].item.entry = entry_t'(rsp_data[k]);
+      arrival[k].item.epoch = extend(arrival[k].item.entry.ts, previous, previous_epoch);
+      arrival[k].due        = is_due(event_t31, arrival[k].item.entry.ts, arrival[k].item.epoch,
+                                     event_horizon);
+      if (rsp_mine[k]) begin
+        previous       = arrival[k].item.entry.ts;
+        previous_epoch = arrival[k].item.epoch;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result <= arrival;
+    if (decide) begin
+      last_ts    <= source_c1.entry.ts;
+      last_epoch <= source_c1.epoch;
+    end else if (rsp_mine[1]) begin
+      last_ts    <= arrival[1].item.entry.ts;
+      last_epoch <= arrival[1].item.epoch;
+    end else if (rsp_mine[0]) begin
+      last_ts    <= arrival[0].item.entry.ts;
+      last_epoch <= arrival[0].item.epoch;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Walk prefix. The results of a response cycle are counted in that cycle
+  // and registered, so the prefix P of entries known due and the first
+  // entry known not due (E) are registers in the cycle the results are
+  // known.
+
+  logic [9:0]  prefix;
+  logic        end_found, end_new;
+  logic [8:0]  end_offset;
+  logic [10:0] end_insert, prefix_cycle;
+  logic [1:0]  take, take_next;
+  logic        walk_open, end_next, paired_next;
+  logic [8:0]  end_offset_next;
+  logic [10:0] cycle_next_now;
+
+  // The cycle in which this cycle's responses are known
+  assign cycle_next_now = cycle + 1'b1;
+  assign walk_open      = mode == WALK && walking && !end_found;
+
+  always_comb begin
+    take_next       = '0;
+    end_next        = 1'b0;
+    paired_next     = 1'b0;
+    end_offset_next = end_offset;
+    if (walk_open) begin
+      if (arrival[0].valid && arrival[0].checked) begin
+        if (arrival[0].due) begin
+          take_next[0] = 1'b1;
+          if (arrival[1].valid && arrival[1].checked) begin
+            if (arrival[1].due) take_next[1] = 1'b1;
+            else begin
+              end_next        = 1'b1;
+              paired_next     = 1'b1;
+              end_offset_next = arrival[1].offset;
+            end
+          end
+        end else begin
+          end_next        = 1'b1;
+          end_offset_next = arrival[0].offset;
+        end
+      end else if (arrival[1].valid && arrival[1].checked) begin
+        if (arrival[1].due) take_next[1] = 1'b1;
+        else begin
+          end_next        = 1'b1;
+          end_offset_next = arrival[1].offset;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take    <= take_next;
+    end_new <= end_next;
+    if (decide) begin
+      prefix    <= 10'd2;
+      end_found <= 1'b0;
+    end else begin
+      prefix <= prefix + 10'(take_next[0]) + 10'(take_next[1]);
+      if (take_next != 0) prefix_cycle <= cycle_next_now;
+      if (end_next) begin
+        end_found  <= 1'b1;
+        end_offset <= end_offset_next;
+        end_insert <= cycle_next_now + 11'(paired_next);
+      end
+    end
+    if (rst) begin
+      take    <= '0;
+      end_new <= 1'b0;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Reads: the entries asked for first, then speculative walk reads
+
+  logic [9:0] first_limit, after_end;
+  logic [8:0] next_read_q;
+  logic       start_done;
+
+  assign read_next   = next_read_q;
+  assign first_limit = window_n < 10'd4 ? window_n : 10'd4;
+  assign after_end   = 10'(end_offset) + 10'd1;
+
+  always_comb begin
+    want_first    = '0;
+    first_checked = 1'b0;
+    want_walk     = '0;
+    start_done    = 10'(next_read_q) >= first_limit;
+    if (walking) begin
+      if (mode == REFILL) begin
+        want_first = next_read_q == 9'd2 ? 2'd1 : 2'd0;
+      end else if (mode == WALK) begin
+        if (!start_done) begin
+          want_first    = 2'(first_limit - 10'(next_read_q));
+          first_checked = 1'b1;
+        end else if (end_found) begin
+          want_first = 10'(next_read_q) == after_end && after_end < window_n ? 2'd1 : 2'd0;
+        end else if (10'(next_read_q) < window_n) begin
+          want_walk = window_n - 10'(next_read_q) >= 10'd2 ? 2'd2 : 2'd1;
+        end
+      end
+    end
+  end
+
+  // Reads made by the deadline 4w + d - 7: at the end of a wheel that is
+  // the read count of 5 - d cycles ago, and for the last wheel that the
+  // credit allows a count that stops at its deadline
+  localparam int BACK = 5 - DECIDE;
+
+  logic [10:0] deadline_max;
+  logic [9:0]  reads_now, reads_max;
+  logic [9:0]  reads_after;
+  logic [4:0][8:0] read_past;
+
+  assign deadline_max = 11'({wheels_max, 2'b00}) + 11'(DECIDE) - 11'd7;
+  assign reads_after  = 10'(next_read_q) + 10'(granted);
+
+  if (BACK == 0) begin : reads_here
+    assign reads_now = 10'(next_read_q);
+  end else begin : reads_back
+    assign reads_now = 10'(read_past[BACK-1]);
+  end
+
+  always_ff @(posedge clk) begin
+    read_past <= {read_past[3:0], next_read_q};
+    if (decide) begin
+      next_read_q <= 9'd2;
+      reads_max   <= 10'd2;
+    end else begin
+      next_read_q <= 9'(reads_after);
+      if (running && cycle <= deadline_max) reads_max <= reads_after;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // End check of the wheel, and the cut. A cut takes effect in the next
+  // cycle: the removals beyond the kept prefix are given back, the cache
+  // takes the kept entries and the lag is known.
+
+  logic       complete_walk, cut, cut_q;
+  logic [9:0] keep, keep_q, prefix_cut, prefix_before;
+
+  always_comb begin
+    complete_walk = end_found ? after_end >= window_n || after_end < reads_now
+                              : prefix >= window_n;
+    if (reads_max >= window_n || prefix + 10'd2 <= reads_max) keep = prefix;
+    else                                                    keep = reads_max - 10'd2;
+  end
+
+  assign complete = !(mode == WALK && walking) || complete_walk;
+  assign cut      = mode == WALK && walking && ending && !complete_walk;
+
+  always_ff @(posedge clk) begin
+    cut_q <= cut && !rst;
+    if (cut) begin
+      keep_q        <= keep;
+      prefix_cut    <= prefix;
+      prefix_before <= prefix - 10'(take[0]) - 10'(take[1]);
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Squarers, two lanes. Lane 0 takes the insertion one cycle before the
+  // decision and c0 at the decision, lane 1 c1, and both take the responses
+  // of their slot. x^2 is formed from the signed top 12 bits and the
+  // unsigned low 12 bits of the price.
+
+  typedef struct packed {
+    logic       valid;
+    logic       add;
+    logic       walk;
+    logic [8:0] offset;
+    cached_t    item;
+  } square_in_t;
+
+  square_in_t [1:0]        square_in, square_q;
+  logic [1:0][22:0]        high_q;
+  logic [1:0][23:0]        low_q;
+  logic signed [1:0][23:0] middle_q;
+
+  always_comb begin
+    square_in = '0;
+    for (int k = 0; k < 2; k++)
+      if (rsp_mine[k]) square_in[k] = '{1'b1, 1'b0, 1'b1, rsp_offset[k], arrival[k].item};
+    // The insertion, then c0 and c1, never meet a response of this unit
+    if (phase[DECIDE - 1])
+      square_in[0] = '{1'b1, 1'b1, 1'b0, 9'd0, '{new_entry, new_epoch}};
+    if (decide) begin
+      square_in[0] = '{removed_now != 0 || mode_now == WALK, 1'b0, 1'b0, 9'd0, source_c0};
+      square_in[1] = '{removed_now == 2'd2 || mode_now == WALK, 1'b0, 1'b0, 9'd1, source_c1};
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 2; k++) begin
+      logic signed [23:0] top, bottom, high, middle;
+      logic        [23:0] low;
+      top         = 24'(signed'(square_in[k].item.entry.price[23:12]));
+      bottom      = {12'd0, square_in[k].item.entry.price[11:0]};
+      high        = top * top;
+      middle      = top * bottom;
+      low         = bottom[11:0] * bottom[11:0];
+      square_q[k] <= square_in[k];
+      high_q[k]   <= high[22:0];
+      middle_q[k] <= middle;
+      low_q[k]    <= low;
+      if (rst) square_q[k].valid <= 1'b0;
+    end
+
+  // The square of -2^23 takes 47 bits
+  logic [1:0][46:0] square;
+
+  always_comb
+    for (int k = 0; k < 2; k++)
+      square[k] = 47'($signed({1'b0, high_q[k], low_q[k]}) + (48'($signed(middle_q[k])) <<< 13));
+
+  //--------------------------------------------------------------------------
+  // Ops into the sums, one per squarer lane, and the last two walk removals
+
+  typedef struct packed {
+    logic               valid;
+    logic               add;
+    logic               walk;
+    logic [8:0]         offset;
     logic signed [23:0] price;
+    logic [46:0]        square;
+    logic [11:0]        volume;
+    logic signed [11:0] flow;
   } op_t;
 
-  op_t                queue [4];
-  logic [1:0]         queue_head, queue_tail;
-  logic [2:0]         queue_count;
-  logic [1:0]         cooldown;
-  logic               pop, push;
-  op_t                push_op, head_op;
-  logic               defer_remove1, defer_insert, defer_insert2;
-  logic signed [23:0] defer_price;
-  logic               same_event;
-  logic [COUNT_W-1:0] op_count, op_k;
-  logic [8:0]         op_table;
+  // The signed steps of each op into the sums
+  typedef struct packed {
+    logic               valid;
+    logic               walk;
+    logic [8:0]         offset;
+    logic [9:0]         n;
+    logic [20:0]        volume;
+    logic [20:0]        flow;
+    logic [33:0]        price;
+    logic [55:0]        square;
+  } step_t;
 
-  assign pop     = queue_count != 0 && cooldown == 0;
-  assign free_in = 5'(cooldown) + 5'(queue_count) * 5'd4;
-  assign head_op = queue[queue_head];
+  op_t   [1:0] op_next, history;
+  step_t [1:0] step_next, step_q;
 
-  always_comb begin
-    push    = 1'b1;
-    push_op = '{1'b1, 1'b0, 1'b0, ev_entry.price};
-    if (decide) begin
-      push_op.insert = empty_all || none;
-      push_op.first  = 1'b1;
-      push_op.fresh  = empty_all;
-      if (!(empty_all || none)) push_op.price = source.c0.price;
-    end else if (check_due) begin
-      push_op = '{1'b0, 1'b0, 1'b0, walk_entry.price};
-    end else if (check_stop) begin
-      push_op.insert = 1'b1;
-    end else if (defer_remove1) begin
-      push_op = '{1'b0, 1'b0, 1'b0, defer_price};
-    end else if (!defer_insert) begin
-      push = 1'b0;
+  function automatic step_t step_of(input op_t op);
+    step_t step;
+    step.valid  = op.valid;
+    step.walk   = op.walk;
+    step.offset = op.offset;
+    step.n      = op.add ? 10'd1 : 10'h3FF;
+    step.volume = op.add ? 21'(op.volume) : -21'(op.volume);
+    step.flow   = op.add ? 21'(op.flow) : -21'(op.flow);
+    step.price  = op.add ? 34'(op.price) : -34'(op.price);
+    step.square = op.add ? 56'(op.square) : -56'(op.square);
+    return step;
+  endfunction
+
+  always_comb
+    for (int k = 0; k < 2; k++) begin
+      op_next[k]   = '{square_q[k].valid && (!square_q[k].walk || (take[k] && walking)),
+                       square_q[k].add, square_q[k].walk, square_q[k].offset,
+                       square_q[k].item.entry.price, square[k], square_q[k].item.entry.volume,
+                       square_q[k].item.entry.flow};
+      step_next[k] = step_of(op_next[k]);
     end
-  end
 
   always_ff @(posedge clk) begin
-    if (decide) begin
-      defer_remove1 <= two || walk;
-      defer_price   <= source.c1.price;
-      defer_insert  <= forced_out || one;
-      defer_insert2 <= two;
-    end else if (defer_remove1) begin
-      defer_remove1 <= 1'b0;
-      defer_insert  <= defer_insert2;
-      defer_insert2 <= 1'b0;
-    end else if (check_due && check_stop) begin
-      defer_insert <= 1'b1;
-    end else if (!check_due && !check_stop) begin
-      defer_insert <= 1'b0;
+    step_q <= step_next;
+    if (rst) begin
+      step_q[0].valid <= 1'b0;
+      step_q[1].valid <= 1'b0;
     end
 
-    if (push) begin
-      queue[queue_tail] <= push_op;
-      queue_tail <= queue_tail + 1'b1;
-    end
-    queue_count <= queue_count + 3'(push) - 3'(pop);
-    if (pop) queue_head <= queue_head + 1'b1;
-    cooldown <= pop ? 2'd3 : (cooldown != 0 ? cooldown - 1'b1 : 2'd0);
-
-    if (decide) same_event <= ev_same;
-    if (pop)    op_count   <= op_k;
-
-    if (rst || clear) begin
-      queue_head    <= '0;
-      queue_tail    <= '0;
-      queue_count   <= '0;
-      cooldown      <= '0;
-      defer_remove1 <= 1'b0;
-      defer_insert  <= 1'b0;
-      defer_insert2 <= 1'b0;
-    end
+    // Keep the newest removal first
+    if (after_decide && mode == WALK)
+      history <= {op_next[1], op_next[0]};
+    else if (op_next[0].valid && op_next[0].walk && op_next[1].valid && op_next[1].walk)
+      history <= {op_next[1], op_next[0]};
+    else if (op_next[1].valid && op_next[1].walk)
+      history <= {op_next[1], history[1]};
+    else if (op_next[0].valid && op_next[0].walk)
+      history <= {op_next[0], history[1]};
   end
-
-  // Window size after each op, counted through the event's ops
-  always_comb begin
-    logic [COUNT_W-1:0] previous;
-    previous = !head_op.first ? op_count : head_op.fresh ? '0 : op_start;
-    op_k     = head_op.insert ? previous + 1'b1 : previous - 1'b1;
-    op_table = head_op.insert ? 9'(previous) : 9'(previous - 10'd2);
-  end
-
-  assign insert_issued = pop && head_op.insert;
-  assign insert_count  = op_k;
-  assign insert_tag    = tag;
-
-  welford_unit #(.ADDR_W(ADDR_W), .TAG_W(TAG_W)) steps (
-    .clk, .rst (rst || clear),
-    .op_valid (pop), .op_insert (head_op.insert),
-    .op_base (head_op.first && (!same_event || head_op.fresh)), .op_last (head_op.insert),
-    .op_price (head_op.price), .op_k, .op_table, .op_addr (addr), .op_tag (tag),
-    .rom_addr, .rom_mant,
-    .mean_base (mean_read), .m2_base (m2_word),
-    .m2_load (decide_delay[8] && (!same_event || empty_event)), .m2_zero (empty_event),
-    .mean_done, .mean_value, .mean_addr, .mean_tag,
-    .m2_done, .m2_value, .m2_addr, .m2_tag
-  );
 
   //--------------------------------------------------------------------------
-  // Snapshot holding registers. They load only from the macro outputs, once
-  // from the read in the wheel slot and again for each word that the
-  // tracked event writes after it, from a second read in the next wheel
-  // slot. A later event on the instrument writes the same word at least two
-  // cycles after the tracked one, so the second read comes first.
+  // Sums. The insertion applies in DECIDE + 1 from the source words, or from
+  // zero when the window is emptied at once. In the cycle after a cut the
+  // removals beyond the kept prefix are masked, or given back when they
+  // were made before.
 
-  typedef struct packed {
-    logic [15:0]                  forced;
-    logic [COUNT_W-1:0]           n;
-    logic [SUM_VOLUME_W-1:0]      sum_volume;
-    logic signed [SUM_FLOW_W-1:0] sum_flow;
-  } held_t;
+  step_t [1:0] apply;
 
-  window_t            read_window_word;
-  held_t              held;
-  logic [15:0]        read_forced;
-  logic signed [33:0] held_mean;
-  logic [63:0]        held_m2;
-  logic               take_window, take_mean, take_m2;
-  logic               window_again, mean_again, m2_again;
-  logic               window_load, mean_load, m2_snapshot_load;
-
-  assign read_window_word = window_t'(window_q[WINDOW_W-FORCED_W-1:0]);
-
-  if (FORCED_W > 0) begin : held_with_forced
-    assign read_forced = window_q[WINDOW_W-1 -: 16];
-  end else begin : held_without_forced
-    assign read_forced = '0;
-  end
-
-  // Writes of the tracked event
-  assign take_window = snapshot_capture && window_write && window_write_tag == snapshot_tag;
-  assign take_mean   = snapshot_capture && mean_done && mean_tag == snapshot_tag;
-  assign take_m2     = snapshot_capture && m2_done && m2_tag == snapshot_tag;
-
-  // Read each written word again in the first wheel slot from its write on
-  assign window_reread = snapshot_slot && snapshot_capture && (window_again || take_window);
-  assign mean_reread   = snapshot_slot && snapshot_capture && (mean_again || take_mean);
-  assign m2_reread     = snapshot_slot && snapshot_capture && (m2_again || take_m2);
-
-  always_ff @(posedge clk) begin
-    if (rst || !snapshot_capture) begin
-      window_again <= 1'b0;
-      mean_again   <= 1'b0;
-      m2_again     <= 1'b0;
-    end else begin
-      window_again <= (window_again || take_window) && !window_reread;
-      mean_again   <= (mean_again || take_mean) && !mean_reread;
-      m2_again     <= (m2_again || take_m2) && !m2_reread;
+  always_comb
+    for (int k = 0; k < 2; k++) begin
+      op_t undone;
+      undone     = history[k];
+      undone.add = 1'b1;
+      if (cut_q && 10'(history[k].offset) >= keep_q && 10'(history[k].offset) < prefix_before)
+        apply[k] = step_of(undone);
+      else if (step_q[k].valid && !(cut_q && step_q[k].walk && 10'(step_q[k].offset) >= keep_q))
+        apply[k] = step_q[k];
+      else
+        apply[k] = '0;
     end
 
-    window_load      <= snapshot_read || window_reread;
-    mean_load        <= snapshot_read || mean_reread;
-    m2_snapshot_load <= snapshot_read || m2_reread;
-  end
+  logic               base_zero, base_load;
+  logic [9:0]         base_n;
+  logic [20:0]        base_volume;
+  logic signed [20:0] base_flow;
+  logic signed [33:0] base_sum;
+  logic [55:0]        base_square;
 
-`ifndef SYNTHESIS
-  // A word waiting for its second read must not be written again
-  always_ff @(posedge clk)
-    if (!rst && snapshot_capture)
-      assert (!(window_again && window_write && window_write_addr == snapshot_addr)
-              && !(mean_again && mean_done && mean_addr == snapshot_addr)
-              && !(m2_again && m2_done && m2_addr == snapshot_addr)
-              && !(sweep_write && (window_again || mean_again || m2_again)))
-        else $error("horizon_unit %0d: snapshot word written again before its second read", H);
-`endif
+  assign base_zero = after_decide && evict_q;
+  assign base_load = after_decide && !forward;
+
+  always_comb begin
+    base_n      = base_load ? load_n : n;
+    base_volume = base_load ? load_volume : sum_volume;
+    base_flow   = base_load ? load_flow : sum_flow;
+    base_sum    = base_load ? load_sum : sum_price;
+    base_square = base_load ? load_square : sum_square;
+    if (base_zero) begin
+      base_n = '0; base_volume = '0; base_flow = '0; base_sum = '0; base_square = '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (window_load)
-      held <= '{read_forced, read_window_word.n, read_window_word.sum_volume,
-                read_window_word.sum_flow};
-    if (mean_load)        held_mean <= mean_q;
-    if (m2_snapshot_load) held_m2   <= m2_q;
+    n          <= base_n + apply[0].n + apply[1].n;
+    sum_volume <= base_volume + apply[0].volume + apply[1].volume;
+    sum_flow   <= base_flow + apply[0].flow + apply[1].flow;
+    sum_price  <= base_sum + apply[0].price + apply[1].price;
+    sum_square <= base_square + apply[0].square + apply[1].square;
   end
 
-  // Word select. Each word is registered where it is selected and zero
-  // elsewhere, so the word port is an OR of the selected registers instead
-  // of a wide multiplexer.
-  logic [COUNT_W-1:0]           selected_n;
-  logic [SUM_VOLUME_W-1:0]      selected_volume;
-  logic signed [SUM_FLOW_W-1:0] selected_flow;
-  logic [31:0]                  selected_mean_low, selected_m2_low, selected_m2_high;
-  logic [1:0]                   selected_mean_high;
-  logic [15:0]                  selected_forced;
+  //--------------------------------------------------------------------------
+  // Walk state and the insertion cycle. A walk settles when its end and the
+  // entry after it are read by the deadline of the last wheel that the
+  // credit allows, or when every entry is known due. That is decided from
+  // registers, so an insertion in the cycle before is known in time.
+
+  logic        resolved, late_resolve;
+  logic [10:0] insert_at, late_insert;
+
+  always_comb begin
+    late_resolve = mode == WALK && !resolved && !cut_q
+                   && (end_found ? after_end >= window_n || after_end < reads_max
+                                 : prefix >= window_n);
+    late_insert  = end_found ? end_insert : prefix_cycle + 11'd1;
+  end
+
+  assign resolved_out = resolved || late_resolve;
+  assign insert_out   = resolved ? insert_at : late_insert;
 
   always_ff @(posedge clk) begin
-    selected_n         <= snapshot_group && snapshot_index == 3'd0 ? held.n : '0;
-    selected_volume    <= snapshot_group && snapshot_index == 3'd1 ? held.sum_volume : '0;
-    selected_flow      <= snapshot_group && snapshot_index == 3'd2 ? held.sum_flow : '0;
-    selected_mean_low  <= snapshot_group && snapshot_index == 3'd3 ? held_mean[31:0] : '0;
-    selected_mean_high <= snapshot_group && snapshot_index == 3'd4 ? held_mean[33:32] : '0;
-    selected_m2_low    <= snapshot_group && snapshot_index == 3'd5 ? held_m2[31:0] : '0;
-    selected_m2_high   <= snapshot_group && snapshot_index == 3'd6 ? held_m2[63:32] : '0;
-    selected_forced    <= snapshot_forced_group && snapshot_index == 3'd5 ? held.forced : '0;
+    if (rst) begin
+      walking  <= 1'b0;
+      resolved <= 1'b0;
+    end else if (decide) begin
+      walking   <= mode_now == REFILL || mode_now == WALK;
+      resolved  <= mode_now != WALK;
+      insert_at <= 11'(DECIDE + 1) + 11'(removed_now != 0);
+    end else begin
+      if (late_resolve) begin
+        resolved  <= 1'b1;
+        insert_at <= late_insert;
+      end
+      if (cut_q) begin
+        resolved  <= 1'b1;
+        insert_at <= cycle_next;
+      end
+      if (ending) walking <= 1'b0;
+    end
   end
 
-  // The lane extends the signed words, once for all horizons
-  assign snapshot_word      = 32'(selected_n) | 32'(selected_volume) | 32'(unsigned'(selected_flow))
-                            | selected_mean_low | 32'(selected_mean_high) | selected_m2_low
-                            | selected_m2_high | 32'(selected_forced);
-  assign snapshot_flow_sign = selected_flow[SUM_FLOW_W-1];
-  assign snapshot_mean_sign = selected_mean_high[1];
+  //--------------------------------------------------------------------------
+  // Cache entries after the event. c0 and c1 take the entries at two
+  // offsets b and b + 1 of the window before the event, or the new entry at
+  // offset n, when the event settles them: in DECIDE + 2 when it does not
+  // walk (b is the number of removals), when a walk ends or when it is cut.
+  // Responses are kept in four places by offset bits 1:0, so the two
+  // entries are either held there, the new entry or a later response.
+
+  typedef struct packed {
+    logic       valid;
+    logic [8:0] offset;
+    cached_t    item;
+  } held_t;
+
+  held_t [3:0]     held;
+  logic            settle, settle_decided, all_due;
+  logic [1:0][9:0] target_now, target, target_q;
+  logic [1:0]      pending, waiting, is_new, is_none, is_held;
+
+  assign all_due = mode == WALK && walking && !end_found && prefix >= window_n
+                   && prefix_cycle == cycle;
+  assign settle  = settle_decided || cut_q || (mode == WALK && walking && (end_new || all_due));
+
+  always_comb begin
+    if (settle_decided) target_now[0] = evict_q ? window_n : 10'(removed_q);
+    else if (cut_q)     target_now[0] = keep_q;
+    else if (end_new)   target_now[0] = 10'(end_offset);
+    else                target_now[0] = window_n;
+    target_now[1] = target_now[0] + 10'd1;
+    for (int k = 0; k < 2; k++) begin
+      is_new[k]  = target_now[k] == window_n;
+      is_none[k] = target_now[k] > window_n;
+      is_held[k] = held[target_now[k][1:0]].valid
+                   && 10'(held[target_now[k][1:0]].offset) == target_now[k];
+      waiting[k] = settle ? !is_new[k] && !is_none[k] && !is_held[k] : pending[k];
+      target[k]  = settle ? target_now[k] : target_q[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    settle_decided <= after_decide && mode != WALK && !rst;
+
+    // Keep each response by its offset bits 1:0
+    for (int j = 0; j < 4; j++)
+      if (rsp_mine[1] && rsp_offset[1][1:0] == 2'(j))
+        held[j] <= '{1'b1, rsp_offset[1], arrival[1].item};
+      else if (rsp_mine[0] && rsp_offset[0][1:0] == 2'(j))
+        held[j] <= '{1'b1, rsp_offset[0], arrival[0].item};
+      else if (after_decide && j == 0)
+        held[j] <= '{1'b1, 9'd0, source_c0};
+      else if (after_decide && j == 1)
+        held[j] <= '{1'b1, 9'd1, source_c1};
+      else if (after_decide)
+        held[j].valid <= 1'b0;
+
+    if (settle) target_q <= target_now;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      logic arrived;
+      cached_t item;
+      arrived = 1'b0;
+      item    = '0;
+      for (int a = 0; a < 2; a++)
+        if (waiting[k] && rsp_mine[a] && 10'(rsp_offset[a]) == target[k]) begin
+          arrived = 1'b1;
+          item    = arrival[a].item;
+        end
+      if (settle && is_new[k])        item = own;
+      else if (settle && is_held[k]) item = held[target_now[k][1:0]].item;
+      if (arrived || (settle && (is_new[k] || is_held[k]))) begin
+        if (k == 0) {c0, epoch} <= item;
+        else        c1 <= item.entry;
+      end
+      pending[k] <= waiting[k] && !arrived;
+    end
+
+    if (rst || decide) pending <= '0;
+  end
+
+  //--------------------------------------------------------------------------
+  // Lag: a cut walk whose new oldest entry is still due
+
+  logic       lag_pending;
+  logic [8:0] lag_offset;
+
+  always_ff @(posedge clk) begin
+    if (rst || decide) begin
+      lag         <= 1'b0;
+      lag_pending <= 1'b0;
+    end else if (cut_q) begin
+      lag         <= keep_q < prefix_cut;
+      lag_pending <= keep_q == prefix_cut;
+      lag_offset  <= 9'(keep_q);
+      for (int k = 0; k < 2; k++) begin
+        if (keep_q == prefix_cut && result[k].valid && 10'(result[k].offset) == keep_q) begin
+          lag         <= result[k].due;
+          lag_pending <= 1'b0;
+        end
+        if (keep_q == prefix_cut && rsp_mine[k] && 10'(rsp_offset[k]) == keep_q) begin
+          lag         <= arrival[k].due;
+          lag_pending <= 1'b0;
+        end
+      end
+    end else if (lag_pending) begin
+      for (int k = 0; k < 2; k++)
+        if (rsp_mine[k] && rsp_offset[k] == lag_offset) begin
+          lag         <= arrival[k].due;
+          lag_pending <= 1'b0;
+        end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Forced out of a full ring, counted in horizon 3. The count changes
+  // after the previous event's write in DECIDE + 1.
+
+  always_ff @(posedge clk) begin
+    if (rst) forced <= 1'b0;
+    else if (decide) forced <= forced_now;
+    if (after_decide)
+      forced_count <= H == HORIZONS - 1 && forced && source_forced != 16'hFFFF
+                      ? source_forced + 16'd1 : source_forced;
+  end
 
 endmodule

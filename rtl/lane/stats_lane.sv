@@ -2,62 +2,75 @@
 
 module stats_lane
   import lsws_pkg::*;
-#(
-  parameter int    LANE     = 0,
-  parameter int    LOCAL_W  = 9,
-  parameter string ROM_FILE = "rtl/lane/recip_rom.hex"
-) (
-  input  logic                   clk,
-  input  logic                   rst,
+(
+  input  logic                        clk,
+  input  logic                        rst,
 
-  // Lane input
-  input  logic                   in_valid,
-  input  event_t                 in_event,
-  output logic                   in_ready,
-  output logic                   accepted,
+  // Event queue
+  input  logic                        in_valid,
+  input  event_t                      in_event,
+  output logic                        in_ready,
+  output logic                        accepted,
 
-  // Ring controller
-  input  logic                   wheel_slot,
-  output logic                   sram_req_valid,
-  output sram_req_t              sram_req,
-  input  logic                   sram_rsp_valid,
-  input  logic [SRAM_DATA_W-1:0] sram_rsp_data,
+  // Ring, two request slots per cycle
+  output logic [1:0]                  sram_req_valid,
+  output sram_req_t [1:0]             sram_req,
+  input  logic [1:0]                  sram_rsp_valid,
+  input  logic [1:0][SRAM_DATA_W-1:0] sram_rsp_data,
 
   // Formatter
-  output logic                   upd_valid,
-  output slot_t                  upd_slot,
-  output logic [127:0]           upd_data,
+  output logic                        upd_valid,
+  output slot_t                       upd_slot,
+  output logic [127:0]                upd_data,
 
   // Configuration
-  input  logic [3:0][21:0]       horizons,
-  input  logic                   sweep,
-  output logic                   sweep_busy,
+  input  logic [3:0][21:0]            horizons,
+  input  logic                        sweep,
+  output logic                        sweep_busy,
 
-  // Snapshot. The inputs default to idle so that a lane whose snapshot port
-  // is not wired yet still builds and runs.
-  input  logic                   snap_valid     = 1'b0,
-  input  logic [LOCAL_W-1:0]     snap_local     = '0,
-  output logic                   snap_done,
-  input  logic [5:0]             snap_word_addr = '0,
-  output logic [31:0]            snap_word
+  // Snapshot
+  input  logic                        snap_valid,
+  input  index_t                      snap_index,
+  output logic                        snap_done,
+  input  logic [5:0]                  snap_word_addr,
+  output logic [31:0]                 snap_word
 );
 
-  localparam int TAG_W   = 2;
-  localparam int RECORDS = 2 ** TAG_W;
-  localparam int QUEUE   = 4;
+  localparam int          QUEUE      = 4;
+  localparam int          ALLOWANCE  = 13;
+  localparam logic [10:0] CREDIT_MAX = 11'd1600;
+  localparam int          DECIDE [4] = '{1, 2, 3, 5};
+  localparam int          WINDOW_W   = 212;
+  localparam int          POINTER_W  = 144;
+
+  typedef struct packed {
+    logic [15:0]        extra;       // epoch in horizons 0 to 2, forced-out count in 3
+    entry_t             c1;
+    entry_t             c0;
+    logic signed [20:0] flow;
+    logic [20:0]        volume;
+    logic [9:0]         n;
+  } window_word_t;
+
+  typedef struct packed {
+    logic [6:0]  epoch;              // horizon 3
+    logic [63:0] seq;
+    logic [63:0] ts;
+    logic [8:0]  head;
+  } pointer_word_t;
 
   //--------------------------------------------------------------------------
-  // Input queue
+  // Event queue
 
   event_t     queue [QUEUE];
   logic [1:0] queue_head;
-  logic [2:0] queue_count, queue_next;
+  logic [2:0] queue_count;
   event_t     head;
-  logic       push, pop;
+  logic       push, accept;
 
-  assign head       = queue[queue_head];
-  assign push       = in_valid && in_ready;
-  assign queue_next = queue_count + 3'(push) - 3'(pop);
+  assign head     = queue[queue_head];
+  assign push     = in_valid && in_ready;
+  assign in_ready = !rst && queue_count != 3'(QUEUE);
 
   always_ff @(posedge clk) begin
     if (push) queue[2'(queue_head + queue_count[1:0])] <= in_event;
@@ -65,547 +78,577 @@ module stats_lane
       queue_head  <= '0;
       queue_count <= '0;
     end else begin
-      queue_count <= queue_next;
-      if (pop) queue_head <= queue_head + 1'b1;
+      queue_count <= queue_count + 3'(push) - 3'(accept);
+      if (accept) queue_head <= queue_head + 1'b1;
     end
   end
 
-  assign in_ready = !rst && queue_count != 3'(QUEUE);
+  //--------------------------------------------------------------------------
+  // Wheel sequencer: acceptance, wheel count and credit
+
+  logic        running, ending, all_complete;
+  logic [10:0] cycle;
+  logic [8:0]  wheels, wheels_max;
+  logic [10:0] credit;
+  logic [11:0] credit_next;
+  logic        sweep_request, sweep_active, sweep_start, sweep_tail;
+  logic [3:0]  complete;
+  logic [7:0]  phase;
+  logic        wheel_end;
+
+  assign all_complete = &complete;
+  assign ending       = wheel_end && (all_complete || wheels >= wheels_max);
+  assign accept       = queue_count != 0 && !rst && !sweep_request && !sweep_active && !sweep_tail
+                        && (!running || ending);
+  assign accepted     = accept;
+  assign wheels_max   = 9'((12'(credit) + 12'(ALLOWANCE)) >> 2);
+  assign credit_next  = 12'(credit) + 12'(ALLOWANCE) - {1'b0, wheels, 2'b00};
+
+  // Cycles 0 to 7 of the event, one-hot, and the last cycle of each wheel
+  // from the second on, registered so that no decoder of the cycle count
+  // drives a wide load
+  always_ff @(posedge clk) begin
+    if (rst)                      phase <= '0;
+    else if (accept)              phase <= 8'd1;
+    else if (running && !ending)  phase <= phase << 1;
+    else                          phase <= '0;
+    wheel_end <= !rst && !accept && running && !ending && cycle[1:0] == 2'd2 && cycle >= 11'd6;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+    end else if (accept) begin
+      running <= 1'b1;
+      cycle   <= '0;
+      wheels  <= 9'd2;
+    end else if (ending) begin
+      running <= 1'b0;
+    end else if (running) begin
+      cycle <= cycle + 1'b1;
+      if (wheel_end) wheels <= wheels + 1'b1;
+    end
+
+    if (rst)                 credit <= CREDIT_MAX;
+    else if (ending)         credit <= credit_next > 12'(CREDIT_MAX) ? CREDIT_MAX : credit_next[10:0];
+  end
 
   //--------------------------------------------------------------------------
-  // Pointer macro, read in the cycle before each wheel slot
+  // Event registers, loaded at acceptance
 
-  typedef struct packed {
-    logic [8:0]  head;
-    logic [63:0] ts;
-    logic [63:0] seq;
-  } pointer_t;
+  event_t      ev;
+  logic        ev_forward;
+  logic [1:0]  ev_tag, next_tag;
+  logic        forward_valid;
+  index_t      forward_index;
 
-  pointer_t           pointer_q, pointer_wdata;
-  logic               pointer_read, pointer_ok, pointer_we;
-  logic               sweep_active;
-  logic [LOCAL_W-1:0] sweep_addr;
-  logic [LOCAL_W-1:0] ev_local;
-  logic               snap_read;
-  logic [LOCAL_W-1:0] snap_addr;
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      ev            <= head;
+      ev_forward    <= forward_valid && head.index == forward_index;
+      ev_tag        <= next_tag;
+      forward_index <= head.index;
+    end
+    if (rst || sweep_start) forward_valid <= 1'b0;
+    else if (accept)        forward_valid <= 1'b1;
+    if (rst)         next_tag <= '0;
+    else if (accept) next_tag <= next_tag + 1'b1;
+  end
 
-  assign pointer_read = !wheel_slot && queue_count != 0;
+  //--------------------------------------------------------------------------
+  // State macros, four banks each
+
+  logic          snap_read;
+  index_t        snap_target;
+  logic          macro_read;
+  index_t        macro_index;
+  logic          write_pointer;
+  logic [3:0]    write_horizon;
+  index_t        write_index;
+  logic [8:0]    sweep_addr;
+
+  pointer_word_t pointer_out, pointer_in;
+  window_word_t  [3:0] window_out, window_in;
+  logic [3:0][33:0] sum_out, sum_in;
+  logic [3:0][55:0] square_out, square_in;
+
+  // Read at the queue head's index in every cycle in which it may be
+  // accepted, so the read does not wait for the acceptance decision
+  assign macro_read  = snap_read || queue_count != 0;
+  assign macro_index = snap_read ? snap_target : head.index;
+
+  // Each word is presented in the cycle before its write, and every bank
+  // registers it for the write. A sweep presents zeros at word i in cycle i
+  // of the sweep.
+  logic [4:0][3:0] write_bank;
+  logic [8:0]      write_word;
+  pointer_word_t   pointer_written;
+  window_word_t  [3:0] window_written;
+  logic [3:0][33:0] sum_written;
+  logic [3:0][55:0] square_written;
+
+  assign write_word = sweep_active ? sweep_addr : write_index[10:2];
+
+  lane_bank #(.WIDTH(POINTER_W)) pointer_macro (
+    .clk, .rd_en (macro_read), .rd_index (macro_index), .rd_data (pointer_out),
+    .wr_bank (write_bank[4]), .wr_word (write_word), .wr_data (pointer_in),
+    .written (pointer_written)
+  );
+
+  for (genvar h = 0; h < HORIZONS; h++) begin : macros
+    lane_bank #(.WIDTH(WINDOW_W)) window_macro (
+      .clk, .rd_en (macro_read), .rd_index (macro_index), .rd_data (window_out[h]),
+      .wr_bank (write_bank[h]), .wr_word (write_word), .wr_data (window_in[h]),
+      .written (window_written[h])
+    );
+    lane_bank #(.WIDTH(34)) sum_macro (
+      .clk, .rd_en (macro_read), .rd_index (macro_index), .rd_data (sum_out[h]),
+      .wr_bank (write_bank[h]), .wr_word (write_word), .wr_data (sum_in[h]),
+      .written (sum_written[h])
+    );
+    lane_bank #(.WIDTH(56)) square_macro (
+      .clk, .rd_en (macro_read), .rd_index (macro_index), .rd_data (square_out[h]),
+      .wr_bank (write_bank[h]), .wr_word (write_word), .wr_data (square_in[h]),
+      .written (square_written[h])
+    );
+  end
+
+  //--------------------------------------------------------------------------
+  // Cycle 0: load the words read at acceptance, clamp the timestamp
+
+  logic [6:0]          load_epoch;
+  window_word_t  [3:0] load_window;
+  logic [3:0][33:0]    load_sum;
+  logic [3:0][55:0]    load_square;
+  logic [8:0]          pointer_head;
+  logic [63:0]         pointer_ts;
+  logic [63:0]         pointer_seq;
+
+  logic [8:0]  source_head;
+  logic [63:0] source_ts;
+  logic [64:0] difference;
+  logic        start_cycle;
+
+  assign start_cycle = phase[0];
+  assign source_head = ev_forward ? pointer_head : pointer_out.head;
+  assign source_ts   = ev_forward ? pointer_ts : pointer_out.ts;
+  assign difference  = {1'b0, ev.ts} - {1'b0, source_ts};
+
+  logic [63:0] ev_t;
+  logic [63:0] ev_elapsed;
+  logic        ev_clamped;
+  logic [8:0]  ev_head;
+  entry_t      ev_entry;
 
   always_ff @(posedge clk)
-    pointer_ok <= pointer_read && !rst;
+    if (start_cycle) begin
+      load_epoch   <= pointer_out.epoch;
+      load_window  <= window_out;
+      load_sum     <= sum_out;
+      load_square  <= square_out;
+      ev_clamped   <= difference[64];
+      ev_t         <= difference[64] ? source_ts : ev.ts;
+      ev_elapsed   <= difference[64] ? '0 : difference[63:0];
+      ev_head      <= source_head;
+    end
 
-  lane_macro #(.WIDTH($bits(pointer_t)), .ADDR_W(LOCAL_W)) pointer_macro (
-    .clk, .rd_en (pointer_read || snap_read),
-    .rd_addr (snap_read ? snap_addr : head.index[LOCAL_W+1:2]), .rd_data (pointer_q),
-    .wr_en (pointer_we || sweep_active), .wr_addr (sweep_active ? sweep_addr : ev_local),
-    .wr_data (pointer_wdata), .wr_be ('1)
-  );
+  assign ev_entry = '{ev_t[23:0], ev.price, ev.volume, ev.flow};
+
+  // Pointer registers take the event's words after the previous event's
+  // pointer word is loaded for its write
+  always_ff @(posedge clk)
+    if (phase[6]) begin
+      pointer_head <= ev_head + 1'b1;
+      pointer_ts   <= ev_t;
+      pointer_seq  <= ev.seq;
+    end
 
   //--------------------------------------------------------------------------
   // Horizons in force, sampled when a sweep starts
 
   logic [3:0][21:0] horizon_q;
-  logic             sweep_start;
 
   always_ff @(posedge clk)
     if (rst || sweep_start) horizon_q <= horizons;
 
   //--------------------------------------------------------------------------
-  // Acceptance
-
-  logic [3:0]       decided, rq_valid, rq_grant;
-  logic [3:0][2:0]  ready_in;
-  logic [3:0][4:0]  free_in;
-  logic [3:0][1:0]  rq_count;
-  logic [3:0][8:0]  rq_position;
-  logic             write_pending, write_issue, read_issue;
-  logic             sweep_request;
-  logic [2:0]       pending_reads;
-  logic             slots_clear, units_clear;
-  logic             accept;
-
-  assign pending_reads = 3'(rq_count[0]) + 3'(rq_count[1]) + 3'(rq_count[2]) + 3'(rq_count[3]);
-
-  // The last read may go in this slot only for horizon 3, whose next
-  // decision comes late enough for its data
-  assign slots_clear = pending_reads == 0 ||
-                       (pending_reads == 1 && rq_count[3] == 2'd1 && !write_pending);
-
-  always_comb begin
-    units_clear = &decided;
-    for (int h = 0; h < HORIZONS; h++)
-      if (32'(ready_in[h]) > 1 + 2 * h || 32'(free_in[h]) > 2 + 2 * h) units_clear = 1'b0;
-  end
-
-  assign accept   = wheel_slot && queue_count != 0 && pointer_ok && !rst && !sweep_request
-                    && !sweep_active && slots_clear && units_clear;
-  assign pop      = accept;
-  assign accepted = accept;
-
-  //--------------------------------------------------------------------------
-  // Event registers, from cycle 1 until the next acceptance
-
-  logic [10:0]        ev_index;
-  logic [63:0]        ev_elapsed;
-  entry_t             ev_entry;
-  logic signed [12:0] ev_negative_volume, ev_negative_flow;
-  logic [8:0]         ev_head;
-  logic [TAG_W-1:0]   ev_tag, next_tag;
-  logic [10:0]        prev_index;
-  logic               prev_valid;
-  logic               behind;
-  logic [63:0]        clamped_ts;
-  logic [3:0]         evict_all;
-  logic               same;
-  logic [3:0][23:0]   limit;
-  logic [64:0]        elapsed;
-  logic [23:0]        limit_from_event, limit_from_last;
-
-  // Clamp: the borrow of t - T says the event is behind the last timestamp
-  assign elapsed    = {1'b0, head.ts} - {1'b0, pointer_q.ts};
-  assign behind     = elapsed[64];
-  assign clamped_ts = behind ? pointer_q.ts : head.ts;
-
-  // Form t - H_0 from both candidates so the clamp only selects. Horizon 0
-  // decides in cycle 1. The other horizons decide later and take t - H from
-  // the registered entry in cycle 1.
-  assign limit_from_event = head.ts[23:0] - 24'(horizon_q[0]);
-  assign limit_from_last  = pointer_q.ts[23:0] - 24'(horizon_q[0]);
-
-  always_comb begin
-    limit[0] = behind ? limit_from_last : limit_from_event;
-    for (int h = 1; h < HORIZONS; h++)
-      limit[h] = ev_entry.ts - 24'(horizon_q[h]);
-  end
-
-  assign same = prev_valid && head.index == prev_index;
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      ev_index   <= head.index;
-      ev_local   <= head.index[LOCAL_W+1:2];
-      ev_entry   <= '{clamped_ts[23:0], head.price, head.volume, head.flow};
-      ev_negative_volume <= -13'(head.volume);
-      ev_negative_flow   <= -13'(head.flow);
-      ev_head    <= pointer_q.head;
-      ev_tag     <= next_tag;
-      prev_index <= head.index;
-    end
-    if (accept && behind) ev_elapsed <= '0;
-    else if (accept)      ev_elapsed <= elapsed[63:0];
-    if (rst || sweep_start) begin
-      prev_valid <= 1'b0;
-      next_tag   <= '0;
-    end else if (accept) begin
-      prev_valid <= 1'b1;
-      next_tag   <= next_tag + 1'b1;
-    end
-  end
-
-  always_comb
-    for (int h = 0; h < HORIZONS; h++)
-      evict_all[h] = ev_elapsed[63:22] != 0 || ev_elapsed[21:0] >= horizon_q[h];
-
-  // Pointer write in cycle 1
-  logic [2*HORIZONS+1:0] accept_delay;
-
-  always_ff @(posedge clk)
-    if (rst) accept_delay <= '0;
-    else     accept_delay <= {accept_delay[2*HORIZONS:0], accept};
-
-  assign pointer_we = accept_delay[0];
-
-  always_ff @(posedge clk)
-    if (rst || sweep_start) pointer_wdata <= '0;
-    else if (accept)        pointer_wdata <= '{pointer_q.head + 1'b1, clamped_ts, head.seq};
-
-  //--------------------------------------------------------------------------
   // Horizon units
 
-  logic [3:0][8:0]   rom_addr;
-  logic [3:0][16:0]  rom_mant;
-  logic [3:0]        forced, insert_issued, mean_done, m2_done;
-  logic [3:0][COUNT_W-1:0] insert_count;
-  logic [3:0][TAG_W-1:0]   insert_tag, mean_tag, m2_tag;
-  logic [3:0][33:0]  mean_value;
-  logic [3:0][63:0]  m2_value;
-  logic [3:0]        rsp_route;
-  logic [3:0]        read_window, decide;
-  logic              snap_capture;
-  logic [TAG_W-1:0]  snap_tag;
-  logic [3:0]        snap_group;
-  logic              snap_forced_group;
-  logic [2:0]        snap_index;
-  logic [3:0][31:0]  unit_word;
-  logic [3:0]        unit_flow_sign, unit_mean_sign;
-
-  for (genvar r = 0; r < 2; r++) begin : roms
-    recip_rom #(.FILE(ROM_FILE)) table_rom (
-      .clk,
-      .addr_a (rom_addr[2*r]),   .mant_a (rom_mant[2*r]),
-      .addr_b (rom_addr[2*r+1]), .mant_b (rom_mant[2*r+1])
-    );
-  end
-
-  // Window macro 0 is read with the pointer macro, before acceptance
-  assign read_window[0] = pointer_read;
-  assign decide[0]      = accept_delay[0];
-  for (genvar h = 1; h < HORIZONS; h++) begin : strobes
-    assign read_window[h] = accept_delay[2*h-2];
-    assign decide[h]      = accept_delay[2*h];
-  end
+  logic [3:0][1:0]  want_first, want_walk, granted;
+  logic [3:0]       first_checked;
+  logic [3:0][8:0]  read_next, tail;
+  logic [3:0][1:0]  rsp_mine;
+  logic [1:0][8:0]  rsp_offset;
+  logic [1:0]       rsp_checked;
+  logic [3:0]       resolved, unit_lag, unit_forced;
+  logic [3:0][10:0] insert_at;
+  logic [3:0][1:0]  unit_tag;
+  logic [3:0][9:0]  unit_n;
+  logic [3:0][20:0] unit_volume;
+  logic [3:0][20:0] unit_flow;
+  logic [3:0][33:0] unit_sum;
+  logic [3:0][55:0] unit_square;
+  entry_t [3:0]     unit_c0, unit_c1;
+  logic [3:0][6:0]  unit_epoch;
+  logic [3:0][15:0] unit_forced_count;
 
   for (genvar h = 0; h < HORIZONS; h++) begin : units
-    horizon_unit #(.H(h), .ADDR_W(LOCAL_W), .TAG_W(TAG_W)) unit (
+    logic over;
+
+    assign over = ev_elapsed[63:22] != 0 || ev_elapsed[21:0] >= horizon_q[h];
+
+    horizon_unit #(.H(h), .DECIDE(DECIDE[h])) unit (
       .clk, .rst,
-      .clear (sweep_start), .sweep_write (sweep_active), .sweep_addr,
-      .accept, .read_window (read_window[h]), .decide (decide[h]),
-      .window_addr (h == 0 ? head.index[LOCAL_W+1:2] : ev_local),
-      .ev_addr (ev_local), .ev_tag, .ev_head, .ev_entry, .ev_negative_volume,
-      .ev_negative_flow, .ev_evict_all (evict_all[h]),
-      .accept_same (same), .limit_load (h == 0 ? accept : accept_delay[0]),
-      .limit_value (limit[h]),
-      .rq_valid (rq_valid[h]), .rq_position (rq_position[h]), .rq_count (rq_count[h]),
-      .rq_grant (rq_grant[h]), .rsp_valid (rsp_route[h]), .rsp_entry (entry_t'(sram_rsp_data)),
-      .decided (decided[h]), .ready_in (ready_in[h]), .free_in (free_in[h]),
-      .rom_addr (rom_addr[h]), .rom_mant (rom_mant[h]),
-      .forced (forced[h]), .insert_issued (insert_issued[h]), .insert_count (insert_count[h]),
-      .insert_tag (insert_tag[h]),
-      .mean_done (mean_done[h]), .mean_value (mean_value[h]), .mean_tag (mean_tag[h]),
-      .m2_done (m2_done[h]), .m2_value (m2_value[h]), .m2_tag (m2_tag[h]),
-      .snapshot_slot (wheel_slot), .snapshot_read (snap_read), .snapshot_addr (snap_addr),
-      .snapshot_capture (snap_capture), .snapshot_tag (snap_tag),
-      .snapshot_group (snap_group[h]), .snapshot_forced_group (h == HORIZONS - 1 && snap_forced_group),
-      .snapshot_index (snap_index), .snapshot_word (unit_word[h]),
-      .snapshot_flow_sign (unit_flow_sign[h]), .snapshot_mean_sign (unit_mean_sign[h])
+      .running, .cycle, .phase, .forward (ev_forward), .tag (ev_tag), .t31 (ev_t[30:0]),
+      .horizon (horizon_q[h]), .elapsed_over (over), .new_entry (ev_entry),
+      .new_epoch (ev_t[30:24]), .head (ev_head), .wheels_max, .ending,
+      .load_n (load_window[h].n), .load_volume (load_window[h].volume),
+      .load_flow (load_window[h].flow), .load_c0 (load_window[h].c0),
+      .load_c1 (load_window[h].c1),
+      .load_epoch (h == HORIZONS - 1 ? load_epoch : load_window[h].extra[6:0]),
+      .load_forced (load_window[h].extra), .load_sum (load_sum[h]),
+      .load_square (load_square[h]),
+      .want_first (want_first[h]), .first_checked (first_checked[h]),
+      .want_walk (want_walk[h]), .read_next (read_next[h]), .tail (tail[h]),
+      .granted (granted[h]),
+      .rsp_mine (rsp_mine[h]), .rsp_offset, .rsp_checked, .rsp_data (sram_rsp_data),
+      .complete (complete[h]), .resolved_out (resolved[h]), .insert_out (insert_at[h]),
+      .unit_tag (unit_tag[h]), .lag (unit_lag[h]), .forced (unit_forced[h]),
+      .n (unit_n[h]), .sum_volume (unit_volume[h]), .sum_flow (unit_flow[h]),
+      .sum_price (unit_sum[h]), .sum_square (unit_square[h]), .c0 (unit_c0[h]),
+      .c1 (unit_c1[h]), .epoch (unit_epoch[h]), .forced_count (unit_forced_count[h])
     );
   end
 
   //--------------------------------------------------------------------------
-  // Wheel slots: reads by horizon order, the ring write when no read waits
-
-  always_comb begin
-    rq_grant = '0;
-    for (int h = HORIZONS - 1; h >= 0; h--)
-      if (rq_valid[h]) rq_grant = 4'(1) << h;
-    if (!wheel_slot) rq_grant = '0;
-  end
-
-  assign read_issue  = rq_grant != 0;
-  assign write_issue = wheel_slot && write_pending && rq_valid == 0;
-
-  always_ff @(posedge clk)
-    if (rst || sweep_start) write_pending <= 1'b0;
-    else if (accept)        write_pending <= 1'b1;
-    else if (write_issue)   write_pending <= 1'b0;
-
-  // The write data is left on the bus for reads too, because the controller
-  // drives it only for a write
-  always_comb begin
-    sram_req       = '0;
-    sram_req_valid = read_issue || write_issue;
-    sram_req.wdata = ev_entry;
-    if (write_issue) begin
-      sram_req.write = 1'b1;
-      sram_req.addr  = {ev_index, ev_head};
-    end else
-      for (int h = 0; h < HORIZONS; h++)
-        if (rq_grant[h]) sram_req.addr = {ev_index, rq_position[h]};
-  end
-
-  // Route read data to the unit that asked, SRAM_RT cycles later
-  logic [SRAM_RT-1:0][3:0] read_track;
-
-  always_ff @(posedge clk)
-    if (rst) read_track <= '0;
-    else     read_track <= {read_track[SRAM_RT-2:0], rq_grant};
-
-  assign rsp_route = sram_rsp_valid ? read_track[SRAM_RT-1] : '0;
-
-  //--------------------------------------------------------------------------
-  // Update records, one per event in flight, the header written at
-  // acceptance
+  // Read slots: the entries asked for first, lowest horizon first, then walk
+  // reads, one to each walking horizon, lowest first. Wheel cycle 1 holds the
+  // write.
 
   typedef struct packed {
-    logic               gap;
-    logic               clamped;
-    logic               saturated;
-    logic [10:0]        index;
-    logic [23:0]        seq;
-    slot_t              slot;
-  } header_t;
+    logic       valid;
+    logic [1:0] tag;
+    logic [1:0] horizon;
+    logic [8:0] offset;
+    logic       checked;
+  } slot_use_t;
 
-  header_t               headers [RECORDS];
-  logic [1:0]            chosen [RECORDS];
-  logic [RECORDS-1:0]    overflow;
-  logic [3:0]            inserted [RECORDS];
-  logic [TAG_W-1:0]      done_tag;
-  logic                  done;
-  logic [3:0]            done_mask;
+  slot_use_t [1:0] slot_use;
+  logic            read_cycle, write_cycle;
+
+  assign read_cycle  = running && cycle[1:0] != 2'd1;
+  assign write_cycle = phase[5];
+
+  // Requests in order of priority: the first reads of horizons 0 to 3,
+  // then their walk reads. Slot 0 takes the first request, and slot 1 its
+  // second read or the next request. A walk takes both slots only when no
+  // other horizon asks.
+  logic [7:0]      asked, first_one, second_one;
+  logic            second_same;
+  logic [7:0][1:0] wanted;
 
   always_comb begin
-    done_mask = inserted[done_tag];
-    for (int h = 0; h < HORIZONS; h++)
-      if (insert_issued[h] && insert_tag[h] == done_tag) done_mask[h] = 1'b1;
+    for (int h = 0; h < HORIZONS; h++) begin
+      wanted[h]     = want_first[h];
+      wanted[4 + h] = want_walk[h];
+    end
+    for (int i = 0; i < 8; i++) asked[i] = read_cycle && wanted[i] != 0;
+    first_one   = asked & (~asked + 8'd1);
+    second_same = 1'b0;
+    for (int i = 0; i < 8; i++)
+      if (first_one[i] && wanted[i] == 2'd2 && (i < 4 || (asked & ~first_one) == '0))
+        second_same = 1'b1;
+    second_one = second_same ? first_one : (asked & ~first_one) & (~(asked & ~first_one) + 8'd1);
   end
 
-  assign done = done_mask == 4'hF && inserted[done_tag] != 4'hF;
+  always_comb begin
+    granted  = '0;
+    slot_use = '0;
+    for (int i = 0; i < 8; i++) begin
+      logic [1:0] h;
+      h = 2'(i % 4);
+      if (first_one[i]) begin
+        slot_use[0] = '{1'b1, ev_tag, h, read_next[h], i < 4 ? first_checked[h] : 1'b1};
+        granted[h]  = granted[h] + 2'd1;
+      end
+      if (second_one[i]) begin
+        slot_use[1] = '{1'b1, ev_tag, h, read_next[h] + 9'(second_same),
+                        i < 4 ? first_checked[h] : 1'b1};
+        granted[h]  = granted[h] + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    sram_req_valid = '0;
+    sram_req       = '0;
+    for (int k = 0; k < 2; k++)
+      if (slot_use[k].valid) begin
+        sram_req_valid[k] = 1'b1;
+        sram_req[k].addr  = {ev.index, tail[slot_use[k].horizon] + slot_use[k].offset};
+      end
+    if (write_cycle) begin
+      sram_req_valid[0] = 1'b1;
+      sram_req[0].write = 1'b1;
+      sram_req[0].addr  = {ev.index, ev_head};
+      sram_req[0].wdata = ev_entry;
+    end
+  end
+
+  // Route each response to the unit that asked, SRAM_RT cycles later. A
+  // walk read beyond the end of the walk can return after the unit's next
+  // decision, so a response whose event tag is no longer the unit's is
+  // dropped.
+  slot_use_t [SRAM_RT-1:0][1:0] track;
 
   always_ff @(posedge clk)
-    if (accept)
-      headers[next_tag] <= '{head.gap, behind, head.saturated, head.index, head.seq[23:0],
-                             head.slot};
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      chosen[next_tag]   <= head.horizon;
-      overflow[next_tag] <= 1'b0;
-      inserted[next_tag] <= '0;
-    end
-    for (int h = 0; h < HORIZONS; h++)
-      if (insert_issued[h]) inserted[insert_tag[h]][h] <= 1'b1;
-    if (forced[HORIZONS-1]) overflow[ev_tag] <= 1'b1;
-    if (rst || sweep_start) begin
-      done_tag <= '0;
-      for (int t = 0; t < RECORDS; t++) inserted[t] <= 4'hF;
-    end else if (done) begin
-      done_tag <= done_tag + 1'b1;
-    end
-  end
-
-  //--------------------------------------------------------------------------
-  // Issue 13 cycles after the last insertion op
-
-  logic [12:1]                   issue_valid;
-  logic [12:1][TAG_W-1:0]        issue_tag;
-
-  always_ff @(posedge clk) begin
-    if (rst) issue_valid <= '0;
-    else     issue_valid <= {issue_valid[11:1], done};
-    issue_tag <= {issue_tag[11:1], done_tag};
-  end
-
-  // Keep the results of the chosen horizon only. Horizons 0 and 1 share one
-  // store and horizons 2 and 3 the other. Two events insert on their chosen
-  // horizons in the same cycle only when those horizons are at least two
-  // apart (the acceptance rule), so each store has one writer at a time.
-  logic [1:0][COUNT_W-1:0] result_count;
-  logic [1:0][33:0]        result_mean;
-  logic [1:0][63:0]        result_m2;
-  logic [3:0]              count_chosen, mean_chosen, m2_chosen;
+    if (rst) track <= '0;
+    else     track <= {track[SRAM_RT-2:0], slot_use};
 
   always_comb
-    for (int h = 0; h < HORIZONS; h++) begin
-      count_chosen[h] = insert_issued[h] && chosen[insert_tag[h]] == 2'(h);
-      mean_chosen[h]  = mean_done[h] && chosen[mean_tag[h]] == 2'(h);
-      m2_chosen[h]    = m2_done[h] && chosen[m2_tag[h]] == 2'(h);
+    for (int k = 0; k < 2; k++) begin
+      rsp_offset[k]  = track[SRAM_RT-1][k].offset;
+      rsp_checked[k] = track[SRAM_RT-1][k].checked;
+      for (int h = 0; h < HORIZONS; h++)
+        rsp_mine[h][k] = sram_rsp_valid[k] && track[SRAM_RT-1][k].valid
+                         && track[SRAM_RT-1][k].horizon == 2'(h)
+                         && track[SRAM_RT-1][k].tag == unit_tag[h];
     end
 
-  for (genvar p = 0; p < 2; p++) begin : results
-    logic [COUNT_W-1:0] counts [RECORDS];
-    logic [33:0]        means [RECORDS];
-    logic [63:0]        m2s [RECORDS];
+  //--------------------------------------------------------------------------
+  // Update trackers, one per event tag. The division starts in the cycle
+  // after the last insertion and the update issues 12 cycles later.
 
-    always_ff @(posedge clk) begin
-      if (count_chosen[2*p+1])    counts[insert_tag[2*p+1]] <= insert_count[2*p+1];
-      else if (count_chosen[2*p]) counts[insert_tag[2*p]]   <= insert_count[2*p];
-      if (mean_chosen[2*p+1])     means[mean_tag[2*p+1]]    <= mean_value[2*p+1];
-      else if (mean_chosen[2*p])  means[mean_tag[2*p]]      <= mean_value[2*p];
-      if (m2_chosen[2*p+1])       m2s[m2_tag[2*p+1]]        <= m2_value[2*p+1];
-      else if (m2_chosen[2*p])    m2s[m2_tag[2*p]]          <= m2_value[2*p];
+  typedef struct packed {
+    logic        active;
+    logic        started;
+    logic [10:0] age;                // event cycle less one
+    logic [3:0]  known;
+    logic [3:0][10:0] insert;
+    logic [3:0]  lag;
+    logic        overflow;
+    logic [3:0]  wait_issue;
+    logic [1:0]  horizon;
+    logic        gap;
+    logic        clamped;
+    logic        saturated;
+    index_t      index;
+    logic [23:0] seq;
+    slot_t       slot;
+    logic [9:0]  count;
+  } tracker_t;
+
+  tracker_t [3:0] trackers;
+  logic [3:0]     start_now, issue_now;
+  logic           divide_start;
+  logic [9:0]     divide_n;
+  logic signed [33:0] divide_sum;
+  logic [55:0]    divide_square;
+
+  // The division starts when every insertion cycle is known, none is
+  // later than the previous cycle and one is the previous cycle. Each
+  // horizon is compared on its own, so no maximum is formed.
+  logic [3:0][3:0]        known_now;
+  logic [3:0][3:0][10:0]  insert_now;
+  logic [3:0]             all_before, one_last;
+
+  always_comb begin
+    start_now = '0;
+    issue_now = '0;
+    for (int t = 0; t < 4; t++) begin
+      all_before[t] = 1'b1;
+      one_last[t]   = 1'b0;
+      for (int h = 0; h < HORIZONS; h++) begin
+        known_now[t][h]  = trackers[t].known[h] || (unit_tag[h] == 2'(t) && resolved[h]);
+        insert_now[t][h] = trackers[t].known[h] ? trackers[t].insert[h] : insert_at[h];
+        if (insert_now[t][h] > trackers[t].age) all_before[t] = 1'b0;
+        if (insert_now[t][h] == trackers[t].age) one_last[t] = 1'b1;
+      end
+      start_now[t] = trackers[t].active && !trackers[t].started && known_now[t] == 4'hF
+                     && all_before[t] && one_last[t];
+      issue_now[t] = trackers[t].active && trackers[t].started && trackers[t].wait_issue == 4'd11;
     end
+  end
+
+  // The division takes the chosen horizon of the oldest event that has not
+  // started, because events start in tag order
+  logic [1:0] oldest_tag, divide_horizon;
+
+  always_ff @(posedge clk)
+    if (rst)             oldest_tag <= '0;
+    else if (|start_now) oldest_tag <= oldest_tag + 1'b1;
+
+  always_comb begin
+    divide_horizon = trackers[oldest_tag].horizon;
+    divide_start   = |start_now;
+    divide_n       = unit_n[divide_horizon];
+    divide_sum     = unit_sum[divide_horizon];
+    divide_square  = unit_square[divide_horizon];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      tracker_t k;
+      k = trackers[t];
+      k.age = k.age + 1'b1;
+      if (k.active && !k.started) begin
+        k.known  = known_now[t];
+        k.insert = insert_now[t];
+      end
+      for (int h = 0; h < HORIZONS; h++)
+        if (unit_tag[h] == 2'(t) && k.active) k.lag[h] = unit_lag[h];
+      if (unit_tag[HORIZONS-1] == 2'(t) && k.active) k.overflow = unit_forced[HORIZONS-1];
+      if (start_now[t]) begin
+        k.started    = 1'b1;
+        k.wait_issue = '0;
+        k.count      = unit_n[k.horizon];
+      end else if (k.started) begin
+        k.wait_issue = k.wait_issue + 1'b1;
+      end
+      if (issue_now[t]) k.active = 1'b0;
+      if (start_cycle && ev_tag == 2'(t)) begin
+        k             = '0;
+        k.active      = 1'b1;
+        k.horizon     = ev.horizon;
+        k.gap         = ev.gap;
+        k.saturated   = ev.saturated;
+        k.index       = ev.index;
+        k.seq         = ev.seq[23:0];
+        k.slot        = ev.slot;
+      end
+      // The clamp is known at the end of cycle 0
+      if (phase[1] && ev_tag == 2'(t)) k.clamped = ev_clamped;
+      if (rst) k.active = 1'b0;
+      trackers[t] <= k;
+    end
+  end
 
 `ifndef SYNTHESIS
-    always_ff @(posedge clk)
-      if (!rst)
-        assert (!(count_chosen[2*p+1] && count_chosen[2*p]) && !(mean_chosen[2*p+1] && mean_chosen[2*p])
-                && !(m2_chosen[2*p+1] && m2_chosen[2*p]))
-          else $error("stats_lane: two results for result store %0d in one cycle", p);
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert ($countones(start_now) <= 1)
+        else $error("stats_lane: two divisions start in one cycle");
+      assert (start_now == 0 || start_now[oldest_tag])
+        else $error("stats_lane: a division starts out of event order");
+      for (int t = 0; t < 4; t++)
+        assert (!(trackers[t].active && !trackers[t].started && known_now[t] == 4'hF
+                  && all_before[t] && !one_last[t]))
+          else $error("stats_lane: the last insertion of event tag %0d was known too late (cycle %0d)",
+                      t, trackers[t].age + 11'd1);
+    end
 `endif
 
-    assign result_count[p] = counts[issue_tag[12]];
-    assign result_mean[p]  = means[issue_tag[12]];
-    assign result_m2[p]    = m2s[issue_tag[10]];
-  end
-
-  logic [31:0]        m2_bits;
-  header_t            issued;
-  logic [1:0]         issued_horizon;
-  logic signed [33:0] issued_mean, mean_rounded;
-
-  // Pick the M2 store a cycle ahead, to keep the select off the path into
-  // the normalizer
-  logic m2_upper;
-
-  always_ff @(posedge clk)
-    m2_upper <= chosen[issue_tag[9]][1];
-
-  m2_float convert (.clk, .m2 (result_m2[m2_upper]), .value (m2_bits));
-
-  assign issued         = headers[issue_tag[12]];
-  assign issued_horizon = chosen[issue_tag[12]];
-  assign issued_mean    = result_mean[issued_horizon[1]];
-  assign mean_rounded   = (issued_mean + 34'sd2) >>> 2;
-
-  // Drop an update when rst rises, because its event is lost
-  always_ff @(posedge clk) begin
-    upd_valid <= !rst && issue_valid[12];
-    upd_slot  <= issued.slot;
-    upd_data[127:32] <= {pack_header('{1'b0, issued.gap, overflow[issue_tag[12]], issued.clamped,
-                                       issued.saturated, issued.index, issued_horizon,
-                                       result_count[issued_horizon[1]], 2'd0, 10'd0, issued.seq}),
-                         mean_rounded[31:0]};
-  end
-
-  assign upd_data[31:0] = m2_bits;
-
   //--------------------------------------------------------------------------
-  // Snapshot. Each update record keeps its event's local index and is busy
-  // from acceptance until the update issues, which is after the event's
-  // last macro write.
+  // Update divider and issue
 
-  logic [RECORDS-1:0]              record_busy;
-  logic [RECORDS-1:0][LOCAL_W-1:0] record_local;
+  logic        divide_done;
+  logic [31:0] divide_mean;
+  logic [30:0] divide_m2;
 
-  always_ff @(posedge clk) begin
-    if (accept) record_local[next_tag] <= head.index[LOCAL_W+1:2];
-    if (rst) begin
-      record_busy <= '0;
-    end else begin
-      if (issue_valid[12]) record_busy[issue_tag[12]] <= 1'b0;
-      if (accept)          record_busy[next_tag]      <= 1'b1;
-    end
-  end
+  update_divider divider (
+    .clk, .rst, .start (divide_start), .n (divide_n), .sum (divide_sum),
+    .square_sum (divide_square), .done (divide_done), .mean (divide_mean), .m2 (divide_m2)
+  );
 
-  // Find the newest busy record of the instrument, the last event that the
-  // snapshot includes. Compare every record in place, then rank the matches
-  // by age, to keep the index arithmetic off the wide compares.
-  logic [RECORDS-1:0] record_match;
-  logic               match_found;
-  logic [TAG_W-1:0]   match_tag;
-
-  always_comb
-    for (int t = 0; t < RECORDS; t++)
-      record_match[t] = record_busy[t] && record_local[t] == snap_addr;
-
+  // The division's results arrive in the issue cycle itself
   always_comb begin
-    match_found = 1'b0;
-    match_tag   = '0;
-    for (int k = RECORDS; k >= 1; k--)
-      if (record_match[TAG_W'(next_tag - TAG_W'(k))]) begin
-        match_found = 1'b1;
-        match_tag   = TAG_W'(next_tag - TAG_W'(k));
+    upd_valid = 1'b0;
+    upd_slot  = '0;
+    upd_data  = '0;
+    for (int t = 0; t < 4; t++)
+      if (issue_now[t]) begin
+        upd_valid = !rst;
+        upd_slot  = trackers[t].slot;
+        upd_data  = {pack_header('{1'b0, trackers[t].gap, trackers[t].overflow,
+                                   trackers[t].clamped, trackers[t].saturated,
+                                   trackers[t].index, trackers[t].horizon,
+                                   trackers[t].count, 2'd0, 10'd0, trackers[t].seq}),
+                     divide_mean, trackers[t].lag[trackers[t].horizon], divide_m2};
       end
   end
 
-  // Read in the first wheel slot after the request, then wait for the
-  // tracked event to issue while the horizon units read its writes again
-  logic snap_pending, snap_active, snap_load, snap_track, snap_finish;
-
-  assign snap_read    = snap_pending && wheel_slot && !sweep_request && !sweep_active && !rst;
-  assign snap_capture = snap_active && snap_track;
-  assign snap_finish  = snap_active && (!snap_track || !record_busy[snap_tag]);
-
-  always_ff @(posedge clk) begin
-    snap_load <= snap_read;
-    if (snap_valid) snap_addr <= snap_local;
-    if (snap_read) begin
-      snap_track <= match_found;
-      snap_tag   <= match_tag;
-    end
-
-    if (rst) begin
-      snap_pending <= 1'b0;
-      snap_active  <= 1'b0;
-      snap_done    <= 1'b0;
-    end else if (snap_valid) begin
-      snap_pending <= 1'b1;
-      snap_active  <= 1'b0;
-      snap_done    <= 1'b0;
-    end else if (snap_read) begin
-      snap_pending <= 1'b0;
-      snap_active  <= 1'b1;
-    end else if (snap_finish) begin
-      snap_active  <= 1'b0;
-      snap_done    <= 1'b1;
-    end
-  end
-
-  // Pointer words, loaded from the read
-  logic [63:0] held_seq, held_ts;
-  logic [8:0]  held_head;
-
-  always_ff @(posedge clk)
-    if (snap_load) {held_head, held_ts, held_seq} <= pointer_q;
-
 `ifndef SYNTHESIS
-  // Finish every second read of the tracked event's words before done. The
-  // selected registers would otherwise show a word that is still changing.
-  for (genvar h = 0; h < HORIZONS; h++) begin : snapshot_checks
-    always_ff @(posedge clk)
-      if (!rst && snap_finish)
-        assert (!units[h].unit.window_again && !units[h].unit.mean_again
-                && !units[h].unit.m2_again && !units[h].unit.window_reread
-                && !units[h].unit.mean_reread && !units[h].unit.m2_reread
-                && (snap_load || !(units[h].unit.window_load || units[h].unit.mean_load
-                                   || units[h].unit.m2_snapshot_load)))
-          else $error("stats_lane: snapshot done before horizon %0d read its words again", h);
-  end
+  always_ff @(posedge clk)
+    if (!rst && |issue_now)
+      assert (divide_done) else $error("stats_lane: update issued without its division");
 `endif
 
-  // Word port, two cycles from address to word. Group 1 holds the pointer
-  // words and the forced-out count of horizon 3 (word 13), groups 2 to 5 the
-  // horizons. Word 7 of each horizon is reserved. The selected registers
-  // take nothing in the cycle in which the words are loaded, so an address
-  // presented then reads zero instead of the old word.
-  logic [5:1] group;
+  //--------------------------------------------------------------------------
+  // Macro writes after the end of an event: horizon h in cycle 4w + d_h + 1,
+  // the pointer with horizon 3's epoch in cycle 4w + 6
 
-  always_comb
-    for (int g = 1; g <= 5; g++)
-      group[g] = snap_word_addr[5:3] == 3'(g) && !snap_load;
-
-  assign snap_group        = group[5:2];
-  assign snap_forced_group = group[1];
-  assign snap_index        = snap_word_addr[2:0];
-
-  logic [31:0] selected_seq_low, selected_seq_high, selected_ts_low, selected_ts_high;
-  logic [8:0]  selected_head;
-  logic [31:0] word;
+  logic [2:0] write_step;
+  logic [1:0] write_tag;
 
   always_ff @(posedge clk) begin
-    selected_seq_low  <= group[1] && snap_index == 3'd0 ? held_seq[31:0] : '0;
-    selected_seq_high <= group[1] && snap_index == 3'd1 ? held_seq[63:32] : '0;
-    selected_ts_low   <= group[1] && snap_index == 3'd2 ? held_ts[31:0] : '0;
-    selected_ts_high  <= group[1] && snap_index == 3'd3 ? held_ts[63:32] : '0;
-    selected_head     <= group[1] && snap_index == 3'd4 ? held_head : '0;
+    if (rst) begin
+      write_step <= '0;
+    end else if (ending) begin
+      write_step  <= 3'd1;
+      write_index <= ev.index;
+      write_tag   <= ev_tag;
+    end else if (write_step != 0) begin
+      write_step <= write_step == 3'd7 ? 3'd0 : write_step + 1'b1;
+    end
   end
 
-  // Extend the flow and mean words of every horizon from their sign bits
-  assign word = selected_seq_low | selected_seq_high | selected_ts_low | selected_ts_high
-              | 32'(selected_head) | unit_word[0] | unit_word[1] | unit_word[2] | unit_word[3]
-              | {{(32 - SUM_FLOW_W){|unit_flow_sign}}, {SUM_FLOW_W{1'b0}}}
-              | {{30{|unit_mean_sign}}, 2'b00};
+  // Present each word in the cycle before its write, 4w + d_h for horizon h
+  // and 4w + 5 for the pointer
+  logic [4:0] present;
 
+  always_comb begin
+    for (int h = 0; h < HORIZONS; h++) present[h] = write_step == 3'(DECIDE[h] + 1);
+    present[4] = write_step == 3'd6;
+    for (int m = 0; m < 5; m++)
+      write_bank[m] = sweep_active ? 4'hF : present[m] ? 4'(1) << write_index[1:0] : 4'd0;
+    for (int h = 0; h < HORIZONS; h++) begin
+      window_in[h] = '{h == HORIZONS - 1 ? unit_forced_count[h] : {9'd0, unit_epoch[h]},
+                       unit_c1[h], unit_c0[h], unit_flow[h], unit_volume[h], unit_n[h]};
+      sum_in[h]    = unit_sum[h];
+      square_in[h] = unit_square[h];
+    end
+    pointer_in = '{unit_epoch[HORIZONS-1], pointer_seq, pointer_ts, pointer_head};
+    if (sweep_active) begin
+      window_in  = '0;
+      sum_in     = '0;
+      square_in  = '0;
+      pointer_in = '0;
+    end
+  end
+
+  // Writes of an event, one cycle after they are presented
   always_ff @(posedge clk)
-    snap_word <= snap_done && !snap_valid && !rst ? word : '0;
+    if (rst) begin
+      write_horizon <= '0;
+      write_pointer <= 1'b0;
+    end else begin
+      write_horizon <= present[3:0];
+      write_pointer <= present[4];
+    end
 
   //--------------------------------------------------------------------------
   // Sweep
 
-  logic [4:0] in_flight;
+  logic idle;
 
-  always_ff @(posedge clk)
-    if (rst) in_flight <= '0;
-    else     in_flight <= in_flight + 5'(accept) - 5'(upd_valid);
+  always_comb begin
+    idle = !running && write_step == 0;
+    for (int t = 0; t < 4; t++)
+      if (trackers[t].active) idle = 1'b0;
+  end
 
-  assign sweep_start = sweep_request && !sweep_active && in_flight == 0 && !write_pending
-                       && pending_reads == 0 && read_track == '0 && !rst;
+  // The last word of the sweep is written in the cycle after it is
+  // presented
+  assign sweep_start = sweep_request && !sweep_active && !sweep_tail && idle && !rst;
+  assign sweep_busy  = sweep_request || sweep_active || sweep_tail;
 
   always_ff @(posedge clk) begin
-    if (rst || sweep) sweep_request <= 1'b1;
-    else if (sweep_start)  sweep_request <= 1'b0;
+    if (rst || sweep)  sweep_request <= 1'b1;
+    else if (sweep_start) sweep_request <= 1'b0;
 
+    sweep_tail <= sweep_active && &sweep_addr;
     if (rst) begin
+      sweep_tail   <= 1'b0;
       sweep_active <= 1'b0;
       sweep_addr   <= '0;
     end else if (sweep_start) begin
@@ -617,6 +660,125 @@ module stats_lane
     end
   end
 
-  assign sweep_busy = sweep_request || sweep_active;
+  //--------------------------------------------------------------------------
+  // Snapshot. The macros are read in a cycle without an acceptance. When an
+  // event on the instrument is running or still writing, its writes after
+  // the read are taken from the write data as they happen.
+
+  typedef struct packed {
+    logic [9:0]         n;
+    logic [20:0]        volume;
+    logic signed [20:0] flow;
+    logic signed [33:0] sum;
+    logic [55:0]        square;
+  } held_horizon_t;
+
+  logic          snap_pending, snap_load, snap_track, snap_wait_end;
+  logic [1:0]    snap_tag;
+  logic [63:0]   held_seq, held_ts;
+  logic [8:0]    held_head;
+  logic [15:0]   held_forced;
+  held_horizon_t [3:0] held;
+
+  // Read in a cycle in which no event can be accepted
+  logic accept_possible;
+
+  assign accept_possible = queue_count != 0 && (!running || wheel_end);
+  assign snap_read       = snap_pending && !accept_possible && !sweep_busy && !rst;
+
+  // Find the last event on the instrument whose writes are still to come
+  logic match_running, match_found;
+
+  assign match_running = running && ev.index == snap_target;
+  assign match_found   = match_running
+                         || (write_step != 0 && write_step != 3'd7 && write_index == snap_target);
+
+  always_ff @(posedge clk) begin
+    snap_load <= snap_read;
+    if (snap_valid) snap_target <= snap_index;
+
+    if (snap_read) begin
+      snap_track <= match_found;
+      snap_wait_end <= match_running && !ending;
+      snap_tag <= match_running ? ev_tag : write_tag;
+    end else if (snap_wait_end && ending && ev_tag == snap_tag) begin
+      snap_wait_end <= 1'b0;
+    end
+
+    if (rst) begin
+      snap_pending <= 1'b0;
+      snap_done    <= 1'b0;
+    end else if (snap_valid) begin
+      snap_pending <= 1'b1;
+      snap_done    <= 1'b0;
+      snap_track   <= 1'b0;
+    end else if (snap_read) begin
+      snap_pending <= 1'b0;
+    end else if (snap_load && !snap_track) begin
+      snap_done <= 1'b1;
+    end else if (snap_track && !snap_wait_end && write_pointer && write_tag == snap_tag) begin
+      snap_done  <= 1'b1;
+      snap_track <= 1'b0;
+    end
+
+    // Load the words read, then the tracked event's writes after the read
+    if (snap_load) begin
+      {held_seq, held_ts, held_head} <= {pointer_out.seq, pointer_out.ts, pointer_out.head};
+      held_forced <= window_out[HORIZONS-1].extra;
+      for (int h = 0; h < HORIZONS; h++)
+        held[h] <= '{window_out[h].n, window_out[h].volume, window_out[h].flow, sum_out[h],
+                     square_out[h]};
+    end
+    if (snap_track && !snap_wait_end && write_tag == snap_tag) begin
+      for (int h = 0; h < HORIZONS; h++)
+        if (write_horizon[h])
+          held[h] <= '{window_written[h].n, window_written[h].volume, window_written[h].flow,
+                       sum_written[h], square_written[h]};
+      if (write_pointer) begin
+        {held_seq, held_ts, held_head} <= {pointer_written.seq, pointer_written.ts,
+                                           pointer_written.head};
+        held_forced <= window_written[HORIZONS-1].extra;
+      end
+    end
+  end
+
+  // Word port, two cycles from address to word
+  logic [5:0]  word_addr;
+  logic [31:0] word;
+
+  always_ff @(posedge clk)
+    word_addr <= snap_word_addr;
+
+  always_comb begin
+    held_horizon_t item;
+    item = held[word_addr[4:3]];
+    word = '0;
+    if (word_addr[5:3] == 3'b001) begin
+      case (word_addr[2:0])
+        3'd0: word = held_seq[31:0];
+        3'd1: word = held_seq[63:32];
+        3'd2: word = held_ts[31:0];
+        3'd3: word = held_ts[63:32];
+        3'd4: word = 32'(held_head);
+        3'd5: word = 32'(held_forced);
+        default: word = '0;
+      endcase
+    end else if (word_addr >= 6'd16 && word_addr < 6'd48) begin
+      item = held[2'((word_addr - 6'd16) >> 3)];
+      case (word_addr[2:0])
+        3'd0: word = 32'(item.n);
+        3'd1: word = 32'(item.volume);
+        3'd2: word = 32'(signed'(item.flow));
+        3'd3: word = item.sum[31:0];
+        3'd4: word = {{30{item.sum[33]}}, item.sum[33:32]};
+        3'd5: word = item.square[31:0];
+        3'd6: word = {8'd0, item.square[55:32]};
+        default: word = '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk)
+    snap_word <= snap_done && !rst ? word : '0;
 
 endmodule

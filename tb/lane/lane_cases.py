@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lane test sequences and their expected updates, latencies and slots."""
+"""Lane test sequences with the expected update, slot, latency and wheels of every event."""
 
 import argparse
 import random
@@ -8,161 +8,325 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
-sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+from lsws_model import wheel  # noqa: E402
 from lsws_model.stats import POWER_ON_HORIZONS, Statistics  # noqa: E402
-from lsws_model.update import Flags, update_bytes  # noqa: E402
+from lsws_model.update import Flags, update_bytes2  # noqa: E402
 
-import lane_schedule  # noqa: E402
-
-LANE = 1
-LOCAL_W = 3
 TICKS_PER_EVENT = 33.5      # full line, in 8 ns ticks
+SNAPSHOT_SPREAD = 12        # events either side of a snapshot request
 
 
-def index_of(local: int) -> int:
-    return (local << 2) | LANE
+def snapshot_words(instrument) -> list:
+    """The 40 words from 0x0220, as the lane's word port gives them."""
+    snap = instrument.snapshot() if instrument else None
+    words = [0] * 40
+    if snap is None:
+        return words
+    mask = 0xFFFFFFFF
+    words[0] = snap["last_seq"] & mask
+    words[1] = (snap["last_seq"] >> 32) & mask
+    words[2] = snap["last_ts"] & mask
+    words[3] = (snap["last_ts"] >> 32) & mask
+    words[4] = snap["head"]
+    words[5] = snap["forced_out"]
+    for h, window in enumerate(snap["horizons"]):
+        base = 8 + 8 * h
+        words[base] = window["n"]
+        words[base + 1] = window["sum_volume"]
+        words[base + 2] = window["sum_flow"] & mask
+        words[base + 3] = window["sum_price"] & mask
+        words[base + 4] = (window["sum_price"] >> 32) & mask
+        words[base + 5] = window["sum_square"] & mask
+        words[base + 6] = (window["sum_square"] >> 32) & mask
+    return words
 
 
 class Writer:
     """Commands for the testbench and the expected result of every event."""
 
-    def __init__(self, horizons):
-        self.stats = Statistics(instruments=1 << LOCAL_W)
+    def __init__(self, horizons=POWER_ON_HORIZONS, seed=7):
+        self.stats = Statistics(revision=2)
         self.stats.horizons = list(horizons)
         self.commands = []
         self.expected = []
-        self.segment = []       # works of the events of a throughput run
+        self.hazard_runs = [[]]
         self.seq = 1
         self.slot = 0
-        self.rnd = random.Random(7)
+        self.rnd = random.Random(seed)
         self.events = 0
+        self.lagging = 0
+        self.cut = 0
+        self.walks = 0
+        self.forwarded = 0
+        self.snapshots = 0
+        self.last_index = None
+        self.history = {}           # index -> [(event number, words)]
+        self.pending_snapshots = []
 
-    def event(self, local, ts, price=None, volume=None, flow=None, horizon=None,
+    def event(self, index, ts, price=None, volume=None, flow=None, horizon=None,
               gap=None, saturated=None):
         rnd = self.rnd
-        index = index_of(local)
         price = rnd.randint(-8388608, 8388607) if price is None else price
         volume = rnd.randint(0, 4095) if volume is None else volume
         flow = rnd.randint(-2048, 2047) if flow is None else flow
         horizon = rnd.randint(0, 3) if horizon is None else horizon
         gap = rnd.random() < 0.05 if gap is None else gap
         saturated = rnd.random() < 0.05 if saturated is None else saturated
-        work = self.stats.event(local, ts, self.seq, price, volume, flow)
-        window = self.stats.instrument(local).windows[horizon]
-        data = update_bytes(Flags(gap, work.overflow, work.clamped, saturated),
-                            index, self.seq, horizon, window)
-        works = lane_schedule.horizon_works(work)
-        self.segment.append(works)
+        work = self.stats.event(index, ts, self.seq, price, volume, flow)
+        instrument = self.stats.instrument(index)
+        window = instrument.windows[horizon]
+        lag = work.lag[horizon] > 0
+        data = update_bytes2(Flags(gap, work.overflow, work.clamped, saturated),
+                             index, self.seq, horizon, window, lag)
+        plan = work.plan
         self.commands.append(
             f"E {index:x} {horizon} {self.seq:x} {ts:x} {price & 0xFFFFFF:x} "
             f"{volume:x} {flow & 0xFFF:x} {int(saturated)} {int(gap)} {self.slot:x}")
-        self.expected.append(f"{data.hex()} {self.slot:x} {lane_schedule.latency(works)}")
+        self.expected.append(f"{data.hex()} {self.slot:x} {plan.latency} {plan.wheels}")
+        self.hazard_runs[-1].append((0, index, horizon, plan))
+        self.lagging += lag
+        self.cut += any(plan.lag)
+        self.walks += any(r >= 2 for r in plan.removed)
+        self.forwarded += index == self.last_index
+        self.last_index = index
+        self.history.setdefault(index, []).append((self.events, snapshot_words(instrument)))
         self.seq += 1
-        self.slot = (self.slot + 1) % 256
+        self.slot = (self.slot + 1) % 512
         self.events += 1
+        self.flush_snapshots()
+
+    def snapshot(self, index):
+        """Ask for a snapshot of index after the event just written."""
+        before = list(self.history.get(index, []))
+        self.pending_snapshots.append((index, self.events, before[-1] if before else None,
+                                       len(self.commands)))
+        self.commands.append(None)
+        self.snapshots += 1
+
+    def flush_snapshots(self, force=False):
+        """Write each snapshot once the events that it may include are known."""
+        keep = []
+        for index, number, last, position in self.pending_snapshots:
+            if not force and self.events < number + SNAPSHOT_SPREAD:
+                keep.append((index, number, last, position))
+                continue
+            # Keep the states that the snapshot may show, and the one before them
+            states = [(-1, [0] * 40)] + list(self.history.get(index, []))
+            older = [s for s in states if s[0] < number - SNAPSHOT_SPREAD]
+            states = older[-1:] + [s for s in states if s[0] >= number - SNAPSHOT_SPREAD]
+            lines = [f"N {index:x} {len(states)}"]
+            for event, words in states:
+                lines.append(f"V {event} " + " ".join(f"{w:x}" for w in words))
+            self.commands[position] = "\n".join(lines)
+        self.pending_snapshots = keep
 
     def sweep(self, horizons):
+        self.flush_snapshots(force=True)
         self.stats.shadow = list(horizons)
         assert self.stats.apply_shadow()
         self.commands.append("S " + " ".join(f"{h:x}" for h in horizons))
+        self.last_index = None
+        self.hazard_runs.append([])
+        self.history = {}
 
     def reset(self, busy=False):
         """Core reset, with events in flight when busy."""
+        self.flush_snapshots(force=True)
         self.stats.clear()
         self.commands.append("X" if busy else "R")
+        self.last_index = None
+        self.hazard_runs.append([])
+        self.history = {}
 
     def throughput(self, name):
-        """Mark the start of a run whose acceptance rate is measured."""
-        self.segment = []
         self.commands.append(f"P {name}")
 
     def end_throughput(self):
-        runs = lane_schedule.run([(0, w) for w in self.segment])
-        span = runs[-1].accept - runs[0].accept
-        self.commands.append(f"Q {span:x}")
+        self.commands.append("Q")
+
+    def hazards(self, sum_final=wheel.SUM_FINAL) -> list:
+        problems = []
+        for run in self.hazard_runs:
+            problems += wheel.lane_hazards(run, sum_final=sum_final)
+        return problems
 
 
-def directed(w: Writer):
-    """Single instrument: refills, walks, emptied windows, clamps, two-entry cases."""
-    w.sweep((10, 40, 200, 1000))
-    t = 1000
-    for _ in range(6):                        # grow every window
-        t += 3
-        w.event(0, t)
-    t += 5
-    w.event(0, t)                             # one removal in horizon 0
-    w.event(0, t)                             # same timestamp
-    w.event(0, t - 50)                        # clamped
-    for _ in range(40):                       # steady single removals
-        t += 4
-        w.event(0, t)
-    t += 2000
-    w.event(0, t)                             # every window emptied at once
-    for _ in range(30):                       # burst on one timestamp
-        w.event(0, t)
-    t += 39
-    w.event(0, t)                             # walk in horizon 1, evict-all in 0
-    t += 150
-    w.event(0, t)
-    t += 190
-    w.event(0, t)                             # walk in horizon 2
-    w.event(0, t + 1)
-    for n in range(3):                        # two-entry windows
-        t += 11
-        w.event(0, t)
-    t += 9
-    w.event(0, t)
-    t += 11
-    w.event(0, t)
+def bank(k: int, b: int = 1) -> int:
+    """Instrument k of bank b."""
+    return (k << 2) | b
+
+
+def decisions(w: Writer):
+    """Every row of the decision table on one instrument."""
+    w.sweep((100, 1000, 10000, 100000))
+    i = bank(1)
+    t = 1 << 30
+    w.event(i, t)                              # empty windows
+    w.event(i, t + 10)                         # c0 not due
+    w.event(i, t + 20)
+    w.event(i, t + 105)                        # c0 due in horizon 0, c1 not
+    w.event(i, t + 230)                        # c0 and c1 due with two entries
+    for k in range(6):
+        w.event(i, t + 240 + k)
+    w.event(i, t + 400)                        # walk in horizon 0
+    w.event(i, t + 3000)                       # emptied at once in horizon 0
+    w.event(i, t + 3000)                       # same timestamp
+    w.event(i, t + 2000)                       # clamped
+
+
+def walks(w: Writer, lengths):
+    """Walks of the given lengths in horizon 1, credit ample."""
+    w.sweep((50, 100000, 200000, 400000))
+    for length in lengths:
+        i = bank(2 + length % 7, 2)
+        t = (1 << 32) + length * 100000
+        for k in range(length + 2):
+            w.event(i, t + k, horizon=1)
+        w.event(i, t + 100000 + length, horizon=1)   # removes length entries of horizon 1
+        w.event(bank(100, 3), t + 5, horizon=0)      # spacer on another bank
+
+
+def cut_walks(w: Writer, primed: int):
+    """Instruments of one bank, each with 511 due entries in one horizon, walked back to back."""
+    horizons = (64, 1024, 16384, 4194303)
+    w.sweep(horizons)
+    walk_ts = {}
+    for p in range(primed):
+        i = bank(200 + p, 0)
+        h = 1 + p % 3
+        t0 = (1 << 33) + p * (1 << 23)
+        for k in range(511):
+            w.event(i, t0 + k, horizon=h)
+        last = t0 + 510 + horizons[h] - 600
+        w.event(i, last, horizon=h)
+        walk_ts[p] = t0 + 510 + horizons[h] + 10
+    for rounds in range(3):
+        for p in range(primed):
+            w.event(bank(200 + p, 0), walk_ts[p] + rounds, horizon=(1 + p % 3 + rounds) % 4)
+    for k in range(40):
+        w.event(bank(300 + k % 5, 3), (1 << 36) + 30 * k)
 
 
 def forced_out(w: Writer):
-    """Full ring: forced out entries in every horizon that covers the ring."""
+    """Full ring: entries forced out in every horizon that covers the ring."""
     w.sweep((100, 1000, 2000000, 4000000))
+    i = bank(5, 3)
     t = 5000
     for k in range(530):
         t += 1
-        w.event(1, t, horizon=3)
+        w.event(i, t, horizon=3)
     for k in range(20):
         t += 30
-        w.event(1, t, horizon=2)
+        w.event(i, t, horizon=2)
     t += 900
-    w.event(1, t)                             # walk of about 500 in horizon 1
+    w.event(i, t)
     for k in range(10):
         t += 5
-        w.event(1, t)
+        w.event(i, t)
 
 
-def mixed(w: Writer, count: int, sweep=True):
-    """Random instruments and timestamps with bursts, clamps and gaps."""
+def epochs(w: Writer):
+    """Timestamps across multiples of 2^24 with long horizons."""
+    w.sweep((1000, 100000, 1000000, 4194303))
+    i = bank(9, 1)
+    t = (1 << 24) * 37 - 600000
+    for k in range(400):
+        t += 3000 + (k % 7) * 100
+        w.event(i, t)
+    t += 599900
+    w.event(i, t)
+    for k in range(50):
+        t += 40000
+        w.event(i, t)
+
+
+def same_bank(w: Writer, count: int):
+    """Back-to-back events on one instrument and on different instruments of one bank."""
+    w.sweep((20, 100, 1000, 4000))
+    rnd = random.Random(3)
+    ts = {}
+    for _ in range(count):
+        i = bank(rnd.choice([40, 40, 41, 42, 43]), 2)
+        ts[i] = ts.get(i, 10000) + rnd.choice([0, 0, 1, 3, 8, 20, 60, 150, 700])
+        w.event(i, ts[i])
+
+
+def mixed(w: Writer, count: int, seed: int, snapshots: bool, sweep=True):
+    """Random instruments and timestamps with bursts, clamps, gaps and snapshots."""
     if sweep:
         w.sweep((20, 100, 1000, 4000))
-    rnd = random.Random(11)
-    ts = {local: 10000 for local in range(1 << LOCAL_W)}
+    rnd = random.Random(seed)
+    pool = [bank(k, b) for k in (0, 1, 2, 3, 64, 511) for b in range(4)]
+    ts = {}
     for _ in range(count):
-        local = rnd.choice([0, 0, 1, 2, 3, 5, 7])
+        i = rnd.choice(pool[:4] * 3 + pool)
         step = rnd.choice([0, 0, 1, 3, 8, 20, 60, 150, 700, 3000])
         if rnd.random() < 0.03:
             step = -rnd.randint(1, 50)
-        ts[local] = max(0, ts[local] + step)
-        w.event(local, ts[local])
+        ts[i] = max(0, ts.get(i, 10000) + step)
+        w.event(i, ts[i])
+        if snapshots and rnd.random() < 0.04:
+            w.snapshot(rnd.choice([i, i, rnd.choice(pool)]))
+
+
+def random_round(w: Writer, count: int, seed: int):
+    """Random horizons, instruments and timestamps, long walks back to back and snapshots."""
+    rnd = random.Random(seed)
+    h0 = rnd.choice([1, 5, 20, 64, 300])
+    horizons = [h0]
+    for _ in range(3):
+        horizons.append(min(4194303, horizons[-1] * rnd.choice([2, 3, 8, 20])))
+    w.sweep(horizons)
+    pool = [bank(rnd.randrange(512), rnd.randrange(4)) for _ in range(10)]
+    ts = {i: rnd.randrange(1 << 40) for i in pool}
+    done = 0
+    burst_done = False
+    while done < count:
+        i = rnd.choice(pool)
+        if not burst_done and done >= count // 3:
+            # Fill windows densely, then walk them back to back until the
+            # credit cuts the walks
+            burst_done = True
+            walkers = rnd.sample(pool, rnd.randint(5, 8))
+            h = min([k for k in (1, 2, 3) if horizons[k] >= 600] + [3])
+            for j in walkers:
+                for _ in range(rnd.randint(300, 511)):
+                    ts[j] += rnd.choice([0, 1])
+                    w.event(j, ts[j])
+                    done += 1
+            for _ in range(2):
+                for j in walkers:
+                    ts[j] += horizons[h] - rnd.randint(1, 3)
+                    w.event(j, ts[j])
+                    done += 1
+                    if rnd.random() < 0.3:
+                        w.snapshot(j)
+            continue
+        step = rnd.choice([0, 0, 1, 2, 5, h0, 2 * h0, horizons[1], horizons[2], 3000])
+        if rnd.random() < 0.03:
+            step = -rnd.randint(1, 50)
+        ts[i] = max(0, ts[i] + step)
+        w.event(i, ts[i])
+        done += 1
+        if rnd.random() < 0.05:
+            w.snapshot(rnd.choice([i, i, rnd.choice(pool)]))
 
 
 def extremes(w: Writer):
-    """Large prices and M2 near its range, and narrow windows."""
+    """Prices at both ends of the range and narrow windows."""
     w.sweep((1, 2, 4, 4194303))
+    i = bank(20, 0)
     t = 1 << 40
     for k in range(600):
         t += 1 if k % 3 else 0
-        price = 8388607 if k % 2 else -8388608
-        w.event(2, t, price=price)
+        w.event(i, t, price=8388607 if k % 2 else -8388608)
     w.sweep((3, 7, 15, 31))
     t = (1 << 64) - 5000
     for k in range(200):
         t += k % 4
-        w.event(2, t)
-        w.event(3, t + 1)
+        w.event(bank(21, 0), t)
+        w.event(bank(22, 1), t + 1)
 
 
 def patterns(w: Writer, count: int, horizons, tag: str):
@@ -181,39 +345,55 @@ def patterns(w: Writer, count: int, horizons, tag: str):
                 t += 1474 if k % 44 == 0 else 0
             else:
                 t += 1 if k % 88 < 44 else 66
-            w.event(4, t)
+            w.event(bank(4, 1), t)
         w.end_throughput()
 
 
 def main(argv=None) -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="output folder")
-    parser.add_argument("--suite", choices=("unit", "throughput"), default="unit")
+    parser.add_argument("--suite", choices=("unit", "throughput", "random"), default="unit")
     parser.add_argument("--events", type=int, default=2000)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--plant-hazard", action="store_true",
+                        help="check with S and T final three cycles after the insertion")
     args = parser.parse_args(argv)
 
-    w = Writer(POWER_ON_HORIZONS)
+    w = Writer(seed=args.seed)
     if args.suite == "unit":
-        directed(w)
+        decisions(w)
+        walks(w, [1, 2, 3, 4, 5, 6, 7, 8, 9, 15, 16, 17, 31, 64, 100, 255, 400, 510, 511])
         forced_out(w)
-        mixed(w, args.events)
+        epochs(w)
+        same_bank(w, 600)
+        cut_walks(w, 16)
+        mixed(w, args.events, 11, snapshots=True)
         w.reset()
-        mixed(w, 300, sweep=False)
+        mixed(w, 300, 12, snapshots=True, sweep=False)
         for k in range(12):
-            w.event(6, 20000 + 3 * k)
+            w.event(bank(6, 2), 20000 + 3 * k)
         w.reset(busy=True)
-        mixed(w, 200, sweep=False)
+        mixed(w, 200, 13, snapshots=False, sweep=False)
         extremes(w)
+    elif args.suite == "random":
+        for round_ in range(4):
+            random_round(w, args.events // 4, args.seed * 100 + round_)
     else:
         patterns(w, args.events, POWER_ON_HORIZONS, "power-on")
         patterns(w, args.events, (100, 1000, 4000, 8000), "narrow")
+    w.flush_snapshots(force=True)
 
+    problems = w.hazards(3 if args.plant_hazard else wheel.SUM_FINAL)
+    for problem in problems[:20]:
+        print(f"lane_cases: hazard: {problem}")
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / f"{args.suite}_commands.txt").write_text("\n".join(w.commands) + "\n")
     (out / f"{args.suite}_expected.txt").write_text("\n".join(w.expected) + "\n")
-    print(f"lane_cases: {w.events} events, {len(w.commands)} commands -> {out}")
-    return 0
+    print(f"lane_cases: suite {args.suite}, {w.events} events, {w.walks} with walks, "
+          f"{w.cut} cut, {w.lagging} lagging updates, {w.forwarded} forwarded, "
+          f"{w.snapshots} snapshots, {len(problems)} hazards -> {out}")
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":

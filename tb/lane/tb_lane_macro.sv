@@ -13,7 +13,7 @@ module macro_check #(
   output int   failed
 );
 
-  logic              rd_en = 1'b0, wr_en = 1'b0;
+  logic              rd_en = 1'b0, wr_en = 1'b0, rd_clear = 1'b0;
   logic [ADDR_W-1:0] rd_addr = '0, wr_addr = '0;
   logic [WIDTH-1:0]  wr_data = '0, rd_data;
   logic [BYTES-1:0]  wr_be = '0;
@@ -69,8 +69,9 @@ module macro_check #(
       end
 
       // Drive a new cycle, colliding on one address half of the time
-      rd_en   = $urandom_range(0, 3) != 0;
-      wr_en   = $urandom_range(0, 3) != 0;
+      rd_en    = $urandom_range(0, 3) != 0;
+      rd_clear = $urandom_range(0, 7) == 0;
+      wr_en    = $urandom_range(0, 3) != 0;
       rd_addr = ADDR_W'($urandom);
       wr_addr = ($urandom_range(0, 1) != 0) ? rd_addr : ADDR_W'($urandom);
       wr_data = random_word();
@@ -84,6 +85,7 @@ module macro_check #(
       if (rd_en) begin
         expected = (wr_en && wr_addr == rd_addr) ? merge(model[rd_addr], wr_data, wr_be)
                                                  : model[rd_addr];
+        if (rd_clear) expected = '0;
         expected_known = 1'b1;
       end
       if (wr_en) model[wr_addr] = merge(model[wr_addr], wr_data, wr_be);
@@ -110,7 +112,7 @@ module tb_lane_macro;
   macro_check #(.NAME("state macro 212 bits"), .WIDTH(212)) state_check (
     .clk, .finished (state_done), .passed (state_passed), .failed (state_failed));
 
-  macro_check #(.NAME("pointer macro 137 bits"), .WIDTH(137)) pointer_check (
+  macro_check #(.NAME("pointer macro 144 bits"), .WIDTH(144)) pointer_check (
     .clk, .finished (pointer_done), .passed (pointer_passed), .failed (pointer_failed));
 
   initial begin

@@ -1,0 +1,62 @@
+# One-lane statistics lane: first out-of-context runs
+
+These runs place the one-lane, bounded-work lane alone with Yosys 0.69
+(`synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--85k --package CABGA554
+--speed 7 --out-of-context --freq 67 --threads 1`), seed 1, on a machine
+shared with other jobs. The lane passed its testbench against the reference
+model (revision 2) at every step below.
+
+## Size
+
+The first complete lane took 36,000 TRELLIS_COMB, three times the schedule's
+estimate. A horizon unit alone took 4,556 LUT4 and 549 CCU2C. Yosys counted
+37 multiplexers of 72 bits in it: the cache entries c0 and c1 took their
+words from eleven sources, and a shift register of the last four responses
+was loaded from four.
+
+Fix: the cache takes its two entries at offsets `b` and `b + 1` through one
+path for every case (decision, walk end, cut), the responses are kept in four
+places by offset bits 1:0, the four banks of a macro are joined by an OR of
+outputs that the EBR output reset clears, and the sweep writes registers
+presented as zeros instead of multiplexing every write port.
+
+| Figure | first lane | lane of this record |
+|---|---|---|
+| TRELLIS_COMB | 35,998 | 26,743 |
+| LUT4 (Yosys) | 28,906 | 19,705 |
+| CCU2C (Yosys) | 2,723 | 2,710 |
+| TRELLIS_FF | 10,246 | 12,450 |
+| DP16KD | 160 | 160 |
+| MULT18X18D | 30 | 30 |
+
+## Timing
+
+nextpnr's estimate after placing stayed between 20.8 and 36.4 MHz for every
+version. The walk bookkeeping was moved into the response cycle, the cut
+into the cycle after the end check, the slot grant and the update start
+lost their carry chains, the cycle decode became registered, and every bank
+got write registers of its own. None of these moved the estimate by more
+than a few MHz.
+
+    Info: Max frequency for clock 'clk': 32.67 MHz (FAIL at 67.00 MHz)
+
+A horizon unit routed alone reaches 70.42 MHz:
+
+    Info: Max frequency for clock 'clk': 70.42 MHz (PASS at 67.00 MHz)
+
+The lane top with register stubs for the four horizon units is estimated at
+30.98 MHz. With the 13 macros replaced by register stubs as well, the same
+top routes at 67.23 MHz, its critical path running from a horizon's end
+check through the acceptance into the slot grant (14.87 ns). The shortfall
+therefore lies between the lane and the 160 EBRs, which fill every EBR row:
+
+    Info: Max frequency for clock 'clk': 67.23 MHz (PASS at 67.00 MHz)
+
+Routing converges slowly: router2 on the full lane
+still had 7,393 overused wires after twelve iterations, and on the stubbed
+top 4,613 after fourteen.
+
+## Not done
+
+No routed Fmax of the whole lane, no second seed, and no floorplan for the
+macro banks.

@@ -15,7 +15,7 @@
 `else
 `define LSWS_LANES      1
 `define LSWS_LANE(k)    tb_top.dut.lane
-`define LSWS_WHEEL_SLOT 1'b1
+`define LSWS_WHEEL_SLOT (!tb_top.dut.lane.accept_possible)
 `define LSWS_GRAY_WIDTH 10
 `endif
 

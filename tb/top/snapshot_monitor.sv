@@ -42,8 +42,10 @@ module snapshot_monitor
   typedef enum {IDLE, ACKNOWLEDGE, START, TRACK, FINISH} state_t;
 
   words_t        table_words [string];
-  event_record_t queued [LANES][$];
-  event_record_t history [LANES][$];
+  // One spare element: Verilator 5.046 loses pushes and pops on an
+  // unpacked array of one queue
+  event_record_t queued [LANES + 1][$];
+  event_record_t history [LANES + 1][$];
   longint        cycle = 0;
   logic [LANES-1:0] sweep_last = '0, done_last = '0;
 
@@ -95,7 +97,7 @@ module snapshot_monitor
     if (reg_req && reg_write && reg_addr == REG_SNAPSHOT_BASE) begin
       state    = ACKNOWLEDGE;
       index    = reg_wdata[10:0];
-      lane     = int'(reg_wdata[1:0]);
+      lane     = LANES == 1 ? 0 : int'(reg_wdata[1:0]);
       request  = cycle;
       result_valid = 1'b0;
     end else if (state == ACKNOWLEDGE && reg_ack) begin
@@ -146,7 +148,7 @@ module snapshot_monitor
         foreach (history[k][m])
           if (history[k][m].issue < 0) begin
             history[k][m].issue = cycle;
-            if (state == TRACK && k == lane && m == tracked_event) begin
+            if (state == TRACK && k == lane && m == tracked_event && LANES > 1) begin
               state   = FINISH;
               done_at = cycle + 1 > start + 2 ? cycle + 1 : start + 2;
             end
@@ -161,6 +163,16 @@ module snapshot_monitor
     // The done flag rises exactly when the document says
     for (int k = 0; k < LANES; k++)
       if (snap_done[k] && !done_last[k]) begin
+        // One lane: a snapshot that waits for an event's macro writes is
+        // done after its pointer write, which comes before its issue
+        if (LANES == 1 && k == lane && state == TRACK) begin
+          check(cycle >= start + 2 && (history[lane][tracked_event].issue < 0 ||
+                                       history[lane][tracked_event].issue >= cycle),
+                $sformatf("snapshot of %03x: done %0d cycles after the request, between %0d and the issue",
+                          index, cycle - request, start + 2 - request));
+          state = FINISH;
+          done_at = cycle;
+        end
         if (k != lane || state != FINISH)
           fail($sformatf("snapshot monitor: lane %0d raises done unexpectedly", k));
         else begin

@@ -17,8 +17,8 @@ module trace_monitor
   input logic [LANES-1:0]        lane_valid,
   input logic [LANES-1:0]        lane_ready,
   input event_t                  lane_event,
-  input logic [LANES-1:0]        sram_req_valid,
-  input sram_req_t [LANES-1:0]   sram_req,
+  input logic [1:0]             sram_req_valid,
+  input sram_req_t [1:0]        sram_req,
 
   // Arbiter
   input logic                    a_pop,
@@ -77,7 +77,9 @@ module trace_monitor
 
   expected_t  expected [$];
   int         by_key [longint];
-  longint     accept_fifo [LANES][$];
+  // One spare element: Verilator 5.046 loses pushes and pops on an
+  // unpacked array of one queue
+  longint     accept_fifo [LANES + 1][$];
   candidate_t candidates [$];
   longint     out_rises [$];
   realtime    out_rise_times [$];
@@ -86,13 +88,13 @@ module trace_monitor
   logic       pin_seen = 1'b0;
 
   // Configuration as written through the register port
-  int         pre_count = 1024, ring_lane = 0, kinds = 'h2FD, sources_enabled = 'h08;
+  int         pre_count = 1024, kinds = 'h2FD, sources_enabled = 'h08;
   logic [10:0] match_index = '0;
   logic [31:0] match_seq = '0;
 
   // Capture state at the last arming write
   longint     arm_stamp = -1;
-  int         arm_pre = 0, arm_kinds = 0, arm_ring = 0;
+  int         arm_pre = 0, arm_kinds = 0;
   int         captures = 0;
 
   // Previous cycle, for the arbiter's popped head and the level taps
@@ -128,7 +130,6 @@ module trace_monitor
       out_widths.delete();
       for (int k = 0; k < LANES; k++) accept_fifo[k].delete();
       pre_count = 1024;
-      ring_lane = 0;
       kinds = 'h2FD;
       sources_enabled = 'h08;
       match_index = '0;
@@ -155,9 +156,15 @@ module trace_monitor
                            47'({upd_data[k][122:112], upd_data[k][81:64]}));
           end
         end
-        if (sram_req_valid[k])
-          expect_entry(RING, k, now, now, 0, 47'({sram_req[k].write, 2'(k), sram_req[k].addr}));
       end
+
+      // Ring requests, both slots of a cycle in one entry
+      if (sram_req_valid != '0)
+        expect_entry(RING, 0, now, now, 0,
+                     47'({sram_req_valid[1], sram_req_valid[1] && sram_req[1].write,
+                          sram_req_valid[1] ? sram_req[1].addr : 20'd0,
+                          sram_req_valid[0], sram_req_valid[0] && sram_req[0].write,
+                          sram_req_valid[0] ? sram_req[0].addr : 20'd0}));
 
       // Arbiter entries, with the head popped in the cycle before
       if (count_duplicate)
@@ -202,7 +209,6 @@ module trace_monitor
               arm_stamp = now;
               arm_pre   = pre_count;
               arm_kinds = kinds;
-              arm_ring  = ring_lane;
               candidates.delete();
               out_rises.delete();
               out_rise_times.delete();
@@ -212,7 +218,6 @@ module trace_monitor
           end
           10'h004: begin
             pre_count = int'(reg_wdata[10:0]);
-            ring_lane = int'(reg_wdata[13:12]);
             kinds     = int'(reg_wdata[25:16]);
           end
           10'h008: sources_enabled = int'(reg_wdata[4:0]);
@@ -309,7 +314,7 @@ module trace_monitor
         if (stamp < arm_stamp) stamp += longint'(1) << STAMP_W;
       end else begin
         kind  = int'(entry[70:67]);
-        lane  = kind == RING ? int'(entry[21:20]) : 0;
+        lane  = 0;
         stamp = base | longint'(entry[66:47]);
         if (stamp < arm_stamp) stamp += longint'(1) << STAMP_W;
         if (kind == MARK) stamp = longint'(entry[27:0]) << STAMP_W;
@@ -408,8 +413,6 @@ module trace_monitor
         if (expected[k].used || expected[k].stamp <= low + 40 || expected[k].stamp_last >= high - 40)
           continue;
         if (!arm_kinds[expected[k].kind]) continue;
-        if (expected[k].kind == EVENT && arm_kinds[RING] && expected[k].lane == arm_ring) continue;
-        if (expected[k].kind == RING && expected[k].lane != arm_ring) continue;
         missing++;
         if (missing <= 10)
           fail($sformatf("trace %s: no entry for kind %0d, lane %0d at stamp %0d", label,

@@ -308,7 +308,9 @@ Suite                  Content
                        with forced-out entries, timestamps across multiples of
                        2^24, back-to-back events on one instrument and on
                        instruments of one bank, 16 instruments of one bank
-                       walked back to back until the credit cuts them, random
+                       walked back to back until the credit cuts them, events
+                       in which two, three or four horizons walk at once with
+                       the credit ample or cut, random
                        traffic with snapshots, resets idle and in mid-traffic,
                        prices at both ends of the range, sweeps
 ``lane-test-random``   four rounds of random horizons, instruments and

@@ -63,6 +63,10 @@ class Writer:
         self.last_index = None
         self.history = {}           # index -> [(event number, words)]
         self.pending_snapshots = []
+        self.shared = {}            # walking horizons -> events
+        self.cut_shared = 0
+        self.lag_shared = 0
+        self.filler_ts = 0
 
     def event(self, index, ts, price=None, volume=None, flow=None, horizon=None,
               gap=None, saturated=None):
@@ -95,6 +99,7 @@ class Writer:
         self.slot = (self.slot + 1) % 512
         self.events += 1
         self.flush_snapshots()
+        return work
 
     def snapshot(self, index):
         """Ask for a snapshot of index after the event just written."""
@@ -206,6 +211,142 @@ def cut_walks(w: Writer, primed: int):
             w.event(bank(200 + p, 0), walk_ts[p] + rounds, horizon=(1 + p % 3 + rounds) % 4)
     for k in range(40):
         w.event(bank(300 + k % 5, 3), (1 << 36) + 30 * k)
+
+
+SHARED_HORIZONS = (1000, 20000, 400000, 4000000)
+
+# (n, due) per horizon of the event that walks, at least two horizons walking
+SHARED_AMPLE = [
+    [(6, 4), (55, 5), (57, 0), (57, 0)],
+    [(5, 3), (55, 6), (55, 0), (55, 0)],
+    [(3, 2), (10, 3), (11, 0), (11, 0)],
+    [(20, 19), (40, 2), (41, 0), (41, 0)],
+    [(8, 5), (9, 1), (40, 6), (41, 0)],
+    [(1, 0), (2, 0), (30, 12), (90, 7)],
+    [(2, 1), (25, 9), (26, 1), (70, 30)],
+    [(100, 60), (200, 80), (201, 0), (201, 0)],
+    [(6, 4), (20, 5), (50, 7), (51, 0)],
+    [(10, 9), (30, 3), (60, 20), (61, 1)],
+    [(2, 0), (12, 4), (40, 10), (90, 30)],
+    [(4, 2), (9, 2), (14, 2), (15, 0)],
+    [(7, 3), (15, 4), (30, 5), (31, 0)],
+    [(6, 4), (20, 5), (50, 7), (120, 9)],
+    [(3, 2), (8, 3), (20, 12), (60, 30)],
+    [(30, 20), (60, 25), (100, 30), (200, 90)],
+    [(5, 4), (12, 6), (30, 17), (511, 400)],
+    [(10, 5), (30, 8), (100, 20), (512, 0)],
+]
+
+# The same kind of event with the credit balance it meets, low enough to cut it
+SHARED_CUT = [
+    ([(6, 4), (55, 5), (57, 0), (57, 0)], 0),
+    ([(12, 8), (30, 10), (31, 0), (31, 0)], 0),
+    ([(6, 4), (20, 5), (50, 7), (120, 9)], 8),
+    ([(3, 2), (8, 3), (20, 12), (60, 30)], 15),
+    ([(10, 7), (40, 20), (90, 30), (91, 0)], 20),
+    ([(20, 15), (60, 30), (120, 50), (250, 100)], 60),
+]
+
+SHARED_DELTAS = (500, 1, 999, 37, 250, 998)
+
+
+def spread(low: int, high: int, count: int) -> list:
+    """count ages from low to high - 1, the first at low."""
+    return [low + (high - 1 - low) * k // max(count - 1, 1) for k in range(count)]
+
+
+def prime_shape(w: Writer, index: int, shape, delta: int, t0: int) -> int:
+    """Fill one instrument so that an event delta ticks after its last has the given windows.
+
+    Window h holds the entries younger than H_h at the last timestamp, and the
+    due ones are those of age H_h - delta or more. Returns the event's timestamp.
+    """
+    ages = []
+    inner = 0
+    for h, (n, due) in enumerate(shape):
+        low = 0 if h == 0 else SHARED_HORIZONS[h - 1]
+        ages += spread(low, SHARED_HORIZONS[h] - delta, n - due - inner)
+        ages += spread(SHARED_HORIZONS[h] - delta, SHARED_HORIZONS[h], due)
+        inner = n
+    oldest = max(ages)
+    for age in sorted(ages, reverse=True):
+        w.event(index, t0 + oldest - age)
+    return t0 + oldest + delta
+
+
+def shared_event(w: Writer, index: int, ts: int, shape, horizon: int):
+    """The event of a shape, checked against the windows that it was built for."""
+    work = w.event(index, ts, horizon=horizon)
+    got = [(work.n_before[h], work.due[h]) for h in range(4)]
+    if got != [tuple(s) for s in shape] or any(work.evict_all):
+        raise SystemExit(f"lane_cases: shared walk built {got}, wanted {shape}")
+    walkers = sum(due >= 2 and n >= 3 for n, due in shape)
+    if walkers < 2:
+        raise SystemExit(f"lane_cases: shared walk {shape} has {walkers} walking horizons")
+    w.shared[walkers] = w.shared.get(walkers, 0) + 1
+    return work
+
+
+def filler(w: Writer):
+    """An event that empties every window of its instrument, two wheels."""
+    w.filler_ts += 5000000
+    w.event(bank(400, 0), w.filler_ts, horizon=0)
+
+
+def drain(w: Writer, starts, count: int = 480):
+    """Fill one instrument per start, then walk count - 1 entries out of each horizon in turn."""
+    for k in range(count):
+        for index, t0 in starts:
+            w.event(index, t0 + k)
+    for h in range(4):
+        for index, t0 in starts:
+            w.event(index, t0 + count - 2 + SHARED_HORIZONS[h], horizon=h)
+
+
+def shared_walks(w: Writer):
+    """Two, three and four horizons walking at once, with ample and with cut credit."""
+    w.sweep(SHARED_HORIZONS)
+    w.filler_ts = 1 << 44
+
+    # Credit ample: every walk ends within the event
+    for k, shape in enumerate(SHARED_AMPLE):
+        index = bank(420 + k, k % 4)
+        delta = SHARED_DELTAS[k % len(SHARED_DELTAS)]
+        ts = prime_shape(w, index, shape, delta, (1 << 40) + k * (1 << 24))
+        if k % 2:
+            filler(w)
+        work = shared_event(w, index, ts, shape, k % 4)
+        if work.plan.wheels >= wheel.wheels_allowed(work.credit):
+            raise SystemExit(f"lane_cases: shared walk {shape} cut with credit {work.credit}")
+        w.snapshot(index)
+        w.event(index, ts + 1, horizon=(k + 1) % 4)
+
+    # Credit cut: prime every instrument, spend the balance on long walks,
+    # then raise it with short events to each case's figure. Each cut event
+    # leaves less than four cycles, so the cases go in order of credit.
+    starts = []
+    for k, (shape, _) in enumerate(SHARED_CUT):
+        index = bank(460 + k, k % 4)
+        delta = SHARED_DELTAS[k % len(SHARED_DELTAS)]
+        starts.append((index, prime_shape(w, index, shape, delta, (1 << 42) + k * (1 << 24))))
+    drain(w, [(bank(480, 1), 1 << 43), (bank(481, 2), (1 << 43) + (1 << 24))])
+    for k, (shape, credit) in enumerate(SHARED_CUT):
+        while w.stats.credit < credit:
+            filler(w)
+        index, ts = starts[k]
+        work = shared_event(w, index, ts, shape, k % 4)
+        ample = wheel.plan_of([(n, due, False, False) for n, due in shape],
+                              wheel.wheels_allowed(wheel.CREDIT_MAX))
+        if ample.wheels <= wheel.wheels_allowed(work.credit):
+            raise SystemExit(f"lane_cases: shared walk {shape} not cut with credit {work.credit}")
+        w.cut_shared += 1
+        w.lag_shared += any(work.plan.lag)
+        w.snapshot(index)
+
+    # Retire the lag that the cut walks left
+    for k, (index, ts) in enumerate(starts):
+        w.event(index, ts + 1, horizon=(k + 2) % 4)
+        w.event(index, ts + 2, horizon=(k + 3) % 4)
 
 
 def forced_out(w: Writer):
@@ -367,6 +508,7 @@ def main(argv=None) -> int:
         epochs(w)
         same_bank(w, 600)
         cut_walks(w, 16)
+        shared_walks(w)
         mixed(w, args.events, 11, snapshots=True)
         w.reset()
         mixed(w, 300, 12, snapshots=True, sweep=False)
@@ -393,6 +535,10 @@ def main(argv=None) -> int:
     print(f"lane_cases: suite {args.suite}, {w.events} events, {w.walks} with walks, "
           f"{w.cut} cut, {w.lagging} lagging updates, {w.forwarded} forwarded, "
           f"{w.snapshots} snapshots, {len(problems)} hazards -> {out}")
+    if w.shared:
+        print("lane_cases: shared walks, " + ", ".join(
+            f"{count} with {walkers} horizons" for walkers, count in sorted(w.shared.items()))
+            + f", {w.cut_shared} of them cut, {w.lag_shared} leaving lag")
     return 1 if problems else 0
 
 

@@ -10,8 +10,8 @@ Top-level ports
 
 Every port has its ball, bank and I/O standard in ``constraints/lsws.lpf``,
 and the table below gives the same data with the direction and the clock that
-launches or samples the port. ``make doc-check`` compares the two. Banks 0,
-2, 3 and 4 run at 3.3 V, and banks 6 and 7 at 2.5 V. Outputs with a
+launches or samples the port. ``make doc-check`` compares the two. Banks 0
+to 4 run at 3.3 V, and banks 6 and 7 at 2.5 V. Outputs with a
 forwarded clock (``a_txc``, ``b_txc``, ``sram_clk``) are launched by the
 clock named, and the RGMII data pins carry one nibble on each edge.
 
@@ -170,6 +170,12 @@ clock named, and the RGMII data pins carry one nibble on each edge.
      - 3
      - LVCMOS33, 8 mA, fast
      - sram
+   * - ``sram_ce_n``
+     - out
+     - C22
+     - 1
+     - LVCMOS33, 8 mA, fast
+     - sram
    * - ``sram_dq[71:0]``
      - inout
      - C25 C26 C23 C24 D23 D24 B26 B24 D25 E26 E24 D26 F25 F26 E23
@@ -251,7 +257,7 @@ In a burst, one busy word makes the status 0x01 and its data zero. An
 unknown command byte is answered with 0xEE and dropped.
 
 The core is busy while it is in reset (a core or sram soft reset, or the
-power-on reset), while its lanes sweep their state after a reset, and during
+power-on reset), while the lane sweeps its state after a reset, and during
 a horizon apply. Which accesses are refused then depends on the range.
 
 .. list-table::
@@ -278,7 +284,7 @@ a horizon apply. Which accesses are refused then depends on the range.
 The always-served registers let you watch a core held in reset and reset it
 again. The trace capture runs on the power-on reset only, so its registers
 and buffer stay readable through every soft reset. A snapshot word is read
-from its lane three cycles after the request, and it is refused when the
+from the lane three cycles after the request, and it is refused when the
 core is in reset in any of the four core cycles from the request to the
 acknowledge, because the reset clears the lane's holding registers.
 
@@ -349,12 +355,12 @@ Address  Name                   Access  Power-on    Fields
 0x0400   ``TRACE_CONTROL``      WO                  [0] arm, [1] host trigger
                                                     (write 1, reads 0)
 0x0404   ``TRACE_CONFIG``       RW      0x02FD0400  [10:0] pre-trigger
-                                                    entries, [13:12] ring lane,
-                                                    [25:16] kinds enabled
+                                                    entries, [25:16] kinds
+                                                    enabled
 0x0408   ``TRACE_TRIGGER``      RW      0x08        [4:0] sources enabled
 0x040C   ``TRACE_MATCH_INDEX``  RW      0           [10:0] instrument index
 0x0410   ``TRACE_MATCH_SEQ``    RW      0           [31:0] sequence bits 31:0
-0x0414   ``TRACE_ERROR_MASK``   RW      0           [22:0] counter k
+0x0414   ``TRACE_ERROR_MASK``   RW      0           [24:0] counter k
 0x0418   ``TRACE_STATUS``       RO      0           [1:0] state, [4] stamp FIFO
                                                     error, [12:8] sources
 0x041C   ``TRACE_ENTRIES``      RO      0           [11:0] entries held
@@ -383,8 +389,8 @@ set when the ID is found.
 Counters
 ~~~~~~~~
 
-Each counter is 32 bits at ``0x0100 + 4 k``, wraps, and is cleared by a
-core reset.
+Each of the 25 counters is 32 bits at ``0x0100 + 4 k``, wraps, and is
+cleared by a core reset. The words from 0x0164 to 0x01FC read as zero.
 
 ==  ==========================  ==  ==========================
 k   Counter                     k   Counter
@@ -401,7 +407,13 @@ k   Counter                     k   Counter
 9   port B frames dropped full  19  updates dropped
 20  saturated records           21  clamped timestamps
 22  forced-out entries          23  horizon sets refused
+24  lagging updates
 ==  ==========================  ==  ==========================
+
+Counter 24 (0x0160) counts the issued updates whose horizon block carries
+the lag flag (bit 31, see :doc:`formats`), each in the cycle of its issue.
+An update counts in counter 17 and in each of counters 21, 22 and 24 whose
+flag it carries.
 
 Snapshot
 ~~~~~~~~
@@ -463,14 +475,13 @@ busy) is set while the core is in reset or the lane sweeps.
 The lane begins the snapshot in the first core cycle after its request in
 which it can accept no event (its queue is empty, or an event runs and the
 cycle is not the last of a wheel from the second on) and no sweep is pending
-or running. When neither
-the running event nor the event before it, while that event still writes its
-state, is on the instrument, the lane's done flag rises two cycles after
-that. Otherwise it rises once that event has written its state, ``4w + 8``
-cycles after that event was accepted, ``w`` being its wheels (see
-:doc:`lane`). Bit 0 follows the done flag through the register file. A snapshot reads the lane state only in
-cycles in which no event can be accepted, and it never delays or changes an
-event.
+or running. When neither the running event nor the event before it, while
+that event still writes its state, is on the instrument, the lane's done
+flag rises two cycles after that. Otherwise it rises once that event has
+written its state, ``4w + 8`` cycles after that event was accepted, ``w``
+being its wheels (see :doc:`lane`). Bit 0 follows the done flag through the
+register file. A snapshot reads the lane state only in cycles in which no
+event can be accepted, and it never delays or changes an event.
 
 A second ``SNAPSHOT_COMMAND`` write abandons the snapshot in progress and
 clears bit 0. A ``SNAPSHOT_COMMAND`` write is refused while the core is
@@ -715,6 +726,34 @@ Statistics and map
    * - forcing a port down while it delivers
      - The port is not live from the arbiter's next decision. A record
        already delivered stays delivered.
+
+Ring SRAMs
+~~~~~~~~~~
+
+The lane is the only client of the ring. It makes up to two requests in a
+core cycle, which meet on the SRAM bus as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - two requests in one core cycle ``k``
+     - Slot 0 goes to the SRAMs in SRAM cycle ``2 k`` and slot 1 in
+       ``2 k + 1``. Their data return in that order in core cycle
+       ``k + 6`` (``SRAM_RT``).
+   * - a write and a second request in one core cycle
+     - Never made. The lane puts its write in slot 0 of wheel cycle 1 with
+       slot 1 idle, and the SRAM cycle after the write is a deselect, so the
+       SRAMs never drive the bus right after a write. The ring controller
+       checks this in simulation.
+   * - an SRAM cycle without a request
+     - A deselect, with ``sram_ce_n`` and ``sram_we_n`` high.
+   * - ring traffic and an sram reset or configuration
+     - ``sram_ce_n`` and ``sram_we_n`` stay high until the reset ends. A
+       write already issued still finishes its data phase (see
+       :doc:`clocks`).
 
 Resets
 ~~~~~~

@@ -301,24 +301,24 @@ which the event entered the queue. Each snapshot is read word by word and
 compared with the model's state after the last event accepted before the
 snapshot began.
 
-=====================  ==========================================================
-Suite                  Content
-=====================  ==========================================================
-``lane-test-unit``     every decision row, walks of 1 to 511 entries, full rings
-                       with forced-out entries, timestamps across multiples of
-                       2^24, back-to-back events on one instrument and on
-                       instruments of one bank, 16 instruments of one bank
-                       walked back to back until the credit cuts them, events
-                       in which two, three or four horizons walk at once with
-                       the credit ample or cut, random
-                       traffic with snapshots, resets idle and in mid-traffic,
-                       prices at both ends of the range, sweeps
-``lane-test-random``   four rounds of random horizons, instruments and
-                       timestamps, each with dense windows walked back to back
-                       and snapshots (``LANE_RANDOM_SEED`` draws another run)
-``lane-test-throughput`` the four timestamp patterns of one instrument at the
-                       full line with the power-on and the narrow horizons
-``lane-hazards``       the model's ``lane_hazards`` over every suite, and a
-                       planted rule that it must reject
-``lane-plant``         planted faults of ``tb/lane/lane_plants.txt``
-=====================  ==========================================================
+========================  ========================================================
+Suite                     Content
+========================  ========================================================
+``lane-test-unit``        every decision row, walks of 1 to 511 entries, full rings
+                          with forced-out entries, timestamps across multiples of
+                          2^24, back-to-back events on one instrument and on
+                          instruments of one bank, 16 instruments of one bank
+                          walked back to back until the credit cuts them, events
+                          in which two, three or four horizons walk at once with
+                          the credit ample or cut, random
+                          traffic with snapshots, resets idle and in mid-traffic,
+                          prices at both ends of the range, sweeps
+``lane-test-random``      four rounds of random horizons, instruments and
+                          timestamps, each with dense windows walked back to back
+                          and snapshots (``LANE_RANDOM_SEED`` draws another run)
+``lane-test-throughput``  the four timestamp patterns of one instrument at the
+                          full line with the power-on and the narrow horizons
+``lane-hazards``          the model's ``lane_hazards`` over every suite, and a
+                          planted rule that it must reject
+``lane-plant``            planted faults of ``tb/lane/lane_plants.txt``
+========================  ========================================================

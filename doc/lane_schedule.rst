@@ -733,6 +733,12 @@ instruments. A gap wait of 2,840 cycles and a sweep placed before the first
 walk give the largest delays: 5,082 cycles for S1 as stated and 5,518 for
 512 primed instruments, inside the bound of 5,551.
 
+The rows of 16 and 512 primed instruments fill horizons 1 to 3 with 511 due
+entries each, a state that no event sequence reaches at the power-on
+horizons, because ``H_3`` is at least four times ``H_1``. The top-level cases
+(``make sim-s1-16``, ``make sim-s1-512``) prime horizon 3 alone, as S1 does,
+and then 24 of 32 and 1,016 of 1,024 events lag (``make model-bounded``).
+
 Where lag is not zero, the feed carries more primed instruments than the
 credit can serve in a row: S1 with 16 or 512 primed instruments whose horizons 1
 to 3 all hold 511 due entries, and a feed that falls silent for most of

@@ -16,8 +16,8 @@ from lsws_model import feed, line, scenario as model, stats  # noqa: E402
 # Figures of the table "Lag in the review cases": events, events that lag,
 # cycles per event (R1 patterns), largest buffer, and with a gap wait and a
 # sweep the largest buffer and delay
-R1_POWER_ON = {"poisson": 9.79, "paired": 9.95, "bunched": 8.56, "burst_sparse": 8.68}
-R1_NARROW = {"poisson": 11.59, "paired": 11.63, "bunched": 9.31, "burst_sparse": 9.49}
+R1_POWER_ON = {"poisson": 9.58, "paired": 9.95, "bunched": 8.56, "burst_sparse": 8.68}
+R1_NARROW = {"poisson": 11.25, "paired": 11.63, "bunched": 9.16, "burst_sparse": 9.49}
 TABLE = {
     "s1-stated": {"events": 1764, "lag": 0, "buffer": 162, "gap_buffer": 426, "gap_delay": 5082},
     "silent": {"events": 512, "lag": 504, "buffer": 197},

@@ -666,9 +666,9 @@ Case              Traffic at the reset                        First access after
                   its buffer, port B 3 us behind with the     it (skipped), a ``STATUS`` read at core
                   same feed                                   edge 40
 ``reset-rx-b``    the same on port B, which leads by 3 us     the same on port B
-``reset-tx``      a 44-update frame half sent, two frames     a frame that waits is taken 240 tx cycles
-                  queued, updates issued by the lanes         after the reset, with identification 0
-``reset-sram``    events in every lane with ring reads and    an event offered to a lane and a register
+``reset-tx``      a 44-update frame on the line, two frames   a frame that waits is taken 240 tx cycles
+                  queued, updates issued by the lane          after the reset, with identification 0
+``reset-sram``    events in the lane with ring reads and      an event offered to the lane and a register
                   writes, records in both buffers, an update  read at core edge 39, the first ring read
                   frame on the line, a frame in progress on   after the sweep, a read at edge 552, frames
                   both ports                                  on the last rx edge with ``rst_core`` high
@@ -710,8 +710,9 @@ The probe checks, each on the edges of the table:
   request or the button, and for the rx domains after the button 16 core
   cycles after the clock monitor reports the clock again,
 * the ``STATUS`` levels during the reset (port live, link, clock active,
-  busy), the lanes' ``upd_valid`` and ring requests while the sweep runs,
-  and that every lane holds an event in flight when the core reset comes,
+  busy), the lane's ``upd_valid`` and ring requests while the sweep runs,
+  and that the lane holds an event in flight when the core reset comes
+  (every lane in the build with four lanes),
 * the acceptance edge of the offered event, the first record popped from a
   port after its reset, and that a port is live when its first record after
   the reset reaches the arbiter,
@@ -740,8 +741,23 @@ identification 0. The button returns the registers to their power-on values.
 Where a frame or a read falls where the documents leave the outcome open,
 or where the model's estimate of the transmit schedule cannot tell, the
 model stops with an error, so the generator keeps its items clear of those
-times. The six committed cases of the other tests give the same model result
-as before, byte for byte.
+times. The generator takes the reset times from the same model. It runs the
+model on the frames placed so far and reads the window in which each update
+frame can be on the line and the window in which each event can be issued.
+The core, sram and button resets are written midway through the line window
+of the 44-update frame, so that frame is on the line at the reset whatever
+the one lane's schedule within the model's estimates. The transmit reset is
+written 20 core cycles after the latest start of that frame, and later if
+needed, so that it is released 20 core cycles after the latest handover of
+the two frames behind it. The four records that follow are moved one core
+cycle at a time until the model has the first update issued at core edges 2
+to 18 and the next two frames handed over before the address loader is
+done. Because the times come from revision 2, revision 1 refuses the core,
+sram, button and transmit cases with an error, because its four lanes send
+the frames earlier and the resets then meet other frames where the outcome
+is open.
+The six committed cases of the other tests give the same model result as
+before, byte for byte.
 
 Two outcomes of the receive reset differ from the documents. The tests keep
 them as known misses (``+known_miss_rx_link_early`` and
@@ -770,7 +786,7 @@ Planted fault                          Cases                First failures
 rx reset does not flush the core side  rx-a, rx-b           updates after the reset differ (gap flag), then
 of the record buffer                                        update frames
 host bridge drives OE# low in reset    host                 replies to the configuration, then the probe
-no error byte at a transmit reset      tx, core             the probe's error byte, and the cut frame in
+no error byte at a transmit reset      tx, core, button     the probe's error byte, and the cut frame in
                                                             ``rgmii_sink``
 core released with the sram side       sram                 ``rst_core`` last high at core edge 22, not 38
 core reset does not reset the write    core, sram           first record popped from port B after the

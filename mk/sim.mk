@@ -259,7 +259,7 @@ RESET_PLANT_host_strobe_SED     := 0,/fifo_oe_n     <= 1'b1;/s//fifo_oe_n     <=
 RESET_PLANT_host_strobe_CASES   := reset-host
 RESET_PLANT_tx_error_FILE       := rtl/fmt/rgmii_tx.sv
 RESET_PLANT_tx_error_SED        := s/out_error  <= out_enable \&\& !out_error;/out_error  <= 1'b0;/
-RESET_PLANT_tx_error_CASES      := reset-tx reset-core
+RESET_PLANT_tx_error_CASES      := reset-tx reset-core reset-button
 RESET_PLANT_sram_tail_FILE      := rtl/top/lsws_resets.sv
 RESET_PLANT_sram_tail_SED       := s/core_hold <= hold\[CORE\] || hold\[SRAM\] || sram_tail != '0;/core_hold <= hold[CORE] || hold[SRAM];/
 RESET_PLANT_sram_tail_CASES     := reset-sram

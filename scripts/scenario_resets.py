@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Reset of each domain alone in mid-traffic, and an access in the first cycle after it."""
 
+import copy
 import functools
 import os
 import sys
@@ -36,6 +37,10 @@ RX_RESET_INTO_FRAME = 64 * 8
 # Host items that start an aimed command leave this long for its first
 # bytes to be read
 AIM_LEAD_NS = 3000
+
+# Cycles that a reset keeps from either end of the line window of the
+# update frame that it must cut
+LINE_MARGIN = 20
 
 # Slot of an event that the probe offers to a lane. No frame closes it, and
 # steering does not reach it in a case.
@@ -180,6 +185,31 @@ class ResetCase:
             bits = (bits << width) | (value & ((1 << width) - 1))
         self.probe.append(f"event {edge} {lane} {bits:050x}")
 
+    # Model
+    def model(self, writes=()) -> dict:
+        """Revision 2 of the model on the frames placed so far, with extra writes."""
+        from lsws_model import scenario as model
+        body = copy.deepcopy(self.case.scenario)
+        for port in ("a", "b"):
+            body["ports"][port] = sorted(copy.deepcopy(self.arrivals[port]), key=lambda item: item["time"])
+        body["writes"] += list(writes)
+        body["reads"] = []
+        return model.run(body, revision=2)
+
+    @staticmethod
+    def frame_of(result: dict, seq: int) -> dict:
+        return next(f for f in result["update_frames"] if f["first_seq"] <= seq <= f["last_seq"])
+
+    def mark(self) -> tuple:
+        return ({port: (len(self.arrivals[port]), len(self.wire[port])) for port in ("a", "b")},
+                self.case.end_ns)
+
+    def undo(self, mark: tuple) -> None:
+        lengths, self.case.end_ns = mark
+        for port, (arrivals, wire) in lengths.items():
+            del self.arrivals[port][arrivals:]
+            del self.wire[port][wire:]
+
     # Checks
     def check(self, *words) -> None:
         self.probe.append(" ".join(str(w) for w in words))
@@ -269,7 +299,7 @@ def configure_transmit(case) -> None:
     case.write("TX_PORTS", (40000 << 16) | 40001)
 
 
-# Transmit reset with an update frame half sent and two more queued
+# Transmit reset with an update frame on the line and two more queued
 def case_tx(base, seed: int):
     reset = ResetCase(base, "reset-tx", seed)
     case = reset.case
@@ -285,20 +315,55 @@ def case_tx(base, seed: int):
     t += 20_000
     first = [case.record(lanes[k % 4][k // 4 % len(lanes[k % 4])], 30) for k in range(44)]
     end = reset.both(t, first)
-    close = base.core_cycle(end - base.IDLE_GAP * base.BYTE_NS + base.VISIBLE_NS)
+    queued = []
     for _ in range(2):
-        end = reset.both(end, reset.records(1))
-    at = (close + 300) * base.CORE_NS
+        queued += reset.records(1)
+        end = reset.both(end, queued[-1:])
 
-    # Twelve records on all lanes whose updates are issued while the reset
-    # lasts and just after it, and two that complete a frame while the
-    # address loader waits
-    during = [case.record(lanes[k % 4][k // 4], 40) for k in range(12)]
-    frame = case.frame_bytes(during)
-    end = reset.both(at - 520 - (8 + len(frame)) * base.BYTE_NS, during)
-    waiting = [case.record(lanes[k][0], 40) for k in range(2)]
-    reset.both(end, waiting)
-    time = reset.reset_write(at, "tx")
+    # Write the reset once the frame has surely started and the queued frames
+    # are surely handed over, with the release well inside the frame
+    from lsws_model import resets
+    result = reset.model()
+    line = reset.frame_of(result, first[-1]["seq"])["line"]
+    handed = max(reset.frame_of(result, record["seq"])["line"]["handover"][1] for record in queued)
+    time = max(int(line["start"][1]) + LINE_MARGIN, int(handed) - resets.TX_RELEASE + LINE_MARGIN)
+    release = time + resets.TX_RELEASE
+    if release + LINE_MARGIN > line["end"][0]:
+        raise RuntimeError(f"update frame on the line from {line['start']} to {line['end']} "
+                           f"ends before the transmit reset at {time} is released")
+    progress(f"update frame on the line from cycle {line['start'][1]} to {line['end'][0]:.0f}, "
+             f"queued frames handed over by {handed}, reset written in cycle {time}")
+
+    # Four records whose first update is issued while the reset lasts and
+    # whose frame is handed over after it, and two that complete a frame
+    # while the address loader waits. Move them a cycle at a time until the
+    # model's windows say so.
+    during = [case.record(lanes[k][0], 40) for k in range(4)]
+    waiting = [case.record(lanes[k][1], 40) for k in range(2)]
+    length = (8 + len(case.frame_bytes(during))) * base.BYTE_NS
+    write = {"time": time, "address": "CONTROL", "value": 1 << BITS["tx"]}
+    loader = release + resets.LOADER_CYCLES
+    for lead in range(200):
+        mark = reset.mark()
+        end = reset.both((time - lead) * base.CORE_NS - length, during)
+        reset.both(end, waiting)
+        try:
+            result = reset.model([write])
+        except resets.ResetError:
+            reset.undo(mark)
+            continue
+        issue = next(e["issue"] for e in result["events"] if e["seq"] == during[0]["seq"])
+        later = [reset.frame_of(result, records[-1]["seq"]) for records in (during, waiting)]
+        if time + 2 <= issue[0] and issue[1] <= release - 1 and \
+                all(f in result["update_frames"] and f["line"]["handover"][1] + 4 <= loader for f in later):
+            break
+        reset.undo(mark)
+    else:
+        raise RuntimeError(f"no placement issues an update during the transmit reset at {time}")
+    progress(f"first update issued in cycles {issue[0]} to {issue[1]}, release in cycle {release}, "
+             f"frames handed over by {max(f['line']['handover'][1] for f in later)}, loader done in cycle {loader}")
+    at = time * base.CORE_NS
+    assert reset.reset_write(at, "tx") == time
 
     reset.check("last_high", "rst_tx", "tx", "edge", RELEASE_EDGE, OWN_EDGES)
     reset.check("tx_cut", 1, 0)
@@ -315,10 +380,11 @@ def case_tx(base, seed: int):
     return reset.build()
 
 
-def busy_core(reset: ResetCase, lanes: dict, cycle: int) -> None:
-    """A full frame whose update frame is on the line at core cycle `cycle`,
-    twenty records whose events are then in every lane and in both record
-    buffers, and a 1-record frame in progress on both ports. B leads by 300 ns."""
+def busy_core(reset: ResetCase, lanes: dict, at: int) -> int:
+    """A full frame from `at` ns whose update frame is on the line at the reset,
+    twenty records whose events are then in the lane and in both record buffers,
+    and a 1-record frame in progress on both ports. B leads by 300 ns. Returns
+    the core cycle of the reset."""
     base, case = reset.base, reset.case
 
     def on_both(end_cycle: int, records: list, skew: int = 300) -> None:
@@ -327,14 +393,27 @@ def busy_core(reset: ResetCase, lanes: dict, cycle: int) -> None:
         reset.put("a", start, records)
         reset.put("b", start - skew, records)
 
-    on_both(cycle - 400, [case.record(lanes[k % 4][k // 4 % 4], 30) for k in range(44)])
+    # Place the reset midway through the line window that the model gives
+    # the full frame's update frame, which it judges two cycles after the write
+    full = [case.record(lanes[k % 4][k // 4 % 4], 30) for k in range(44)]
+    reset.put("a", at, full)
+    reset.put("b", at - 300, full)
+    line = reset.frame_of(reset.model(), full[-1]["seq"])["line"]
+    cycle = int(line["start"][1] + line["end"][0]) // 2 - 2
+    if not line["start"][1] + LINE_MARGIN <= cycle + 2 <= line["end"][0] - LINE_MARGIN:
+        raise RuntimeError(f"update frame on the line from {line['start']} to {line['end']} "
+                           f"leaves no room for the reset")
+    progress(f"update frame on the line from cycle {line['start'][1]} to {line['end'][0]:.0f}, "
+             f"reset written in cycle {cycle}")
+
     on_both(cycle - 62, [case.record(lanes[k % 4][k // 4 % 4], 30) for k in range(20)])
     cut = reset.records(1)
     reset.put("a", (cycle - 25) * base.CORE_NS, cut)
     reset.put("b", (cycle - 25) * base.CORE_NS, cut)
+    return cycle
 
 
-# Core or sram reset with events in every lane, records in both buffers,
+# Core or sram reset with events in the lane, records in both buffers,
 # an update frame on the line and a frame in progress on each port
 def case_core(base, kind: str, seed: int):
     reset = ResetCase(base, f"reset-{kind}", seed)
@@ -352,10 +431,8 @@ def case_core(base, kind: str, seed: int):
     t += 10_000
     case.write("MAP_ID", case.instruments[5]["id"], at_ns=t)
     case.write("MAP_COMMAND", 3, at_ns=t + 1000)
-    at = t + 40_000
-    cycle = base.core_cycle(at)
-
-    busy_core(reset, lanes, cycle)
+    cycle = busy_core(reset, lanes, t + 20_000)
+    at = cycle * base.CORE_NS
     time = reset.reset_write(at, kind)
 
     # The same frame on the last receive edge that samples rst_core high on
@@ -455,9 +532,8 @@ def case_button(base, seed: int):
                  "read 0404 02fd0100 ffffffff TRACE_CONFIG")
 
     # Press in mid-traffic while a command is being read
-    at = t + 30_000
-    cycle = base.core_cycle(at)
-    busy_core(reset, lanes, cycle)
+    cycle = busy_core(reset, lanes, t + 10_000)
+    at = cycle * base.CORE_NS
     reset.episode += 1
     reset.probe += ["episode button", f"button {at} {BUTTON_NS}"]
     release = base.core_cycle(at + BUTTON_NS)
@@ -616,6 +692,12 @@ def stimulus(base, case: dict, result: dict, directory: str) -> int:
         if words[0] == "event" and revision == 2:
             bits = int(words[3], 16)
             words[3] = f"{(bits >> 8) << 9 | (bits & 0xFF):050x}"
+
+        # Take every lane of a check as the one lane
+        if words[0] == "accept" and revision == 2:
+            words[1] = "0"
+        if words[0] == "in_flight" and revision == 2:
+            words[1] = "1"
         probe.append(" ".join(words))
     for k, known in sorted(extra["counters"].items(), key=lambda item: int(item[0])):
         probe.append(f"counter {k} {counters[int(k)]:08x} ffffffff known {known}")

@@ -1,6 +1,10 @@
-# Update frame timing of the one lane (revision 2) at a transmit reset
+# Update frame timing of the one lane (revision 2) at a reset
+
+import json
 
 import pytest
+
+from conftest import CASES
 
 from lsws_model import resets, scenario
 
@@ -68,3 +72,38 @@ def test_transmit_reset_meets_the_one_lane_handover():
     # handover window of the one lane, so the outcome is open.
     with pytest.raises(resets.ResetError):
         scenario.run(four_instruments(FRAME_TIME + 40), revision=2)
+
+
+# Committed reset cases against the one lane's windows
+
+def committed(name: str) -> dict:
+    with open(CASES / name) as handle:
+        return json.load(handle)["scenario"]
+
+
+@pytest.mark.parametrize("name", ["top-reset-core.json", "top-reset-sram.json",
+                                  "top-reset-button.json"])
+def test_reset_case_cuts_the_frame_on_the_line(name):
+    result = scenario.run(committed(name), revision=2)
+    cuts = result.get("resets", [])
+    print(f"{name}: resets at {[(r['time'], r['kind'], r['on_line']) for r in cuts]}")
+    assert cuts and all(r["on_line"] for r in cuts)
+
+
+def test_transmit_case_cuts_the_frame_and_issues_during_the_reset():
+    # One frame cut on the line, the two behind it returned, an update issued
+    # while rst_tx is high and the next two frames handed over while the
+    # address loader waits
+    body = committed("top-reset-tx.json")
+    time = next(w["time"] for w in body["writes"] if w["address"] == "CONTROL")
+    release = time + resets.TX_RELEASE
+    result = scenario.run(body, revision=2)
+    dropped = result.get("dropped_frames", [])
+    print(f"reset at {time}: dropped {[(f['count'], f['on_line']) for f in dropped]}")
+    assert [f["on_line"] for f in dropped] == [True, False, False]
+    assert dropped[0]["count"] == 44
+    assert any(time + 2 <= e["issue"][0] and e["issue"][1] <= release - 1
+               for e in result["events"] if e.get("issue"))
+    after = [f for f in result["update_frames"] if f["line"]["handover"][0] > release + 1]
+    print(f"handed over after the release: {[f['line']['handover'] for f in after[:2]]}")
+    assert all(f["line"]["handover"][1] < release + resets.LOADER_CYCLES for f in after[:2])

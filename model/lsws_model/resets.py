@@ -301,6 +301,7 @@ class Resets:
             start = [max(s, self.loader_until) for s in start]
         end = [s + wire for s in start]
         self.sent.append(Sent(frame, frame["count"], tuple(handover), tuple(start), tuple(end)))
+        frame["line"] = {"handover": list(handover), "start": start, "end": end}
 
     def tx_reset(self, now: int) -> tuple:
         """Frames on the line, queued or handed over during the reset are dropped. Frames

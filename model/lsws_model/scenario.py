@@ -353,6 +353,7 @@ class Device:
                      latency=timing.latency, work=work.to_json(), schedule=schedule)
         if self.revision == 2:
             event["lap"] = self.lap
+            event["issue"] = list(self.resets.issued)
         self.slot = (self.slot + 1) & 0xFF
         if self.slot == 0:
             self.lap ^= 1

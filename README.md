@@ -153,6 +153,13 @@ Open (known issues):
   after an rx reset even when a frame starts on the release edge, and a
   frame whose first byte is sampled one edge before the release is
   received.
+- The lane's sweep after a core or sram reset ends one core edge later than
+  `doc/clocks.rst` gives: `STATUS` bit 0 still reads 1 at core edge 536
+  (552 after an sram request), and a read at that edge is answered busy.
+  The lane keeps `sweep_busy` for the cycle in which the last sweep word is
+  written. `make sim-reset-core` and `make sim-reset-sram` fail these two
+  checks, and `make sim-reset-plant` stops at reset-sram, whose busy check
+  at edge 552 passes with its expectation made wrong.
 - The long top-level cases (`make sim-top-long`) have not been rerun since
   the last lane change.
 - LUT use is above the estimates: lane about 11,250 LUT sites against

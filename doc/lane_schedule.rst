@@ -1,12 +1,12 @@
 Bounded-work lane schedule
 ==========================
 
-This page specifies a change of the ring wheel, the lane schedule, the
-statistics arithmetic, the record buffers and the arbiter's decisions, and
-the RTL does not follow it yet. Until it does, :doc:`lane`, :doc:`ring`,
-:doc:`latency`, :doc:`budget`, :doc:`statistics`, :doc:`arbiter` and
-:doc:`ethernet` describe the design as built, and the reference model gives
-both behaviours (see "How it was checked").
+This page derives the lane schedule, the ring wheel, the statistics
+arithmetic, the record buffer depth and the arbiter's decisions of the
+design, and the RTL follows it. :doc:`lane`, :doc:`ring`, :doc:`latency`,
+:doc:`statistics`, :doc:`arbiter` and :doc:`ethernet` describe the units as
+built, and the reference model gives the schedule cycle by cycle (see "How
+it was checked").
 
 One statistics lane serves all 2,048 instruments. Its SRAM wheel of four core
 cycles serves one event at a time in sequence order. An event takes two wheels, and more

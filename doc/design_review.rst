@@ -287,12 +287,14 @@ case that showed it.
        still inside a lane, issued after the release pointer has passed
        its slot, is taken for the slot's next lap and the real update of
        that lap is lost.
-     - Partly fixed: the release pointer waits for updates queued in the
-       issue FIFOs. :doc:`lane_schedule` specifies the lap bit carried from
-       steering through the lane, not built.
-     - ``make mac-test`` (close FIFO overflow case). The lap rule is in the
-       model (``tests/cases/slot-lap.json``), the lane part in the RTL is
-       not yet written
+     - Built with the one lane: the lap bit of
+       :doc:`lane_schedule` is carried from steering through the lane, and
+       the formatter discards an update whose slot the release pointer has
+       passed. Its walk still waits at the slots of a dropped frame beyond
+       the lost one, unlike "Drops" in :doc:`ethernet`, so with updates
+       issued in slot order no update arrives late.
+     - ``make mac-test`` (the slots of ``tests/cases/slot-lap.json``) and
+       the model. ``make sim-lap`` fails on the wait of the walk
    * - T6
      - medium
      - The formatter's merge phase toggled from the core reset while the

@@ -44,8 +44,9 @@ File                Contents
 ``lanes.exp``       every event in acceptance order with its lane, update
                     slot with the lap in bit 8, latency ``L`` and 16-byte
                     update, then the number of updates with the lag flag
-``duplicate.stim``  the update that the lap case sends twice, and the update
-                    that must arrive late, or ``none``
+``duplicate.stim``  the update that the lap case sends twice, the update
+                    that must arrive late and the update of the same slot
+                    in its next lap, each with its slot, or ``none``
 ``snapshots.exp``   the 40 snapshot words from 0x0220 after every event of
                     the instruments that the case watches
 ``model.json``      the full model result, for debugging
@@ -537,8 +538,18 @@ one higher, counter 18 one lower and counter 19 higher by the frame's
 updates and the lost copy. The forced update is an issue without an
 acceptance, so the trace capture must report a stamp FIFO error. The
 testbench checks that the late update arrives when
-``(slot - slot_release) mod 512`` is 256 or more, and 330 updates follow,
-so the update of the same slot in its next lap must reach its frame.
+``(slot - slot_release) mod 512`` is 256 or more. 330 updates follow, and
+the testbench checks at port A that the late update (slot 1) is in no
+frame sent and that the update of slot 257, the next lap of slot 1, is
+sent exactly once. The transmit sink counts the sequence number of every
+update in every good frame for these two checks.
+
+The lap case passes only if the walk passes every slot of a dropped frame
+without waiting, as "Drops" in :doc:`ethernet` states. The frame compare
+and the counters cannot tell a late update that the merge discards from
+one that it stores and drops with its frame, because both give the same
+frames and the same count, so only the check of the release pointer at
+the late update's issue sees that difference.
 
 Pin-to-pin latency
 ~~~~~~~~~~~~~~~~~~
@@ -1144,9 +1155,20 @@ fixed.
   wheel is built.
 * Findings S1 and T3 are open in the design as built. ``sim-s1``,
   ``sim-s1-stated`` and ``sim-r1-narrow`` lose records on both copies and
-  fail as they should until the one lane lands. ``sim-lap`` fails on the
-  formatter as built, whose release pointer stops at the slot after the
-  lost one (finding T5).
+  fail as they should until the one lane lands.
+* The walk of the formatter as built passes without waiting only the slots
+  up to the furthest lost one, and not every slot of a dropped frame as
+  "Drops" in :doc:`ethernet` states. In ``sim-lap`` the copy of slot 0 is
+  lost and frame 0 to 1 is marked for a drop, but the walk waits at slot 1
+  for 349 cycles until the update of the walking event arrives, stores it
+  and then drops the frame with both updates. The release pointer stays at
+  slot 0 until then, so the late update of finding T5 never occurs, and
+  ``sim-lap`` fails on its late-update check with every frame and counter
+  matching.
+  Because the lane issues updates in slot order, no slot beyond a lost
+  update or copy is ever late in the formatter as built, and a fault in
+  the lap rule of the merge goes unseen at the top level (see "Runs of the
+  bounded-work cases").
 * The snapshot monitor, the ring-access entries of the trace monitor and
   the first ring read of the reset probe still follow the wheel slot and
   four lanes of the design as built. In the one-lane build the wheel slot
@@ -1223,6 +1245,32 @@ duplicate behaved as in the four-lane build (844 updates and latencies and
 27 frames matched). The snapshot and trace monitors, which take the lane
 vectors of the design as built through ports of one lane, reported events
 they could not match there, so that run says nothing about them.
+
+After the one lane landed, ``sim-lap`` was run on it with the checks of
+"Lap case" above. Four formatters were run, the last three being copies
+changed in the build folder only: the one as built, one whose walk also
+passes every slot of a frame whose first slot lies in the drop region, and
+each of them with the merge placing an update by its 8-bit slot (the fault
+that ``make mac-plant`` plants).
+
+================================  ==============  ========================================
+Formatter                         Result          Failed checks
+================================  ==============  ========================================
+as built                          2,737 passed,   the late update came with the release
+                                  1 failed        pointer at slot 0
+as built, 8-bit slot              2,737 passed,   the same one, every frame matching
+                                  1 failed
+walk as in "Drops"                2,738 passed,   none, the late update came with the
+                                  0 failed        release pointer at slot 2
+walk as in "Drops", 8-bit slot    2,730 passed,   frame 24, which holds slot 257, lost,
+                                  7 failed        so frames 24 to 26 differ and one is
+                                                  missing, counters 18 and 19, slot 257
+                                                  not sent
+================================  ==============  ========================================
+
+``make sim-bounded-plant`` reports its two plants of the lap case: a sent
+update named as the late one, and the late update named as the next lap
+of its slot.
 
 Netlist simulation
 ------------------

@@ -82,9 +82,11 @@ sim-pins-plant: $(BOUNDED_TB) $(BOUNDED_SIM)/pins/host.cmd
 	@echo "sim-pins-plant: both caught"
 
 # Wrong expectations of the lag count, the lag-free cases and the lap case,
-# each in a copy of a stimulus directory, must fail their run. The lap plant
-# leaves out the duplicate, so the frame that it should drop is sent.
-BOUNDED_PLANTS := lag_count lag_none counter_24 lap_frame
+# each in a copy of a stimulus directory, must fail their run. The first lap
+# plant leaves out the duplicate, so the frame that it should drop is sent.
+# The other two name a sent update as the late one, and the late update as
+# the next lap of its slot.
+BOUNDED_PLANTS := lag_count lag_none counter_24 lap_frame lap_late lap_next
 
 PLANT_lag_count_CASE := short
 PLANT_lag_count_SED  := lanes.exp:s/^lagging \([0-9]*\)$$/lagging 1\1/
@@ -102,6 +104,14 @@ PLANT_lap_frame_CASE := lap
 PLANT_lap_frame_SED  := duplicate.stim:s/^duplicate .*/none/
 PLANT_lap_frame_ARGS :=
 PLANT_lap_frame_FAIL := usb: burst word 17 of 0100
+PLANT_lap_late_CASE  := lap
+PLANT_lap_late_SED   := duplicate.stim:s/late [0-9a-f]* \([0-9]*\) next \([0-9a-f]*\)/late \2 \1 next \2/
+PLANT_lap_late_ARGS  :=
+PLANT_lap_late_FAIL  := is not sent
+PLANT_lap_next_CASE  := lap
+PLANT_lap_next_SED   := duplicate.stim:s/late \([0-9a-f]*\) \([0-9]*\) next [0-9a-f]*/late \1 \2 next \1/
+PLANT_lap_next_ARGS  :=
+PLANT_lap_next_FAIL  := the next lap of slot
 
 sim-bounded-plant: $(BOUNDED_TB) $(BOUNDED_SIM)/short/host.cmd $(BOUNDED_SIM)/lap/host.cmd
 	@for plant in $(BOUNDED_PLANTS); do $(MAKE) --no-print-directory sim-bounded-plant-$$plant || exit 1; done

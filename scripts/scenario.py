@@ -860,9 +860,16 @@ def stimulus(path: str, directory: str, revision: int = 2) -> int:
         f.write("end\n")
     with open(os.path.join(directory, "duplicate.stim"), "w") as f:
         if "duplicate" in case:
-            late = next(e for e in result["events"] if e["seq"] == case["late"])
+            events = [e for e in result["events"] if e["mapped"]]
+            position = next(k for k, e in enumerate(events) if e["seq"] == case["late"])
+            late = events[position]
+            # The real update of the same payload slot one lap on
+            following = (slot_of(late) + 256) % 512
+            lap = next((e for e in events[position:] if slot_of(e) == following), None)
+            if lap is None:
+                raise RuntimeError(f"lap case: no event takes slot {following} after the late update")
             f.write(f"duplicate {case['duplicate'] & 0xFFFFFF:06x} late {case['late'] & 0xFFFFFF:06x} "
-                    f"{slot_of(late)}\n")
+                    f"{slot_of(late)} next {lap['seq'] & 0xFFFFFF:06x} {slot_of(lap)}\n")
         else:
             f.write("none\n")
 

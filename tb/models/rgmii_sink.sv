@@ -16,6 +16,7 @@ module rgmii_sink #(
   frame_t  expected [$];
   int      frames_received = 0;
   int      frames_matched  = 0;
+  int      sent_seq [logic [23:0]];
   int      error_frames    = 0;
   bit      check_enabled   = 1'b0;
   bit      offline         = 1'b0;
@@ -160,9 +161,15 @@ module rgmii_sink #(
       error_frames++;
       note($sformatf("tx %s: frame %0d ends with TX_ER", NAME, frames_received));
     end
-    if (length < 64 || crc32(frame[0:length-5]) != {frame[length-1], frame[length-2], frame[length-3], frame[length-4]})
+    if (length < 64 || crc32(frame[0:length-5]) != {frame[length-1], frame[length-2], frame[length-3], frame[length-4]}) begin
       fail($sformatf("tx %s: frame %0d of %0d bytes has a bad FCS or length",
                      NAME, frames_received, length));
+    end else if (!had_error) begin
+      // Count the sequence number of every update sent, from the UDP length
+      int updates = (int'({frame[38], frame[39]}) - 8) / 16;
+      for (int k = 0; k < updates && 42 + 16 * k + 16 <= length - 4; k++)
+        sent_seq[{frame[42 + 16 * k + 5], frame[42 + 16 * k + 6], frame[42 + 16 * k + 7]}]++;
+    end
     if (dump != 0) begin
       string text = "";
       foreach (frame[k]) text = {text, $sformatf("%02x", frame[k])};

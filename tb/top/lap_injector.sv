@@ -28,6 +28,11 @@ module lap_injector #(
   logic [23:0]  late_target;
   int           late_slot;
 
+  // The real update of the late slot's next lap, which must be sent
+  bit           next_wanted = 1'b0;
+  logic [23:0]  next_target;
+  int           next_slot;
+
   initial injected = 1'b0;
 
   // Read the sequence number whose update is sent twice, or "none"
@@ -47,6 +52,13 @@ module lap_injector #(
       if (word == "late") begin
         code = $fscanf(fd, "%h %d", late_target, late_slot);
         late_wanted = 1'b1;
+        code = $fscanf(fd, "%s", word);
+        if (word == "next") begin
+          code = $fscanf(fd, "%h %d", next_target, next_slot);
+          next_wanted = 1'b1;
+        end else begin
+          fail($sformatf("lane %0d: no next lap of the late slot in %s", LANE, path));
+        end
       end
     end else if (word != "none") begin
       fail($sformatf("lane %0d: unknown item '%s' in %s", LANE, word, path));

@@ -113,6 +113,8 @@ module tb_top;
   int   lagging = 0, lagging_expected = 0, lag_unknown = 0;
   int   duplicates_wanted = 0, duplicates_sent = 0;
   int   late_wanted = 0, late_seen = 0, late_passed = 0;
+  int   next_wanted = 0, next_slot = 0, late_slot = 0;
+  logic [23:0] late_seq, next_seq;
 
   logic [`LSWS_LANES-1:0] upd_forced;
 
@@ -176,6 +178,13 @@ module tb_top;
         late_passed += int'(injector.late_passed);
       end
       late_wanted = int'(injector.late_wanted);
+      if (injector.next_wanted) begin
+        next_wanted = 1;
+        late_seq    = injector.late_target;
+        late_slot   = injector.late_slot;
+        next_seq    = injector.next_target;
+        next_slot   = injector.next_slot;
+      end
       lagging += monitor.lagging;
       if (monitor.lagging_expected < 0) lag_unknown++;
       else lagging_expected += monitor.lagging_expected;
@@ -295,6 +304,15 @@ module tb_top;
       else if (late_passed != 0) outcome = "came after";
       check(late_seen == 1 && late_passed == 1,
             $sformatf("lap case: the late update %s the release pointer had passed its slot", outcome));
+    end
+
+    // Check the late update discarded and the next lap of its slot delivered
+    if (next_wanted != 0) begin
+      check(!sink_a.sent_seq.exists(late_seq),
+            $sformatf("lap case: the late update of slot %0d (seq %06x) is not sent", late_slot, late_seq));
+      check(sink_a.sent_seq.exists(next_seq) && sink_a.sent_seq[next_seq] == 1,
+            $sformatf("lap case: the update of slot %0d (seq %06x), the next lap of slot %0d, is sent once",
+                      next_slot, next_seq, late_slot));
     end
     note($sformatf("lagging updates: %0d issued with the lag flag, %0d in the model", lagging,
                    lagging_expected));

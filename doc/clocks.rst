@@ -272,11 +272,12 @@ under "Resets".
        registers, horizons, map entries, the wheel phase and the trace capture
        are kept, and the map result registers read zero afterwards. ``STATUS``
        bit 0 reads 1 from core edge 3 until the lane has swept its 512 state
-       words, which ends at core edge 535 (551 after an sram request).
+       words and written the last of them, which ends at core edge 536 (552
+       after an sram request).
      - An event offered to the lane at core edge 23 is taken into the lane's
        input queue and accepted in the first cycle after the sweep, core
-       edge 536, with its usual ``L``. A register access at core
-       edge 23 is refused as busy, and one at core edge 536 is served. A
+       edge 537, with its usual ``L``. A register access at core
+       edge 23 is refused as busy, and one at core edge 537 is served. A
        frame is received as stated in `Records during a core reset`_, and
        its records are delivered after the sweep.
    * - ``host``

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 RELEASE_EDGE = 18
 OWN_EDGES = 3
 LAST_HIGH = {"core": 22, "sram": 38}
-SWEEP_END = {"core": 535, "sram": 551}
+SWEEP_END = {"core": 536, "sram": 552}
 LIVE_OFF_CORE = (3, 24)
 LIVE_OFF_RX = 2
 LINK_OFF_RX = 5

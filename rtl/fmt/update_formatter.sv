@@ -267,10 +267,13 @@ module update_formatter
   logic       frame_drop, frame_decide;
   logic       desc_full;
 
+  // A frame whose first slot lies in the drop region is dropped whole, so
+  // the walk passes its slots without waiting for their updates
   assign check_done       = check_ptr == head_end_lap;
   assign check_written    = flag_of(check_ptr[7:0], flag_words[check_ptr[7:2]]);
   assign check_slot_ready = lap_t'(check_ptr - release_ptr) < 9'd256 &&
-                            (check_written || covered(check_ptr, drop_valid, drop_until));
+                            (check_written || covered(check_ptr, drop_valid, drop_until) ||
+                             covered(head_first_lap, drop_valid, drop_until));
   assign frame_drop       = covered(head_first_lap, drop_valid, drop_until) || desc_full;
   assign frame_decide     = !clearing && head_loaded && check_done;
 

@@ -145,17 +145,18 @@ Findings
        four cycles a walk takes 40.9 us and the four 164 us. Steering stalls
        the arbiter meanwhile, and the record buffers hold only 57 us of
        backlog, so records are lost on both copies.
-     - Open in the RTL. Every walk read pays for an earlier insertion, so
-       the mean load stays within the lane's margin (:doc:`budget`). The
-       burst is the fault, and no buffer depth bounds it, because every
-       instrument of a lane can be primed this way. Two walks in a row
-       already overflow the backlog. :doc:`lane_schedule` specifies the
-       fix: a credit of up to 1,600 cycles bounds the wheels of every
-       event, a walk takes every free read slot, and record buffers of 512
-       records hold the burst. The four walks of S1 finish with no lag. Due
+     - Built. Every walk read pays for an earlier insertion, so the mean
+       load stays within the margin (:doc:`budget`). The burst is the fault,
+       and no buffer depth bounds it, because every instrument can be
+       primed this way. :doc:`lane_schedule` bounds the work of every
+       event with a credit of up to 1,600 cycles, a walk takes the free
+       read slots, and record buffers of 512 records hold the burst. The four walks of S1 finish with no lag. Due
        entries that a cut walk leaves, when more instruments are primed,
        are the window's lag, flagged and counted (rows W1 to W3).
-     - ``make sim-s1``, which fails until the RTL follows the fix.
+     - ``make sim-s1``, ``make sim-s1-stated``, ``make sim-s1-16``, ``make
+       sim-s1-512``, ``make sim-silent`` (see :doc:`verification` for the
+       runs), ``make lane-test-unit`` (16 instruments of one bank walked
+       back to back until the credit cuts them).
        ``tests/test_wheel.py`` runs S1 as stated and with 16 and 512 primed
        instruments through the model of the fix and its record buffers
        (``test_s1_as_stated_has_no_lag``, ``test_long_cases_lag``).
@@ -237,22 +238,28 @@ case that showed it.
        turnaround leaves at most 10 - tCHZ + tCLZ = 8.3 ns at the assumed
        SRAM figures. The FPGA and the SRAMs drive together for up to
        4.0 ns.
-     - Open in the RTL. No timing of the output enable closes it at the
-       assumed figures: the SRAM leaves a 0.9 ns window (tCLZ - tH)
-       against 0.5 ns of output spread plus the trace terms. The best
-       mitigation, a delayed forwarded clock, leaves 1.45 ns.
-       :doc:`lane_schedule` specifies the fix: a wheel of four core cycles
-       with a deselect after every write, which needs the chip enable
-       pin.
-     - ``make ring-unit`` and ``make sim-ring`` fail on it. Every
-       top-level case reports it as a known miss and fails once it is gone.
+     - Built. No timing of the output enable closes it at the assumed
+       figures: the SRAM leaves a 0.9 ns window (tCLZ - tH) against 0.5 ns
+       of output spread plus the trace terms. The wheel of four core cycles
+       of :doc:`lane_schedule` puts a deselect after every write, with the
+       new chip enable pin ``sram_ce_n``, and the write-to-read margin
+       becomes +6.0 ns (:doc:`ring`).
+     - ``make ring-unit`` and ``make ring-plant`` (no contention at the
+       balls, a planted read after a write caught), ``make sim-ring``, and
+       every top-level case, where contention is a plain check. The board
+       model delays the FPGA's drive of the data lines like its other
+       outputs, so that a turnaround compares the drivers as the budget
+       does.
    * - T2
      - high
      - The first full-size synthesis needed 134% of the device's LUT
        sites. One lane took about 17,000 LUT sites out of context against
        an estimate of 8,000, in its forwarded window registers, the
        collision bypass of its state macros and its Welford pipelines.
-     - Open. See :doc:`lane` and the run records.
+     - Open. One lane of 2,048 instruments replaces the four and takes
+       26,670 LUT sites out of context, against 8,000 for each of the four
+       lanes of the estimate; the whole design packs to about 46% of the
+       device. See :doc:`lane` and the run records.
      - ``make lane-ooc``, ``make pnr``
    * - T3
      - medium
@@ -260,41 +267,46 @@ case that showed it.
        carrying the full line needs 13.8 (Poisson), 14.6 (paired) and 15.3
        (burst then sparse) core cycles per event against 13.4, because a
        walk advances at the Welford op rate of four cycles per entry.
-     - Open in the RTL. :doc:`lane_schedule` specifies a wheel that
-       serves one event at a time with all its read slots, walks that take
-       every free slot and a Welford unit that takes two removal ops per
-       cycle. In the model the three patterns need 11.59, 11.63 and 9.49 cycles per
-       event with no record lost and no lag.
-     - ``make lane-test-throughput``, which fails on these three.
-       ``tests/test_wheel.py`` for the model of the fix.
+     - Built. The wheel of :doc:`lane_schedule` serves one event at a
+       time with all its read slots, walks take the free slots and a
+       horizon unit takes two removal ops per cycle. The lane needs 11.76
+       cycles per event or fewer on the four patterns at both horizon sets
+       (``make lane-test-throughput``), and the model 11.25, 11.63 and 9.49
+       on the three of this row, with no record lost and no lag.
+     - ``make lane-test-throughput``, ``make sim-r1-narrow`` and
+       ``tests/test_wheel.py``
    * - T4
      - medium
      - Long runs of the model in a window that never empties, such as a
        full ring of slowly moving prices. The rounding of the mean and
        the 17-bit reciprocal accumulate like a random walk, and M2 reached
        three times its exact value over one million events.
-     - Open in the RTL. A 25-bit reciprocal with 20 fraction bits of the
-       mean cut the error in one such run from 7,908 to 11, at the cost of
-       wider products (:doc:`model`), but its error still grows with the
-       run. :doc:`lane_schedule` keeps the exact price sum and sum of
-       squares and runs Welford's recurrence on ``n M2`` in integers, so M2
-       has no error (rows W12 and W13).
-     - ``python3 -m lsws_model drift``, ``tests/test_drift.py``, and for the
-       fix ``make model-drift-long`` (ten million events per pattern)
+     - Built. A 25-bit reciprocal with 20 fraction bits of the mean cut the
+       error in one such run from 7,908 to 11, but its error still grew
+       with the run. The lane keeps the exact price sum and sum of squares
+       and runs Welford's recurrence on ``n M2`` in integers, so M2 has no
+       error, and the update divider rounds it once (:doc:`statistics`,
+       rows W12 and W13).
+     - ``make model-drift-long`` (ten million events per pattern),
+       ``make lane-divider-test`` (the divider against the model, bit for
+       bit), ``make lane-test`` (every update against the model)
    * - T5
      - medium
      - The formatter drops a frame on overflow. An update of that frame
        still inside a lane, issued after the release pointer has passed
        its slot, is taken for the slot's next lap and the real update of
        that lap is lost.
-     - Built with the one lane: the lap bit of
-       :doc:`lane_schedule` is carried from steering through the lane, and
-       the formatter discards an update whose slot the release pointer has
-       passed. Its walk still waits at the slots of a dropped frame beyond
-       the lost one, unlike "Drops" in :doc:`ethernet`, so with updates
-       issued in slot order no update arrives late.
-     - ``make mac-test`` (the slots of ``tests/cases/slot-lap.json``) and
-       the model. ``make sim-lap`` fails on the wait of the walk
+     - Built: the lap bit of :doc:`lane_schedule` is carried from steering
+       through the lane, and the formatter discards an update whose slot
+       the release pointer has passed. The top-level case found that the
+       formatter's walk waited at the slots of a dropped frame beyond the
+       lost one, unlike "Drops" in :doc:`ethernet`, so the late update was
+       stored and dropped with its frame instead of being discarded; the
+       walk now passes every slot of a frame that is being dropped.
+     - ``make mac-test`` (the slots of ``tests/cases/slot-lap.json``),
+       ``make sim-lap`` (the late update discarded after the release
+       pointer passed its slot, the next lap of the slot sent once), the
+       model
    * - T6
      - medium
      - The formatter's merge phase toggled from the core reset while the
@@ -376,8 +388,11 @@ Review of the bounded-work lane schedule
 
 The rows below come from a review of the first version of
 :doc:`lane_schedule`, which worked event sequences through it cycle by
-cycle and recomputed its budgets. The page was then revised. Tests that
-need the RTL are not yet written, because the RTL does not follow the page.
+cycle and recomputed its budgets. The page was then revised, and the RTL
+now follows it. Where a row below says that an RTL test is not yet
+written, the cases of :doc:`verification` for the bounded-work design and
+the lane testbench may cover it in part; the row has not been rechecked
+against them.
 
 .. list-table::
    :header-rows: 1
@@ -628,6 +643,148 @@ need the RTL are not yet written, because the RTL does not follow the page.
      - ``make arb-test-host`` counter reads after a case with lagging
        updates, not yet written. ``test_long_cases_lag`` checks counter 24
        in the model.
+
+Review of the one-lane change
+-----------------------------
+
+The rows below come from a second review of :doc:`lane_schedule`, after its
+section "One lane" replaced the four lanes. Two reviewers who had no part in
+the change worked event sequences through the reference model's line and
+wheel simulations and recomputed the page's budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - high
+     - A sweep refilled the credit. After a gap wait of 2,840 cycles, S1 as
+       stated brings ``B`` to 244, a horizon change sweeps and sets it to
+       1,600, and one instrument at the full line with four events per
+       timestamp every 134 ticks spends it again: the largest delay is
+       6,415 cycles against the bound of 5,551, and the buffer needs 513
+       records.
+     - A sweep keeps ``B``. Only a core reset sets it to 1,600, and a core
+       reset also flushes the record buffers. The same sequence then peaks
+       at 426 records and 5,106 cycles.
+     - ``tests/test_wheel.py`` (``test_sweep_keeps_the_credit``, seen to
+       fail with the refill)
+   * - X2
+     - medium
+     - Walks in several horizons ran one after another, because the lowest
+       walking horizon took every free read slot until its first result
+       came back. At horizons of 536, 1,072, 2,144 and 4,288 ticks, one
+       instrument with four events per timestamp every 134 ticks spends the
+       credit by event 636, and 1,341 of 6,000 updates lag without end.
+     - The walk slots go one to each walking horizon in a pass, lowest
+       first. The event with four due entries in every horizon takes 6
+       wheels instead of 10, and the feed runs at 11.97 cycles per event
+       with no lag.
+     - ``tests/test_wheel.py`` (``test_walking_horizons_share_the_slots``,
+       seen to fail with the old rule). The Murphi model has one read slot
+       per read cycle, where both rules give the same grants.
+   * - X3
+     - high
+     - The other copy's arrival still moved a delivery by one cycle. With A
+       half a frame ahead of B, B's duplicates are popped alone every other
+       cycle, and the first record of A's next frame goes out one cycle
+       earlier or later with B's phase, so the pin-to-pin spread is 48 ns,
+       not 28 ns.
+     - The quiet cycle after a pop holds only the port that popped, so a
+       pop of the other copy's duplicate never delays a delivery.
+     - ``make arb-test-arbiter`` (one copy leading the other by 0 to 120
+       cycles either way: every delivery cycle equals that of the leading
+       copy alone, where the arbiter before this fix moved 88 of 121),
+       planted fault ``decide``
+   * - X4
+     - medium
+     - The trace capture could not record the ring accesses of one lane.
+       A walk of 511 entries makes up to two accesses a cycle, the merge
+       writes one entry a cycle, and 156 access entries of one walk are
+       dropped.
+     - One ring entry per core cycle carries both request slots (slot 0
+       in bits 21:0, slot 1 in bits 43:22), and the ring-lane field goes
+       (:doc:`trace`). Ring requests now come in up to seven of eight
+       cycles, so with ring tracing on an arbiter, reset or failover entry
+       can find its holder full and is dropped and counted, and the
+       document says to disable those kinds while tracing the ring.
+     - ``make trace-test`` (ring entries of a wheel pattern, both slots),
+       ``make trace-plant`` (the slots swapped)
+   * - X5
+     - medium
+     - The cost of the bank select was too low: the words that an event
+       reads hold 1,325 bits, and a 4 to 1 select takes two LUT4 a bit,
+       not the 600 LUT sites counted.
+     - The lane joins the banks by an OR of outputs that the EBR's read
+       clear sets to zero, one LUT4 a bit, and the cost table counts the
+       select. Macros of 2,048 x 9 would need no select, but their sweep
+       would take 2,048 cycles, which the record buffer bound cannot absorb.
+     - ``make lane-ooc`` (26,670 LUT sites for the whole lane, see
+       :doc:`lane`)
+   * - X6
+     - low
+     - A snapshot read could replace the macro read data of an event that
+       did not forward, before its horizons decided from it (up to cycle 5
+       of the event).
+     - The lane loads every word read at acceptance into registers of its
+       own in cycle 0, and a snapshot reads only in cycles in which no event
+       can be accepted.
+     - ``make lane-test-unit`` and ``make lane-test-random`` (snapshots in
+       mid-traffic against the model), ``make sim-snapshot``
+   * - X7
+     - low
+     - The snapshot's event boundary rule read the pointer word once, but
+       the pointer word is now written in cycle ``4w + 6``, so a snapshot
+       could show the previous event's sequence number beside the new
+       window words.
+     - A snapshot of the index of the running event, or of an ended event
+       whose writes are still to come, takes each of that event's macro
+       writes after its read, the pointer word included, and is done after
+       the pointer write in ``4w + 6``.
+     - ``make lane-test-unit`` (snapshots of the instrument of the running
+       event), ``make lane-plant`` (``abandon``)
+   * - X8
+     - low
+     - The interface budget of ``sram_ce_n`` used an output spread that
+       holds only within one bank, but the pin is on bank 1 and the SRAM
+       clock on bank 3.
+     - The budget of :doc:`ring` marks the output spread between bank 1
+       and bank 3 and the setup and hold of chip enable as assumed figures.
+     - ``make ring-unit`` (chip enable checked at the balls in every SRAM
+       cycle); no board timing run
+
+   * - X9
+     - high
+     - Shared decisions at the edges of the window. A delivery that pops
+       the other copy's head in the same decision can push a duplicate out
+       of the window when that copy trails by exactly 256 records; if the
+       copy repeats the record, it becomes a confirmed held head and a
+       resynchronization after the gap time delivers records twice. A
+       stray exactly 256 above ``E`` becomes an ahead head, and ``E``
+       jumps to it after the gap time, skipping 255 records. Found by the
+       arbiter's Murphi model with the shared decisions, and by the unit
+       testbench.
+     - A delivery waits while the other port owes a pop and its head or
+       next record lies exactly 256 below or 256 above ``E``, and that
+       record is popped first. The wait can only delay a delivery when the
+       other copy shows a record a whole window from ``E``, beyond the skew
+       that ``GAP_TIME`` allows, or a stray.
+     - ``make arb-test-arbiter`` (both edges, heads at once and a cycle
+       late), planted faults ``edge``, ``upper`` and ``hold``; the Murphi
+       model with shared decisions and the wait finds no error (2,904,018
+       states), but it is not the committed model
+
+A reviewer also noted that ``wheel.plan`` can return removal counts in which
+a higher horizon retires more ring positions than a lower one (works
+``(20, 13)`` in horizon 2 and ``(20, 3)`` in horizon 3 with four wheels
+allowed remove 2 and 3), which would break the nesting that :doc:`statistics`
+states. No event sequence through the whole model reached such a state in
+3,000 random runs, and none was shown to reach it, so it is not a row.
 
 Figures found sound
 -------------------

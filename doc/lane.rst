@@ -70,8 +70,9 @@ sweep pending or running. ``accepted`` is high in cycle ``c``. An event takes
 two wheels, and in the last cycle ``4w - 1`` of each wheel from the second
 on it ends or takes one more. It ends when every walking horizon is complete
 by the rule of :doc:`lane_schedule` ("End of an event"), or when ``w`` equals
-``w_max = floor((B + 13) / 4)``. The credit ``B`` is 1,600 after a reset or a
-sweep and becomes ``min(1600, B + 13 - 4w)`` when an event ends. The next
+``w_max = floor((B + 13) / 4)``. The credit ``B`` is 1,600 after a reset,
+keeps its value through a sweep and becomes ``min(1600, B + 13 - 4w)`` when
+an event ends. The next
 event may be accepted in the cycle in which the previous one ends.
 
 Schedule of one event
@@ -195,8 +196,8 @@ A core reset or a ``sweep`` pulse requests the sweep. The lane waits until no
 event runs, every macro write is done and every update is issued, samples
 ``horizons`` and then writes zeros to word ``i`` of every bank of every
 macro, 512 words in all. ``sweep_busy`` is high from the request until the
-last write, and no event is accepted meanwhile. The sweep sets the credit to
-1,600 and voids forwarding.
+last write, and no event is accepted meanwhile. The sweep voids forwarding
+and leaves the credit as it is.
 
 Snapshots
 ---------
@@ -248,23 +249,26 @@ those of the lane as described on this page, with ``update_divider`` of
 ==================  ==============  ==========================================
 Figure              Result          Note
 ==================  ==============  ==========================================
-TRELLIS_COMB        26,743          19,705 LUT4, 2,710 CCU2C, 50 DPR16X4
+TRELLIS_COMB        26,670          19,632 LUT4, 2,710 CCU2C, 50 DPR16X4
 TRELLIS_FF          12,450
 DP16KD              160             13 macros in four banks
 MULT18X18D          30              six per horizon unit, six in the divider
-Fmax after placing  32.67 MHz       nextpnr estimate before routing, seed 1
+Fmax after placing  32.55 MHz       nextpnr estimate before routing, seed 1
 ==================  ==============  ==========================================
 
-The lane does not meet 67 MHz. A horizon unit placed and routed alone reaches
-70.42 MHz (seed 1, 4,014 LUT4, 537 CCU2C, 1,751 flip-flops, six
-MULT18X18D), with the check of a walk response as its critical path. The lane
-top with the four horizon units replaced by register stubs is estimated at
-30.98 MHz after placing, and with the macros replaced by register stubs as
-well it routes at 67.23 MHz, so the shortfall lies between the lane and the
-macros. The 160 EBRs fill three quarters of the device's EBR sites, spread
-over every EBR row, and one lane must reach all of them: 1,352 read bits
-from each of four banks and 1,352 write bits to each, with the router
-needing many iterations to clear the congestion around the EBR rows.
+The lane does not meet 67 MHz, and no placement of the whole lane has been
+routed to the end. A horizon unit placed and routed alone reaches 70.42 MHz
+(4,014 LUT4, 537 CCU2C, 1,751 flip-flops, six MULT18X18D), its critical path
+being the check of a walk response. The lane top with register stubs for the
+horizon units and the macros routes at 67.23 MHz. With the real macros it is
+estimated at 30.98 MHz after placing, 49.60 MHz when the EBR write port is
+moved to the rising edge for the experiment, and 64.21 MHz when the bank
+outputs are registered as well. The half-cycle paths into the write ports and
+the paths from the bank outputs into the lane each hold the lane below
+67 MHz, because one lane must reach 160 EBRs spread over every EBR row of the
+device. The router also needs many iterations to clear the congestion around
+the EBR rows. The run record "One-lane statistics lane: first out-of-context
+runs" gives the figures and the experiments.
 
 The lane is about twice the 13,300 LUT sites that :doc:`lane_schedule`
 ("Cost") estimates. Each horizon unit holds two squarers, the walk
@@ -301,24 +305,28 @@ which the event entered the queue. Each snapshot is read word by word and
 compared with the model's state after the last event accepted before the
 snapshot began.
 
-========================  ========================================================
-Suite                     Content
-========================  ========================================================
-``lane-test-unit``        every decision row, walks of 1 to 511 entries, full rings
-                          with forced-out entries, timestamps across multiples of
-                          2^24, back-to-back events on one instrument and on
-                          instruments of one bank, 16 instruments of one bank
-                          walked back to back until the credit cuts them, events
-                          in which two, three or four horizons walk at once with
-                          the credit ample or cut, random
-                          traffic with snapshots, resets idle and in mid-traffic,
-                          prices at both ends of the range, sweeps
-``lane-test-random``      four rounds of random horizons, instruments and
-                          timestamps, each with dense windows walked back to back
-                          and snapshots (``LANE_RANDOM_SEED`` draws another run)
-``lane-test-throughput``  the four timestamp patterns of one instrument at the
-                          full line with the power-on and the narrow horizons
-``lane-hazards``          the model's ``lane_hazards`` over every suite, and a
-                          planted rule that it must reject
-``lane-plant``            planted faults of ``tb/lane/lane_plants.txt``
-========================  ========================================================
+==========================  =====================================================
+Suite                       Content
+==========================  =====================================================
+``lane-test-unit``          every decision row, walks of 1 to 511 entries, full
+                            rings with forced-out entries, timestamps across
+                            multiples of 2^24, back-to-back events on one
+                            instrument and on instruments of one bank, 16
+                            instruments of one bank walked back to back until
+                            the credit cuts them, events in which two, three
+                            or four horizons walk at once with the credit
+                            ample or cut, random traffic with snapshots (two
+                            in three asked for behind one that
+                            they abandon), resets idle and in mid-traffic,
+                            prices at both ends of the range, sweeps
+``lane-test-random``        four rounds of random horizons, instruments and
+                            timestamps, each with dense windows walked back to
+                            back and snapshots (``LANE_RANDOM_SEED`` draws
+                            another run)
+``lane-test-throughput``    the four timestamp patterns of one instrument at
+                            the full line with the power-on and the narrow
+                            horizons
+``lane-hazards``            the model's ``lane_hazards`` over every suite, and
+                            a planted rule that it must reject
+``lane-plant``              planted faults of ``tb/lane/lane_plants.txt``
+==========================  =====================================================

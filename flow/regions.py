@@ -15,9 +15,9 @@ HARD_RECTS = {("lane_unit3", "MULT18X18D"): (2, 52, 124, 75)}
 # rows 38 to 53 of the left edge, and the host bridge beside the host pins.
 # The map takes EBRs of the lower left.
 OTHER_RECTS = {
-    "buffer_a": (2, 36, 14, 56),
-    "buffer_b": (2, 36, 16, 60),
-    "formatter": (2, 36, 24, 56),
+    "buffer_a": (2, 36, 30, 56),
+    "buffer_b": (2, 36, 34, 60),
+    "formatter": (2, 36, 38, 56),
     "bridge": (40, 2, 64, 27),
     "map": (2, 52, 48, 93),
 }

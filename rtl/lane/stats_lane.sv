@@ -694,7 +694,8 @@ module stats_lane
                          || (write_step != 0 && write_step != 3'd7 && write_index == snap_target);
 
   always_ff @(posedge clk) begin
-    snap_load <= snap_read;
+    // A read in the cycle of a new request belongs to the abandoned one
+    snap_load <= snap_read && !snap_valid && !rst;
     if (snap_valid) snap_target <= snap_index;
 
     if (snap_read) begin

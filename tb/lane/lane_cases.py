@@ -60,6 +60,7 @@ class Writer:
         self.walks = 0
         self.forwarded = 0
         self.snapshots = 0
+        self.snapshots_written = 0
         self.last_index = None
         self.history = {}           # index -> [(event number, words)]
         self.pending_snapshots = []
@@ -120,7 +121,10 @@ class Writer:
             states = [(-1, [0] * 40)] + list(self.history.get(index, []))
             older = [s for s in states if s[0] < number - SNAPSHOT_SPREAD]
             states = older[-1:] + [s for s in states if s[0] >= number - SNAPSHOT_SPREAD]
-            lines = [f"N {index:x} {len(states)}"]
+            # Every third snapshot is asked for behind one that it abandons
+            abandon = (self.snapshots_written % 3) + 1 if self.snapshots_written % 3 != 2 else 0
+            self.snapshots_written += 1
+            lines = [f"N {index:x} {len(states)} {abandon}"]
             for event, words in states:
                 lines.append(f"V {event} " + " ".join(f"{w:x}" for w in words))
             self.commands[position] = "\n".join(lines)

@@ -65,31 +65,6 @@ module tb_stats_lane;
   assign sram_rsp_valid = rsp_valid_pipe[SRAM_RT-1];
   assign sram_rsp_data  = {rsp_data_pipe[SRAM_RT-1][1], rsp_data_pipe[SRAM_RT-1][0]};
 
-
-  // Optional trace of the sequencer and the units
-  longint trace_from = -1, trace_to = -1;
-  initial begin
-    void'($value$plusargs("trace_from=%d", trace_from));
-    void'($value$plusargs("trace_to=%d", trace_to));
-  end
-
-  always @(posedge clk)
-    if (cycle >= trace_from && cycle <= trace_to)
-      $display("T %0d acc %b run %b cyc %0d w %0d/%0d end %b cmp %b | u0 m%0d w%b P%0d E%b/%0d nr%0d rn%0d rm%0d res%b I%0d | u1 m%0d w%b res%b I%0d | u2 m%0d w%b res%b I%0d n%0d S%0d P%0d E%b/%0d st%b tg%0d/%0d pd%b c0p%0d c1p%0d | u3 m%0d w%b res%b I%0d P%0d E%b/%0d nr%0d rm%0d n%0d | req %b%b",
-               cycle, accepted, dut.running, dut.cycle, dut.wheels, dut.wheels_max, dut.ending, dut.complete,
-               dut.units[0].unit.mode, dut.units[0].unit.walking, dut.units[0].unit.prefix,
-               dut.units[0].unit.end_found, dut.units[0].unit.end_offset, dut.units[0].unit.next_read_q,
-               dut.units[0].unit.reads_now, dut.units[0].unit.reads_max, dut.units[0].unit.resolved_out,
-               dut.units[0].unit.insert_out,
-               dut.units[1].unit.mode, dut.units[1].unit.walking, dut.units[1].unit.resolved_out, dut.units[1].unit.insert_out,
-               dut.units[2].unit.mode, dut.units[2].unit.walking, dut.units[2].unit.resolved_out, dut.units[2].unit.insert_out, dut.units[2].unit.n, $signed(dut.units[2].unit.sum_price), dut.units[2].unit.prefix, dut.units[2].unit.end_found, dut.units[2].unit.end_offset, dut.units[2].unit.settle, dut.units[2].unit.target[0], dut.units[2].unit.target[1], dut.units[2].unit.pending, $signed(dut.units[2].unit.c0.price), $signed(dut.units[2].unit.c1.price),
-               dut.units[3].unit.mode, dut.units[3].unit.walking, dut.units[3].unit.resolved_out, dut.units[3].unit.insert_out, dut.units[3].unit.prefix, dut.units[3].unit.end_found, dut.units[3].unit.end_offset, dut.units[3].unit.next_read_q, dut.units[3].unit.reads_max, dut.units[3].unit.window_n,
-               sram_req_valid[1], sram_req_valid[0]);
-
-  always @(posedge clk)
-    if (cycle >= trace_from && cycle <= trace_to && dut.write_horizon[2])
-      $display("W %0d index %0h n %0d S %0d T %0d c0 %0d c1 %0d", cycle, dut.write_index, dut.unit_n[2], $signed(dut.unit_sum[2]), dut.unit_square[2], $signed(dut.unit_c0[2].price), $signed(dut.unit_c1[2].price));
-
   //--------------------------------------------------------------------------
   // Expected results
 
@@ -134,6 +109,15 @@ module tb_stats_lane;
     relative = x - accept_cycle[$] - 1;
     if (relative >= 4 * previous_wheels) return 1'b1;
     return relative >= 7 && relative % 4 == 3;
+  endfunction
+
+  // Cycle of the running event's wheel in cycle x, or -1
+  function automatic int wheel_phase(longint x);
+    longint relative;
+    if (accept_cycle.size() == 0 || !order_known) return -1;
+    relative = x - accept_cycle[$] - 1;
+    if (relative < 4 || relative >= 4 * previous_wheels) return -1;
+    return int'(relative % 4);
   endfunction
 
   // Pushes, in the cycle of the handshake
@@ -200,6 +184,7 @@ module tb_stats_lane;
 
   typedef struct {
     int          index;
+    int          abandon;
     int          events [$];
     logic [31:0] words [$][40];
   } snapshot_t;
@@ -220,6 +205,25 @@ module tb_stats_lane;
       if (snapshots.size() == 0) continue;
       snapshot_busy = 1'b1;
       request = snapshots.pop_front();
+
+      // Ask first for another instrument and abandon that snapshot 1 or 2
+      // cycles later. The one-cycle case waits for the cycle two before the
+      // end of a wheel, so the abandoned read comes just before a cycle in
+      // which an event can be accepted.
+      if (request.abandon == 1) begin
+        repeat (200) begin
+          if (wheel_phase(cycle) == 1) break;
+          @(negedge clk);
+        end
+      end
+      if (request.abandon != 0) begin
+        snap_valid = 1'b1;
+        snap_index = index_t'(request.index ^ 4);
+        @(negedge clk);
+        snap_valid = 1'b0;
+        repeat (request.abandon - 1) @(negedge clk);
+      end
+
       snap_valid = 1'b1;
       snap_index = index_t'(request.index);
       @(posedge clk);
@@ -227,12 +231,16 @@ module tb_stats_lane;
       @(negedge clk);
       snap_valid = 1'b0;
 
+      // A new request clears done in the next cycle
+      if (snap_done) begin
+        $display("FAIL snapshot of %0d: done still high after a new request", request.index);
+        failed++;
+      end
+
       // The read comes in the first cycle after the request in which no
-      // event can be accepted and no sweep is pending or running
-      do begin
-        @(posedge clk);
-        #1;
-      end while (sweep_busy || may_accept(cycle));
+      // event can be accepted and no sweep is pending or running. Each
+      // cycle is judged at its falling edge, from the request's next cycle.
+      while (sweep_busy || may_accept(cycle)) @(negedge clk);
       started  = cycle;
       included = last_accepted;
       repeat (3000) begin
@@ -355,7 +363,8 @@ module tb_stats_lane;
       end else if (kind == "N") begin
         snapshot_t request;
         int        count;
-        code = $sscanf(line, "%s %h %d", kind, a[0], count);
+        code = $sscanf(line, "%s %h %d %d", kind, a[0], count, request.abandon);
+        if (code != 4) $fatal(1, "tb_stats_lane: bad snapshot command %s", line);
         request.index = int'(a[0]);
         request.events.delete();
         request.words.delete();

@@ -22,8 +22,8 @@ presented as zeros instead of multiplexing every write port.
 
 | Figure | first lane | lane of this record |
 |---|---|---|
-| TRELLIS_COMB | 35,998 | 26,743 |
-| LUT4 (Yosys) | 28,906 | 19,705 |
+| TRELLIS_COMB | 35,998 | 26,670 |
+| LUT4 (Yosys) | 28,906 | 19,632 |
 | CCU2C (Yosys) | 2,723 | 2,710 |
 | TRELLIS_FF | 10,246 | 12,450 |
 | DP16KD | 160 | 160 |
@@ -38,7 +38,7 @@ lost their carry chains, the cycle decode became registered, and every bank
 got write registers of its own. None of these moved the estimate by more
 than a few MHz.
 
-    Info: Max frequency for clock 'clk': 32.67 MHz (FAIL at 67.00 MHz)
+    Info: Max frequency for clock 'clk': 32.55 MHz (FAIL at 67.00 MHz)
 
 A horizon unit routed alone reaches 70.42 MHz:
 
@@ -52,11 +52,32 @@ therefore lies between the lane and the 160 EBRs, which fill every EBR row:
 
     Info: Max frequency for clock 'clk': 67.23 MHz (PASS at 67.00 MHz)
 
+Four more placements of the stubbed top, each changing one thing for the
+experiment only, locate it (estimates after placing, seed 1):
+
+| Change to the stubbed top | Fmax estimate |
+|---|---|
+| none | 30.98 MHz |
+| bank outputs registered beside each bank | 33.80 MHz |
+| EBR write port on the rising edge | 49.60 MHz |
+| rising-edge write and registered read address | 50.94 MHz |
+| rising-edge write and registered bank outputs | 64.21 MHz |
+| macros replaced by register stubs | 64.21 MHz (67.23 MHz routed) |
+
+The half-cycle paths into the EBR write ports and the paths from the EBR
+read outputs through the bank OR into the lane each hold the lane far below
+67 MHz. The wrapper must keep its falling-edge write (it gives the macro's
+read-during-write behaviour), so the write registers must sit beside their
+EBRs, and the read needs a register beside each bank, which the lane can
+absorb by reading at the queue head one cycle before the acceptance.
+
 Routing converges slowly: router2 on the full lane
 still had 7,393 overused wires after twelve iterations, and on the stubbed
 top 4,613 after fourteen.
 
 ## Not done
 
-No routed Fmax of the whole lane, no second seed, and no floorplan for the
-macro banks.
+No routed Fmax of the whole lane: router2 on the full lane still had 9,973
+overused wires after 21 iterations when it was stopped, and router1 41,665
+after 259,000 iterations. No second seed, no floorplan for the macro banks,
+and neither fix above is built.

@@ -29,14 +29,13 @@ One frame therefore takes 11.792 us, so a saturated link carries 84,803
 frames a second and 3,731,343 records a second (3.73 M). One record arrives
 every 268 ns on average, which is 13.4 cycles of the 50 MHz core clock.
 
-Lane load and SRAM bandwidth
-----------------------------
+SRAM load
+---------
 
-An event makes one ring write and, in the mean, at most four reads. Every
-entry is written once and is read at most once per horizon, as a refill of
-the horizon's eviction cache or as a walk read, and an event that empties a
-window at once reads nothing. A lane owns one 10 ns slot in every four of the
-100 MHz wheel, which is one access every two core cycles.
+One lane serves every instrument, and its wheel of four core cycles
+(:doc:`ring`) belongs to one event at a time. Each wheel has six read slots
+and one write slot, and an event takes two wheels and more only while a
+horizon still walks and the credit allows (:doc:`lane_schedule`).
 
 =====================================  ============  =========================
 Figure                                 Value         Derivation
@@ -46,75 +45,64 @@ SRAM accesses at the full line         18.7 M/s      5 x 3.73 M/s
 SRAM capacity                          70 M/s        the specification's 70%
                                                      of 100 MHz
 SRAM load at the full line             27%           18.7 / 70
-slots of one lane                      25 M/s        100 MHz / 4
-one lane carrying the whole feed       75% of its    18.7 / 25
-                                       slots
-mean cycles per event, slot limit      10            5 slots x 2 core cycles
-events per lane, slot limit            5.0 M/s       50 MHz / 10, 1.34 times
-                                                     the line rate
+read slots while a wheel runs          75 M/s        6 per 80 ns
+events a second, at most               6.25 M        two wheels each, 1.68
+                                                     times the line rate
+core cycles per event at the line      13.4          the credit of one event
 longest walk                           511 removals  doubling rule, see
                                                      :doc:`statistics`
-time of the longest walk               40.9 us       511 x 4 core cycles, the
-                                                     Welford op rate
+wheels of the longest walk             88            6 reads a wheel
 =====================================  ============  =========================
 
 The 70% figure is kept as the capacity because it is the one the
-specification gives. The wheel has no turnaround slot, and :doc:`ring` shows
-that a write followed by a read in the next slot drives the data lines
-against the SRAMs at the assumed timing figures. The wheel that removes the
-overlap, with a deselect after each write, and its budget are given in
-:doc:`lane_schedule` ("Wheel" and "Budget").
+specification gives. Every SRAM cycle without an access is a deselect, and
+the cycle after each write is one, so the FPGA never drives the data lines
+into a read (:doc:`ring`).
 
-The slot limit is not the binding one. Each horizon's Welford unit takes one
-op every four cycles, so a walk advances at four cycles per entry, and a lane
-accepts an event only when the previous event's refills and walk checks have
-come back. :doc:`lane` gives the cycles per event that result when one
-instrument carries the whole feed. At the power-on horizons they stay below
-13.4, but with horizons of 100 to 8,000 ticks they reach up to 15.3, so one
-instrument cannot carry the full line there (finding R1 in
-:doc:`design_review`).
+The credit bounds the wheel time. Each mapped event adds 13 core cycles, each
+wheel spends 4, and the balance is capped at 1,600 cycles, so over any run
+of events the wheels take at most 13 cycles an event plus 1,600. A walk that
+the credit cuts leaves lag, which later events of the instrument retire.
 
 Record buffer
 -------------
 
-Each port's record buffer holds 256 records, a power of two so that the Gray
-pointer changes one bit at the wrap. One frame of up to 44 records can be in
-progress, which leaves 212 records of backlog, 56.8 us at the full line or
-2,840 core cycles. The backlog must absorb every stall of the arbiter and
-the lanes at once.
+Each port's record buffer holds 512 records, a power of two so that the Gray
+pointer changes one bit at the wrap. :doc:`lane_schedule` ("Budget") bounds
+the delay from a record becoming visible to its acceptance at 2,199 core
+cycles plus the stalls in between, for every event sequence at the full
+line.
 
-==================================  ==========  ========  ====================
-Stall                               Core        Records   Note
+==================================  ==========  ==========================
+Term                                Core        Note
                                     cycles
-==================================  ==========  ========  ====================
-backlog                             2,840       212
-sweep after a horizon change        512         38        one lane state word
-                                                          per cycle
-gap time at power-on                1,000       75        ``GAP_TIME``
-longest walk                        2,044       153       511 Welford ops
-==================================  ==========  ========  ====================
+==================================  ==========  ==========================
+path to the lane queue              10          arbiter, map, steering
+drain, gap decision, second row     30
+credit burst                        1,600
+credit of 43 records of a frame     559         13 x 43
+gap time, largest                   2,840       ``GAP_TIME``
+sweep after a horizon change        512         four banks per cycle
+total                               5,551
+==================================  ==========  ==========================
 
-The arbiter waits for a late copy for at most the gap time, so a
-``GAP_TIME`` above 2,840 cycles lets the leading copy overflow at the full
-line while the arbiter waits. The skew between the copies that the design
-tolerates is the backlog less any stall in progress. The longest walk alone
-takes more than two thirds of the backlog, and two such walks in a row on
-one lane overflow it (finding S1 in :doc:`design_review`).
+Records that became visible in the last 5,551 cycles belong to at most ten
+frames (589.6 cycles each), 440 records, and the frame being received adds
+44, so a buffer holds at most 484 of its 512 records. ``GAP_TIME`` keeps its
+limit of 2,840 cycles.
 
 Update slots
 ------------
 
-Steering gives each event one of 256 update slots, and the formatter keeps
-the update in its payload RAM at that slot until the transmit MAC has sent
-it. A slot must not be given out again before its update has been sent. The
-slots in use are the events between steering and the end of their update
-frame. Without stalls these are the open frame, the frame in transmission
-and the few events inside the lanes, under 100 slots. During a walk the
-other lanes go on taking events as long as none of them is for the walking
-lane, so the longest walk can add the 153 records that arrive meanwhile and
-bring the total close to 256. Steering therefore stalls while its next slot
-has not been released by the formatter (see :doc:`ethernet`), and the record
-buffers take the rest of the stall.
+Steering gives each event one of 256 update slots, numbered modulo 512 so
+that bit 8 is the slot's lap, and the formatter keeps the update in its
+payload RAM at that slot until the transmit MAC has sent it. A slot must not
+be given out again before its update has been sent. Steering stalls while
+its next slot has not been released by the formatter (see :doc:`ethernet`),
+and the record buffers take the rest of the stall. An update that arrives
+for a slot that the release pointer has passed, the late update of a frame
+that a transmit reset dropped, is discarded and counted, so the slot's next
+lap finds it free.
 
 Update link
 -----------
@@ -146,17 +134,20 @@ which synthesis replaces. The EBR and multiplier figures are derived below.
 Unit                                 Count  LUTs    EBRs   MULT18
                                             each    each   each
 ===================================  =====  ======  =====  ======
-RGMII MAC and unpacker               2      2,400   3      0
+RGMII MAC and unpacker               2      2,400   6      0
 A/B arbiter, map and steering        1      3,000   12     0
-statistics lane                      4      8,000   40     24
-ring SRAM controller                 1      2,200   4      0
+statistics lane                      1      32,000  160    30
+ring SRAM controller                 1      2,200   0      0
 update formatter and transmit MAC    1      1,500   2      0
 trace capture                        1      1,800   8      0
 host bridge, registers and resets    1      1,600   1      0
-total                                       46,900  193    96
+total                                       46,900  195    30
 device                                      83,640  208    156
-share of the device                         56%     93%    62%
+share of the device                         56%     94%    19%
 ===================================  =====  ======  =====  ======
+
+The lane's LUT figure is the requirements' estimate for four lanes, which
+one lane replaces (:doc:`lane_schedule`, "One lane").
 
 Block RAM
 ~~~~~~~~~
@@ -164,41 +155,31 @@ Block RAM
 =====================  ===================================  =======  ========
 Unit                   Content                              Minimum  Budget
 =====================  ===================================  =======  ========
-record buffer          256 records of 210 bits, two rows    3        3
-                       of 108 bits per record at 512 x 36
+record buffer          512 records of 210 bits, two rows    6        6
+                       of 108 bits a record, 1,024 x 18
 instrument map         four ways of 1,024 x 46 at           12       12
                        1,024 x 18, true dual port
-lane state             13 macros of 512 words, 1,329 bits   37       40
-                       per instrument (:doc:`lane`)
+lane state             pointer, window, sum and square      160      160
+                       macros in four banks of 512 words
 formatter              256 updates of 128 bits, two rows    2        2
                        of 72 bits per update
 trace                  2,048 entries of 72 bits             8        8
-ring controller        registers only, see :doc:`ring`      0        4
+ring controller        registers only, see :doc:`ring`      0        0
 host bridge            burst buffer of 256 words            1        1
 =====================  ===================================  =======  ========
 
-The ring controller keeps the requirements' estimate of four EBRs as a
-reserve, although its design uses registers only. A record buffer in two rows reads a record in two
-cycles, which matches the arbiter's one decision every two cycles. One row
-per record would take six EBRs. The requirements estimate four EBRs per
-MAC, and :doc:`ethernet` needs three.
-
-The lane state would fit 37 EBRs if its bits were packed at 36 bits a row.
-It takes 40 because each horizon keeps its window, mean and M2 in separate
-macros that are written in different cycles of an event.
+The record buffer reads a record in two rows in two cycles, which matches
+the arbiter's one decision every two cycles. The lane's macros keep one
+macro per horizon for its window, its price sum and its sum of squares,
+which are written in different cycles of an event, and one pointer macro,
+each in four banks selected by index bits 1:0 (:doc:`lane`).
 
 Multipliers
 ~~~~~~~~~~~
 
-A horizon unit multiplies the 35-bit difference by the 17-bit reciprocal
-(two MULT18X18D) and two 35-bit differences for M2 (four MULT18X18D), so a
-lane takes 24 and the design 96.
-
-The requirements estimate 28 EBRs and 22 multipliers per lane (148 EBRs and
-88 multipliers in all). At 512 x 36, 28 EBRs give 1,008 bits per instrument,
-less than the 1,329 that the state needs, and 22 multipliers give 5.5 per
-horizon against the 6 that the products need. The budget therefore uses the
-derived figures, which also fit the device.
+Each horizon unit squares two prices a cycle in three MULT18X18D each, and
+the update divider forms ``n T - S^2`` in six (:doc:`statistics`), so the
+lane takes 30 and the design 30.
 
 Two-horizon update
 ~~~~~~~~~~~~~~~~~~
@@ -220,11 +201,15 @@ document states.
 =================================  ========  ========  =====================
 Unit                               Estimate  Result    Source
 =================================  ========  ========  =====================
-receive MAC and record buffer      2,400     1,403     :doc:`ethernet`
-update formatter and transmit MAC  1,500     3,812     :doc:`ethernet`
-ring SRAM controller               2,200     411       :doc:`ring`
+receive MAC and record buffer      2,400     1,290     :doc:`ethernet`
+update formatter and transmit MAC  1,500     2,095     :doc:`ethernet`
+ring SRAM controller               2,200     92        :doc:`ring`
+statistics lane, one for four      32,000    26,670    :doc:`lane`
+update divider, in the lane                  1,817     :doc:`statistics`
+trace capture                      1,800     1,202     :doc:`trace`
+register file                                2,922     :doc:`host`
 =================================  ========  ========  =====================
 
-The formatter and transmit MAC take more than twice their estimate, mostly in
-the issue FIFOs and the header register. At that size the tenth allowed for
-the two-horizon update is about 380 cells.
+The formatter and transmit MAC take more than their estimate, mostly in the
+issue FIFO and the header register. At that size the tenth allowed for the
+two-horizon update is about 210 cells.

@@ -516,7 +516,9 @@ TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator
               model-bounded-plant mac-test-rx mac-test-tx xassert-plant \
               trace-test trace-plant snap-test synth pack \
               check-crossings-selftest check-crossings-netlist mac-levels resets-unit \
-              mult-test mult-plant mutants
+              mult-test mult-plant mutants \
+              lane-test-macro lane-test-unit lane-test-throughput lane-hazards lane-plant \
+              lane-divider-test lane-divider-plant ring-unit ring-plant sim-ring
 
 # Groups run side by side, the steps joined by + in order. Steps that write
 # the same products share a group, and the products that several groups read
@@ -528,7 +530,9 @@ TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist+m
              $(RESET_CASES:%=sim-%) sim-mdio \
              mac-test-rx mac-test-tx xassert-plant trace-test+trace-plant snap-test \
              check-crossings-selftest test-model doc-check lint-verilator lint-yosys resets-unit \
-             mult-test+mult-plant model-bounded+model-bounded-plant
+             mult-test+mult-plant model-bounded+model-bounded-plant \
+             lane-test-macro+lane-test-unit+lane-test-throughput+lane-hazards lane-plant \
+             lane-divider-test+lane-divider-plant ring-unit+ring-plant sim-ring
 TEST_PREBUILD := $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/models/tb_models
 
 test:

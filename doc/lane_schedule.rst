@@ -60,8 +60,11 @@ how the state is split between lanes. Forwarding now refers to the previous
 event of the whole feed: an event continues from the horizon registers only
 when its index equals that event's index ("Forwarding").
 
-What changes
-------------
+Changes from the four-lane design
+---------------------------------
+
+The table lists, document by document, what this schedule changed in the
+design of four lanes that came before it.
 
 .. list-table::
    :header-rows: 1
@@ -808,27 +811,34 @@ and the update path seven.
 How it was checked
 ------------------
 
-The reference model gives both behaviours. ``Statistics``, ``Device`` and
-``scenario.run`` take ``revision=1`` (the default, the design as built, which
-the top-level cases compare with today's RTL) or ``revision=2`` (this page),
-and ``python3 -m lsws_model run --revision 2`` runs a scenario with it.
-``model/lsws_model/wheel.py`` gives the schedule of one event cycle by cycle
-(``plan``), the credit and the timing of forwarding, macro words and
-dividers over a run of events (``lane_hazards``), ``line.py`` the record
-buffer at the full line and ``slots.py`` the update slots with and without
-the lap bit. ``tests/test_wheel.py`` holds the tests that this page cites,
-and ``make test-model`` runs them with the others: 175 passed in 39 s, 45
-of them in ``tests/test_wheel.py``, against 157 in 33 s on the same machine
-before this revision. ``make
-model-test-planted`` changes one expected value at a time in the case files,
-two of them for this page, and all 14 are caught.
+The reference model gives the schedule. ``Statistics``, ``Device`` and
+``scenario.run`` take ``revision=2`` for this page, which the top-level
+cases compare with the RTL, and ``revision=1`` for the four-lane design
+that came before it. ``model/lsws_model/wheel.py`` gives the schedule of
+one event cycle by cycle (``plan``), the credit and the timing of
+forwarding, macro words and dividers over a run of events
+(``lane_hazards``), ``line.py`` the record buffer at the full line and
+``slots.py`` the update slots with and without the lap bit.
+``tests/test_wheel.py`` holds the tests that this page cites, and ``make
+test-model`` runs them with the others. ``make model-test-planted`` changes
+one expected value at a time in the case files and sees each caught.
 
-``formal/murphi/lane_wheel.m`` checks the schedule in Murphi beside the
-model of the lane as built (:doc:`formal`, "Bounded-work lane model"),
-with walks that take every free slot, two removal ops per cycle and the
-sweep. It explores 109,217 states in 127 s with no error (``make model``),
-and ``make model-selftest`` sees it catch four planted faults.
+``formal/murphi/lane_wheel.m`` checks the schedule in Murphi
+(:doc:`formal`, "Bounded-work lane model") with two read slots per read
+cycle, walk slots shared in passes, the credit kept through a sweep with
+its cap scaled to 7, forwarding from the previous event and the deselect
+after the write. It explores 110,647 states in 199 s with no error (``make
+model``, ``runs/2026-12-22-lane-wheel.md``), and ``make model-selftest``
+sees it catch five planted faults. Three faults (decisions not staggered, a
+cut that keeps unread entries, a sweep that refills the credit) cannot be
+seen at its sizes (``make model-equivalent``), and the reference model's
+tests cover the last of them.
 
-Not done: RTL, simulation against the RTL, synthesis, timing, and a board.
-The rows of :doc:`design_review` name the RTL tests that are still to be
-written. S1, T1, T3, T4 and T5 stay open until the RTL follows this page.
+The RTL follows this page. The lane testbench compares every update, slot,
+latency and acceptance cycle of the lane with the model (``make
+lane-all``), the update divider is compared bit for bit (``make
+lane-divider-test``), the ring controller is checked at the SRAM balls
+(``make ring-unit``), and the top-level cases compare every update frame,
+update, latency and counter with the model's revision 2 (:doc:`verification`).
+The whole design is placed and routed in ``runs/``. Nothing has run on a
+board.

@@ -911,23 +911,24 @@ CI.
 Results
 -------
 
-The table gives the outcome of each run when the testbench was written,
-with the model latency of :doc:`lane`. Every update that the testbench
-compares carries its latency check. The counter failures it lists were
-fixed afterwards, when the register file started to take a per-cycle
-amount for each counter. In CI the short cases (``sim-short``,
-``sim-arbiter``, ``sim-resets``) now pass with 2,837, 490 and 940 checks,
-with the counters read before each core or sram reset and the checks of the
-trace status, the horizon applies and the map writes added, and report the
-bus contention as a known miss. The long cases have not been rerun since.
+The rows of ``sim-ring``, ``sim-r1``, ``sim-r3``, ``sim-r4``, ``sim-r5``,
+``sim-s1``, ``sim-phases`` and ``sim-coverage`` come from ``make
+sim-top-long`` and the runs named with them on the one-lane design of
+``DESIGNCOMMIT``, against revision 2 of the model. The other rows give the
+outcome when each testbench was written, on the four-lane design; CI runs
+those cases on every commit, and their present figures are in the logs of
+``make test``. Every update that the testbench compares carries its latency
+check.
 
 =================  ============================================================
 Run                Outcome
 =================  ============================================================
 sim-models         169 passed, 0 failed
 sim-models-faults  each of the four planted faults reported
-sim-ring           every read returns its data after ``SRAM_RT`` cycles.
-                   Fails on bus contention.
+sim-ring           3 passed, 0 failed: more than 1,000 reads of random
+                   four-cycle wheels with writes in wheel cycle 1 return
+                   their data after ``SRAM_RT`` cycles, no setup or hold
+                   error and no bus contention at the SRAM balls
 sim-short          every register read, map look-up and map read, 112 of 112
                    update frames and all 789 updates match. Fails on bus
                    contention and on counters 3, 8 and 21.
@@ -959,22 +960,19 @@ sim-mdio-long      37 of 37 frames and 35 of 35 accesses match, and B's
                    the refused command as ``sim-mdio`` does.
 sim-mdio-plant     every planted fault and wrong expectation is reported
                    with its own message (table below)
-sim-r1             120 of 120 update frames and all 5,280 updates match and
-                   no record is lost. Fails on bus contention and on
-                   counters 3, 8 and 22. Lane load in the table below.
-sim-r3             90 of 90 update frames and all 2,715 updates match, 2,715
-                   Gray steps on each port, none of more than one bit.
-                   Fails on bus contention and on counters 3, 8 and 17.
-sim-r4             120 of 120 update frames and all 2,076 updates match.
-                   Fails on bus contention and on counters 3, 8 and 17.
-sim-r5             the change took effect after the 1,760th event. All 3,520
-                   updates and 80 update frames match the model with the
-                   change there (7,127 checks), and no record is lost. The
-                   run fails on bus contention and on counters 3, 8 and 17.
-sim-s1             fails as the design review expects: 8 frames dropped full
-                   on each port, a resynchronization, and the updates from
-                   there on differ. The walking events take up to 2,065
-                   cycles.
+sim-r1             16,021 passed, 0 failed, and 4 checks after the run: all
+                   5,280 updates and every update frame match and no record
+                   is lost, no lag, 13.37 cycles per event from the first
+                   acceptance to the last issue, latency 20 to 76 cycles
+sim-r3             8,686 passed, 0 failed: all 2,715 updates match, 2,715
+                   Gray steps on each port, none of more than one bit
+sim-r4             6,519 passed, 0 failed: all 2,076 updates match, no lag
+sim-r5             3,880 passed in the run and 7,125 after it, 0 failed: all
+                   3,520 updates match with the change where the model has
+                   it, no record lost, no lag
+sim-s1             10,453 passed, 0 failed: the four walks of 511 entries
+                   finish with no lag and no record lost, latency up to 366
+                   cycles
 sim-phases         passes: the three runs give the same updates with their
                    latencies and the same 112 update frames
 sim-xcheck         36,000 samples, no unknown output. With ``+fault`` a forced
@@ -1202,91 +1200,42 @@ fixed.
 Runs of the bounded-work cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No RTL of the one lane exists in the tree that these tests were written
-in, so no case has run against revision 2 of the model on RTL. The model
-runs and the checks that do not depend on the new RTL were run as below,
-the latter on the four lanes as built with ``TB_DEFINES=+define+LSWS_FOUR_LANES``
-and ``MODEL_REVISION=1``. ``make test-model`` passes with 195 tests, 20 of
-them in ``tests/test_top_cases.py``, which runs every committed top-level
-case through revision 2 of the model. It found that the reset button put the
-model back on the statistics of the lanes as built, so ``top-reset-button``
-could not be run against revision 2 until that was fixed.
+The cases below ran on the one-lane design of ``DESIGNCOMMIT``, each
+against revision 2 of the model, with every update frame, update, latency,
+acceptance and counter compared, bus contention and the lag count as plain
+checks. Times are wall-clock on a machine running four place-and-route jobs
+at the same time.
 
-=======================  ====================================================
-Run                      Outcome
-=======================  ====================================================
-``model-bounded``        21 passed in 44 s, every figure of the table of the
-                         section "Bounded-work cases" above
-``model-bounded-plant``  the planted buffer of 163 for ``s1-stated`` fails
-``sim-short``            2,851 passed, 21 failed, all on bus contention
-                         (3,116 overlaps, the first 20 reported by the
-                         SRAM models). No lagging update, counter 24 reads 0.
-``sim-r1``               16,023 passed, 21 failed on bus contention (21,120
-                         overlaps), no lagging update, 13.32 to 13.64 cycles
-                         per event
-``sim-r5``               3,879 passed in the run and 7,128 after it, 21
-                         failed on bus contention, no lagging update
-``sim-collisions``       976 passed in the run and 1,432 after it, 21 failed
-                         on bus contention
-``sim-r1-narrow``        fails as finding T3 predicts: 8 frames dropped full
-                         on A and 7 on B, 88 events of the last pattern
-                         missing, 14.17, 14.99 and 12.05 cycles per event in
-                         the first three patterns
-``sim-s1-stated``        fails as finding S1 predicts: 4 frames dropped full
-                         on each port, and the updates differ from there on
-``sim-lap``              2,737 passed, 22 failed: bus contention, and the
-                         late update came with the release pointer at slot 0,
-                         before it had passed slot 1. The formatter as built
-                         waits at a slot beyond the lost one. All 27 frames
-                         match.
-``sim-pins``             nine runs of 223 events, 208 delivered from A and 15
-                         from B, each run failing only on bus contention (852
-                         overlaps). The largest spread is 39 ns, inside the
-                         48 ns of :doc:`latency`. With the bound of 28 ns, 74
-                         events spread further and the check fails.
-``sim-pins-plant``       the run 40 ns late spreads 187 events beyond 48 ns,
-                         and the bound of 1 ns fails on all 223
-``sim-bounded-plant``    each wrong expectation reported: a lag count of 10
-                         per lane, ``+lag_none`` with a nonzero count, counter
-                         24 expected as 1, and the lap case without its
-                         duplicate (counter 17 one short)
-=======================  ====================================================
+=======================  ===============================  ====================================
+Run                      Checks                           Outcome
+=======================  ===============================  ====================================
+``sim-short``            2,849 passed, 0 failed           no lagging update, latency 20 to 41
+``sim-s1``               10,453 passed, 0 failed          no lag, 13.36 cycles per event
+``sim-s1-stated``        11,999 passed, 0 failed          no lag, latency up to 366 cycles,
+                                                          88 frames on each port, none lost
+``sim-s1-16``            25,022 passed, 0 failed          24 lagging updates, as the model
+``sim-s1-512``           S1_512CHECKS                     S1_512OUTCOME
+``sim-silent``           399,345 passed, 0 failed         504 lagging updates, as the model,
+                                                          909 s
+``sim-r1``               16,021 passed, and 4 after it    no lag, 13.37 cycles per event
+``sim-r1-narrow``        16,029 passed, and 4 after it    no lag, 13.40 cycles per event,
+                                                          latency up to 98 cycles
+``sim-r3``, ``sim-r4``   8,686 and 6,519 passed           no lag
+``sim-r5``               3,880 passed, and 7,125 after    no lag
+``sim-lap``              2,738 passed, 0 failed           late update discarded with the
+                                                          release pointer past its slot, next
+                                                          lap sent once
+``sim-pins``             9 runs of 947 passed, and 11     largest spread 21 ns against the
+                         after them                       bound of 28 ns, 377 s
+=======================  ===============================  ====================================
 
-``sim-s1-16``, ``sim-s1-512`` and ``sim-silent`` were run on the model
-only. The chip enable was not simulated, because the SRAM models have no
-``ce_n`` port yet. The testbench of the one lane was built against today's
-RTL with its lane 0 in place of the one lane and run on a copy of the lap
-case whose instruments all sit in lane 0. Its lane monitor, lag count and
-duplicate behaved as in the four-lane build (844 updates and latencies and
-27 frames matched). The snapshot and trace monitors, which take the lane
-vectors of the design as built through ports of one lane, reported events
-they could not match there, so that run says nothing about them.
-
-After the one lane landed, ``sim-lap`` was run on it with the checks of
-"Lap case" above. Four formatters were run, the last three being copies
-changed in the build folder only: the one as built, one whose walk also
-passes every slot of a frame whose first slot lies in the drop region, and
-each of them with the merge placing an update by its 8-bit slot (the fault
-that ``make mac-plant`` plants).
-
-================================  ==============  ========================================
-Formatter                         Result          Failed checks
-================================  ==============  ========================================
-as built                          2,737 passed,   the late update came with the release
-                                  1 failed        pointer at slot 0
-as built, 8-bit slot              2,737 passed,   the same one, every frame matching
-                                  1 failed
-walk as in "Drops"                2,738 passed,   none, the late update came with the
-                                  0 failed        release pointer at slot 2
-walk as in "Drops", 8-bit slot    2,730 passed,   frame 24, which holds slot 257, lost,
-                                  7 failed        so frames 24 to 26 differ and one is
-                                                  missing, counters 18 and 19, slot 257
-                                                  not sent
-================================  ==============  ========================================
-
-``make sim-bounded-plant`` reports its two plants of the lap case: a sent
-update named as the late one, and the late update named as the next lap
-of its slot.
+``sim-lap`` first failed on the one lane: the formatter's walk waited at the
+slots of a dropped frame beyond the lost one, unlike "Drops" in
+:doc:`ethernet`, so the late update was stored and dropped with its frame
+instead of being discarded. The walk now passes every slot of a frame that
+is being dropped, and ``make sim-bounded-plant`` reports the case's two
+wrong expectations (a sent update named as the late one, and the late
+update named as the next lap of its slot).
 
 Netlist simulation
 ------------------

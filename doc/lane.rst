@@ -52,11 +52,13 @@ so the wrapper clocks the EBR write port on the falling edge. The write
 inputs must then settle in half a cycle. Each bank therefore takes its write
 address, data and enable from registers of its own (``lane_bank``), kept
 apart by ``(* keep *)`` so that the placer puts them beside the bank, and
-the lane presents every write one cycle ahead. A read also carries
-``rd_clear``, which returns zero through the EBR output register's reset.
-All four banks of a macro are read together, every bank but the selected
-one returns zero, and an OR of the four outputs replaces a 4 to 1
-multiplexer over 1,352 bits.
+the lane presents every write one cycle ahead. All four banks of a macro
+are read together, and a register of the bank that index bits 1:0 select,
+loaded with the read, picks one of the four outputs. The EBR output
+register's reset could clear the other banks instead, for one LUT4 a bit,
+but nextpnr times that reset against the inverted clock of the write port,
+which left the acceptance and snapshot logic half a cycle to reach 160 EBRs
+across the die (``runs/2026-12-22-pnr-fifth.md``).
 
 Events on the wheel
 -------------------

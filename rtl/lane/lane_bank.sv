@@ -40,7 +40,6 @@ module lane_bank #(
     lane_macro #(.WIDTH(WIDTH), .ADDR_W(9)) macro (
       .clk,
       .rd_en,
-      .rd_clear (rd_index[1:0] != 2'(b)),
       .rd_addr (rd_index[10:2]),
       .rd_data (bank_data[b]),
       .wr_en   (enable_q[b]),
@@ -50,7 +49,19 @@ module lane_bank #(
     );
   end
 
-  // Every bank but the one read returns zero
-  assign rd_data = bank_data[0] | bank_data[1] | bank_data[2] | bank_data[3];
+  // Select the bank of the last read. A register holds the choice, because
+  // the EBR's output reset, which could clear the other banks instead, is
+  // timed to the inverted clock of the write port and would leave the read
+  // decision half a cycle.
+  logic [3:0] select_q;
+
+  always_ff @(posedge clk)
+    if (rd_en) select_q <= 4'b0001 << rd_index[1:0];
+
+  always_comb begin
+    rd_data = '0;
+    for (int b = 0; b < 4; b++)
+      if (select_q[b]) rd_data = rd_data | bank_data[b];
+  end
 
 endmodule

@@ -8,7 +8,6 @@ module lane_macro #(
   input  logic              clk,
 
   input  logic              rd_en,
-  input  logic              rd_clear,
   input  logic [ADDR_W-1:0] rd_addr,
   output logic [WIDTH-1:0]  rd_data,
 
@@ -36,14 +35,9 @@ module lane_macro #(
     for (int b = 0; b < BYTES; b++)
       if (wr_en && wr_be[b]) mem[wr_addr][b*9 +: 9] <= wr_padded[b*9 +: 9];
 
-  // Read, held until the next one. A read with rd_clear returns zero,
-  // which the EBR output register does by its reset, so that the banks of
-  // a macro can be joined by an OR.
+  // Read, held until the next one
   always_ff @(posedge clk)
-    if (rd_en) begin
-      if (rd_clear) array_q <= '0;
-      else          array_q <= mem[rd_addr];
-    end
+    if (rd_en) array_q <= mem[rd_addr];
 
   assign rd_data = array_q[WIDTH-1:0];
 

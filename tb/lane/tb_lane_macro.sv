@@ -13,7 +13,7 @@ module macro_check #(
   output int   failed
 );
 
-  logic              rd_en = 1'b0, wr_en = 1'b0, rd_clear = 1'b0;
+  logic              rd_en = 1'b0, wr_en = 1'b0;
   logic [ADDR_W-1:0] rd_addr = '0, wr_addr = '0;
   logic [WIDTH-1:0]  wr_data = '0, rd_data;
   logic [BYTES-1:0]  wr_be = '0;
@@ -70,7 +70,6 @@ module macro_check #(
 
       // Drive a new cycle, colliding on one address half of the time
       rd_en    = $urandom_range(0, 3) != 0;
-      rd_clear = $urandom_range(0, 7) == 0;
       wr_en    = $urandom_range(0, 3) != 0;
       rd_addr = ADDR_W'($urandom);
       wr_addr = ($urandom_range(0, 1) != 0) ? rd_addr : ADDR_W'($urandom);
@@ -85,7 +84,6 @@ module macro_check #(
       if (rd_en) begin
         expected = (wr_en && wr_addr == rd_addr) ? merge(model[rd_addr], wr_data, wr_be)
                                                  : model[rd_addr];
-        if (rd_clear) expected = '0;
         expected_known = 1'b1;
       end
       if (wr_en) model[wr_addr] = merge(model[wr_addr], wr_data, wr_be);

@@ -120,6 +120,13 @@ module rgmii_rx
   logic [15:0] word;
   assign word = {last_byte, data};
 
+  // Compare the port's high byte in the cycle it arrives, so that the
+  // check of the port takes one byte compare
+  logic port_high_equal;
+
+  always_ff @(posedge clk)
+    port_high_equal <= data == udp_port[15:8];
+
   // Header fields by byte position, one flag each
   typedef enum int {
     TYPE_HIGH, TYPE_LOW, VERSION, LENGTH, RECORDS, RECORDS_LEFT, FLAGS, OFFSET,
@@ -233,7 +240,7 @@ module rgmii_rx
     mismatch[BAD_FLAGS]      <= at[FLAGS]      && data[5:0] != '0;
     mismatch[BAD_OFFSET]     <= at[OFFSET]     && data != 8'h00;
     mismatch[BAD_PROTOCOL]   <= at[PROTOCOL]   && data != 8'd17;
-    mismatch[BAD_PORT]       <= at[PORT]       && word != udp_port;
+    mismatch[BAD_PORT]       <= at[PORT]       && !(port_high_equal && data == udp_port[7:0]);
     mismatch[BAD_UDP_LENGTH] <= at[UDP_LENGTH] && word != udp_length;
 
     // A carry out of the fold leaves at most 0x000E below it, so the

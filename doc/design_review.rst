@@ -382,6 +382,22 @@ case that showed it.
        passes through the synchronizer.
      - ``make mac-test`` (a frame on the release edge is received, one a
        cycle earlier is not), ``make resets-plant``
+   * - T15
+     - high
+     - The one lane reaches 45.8 MHz when placed and routed alone against
+       the 67 MHz that a unit needs, and the whole design's core clock
+       misses 50 MHz. The lane's logic must reach 160 EBRs spread over
+       every EBR row of the die: the paths into the falling-edge write
+       ports have half a cycle, and the macro read data cross the die into
+       the lane. The EBR output reset first used to join the four banks is
+       timed against the inverted write clock, which made the read
+       decision a half-cycle path too.
+     - Open. The bank select became a register after the EBR outputs, each
+       bank takes its write from registers of its own, and the floorplan
+       gives each horizon unit the EBR row of its macros. Reading the
+       macros at the queue head one cycle before acceptance, into
+       registers beside each bank, is the next step.
+     - ``make lane-ooc``, ``make pnr-seeds`` (``runs/2026-12-22-pnr-fifth.md``)
 
 Review of the bounded-work lane schedule
 ----------------------------------------

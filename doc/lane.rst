@@ -251,26 +251,30 @@ those of the lane as described on this page, with ``update_divider`` of
 ==================  ==============  ==========================================
 Figure              Result          Note
 ==================  ==============  ==========================================
-TRELLIS_COMB        26,670          19,632 LUT4, 2,710 CCU2C, 50 DPR16X4
-TRELLIS_FF          12,450
+TRELLIS_COMB        29,213          22,181 LUT4, 2,709 CCU2C, 50 DPR16X4
+TRELLIS_FF          12,452
 DP16KD              160             13 macros in four banks
 MULT18X18D          30              six per horizon unit, six in the divider
-Fmax after placing  32.55 MHz       nextpnr estimate before routing, seed 1
+Fmax after placing  39.13 MHz       nextpnr estimate before routing, seed 1
+Fmax routed         45.81 MHz       seed 1, fails 67 MHz
 ==================  ==============  ==========================================
 
-The lane does not meet 67 MHz, and no placement of the whole lane has been
-routed to the end. A horizon unit placed and routed alone reaches 70.42 MHz
-(4,014 LUT4, 537 CCU2C, 1,751 flip-flops, six MULT18X18D), its critical path
-being the check of a walk response. The lane top with register stubs for the
-horizon units and the macros routes at 67.23 MHz. With the real macros it is
-estimated at 30.98 MHz after placing, 49.60 MHz when the EBR write port is
-moved to the rising edge for the experiment, and 64.21 MHz when the bank
-outputs are registered as well. The half-cycle paths into the write ports and
-the paths from the bank outputs into the lane each hold the lane below
-67 MHz, because one lane must reach 160 EBRs spread over every EBR row of the
-device. The router also needs many iterations to clear the congestion around
-the EBR rows. The run record "One-lane statistics lane: first out-of-context
-runs" gives the figures and the experiments.
+The lane does not meet 67 MHz. Its routed critical path (21.83 ns, 15.61 ns
+of it routing) runs from the response register of the slots through the
+response select into the walk check of horizon 2. A horizon unit placed and
+routed alone reaches
+70.42 MHz (4,014 LUT4, 537 CCU2C, 1,751 flip-flops, six MULT18X18D), its
+critical path being the check of a walk response. The lane top with register
+stubs for the horizon units and the macros routes at 67.23 MHz. With the
+real macros the shortfall lies in the paths between the lane and its 160
+EBRs, which fill every EBR row of the device: the half-cycle paths into the
+falling-edge write ports and the paths from the EBR outputs into the lane.
+An earlier version joined the four banks by an OR of outputs cleared through
+the EBR output reset. It routed at 42.08 MHz, with its critical path running
+from the read select into that reset pin, which nextpnr times against the
+falling-edge write clock (11.88 ns against 7.46 ns), so the lane now selects
+the bank from a register after the read. The run record "One-lane statistics
+lane: first out-of-context runs" gives the figures and the experiments.
 
 The lane is about twice the 13,300 LUT sites that :doc:`lane_schedule`
 ("Cost") estimates. Each horizon unit holds two squarers, the walk

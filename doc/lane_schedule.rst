@@ -283,7 +283,8 @@ offsets 4, 5 and on in order, once offsets 2 and 3 are read, without
 waiting for results, until a result shows an entry that is not due or the
 window ends. The reads beyond the end are wasted. When the first entry that
 is not due, at offset ``E``, is known, offset ``E + 1`` is asked for unless
-it has been read. A walk that runs alone reads 6 entries a wheel, so 511
+it has been read, and that request is eligible in the cycle in which the end
+becomes known. A walk that runs alone reads 6 entries a wheel, so 511
 entries take 88 wheels.
 
 End of an event
@@ -753,8 +754,8 @@ once the credit is spent every event leaves horizon 3 lagging, by up to
 Device resources
 ~~~~~~~~~~~~~~~~
 
-A horizon unit takes six MULT18X18D (two squarers) and the update path
-seven, so the lane takes 31 of 156. The macros keep their 160 EBRs, the four
+A horizon unit takes six MULT18X18D (two squarers) and the update divider
+six, so the lane takes 30 of 156. The macros keep their 160 EBRs, the four
 reciprocal tables (8 EBRs) go, and the record buffers gain six, so the design
 takes 197 - 8 + 6 = 195 EBRs of 208 with the trace capture and the snapshot,
 and 197 with the 24-byte update.
@@ -762,9 +763,11 @@ and 197 with the 24-byte update.
 Cost
 ----
 
-The figures below are estimates, made from the block figures of :doc:`lane`
-("Resources and timing") and the logic that the change adds and removes.
-Nothing of this change has been synthesized.
+The figures below are the estimates made before the RTL, from the block
+figures of the four-lane design and the logic that the change adds and
+removes. The lane as built is about twice as large: 29,213 LUT sites and
+12,452 flip-flops out of context (:doc:`lane`, "Resources and timing"),
+each horizon unit about 5,100 LUT sites, and the update divider 1,817.
 
 ==================  =======  ===========  ========  ==========================
 Resource            Budget   One lane as  Change    Where

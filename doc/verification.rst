@@ -914,7 +914,7 @@ Results
 The rows of ``sim-ring``, ``sim-r1``, ``sim-r3``, ``sim-r4``, ``sim-r5``,
 ``sim-s1``, ``sim-phases`` and ``sim-coverage`` come from ``make
 sim-top-long`` and the runs named with them on the one-lane design of
-``DESIGNCOMMIT``, against revision 2 of the model. The other rows give the
+``e27d1cc``, against revision 2 of the model. The other rows give the
 outcome when each testbench was written, on the four-lane design; CI runs
 those cases on every commit, and their present figures are in the logs of
 ``make test``. Every update that the testbench compares carries its latency
@@ -973,15 +973,14 @@ sim-r5             3,880 passed in the run and 7,125 after it, 0 failed: all
 sim-s1             10,453 passed, 0 failed: the four walks of 511 entries
                    finish with no lag and no record lost, latency up to 366
                    cycles
-sim-phases         passes: the three runs give the same updates with their
-                   latencies and the same 112 update frames
+sim-phases         passes on ``e27d1cc``: the three runs give the same updates
+                   with their latencies and the same 112 update frames
 sim-xcheck         36,000 samples, no unknown output. With ``+fault`` a forced
                    unknown on ``trigger_out`` is reported
                    (``vvp -n build/sim/xcheck/tb_xcheck +fault +samples=5``).
-sim-coverage       94.0 % of the RTL's lines (2,278 of 2,401) over the 21
-                   cases that CI runs, on ``d54064d``. Before the host,
-                   loss, reset and MDIO cases it was 85 % (1,953 of 2,293)
-                   over ``sim-short``, ``sim-arbiter`` and ``sim-resets``
+sim-coverage       93.0 % of the RTL's lines (2,434 of 2,609) over the committed,
+                   loss, reset and MDIO cases on ``e27d1cc``. On the four-lane
+                   design it was 94.0 % (2,278 of 2,401) on ``d54064d``
 lint-yosys         passes
 lint-verilator     passes with the waivers of ``tb/top/lint.vlt``
 sim-reset-rx-a     487 checks pass, 21 of the probe's 31. The other 10 and
@@ -1200,7 +1199,7 @@ fixed.
 Runs of the bounded-work cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cases below ran on the one-lane design of ``DESIGNCOMMIT``, each
+The cases below ran on the one-lane design of ``e27d1cc``, each
 against revision 2 of the model, with every update frame, update, latency,
 acceptance and counter compared, bus contention and the lag count as plain
 checks. Times are wall-clock on a machine running four place-and-route jobs
@@ -1214,7 +1213,8 @@ Run                      Checks                           Outcome
 ``sim-s1-stated``        11,999 passed, 0 failed          no lag, latency up to 366 cycles,
                                                           88 frames on each port, none lost
 ``sim-s1-16``            25,022 passed, 0 failed          24 lagging updates, as the model
-``sim-s1-512``           S1_512CHECKS                     S1_512OUTCOME
+``sim-s1-512``           798,624 passed, 0 failed         1,016 lagging updates, as the model,
+                                                          263,168 events, 1,847 s
 ``sim-silent``           399,345 passed, 0 failed         504 lagging updates, as the model,
                                                           909 s
 ``sim-r1``               16,021 passed, and 4 after it    no lag, 13.37 cycles per event

@@ -57,8 +57,10 @@ inputs changes.
 
 ## Status
 
-Figures below name the run that made them and the commit it ran on. The
-design of `DESIGNCOMMIT` is the one-lane, bounded-work design.
+Figures below name the run that made them and the commit it ran on. Every
+commit named here is of the one-lane, bounded-work design; `e27d1cc` and
+later differ from the final RTL only in the lane's bank select and the
+receive port's UDP port check, which were changed for timing.
 
 Place and route of the whole design (`DESIGNCOMMIT`,
 `runs/2026-12-22-pnr-fifth.md`): PNRSUMMARY
@@ -76,10 +78,10 @@ Met:
   25 counters and the clause 22 MDIO master.
 - CIRESULT
 - The review rows S1, T1, T3, T4 and T5 are fixed in the RTL and checked at
-  the top level on `DESIGNCOMMIT`, every update, latency and counter against
+  the top level on `e27d1cc`, every update, latency and counter against
   the model's revision 2 (`doc/verification.rst`): S1 as stated (11,999
   checks, no lag), S1 with 16 primed instruments (24 lagging updates, as
-  the model), SILENTRESULT, S1_512RESULT, R1's four patterns at the
+  the model), a feed silent for most of H_3 and then at the full line to 256 primed instruments (504 lagging updates, as the model, 399,345 checks), S1 with 512 primed instruments (263,168 events, 1,016 lagging updates as the model, 798,624 checks), R1's four patterns at the
   power-on horizons and at 100 to 8,000 ticks (no lag, 13.37 and 13.40
   cycles per event from first acceptance to last issue), R3, R4, R5 and the
   `sim-s1` case, with no record lost on either copy. Bus contention is a
@@ -89,7 +91,7 @@ Met:
 - Pin-to-pin latency, receive pins to transmit pins, over three receive and
   three transmit clock phases with a failover: largest spread 21 ns against
   the stated synchronizer uncertainty of 28 ns (`make sim-pins`, 9 runs of
-  223 events, on `DESIGNCOMMIT`).
+  223 events, on `e27d1cc`).
 - The lane matches the model cycle for cycle: `make lane-all` (18,926 unit,
   10,980 random and 16,008 throughput checks, hazards, six planted faults
   caught), and the update divider bit for bit (`make lane-divider-test`,
@@ -105,7 +107,10 @@ Met:
 - Every port has its pin and I/O standard on the planned banks, `sram_ce_n`
   on C22 of bank 1, checked against the Trellis package data (`make
   check-pins`). The crossing check of the synthesized netlist passes in CI.
-- COVERAGERESULT
+- Line coverage by the top-level testbench is 93.0% (2,434 of 2,609 lines)
+  over the committed, loss, reset and MDIO cases (`make sim-coverage` on
+  `e27d1cc`); the long cases `sim-top-long` (R1, R3, R4, R5, S1) and the
+  transmit phase test `sim-phases` pass on the same commit.
 
 Open (known issues):
 

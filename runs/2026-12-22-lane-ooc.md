@@ -16,18 +16,19 @@ was loaded from four.
 
 Fix: the cache takes its two entries at offsets `b` and `b + 1` through one
 path for every case (decision, walk end, cut), the responses are kept in four
-places by offset bits 1:0, the four banks of a macro are joined by an OR of
-outputs that the EBR output reset clears, and the sweep writes registers
-presented as zeros instead of multiplexing every write port.
+places by offset bits 1:0, and the sweep writes registers presented as
+zeros instead of multiplexing every write port. The four banks of a macro
+were joined for a while by an OR of outputs that the EBR output reset
+clears, which the routed run below undid.
 
-| Figure | first lane | lane of this record |
-|---|---|---|
-| TRELLIS_COMB | 35,998 | 26,670 |
-| LUT4 (Yosys) | 28,906 | 19,632 |
-| CCU2C (Yosys) | 2,723 | 2,710 |
-| TRELLIS_FF | 10,246 | 12,450 |
-| DP16KD | 160 | 160 |
-| MULT18X18D | 30 | 30 |
+| Figure | first lane | banks joined by OR | final, registered bank select |
+|---|---|---|---|
+| TRELLIS_COMB | 35,998 | 26,670 | 29,213 |
+| LUT4 (Yosys) | 28,906 | 19,632 | 22,181 |
+| CCU2C (Yosys) | 2,723 | 2,710 | 2,709 |
+| TRELLIS_FF | 10,246 | 12,450 | 12,452 |
+| DP16KD | 160 | 160 | 160 |
+| MULT18X18D | 30 | 30 | 30 |
 
 ## Timing
 
@@ -75,9 +76,36 @@ Routing converges slowly: router2 on the full lane
 still had 7,393 overused wires after twelve iterations, and on the stubbed
 top 4,613 after fourteen.
 
+## Routed
+
+`make lane-ooc` on the final netlist routed with router1 in 2,020 s and fails:
+
+    ERROR: Max frequency for clock 'clk': 42.08 MHz (FAIL at 67.00 MHz)
+
+    Info: Critical path report for clock 'clk' (posedge -> negedge):
+    Info:   clk-to-q  0.46  0.46 Source sweep_request_TRELLIS_FF_Q.Q
+    Info:    routing  3.04  6.79 Net snap_read_LUT4_D_Z[2] (64,5) -> (64,47)
+    Info:    routing  4.36 11.36 Net snap_read_LUT4_D_Z_LUT4_D_3_Z (64,47) -> (19,82)
+    Info:                          Sink macros[2].window_macro.banks[2].macro.mem.0.4.RSTB
+    Info: 2.23 ns logic, 9.65 ns routing
+
+The output reset that joins the banks by an OR (`rd_clear`) is timed against
+the falling-edge write clock of the macro, so the read select became a
+half-cycle path across the die. The final lane goes back to a 4 to 1 select from the
+bank registered with the read, which costs 2,549 LUT4 and keeps the read
+select on full cycles:
+
+    ERROR: Max frequency for clock 'clk': 45.81 MHz (FAIL at 67.00 MHz)
+
+Router1 took 1,480 s. The critical path (21.83 ns, 5.76 ns logic and
+15.61 ns routing) now runs from the lane's register of slot tags (`track`)
+through the response select into the walk check of horizon 2
+(`end_insert`). The logic of that path fits a cycle when the unit is placed
+alone (70.42 MHz), so the distance between the lane top and units spread
+around the EBR rows is what remains.
+
 ## Not done
 
-No routed Fmax of the whole lane: router2 on the full lane still had 9,973
-overused wires after 21 iterations when it was stopped, and router1 41,665
-after 259,000 iterations. No second seed, no floorplan for the macro banks,
-and neither fix above is built.
+Router2 on an earlier netlist still had 9,973 overused wires after 21
+iterations when it was stopped. No second seed, no floorplan for the macro
+banks, and none of the fixes above is built.

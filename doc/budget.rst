@@ -204,7 +204,7 @@ Unit                               Estimate  Result    Source
 receive MAC and record buffer      2,400     1,290     :doc:`ethernet`
 update formatter and transmit MAC  1,500     2,095     :doc:`ethernet`
 ring SRAM controller               2,200     92        :doc:`ring`
-statistics lane, one for four      32,000    26,670    :doc:`lane`
+statistics lane, one for four      32,000    29,250    :doc:`lane`
 update divider, in the lane                  1,817     :doc:`statistics`
 trace capture                      1,800     1,202     :doc:`trace`
 register file                                2,922     :doc:`host`

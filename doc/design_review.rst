@@ -257,8 +257,8 @@ case that showed it.
        an estimate of 8,000, in its forwarded window registers, the
        collision bypass of its state macros and its Welford pipelines.
      - Open. One lane of 2,048 instruments replaces the four and takes
-       26,670 LUT sites out of context, against 8,000 for each of the four
-       lanes of the estimate; the whole design packs to about 46% of the
+       29,250 LUT sites out of context, against 8,000 for each of the four
+       lanes of the estimate; the whole design packs to 49% of the
        device. See :doc:`lane` and the run records.
      - ``make lane-ooc``, ``make pnr``
    * - T3
@@ -384,7 +384,7 @@ case that showed it.
        cycle earlier is not), ``make resets-plant``
    * - T15
      - high
-     - The one lane reaches 45.8 MHz when placed and routed alone against
+     - The one lane reaches 47.1 MHz when placed and routed alone against
        the 67 MHz that a unit needs, and the whole design's core clock
        misses 50 MHz. The lane's logic must reach 160 EBRs spread over
        every EBR row of the die: the paths into the falling-edge write
@@ -740,7 +740,7 @@ wheel simulations and recomputed the page's budgets.
        clear sets to zero, one LUT4 a bit, and the cost table counts the
        select. Macros of 2,048 x 9 would need no select, but their sweep
        would take 2,048 cycles, which the record buffer bound cannot absorb.
-     - ``make lane-ooc`` (26,670 LUT sites for the whole lane, see
+     - ``make lane-ooc`` (29,250 LUT sites for the whole lane, see
        :doc:`lane`)
    * - X6
      - low

@@ -18,19 +18,22 @@ left of centre                            A/B arbiter, instrument map (12 EBR),
                                           MAC of port A
 top left                                  host bridge, register crossing, register
                                           file
-centre, four horizontal bands             one statistics lane per band, with its
-                                          state EBR columns and its 24 multipliers
+centre, four horizontal bands             one horizon unit of the statistics lane
+                                          per band, with the EBR row of its macros
+                                          and its multipliers
 right edge                                ring controller, its I/O registers in
                                           the SRAM pins and its request and
                                           response registers
 ========================================  ==========================================
 
-A lane needs about 40 EBRs and 24 MULT18 blocks, so its band must span several EBR
-and DSP rows. Only the slot requests and the read data travel from a band to
-the right edge. They pass through the ring controller's request register
+The one lane holds 160 EBRs in four banks of 13 macros, and each horizon
+unit's window, sum and square macros (36 EBRs) fill most of one EBR row, so
+each unit takes the band around one row. The lane top, its pointer macro and
+the update divider sit between the bands. Only the slot requests and the
+read data travel from the lane to the right edge. They pass through the ring controller's request register
 (``held_req``) and response register (``sram_rsp_data``), which are core
-registers with a full 20 ns core cycle on either side, so a lane anywhere in
-its band reaches them. The sram side of the controller must sit within the
+registers with a full 20 ns core cycle on either side, so the lane reaches
+them from anywhere on the die. The sram side of the controller must sit within the
 10 ns crossing window of those registers, which places it next to the SRAM
 banks.
 
@@ -43,44 +46,41 @@ Constraints in force
 
 The pins are constrained in ``constraints/lsws.lpf``. Every place-and-route
 run also loads ``flow/regions.py`` before placement (``--pre-place``), which
-fixes the block RAMs and multipliers of each lane, of each of its horizon
-units and of the instrument map to sites inside a rectangle of tiles. The
-logic is then placed freely and gathers around its blocks. The EBR rows of
-the LFE5U-85F lie at tile rows 22, 46, 70 and 82 and the multiplier rows at
-10, 34 and 58, and a lane needs 42 EBRs and 24 multipliers, so the lanes
-take the die as follows (columns and rows of tiles, inclusive).
+fixes the block RAMs and multipliers of each horizon unit and its macros,
+of the instrument map and of the units beside the pins to sites inside a
+rectangle of tiles. The logic is then placed freely and gathers around its
+blocks. The EBR rows of the LFE5U-85F lie at tile rows 22, 46, 70 and 82 and
+the multiplier rows at 10, 34 and 58 (columns and rows of tiles, inclusive).
 
-==========  ======================  ==========================================
-Lane        Lane rectangle          Horizon units 0 to 3
-==========  ======================  ==========================================
-0           columns 2-124,          columns 2-33, 34-64, 65-95 and 96-124,
-            rows 2-27               EBR row 22, multiplier row 10
-1           columns 2-124,          columns 2-40, 41-68, 69-96 and 97-124,
-            rows 28-51              EBR row 46, multiplier row 34
-2           columns 2-63,           columns 2-17, 18-33, 34-48 and 49-63,
-            rows 52-93              EBR rows 70 and 82, multiplier row 58
-3           columns 64-124,         columns 64-78, 79-94, 95-108 and
-            rows 52-93              109-124, the same rows
-==========  ======================  ==========================================
+==============================  ==============  ==============================
+Blocks                          Rectangle       Rows it holds
+==============================  ==============  ==============================
+horizon unit 0 and its macros   columns 2-124,  EBR row 22, multiplier row 10
+                                rows 2-27
+horizon unit 1 and its macros   rows 28-51      EBR row 46, multiplier row 34
+horizon unit 2 and its macros   rows 52-75      EBR row 70, multiplier row 58
+horizon unit 3 and its macros   rows 76-93,     EBR row 82; its multipliers in
+                                multipliers in  row 58, because its band has
+                                rows 52-75      no multiplier row
+lane top, pointer macro,        columns 2-124,  nearest the centre
+update divider                  rows 2-93
+==============================  ==============  ==============================
 
 The PHY pins of both ports lie on rows 38 to 53 of the left edge, next to
-EBR row 46. The record buffers take their 3 EBRs each in columns 2-16 and the
-formatter its 2 payload EBRs in columns 2-24 of that row, and the host
-bridge its EBR in columns 40-64 of row 22, under the host pins. The
-instrument map takes its 12 EBRs from what lane 2 leaves in columns 2-48 of
-rows 70 and 82. The ring controller and the trace capture place their
-blocks freely.
+EBR row 46. The record buffers take their 6 EBRs each in columns 2-30 and
+2-34 and the formatter its 2 payload EBRs in columns 2-38 of that row, and
+the host bridge its EBR in columns 40-64 of row 22, under the host pins. The
+instrument map takes its 12 EBRs in columns 2-48 of rows 70 and 82. The ring
+controller and the trace capture place their blocks freely.
 
-Each horizon unit keeps its 9 EBRs and 4 multipliers in its own rectangle.
 The script fixes the blocks to the sites nearest the centre of their
-rectangle in this order: the units beside the pins, the horizon units, the
-map, and then the lane's own EBRs and 8 multipliers.
+rectangle in this order: the units beside the pins, the horizon units and
+their macros, the map, and then the lane's own blocks.
 
-Synthesis merges equal logic across the four units of a lane (for example
-the copies of ``ev_same``), so a block can be named after one unit and feed
-another. The script therefore treats a carry chain, a LUT RAM or a
-LUT with the flip-flop that it feeds as one cluster, and a block in a
-cluster that holds cells of two units goes to the lane's rectangle.
+Synthesis can merge equal logic across units, so a block can be named after
+one unit and feed another. The script therefore treats a carry chain, a LUT
+RAM or a LUT with the flip-flop that it feeds as one cluster, and a block in
+a cluster that holds cells of two units goes to the lane's rectangle.
 
 ``REGION_LEVEL=unit`` also constrains every cell of a unit to its rectangle
 and ``REGION_LEVEL=lane`` every cell of a lane to the lane's rectangle. Both
@@ -114,9 +114,10 @@ Checking the placement
 Every place-and-route run writes its placement as an SVG and the placed
 design as JSON. ``make floorplan`` turns them with ``flow/placement_png.py``
 into two small pictures: the density of placed cells, and each tile coloured
-by the unit that uses it most (lanes 0 to 3 red, orange, green and blue, ring
+by the unit that uses it most (horizon units 0 to 3 with their macros red,
+orange, green and blue, the lane top pink, ring
 controller black, port A purple, port B pink, arbiter, map and steering
 cyan, formatter and transmit MAC brown, host side grey). The left edge of a
 picture is the PHY side and the top edge is bank 0. Compare them with the
 table above: the ring controller's cells must sit at the right edge, and
-each lane should form one compact band.
+each horizon unit should form one band (``runs/2026-12-22-pnr-fifth-units.png``).

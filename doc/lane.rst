@@ -251,17 +251,20 @@ those of the lane as described on this page, with ``update_divider`` of
 ==================  ==============  ==========================================
 Figure              Result          Note
 ==================  ==============  ==========================================
-TRELLIS_COMB        29,213          22,181 LUT4, 2,709 CCU2C, 50 DPR16X4
-TRELLIS_FF          12,452
+TRELLIS_COMB        29,250          27,940 LUT4 in all
+TRELLIS_FF          12,454
 DP16KD              160             13 macros in four banks
 MULT18X18D          30              six per horizon unit, six in the divider
-Fmax after placing  39.13 MHz       nextpnr estimate before routing, seed 1
-Fmax routed         45.81 MHz       seed 1, fails 67 MHz
+Fmax after placing  40.63 MHz       nextpnr estimate before routing, seed 1
+Fmax routed         47.13 MHz       seed 1, fails 67 MHz
 ==================  ==============  ==========================================
 
-The lane does not meet 67 MHz. Its routed critical path (21.83 ns, 15.61 ns
-of it routing) runs from the response register of the slots through the
-response select into the walk check of horizon 2. A horizon unit placed and
+These figures are from the run of ``075234a``, whose bank select is a
+register and an AND-OR after the EBR outputs. An earlier version with a
+registered 4 to 1 select reached 45.81 MHz with 29,213 LUT sites, its
+routed critical path (21.83 ns, 15.61 ns of it routing) running from the
+response register of the slots through the response select into the walk
+check of horizon 2. The lane does not meet 67 MHz. A horizon unit placed and
 routed alone reaches
 70.42 MHz (4,014 LUT4, 537 CCU2C, 1,751 flip-flops, six MULT18X18D), its
 critical path being the check of a walk response. The lane top with register

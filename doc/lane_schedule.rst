@@ -765,8 +765,8 @@ Cost
 
 The figures below are the estimates made before the RTL, from the block
 figures of the four-lane design and the logic that the change adds and
-removes. The lane as built is about twice as large: 29,213 LUT sites and
-12,452 flip-flops out of context (:doc:`lane`, "Resources and timing"),
+removes. The lane as built is about twice as large: 29,250 LUT sites and
+12,454 flip-flops out of context (:doc:`lane`, "Resources and timing"),
 each horizon unit about 5,100 LUT sites, and the update divider 1,817.
 
 ==================  =======  ===========  ========  ==========================

@@ -62,8 +62,17 @@ commit named here is of the one-lane, bounded-work design; `e27d1cc` and
 later differ from the final RTL only in the lane's bank select and the
 receive port's UDP port check, which were changed for timing.
 
-Place and route of the whole design (`DESIGNCOMMIT`,
-`runs/2026-12-22-pnr-fifth.md`): PNRSUMMARY
+Place and route of the whole design (`runs/2026-12-22-pnr-fifth.md`): the
+design of `d4bd69c` routes on all four seeds and that of `075234a`, with the
+lane's bank select registered, on seeds 1 and 2. It packs to 41,597 LUT
+sites (49%), 23,481 flip-flops, 195 of 208 EBRs and 30 of 156 multipliers.
+The sram, tx, both rx and host clocks meet their targets on every seed (rx
+at 144.7 to 207.7 MHz against 125), nextpnr reports no hold violation, and
+the crossing check of the routed delays passes all 94 of its checks. The
+core clock misses: 42.8 to 44.6 MHz against 50 on every seed, on a path
+from a horizon unit's walk logic through the read-slot grant and the ring
+address into the request registers, 16 of its 23 ns routing. `make bit`
+therefore refuses the run; `ecppack` packs the routed configuration.
 
 Met:
 
@@ -76,7 +85,9 @@ Met:
   update formatter and the transmit MAC, the trace capture, the
   four-horizon instrument snapshot, the host bridge, the register file with
   25 counters and the clause 22 MDIO master.
-- CIRESULT
+- `.ci/run` passed on a clean clone of `18275a1` with an empty home in
+  6 min 17 s (55 steps), on a machine running six place-and-route jobs at
+  the same time.
 - The review rows S1, T1, T3, T4 and T5 are fixed in the RTL and checked at
   the top level on `e27d1cc`, every update, latency and counter against
   the model's revision 2 (`doc/verification.rst`): S1 as stated (11,999
@@ -114,10 +125,27 @@ Met:
 
 Open (known issues):
 
-- LANETIMING
-- The lane is large: 26,670 LUT sites out of context (`make lane-ooc`),
-  against the requirements' estimate of 8,000 for each of four lanes. The
-  whole design packs to PACKSHARE of the device.
+- Timing of the core clock (review row T15): the whole design reaches 42.8
+  to 44.6 MHz against 50 on six routed seeds, and the lane alone 47.13 MHz
+  against the 67 MHz a unit needs (`make lane-ooc`, seed 1, on `075234a`).
+  Three changes were made and routed: the horizon unit's walk checks
+  restructured, per-bank write registers kept beside each bank, and the
+  bank select registered after the EBR outputs (the last removed a
+  half-cycle path into the EBR output reset, `runs/2026-12-22-pnr-fifth.md`).
+  The remaining path is a full cycle from a horizon unit's walk logic
+  through the read-slot grant and the ring address adder, most of it
+  routing between the horizon bands. Holding each unit's candidate read
+  addresses in registers, or registering the granted request before the
+  ring, is the next step; the second changes the round trip and needs the
+  schedule and its review first.
+- The lane is large: 29,250 LUT sites and 12,454 flip-flops out of context
+  (`make lane-ooc` on `075234a`), against about 14,300 in the schedule's
+  estimate and 8,000 in the requirements' estimate for each of four lanes.
+  The whole design packs to 49% of the device.
+- Starting the update division one cycle after the last insertion relies
+  on every walk's insertion cycle being settled by then. An RTL assertion
+  checks it, and it never fired in about 75,000 lane events, but the
+  schedule document does not prove it.
 - The receive-reset outcomes of `doc/clocks.rst` still differ in two cases,
   which run as listed known misses of `make sim-reset-rx-a` and
   `sim-reset-rx-b`: a port is live again two core cycles after an rx reset

@@ -72,3 +72,11 @@ change. On the formatter as built the 8-bit fault is not seen by any
 top-level case, so the lap rule of the merge is covered only by
 `make mac-test`. The changed formatter copies were not synthesized, and
 the other top-level cases were not run on them.
+
+## Fix that followed
+
+The formatter's walk now passes every slot of a frame whose first slot lies
+in the drop region, as "Drops" in the Ethernet paths document states
+(`e736084`). On that commit `make sim-lap` passes with 2,738 checks, the
+late update coming with the release pointer past its slot, and `make
+mac-test-tx` and `make mac-plant` pass as before.

@@ -7,6 +7,9 @@ package tb_report;
   int known = 0;
   int verbose = 0;
 
+  // Output delay of the pads of the SRAM data lines in the netlist run
+  realtime sram_dq_delay = 0.0;
+
   function automatic void pass(string what);
     passed++;
     if (verbose > 0) $display("[%0t] pass: %s", $time, what);

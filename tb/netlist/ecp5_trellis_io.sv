@@ -23,7 +23,29 @@ module TRELLIS_IO #(
     assign B = T ? 1'bz : I;
     assign O = 1'bx;
   end else begin : bidirectional_pad
-    assign B = T ? 1'bz : I;
+    // The pads of the SRAM data lines drive the board line late by the
+    // testbench's line delay, as the other SRAM outputs reach the SRAMs
+    bit      sram_line = 1'b0;
+    logic    i_late, t_late = 1'b1;
+    realtime delay;
+
+    initial begin
+      string path = $sformatf("%m");
+      for (int k = 0; k + 7 <= path.len(); k++)
+        if (path.substr(k, k + 6) == "sram_dq") sram_line = 1'b1;
+    end
+
+    always @(I) begin
+      delay = sram_line ? tb_report::sram_dq_delay : 0.0;
+      i_late <= #(delay) I;
+    end
+
+    always @(T) begin
+      delay = sram_line ? tb_report::sram_dq_delay : 0.0;
+      t_late <= #(delay) T;
+    end
+
+    assign B = t_late ? 1'bz : i_late;
     assign O = B;
   end
 

@@ -52,14 +52,18 @@ module tb_netlist;
   logic        sram_ce_n, sram_ce_n_board;
   assign #(SRAM_LINE_DELAY)  sram_ce_n_board = sram_ce_n;
 `ifdef LSWS_SRAM_CE_N
-  ring_sram #(.T_DQ_IN(SRAM_LINE_DELAY)) ring (
+  ring_sram ring (
     .clk(sram_clk_board), .addr(sram_addr_board), .we_n(sram_we_n_board), .ce_n(sram_ce_n_board),
     .dq(sram_dq));
 `else
   assign sram_ce_n = 1'b0;
-  ring_sram #(.T_DQ_IN(SRAM_LINE_DELAY)) ring (
+  ring_sram ring (
     .clk(sram_clk_board), .addr(sram_addr_board), .we_n(sram_we_n_board), .dq(sram_dq));
 `endif
+
+  // The FPGA's data drive reaches the SRAM balls after the line delay, as
+  // its other outputs do
+  initial tb_report::sram_dq_delay = SRAM_LINE_DELAY;
 
   // USB FIFO
   logic       usb_clkout, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu;

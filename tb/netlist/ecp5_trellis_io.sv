@@ -31,8 +31,8 @@ module TRELLIS_IO #(
 
     initial begin
       string path = $sformatf("%m");
-      for (int k = 0; k + 7 <= path.len(); k++)
-        if (path.substr(k, k + 6) == "sram_dq") sram_line = 1'b1;
+      for (int k = 0; k + 9 <= path.len(); k++)
+        if (path.substr(k, k + 8) == "data_pins") sram_line = 1'b1;
     end
 
     always @(I) begin

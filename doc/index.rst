@@ -18,8 +18,8 @@ An event passes these units in order:
    frame has passed its FCS,
 #. A/B arbiter, which delivers each sequence number once,
 #. instrument map, which gives the instrument index and its chosen horizon,
-#. lane steering, which hands the event to one of four statistics lanes and
-   groups the updates into frames,
+#. lane steering, which hands the event to the statistics lane in sequence
+   order and groups the updates into frames,
 #. statistics lane, which evicts, inserts and builds the update, with the
    instrument's ring held in external SRAM behind the ring controller,
 #. update formatter and the transmit MAC of port A.
@@ -41,8 +41,9 @@ Document                           Contents
 =================================  ===========================================
 :doc:`formats`                     feed frame and record, saturation, ring
                                    entry, update and update frame
-:doc:`statistics`                  window state, reciprocal table, Welford
-                                   steps, event sequence and horizons
+:doc:`statistics`                  window state, Welford steps on exact sums,
+                                   update rounding and divider, event sequence
+                                   and horizons
 :doc:`units`                       module hierarchy and the interfaces between
                                    units
 :doc:`interface`                   top-level ports, host command protocol,

@@ -6,8 +6,9 @@ computes what the design must produce for a given input: every update and
 update frame byte for byte, the snapshots, the counters and each event's
 latency ``L``. It follows :doc:`formats`, :doc:`statistics`, :doc:`arbiter`
 and :doc:`lane`, uses integer arithmetic only and needs nothing beyond the
-Python 3.11 standard library. The RTL and the model share the reciprocal
-table through ``recip.py``, which also writes the lane's ROM file.
+Python 3.11 standard library. Revision 1 of the model, the four-lane design
+that came before, divides through a reciprocal table in ``recip.py``;
+revision 2, which the RTL follows, needs none.
 
 Running the model
 -----------------

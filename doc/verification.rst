@@ -975,7 +975,8 @@ sim-s1             10,453 passed, 0 failed: the four walks of 511 entries
                    cycles
 sim-phases         passes on ``e27d1cc``: the three runs give the same updates
                    with their latencies and the same 112 update frames
-sim-xcheck         36,000 samples, no unknown output. With ``+fault`` a forced
+sim-xcheck         38,000 checks over 2,000 samples on ``c1f7f3f``, no unknown
+                   output. With ``+fault`` a forced
                    unknown on ``trigger_out`` is reported
                    (``vvp -n build/sim/xcheck/tb_xcheck +fault +samples=5``).
 sim-coverage       93.0 % of the RTL's lines (2,434 of 2,609) over the committed,

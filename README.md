@@ -85,20 +85,23 @@ Met:
   update formatter and the transmit MAC, the trace capture, the
   four-horizon instrument snapshot, the host bridge, the register file with
   25 counters and the clause 22 MDIO master.
-- `.ci/run` passed on a clean clone of `18275a1` with an empty home in
-  6 min 17 s (55 steps), on a machine running six place-and-route jobs at
-  the same time.
+- `.ci/run` passed on a clean clone of `fe4e752` with an empty home in
+  6 min 15 s (55 steps), on a machine running other simulations at the
+  same time.
 - The review rows S1, T1, T3, T4 and T5 are fixed in the RTL and checked at
-  the top level on `e27d1cc`, every update, latency and counter against
-  the model's revision 2 (`doc/verification.rst`): S1 as stated (11,999
-  checks, no lag), S1 with 16 primed instruments (24 lagging updates, as
-  the model), a feed silent for most of H_3 and then at the full line to 256 primed instruments (504 lagging updates, as the model, 399,345 checks), S1 with 512 primed instruments (263,168 events, 1,016 lagging updates as the model, 798,624 checks), R1's four patterns at the
-  power-on horizons and at 100 to 8,000 ticks (no lag, 13.37 and 13.40
-  cycles per event from first acceptance to last issue), R3, R4, R5 and the
-  `sim-s1` case, with no record lost on either copy. Bus contention is a
-  plain check in every case and none occurs at the assumed SRAM figures
-  (`make ring-unit`, `make sim-ring`). The late update of a dropped frame
-  is discarded and the next lap of its slot sent (`make sim-lap`).
+  the top level on `e27d1cc`, every update, latency and counter against the
+  model's revision 2 (`doc/verification.rst`): S1 as stated (11,999 checks,
+  no lag), S1 with 16 primed instruments (24 lagging updates, as the model),
+  a feed silent for most of H_3 and then at the full line to 256 primed
+  instruments (504 lagging updates, as the model, 399,345 checks), S1 with
+  512 primed instruments (263,168 events, 1,016 lagging updates as the
+  model, 798,624 checks), R1's four patterns at the power-on horizons and at
+  100 to 8,000 ticks (no lag, 13.37 and 13.40 cycles per event from first
+  acceptance to last issue), R3, R4, R5 and the `sim-s1` case, with no
+  record lost on either copy. Bus contention is a plain check in every case
+  and none occurs at the assumed SRAM figures (`make ring-unit`, `make
+  sim-ring`). The late update of a dropped frame is discarded and the next
+  lap of its slot sent (`make sim-lap`).
 - Pin-to-pin latency, receive pins to transmit pins, over three receive and
   three transmit clock phases with a failover: largest spread 21 ns against
   the stated synchronizer uncertainty of 28 ns (`make sim-pins`, 9 runs of
@@ -121,7 +124,9 @@ Met:
 - Line coverage by the top-level testbench is 93.0% (2,434 of 2,609 lines)
   over the committed, loss, reset and MDIO cases (`make sim-coverage` on
   `e27d1cc`); the long cases `sim-top-long` (R1, R3, R4, R5, S1) and the
-  transmit phase test `sim-phases` pass on the same commit.
+  transmit phase test `sim-phases` pass on the same commit, and the
+  four-state Icarus run shows no unknown output after reset (`make
+  sim-xcheck`, 38,000 checks, on `c1f7f3f`).
 
 Open (known issues):
 
@@ -151,13 +156,13 @@ Open (known issues):
   `sim-reset-rx-b`: a port is live again two core cycles after an rx reset
   even when a frame starts on the release edge, and a frame whose first
   byte is sampled one edge before the release is received.
-- Not rerun on the one-lane design: the netlist smoke test (`make
-  sim-netlist`), the four-state Icarus run (`make sim-xcheck`) and the
-  transmit phase test (`make sim-phases`); their testbenches model the data
-  lines without the output delay of the new board model.
+- NETLISTRESULT
 - The rows of the first review of the bounded-work schedule (W1 to W23 of
   `doc/design_review.rst`) that name RTL tests "not yet written" have not
   been rechecked against the tests that now exist.
+- The reference model's frame handover and arrival figures for the one
+  lane (`model/lsws_model/resets.py`) are estimates that the reset cases
+  use to place their resets; the RTL has not confirmed them.
 - Not built: the 24-byte update format.
 - The receive input delay of 98 taps rests on an assumed 2.5 ns clock
   insertion delay, the SRAM budget and the chip enable's cross-bank spread

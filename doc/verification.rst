@@ -1333,6 +1333,14 @@ Run                       Outcome
 ``sim-netlist-selftest``  the comparison reports the frames 2.7 ns late
 ========================  ===================================================
 
+On the one-lane design of ``c1f7f3f``, ``sim-netlist`` matches all 112
+update frames of the short case and passes 464 checks, but fails on bus
+contention that the SRAM models report at the first writes (20 reports).
+Its pads of the SRAM data lines take the testbench's line delay, as the
+RTL run's do, and the RTL run reports no contention. The cause in the
+netlist run was not found, and the frame start times were not compared
+with the RTL run.
+
 In the ``sim-netlist`` run the Verilator build of the netlist testbench
 took 1,370 s after the 8 minutes of ``make synth``, and the short case took
 93 s on the netlist against 17 s on the RTL. Because of the build,

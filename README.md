@@ -156,7 +156,12 @@ Open (known issues):
   `sim-reset-rx-b`: a port is live again two core cycles after an rx reset
   even when a frame starts on the release edge, and a frame whose first
   byte is sampled one edge before the release is received.
-- NETLISTRESULT
+- The netlist smoke test on the one-lane design (`make sim-netlist` on
+  `c1f7f3f`): all 112 update frames of the short case match the model and
+  464 checks pass, but the SRAM models report bus contention at the first
+  writes (20 reports). The netlist testbench now delays the FPGA's drive of
+  the data lines as the RTL testbench does, and the RTL run shows no
+  contention; why the netlist run still does was not found.
 - The rows of the first review of the bounded-work schedule (W1 to W23 of
   `doc/design_review.rst`) that name RTL tests "not yet written" have not
   been rechecked against the tests that now exist.

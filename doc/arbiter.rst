@@ -177,20 +177,21 @@ followed after the gap time. A stray whose next record has not yet arrived
 is not confirmed, so it is held however long the feed pauses, and rule 3
 discards it as soon as its next record arrives.
 
-``GAP_TIME`` must be longer than the skew between the two copies in core
-cycles. With a shorter gap time, a record lost on the leading copy is
-skipped as a gap before the lagging copy shows it, and the lagging copy's
-record is then dropped as a duplicate.
+``GAP_TIME`` must be longer than the skew between the two copies, which
+:doc:`interface` defines with the register. With a shorter gap time, a
+record lost on the leading copy is skipped as a gap before the lagging copy
+shows it, and the lagging copy's record is then dropped as a duplicate.
 
 Resets
 ~~~~~~
 
 A core reset clears ``E`` to undefined, the wait counter, the pending gap
-flag and the output register. The record buffers are flushed by the same
-reset. A reset of one port takes that port out of the live set until its
-``in_reset`` falls and its clock and link are up again. ``E`` is kept, so the
-other copy continues without a break, and the returning port's first heads
-are classified against ``E`` like any other.
+flag and the output register. Setting ``E`` from the first head is no jump,
+so that record carries no gap flag. The record buffers are flushed by the
+same reset. A reset of one port takes that port out of the live set until
+its ``in_reset`` falls and its clock and link are up again. ``E`` is kept, so
+the other copy continues without a break, and the returning port's first
+heads are classified against ``E`` like any other.
 
 Outcomes
 ~~~~~~~~

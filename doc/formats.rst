@@ -96,7 +96,8 @@ Header, as one 64-bit big-endian word:
 Bits     Field
 =======  =========================================================
 63       format: 0 for one horizon block, 1 for two
-62       gap: the arbiter skipped sequence numbers before this event
+62       gap: the arbiter's ``E`` jumped before this event, by a skipped
+         gap or a resynchronization (see :doc:`arbiter`)
 61       overflow: the ring was full and its oldest entry was forced out
 60       clamped: the timestamp was older than the instrument's last one
 59       saturated: price, volume or flow was saturated

@@ -30,8 +30,8 @@ issue of its update depends only on the event sequence, never on resets,
 failovers or clock phases, so the ASIC team can predict silicon latency from
 it.
 
-The MDIO master and the 24-byte update are not built yet, and
-:doc:`verification` lists what no test covers for that reason.
+The 24-byte update is not built yet, and :doc:`verification` lists what no
+test covers for that reason.
 
 Documents
 ---------
@@ -52,10 +52,10 @@ Document                           Contents
 :doc:`arbiter`                     A/B arbiter, instrument map and steering
 :doc:`lane`                        statistics lane, its state macros,
                                    pipeline, latency and throughput
-:doc:`lane_schedule`               bounded-work lane schedule, turnaround
-                                   wheel, lag, exact mean and M2, deeper
-                                   record buffers and arbiter decisions: a
-                                   change that the RTL does not follow yet
+:doc:`lane_schedule`               derivation of the bounded-work lane
+                                   schedule, turnaround wheel, lag, exact
+                                   mean and M2, deeper record buffers and
+                                   arbiter decisions, which the RTL follows
 :doc:`ethernet`                    receive MAC, record buffer, update
                                    formatter, transmit MAC and RGMII budgets
 :doc:`ring`                        ring SRAM controller, wheel, round trip,

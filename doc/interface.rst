@@ -235,6 +235,22 @@ clock named, and the RGMII data pins carry one nibble on each edge.
      - LVCMOS33, 8 mA, fast
      - host
 
+``led[7:0]`` shows the state of the design. A bit is high while its
+condition holds.
+
+===  =====================================================================
+LED  Condition
+===  =====================================================================
+0    PLL locked
+1    core in reset
+2    port A live
+3    port B live
+4    link A up
+5    link B up
+6    lane sweeping its state (``sweep_busy``)
+7    heartbeat, toggling every 2^25 core cycles (0.67 s)
+===  =====================================================================
+
 Host command protocol
 ---------------------
 
@@ -253,8 +269,9 @@ burst read  0x42, address (2), N (1)     0x62, status, N words of 4 bytes,
 
 Status is 0x00 when the access was made and 0x01 when the core refused it as
 busy. A refused write has no effect, and a refused read returns zero data.
-In a burst, one busy word makes the status 0x01 and its data zero. An
-unknown command byte is answered with 0xEE and dropped.
+In a burst, one busy word makes the status 0x01 and its data zero. N is 0 to
+255. N = 0 gives the reply 0x62 and status 0x00, with no words. An unknown
+command byte is answered with 0xEE and dropped.
 
 The core is busy while it is in reset (a core or sram soft reset, or the
 power-on reset), while the lane sweeps its state after a reset, and during
@@ -292,7 +309,10 @@ Registers
 ---------
 
 Registers are 32 bits at byte addresses. Configuration registers keep their
-value through every soft reset and are set only at power-on.
+value through every soft reset and are set only at power-on. A write-only
+register reads as zero. Bits outside a register's fields read as zero,
+except in ``HORIZON0`` to ``HORIZON3`` and ``MAP_VALUE``, which keep the
+whole word written.
 
 =======  =====================  ======  ==========  ============================
 Address  Name                   Access  Power-on    Fields
@@ -377,9 +397,14 @@ and these are also in force at power-on.
 
 Set ``GAP_TIME`` above the largest skew between the two copies of the feed,
 or a gap can be skipped before the lagging copy has shown the records that
-the leading copy lost (see :doc:`formal`). Keep it below the backlog of the
-record buffers, 2,840 core cycles at the full line (see :doc:`budget`), or
-the leading copy overflows while the arbiter waits.
+the leading copy lost (see :doc:`formal`). The skew is the largest
+difference between the cycles at which the two ports make the same record
+visible, which includes the reception of a whole frame when the copies frame
+the records differently. A record becomes visible only once its frame has
+passed its FCS, so a port that is in step can show nothing for a whole frame
+time (about 590 core cycles for 44 records). Keep ``GAP_TIME`` below the
+backlog of the record buffers, 2,840 core cycles at the full line (see
+:doc:`budget`), or the leading copy overflows while the arbiter waits.
 
 A map write places ``MAP_ID`` and ``MAP_VALUE`` in the given way of the set
 that the given hash selects. A read returns that way's entry. A look-up
@@ -412,8 +437,8 @@ k   Counter                     k   Counter
 
 Counter 24 (0x0160) counts the issued updates whose horizon block carries
 the lag flag (bit 31, see :doc:`formats`), each in the cycle of its issue.
-An update counts in counter 17 and in each of counters 21, 22 and 24 whose
-flag it carries.
+An update counts in counter 17 and in each of counters 20, 21, 22 and 24
+whose flag it carries.
 
 Snapshot
 ~~~~~~~~
@@ -469,8 +494,8 @@ those of ``horizons[h]``. You get the mean of a window as ``S / n`` and its
 M2 as ``T - S^2 / n``, both exactly. ``SNAPSHOT_STATUS`` bits [26:16] hold
 the index of the last command (0 after power-on), and bit 0 says whether
 that command's snapshot is done. The snapshot words read as zero while bit 0
-is clear, and ``SNAPSHOT_COMMAND`` reads as zero. ``STATUS`` bit 0 (core
-busy) is set while the core is in reset or the lane sweeps.
+is clear. ``STATUS`` bit 0 (core busy) is set while the core is in reset or
+the lane sweeps.
 
 The lane begins the snapshot in the first core cycle after its request in
 which it can accept no event (its queue is empty, or an event runs and the

@@ -232,10 +232,8 @@ pin-to-pin latency. The model also carries out every register access,
 while the hardware refuses an access as busy during a core reset, a sweep
 or a horizon apply, so keep your accesses clear of those.
 
-Counting rules that :doc:`interface` leaves open are taken as follows. The
-saturated counter counts mapped events whose record was saturated, once per
-update. The port counters count frames and records at arrival, before the
-arbiter.
+The port counters count frames and records at arrival, before the arbiter,
+a rule that :doc:`interface` leaves open.
 
 Latency
 -------

@@ -123,7 +123,8 @@ Kind   Entry           Payload
 3      stray           as duplicate, for the discarded stray head
 4      gap             [23:0] sequence numbers skipped
 5      resync          none
-6      failover        [3:2] ``port_live`` before, [1:0] after
+6      failover        [3:2] ``port_live`` before, [1:0] after, bit 0 of
+                       each pair is port A
 7      reset           [5:0] domains whose reset began, bits as in
                        ``CONTROL``: 0 core, 1 sram, 2 tx, 3 rx_a, 4 rx_b,
                        5 host

@@ -99,17 +99,27 @@ for each pair of clocks, not by nextpnr itself.
    * - mdio to core
      - the MDIO pin, which the PHY changes after a rising edge of MDC, through a two-flop synchronizer in the MDIO master, which takes the level 440 ns after that edge
      - none, the pin has no clock in nextpnr, and the MDIO budget of :doc:`pins` bounds it
-   * - any to any
-     - reset: asynchronous assertion, synchronous release in each domain
+   * - core to every domain
+     - soft reset request: a core register that the domain's reset synchronizer samples as its first stage, so the reset rises and falls on the domain's own clock
+     - none, a request lasts at least 17 core cycles
+   * - core to tx, core to rx, rx to core
+     - resets of the far side of the record buffers and the formatter: a two-flop synchronizer without asynchronous preset (``mac_reset_sync``). The read side of a record buffer takes the rx request from the core domain and waits for the rx reset to fall, see `Resets`_
+     - none, each reset lasts many cycles of both clocks
+   * - power-on, PLL lock and lost receive clock to every domain
+     - asynchronous assertion, release on the domain's own clock
      - none, the release is synchronized
 
 Resets
 ------
 
-``lsws_resets`` makes one reset per domain. Each is asserted asynchronously
-and released after three rising edges of its own clock by a
-``reset_synchronizer``. Every unit uses its domain's reset as a
-synchronous, active-high reset.
+``lsws_resets`` makes one reset per domain in a ``reset_synchronizer`` of
+three flops on the domain's own clock. A soft reset request, a core
+register, enters the first flop, so the reset rises and falls on an edge of
+the domain's clock, three edges after the request does. The reset button, a
+PLL out of lock and a lost receive clock preset the flops instead, because
+the domain's clock may not run then. Release is always on the third edge of
+the domain's own clock. Every unit uses its domain's reset as a synchronous,
+active-high reset.
 
 ======================  =============================================================
 Source                  Resets
@@ -165,24 +175,53 @@ whose closing edge samples it low.
      - Rises
      - Last edge that samples it high
    * - ``rst_core``, core request
-     - after core edge 2
-     - core edge 22 (20 cycles)
+     - after core edge 3
+     - core edge 22 (19 cycles)
    * - ``rst_core``, sram request
-     - after core edge 2
-     - core edge 38 (36 cycles)
+     - after core edge 3
+     - core edge 38 (35 cycles)
    * - ``rst_sram``
-     - after core edge 1
+     - after the third sram edge after core edge 1
      - the third sram edge after core edge 18
    * - ``rst_tx``, ``rst_rx_a``, ``rst_rx_b``, ``rst_host``
-     - after core edge 1
+     - after the third edge of the domain's own clock after core edge 1
      - the third edge of the domain's own clock after core edge 18
 
 A core reset also reaches the far side of the two dual-clock units through
-a ``mac_reset_sync``. The write side of each record buffer and the transmit
-side of the formatter are reset from the assertion of ``rst_core`` until the
-second edge of their own clock after it falls. An rx reset, already released
-on the receive clock, resets the write side of its record buffer directly
-and the read side (``in_reset``) until the second core edge after it falls.
+a ``mac_reset_sync``, two flops without a preset. The write side of each
+record buffer and the transmit side of the formatter are reset from the
+second edge of their own clock after ``rst_core`` rises until the second
+edge after it falls. An rx reset, already released on the receive clock,
+resets the write side of its record buffer directly. The read side
+(``in_reset``) is set by the rx request itself in the core domain, so it
+rises after core edge 2, before the write side clears the pointer that the
+read side synchronizes, and it falls on the second core edge after
+``rst_rx_a`` falls. A core reset sets the read side together with
+``rst_core``.
+
+Resets taken as data
+~~~~~~~~~~~~~~~~~~~~
+
+Some logic takes a reset as data rather than as a synchronous reset: the
+transmit side of the update formatter (``tx_rst`` in ``finish``,
+``finish_sent``, ``pending_next`` and ``desc_valid``, which feed
+``read_ptr``, ``read_gray``, ``read_gray_plus``, ``busy``, ``pending``,
+``waiting`` and ``desc_status``), the transmit MAC's frame start
+(``desc_take``) and line stages, the receive MAC's record output, the
+instrument map's stage valid bits and input ready, the formatter's loss
+and pair flags, the register file's busy and refusal logic
+(``core_in_reset``), the arbiter's live and stale terms (``in_reset``) and
+the host crossing's request ready (``host_rst``). Every such reset is a
+flop of the same clock whenever a soft reset asserts or releases it, so
+these are ordinary paths that nextpnr times in that clock.
+
+Only the reset button, a PLL out of lock and a lost receive clock change a
+reset away from an edge of its clock. The first two reset every domain
+together and hold each for at least three edges of its own clock, and every
+register above is also reset synchronously by its own domain's reset or by
+``tx_side_reset`` two tx edges later, so a value taken in the cycle of the
+assertion is overwritten before the release. A lost receive clock asserts
+the rx reset while that domain has no edge.
 
 What a reset of one domain alone does
 -------------------------------------
@@ -209,7 +248,7 @@ under "Resets".
      - The frame in progress on port A is dropped and not counted. Port A's
        record buffer is emptied on both sides at once, so records of port A
        that the arbiter has not delivered are discarded. ``STATUS`` bit 2 (port
-       A live) reads 0 from core edge 2, and bit 6 (link A up) by core edge 5
+       A live) reads 0 from core edge 3, and bit 6 (link A up) by core edge 5
        at the latest. The arbiter keeps ``E`` and takes every record from port
        B, so every record that port B carries is delivered exactly once and in
        order, with its update and its ``L`` as without the reset. Bit 4 (rx_a
@@ -259,7 +298,7 @@ under "Resets".
      - events in flight in the lane, records waiting in both record
        buffers, an update frame on the line
      - No event that the lane has accepted or queued before the reset is ever
-       issued: the lane raises no ``upd_valid`` after core edge 2 until the
+       issued: the lane raises no ``upd_valid`` after core edge 3 until the
        sweep ends, and every update not yet sent in a frame is lost. The
        arbiter forgets ``E``, and the map pipeline, steering and formatter are
        emptied. Both record buffers are emptied on both sides and a frame in
@@ -268,10 +307,10 @@ under "Resets".
        line ends with one error byte as in the tx row, and every frame not yet
        started is lost. The rx and tx domains are not reset: ``STATUS`` bits 4
        to 7 keep their values, and bits 2 and 3 (port live) read 0 at core
-       edges 3 to 24. The counters read 0 afterwards. The configuration
+       edges 4 to 24. The counters read 0 afterwards. The configuration
        registers, horizons, map entries, the wheel phase and the trace capture
        are kept, and the map result registers read zero afterwards. ``STATUS``
-       bit 0 reads 1 from core edge 3 until the lane has swept its 512 state
+       bit 0 reads 1 from core edge 4 until the lane has swept its 512 state
        words and written the last of them, which ends at core edge 536 (552
        after an sram request).
      - An event offered to the lane at core edge 23 is taken into the lane's

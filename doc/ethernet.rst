@@ -229,7 +229,9 @@ these signals besides.
 Signal                  Dir  Clock   Meaning
 ======================  ===  ======  ===========================================
 ``rx_clk``              in   rx      receive clock, from RXC
-``rx_rst``              in   rx      rx reset, asserted asynchronously
+``rx_rst``              in   rx      rx reset, released on the receive clock
+``rx_request``          in   core    the reset block's rx reset request, which
+                                     resets the read side at once
 ``rgmii_rxd``           in   pin     RXD[3:0]
 ``rgmii_rx_ctl``        in   pin     RX_CTL
 ``feed_udp_port``       in   core    ``FEED_UDP_PORT``
@@ -420,8 +422,8 @@ status                               bits, two flops; a status bit
                                      pointer moves
 payload rows           core to tx    RAM, written before the frame's   none beyond the
                                      descriptor                        pointer
-resets                 both ways     ``mac_reset_sync``, asserted at   none
-                                     once, released after two edges
+resets                 both ways     ``mac_reset_sync``, asserted and  none
+                                     released after two edges
 =====================  ============  ================================  ==================
 
 Resets
@@ -446,10 +448,12 @@ tx               not affected                                         the frame 
 
 A core reset reaches the write side of the record buffer through a reset
 synchronizer. An rx reset comes released on the receive clock already, so
-it resets the write side directly and the read side through a
-synchronizer. The buffer's pointer registers reset asynchronously, so the
-flush happens even while the receive clock is stopped. The exact edges are
-in the reset table of :doc:`clocks`.
+it resets the write side directly. The read side is reset by the rx
+request in the core domain, before the write side clears its pointer, and
+stays in reset until a synchronizer has seen the rx reset fall. The write
+side's pointer registers reset asynchronously, so the flush happens even
+while the receive clock is stopped. The exact edges are in the reset table
+of :doc:`clocks`.
 
 RGMII timing budgets
 --------------------

@@ -206,7 +206,7 @@ RESETS_PLANT := $(RESETS_BUILD)/plant
 # rx reset released between the power-on reset and the monitor's report
 $(RESETS_PLANT)/gap/lsws_resets.sv: rtl/top/lsws_resets.sv
 	@mkdir -p $(@D)
-	sed 's/assign rx_hold = {por_core || rx_clock_lost\[1\] || hold\[RX_B\],/assign rx_hold = {hold[RX_B],/; s/^\( *\)por_core || rx_clock_lost\[0\] || hold\[RX_A\]};/\1hold[RX_A]};/' $< > $@
+	sed 's/assign rx_request = {por_core || rx_clock_lost\[1\] || hold\[RX_B\],/assign rx_request = {hold[RX_B],/; s/^\( *\)por_core || rx_clock_lost\[0\] || hold\[RX_A\]};/\1hold[RX_A]};/; s/\.arst (power_on || rx_clock_lost\[[01]\])/.arst (power_on)/' $< > $@
 	@if cmp -s $< $@; then echo "resets-plant: the gap fault did not apply"; exit 1; fi
 
 # Trace accesses refused while the core is busy
@@ -224,7 +224,7 @@ $(RESETS_PLANT)/word/register_file.sv: rtl/host/register_file.sv
 # Write side of the record buffer released through the synchronizer after an rx reset
 $(RESETS_PLANT)/late/record_buffer.sv: rtl/mac/record_buffer.sv
 	@mkdir -p $(@D)
-	sed 's/assign rx_side_reset = rx_rst || core_reset_rx;/assign rx_side_reset = core_reset_rx;/; s/mac_reset_sync rx_reset_sync   (.clk(rx_clk), .arst(rst),/mac_reset_sync rx_reset_sync   (.clk(rx_clk), .arst(rst || rx_rst),/' $< > $@
+	sed 's/assign rx_side_reset = rx_rst || core_reset_rx;/assign rx_side_reset = core_reset_rx;/; s/mac_reset_sync rx_reset_sync   (.clk(rx_clk), .request(rst),/mac_reset_sync rx_reset_sync   (.clk(rx_clk), .request(rst || rx_rst),/' $< > $@
 	@if cmp -s $< $@; then echo "resets-plant: the late fault did not apply"; exit 1; fi
 
 # Clock monitor reset by the core reset

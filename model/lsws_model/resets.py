@@ -8,12 +8,12 @@ from dataclasses import dataclass, field
 # core cycle 19.
 RX_ASSERT = 1
 RX_RELEASE = 19
-LIVE_OFF = 2
+LIVE_OFF = 3
 LINK_OFF = 5
-CORE_ASSERT = 2
+CORE_ASSERT = 3
 CORE_LAST_HIGH = {"core": 22, "sram": 38}
 SWEEP_END = {"core": 535, "sram": 551}
-LIVE_OFF_CORE = (3, 24)
+LIVE_OFF_CORE = (4, 24)
 TX_RELEASE = 19
 
 # Port live again after an rx reset: in_reset falls two core edges after

@@ -68,7 +68,8 @@ module rgmii_tx
     load_value    <= load_sample;
   end
 
-  // Write nothing while a header is being built
+  // Write nothing while a header is being built, nor in the cycle that
+  // takes a frame, because config_ready falls only after a changed byte
   logic header_busy;
 
   assign load_write = load_step == 3'd4 && load_agree && !header_busy;
@@ -301,7 +302,7 @@ module rgmii_tx
   end
 
   // Build header bytes three stages ahead of the line
-  assign header_busy = preamble || in_header;
+  assign header_busy = preamble || in_header || desc_take;
 
   // Count header positions from three cycles before the first header byte
   always_ff @(posedge clk)

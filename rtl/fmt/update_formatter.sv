@@ -477,7 +477,7 @@ module update_formatter
   logic [DESC_W:0] write_meta, write_sync, read_ptr, read_gray, read_gray_plus;
   logic            busy, pending, pending_next, waiting;
 
-  mac_reset_sync tx_reset_sync (.clk(tx_clk), .arst(rst), .rst(tx_side_reset));
+  mac_reset_sync tx_reset_sync (.clk(tx_clk), .request(rst), .rst(tx_side_reset));
 
   assign tx_flush   = tx_side_reset;
   assign desc_valid = pending && !tx_rst && !tx_side_reset;

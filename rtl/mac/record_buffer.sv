@@ -20,6 +20,7 @@ module record_buffer
   input  logic        clk,
   input  logic        por,
   input  logic        rst,
+  input  logic        rx_request,
 
   output logic        head_valid,
   output record_t     head,
@@ -61,10 +62,24 @@ module record_buffer
   // Resets of both sides meet here, so either one flushes the buffer. The
   // rx reset arrives released on the receive clock already, so it bypasses
   // the synchronizer and the write side leaves reset in the same cycle.
-  logic rx_side_reset, core_side_reset, core_reset_rx;
+  // The read side takes the rx request from the core domain, so it is in
+  // reset before the write side clears the pointer that it synchronizes,
+  // and it stays in reset until the rx reset has been seen to fall. Every
+  // term is a core flop, so the read side reset changes only after a core
+  // edge.
+  logic       rx_side_reset, core_side_reset, core_reset_rx, rx_reset_seen;
+  logic [1:0] core_side_hold = 2'b11;
 
-  mac_reset_sync rx_reset_sync   (.clk(rx_clk), .arst(rst), .rst(core_reset_rx));
-  mac_reset_sync core_reset_sync (.clk(clk),    .arst(rst || rx_rst), .rst(core_side_reset));
+  mac_reset_sync rx_reset_sync   (.clk(rx_clk), .request(rst),    .rst(core_reset_rx));
+  mac_reset_sync core_reset_sync (.clk(clk),    .request(rx_rst), .rst(rx_reset_seen));
+
+  always_ff @(posedge clk)
+    if (rst || rx_request)
+      core_side_hold <= 2'b11;
+    else
+      core_side_hold <= {core_side_hold[0], 1'b0};
+
+  assign core_side_reset = rst || core_side_hold[1] || rx_reset_seen;
 
   assign rx_side_reset = rx_rst || core_reset_rx;
 

@@ -31,6 +31,17 @@ module rgmii_rx
   logic reset;
   assign reset = rst || flush;
 
+  // Hold the frame state one cycle and the link status three cycles past
+  // a release, because the capture stages still hold bytes sampled before
+  // the releasing edge
+  logic       reset_tail;
+  logic [2:0] rst_tail;
+
+  always_ff @(posedge clk) begin
+    reset_tail <= reset;
+    rst_tail   <= {rst_tail[1:0], rst};
+  end
+
   // Input delay, placed only when the board needs it and the pins have I/O cells
   logic [4:0] pins, delayed;
   assign pins = {rgmii_rx_ctl, rgmii_rxd};
@@ -82,7 +93,7 @@ module rgmii_rx
   always_ff @(posedge clk) begin
     status_last <= status;
     idle_last   <= idle;
-    if (rst) begin
+    if (rst || rst_tail != '0) begin
       link_up <= 1'b0;
     end else if (idle && idle_last && status == status_last) begin
       link_up <= status[0] && status[2:1] == 2'b10;
@@ -121,11 +132,16 @@ module rgmii_rx
   assign word = {last_byte, data};
 
   // Compare the port's high byte in the cycle it arrives, so that the
-  // check of the port takes one byte compare
-  logic port_high_equal;
+  // check of the port takes one byte compare. The low byte is checked
+  // against the value held beside it, because a register write can reach
+  // the receive domain between the two port bytes.
+  logic       port_high_equal;
+  logic [7:0] port_low;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     port_high_equal <= data == udp_port[15:8];
+    port_low        <= udp_port[7:0];
+  end
 
   // Header fields by byte position, one flag each
   typedef enum int {
@@ -176,7 +192,7 @@ module rgmii_rx
     closing_body      <= 1'b0;
     closing_malformed <= 1'b0;
 
-    if (reset) begin
+    if (reset || reset_tail) begin
       state <= WAIT_GAP;
     end else begin
       case (state)
@@ -240,7 +256,7 @@ module rgmii_rx
     mismatch[BAD_FLAGS]      <= at[FLAGS]      && data[5:0] != '0;
     mismatch[BAD_OFFSET]     <= at[OFFSET]     && data != 8'h00;
     mismatch[BAD_PROTOCOL]   <= at[PROTOCOL]   && data != 8'd17;
-    mismatch[BAD_PORT]       <= at[PORT]       && !(port_high_equal && data == udp_port[7:0]);
+    mismatch[BAD_PORT]       <= at[PORT]       && !(port_high_equal && data == port_low);
     mismatch[BAD_UDP_LENGTH] <= at[UDP_LENGTH] && word != udp_length;
 
     // A carry out of the fold leaves at most 0x000E below it, so the

@@ -14,6 +14,7 @@ module rx_port
   input  logic        clk,
   input  logic        por,
   input  logic        rst,
+  input  logic        rx_request,
   input  logic [15:0] feed_udp_port,
 
   output logic        head_valid,
@@ -68,6 +69,7 @@ module rx_port
     .clk                (clk),
     .por                (por),
     .rst                (rst),
+    .rx_request         (rx_request),
     .head_valid         (head_valid),
     .head               (head),
     .next_valid         (next_valid),

@@ -25,7 +25,10 @@ module lsws_resets #(
   output logic       rst_tx,
   output logic       rst_rx_a,
   output logic       rst_rx_b,
-  output logic       rst_host
+  output logic       rst_host,
+
+  // Core domain: rx reset requests for the read sides of the record buffers
+  output logic [1:0] rx_request
 );
 
   localparam int CORE = 0, SRAM = 1, TX = 2, RX_A = 3, RX_B = 4, HOST = 5;
@@ -35,7 +38,8 @@ module lsws_resets #(
   assign power_on = !reset_button_n || !pll_lock;
 
   // Release the power-on reset of the core domain
-  reset_synchronizer #(.STAGES(4)) core_power_on (.clk(clk_core), .arst(power_on), .rst(por_core));
+  reset_synchronizer #(.STAGES(4)) core_power_on (
+    .clk (clk_core), .arst (power_on), .request (1'b0), .rst (por_core));
 
   // Stretch each request in the core domain. The counters sit outside every
   // soft reset, so a core reset cannot cut its own request short.
@@ -76,45 +80,64 @@ module lsws_resets #(
       core_hold <= hold[CORE] || hold[SRAM] || sram_tail != '0;
     end
 
-  // Hold each rx domain straight from the power-on reset into the clock
+  // Keep each rx domain in reset from the power-on reset until the clock
   // monitor's report, because the request counters stay cleared until one
   // core cycle after por_core and would let the rx reset go for that cycle.
-  logic [1:0] rx_hold;
+  // A lost receive clock presets the rx synchronizer directly, since the
+  // domain then has no edge to assert it on.
+  assign rx_request = {por_core || rx_clock_lost[1] || hold[RX_B],
+                       por_core || rx_clock_lost[0] || hold[RX_A]};
 
-  assign rx_hold = {por_core || rx_clock_lost[1] || hold[RX_B],
-                    por_core || rx_clock_lost[0] || hold[RX_A]};
-
-  // Assert asynchronously, release on each domain's own clock
-  reset_synchronizer core_release (.clk(clk_core), .arst(power_on || core_hold),  .rst(rst_core));
+  // Assert on power-on at once and on a request at an edge of the domain's
+  // own clock, so that no reset changes inside a capture window of the
+  // logic that takes it as data. Release on the domain's own clock.
+  reset_synchronizer #(.SAME_CLOCK(1)) core_release (
+    .clk (clk_core), .arst (power_on), .request (core_hold), .rst (rst_core));
 
   // Give the lane a synchronizer of its own, with the timing of rst_core,
   // so that its wide reset tree shares no gate with the rest of the core
-  reset_synchronizer lane_release (.clk(clk_core), .arst(power_on || core_hold), .rst(rst_lane));
-  reset_synchronizer sram_release (.clk(clk_sram), .arst(power_on || hold[SRAM]), .rst(rst_sram));
-  reset_synchronizer tx_release   (.clk(clk_tx),   .arst(power_on || hold[TX]),   .rst(rst_tx));
-  reset_synchronizer rx_a_release (.clk(clk_rx_a), .arst(power_on || rx_hold[0]), .rst(rst_rx_a));
-  reset_synchronizer rx_b_release (.clk(clk_rx_b), .arst(power_on || rx_hold[1]), .rst(rst_rx_b));
-  reset_synchronizer host_release (.clk(clk_host), .arst(power_on || hold[HOST]), .rst(rst_host));
-  reset_synchronizer host_power_on (.clk(clk_host), .arst(power_on), .rst(por_host));
+  reset_synchronizer #(.SAME_CLOCK(1)) lane_release (
+    .clk (clk_core), .arst (power_on), .request (core_hold), .rst (rst_lane));
+
+  reset_synchronizer sram_release (
+    .clk (clk_sram), .arst (power_on), .request (hold[SRAM]), .rst (rst_sram));
+  reset_synchronizer tx_release (
+    .clk (clk_tx), .arst (power_on), .request (hold[TX]), .rst (rst_tx));
+  reset_synchronizer rx_a_release (
+    .clk (clk_rx_a), .arst (power_on || rx_clock_lost[0]), .request (rx_request[0]), .rst (rst_rx_a));
+  reset_synchronizer rx_b_release (
+    .clk (clk_rx_b), .arst (power_on || rx_clock_lost[1]), .request (rx_request[1]), .rst (rst_rx_b));
+  reset_synchronizer host_release (
+    .clk (clk_host), .arst (power_on), .request (hold[HOST]), .rst (rst_host));
+  reset_synchronizer host_power_on (
+    .clk (clk_host), .arst (power_on), .request (1'b0), .rst (por_host));
 
 endmodule
 
-// Asynchronous assertion, synchronous release
+// Reset synchronizer with a power-on and a request input
 
 module reset_synchronizer #(
-  parameter int STAGES = 3
+  parameter int STAGES     = 3,
+  parameter bit SAME_CLOCK = 0
 ) (
   input  logic clk,
   input  logic arst,
+  input  logic request,
   output logic rst
 );
 
   logic [STAGES-1:0] stage = '1;
 
-  // Keep the copies apart: synthesis would merge equal synchronizers
+  // Shift a request from another clock through the stages, which then
+  // act as its synchronizer. Keep the copies apart: synthesis would merge
+  // equal synchronizers.
   (* keep *) always_ff @(posedge clk or posedge arst)
-    if (arst) stage <= '1;
-    else      stage <= {stage[STAGES-2:0], 1'b0};
+    if (arst)
+      stage <= '1;
+    else if (SAME_CLOCK && request)
+      stage <= '1;
+    else
+      stage <= {stage[STAGES-2:0], !SAME_CLOCK && request};
 
   assign rst = stage[STAGES-1];
 

@@ -64,6 +64,7 @@ module lsws_top
   localparam int RX_INPUT_DELAY = 98;
 
   logic       rst_core, rst_lane, rst_sram, rst_tx, rst_rx_a, rst_rx_b, rst_host;
+  logic [1:0] rx_request;
   logic [5:0] reset_request;
   logic       rx_a_clock_lost, rx_b_clock_lost;
 
@@ -72,7 +73,8 @@ module lsws_top
     .clk_core, .clk_sram, .clk_tx, .clk_rx_a, .clk_rx_b, .clk_host,
     .reset_request,
     .rx_clock_lost ({rx_b_clock_lost, rx_a_clock_lost}),
-    .por_core, .por_host, .rst_core, .rst_lane, .rst_sram, .rst_tx, .rst_rx_a, .rst_rx_b, .rst_host
+    .por_core, .por_host, .rst_core, .rst_lane, .rst_sram, .rst_tx, .rst_rx_a, .rst_rx_b, .rst_host,
+    .rx_request
   );
 
   // Configuration from the register file
@@ -116,6 +118,7 @@ module lsws_top
     .frame_fcs_error (a_fcs_error), .frame_malformed (a_malformed),
     .rx_link_up (a_rx_link_up),
     .clk (clk_core), .por (por_core), .rst (rst_core || force_down[0]),
+    .rx_request (rx_request[0]),
     .head_valid (a_head_valid), .head (a_head),
     .next_valid (a_next_valid), .next_seq (a_next_seq), .pop (a_pop),
     .clock_active (a_clock_active), .rx_clock_lost (rx_a_clock_lost),
@@ -153,6 +156,7 @@ module lsws_top
     .frame_fcs_error (b_fcs_error), .frame_malformed (b_malformed),
     .rx_link_up (b_rx_link_up),
     .clk (clk_core), .por (por_core), .rst (rst_core || force_down[1]),
+    .rx_request (rx_request[1]),
     .head_valid (b_head_valid), .head (b_head),
     .next_valid (b_next_valid), .next_seq (b_next_seq), .pop (b_pop),
     .clock_active (b_clock_active), .rx_clock_lost (rx_b_clock_lost),
@@ -348,7 +352,7 @@ module lsws_top
     count_amount[17] = 6'(upd_valid);
     count_amount[18] = 6'(count_frame_sent);
     count_amount[19] = count_updates_dropped > 8'd63 ? 6'd63 : 6'(count_updates_dropped);
-    count_amount[20] = 6'(merged_valid && merged_ready && merged_record.saturated);
+    count_amount[20] = 6'(upd_valid && upd_data[123]);
     count_amount[21] = 6'(upd_valid && upd_data[124]);
     count_amount[22] = 6'(upd_valid && upd_data[125]);
     count_amount[24] = 6'(upd_valid && upd_data[31]);

@@ -38,7 +38,14 @@ module tb_rgmii_rx;
   logic rx_rst;
   logic rx_clock_lost;
 
-  mac_reset_sync rx_reset (.clk(rx_clk), .arst(rx_reset_request || rx_clock_lost), .rst(rx_rst));
+  logic [1:0] rx_reset_stage = 2'b11;
+
+  // Assert a request on the receive clock and a lost clock at once
+  always_ff @(posedge rx_clk or posedge rx_clock_lost)
+    if (rx_clock_lost) rx_reset_stage <= 2'b11;
+    else               rx_reset_stage <= {rx_reset_stage[0], rx_reset_request};
+
+  assign rx_rst = rx_reset_stage[1];
 
   logic [15:0] feed_udp_port = 16'd30001;
 
@@ -83,6 +90,7 @@ module tb_rgmii_rx;
     .clk                (clk),
     .por                (por),
     .rst                (rst),
+    .rx_request         (rx_reset_request || rx_clock_lost),
     .head_valid         (head_valid),
     .head               (head),
     .next_valid         (next_valid),
@@ -581,9 +589,10 @@ module tb_rgmii_rx;
     send(30, GOOD, 16'd30001, 1'b0);
     while (!(source.line_queue.size() < 400)) @(posedge clk);
     expected = {};
-    rx_reset_request = 1'b1;
-    @(posedge rx_clk);
-    rx_reset_request = 1'b0;
+    @(posedge clk);
+    rx_reset_request <= 1'b1;
+    repeat (2) @(posedge clk);
+    rx_reset_request <= 1'b0;
     @(posedge clk);
     check(in_reset, "core side reports in_reset during a receive reset");
     while (!(!in_reset)) @(posedge clk);

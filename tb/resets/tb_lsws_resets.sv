@@ -21,6 +21,7 @@ module tb_lsws_resets;
   logic [1:0] rx_clock_lost = '0;
   logic       por_core, por_host, rst_core, rst_sram, rst_tx, rst_rx_a, rst_rx_b, rst_host;
   logic       rst_lane;
+  logic [1:0] rx_request;
 
   lsws_resets dut (.*);
 
@@ -91,10 +92,11 @@ module tb_lsws_resets;
     check(por_core == 1'b0 && por_host == 1'b0,
           $sformatf("power-on resets untouched by the %s request", name));
     if (domain != CORE)
-      check(own_level[1], $sformatf("%s reset asserted in the cycle after the request edge", name));
+      check(own_level[3], $sformatf("%s reset asserted within three core cycles of the request edge",
+                                    name));
 
-    // The core reset rises after the edge that follows the request edge and
-    // is high for 20 core cycles, 16 more after an sram request
+    // The core reset rises after the second edge that follows the request
+    // edge and is high for 19 core cycles, 16 more after an sram request
     first_high = 0;
     high  = 0;
     for (int j = SAMPLES; j >= 1; j--)
@@ -103,9 +105,9 @@ module tb_lsws_resets;
         high++;
       end
     if (domain == CORE || domain == SRAM) begin
-      check(first_high == 2 && high == (domain == SRAM ? 36 : 20),
-            $sformatf("%s request: core reset from sample %0d for %0d core cycles, expected 2 and %0d",
-                      name, first_high, high, domain == SRAM ? 36 : 20));
+      check(first_high == 3 && high == (domain == SRAM ? 35 : 19),
+            $sformatf("%s request: core reset from sample %0d for %0d core cycles, expected 3 and %0d",
+                      name, first_high, high, domain == SRAM ? 35 : 19));
     end
     if (domain != CORE)
       check(edges == 3, $sformatf("%s reset released by the third %s edge after the hold, took %0d",

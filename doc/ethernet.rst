@@ -726,16 +726,26 @@ Testbench              What it drives and checks
                        pointer and the number of late updates discarded in
                        the T5 case, and that every update issued while the
                        issue FIFO is empty reaches its store phase two
-                       cycles later
+                       cycles later, and every address changed at each tx
+                       cycle from 0.5 us before the end of a 44-update frame
+                       to the start of the 1-update frame queued behind it,
+                       and around that start behind frames of 40 to 43
+                       updates
 =====================  ==========================================================
 
 The descriptor and close FIFO cases are timed with wide margins, so their
 outcome does not depend on cycle timing that the frame reference leaves
 out. The long frame takes 308 core cycles on the line and the short frames
 complete within 40, and the 33 closes arrive within the 256 cycles of the
-flag clearing. Frames sent around the address change may carry either the
+flag clearing. Frames sent around an address change may carry either the
 old or the new addresses, and the testbench accepts either, but never a
-mix.
+mix. In the sweep of the change over the end of a long frame, every byte
+of the two sets differs, so the first byte that the loader writes after the
+change is always a changed one. The loader writes a byte every five tx
+cycles from the end of a header, so the length of the long frame sets the
+loader's step when the queued frame is taken, and the five lengths of the
+sweep give each step once. The run fails unless both sets are seen in the
+frames behind the change.
 
 ``make mac-plant`` builds these faulty copies and expects the named
 failure from each.

@@ -315,6 +315,11 @@ Target              What it covers
                     idle again, then a host reset while both ports carry
                     the feed, with the FIFO purged and a write and read of
                     ``SCRATCH`` after it
+``sim-saturated``   one record of an unmapped ID with price 0x7FFFFFFF on
+                    both copies (counters 16, 17 and 20 read 1, 0 and 0),
+                    then a saturated and an unsaturated record of mapped
+                    IDs (1, 2 and 1), with every counter also read against
+                    the model at both points
 ``sim-loss-clock``  full line on both ports. Each port in turn has its
                     receive clock held high in mid-frame for 21 us while
                     the other carries the feed, then each port in turn has
@@ -427,11 +432,13 @@ Target              What it covers
 ==================  =========================================================
 
 ``make sim-top`` runs ``sim-short``, ``sim-arbiter``, ``sim-resets``,
-``sim-registers``, ``sim-snapshot``, ``sim-trace`` and ``sim-collisions``,
+``sim-saturated``, ``sim-registers``, ``sim-snapshot``, ``sim-trace`` and
+``sim-collisions``,
 ``make sim-loss`` runs the three loss cases, ``make sim-reset`` the seven
 reset cases, ``make sim-top-long`` the long cases and ``make
 sim-bounded-long`` the long cases of the bounded-work schedule. The committed cases are ``tests/cases/top-short.json``,
-``top-arbiter.json``, ``top-resets.json``, ``top-registers.json``,
+``top-arbiter.json``, ``top-resets.json``, ``top-saturated.json``,
+``top-registers.json``,
 ``top-snapshot.json``, ``top-trace.json``, ``top-collisions.json``,
 ``top-loss-clock.json``, ``top-loss-link.json``, ``top-loss-both.json`` and
 ``top-reset-*.json``, ``top-mdio.json`` and ``top-lap.json``, and ``make
@@ -1464,8 +1471,8 @@ on the path, and runs ``make test``. That target runs every step of
 ``TEST_STEPS`` in ``mk/sim.mk``, also after a failure, so that one run shows
 them all, and then fails if any step failed. The steps are the model tests
 (``pytest tests/``, where no tests collected is a failure), doc and pin
-checks, ``lint-verilator``, ``lint-yosys``, the board-model checks, the 22
-top-level cases of the tables above (``sim-lap`` the newest), the wrong
+checks, ``lint-verilator``, ``lint-yosys``, the board-model checks, the 23
+top-level cases of the tables above (``sim-saturated`` the newest), the wrong
 expectations of ``sim-bounded-plant``, ``model-bounded`` and its planted
 figure, the unit testbenches of the receive
 and transmit MACs, the trace capture, the snapshot, the resets and the

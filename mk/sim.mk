@@ -87,7 +87,7 @@ $(SIM_BUILD)/top/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connect.svh
 # Committed cases run in CI, the long ones are generated with a fixed seed.
 # The collisions case is compared after the run.
 HOST_CASES      := registers snapshot trace collisions
-COMMITTED_CASES := short arbiter resets $(HOST_CASES)
+COMMITTED_CASES := short arbiter resets saturated $(HOST_CASES)
 LONG_CASES      := r1 r3 r4 r5 s1
 
 $(COMMITTED_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/top-%.json \
@@ -116,7 +116,7 @@ TIMEOUT_US       ?= 4000
 TIMEOUT_US_trace ?= 12000
 
 # Cases in which no update may lag
-LAG_NONE := short arbiter resets r1 r3 r4 r5 s1
+LAG_NONE := short arbiter resets saturated r1 r3 r4 r5 s1
 $(foreach case,$(LAG_NONE),$(eval LAG_$(case) := +lag_none))
 
 $(ONLINE_CASES:%=sim-%): sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
@@ -449,7 +449,7 @@ sim-mdio-expect-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/mdio/host.cmd
 .PHONY: sim-mdio sim-mdio-long sim-mdio-plant
 
 
-sim-top: sim-short sim-arbiter sim-resets $(HOST_CASES:%=sim-%)
+sim-top: sim-short sim-arbiter sim-resets sim-saturated $(HOST_CASES:%=sim-%)
 
 sim-top-long: sim-r1 sim-r3 sim-r4 sim-r5 sim-s1
 
@@ -488,6 +488,7 @@ cases:
 	$(PYTHON) scripts/scenario.py generate short tests/cases/top-short.json --seed 1
 	$(PYTHON) scripts/scenario.py generate arbiter tests/cases/top-arbiter.json --seed 1
 	$(PYTHON) scripts/scenario.py generate resets tests/cases/top-resets.json --seed 1
+	$(PYTHON) scripts/scenario.py generate saturated tests/cases/top-saturated.json --seed 1
 	$(PYTHON) scripts/scenario.py generate loss-clock tests/cases/top-loss-clock.json --seed 1
 	$(PYTHON) scripts/scenario.py generate loss-link tests/cases/top-loss-link.json --seed 2
 	$(PYTHON) scripts/scenario.py generate loss-both tests/cases/top-loss-both.json --seed 3
@@ -511,7 +512,7 @@ test-model:
 # Every step runs even after a failure, so one CI run shows them all
 TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator lint-yosys \
               sim-models sim-models-faults sim-short \
-              sim-arbiter sim-resets sim-loss-clock sim-loss-link sim-loss-both $(HOST_CASES:%=sim-%) \
+              sim-arbiter sim-resets sim-saturated sim-loss-clock sim-loss-link sim-loss-both $(HOST_CASES:%=sim-%) \
               $(RESET_CASES:%=sim-%) sim-mdio sim-lap sim-bounded-plant model-bounded \
               model-bounded-plant mac-test-rx mac-test-tx xassert-plant \
               trace-test trace-plant snap-test synth pack \
@@ -525,7 +526,7 @@ TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator
 # are built first.
 TEST_JOBS ?= 6
 TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist+mac-levels sim-trace mutants \
-             sim-models+sim-models-faults sim-short+sim-lap+sim-bounded-plant sim-arbiter sim-resets \
+             sim-models+sim-models-faults sim-short+sim-lap+sim-bounded-plant sim-arbiter+sim-saturated sim-resets \
              sim-loss-clock sim-loss-link sim-loss-both sim-registers sim-snapshot sim-collisions \
              $(RESET_CASES:%=sim-%) sim-mdio \
              mac-test-rx mac-test-tx xassert-plant trace-test+trace-plant snap-test \

@@ -665,7 +665,43 @@ def case_resets(seed: int) -> Case:
     return case
 
 
-CASES = {"short": case_short, "arbiter": case_arbiter, "resets": case_resets, "s1": case_s1, "r1": case_r1, "r3": case_r3, "r4": case_r4, "r5": case_r5}
+def case_saturated(seed: int) -> Case:
+    """A saturated record of an unmapped ID, then saturated records of mapped IDs."""
+    case = Case("saturated", seed)
+    rng = case.rng
+    case.add_instruments(4)
+    mapped = {i["id"] for i in case.instruments}
+    unmapped = {"id": rng.randrange(1, 1 << 32)}
+    while unmapped["id"] in mapped:
+        unmapped["id"] = rng.randrange(1, 1 << 32)
+    saturated = 0x7FFFFFFF
+
+    def counters(at: int, unmapped_count: int, issued: int, saturated_count: int) -> None:
+        case.host.append({"ns": at, "action": "lines", "lines": [
+            "note saturated_counters",
+            f"read 0140 {unmapped_count:08x} ffffffff counter_16_unmapped",
+            f"read 0144 {issued:08x} ffffffff counter_17_updates_issued",
+            f"read 0150 {saturated_count:08x} ffffffff counter_20_saturated"]})
+
+    # The unmapped record alone on both copies, counted as unmapped only
+    t = 2000
+    t += case.send(t, [case.record(unmapped, 10, price=saturated)]) + SKEW_NS + 20_000
+    middle = t
+    counters(middle, 1, 0, 0)
+
+    # A saturated record of a mapped ID, then an unsaturated one
+    t += 5000
+    t += case.send(t, [case.record(case.instruments[0], 10, price=saturated),
+                       case.record(case.instruments[1], 10)])
+    case.finish(drain_ns=30_000)
+    counters(case.end_ns + 30_000, 1, 2, 1)
+
+    # The reads of the end replace every read before them, so the middle ones come after
+    scenario_host.counters_at(case, middle)
+    return case
+
+
+CASES = {"short": case_short, "arbiter": case_arbiter, "resets": case_resets, "saturated": case_saturated, "s1": case_s1, "r1": case_r1, "r3": case_r3, "r4": case_r4, "r5": case_r5}
 
 # Feed and receive clock loss cases
 import scenario_loss  # noqa: E402

@@ -29,3 +29,16 @@ def test_power_on_keeps_the_revision():
     device = scenario.Device(revision=2)
     device.power_on(0, 100)
     assert device.stats.revision == 2
+
+
+def test_saturated_record_of_an_unmapped_id():
+    """The saturated counter counts mapped events only, once per update."""
+    with open(CASES / "top-saturated.json") as handle:
+        body = json.load(handle)["scenario"]
+    result = scenario.run(body, revision=2)
+    reads = {(read["time"], read["address"]): read["value"] for read in result["reads"]}
+    middle, end = sorted({time for time, _ in reads})
+    counted = [tuple(reads[(time, 0x0100 + 4 * k)] for k in (16, 17, 20)) for time in (middle, end)]
+    print(f"unmapped, issued and saturated counters: {counted[0]} after the unmapped record, "
+          f"{counted[1]} at the end")
+    assert counted == [(1, 0, 0), (1, 2, 1)]

@@ -330,6 +330,10 @@ module tb_update_tx;
   int         frames_seen = 0, frames_matched = 0, error_frames = 0;
   int         frame_starts = 0;
 
+  // Frames queued behind a frame in which the addresses changed
+  int         sweep_frames [int];
+  int         sweep_old = 0, sweep_new = 0, sweep_mixed = 0;
+
   function automatic string window(input bytes_t data, input int at);
     string text = "";
     for (int k = at - 3; k < at + 6; k++)
@@ -340,9 +344,16 @@ module tb_update_tx;
     return text;
   endfunction
 
+  function automatic int first_difference(input bytes_t data, input bytes_t want);
+    foreach (want[k])
+      if (k >= data.size() || data[k] !== want[k]) return k;
+    return want.size();
+  endfunction
+
   function automatic void finish_frame(input bytes_t data, input bit had_error);
     bytes_t body, want, other;
     int start;
+    bit swept;
     frames_seen++;
     if (had_error) begin
       error_frames++;
@@ -362,9 +373,24 @@ module tb_update_tx;
     end
     want  = expected.pop_front();
     other = alternative.pop_front();
+    swept = sweep_frames.exists(frames_seen);
     if (other.size() != 0 && body == other) begin
       frames_matched++;
+      if (swept) sweep_old++;
       pass($sformatf("frame %0d, with the addresses before the change", frames_seen));
+      return;
+    end
+    if (other.size() != 0 && body != want) begin
+      int old_at, new_at;
+      string when;
+      old_at = first_difference(body, other);
+      new_at = first_difference(body, want);
+      when   = swept ? $sformatf(" (addresses changed %0d tx cycles after the frame before it started)",
+                                 sweep_frames[frames_seen]) : "";
+      if (swept) sweep_mixed++;
+      fail($sformatf("frame %0d%s matches neither address set: old set byte %0d got%s expected%s, new set byte %0d got%s expected%s",
+                     frames_seen, when, old_at, window(body, old_at), window(other, old_at),
+                     new_at, window(body, new_at), window(want, new_at)));
       return;
     end
     if (body.size() != want.size()) begin
@@ -378,6 +404,7 @@ module tb_update_tx;
         return;
       end
     frames_matched++;
+    if (swept) sweep_new++;
     pass($sformatf("frame %0d", frames_seen));
   endfunction
 
@@ -422,6 +449,25 @@ module tb_update_tx;
     tx_rst = 1'b0;
   endtask
 
+  // Change every address a given number of tx cycles after the next frame
+  // starts on the line, between two tx edges
+  task automatic swap_in_frame(input int delay, input logic [47:0] new_dst_mac, new_src_mac,
+                               input logic [31:0] new_src_ip, new_dst_ip,
+                               input logic [15:0] new_src_port, new_dst_port);
+    int starts;
+    starts = frame_starts;
+    while (frame_starts == starts) @(posedge tx_clk);
+    sweep_frames[frame_starts + 1] = delay;
+    repeat (delay) @(posedge tx_clk);
+    #1.0;
+    dst_mac  = new_dst_mac;
+    src_mac  = new_src_mac;
+    src_ip   = new_src_ip;
+    dst_ip   = new_dst_ip;
+    src_port = new_src_port;
+    dst_port = new_dst_port;
+  endtask
+
   // Counters at a checkpoint of the stimulus
   function automatic void check_counters();
     check(frames_sent == expect_sent,
@@ -433,7 +479,7 @@ module tb_update_tx;
   // Play the stimulus cycle by cycle in the core domain
   string path;
   int    expect_sent = -1, expect_dropped = -1;
-  int    checkpoints = 0, late_checks = 0;
+  int    checkpoints = 0, late_checks = 0, swaps = 0;
 
   task automatic play(input string file);
     int fd, code, at, slot, count, cycle;
@@ -490,6 +536,17 @@ module tb_update_tx;
         dst_ip   = ip_b;
         src_port = port_a;
         dst_port = port_b;
+      end else if (word == "txswap") begin
+        code = $fscanf(fd, "%d %h %h %h %h %h %h", count, mac_a, mac_b, ip_a, ip_b, port_a, port_b);
+        if (code != 7) fail($sformatf("unreadable address change in cycle %0d", at));
+        swaps++;
+        fork
+          automatic int delay = count;
+          automatic logic [47:0] dst = mac_a, src = mac_b;
+          automatic logic [31:0] source_ip = ip_a, destination_ip = ip_b;
+          automatic logic [15:0] source_port = port_a, destination_port = port_b;
+          swap_in_frame(delay, dst, src, source_ip, destination_ip, source_port, destination_port);
+        join_none
       end else if (word == "release") begin
         code = $fscanf(fd, "%d", slot);
         check(slot_release == slot_t'(slot),
@@ -585,6 +642,13 @@ module tb_update_tx;
                     idle_merges, merge_delay_errors));
     check(late_checks == 2, $sformatf("%0d late update checks in the stimulus, expected 2",
                                       late_checks));
+
+    note($sformatf("%0d frames queued behind an address change: %0d old, %0d new, %0d neither",
+                   sweep_frames.num(), sweep_old, sweep_new, sweep_mixed));
+    check(swaps > 0 && sweep_frames.num() == swaps && sweep_old + sweep_new == swaps &&
+          sweep_old > 0 && sweep_new > 0,
+          $sformatf("%0d address changes in frame, %0d frames behind them with one whole set",
+                    swaps, sweep_old + sweep_new));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "transmit path testbench failed");

@@ -14,7 +14,14 @@ CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 FIRST_CONFIG = (0x01005E7F0102, 0x020000000A01, 0x0A000001, 0xEF7F0102, 30100, 30200)
 SECOND_CONFIG = (0x01005E2A0C05, 0x020000000A02, 0x0A000102, 0xEF2A0C05, 30111, 30222)
 
+# Two sets that differ in every byte, so that whichever byte the loader
+# writes first on a change is a changed one
+SWEEP_CONFIGS = ((0x3A5C96E1D247, 0xB70E74B55517, 0xC0A80A0B, 0xE1020304, 40001, 40002),
+                 (0x01D2A4C5E6F8, 0xFB1C29D383B9, 0x0B0C0D0E, 0xEF1F2F3F, 50123, 50234))
+
 MIN_BODY = 60
+PREAMBLE = 8
+GAP = 12
 CORE_NS = 20
 TX_NS = 8
 SLOTS = 512
@@ -39,6 +46,12 @@ def update_frame(updates, ident, config):
             ip + udp + b"".join(updates))
     body += bytes(max(0, MIN_BODY - len(body)))
     return body + struct.pack("<I", zlib.crc32(body))
+
+
+def config_bytes(config):
+    dst_mac, src_mac, src_ip, dst_ip, src_port, dst_port = config
+    return (dst_mac.to_bytes(6, "big") + src_mac.to_bytes(6, "big") + src_ip.to_bytes(4, "big") +
+            dst_ip.to_bytes(4, "big") + src_port.to_bytes(2, "big") + dst_port.to_bytes(2, "big"))
 
 
 def config_words(config):
@@ -140,6 +153,15 @@ class Scenario:
         self.old_config = self.config
         self.config = config
         self.either = either
+
+    def swap_in_frame(self, config, delay, at):
+        """Change every address delay tx cycles after the first line byte of
+        the next frame from core cycle at, which the testbench times on the
+        tx clock. The frame queued behind that one may carry either set."""
+        self.events.append((at, f"txswap {delay} " + config_words(config)))
+        self.old_config = self.config
+        self.config = config
+        self.either = 1
 
     def marker(self, word, advance=200):
         self.events.append((self.now, word))
@@ -265,6 +287,34 @@ def main():
     scenario.marker(f"late {case['with_lap']['dropped']}", advance=0)
     scenario.frame(6)
     print(f"update_cases: late update of slot {late} discarded, slot {real} sent")
+
+    print("update_cases: every address changes at each tx cycle from 0.5 us before the end of a "
+          "44-update frame to the start of the 1-update frame queued behind it")
+    first, second = SWEEP_CONFIGS
+    if any(a == b for a, b in zip(config_bytes(first), config_bytes(second))):
+        raise RuntimeError("the two address sets of the sweep share a byte")
+    scenario.now += 1000
+    scenario.reconfigure(first, either=0)
+    scenario.now += 1000
+
+    # Change from 63 tx cycles (504 ns) before the last byte of the long
+    # frame to a few cycles after the queued frame is taken. The loader
+    # writes a byte every five tx cycles from the end of a header, so the
+    # length of the long frame sets the loader's step at the take. Frames of
+    # 40 to 43 updates put it at the other four steps, around the take only.
+    changes = 0
+    for count in (44, 40, 41, 42, 43):
+        line = PREAMBLE + len(update_frame([bytes(16)] * count, 0, first))
+        delays = range(line - (63 if count == 44 else 8), line + GAP + 8)
+        for delay in delays:
+            changes += 1
+            start = scenario.now
+            scenario.frame(count, advance=150, close_after=90)
+            scenario.swap_in_frame(SWEEP_CONFIGS[changes % 2], delay, start)
+            scenario.frame(1, spread=0, advance=4, close_after=1)
+            scenario.now += scenario.line_cycles(count) + 200
+        print(f"update_cases: {count}-update frame of {line} line bytes, {len(delays)} changes "
+              f"from {delays[0]} to {delays[-1]} tx cycles after its first byte")
 
     scenario.write(directory)
     print(f"update_cases: {len(scenario.expected)} frames expected, "

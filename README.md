@@ -24,9 +24,9 @@ make test
 
 `make test` runs the model tests, Verilator and Yosys lint, the board-model
 self-checks, the top-level testbench cases against the reference model (the
-short, arbiter and reset cases, feed and clock loss, each domain's reset in
-mid-traffic, registers, snapshot, trace capture, request collisions, MDIO and
-the late update of a dropped frame), the lane, update divider, ring
+short, arbiter, reset and saturated-record cases, feed and clock loss, each
+domain's reset in mid-traffic, registers, snapshot, trace capture, request
+collisions, MDIO and the late update of a dropped frame), the lane, update divider, ring
 controller, receive and transmit MAC, trace, resets and multiplier-model
 unit testbenches with their planted faults, synthesis of the whole design,
 nextpnr packing, the pin, crossing and logic-level checks and the planted

@@ -121,6 +121,33 @@ the host bank, a receive clock on a plain ball, two ports on the oscillator
 ball, an output without DRIVE) and
 fails unless each is caught with its own error.
 
+nextpnr times no path to or from a pin, so the RGMII, SRAM and host FIFO
+budgets hold only while the first or last register of each of their pins
+sits in the pin's I/O logic. ``make check-io-registers`` runs
+``scripts/check_io_registers.py`` on the packed design that ``make pack``
+writes, and it accepts a routed design (``routed.json`` of a seed) as well.
+The list of pins is kept in the script. An input must feed an input
+register (IDDRX1F or a single-rate register) and nothing else, and an output
+must be driven by an output register (ODDRX1F or single rate). The data pins
+of the SRAMs and the FIFO must also take their output enable from a register
+in the pin. An I/O logic cell that holds only a DELAYG does not count. The
+check fails with one line per pin, and it also fails when a listed pin is
+missing, when a port is neither listed nor exempt, or when the design cannot
+be read.
+
+Some pins carry no I/O register by design and are exempt, each with its
+reason in the script: the clock inputs, MDC and MDIO (see "MDIO budget"
+above), the PHY reset pins, ``reset_button_n``, ``trigger_in``,
+``trigger_out`` and the LEDs. The outputs of the idle port B and
+``usb_siwu`` must be tied to their level, which the check confirms.
+
+``make check-io-registers-selftest`` packs ``tests/cases/ioreg-probe.sv``, a
+small design in which each pin is built the right way or with one planted
+fault (a fabric register, a DELAYG without a register, an output enable from
+the fabric, a driven pin that should be tied, an unlisted port). It fails
+unless each planted pin is reported with its own error and the pins built
+the right way are not, and unless a cut and a missing design are refused.
+
 The LPF is written by ``flow/pin_plan.py``. Edit the plan there and run it
 again, then run ``python3 scripts/check_pins.py --table doc/pins.rst`` to
 renew the table below.

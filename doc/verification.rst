@@ -1470,7 +1470,8 @@ expectations of ``sim-bounded-plant``, ``model-bounded`` and its planted
 figure, the unit testbenches of the receive
 and transmit MACs, the trace capture, the snapshot, the resets and the
 multiplier model with their planted faults, ``synth``, ``pack``, the
-netlist crossing and logic-level checks and ``mutants``. ``sim-lap``
+I/O register check of the packed design and its probe, the netlist crossing
+and logic-level checks and ``mutants``. ``sim-lap``
 and ``sim-bounded-plant`` share the group of ``sim-short``, whose stimulus
 the plants copy.
 

@@ -12,6 +12,7 @@ ECPPACK      ?= ecppack
 VERILATOR    ?= verilator
 
 .PHONY: synth pack pnr pnr-seeds bit check-pins check-pins-selftest timing-selftest floorplan \
+        check-io-registers check-io-registers-selftest \
         ring-alone ring-unit resets-unit resets-plant flow-tools FORCE
 
 flow-tools:
@@ -79,13 +80,62 @@ timing-selftest:
 	    echo "timing-selftest: $$case failed for another reason"; cat $(FLOW_BUILD)/timing-selftest.log; exit 1; }; \
 	done
 
-# Packing only, for CI
+# Packing only, for CI. The packed design is kept for the I/O register check.
+FLOW_PACKED := $(FLOW_BUILD)/pack/packed.json
+
 pack: $(FLOW_BUILD)/$(FLOW_TOP).json check-pins check-pins-selftest timing-selftest
 	@mkdir -p $(FLOW_BUILD)/pack
+	@rm -f $(FLOW_PACKED)
 	$(NEXTPNR) $(FLOW_DEVICE) --json $< --lpf $(FLOW_LPF) --pack-only \
-	  -l $(FLOW_BUILD)/pack/pack.log > /dev/null 2>&1
+	  --write $(FLOW_PACKED) -l $(FLOW_BUILD)/pack/pack.log > /dev/null 2>&1
 	@grep -A30 'Device utilisation' $(FLOW_BUILD)/pack/pack.log | \
 	  grep -E 'TRELLIS_(COMB|FF|IO)|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC' || true
+
+# Pins whose budgets need their registers in the I/O logic, on the packed
+# design of the current netlist
+check-io-registers:
+	@for input in $(FLOW_BUILD)/synth.stamp $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF); do \
+	  if [ -f $(FLOW_PACKED) ] && [ ! $(FLOW_PACKED) -nt $$input ]; then \
+	    echo "check-io-registers: $(FLOW_PACKED) is older than $$input, run make pack"; exit 1; fi; \
+	done
+	$(PYTHON) scripts/check_io_registers.py --design $(FLOW_PACKED)
+
+# The check must fail on the probe design at each planted pin and leave its
+# clean pins alone, and it must fail on a cut or missing design
+IOREG_BUILD := $(FLOW_BUILD)/ioreg-selftest
+IOREG_PROBE := tests/cases/ioreg-probe.sv
+
+$(IOREG_BUILD)/packed.json: $(IOREG_PROBE) $(FLOW_LPF) | flow-tools
+	@mkdir -p $(@D)
+	$(YOSYS) -q -l $(@D)/synth.log -p "read_verilog -sv $(IOREG_PROBE); \
+	  synth_ecp5 -top ioreg_probe -json $(@D)/probe.json"
+	$(NEXTPNR) $(FLOW_DEVICE) --json $(@D)/probe.json --lpf $(FLOW_LPF) --lpf-allow-unconstrained \
+	  --pack-only --write $@.tmp -l $(@D)/pack.log > /dev/null 2>&1
+	@mv $@.tmp $@
+
+check-io-registers-selftest: $(IOREG_BUILD)/packed.json
+	@echo "check-io-registers-selftest: the probe design must fail at each planted pin"
+	@if $(PYTHON) scripts/check_io_registers.py --design $< > $(IOREG_BUILD)/probe.log 2>&1; then \
+	  echo "check-io-registers-selftest: the probe design passed, the check is blind"; exit 1; fi
+	@sed -n 's|^// Expect: ||p' $(IOREG_PROBE) | while read code pin phrase; do \
+	  grep -F "$$code $$pin: " $(IOREG_BUILD)/probe.log | grep -F "$$phrase" || { \
+	    echo "check-io-registers-selftest: $$pin was not reported with $$code ... $$phrase"; exit 1; }; \
+	done
+	@for pin in $$(sed -n 's|^// Clean: ||p' $(IOREG_PROBE)); do \
+	  if grep '^E-' $(IOREG_BUILD)/probe.log | grep -F " $$pin: "; then \
+	    echo "check-io-registers-selftest: $$pin is built right but was reported"; exit 1; fi; \
+	done
+	@echo "check-io-registers-selftest: the clean pins of the probe design passed"
+	@head -c 4096 $< > $(IOREG_BUILD)/cut.json
+	@rm -f $(IOREG_BUILD)/absent.json
+	@for design in $(IOREG_BUILD)/cut.json $(IOREG_BUILD)/absent.json; do \
+	  echo "check-io-registers-selftest: $$design must fail unread"; \
+	  if $(PYTHON) scripts/check_io_registers.py --design $$design > $(IOREG_BUILD)/unread.log 2>&1; then \
+	    echo "check-io-registers-selftest: $$design passed, the check is blind"; exit 1; fi; \
+	  grep "^E-JSON " $(IOREG_BUILD)/unread.log || { \
+	    echo "check-io-registers-selftest: $$design failed for another reason"; \
+	    cat $(IOREG_BUILD)/unread.log; exit 1; }; \
+	done
 
 # Full place and route on one seed
 # nextpnr stops with an error when a clock misses its target but still

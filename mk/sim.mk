@@ -514,7 +514,7 @@ TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator
               sim-arbiter sim-resets sim-loss-clock sim-loss-link sim-loss-both $(HOST_CASES:%=sim-%) \
               $(RESET_CASES:%=sim-%) sim-mdio sim-lap sim-bounded-plant model-bounded \
               model-bounded-plant mac-test-rx mac-test-tx xassert-plant \
-              trace-test trace-plant snap-test synth pack \
+              trace-test trace-plant snap-test synth pack check-io-registers check-io-registers-selftest \
               check-crossings-selftest check-crossings-netlist mac-levels resets-unit \
               mult-test mult-plant mutants \
               lane-test-macro lane-test-unit lane-test-throughput lane-hazards lane-plant \
@@ -524,7 +524,8 @@ TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator
 # the same products share a group, and the products that several groups read
 # are built first.
 TEST_JOBS ?= 6
-TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist+mac-levels sim-trace mutants \
+TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-io-registers+check-crossings-netlist+mac-levels \
+             sim-trace mutants check-io-registers-selftest \
              sim-models+sim-models-faults sim-short+sim-lap+sim-bounded-plant sim-arbiter sim-resets \
              sim-loss-clock sim-loss-link sim-loss-both sim-registers sim-snapshot sim-collisions \
              $(RESET_CASES:%=sim-%) sim-mdio \

@@ -241,10 +241,17 @@ def run(args):
         print(f"mutants: {row['id']} running '{row['check']}'")
         start = time.time()
         log = os.path.join(work, f"mutant-{row['id']}.log")
-        env = dict(os.environ, BUILD=os.path.join(tree, "build"))
+        # Give the build folder on the command line too, because a BUILD
+        # given to the calling make reaches this one through MAKEFLAGS and
+        # would override the environment
+        build = os.path.join(tree, "build")
+        env = dict(os.environ, BUILD=build)
+        command = row["check"].split()
+        if command[0] == "make":
+            command.append(f"BUILD={build}")
         with open(log, "w") as out:
             try:
-                result = subprocess.run(row["check"].split(), cwd=tree, env=env,
+                result = subprocess.run(command, cwd=tree, env=env,
                                         stdout=out, stderr=subprocess.STDOUT,
                                         timeout=args.timeout)
                 code = result.returncode

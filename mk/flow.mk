@@ -177,7 +177,8 @@ ring-unit: $(FLOW_BUILD)/ring-unit/tb_ring_controller
 
 # Reset block and register file testbenches
 RESETS_BUILD         := $(FLOW_BUILD)/resets-unit
-RESETS_BLOCK_SOURCES := tb/models/tb_report.sv rtl/top/lsws_resets.sv tb/resets/tb_lsws_resets.sv
+RESETS_BLOCK_SOURCES := tb/models/tb_report.sv rtl/top/lsws_resets.sv tb/resets/reset_edge_monitor.sv \
+                        tb/resets/tb_lsws_resets.sv
 RESETS_REG_SOURCES   := rtl/common/lsws_pkg.sv tb/models/tb_report.sv rtl/host/register_file.sv \
                         rtl/host/mdio_master.sv \
                         tb/resets/tb_register_busy.sv

@@ -74,7 +74,8 @@ lint-yosys:
 TB_TOP_SOURCES := $(BOARD_MODELS) $(PRIMITIVE_MODELS) tb/top/lane_monitor.sv \
                   tb/top/lap_injector.sv tb/top/pin_monitor.sv \
                   tb/top/gray_monitor.sv tb/top/trace_monitor.sv tb/top/snapshot_monitor.sv \
-                  tb/top/bus_monitor.sv tb/top/reset_probe.sv tb/models/mdio_phy.sv tb/top/tb_top.sv
+                  tb/top/bus_monitor.sv tb/resets/reset_edge_monitor.sv tb/top/reset_probe.sv \
+                  tb/models/mdio_phy.sv tb/top/tb_top.sv
 MODEL_SOURCES  := $(wildcard model/lsws_model/*.py)
 
 $(SIM_BUILD)/top/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connect.svh tb/top/host_player.svh \

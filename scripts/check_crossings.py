@@ -103,10 +103,15 @@ def read_list(path):
     # Names of the crossings in the list of the Crossings section
     listed = set(re.findall(r"^   \* - (.+)$", text[:match.start()], flags=re.MULTILINE))
 
-    crossings, bounds = [], []
+    crossings, bounds, sources = [], [], []
     for header, rows in simple_tables(section.splitlines()):
         names = [name.lower() for name in header]
-        if names[:4] == ["source", "destination", "register", "structure"]:
+        if names[:3] == ["source clock", "source", "destination"]:
+            for row in rows:
+                if len(row) < 3 or not all(row[:3]):
+                    raise CheckError(f"asynchronous source row {row} lacks a clock, source or destination")
+                sources.append({"clock": row[0], "source": row[1], "destination": row[2]})
+        elif names[:4] == ["source", "destination", "register", "structure"]:
             for row in rows:
                 entry = dict(zip(["source", "destination", "register", "structure",
                                   "evidence", "listed"], row))
@@ -124,7 +129,7 @@ def read_list(path):
                                "reason": row[3] if len(row) > 3 else ""})
     if not crossings or not bounds:
         raise CheckError(f"{path}: the Crossing check section lacks its crossing or bound table")
-    return crossings, bounds, listed
+    return crossings, bounds, listed, sources
 
 
 def clock_matches(pattern, edge, name):
@@ -357,7 +362,10 @@ class Crossings:
         self.endpoints = []         # (cell, pin, class, domain, edge, register)
         self.memories = []
         self.aliases_of = {}        # register to all its names
+        self.forward = {}           # (cell, input pin) to output pins
         self.build()
+        self.endpoint_of = {(name, pin): (kind, group)
+                            for name, pin, kind, _, _, group in self.endpoints}
 
     # Clock roots, traced through buffers to a PLL output or a pin
     def clock_root(self, bit, where):
@@ -396,6 +404,8 @@ class Crossings:
             for inputs, outputs in arcs:
                 for output in outputs:
                     self.arcs[(name, output)] = inputs
+                for pin in inputs:
+                    self.forward[(name, pin)] = self.forward.get((name, pin), []) + list(outputs)
             if cell["type"] == "EHXPLLL":
                 self.source_of[(name, "LOCK")] = ("lock", name)
             for port in clocked:
@@ -411,6 +421,7 @@ class Crossings:
                     self.source_of[(name, output)] = (root, group)
                 for transparent in port.get("transparent", []):
                     self.arcs[(name, "DO")] = [transparent]
+                    self.forward[(name, transparent)] = ["DO"]
                 for pin, kind in port["inputs"]:
                     self.endpoints.append((name, pin, kind, root, port["edge"], group))
                 if port.get("write"):
@@ -642,6 +653,217 @@ class Crossings:
                                 "a stage of a reset synchronizer")
         return problems
 
+    # Asynchronous set and clear
+    def start_points(self, bit):
+        """Registers, pins and PLL lock outputs that reach a bit through combinational cells."""
+        memo = self.start_memo
+        if bit in memo:
+            return memo[bit]
+        seen, stack, found = set(), [bit], set()
+        while stack:
+            current = stack.pop()
+            if current in seen or current in CONSTANTS:
+                continue
+            seen.add(current)
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                continue
+            if driver[0] == "<port>":
+                found.add(("pin", driver[1], None))
+                continue
+            cell = self.netlist.cells[driver[0]]
+            if cell["type"] == "TRELLIS_IO" and driver[1] == "O":
+                pad = cell["connections"].get("B", ["0"])[0]
+                ports = [name for name, port in self.netlist.ports.items() if pad in port["bits"]]
+                found.add(("pin", ports[0] if ports else driver[0], None))
+                continue
+            source = self.source_of.get(driver)
+            if source is not None:
+                found.add((source[0], source[1], driver[0]))
+                continue
+            inputs = self.fanin(current)
+            if inputs:
+                stack.extend(inputs)
+        memo[bit] = frozenset(found)
+        return memo[bit]
+
+    def reset_stage(self, cell_name):
+        """A stage of a reset synchronizer: a chain of flip-flops on one clock and one set or
+        clear that starts from a constant."""
+        netlist = self.netlist
+        for _ in range(16):
+            cell = netlist.cells[cell_name]
+            if cell["type"] != "TRELLIS_FF":
+                return False
+            data = cell["connections"]["DI"][0]
+            if data in CONSTANTS:
+                return True
+            driver = netlist.driver.get(data)
+            previous = netlist.cells.get(driver[0]) if driver and driver[0] != "<port>" else None
+            if previous is None or previous["type"] != "TRELLIS_FF" or driver[1] != "Q" or \
+                    previous["connections"].get("LSR") != cell["connections"].get("LSR") or \
+                    self.clock_of.get((driver[0], "CLK")) != self.clock_of.get((cell_name, "CLK")):
+                return False
+            cell_name = driver[0]
+        return False
+
+    def other_loads(self, cell_name):
+        """Inputs other than asynchronous set and clear that the output of a flip-flop reaches."""
+        netlist = self.netlist
+        cell = netlist.cells[cell_name]
+        reset = cell["connections"].get("LSR")
+        clock = self.clock_of.get((cell_name, "CLK"))
+        found = []
+        start = cell["connections"].get("Q", ["0"])[0]
+        seen, stack = set(), [start]
+        while stack:
+            current = stack.pop()
+            if current in seen or current in CONSTANTS:
+                continue
+            seen.add(current)
+            for load, pin in netlist.loads.get(current, []):
+                if load == "<port>":
+                    found.append(f"pin {pin}")
+                    continue
+                target = netlist.cells[load]
+                endpoint = self.endpoint_of.get((load, pin))
+                if endpoint is not None:
+                    if endpoint[0] == "reset":
+                        continue
+                    # The next stage of the same synchronizer is set with it
+                    if current == start and pin == "DI" and target["type"] == "TRELLIS_FF" and \
+                            target["connections"].get("LSR") == reset and \
+                            self.clock_of.get((load, "CLK")) == clock:
+                        continue
+                    found.append(f"{endpoint[1]}.{pin}")
+                    continue
+                outputs = self.forward.get((load, pin), [])
+                if not outputs:
+                    found.append(f"{target['type']} {load}.{pin}")
+                for name in outputs:
+                    stack.extend(target["connections"].get(name, []))
+        return found
+
+
+def listed_source(sources, clock, names, destination):
+    """First row of the asynchronous source table that allows a source to set or clear a clock."""
+    for row in sources:
+        if fnmatch.fnmatchcase(clock, row["clock"]) and \
+                any(fnmatch.fnmatchcase(name, row["source"]) for name in names) and \
+                fnmatch.fnmatchcase(destination, row["destination"]):
+            return row
+    return None
+
+
+def check_asynchronous(analysis, sources, passed, failures, notes):
+    """Asynchronous set and clear only from the own clock or a listed source, and a reset
+    asserted asynchronously from another clock only into set and clear pins."""
+    netlist = analysis.netlist
+    names = analysis.domain_name
+    analysis.start_memo = {}
+    if not sources:
+        notes.append("the Crossing check section lists no asynchronous sources, so only registers "
+                     "of the own clock may set or clear a flip-flop")
+
+    # Sources of every asynchronous set and clear pin, by register
+    groups = {}
+    for name, pin, kind, root, edge, group_name in analysis.endpoints:
+        if kind != "reset":
+            continue
+        bits = [bit for bit in netlist.bits(name, pin) if bit not in CONSTANTS]
+        if not bits:
+            continue
+        group = groups.setdefault((root, group_name), {"cells": set(), "pins": 0, "sources": set()})
+        group["cells"].add(name)
+        group["pins"] += len(bits)
+        for bit in bits:
+            group["sources"] |= analysis.start_points(bit)
+
+    # Names of a source in the report and in the table
+    def label(source):
+        domain, register, _ = source
+        if domain == "pin":
+            return f"pin {register}"
+        if domain == "lock":
+            return "pll_lock"
+        return f"{names[domain]} {register}"
+
+    def source_names(source):
+        domain, register, cell = source
+        if domain == "pin":
+            return {register}
+        if domain == "lock":
+            bits = netlist.cells[cell]["connections"].get("LOCK", [])
+            return {cell} | set(netlist.aliases.get(bits[0], [])) if bits else {cell}
+        return analysis.aliases_of.get(register, frozenset({register}))
+
+    # Flip-flops set or cleared from a register of another clock that no row lists
+    foreign_cells = set()
+    for (root, register), group in groups.items():
+        target = names[root]
+        group["unlisted"] = []
+        for source in sorted(group["sources"], key=label):
+            domain = source[0]
+            if domain == root:
+                continue
+            if listed_source(sources, names[domain], source_names(source), target) is None:
+                group["unlisted"].append(source)
+                if domain not in ("pin", "lock"):
+                    foreign_cells |= group["cells"]
+
+    # A reset synchronizer set or cleared from one of them changes asynchronously too
+    changed = True
+    while changed:
+        changed = False
+        for group in groups.values():
+            if group["cells"] <= foreign_cells:
+                continue
+            if any(source[2] in foreign_cells for source in group["sources"]):
+                stages = {cell for cell in group["cells"] if analysis.reset_stage(cell)}
+                if stages - foreign_cells:
+                    foreign_cells |= stages
+                    changed = True
+
+    # Print the registers with their sources
+    print(f"{'Clock':<9} {'Register':<52} {'Pins':>5}  {'Sources':<40} Result")
+    count = 0
+    for key in sorted(groups, key=lambda k: (names[k[0]], k[1])):
+        root, register = key
+        group = groups[key]
+        target = names[root]
+        problems = []
+        for source in group["unlisted"]:
+            problems.append(f"set or cleared from {label(source)}, which is neither of clock {target} "
+                            "nor a listed asynchronous source")
+
+        # The output of a reset synchronizer that changes asynchronously feeds only set and clear pins
+        loads = []
+        for cell in sorted(group["cells"] & foreign_cells):
+            if analysis.reset_stage(cell):
+                loads += analysis.other_loads(cell)
+        if loads:
+            shown = ", ".join(sorted(set(loads))[:4]) + (" ..." if len(set(loads)) > 4 else "")
+            plural = "s" if len(loads) != 1 else ""
+            problems.insert(0, f"reset asserted asynchronously to clock {target} from another clock feeds "
+                            f"{len(loads)} input{plural} other than asynchronous set or clear: {shown}")
+        shown = ", ".join(sorted({label(source) for source in group["sources"]}))
+        if len(shown) > 40:
+            shown = shown[:37] + "..."
+        result = "pass" if not problems else "FAIL"
+        print(f"{target:<9} {register:<52} {group['pins']:>5}  {shown:<40} {result}")
+        for problem in problems[:4]:
+            print(f"{'':<20}{problem}")
+        if len(problems) > 4:
+            print(f"{'':<20}and {len(problems) - 4} more")
+        if problems:
+            failures.append(f"asynchronous set or clear of {target} {register}: {problems[0]}")
+        else:
+            passed.append(("asynchronous",) + key)
+        count += 1
+    print()
+    progress(f"{count} registers with an asynchronous set or clear, "
+             f"{len(foreign_cells)} flip-flops set or cleared asynchronously from another clock")
+
 
 def evidence_found(root, evidence):
     """An evidence entry 'file:marker' names a testbench file that contains the marker."""
@@ -659,7 +881,7 @@ def evidence_found(root, evidence):
     return False, f"evidence file {path} does not contain '{marker}'"
 
 
-def check_netlist(args, crossings, bounds, listed, passed, failures, notes):
+def check_netlist(args, crossings, bounds, listed, sources, passed, failures, notes):
     started = time.time()
     progress(f"reading {args.netlist}")
     netlist = Netlist(args.netlist, args.top)
@@ -751,6 +973,8 @@ def check_netlist(args, crossings, bounds, listed, passed, failures, notes):
         else:
             passed.append(key)
     print()
+    check_asynchronous(analysis, sources, passed, failures, notes)
+
     unused = [f"{e['source']} to {e['destination']} {e['register']}" for e in crossings if not e["used"]]
     if unused:
         notes.append(f"{len(unused)} list rows match no crossing of this netlist"
@@ -864,11 +1088,12 @@ def main():
     passed, failures, notes = [], [], []
     status = 0
     try:
-        crossings, bounds, listed = read_list(args.list)
-        progress(f"{len(crossings)} listed crossings and {len(bounds)} bounds from {args.list}")
+        crossings, bounds, listed, sources = read_list(args.list)
+        progress(f"{len(crossings)} listed crossings, {len(bounds)} bounds and {len(sources)} "
+                 f"asynchronous sources from {args.list}")
         netlist_pairs = None
         if args.netlist:
-            netlist_pairs = check_netlist(args, crossings, bounds, listed, passed, failures, notes)
+            netlist_pairs = check_netlist(args, crossings, bounds, listed, sources, passed, failures, notes)
         if args.report:
             routed_pairs = check_routed(args, bounds, passed, failures)
             if netlist_pairs is not None:

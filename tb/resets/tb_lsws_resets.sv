@@ -5,7 +5,9 @@ module tb_lsws_resets;
   timeprecision 1ps;
   import tb_report::*;
 
-  // Free-running clocks of every domain, unrelated phases
+  // Free-running clocks of every domain, unrelated phases. No core edge
+  // falls on an edge of another domain, so a reset asserted from a core
+  // register shows off the edges of its own clock.
   logic clk_core = 0, clk_sram = 0, clk_tx = 0, clk_rx_a = 0, clk_rx_b = 0, clk_host = 0;
   bit   rx_a_running = 1;
 
@@ -126,6 +128,26 @@ module tb_lsws_resets;
   always @(clk_core)
     if (rst_lane !== rst_core) lane_differs++;
 
+  // Every reset rises and falls on a rising edge of its own clock, except
+  // where power-on or a lost receive clock asserts it
+  logic power_on;
+  assign power_on = !reset_button_n || !pll_lock;
+
+  reset_edge_monitor #(.NAME("rst_core")) core_edges (
+    .clk(clk_core), .rst(rst_core), .asynchronous(power_on));
+  reset_edge_monitor #(.NAME("rst_lane")) lane_edges (
+    .clk(clk_core), .rst(rst_lane), .asynchronous(power_on));
+  reset_edge_monitor #(.NAME("rst_sram")) sram_edges (
+    .clk(clk_sram), .rst(rst_sram), .asynchronous(power_on));
+  reset_edge_monitor #(.NAME("rst_tx")) tx_edges (
+    .clk(clk_tx), .rst(rst_tx), .asynchronous(power_on));
+  reset_edge_monitor #(.NAME("rst_rx_a")) rx_a_edges (
+    .clk(clk_rx_a), .rst(rst_rx_a), .asynchronous(power_on || rx_clock_lost[0]));
+  reset_edge_monitor #(.NAME("rst_rx_b")) rx_b_edges (
+    .clk(clk_rx_b), .rst(rst_rx_b), .asynchronous(power_on || rx_clock_lost[1]));
+  reset_edge_monitor #(.NAME("rst_host")) host_edges (
+    .clk(clk_host), .rst(rst_host), .asynchronous(power_on));
+
   initial begin
     if ($test$plusargs("verbose")) verbose = 1;
     note("reset block: start");
@@ -187,6 +209,15 @@ module tb_lsws_resets;
     check(domain_resets() == '0, "rx_b released once its clock is reported");
     check(lane_differs == 0, $sformatf("the lane reset equal to rst_core (%0d core phases differ)",
                                        lane_differs));
+
+    // Check the edges of every reset over the whole run
+    core_edges.final_check();
+    lane_edges.final_check();
+    sram_edges.final_check();
+    tx_edges.final_check();
+    rx_a_edges.final_check();
+    rx_b_edges.final_check();
+    host_edges.final_check();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "reset block testbench failed");

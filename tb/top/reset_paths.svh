@@ -26,6 +26,13 @@
 `define RESET_TX_ERROR    tb_top.dut.transmit_a.out_error
 `define RESET_WHEEL_FOUND tb_top.dut.ring.aligned
 
+// Resets that units derive from the reset of another domain, with their clocks
+`define RESET_BUFFER_A_RX     tb_top.dut.buffer_a.core_reset_rx
+`define RESET_BUFFER_A_CORE   tb_top.dut.buffer_a.core_side_reset
+`define RESET_BUFFER_B_RX     tb_top.dut.buffer_b.core_reset_rx
+`define RESET_BUFFER_B_CORE   tb_top.dut.buffer_b.core_side_reset
+`define RESET_FORMATTER_TX    tb_top.dut.formatter.tx_side_reset
+
 // Lanes of the design as built, or the one lane with its two request slots
 `ifdef LSWS_FOUR_LANES
 `define RESET_LANES       4

@@ -98,6 +98,53 @@ module reset_probe;
   localparam int LANES = `RESET_LANES;
   int         outstanding [LANES] = '{default: 0};
 
+  // Every reset rises and falls on a rising edge of its own clock, except
+  // where power-on or a lost receive clock asserts it
+  logic power_on, lost_a, lost_b;
+  assign power_on = !`RESET_BUTTON || !`RESET_DUT.pll_lock;
+  assign lost_a   = power_on || `RESET_DUT.rx_a_clock_lost;
+  assign lost_b   = power_on || `RESET_DUT.rx_b_clock_lost;
+
+  reset_edge_monitor #(.NAME("rst_core")) core_edges (
+    .clk(`RESET_DUT.clk_core), .rst(`RESET_DUT.rst_core), .asynchronous(power_on));
+  reset_edge_monitor #(.NAME("rst_lane")) lane_edges (
+    .clk(`RESET_DUT.clk_core), .rst(`RESET_DUT.rst_lane), .asynchronous(power_on));
+  reset_edge_monitor #(.NAME("rst_sram")) sram_edges (
+    .clk(`RESET_DUT.clk_sram), .rst(`RESET_DUT.rst_sram), .asynchronous(power_on));
+  reset_edge_monitor #(.NAME("rst_tx")) tx_edges (
+    .clk(`RESET_DUT.clk_tx), .rst(`RESET_DUT.rst_tx), .asynchronous(power_on));
+  reset_edge_monitor #(.NAME("rst_rx_a")) rx_a_edges (
+    .clk(`RESET_DUT.clk_rx_a), .rst(`RESET_DUT.rst_rx_a), .asynchronous(lost_a));
+  reset_edge_monitor #(.NAME("rst_rx_b")) rx_b_edges (
+    .clk(`RESET_DUT.clk_rx_b), .rst(`RESET_DUT.rst_rx_b), .asynchronous(lost_b));
+  reset_edge_monitor #(.NAME("rst_host")) host_edges (
+    .clk(`RESET_DUT.clk_host), .rst(`RESET_DUT.rst_host), .asynchronous(power_on));
+  reset_edge_monitor #(.NAME("record buffer A, core reset on rx_a")) buffer_a_rx_edges (
+    .clk(`RESET_DUT.clk_rx_a), .rst(`RESET_BUFFER_A_RX), .asynchronous(lost_a));
+  reset_edge_monitor #(.NAME("record buffer A, rx_a reset on core")) buffer_a_core_edges (
+    .clk(`RESET_DUT.clk_core), .rst(`RESET_BUFFER_A_CORE), .asynchronous(lost_a));
+  reset_edge_monitor #(.NAME("record buffer B, core reset on rx_b")) buffer_b_rx_edges (
+    .clk(`RESET_DUT.clk_rx_b), .rst(`RESET_BUFFER_B_RX), .asynchronous(lost_b));
+  reset_edge_monitor #(.NAME("record buffer B, rx_b reset on core")) buffer_b_core_edges (
+    .clk(`RESET_DUT.clk_core), .rst(`RESET_BUFFER_B_CORE), .asynchronous(lost_b));
+  reset_edge_monitor #(.NAME("formatter, core reset on tx")) formatter_tx_edges (
+    .clk(`RESET_DUT.clk_tx), .rst(`RESET_FORMATTER_TX), .asynchronous(power_on));
+
+  function automatic void edge_checks();
+    core_edges.final_check();
+    lane_edges.final_check();
+    sram_edges.final_check();
+    tx_edges.final_check();
+    rx_a_edges.final_check();
+    rx_b_edges.final_check();
+    host_edges.final_check();
+    buffer_a_rx_edges.final_check();
+    buffer_a_core_edges.final_check();
+    buffer_b_rx_edges.final_check();
+    buffer_b_core_edges.final_check();
+    formatter_tx_edges.final_check();
+  endfunction
+
   // Read the reset items of a case
   function automatic logic [7:0] hex_byte(string text, int at);
     string pair = text.substr(2 * at, 2 * at + 1);
@@ -899,6 +946,7 @@ module reset_probe;
   function automatic void final_checks();
     int duplicates;
     int shift = plant ? 256 : 0;
+    edge_checks();
     if (!active) return;
     foreach (checks[k])
       if (!checks[k].done) begin

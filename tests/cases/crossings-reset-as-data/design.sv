@@ -1,0 +1,36 @@
+// Reset of clock b preset from a register of clock a and used as data
+
+module crossing_case (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic reset_n,
+  input  logic request_a,
+  input  logic data_b,
+  output logic held_b,
+  output logic count_b
+);
+
+  logic request;
+
+  always_ff @(posedge clk_a)
+    request <= request_a;
+
+  // Assert from the button or the request, release on clock b
+  logic       clear;
+  logic [1:0] stage;
+
+  assign clear = !reset_n || request;
+
+  always_ff @(posedge clk_b or posedge clear)
+    if (clear) stage <= 2'b11;
+    else       stage <= {stage[0], 1'b0};
+
+  always_ff @(posedge clk_b or posedge stage[1])
+    if (stage[1]) held_b <= 1'b0;
+    else          held_b <= data_b;
+
+  // Count with the reset as data
+  always_ff @(posedge clk_b)
+    count_b <= stage[1] ? 1'b0 : count_b ^ data_b;
+
+endmodule

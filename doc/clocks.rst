@@ -469,8 +469,10 @@ memory     the evidence names the assertion on the pointer that guards the
            reached from nothing else of that clock
 related    both clocks are outputs of one PLL
 reset      the flip-flop is a stage of a reset synchronizer, so its data
-           input is a constant or the previous stage on the same clock and
-           the same reset
+           input is a constant, the previous stage, logic of flip-flops on
+           its own clock (a synchronous set), or a request straight from a
+           flip-flop of another clock, which the request's own sync row
+           checks
 =========  ===================================================================
 
 Evidence is written as ``file:marker`` and passes when the file contains the
@@ -505,12 +507,32 @@ host          core         registers.*                     held       tb/host/tb
 core          host         crossing.ack_sync               sync       \-                                     host to core and back
 core          host         crossing.rsp\_*                 held       tb/host/tb_host.sv:stability_errors    host to core and back
 \*            core         trace.reset_meta                sync       \-                                     domain resets to core
-\*            \*           \*                              reset      \-                                     any to any
+core          \*           resets.*_release.stage          sync       \-                                     core to every domain
+core          \*           buffer\_?.rx_*_sync.stage       sync       \-                                     core to tx, core to rx, rx to core
+core          \*           formatter.tx_reset_sync.stage   sync       \-                                     core to tx, core to rx, rx to core
+rx\_?         core         buffer\_?.core_reset_sync.stage sync       \-                                     core to tx, core to rx, rx to core
+\*            \*           \*                              reset      \-                                     power-on, PLL lock and lost receive clock to every domain
 ============  ===========  ==============================  =========  =====================================  ======================
 
 The register file reads the PLL lock status as a level, and the reset
 synchronizers take it as an asynchronous reset. The lock has no clock, so
 it needs a row in the crossing table and none in the bound table.
+
+The asynchronous set and clear inputs are checked apart. Each must be
+reached only from flip-flops of its own clock or from a source in the table
+below, and a reset that a register of another clock asserts asynchronously
+may feed nothing but asynchronous set and clear inputs. A source is a pin,
+the PLL lock or a register, matched against every name that synthesis
+gives its net.
+
+============  ==============================  ===========  ==============================================
+Source clock  Source                          Destination  Reason
+============  ==============================  ===========  ==============================================
+pin           reset_button_n                  \*           reset button
+pll_lock      pll_lock                        \*           loss of PLL lock
+core          buffer_a.monitor.clock_active   rx_a         receive clock A lost, rx_a has no edge then
+core          buffer_b.monitor.clock_active   rx_b         receive clock B lost, rx_b has no edge then
+============  ==============================  ===========  ==============================================
 
 Routed delays
 ~~~~~~~~~~~~~

@@ -257,7 +257,7 @@ RESETS_PLANT := $(RESETS_BUILD)/plant
 # rx reset released between the power-on reset and the monitor's report
 $(RESETS_PLANT)/gap/lsws_resets.sv: rtl/top/lsws_resets.sv
 	@mkdir -p $(@D)
-	sed 's/assign rx_request = {por_core || rx_clock_lost\[1\] || hold\[RX_B\],/assign rx_request = {hold[RX_B],/; s/^\( *\)por_core || rx_clock_lost\[0\] || hold\[RX_A\]};/\1hold[RX_A]};/; s/\.arst (power_on || rx_clock_lost\[[01]\])/.arst (power_on)/' $< > $@
+	sed 's/hold      <= (6'"'"'b1 << RX_A) | (6'"'"'b1 << RX_B);/hold      <= '"'"'0;/; s/\.arst (power_on || rx_clock_lost\[[01]\])/.arst (power_on)/' $< > $@
 	@if cmp -s $< $@; then echo "resets-plant: the gap fault did not apply"; exit 1; fi
 
 # Trace accesses refused while the core is busy

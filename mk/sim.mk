@@ -253,7 +253,7 @@ sim-reset: $(RESET_CASES:%=sim-%)
 RESET_PLANTS := rx_flush host_strobe tx_error sram_tail core_frames monitor_reset
 
 RESET_PLANT_rx_flush_FILE       := rtl/mac/record_buffer.sv
-RESET_PLANT_rx_flush_SED        := s/assign core_side_reset = rst || core_side_hold\[1\] || rx_reset_seen;/assign core_side_reset = rst || core_side_hold[1];/; s/if (rst || rx_request)/if (rst)/
+RESET_PLANT_rx_flush_SED        := s/ || core_side_hold\[1\] || rx_reset_seen;/ || core_side_hold[1];/; s/if (rst || force_down || rx_request)/if (rst || force_down)/
 RESET_PLANT_rx_flush_CASES      := reset-rx-a reset-rx-b
 RESET_PLANT_host_strobe_FILE    := rtl/host/host_bridge.sv
 RESET_PLANT_host_strobe_SED     := 0,/fifo_oe_n     <= 1'b1;/s//fifo_oe_n     <= 1'b0;/
@@ -265,7 +265,7 @@ RESET_PLANT_sram_tail_FILE      := rtl/top/lsws_resets.sv
 RESET_PLANT_sram_tail_SED       := s/core_hold <= hold\[CORE\] || hold\[SRAM\] || sram_tail != '0;/core_hold <= hold[CORE] || hold[SRAM];/
 RESET_PLANT_sram_tail_CASES     := reset-sram
 RESET_PLANT_core_frames_FILE    := rtl/mac/record_buffer.sv
-RESET_PLANT_core_frames_SED     := s/\.request(rst),    \.rst(core_reset_rx)/.request(1'b0),   .rst(core_reset_rx)/
+RESET_PLANT_core_frames_SED     := s/\.request(rst), *\.rst(core_reset_rx)/.request(1'b0), .rst(core_reset_rx)/
 RESET_PLANT_core_frames_CASES   := reset-core reset-sram
 RESET_PLANT_monitor_reset_FILE  := rtl/mac/record_buffer.sv
 RESET_PLANT_monitor_reset_SED   := s/\.por          (por),/.por          (por || rst),/

@@ -355,6 +355,7 @@ class Crossings:
     def __init__(self, netlist):
         self.netlist = netlist
         self.clock_of = {}          # (cell, clock pin) to domain
+        self.start_memo = {}        # bit to the registers and pins that reach it
         self.root_names = defaultdict(lambda: defaultdict(int))
         self.roots = {}             # root to kind
         self.source_of = {}         # (cell, output pin) to (domain, group)
@@ -642,16 +643,32 @@ class Crossings:
                 problems.append(f"{name}: asynchronous reset into {cell['type']} pin {pin}")
                 continue
             data = cell["connections"]["DI"][0]
-            if data in CONSTANTS:
+            if data in CONSTANTS or self.synchronous_stage(name, data):
                 continue
-            driver = netlist.driver.get(data)
-            previous = netlist.cells.get(driver[0]) if driver else None
-            if previous is None or previous["type"] != "TRELLIS_FF" or \
-                    previous["connections"].get("LSR") != cell["connections"]["LSR"] or \
-                    self.clock_of.get((driver[0], "CLK")) != self.clock_of.get((name, "CLK")):
-                problems.append(f"{name}: reset from another clock on a flip-flop that is not "
-                                "a stage of a reset synchronizer")
+            problems.append(f"{name}: reset from another clock on a flip-flop that is not "
+                            "a stage of a reset synchronizer")
         return problems
+
+    def synchronous_stage(self, name, data):
+        """Whether a reset synchronizer stage takes, besides its asynchronous set, only the
+        previous stage, a request straight from a flip-flop of another clock (a crossing
+        that the synchronizer rule checks on its own), or logic of flip-flops on its own
+        clock (a synchronous set)."""
+        netlist = self.netlist
+        clock = self.clock_of.get((name, "CLK"))
+        driver = netlist.driver.get(data)
+        if driver is None or driver[0] == "<port>":
+            return False
+        previous = netlist.cells[driver[0]]
+        if previous["type"] == "TRELLIS_FF" and driver[1] == "Q":
+            if self.clock_of.get((driver[0], "CLK")) != clock:
+                return True
+            if previous["connections"].get("LSR") == netlist.cells[name]["connections"]["LSR"]:
+                return True
+        starts = self.start_points(data)
+        return bool(starts) and all(
+            start is not None and netlist.cells[start]["type"] == "TRELLIS_FF" and
+            self.clock_of.get((start, "CLK")) == clock for _, _, start in starts)
 
     # Asynchronous set and clear
     def start_points(self, bit):

@@ -20,6 +20,7 @@ module record_buffer
   input  logic        clk,
   input  logic        por,
   input  logic        rst,
+  input  logic        force_down,
   input  logic        rx_request,
 
   output logic        head_valid,
@@ -67,21 +68,24 @@ module record_buffer
   // and it stays in reset until the rx reset has been seen to fall. Every
   // term is a core flop, so the read side reset changes only after a core
   // edge.
-  logic       rx_side_reset, core_side_reset, core_reset_rx, rx_reset_seen;
+  logic       rx_side_reset, core_side_reset, core_reset_rx, down_rx, rx_reset_seen;
   logic [1:0] core_side_hold = 2'b11;
 
-  mac_reset_sync rx_reset_sync   (.clk(rx_clk), .request(rst),    .rst(core_reset_rx));
-  mac_reset_sync core_reset_sync (.clk(clk),    .request(rx_rst), .rst(rx_reset_seen));
+  // Synchronize the core reset and the forced-down flag apart, so that no
+  // logic sits before a first stage
+  mac_reset_sync rx_reset_sync   (.clk(rx_clk), .request(rst),        .rst(core_reset_rx));
+  mac_reset_sync rx_down_sync    (.clk(rx_clk), .request(force_down), .rst(down_rx));
+  mac_reset_sync core_reset_sync (.clk(clk),    .request(rx_rst),     .rst(rx_reset_seen));
 
   always_ff @(posedge clk)
-    if (rst || rx_request)
+    if (rst || force_down || rx_request)
       core_side_hold <= 2'b11;
     else
       core_side_hold <= {core_side_hold[0], 1'b0};
 
-  assign core_side_reset = rst || core_side_hold[1] || rx_reset_seen;
+  assign core_side_reset = rst || force_down || core_side_hold[1] || rx_reset_seen;
 
-  assign rx_side_reset = rx_rst || core_reset_rx;
+  assign rx_side_reset = rx_rst || core_reset_rx || down_rx;
 
   assign rx_flush = rx_side_reset;
   assign in_reset = core_side_reset;

@@ -14,6 +14,7 @@ module rx_port
   input  logic        clk,
   input  logic        por,
   input  logic        rst,
+  input  logic        force_down,
   input  logic        rx_request,
   input  logic [15:0] feed_udp_port,
 
@@ -69,6 +70,7 @@ module rx_port
     .clk                (clk),
     .por                (por),
     .rst                (rst),
+    .force_down         (force_down),
     .rx_request         (rx_request),
     .head_valid         (head_valid),
     .head               (head),

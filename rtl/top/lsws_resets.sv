@@ -51,10 +51,13 @@ module lsws_resets #(
 
   assign trigger = reset_request | {1'b0, rx_clock_lost, 3'b000};
 
+  // Hold each rx domain straight from the power-on reset into the clock
+  // monitor's report, because the monitor's report only starts one core
+  // cycle after por_core
   always_ff @(posedge clk_core)
     if (por_core) begin
       remaining <= '0;
-      hold      <= '0;
+      hold      <= (6'b1 << RX_A) | (6'b1 << RX_B);
     end else begin
       for (int domain = 0; domain < 6; domain++) begin
         if (trigger[domain])
@@ -80,11 +83,9 @@ module lsws_resets #(
       core_hold <= hold[CORE] || hold[SRAM] || sram_tail != '0;
     end
 
-  // Keep each rx domain in reset from the power-on reset until the clock
-  // monitor's report, because the request counters stay cleared until one
-  // core cycle after por_core and would let the rx reset go for that cycle.
-  // A lost receive clock presets the rx synchronizer directly, since the
-  // domain then has no edge to assert it on.
+  // The read sides of the record buffers take the rx requests in the core
+  // domain without delay. A lost receive clock presets the rx synchronizer
+  // directly, since the domain then has no edge to assert it on.
   assign rx_request = {por_core || rx_clock_lost[1] || hold[RX_B],
                        por_core || rx_clock_lost[0] || hold[RX_A]};
 
@@ -104,9 +105,9 @@ module lsws_resets #(
   reset_synchronizer tx_release (
     .clk (clk_tx), .arst (power_on), .request (hold[TX]), .rst (rst_tx));
   reset_synchronizer rx_a_release (
-    .clk (clk_rx_a), .arst (power_on || rx_clock_lost[0]), .request (rx_request[0]), .rst (rst_rx_a));
+    .clk (clk_rx_a), .arst (power_on || rx_clock_lost[0]), .request (hold[RX_A]), .rst (rst_rx_a));
   reset_synchronizer rx_b_release (
-    .clk (clk_rx_b), .arst (power_on || rx_clock_lost[1]), .request (rx_request[1]), .rst (rst_rx_b));
+    .clk (clk_rx_b), .arst (power_on || rx_clock_lost[1]), .request (hold[RX_B]), .rst (rst_rx_b));
   reset_synchronizer host_release (
     .clk (clk_host), .arst (power_on), .request (hold[HOST]), .rst (rst_host));
   reset_synchronizer host_power_on (

@@ -90,6 +90,7 @@ module tb_rgmii_rx;
     .clk                (clk),
     .por                (por),
     .rst                (rst),
+    .force_down         (1'b0),
     .rx_request         (rx_reset_request || rx_clock_lost),
     .head_valid         (head_valid),
     .head               (head),

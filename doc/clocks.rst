@@ -369,9 +369,12 @@ and checks each row of the busy table of :doc:`interface` during a core
 reset and during a sweep, and a snapshot word read with a core reset
 starting on each edge of its wait (38 checks). A horizon apply is not
 exercised there. ``make mac-test`` checks the receive side of the rx and
-core rows: the clock stays reported active through a core reset, and a
-frame sampled from the release edge on is received while one sampled a cycle
-earlier is not, after both kinds of reset.
+core rows: the clock stays reported active through a core reset, a frame
+sampled from the release edge of an rx reset on is received while one
+sampled one or two edges earlier is not, the link stays down through a
+frame sampled on the release edge and comes up in the gap after it, and a
+frame sampled on the last edge with the core reset high is dropped while
+one sampled 16 ns after it falls is received.
 
 ``make resets-plant`` builds five faulty copies and expects the named check
 to fail on each: an rx reset released for a cycle after power-on, trace
@@ -381,12 +384,9 @@ reset, and the clock monitor reset by the core reset. All five are caught.
 
 At the top level, ``make sim-reset`` resets each domain alone in
 mid-traffic and makes the access of the table in the first cycle after each
-reset (see :doc:`verification`, "Resets of one domain"). Two receive
-outcomes differ from the table and run there as listed known misses: a port
-is live again two core cycles after an rx reset even when a frame starts on
-the release edge, and a frame whose first byte is sampled one edge before
-the release is received. ``make sim-resets`` resets each domain between
-frames and accesses a register a few host cycles after the reset.
+reset (see :doc:`verification`, "Resets of one domain"). ``make
+sim-resets`` resets each domain between frames and accesses a register a
+few host cycles after the reset.
 
 Crossing check
 --------------

@@ -697,10 +697,16 @@ Testbench              What it drives and checks
                        stalls, a buffer filled to its 512 records and the
                        queue of three, a frame one record too long for the
                        room left and one that fits it exactly,
-                       a port change, rx and core resets in mid-frame with a
-                       pop in the first cycle after, a frame whose first byte
-                       is sampled on the edge that ends an rx or a core reset
-                       and one sampled an edge earlier, the clock monitor
+                       a port change, ``FEED_UDP_PORT`` written on every rx
+                       cycle and at four phases around the port bytes (frames
+                       to the old, the new and a mixed port), rx and core
+                       resets in mid-frame with a pop in the first cycle
+                       after, frames whose first byte is sampled from two
+                       edges before to one after the edge that releases an
+                       rx reset, the link through a 700 ns rx reset with a
+                       frame on the release edge, frames on the last edge
+                       that samples a core reset high and on the first edge
+                       16 ns after it falls, the clock monitor
                        through a core reset, a drifting receive clock
                        (up to 300 ppm), a stopped clock and link changes;
                        every record, every counter, and that the published

@@ -721,7 +721,9 @@ The probe checks, each on the edges of the table:
   request or the button, and for the rx domains after the button 16 core
   cycles after the clock monitor reports the clock again,
 * the ``STATUS`` levels during the reset (port live, link, clock active,
-  busy), the lane's ``upd_valid`` and ring requests while the sweep runs,
+  busy), port live and link of an rx reset down until the edge that samples
+  the second idle byte after the frame aimed at the release, the lane's
+  ``upd_valid`` and ring requests while the sweep runs,
   and that the lane holds an event in flight when the core reset comes
   (every lane in the build with four lanes),
 * the acceptance edge of the offered event, the first record popped from a
@@ -769,21 +771,6 @@ the frames earlier and the resets then meet other frames where the outcome
 is open.
 The six committed cases of the other tests give the same model result as
 before, byte for byte.
-
-Two outcomes of the receive reset differ from the documents. The tests keep
-them as known misses (``+known_miss_rx_link_early`` and
-``+known_miss_rx_frame_early`` in ``RESET_MISSES``) until the design or the
-documents change.
-
-* Port A or B is live again and its link up at core edge 22, two core
-  cycles after the release, also when a frame starts on the release edge.
-  The table has it live only in the idle gap after that frame (about core
-  edge 58). The MAC's in-band status registers are not reset, so it takes
-  the status of two idle cycles that it sampled while in reset.
-* A frame whose first preamble byte the receive clock samples one edge
-  before the release is received and counted. The table skips it. The
-  IDDRX1F hands the byte to the MAC one edge after it samples it, and the
-  unit testbench of ``make mac-test`` counts from that later edge.
 
 ``make sim-reset-plant`` runs every case once with every expectation of the
 probe made wrong (``+reset_plant``) and requires that none of its checks

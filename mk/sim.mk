@@ -105,10 +105,6 @@ $(LONG_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: $(SIM_BUILD)/%
 
 SIM_CASES := $(COMMITTED_CASES) $(LONG_CASES)
 
-# Open issues whose checks run as known misses. Bus contention on the SRAM
-# data lines is a plain check.
-KNOWN_MISSES ?=
-
 ONLINE_CASES := $(filter-out r1 r5 collisions,$(SIM_CASES))
 
 # The trace case reads the whole buffer out twice, about 3.5 ms each
@@ -122,12 +118,12 @@ $(foreach case,$(LAG_NONE),$(eval LAG_$(case) := +lag_none))
 $(ONLINE_CASES:%=sim-%): sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
 	@echo "sim-$*: running case $*"
 	$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=$(or $(TIMEOUT_US_$*),$(TIMEOUT_US)) \
-	  $(KNOWN_MISSES) $(LAG_$*) +dump=$(SIM_BUILD)/$*/dump.txt
+	  $(LAG_$*) +dump=$(SIM_BUILD)/$*/dump.txt
 
 # One instrument at the full line, with the lane load of each pattern
 sim-r1: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r1/host.cmd
 	@echo "sim-r1: running case r1"
-	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/r1 +timeout_us=4000 $(KNOWN_MISSES) $(LAG_r1) \
+	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/r1 +timeout_us=4000 $(LAG_r1) \
 	  +dump=$(SIM_BUILD)/r1/dump.txt; run=$$?; \
 	$(PYTHON) scripts/scenario.py load $(SIM_BUILD)/r1/case.json $(SIM_BUILD)/r1; load=$$?; \
 	[ $$run -eq 0 ] && [ $$load -eq 0 ]
@@ -135,7 +131,7 @@ sim-r1: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r1/host.cmd
 # The horizon change lands where the hardware decides, so compare afterwards
 sim-r5: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r5/host.cmd
 	@echo "sim-r5: running case r5, compared after the run"
-	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/r5 +timeout_us=4000 +offline $(KNOWN_MISSES) $(LAG_r5) \
+	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/r5 +timeout_us=4000 +offline $(LAG_r5) \
 	  +dump=$(SIM_BUILD)/r5/dump.txt; run=$$?; \
 	$(PYTHON) scripts/scenario.py check $(SIM_BUILD)/r5/case.json $(SIM_BUILD)/r5 --revision $(MODEL_REVISION) \
 	  --lag-none; check=$$?; \
@@ -145,7 +141,7 @@ sim-r5: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/r5/host.cmd
 # compare afterwards
 sim-collisions: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/collisions/host.cmd
 	@echo "sim-collisions: running case collisions, compared after the run"
-	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/collisions +timeout_us=4000 +offline $(KNOWN_MISSES) \
+	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/collisions +timeout_us=4000 +offline \
 	  +dump=$(SIM_BUILD)/collisions/dump.txt; run=$$?; \
 	$(PYTHON) scripts/scenario_host.py check tests/cases/top-collisions.json $(SIM_BUILD)/collisions \
 	  --revision $(MODEL_REVISION); \
@@ -165,7 +161,7 @@ $(LOSS_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/to
 $(LOSS_CASES:%=sim-%): sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
 	@echo "sim-$*: running case $*"
 	@rm -f $(SIM_BUILD)/$*/dump.txt
-	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=2000 $(KNOWN_MISSES) \
+	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=2000 \
 	  +dump=$(SIM_BUILD)/$*/dump.txt; run=$$?; \
 	echo "sim-$*: outcome of the losses"; \
 	$(PYTHON) scripts/scenario_loss.py check tests/cases/top-$*.json $(SIM_BUILD)/$*; check=$$?; \
@@ -213,7 +209,7 @@ sim-loss-plant-%:
 	@caught=""; \
 	for case in $(LOSS_CASES); do \
 	  mkdir -p $(SIM_BUILD)/plant-$*/$$case; cp $(SIM_BUILD)/$$case/model.json $(SIM_BUILD)/plant-$*/$$case/; \
-	  $(SIM_BUILD)/plant-$*/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=2000 $(KNOWN_MISSES) \
+	  $(SIM_BUILD)/plant-$*/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=2000 \
 	    +dump=$(SIM_BUILD)/plant-$*/$$case/dump.txt > $(SIM_BUILD)/plant-$*/$$case.log 2>&1; run=$$?; \
 	  $(PYTHON) scripts/scenario_loss.py check tests/cases/top-$$case.json $(SIM_BUILD)/plant-$*/$$case \
 	    >> $(SIM_BUILD)/plant-$*/$$case.log 2>&1; check=$$?; \
@@ -232,9 +228,7 @@ sim-loss-plant-%:
 # Each domain's reset alone in mid-traffic and an access in the first cycle
 # after it. The reset probe of tb_top aims the accesses at their edges and
 # checks the outcome of the reset table against the case and the model.
-# Two rx outcomes differ from the documents and run as listed known misses.
 RESET_CASES  := reset-rx-a reset-rx-b reset-tx reset-sram reset-core reset-host reset-button
-RESET_MISSES ?= +known_miss_rx_link_early +known_miss_rx_frame_early
 
 $(RESET_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/top-%.json \
     scripts/scenario.py scripts/scenario_resets.py $(MODEL_SOURCES)
@@ -242,7 +236,7 @@ $(RESET_CASES:%=$(SIM_BUILD)/%/host.cmd): $(SIM_BUILD)/%/host.cmd: tests/cases/t
 
 $(RESET_CASES:%=sim-%): sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
 	@echo "sim-$*: running case $*"
-	$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=2000 $(KNOWN_MISSES) $(RESET_MISSES) \
+	$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=2000 \
 	  +dump=$(SIM_BUILD)/$*/dump.txt
 
 sim-reset: $(RESET_CASES:%=sim-%)
@@ -272,8 +266,8 @@ RESET_PLANT_monitor_reset_CASES := reset-core
 
 sim-reset-plant: $(SIM_BUILD)/top/tb_top $(RESET_CASES:%=$(SIM_BUILD)/%/host.cmd)
 	@for case in $(RESET_CASES); do \
-	  $(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=2000 $(KNOWN_MISSES) \
-	    $(RESET_MISSES) +reset_plant > $(SIM_BUILD)/$$case/plant.log 2>&1; \
+	  $(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=2000 \
+	    +reset_plant > $(SIM_BUILD)/$$case/plant.log 2>&1; \
 	  summary=$$(grep "reset probe: [0-9]* of [0-9]* checks passed" $(SIM_BUILD)/$$case/plant.log); \
 	  echo "sim-reset-plant: $$case with every expectation wrong: $${summary#*reset probe: }"; \
 	  echo "$$summary" | grep -q "probe: 0 of [1-9]" || exit 1; \
@@ -291,8 +285,8 @@ sim-reset-plant-%:
 	  $(patsubst $(RESET_PLANT_$*_FILE),$(SIM_BUILD)/plant-$*/$(notdir $(RESET_PLANT_$*_FILE)),$(RTL_SOURCES)) \
 	  $(TB_TOP_SOURCES) > $(SIM_BUILD)/plant-$*/build.log 2>&1
 	@for case in $(RESET_PLANT_$*_CASES); do \
-	  if $(SIM_BUILD)/plant-$*/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=2000 $(KNOWN_MISSES) \
-	       $(RESET_MISSES) > $(SIM_BUILD)/plant-$*/$$case.log 2>&1; then \
+	  if $(SIM_BUILD)/plant-$*/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=2000 \
+	       > $(SIM_BUILD)/plant-$*/$$case.log 2>&1; then \
 	    echo "sim-reset-plant-$*: $$case passes, the fault was not caught"; exit 1; \
 	  fi; \
 	  echo "sim-reset-plant-$*: $$case fails: $$(grep -c FAIL $(SIM_BUILD)/plant-$*/$$case.log) failed checks, first:"; \
@@ -317,7 +311,7 @@ $(SIM_BUILD)/mdio-long/host.cmd: $(SIM_BUILD)/mdio-long/case.json $(MODEL_SOURCE
 
 sim-mdio sim-mdio-long: sim-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/%/host.cmd
 	@echo "sim-$*: running case $*"
-	$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=30000 $(KNOWN_MISSES)
+	$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/$* +timeout_us=30000
 
 # Planted faults that sim-mdio must report, each in a copy of one RTL file,
 # with the message that must report it and the simulated time it needs
@@ -431,7 +425,7 @@ sim-mdio-plant-%: $(SIM_BUILD)/mdio/host.cmd
 	  $(TB_TOP_SOURCES) > $(SIM_BUILD)/plant-mdio-$*/build.log 2>&1
 	@echo "sim-mdio-plant-$*: running case mdio for up to $(MDIO_PLANT_$*_US) us"
 	@$(SIM_BUILD)/plant-mdio-$*/tb_top +stimulus=$(SIM_BUILD)/mdio +timeout_us=$(MDIO_PLANT_$*_US) \
-	  $(KNOWN_MISSES) > $(SIM_BUILD)/plant-mdio-$*/run.log 2>&1; \
+	  > $(SIM_BUILD)/plant-mdio-$*/run.log 2>&1; \
 	log=$(SIM_BUILD)/plant-mdio-$*/run.log; messages="$(MDIO_PLANT_$*_FAIL)"; name=sim-mdio-plant-$*; \
 	$(MDIO_CAUGHT)
 
@@ -442,7 +436,7 @@ sim-mdio-expect-%: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/mdio/host.cmd
 	  echo "sim-mdio-expect-$*: the wrong expectation did not apply"; exit 1; fi
 	@echo "sim-mdio-expect-$*: running case mdio for up to $(MDIO_EXPECT_$*_US) us"
 	@$(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/expect-mdio-$* +timeout_us=$(MDIO_EXPECT_$*_US) \
-	  $(KNOWN_MISSES) > $(SIM_BUILD)/expect-mdio-$*/run.log 2>&1; \
+	  > $(SIM_BUILD)/expect-mdio-$*/run.log 2>&1; \
 	log=$(SIM_BUILD)/expect-mdio-$*/run.log; messages="$(MDIO_EXPECT_$*_FAIL)"; name=sim-mdio-expect-$*; \
 	$(MDIO_CAUGHT)
 
@@ -474,7 +468,7 @@ TX_PLL_OUTPUTS ?= 3
 sim-phases: $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/short/host.cmd
 	@for shift in 0 2700 5300; do \
 	  echo "sim-phases: tx clocks moved by $$shift ps"; \
-	  $(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/short +timeout_us=4000 $(KNOWN_MISSES) \
+	  $(SIM_BUILD)/top/tb_top +stimulus=$(SIM_BUILD)/short +timeout_us=4000 \
 	    +pll_shift_mask=$(TX_PLL_OUTPUTS) +pll_shift_ps=$$shift +offline \
 	    +dump=$(SIM_BUILD)/short/phase-$$shift.txt > $(SIM_BUILD)/short/phase-$$shift.log 2>&1; \
 	  grep -c "^frame" $(SIM_BUILD)/short/phase-$$shift.txt || exit 1; \
@@ -582,9 +576,9 @@ $(SIM_BUILD)/coverage/tb_top: $(RTL_SOURCES) $(TB_TOP_SOURCES) tb/top/dut_connec
 sim-coverage: $(SIM_BUILD)/coverage/tb_top $(COVERAGE_CASES:%=$(SIM_BUILD)/%/host.cmd)
 	@for case in $(COVERAGE_CASES); do \
 	  echo "sim-coverage: case $$case"; \
-	  case $$case in collisions) mode=+offline;; reset-*) mode="$(RESET_MISSES)";; *) mode=;; esac; \
+	  case $$case in collisions) mode=+offline;; *) mode=;; esac; \
 	  $(SIM_BUILD)/coverage/tb_top +stimulus=$(SIM_BUILD)/$$case +timeout_us=30000 +finish_on_fail $$mode \
-	    $(KNOWN_MISSES) +verilator+coverage+file+$(SIM_BUILD)/coverage/$$case.dat \
+	    +verilator+coverage+file+$(SIM_BUILD)/coverage/$$case.dat \
 	    > $(SIM_BUILD)/coverage/$$case.log 2>&1; \
 	  grep -h "passed, .* failed" $(SIM_BUILD)/coverage/$$case.log || \
 	    { echo "sim-coverage: case $$case gave no result"; exit 1; }; \

@@ -31,13 +31,13 @@ LAG_lap              := +lag_none
 
 sim-s1-stated sim-s1-16 sim-s1-512 sim-silent sim-lap: sim-%: $(BOUNDED_TB) $(BOUNDED_SIM)/%/host.cmd
 	@echo "sim-$*: running case $*"
-	$(BOUNDED_TB) +stimulus=$(BOUNDED_SIM)/$* +timeout_us=$(TIMEOUT_US_$*) $(KNOWN_MISSES) $(LAG_$*) \
+	$(BOUNDED_TB) +stimulus=$(BOUNDED_SIM)/$* +timeout_us=$(TIMEOUT_US_$*) $(LAG_$*) \
 	  +dump=$(BOUNDED_SIM)/$*/dump.txt
 
 # R1 at horizons of 100 to 8,000 ticks, with the lane load of each pattern
 sim-r1-narrow: $(BOUNDED_TB) $(BOUNDED_SIM)/r1-narrow/host.cmd
 	@echo "sim-r1-narrow: running case r1-narrow"
-	@$(BOUNDED_TB) +stimulus=$(BOUNDED_SIM)/r1-narrow +timeout_us=4000 $(KNOWN_MISSES) +lag_none \
+	@$(BOUNDED_TB) +stimulus=$(BOUNDED_SIM)/r1-narrow +timeout_us=4000 +lag_none \
 	  +dump=$(BOUNDED_SIM)/r1-narrow/dump.txt; run=$$?; \
 	$(PYTHON) scripts/scenario.py load $(BOUNDED_SIM)/r1-narrow/case.json $(BOUNDED_SIM)/r1-narrow; load=$$?; \
 	[ $$run -eq 0 ] && [ $$load -eq 0 ]
@@ -56,7 +56,7 @@ PIN_RUNS        = $(foreach rx,$(PIN_RX_PHASES),$(foreach tx,$(PIN_TX_PHASES),$(
 sim-pins: $(BOUNDED_TB) $(BOUNDED_SIM)/pins/host.cmd
 	@failed=0; for rx in $(PIN_RX_PHASES); do for tx in $(PIN_TX_PHASES); do \
 	  echo "sim-pins: receive clocks moved by $$rx ps, transmit clocks by $$tx ps"; \
-	  $(BOUNDED_TB) +stimulus=$(BOUNDED_SIM)/pins +timeout_us=4000 $(KNOWN_MISSES) \
+	  $(BOUNDED_TB) +stimulus=$(BOUNDED_SIM)/pins +timeout_us=4000 \
 	    +rx_phase_ps=$$rx +pll_shift_mask=$(TX_PLL_OUTPUTS) +pll_shift_ps=$$tx \
 	    +pins=$(BOUNDED_SIM)/pins/pins-$$rx-$$tx.txt > $(BOUNDED_SIM)/pins/run-$$rx-$$tx.log 2>&1 || failed=$$((failed + 1)); \
 	  grep -E "^[0-9]+ passed" $(BOUNDED_SIM)/pins/run-$$rx-$$tx.log || echo "sim-pins: no result line"; \
@@ -69,7 +69,7 @@ sim-pins: $(BOUNDED_TB) $(BOUNDED_SIM)/pins/host.cmd
 # on a bound of 1 ns. It takes the nine runs of the last sim-pins.
 sim-pins-plant: $(BOUNDED_TB) $(BOUNDED_SIM)/pins/host.cmd
 	@for run in $(PIN_RUNS); do [ -s $$run ] || { echo "sim-pins-plant: $$run missing, run sim-pins"; exit 1; }; done
-	$(BOUNDED_TB) +stimulus=$(BOUNDED_SIM)/pins +timeout_us=4000 $(KNOWN_MISSES) +pin_plant_tx_ps=40000 \
+	$(BOUNDED_TB) +stimulus=$(BOUNDED_SIM)/pins +timeout_us=4000 +pin_plant_tx_ps=40000 \
 	  +pins=$(BOUNDED_SIM)/pins/pins-late.txt > $(BOUNDED_SIM)/pins/run-late.log 2>&1 || true
 	@if $(PYTHON) scripts/pin_latency.py $(BOUNDED_SIM)/pins $(PIN_RUNS) $(BOUNDED_SIM)/pins/pins-late.txt \
 	     --bound-ns $(PIN_BOUND_NS) > $(BOUNDED_SIM)/pins/plant-late.log; then \
@@ -123,7 +123,7 @@ sim-bounded-plant-%:
 	sed -i -e "$(patsubst $(firstword $(subst :, ,$(PLANT_$*_SED))):%,%,$(PLANT_$*_SED))" $(BOUNDED_SIM)/plant-$*/$$file; \
 	if cmp -s $(BOUNDED_SIM)/$(PLANT_$*_CASE)/$$file $(BOUNDED_SIM)/plant-$*/$$file; then \
 	  echo "sim-bounded-plant-$*: the wrong expectation did not apply"; exit 1; fi
-	@$(BOUNDED_TB) +stimulus=$(BOUNDED_SIM)/plant-$* +timeout_us=2000 $(KNOWN_MISSES) $(PLANT_$*_ARGS) \
+	@$(BOUNDED_TB) +stimulus=$(BOUNDED_SIM)/plant-$* +timeout_us=2000 $(PLANT_$*_ARGS) \
 	  > $(BOUNDED_SIM)/plant-$*/run.log 2>&1; \
 	if ! grep "FAIL: " $(BOUNDED_SIM)/plant-$*/run.log | grep -qF "$(PLANT_$*_FAIL)"; then \
 	  echo "sim-bounded-plant-$*: not reported: $(PLANT_$*_FAIL)"; exit 1; fi; \

@@ -65,8 +65,7 @@ class ResetCase:
         self.aims = 0
         self.offered = []
         self.model_reads = []
-        self.counters = {}
-        self.duplicates = None
+        self.duplicates = False
 
     # Wire
     def put(self, port: str, at: int, records: list, preamble: int = 7) -> int:
@@ -142,10 +141,9 @@ class ResetCase:
         return time
 
     def aimed_read(self, at: int, edge: int, address: int, value, mask: int, status: int,
-                   label: str, known: str = "") -> None:
+                   label: str) -> None:
         """Register read whose request the probe times to an edge of the current reset.
-        `value` is a number, or a model cycle at which the model reads the register,
-        and a read that meets a listed open issue is checked by the probe."""
+        `value` is a number, or a model cycle at which the model reads the register."""
         aim = self.next_aim()
         self.probe.append(f"aim {aim} edge {edge}")
         if isinstance(value, tuple):
@@ -153,9 +151,6 @@ class ResetCase:
             text = f"@model:{value[1]}:{address}"
         else:
             text = f"{value:08x}"
-        if known:
-            self.check("reply", aim, text, f"{mask:08x}", "known", known)
-            mask = 0
         self.script(at, f"aimread {aim} {address:04x} {text} {mask:08x} {status:02x} {label}")
 
     def waiting_read(self, at: int, signal: str, address: int, value: int, mask: int,
@@ -227,7 +222,7 @@ class ResetCase:
         case.finish(drain_ns=drain_ns)
         case.scenario["reads"] += self.model_reads
         case.extra = {"resets": {"probe": self.probe, "offered": self.offered,
-                                 "counters": self.counters, "duplicates": self.duplicates}}
+                                 "duplicates": self.duplicates}}
         return case
 
 
@@ -265,27 +260,24 @@ def case_rx(base, port: str, seed: int):
         t = at + 8000
         reset.both(t, following, skew)
 
-        # Port, link and clock bits through the reset, and the first pops
-        early = "known rx_frame_early" if offset < 0 else ""
+        # Port, link and clock bits through the reset, and the first pops.
+        # The port comes back only after two idle cycles that follow the
+        # aimed frame, whether it is received or skipped.
         reset.check("last_high", f"rst_{name}", name, "edge", RELEASE_EDGE, OWN_EDGES)
-        reset.check("level", f"live_{port}", LIVE_OFF_RX, 50, 0, "known rx_link_early")
-        reset.check("level", f"link_{port}", LINK_OFF_RX, 50, 0, "known rx_link_early")
+        reset.check("down_through_frame", f"live_{port}", LIVE_OFF_RX)
+        reset.check("down_through_frame", f"link_{port}", LINK_OFF_RX)
         reset.check("level", f"clock_{port}", 0, 200, 1)
         for bit in ("live", "link", "clock"):
             reset.check("level", f"{bit}_{other}", 0, 200, 1)
         reset.check("level", "busy", 0, 200, 0)
         reset.check("live_before_head", port)
         seq = (aimed if offset == 0 else following)[0]["seq"] & 0xFFFFFF
-        reset.check("first_pop", port, f"{seq:06x}", early)
-        reset.aimed_read(at + 100, 40, 0x000C, ("model", time + 40), 0xFF, 0, "STATUS_in_reset",
-                         known="rx_link_early")
+        reset.check("first_pop", port, f"{seq:06x}")
+        reset.aimed_read(at + 100, 40, 0x000C, ("model", time + 40), 0xFF, 0, "STATUS_in_reset")
         t += 10_000
 
     t = reset.traffic(t + 20_000, 6, skew)
-    # A frame sampled an edge before the release is received
-    first = 0 if port == "a" else 5
-    reset.counters = {first: "rx_frame_early", first + 3: "rx_frame_early"}
-    reset.duplicates = "rx_frame_early"
+    reset.duplicates = True
     return reset.build()
 
 
@@ -668,8 +660,7 @@ def stimulus(base, case: dict, result: dict, directory: str) -> int:
             lines.append(f"read {ADDRESSES[item['address']]:04x} {item['value']:08x} "
                          f"{item['mask']:08x} {item.get('label', item['address'])}")
         elif item["action"] == "counters":
-            masks = [0 if str(k) in extra["counters"] or k == 11 and extra["duplicates"] is not None
-                     else 0xFFFFFFFF for k in range(len(counters))]
+            masks = [0 if k == 11 and extra["duplicates"] else 0xFFFFFFFF for k in range(len(counters))]
             lines.append("note counters")
             lines.append(f"burst 0100 {len(counters)} " +
                          " ".join(f"{w:08x} {m:08x}" for w, m in zip(counters, masks)))
@@ -699,10 +690,8 @@ def stimulus(base, case: dict, result: dict, directory: str) -> int:
         if words[0] == "in_flight" and revision == 2:
             words[1] = "1"
         probe.append(" ".join(words))
-    for k, known in sorted(extra["counters"].items(), key=lambda item: int(item[0])):
-        probe.append(f"counter {k} {counters[int(k)]:08x} ffffffff known {known}")
-    if extra["duplicates"] is not None:
-        probe.append(f"duplicates {result['counters']['duplicates']} known {extra['duplicates']}")
+    if extra["duplicates"]:
+        probe.append(f"duplicates {result['counters']['duplicates']}")
     with open(os.path.join(directory, "resets.stim"), "w") as f:
         f.write("\n".join(probe + ["end"]) + "\n")
     progress(f"{len(extra['offered'])} offered events, {len(cuts)} cuts, "

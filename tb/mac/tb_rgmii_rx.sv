@@ -401,22 +401,63 @@ module tb_rgmii_rx;
     end
   endtask
 
-  // Edges of the receive clock: the one after which a reset reads low, and
-  // the one that first samples RX_DV of a frame
-  int   rx_edges = 0, release_edge = 0, first_dv_edge = 0;
-  bit   watch_core = 1'b0;
-  logic watched_before = 1'b1, dv_before = 1'b0;
+  // Edges of the receive clock, counted from 1: the last one that samples
+  // the rx reset high, the last one that samples the core reset high, and
+  // the one whose capture cell samples the first RX_CTL high of a frame.
+  // The IDDRX1F hands a byte to the fabric an edge after it samples it, so
+  // the edge is taken from the cell's input.
+  int   rx_edges = 0, release_edge = 0, core_high_edge = 0, first_dv_edge = 0;
+  logic rx_rst_before = 1'b1, ctl_before = 1'b0;
 
   always @(posedge rx_clk) begin
-    logic watched;
+    logic ctl;
     rx_edges++;
+    ctl = receiver.delayed[4];
+    if (rst) core_high_edge = rx_edges;
+    if (!ctl_before && ctl) first_dv_edge = rx_edges;
+    ctl_before = ctl;
     #0.01;
-    watched = watch_core ? buffer.rx_side_reset : rx_rst;
-    if (watched_before && !watched) release_edge = rx_edges;
-    if (!dv_before && receiver.rise[4]) first_dv_edge = rx_edges;
-    watched_before = watched;
-    dv_before      = receiver.rise[4];
+    if (rx_rst_before && !rx_rst) release_edge = rx_edges;
+    rx_rst_before = rx_rst;
   end
+
+  // Frame outcomes of the MAC, in order
+  string outcomes [$];
+
+  always @(posedge rx_clk) begin
+    #0.01;
+    if (frame_end)
+      outcomes.push_back(frame_good ? "accepted" : frame_malformed ? "malformed" :
+                         frame_fcs_error ? "FCS error" : "no outcome");
+  end
+
+  // Link status after an rx reset: low on every receive edge up to a limit,
+  // on the core side too from a later edge because of its synchronizer,
+  // and the first edge after the limit that finds the MAC's link up
+  bit link_watch = 1'b0;
+  int link_quiet_until = 0, link_core_from = 0;
+  int link_early = 0, link_early_edge = 0, link_rose_edge = 0;
+
+  always @(posedge rx_clk) begin
+    #0.02;
+    if (link_watch) begin
+      if (rx_edges <= link_quiet_until && (rx_link_up || link_up && rx_edges >= link_core_from)) begin
+        if (link_early == 0) link_early_edge = rx_edges;
+        link_early++;
+      end
+      if (rx_edges > link_quiet_until && rx_link_up && link_rose_edge == 0)
+        link_rose_edge = rx_edges;
+    end
+  end
+
+  // Core-side link status when the first record after an rx reset appears
+  bit head_watch = 1'b0, head_seen = 1'b0, head_live = 1'b0;
+
+  always @(posedge clk)
+    if (head_watch && !head_seen && head_valid) begin
+      head_seen = 1'b1;
+      head_live = link_up && !in_reset;
+    end
 
   // Check the counters that moved since a snapshot
   int base_accepted, base_fcs, base_malformed, base_dropped, base_records;
@@ -453,32 +494,171 @@ module tb_rgmii_rx;
           $sformatf("%s: %0d records still expected", what, expected.size()));
   endtask
 
-  // Queue a frame, then end an rx or a core reset lead receive edges later,
-  // so that the first byte is sampled lead edges before the release
-  task automatic frame_at_release(input bit core, input int lead, input bit kept);
+  // Wait for the next receive edge, then step just past it
+  task automatic next_edge();
+    @(posedge rx_clk);
+    #0.5;
+  endtask
+
+  // End an rx or a core reset just after edge `drop` and queue a frame just
+  // after the edge before the one that is to sample its first preamble
+  // byte. That edge lies `offset` edges from the last one that samples the
+  // reset high: edge drop + 2 for an rx reset, behind its synchronizer, and
+  // edge drop for the core reset itself.
+  task automatic frame_at_release(input bit core, input int offset, input bit kept);
     bytes_t  data;
     record_t want [$];
-    string   kind, what;
+    string   what, kind;
+    int      drop, sampled, measured;
     kind = core ? "a core" : "an rx";
-    what = $sformatf("frame %0d edges before the end of %s reset", lead, kind);
+    what = $sformatf("frame sampled %0d edges from the end of %s reset", offset, kind);
     settle(50);
     if (core) rst = 1'b1;
     else      rx_reset_request = 1'b1;
-    repeat (12) @(posedge rx_clk);
+    repeat (12) next_edge();
     snapshot();
     data = build_frame(2, GOOD, 16'd30001, want);
-    source.push_frame(data, 7);
-    repeat (lead) @(posedge rx_clk);
-    #0.5;
-    if (core) rst = 1'b0;
-    else      rx_reset_request = 1'b0;
+    drop = rx_edges + 4;
+    sampled = drop + (core ? 0 : 2) + offset;
+    while (rx_edges < drop || rx_edges < sampled - 1) begin
+      next_edge();
+      if (rx_edges == drop) begin
+        if (core) rst = 1'b0;
+        else      rx_reset_request = 1'b0;
+      end
+      if (rx_edges == sampled - 1) source.push_frame(data, 7);
+    end
     if (kept) foreach (want[k]) expected.push_back(want[k]);
     settle();
-    check(first_dv_edge - release_edge == -lead,
-          $sformatf("%s: first byte sampled %0d edges from the release", what,
-                    first_dv_edge - release_edge));
+    measured = first_dv_edge - (core ? core_high_edge : release_edge);
+    check(measured == offset, $sformatf("%s: first byte sampled %0d edges from the last edge with the reset high",
+                                        what, measured));
     check_delivered(what);
     check_counts(what, kept, 0, 0, 0, kept ? 2 : 0);
+  endtask
+
+  // A 700 ns rx reset with the line idle and a 1-record frame sampled from
+  // the release edge. The MAC may take the link status only from two idle
+  // cycles after that frame, which are sampled on release edge + 86 and
+  // + 87, and it must have it within the 12 byte times of the gap.
+  task automatic link_after_release();
+    bytes_t  data;
+    record_t want [$];
+    int      aimed;
+    settle(50);
+    check(source.status_nibble() == 4'hD, $sformatf("in-band status on the idle line is %h, expected d",
+                                                    source.status_nibble()));
+    check(rx_link_up && link_up, "link up before the rx reset");
+    snapshot();
+    data = build_frame(1, GOOD, 16'd30001, want);
+    next_edge();
+    rx_reset_request = 1'b1;
+    link_early = 0;
+    link_rose_edge = 0;
+    link_quiet_until = rx_edges + 1_000_000;
+    link_core_from = rx_edges + 1_000_000;
+    repeat (4) next_edge();
+    link_watch = 1'b1;
+    #(700.0 - 32.0);
+    rx_reset_request = 1'b0;
+    next_edge();
+    source.push_frame(data, 7);
+    aimed = rx_edges + 1;
+    link_quiet_until = aimed + 87;
+    link_core_from = aimed - 1;
+    foreach (want[k]) expected.push_back(want[k]);
+    head_seen = 1'b0;
+    head_watch = 1'b1;
+    while (rx_edges < aimed + 120) next_edge();
+    link_watch = 1'b0;
+    settle();
+    head_watch = 1'b0;
+    note($sformatf("700 ns rx reset: MAC link up from %0d rx edges after the release edge",
+                   (link_early != 0 ? link_early_edge : link_rose_edge) - aimed));
+    check(first_dv_edge == aimed && release_edge == aimed,
+          $sformatf("700 ns rx reset: frame sampled on edge %0d, reset last high on %0d, aimed at %0d",
+                    first_dv_edge, release_edge, aimed));
+    check(link_early == 0,
+          $sformatf("700 ns rx reset: link up %0d edges after the release edge, before the second idle cycle after the frame (edge 87)",
+                    link_early_edge - aimed));
+    check(link_rose_edge != 0 && link_rose_edge <= aimed + 97,
+          $sformatf("700 ns rx reset: link up %0d edges after the release edge, expected in the gap after the frame (edges 88 to 97)",
+                    link_rose_edge - aimed));
+    check(head_seen && head_live, "700 ns rx reset: link up and out of reset when the frame's record reaches the core side");
+    check_delivered("700 ns rx reset");
+    check_counts("700 ns rx reset", 1, 0, 0, 0, 1);
+  endtask
+
+  // Change FEED_UDP_PORT around the port bytes of a 2-record frame, on every
+  // receive cycle from 12 before the edge that samples the high byte to 4
+  // after it, at four phases in the cycle. At each moment a frame with a mix
+  // of the two values must be malformed, and of a frame to the old value and
+  // one to the new value exactly one must be accepted. A change 10 cycles or
+  // more before the edge that samples the high byte comes more than eight
+  // cycles before the byte reaches the pins, so it must apply. A change
+  // after the edge that samples the low byte must not.
+  localparam int PORT_SWEEP_FROM = -12, PORT_SWEEP_TO = 4;
+
+  task automatic port_sweep(input logic [15:0] old_value, input logic [15:0] new_value,
+                            input logic [15:0] mixed_value);
+    string   name;
+    int      accepted = 0, malformed = 0, mixes = 0;
+    name = $sformatf("port %h to %h", old_value, new_value);
+    note($sformatf("%s around the port bytes, frames to %h, %h and %h", name, mixed_value,
+                   old_value, new_value));
+    snapshot();
+    for (int cycle = PORT_SWEEP_FROM; cycle <= PORT_SWEEP_TO; cycle++)
+      for (int phase = 1; phase < 8; phase += 2) begin
+        string result [3];
+        logic [15:0] ports [3];
+        string moment, rule;
+        ports = '{mixed_value, old_value, new_value};
+        moment = $sformatf("%s %0d cycles and %0d ns from the high byte", name, cycle, phase);
+        for (int k = 0; k < 3; k++) begin
+          bytes_t  data;
+          record_t want [$];
+          int      high;
+          feed_udp_port = old_value;
+          while (!source.line_idle()) next_edge();
+          repeat (20) next_edge();
+          data = build_frame(2, GOOD, ports[k], want);
+          outcomes = {};
+          source.push_frame(data, 7);
+
+          // Preamble and SFD on edges 1 to 8 after the push, then byte 36
+          high = rx_edges + 1 + 8 + 36;
+          while (rx_edges < high + cycle) next_edge();
+          #(real'(phase) - 0.5);
+          feed_udp_port = new_value;
+          while (outcomes.size() == 0) next_edge();
+          result[k] = outcomes.pop_front();
+          if (result[k] == "accepted") begin
+            foreach (want[r]) expected.push_back(want[r]);
+            accepted++;
+          end else if (result[k] == "malformed") begin
+            malformed++;
+          end
+        end
+        rule = "one value";
+        if (cycle <= -10) rule = "the new value";
+        if (cycle >= 1)   rule = "the old value";
+        mixes += result[0] != "malformed";
+        check(result[0] == "malformed", $sformatf("%s: frame to %h %s, expected malformed",
+                                                  moment, mixed_value, result[0]));
+        check((result[1] == "accepted") != (result[2] == "accepted") &&
+              (cycle > -10 || result[2] == "accepted") && (cycle < 1 || result[1] == "accepted"),
+              $sformatf("%s: frame to %h %s, to %h %s, expected %s", moment, old_value, result[1],
+                        new_value, result[2], rule));
+      end
+    feed_udp_port = 16'd30001;
+    repeat (20) next_edge();
+    settle(100);
+    check_delivered(name);
+    check_counts(name, (PORT_SWEEP_TO - PORT_SWEEP_FROM + 1) * 4,
+                 0, (PORT_SWEEP_TO - PORT_SWEEP_FROM + 1) * 8, 0,
+                 (PORT_SWEEP_TO - PORT_SWEEP_FROM + 1) * 8);
+    note($sformatf("%s: %0d frames accepted, %0d malformed, %0d to %h not malformed", name,
+                   accepted, malformed, mixes, mixed_value));
   endtask
 
   initial begin
@@ -574,6 +754,10 @@ module tb_rgmii_rx;
     feed_udp_port = 16'd30001;
     repeat (20) @(posedge clk);
 
+    note("feed port written between the port bytes of a frame");
+    port_sweep(16'hABCD, 16'h1234, 16'hAB34);
+    port_sweep(16'h1234, 16'hABCD, 16'h12CD);
+
     note("receive reset in mid-frame, then at once a good frame");
     snapshot();
     consume = 1'b0;
@@ -594,15 +778,18 @@ module tb_rgmii_rx;
     check_delivered("after receive reset");
     check_counts("receive reset", 2, 0, 0, 0, 15);
 
-    note("a frame sampled from the edge that ends an rx reset is received, one before is not");
+    note("frames sampled from two edges before the end of an rx reset to one after");
+    frame_at_release(1'b0, -2, 1'b0);
+    frame_at_release(1'b0, -1, 1'b0);
     frame_at_release(1'b0, 0, 1'b1);
-    frame_at_release(1'b0, 1, 1'b0);
+    frame_at_release(1'b0, 1, 1'b1);
 
-    note("after a core reset the write side takes frames from its own release edge");
-    watch_core = 1'b1;
-    frame_at_release(1'b1, 0, 1'b1);
-    frame_at_release(1'b1, 1, 1'b0);
-    watch_core = 1'b0;
+    note("link status after a 700 ns rx reset, frame sampled from the release edge");
+    link_after_release();
+
+    note("frames sampled on the last edge of a core reset and the first 16 ns after it");
+    frame_at_release(1'b1, 0, 1'b0);
+    frame_at_release(1'b1, 3, 1'b1);
 
     note("core reset in mid-frame, pop in the first cycle after it");
     consume = 1'b0;

@@ -4,7 +4,6 @@ package tb_report;
 
   int passed = 0;
   int failed = 0;
-  int known = 0;
   int verbose = 0;
 
   // Output delay of the pads of the SRAM data lines in the netlist run
@@ -23,16 +22,6 @@ package tb_report;
   function automatic void check(bit condition, string what);
     if (condition) pass(what);
     else fail(what);
-  endfunction
-
-  // A check of a listed open issue. It still runs: its failure is counted
-  // as a known miss, and a pass fails the run so that the list is updated.
-  function automatic void known_miss(bit condition, string what);
-    if (condition) fail({"known miss now passes, update the known issues: ", what});
-    else begin
-      known++;
-      $display("[%0t] KNOWN MISS: %s", $time, what);
-    end
   endfunction
 
   function automatic void note(string what);

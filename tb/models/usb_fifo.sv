@@ -52,7 +52,6 @@ module usb_fifo #(
   bit         aim_purge = 1'b0;
   logic [7:0] aim_last = 8'h00;
   logic [31:0] burst_words [$];
-  logic [31:0] aim_replies [int];
 
   initial begin
     clkout = 1'b0;
@@ -283,7 +282,6 @@ module usb_fifo #(
         if (!ok) fail($sformatf("usb: no reply to aimed command %0d (%04x)", count, address));
         else begin
           data = word == "aimwrite" ? '0 : {reply[2], reply[3], reply[4], reply[5]};
-          aim_replies[count] = data;
           check(reply[0] == (word == "aimwrite" ? 8'h77 : 8'h72) && reply[1] == expect_status &&
                 (data & mask) == (expect_value & mask),
                 $sformatf("usb: aimed %s %0d of %s (%04x), reply %02x status %02x data %08x, expected status %02x data %08x mask %08x",

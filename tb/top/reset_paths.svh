@@ -21,7 +21,8 @@
 `define RESET_REG_PENDING tb_top.dut.crossing.pending
 
 // Internal state named by the reset table
-`define RESET_RX_HOLD     tb_top.dut.resets.rx_hold
+`define RESET_RX_A_STAGE  tb_top.dut.resets.rx_a_release.stage[0]
+`define RESET_RX_B_STAGE  tb_top.dut.resets.rx_b_release.stage[0]
 `define RESET_TX_ENABLE   tb_top.dut.transmit_a.out_enable
 `define RESET_TX_ERROR    tb_top.dut.transmit_a.out_error
 `define RESET_WHEEL_FOUND tb_top.dut.ring.aligned

@@ -34,7 +34,6 @@ module reset_probe;
     int      seen;
     int      state;
     realtime mark;
-    string   known;
   } check_t;
 
   typedef struct {
@@ -58,6 +57,7 @@ module reset_probe;
     int         preamble;
     logic [7:0] bytes [$];
     bit         pushed;
+    realtime    idle_after;
   } frame_aim_t;
 
   typedef struct {
@@ -85,8 +85,6 @@ module reset_probe;
   inject_t    injects [$];
   int         expected_duplicates = -1;
   int         probe_passed = 0, probe_failed = 0;
-  string      duplicates_known = "";
-  check_t     finals [$];
   realtime    button_at = 0.0, button_length = 0.0, button_release = -1.0;
   bit         button_pending = 1'b0;
   longint     core_edge = 0;
@@ -118,15 +116,7 @@ module reset_probe;
       if (code != 1) continue;
       item = '{kind: word, episode: episode, signal: "", clock: "", reference: "", first: 0, last: 0,
                value: 0, offset: 0, armed: 1'b0, done: 1'b0, failed: 1'b0, ref_time: -1.0,
-               count: 0, seen: 0, state: 0, mark: 0.0, known: ""};
-
-      // A check of a listed open issue ends with "known <tag>"
-      for (int at = 0; at + 7 <= line.len(); at++)
-        if (line.substr(at, at + 6) == " known ") begin
-          code = $sscanf(line.substr(at + 7, line.len() - 1), "%s", item.known);
-          line = line.substr(0, at - 1);
-          break;
-        end
+               count: 0, seen: 0, state: 0, mark: 0.0};
       if (word == "episode") begin
         code = $sscanf(line, "%s %s", word, a);
         episodes.push_back(a);
@@ -163,6 +153,7 @@ module reset_probe;
         frame.preamble = n2;
         for (int k = 0; k < n3; k++) frame.bytes.push_back(hex_byte(data, k));
         frame.pushed = 1'b0;
+        frame.idle_after = -1.0;
         frame_aims.push_back(frame);
         item.kind = "frame";
         item.value = frame_aims.size() - 1;
@@ -183,6 +174,9 @@ module reset_probe;
         checks.push_back(item);
       end else if (word == "level") begin
         code = $sscanf(line, "%s %s %d %d %d", word, item.signal, item.first, item.last, item.value);
+        checks.push_back(item);
+      end else if (word == "down_through_frame") begin
+        code = $sscanf(line, "%s %s %d", word, item.signal, item.first);
         checks.push_back(item);
       end else if (word == "last_high") begin
         code = $sscanf(line, "%s %s %s %s %d %d", word, item.signal, item.clock, item.reference,
@@ -211,11 +205,6 @@ module reset_probe;
       end else if (word == "duplicates") begin
         code = $sscanf(line, "%s %d", word, n1);
         expected_duplicates = n1;
-        duplicates_known = item.known;
-      end else if (word == "counter" || word == "reply") begin
-        code = $sscanf(line, "%s %d %h %h", word, item.value, item.first, item.last);
-        item.episode = episodes.size() - 1;
-        finals.push_back(item);
       end else if (word != "end") begin
         fail($sformatf("reset probe: unknown item '%s' in %s", word, path));
       end
@@ -228,15 +217,13 @@ module reset_probe;
   function automatic void verdict(int index, bit ok, string text);
     checks[index].done = 1'b1;
     checks[index].failed = !ok;
-    report(ok, {"reset ", episodes[checks[index].episode], ": ", text}, checks[index].known);
+    report(ok, {"reset ", episodes[checks[index].episode], ": ", text});
   endfunction
 
-  // Checks of listed open issues count as known misses when the run names them
-  function automatic void report(bit ok, string text, string known);
+  function automatic void report(bit ok, string text);
     if (ok) probe_passed++;
     else    probe_failed++;
-    if (known != "" && $test$plusargs({"known_miss_", known})) known_miss(ok, {text, " (", known, ")"});
-    else check(ok, text);
+    check(ok, text);
   endfunction
 
   function automatic bit started_episode(int episode);
@@ -417,10 +404,12 @@ module reset_probe;
     while (!started_episode(frame_aims[k].episode)) @(posedge `RESET_DUT.clk_core);
     period = 8.0;
     if (frame_aims[k].reference == "release") begin
-      if (port_b) @(negedge `RESET_RX_HOLD[1]);
-      else        @(negedge `RESET_RX_HOLD[0]);
+      // The first stage of the rx synchronizer falls on the first of the
+      // three edges that release the reset. Queue the frame an edge ahead.
+      if (port_b) @(negedge `RESET_RX_B_STAGE);
+      else        @(negedge `RESET_RX_A_STAGE);
       count = 0;
-      while (count < 2 + frame_aims[k].offset) begin
+      while (count < 1 + frame_aims[k].offset) begin
         if (port_b) @(posedge `RESET_DUT.clk_rx_b);
         else        @(posedge `RESET_DUT.clk_rx_a);
         count++;
@@ -454,6 +443,13 @@ module reset_probe;
     sampled = $realtime;
     checks[index].mark = sampled;
     checks[index].armed = 1'b1;
+
+    // Time the edge that samples the second idle byte after the frame
+    repeat (frame_aims[k].preamble + frame_aims[k].bytes.size() + 2) begin
+      if (port_b) @(posedge `RESET_DUT.clk_rx_b);
+      else        @(posedge `RESET_DUT.clk_rx_a);
+    end
+    frame_aims[k].idle_after = $realtime;
   endtask
 
   // Core edges: episode starts, levels, acceptances, pops and the ring
@@ -493,7 +489,7 @@ module reset_probe;
         report(core_time - aims[k].target - (plant ? CORE_PERIOD : 0.0) < 1.0 &&
                aims[k].target + (plant ? CORE_PERIOD : 0.0) - core_time < 1.0,
                $sformatf("reset probe: aimed command %0d sampled at %.3f ns, aimed at %.3f ns",
-                         aims[k].id, core_time, aims[k].target), "");
+                         aims[k].id, core_time, aims[k].target));
       end
 
     // Records published and popped, and left in a buffer that a reset empties
@@ -517,6 +513,7 @@ module reset_probe;
       rel = relative(checks[k].episode);
       case (checks[k].kind)
         "level": level_check(k, rel);
+        "down_through_frame": down_check(k, rel);
         "accept": accept_check(k, rel);
         "first_pop": pop_check(k);
         "live_before_head": live_check(k);
@@ -551,6 +548,29 @@ module reset_probe;
     if (rel >= checks[k].last)
       verdict(k, 1'b1, $sformatf("%s is %0d from core edge %0d to %0d", checks[k].signal, want,
                                  checks[k].first, checks[k].last));
+  endfunction
+
+  // A port's status stays down through the frame aimed at its release and
+  // up to the edge that samples the second idle byte after it
+  function automatic void down_check(int k, int rel);
+    int frame = -1;
+    int got;
+    if (rel < checks[k].first) return;
+    foreach (frame_aims[f])
+      if (frame_aims[f].episode == checks[k].episode) frame = f;
+    if (frame < 0) begin
+      verdict(k, 1'b0, $sformatf("%s: no aimed frame in this reset", checks[k].signal));
+      return;
+    end
+    if (frame_aims[frame].idle_after >= 0.0 && core_time > frame_aims[frame].idle_after) begin
+      verdict(k, 1'b1, $sformatf("%s is %0d from core edge %0d until the second idle byte after the aimed frame, core edge %0d",
+                                 checks[k].signal, int'(plant), checks[k].first, rel - 1));
+      return;
+    end
+    got = sample(checks[k].signal);
+    if (got != int'(plant))
+      verdict(k, 1'b0, $sformatf("%s reads %0d at core edge %0d, expected %0d from edge %0d until the second idle byte after the aimed frame",
+                                 checks[k].signal, got, rel, int'(plant), checks[k].first));
   endfunction
 
   function automatic void accept_check(int k, int rel);
@@ -915,26 +935,7 @@ module reset_probe;
       duplicates = `RESET_USB.burst_words.size() > 11 ? int'(`RESET_USB.burst_words[11]) : -1;
       report(duplicates == expected_duplicates + shift - flushed[0] - flushed[1],
              $sformatf("reset probe: %0d duplicates, the model's %0d less %0d and %0d records emptied from the buffers of ports A and B",
-                       duplicates, expected_duplicates + shift, flushed[0], flushed[1]),
-             duplicates_known);
-    end
-
-    // Counters of the final read and replies of aimed reads
-    foreach (finals[k]) begin
-      logic [31:0] got, want, mask;
-      bit known;
-      want = 32'(finals[k].first) + 32'(shift);
-      mask = 32'(finals[k].last);
-      if (finals[k].kind == "counter") begin
-        known = `RESET_USB.burst_words.size() > finals[k].value;
-        got = known ? `RESET_USB.burst_words[finals[k].value] : '0;
-      end else begin
-        known = `RESET_USB.aim_replies.exists(finals[k].value);
-        got = known ? `RESET_USB.aim_replies[finals[k].value] : '0;
-      end
-      report(known && ((got ^ want) & mask) == 0,
-             $sformatf("reset probe: %s %0d reads %08x, expected %08x mask %08x", finals[k].kind,
-                       finals[k].value, got, want, mask), finals[k].known);
+                       duplicates, expected_duplicates + shift, flushed[0], flushed[1]));
     end
     note($sformatf("reset probe: %0d of %0d checks passed", probe_passed, probe_passed + probe_failed));
   endfunction

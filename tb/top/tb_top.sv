@@ -371,7 +371,6 @@ module tb_top;
 
     final_checks();
     lane_summary();
-    if (known != 0) $display("%0d known misses, listed in the known issues", known);
     $display("%0d passed, %0d failed", passed, failed);
 
     // Coverage runs end normally so that the coverage data is written
@@ -394,7 +393,6 @@ module tb_top;
     fail($sformatf("timeout after %0d us", timeout_us));
     final_checks();
     lane_summary();
-    if (known != 0) $display("%0d known misses, listed in the known issues", known);
     $display("%0d passed, %0d failed", passed, failed);
     $fatal(1, "top-level testbench timed out");
   end

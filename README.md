@@ -151,11 +151,6 @@ Open (known issues):
   on every walk's insertion cycle being settled by then. An RTL assertion
   checks it, and it never fired in about 75,000 lane events, but the
   schedule document does not prove it.
-- The receive-reset outcomes of `doc/clocks.rst` still differ in two cases,
-  which run as listed known misses of `make sim-reset-rx-a` and
-  `sim-reset-rx-b`: a port is live again two core cycles after an rx reset
-  even when a frame starts on the release edge, and a frame whose first
-  byte is sampled one edge before the release is received.
 - The netlist smoke test on the one-lane design (`make sim-netlist` on
   `c1f7f3f`): all 112 update frames of the short case match the model and
   464 checks pass, but the SRAM models report bus contention at the first

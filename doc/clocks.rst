@@ -510,7 +510,7 @@ core          host         crossing.rsp\_*                 held       tb/host/tb
 core          \*           resets.*_release.stage          sync       \-                                     core to every domain
 core          \*           buffer\_?.rx_*_sync.stage       sync       \-                                     core to tx, core to rx, rx to core
 core          \*           formatter.tx_reset_sync.stage   sync       \-                                     core to tx, core to rx, rx to core
-rx\_?         core         buffer\_?.core_reset_sync.stage sync       \-                                     core to tx, core to rx, rx to core
+rx\_?         core         buffer\_?.core_reset*.stage     sync       \-                                     core to tx, core to rx, rx to core
 \*            \*           \*                              reset      \-                                     power-on, PLL lock and lost receive clock to every domain
 ============  ===========  ==============================  =========  =====================================  ======================
 

@@ -29,7 +29,8 @@ clk_rx_a    125       a_rxc        DCCA      PHY     receive MAC A, record buffe
                                                      write side
 clk_rx_b    125       b_rxc        DCCA      PHY     receive MAC B, record buffer B
                                                      write side
-clk_host    60        usb_clkout   DCCA      bridge  host bridge, host side of the
+clk_host    60        usb_clkout   DCCA      bridge  host bridge and its I/O
+                                                     registers, host side of the
                                                      register crossing
 osc_25m     25        A2           none      board   PLL reference only
 ==========  ========  ===========  ========  ======  ==============================

@@ -16,7 +16,7 @@ FIFO interface
 ===============  ===  ======================================================
 Pin              Dir  Use
 ===============  ===  ======================================================
-``D[7:0]``       i/o  data, driven by the design only while ``fifo_data_oe``
+``D[7:0]``       i/o  data, driven by the design only to send a reply
 ``RXF#``         in   low while the device holds a byte for the design
 ``TXE#``         in   low while the device can take a byte
 ``RD#``          out  read strobe
@@ -25,23 +25,152 @@ Pin              Dir  Use
 ``SIWU``         out  held high (send immediate is not used)
 ===============  ===  ======================================================
 
-Every pin is registered in the bridge, in both directions. A byte moves on a
-rising CLKOUT edge where the strobe (``RD#`` or ``WR#``) and the matching flag
-(``RXF#`` or ``TXE#``) are both low. The bridge drives a strobe for one cycle
-and learns in the next cycle, from the flag sampled on that same edge,
-whether the byte moved. A write that was not taken is repeated with the same
-byte. The bridge issues at most one strobe every three cycles, so the link
-carries up to 20 MB/s in each direction, far more than register traffic
-needs.
+Every pin but ``SIWU`` is registered in its I/O cell, in both directions
+(see `Pin registers`_). A byte moves on a rising CLKOUT edge where the
+strobe (``RD#`` or ``WR#``) and the matching flag (``RXF#`` or ``TXE#``) are
+both low. The bridge drives a strobe for one cycle and learns in the next
+cycle, from the flag sampled on that same edge, whether the byte moved. A
+write that was not taken is repeated with the same byte. The bridge issues
+at most one strobe every three cycles, so the link carries up to 20 MB/s in
+each direction, far more than register traffic needs.
 
 The bus turns around with one idle cycle each way. ``OE#`` goes low one cycle
 before the first ``RD#``, and ``D`` is driven only from the cycle after
-``OE#`` went high. The top level places the tristate buffer of ``D``.
+``OE#`` went high. The top level places the pad (``BB``) of each ``D``
+line.
 
-During a host reset ``OE#``, ``RD#`` and ``WR#`` are high and ``D`` is not
-driven. The bridge drives ``OE#`` low from the first clock edge at which the
-reset is no longer seen and ``RD#`` from the next edge if ``RXF#`` is low,
-so the first byte moves on the third edge.
+From configuration and during a host reset ``OE#``, ``RD#`` and ``WR#`` are
+high and ``D`` is not driven. The bridge drives ``OE#`` low from the first
+clock edge at which the reset is no longer seen and ``RD#`` from the next
+edge if ``RXF#`` is low, so the first byte moves on the third edge.
+
+Pin registers
+-------------
+
+==========================  ===  =============================================
+Pin                         Dir  I/O cell
+==========================  ===  =============================================
+``RXF#``, ``TXE#``          in   IDDRX1F, falling-edge sample (Q1) used
+``D[7:0]``                  i/o  IDDRX1F input register (Q1 used), ODDRX1F
+                                 with D0 = D1 as the output register and
+                                 FD1S3BX high-impedance register, one set per
+                                 pin
+``RD#``, ``WR#``, ``OE#``   out  FD1S3BX output register
+``SIWU``                    out  none, tied high
+==========================  ===  =============================================
+
+Every register sits in the I/O logic of its pin, so the pad delays do not
+depend on placement. The FD1S3BX registers carry ``syn_useioff`` and preset
+to 1 from configuration, which holds the strobes high and ``D`` released
+until the first host edge. The IDDRX1F samples its pin on both edges and
+presents both samples on the next rising edge. The bridge uses the
+falling-edge sample, which is the value that the FIFO launched on the rising
+edge before it, so on every rising edge the bridge sees what a rising-edge
+register would have taken on that edge. The cycle behaviour above is that of
+plain rising-edge registers, and the falling edge meets hold at the pins
+(see `Interface timing budget`_).
+
+The sequencer keeps fabric copies of the strobe and drive registers,
+because an I/O register drives only its pad. The input registers take no
+reset, because a host reset lasts several host cycles and they hold samples
+of the pins when it ends. With ``OUT_OF_CONTEXT`` set (as ``ooc_host``
+does), fabric flip-flops take the place of the I/O cells.
+
+Interface timing budget
+-----------------------
+
+Times are in ns after a rising CLKOUT edge at the pin of the FT2232H, which
+launches the FIFO's outputs and takes its inputs. Figures marked (a) are
+assumed. They are typical of an FT2232H and of an ECP5 -7 pin at LVCMOS33,
+8 mA and fast slew, and must be replaced by the data sheets and the
+board's trace lengths. nextpnr gives none of these delays, because its
+timing model leaves global clock routing at zero and it times no path to
+or from a pin.
+
+============================================  ==========  ===================================
+Figure                                        Value       Source
+============================================  ==========  ===================================
+CLKOUT period                                 16.667      60 MHz
+CLKOUT high and low time                      7.5 min     (a)
+FIFO clock to ``RXF#``, ``TXE#``, ``D``       1.0 to      (a)
+                                              7.15
+FIFO ``OE#`` low to ``D`` valid               7.15 max    (a)
+FIFO ``OE#`` high to ``D`` released           7.15 max    (a), no figure, taken equal to the
+                                                          one above
+FIFO setup of the strobes and ``D``           8.0 min     (a)
+FIFO hold of the strobes and ``D``            0.0 min     (a)
+board trace, CLKOUT and every FIFO line       0.2 to 0.8  (a)
+clock insertion, ball A12 through the DCCA    2.2 to 2.8  2.50 (a), as in the RGMII receive
+to the I/O registers, either edge                         budget of :doc:`ethernet`, with the
+                                                          same 0.3 allowance
+I/O register to pad, tOUT, data and enable    2.5 to 4.0  (a), as for the SRAM pins
+input register setup, hold at the pad         0.5, 1.0    (a), as for the SRAM pins
+DELAYG tap                                    25 ps       127 taps at most (a)
+============================================  ==========  ===================================
+
+The FPGA's rising edge reaches its I/O registers 2.4 to 3.6 after the
+FIFO's edge (trace and insertion), and its falling edge 9.9 to 12.77
+(high time 7.5 to 9.17, and the same delays). A FIFO output is at the
+FPGA's pad 1.2 to 7.95 after the FIFO's edge. An FPGA output launched on
+the rising edge is at the FIFO's pin 5.1 to 8.4 after the FIFO's edge
+(2.4 + 2.5 + 0.2 to 3.6 + 4.0 + 0.8).
+
+==========================  =========================================  ======
+Check                       Arithmetic                                 Margin
+==========================  =========================================  ======
+input setup                 9.9 - 7.95 - 0.5                           1.45
+input hold                  16.667 + 1.2 - 12.77 - 1.0                 4.10
+output setup at the FIFO    16.667 - 8.4 - 8.0                         0.27
+output hold at the FIFO     5.1 - 0.0                                  5.10
+first byte after ``OE#``    16.667 + 9.9 - (8.4 + 7.15 + 0.8) - 0.5    9.72
+FIFO off, FPGA on           16.667 + 2.4 + 2.5 - (8.4 + 7.15)          6.02
+FPGA off, FIFO on           2 x 16.667 + 5.1 - (3.6 + 4.0)             30.83
+==========================  =========================================  ======
+
+The inputs are ``RXF#``, ``TXE#`` and ``D``, taken on the falling edge. The
+outputs are ``OE#``, ``RD#``, ``WR#`` and ``D`` with its enable. The first
+byte after ``OE#`` falls is driven by the FIFO within 7.15 ns of ``OE#``
+reaching it and is taken on the falling edge of the next cycle, ahead of the
+edge on which its ``RD#`` moves it. The bridge drives ``D`` one cycle after
+``OE#`` rises and lowers ``OE#`` two cycles after it releases ``D``. A
+turnaround compares the time one driver turns off at its own pin with the
+time the other turns on at its own pin, and the FIFO is taken to drive as
+soon as ``OE#`` reaches it.
+
+Every path meets its figure at the assumed values. The output setup is the
+narrowest, 0.27 ns, and rests on the FIFO's setup time, the largest tOUT
+and the largest insertion delay. The FPGA cannot launch earlier than its
+clock reaches the output registers, so the margin can grow only with a
+faster pin (a shorter tOUT) or a board with less clock and line delay. A
+fabric flip-flop would add its routing to the pad, which nextpnr does not
+report, and that is why every pin register sits in the I/O cell.
+
+The inputs are taken on the falling edge because a rising-edge capture
+misses hold. The FIFO may change an output at the FPGA's pad 1.2 ns after
+its edge, while the FPGA's own edge reaches the input register up to
+3.6 ns after it. The input delay can add at most 127 taps of 25 ps
+(3.175 ns), which is 0.22 ns short.
+
+======================================  =====  ======  ======================
+Input capture                           Setup  Hold    Result
+======================================  =====  ======  ======================
+rising edge, input register             10.62  -3.40   misses hold
+rising edge, DELAYG at 127 taps         7.44   -0.22   misses hold
+falling edge, IDDRX1F Q1                1.45   4.10    met, built
+======================================  =====  ======  ======================
+
+A PLL that cancels the insertion delay was not tried. Ball A12 is not a
+PLL input, so the delay from the ball to a PLL would take the place of the
+one it removes, and that delay is not known either.
+
+``make arb-test-host`` runs the bridge with its I/O cell models on a clock
+3.0 ns late against the CLKOUT of the testbench's FIFO model. The model
+holds its outputs unknown from 1.2 to 7.95 ns after each of its edges and
+counts every change of the bridge's outputs that, delayed by 4.8 ns, comes
+later than 8.0 ns before its next edge. The bridge as built passes it at
+clock delays of 0, 2.4, 3.0 and 3.6 ns (``+clock_delay=``). From 4.0 ns the
+output setup count fails, as the budget's output setup turns negative, and a
+bridge with rising-edge input registers fails from 2.4 ns.
 
 Commands
 --------

@@ -54,6 +54,16 @@ Port            Ball   Function       Use
 ``usb_clkout``  A12    PCLKT0_0       60 MHz clock of the USB FIFO bridge
 ==============  =====  =============  ==========================================
 
+Host bridge pins
+----------------
+
+The USB FIFO pins are clocked by ``usb_clkout``, which enters on ball A12
+and reaches the I/O logic through a DCCA. Every pin but ``usb_siwu`` has its
+register in its own I/O cell, and the inputs are taken on the falling edge.
+The budget of these pins is in :doc:`host`. It rests on assumed FT2232H,
+I/O cell and board figures, and its narrowest path, the output setup at the
+FIFO, has 0.27 ns of margin.
+
 MDIO budget
 -----------
 

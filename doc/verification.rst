@@ -152,7 +152,8 @@ library, so the RTL runs do not read it. The netlist run reads its logic
 cells (see `Netlist simulation`_).
 
 The data sheet and board figures below are assumed, not measured. The SRAM
-figures are those of the interface budget in :doc:`ring`.
+figures are those of the interface budget in :doc:`ring`, the USB FIFO
+figures those of the interface budget in :doc:`host`.
 
 ======================================  ==============
 Figure                                  Value
@@ -162,8 +163,9 @@ SRAM clock to output, output hold       3.0 ns, 1.3 ns
 SRAM clock to low, to high impedance    1.3 ns, 3.0 ns
 SRAM clock, FPGA pin to SRAM            3.0 ns
 SRAM address, WE and data, pin to SRAM  3.3 ns
-USB FIFO clock to output                7.0 ns
-USB FIFO input setup                    7.5 ns
+USB FIFO clock to output                7.15 ns
+USB FIFO input setup                    8.0 ns
+USB FIFO ``OE#`` to data on, to off     7.15 ns, 7.15 ns
 DELAYG tap                              25 ps
 PHY recovery after its reset pin rises  100 us
 ======================================  ==============
@@ -1145,8 +1147,8 @@ gap_reset           ``GAP_TIME`` powers on at 1,001, caught by the        regist
                     power-on burst
 busy_sweep          accesses are served during a sweep, so the sram       registers
                     reset batch gets status 00, not 01
-bridge_first_byte   the first byte after a host reset moves one edge      registers
-                    late
+bridge_first_byte   RD# falls together with OE#, so the first byte after  registers
+                    a host reset moves one edge early
 count_frames        port A frames are counted twice, caught by the        short
                     counters before the core reset
 map_horizon         map writes store a wrong horizon, caught by the map   collisions
@@ -1266,12 +1268,11 @@ Netlist cell              Model                                   Instances
 ``TRELLIS_FF``            Yosys ECP5 library, ``common_sim.vh``   55,036
 ``TRELLIS_DPR16X4``       Yosys ECP5 library, ``common_sim.vh``   855
 ``CCU2C``                 Yosys ECP5 library, ``ccu2c_sim.vh``    7,029
-``$_TBUF_`` (USB data)    Yosys ``simcells.v``                    8
-``TRELLIS_IO``            ``tb/netlist/ecp5_trellis_io.sv``       73
+``TRELLIS_IO``            ``tb/netlist/ecp5_trellis_io.sv``       81
 ``DP16KD``                ``tb/netlist/ecp5_dp16kd.sv``           195
 ``MULT18X18D``            ``tb/models/ecp5_mult18x18d.sv``        96
-``ODDRX1F``               ``tb/models``, as in the RTL runs       101
-``IDDRX1F``               ``tb/models``, as in the RTL runs       82
+``ODDRX1F``               ``tb/models``, as in the RTL runs       110
+``IDDRX1F``               ``tb/models``, as in the RTL runs       92
 ``DCCA``                  ``tb/models``, as in the RTL runs       3
 ``DELAYG``                ``tb/models``, as in the RTL runs       10
 ``PDPW16KD``              ``tb/models``, as in the RTL runs       2
@@ -1426,6 +1427,10 @@ What is not covered
   :doc:`latency` states no bound, is not measured.
 * On the synthesized netlist only the short case runs, and it compares
   what the pins show (see `Netlist simulation`_).
+* The top-level and netlist runs clock the host bridge on the FIFO model's
+  CLKOUT itself, with no clock insertion or board delay. Only
+  ``arb-test-host`` runs the bridge against the delays of the interface
+  budget in :doc:`host`.
 * The long cases take one to three minutes each and run outside CI, as do
   ``sim-xcheck`` (about 15 minutes, most of it Icarus compiling the
   elaborated design) and ``sim-ring``.

@@ -11,6 +11,9 @@ ARB_RTL   := rtl/arb/ab_arbiter.sv rtl/arb/instrument_map.sv rtl/arb/lane_steer.
 HOST_RTL  := rtl/host/host_bridge.sv rtl/host/host_crossing.sv rtl/host/mdio_master.sv \
              rtl/host/register_file.sv
 
+# I/O cells of the bridge's pins
+HOST_CELLS := tb/models/ecp5_iddrx1f.sv tb/models/ecp5_oddrx1f.sv tb/models/ecp5_fd1s3bx.sv
+
 ARB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 \
                        -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -O2 \
                        --x-assign unique --x-initial unique -CFLAGS -O1
@@ -22,11 +25,13 @@ ARB_DEVICE := --85k --package CABGA554 --speed 7
 
 arb-all: arb-lint arb-test arb-plant
 
-# Lint every unit alone, finding the modules it instantiates in its folder
+# Lint every unit alone, finding the modules it instantiates in its folder,
+# with the primitive models and their waivers for the bridge's I/O cells
 arb-lint:
 	@for unit in $(ARB_RTL) $(HOST_RTL); do \
 	  echo "arb-lint: $$unit"; \
-	  $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -y $$(dirname $$unit) $(ARB_PKG) $$unit \
+	  $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --timescale 1ns/1ps \
+	    -y $$(dirname $$unit) tb/top/lint.vlt $(ARB_PKG) $$unit $(HOST_CELLS) \
 	    --top-module $$(basename $$unit .sv) || exit 1; \
 	done
 	@echo "arb-lint: $(words $(ARB_RTL) $(HOST_RTL)) units clean"
@@ -44,7 +49,7 @@ $(ARB_BUILD)/tb_lane_steer/tb_lane_steer: $(ARB_PKG) rtl/arb/lane_steer.sv tb/ar
 	@mkdir -p $(@D)
 	$(VERILATOR) $(ARB_VERILATOR_FLAGS) --top-module tb_lane_steer --Mdir $(@D)/obj -o ../$(@F) $^
 
-$(ARB_BUILD)/tb_host/tb_host: $(ARB_PKG) rtl/arb/instrument_map.sv $(HOST_RTL) tb/host/tb_host.sv
+$(ARB_BUILD)/tb_host/tb_host: $(ARB_PKG) rtl/arb/instrument_map.sv $(HOST_RTL) $(HOST_CELLS) tb/host/tb_host.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) $(ARB_VERILATOR_FLAGS) --top-module tb_host --Mdir $(@D)/obj -o ../$(@F) $^
 
@@ -154,21 +159,21 @@ ARB_PLANT_stable_SED  := s/^      ack_sync <= {ack_sync\[0\], acknowledge_toggle
 ARB_PLANT_stable_TB   := tb/host/tb_host.sv
 ARB_PLANT_stable_TOP  := tb_host
 ARB_PLANT_stable_DEPS := rtl/arb/instrument_map.sv rtl/host/host_bridge.sv rtl/host/mdio_master.sv \
-                         rtl/host/register_file.sv
+                         rtl/host/register_file.sv $(HOST_CELLS)
 
 ARB_PLANT_dirty_FILE := rtl/host/register_file.sv
 ARB_PLANT_dirty_SED  := s/base = dirty\[index\] ? 32'd0 : bank_read\[index\];/base = bank_read[index];/
 ARB_PLANT_dirty_TB   := tb/host/tb_host.sv
 ARB_PLANT_dirty_TOP  := tb_host
 ARB_PLANT_dirty_DEPS := rtl/arb/instrument_map.sv rtl/host/host_bridge.sv rtl/host/host_crossing.sv \
-                        rtl/host/mdio_master.sv
+                        rtl/host/mdio_master.sv $(HOST_CELLS)
 
 ARB_PLANT_host_FILE := rtl/host/host_crossing.sv
 ARB_PLANT_host_SED  := s/if (host_por) begin/if (host_rst) begin/
 ARB_PLANT_host_TB   := tb/host/tb_host.sv
 ARB_PLANT_host_TOP  := tb_host
 ARB_PLANT_host_DEPS := rtl/arb/instrument_map.sv rtl/host/host_bridge.sv rtl/host/mdio_master.sv \
-                       rtl/host/register_file.sv
+                       rtl/host/register_file.sv $(HOST_CELLS)
 
 arb-plant:
 	@for plant in $(ARB_PLANTS); do $(MAKE) --no-print-directory arb-plant-$$plant || exit 1; done

@@ -24,7 +24,7 @@ NETLIST_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 \
 
 # Fail at once when the cell library is missing, rather than on a missing include
 netlist-library:
-	@for file in ecp5/common_sim.vh ecp5/ccu2c_sim.vh simcells.v; do \
+	@for file in ecp5/common_sim.vh ecp5/ccu2c_sim.vh; do \
 	  [ -f "$(NETLIST_DATDIR)/$$file" ] || { echo "netlist: $(NETLIST_DATDIR)/$$file not found"; exit 1; }; \
 	done
 
@@ -35,8 +35,7 @@ $(NETLIST_BUILD)/lsws_top.v: $(NETLIST_JSON)
 	TMPDIR=/tmp $(YOSYS) -q -p "read_json $<; select -module lsws_top; write_verilog -noattr -selected $@.tmp"
 	@mv $@.tmp $@
 
-# Build the testbench on the netlist. The USB data pins stay generic
-# tristate buffers after synth_ecp5, so their model comes from simcells.v.
+# Build the testbench on the netlist
 $(NETLIST_BUILD)/tb_netlist: $(NETLIST_BUILD)/lsws_top.v $(NETLIST_CELLS) $(NETLIST_MODELS) $(NETLIST_BOARD) \
     tb/netlist/tb_netlist.sv tb/top/dut_connect.svh | netlist-library
 	@mkdir -p $(NETLIST_BUILD)/obj
@@ -44,7 +43,7 @@ $(NETLIST_BUILD)/tb_netlist: $(NETLIST_BUILD)/lsws_top.v $(NETLIST_CELLS) $(NETL
 	@start=$$(date +%s); \
 	$(VERILATOR) $(NETLIST_VERILATOR_FLAGS) --top-module tb_netlist \
 	  -I$(NETLIST_DATDIR)/ecp5 -Itb/top --Mdir $(NETLIST_BUILD)/obj -o ../tb_netlist \
-	  $(NETLIST_CELLS) -v $(NETLIST_DATDIR)/simcells.v $(NETLIST_MODELS) $(NETLIST_BOARD) \
+	  $(NETLIST_CELLS) $(NETLIST_MODELS) $(NETLIST_BOARD) \
 	  $(NETLIST_BUILD)/lsws_top.v tb/netlist/tb_netlist.sv > $(NETLIST_BUILD)/build.log 2>&1 || \
 	  { grep -E "%Error" $(NETLIST_BUILD)/build.log | head -20; exit 1; }; \
 	echo "netlist: testbench built in $$(( $$(date +%s) - start )) s"

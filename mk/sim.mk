@@ -255,7 +255,7 @@ RESET_PLANT_rx_flush_FILE       := rtl/mac/record_buffer.sv
 RESET_PLANT_rx_flush_SED        := s/\.arst(rst || rx_rst), \.rst(core_side_reset)/.arst(rst), .rst(core_side_reset)/
 RESET_PLANT_rx_flush_CASES      := reset-rx-a reset-rx-b
 RESET_PLANT_host_strobe_FILE    := rtl/host/host_bridge.sv
-RESET_PLANT_host_strobe_SED     := 0,/fifo_oe_n     <= 1'b1;/s//fifo_oe_n     <= 1'b0;/
+RESET_PLANT_host_strobe_SED     := s/oe_next    = rst || /oe_next    = !rst \&\& /
 RESET_PLANT_host_strobe_CASES   := reset-host
 RESET_PLANT_tx_error_FILE       := rtl/fmt/rgmii_tx.sv
 RESET_PLANT_tx_error_SED        := s/out_error  <= out_enable \&\& !out_error;/out_error  <= 1'b0;/
@@ -518,7 +518,7 @@ TEST_STEPS := test-model doc-check check-pins check-pins-selftest lint-verilator
               check-crossings-selftest check-crossings-netlist mac-levels resets-unit \
               mult-test mult-plant mutants \
               lane-test-macro lane-test-unit lane-test-throughput lane-hazards lane-plant \
-              lane-divider-test lane-divider-plant ring-unit ring-plant sim-ring
+              lane-divider-test lane-divider-plant ring-unit ring-plant sim-ring arb-test-host
 
 # Groups run side by side, the steps joined by + in order. Steps that write
 # the same products share a group, and the products that several groups read
@@ -532,7 +532,7 @@ TEST_PLAN := check-pins+check-pins-selftest+synth+pack+check-crossings-netlist+m
              check-crossings-selftest test-model doc-check lint-verilator lint-yosys resets-unit \
              mult-test+mult-plant model-bounded+model-bounded-plant \
              lane-test-macro+lane-test-unit+lane-test-throughput+lane-hazards lane-plant \
-             lane-divider-test+lane-divider-plant ring-unit+ring-plant sim-ring
+             lane-divider-test+lane-divider-plant ring-unit+ring-plant sim-ring arb-test-host
 TEST_PREBUILD := $(SIM_BUILD)/top/tb_top $(SIM_BUILD)/models/tb_models
 
 test:

@@ -1,12 +1,14 @@
 // USB FIFO bridge and command parser
 
-module host_bridge (
+module host_bridge #(
+  parameter bit OUT_OF_CONTEXT = 0
+) (
   input  logic        clk,
   input  logic        rst,
 
   input  logic [7:0]  fifo_data_in,
   output logic [7:0]  fifo_data_out,
-  output logic        fifo_data_oe,
+  output logic [7:0]  fifo_data_hiz,
   input  logic        fifo_rxf_n,
   input  logic        fifo_txe_n,
   output logic        fifo_rd_n,
@@ -49,24 +51,71 @@ module host_bridge (
   logic [10:0] reply_length;
   logic [10:0] reply_index;
 
-  // Sample the FIFO pins
-  logic       rxf_q, txe_q, rd_was, wr_was;
+  // Pin registers
+  logic       rxf_q, txe_q, rd_n, wr_n, oe_n, rd_was, wr_was;
   logic [7:0] data_q;
+  logic       rd_next, wr_next, oe_next, drive_next, drive;
+  logic [7:0] data_next, data_held;
   logic       byte_in, byte_out;
 
+  // Keep a fabric copy of every strobe and of the drive state for the
+  // sequencer, because an I/O register feeds only its pad
   always_ff @(posedge clk) begin
+    rd_n      <= rd_next;
+    wr_n      <= wr_next;
+    oe_n      <= oe_next;
+    drive     <= drive_next;
+    data_held <= data_next;
     if (rst) begin
-      rxf_q  <= 1'b1;
-      txe_q  <= 1'b1;
       rd_was <= 1'b1;
       wr_was <= 1'b1;
-      data_q <= '0;
     end else begin
-      rxf_q  <= fifo_rxf_n;
-      txe_q  <= fifo_txe_n;
-      rd_was <= fifo_rd_n;
-      wr_was <= fifo_wr_n;
-      data_q <= fifo_data_in;
+      rd_was <= rd_n;
+      wr_was <= wr_n;
+    end
+  end
+
+  // Inputs are taken on the falling edge and handed over on the next rising
+  // edge. That gives the value the FIFO launched on the edge before, as a
+  // rising-edge register would, and meets hold at the pins. They take no
+  // reset, because they hold pin samples by the end of any reset.
+  if (OUT_OF_CONTEXT) begin : fabric_pins
+    logic [9:0] fall;
+
+    always_ff @(negedge clk)
+      fall <= {fifo_txe_n, fifo_rxf_n, fifo_data_in};
+
+    always_ff @(posedge clk) begin
+      {txe_q, rxf_q, data_q} <= fall;
+      fifo_rd_n     <= rd_next;
+      fifo_wr_n     <= wr_next;
+      fifo_oe_n     <= oe_next;
+      fifo_data_out <= data_next;
+      fifo_data_hiz <= {8{!drive_next}};
+    end
+  end else begin : io_cells
+    logic [9:0] rise;
+
+    IDDRX1F rxf_pin (.D(fifo_rxf_n), .SCLK(clk), .RST(1'b0), .Q0(rise[8]), .Q1(rxf_q));
+    IDDRX1F txe_pin (.D(fifo_txe_n), .SCLK(clk), .RST(1'b0), .Q0(rise[9]), .Q1(txe_q));
+
+    // Strobes start high from configuration, so the FIFO sees no transfer
+    // before the first host edge
+    (* syn_useioff *)
+    FD1S3BX rd_pin (.CK(clk), .PD(1'b0), .D(rd_next), .Q(fifo_rd_n));
+    (* syn_useioff *)
+    FD1S3BX wr_pin (.CK(clk), .PD(1'b0), .D(wr_next), .Q(fifo_wr_n));
+    (* syn_useioff *)
+    FD1S3BX oe_pin (.CK(clk), .PD(1'b0), .D(oe_next), .Q(fifo_oe_n));
+
+    // Data pins: output, high-impedance and input registers, one set each
+    for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : data_pin
+      ODDRX1F out_reg (.SCLK(clk), .RST(1'b0), .D0(data_next[bit_index]), .D1(data_next[bit_index]),
+                       .Q(fifo_data_out[bit_index]));
+      (* syn_useioff *)
+      FD1S3BX hiz_reg (.CK(clk), .PD(1'b0), .D(!drive_next), .Q(fifo_data_hiz[bit_index]));
+      IDDRX1F in_reg (.D(fifo_data_in[bit_index]), .SCLK(clk), .RST(1'b0), .Q0(rise[bit_index]),
+                      .Q1(data_q[bit_index]));
     end
   end
 
@@ -114,41 +163,48 @@ module host_bridge (
     endcase
   end
 
+  // Strobe and bus decisions of this cycle
+  logic strobe_free, command_known, receive_done, start_read, send_done, start_write;
+
+  assign strobe_free   = rd_n && rd_was && wr_n && wr_was;
+  assign command_known = data_q == CMD_WRITE || data_q == CMD_READ || data_q == CMD_BURST;
+  assign receive_done  = byte_in && (remaining == 0 ? !command_known : remaining == 3'd1);
+  assign start_read    = state == RECEIVE && !byte_in && !oe_n && strobe_free && !rxf_q;
+  assign send_done     = state == SEND && next_index == reply_length;
+  assign start_write   = state == SEND && !send_done && !byte_out && strobe_free && !txe_q;
+
+  // Pin values for the next cycle
+  always_comb begin
+    rd_next    = rst || !start_read;
+    wr_next    = rst || !start_write;
+    oe_next    = rst || (state == RECEIVE ? receive_done : oe_n);
+    drive_next = !rst && (state == TURN_TO_SEND || (drive && !send_done));
+    data_next  = rst ? 8'd0 : start_write ? reply_byte : data_held;
+  end
+
   // Command sequencing
-  logic strobe_free;
-
-  assign strobe_free = fifo_rd_n && rd_was && fifo_wr_n && wr_was;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      state         <= RECEIVE;
-      command       <= '0;
-      remaining     <= '0;
-      arguments     <= '0;
-      words         <= '0;
-      issued        <= '0;
-      returned      <= '0;
-      any_busy      <= 1'b0;
-      reply_length  <= '0;
-      reply_index   <= '0;
-      req_valid     <= 1'b0;
-      req_write     <= 1'b0;
-      req_addr      <= '0;
-      req_wdata     <= '0;
-      fifo_rd_n     <= 1'b1;
-      fifo_wr_n     <= 1'b1;
-      fifo_oe_n     <= 1'b1;
-      fifo_data_oe  <= 1'b0;
-      fifo_data_out <= '0;
+      state        <= RECEIVE;
+      command      <= '0;
+      remaining    <= '0;
+      arguments    <= '0;
+      words        <= '0;
+      issued       <= '0;
+      returned     <= '0;
+      any_busy     <= 1'b0;
+      reply_length <= '0;
+      reply_index  <= '0;
+      req_valid    <= 1'b0;
+      req_write    <= 1'b0;
+      req_addr     <= '0;
+      req_wdata    <= '0;
     end else begin
-      fifo_rd_n <= 1'b1;
-      fifo_wr_n <= 1'b1;
       req_valid <= 1'b0;
 
       case (state)
         // Take command bytes one strobe at a time
         RECEIVE: begin
-          fifo_oe_n <= 1'b0;
           if (byte_in) begin
             if (remaining == 0) begin
               command <= data_q;
@@ -158,20 +214,15 @@ module host_bridge (
                 CMD_BURST: remaining <= 3'd3;
                 default: begin
                   reply_length <= 11'd1;
-                  fifo_oe_n    <= 1'b1;
                   state        <= TURN_TO_SEND;
                 end
               endcase
             end else begin
               arguments <= {arguments[47:0], data_q};
               remaining <= remaining - 1'b1;
-              if (remaining == 3'd1) begin
-                fifo_oe_n <= 1'b1;
-                state     <= ACCESS;
-              end
+              if (remaining == 3'd1)
+                state <= ACCESS;
             end
-          end else if (!fifo_oe_n && strobe_free && !rxf_q) begin
-            fifo_rd_n <= 1'b0;
           end
         end
 
@@ -220,21 +271,15 @@ module host_bridge (
 
         // Leave the bus to the FIFO for one cycle before driving it
         TURN_TO_SEND: begin
-          reply_index  <= '0;
-          fifo_data_oe <= 1'b1;
-          state        <= SEND;
+          reply_index <= '0;
+          state       <= SEND;
         end
 
         SEND: begin
           if (byte_out)
             reply_index <= next_index;
-          if (next_index == reply_length) begin
-            fifo_data_oe <= 1'b0;
-            state        <= TURN_TO_RECEIVE;
-          end else if (!byte_out && strobe_free && !txe_q) begin
-            fifo_data_out <= reply_byte;
-            fifo_wr_n     <= 1'b0;
-          end
+          if (send_done)
+            state <= TURN_TO_RECEIVE;
         end
 
         TURN_TO_RECEIVE: begin

@@ -288,8 +288,7 @@ module lsws_top
                             .rgmii_txd (b_txd));
 
   // Host bridge and register crossing
-  logic [7:0]  fifo_data_out;
-  logic        fifo_data_oe;
+  logic [7:0]  fifo_data_in, fifo_data_out, fifo_data_hiz;
   logic        host_req_valid, host_req_write, host_req_ready;
   logic        host_rsp_valid, host_rsp_busy;
   logic [15:0] host_req_addr;
@@ -297,7 +296,7 @@ module lsws_top
 
   host_bridge bridge (
     .clk (clk_host), .rst (rst_host),
-    .fifo_data_in (usb_d), .fifo_data_out, .fifo_data_oe,
+    .fifo_data_in, .fifo_data_out, .fifo_data_hiz,
     .fifo_rxf_n (usb_rxf_n), .fifo_txe_n (usb_txe_n),
     .fifo_rd_n (usb_rd_n), .fifo_wr_n (usb_wr_n), .fifo_oe_n (usb_oe_n),
     .fifo_siwu_n (usb_siwu),
@@ -306,7 +305,11 @@ module lsws_top
     .rsp_valid (host_rsp_valid), .rsp_busy (host_rsp_busy), .rsp_rdata (host_rsp_rdata)
   );
 
-  assign usb_d = fifo_data_oe ? fifo_data_out : 8'bz;
+  // Each data pad takes its output, enable and input registers from the bridge
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : usb_pad
+    BB pad (.I(fifo_data_out[bit_index]), .T(fifo_data_hiz[bit_index]), .O(fifo_data_in[bit_index]),
+            .B(usb_d[bit_index]));
+  end
 
   logic        reg_req, reg_write, reg_ack, reg_busy;
   logic [15:0] reg_addr;

@@ -1,8 +1,8 @@
 // Out-of-context timing wrapper of the host side
 
-// The FIFO pins and the register bus are registered here. The pins carry
-// their own input and output flip-flops inside the bridge already, so the
-// extra stage only keeps the timer from treating them as free.
+// The FIFO pins and the register bus are registered here. Out of context
+// the bridge puts fabric flip-flops where its pins have I/O registers, and
+// the extra stage only keeps the timer from treating them as free.
 
 module ooc_host (
   input  logic        host_clk,
@@ -12,7 +12,8 @@ module ooc_host (
   input  logic        fifo_rxf_n_in,
   input  logic        fifo_txe_n_in,
   output logic [7:0]  fifo_data_out_out,
-  output logic [4:0]  fifo_control_out,
+  output logic [7:0]  fifo_hiz_out,
+  output logic [3:0]  fifo_control_out,
 
   input  logic        core_clk,
   input  logic        core_por_in,
@@ -26,8 +27,8 @@ module ooc_host (
 );
 
   logic        host_por, host_rst, fifo_rxf_n, fifo_txe_n;
-  logic [7:0]  fifo_data_in, fifo_data_out;
-  logic        fifo_data_oe, fifo_rd_n, fifo_wr_n, fifo_oe_n, fifo_siwu_n;
+  logic [7:0]  fifo_data_in, fifo_data_out, fifo_data_hiz;
+  logic        fifo_rd_n, fifo_wr_n, fifo_oe_n, fifo_siwu_n;
   logic        req_valid, req_write, req_ready, rsp_valid, rsp_busy;
   logic [15:0] req_addr;
   logic [31:0] req_wdata, rsp_rdata;
@@ -44,12 +45,13 @@ module ooc_host (
     fifo_rxf_n        <= fifo_rxf_n_in;
     fifo_txe_n        <= fifo_txe_n_in;
     fifo_data_out_out <= fifo_data_out;
-    fifo_control_out  <= {fifo_data_oe, fifo_rd_n, fifo_wr_n, fifo_oe_n, fifo_siwu_n};
+    fifo_hiz_out      <= fifo_data_hiz;
+    fifo_control_out  <= {fifo_rd_n, fifo_wr_n, fifo_oe_n, fifo_siwu_n};
   end
 
-  host_bridge bridge (
+  host_bridge #(.OUT_OF_CONTEXT(1)) bridge (
     .clk(host_clk), .rst(host_rst),
-    .fifo_data_in, .fifo_data_out, .fifo_data_oe, .fifo_rxf_n, .fifo_txe_n,
+    .fifo_data_in, .fifo_data_out, .fifo_data_hiz, .fifo_rxf_n, .fifo_txe_n,
     .fifo_rd_n, .fifo_wr_n, .fifo_oe_n, .fifo_siwu_n,
     .req_valid, .req_write, .req_addr, .req_wdata, .req_ready,
     .rsp_valid, .rsp_busy, .rsp_rdata

@@ -5,12 +5,17 @@
 module tb_host;
   import lsws_pkg::*;
 
-  // Clocks with a slow drift between them
-  logic host_clk = 1'b0, core_clk = 1'b0;
-  real  host_half = 8.333, core_half = 10.0;
+  // Clocks with a slow drift between them. The FIFO's CLKOUT reaches the
+  // bridge's registers late by its trace and the clock insertion delay.
+  logic    fifo_clk = 1'b0, host_clk = 1'b0, core_clk = 1'b0;
+  real     host_half = 8.333, core_half = 10.0;
+  realtime clock_delay = 3.0;
 
-  always #(host_half) host_clk = ~host_clk;
+  always #(host_half) fifo_clk = ~fifo_clk;
   always #(core_half) core_clk = ~core_clk;
+  initial void'($value$plusargs("clock_delay=%f", clock_delay));
+
+  always @(fifo_clk) host_clk <= #(clock_delay) fifo_clk;
 
   initial forever begin
     int host_ppm, core_ppm;
@@ -30,8 +35,8 @@ module tb_host;
   assign host_rst = host_por || host_soft || host_button;
 
   // USB FIFO pins
-  logic [7:0] fifo_data_in, fifo_data_out;
-  logic       fifo_data_oe, fifo_rxf_n, fifo_txe_n;
+  logic [7:0] fifo_data_in, fifo_data_out, fifo_data_hiz;
+  logic       fifo_rxf_n, fifo_txe_n;
   logic       fifo_rd_n, fifo_wr_n, fifo_oe_n, fifo_siwu_n;
 
   // Host side of the crossing
@@ -65,7 +70,7 @@ module tb_host;
 
   host_bridge bridge (
     .clk(host_clk), .rst(host_rst),
-    .fifo_data_in, .fifo_data_out, .fifo_data_oe, .fifo_rxf_n, .fifo_txe_n,
+    .fifo_data_in, .fifo_data_out, .fifo_data_hiz, .fifo_rxf_n, .fifo_txe_n,
     .fifo_rd_n, .fifo_wr_n, .fifo_oe_n, .fifo_siwu_n,
     .req_valid, .req_write, .req_addr, .req_wdata, .req_ready,
     .rsp_valid, .rsp_busy, .rsp_rdata
@@ -122,7 +127,16 @@ module tb_host;
   // USB FIFO model
   byte unsigned to_fpga[$], from_fpga[$];
   int           rx_stall_percent = 10, tx_stall_percent = 10;
-  int           bus_conflicts = 0, bad_writes = 0;
+  int           bus_conflicts = 0, bad_writes = 0, setup_errors = 0;
+  logic         rxf_state = 1'b1, txe_state = 1'b1;
+
+  // Assumed board and device timing at the FIFO. Its outputs reach the
+  // bridge's pins unknown from the earliest to the latest output time, and
+  // the bridge's outputs reach the FIFO up to the latest output delay after
+  // the bridge's edge.
+  realtime fifo_hold = 1.2, fifo_valid = 7.95, output_delay = 4.8, fifo_setup = 8.0;
+  realtime output_change = 0.0;
+  int      fifo_edges = 0, first_read_edge = 0;
 
   initial begin
     fifo_rxf_n   = 1'b1;
@@ -130,21 +144,40 @@ module tb_host;
     fifo_data_in = 8'hXX;
   end
 
+  // Note the time of every output change. Verilator takes a plain always
+  // block on this list as combinational logic and does not run it on these
+  // changes.
+  initial forever begin
+    @(fifo_rd_n or fifo_wr_n or fifo_oe_n or fifo_data_out or fifo_data_hiz);
+    output_change = $realtime;
+  end
+
   // Move bytes on the edge where strobe and flag are low, then update the flags
-  always @(posedge host_clk) begin
-    if (!fifo_rd_n && !fifo_rxf_n) begin
+  always @(posedge fifo_clk) begin
+    bit oe_seen;
+    fifo_edges++;
+    if (!host_por && $realtime - (output_change + output_delay) < fifo_setup) setup_errors++;
+    if (!fifo_rd_n && !rxf_state) begin
       if (fifo_oe_n) bad_writes++;
+      if (first_read_edge == 0) first_read_edge = fifo_edges;
       void'(to_fpga.pop_front());
     end
-    if (!fifo_wr_n && !fifo_txe_n) begin
-      if (!fifo_data_oe) bad_writes++;
+    if (!fifo_wr_n && !txe_state) begin
+      if (fifo_data_hiz != 8'h00) bad_writes++;
       from_fpga.push_back(fifo_data_out);
     end
-    if (!fifo_oe_n && fifo_data_oe) bus_conflicts++;
-    #1;
-    fifo_rxf_n   = to_fpga.size() == 0 || $urandom_range(99) < rx_stall_percent;
-    fifo_txe_n   = $urandom_range(99) < tx_stall_percent;
-    fifo_data_in = !fifo_oe_n && to_fpga.size() > 0 ? to_fpga[0] : 8'hXX;
+    if (!fifo_oe_n && fifo_data_hiz != 8'hFF) bus_conflicts++;
+    oe_seen   = !fifo_oe_n;
+    rxf_state = to_fpga.size() == 0 || $urandom_range(99) < rx_stall_percent;
+    txe_state = $urandom_range(99) < tx_stall_percent;
+    #(fifo_hold);
+    fifo_rxf_n   = 1'bx;
+    fifo_txe_n   = 1'bx;
+    fifo_data_in = 8'hXX;
+    #(fifo_valid - fifo_hold);
+    fifo_rxf_n   = rxf_state;
+    fifo_txe_n   = txe_state;
+    fifo_data_in = oe_seen && to_fpga.size() > 0 ? to_fpga[0] : 8'hXX;
   end
 
   // Register bus monitor
@@ -568,13 +601,11 @@ module tb_host;
     repeat (5) @(posedge host_clk);
     #1 host_button = 1'b0;
     begin
-      int edges;
-      edges = 0;
-      do begin
-        @(posedge host_clk);
-        edges++;
-      end while (!(!fifo_rd_n && !fifo_rxf_n) && edges < 20);
+      int edges, released;
+      released        = fifo_edges;
+      first_read_edge = 0;
       collect(6);
+      edges = first_read_edge - released;
       check(!timed_out && reply[0] == 8'h72 && reply[1] == 0 &&
             {reply[2], reply[3], reply[4], reply[5]} == 32'h1003 && edges == 3,
             $sformatf("command waiting at the release of the host reset, first byte on edge %0d", edges));
@@ -660,6 +691,8 @@ module tb_host;
           $sformatf("crossing data held stable while its toggle is in flight (%0d errors)", stability_errors));
     check(bus_conflicts == 0 && bad_writes == 0,
           $sformatf("no bus conflict on the FIFO data lines (%0d, %0d)", bus_conflicts, bad_writes));
+    check(setup_errors == 0,
+          $sformatf("strobes and data reach the FIFO %.1f ns before its edge (%0d misses)", fifo_setup, setup_errors));
 
     $display("tb_host: %0d passed, %0d failed", passed, failed);
     $display("%0d passed, %0d failed", passed, failed);

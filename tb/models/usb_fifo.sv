@@ -3,10 +3,10 @@
 module usb_fifo #(
   // Datasheet figures, assumed
   parameter realtime PERIOD    = 16.667,
-  parameter realtime T_CLOCK_Q = 7.0,
-  parameter realtime T_SETUP   = 7.5,
-  parameter realtime T_OE_ON   = 7.0,
-  parameter realtime T_OE_OFF  = 2.0,
+  parameter realtime T_CLOCK_Q = 7.15,
+  parameter realtime T_SETUP   = 8.0,
+  parameter realtime T_OE_ON   = 7.15,
+  parameter realtime T_OE_OFF  = 7.15,
   parameter realtime REPLY_TIMEOUT = 200_000.0,
   parameter realtime AIM_TIMEOUT   = 2_000_000.0
 ) (

@@ -40,6 +40,10 @@ lint_off -rule SYNCASYNCNET -file "*rtl/top/lsws_top.sv" -match "*rst_core*"
 // budget's capture choice, and only the falling-edge sample is used
 lint_off -rule UNUSEDSIGNAL -file "*rtl/sram/ring_controller.sv" -match "*'dq_rise'*"
 
+// The USB FIFO inputs are taken on the falling edge, and their rising-edge
+// samples are left unused
+lint_off -rule UNUSEDSIGNAL -file "*rtl/host/host_bridge.sv" -match "*'rise'*"
+
 // Every horizon unit declares the forced-out count and only the last horizon
 // keeps it, and LANE names the lane of an instance without changing its logic
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/horizon_unit.sv" -match "*'forced_count'*"

@@ -802,7 +802,7 @@ module reset_probe;
           checks[k].count = 1;
           if (!tb_top.usb_oe_n || !tb_top.usb_rd_n)
             verdict(k, 1'b0, "OE# or RD# low on the edge that ends the host reset");
-        end else if (!(tb_top.usb_oe_n && tb_top.usb_rd_n && tb_top.usb_wr_n && !`RESET_DUT.fifo_data_oe)
+        end else if (!(tb_top.usb_oe_n && tb_top.usb_rd_n && tb_top.usb_wr_n && &`RESET_DUT.fifo_data_hiz)
                      && !checks[k].failed) begin
           verdict(k, 1'b0, "a FIFO strobe is low or D is driven during the host reset");
         end

@@ -28,9 +28,10 @@ short, arbiter and reset cases, feed and clock loss, each domain's reset in
 mid-traffic, registers, snapshot, trace capture, request collisions, MDIO and
 the late update of a dropped frame), the lane, update divider, ring
 controller, receive and transmit MAC, trace, resets and multiplier-model
-unit testbenches with their planted faults, synthesis of the whole design,
-nextpnr packing, the pin, crossing and logic-level checks and the planted
-faults of `tests/mutants.tsv`. The steps run in parallel groups
+unit testbenches with their planted faults, the host unit testbench with
+the USB FIFO pin timing, synthesis of the whole design, nextpnr packing,
+the pin, crossing and logic-level checks and the planted faults of
+`tests/mutants.tsv`. The steps run in parallel groups
 (`TEST_JOBS`, 6 by default) after the shared testbenches are built. Each
 step prints its log and time, and the run ends with `N passed, N failed`.
 `.ci/run` installs what the checks use, checks that the FPGA tools are on
@@ -172,4 +173,8 @@ Open (known issues):
 - The receive input delay of 98 taps rests on an assumed 2.5 ns clock
   insertion delay, the SRAM budget and the chip enable's cross-bank spread
   on assumed figures, and the MDIO pin budget on assumed fabric and board
-  delays (`doc/pins.rst`, `doc/ring.rst`).
+  delays (`doc/pins.rst`, `doc/ring.rst`). The USB FIFO budget rests on
+  assumed FT2232H, I/O cell and board figures and on the same insertion
+  delay. It is met, but the output setup at the FIFO by 0.27 ns only, and
+  the input hold only because the inputs are taken on the falling edge
+  (`doc/host.rst`).

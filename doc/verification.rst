@@ -980,32 +980,23 @@ sim-coverage       93.0 % of the RTL's lines (2,434 of 2,609) over the committed
                    design it was 94.0 % (2,278 of 2,401) on ``d54064d``
 lint-yosys         passes
 lint-verilator     passes with the waivers of ``tb/top/lint.vlt``
-sim-reset-rx-a     487 checks pass, 21 of the probe's 31. The other 10 and
-                   the bus contention are known misses. Each of the two
+sim-reset-rx-a     647 checks pass, 27 of 27 in the probe. Each of the two
                    resets emptied 26 records from port A's buffer.
-sim-reset-rx-b     457 checks pass, 21 of the probe's 31, with the same known
-                   misses. The resets emptied 12 and 17 records from port
-                   B's buffer.
-sim-reset-tx       364 checks pass, 14 of 14 in the probe. The frame on the
-                   line ends after 447 of its 758 bytes, 46 updates count as
-                   dropped, and the waiting frame is taken on tx edge 240.
-sim-reset-sram     395 checks pass, 26 of 26 in the probe. The offered event
-                   is accepted on core edge 553, the wheel is found 3 core
-                   cycles after the sram reset.
-sim-reset-core     414 checks pass, 21 of 21 in the probe. The offered event
-                   is accepted on core edge 537. Every lane loses two or
-                   three events and each buffer four records.
-sim-reset-host     297 checks pass, 10 of 10 in the probe
-sim-reset-button   396 checks pass, 24 of 24 in the probe
+sim-reset-rx-b     602 checks pass, 27 of 27 in the probe. The resets
+                   emptied 7 and 9 records from port B's buffer.
+sim-reset-tx       444 checks pass, 14 of 14 in the probe
+sim-reset-sram     506 checks pass, 26 of 26 in the probe. Each buffer
+                   emptied 2 records.
+sim-reset-core     501 checks pass, 21 of 21 in the probe. Each buffer
+                   emptied 2 records.
+sim-reset-host     373 checks pass, 10 of 10 in the probe
+sim-reset-button   505 checks pass, 24 of 24 in the probe
 sim-reset-plant    no probe check passes with wrong expectations, and each of
                    the six planted faults fails its cases
 =================  ============================================================
 
 The reset rows come from ``make sim-reset`` and ``make sim-reset-plant`` on
-the RTL of ``f8cab13``, with ``sim-short``, ``sim-arbiter``, ``sim-resets``
-and ``sim-loss-clock`` passing with their usual counts in the same tree. The
-seven cases took 47 s together after the testbench was built, each between
-4 and 10 s.
+the RTL of ``998296e``, with every CI step passing in the same tree.
 
 The loss rows come from ``make sim-loss`` and ``make sim-loss-plant`` on the
 RTL of ``0e207df``, with the three short cases passing again in the same

@@ -370,7 +370,8 @@ version.
 
 A frame starts only on a complete set of values. When the loader finds a
 byte that differs from the stored one, it withdraws the set until one whole
-pass finds every byte unchanged. A frame therefore never mixes values from
+pass finds every byte unchanged, and no frame starts in the cycle in which
+it writes that byte. A frame therefore never mixes values from
 before and after a register write, and the write applies to every frame
 that starts more than 410 tx cycles (3.3 us) after it: up to three passes
 and one header in progress. A frame that becomes ready while the set is

@@ -68,8 +68,7 @@ module rgmii_tx
     load_value    <= load_sample;
   end
 
-  // Write nothing while a header is being built, nor in the cycle that
-  // takes a frame, because config_ready falls only after a changed byte
+  // Write nothing while a header is being built
   logic header_busy;
 
   assign load_write = load_step == 3'd4 && load_agree && !header_busy;
@@ -174,7 +173,13 @@ module rgmii_tx
   logic         header_ending, payload_ending;
 
   assign idle            = !(preamble || body || trailer || gap);
-  assign desc_take       = idle && desc_valid && !reset && config_ready;
+  // Take no frame in the cycle in which the loader changes a byte, because
+  // config_ready falls only in the next one. The condition uses loader
+  // registers alone, which keeps the take off the loader's write enable.
+  logic load_changing;
+
+  assign load_changing   = load_step == 3'd4 && load_agree && load_differs;
+  assign desc_take       = idle && desc_valid && !reset && config_ready && !load_changing;
   assign payload_address = {first + 8'(row[6:1]), row[0]};
 
   // Byte of the frame body, by section flags kept one byte ahead
@@ -302,7 +307,7 @@ module rgmii_tx
   end
 
   // Build header bytes three stages ahead of the line
-  assign header_busy = preamble || in_header || desc_take;
+  assign header_busy = preamble || in_header;
 
   // Count header positions from three cycles before the first header byte
   always_ff @(posedge clk)

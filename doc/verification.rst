@@ -996,7 +996,8 @@ sim-reset-plant    no probe check passes with wrong expectations, and each of
 =================  ============================================================
 
 The reset rows come from ``make sim-reset`` and ``make sim-reset-plant`` on
-the RTL of ``998296e``, with every CI step passing in the same tree.
+the RTL of ``998296e`` and again, with the same counts, in ``make test`` on
+``276844e``, with every CI step passing.
 
 The loss rows come from ``make sim-loss`` and ``make sim-loss-plant`` on the
 RTL of ``0e207df``, with the three short cases passing again in the same

@@ -58,22 +58,24 @@ inputs changes.
 
 ## Status
 
-Figures below name the run that made them and the commit it ran on. Every
-commit named here is of the one-lane, bounded-work design; `e27d1cc` and
-later differ from the final RTL only in the lane's bank select and the
-receive port's UDP port check, which were changed for timing.
+Figures below name the run that made them and the commit it ran on. The
+RTL of `276844e` is the RTL of this tree. Commits from `e27d1cc` to
+`2c80dd2` are of the same one-lane, bounded-work design, but without the
+reset, receive MAC, transmit loader, counter 20 and host pin changes that
+follow them.
 
-Place and route of the whole design (`runs/2026-12-22-pnr-fifth.md`): the
-design of `d4bd69c` routes on all four seeds and that of `075234a`, with the
-lane's bank select registered, on seeds 1 and 2. It packs to 41,597 LUT
-sites (49%), 23,481 flip-flops, 195 of 208 EBRs and 30 of 156 multipliers.
-The sram, tx, both rx and host clocks meet their targets on every seed (rx
-at 144.7 to 207.7 MHz against 125), nextpnr reports no hold violation, and
-the crossing check of the routed delays passes all 94 of its checks. The
-core clock misses: 42.8 to 44.6 MHz against 50 on every seed, on a path
-from a horizon unit's walk logic through the read-slot grant and the ring
-address into the request registers, 16 of its 23 ns routing. `make bit`
-therefore refuses the run; `ecppack` packs the routed configuration.
+Place and route of the whole design (`runs/2026-12-23-pnr-sixth.md`, on
+`276844e`, seeds 1 to 4): it packs to 41,623 LUT sites (49%), 23,505
+flip-flops, 195 of 208 EBRs and 30 of 156 multipliers. The sram, tx, both
+rx and host clocks meet their targets on every seed (tx at 139.0 to 147.8
+MHz, rx at 149.9 to 202.8 against 125, host at 66.5 to 72.8 against 60),
+nextpnr reports no hold violation, the crossing check of the routed delays
+passes all 167 of its checks on seeds 1 and 2, and every RGMII, SRAM and
+USB FIFO pin has its register in the I/O logic. The core clock misses:
+42.5 to 46.3 MHz against 50 on every seed, on a path from a horizon unit's
+walk logic through the read-slot grant and the ring address into the
+request registers, 16 of its 22 to 24 ns routing. `make bit` therefore
+refuses the run; `ecppack` packs the routed configuration.
 
 Met:
 
@@ -86,9 +88,22 @@ Met:
   update formatter and the transmit MAC, the trace capture, the
   four-horizon instrument snapshot, the host bridge, the register file with
   25 counters and the clause 22 MDIO master.
-- `.ci/run` passed on a clean clone of `fe4e752` with an empty home in
-  6 min 15 s (55 steps), on a machine running other simulations at the
-  same time.
+- `make test` passes all 59 steps on `276844e` in 6 min 53 s with four
+  place-and-route seeds running beside it; `.ci/run` on a clean clone is
+  recorded in the commit that lands this tree.
+- Every soft reset rises and falls on an edge of its own clock, and only
+  the reset button, a PLL out of lock and a lost receive clock preset a
+  reset synchronizer. The reset block testbench and every top-level case
+  check the edges, and the netlist crossing check allows an asynchronous
+  set or clear only from its own clock or a listed source.
+- The receive MAC checks the UDP port against one value across a
+  `FEED_UDP_PORT` change, skips a frame sampled before the rx reset's
+  releasing edge and keeps the link down through a frame that starts on
+  it; the transmit MAC never mixes two `TX_*` sets in a frame; counter 20
+  counts issued saturated updates (`make mac-test`, `make sim-reset`,
+  `make sim-saturated`, all on `276844e`).
+- The USB FIFO interface has its timing budget (`doc/host.rst`) and meets
+  it at the assumed figures, with every registered pin in its I/O cell.
 - The review rows S1, T1, T3, T4 and T5 are fixed in the RTL and checked at
   the top level on `e27d1cc`, every update, latency and counter against the
   model's revision 2 (`doc/verification.rst`): S1 as stated (11,999 checks,
@@ -106,7 +121,7 @@ Met:
 - Pin-to-pin latency, receive pins to transmit pins, over three receive and
   three transmit clock phases with a failover: largest spread 21 ns against
   the stated synchronizer uncertainty of 28 ns (`make sim-pins`, 9 runs of
-  223 events, on `e27d1cc`).
+  223 events, on `276844e`, and the same on `e27d1cc`).
 - The lane matches the model cycle for cycle: `make lane-all` (18,926 unit,
   10,980 random and 16,008 throughput checks, hazards, six planted faults
   caught), and the update divider bit for bit (`make lane-divider-test`,
@@ -122,17 +137,18 @@ Met:
 - Every port has its pin and I/O standard on the planned banks, `sram_ce_n`
   on C22 of bank 1, checked against the Trellis package data (`make
   check-pins`). The crossing check of the synthesized netlist passes in CI.
-- Line coverage by the top-level testbench is 93.0% (2,434 of 2,609 lines)
+- Line coverage by the top-level testbench is 93.0% (2,439 of 2,614 lines)
   over the committed, loss, reset and MDIO cases (`make sim-coverage` on
-  `e27d1cc`); the long cases `sim-top-long` (R1, R3, R4, R5, S1) and the
-  transmit phase test `sim-phases` pass on the same commit, and the
-  four-state Icarus run shows no unknown output after reset (`make
-  sim-xcheck`, 38,000 checks, on `c1f7f3f`).
+  `998296e`); the transmit phase test `sim-phases` passes on `276844e`, the
+  long cases `sim-top-long` (R1, R3, R4, R5, S1) passed on `e27d1cc` and
+  were not run again, and the four-state Icarus run shows no unknown output
+  after reset (`make sim-xcheck`, 38,000 checks, on `998296e`).
 
 Open (known issues):
 
-- Timing of the core clock (review row T15): the whole design reaches 42.8
-  to 44.6 MHz against 50 on six routed seeds, and the lane alone 47.13 MHz
+- Timing of the core clock (review row T15): the whole design reaches 42.5
+  to 46.3 MHz against 50 on the four seeds of `276844e` (42.8 to 44.6 on
+  the six routed seeds of the fifth run), and the lane alone 47.13 MHz
   against the 67 MHz a unit needs (`make lane-ooc`, seed 1, on `075234a`).
   Three changes were made and routed: the horizon unit's walk checks
   restructured, per-bank write registers kept beside each bank, and the

@@ -26,12 +26,12 @@ make test
 self-checks, the top-level testbench cases against the reference model (the
 short, arbiter, reset and saturated-record cases, feed and clock loss, each
 domain's reset in mid-traffic, registers, snapshot, trace capture, request
-collisions, MDIO and the late update of a dropped frame), the lane, update divider, ring
-controller, receive and transmit MAC, trace, resets and multiplier-model
-unit testbenches with their planted faults, the host unit testbench with
-the USB FIFO pin timing, synthesis of the whole design, nextpnr packing,
-the pin, crossing and logic-level checks and the planted faults of
-`tests/mutants.tsv`. The steps run in parallel groups
+collisions, MDIO and the late update of a dropped frame), the lane,
+update divider, ring controller, receive and transmit MAC, trace, resets
+and multiplier-model unit testbenches with their planted faults, the host
+unit testbench with the USB FIFO pin timing, synthesis of the whole design,
+nextpnr packing, the pin, I/O register, crossing and logic-level checks and
+the planted faults of `tests/mutants.tsv`. The steps run in parallel groups
 (`TEST_JOBS`, 6 by default) after the shared testbenches are built. Each
 step prints its log and time, and the run ends with `N passed, N failed`.
 `.ci/run` installs what the checks use, checks that the FPGA tools are on
@@ -88,9 +88,8 @@ Met:
   update formatter and the transmit MAC, the trace capture, the
   four-horizon instrument snapshot, the host bridge, the register file with
   25 counters and the clause 22 MDIO master.
-- `make test` passes all 59 steps on `276844e` in 6 min 53 s with four
-  place-and-route seeds running beside it; `.ci/run` on a clean clone is
-  recorded in the commit that lands this tree.
+- `.ci/run` passed on a clean clone of `3d8fd9b` with an empty home in
+  6 min 27 s (59 steps).
 - Every soft reset rises and falls on an edge of its own clock, and only
   the reset button, a PLL out of lock and a lost receive clock preset a
   reset synchronizer. The reset block testbench and every top-level case

@@ -744,7 +744,8 @@ Statistics and map
        mix (see :doc:`ethernet`).
    * - a write of a ``TX_*`` register and an update frame
      - A frame uses one set of values throughout. The new value applies to
-       every frame that starts more than eight tx cycles after the write.
+       every frame that starts more than 410 tx cycles (3.3 us) after the
+       write (see :doc:`ethernet`).
    * - a write of ``GAP_TIME`` while the arbiter waits
      - The wait counter is compared with the new value from the cycle after
        the write, so a shorter gap time can end a wait at once.

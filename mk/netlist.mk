@@ -69,7 +69,7 @@ define NETLIST_RUN
 	$(1) +stimulus=$(BUILD)/sim/$(NETLIST_CASE) +timeout_us=4000 \
 	  +dump=$(2)-frames.txt +times=$(2)-times.txt $(3) > $(2).log 2>&1; \
 	status=$$?; \
-	grep -E "FAIL|KNOWN MISS|frames received|^[0-9]+ (passed|known)" $(2).log; \
+	grep -E "FAIL|frames received|^[0-9]+ passed" $(2).log; \
 	echo "sim-netlist: run took $$(( $$(date +%s) - start )) s"; \
 	grep -qE "^[0-9]+ passed, [0-9]+ failed$$" $(2).log || { echo "sim-netlist: no result line in $(2).log"; exit 1; }; \
 	[ $$status -eq 0 ] && grep -qE "^[0-9]+ passed, 0 failed$$" $(2).log || { echo "sim-netlist: $(2).log failed"; exit 1; }

@@ -113,7 +113,6 @@ module tb_netlist;
   endfunction
 
   function automatic void summary();
-    if (known != 0) $display("%0d known misses, listed in the known issues", known);
     $display("%0d passed, %0d failed", passed, failed);
   endfunction
 

@@ -138,10 +138,10 @@ Met:
   check-pins`). The crossing check of the synthesized netlist passes in CI.
 - Line coverage by the top-level testbench is 93.0% (2,439 of 2,614 lines)
   over the committed, loss, reset and MDIO cases (`make sim-coverage` on
-  `998296e`); the transmit phase test `sim-phases` passes on `276844e`, the
-  long cases `sim-top-long` (R1, R3, R4, R5, S1) passed on `e27d1cc` and
-  were not run again, and the four-state Icarus run shows no unknown output
-  after reset (`make sim-xcheck`, 38,000 checks, on `998296e`).
+  `998296e`); the transmit phase test `sim-phases` and the long cases
+  `sim-top-long` (R1, R3, R4, R5, S1) pass on `276844e`, and the four-state
+  Icarus run shows no unknown output after reset (`make sim-xcheck`, 38,000
+  checks, on `998296e`).
 
 Open (known issues):
 
@@ -167,10 +167,10 @@ Open (known issues):
   on every walk's insertion cycle being settled by then. An RTL assertion
   checks it, and it never fired in about 75,000 lane events, but the
   schedule document does not prove it.
-- The netlist smoke test on the one-lane design (`make sim-netlist` on
-  `c1f7f3f`): all 112 update frames of the short case match the model and
-  464 checks pass, but the SRAM models report bus contention at the first
-  writes (20 reports). The netlist testbench now delays the FPGA's drive of
+- The netlist smoke test (`make sim-netlist` on the RTL of `276844e`): all
+  112 update frames of the short case match the model and 464 checks pass,
+  but the SRAM models report bus contention at the first writes (20
+  reports, 4,734 overlapping times), as on `c1f7f3f`. The netlist testbench now delays the FPGA's drive of
   the data lines as the RTL testbench does, and the RTL run shows no
   contention; why the netlist run still does was not found.
 - The rows of the first review of the bounded-work schedule (W1 to W23 of

@@ -16,7 +16,9 @@ NETLIST_BOARD  := tb/models/tb_report.sv tb/models/rgmii_source.sv tb/models/rgm
 
 # Inline every cell. With a function per cell instance the C++ compiler
 # had not got through a tenth of the model after 25 minutes.
-NETLIST_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 \
+# Expand the flags at use, because TB_DEFINES is set in mk/sim.mk, which
+# is read after this file.
+NETLIST_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -j 2 \
                            -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
                            --flatten -O2 --x-assign unique --x-initial unique -CFLAGS -O1 $(TB_DEFINES)
 
@@ -37,7 +39,7 @@ $(NETLIST_BUILD)/lsws_top.v: $(NETLIST_JSON)
 
 # Build the testbench on the netlist
 $(NETLIST_BUILD)/tb_netlist: $(NETLIST_BUILD)/lsws_top.v $(NETLIST_CELLS) $(NETLIST_MODELS) $(NETLIST_BOARD) \
-    tb/netlist/tb_netlist.sv tb/top/dut_connect.svh | netlist-library
+    tb/netlist/tb_netlist.sv tb/top/dut_connect.svh mk/netlist.mk | netlist-library
 	@mkdir -p $(NETLIST_BUILD)/obj
 	@echo "netlist: building the testbench, log in $(NETLIST_BUILD)/build.log"
 	@start=$$(date +%s); \
@@ -54,10 +56,11 @@ NETLIST_RTL_MODELS := tb/models/ecp5_ehxplll.sv tb/models/ecp5_iddrx1f.sv tb/mod
                       tb/models/ecp5_fd1s3bx.sv tb/models/ecp5_pdpw16kd.sv
 
 $(NETLIST_BUILD)/rtl/tb_netlist: $(RTL_SOURCES) $(NETLIST_RTL_MODELS) $(NETLIST_BOARD) \
-    tb/netlist/tb_netlist.sv tb/top/dut_connect.svh
+    tb/netlist/tb_netlist.sv tb/top/dut_connect.svh mk/netlist.mk
 	@mkdir -p $(@D)/obj
 	@echo "netlist: building the testbench on the RTL"
-	@$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top-module tb_netlist -Itb/top --Mdir $(@D)/obj -o ../tb_netlist \
+	@$(VERILATOR) $(VERILATOR_SIM_FLAGS) +define+LSWS_NETLIST_RTL --top-module tb_netlist -Itb/top \
+	  --Mdir $(@D)/obj -o ../tb_netlist \
 	  $(RTL_SOURCES) $(NETLIST_RTL_MODELS) $(NETLIST_BOARD) tb/netlist/tb_netlist.sv > $(@D)/build.log 2>&1 || \
 	  { grep -E "%Error" $(@D)/build.log | head -20; exit 1; }
 

@@ -65,6 +65,14 @@ module tb_netlist;
   // its other outputs do
   initial tb_report::sram_dq_delay = SRAM_LINE_DELAY;
 
+  // Set the same delay in the pads of the RTL run, because their model
+  // takes it from its own variable rather than from the package
+`ifdef LSWS_NETLIST_RTL
+  for (genvar b = 0; b < 72; b++) begin : data_lines
+    initial dut.ring.data_pins[b].pad.delay = SRAM_LINE_DELAY;
+  end
+`endif
+
   // USB FIFO
   logic       usb_clkout, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu;
   wire  [7:0] usb_d;
@@ -102,6 +110,8 @@ module tb_netlist;
     check(ring.low.contention_errors + ring.high.contention_errors == 0,
           $sformatf("sram: no bus contention (%0d overlaps)",
                     ring.low.contention_errors + ring.high.contention_errors));
+    check(ring.low.deselects > 0 && ring.high.deselects > 0,
+          $sformatf("sram: chip enable high in %0d cycles", ring.low.deselects));
     check(usb.protocol_errors == 0, "usb: FIFO protocol");
     note($sformatf("port A sent %0d frames, clock %.1f to %.1f ppm", source_a.frames_sent,
                    source_a.ppm_low, source_a.ppm_high));

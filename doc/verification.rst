@@ -1242,8 +1242,8 @@ testbench ``tb/netlist/tb_netlist.sv`` checks only what the pins show:
   ``frames.exp``,
 * the status of every register write and the value of every read, poll,
   map look-up and counter read of ``host.cmd``,
-* port B idle, SRAM setup and hold and the USB FIFO protocol, with the SRAM
-  bus contention as a known miss, as in the RTL runs.
+* port B idle, SRAM setup and hold, SRAM bus contention, a chip enable
+  that each SRAM half sees high at least once, and the USB FIFO protocol.
 
 The same testbench then runs on the RTL, and the target fails unless the
 two runs send the same update frames, each starting at the same picosecond
@@ -1253,13 +1253,13 @@ when one of the runs has both transmit clocks moved by 2.7 ns.
 ========================  ======================================  =========
 Netlist cell              Model                                   Instances
 ========================  ======================================  =========
-``LUT4``                  Yosys ECP5 library, ``common_sim.vh``   37,103
-``TRELLIS_FF``            Yosys ECP5 library, ``common_sim.vh``   55,036
-``TRELLIS_DPR16X4``       Yosys ECP5 library, ``common_sim.vh``   855
-``CCU2C``                 Yosys ECP5 library, ``ccu2c_sim.vh``    7,029
+``LUT4``                  Yosys ECP5 library, ``common_sim.vh``   30,365
+``TRELLIS_FF``            Yosys ECP5 library, ``common_sim.vh``   23,588
+``TRELLIS_DPR16X4``       Yosys ECP5 library, ``common_sim.vh``   221
+``CCU2C``                 Yosys ECP5 library, ``ccu2c_sim.vh``    3,969
 ``TRELLIS_IO``            ``tb/netlist/ecp5_trellis_io.sv``       81
-``DP16KD``                ``tb/netlist/ecp5_dp16kd.sv``           195
-``MULT18X18D``            ``tb/models/ecp5_mult18x18d.sv``        96
+``DP16KD``                ``tb/netlist/ecp5_dp16kd.sv``           193
+``MULT18X18D``            ``tb/models/ecp5_mult18x18d.sv``        30
 ``ODDRX1F``               ``tb/models``, as in the RTL runs       110
 ``IDDRX1F``               ``tb/models``, as in the RTL runs       92
 ``DCCA``                  ``tb/models``, as in the RTL runs       3
@@ -1284,8 +1284,8 @@ Multiplier model
 
 Every ``MULT18X18D`` in the netlist has all its parameters at their
 defaults, so all five register stages are bypassed and the multiplier is
-combinational. In 64 of them ``SIGNEDA`` and ``SIGNEDB`` are tied high, in
-32 tied low, ``SOURCEA`` and ``SOURCEB`` are tied low, and only the product
+combinational. In 18 of them ``SIGNEDA`` and ``SIGNEDB`` are tied high, in
+12 tied low, ``SOURCEA`` and ``SOURCEB`` are tied low, and only the product
 ``P`` is used. The model describes exactly this set. ``P`` is the 36-bit
 product of A and B, each extended by its own sign input. Any other parameter value,
 or a shift input driven high, stops the run with ``$fatal``, and the cascade
@@ -1305,8 +1305,7 @@ Outcome of the netlist runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``mult`` runs used the design of ``0e207df``. ``sim-netlist`` ran on
-the design of ``e20252f`` (the instance counts above are from its
-synthesis), with both receive clocks 2.45 ns behind the PHY models as in
+the design of ``e20252f``, with both receive clocks 2.45 ns behind the PHY models as in
 the RTL testbench. All runs used Verilator 5.046, on a machine that was
 running other jobs at the same time.
 
@@ -1323,13 +1322,11 @@ Run                       Outcome
 ``sim-netlist-selftest``  the comparison reports the frames 2.7 ns late
 ========================  ===================================================
 
-On the one-lane design of ``c1f7f3f``, ``sim-netlist`` matches all 112
-update frames of the short case and passes 464 checks, but fails on bus
-contention that the SRAM models report at the first writes (20 reports).
-Its pads of the SRAM data lines take the testbench's line delay, as the
-RTL run's do, and the RTL run reports no contention. The cause in the
-netlist run was not found, and the frame start times were not compared
-with the RTL run.
+On the one-lane design, ``sim-netlist`` on the RTL of ``276844e`` (with
+the netlist testbench of ``2cf19d9``) passes 466 checks on the netlist and
+466 on the RTL, and the 112 update frames and their start times of the two
+runs are equal. The instance counts above are from this synthesis. The
+netlist build took 468 s and the run 50 s.
 
 In the ``sim-netlist`` run the Verilator build of the netlist testbench
 took 1,370 s after the 8 minutes of ``make synth``, and the short case took

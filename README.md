@@ -121,6 +121,10 @@ Met:
   three transmit clock phases with a failover: largest spread 21 ns against
   the stated synchronizer uncertainty of 28 ns (`make sim-pins`, 9 runs of
   223 events, on `276844e`, and the same on `e27d1cc`).
+- The netlist smoke test passes: `make sim-netlist` runs the short case on
+  the synthesized netlist (466 checks) and on the RTL, and the 112 update
+  frames and their start times are equal (RTL of `276844e`, testbench of
+  `2cf19d9`).
 - The lane matches the model cycle for cycle: `make lane-all` (18,926 unit,
   10,980 random and 16,008 throughput checks, hazards, six planted faults
   caught), and the update divider bit for bit (`make lane-divider-test`,
@@ -167,12 +171,6 @@ Open (known issues):
   on every walk's insertion cycle being settled by then. An RTL assertion
   checks it, and it never fired in about 75,000 lane events, but the
   schedule document does not prove it.
-- The netlist smoke test (`make sim-netlist` on the RTL of `276844e`): all
-  112 update frames of the short case match the model and 464 checks pass,
-  but the SRAM models report bus contention at the first writes (20
-  reports, 4,734 overlapping times), as on `c1f7f3f`. The netlist testbench now delays the FPGA's drive of
-  the data lines as the RTL testbench does, and the RTL run shows no
-  contention; why the netlist run still does was not found.
 - The rows of the first review of the bounded-work schedule (W1 to W23 of
   `doc/design_review.rst`) that name RTL tests "not yet written" have not
   been rechecked against the tests that now exist.

@@ -116,7 +116,9 @@ Met:
   record lost on either copy. Bus contention is a plain check in every case
   and none occurs at the assumed SRAM figures (`make ring-unit`, `make
   sim-ring`). The late update of a dropped frame is discarded and the next
-  lap of its slot sent (`make sim-lap`).
+  lap of its slot sent (`make sim-lap`). `make sim-bounded-long` passes
+  again on `276844e`, with the same lag counts and 12 more checks in each
+  case (the reset edge monitors).
 - Pin-to-pin latency, receive pins to transmit pins, over three receive and
   three transmit clock phases with a failover: largest spread 21 ns against
   the stated synchronizer uncertainty of 28 ns (`make sim-pins`, 9 runs of

@@ -12,7 +12,7 @@ five to nine. Two more seeds were started with router1 for comparison
 (`--router router1`, seeds 1 and 2, run by hand with the same
 options). They placed like the others and began routing 257,564 arcs, but
 after 22 minutes of routing 166,000 and 175,000 arcs were still queued and
-the runs were stopped with the session. No routed timing, hold figure or bitstream exists yet.
+the runs were stopped. No routed timing, hold figure or bitstream exists yet.
 
 ## Utilization after packing (seed 1)
 
